@@ -1,0 +1,271 @@
+Malabor-GS interface
+====================
+
+This is what chip integration and a testbench see of Malabor-GS: its ports, its links and its registers.
+The structure behind them is in *Malabor-GS specification*.
+
+Ports
+-----
+
+Every port is registered at the boundary in its own clock domain, and no path runs from an input port to an output port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - north centre
+     - core clock, 830 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - north centre
+     - core reset, active low, synchronous
+   * - ``axi_clk``
+     - in
+     - 1
+     - 
+     - west
+     - host clock, 415 MHz, rising edges on every other rising edge of ``clk``
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - ``axi_clk``
+     - west
+     - host reset, active low, synchronous
+   * - ``hdr_valid``, ``hdr_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - north
+     - header link handshake
+   * - ``hdr_data``
+     - in
+     - 128
+     - ``clk``
+     - north
+     - header event
+   * - ``gnt_valid``, ``gnt_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - south
+     - grant link handshake
+   * - ``gnt_data``
+     - out
+     - 96
+     - ``clk``
+     - south
+     - grant
+   * - ``cpl_valid``, ``cpl_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - west
+     - completion handshake
+   * - ``cpl_data``
+     - out
+     - 64
+     - ``clk``
+     - west
+     - completion
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``
+     - in, out, in
+     - 1, 1, 12
+     - ``axi_clk``
+     - west
+     - write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - ``axi_clk``
+     - west
+     - write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - ``axi_clk``
+     - west
+     - write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr``
+     - in, out, in
+     - 1, 1, 12
+     - ``axi_clk``
+     - west
+     - read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - ``axi_clk``
+     - west
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - west
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - shift clock
+     - west
+     - scan chains; ``scan_out`` is 0 until the chains are stitched
+
+Links
+-----
+
+The header, grant and completion links are valid/ready links.
+A transfer happens at a rising edge of ``clk`` where valid and ready are both high.
+Once valid is high it stays high, with its data unchanged, until the transfer.
+Ready may change at any time.
+
+The header event's fields are listed in *Malabor-GS specification*, section Header event.
+
+.. list-table:: Grant (``gnt_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - slot
+   * - 20:11
+     - sender
+   * - 44:21
+     - new grant offset
+   * - 47:45
+     - priority level, 0 highest
+   * - 71:48
+     - message length
+   * - 95:72
+     - 0
+
+.. list-table:: Completion (``cpl_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - slot
+   * - 20:11
+     - sender
+   * - 44:21
+     - message length
+   * - 48:45
+     - status: 0 complete, 2 protocol error
+   * - 63:49
+     - 0
+
+Registers
+---------
+
+The AXI4-Lite slave decodes a 12-bit byte address, with 32-bit registers on word addresses.
+Bits 1:0 of the address are ignored, and ``axi_wstrb`` is honoured by byte.
+Reads of an unlisted address return 0 with OKAY, and writes to it are ignored with OKAY.
+While the core is in reset or clearing its SRAMs, every access completes with SLVERR (``2'b10``), and a read returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D475301
+     - block identifier and version
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - bit 0 ``GRANT_ENABLE``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 
+     - bit 0 ready (SRAM clear done), bits 11:8 active entries
+   * - 0x00C
+     - ``UNSCHED_BYTES``
+     - RW
+     - 4,096
+     - unscheduled allowance, bits 12:0; writes above 4,096 set 4,096, and writes below 128 set 128
+   * - 0x010
+     - ``GRANT_WINDOW``
+     - RW
+     - 4,096
+     - bits 12:0; writes above 4,096 set 4,096, and writes below 128 set 128
+   * - 0x014
+     - ``SENDER_CAP``
+     - RW
+     - 65,536
+     - outstanding bytes at which a sender's grants are held back, bits 23:0
+   * - 0x018
+     - ``DELAY_LIMIT``
+     - RW
+     - 5,000
+     - queuing-delay estimate in ns above which grants are held back, bits 15:0
+   * - 0x01C
+     - ``TOTAL_OUTSTANDING``
+     - RO
+     - 0
+     - granted-but-unreceived bytes of all senders, bits 31:0
+   * - 0x020
+     - ``DELAY_ESTIMATE``
+     - RO
+     - 0
+     - queuing-delay estimate in ns
+   * - 0x040
+     - ``HEADERS``
+     - RO, write clears
+     - 0
+     - header events accepted
+   * - 0x044
+     - ``GRANTS``
+     - RO, write clears
+     - 0
+     - grants sent
+   * - 0x048
+     - ``COMPLETIONS``
+     - RO, write clears
+     - 0
+     - completions sent
+   * - 0x04C
+     - ``DUPLICATES``
+     - RO, write clears
+     - 0
+     - duplicate packets
+   * - 0x050
+     - ``WINDOW_DROPS``
+     - RO, write clears
+     - 0
+     - packets beyond the reorder window
+   * - 0x054
+     - ``PROTOCOL_ERRORS``
+     - RO, write clears
+     - 0
+     - header events that disagree with their open message, or have an unaligned offset
+   * - 0x058
+     - ``STALL_CYCLES``
+     - RO, write clears
+     - 0
+     - cycles in which E1 stalled for a bank conflict
+   * - 0x05C
+     - ``INTERNAL_EVENTS``
+     - RO, write clears
+     - 0
+     - refill and regrant events that took a header cycle
+
+Counters are 32 bits, saturate at their maximum, and are cleared by a write of any value.
+A counter that counts in the same cycle as its clearing write starts again from 1.

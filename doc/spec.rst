@@ -1,0 +1,614 @@
+Malabor-GS specification
+========================
+
+Malabor-GS is the receiver-driven grant scheduler of one 800G port of the SmartNIC.
+The receive parser sends it one header event per packet.
+The block keeps the state of 2,048 messages and 1,024 senders in twenty SRAMs, ranks the messages by the bytes that are still to be granted, and sends grants to the transmit scheduler.
+It also reports finished messages to the host and holds the host's configuration registers.
+The product places two copies of this hardened block, one per port.
+
+The block runs on one core clock, ``clk``, at 830 MHz (period 1,204.8 ps).
+It sustains one header event in and one grant out per cycle, and loses at most one cycle for each bank conflict.
+At the 676 Mpps of minimum-size 128-byte packets it needs 0.815 events per cycle.
+
+The ports and registers are listed, with every rule that a testbench needs, in the interface description (*Malabor-GS interface*).
+This document gives the structure behind them.
+
+Terms
+-----
+
+Message
+  One slot of the flow-state store.
+  A message is opened by the first header event seen for a free slot and freed when all its bytes have been received.
+
+Key
+  The ungranted bytes of a message, its message length less its grant offset.
+  A message whose key is zero needs no more grants.
+
+Active set
+  The eight messages, of distinct senders, that receive grants.
+  They are held in a register array sorted by key, smallest first.
+
+Pending message
+  An open message with a key above zero that is not in the active set.
+  Every pending message is in exactly one class list, or has its insert queued.
+
+Segment
+  128 bytes of a message, aligned to the start of the message.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Content
+   * - Header ingress
+     - ``hdr_ingress``
+     - ``clk``
+     - skid buffer on the header link, field decode, arbiter between headers and internal events
+   * - Flow state
+     - ``flow_state``
+     - ``clk``
+     - eight ``sram_256x128`` banks behind ``bank_port`` wrappers, the E1 to E5 read-modify-write pipeline, forwarding, reorder and completion logic
+   * - Sender
+     - ``sender_unit``
+     - ``clk``
+     - four ``sram_256x64`` banks behind ``bank_port`` wrappers, outstanding bytes, total outstanding bytes, queuing-delay estimate
+   * - Size class
+     - ``size_class``
+     - ``clk``
+     - eight ``sram_256x32`` link banks, heads, tails, their link words and the occupancy bitmap in flops, the list engine, its operation queue and the refill search
+   * - Grant
+     - ``grant_unit``
+     - ``clk``
+     - active set of eight, one-cycle re-rank, grant formation, grant skid buffer, refill and regrant requests
+   * - Host
+     - ``host_axi``, ``host_regs``, ``cpl_queue``
+     - ``axi_clk``, ``clk``
+     - AXI4-Lite slave (``axi_clk``), configuration and counters (``clk``), completion queue (``clk``)
+
+The SRAMs are reached only through ``sram_256x128``, ``sram_256x64`` and ``sram_256x32``, which wrap the kit macros ``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_256x32``.
+Each macro is single-port, reads in one cycle and has no write mask.
+A write cycle returns no usable read data.
+Clock gates are reached only through ``clock_gate``, which holds one ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``.
+
+Header event
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``hdr_data``
+     - Field
+     - Meaning
+   * - 10:0
+     - slot
+     - message slot, 0 to 2,047
+   * - 20:11
+     - sender
+     - sender, 0 to 1,023
+   * - 44:21
+     - offset
+     - byte offset of the packet's first byte in its message
+   * - 60:45
+     - length
+     - payload bytes of the packet
+   * - 84:61
+     - message length
+     - bytes of the whole message, 1 to 16,777,215
+   * - 92:85
+     - flags
+     - bit 0 is ``unscheduled``; the other bits are ignored
+   * - 127:93
+     - reserved
+     - ignored
+
+A packet covers whole segments from its offset, except the message's last packet, which ends at the message length.
+The ``unscheduled`` flag is carried for the host's counters and does not change the scheduling.
+
+A header event is a protocol error, changes no state, counts in ``PROTOCOL_ERRORS`` and queues a completion with status 2, when any of these hold:
+
+* the message length or the packet length is zero;
+* the offset is not a multiple of 128;
+* the packet ends beyond the message length, or its length is not a multiple of 128 and it does not end at the message length;
+* the slot is open and the sender or the message length differs from the open message's.
+
+Message life
+------------
+
+The header event for a free slot opens the message with the event's sender and message length.
+Its grant offset starts at the unscheduled allowance, ``min(message length, UNSCHED_BYTES)``, and these bytes count as outstanding for the sender from then on.
+A message whose message length is at most the allowance therefore never needs a grant, and is never in the active set or a class list.
+
+Every header event of an open message updates its receive state at stage E3.
+Segments are counted from the receive offset's segment *r* (the receive offset divided by 128):
+
+* The receive offset is the number of contiguous bytes received from offset 0. Segment *r* itself is never received.
+* Bit *i* of the reorder bitmap records segment *r* + 1 + *i*, for *i* from 0 to 31.
+* A packet that ends beyond the grant offset is dropped. It changes nothing and counts in ``WINDOW_DROPS``. Because the grant offset is never more than 4,096 bytes beyond the receive offset, every other packet lies within segments *r* to *r* + 32.
+* The packet's segments at or above *r* that are not yet recorded are accepted, and their bytes are the accepted bytes (128 a segment, less for the message's last segment).
+* A packet with no accepted segment is a duplicate. It changes nothing and counts in ``DUPLICATES``.
+* The receive offset then advances over every received segment from *r* on, and stops at the message length.
+
+The accepted bytes of a packet are subtracted from the sender's outstanding bytes and from the total outstanding bytes.
+Since no packet beyond the grant offset is accepted, a sender's outstanding bytes are the sum, over its open messages, of the grant offset less the bytes received, and never fall below zero.
+When the receive offset reaches the message length, the message completes: its slot is freed and a completion with status 0 is queued.
+Its key is then zero, so it is neither active nor pending.
+
+Grants
+------
+
+A grant may be issued for a message at stage E4 of any of its events, if the message is in the active set after that stage's re-rank.
+The new grant offset is ``min(message length, receive offset + GRANT_WINDOW)``, with the receive offset after this event.
+A grant is issued only if it advances the grant offset, and is held back while any of these hold:
+
+* ``CONTROL.GRANT_ENABLE`` is 0;
+* the sender's outstanding bytes are at least ``SENDER_CAP``;
+* the queuing-delay estimate of the previous cycle exceeds ``DELAY_LIMIT``.
+
+The queuing-delay estimate in ns is ``(total outstanding bytes * 41) >> 12``, which is the total divided by the 100 bytes per ns of the downlink, within 0.1%.
+Because the estimate is one cycle old, the total can exceed the limit by at most one grant's bytes.
+
+The granted bytes are added to the sender's outstanding bytes and to the total.
+The grant carries the slot, sender, new grant offset, message length and priority level.
+The priority level is the message's rank in the active set after the re-rank, 0 for the smallest key.
+
+``GRANT_WINDOW`` is at most 4,096, the 32 segments of the reorder bitmap, so a sender that obeys its grants never sends a packet beyond the window.
+
+Active set and re-rank
+----------------------
+
+The active set holds up to eight entries of {valid, key, slot, sender}, sorted by key with the smallest at rank 0, and with no two valid entries of one sender.
+An entry's key is the message's key after its last grant.
+
+At stage E4 the event's message is the candidate.
+Its ranking key is the key that it would have after this event's grant, if one is possible (it advances and is not held back), and its present key otherwise.
+In one cycle the grant unit compares the candidate's ranking key, slot and sender with all eight entries, encodes the candidate's place and shifts the array:
+
+#. A candidate that is already in the set is taken out and inserted again at its new key's place. If its key becomes zero, it leaves the set and a refill is requested.
+#. A candidate whose sender holds another entry replaces that entry only if its ranking key is smaller. The replaced message becomes pending.
+#. Otherwise a candidate enters if the set has a free entry, or if its ranking key is smaller than that of the entry at rank 7, which then leaves and becomes pending.
+#. A candidate that does not enter stays pending, or becomes pending if this was its opening event.
+
+Equal keys keep the older entry ahead.
+A message that becomes pending gets an insert into the class list of its key, queued at E5.
+A pending message that enters gets an unlink from its class list, queued at E5.
+
+A message whose key becomes zero while it is not in the active set (which happens at opening) is never inserted.
+
+Internal events
+---------------
+
+The grant unit raises two kinds of internal event, which pass through the same pipeline as headers:
+
+Refill
+  When the set has a free entry, the list engine's refill search names a pending message (slot, sender, class).
+  The refill event reads its state, confirms at E4 that it is still open, pending and of that class, and offers it as a candidate.
+  Only one refill is in flight at a time.
+  One that finds the message changed is dropped, and the search starts again.
+
+Regrant
+  An active message whose grant was held back is marked held.
+  When the hold-back conditions clear, the grant unit raises a regrant event for the held entry of lowest rank, so that no message waits for a packet that will not come.
+
+``hdr_ingress`` gives an internal event the cycle when no header is offered, or when the pipeline would stall anyway.
+An internal event that has waited 16 cycles takes the next header cycle.
+Internal events therefore take at most one cycle in 17 from a continuous header stream, and only header events count towards the rate.
+
+Event pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - accept
+     - the header handshake loads the ingress skid register
+   * - E1
+     - decode, bank conflict check, hit check against every event in flight and every write entry, read address to the flow-state bank and the sender bank
+   * - E2
+     - bank data returns, bank mux, merge with every younger result of the same slot or sender
+   * - E3
+     - receive update: receive offset, reorder bitmap, accepted bytes, completion; precompute of the new grant offset and the key after a grant
+   * - E4
+     - grant unit re-ranks the active set, decides admission, eviction and the grant; outstanding bytes of the sender and the total
+   * - E5
+     - write-back into the flow-state and sender banks, grant into the grant skid buffer, list operation into the list queue, completion into its queue
+
+A header accepted at clock edge *n* has its grant on the grant link (``gnt_valid`` high) from edge *n* + 5 when there is no contention, against a limit of 8 cycles.
+
+Fields and forwarding
+~~~~~~~~~~~~~~~~~~~~~
+
+Each field is written by exactly one stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Field
+     - Written at
+   * - flow state
+     - receive offset, reorder bitmap
+     - E3
+   * - flow state
+     - state, sender, message length
+     - E3 (opening and freeing)
+   * - flow state
+     - grant offset
+     - E4
+   * - sender
+     - outstanding bytes
+     - E4
+
+At every stage, an event takes each field from the youngest older event of the same slot (flow state) or sender (sender state) that has already computed that field in a stage register, and otherwise from the value merged at E2.
+At E2 the merge takes, youngest first, the E3, E4 and E5 registers, then the bank's write entry, then the bank's read data.
+So the result of an event at E4 reaches the next event at its E4, and the event after that at its E3.
+
+Bank ports and write entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank sits behind a ``bank_port`` with a one-entry write entry.
+The entry holds the last write to its bank, either pending (not yet in the SRAM) or retired (already in it), with its address.
+
+* An E5 write to a bank that has no read this cycle goes into the SRAM, and the entry holds it as retired.
+* An E5 write to a bank that is read this cycle goes into the entry as pending. A pending write retires in the bank's next cycle without a read.
+* A second write to the pending entry's address replaces it.
+* A read whose address matches an event in E2 to E5 or the bank's entry (pending or retired) is not issued. The event takes the data from forwarding.
+* An event stalls in E1 for one cycle only when its read must be issued to a bank whose entry is pending at another address while E5 writes that bank at a third address. In that cycle the bank retires the pending write, and the new write becomes pending.
+
+Because the entry keeps a retired write until the next write to its bank, a read that is skipped never loses its data when the older event leaves E5.
+Random traffic over eight flow-state banks and four sender banks loses about 0.04 cycles per event to stalls.
+One sender or one message at line rate loses nothing, because its reads hit in flight.
+
+Backpressure
+~~~~~~~~~~~~
+
+A header is accepted only while the grant skid buffer and the completion queue each have room for every event in accept to E5 (six entries), and while the list queue has room for two operations from every event in flight.
+So a low ``gnt_ready`` or ``cpl_ready``, or a full list queue, holds ``hdr_ready`` low and loses nothing.
+
+Size-class lists
+----------------
+
+``NUM_CLASSES`` classes (32, 64 or 128) hold the pending messages.
+The class of a key *k* above zero is ``(e << M) | m``, where *e* is the position of the leading one of *k* (0 to 23), *M* is ``log2(NUM_CLASSES) - 5``, and *m* is the *M* bits below the leading one.
+So 24 of every 32 class numbers are used.
+
+Each class is a doubly linked list of slots, in insertion order.
+The link word of a slot is in link bank ``slot[2:0]`` at index ``slot[10:3]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - previous slot
+   * - 21:11
+     - next slot
+   * - 31:22
+     - sender
+
+The head and tail slot of each class, their link words and the occupancy bitmap are in flops.
+The head's previous field and the tail's next field are not used, and the tail's own word is kept only in flops until another slot is inserted behind it.
+
+List engine
+~~~~~~~~~~~
+
+The engine takes operations from its queue in order (16 entries).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Bank accesses
+   * - insert at the tail of an empty class
+     - none
+   * - insert at the tail of a class
+     - 1 write (the old tail's word, from flops)
+   * - unlink of the only slot
+     - none
+   * - unlink of the head or the tail
+     - 1 read (the new head's or tail's word), none when it is the other end
+   * - unlink from the middle
+     - 1 read of the slot, up to 2 reads of its neighbours, 2 writes of the neighbours
+
+The worst operation takes five accesses, or three cycles when the slot's neighbours lie in different banks.
+An insert takes one cycle, so the engine keeps up with an insert in every cycle.
+An event queues at most one unlink (its own message entering the set) and one insert (the message that leaves).
+Unlinks come only from messages that enter the set, at most one for each message that leaves it, and a message leaves only once it is fully granted or displaced by a smaller one.
+The workload run reports the mean accesses per operation and the cycles that ``hdr_ready`` was low for a full list queue.
+
+Refill search
+~~~~~~~~~~~~~
+
+The search runs in the cycles when the engine has no operation to start.
+It keeps its position (class and slot) between steps.
+It starts at the head of the smallest occupied class, and takes one link word a step, skipping slots whose sender is in the active set.
+At the tail of a class it moves to the next occupied class.
+It stops at the first eligible slot and offers it as a refill.
+When an operation unlinks the slot at its position, or inserts into a class below its position, it starts again from the smallest occupied class.
+Its longest walk is the number of pending messages, at most 2,047 steps.
+When it has walked every class without a find, it waits until the active set or the lists change.
+
+Clocks and resets
+-----------------
+
+``axi_clk`` runs at half the core clock, from the same source, with its rising edges on every other rising edge of ``clk``.
+The block has no asynchronous clock and no synchronizer.
+Requests pass from ``host_axi`` to ``host_regs`` and back with a four-phase handshake on registered levels, and each path between the clocks is timed in one core period.
+
+Each domain has its own synchronous, active-low reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - What the other domain sees
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - the core pipeline, lists, active set, grant buffer, completion queue, configuration and counters; then 256 cycles of SRAM clear
+     - AXI accesses complete with SLVERR until the core is out of reset; an access in flight when the reset starts completes with SLVERR
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - the AXI4-Lite slave and its handshake
+     - the core keeps scheduling; a write in flight may or may not take effect
+
+``hdr_ready``, ``gnt_valid`` and ``cpl_valid`` are low during ``rst_n`` and during the SRAM clear.
+The AXI ready and valid outputs are low during ``axi_rst_n``.
+The minimum lengths cover two ``axi_clk`` edges for the other domain to see the reset, and the clearing of every pipeline stage and handshake register.
+
+Scan
+----
+
+In the ``shift`` mode both clock ports run at 100 MHz and ``scan_en`` is high.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on ``clk`` and chain 7 on ``axi_clk``.
+Chains are stitched by location after placement.
+The clock gates pass the clock while ``scan_en`` is high.
+
+Floorplan
+---------
+
+The block is a 4:1 strip between the receive pipeline to the north and the transmit engine to the south.
+From west to east it holds the host unit, the sender banks, flow-state banks 0 to 3, the centre logic (header ingress under the north header pins, the update logic, the grant unit over the south grant pins), flow-state banks 4 to 7, and the class link banks with the list engine.
+The macros' pins are on their west edge, so each pair of macros is mirrored to face a shared channel.
+Read data is combined along the strip in an AND-OR chain at each pair, and one write bus and one read address bus serve every bank of a store.
+The outline and the derived sizes are in *Malabor-GS floorplan and clocking*.
+
+Unit interfaces
+---------------
+
+The units meet in ``malabor_gs`` through the signals below.
+All of them are in the ``clk`` domain except the host request, which ``host_axi`` drives from ``axi_clk``.
+Widths are in bits, and a name ending in ``_q`` is a register output.
+
+Pipeline to grant unit (stage E4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The E4 inputs come from the E4 stage register after forwarding.
+The grant unit answers in the same cycle, and updates the active set at the end of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``e4_valid``
+     - 1
+     - to grant
+     - an event is in E4 and will leave it this cycle
+   * - ``e4_kind``
+     - 2
+     - to grant
+     - 0 header, 1 refill, 2 regrant
+   * - ``e4_slot``, ``e4_sender``
+     - 11, 10
+     - to grant
+     - the event's message
+   * - ``e4_open``
+     - 1
+     - to grant
+     - the message is open after E3 (not freed, not a protocol error on a free slot)
+   * - ``e4_opened``
+     - 1
+     - to grant
+     - this event opened the message
+   * - ``e4_key_now``
+     - 24
+     - to grant
+     - key before this event's grant
+   * - ``e4_key_granted``
+     - 24
+     - to grant
+     - key after a grant by this event
+   * - ``e4_can_grant``
+     - 1
+     - to grant
+     - a grant would advance the grant offset and is not held back
+   * - ``e4_refill_ok``
+     - 1
+     - to grant
+     - for a refill, the message is still pending in the class that the search named
+   * - ``e4_in_set``
+     - 1
+     - from grant
+     - the message is in the active set after the re-rank
+   * - ``e4_grant``
+     - 1
+     - from grant
+     - issue a grant (``e4_can_grant`` and ``e4_in_set``)
+   * - ``e4_rank``
+     - 3
+     - from grant
+     - the message's rank after the re-rank
+   * - ``e4_op_unlink``
+     - 1
+     - from grant
+     - unlink the message from its class (a pending message entered)
+   * - ``e4_op_insert``
+     - 1
+     - from grant
+     - insert the message into its class (it became pending)
+   * - ``e4_evict_valid``, ``e4_evict_slot``, ``e4_evict_sender``, ``e4_evict_key``
+     - 1, 11, 10, 24
+     - from grant
+     - an entry left the set for the candidate and must be inserted into its class
+
+The pipeline registers these answers into E5, forms the grant and the list operations there, and sends the grant to ``grant_unit``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``e5_grant_valid``, ``e5_grant_data``
+     - 1, 96
+     - to grant
+     - a grant for the skid buffer, in the ``gnt_data`` format
+   * - ``gnt_free``
+     - 4
+     - from grant
+     - free entries of the grant skid buffer (8 entries)
+   * - ``refill_need``
+     - 1
+     - from grant
+     - the set has a free entry and no refill is in flight
+   * - ``refill_done``
+     - 1
+     - to grant
+     - a refill event left E4 (found or dropped)
+   * - ``regrant_valid``, ``regrant_slot``, ``regrant_sender``
+     - 1, 11, 10
+     - from grant
+     - a held entry asks for a regrant event
+   * - ``regrant_take``
+     - 1
+     - to grant
+     - the regrant event was accepted into E1
+   * - ``hold_clear``
+     - 1
+     - to grant
+     - the hold-back conditions are clear this cycle (enable set, delay estimate within the limit)
+   * - ``active_valid``, ``active_sender``
+     - 8, 80
+     - from grant
+     - the senders in the active set, for the refill search
+   * - ``set_changed``
+     - 1
+     - from grant
+     - the active set changed this cycle
+
+Pipeline to size class
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``lop_valid``
+     - 2
+     - to list
+     - up to two list operations this cycle, operation 0 first
+   * - ``lop_unlink``
+     - 2
+     - to list
+     - 1 unlink, 0 insert, for each operation
+   * - ``lop_slot``, ``lop_sender``, ``lop_key``
+     - 22, 20, 48
+     - to list
+     - each operation's message and key (the class follows from the key)
+   * - ``lop_free``
+     - 5
+     - from list
+     - free entries of the operation queue (16 entries)
+   * - ``refill_valid``, ``refill_slot``, ``refill_sender``, ``refill_class``
+     - 1, 11, 10, 7
+     - from list
+     - the search names a message; held until taken
+   * - ``refill_take``
+     - 1
+     - to list
+     - the refill event was accepted into E1
+   * - ``refill_restart``
+     - 1
+     - to list
+     - a refill was dropped at E4; search again from the smallest class
+
+``refill_valid`` is raised only while ``refill_need`` is high.
+
+Pipeline to host
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``cpl_push``, ``cpl_push_data``
+     - 1, 64
+     - to completion queue
+     - a completion at E5
+   * - ``cpl_free``
+     - 5
+     - from completion queue
+     - free entries (16 entries)
+   * - ``cfg_grant_enable``, ``cfg_unsched_bytes``, ``cfg_grant_window``, ``cfg_sender_cap``, ``cfg_delay_limit``
+     - 1, 13, 13, 24, 16
+     - from registers
+     - configuration
+   * - ``core_ready``
+     - 1
+     - to registers
+     - the SRAM clear is done
+   * - ``total_outstanding``, ``delay_estimate``, ``active_count``
+     - 32, 16, 4
+     - to registers
+     - status
+   * - ``cnt_header``, ``cnt_grant``, ``cnt_completion``, ``cnt_duplicate``, ``cnt_window_drop``, ``cnt_protocol_error``, ``cnt_stall``, ``cnt_internal``
+     - 1 each
+     - to registers
+     - one-cycle count pulses
+
+Host request
+~~~~~~~~~~~~
+
+``host_axi`` (``axi_clk``) and ``host_regs`` (``clk``) use a four-phase handshake on registered levels.
+``host_axi`` raises ``req`` with the request fields, ``host_regs`` executes the request once and raises ``ack`` with the response, ``host_axi`` lowers ``req``, and ``host_regs`` lowers ``ack``.
+``core_busy`` is a ``clk`` register that is high from the start of ``rst_n`` until the SRAM clear ends.
+While ``core_busy`` is high, ``host_axi`` answers every access itself with SLVERR, and lowers a raised ``req`` without waiting for ``ack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``req``, ``req_write``, ``req_addr``, ``req_wdata``, ``req_wstrb``
+     - 1, 1, 10, 32, 4
+     - to registers
+     - request; ``req_addr`` is the word address
+   * - ``ack``, ``ack_rdata``
+     - 1, 32
+     - from registers
+     - response
+   * - ``core_busy``
+     - 1
+     - from registers
+     - the core is in reset or clearing its SRAMs
