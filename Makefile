@@ -1,0 +1,69 @@
+# Malabor-GS
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# Class count, empty for the RTL's own
+NUM_CLASSES ?=
+
+include tools/tools.mk
+-include tb/tb.mk
+-include flow/flow.mk
+-include murphi/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/malabor_gs.toml
+
+.PHONY: check early kit-update banned ci
+
+# Sign-off checks of the sources
+CHECKS ?= lock,design,bench
+
+check:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CHECKS)
+
+# Constraints and taps before routing
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+early: $(EARLY_INPUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+# Updated kit for the ECO
+KIT_UPDATE_DIR := build/kit_update
+
+kit-update: $(KIT_UPDATE_DIR)/banned_cells.txt
+
+$(KIT_UPDATE_DIR)/banned_cells.txt: scripts/derive_kit_update.py
+	python3 scripts/derive_kit_update.py --platform $(PLATFORM_DIR) --out $(KIT_UPDATE_DIR)
+
+# Banned instances of a netlist
+BANNED_NETLIST ?= $(SYNTH_NETLIST)
+
+banned: $(BANNED_NETLIST)
+	python3 scripts/count_banned.py $(BANNED_NETLIST)
+
+# Continuous integration, through global placement
+PLACE_DEF ?= $(PNR_DIR)/3_place.def
+PLACE_NETLIST ?= $(PNR_DIR)/3_place.v
+
+ci:
+	@echo "ci: sign-off checks $(CHECKS)"
+	$(MAKE) check
+	@echo "ci: synthesis"
+	$(MAKE) synth
+	@test -f flow/flow.mk || { echo "ci: flow/flow.mk is missing, so the flow through placement can't run"; exit 1; }
+	@echo "ci: floorplan and placement"
+	$(MAKE) place
+	@echo "ci: floorplan check"
+	$(MAKE) check_floorplan
+	@echo "ci: equivalence of the placed netlist"
+	$(MAKE) eqcheck EQ_NETLIST=$(PLACE_NETLIST) EQ_REMOVE_PORTS=scan_out
+	@echo "ci: early sign-off of the placed layout"
+	$(MAKE) early EARLY_INPUT=$(PLACE_DEF)
+	@echo "ci: passed"
