@@ -1,0 +1,154 @@
+// List operation queue
+
+module list_queue #(
+    parameter MANTISSA_BITS = 1,
+    parameter CLASS_BITS = 6
+) (
+    input  wire                  clk,
+    input  wire                  rst_n,
+
+    // Operations from E5
+    input  wire [1:0]            lop_valid,
+    input  wire [1:0]            lop_unlink,
+    input  wire [21:0]           lop_slot,
+    input  wire [19:0]           lop_sender,
+    input  wire [47:0]           lop_key,
+    output wire [4:0]            lop_free,
+
+    // Oldest operation
+    input  wire                  pop,
+    output wire                  head_valid,
+    output wire                  head_unlink,
+    output wire [10:0]           head_slot,
+    output wire [9:0]            head_sender,
+    output wire [CLASS_BITS-1:0] head_class
+);
+
+    localparam ENTRY_BITS = 22 + CLASS_BITS;
+
+    // Register the operations at the boundary
+    reg [1:0]  stage_valid;
+    reg [1:0]  stage_unlink;
+    reg [21:0] stage_slot;
+    reg [19:0] stage_sender;
+    reg [47:0] stage_key;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stage_valid <= 2'b00;
+        end else begin
+            stage_valid <= lop_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (|lop_valid) begin
+            stage_unlink <= lop_unlink;
+            stage_slot <= lop_slot;
+            stage_sender <= lop_sender;
+            stage_key <= lop_key;
+        end
+    end
+
+    // Classify both operations
+    wire [CLASS_BITS-1:0] class_first;
+    wire [CLASS_BITS-1:0] class_second;
+
+    class_of_key #(
+        .MANTISSA_BITS (MANTISSA_BITS)
+    ) u_class_first (
+        .key          (stage_key[23:0]),
+        .class_number (class_first)
+    );
+
+    class_of_key #(
+        .MANTISSA_BITS (MANTISSA_BITS)
+    ) u_class_second (
+        .key          (stage_key[47:24]),
+        .class_number (class_second)
+    );
+
+    // Pack the entries, operation 0 first
+    wire [ENTRY_BITS-1:0] entry_zero;
+    wire [ENTRY_BITS-1:0] entry_one;
+    wire [ENTRY_BITS-1:0] push_first;
+    wire                  push_any;
+    wire                  push_both;
+    wire [1:0]            push_count;
+
+    assign entry_zero = {stage_unlink[0], stage_slot[10:0], stage_sender[9:0], class_first};
+    assign entry_one = {stage_unlink[1], stage_slot[21:11], stage_sender[19:10], class_second};
+    assign push_first = stage_valid[0] ? entry_zero : entry_one;
+    assign push_any = |stage_valid;
+    assign push_both = &stage_valid;
+    assign push_count = {1'b0, stage_valid[0]} + {1'b0, stage_valid[1]};
+
+    // Move the pointers
+    reg  [3:0] write_pointer;
+    reg  [3:0] read_pointer;
+    reg  [4:0] count;
+    wire [3:0] second_pointer;
+    wire       pop_entry;
+
+    assign second_pointer = write_pointer + 4'd1;
+    assign pop_entry = pop & head_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= 4'd0;
+            read_pointer <= 4'd0;
+            count <= 5'd0;
+        end else begin
+            write_pointer <= write_pointer + {2'b00, push_count};
+            read_pointer <= read_pointer + {3'b000, pop_entry};
+            count <= count + {3'b000, push_count} - {4'b0000, pop_entry};
+        end
+    end
+
+    // Store the entries
+    wire [16*ENTRY_BITS-1:0] entries;
+    wire [15:0]              read_hot;
+
+    genvar index;
+
+    generate
+        for (index = 0; index < 16; index = index + 1) begin : slot_entry
+            localparam [3:0] POSITION = index;
+
+            reg [ENTRY_BITS-1:0] entry_q;
+
+            always @(posedge clk) begin
+                if (push_any & (write_pointer == POSITION)) begin
+                    entry_q <= push_first;
+                end else if (push_both & (second_pointer == POSITION)) begin
+                    entry_q <= entry_one;
+                end
+            end
+
+            assign entries[index * ENTRY_BITS +: ENTRY_BITS] = entry_q;
+            assign read_hot[index] = read_pointer == POSITION;
+        end
+    endgenerate
+
+    // Read the oldest entry
+    wire [ENTRY_BITS-1:0] head_entry;
+
+    onehot_mux #(
+        .WIDTH  (ENTRY_BITS),
+        .COUNT  (16)
+    ) u_head (
+        .select (read_hot),
+        .inputs (entries),
+        .value  (head_entry)
+    );
+
+    assign head_valid = count != 5'd0;
+    assign head_unlink = head_entry[ENTRY_BITS-1];
+    assign head_slot = head_entry[ENTRY_BITS-2 -: 11];
+    assign head_sender = head_entry[CLASS_BITS+9 -: 10];
+    assign head_class = head_entry[CLASS_BITS-1:0];
+
+    // Count the operations still staged as taken
+    assign lop_free = 5'd16 - count - {4'b0000, stage_valid[0]} - {4'b0000, stage_valid[1]};
+
+endmodule
