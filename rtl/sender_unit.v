@@ -1,0 +1,287 @@
+// Sender state and outstanding bytes
+
+module sender_unit (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    // Configuration
+    input  wire         cfg_grant_enable,
+    input  wire [23:0]  cfg_sender_cap,
+    input  wire [15:0]  cfg_delay_limit,
+
+    // Start-up clear
+    input  wire         sram_clear,
+    input  wire [7:0]   sram_clear_index,
+
+    // Event in E1
+    input  wire         e1_valid,
+    input  wire [9:0]   e1_sender,
+    input  wire         e1_issue,
+    output wire         sender_conflict,
+
+    // Event in E4, and the grant of the event in E5
+    input  wire [24:0]  e4_outstanding_delta,
+    input  wire [23:0]  e4_grant_bytes,
+    input  wire         e4_grant,
+    input  wire         e5_grant_valid,
+    output wire         sender_hold,
+
+    // Hold-back and status
+    output wire         hold_clear,
+    output wire [31:0]  total_outstanding,
+    output wire [15:0]  delay_estimate
+);
+
+    // Pipeline registers
+    reg         s2_valid;
+    reg [9:0]   s2_sender;
+    reg         s2_near1;
+    reg         s2_near2;
+    reg         s2_near3;
+
+    reg         s3_valid;
+    reg [9:0]   s3_sender;
+    reg         s3_near1;
+    reg         s3_near2;
+    reg [23:0]  s3_outstanding;
+
+    reg         s4_valid;
+    reg [9:0]   s4_sender;
+    reg         s4_near1;
+    reg [23:0]  s4_base_low;
+    reg [23:0]  s4_base_high;
+    reg         s4_hold_low;
+    reg         s4_hold_high;
+
+    reg         s5_valid;
+    reg [9:0]   s5_sender;
+    reg [23:0]  s5_outstanding;
+
+    // Stage E1
+
+    // Locate the bank
+    wire [7:0] e1_index;
+    wire [3:0] e1_bank;
+
+    assign e1_index = e1_sender[9:2];
+    assign e1_bank = 4'd1 << e1_sender[1:0];
+
+    // Compare the sender with every event in flight and every write entry
+    wire [3:0] entry_match;
+    wire [3:0] write_conflict;
+    wire       hit_s2;
+    wire       hit_s3;
+    wire       hit_s4;
+    wire       hit_s5;
+    wire       hit_entry;
+    wire       read_needed;
+
+    assign hit_s2 = s2_valid & (s2_sender == e1_sender);
+    assign hit_s3 = s3_valid & (s3_sender == e1_sender);
+    assign hit_s4 = s4_valid & (s4_sender == e1_sender);
+    assign hit_s5 = s5_valid & (s5_sender == e1_sender);
+    assign hit_entry = |(entry_match & e1_bank);
+    assign read_needed = e1_valid & ~hit_s2 & ~hit_s3 & ~hit_s4 & ~hit_s5 & ~hit_entry;
+
+    // Stall when the bank must retire a pending write for E5's write
+    assign sender_conflict = read_needed & (|(write_conflict & e1_bank));
+
+    // Read the bank, or take the write entry at E2
+    wire [3:0] read_enable;
+    wire [3:0] entry_forward;
+    wire       take_entry;
+
+    assign take_entry = ~hit_s2 & ~hit_s3 & ~hit_s4 & (hit_s5 | hit_entry);
+    assign read_enable = {4{e1_issue & read_needed}} & e1_bank;
+    assign entry_forward = {4{e1_issue & take_entry}} & e1_bank;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s2_valid <= 1'b0;
+        end else begin
+            s2_valid <= e1_issue;
+        end
+    end
+
+    always @(posedge clk) begin
+        s2_sender <= e1_sender;
+        s2_near1 <= hit_s2;
+        s2_near2 <= hit_s3;
+        s2_near3 <= hit_s4;
+    end
+
+    // Banks
+
+    wire [63:0] chain [0:3];
+
+    genvar bank;
+
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : banks
+            localparam [1:0] BANK_NUMBER = bank;
+
+            wire [63:0] chain_in;
+            wire        write_enable;
+
+            assign write_enable = s5_valid & (s5_sender[1:0] == BANK_NUMBER);
+
+            // Chain the two stacks towards their shared channel
+            if (bank == 0 || bank == 3) begin : chain_start
+                assign chain_in = 64'd0;
+            end else if (bank == 1) begin : chain_low
+                assign chain_in = chain[0];
+            end else begin : chain_high
+                assign chain_in = chain[3];
+            end
+
+            bank_port #(
+                .WIDTH (64)
+            ) u_port (
+                .clk            (clk),
+                .rst_n          (rst_n),
+                .clear          (sram_clear),
+                .clear_index    (sram_clear_index),
+                .read_index     (e1_index),
+                .read_enable    (read_enable[bank]),
+                .entry_forward  (entry_forward[bank]),
+                .entry_match    (entry_match[bank]),
+                .write_conflict (write_conflict[bank]),
+                .write_enable   (write_enable),
+                .write_index    (s5_sender[9:2]),
+                .write_data     ({40'd0, s5_outstanding}),
+                .chain_in       (chain_in),
+                .chain_out      (chain[bank])
+            );
+        end
+    endgenerate
+
+    // Stage E2
+
+    // Merge the bank data with the event now in E5
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] read_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [23:0] outstanding_read;
+
+    assign read_data = chain[1] | chain[2];
+    assign outstanding_read = s2_near3 ? s5_outstanding : read_data[23:0];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s3_valid <= 1'b0;
+        end else begin
+            s3_valid <= s2_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        s3_sender <= s2_sender;
+        s3_near1 <= s2_near1;
+        s3_near2 <= s2_near2;
+        s3_outstanding <= outstanding_read;
+    end
+
+    // Stage E3
+
+    // Outstanding bytes that E4 resolves for the next event
+    wire [23:0] live_after;
+
+    // The event in E4 may grant, so keep the outstanding bytes both ways
+    wire [23:0] base_low;
+    wire [23:0] base_high;
+
+    assign base_low = s3_near1 ? live_after : (s3_near2 ? s5_outstanding : s3_outstanding);
+    assign base_high = s3_near1 ? live_after + e4_grant_bytes : base_low;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s4_valid <= 1'b0;
+        end else begin
+            s4_valid <= s3_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        s4_sender <= s3_sender;
+        s4_near1 <= s3_near1;
+        s4_base_low <= base_low;
+        s4_base_high <= base_high;
+        s4_hold_low <= base_low >= cfg_sender_cap;
+        s4_hold_high <= base_high >= cfg_sender_cap;
+    end
+
+    // Stage E4
+
+    // Resolve the grant of the event ahead, now in E5
+    wire        after_grant;
+    wire [23:0] base;
+    wire [23:0] granted;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [24:0] after;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign after_grant = s4_near1 & e5_grant_valid;
+    assign base = after_grant ? s4_base_high : s4_base_low;
+    assign sender_hold = after_grant ? s4_hold_high : s4_hold_low;
+
+    // Add the allowance, take off the accepted bytes, add the grant
+    assign after = {1'b0, base} + e4_outstanding_delta;
+    assign live_after = after[23:0];
+    assign granted = (s4_valid & e4_grant) ? e4_grant_bytes : 24'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s5_valid <= 1'b0;
+        end else begin
+            s5_valid <= s4_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        s5_sender <= s4_sender;
+        s5_outstanding <= live_after + granted;
+    end
+
+    // Total
+
+    // Sum every sender's outstanding bytes
+    reg  [31:0] total;
+    wire [31:0] total_change;
+
+    assign total_change = s4_valid ? ({{7{e4_outstanding_delta[24]}}, e4_outstanding_delta} + {8'd0, granted}) : 32'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            total <= 32'd0;
+        end else begin
+            total <= total + total_change;
+        end
+    end
+
+    assign total_outstanding = total;
+
+    // Estimate the queuing delay as total * 41 / 4096 ns
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [37:0] scaled;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [25:0] estimate;
+    reg  [15:0] estimate_held;
+    reg         over_limit;
+
+    assign scaled = {total, 5'd0} + {3'd0, total, 3'd0} + {6'd0, total};
+    assign estimate = scaled[37:12];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            estimate_held <= 16'd0;
+            over_limit <= 1'b0;
+        end else begin
+            estimate_held <= (|estimate[25:16]) ? 16'hffff : estimate[15:0];
+            over_limit <= estimate > {10'd0, cfg_delay_limit};
+        end
+    end
+
+    assign delay_estimate = estimate_held;
+    assign hold_clear = cfg_grant_enable & ~over_limit;
+
+endmodule
