@@ -172,6 +172,12 @@ The AXI4-Lite slave decodes a 12-bit byte address, with 32-bit registers on word
 Bits 1:0 of the address are ignored, and ``axi_wstrb`` is honoured by byte.
 Reads of an unlisted address return 0 with OKAY, and writes to it are ignored with OKAY.
 While the core is in reset or clearing its SRAMs, every access completes with SLVERR (``2'b10``), and a read returns 0.
+An access that the core has already answered when ``rst_n`` is asserted keeps its OKAY response.
+
+The slave serves one access at a time.
+It takes a write once both its address and its data are offered, and a read once its address is offered.
+When a write and a read are both waiting, the write is served first, so a read offered in the same cycle as a write to the same register returns the written value.
+A write merges the bytes that ``axi_wstrb`` selects into the register's present value, and the clamps of ``UNSCHED_BYTES`` and ``GRANT_WINDOW`` apply to the merged word.
 
 .. list-table::
    :header-rows: 1
@@ -267,5 +273,5 @@ While the core is in reset or clearing its SRAMs, every access completes with SL
      - 0
      - refill and regrant events that took a header cycle
 
-Counters are 32 bits, saturate at their maximum, and are cleared by a write of any value.
+Counters are 32 bits, saturate at their maximum, and are cleared by a write of any value and any strobes.
 A counter that counts in the same cycle as its clearing write starts again from 1.
