@@ -180,6 +180,31 @@ A pending message that enters gets an unlink from its class list, queued at E5.
 
 A message whose key becomes zero while it is not in the active set (which happens at opening) is never inserted.
 
+The candidate is found in the set by its slot, and its entry takes the candidate's sender and ranking key.
+The candidate counts as the youngest entry, so it is placed behind every entry of an equal key, also when it was in the set already.
+A candidate whose ranking key is zero because of this event's grant takes that grant at rank 0 with ``e4_in_set`` high, and holds no entry afterwards.
+It displaces nobody, and a pending one gets an unlink.
+For a candidate that is not in the set after the re-rank, ``e4_rank`` has no meaning.
+
+A refill event with ``e4_refill_ok`` low changes nothing, and neither does a regrant event whose message is no longer in the set.
+Event kind 3 is not a candidate.
+
+The grant unit takes a grant as held back when ``e4_can_grant`` is low and ``e4_key_granted`` is below ``e4_key_now``.
+The pipeline therefore gives ``e4_key_granted`` as the key after the grant that the window allows, whether or not that grant is held back.
+The entry is marked held when it takes its place, and the mark moves with it.
+While ``hold_clear`` is high and an entry is held, ``regrant_valid`` is high with the slot and sender of the held entry of lowest rank.
+``regrant_take`` is given in a cycle in which ``regrant_valid`` is high, and clears that entry's mark.
+Because ``hold_clear`` does not cover ``SENDER_CAP``, a regrant may find its sender still at the cap, and its entry is then marked again.
+Such regrants repeat, within the share of cycles that internal events may take.
+
+The grant unit does not see ``refill_take``.
+It keeps ``refill_need`` high while the set has a free entry, and lowers it for the cycle after each ``refill_done``.
+After ``refill_take`` the list engine therefore holds its next offer until it sees ``refill_need`` low, so that one refill is in flight at a time.
+``set_changed`` is a register output, high in the first cycle in which an entry that came or went shows on ``active_valid`` and ``active_sender``.
+A member that only changes its key does not raise it.
+
+The grant skid buffer counts its output register as one of its eight entries, and ``gnt_free`` is a register output.
+
 Internal events
 ---------------
 
