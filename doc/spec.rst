@@ -325,41 +325,73 @@ The head's previous field and the tail's next field are not used, and the tail's
 List engine
 ~~~~~~~~~~~
 
-The engine takes operations from its queue in order (16 entries).
+The engine takes operations from its queue in order and runs one at a time.
+The queue has 16 entries behind a register that takes up to two operations a cycle from E5, and ``lop_free`` counts the operations in that register as taken.
+Either operation of a cycle may come alone.
+The class is formed from the key in that register, so the queue holds only the class number.
+Only the 24 of every 32 class numbers that keys reach have head and tail registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Operation
      - Bank accesses
+     - Cycles
    * - insert at the tail of an empty class
      - none
+     - 1
    * - insert at the tail of a class
-     - 1 write (the old tail's word, from flops)
+     - 1 write (the old tail's word, from flops), none when the old tail is also the head
+     - 1
    * - unlink of the only slot
      - none
+     - 1
    * - unlink of the head or the tail
      - 1 read (the new head's or tail's word), none when it is the other end
+     - 2, or 1 without a read
    * - unlink from the middle
-     - 1 read of the slot, up to 2 reads of its neighbours, 2 writes of the neighbours
+     - 1 read of the slot, then 1 read and 1 write for each neighbour that is not an end of the list
+     - 2 to 5
 
-The worst operation takes five accesses, or three cycles when the slot's neighbours lie in different banks.
-An insert takes one cycle, so the engine keeps up with an insert in every cycle.
+The engine reads a head's word only from the head flops, so the bank copy of a head's word may be stale.
+The neighbours of an unlinked middle slot are read in one cycle and written in the next when they lie in different banks, which takes three cycles in all.
+Neighbours in one bank are read and written one after the other, so the worst operation takes five accesses and five cycles.
+A neighbour's new word is formed from its read data in the cycle that the data returns.
+
+Each operation finishes its writes before the next one starts, so no link word is in flight between operations and nothing needs to be forwarded.
+The next operation starts in the cycle after one ends, so the engine keeps up with an insert in every cycle.
 An event queues at most one unlink (its own message entering the set) and one insert (the message that leaves).
 Unlinks come only from messages that enter the set, at most one for each message that leaves it, and a message leaves only once it is fully granted or displaced by a smaller one.
+In the unit testbench, random traffic of equal numbers of inserts and unlinks took about 2.1 accesses and 1.9 cycles per operation.
 The workload run reports the mean accesses per operation and the cycles that ``hdr_ready`` was low for a full list queue.
 
 Refill search
 ~~~~~~~~~~~~~
 
-The search runs in the cycles when the engine has no operation to start.
-It keeps its position (class and slot) between steps.
-It starts at the head of the smallest occupied class, and takes one link word a step, skipping slots whose sender is in the active set.
-At the tail of a class it moves to the next occupied class.
-It stops at the first eligible slot and offers it as a refill.
-When an operation unlinks the slot at its position, or inserts into a class below its position, it starts again from the smallest occupied class.
-Its longest walk is the number of pending messages, at most 2,047 steps.
-When it has walked every class without a find, it waits until the active set or the lists change.
+The search runs in the cycles when the engine has no operation in progress and none ready to start.
+It keeps its position (class and slot, with the slot's sender and next field) between steps, and takes one step a cycle.
+A step checks the sender of the position against the active set, and either offers the slot or moves on.
+It moves to the next slot of the class by a bank read, or from the tail flops when the next slot is the tail.
+At the tail of a class it moves to the head of the next occupied class, from flops.
+It starts at the head of the smallest occupied class.
+The search registers ``active_valid``, ``active_sender`` and ``set_changed``, so it sees the active set one cycle late.
+
+An offered slot stays offered while its sender is not active, and ``refill_valid`` is the offer while ``refill_need`` is high.
+Because the search sees the set one cycle late, a refill taken just after its sender entered the set can name an active sender, and E4 then treats it like any candidate whose sender holds an entry.
+After ``refill_take`` the search does not offer that slot again until it starts again, and moves on from it once ``refill_need`` is high and the engine is idle.
+
+The search starts again from the smallest occupied class when any of these happen:
+
+* ``refill_restart`` is high;
+* an operation unlinks the slot at its position;
+* an operation inserts into a class below its position;
+* ``set_changed`` is high while the search holds an offer or a taken slot, while it waits, or while it walks with ``refill_need`` low.
+
+A set change during a walk while ``refill_need`` is high does not restart the walk, so that frequent changes cannot keep a needed refill from being offered.
+Instead, a walk that reaches the last tail without a find after such a change starts again at once.
+An operation that changes the next field of the slot at the position (an insert behind it, or an unlink of its next slot) also updates the search's copy of that field, even in the cycle when the slot's word is still arriving from its bank.
+Its longest walk is the number of pending messages, at most 2,047 steps, counted in cycles when the engine is idle.
+When it has walked every class without a find and the set has not changed during the walk, it waits until an operation starts or the set changes.
 
 Clocks and resets
 -----------------
