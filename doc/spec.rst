@@ -180,7 +180,9 @@ A pending message that enters gets an unlink from its class list, queued at E5.
 
 A message whose key becomes zero while it is not in the active set (which happens at opening) is never inserted.
 
-The candidate is found in the set by its slot, and its entry takes the candidate's sender and ranking key.
+The candidate is found in the set by its slot and sender, and its entry takes its ranking key.
+An event whose slot is in the set under another sender is not a candidate, because it is a stale regrant or a protocol error.
+The grant unit cannot tell any other protocol error from a header, so the pipeline gives it a header that is a protocol error with ``e4_valid`` low.
 The candidate counts as the youngest entry, so it is placed behind every entry of an equal key, also when it was in the set already.
 A candidate whose ranking key is zero because of this event's grant takes that grant at rank 0 with ``e4_in_set`` high, and holds no entry afterwards.
 It displaces nobody, and a pending one gets an unlink.

@@ -88,13 +88,17 @@ module grant_unit (
     wire header_event;
     wire refill_event;
     wire regrant_event;
+    wire [7:0] pair_hit;
+    wire slot_found;
     wire member;
     wire sender_found;
 
     assign header_event = e4_valid & (e4_kind == 2'd0);
     assign refill_event = e4_valid & (e4_kind == 2'd1) & e4_refill_ok;
     assign regrant_event = e4_valid & (e4_kind == 2'd2);
-    assign member = |slot_hit;
+    assign pair_hit = slot_hit & sender_hit;
+    assign slot_found = |slot_hit;
+    assign member = |pair_hit;
     assign sender_found = |sender_hit;
 
     // Decide for a member
@@ -113,7 +117,9 @@ module grant_unit (
     wire enter;
     wire evict;
 
-    assign newcomer = ~member & e4_open & (header_event | refill_event) & (e4_key_now != 24'd0);
+    // An event whose slot is in the set under another sender changes
+    // nothing, because it is a stale regrant or a protocol error.
+    assign newcomer = ~slot_found & e4_open & (header_event | refill_event) & (e4_key_now != 24'd0);
     assign ranked_newcomer = newcomer & ~key_zero;
     assign beats_sender = |(sender_hit & ~key_ahead);
     assign enter = ranked_newcomer & (sender_found ? beats_sender : ~key_ahead[7]);
@@ -136,7 +142,7 @@ module grant_unit (
     wire [7:0] after_remove;
 
     assign evict_at = sender_found ? sender_hit : 8'h80;
-    assign remove_at = member ? slot_hit : evict_at;
+    assign remove_at = member ? pair_hit : evict_at;
     assign after_remove[0] = remove_at[0];
 
     generate

@@ -236,6 +236,7 @@ module grant_unit_tb;
     int n_grants_out = 0;
     int n_buffer_full = 0;
     int n_resets = 0;
+    int n_foreign = 0;
 
     // Apply the rules of the specification to the model
     task automatic model_step();
@@ -255,9 +256,13 @@ module grant_unit_tb;
         m_changed = 1'b0;
 
         key = e4_can_grant ? int'(e4_key_granted) : int'(e4_key_now);
+        candidate = e4_valid && (e4_kind == 2'd0 || e4_kind == 2'd2 || (e4_kind == 2'd1 && e4_refill_ok));
         held = !e4_can_grant && e4_key_granted < e4_key_now;
         member = model_find_slot(32'(e4_slot));
-        candidate = e4_valid && (e4_kind == 2'd0 || e4_kind == 2'd2 || (e4_kind == 2'd1 && e4_refill_ok));
+        if (member >= 0 && m_sender[member] != 32'(e4_sender)) begin
+            candidate = 1'b0;
+            n_foreign++;
+        end
 
         for (int i = 0; i < 8; i++) begin
             if (m_valid[i] && m_key[i] == key && candidate) begin
@@ -406,6 +411,7 @@ module grant_unit_tb;
     // Internal events in flight
     int          regrant_due [$];
     int unsigned regrant_queue [$];
+    int unsigned regrant_sender_queue [$];
     int          refill_due;
     int unsigned refill_slot;
     int          refill_state;
@@ -441,6 +447,15 @@ module grant_unit_tb;
             e4_sender = 10'(msg_sender[slot]);
             e4_key_now = 24'(msg_key[slot]);
             e4_open = 1'b1;
+
+            // Give an active slot a foreign sender now and then, as a
+            // stale regrant or a protocol error does
+            if (kind != 2'd1 && model_find_slot(slot) >= 0 && $urandom_range(49) == 0) begin
+                e4_sender = 10'((msg_sender[slot] + 1) % SENDERS);
+                e4_can_grant = 1'b0;
+                e4_key_granted = e4_key_now;
+                return;
+            end
 
             // Free a finished message, and rarely an active one
             if (kind == 2'd0 && msg_key[slot] == 0 && $urandom_range(2) == 0) begin
@@ -535,6 +550,7 @@ module grant_unit_tb;
         link_queue.delete();
         regrant_due.delete();
         regrant_queue.delete();
+        regrant_sender_queue.delete();
         refill_state = 0;
     endtask
 
@@ -562,6 +578,7 @@ module grant_unit_tb;
                  n_rerank, n_ties, n_leave_zero, n_leave_freed, n_last_grant_pending);
         $display("              refills %0d (dropped %0d), regrants %0d, grants out %0d, buffer full %0d, resets %0d",
                  n_refills, n_refills_dropped, n_regrants, n_grants_out, n_buffer_full, n_resets);
+        $display("              foreign senders on an active slot %0d", n_foreign);
     endtask
 
     initial begin
@@ -619,6 +636,7 @@ module grant_unit_tb;
                 end else if (regrant_due.size() > 0 && regrant_due[0] <= cycle) begin
                     void'(regrant_due.pop_front());
                     drive_event(regrant_queue.pop_front(), 2'd2);
+                    e4_sender = 10'(regrant_sender_queue.pop_front());
                     n_regrants++;
                 end else if ($urandom_range(9) < 8) begin
                     drive_event($urandom_range(SLOTS - 1), $urandom_range(49) == 0 ? 2'd3 : 2'd0);
@@ -647,6 +665,7 @@ module grant_unit_tb;
             regrant_take = regrant_valid && $urandom_range(1) == 0;
             if (regrant_take) begin
                 regrant_queue.push_back(32'(regrant_slot));
+                regrant_sender_queue.push_back(32'(regrant_sender));
                 regrant_due.push_back(cycle + $urandom_range(6, 3));
             end
 
