@@ -1,0 +1,110 @@
+# Layout settings
+
+# Kit
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Slow corner libraries
+# LVT carries the registers, SLVT only logic, and RVT the clock gates and the
+# constraints' driving cell.
+set slow_libs {}
+foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz
+               OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz
+               SEQ_LVT_SS_nldm_220123.lib
+               AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz
+               OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz
+               INVBUF_RVT_SS_nldm_220122.lib.gz SEQ_RVT_SS_nldm_220123.lib} {
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_$group
+}
+
+# Cells that layout steps must not add
+# The kit update bans every xp33 gate and the SLVT registers, so repair
+# keeps clear of them now to leave the ECO only one-for-one swaps.
+set dont_use_cells {*xp33_ASAP7_75t_* *_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+
+# Threads
+set threads 4
+set place_threads 8
+
+# Rows and grid
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set m4_track_offset 0.012
+set m4_track_pitch 0.048
+
+# Outline, 4:1 at 52% utilization
+set die_height 110.16
+set die_width [expr {4 * $die_height}]
+set core_margin 1.08
+
+# Macro columns, west to east
+set host_width 20.0
+set macro_halo 0.54
+set sender_channel 15.12
+set flow_channel 15.12
+set class_channel 28.08
+set min_channel 14.0
+
+# Macro search
+set flow_macro fakeram_256x128
+set flow_pattern *flow*
+set sender_macro fakeram_256x64
+set sender_pattern *sender*
+set class_macro fakeram7_256x32
+set class_pattern *class*
+
+# Pins
+set pin_pitch 0.192
+set pin_width 0.024
+set pin_length 0.084
+set west_pin_layer M4
+set edge_pin_layer M5
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.120
+set m5_pitch 5.400
+set m5_offset 0.300
+set m6_width 0.288
+set m6_pitch 10.800
+set m6_offset 2.700
+set m8_width 1.600
+set m8_pitch 21.600
+# Each M8 strap lies in the middle of a gap between M6 straps, so that
+# no via stack from M6 to M9 has to pass through an M8 strap of the other net
+set m8_offset [expr {$m6_offset + $m6_width / 2 + $m6_pitch / 4 - $m8_width / 2}]
+set m9_width 1.600
+set m9_pitch 21.600
+set m9_offset 6.000
+set top_via_cut_pitch 0.114
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M1 M2 M5 M6 M8 M9}
+
+# Global route keeps a quarter of each layer for pin access in detailed
+# routing
+set routing_adjustment 0.25
+
+# Placement
+set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_L
