@@ -1,0 +1,39 @@
+# Placement
+
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+set_thread_count $place_threads
+
+# Read the power grid and the constraints
+read_db $results/2_pdn.odb
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+puts "place: read $results/2_pdn.odb and [file tail $::env(SDC)]"
+
+# Spread the cells
+puts "place: global placement"
+global_placement -timing_driven -density $place_density
+
+# Buffer the ports and repair slew, load and fanout
+puts "place: port buffers and electrical repair"
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+repair_design
+
+# Legalize
+puts "place: detailed placement"
+detailed_placement
+check_placement
+
+# Save the placement
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog -remove_cells $tap_cell $results/3_place.v
+puts "place: wrote $results/3_place.odb, 3_place.def and 3_place.v"
