@@ -8,6 +8,7 @@ module class_group #(
     input  wire                  scan_en,
 
     // Update from the list engine
+    input  wire                  update_active,
     input  wire [CLASS_BITS-1:0] update_class,
     input  wire                  update_head,
     input  wire                  update_head_next,
@@ -37,8 +38,10 @@ module class_group #(
     wire group_enable;
     wire gated_clk;
 
+    // The clock runs for every cycle of an operation on the group, not only
+    // its updates, so that the enable comes straight from registers.
     assign group_hit = update_class[CLASS_BITS-1:3] == GROUP;
-    assign group_enable = group_hit & (update_head | update_head_next | update_tail | update_tail_prev);
+    assign group_enable = update_active & group_hit;
 
     clock_gate u_gate (
         .clk       (clk),

@@ -101,7 +101,7 @@ module list_queue #(
         end else begin
             write_pointer <= write_pointer + {2'b00, push_count};
             read_pointer <= read_pointer + {3'b000, pop_entry};
-            count <= count + {3'b000, push_count} - {4'b0000, pop_entry};
+            count <= count_next;
         end
     end
 
@@ -149,6 +149,19 @@ module list_queue #(
     assign head_class = head_entry[CLASS_BITS-1:0];
 
     // Count the operations still staged as taken
-    assign lop_free = 5'd16 - count - {4'b0000, stage_valid[0]} - {4'b0000, stage_valid[1]};
+    reg  [4:0] free_q;
+    wire [4:0] count_next;
+
+    assign count_next = count + {3'b000, push_count} - {4'b0000, pop_entry};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            free_q <= 5'd16;
+        end else begin
+            free_q <= 5'd16 - count_next - {4'b0000, lop_valid[0]} - {4'b0000, lop_valid[1]};
+        end
+    end
+
+    assign lop_free = free_q;
 
 endmodule

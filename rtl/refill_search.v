@@ -30,6 +30,9 @@ module refill_search #(
     input  wire                       next_update,
     input  wire [10:0]                next_update_slot,
     input  wire [10:0]                next_update_value,
+    input  wire                       tail_update,
+    input  wire [10:0]                tail_update_slot,
+    input  wire [9:0]                 tail_update_sender,
 
     // Active set
     input  wire [7:0]                 active_valid,
@@ -79,48 +82,59 @@ module refill_search #(
         active_sender_q <= active_sender;
     end
 
-    // Decode the class of the position
-    wire [USED_CLASSES-1:0]            position_hot;
+    // Mark the classes above the position
+    reg  [USED_CLASSES-1:0]            position_hot;
     wire [USED_CLASSES-1:0]            above_position;
     wire [USED_CLASSES*CLASS_BITS-1:0] class_numbers;
 
     genvar class_index;
 
     generate
-        for (class_index = 0; class_index < USED_CLASSES; class_index = class_index + 1) begin : class_decode
+        for (class_index = 0; class_index < USED_CLASSES; class_index = class_index + 1) begin : class_number
             localparam [CLASS_BITS-1:0] NUMBER = class_index;
+            localparam [USED_CLASSES-1:0] BELOW = {USED_CLASSES{1'b1}} >> (USED_CLASSES - class_index);
 
-            assign position_hot[class_index] = position_class == NUMBER;
-            if (class_index == 0) begin : lowest
-                assign above_position[class_index] = 1'b0;
-            end else begin : higher
-                assign above_position[class_index] = position_class < NUMBER;
-            end
+            assign above_position[class_index] = |(position_hot & BELOW);
             assign class_numbers[class_index * CLASS_BITS +: CLASS_BITS] = NUMBER;
         end
     endgenerate
 
-    // Read the tail of the position's class
-    wire [10:0] class_tail;
-    wire [9:0]  class_tail_sender;
+    // Hold the tail of the position's class
+    reg  [10:0] class_tail;
+    reg  [9:0]  class_tail_sender;
+    wire [10:0] first_tail;
+    wire [9:0]  first_tail_sender;
+    reg         class_move;
 
     onehot_mux #(
         .WIDTH  (11),
         .COUNT  (USED_CLASSES)
-    ) u_class_tail (
-        .select (position_hot),
+    ) u_first_tail (
+        .select (first_hot),
         .inputs (tail),
-        .value  (class_tail)
+        .value  (first_tail)
     );
 
     onehot_mux #(
         .WIDTH  (10),
         .COUNT  (USED_CLASSES)
-    ) u_class_tail_sender (
-        .select (position_hot),
+    ) u_first_tail_sender (
+        .select (first_hot),
         .inputs (tail_sender),
-        .value  (class_tail_sender)
+        .value  (first_tail_sender)
     );
+
+    // The search moves to another class only while the engine is idle, so
+    // no tail update of that class can arrive in the same cycle.
+    always @(posedge clk) begin
+        if (class_move) begin
+            class_tail <= first_tail;
+            class_tail_sender <= first_tail_sender;
+        end else if (tail_update & (change_class == position_class)) begin
+            class_tail <= tail_update_slot;
+            class_tail_sender <= tail_update_sender;
+        end
+    end
 
     // Find the next occupied class
     wire [USED_CLASSES-1:0] candidates;
@@ -132,8 +146,47 @@ module refill_search #(
     wire [10:0]             first_head_next;
 
     assign candidates = (state == SEARCH_START) ? occupied : (occupied & above_position);
-    assign first_hot = candidates & (~candidates + {{(USED_CLASSES-1){1'b0}}, 1'b1});
     assign first_found = |candidates;
+
+    // Pick the lowest candidate in two levels of eight
+    localparam GROUPS = USED_CLASSES / 8;
+
+    wire [GROUPS-1:0] group_any;
+    reg  [GROUPS-1:0] group_first;
+    reg               group_seen;
+    integer           group;
+
+    genvar group_index;
+
+    generate
+        for (group_index = 0; group_index < GROUPS; group_index = group_index + 1) begin : candidate_group
+            wire [7:0] members;
+            reg  [7:0] member_first;
+            reg        member_seen;
+            integer    member;
+
+            assign members = candidates[group_index * 8 +: 8];
+            assign group_any[group_index] = |members;
+
+            always @(*) begin
+                member_seen = 1'b0;
+                for (member = 0; member < 8; member = member + 1) begin
+                    member_first[member] = members[member] & ~member_seen;
+                    member_seen = member_seen | members[member];
+                end
+            end
+
+            assign first_hot[group_index * 8 +: 8] = member_first & {8{group_first[group_index]}};
+        end
+    endgenerate
+
+    always @(*) begin
+        group_seen = 1'b0;
+        for (group = 0; group < GROUPS; group = group + 1) begin
+            group_first[group] = group_any[group] & ~group_seen;
+            group_seen = group_seen | group_any[group];
+        end
+    end
 
     onehot_mux #(
         .WIDTH  (CLASS_BITS),
@@ -220,6 +273,7 @@ module refill_search #(
     // Step the search
     reg [1:0]            next_state;
     reg [CLASS_BITS-1:0] next_class;
+    reg [USED_CLASSES-1:0] next_hot;
     reg [10:0]           next_slot;
     reg [9:0]            next_sender;
     reg [10:0]           next_next;
@@ -231,6 +285,7 @@ module refill_search #(
     always @(*) begin
         next_state = state;
         next_class = position_class;
+        next_hot = position_hot;
         next_slot = position_slot;
         next_sender = current_sender;
         next_next = current_next;
@@ -240,6 +295,7 @@ module refill_search #(
         read_slot = current_next;
         parked = (passed | taken) & ~sender_active;
         advance = 1'b0;
+        class_move = 1'b0;
 
         if (restart) begin
             next_state = SEARCH_START;
@@ -249,7 +305,9 @@ module refill_search #(
                 next_passed = 1'b0;
                 if (first_found) begin
                     next_state = SEARCH_WALK;
+                    class_move = 1'b1;
                     next_class = first_class;
+                    next_hot = first_hot;
                     next_slot = first_head;
                     next_sender = first_head_sender;
                     next_next = first_head_next;
@@ -280,7 +338,9 @@ module refill_search #(
                     next_state = SEARCH_LOAD;
                 end
             end else if (first_found) begin
+                class_move = 1'b1;
                 next_class = first_class;
+                next_hot = first_hot;
                 next_slot = first_head;
                 next_sender = first_head_sender;
                 next_next = first_head_next;
@@ -312,11 +372,13 @@ module refill_search #(
     always @(posedge clk) begin
         if (!rst_n) begin
             position_class <= {CLASS_BITS{1'b0}};
+            position_hot <= {{(USED_CLASSES-1){1'b0}}, 1'b1};
             position_slot <= 11'd0;
             position_sender <= 10'd0;
             position_next <= 11'd0;
         end else begin
             position_class <= next_class;
+            position_hot <= next_hot;
             position_slot <= next_slot;
             position_sender <= next_sender;
             position_next <= next_next;

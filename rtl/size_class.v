@@ -133,6 +133,7 @@ module size_class #(
             ) u_group (
                 .clk              (clk),
                 .scan_en          (scan_en),
+                .update_active    (op_valid),
                 .update_class     (op_class),
                 .update_head      (update_head),
                 .update_head_next (update_head_next),
@@ -178,70 +179,135 @@ module size_class #(
         end
     end
 
-    // Read the operation's class
-    wire        class_occupied;
-    wire [10:0] class_head;
-    wire [9:0]  class_head_sender;
-    wire [10:0] class_head_next;
-    wire [10:0] class_tail;
-    wire [9:0]  class_tail_sender;
-    wire [10:0] class_tail_prev;
+    // Fetch the class of the next operation
+    wire [USED_CLASSES-1:0] queue_class_hot;
 
-    assign class_occupied = |(occupied & op_class_hot);
+    generate
+        for (class_index = 0; class_index < USED_CLASSES; class_index = class_index + 1) begin : queue_decode
+            localparam [CLASS_BITS-1:0] NUMBER = class_index;
+
+            assign queue_class_hot[class_index] = queue_class == NUMBER;
+        end
+    endgenerate
+
+    wire        fetch_occupied;
+    wire [10:0] fetch_head;
+    wire [9:0]  fetch_head_sender;
+    wire [10:0] fetch_head_next;
+    wire [10:0] fetch_tail;
+    wire [9:0]  fetch_tail_sender;
+    wire [10:0] fetch_tail_prev;
+
+    assign fetch_occupied = |(occupied & queue_class_hot);
 
     onehot_mux #(
         .WIDTH  (11),
         .COUNT  (USED_CLASSES)
-    ) u_class_head (
-        .select (op_class_hot),
+    ) u_fetch_head (
+        .select (queue_class_hot),
         .inputs (head_all),
-        .value  (class_head)
+        .value  (fetch_head)
     );
 
     onehot_mux #(
         .WIDTH  (10),
         .COUNT  (USED_CLASSES)
-    ) u_class_head_sender (
-        .select (op_class_hot),
+    ) u_fetch_head_sender (
+        .select (queue_class_hot),
         .inputs (head_sender_all),
-        .value  (class_head_sender)
+        .value  (fetch_head_sender)
     );
 
     onehot_mux #(
         .WIDTH  (11),
         .COUNT  (USED_CLASSES)
-    ) u_class_head_next (
-        .select (op_class_hot),
+    ) u_fetch_head_next (
+        .select (queue_class_hot),
         .inputs (head_next_all),
-        .value  (class_head_next)
+        .value  (fetch_head_next)
     );
 
     onehot_mux #(
         .WIDTH  (11),
         .COUNT  (USED_CLASSES)
-    ) u_class_tail (
-        .select (op_class_hot),
+    ) u_fetch_tail (
+        .select (queue_class_hot),
         .inputs (tail_all),
-        .value  (class_tail)
+        .value  (fetch_tail)
     );
 
     onehot_mux #(
         .WIDTH  (10),
         .COUNT  (USED_CLASSES)
-    ) u_class_tail_sender (
-        .select (op_class_hot),
+    ) u_fetch_tail_sender (
+        .select (queue_class_hot),
         .inputs (tail_sender_all),
-        .value  (class_tail_sender)
+        .value  (fetch_tail_sender)
     );
 
     onehot_mux #(
         .WIDTH  (11),
         .COUNT  (USED_CLASSES)
-    ) u_class_tail_prev (
-        .select (op_class_hot),
+    ) u_fetch_tail_prev (
+        .select (queue_class_hot),
         .inputs (tail_prev_all),
-        .value  (class_tail_prev)
+        .value  (fetch_tail_prev)
     );
+
+    // Hold the operation's class beside it
+    reg        class_occupied;
+    reg [10:0] class_head;
+    reg [9:0]  class_head_sender;
+    reg [10:0] class_head_next;
+    reg [10:0] class_tail;
+    reg [9:0]  class_tail_sender;
+    reg [10:0] class_tail_prev;
+    wire       fetch_new;
+
+    // The class registers of the operation's own class take this cycle's
+    // update only at the edge, so a next operation of that class keeps the
+    // copy here and updates it, instead of fetching.
+    assign fetch_new = queue_pop & ~(op_valid & (queue_class == op_class));
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            class_occupied <= 1'b0;
+        end else if (fetch_new) begin
+            class_occupied <= fetch_occupied;
+        end else if (occupy) begin
+            class_occupied <= 1'b1;
+        end else if (vacate) begin
+            class_occupied <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fetch_new) begin
+            class_head <= fetch_head;
+            class_head_sender <= fetch_head_sender;
+            class_head_next <= fetch_head_next;
+        end else if (update_head) begin
+            class_head <= new_head;
+            class_head_sender <= new_head_sender;
+            class_head_next <= new_head_next;
+        end else if (update_head_next) begin
+            class_head_next <= new_head_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fetch_new) begin
+            class_tail <= fetch_tail;
+            class_tail_sender <= fetch_tail_sender;
+            class_tail_prev <= fetch_tail_prev;
+        end else if (update_tail) begin
+            class_tail <= new_tail;
+            class_tail_sender <= new_tail_sender;
+            class_tail_prev <= new_tail_prev;
+        end else if (update_tail_prev) begin
+            class_tail_prev <= new_tail_prev;
+        end
+    end
 
     // Link banks on two access channels
     reg         engine_a_valid;
@@ -579,36 +645,39 @@ module size_class #(
         .CLASS_BITS   (CLASS_BITS),
         .USED_CLASSES (USED_CLASSES)
     ) u_search (
-        .clk               (clk),
-        .rst_n             (rst_n),
-        .occupied          (occupied),
-        .head              (head_all),
-        .head_sender       (head_sender_all),
-        .head_next         (head_next_all),
-        .tail              (tail_all),
-        .tail_sender       (tail_sender_all),
-        .engine_idle       (engine_idle),
-        .read_valid        (search_read_valid),
-        .read_slot         (search_read_slot),
-        .read_sender       (word_a_sender),
-        .read_next         (word_a_next),
-        .list_change       (list_change),
-        .change_insert     (~op_unlink),
-        .change_class      (op_class),
-        .change_slot       (op_slot),
-        .next_update       (next_update),
-        .next_update_slot  (next_update_slot),
-        .next_update_value (next_update_value),
-        .active_valid      (active_valid),
-        .active_sender     (active_sender),
-        .set_changed       (set_changed),
-        .refill_need       (refill_need),
-        .refill_valid      (refill_valid),
-        .refill_slot       (refill_slot),
-        .refill_sender     (refill_sender),
-        .refill_class      (refill_class),
-        .refill_take       (refill_take),
-        .refill_restart    (refill_restart)
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .occupied           (occupied),
+        .head               (head_all),
+        .head_sender        (head_sender_all),
+        .head_next          (head_next_all),
+        .tail               (tail_all),
+        .tail_sender        (tail_sender_all),
+        .engine_idle        (engine_idle),
+        .read_valid         (search_read_valid),
+        .read_slot          (search_read_slot),
+        .read_sender        (word_a_sender),
+        .read_next          (word_a_next),
+        .list_change        (list_change),
+        .change_insert      (~op_unlink),
+        .change_class       (op_class),
+        .change_slot        (op_slot),
+        .next_update        (next_update),
+        .next_update_slot   (next_update_slot),
+        .next_update_value  (next_update_value),
+        .tail_update        (update_tail),
+        .tail_update_slot   (new_tail),
+        .tail_update_sender (new_tail_sender),
+        .active_valid       (active_valid),
+        .active_sender      (active_sender),
+        .set_changed        (set_changed),
+        .refill_need        (refill_need),
+        .refill_valid       (refill_valid),
+        .refill_slot        (refill_slot),
+        .refill_sender      (refill_sender),
+        .refill_class       (refill_class),
+        .refill_take        (refill_take),
+        .refill_restart     (refill_restart)
     );
 
 endmodule
