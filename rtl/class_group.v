@@ -33,24 +33,11 @@ module class_group #(
     localparam integer GROUP_INDEX = FIRST_CLASS / 8;
     localparam [CLASS_BITS-4:0] GROUP = GROUP_INDEX[CLASS_BITS-4:0];
 
-    // Gate the clock of the whole group
     wire group_hit;
-    wire group_enable;
-    wire gated_clk;
 
-    // The clock runs for every cycle of an operation on the group, not only
-    // its updates, so that the enable comes straight from registers.
-    assign group_hit = update_class[CLASS_BITS-1:3] == GROUP;
-    assign group_enable = update_active & group_hit;
+    assign group_hit = update_active & (update_class[CLASS_BITS-1:3] == GROUP);
 
-    clock_gate u_gate (
-        .clk       (clk),
-        .enable    (group_enable),
-        .scan_en   (scan_en),
-        .gated_clk (gated_clk)
-    );
-
-    // Hold each class
+    // Hold each class behind its own clock gates
     genvar member;
 
     generate
@@ -58,6 +45,10 @@ module class_group #(
             localparam [2:0] MEMBER = member;
 
             wire       selected;
+            wire       head_clk;
+            wire       head_next_clk;
+            wire       tail_clk;
+            wire       tail_prev_clk;
             reg [10:0] head_q;
             reg [9:0]  head_sender_q;
             reg [10:0] head_next_q;
@@ -67,24 +58,53 @@ module class_group #(
 
             assign selected = group_hit & (update_class[2:0] == MEMBER);
 
-            always @(posedge gated_clk) begin
-                if (selected & update_head) begin
-                    head_q <= new_head;
-                    head_sender_q <= new_head_sender;
-                    head_next_q <= new_head_next;
-                end else if (selected & update_head_next) begin
-                    head_next_q <= new_head_next;
-                end
+            // Gate the head, the head's next field, the tail and the tail's
+            // previous field apart, so that no register needs a hold mux.
+            clock_gate u_head_gate (
+                .clk       (clk),
+                .enable    (selected & update_head),
+                .scan_en   (scan_en),
+                .gated_clk (head_clk)
+            );
+
+            clock_gate u_head_next_gate (
+                .clk       (clk),
+                .enable    (selected & (update_head | update_head_next)),
+                .scan_en   (scan_en),
+                .gated_clk (head_next_clk)
+            );
+
+            clock_gate u_tail_gate (
+                .clk       (clk),
+                .enable    (selected & update_tail),
+                .scan_en   (scan_en),
+                .gated_clk (tail_clk)
+            );
+
+            clock_gate u_tail_prev_gate (
+                .clk       (clk),
+                .enable    (selected & (update_tail | update_tail_prev)),
+                .scan_en   (scan_en),
+                .gated_clk (tail_prev_clk)
+            );
+
+            // Load the registers
+            always @(posedge head_clk) begin
+                head_q <= new_head;
+                head_sender_q <= new_head_sender;
             end
 
-            always @(posedge gated_clk) begin
-                if (selected & update_tail) begin
-                    tail_q <= new_tail;
-                    tail_sender_q <= new_tail_sender;
-                    tail_prev_q <= new_tail_prev;
-                end else if (selected & update_tail_prev) begin
-                    tail_prev_q <= new_tail_prev;
-                end
+            always @(posedge head_next_clk) begin
+                head_next_q <= new_head_next;
+            end
+
+            always @(posedge tail_clk) begin
+                tail_q <= new_tail;
+                tail_sender_q <= new_tail_sender;
+            end
+
+            always @(posedge tail_prev_clk) begin
+                tail_prev_q <= new_tail_prev;
             end
 
             assign head[member * 11 +: 11] = head_q;
