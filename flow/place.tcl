@@ -17,6 +17,12 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "place: read $results/2_pdn.odb and [file tail $::env(SDC)]"
 
+# Stop on unconstrained endpoints, unclocked registers and loops
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $reports/check_setup.rpt
+if {[file size $reports/check_setup.rpt] > 0} {
+  error "place: the constraints leave gaps, listed in $reports/check_setup.rpt"
+}
+
 # Spread the cells
 puts "place: global placement"
 global_placement -timing_driven -density $place_density

@@ -33,9 +33,10 @@ foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz
 }
 
 # Cells that layout steps must not add
-# The kit update bans every xp33 gate and the SLVT registers, so repair
-# keeps clear of them now to leave the ECO only one-for-one swaps.
-set dont_use_cells {*xp33_ASAP7_75t_* *_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+# The kit update bans every xp33 gate, so repair keeps clear of them now to
+# leave the ECO only one-for-one swaps. No SLVT register library is read,
+# and RVT cells stay where synthesis put them.
+set dont_use_cells {*xp33_ASAP7_75t_* *_ASAP7_75t_R}
 
 # Threads
 set threads 4
