@@ -7,13 +7,14 @@ module refill_search #(
     input  wire                       clk,
     input  wire                       rst_n,
 
-    // Class registers
+    // Class registers of the next occupied class
     input  wire [USED_CLASSES-1:0]    occupied,
-    input  wire [USED_CLASSES*11-1:0] head,
-    input  wire [USED_CLASSES*10-1:0] head_sender,
-    input  wire [USED_CLASSES*11-1:0] head_next,
-    input  wire [USED_CLASSES*11-1:0] tail,
-    input  wire [USED_CLASSES*10-1:0] tail_sender,
+    output wire [USED_CLASSES-1:0]    first_hot,
+    input  wire [10:0]                first_head,
+    input  wire [9:0]                 first_head_sender,
+    input  wire [10:0]                first_head_next,
+    input  wire [10:0]                first_tail,
+    input  wire [9:0]                 first_tail_sender,
 
     // Link bank access
     input  wire                       engine_idle,
@@ -99,51 +100,10 @@ module refill_search #(
         end
     endgenerate
 
-    // Hold the tail of the position's class
-    reg  [10:0] class_tail;
-    reg  [9:0]  class_tail_sender;
-    wire [10:0] first_tail;
-    wire [9:0]  first_tail_sender;
-    reg         class_move;
-
-    onehot_mux #(
-        .WIDTH  (11),
-        .COUNT  (USED_CLASSES)
-    ) u_first_tail (
-        .select (first_hot),
-        .inputs (tail),
-        .value  (first_tail)
-    );
-
-    onehot_mux #(
-        .WIDTH  (10),
-        .COUNT  (USED_CLASSES)
-    ) u_first_tail_sender (
-        .select (first_hot),
-        .inputs (tail_sender),
-        .value  (first_tail_sender)
-    );
-
-    // The search moves to another class only while the engine is idle, so
-    // no tail update of that class can arrive in the same cycle.
-    always @(posedge clk) begin
-        if (class_move) begin
-            class_tail <= first_tail;
-            class_tail_sender <= first_tail_sender;
-        end else if (tail_update & (change_class == position_class)) begin
-            class_tail <= tail_update_slot;
-            class_tail_sender <= tail_update_sender;
-        end
-    end
-
     // Find the next occupied class
     wire [USED_CLASSES-1:0] candidates;
-    wire [USED_CLASSES-1:0] first_hot;
     wire                    first_found;
     wire [CLASS_BITS-1:0]   first_class;
-    wire [10:0]             first_head;
-    wire [9:0]              first_head_sender;
-    wire [10:0]             first_head_next;
 
     assign candidates = (state == SEARCH_START) ? occupied : (occupied & above_position);
     assign first_found = |candidates;
@@ -197,32 +157,22 @@ module refill_search #(
         .value  (first_class)
     );
 
-    onehot_mux #(
-        .WIDTH  (11),
-        .COUNT  (USED_CLASSES)
-    ) u_first_head (
-        .select (first_hot),
-        .inputs (head),
-        .value  (first_head)
-    );
+    // Hold the tail of the position's class
+    reg [10:0] class_tail;
+    reg [9:0]  class_tail_sender;
+    reg        class_move;
 
-    onehot_mux #(
-        .WIDTH  (10),
-        .COUNT  (USED_CLASSES)
-    ) u_first_head_sender (
-        .select (first_hot),
-        .inputs (head_sender),
-        .value  (first_head_sender)
-    );
-
-    onehot_mux #(
-        .WIDTH  (11),
-        .COUNT  (USED_CLASSES)
-    ) u_first_head_next (
-        .select (first_hot),
-        .inputs (head_next),
-        .value  (first_head_next)
-    );
+    // The search moves to another class only while the engine is idle, so
+    // no tail update of that class can arrive in the same cycle.
+    always @(posedge clk) begin
+        if (class_move) begin
+            class_tail <= first_tail;
+            class_tail_sender <= first_tail_sender;
+        end else if (tail_update & (change_class == position_class)) begin
+            class_tail <= tail_update_slot;
+            class_tail_sender <= tail_update_sender;
+        end
+    end
 
     // Take the word of the position
     wire        loading;

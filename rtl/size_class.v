@@ -190,6 +190,12 @@ module size_class #(
         end
     endgenerate
 
+    // Lend the fetch to the search while no operation waits
+    wire [USED_CLASSES-1:0] search_first_hot;
+    wire [USED_CLASSES-1:0] fetch_select;
+
+    assign fetch_select = queue_valid ? queue_class_hot : search_first_hot;
+
     wire        fetch_occupied;
     wire [10:0] fetch_head;
     wire [9:0]  fetch_head_sender;
@@ -204,7 +210,7 @@ module size_class #(
         .WIDTH  (11),
         .COUNT  (USED_CLASSES)
     ) u_fetch_head (
-        .select (queue_class_hot),
+        .select (fetch_select),
         .inputs (head_all),
         .value  (fetch_head)
     );
@@ -213,7 +219,7 @@ module size_class #(
         .WIDTH  (10),
         .COUNT  (USED_CLASSES)
     ) u_fetch_head_sender (
-        .select (queue_class_hot),
+        .select (fetch_select),
         .inputs (head_sender_all),
         .value  (fetch_head_sender)
     );
@@ -222,7 +228,7 @@ module size_class #(
         .WIDTH  (11),
         .COUNT  (USED_CLASSES)
     ) u_fetch_head_next (
-        .select (queue_class_hot),
+        .select (fetch_select),
         .inputs (head_next_all),
         .value  (fetch_head_next)
     );
@@ -231,7 +237,7 @@ module size_class #(
         .WIDTH  (11),
         .COUNT  (USED_CLASSES)
     ) u_fetch_tail (
-        .select (queue_class_hot),
+        .select (fetch_select),
         .inputs (tail_all),
         .value  (fetch_tail)
     );
@@ -240,7 +246,7 @@ module size_class #(
         .WIDTH  (10),
         .COUNT  (USED_CLASSES)
     ) u_fetch_tail_sender (
-        .select (queue_class_hot),
+        .select (fetch_select),
         .inputs (tail_sender_all),
         .value  (fetch_tail_sender)
     );
@@ -249,7 +255,7 @@ module size_class #(
         .WIDTH  (11),
         .COUNT  (USED_CLASSES)
     ) u_fetch_tail_prev (
-        .select (queue_class_hot),
+        .select (fetch_select),
         .inputs (tail_prev_all),
         .value  (fetch_tail_prev)
     );
@@ -639,7 +645,7 @@ module size_class #(
     // Search in the cycles without an operation
     wire engine_idle;
 
-    assign engine_idle = (state == STATE_IDLE) & ~op_valid;
+    assign engine_idle = (state == STATE_IDLE) & ~op_valid & ~queue_valid;
 
     refill_search #(
         .CLASS_BITS   (CLASS_BITS),
@@ -648,11 +654,12 @@ module size_class #(
         .clk                (clk),
         .rst_n              (rst_n),
         .occupied           (occupied),
-        .head               (head_all),
-        .head_sender        (head_sender_all),
-        .head_next          (head_next_all),
-        .tail               (tail_all),
-        .tail_sender        (tail_sender_all),
+        .first_hot          (search_first_hot),
+        .first_head         (fetch_head),
+        .first_head_sender  (fetch_head_sender),
+        .first_head_next    (fetch_head_next),
+        .first_tail         (fetch_tail),
+        .first_tail_sender  (fetch_tail_sender),
         .engine_idle        (engine_idle),
         .read_valid         (search_read_valid),
         .read_slot          (search_read_slot),
