@@ -4,6 +4,7 @@ PNR_NETLIST ?= build/synth/malabor_gs.v
 PNR_SDC ?= constraints/malabor_gs_func.sdc
 PNR_DIR ?= build/pnr
 OPENROAD ?= openroad
+CONVERT ?= convert
 
 PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) RESULTS=$(PNR_DIR)
 
@@ -30,8 +31,11 @@ $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb ;
 $(PNR_DIR)/reports/place.rpt: flow/place_report.tcl $(PNR_DIR)/3_place.odb
 	$(PNR_ENV) $(PNR) flow/place_report.tcl 2>&1 | tee $(PNR_DIR)/logs/3_place_report.log
 
+# Draw the placed layout and shrink it to 1,200 pixels for the README
 runs/malabor_gs_placed.png: flow/picture.tcl $(PNR_DIR)/3_place.odb
-	QT_QPA_PLATFORM=offscreen $(PNR_ENV) PICTURE=$@ $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(PNR_DIR)/logs/picture.log
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) PICTURE=$(PNR_DIR)/3_place.png $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(PNR_DIR)/logs/picture.log
+	mkdir -p runs
+	$(CONVERT) $(PNR_DIR)/3_place.png -resize 1200x -colors 32 $@
 
 check_floorplan: $(PNR_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --settings flow/settings.tcl
