@@ -136,13 +136,12 @@ module grant_unit (
 
     assign held_back = ~e4_can_grant & (e4_key_granted < e4_key_now);
 
-    // Locate the entry that goes
-    wire [7:0] evict_at;
+    // Locate the entry that goes. A member's own entry is the one entry of
+    // its sender, so the slot compare stays off this path.
     wire [7:0] remove_at;
     wire [7:0] after_remove;
 
-    assign evict_at = sender_found ? sender_hit : 8'h80;
-    assign remove_at = member ? pair_hit : evict_at;
+    assign remove_at = sender_found ? sender_hit : 8'h80;
     assign after_remove[0] = remove_at[0];
 
     generate
@@ -281,9 +280,9 @@ module grant_unit (
         evict_sender = 10'd0;
         evict_key = 24'd0;
         for (index = 0; index < 8; index = index + 1) begin
-            evict_slot = evict_slot | ({11{evict_at[index]}} & slot_q[index * 11 +: 11]);
-            evict_sender = evict_sender | ({10{evict_at[index]}} & sender_q[index * 10 +: 10]);
-            evict_key = evict_key | ({24{evict_at[index]}} & key_q[index * 24 +: 24]);
+            evict_slot = evict_slot | ({11{remove_at[index]}} & slot_q[index * 11 +: 11]);
+            evict_sender = evict_sender | ({10{remove_at[index]}} & sender_q[index * 10 +: 10]);
+            evict_key = evict_key | ({24{remove_at[index]}} & key_q[index * 24 +: 24]);
         end
     end
 
