@@ -75,5 +75,10 @@ eqcheck: $(EQ_NETLIST)
 	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
 	python3 scripts/remove_output_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v $(EQ_REMOVE_PORTS)
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
-	sed "s|@LIBERTY@|$(EQ_LIBERTY_LIST)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
+	    golden_x=dont_care; \
+	    echo "equivalence: the RTL leaves some values open, so each x of the RTL may take any value"; \
+	fi; \
+	sed -e "s|@LIBERTY@|$(EQ_LIBERTY_LIST)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
