@@ -29,6 +29,34 @@ set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/setup_paths.rpt
 
+# Estimate the static IR drop of each rail, fed along the M9 straps
+set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
+set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
+set_power_activity -input -activity $input_activity
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+  }
+}
+report_power > $reports/power.rpt
+set_pdnsim_net_voltage -net VDD -voltage $slow_voltage
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+set drop [dict create]
+foreach net {VDD VSS} {
+  file delete -force $reports/ir_$net.csv
+  analyze_power_grid -net $net -source_type STRAPS -voltage_file $reports/ir_$net.csv
+  set file [open $reports/ir_$net.csv]
+  gets $file
+  set worst 0.0
+  while {[gets $file line] >= 0} {
+    set voltage [lindex [split $line ,] 5]
+    set worst [expr {max($worst, $net eq "VDD" ? $slow_voltage - $voltage : $voltage)}]
+  }
+  close $file
+  dict set drop $net [expr {100.0 * $worst / $slow_voltage}]
+}
+
 # Measure utilization as cells, taps and macros over the core
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
@@ -179,6 +207,8 @@ puts $report [format "%-34s %12.1f" "macro area (um2)" $macro_area]
 puts $report [format "%-34s %12.1f" "utilization (%)" $utilization]
 puts $report [format "%-34s %12d" "standard cells" $cells]
 puts $report [format "%-34s %12.1f" "SLVT share of cells (%)" [expr {100.0 * $slvt_cells / max($cells, 1)}]]
+puts $report [format "%-34s %12.2f" "IR drop estimate, VDD (%)" [dict get $drop VDD]]
+puts $report [format "%-34s %12.2f" "IR drop estimate, VSS (%)" [dict get $drop VSS]]
 puts $report ""
 puts $report "Global-route overflow by column (gcell tracks short)"
 puts $report [format "%-12s %9s %9s %10s %10s" column from_um to_um horizontal vertical]

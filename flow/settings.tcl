@@ -92,10 +92,19 @@ set m8_pitch 21.600
 # Each M8 strap lies in the middle of a gap between M6 straps, so that
 # no via stack from M6 to M9 has to pass through an M8 strap of the other net
 set m8_offset [expr {$m6_offset + $m6_width / 2 + $m6_pitch / 4 - $m8_width / 2}]
-set m9_width 1.600
-set m9_pitch 21.600
+set m9_width 0.800
+set m9_pitch 10.800
 set m9_offset 6.000
 set top_via_cut_pitch 0.114
+
+# Static IR drop estimate
+# The SRAM powers are the specification's estimates, and the kit gives M8
+# and M9 no resistance, so the extraction rules' values stand in.
+set macro_power {fakeram_256x128 3.0e-3 fakeram_256x64 2.0e-3 fakeram7_256x32 1.2e-3}
+set slow_voltage 0.63
+set input_activity 0.2
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
 
 # Routing layers
 set signal_layers M2-M7
