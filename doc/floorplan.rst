@@ -80,7 +80,8 @@ At a ratio of 4:1 with a margin of 1.08 um on each side, that is a core of 438.4
 The margin of four rows keeps the pins clear of the row ends.
 It also puts every multiple of 2.16 um on both the row grid and the M4 track grid, which the macro band uses below.
 
-The outline is fixed at RTL freeze from the trial layout of the frozen netlist.
+The netlist has since shrunk to 34,774 cells, whose placement has 6,225 um2 of cells and taps and sits at 48.7%.
+The outline is fixed at RTL freeze from the trial layout of the frozen netlist, by the same sum.
 To resize it you change ``die_height`` in the settings, and the die width, the centre column and the pins follow.
 
 Columns
@@ -240,8 +241,8 @@ Power grid
    * - M9
      - north to south
      - mesh and supply pins
-     - 1.600
-     - 21.6
+     - 0.800
+     - 10.8
 
 Each pitch holds one VDD and one VSS strap.
 The rails join M5 through stacked vias, M5 joins M6, and M6 joins M9 through stacked vias across M7 and M8.
@@ -254,9 +255,17 @@ Each M8 strap lies in the middle of a gap between M6 straps.
 A stacked via from M6 to M9 can then never meet an M8 strap of the other net, where the grid builder would place no via at all.
 The stacked vias from M6 to M9 and from M8 to M9 use a cut pitch of 0.114 um, because the default pitch breaks the kit's spacing rules for V6 and V8.
 
-The power grid has passed the grid builder's connectivity check for both nets.
-Its static IR drop against the specification's limit of 3% per rail has not been computed yet.
-That is left to the sign-off run's power and ir checks on the routed layout.
+The via stacks under an M9 strap block M7 over the strap's width, so M9 costs M7 twice its width over its pitch, 14.8%.
+Narrow M9 straps at a short pitch cost the same as wide ones at a long pitch, but they shorten the M6 run from any cell to a feed.
+With straps of 1.6 um at 21.6 um the estimate below gave 2.34% on VDD, and with 0.8 um at 10.8 um it gives 1.84%.
+
+The placement report estimates the static IR drop of each rail, fed along the M9 straps as the sign-off run feeds the block's pins.
+It takes the slow corner's cell power at 20% input activity, and the specification's estimates of 3.0, 2.0 and 1.2 mW for the three macros, 82 mW in all.
+M8 and M9 have no resistance in the kit's tables, so the extraction rules' values for them (8.4e-3 and 8.9e-3) stand in.
+The trial layout drops 1.84% on VDD and 1.70% on VSS, against the specification's limit of 3% per rail.
+The worst drop lies in the densest part of the centre column.
+These figures are estimates, because the activity is assumed.
+The sign-off run's power and ir checks measure the routed layout with the workload's activity.
 
 Scan
 ----
@@ -287,7 +296,7 @@ The clock tree is not built yet, so the placement report times with ideal clocks
 Results
 -------
 
-The trial layout below was placed from the synthesized netlist of the RTL as of this document.
+The trial layout below was placed from the synthesized netlist of 34,774 cells.
 Timing figures rest in part on the macros' typical-only view, derated by 10%, and are estimates.
 
 .. list-table::
@@ -300,22 +309,25 @@ Timing figures rest in part on the macros' typical-only view, derated by 10%, an
      - 440.64 x 110.16
      - 4:1
    * - utilization, cells, taps and macros over the core
-     - 49.6%
+     - 48.7%
      - 52% at sign-off
    * - standard cells, taps included
-     - 51,695
+     - 46,019
      - about 48,000 without taps
    * - SLVT share of cells
-     - 11.1%
+     - 12.3%
      - at most 35%
    * - setup WNS at the slow corner, ideal clocks
-     - -11.7 ps
+     - -22.2 ps
      - 0
    * - setup TNS at the slow corner, ideal clocks
-     - -11.7 ps
+     - -43.8 ps
      - 0
+   * - static IR drop estimate, VDD and VSS
+     - 1.84% and 1.70%
+     - at most 3% per rail
 
-Global routing after placement leaves 22 gcell edges one track over the capacity that it may use, 10 in flow 0-3, 2 in the centre and 10 in the class column, all of them horizontal.
+Global routing after placement leaves 29 gcell edges one track over the capacity that it may use, 21 in flow 0-3, 7 in the centre and 1 in flow 4-7, all of them horizontal.
 Each of them still has free tracks within the quarter held back for pin access.
 The report also counts the routed wires that cross each bank group, through its macro nearest the centre, against the free tracks of each layer that runs along the strip.
 
@@ -328,27 +340,27 @@ The report also counts the routed wires that cross each bank group, through its 
      - M6
      - Overflow
    * - sender banks
-     - 70 of 489
-     - 90 of 500
-     - 139 of 1,568
+     - 29 of 531
+     - 63 of 500
+     - 164 of 1,568
      - 0
    * - flow-state banks 0 to 3
-     - 231 of 459
-     - 238 of 500
-     - 811 of 1,568
+     - 231 of 429
+     - 255 of 500
+     - 794 of 1,568
      - 0
    * - flow-state banks 4 to 7
-     - 101 of 537
-     - 128 of 500
-     - 651 of 1,568
+     - 111 of 537
+     - 150 of 500
+     - 666 of 1,568
      - 0
    * - class link banks
-     - 107 of 429
-     - 76 of 500
-     - 87 of 1,568
+     - 166 of 495
+     - 113 of 500
+     - 81 of 1,568
      - 0
 
-About 1,280 wires cross flow-state banks 0 to 3, the busiest cut, and M6 carries 811 of them at 52% of its free tracks.
+About 1,280 wires cross flow-state banks 0 to 3, the busiest cut, and M6 carries 794 of them at 51% of its free tracks.
 No cut overflows.
 
 Floorplan check
