@@ -23,7 +23,7 @@ $(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan_swap.tcl flow/settings.
 $(PNR_DIR)/2_pdn.odb: flow/pdn.tcl flow/settings.tcl $(PNR_DIR)/1_floorplan.odb
 	$(PNR_ENV) $(PNR) flow/pdn.tcl 2>&1 | tee $(PNR_DIR)/logs/2_pdn.log
 
-$(PNR_DIR)/3_place.odb: flow/place.tcl flow/settings.tcl $(PNR_DIR)/2_pdn.odb $(PNR_SDC)
+$(PNR_DIR)/3_place.odb: flow/place.tcl flow/settings.tcl $(PNR_DIR)/2_pdn.odb $(wildcard $(dir $(PNR_SDC))*.sdc)
 	$(PNR_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(PNR_DIR)/logs/3_place.log
 
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb ;
