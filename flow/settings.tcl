@@ -90,12 +90,26 @@ set m6_offset 2.700
 set m8_width 1.600
 set m8_pitch 21.600
 # Each M8 strap lies in the middle of a gap between M6 straps, so that
-# no via stack from M6 to M9 has to pass through an M8 strap of the other net
+# no via stack from M6 to M9 has to pass through an M8 strap of the other
+# net.
 set m8_offset [expr {$m6_offset + $m6_width / 2 + $m6_pitch / 4 - $m8_width / 2}]
 set m9_width 0.800
 set m9_pitch 10.800
 set m9_offset 6.000
 set top_via_cut_pitch 0.114
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M1 M2 M5 M6 M8 M9}
+
+# Global route keeps a quarter of each layer for pin access in detailed
+# routing.
+set routing_adjustment 0.25
+
+# Placement
+set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_L
 
 # Static IR drop estimate
 # The SRAM powers are the specification's estimates, and the kit gives M8
@@ -105,16 +119,3 @@ set slow_voltage 0.63
 set input_activity 0.2
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
-
-# Routing layers
-set signal_layers M2-M7
-set clock_layers M4-M7
-set supply_layers {M1 M2 M5 M6 M8 M9}
-
-# Global route keeps a quarter of each layer for pin access in detailed
-# routing
-set routing_adjustment 0.25
-
-# Placement
-set place_density 0.60
-set port_buffer BUFx2_ASAP7_75t_L
