@@ -98,7 +98,7 @@ The macros form a skeleton of 332.6 um, and the host and centre columns take the
      - To (um)
      - Width (um)
    * - host
-     - AXI4-Lite slave, registers and completion queue, next to their west pins
+     - AXI4-Lite slave, next to its west pins
      - 1.08
      - 21.11
      - 20.03
@@ -135,6 +135,9 @@ The host column keeps 20 um, and the centre column is what remains, 438.48 - 20.
 
 The read chain of each flow-state group starts at its outer bank and ends at bank 3 or bank 4, beside the centre.
 The pins of bank 0 and bank 7, the farthest, lie about 80 um from the centre column and 123 um from its middle.
+
+The placer keeps the completion queue and the host registers near the pipeline in the centre, which writes them, so only their registered outputs and the register requests cross to the west.
+In the trial layout the header ingress registers sit on average 19 um below the north edge and 13 um west of the header pins' centre, and the grant unit's registers in the southern half of the centre.
 
 The macro band is centred on the core and starts at y = 12.96 um.
 The band therefore keeps 11.88 um of rows below the macros and 12.00 um above them, for the buses that run along the strip on M2 and M4.
