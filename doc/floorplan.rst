@@ -367,6 +367,9 @@ The report also counts the routed wires that cross each bank group, through its 
 About 1,280 wires cross flow-state banks 0 to 3, the busiest cut, and M6 carries 794 of them at 51% of its free tracks.
 No cut overflows.
 
+The placed netlist ``3_place.v`` was proved equal to the RTL with ``scan_en`` held at 0 and the scan outputs removed.
+The sign-off command's early run on ``3_place.def`` passed its tap rule (41,781 of 41,781 cells within reach of a tap) and its sdc, constrained and exceptions checks.
+
 Floorplan check
 ---------------
 
