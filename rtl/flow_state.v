@@ -118,6 +118,8 @@ module flow_state #(
     reg [6:0]   e3_last_shortfall;
     reg [23:0]  e3_grant_start;
 
+    // The grant unit sees no protocol error, so e4_valid is low for one
+    reg         e4_event;
     reg         e4_near1;
     reg [23:0]  e4_message_length;
     reg         e4_error;
@@ -213,7 +215,7 @@ module flow_state #(
 
     assign hit_e2 = e2_valid & (e2_slot == e1_slot);
     assign hit_e3 = e3_valid & (e3_slot == e1_slot);
-    assign hit_e4 = e4_valid & (e4_slot == e1_slot);
+    assign hit_e4 = e4_event & (e4_slot == e1_slot);
     assign hit_e5 = e5_valid & (e5_slot == e1_slot);
     assign hit_entry = |(entry_match & e1_bank);
     assign read_needed = e1_valid & ~hit_e2 & ~hit_e3 & ~hit_e4 & ~hit_e5 & ~hit_entry;
@@ -488,9 +490,11 @@ module flow_state #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            e4_event <= 1'b0;
             e4_valid <= 1'b0;
         end else begin
-            e4_valid <= e3_valid;
+            e4_event <= e3_valid;
+            e4_valid <= e3_valid & ~error;
         end
     end
 
@@ -564,12 +568,12 @@ module flow_state #(
     assign eligible = open_final & ~e4_error & ((e4_kind == KIND_HEADER) | e4_sender_match);
 
     // Answer the grant unit
-    assign e4_open = e4_valid & open_final;
-    assign e4_opened = e4_valid & e4_opening;
+    assign e4_open = e4_event & open_final;
+    assign e4_opened = e4_event & e4_opening;
     assign e4_key_now = open_final ? key_now : 24'd0;
     assign e4_key_granted = eligible ? key_granted : e4_key_now;
-    assign e4_can_grant = e4_valid & eligible & advance & hold_clear & ~sender_hold;
-    assign e4_refill_ok = e4_valid & (e4_kind == KIND_REFILL) & eligible & (key_now != 24'd0) & (after_grant ? e4_class_high : e4_class_low);
+    assign e4_can_grant = e4_event & eligible & advance & hold_clear & ~sender_hold;
+    assign e4_refill_ok = e4_event & (e4_kind == KIND_REFILL) & eligible & (key_now != 24'd0) & (after_grant ? e4_class_high : e4_class_low);
 
     // Apply the grant
     wire [23:0] grant_final;
@@ -594,7 +598,7 @@ module flow_state #(
     assign live_grant_target = grant_target;
 
     // A refill leaves E4, found or dropped
-    assign refill_done = e4_valid & (e4_kind == KIND_REFILL);
+    assign refill_done = e4_event & (e4_kind == KIND_REFILL);
     assign refill_restart = refill_done & ~e4_refill_ok;
 
     always @(posedge clk) begin
@@ -608,14 +612,14 @@ module flow_state #(
             e5_own_op <= 1'b0;
             e5_evict_valid <= 1'b0;
         end else begin
-            e5_valid <= e4_valid;
-            e5_grant <= e4_valid & e4_grant;
-            e5_complete <= e4_valid & complete;
-            e5_error <= e4_valid & e4_error;
-            e5_duplicate <= e4_valid & e4_nothing_new & (e4_kind == KIND_HEADER) & ~e4_error & ~dropped;
-            e5_dropped <= e4_valid & dropped;
-            e5_own_op <= e4_valid & (e4_op_unlink | e4_op_insert);
-            e5_evict_valid <= e4_valid & e4_evict_valid;
+            e5_valid <= e4_event;
+            e5_grant <= e4_event & e4_grant;
+            e5_complete <= e4_event & complete;
+            e5_error <= e4_event & e4_error;
+            e5_duplicate <= e4_event & e4_nothing_new & (e4_kind == KIND_HEADER) & ~e4_error & ~dropped;
+            e5_dropped <= e4_event & dropped;
+            e5_own_op <= e4_event & (e4_op_unlink | e4_op_insert);
+            e5_evict_valid <= e4_event & e4_evict_valid;
         end
     end
 

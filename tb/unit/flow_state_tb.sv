@@ -469,6 +469,10 @@ module flow_state_tb;
             fail(text);
         end
 
+        if (e4_valid !== !error) begin
+            fail($sformatf("E4 slot %0d: e4_valid %0d with protocol error %0d", ev.slot, e4_valid, error));
+        end
+
         if (sender_hold !== hold) begin
             $sformat(text, "E4 slot %0d sender %0d: hold %0d, expected %0d (outstanding %0d)", ev.slot, ev.sender, sender_hold, hold, outstanding[ev.sender]);
             fail(text);
@@ -596,9 +600,11 @@ module flow_state_tb;
                 fail($sformatf("hold_clear %0d with total %0d a cycle ago", hold_clear, total_history[1]));
             end
 
-            e5_expected = e4_valid;
-            if (e4_valid) begin
+            e5_expected = u_flow.e4_event;
+            if (u_flow.e4_event) begin
                 check_e4();
+            end else if (e4_valid) begin
+                fail("e4_valid without an event in E4");
             end
 
             total_history[1] = total_history[0];
