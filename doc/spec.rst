@@ -299,6 +299,58 @@ Backpressure
 A header is accepted only while the grant skid buffer and the completion queue each have room for every event in accept to E5 (six entries), and while the list queue has room for two operations from every event in flight.
 So a low ``gnt_ready`` or ``cpl_ready``, or a full list queue, holds ``hdr_ready`` low and loses nothing.
 
+Flow-state entry
+~~~~~~~~~~~~~~~~
+
+A flow-state word holds one slot.
+A free slot reads as zero, after the SRAM clear and after its message completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - open
+   * - 10:1
+     - sender
+   * - 34:11
+     - message length
+   * - 58:35
+     - grant offset
+   * - 75:59
+     - receive offset in segments (*r*)
+   * - 107:76
+     - reorder bitmap
+   * - 127:108
+     - 0
+
+Every event writes its slot's word back at E5, also when nothing changed, so that the write entry holds it for a younger event whose read was skipped.
+When the event in E1 takes its data from a write entry and E5 writes the same bank at another index, the E5 write goes straight into the SRAM and the entry keeps its word until E2 has taken it.
+
+A header that opens a message sets the grant offset to the allowance and counts the allowance as outstanding, even when its own packet ends beyond it.
+The packet is then a window drop, and the message stays open.
+
+The event in E4 may change the grant offset while the next event of the slot is in E3.
+E3 therefore works out the window drop, the present key and whether a grant advances both with and without that grant, and E4 chooses with the grant bit of the event ahead, which is then in E5.
+
+``e4_key_granted`` equals ``e4_key_now`` for an event that cannot grant: a closed message, or an internal event whose sender is not the slot's.
+A refill is confirmed (``e4_refill_ok``) when the slot is open under the refill's sender, its present key is above zero and the class of that key is the refill's class.
+Whether the message is pending rather than active is left to the grant unit, which looks it up in the set.
+
+Sender entry
+~~~~~~~~~~~~
+
+A sender word holds the sender's outstanding bytes in bits 23:0, and bits 63:24 are 0.
+No message has more than 4,096 bytes granted and not yet received, so a sender's outstanding bytes, and the total, are at most 2,048 times 4,096 bytes and fit in 24 bits.
+
+The ``SENDER_CAP`` test of an event compares the sender's outstanding bytes as the older events left them, before this event's own allowance, accepted bytes and grant.
+E3 keeps both values that the event in E4 can leave (with and without its grant) and their cap tests, and E4 chooses in the same way as for the grant offset.
+
+The total is a register that adds each E4 event's allowance and grant and subtracts its accepted bytes.
+The estimate and the over-limit flag are registered from the total one cycle later, and the hold-back in E4 uses that flag.
+``DELAY_ESTIMATE`` saturates at 65,535 ns, which a total above about 6.5 MB reaches, while the flag compares the full estimate with ``DELAY_LIMIT``.
+
 Size-class lists
 ----------------
 
