@@ -199,9 +199,8 @@ While ``hold_clear`` is high and an entry is held, ``regrant_valid`` is high wit
 Because ``hold_clear`` does not cover ``SENDER_CAP``, a regrant may find its sender still at the cap, and its entry is then marked again.
 Such regrants repeat, within the share of cycles that internal events may take.
 
-The grant unit does not see ``refill_take``.
-It keeps ``refill_need`` high while the set has a free entry, and lowers it for the cycle after each ``refill_done``.
-After ``refill_take`` the list engine therefore holds its next offer until it sees ``refill_need`` low, so that one refill is in flight at a time.
+The grant unit keeps ``refill_need`` high while the set has a free entry and no refill is in flight.
+A refill is in flight from its ``refill_take`` until its ``refill_done``, so one refill at most is in flight at a time.
 ``set_changed`` is a register output, high in the first cycle in which an entry that came or went shows on ``active_valid`` and ``active_sender``.
 A member that only changes its key does not raise it.
 
@@ -599,6 +598,10 @@ The pipeline registers these answers into E5, forms the grant and the list opera
      - 1
      - to grant
      - a refill event left E4 (found or dropped)
+   * - ``refill_take``
+     - 1
+     - to grant
+     - a refill event was accepted into E1; ``refill_need`` stays low from then until ``refill_done``
    * - ``regrant_valid``, ``regrant_slot``, ``regrant_sender``
      - 1, 11, 10
      - from grant

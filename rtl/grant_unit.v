@@ -35,6 +35,7 @@ module grant_unit (
     // Refill and regrant
     output wire         refill_need,
     input  wire         refill_done,
+    input  wire         refill_take,
     output wire         regrant_valid,
     output wire [10:0]  regrant_slot,
     output wire [9:0]   regrant_sender,
@@ -60,7 +61,7 @@ module grant_unit (
     reg  [79:0]  sender_q;
     reg  [7:0]   held_q;
     reg          set_changed_q;
-    reg          refill_done_q;
+    reg          refill_in_flight_q;
 
     // Pick the ranking key
     wire [23:0] rank_key;
@@ -294,16 +295,20 @@ module grant_unit (
     always @(posedge clk) begin
         if (!rst_n) begin
             set_changed_q <= 1'b0;
-            refill_done_q <= 1'b0;
+            refill_in_flight_q <= 1'b0;
         end else begin
             set_changed_q <= leave | enter;
-            refill_done_q <= refill_done;
+
+            if (refill_take) begin
+                refill_in_flight_q <= 1'b1;
+            end else if (refill_done) begin
+                refill_in_flight_q <= 1'b0;
+            end
         end
     end
 
-    // Lower the refill request for one cycle after each refill, because
-    // this unit never sees the refill being taken.
-    assign refill_need = ~valid_q[7] & ~refill_done_q;
+    // Keep one refill in flight
+    assign refill_need = ~valid_q[7] & ~refill_in_flight_q;
 
     // Report the set
     reg [3:0] count;

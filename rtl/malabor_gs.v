@@ -322,6 +322,7 @@ module malabor_gs #(
         .gnt_free        (gnt_free),
         .refill_need     (refill_need),
         .refill_done     (refill_done),
+        .refill_take     (refill_take),
         .regrant_valid   (regrant_valid),
         .regrant_slot    (regrant_slot),
         .regrant_sender  (regrant_sender),

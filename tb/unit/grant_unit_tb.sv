@@ -40,6 +40,7 @@ module grant_unit_tb;
     logic [3:0]  gnt_free;
     logic        refill_need;
     logic        refill_done = 1'b0;
+    logic        refill_take = 1'b0;
     logic        regrant_valid;
     logic [10:0] regrant_slot;
     logic [9:0]  regrant_sender;
@@ -82,6 +83,7 @@ module grant_unit_tb;
         .gnt_free        (gnt_free),
         .refill_need     (refill_need),
         .refill_done     (refill_done),
+        .refill_take     (refill_take),
         .regrant_valid   (regrant_valid),
         .regrant_slot    (regrant_slot),
         .regrant_sender  (regrant_sender),
@@ -130,7 +132,7 @@ module grant_unit_tb;
     int unsigned m_sender [8];
     bit          m_held [8];
     bit          m_changed;
-    bit          m_done;
+    bit          m_in_flight;
 
     task automatic model_clear();
         for (int i = 0; i < 8; i++) begin
@@ -138,7 +140,7 @@ module grant_unit_tb;
             m_held[i] = 1'b0;
         end
         m_changed = 1'b0;
-        m_done = 1'b0;
+        m_in_flight = 1'b0;
     endtask
 
     task automatic model_remove(input int at);
@@ -354,7 +356,7 @@ module grant_unit_tb;
             if (regrant_sender !== 10'(m_sender[regrant_at])) fail($sformatf("regrant_sender %0d, expected %0d", regrant_sender, m_sender[regrant_at]));
         end
 
-        if (refill_need !== (!full && !m_done)) fail($sformatf("refill_need %0b", refill_need));
+        if (refill_need !== (!full && !m_in_flight)) fail($sformatf("refill_need %0b", refill_need));
     endtask
 
     // Compare the array after each edge
@@ -561,6 +563,7 @@ module grant_unit_tb;
         e5_grant_valid = 1'b0;
         regrant_take = 1'b0;
         refill_done = 1'b0;
+        refill_take = 1'b0;
         repeat (8) begin
             @(posedge clk);
             #1;
@@ -611,7 +614,11 @@ module grant_unit_tb;
                 #1;
             end
 
-            m_done = refill_done;
+            if (refill_take) begin
+                m_in_flight = 1'b1;
+            end else if (refill_done) begin
+                m_in_flight = 1'b0;
+            end
             check_state();
 
             // Pass the last grant to E5
@@ -625,6 +632,7 @@ module grant_unit_tb;
             // Offer an event when the buffer has room
             e4_valid = 1'b0;
             refill_done = 1'b0;
+            refill_take = 1'b0;
             if (gnt_free >= 4'd2) begin
                 if (refill_state == 1 && refill_due <= cycle) begin
                     drive_event(refill_slot, 2'd1);
@@ -654,8 +662,9 @@ module grant_unit_tb;
                     refill_slot = pick;
                     refill_due = cycle + $urandom_range(6, 3);
                     refill_state = 1;
+                    refill_take = 1'b1;
                 end
-            end else if (refill_state == 2 && !refill_need) begin
+            end else if (refill_state == 2) begin
                 refill_state = 0;
             end
 
