@@ -12,11 +12,12 @@ KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIB := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(KIT_LIB)/$(macro).lib)
 
 RTL_FILES := $(sort $(wildcard rtl/*.v))
+SDC_FILES := $(wildcard constraints/*.sdc)
 
+# Separators for lists in job files
 comma := ,
 empty :=
 space := $(empty) $(empty)
-SDC_FILES := $(wildcard constraints/*.sdc)
 
 # Synthesis
 
