@@ -1,0 +1,1076 @@
+// Grant scheduler reference model
+
+package gs_model_pkg;
+
+  localparam int SLOTS = 2048;
+  localparam int SENDERS = 1024;
+  localparam int SET_SIZE = 8;
+  localparam int SEGMENT = 128;
+  localparam int WINDOW_MAX = 4096;
+  localparam int LENGTH_MAX = 16777215;
+  localparam int OPENING_MARGIN = 32;
+
+  // Register addresses
+  localparam int REG_ID = 'h000;
+  localparam int REG_CONTROL = 'h004;
+  localparam int REG_STATUS = 'h008;
+  localparam int REG_UNSCHED_BYTES = 'h00C;
+  localparam int REG_GRANT_WINDOW = 'h010;
+  localparam int REG_SENDER_CAP = 'h014;
+  localparam int REG_DELAY_LIMIT = 'h018;
+  localparam int REG_TOTAL_OUTSTANDING = 'h01C;
+  localparam int REG_DELAY_ESTIMATE = 'h020;
+  localparam int REG_HEADERS = 'h040;
+  localparam int REG_GRANTS = 'h044;
+  localparam int REG_COMPLETIONS = 'h048;
+  localparam int REG_DUPLICATES = 'h04C;
+  localparam int REG_WINDOW_DROPS = 'h050;
+  localparam int REG_PROTOCOL_ERRORS = 'h054;
+  localparam int REG_STALL_CYCLES = 'h058;
+  localparam int REG_INTERNAL_EVENTS = 'h05C;
+
+  localparam bit [31:0] ID_VALUE = 32'h4D475301;
+
+  // Event kinds at E4
+  localparam int KIND_HEADER = 0;
+  localparam int KIND_REFILL = 1;
+  localparam int KIND_REGRANT = 2;
+
+  // Outcomes of a header event
+  localparam int OUTCOME_ACCEPTED = 0;
+  localparam int OUTCOME_DUPLICATE = 1;
+  localparam int OUTCOME_WINDOW_DROP = 2;
+  localparam int OUTCOME_PROTOCOL_ERROR = 3;
+  localparam int OUTCOME_UNCERTAIN = 4;
+
+  typedef struct {
+    int slot;
+    int sender;
+    int offset;
+    int length;
+    int message_length;
+    int flags;
+    bit [34:0] reserved;
+  } header_t;
+
+  typedef struct {
+    int slot;
+    int sender;
+    int offset;
+    int level;
+    int message_length;
+    int upper;
+    longint cycle;
+  } grant_t;
+
+  typedef struct {
+    int slot;
+    int sender;
+    int message_length;
+    int status;
+    int upper;
+  } completion_t;
+
+  typedef struct {
+    int outcome;
+    int slot;
+    int accepted;
+    bit opened;
+    bit completed;
+  } header_result_t;
+
+  // Pack a header event
+  function automatic logic [127:0] header_pack(header_t h);
+    logic [127:0] data;
+    data = '0;
+    data[10:0] = h.slot[10:0];
+    data[20:11] = h.sender[9:0];
+    data[44:21] = h.offset[23:0];
+    data[60:45] = h.length[15:0];
+    data[84:61] = h.message_length[23:0];
+    data[92:85] = h.flags[7:0];
+    data[127:93] = h.reserved;
+    return data;
+  endfunction
+
+  // Unpack a header event
+  function automatic header_t header_unpack(logic [127:0] data);
+    header_t h;
+    h.slot = int'(data[10:0]);
+    h.sender = int'(data[20:11]);
+    h.offset = int'(data[44:21]);
+    h.length = int'(data[60:45]);
+    h.message_length = int'(data[84:61]);
+    h.flags = int'(data[92:85]);
+    h.reserved = data[127:93];
+    return h;
+  endfunction
+
+  // Unpack a grant
+  function automatic grant_t grant_unpack(logic [95:0] data);
+    grant_t g;
+    g.slot = int'(data[10:0]);
+    g.sender = int'(data[20:11]);
+    g.offset = int'(data[44:21]);
+    g.level = int'(data[47:45]);
+    g.message_length = int'(data[71:48]);
+    g.upper = int'(data[95:72]);
+    g.cycle = 0;
+    return g;
+  endfunction
+
+  // Pack a grant
+  function automatic logic [95:0] grant_pack(grant_t g);
+    logic [95:0] data;
+    data = '0;
+    data[10:0] = g.slot[10:0];
+    data[20:11] = g.sender[9:0];
+    data[44:21] = g.offset[23:0];
+    data[47:45] = g.level[2:0];
+    data[71:48] = g.message_length[23:0];
+    return data;
+  endfunction
+
+  // Unpack a completion
+  function automatic completion_t completion_unpack(logic [63:0] data);
+    completion_t c;
+    c.slot = int'(data[10:0]);
+    c.sender = int'(data[20:11]);
+    c.message_length = int'(data[44:21]);
+    c.status = int'(data[48:45]);
+    c.upper = int'(data[63:49]);
+    return c;
+  endfunction
+
+  // Pack a completion
+  function automatic logic [63:0] completion_pack(completion_t c);
+    logic [63:0] data;
+    data = '0;
+    data[10:0] = c.slot[10:0];
+    data[20:11] = c.sender[9:0];
+    data[44:21] = c.message_length[23:0];
+    data[48:45] = c.status[3:0];
+    return data;
+  endfunction
+
+  function automatic string grant_text(grant_t g);
+    return $sformatf("slot %0d sender %0d offset %0d level %0d length %0d", g.slot, g.sender, g.offset,
+                     g.level, g.message_length);
+  endfunction
+
+  function automatic string completion_text(completion_t c);
+    return $sformatf("slot %0d sender %0d length %0d status %0d", c.slot, c.sender, c.message_length, c.status);
+  endfunction
+
+  // Size class of a key
+  function automatic int class_of(int key, int classes);
+    int exponent;
+    int mantissa_bits;
+    int mantissa;
+    exponent = 0;
+    for (int i = 0; i < 24; i++) begin
+      if (key[i]) begin
+        exponent = i;
+      end
+    end
+    mantissa_bits = (classes == 128) ? 2 : (classes == 64) ? 1 : 0;
+    if (exponent >= mantissa_bits) begin
+      mantissa = (key >> (exponent - mantissa_bits)) & ((1 << mantissa_bits) - 1);
+    end else begin
+      mantissa = (key << (mantissa_bits - exponent)) & ((1 << mantissa_bits) - 1);
+    end
+    return (exponent << mantissa_bits) | mantissa;
+  endfunction
+
+  function automatic int min_int(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic int max_int(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Queuing-delay estimate in ns
+  function automatic longint delay_of(longint total);
+    return (total * 41) >>> 12;
+  endfunction
+
+  class gs_model;
+
+    // Configuration
+    bit grant_enable;
+    int unsched_bytes;
+    int grant_window;
+    int sender_cap;
+    int delay_limit;
+
+    // Loosest configuration since the last quiet point
+    bit enable_bound;
+    int cap_bound;
+    int limit_bound;
+    int window_bound;
+
+    // Message state by slot
+    bit open[SLOTS];
+    int sender_of[SLOTS];
+    int length_of[SLOTS];
+    int grant_of[SLOTS];
+    int recv_of[SLOTS];
+    bit [31:0] bitmap_of[SLOTS];
+    int history_recv[SLOTS][$];
+    int history_window[SLOTS][$];
+    bit open_slots[int];
+
+    // Outstanding bytes
+    longint outstanding[SENDERS];
+    longint total;
+
+    // Counters
+    longint headers;
+    longint grants;
+    longint completions;
+    longint duplicates;
+    longint window_drops;
+    longint protocol_errors;
+
+    completion_t completion_expect[$];
+
+    // Recent openings, whose unscheduled bytes a grant may not have seen yet
+    longint header_index;
+    longint opening_index[$];
+    int opening_sender[$];
+    int opening_bytes[$];
+
+    // Exact prediction of the active set and the class lists
+    bit strict;
+    int entry_count;
+    int entry_slot[SET_SIZE];
+    int entry_sender[SET_SIZE];
+    int entry_key[SET_SIZE];
+    bit entry_held[SET_SIZE];
+    bit pending[SLOTS];
+    longint pending_order[SLOTS];
+    longint pending_counter;
+    grant_t grant_expect[$];
+    string ambiguity[$];
+    longint last_event_total;
+    int refills;
+    int regrants;
+
+    function new();
+      reset_core();
+    endfunction
+
+    // Clear everything that a core reset clears
+    function void reset_core();
+      grant_enable = 1;
+      unsched_bytes = 4096;
+      grant_window = 4096;
+      sender_cap = 65536;
+      delay_limit = 5000;
+      for (int i = 0; i < SLOTS; i++) begin
+        open[i] = 0;
+        sender_of[i] = 0;
+        length_of[i] = 0;
+        grant_of[i] = 0;
+        recv_of[i] = 0;
+        bitmap_of[i] = 0;
+        history_recv[i].delete();
+        history_window[i].delete();
+        pending[i] = 0;
+        pending_order[i] = 0;
+      end
+      open_slots.delete();
+      header_index = 0;
+      opening_index.delete();
+      opening_sender.delete();
+      opening_bytes.delete();
+      for (int i = 0; i < SENDERS; i++) begin
+        outstanding[i] = 0;
+      end
+      total = 0;
+      last_event_total = 0;
+      clear_counters();
+      completion_expect.delete();
+      grant_expect.delete();
+      ambiguity.delete();
+      entry_count = 0;
+      for (int i = 0; i < SET_SIZE; i++) begin
+        entry_slot[i] = 0;
+        entry_sender[i] = 0;
+        entry_key[i] = 0;
+        entry_held[i] = 0;
+      end
+      pending_counter = 0;
+      refills = 0;
+      regrants = 0;
+      settle_config();
+    endfunction
+
+    function void clear_counters();
+      headers = 0;
+      grants = 0;
+      completions = 0;
+      duplicates = 0;
+      window_drops = 0;
+      protocol_errors = 0;
+    endfunction
+
+    // Forget older configuration once no decision can still use it
+    function void settle_config();
+      enable_bound = grant_enable;
+      cap_bound = sender_cap;
+      limit_bound = delay_limit;
+      window_bound = grant_window;
+    endfunction
+
+    function int open_count();
+      return open_slots.num();
+    endfunction
+
+    // Register write after an OKAY response
+    function void write_register(int address, bit [31:0] data, bit [3:0] strobe);
+      bit [31:0] value;
+      int word;
+      word = address & 'hFFC;
+      value = read_config(word);
+      for (int i = 0; i < 4; i++) begin
+        if (strobe[i]) begin
+          value[8*i +: 8] = data[8*i +: 8];
+        end
+      end
+      case (word)
+        REG_CONTROL: begin
+          grant_enable = value[0];
+          enable_bound = enable_bound | grant_enable;
+        end
+        REG_UNSCHED_BYTES: begin
+          unsched_bytes = clamp_window(int'(value[12:0]));
+        end
+        REG_GRANT_WINDOW: begin
+          grant_window = clamp_window(int'(value[12:0]));
+          window_bound = max_int(window_bound, grant_window);
+          foreach (open_slots[slot]) begin
+            history_recv[slot].push_back(recv_of[slot]);
+            history_window[slot].push_back(grant_window);
+          end
+        end
+        REG_SENDER_CAP: begin
+          if (grant_enable && regrant_choice() >= 0) begin
+            note_ambiguity("sender cap written while grants are enabled and an entry is held");
+          end
+          sender_cap = int'(value[23:0]);
+          cap_bound = max_int(cap_bound, sender_cap);
+        end
+        REG_DELAY_LIMIT: begin
+          delay_limit = int'(value[15:0]);
+          limit_bound = max_int(limit_bound, delay_limit);
+        end
+        REG_HEADERS: headers = 0;
+        REG_GRANTS: grants = 0;
+        REG_COMPLETIONS: completions = 0;
+        REG_DUPLICATES: duplicates = 0;
+        REG_WINDOW_DROPS: window_drops = 0;
+        REG_PROTOCOL_ERRORS: protocol_errors = 0;
+        default: ;
+      endcase
+    endfunction
+
+    function int clamp_window(int value);
+      if (value > WINDOW_MAX) begin
+        return WINDOW_MAX;
+      end
+      if (value < SEGMENT) begin
+        return SEGMENT;
+      end
+      return value;
+    endfunction
+
+    function bit [31:0] read_config(int word);
+      case (word)
+        REG_ID: return ID_VALUE;
+        REG_CONTROL: return {31'd0, grant_enable};
+        REG_UNSCHED_BYTES: return unsched_bytes;
+        REG_GRANT_WINDOW: return grant_window;
+        REG_SENDER_CAP: return sender_cap;
+        REG_DELAY_LIMIT: return delay_limit;
+        default: return 0;
+      endcase
+    endfunction
+
+    // Expected read value; exact is 0 where the model does not know it
+    function bit [31:0] read_expect(int address, output bit exact);
+      int word;
+      word = address & 'hFFC;
+      exact = 1;
+      case (word)
+        REG_ID, REG_CONTROL, REG_UNSCHED_BYTES, REG_GRANT_WINDOW, REG_SENDER_CAP, REG_DELAY_LIMIT:
+          return read_config(word);
+        REG_STATUS: begin
+          exact = strict;
+          return {20'd0, entry_count[3:0], 7'd0, 1'b1};
+        end
+        REG_TOTAL_OUTSTANDING: return total[31:0];
+        REG_DELAY_ESTIMATE: begin
+          exact = (delay_of(total) < 65536);
+          return delay_of(total);
+        end
+        REG_HEADERS: return headers;
+        REG_GRANTS: return grants;
+        REG_COMPLETIONS: return completions;
+        REG_DUPLICATES: return duplicates;
+        REG_WINDOW_DROPS: return window_drops;
+        REG_PROTOCOL_ERRORS: return protocol_errors;
+        REG_STALL_CYCLES, REG_INTERNAL_EVENTS: begin
+          exact = 0;
+          return 0;
+        end
+        default: return 0;
+      endcase
+    endfunction
+
+    function void note_ambiguity(string text);
+      if (strict) begin
+        ambiguity.push_back(text);
+      end
+    endfunction
+
+    // Receive update of one header event
+    function header_result_t header(logic [127:0] data, longint cycle);
+      header_t h;
+      header_result_t result;
+      int end_byte;
+      bit error;
+      int grant_low;
+      int grant_high;
+      int first_segment;
+      int last_segment;
+      int base;
+      bit [32:0] seen;
+      int accepted;
+      int segment_bytes;
+
+      h = header_unpack(data);
+      headers++;
+      header_index++;
+      result.outcome = OUTCOME_ACCEPTED;
+      result.slot = h.slot;
+      result.accepted = 0;
+      result.opened = 0;
+      result.completed = 0;
+      end_byte = h.offset + h.length;
+
+      // Check the protocol
+      error = 0;
+      if (h.message_length == 0 || h.length == 0) begin
+        error = 1;
+      end else if (h.offset % SEGMENT != 0) begin
+        error = 1;
+      end else if (end_byte > h.message_length) begin
+        error = 1;
+      end else if (h.length % SEGMENT != 0 && end_byte != h.message_length) begin
+        error = 1;
+      end else if (open[h.slot] && (sender_of[h.slot] != h.sender || length_of[h.slot] != h.message_length)) begin
+        error = 1;
+      end
+      if (error) begin
+        protocol_errors++;
+        completion_expect.push_back('{h.slot, h.sender, h.message_length, 2, 0});
+        check_inert(h.slot, "protocol error");
+        result.outcome = OUTCOME_PROTOCOL_ERROR;
+        return result;
+      end
+
+      // Open a free slot
+      if (!open[h.slot]) begin
+        open_message(h);
+        result.opened = 1;
+      end
+
+      // Drop a packet beyond the grant offset
+      grant_low = grant_of[h.slot];
+      grant_high = grant_of[h.slot];
+      if (!strict) begin
+        grant_high = max_int(grant_high, min_int(length_of[h.slot], recv_of[h.slot] + window_bound));
+      end
+      if (end_byte > grant_high) begin
+        window_drops++;
+        if (result.opened) begin
+          note_ambiguity("opening packet beyond the unscheduled bytes");
+        end
+        check_inert(h.slot, "window drop");
+        result.outcome = OUTCOME_WINDOW_DROP;
+        return result;
+      end
+      if (end_byte > grant_low) begin
+        result.outcome = OUTCOME_UNCERTAIN;
+        return result;
+      end
+
+      // Take the new segments
+      base = recv_of[h.slot] / SEGMENT;
+      seen = {bitmap_of[h.slot], 1'b0};
+      first_segment = h.offset / SEGMENT;
+      last_segment = (end_byte - 1) / SEGMENT;
+      accepted = 0;
+      for (int segment = first_segment; segment <= last_segment; segment++) begin
+        if (segment >= base && segment - base <= 32) begin
+          if (!seen[segment - base]) begin
+            seen[segment - base] = 1;
+            segment_bytes = min_int(SEGMENT, h.message_length - segment * SEGMENT);
+            accepted += segment_bytes;
+          end
+        end
+      end
+      if (accepted == 0) begin
+        duplicates++;
+        check_inert(h.slot, "duplicate");
+        result.outcome = OUTCOME_DUPLICATE;
+        return result;
+      end
+
+      // Advance the receive offset
+      while (seen[0] && base * SEGMENT < h.message_length) begin
+        seen = seen >> 1;
+        base++;
+      end
+      recv_of[h.slot] = min_int(base * SEGMENT, h.message_length);
+      bitmap_of[h.slot] = seen[32:1];
+      outstanding[h.sender] -= accepted;
+      last_event_total = total;
+      total -= accepted;
+      result.accepted = accepted;
+
+      // Complete the message
+      if (recv_of[h.slot] == h.message_length) begin
+        if (pending[h.slot] || find_entry(h.slot) >= 0) begin
+          note_ambiguity($sformatf("slot %0d completed while still active or pending", h.slot));
+        end
+        completion_expect.push_back('{h.slot, h.sender, h.message_length, 0, 0});
+        close_message(h.slot);
+        result.completed = 1;
+        return result;
+      end
+      history_recv[h.slot].push_back(recv_of[h.slot]);
+      history_window[h.slot].push_back(grant_window);
+
+      // Offer the message to the grant unit
+      if (strict && capped_held(h.sender, h.slot)) begin
+        note_ambiguity($sformatf("sender %0d changes while its held entry waits at the cap", h.sender));
+      end
+      if (strict) begin
+        candidate(h.slot, KIND_HEADER, accepted, result.opened, cycle);
+      end
+      return result;
+    endfunction
+
+    function void open_message(header_t h);
+      open[h.slot] = 1;
+      open_slots[h.slot] = 1;
+      sender_of[h.slot] = h.sender;
+      length_of[h.slot] = h.message_length;
+      grant_of[h.slot] = min_int(h.message_length, unsched_bytes);
+      recv_of[h.slot] = 0;
+      bitmap_of[h.slot] = 0;
+      history_recv[h.slot].delete();
+      history_window[h.slot].delete();
+      outstanding[h.sender] += grant_of[h.slot];
+      total += grant_of[h.slot];
+      opening_index.push_back(header_index);
+      opening_sender.push_back(h.sender);
+      opening_bytes.push_back(grant_of[h.slot]);
+      while (opening_index.size() > 0 && opening_index[0] < header_index - 256) begin
+        void'(opening_index.pop_front());
+        void'(opening_sender.pop_front());
+        void'(opening_bytes.pop_front());
+      end
+    endfunction
+
+    function void close_message(int slot);
+      open[slot] = 0;
+      open_slots.delete(slot);
+      history_recv[slot].delete();
+      history_window[slot].delete();
+    endfunction
+
+    // Grant seen on the link; returns an error text or ""
+    // The grant was first valid when first_index headers had been taken. The
+    // grant unit may have decided it before up to OPENING_MARGIN of those, so
+    // their unscheduled bytes are left out of the hold-back checks.
+    function string grant_seen(logic [95:0] data, longint first_index, output grant_t expected,
+                               output bit had_expected);
+      grant_t g;
+      grant_t want;
+      int slot;
+      string text;
+
+      g = grant_unpack(data);
+      slot = g.slot;
+      grants++;
+      had_expected = 0;
+      expected = g;
+      if (g.upper != 0) begin
+        return $sformatf("grant bits 95:72 are %0h", g.upper);
+      end
+
+      // Compare with the predicted grant
+      if (strict) begin
+        if (grant_expect.size() == 0) begin
+          return $sformatf("unexpected grant (%s)", grant_text(g));
+        end
+        want = grant_expect.pop_front();
+        expected = want;
+        had_expected = 1;
+        if (want.slot != g.slot || want.sender != g.sender || want.offset != g.offset || want.level != g.level ||
+            want.message_length != g.message_length) begin
+          return $sformatf("grant (%s), expected (%s)", grant_text(g), grant_text(want));
+        end
+        return "";
+      end
+
+      // Check the grant against the message
+      if (!open[slot]) begin
+        return $sformatf("grant for slot %0d, which has no open message (%s)", slot, grant_text(g));
+      end
+      text = grant_check(g, first_index);
+      take_grant(g);
+      return text;
+    endfunction
+
+    // Checks of a grant against the model's view; returns an error text or ""
+    function string grant_check(grant_t g, longint first_index);
+      int slot;
+      int found;
+      int key;
+      int ahead;
+      bit sender_counted[int];
+      longint sender_recent;
+      longint total_recent;
+      slot = g.slot;
+      sender_recent = 0;
+      total_recent = 0;
+      foreach (opening_index[i]) begin
+        if (opening_index[i] > first_index - OPENING_MARGIN) begin
+          total_recent += opening_bytes[i];
+          if (opening_sender[i] == g.sender) begin
+            sender_recent += opening_bytes[i];
+          end
+        end
+      end
+      if (g.sender != sender_of[slot] || g.message_length != length_of[slot]) begin
+        return $sformatf("grant (%s) for the message of sender %0d length %0d", grant_text(g), sender_of[slot],
+                         length_of[slot]);
+      end
+      if (g.offset <= grant_of[slot]) begin
+        return $sformatf("grant offset does not advance from %0d (%s)", grant_of[slot], grant_text(g));
+      end
+      if (g.offset > length_of[slot]) begin
+        return $sformatf("grant beyond the message length (%s)", grant_text(g));
+      end
+
+      // Match the offset to a receive offset plus the window
+      found = -1;
+      foreach (history_recv[slot][i]) begin
+        if (found < 0 && min_int(length_of[slot], history_recv[slot][i] + history_window[slot][i]) == g.offset) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        return $sformatf("grant offset is no receive offset plus window, receive offset now %0d (%s)",
+                         recv_of[slot], grant_text(g));
+      end
+      for (int i = 0; i < found; i++) begin
+        void'(history_recv[slot].pop_front());
+        void'(history_window[slot].pop_front());
+      end
+
+      // Check the hold-back conditions
+      if (!enable_bound) begin
+        return $sformatf("grant while grants are disabled (%s)", grant_text(g));
+      end
+      if (outstanding[g.sender] - sender_recent >= cap_bound) begin
+        return $sformatf("grant with sender %0d at %0d outstanding bytes or more, cap %0d (%s)", g.sender,
+                         outstanding[g.sender] - sender_recent, cap_bound, grant_text(g));
+      end
+      if (delay_of(total - total_recent) > limit_bound) begin
+        return $sformatf("grant with delay estimate %0d ns or more, limit %0d (%s)", delay_of(total - total_recent),
+                         limit_bound, grant_text(g));
+      end
+
+      // Check the rank against the keys of other senders
+      key = length_of[slot] - g.offset;
+      ahead = 0;
+      foreach (open_slots[other]) begin
+        if (sender_of[other] != g.sender && !sender_counted.exists(sender_of[other])) begin
+          if (length_of[other] - grant_of[other] > 0 && length_of[other] - grant_of[other] <= key) begin
+            sender_counted[sender_of[other]] = 1;
+            ahead++;
+          end
+        end
+      end
+      if (g.level > ahead) begin
+        return $sformatf("level %0d with only %0d other senders at keys up to %0d (%s)", g.level, ahead, key,
+                         grant_text(g));
+      end
+
+      return "";
+    endfunction
+
+    // Take a grant seen on the link
+    function void take_grant(grant_t g);
+      longint delta;
+      if (g.offset <= grant_of[g.slot]) begin
+        return;
+      end
+      delta = g.offset - grant_of[g.slot];
+      grant_of[g.slot] = g.offset;
+      outstanding[g.sender] += delta;
+      total += delta;
+    endfunction
+
+    // Completion seen on the link; returns an error text or ""
+    function string completion_seen(logic [63:0] data);
+      completion_t c;
+      completion_t want;
+      c = completion_unpack(data);
+      completions++;
+      if (completion_expect.size() == 0) begin
+        return $sformatf("unexpected completion (%s)", completion_text(c));
+      end
+      want = completion_expect.pop_front();
+      if (c.slot != want.slot || c.sender != want.sender || c.message_length != want.message_length ||
+          c.status != want.status || c.upper != 0) begin
+        return $sformatf("completion (%s) bits 63:49 %0h, expected (%s)", completion_text(c), c.upper,
+                         completion_text(want));
+      end
+      return "";
+    endfunction
+
+    // Active set
+
+    function int find_entry(int slot);
+      for (int i = 0; i < entry_count; i++) begin
+        if (entry_slot[i] == slot) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    function int find_sender(int sender);
+      for (int i = 0; i < entry_count; i++) begin
+        if (entry_sender[i] == sender) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    function void remove_entry(int index);
+      for (int i = index; i < entry_count - 1; i++) begin
+        entry_slot[i] = entry_slot[i + 1];
+        entry_sender[i] = entry_sender[i + 1];
+        entry_key[i] = entry_key[i + 1];
+        entry_held[i] = entry_held[i + 1];
+      end
+      entry_count--;
+    endfunction
+
+    // Place of a key behind every entry of an equal or smaller key
+    function int place_of(int key);
+      int place;
+      place = 0;
+      for (int i = 0; i < entry_count; i++) begin
+        if (entry_key[i] <= key) begin
+          place++;
+        end
+        if (entry_key[i] == key) begin
+          note_ambiguity($sformatf("equal keys %0d in the active set", key));
+        end
+      end
+      return place;
+    endfunction
+
+    function void insert_entry(int place, int slot, int key, bit held);
+      for (int i = entry_count; i > place; i--) begin
+        entry_slot[i] = entry_slot[i - 1];
+        entry_sender[i] = entry_sender[i - 1];
+        entry_key[i] = entry_key[i - 1];
+        entry_held[i] = entry_held[i - 1];
+      end
+      entry_slot[place] = slot;
+      entry_sender[place] = sender_of[slot];
+      entry_key[place] = key;
+      entry_held[place] = held;
+      entry_count++;
+    endfunction
+
+    function void make_pending(int slot);
+      pending[slot] = 1;
+      pending_counter++;
+      pending_order[slot] = pending_counter;
+    endfunction
+
+    // Hold-back decision, noting where the specification leaves it open
+    function bit hold_of(int slot, int accepted);
+      bit cap_after;
+      bit cap_before;
+      bit delay_now;
+      bit delay_before;
+      longint held_out;
+      cap_after = outstanding[sender_of[slot]] >= sender_cap;
+      held_out = outstanding[sender_of[slot]] + accepted;
+      cap_before = held_out >= sender_cap;
+      if (cap_after != cap_before) begin
+        note_ambiguity($sformatf("sender cap decision depends on when slot %0d's bytes are subtracted", slot));
+      end
+      delay_now = delay_of(total + accepted) > delay_limit;
+      delay_before = delay_of(last_event_total) > delay_limit;
+      if (delay_now != delay_before || delay_now != (delay_of(total) > delay_limit)) begin
+        note_ambiguity("delay limit decision depends on the cycle of the estimate");
+      end
+      return !grant_enable || cap_after || delay_now;
+    endfunction
+
+    // Issue a predicted grant
+    function void issue_grant(int slot, int offset, int rank, longint cycle);
+      grant_t g;
+      longint delta;
+      delta = offset - grant_of[slot];
+      grant_of[slot] = offset;
+      outstanding[sender_of[slot]] += delta;
+      total += delta;
+      g.slot = slot;
+      g.sender = sender_of[slot];
+      g.offset = offset;
+      g.level = rank;
+      g.message_length = length_of[slot];
+      g.upper = 0;
+      g.cycle = cycle;
+      grant_expect.push_back(g);
+    endfunction
+
+    // Stage E4 of an event of an open message
+    function void candidate(int slot, int kind, int accepted, bit opened, longint cycle);
+      int length;
+      int key_now;
+      int new_offset;
+      bit advance;
+      bit held;
+      bit can_grant;
+      int ranking_key;
+      int index;
+      int same_sender;
+      bit enter;
+      int evict;
+      int place;
+      int evicted_slot;
+      bit was_held;
+
+      length = length_of[slot];
+      key_now = length - grant_of[slot];
+      new_offset = min_int(length, recv_of[slot] + grant_window);
+      advance = new_offset > grant_of[slot];
+      held = advance ? hold_of(slot, accepted) : 0;
+      can_grant = advance && !held;
+      ranking_key = can_grant ? length - new_offset : key_now;
+      index = find_entry(slot);
+
+      // Re-rank a message that is already active
+      if (index >= 0) begin
+        was_held = entry_held[index];
+        remove_entry(index);
+        if (can_grant) begin
+          place = (ranking_key == 0) ? 0 : place_of(ranking_key);
+          issue_grant(slot, new_offset, place, cycle);
+          if (ranking_key > 0) begin
+            insert_entry(place, slot, ranking_key, 0);
+          end
+        end else begin
+          insert_entry(place_of(ranking_key), slot, ranking_key, advance ? held : was_held);
+        end
+        return;
+      end
+
+      // Keep a message without ungranted bytes out of the set
+      if (key_now == 0) begin
+        return;
+      end
+
+      // Decide admission
+      same_sender = find_sender(sender_of[slot]);
+      enter = 0;
+      evict = -1;
+      if (same_sender >= 0) begin
+        if (ranking_key < entry_key[same_sender]) begin
+          enter = 1;
+          evict = same_sender;
+        end
+      end else if (entry_count < SET_SIZE) begin
+        enter = 1;
+      end else if (ranking_key < entry_key[SET_SIZE - 1]) begin
+        enter = 1;
+        evict = SET_SIZE - 1;
+      end
+      if (!enter) begin
+        if (opened) begin
+          make_pending(slot);
+        end
+        return;
+      end
+      if (ranking_key == 0 && evict >= 0) begin
+        note_ambiguity($sformatf("slot %0d enters a full set only to leave it", slot));
+      end
+
+      // Take the candidate into the set
+      if (evict >= 0) begin
+        evicted_slot = entry_slot[evict];
+        remove_entry(evict);
+        make_pending(evicted_slot);
+      end
+      pending[slot] = 0;
+      if (can_grant) begin
+        place = (ranking_key == 0) ? 0 : place_of(ranking_key);
+        issue_grant(slot, new_offset, place, cycle);
+        if (ranking_key > 0) begin
+          insert_entry(place, slot, ranking_key, 0);
+        end
+      end else begin
+        place = place_of(ranking_key);
+        insert_entry(place, slot, ranking_key, held);
+      end
+    endfunction
+
+    // An event that changes nothing must find nothing to grant
+    function void check_inert(int slot, string what);
+      int new_offset;
+      int index;
+      if (!strict || !open[slot]) begin
+        return;
+      end
+      new_offset = min_int(length_of[slot], recv_of[slot] + grant_window);
+      if (new_offset > grant_of[slot] && !hold_of(slot, 0)) begin
+        note_ambiguity($sformatf("%s on slot %0d, which has bytes to grant", what, slot));
+      end
+      index = find_entry(slot);
+      if (index < 0 && length_of[slot] > grant_of[slot]) begin
+        if (entry_count < SET_SIZE || find_sender(sender_of[slot]) >= 0 ||
+            length_of[slot] - grant_of[slot] < entry_key[SET_SIZE - 1]) begin
+          note_ambiguity($sformatf("%s on pending slot %0d, which could enter the set", what, slot));
+        end
+      end
+    endfunction
+
+    // Internal events
+
+    function bit sender_active(int sender);
+      return find_sender(sender) >= 0;
+    endfunction
+
+    // First eligible pending slot of the refill search for one class count
+    function int refill_choice(int classes);
+      int best;
+      int best_class;
+      longint best_order;
+      int class_number;
+      best = -1;
+      best_class = 0;
+      best_order = 0;
+      foreach (open_slots[slot]) begin
+        if (pending[slot] && !sender_active(sender_of[slot])) begin
+          class_number = class_of(length_of[slot] - grant_of[slot], classes);
+          if (best < 0 || class_number < best_class ||
+              (class_number == best_class && pending_order[slot] < best_order)) begin
+            best = slot;
+            best_class = class_number;
+            best_order = pending_order[slot];
+          end
+        end
+      end
+      return best;
+    endfunction
+
+    function int regrant_choice();
+      for (int i = 0; i < entry_count; i++) begin
+        if (entry_held[i]) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    // A held entry of the sender, other than this slot, that its cap blocks
+    function bit capped_held(int sender, int slot);
+      for (int i = 0; i < entry_count; i++) begin
+        if (entry_held[i] && entry_sender[i] == sender && entry_slot[i] != slot &&
+            outstanding[sender] >= sender_cap && hold_clear()) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function bit hold_clear();
+      return grant_enable && delay_of(total) <= delay_limit;
+    endfunction
+
+    function bit refill_possible();
+      return entry_count < SET_SIZE && refill_choice(128) >= 0;
+    endfunction
+
+    function bit regrant_possible();
+      return hold_clear() && regrant_choice() >= 0;
+    endfunction
+
+    function bit internal_possible();
+      return refill_possible() || regrant_possible();
+    endfunction
+
+    // Run internal events until the set is quiet
+    function void settle(longint cycle);
+      int slot;
+      int index;
+      int choice64;
+      int choice32;
+      for (int step = 0; step < 64; step++) begin
+        if (refill_possible() && regrant_possible()) begin
+          note_ambiguity("refill and regrant both possible");
+        end
+        if (regrant_possible()) begin
+          index = regrant_choice();
+          slot = entry_slot[index];
+          if (outstanding[sender_of[slot]] >= sender_cap) begin
+            return;
+          end
+          regrants++;
+          candidate(slot, KIND_REGRANT, 0, 0, cycle);
+        end else if (refill_possible()) begin
+          slot = refill_choice(128);
+          choice64 = refill_choice(64);
+          choice32 = refill_choice(32);
+          if (slot != choice64 || slot != choice32) begin
+            note_ambiguity($sformatf("refill choice depends on the class count (%0d, %0d, %0d)", choice32, choice64,
+                                     slot));
+          end
+          refills++;
+          candidate(slot, KIND_REFILL, 0, 0, cycle);
+        end else begin
+          return;
+        end
+      end
+    endfunction
+
+    // Text of the active set, rank 0 first
+    function string set_text();
+      string text;
+      text = "";
+      for (int i = 0; i < entry_count; i++) begin
+        text = {text, $sformatf(" [%0d] slot %0d sender %0d key %0d%s", i, entry_slot[i], entry_sender[i],
+                                entry_key[i], entry_held[i] ? " held" : "")};
+      end
+      return text;
+    endfunction
+
+  endclass
+
+endpackage

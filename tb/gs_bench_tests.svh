@@ -1,0 +1,1220 @@
+// Testbench runs
+
+    // Distinct slot in a bank
+    function int pick_slot(int bank, ref bit used[int]);
+      int slot;
+      do begin
+        slot = (random.below(SLOTS / 8) * 8) + bank;
+      end while (used.exists(slot));
+      used[slot] = 1;
+      return slot;
+    endfunction
+
+    // Check that two headers were taken a given number of cycles apart
+    function void check_distance(longint first_index, int distance);
+      longint seen;
+      if (accept_log.size() <= first_index + 1) begin
+        fail("pair of headers not taken");
+        return;
+      end
+      seen = accept_log[first_index + 1] - accept_log[first_index];
+      if (seen != distance) begin
+        fail($sformatf("headers taken %0d cycles apart, wanted %0d with hdr_ready high", seen, distance));
+      end
+    endfunction
+
+    function void set_ready_patterns(int gnt_percent, int gnt_min, int gnt_max, int cpl_percent, int cpl_min,
+                                     int cpl_max);
+      gnt_high_percent = gnt_percent;
+      gnt_stretch_min = gnt_min;
+      gnt_stretch_max = gnt_max;
+      cpl_high_percent = cpl_percent;
+      cpl_stretch_min = cpl_min;
+      cpl_stretch_max = cpl_max;
+    endfunction
+
+    // Sustained workload
+
+    task test_workload();
+      bit [31:0] stalls;
+      bit [31:0] internal;
+      longint start_cycle;
+      longint start_headers;
+      longint start_starved;
+      longint start_backpressure;
+      longint cycles;
+      longint headers;
+      int window;
+
+      window = 12000;
+      write_register(REG_DELAY_LIMIT, 20000);
+      traffic.live_target = 320;
+      traffic.short_percent = 60;
+      traffic.short_max = 4096;
+      traffic.long_min = 4097;
+      traffic.long_max = 20000;
+      traffic.reorder_percent = 10;
+      set_ready_patterns(97, 1, 3, 97, 1, 3);
+      generating = 1;
+
+      // Warm up to the live message count
+      wait_cycles(3000);
+      progress($sformatf("%0d messages live, %0d open", traffic.live_count(), model.open_count()));
+      if (model.open_count() < 256) begin
+        fail($sformatf("only %0d messages open in the workload", model.open_count()));
+      end
+
+      // Measure the header rate
+      write_register(REG_STALL_CYCLES, 0);
+      write_register(REG_INTERNAL_EVENTS, 0);
+      start_cycle = bus.cycle;
+      start_headers = headers_accepted;
+      start_starved = starved_cycles;
+      start_backpressure = backpressure_cycles;
+      for (int i = 0; i < window / 2000; i++) begin
+        wait_cycles(2000);
+        progress($sformatf("%0d headers, %0d grants, %0d completions, %0d open", headers_accepted, grants_seen,
+                           completions_seen, model.open_count()));
+      end
+      cycles = bus.cycle - start_cycle;
+      headers = headers_accepted - start_headers;
+      read_register(REG_STALL_CYCLES, stalls);
+      read_register(REG_INTERNAL_EVENTS, internal);
+      print_rate("mpps", headers, cycles);
+      $display("FIGURE stall_cycles %0d", stalls);
+      $display("FIGURE internal_event_cycles %0d", internal);
+      $display("FIGURE hdr_not_ready_cycles %0d", backpressure_cycles - start_backpressure);
+      progress($sformatf("%0d cycles without a header to offer", starved_cycles - start_starved));
+      if (starved_cycles != start_starved) begin
+        fail($sformatf("the workload left %0d cycles without a header offered", starved_cycles - start_starved));
+      end
+      if (internal > (cycles + 100) / 17 + 1) begin
+        fail($sformatf("%0d internal events took header cycles in %0d cycles", internal, cycles));
+      end
+
+      // Finish every message
+      set_ready_patterns(100, 1, 1, 100, 1, 1);
+      drain_traffic();
+      check_counters();
+      check_idle_state();
+    endtask
+
+    // Registers
+
+    task test_registers();
+      bit [31:0] data;
+      bit [1:0] response;
+      int unlisted[6] = '{'h024, 'h03C, 'h060, 'h100, 'h7FC, 'hFFC};
+      int config_registers[6] = '{REG_ID, REG_CONTROL, REG_UNSCHED_BYTES, REG_GRANT_WINDOW, REG_SENDER_CAP,
+                                   REG_DELAY_LIMIT};
+      int status_registers[11] = '{REG_STATUS, REG_TOTAL_OUTSTANDING, REG_DELAY_ESTIMATE, REG_HEADERS, REG_GRANTS,
+                                    REG_COMPLETIONS, REG_DUPLICATES, REG_WINDOW_DROPS, REG_PROTOCOL_ERRORS,
+                                    REG_STALL_CYCLES, REG_INTERNAL_EVENTS};
+
+      // Read the reset values
+      progress("register reset values");
+      foreach (config_registers[i]) begin
+        check_register(config_registers[i]);
+      end
+      foreach (status_registers[i]) begin
+        read_register(status_registers[i], data);
+        if (status_registers[i] == REG_STATUS) begin
+          if (data !== 32'h1) begin
+            fail($sformatf("STATUS reads %08h after reset", data));
+          end
+        end else if (data !== 0) begin
+          fail($sformatf("register %03h reads %08h after reset", status_registers[i], data));
+        end
+      end
+
+      // Ignore the low address bits
+      read_register('h003, data);
+      if (data !== ID_VALUE) begin
+        fail($sformatf("address 003 reads %08h", data));
+      end
+      read_register('h006, data);
+      if (data !== 1) begin
+        fail($sformatf("address 006 reads %08h", data));
+      end
+
+      // Answer unlisted addresses
+      progress("unlisted addresses");
+      foreach (unlisted[i]) begin
+        axi_read(unlisted[i], data, response);
+        if (response != RESP_OKAY || data !== 0) begin
+          fail($sformatf("unlisted address %03h reads %08h, response %0d", unlisted[i], data, response));
+        end
+        axi_write(unlisted[i], random.next(), 4'hF, response);
+        if (response != RESP_OKAY) begin
+          fail($sformatf("write to unlisted address %03h answered %0d", unlisted[i], response));
+        end
+      end
+      foreach (config_registers[i]) begin
+        check_register(config_registers[i]);
+      end
+
+      // Clamp the byte counts
+      progress("clamps, widths and strobes");
+      write_register(REG_UNSCHED_BYTES, 5000);
+      check_register(REG_UNSCHED_BYTES);
+      write_register(REG_UNSCHED_BYTES, 100);
+      check_register(REG_UNSCHED_BYTES);
+      write_register(REG_UNSCHED_BYTES, 1000);
+      check_register(REG_UNSCHED_BYTES);
+      write_register(REG_GRANT_WINDOW, 8191);
+      check_register(REG_GRANT_WINDOW);
+      write_register(REG_GRANT_WINDOW, 0);
+      check_register(REG_GRANT_WINDOW);
+      write_register(REG_GRANT_WINDOW, 640);
+      check_register(REG_GRANT_WINDOW);
+
+      // Cut the register widths
+      write_register(REG_SENDER_CAP, 32'hFFFFFFFF);
+      check_register(REG_SENDER_CAP);
+      write_register(REG_DELAY_LIMIT, 32'hFFFFFFFF);
+      check_register(REG_DELAY_LIMIT);
+      write_register(REG_CONTROL, 32'hFFFFFFFE);
+      check_register(REG_CONTROL);
+      write_register(REG_CONTROL, 32'h3);
+      check_register(REG_CONTROL);
+
+      // Honour the byte strobes
+      write_register(REG_SENDER_CAP, 32'h00123456);
+      write_register(REG_SENDER_CAP, 32'hAABBCCDD, 4'b0010);
+      check_register(REG_SENDER_CAP);
+      write_register(REG_SENDER_CAP, 32'hAABBCCDD, 4'b0100);
+      check_register(REG_SENDER_CAP);
+      write_register(REG_SENDER_CAP, 32'hAABBCCDD, 4'b1000);
+      check_register(REG_SENDER_CAP);
+      write_register(REG_DELAY_LIMIT, 32'h00001234);
+      write_register(REG_DELAY_LIMIT, 32'h000000FF, 4'b0001);
+      check_register(REG_DELAY_LIMIT);
+      write_register(REG_DELAY_LIMIT, 32'hFFFFFFFF, 4'b1100);
+      check_register(REG_DELAY_LIMIT);
+      write_register(REG_UNSCHED_BYTES, 32'h00000300, 4'b0010);
+      check_register(REG_UNSCHED_BYTES);
+
+      // Keep read-only registers
+      write_register(REG_ID, 0);
+      write_register(REG_STATUS, 32'hFFFFFFFF);
+      write_register(REG_TOTAL_OUTSTANDING, 32'h12345678);
+      write_register(REG_DELAY_ESTIMATE, 32'h12345678);
+      check_register(REG_ID);
+      check_counters();
+
+      // Restore the defaults
+      write_register(REG_CONTROL, 1);
+      write_register(REG_UNSCHED_BYTES, 4096);
+      write_register(REG_GRANT_WINDOW, 4096);
+      write_register(REG_SENDER_CAP, 65536);
+      write_register(REG_DELAY_LIMIT, 5000);
+      foreach (config_registers[i]) begin
+        check_register(config_registers[i]);
+      end
+    endtask
+
+    // Clear every counter by a write and check it
+    task check_counter_clears();
+      int counters[6] = '{REG_HEADERS, REG_GRANTS, REG_COMPLETIONS, REG_DUPLICATES, REG_WINDOW_DROPS,
+                           REG_PROTOCOL_ERRORS};
+      bit [31:0] data;
+      check_counters();
+      foreach (counters[i]) begin
+        write_register(counters[i], random.next());
+        read_register(counters[i], data);
+        if (data !== 0) begin
+          fail($sformatf("counter %03h reads %0d after its clearing write", counters[i], data));
+        end
+      end
+      check_counters();
+    endtask
+
+    // Uncontended latency
+
+    task test_latency();
+      bit used[int];
+      int slot[12];
+      int sender[12];
+      int length[12];
+      int next[12];
+      header_t h;
+
+      model.strict = 1;
+      test_registers();
+
+      // Complete short messages
+      progress("short messages");
+      send(packet(pick_slot(3, used), 400, 0, 1, 1));
+      quiesce(20);
+      send(packet(pick_slot(4, used), 401, 0, 100, 100));
+      quiesce(20);
+      send(packet(pick_slot(5, used), 402, 0, SEGMENT, SEGMENT));
+      quiesce(20);
+      h = packet(pick_slot(6, used), 403, 0, 4096, 4097);
+      send(h);
+      quiesce(20);
+      h.offset = 4096;
+      h.length = 1;
+      send(h);
+      quiesce(20);
+
+      // Open messages one at a time over every bank
+      progress("messages opened one at a time");
+      for (int i = 0; i < 12; i++) begin
+        slot[i] = pick_slot(i % 8, used);
+        sender[i] = 100 + 7 * i;
+        length[i] = 20000 + 3000 * i + i;
+        send(packet(slot[i], sender[i], 0, SEGMENT, length[i]));
+        next[i] = SEGMENT;
+        quiesce(20);
+      end
+
+      // Send packets one at a time
+      progress("packets one at a time");
+      for (int round = 0; round < 4; round++) begin
+        for (int i = 0; i < 12; i++) begin
+          if (next[i] + SEGMENT <= model.grant_of[slot[i]]) begin
+            send(packet(slot[i], sender[i], next[i], SEGMENT, length[i]));
+            next[i] += SEGMENT;
+            quiesce(20);
+          end
+        end
+        check_register(REG_STATUS);
+      end
+
+      $display("FIGURE idle_latency_cycles %0d", latency_max);
+      progress($sformatf("%0d grants timed, longest %0d cycles, mean %0.2f", latency_count, latency_max,
+                         (latency_count > 0) ? real'(latency_sum) / real'(latency_count) : 0.0));
+      if (latency_count < 40) begin
+        fail($sformatf("only %0d grants timed", latency_count));
+      end
+      check_counter_clears();
+      drain();
+      check_counters();
+      check_idle_state();
+    endtask
+
+    // One sender at line rate
+
+    task test_one_sender();
+      bit [31:0] stalls;
+      longint start_cycle;
+      longint start_headers;
+
+      traffic.sender_base = 77;
+      traffic.sender_count = 1;
+      traffic.short_percent = 100;
+      traffic.short_max = 4096;
+      traffic.bank_rotate = 1;
+      traffic.live_target = 16;
+      generating = 1;
+      wait_cycles(500);
+      start_cycle = bus.cycle;
+      start_headers = headers_accepted;
+      wait_cycles(6000);
+      print_rate("one_sender_mpps", headers_accepted - start_headers, bus.cycle - start_cycle);
+      drain_traffic();
+      read_register(REG_STALL_CYCLES, stalls);
+      progress($sformatf("%0d stall cycles", stalls));
+      if (stalls != 0) begin
+        fail($sformatf("%0d stall cycles with one sender and the banks taken in turn", stalls));
+      end
+      check_counters();
+      check_idle_state();
+    endtask
+
+    // One message of the largest length at line rate
+
+    task test_one_message();
+      bit [31:0] stalls;
+      longint start_cycle;
+      longint start_headers;
+      int slot;
+
+      model.strict = 1;
+      slot = random.below(SLOTS);
+      traffic.opening = 0;
+      traffic.start_given(slot, 9, LENGTH_MAX);
+      generating = 1;
+      wait_cycles(100);
+      start_cycle = bus.cycle;
+      start_headers = headers_accepted;
+      wait_cycles(6000);
+      print_rate("one_message_mpps", headers_accepted - start_headers, bus.cycle - start_cycle);
+      $display("FIGURE one_message_latency_cycles %0d", latency_max);
+
+      // Finish the message with packets of the whole window
+      progress($sformatf("finishing the message of %0d bytes", LENGTH_MAX));
+      traffic.packet_bytes = 4096;
+      while (traffic.live_count() > 0) begin
+        wait_cycles(4000);
+        progress($sformatf("receive offset %0d", model.recv_of[slot]));
+        if (bus.cycle > 60000) begin
+          fail("message of 16,777,215 bytes not finished");
+          break;
+        end
+      end
+      generating = 0;
+      quiesce();
+      read_register(REG_STALL_CYCLES, stalls);
+      progress($sformatf("%0d stall cycles", stalls));
+      if (stalls != 0) begin
+        fail($sformatf("%0d stall cycles with one message", stalls));
+      end
+      if (model.open_count() != 0 || completions_seen != 1) begin
+        fail("message of 16,777,215 bytes did not complete");
+      end
+      check_counters();
+      check_idle_state();
+    endtask
+
+    // Outstanding bytes of a sender, probed through its cap. The active message
+    // is held by a disabled grant, then released once with the cap at the
+    // model's figure (it must stay held) and once one byte above it.
+    task probe_sender(int slot, ref int next_offset);
+      longint outstanding;
+      int sender;
+      sender = model.sender_of[slot];
+      write_register(REG_CONTROL, 0);
+      send(packet(slot, sender, next_offset, SEGMENT, model.length_of[slot]));
+      next_offset += SEGMENT;
+      quiesce();
+      outstanding = model.outstanding[sender];
+      write_register(REG_SENDER_CAP, outstanding);
+      write_register(REG_CONTROL, 1);
+      quiesce(60);
+      write_register(REG_CONTROL, 0);
+      write_register(REG_SENDER_CAP, outstanding + 1);
+      write_register(REG_CONTROL, 1);
+      quiesce(60);
+      write_register(REG_SENDER_CAP, 65536);
+      check_register(REG_TOTAL_OUTSTANDING);
+    endtask
+
+    // Two events on one slot or one sender at distances of one to five cycles
+
+    task test_forwarding();
+      bit used[int];
+      bit [31:0] stalls;
+      int sender;
+      int slot_a;
+      int slot_b;
+      int length_a;
+      int length_b;
+      int next_a;
+      int next_b;
+      int slot_c;
+      int slot_d;
+      longint base;
+      longint index;
+
+      model.strict = 1;
+      sender = 300;
+      slot_a = pick_slot(1, used);
+      slot_b = pick_slot(2, used);
+      length_a = 180001;
+      length_b = 600002;
+      send(packet(slot_a, sender, 0, SEGMENT, length_a));
+      quiesce();
+      send(packet(slot_b, sender, 0, SEGMENT, length_b));
+      quiesce();
+      next_a = SEGMENT;
+      next_b = SEGMENT;
+
+      for (int distance = 1; distance <= 5; distance++) begin
+        progress($sformatf("pairs at distance %0d", distance));
+
+        // Two packets of one message
+        index = headers_accepted;
+        base = bus.cycle + 2;
+        send_at(packet(slot_a, sender, next_a, SEGMENT, length_a), base);
+        send_at(packet(slot_a, sender, next_a + SEGMENT, SEGMENT, length_a), base + distance);
+        next_a += 2 * SEGMENT;
+        quiesce();
+        check_distance(index, distance);
+
+        // A packet and its duplicate
+        index = headers_accepted;
+        base = bus.cycle + 2;
+        send_at(packet(slot_a, sender, next_a, SEGMENT, length_a), base);
+        send_at(packet(slot_a, sender, next_a, SEGMENT, length_a), base + distance);
+        next_a += SEGMENT;
+        quiesce();
+        check_distance(index, distance);
+
+        // A packet out of order, then the one that closes the gap
+        index = headers_accepted;
+        base = bus.cycle + 2;
+        send_at(packet(slot_a, sender, next_a + SEGMENT, SEGMENT, length_a), base);
+        send_at(packet(slot_a, sender, next_a, SEGMENT, length_a), base + distance);
+        next_a += 2 * SEGMENT;
+        quiesce();
+        check_distance(index, distance);
+
+        // One sender on two slots, in both orders
+        index = headers_accepted;
+        base = bus.cycle + 2;
+        send_at(packet(slot_a, sender, next_a, SEGMENT, length_a), base);
+        send_at(packet(slot_b, sender, next_b, SEGMENT, length_b), base + distance);
+        next_a += SEGMENT;
+        next_b += SEGMENT;
+        quiesce();
+        check_distance(index, distance);
+        index = headers_accepted;
+        base = bus.cycle + 2;
+        send_at(packet(slot_b, sender, next_b, SEGMENT, length_b), base);
+        send_at(packet(slot_a, sender, next_a, SEGMENT, length_a), base + distance);
+        next_a += SEGMENT;
+        next_b += SEGMENT;
+        quiesce();
+        check_distance(index, distance);
+
+        // Open a message of the same sender right behind a packet
+        slot_c = pick_slot(3, used);
+        index = headers_accepted;
+        base = bus.cycle + 2;
+        send_at(packet(slot_a, sender, next_a, SEGMENT, length_a), base);
+        send_at(packet(slot_c, sender, 0, SEGMENT, 900000 + 3 * distance), base + distance);
+        next_a += SEGMENT;
+        quiesce();
+        check_distance(index, distance);
+
+        // Complete a message and open its slot again right behind
+        slot_d = pick_slot(distance % 8, used);
+        index = headers_accepted;
+        base = bus.cycle + 2;
+        send_at(packet(slot_d, 400 + distance, 0, SEGMENT, SEGMENT), base);
+        send_at(packet(slot_d, 500 + distance, 0, SEGMENT, 5000 + distance), base + distance);
+        quiesce();
+        check_distance(index, distance);
+
+        // Check the sender's outstanding bytes exactly
+        check_register(REG_TOTAL_OUTSTANDING);
+        probe_sender(slot_a, next_a);
+        check_register(REG_STATUS);
+      end
+
+      read_register(REG_STALL_CYCLES, stalls);
+      if (stalls != 0) begin
+        fail($sformatf("%0d stall cycles for pairs of events", stalls));
+      end
+      check_counters();
+      drain();
+      check_counters();
+      check_idle_state();
+    endtask
+
+    // Eviction racing the next packet of the evicted message
+
+    task eviction_race(bit reenter, int distance);
+      bit used[int];
+      int slot[8];
+      int sender[8];
+      int length[8];
+      int slot_new;
+      int length_new;
+      longint base;
+      longint index;
+
+      // Fill the set
+      for (int i = 0; i < 8; i++) begin
+        slot[i] = pick_slot(random.below(8), used);
+        sender[i] = 600 + i;
+        length[i] = 4224 + 10000 + 1000 * i + 3 * i;
+      end
+      length[7] = length[6] + (reenter ? 64 : 1000) + 1;
+      for (int i = 0; i < 8; i++) begin
+        send(packet(slot[i], sender[i], 0, SEGMENT, length[i]));
+      end
+      quiesce();
+
+      // Evict the last entry and send its next packet behind
+      slot_new = pick_slot(random.below(8), used);
+      length_new = length[5] + 500 + 5;
+      index = headers_accepted;
+      base = bus.cycle + 2;
+      send_at(packet(slot_new, 700, 0, SEGMENT, length_new), base);
+      send_at(packet(slot[7], sender[7], SEGMENT, SEGMENT, length[7]), base + distance);
+      quiesce();
+      check_distance(index, distance);
+      check_register(REG_STATUS);
+      drain();
+      check_register(REG_STATUS);
+    endtask
+
+    // Several messages of one sender, and a refill past classes of active senders
+
+    task sender_classes();
+      bit used[int];
+      int slot_a[5];
+      int length_a[5];
+      int slot_t[6];
+      int length_t[6];
+      int slot_v;
+      int slot_u;
+      int length_u;
+      int next_a1;
+
+      progress("several messages of one sender");
+      for (int i = 0; i < 5; i++) begin
+        slot_a[i] = pick_slot(i, used);
+      end
+      length_a[1] = 4224 + 9000 + 1;
+      length_a[2] = 4224 + 14000 + 2;
+      length_a[3] = 4224 + 16500 + 3;
+      length_a[4] = 4224 + 5000 + 4;
+
+      // Fill the set with eight senders
+      send(packet(slot_a[1], 800, 0, SEGMENT, length_a[1]));
+      for (int i = 0; i < 6; i++) begin
+        slot_t[i] = pick_slot(random.below(8), used);
+        length_t[i] = 4224 + 20000 + 2000 * i + 5 + i;
+        send(packet(slot_t[i], 801 + i, 0, SEGMENT, length_t[i]));
+      end
+      slot_v = pick_slot(7, used);
+      send(packet(slot_v, 807, 0, SEGMENT, 4096 + 512));
+      quiesce();
+
+      // Queue pending messages of an active sender and of a new sender
+      send(packet(slot_a[2], 800, 0, SEGMENT, length_a[2]));
+      send(packet(slot_a[3], 800, 0, SEGMENT, length_a[3]));
+      send(packet(slot_a[2], 800, SEGMENT, SEGMENT, length_a[2]));
+      slot_u = pick_slot(random.below(8), used);
+      length_u = 4224 + 70000 + 9;
+      send(packet(slot_u, 808, 0, SEGMENT, length_u));
+      send(packet(slot_u, 808, SEGMENT, SEGMENT, length_u));
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Let one message leave; the refill must pass over the smaller classes
+      send(packet(slot_v, 807, SEGMENT, SEGMENT, 4096 + 512));
+      send(packet(slot_v, 807, 2 * SEGMENT, SEGMENT, 4096 + 512));
+      send(packet(slot_v, 807, 3 * SEGMENT, SEGMENT, 4096 + 512));
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Grant every active message once, at its rank
+      next_a1 = SEGMENT;
+      send(packet(slot_a[1], 800, next_a1, SEGMENT, length_a[1]));
+      next_a1 += SEGMENT;
+      quiesce();
+      for (int i = 0; i < 6; i++) begin
+        send(packet(slot_t[i], 801 + i, SEGMENT, SEGMENT, length_t[i]));
+        quiesce();
+      end
+      send(packet(slot_u, 808, 2 * SEGMENT, SEGMENT, length_u));
+      quiesce();
+
+      // Replace a sender's entry by its smaller message, then offer the larger one
+      send(packet(slot_a[4], 800, 0, SEGMENT, length_a[4]));
+      quiesce();
+      send(packet(slot_a[1], 800, next_a1, SEGMENT, length_a[1]));
+      quiesce();
+      check_register(REG_STATUS);
+      drain();
+    endtask
+
+    // Refill racing a header of the same message
+
+    task refill_race(int offset);
+      bit used[int];
+      int slot_x;
+      int slot_m;
+      int length_x;
+      int length_m;
+      int sender;
+      longint base;
+
+      sender = 900 + offset;
+      slot_x = pick_slot(random.below(8), used);
+      slot_m = pick_slot(random.below(8), used);
+      length_x = 4096 + 512;
+      length_m = 30000 + offset;
+      send(packet(slot_x, sender, 0, SEGMENT, length_x));
+      quiesce();
+      send(packet(slot_m, sender, 0, SEGMENT, length_m));
+      quiesce();
+
+      // Free the entry while packets of the waiting message arrive
+      base = bus.cycle + 2;
+      for (int i = 1; i <= 3; i++) begin
+        send_at(packet(slot_x, sender, i * SEGMENT, SEGMENT, length_x), base + i - 1);
+      end
+      for (int i = 1; i <= 4; i++) begin
+        send_at(packet(slot_m, sender, i * SEGMENT, SEGMENT, length_m), base + offset + i - 1);
+      end
+      quiesce();
+      drain();
+    endtask
+
+    task test_races();
+      model.strict = 1;
+      for (int variant = 0; variant < 2; variant++) begin
+        for (int distance = 1; distance <= 5; distance++) begin
+          progress($sformatf("eviction race, %s, distance %0d", variant ? "evicted message enters again" :
+                             "evicted message stays pending", distance));
+          eviction_race(variant, distance);
+        end
+      end
+      sender_classes();
+      check_idle_state();
+
+      // Refills at every offset from the packets of the same message
+      model.strict = 0;
+      for (int offset = 0; offset < 14; offset++) begin
+        progress($sformatf("refill race at offset %0d", offset));
+        refill_race(offset);
+        check_register(REG_STATUS);
+      end
+      check_counters();
+      check_idle_state();
+    endtask
+
+    // List queue full on one link bank
+
+    task leapfrog(int group, int rounds);
+      bit used[int];
+      int slot_f[7];
+      int slot_b[8];
+      int length_b[8];
+      int next_b[8];
+      longint start_backpressure;
+
+      // Fill seven entries with small keys
+      for (int i = 0; i < 7; i++) begin
+        slot_f[i] = pick_slot(1 + i, used);
+        send(packet(slot_f[i], 200 + i, 0, SEGMENT, 4224 + 3000 + 200 * i + 7 + i));
+      end
+
+      // Open a group of messages in one link bank with keys 16 bytes apart
+      for (int i = 0; i < group; i++) begin
+        slot_b[i] = pick_slot(0, used);
+        length_b[i] = 4224 + 60000 + 16 * (i + 1);
+        next_b[i] = SEGMENT;
+        send(packet(slot_b[i], 300 + i, 0, SEGMENT, length_b[i]));
+      end
+      quiesce();
+
+      // Each packet beats the last entry, which goes back to its class
+      start_backpressure = backpressure_cycles;
+      for (int round = 0; round < rounds; round++) begin
+        for (int i = group - 1; i >= 0; i--) begin
+          send(packet(slot_b[i], 300 + i, next_b[i], SEGMENT, length_b[i]));
+          next_b[i] += SEGMENT;
+        end
+      end
+      quiesce();
+      progress($sformatf("group of %0d, hdr_ready low for %0d cycles", group, backpressure_cycles - start_backpressure));
+      if (group >= 8 && backpressure_cycles == start_backpressure) begin
+        fail("hdr_ready never fell with the list queue fed faster than one link bank serves it");
+      end
+      check_register(REG_STATUS);
+      drain();
+    endtask
+
+    task refill_under_stream();
+      bit used[int];
+      bit [31:0] internal_before;
+      bit [31:0] internal_after;
+      int slot_x;
+      int slot_p;
+      int length_x;
+      int length_p;
+      int grant_p;
+      longint accept_x;
+      longint granted_at;
+      header_t h;
+
+      slot_x = pick_slot(1, used);
+      slot_p = pick_slot(2, used);
+      length_x = 4096 + 512;
+      length_p = 40000;
+      send(packet(slot_x, 100, 0, SEGMENT, length_x));
+      send(packet(slot_x, 100, SEGMENT, SEGMENT, length_x));
+      send(packet(slot_x, 100, 2 * SEGMENT, SEGMENT, length_x));
+      send(packet(slot_p, 100, 0, SEGMENT, length_p));
+      send(packet(slot_p, 100, SEGMENT, SEGMENT, length_p));
+      quiesce();
+      read_register(REG_INTERNAL_EVENTS, internal_before);
+      grant_p = model.grant_of[slot_p];
+
+      // Offer single-packet messages in every cycle, banks and senders in turn
+      for (int i = 0; i < 400; i++) begin
+        if (i == 100) begin
+          send(packet(slot_x, 100, 3 * SEGMENT, SEGMENT, length_x));
+        end
+        h = packet(((random.below(SLOTS / 8) * 8) + (i % 8)) , 1 + 4 * (i % 200) + (i % 4), 0, SEGMENT, SEGMENT);
+        if (h.slot == slot_p || h.slot == slot_x) begin
+          h.slot = h.slot ^ 8;
+        end
+        send(h);
+      end
+      accept_x = -1;
+      granted_at = -1;
+      while (offers.size() > 0) begin
+        @(posedge bus.clk);
+        if (accept_x < 0 && model.grant_of[slot_x] == length_x) begin
+          accept_x = bus.cycle;
+        end
+        if (granted_at < 0 && model.grant_of[slot_p] != grant_p) begin
+          granted_at = bus.cycle;
+        end
+      end
+      quiesce();
+      read_register(REG_INTERNAL_EVENTS, internal_after);
+      progress($sformatf("refill under a header stream granted %0d cycles after the entry was freed, %0d internal events took header cycles",
+                         granted_at - accept_x, internal_after - internal_before));
+      if (granted_at < 0) begin
+        fail("refill never granted while headers arrived in every cycle");
+      end
+      if (internal_after - internal_before > 400 / 17 + 1) begin
+        fail($sformatf("%0d internal events took header cycles from 400 headers", internal_after - internal_before));
+      end
+      drain();
+    endtask
+
+    task test_list_queue();
+      int groups[5] = '{2, 3, 4, 6, 8};
+      model.strict = 1;
+      foreach (groups[i]) begin
+        progress($sformatf("list operations of a group of %0d in one link bank", groups[i]));
+        leapfrog(groups[i], 6);
+      end
+      check_counters();
+      model.strict = 0;
+      refill_under_stream();
+      check_counters();
+      check_idle_state();
+    endtask
+
+    // Grant and completion links held back
+
+    task test_backpressure();
+      model.strict = 1;
+      traffic.live_target = 8;
+      traffic.distinct = 1;
+      traffic.short_percent = 20;
+      traffic.long_min = 4097;
+      traffic.long_max = 40000;
+      traffic.reorder_percent = 15;
+      traffic.duplicate_percent = 3;
+      set_ready_patterns(55, 10, 200, 65, 10, 150);
+      generating = 1;
+      for (int i = 0; i < 8; i++) begin
+        wait_cycles(2000);
+        progress($sformatf("%0d headers, %0d grants, %0d completions, hdr_ready low for %0d cycles with a ready low",
+                           headers_accepted, grants_seen, completions_seen, stalled_by_output));
+      end
+      set_ready_patterns(100, 1, 1, 100, 1, 1);
+      if (stalled_by_output == 0) begin
+        fail("hdr_ready never fell while gnt_ready or cpl_ready was held low");
+      end
+      drain_traffic();
+      check_counters();
+      check_idle_state();
+    endtask
+
+    // Reordering, duplicates, window drops and protocol errors
+
+    task test_errors();
+      bit used[int];
+      int slot_a;
+      int length_a;
+      int slot_b;
+      int slot_c;
+      int slot_d;
+      int slot_free;
+      header_t h;
+
+      model.strict = 1;
+
+      // Packets out of order
+      progress("packets out of order");
+      slot_a = pick_slot(1, used);
+      length_a = 20001;
+      send(packet(slot_a, 10, 256, SEGMENT, length_a));
+      send(packet(slot_a, 10, 512, SEGMENT, length_a));
+      send(packet(slot_a, 10, 128, SEGMENT, length_a));
+      quiesce();
+      send(packet(slot_a, 10, 0, SEGMENT, length_a));
+      quiesce();
+
+      // Duplicates, whole and partial
+      progress("duplicates");
+      send(packet(slot_a, 10, 256, SEGMENT, length_a));
+      send(packet(slot_a, 10, 0, 512, length_a));
+      quiesce();
+      send(packet(slot_a, 10, 384, 256, length_a));
+      quiesce();
+
+      // Packets beyond the grant
+      progress("window drops");
+      send(packet(slot_a, 10, model.recv_of[slot_a] + 4096, SEGMENT, length_a));
+      send(packet(slot_a, 10, 19968, 33, length_a));
+      quiesce();
+      send(packet(slot_a, 10, model.recv_of[slot_a], SEGMENT, length_a));
+      quiesce();
+
+      // Drops with grants disabled, then the held grant
+      write_register(REG_CONTROL, 0);
+      slot_b = pick_slot(2, used);
+      send(packet(slot_b, 11, 0, SEGMENT, 50002));
+      quiesce();
+      send(packet(slot_b, 11, 4096, SEGMENT, 50002));
+      send(packet(slot_b, 11, 8192, 4096, 50002));
+      quiesce();
+      write_register(REG_CONTROL, 1);
+      quiesce();
+
+      // A smaller grant window
+      progress("grant window of 1,024 bytes");
+      write_register(REG_GRANT_WINDOW, 1024);
+      slot_c = pick_slot(3, used);
+      for (int offset = 0; offset < 4096; offset += 512) begin
+        send(packet(slot_c, 12, offset, 512, 9003));
+        quiesce();
+      end
+      send(packet(slot_c, 12, model.grant_of[slot_c], SEGMENT, 9003));
+      quiesce();
+      write_register(REG_GRANT_WINDOW, 4096);
+      send(packet(slot_c, 12, 4096, SEGMENT, 9003));
+      quiesce();
+
+      // A smaller unscheduled allowance
+      progress("unscheduled allowance of 1,024 bytes");
+      write_register(REG_UNSCHED_BYTES, 1024);
+      slot_d = pick_slot(4, used);
+      send(packet(slot_d, 13, 0, SEGMENT, 3004));
+      quiesce();
+      write_register(REG_UNSCHED_BYTES, 4096);
+      send(packet(slot_d, 13, SEGMENT, 3004 - SEGMENT, 3004));
+      quiesce();
+
+      // Protocol errors on a free slot, which stays free
+      progress("protocol errors");
+      slot_free = pick_slot(5, used);
+      send(packet(slot_free, 20, 0, 0, 1000));
+      send(packet(slot_free, 20, 0, SEGMENT, 0));
+      send(packet(slot_free, 20, 64, SEGMENT, 1000));
+      send(packet(slot_free, 20, 0, 256, 200));
+      send(packet(slot_free, 20, 0, 100, 1000));
+      send(packet(slot_free, 20, 896, 256, 1000));
+      quiesce();
+      send(packet(slot_free, 21, 0, SEGMENT, 1000));
+      quiesce();
+
+      // Protocol errors on an open slot
+      send(packet(slot_a, 99, model.recv_of[slot_a], SEGMENT, length_a));
+      send(packet(slot_a, 10, model.recv_of[slot_a], SEGMENT, length_a + 1));
+      send(packet(slot_a, 10, model.recv_of[slot_a] + 1, SEGMENT, length_a));
+      quiesce();
+      check_counters();
+
+      // Lengths at the edges
+      progress("message lengths at the edges");
+      h = packet(pick_slot(6, used), 30, 0, 1, 1);
+      send(h);
+      h = packet(pick_slot(7, used), 31, 0, 4096, 4096);
+      send(h);
+      quiesce();
+      h = packet(pick_slot(0, used), 32, 0, SEGMENT, 4097);
+      send(h);
+      quiesce();
+      h.offset = SEGMENT;
+      h.length = 4097 - SEGMENT;
+      send(h);
+      quiesce();
+      h = packet(pick_slot(1, used), 33, 0, 64 * SEGMENT, 33 * SEGMENT);
+      send(h);
+      quiesce();
+      check_counters();
+      drain();
+      check_counters();
+      check_idle_state();
+    endtask
+
+    // Resets
+
+    // Start a core reset at a clk edge given from now
+    task core_reset_at(int delay, int cycles);
+      repeat (delay) @(posedge bus.clk);
+      core_reset(cycles);
+    endtask
+
+    // After a core reset, check SLVERR in the clear and the reset values after it
+    task after_core_reset(bit idle = 1);
+      bit [31:0] data;
+      bit [1:0] response;
+      int slverr;
+      slverr = 0;
+      while (core_state != CORE_RUN) begin
+        axi_read(REG_CONTROL, data, response);
+        if (response == RESP_SLVERR && data == 0) begin
+          slverr++;
+        end else if (core_state != CORE_RUN) begin
+          fail($sformatf("read during the SRAM clear answered %0d with %08h", response, data));
+        end
+      end
+      if (slverr == 0) begin
+        fail("no SLVERR seen during the SRAM clear");
+      end
+      traffic.unsched_bytes = 4096;
+      check_register(REG_CONTROL);
+      check_register(REG_UNSCHED_BYTES);
+      check_register(REG_SENDER_CAP);
+      if (idle) begin
+        quiesce();
+        check_counters();
+      end
+    endtask
+
+    // Core reset at each clk cycle of a register read
+    task reset_in_read(int delay);
+      bit [31:0] data;
+      bit [1:0] response;
+      write_register(REG_SENDER_CAP, 32'h5A5A5);
+      fork
+        axi_read(REG_SENDER_CAP, data, response);
+        core_reset_at(delay, CORE_RESET_CYCLES);
+      join
+      if (!((response == RESP_OKAY && data == 32'h5A5A5) || (response == RESP_SLVERR && data == 0))) begin
+        fail($sformatf("read with a core reset %0d cycles in answered %0d with %08h", delay, response, data));
+      end
+      model.reset_core();
+      model.strict = 0;
+      after_core_reset();
+    endtask
+
+    // Core reset at each clk cycle of a register write
+    task reset_in_write(int delay);
+      bit [1:0] response;
+      fork
+        axi_write(REG_DELAY_LIMIT, 1234, 4'hF, response);
+        core_reset_at(delay, CORE_RESET_CYCLES);
+      join
+      if (response != RESP_OKAY && response != RESP_SLVERR) begin
+        fail($sformatf("write with a core reset %0d cycles in answered %0d", delay, response));
+      end
+      after_core_reset();
+    endtask
+
+    // AXI reset at each axi_clk cycle of an access
+    task axi_reset_in_access(int delay, bit write);
+      bit [31:0] data;
+      bit [1:0] response;
+      write_register(REG_SENDER_CAP, 32'h3C3C3 + delay);
+      fork
+        begin
+          if (write) begin
+            axi_write(REG_DELAY_LIMIT, 4321, 4'hF, response);
+          end else begin
+            axi_read(REG_SENDER_CAP, data, response);
+          end
+        end
+        begin
+          wait_axi_cycles(delay);
+          axi_reset(AXI_RESET_CYCLES);
+        end
+      join
+
+      // Access in the first cycle after the reset
+      axi_read(REG_SENDER_CAP, data, response, 1);
+      if (response != RESP_OKAY || data != 32'h3C3C3 + delay) begin
+        fail($sformatf("first read after an AXI reset %0d cycles into an access answered %0d with %08h", delay,
+                       response, data));
+      end
+      read_register(REG_DELAY_LIMIT, data);
+      if (data != 4321 && data != model.delay_limit) begin
+        fail($sformatf("DELAY_LIMIT reads %0d after a write cut by an AXI reset", data));
+      end
+      model.delay_limit = data;
+    endtask
+
+    task test_resets();
+      bit [31:0] data;
+      bit [1:0] response;
+      bit [1:0] write_response;
+      header_t h;
+
+      // Core reset alone in mid-traffic
+      progress("core reset alone in mid-traffic");
+      traffic.live_target = 64;
+      traffic.unsched_bytes = 2048;
+      write_register(REG_UNSCHED_BYTES, 2048);
+      write_register(REG_SENDER_CAP, 77777);
+      generating = 1;
+      wait_cycles(1500 + random.below(500));
+      fork
+        axi_read(REG_SENDER_CAP, data, response);
+        begin
+          core_reset_at(1, CORE_RESET_CYCLES);
+          generating = 0;
+
+          // Offer a header and a write in the first cycle after the reset
+          send(packet(random.below(SLOTS), 5, 0, SEGMENT, 6000));
+          axi_write(REG_SENDER_CAP, 999, 4'hF, write_response, 1);
+        end
+      join
+      if (!((response == RESP_OKAY && data == 77777) || (response == RESP_SLVERR && data == 0))) begin
+        fail($sformatf("read in flight at a core reset answered %0d with %08h", response, data));
+      end
+      if (write_response != RESP_SLVERR) begin
+        fail($sformatf("write in the first cycle after rst_n answered %0d", write_response));
+      end
+      after_core_reset(1);
+      generating = 1;
+      wait_cycles(2000);
+      drain_traffic();
+      check_counters();
+
+      // AXI reset alone in mid-traffic
+      progress("AXI reset alone in mid-traffic");
+      write_register(REG_UNSCHED_BYTES, 3072);
+      traffic.unsched_bytes = 3072;
+      traffic.opening = 1;
+      generating = 1;
+      wait_cycles(1000);
+      fork
+        axi_read(REG_UNSCHED_BYTES, data, response);
+        axi_reset(AXI_RESET_CYCLES);
+      join
+      axi_read(REG_UNSCHED_BYTES, data, response, 1);
+      if (response != RESP_OKAY || data != 3072) begin
+        fail($sformatf("first read after axi_rst_n answered %0d with %08h", response, data));
+      end
+      wait_cycles(1000);
+      drain_traffic();
+      check_counters();
+      write_register(REG_UNSCHED_BYTES, 4096);
+      traffic.unsched_bytes = 4096;
+
+      // Both resets at their minimum lengths in mid-traffic
+      progress("both resets together in mid-traffic");
+      traffic.opening = 1;
+      generating = 1;
+      wait_cycles(1000);
+      @(posedge bus.axi_clk);
+      bus.axi_rst_n <= 0;
+      bus.rst_n <= 0;
+      repeat (2 * AXI_RESET_CYCLES) @(posedge bus.clk);
+      bus.axi_rst_n <= 1;
+      bus.rst_n <= 1;
+      generating = 0;
+      send(packet(random.below(SLOTS), 5, 0, SEGMENT, 6000));
+      axi_read(REG_ID, data, response, 1);
+      if (response != RESP_SLVERR) begin
+        fail($sformatf("read in the first cycle after both resets answered %0d", response));
+      end
+      after_core_reset(1);
+      generating = 1;
+      wait_cycles(1000);
+      drain_traffic();
+      check_counters();
+
+      // Core reset in each clk cycle of a register access
+      for (int delay = 0; delay < 16; delay++) begin
+        progress($sformatf("core reset %0d cycles into a register read and a write", delay));
+        reset_in_read(delay);
+        reset_in_write(delay);
+      end
+
+      // AXI reset in each axi_clk cycle of a register access
+      for (int delay = 0; delay < 8; delay++) begin
+        progress($sformatf("AXI reset %0d cycles into a register read and a write", delay));
+        axi_reset_in_access(delay, 0);
+        axi_reset_in_access(delay, 1);
+      end
+
+      // Accesses during a long core reset
+      progress("accesses during a long core reset");
+      fork
+        core_reset(60);
+        begin
+          wait_cycles(4);
+          axi_read(REG_ID, data, response);
+          if (response != RESP_SLVERR || data != 0) begin
+            fail($sformatf("read during rst_n answered %0d with %08h", response, data));
+          end
+          axi_write(REG_GRANT_WINDOW, 512, 4'hF, response);
+          if (response != RESP_SLVERR) begin
+            fail($sformatf("write during rst_n answered %0d", response));
+          end
+        end
+      join
+      after_core_reset();
+      check_register(REG_GRANT_WINDOW);
+
+      // Traffic after everything
+      progress("traffic after the resets");
+      traffic.opening = 1;
+      generating = 1;
+      wait_cycles(1500);
+      drain_traffic();
+      check_counters();
+      check_idle_state();
+    endtask
+
+    // Hold-back conditions
+
+    task test_holds();
+      bit used[int];
+      int slot[4];
+      int length[4];
+      traffic.live_target = 40;
+      traffic.sender_count = 16;
+      traffic.short_percent = 20;
+      traffic.long_max = 30000;
+      traffic.reorder_percent = 10;
+      generating = 1;
+      wait_cycles(1500);
+
+      // Grants disabled in mid-traffic
+      progress("grants disabled");
+      write_register(REG_CONTROL, 0);
+      wait_cycles(40);
+      model.settle_config();
+      wait_cycles(1500);
+      write_register(REG_CONTROL, 1);
+      wait_cycles(1500);
+
+      // A small sender cap with several messages per sender
+      progress("sender cap of 6,000 bytes");
+      traffic.sender_count = 4;
+      write_register(REG_SENDER_CAP, 6000);
+      wait_cycles(40);
+      model.settle_config();
+      wait_cycles(3000);
+      write_register(REG_SENDER_CAP, 65536);
+
+      // A small delay limit
+      progress("delay limit of 300 ns");
+      traffic.sender_count = 64;
+      write_register(REG_DELAY_LIMIT, 300);
+      wait_cycles(40);
+      model.settle_config();
+      wait_cycles(3000);
+      write_register(REG_DELAY_LIMIT, 5000);
+      drain_traffic();
+      check_counters();
+
+      // Regrants in rank order once grants are enabled again
+      progress("regrants in rank order");
+      model.strict = 1;
+      for (int i = 0; i < 4; i++) begin
+        slot[i] = pick_slot(random.below(8), used);
+        length[i] = 30000 + 5000 * i + i;
+        send(packet(slot[i], 50 + i, 0, SEGMENT, length[i]));
+      end
+      quiesce();
+      write_register(REG_CONTROL, 0);
+      for (int i = 3; i >= 0; i--) begin
+        send(packet(slot[i], 50 + i, SEGMENT, SEGMENT, length[i]));
+      end
+      quiesce();
+      write_register(REG_CONTROL, 1);
+      quiesce();
+      check_register(REG_STATUS);
+      drain();
+      check_counters();
+      check_idle_state();
+    endtask
