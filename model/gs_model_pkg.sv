@@ -670,7 +670,7 @@ package gs_model_pkg;
 
       // Match the offset to a receive offset plus the window
       found = -1;
-      foreach (history_recv[slot][i]) begin
+      for (int i = 0; i < history_recv[slot].size(); i++) begin
         if (found < 0 && min_int(length_of[slot], history_recv[slot][i] + history_window[slot][i]) == g.offset) begin
           found = i;
         end

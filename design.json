@@ -1,0 +1,102 @@
+{
+  "top": "malabor_gs",
+  "files": [
+    "rtl/bank_port.v",
+    "rtl/class_group.v",
+    "rtl/class_of_key.v",
+    "rtl/clock_gate.v",
+    "rtl/cpl_queue.v",
+    "rtl/flow_state.v",
+    "rtl/grant_buffer.v",
+    "rtl/grant_unit.v",
+    "rtl/hdr_ingress.v",
+    "rtl/host_axi.v",
+    "rtl/host_regs.v",
+    "rtl/list_queue.v",
+    "rtl/malabor_gs.v",
+    "rtl/onehot_mux.v",
+    "rtl/receive_update.v",
+    "rtl/refill_search.v",
+    "rtl/sender_unit.v",
+    "rtl/size_class.v",
+    "rtl/sram_256x128.v",
+    "rtl/sram_256x32.v",
+    "rtl/sram_256x64.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.2048,
+      "target_ns": 1.2048
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.4096,
+      "target_ns": 2.4096
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "malabor_gs_tb",
+    "files": [
+      "model/gs_model_pkg.sv",
+      "tb/gs_traffic_pkg.sv",
+      "tb/gs_bench_if.sv",
+      "tb/gs_bench_pkg.sv",
+      "tb/malabor_gs_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=one_sender",
+      "+test=one_message",
+      "+test=forwarding",
+      "+test=races",
+      "+test=list_queue",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=holds"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/gs_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/malabor_gs_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

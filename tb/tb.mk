@@ -1,0 +1,60 @@
+# Top-level testbench
+
+BENCH_DIR := build/bench
+BENCH_BIN := $(BENCH_DIR)/obj/bench
+BENCH_TOP := malabor_gs_tb
+BENCH_PERIOD_NS := 1.2048
+BENCH_FILES := model/gs_model_pkg.sv tb/gs_traffic_pkg.sv tb/gs_bench_if.sv tb/gs_bench_pkg.sv tb/malabor_gs_tb.sv
+BENCH_MODELS := $(sort $(wildcard tb/macros/*.v)) tb/cells/ICGx1_ASAP7_75t_R.v
+BENCH_SOURCES := $(BENCH_FILES) $(RTL_FILES) $(BENCH_MODELS)
+
+# Short run for the four-state simulator
+BENCH_FOUR_STATE_ARGS ?= +test=latency
+
+VERILATOR ?= verilator
+BENCH_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb -j 4
+
+.PHONY: bench bench-build bench-poppy
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_SOURCES) tb/gs_bench_tests.svh
+	rm -rf $(BENCH_DIR)/obj
+	mkdir -p $(BENCH_DIR)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o bench \
+	    $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	    || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+# Run every entry of the bench's plusargs in design.json, one log each
+bench: $(BENCH_BIN)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    > $(BENCH_DIR)/plusargs.txt
+	@failed=0; \
+	while read -r args; do \
+	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	    log="$(BENCH_DIR)/run.$$(echo "$$name" | tr '/ ' '__').log"; \
+	    echo "bench: $$name"; \
+	    start=$$(date +%s%N); \
+	    timeout 120 $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) +verilator+quiet > "$$log" 2>&1 || true; \
+	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    grep '^FIGURE' "$$log" | sed 's/^/    /' || true; \
+	    if [ "$$(grep -v '^- ' "$$log" | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$$log"; then \
+	        echo "    passed in $$milliseconds ms"; \
+	    else \
+	        echo "    FAILED in $$milliseconds ms, see $$log"; \
+	        grep -m 3 -E 'ERROR|BENCH FAIL|%Error' "$$log" | sed 's/^/    /' || true; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done < $(BENCH_DIR)/plusargs.txt; \
+	echo "bench: $$failed runs failed"; \
+	test $$failed -eq 0
+
+# Four-state run; SIM_FOUR_STATE is the simulator command from the tool include
+bench-poppy: $(BENCH_SOURCES) tb/gs_bench_tests.svh
+	mkdir -p $(BENCH_DIR)/four_state
+	$(SIM_FOUR_STATE) --timescale 1ns/1ps -Itb --top $(BENCH_TOP) $(BENCH_SOURCES) \
+	    $(BENCH_FOUR_STATE_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/four_state/run.log 2>&1 \
+	    || { tail -20 $(BENCH_DIR)/four_state/run.log; exit 1; }
+	grep '^FIGURE' $(BENCH_DIR)/four_state/run.log || true
+	test "$$(tail -1 $(BENCH_DIR)/four_state/run.log)" = "BENCH PASS"
+	echo "bench-poppy: passed"
