@@ -117,6 +117,7 @@ module flow_state #(
     reg         e3_last_packet;
     reg [6:0]   e3_last_shortfall;
     reg [23:0]  e3_grant_start;
+    reg [23:0]  e3_start_key;
 
     // The grant unit sees no protocol error, so e4_valid is low for one
     reg         e4_event;
@@ -134,7 +135,7 @@ module flow_state #(
     reg [31:0]  e4_bitmap_new;
     reg         e4_complete_new;
     reg         e4_nothing_new;
-    reg [23:0]  e4_accepted;
+    reg [24:0]  e4_delta_new;
     reg [23:0]  e4_grant_start;
     reg [23:0]  e4_grant_low;
     reg [23:0]  e4_grant_high;
@@ -150,8 +151,11 @@ module flow_state #(
     reg         e4_advance_low_new;
     reg         e4_advance_high_old;
     reg         e4_advance_high_new;
+    reg [23:0]  e4_bytes_low_old;
+    reg [23:0]  e4_bytes_low_new;
+    reg [23:0]  e4_bytes_high_old;
+    reg [23:0]  e4_bytes_high_new;
     reg         e4_class_low;
-    reg         e4_class_high;
 
     reg         e5_valid;
     reg [10:0]  e5_slot;
@@ -357,6 +361,7 @@ module flow_state #(
         e3_last_packet <= packet_end == {1'b0, e2_message_length};
         e3_last_shortfall <= 7'd0 - e2_message_length[6:0];
         e3_grant_start <= grant_start;
+        e3_start_key <= e2_message_length - grant_start;
     end
 
     // Stage E3
@@ -369,6 +374,8 @@ module flow_state #(
     wire [31:0] live_bitmap;
     wire [23:0] live_grant_view;
     wire [23:0] live_grant_target;
+    wire [23:0] live_key_now;
+    wire [23:0] live_key_granted;
 
     // Take each field from the youngest older event of the slot
     /* verilator lint_off UNUSEDSIGNAL */
@@ -422,7 +429,8 @@ module flow_state #(
     assign grant_high_start = opening ? e3_grant_start : grant_high;
 
     // Update the receive offset and the reorder bitmap
-    wire [17:0] receive_new;
+    wire [16:0] receive_new;
+    wire [5:0]  segments_gained;
     wire [31:0] bitmap_new;
     wire [23:0] accepted;
     wire        nothing_new;
@@ -437,6 +445,7 @@ module flow_state #(
         .last_packet         (e3_last_packet),
         .last_shortfall      (e3_last_shortfall),
         .segment_count       (e3_segment_count),
+        .advance             (segments_gained),
         .new_receive_segment (receive_new),
         .new_bitmap          (bitmap_new),
         .accepted_bytes      (accepted),
@@ -451,41 +460,62 @@ module flow_state #(
     assign drop_low = receive_on & (e3_packet_end > {1'b0, grant_low_start});
     assign drop_high = receive_on & (e3_packet_end > {1'b0, grant_high_start});
 
-    // Precompute the grant offset after a grant, with and without this packet
+    // Take the present key both ways, from the event in E4 when it has this slot
+    wire [23:0] older_key;
+    wire [23:0] key_low;
+    wire [23:0] key_high;
+
+    assign older_key = older_entry[34:11] - older_entry[58:35];
+    assign key_low = opening ? e3_start_key : (e3_near1 ? live_key_now : older_key);
+    assign key_high = opening ? e3_start_key : (e3_near1 ? live_key_granted : older_key);
+
+    // Place the window after the receive offset, before and after this packet
     wire [24:0] window_old;
-    wire [25:0] window_new;
+    wire [25:0] room_old;
+    wire        full_old;
+    wire [12:0] advance_bytes;
+    wire        full_new;
     wire [23:0] target_old;
     wire [23:0] target_new;
+    wire [23:0] key_old;
+    wire [23:0] key_new;
 
     assign window_old = {1'b0, receive_start, 7'd0} + {12'd0, cfg_grant_window};
-    assign window_new = {1'b0, receive_new, 7'd0} + {13'd0, cfg_grant_window};
-    assign target_old = (window_old > {1'b0, length_start}) ? length_start : window_old[23:0];
-    assign target_new = (window_new > {2'b00, length_start}) ? length_start : window_new[23:0];
+    assign room_old = {2'b00, length_start} - {1'b0, window_old};
+    assign full_old = room_old[25] | (room_old == 26'd0);
+    assign advance_bytes = {segments_gained, 7'd0};
+    assign full_new = full_old | ({12'd0, advance_bytes} >= room_old[24:0]);
+    assign target_old = full_old ? length_start : window_old[23:0];
+    assign target_new = full_new ? length_start : window_old[23:0] + {11'd0, advance_bytes};
+    assign key_old = full_old ? 24'd0 : room_old[23:0];
+    assign key_new = full_new ? 24'd0 : room_old[23:0] - {11'd0, advance_bytes};
 
-    // Classify the key for a refill
-    wire [23:0]           key_low;
-    wire [23:0]           key_high;
+    // Compare the window with the grant offset both ways
+    wire [25:0] gap_low;
+    wire [25:0] gap_high;
+    wire [23:0] short_low;
+    wire [23:0] short_high;
+    wire        key_low_open;
+    wire        key_high_open;
+
+    assign gap_low = {2'b00, grant_low_start} - {1'b0, window_old};
+    assign gap_high = {2'b00, grant_high_start} - {1'b0, window_old};
+    assign short_low = window_old[23:0] - grant_low_start;
+    assign short_high = window_old[23:0] - grant_high_start;
+    assign key_low_open = key_low != 24'd0;
+    assign key_high_open = key_high != 24'd0;
+
+    // Classify the present key for a refill
     wire [CLASS_BITS-1:0] class_low;
-    wire [CLASS_BITS-1:0] class_high;
-
     wire [6:0]            class_top;
 
     assign class_top = e3_class >> CLASS_BITS;
-    assign key_low = length_start - grant_low_start;
-    assign key_high = length_start - grant_high_start;
 
     class_of_key #(
         .MANTISSA_BITS (MANTISSA_BITS)
     ) u_class_low (
         .key          (key_low),
         .class_number (class_low)
-    );
-
-    class_of_key #(
-        .MANTISSA_BITS (MANTISSA_BITS)
-    ) u_class_high (
-        .key          (key_high),
-        .class_number (class_high)
     );
 
     always @(posedge clk) begin
@@ -512,28 +542,31 @@ module flow_state #(
         e4_length_start <= length_start;
         e4_receive_start <= receive_start;
         e4_bitmap_start <= bitmap_start;
-        e4_receive_new <= receive_new[16:0];
+        e4_receive_new <= receive_new;
         e4_bitmap_new <= bitmap_new;
         e4_complete_new <= complete_new;
         e4_nothing_new <= nothing_new;
-        e4_accepted <= accepted;
         e4_grant_start <= opening ? e3_grant_start : 24'd0;
+        e4_delta_new <= {1'b0, opening ? e3_grant_start : 24'd0} - {1'b0, accepted};
         e4_grant_low <= grant_low_start;
         e4_grant_high <= grant_high_start;
         e4_drop_low <= drop_low;
         e4_drop_high <= drop_high;
         e4_target_old <= target_old;
         e4_target_new <= target_new;
-        e4_key_old <= length_start - target_old;
-        e4_key_new <= length_start - target_new;
+        e4_key_old <= key_old;
+        e4_key_new <= key_new;
         e4_key_low <= key_low;
         e4_key_high <= key_high;
-        e4_advance_low_old <= target_old > grant_low_start;
-        e4_advance_low_new <= target_new > grant_low_start;
-        e4_advance_high_old <= target_old > grant_high_start;
-        e4_advance_high_new <= target_new > grant_high_start;
+        e4_advance_low_old <= full_old ? key_low_open : gap_low[25];
+        e4_advance_low_new <= full_new ? key_low_open : (gap_low[25] | ({12'd0, advance_bytes} > gap_low[24:0]));
+        e4_advance_high_old <= full_old ? key_high_open : gap_high[25];
+        e4_advance_high_new <= full_new ? key_high_open : (gap_high[25] | ({12'd0, advance_bytes} > gap_high[24:0]));
+        e4_bytes_low_old <= full_old ? key_low : short_low;
+        e4_bytes_low_new <= full_new ? key_low : short_low + {11'd0, advance_bytes};
+        e4_bytes_high_old <= full_old ? key_high : short_high;
+        e4_bytes_high_new <= full_new ? key_high : short_high + {11'd0, advance_bytes};
         e4_class_low <= (class_low == e3_class[CLASS_BITS-1:0]) & (class_top == 7'd0);
-        e4_class_high <= (class_high == e3_class[CLASS_BITS-1:0]) & (class_top == 7'd0);
     end
 
     // Stage E4
@@ -549,7 +582,6 @@ module flow_state #(
     wire [23:0] grant_target;
     wire [23:0] key_now;
     wire [23:0] key_granted;
-    wire [23:0] accepted_final;
 
     assign after_grant = e4_near1 & e5_grant;
     assign dropped = after_grant ? e4_drop_high : e4_drop_low;
@@ -559,7 +591,6 @@ module flow_state #(
     assign grant_target = dropped ? e4_target_old : e4_target_new;
     assign key_now = after_grant ? e4_key_high : e4_key_low;
     assign key_granted = dropped ? e4_key_old : e4_key_new;
-    assign accepted_final = dropped ? 24'd0 : e4_accepted;
 
     assign advance = after_grant ? (e4_drop_high ? e4_advance_high_old : e4_advance_high_new)
                                  : (e4_drop_low ? e4_advance_low_old : e4_advance_low_new);
@@ -573,7 +604,8 @@ module flow_state #(
     assign e4_key_now = open_final ? key_now : 24'd0;
     assign e4_key_granted = eligible ? key_granted : e4_key_now;
     assign e4_can_grant = e4_event & eligible & advance & hold_clear & ~sender_hold;
-    assign e4_refill_ok = e4_event & (e4_kind == KIND_REFILL) & eligible & (key_now != 24'd0) & (after_grant ? e4_class_high : e4_class_low);
+    // A refill behind a grant to its own message finds the message active
+    assign e4_refill_ok = e4_event & (e4_kind == KIND_REFILL) & eligible & (key_now != 24'd0) & ~after_grant & e4_class_low;
 
     // Apply the grant
     wire [23:0] grant_final;
@@ -585,8 +617,9 @@ module flow_state #(
     assign bitmap_final = dropped ? e4_bitmap_start : e4_bitmap_new;
 
     // Hand the sender unit its byte counts
-    assign e4_grant_bytes = grant_target - grant_view;
-    assign e4_outstanding_delta = {1'b0, e4_grant_start} - {1'b0, accepted_final};
+    assign e4_grant_bytes = after_grant ? (e4_drop_high ? e4_bytes_high_old : e4_bytes_high_new)
+                                        : (e4_drop_low ? e4_bytes_low_old : e4_bytes_low_new);
+    assign e4_outstanding_delta = dropped ? {1'b0, e4_grant_start} : e4_delta_new;
 
     // Forward to the event in E3
     assign live_open = open_final;
@@ -596,6 +629,8 @@ module flow_state #(
     assign live_bitmap = bitmap_final;
     assign live_grant_view = grant_view;
     assign live_grant_target = grant_target;
+    assign live_key_now = key_now;
+    assign live_key_granted = key_granted;
 
     // A refill leaves E4, found or dropped
     assign refill_done = e4_event & (e4_kind == KIND_REFILL);

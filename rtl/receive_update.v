@@ -9,7 +9,8 @@ module receive_update (
     input  wire        last_packet,
     input  wire [6:0]  last_shortfall,
     input  wire [17:0] segment_count,
-    output wire [17:0] new_receive_segment,
+    output reg  [5:0]  advance,
+    output wire [16:0] new_receive_segment,
     output wire [31:0] new_bitmap,
     output wire [23:0] accepted_bytes,
     output wire        nothing_new,
@@ -17,6 +18,7 @@ module receive_update (
 );
 
     // Place the packet relative to the receive segment
+    wire [17:0] remaining;
     wire [17:0] first_relative;
     wire [18:0] last_relative;
     wire        first_below;
@@ -24,6 +26,7 @@ module receive_update (
 
     assign first_relative = {1'b0, first_segment} - {1'b0, receive_segment};
     assign last_relative = {1'b0, last_segment} - {2'b00, receive_segment};
+    assign remaining = segment_count - {1'b0, receive_segment};
     assign first_below = first_relative[17];
     assign last_below = last_relative[18];
 
@@ -54,8 +57,7 @@ module receive_update (
     assign updated = recorded | covered;
 
     // Advance over the received segments
-    reg [5:0] advance;
-    integer   zero_position;
+    integer zero_position;
 
     always @(*) begin
         advance = 6'd33;
@@ -72,8 +74,8 @@ module receive_update (
 
     assign shifted = updated >> advance;
     assign new_bitmap = shifted[32:1];
-    assign new_receive_segment = {1'b0, receive_segment} + {12'd0, advance};
-    assign complete = enable & (new_receive_segment >= segment_count);
+    assign new_receive_segment = receive_segment + {11'd0, advance};
+    assign complete = enable & ({12'd0, advance} >= remaining);
 
     // Count the accepted segments
     reg [5:0] fresh_count;

@@ -183,15 +183,16 @@ module sender_unit (
 
     // Stage E3
 
-    // Outstanding bytes that E4 resolves for the next event
+    // Outstanding bytes that E4 resolves for the next event, without and with its grant
     wire [23:0] live_after;
+    wire [23:0] live_after_granted;
 
     // The event in E4 may grant, so keep the outstanding bytes both ways
     wire [23:0] base_low;
     wire [23:0] base_high;
 
     assign base_low = s3_near1 ? live_after : (s3_near2 ? s5_outstanding : s3_outstanding);
-    assign base_high = s3_near1 ? live_after + e4_grant_bytes : base_low;
+    assign base_high = s3_near1 ? live_after_granted : base_low;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -215,19 +216,23 @@ module sender_unit (
     // Resolve the grant of the event ahead, now in E5
     wire        after_grant;
     wire [23:0] base;
-    wire [23:0] granted;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [24:0] after;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire        granted;
 
     assign after_grant = s4_near1 & e5_grant_valid;
     assign base = after_grant ? s4_base_high : s4_base_low;
     assign sender_hold = after_grant ? s4_hold_high : s4_hold_low;
+    assign granted = s4_valid & e4_grant;
 
-    // Add the allowance, take off the accepted bytes, add the grant
+    // Add the allowance, take off the accepted bytes, and add the grant bytes
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [24:0] after;
+    wire [24:0] after_granted;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     assign after = {1'b0, base} + e4_outstanding_delta;
+    assign after_granted = {1'b0, base} + e4_outstanding_delta + {1'b0, e4_grant_bytes};
     assign live_after = after[23:0];
-    assign granted = (s4_valid & e4_grant) ? e4_grant_bytes : 24'd0;
+    assign live_after_granted = after_granted[23:0];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -237,24 +242,29 @@ module sender_unit (
         end
     end
 
+    // Choose with the grant unit's answer last, since it comes late
     always @(posedge clk) begin
         s5_sender <= s4_sender;
-        s5_outstanding <= live_after + granted;
+        s5_outstanding <= granted ? live_after_granted : live_after;
     end
 
     // Total
 
     // Sum every sender's outstanding bytes
     reg  [31:0] total;
-    wire [31:0] total_change;
+    wire [31:0] delta;
+    wire [31:0] total_plain;
+    wire [31:0] total_granted;
 
-    assign total_change = s4_valid ? ({{7{e4_outstanding_delta[24]}}, e4_outstanding_delta} + {8'd0, granted}) : 32'd0;
+    assign delta = s4_valid ? {{7{e4_outstanding_delta[24]}}, e4_outstanding_delta} : 32'd0;
+    assign total_plain = total + delta;
+    assign total_granted = total + delta + {8'd0, e4_grant_bytes};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             total <= 32'd0;
         end else begin
-            total <= total + total_change;
+            total <= granted ? total_granted : total_plain;
         end
     end
 

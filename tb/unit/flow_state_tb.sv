@@ -306,6 +306,10 @@ module flow_state_tb;
     message_t message [0:2047];
     int       outstanding [0:1023];
     int       trace_slot = -1;
+    int       cycle = 0;
+    bit       last_granted = 0;
+    int       last_slot = -1;
+    int       last_cycle = -10;
     longint   total = 0;
     bit       received [longint];
     event_t   issued [$];
@@ -459,7 +463,8 @@ module flow_state_tb;
         eligible = open_after && !error && (ev.kind == 0 || sender_match);
         key_granted = eligible ? state.length - target : key_now;
         can_grant = eligible && target > state.grant && hold_clear && !hold;
-        refill_ok = ev.kind == 1 && eligible && key_now != 0 && class_of(key_now) == ev.class_number;
+        refill_ok = ev.kind == 1 && eligible && key_now != 0 && class_of(key_now) == ev.class_number
+                    && !(last_granted && last_slot == ev.slot && last_cycle == cycle - 1);
 
         if (e4_open !== open_after || e4_opened !== opening || e4_key_now !== 24'(key_now)
             || e4_key_granted !== 24'(key_granted) || e4_can_grant !== can_grant || e4_refill_ok !== refill_ok) begin
@@ -540,6 +545,9 @@ module flow_state_tb;
         if (refill_ok) refills_ok++;
 
         message[ev.slot] = state;
+        last_granted = e4_grant;
+        last_slot = ev.slot;
+        last_cycle = cycle;
     endtask
 
     // Check the E5 outputs of the event that left E4 last cycle
@@ -587,6 +595,7 @@ module flow_state_tb;
     bit e5_expected = 0;
 
     always @(posedge clk) begin
+        cycle++;
         if (rst_n && core_ready) begin
             if (e5_expected) begin
                 check_e5();
