@@ -331,11 +331,12 @@ A header that opens a message sets the grant offset to the allowance and counts 
 The packet is then a window drop, and the message stays open.
 
 The event in E4 may change the grant offset while the next event of the slot is in E3.
-E3 therefore works out the window drop, the present key and whether a grant advances both with and without that grant, and E4 chooses with the grant bit of the event ahead, which is then in E5.
+E3 therefore works out the window drop, the present key, whether a grant advances and the bytes that it grants, both with and without that grant, and E4 chooses with the grant bit of the event ahead, which is then in E5.
 
 ``e4_key_granted`` equals ``e4_key_now`` for an event that cannot grant: a closed message, or an internal event whose sender is not the slot's.
 A refill is confirmed (``e4_refill_ok``) when the slot is open under the refill's sender, its present key is above zero and the class of that key is the refill's class.
-Whether the message is pending rather than active is left to the grant unit, which looks it up in the set.
+A refill right behind an event of its slot that takes a grant is not confirmed, because its message is then in the set.
+Otherwise whether the message is pending rather than active is left to the grant unit, which looks it up in the set.
 
 Sender entry
 ~~~~~~~~~~~~
