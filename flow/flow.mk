@@ -8,7 +8,14 @@ CONVERT ?= convert
 
 PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) RESULTS=$(PNR_DIR)
 
-.PHONY: floorplan place picture check_floorplan
+.PHONY: floorplan place picture check_floorplan cts route final gds signoff signoff_quick
+
+# Cores for the clock tree and routing stages, which run on eight threads
+PNR_CORES ?= 7-14
+PINNED = taskset -c $(PNR_CORES)
+
+# Python with KLayout's module, for the GDS merge
+KLAYOUT_PYTHON ?= python3
 
 floorplan: $(PNR_DIR)/2_pdn.odb
 
@@ -39,3 +46,47 @@ runs/malabor_gs_placed.png: flow/picture.tcl $(PNR_DIR)/3_place.odb
 
 check_floorplan: $(PNR_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --settings flow/settings.tcl
+
+cts: $(PNR_DIR)/4_cts.odb
+
+route: $(PNR_DIR)/5_route.odb
+
+final: $(PNR_DIR)/6_final.def
+
+gds: $(PNR_DIR)/6_final.gds
+
+# Stitch the scan chains and build the clock trees
+$(PNR_DIR)/4_cts.odb: flow/cts.tcl flow/scan_stitch.tcl flow/settings.tcl $(PNR_DIR)/3_place.odb $(wildcard $(dir $(PNR_SDC))*.sdc)
+	$(PNR_ENV) $(PINNED) $(PNR) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/4_cts.log
+
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/4_cts.odb ;
+
+# Route globally and in detail, then fill the rows
+$(PNR_DIR)/5_route.odb: flow/route.tcl flow/settings.tcl $(PNR_DIR)/4_cts.odb
+	$(PNR_ENV) $(PINNED) $(PNR) flow/route.tcl 2>&1 | tee $(PNR_DIR)/logs/5_route.log
+
+# Write the final database, then time it on extracted wires
+$(PNR_DIR)/6_final.def: flow/finish.tcl flow/settings.tcl $(PNR_DIR)/5_route.odb
+	$(PNR_ENV) $(PINNED) $(PNR) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/logs/6_finish.log
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.def ;
+
+# Merge the cells' layouts into the routed design
+GDS_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef $(foreach vt,L SL R,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x32.lef)
+GDS_CELLS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PNR_DIR)/6_final.gds: flow/gds.py $(PNR_DIR)/6_final.def
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(PNR_DIR)/6_final.def --top malabor_gs \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	    --allow-empty 'fakeram.*' --out $@ 2>&1 | tee $(PNR_DIR)/logs/6_gds.log
+
+# Sign-off of the netlist, routed database and GDS
+# The SRAMs have no layout in the kit, so their cells stay empty in the GDS
+# and sign-off takes them as black boxes.
+signoff: $(PNR_DIR)/6_final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# Timing, limits and clocks of the routed layout alone
+signoff_quick: $(PNR_DIR)/6_final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff_quick

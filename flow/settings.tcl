@@ -32,6 +32,37 @@ foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz
   lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_$group
 }
 
+# Fast corner libraries, the same groups at FF
+set fast_libs [lmap lib $slow_libs {regsub {_SS_} $lib {_FF_}}]
+
+# Read both corners
+# The macros have one typical view, which serves both corners.
+proc read_corners {} {
+  define_corners slow fast
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::fast_libs $::macro_libs] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Report setup and hold at both corners
+proc report_corners {stage file} {
+  set report [open $file w]
+  puts $report [format "%-8s %-6s %10s %12s %12s" stage corner check "WNS (ps)" "TNS (ps)"]
+  foreach scene [sta::scenes] {
+    foreach {check side} {setup max hold min} {
+      set worst [expr {1e12 * min(0.0, [sta::worst_slack_scene $scene $side])}]
+      set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+      set line [format "%-8s %-6s %10s %12.1f %12.1f" $stage [$scene name] $check $worst $total]
+      puts $report $line
+      puts "$stage: [$scene name] $check WNS [format %.1f $worst] ps, TNS [format %.1f $total] ps"
+    }
+  }
+  close $report
+}
+
 # Cells that layout steps must not add
 # The kit update bans every xp33 gate, so repair keeps clear of them now to
 # leave the ECO only one-for-one swaps. No SLVT register library is read,
@@ -41,6 +72,7 @@ set dont_use_cells {*xp33_ASAP7_75t_* *_ASAP7_75t_R}
 # Threads
 set threads 4
 set place_threads 8
+set route_threads 8
 
 # Rows and grid
 set site asap7sc7p5t
@@ -110,6 +142,43 @@ set routing_adjustment 0.25
 # Placement
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_L
+
+# Scan chains
+# Chains 0 to 6 take the core flops in slices along the strip, and chain 7
+# takes the host flops on axi_clk. A serpentine over bands of 3.78 um
+# (14 rows) gives about the shortest chain at the flops' density.
+set scan_chains 8
+set host_chain 7
+set scan_band_height 3.78
+set scan_buffer BUFx2_ASAP7_75t_L
+
+# Clock tree
+# Sign-off holds clock pin slew to 60 ps at the typical corner, and the tree
+# is built to that at the slow corner. Clock wires are estimated on M5,
+# whose resistance is well below the platform's default for clocks.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 60
+set clock_max_skew 30
+set clock_wire_layer M5
+
+# Timing repair, in ps
+# Hold keeps a margin for the change from estimated to extracted wires.
+set setup_margin 0
+set hold_margin 10
+
+# Routing
+# Global route holds back the same quarter of each layer as the
+# placement report.
+set routing_adjustments [list $signal_layers $routing_adjustment]
+
+# Fill
+# Every row is filled so that each n-well reaches a tap. A gap takes the
+# filler of its neighbours' threshold voltage, so all three are offered.
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
 
 # Static IR drop estimate
 # The SRAM powers are the specification's estimates, and the kit gives M8

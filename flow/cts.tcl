@@ -1,0 +1,165 @@
+# Scan chains and clock tree
+
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+set_thread_count $route_threads
+
+# Read the placement at both corners
+read_db $results/3_place.odb
+read_corners
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+puts "cts: read $results/3_place.odb and [file tail $::env(SDC)] at the slow and fast corners"
+
+# Free the scan enable
+# The functional constraints hold scan_en low, which leaves the shift paths
+# between chained flops untimed. Freed, they get hold repair here, and the
+# shift mode of sign-off holds scan_en high again.
+unset_case_analysis [get_ports scan_en]
+
+# Stitch the scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Buffer the scan nets and legalize
+puts "cts: electrical repair of the scan nets"
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Find the SRAM clock pins
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      lappend macro_clock_pins $iterm
+    }
+  }
+}
+puts "cts: [llength $macro_clock_pins] SRAM clock pins"
+
+# Take the SRAM clock pins off the clock while the tree is built
+# Left on, they get a tree of their own that reaches them well before the
+# registers, and hold repair then pays for the difference.
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+
+# Build the trees of clk and axi_clk
+puts "cts: clock tree synthesis"
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew
+
+# Find the nets that feed the leaf buffers of the register tree
+# The walk does not pass clock gates, so every net found is ungated.
+proc leaf_parents {net} {
+  set parents {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+          dict set parents $net $inst
+          break
+        }
+      }
+      lappend nets $output
+    }
+  }
+  return $parents
+}
+
+# Hang each SRAM clock pin on the register tree
+# Each pin gets its own copy of a leaf buffer, fed from the net that feeds
+# the leaf buffers nearest the pin, so that the SRAM is clocked one leaf
+# stage down like its neighbouring registers.
+set parents [leaf_parents $clock_net]
+puts "cts: [dict size $parents] nets feed leaf buffers on clk"
+set index 0
+foreach iterm $macro_clock_pins {
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  # Pick the feeding net that passes nearest the pin
+  set nearest ""
+  set best 1e18
+  dict for {net leaf} $parents {
+    foreach pin [$net getITerms] {
+      lassign [[$pin getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $net
+      }
+    }
+  }
+  set leaf [dict get $parents $nearest]
+
+  # Copy a leaf buffer beside the pin
+  set copy [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_$index"]
+  [$copy findITerm A] connect $nearest
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  $iterm connect $net
+  $copy setLocation $pin_x $pin_y
+  $copy setPlacementStatus PLACED
+  puts [format "cts: %s/%s on %s, %.1f um from it" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$nearest getName] [expr {$best / double($dbu)}]]
+  incr index
+}
+detailed_placement
+
+# Time against the tree
+# With the tree built, the constraints measure the port budgets from the
+# registers' mean clock arrival, so they are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner
+  report_clock_skew -scenes $corner
+}
+report_corners tree $reports/4_cts_tree.rpt
+
+# Repair setup, then hold at both corners
+puts "cts: setup repair"
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+puts "cts: hold repair"
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize
+puts "cts: detailed placement"
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_corners cts $reports/4_cts.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/4_cts_hold.rpt
+
+# Save the tree
+write_db $results/4_cts.odb
+puts "cts: wrote $results/4_cts.odb"

@@ -1,0 +1,64 @@
+# Routing
+
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+set_thread_count $route_threads
+
+# Read the clock tree at both corners
+read_db $results/4_cts.odb
+read_corners
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+puts "route: read $results/4_cts.odb"
+
+# Route globally
+# A route with overflow stops here, before detailed routing.
+puts "route: global route"
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/5_congestion.rpt
+estimate_parasitics -global_routing
+report_corners groute $reports/5_global_route.rpt
+
+# Repair on global routes
+puts "route: repair on global routes"
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Repair the slew of hold buffers on long wires, then hold once more
+# Hold repair puts its buffers beside the driver, so a weak one can end up
+# driving a whole bus wire to an SRAM.
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners repaired $reports/5_global_route_repair.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/5_global_route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/5_global_route_hold.rpt
+
+# Route in detail
+puts "route: detailed route on $route_threads threads"
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+
+# Fill every row, keeping the taps
+puts "route: filler cells"
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Save the routed design
+write_db $results/5_route.odb
+puts "route: wrote $results/5_route.odb"
