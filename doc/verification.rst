@@ -1,0 +1,145 @@
+Malabor-GS verification
+=======================
+
+The top-level testbench checks ``malabor_gs`` from its ports only, against a reference model written from *Malabor-GS specification* and *Malabor-GS interface*.
+It never looks inside the design, and it overrides no parameter.
+You run it with ``make bench``, which builds it in Verilator under ``build/bench/`` and runs every entry of the bench's plusargs in ``design.json``, one log each.
+``make bench-poppy`` runs the latency run in four states, so that an unknown value on a control output after reset is seen.
+Sign-off runs the same entries on the RTL and on the netlists.
+
+Testbench
+---------
+
+The bench is a class (``gs_bench``) that drives the block through an interface (``gs_bench_if``).
+The model is the class ``gs_model`` in ``model/gs_model_pkg.sv``, and ``gs_traffic`` is the packet source of the random runs.
+
+``clk`` takes its period from ``+period_ns``, and ``axi_clk`` runs at exactly twice that period with its rising edges on every other rising edge of ``clk``.
+Every run starts with both resets at their minimum lengths together (8 ``clk`` cycles and 4 ``axi_clk`` cycles), from whatever state the simulator gives, and judges no output before the reset has acted.
+From then on it checks that ``hdr_ready``, ``gnt_valid``, ``cpl_valid`` and the AXI ready and valid outputs are known, that they are low while their reset is asserted, and that ``gnt_valid`` and ``cpl_valid`` stay low during the SRAM clear.
+The clear must keep ``hdr_ready`` low for at least 256 cycles after ``rst_n`` rises.
+A valid output must hold its data until its transfer.
+A watchdog ends a run that hangs, and a run stops after 20 errors.
+A run prints its progress as it goes and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Reference model
+---------------
+
+The model follows every accepted header event exactly: protocol errors, opening, window drops, duplicates, the receive offset and reorder bitmap, the accepted bytes, outstanding bytes, completion and the counters.
+Completions come out in event order, so the bench compares every completion field with the model's next one.
+At quiet points it compares ``HEADERS``, ``GRANTS``, ``COMPLETIONS``, ``DUPLICATES``, ``WINDOW_DROPS``, ``PROTOCOL_ERRORS``, ``TOTAL_OUTSTANDING``, ``DELAY_ESTIMATE`` and ``STATUS`` with the model.
+
+Grants depend on when internal events run, so the model checks them in one of two ways.
+
+Exact prediction
+  In the directed runs the model also keeps the active set, the class lists, held entries, refills and regrants, and predicts every grant (slot, sender, offset, priority level, message length) in order.
+  The bench arranges each directed case so that the outcome does not depend on the cycle of an internal event or on ``NUM_CLASSES``, and the model reports a case that leaves the specified behaviour as an error of the bench.
+  Refills and regrants are predicted when the block is quiet.
+
+Bounds
+  In the random runs every grant must name an open message with its sender and length, advance its grant offset, stay within the message length, and equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had since its last grant.
+  Its priority level may not exceed the number of other senders that have an open message with a key up to the grant's new key.
+  Grants are held back correctly if the sender's outstanding bytes before the grant are below ``SENDER_CAP``, and the queuing-delay estimate of the total before the grant is within ``DELAY_LIMIT``.
+  The unscheduled bytes of messages opened by the last 32 headers before the grant was first valid are left out of these two sums, because the grant unit may have decided the grant before those headers reached it.
+  No grant may follow a write that disables grants once the grants in flight have drained.
+  At the end every message must complete and every expected completion must have been seen.
+
+Runs
+----
+
+Each run is one plusargs entry of ``design.json``.
+DR numbers name the design review findings that a case covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - What it checks beyond the model
+   * - ``test=workload``
+     - A header in every cycle on random slots over all banks, 320 live messages from random senders, 60% of them short enough to need no grant, 128-byte packets sent within the grants seen with some reordering, grants and completions taken nearly every cycle; 12,000 measured cycles, then every message finishes.
+       This run gives the activity for power.
+     - A header offered in every measured cycle; at most one internal event in 17 cycles; counters at the end; no internal event with no message waiting.
+   * - ``test=latency``
+     - Register accesses, then messages opened and packets sent one at a time over every bank, with exact prediction.
+     - Reset values, ignored address bits, unlisted addresses, clamps, register widths, byte strobes, read-only registers, clearing writes; the longest header-to-grant latency.
+   * - ``test=one_sender``
+     - One sender, single-packet and multi-packet messages of at most 4,096 bytes, banks in turn, a header in every cycle.
+     - ``STALL_CYCLES`` stays 0, since every sender read hits in flight and no flow-state bank is read and written at once (DR-2).
+   * - ``test=one_message``
+     - One message of 16,777,215 bytes, 128-byte packets at line rate for 6,000 cycles, then packets of the whole window to the end, with exact prediction.
+     - ``STALL_CYCLES`` stays 0; the completion of the 24-bit length.
+   * - ``test=forwarding``
+     - Two events on one slot and on one sender at distances of 1 to 5 cycles: two packets, a packet and its duplicate, a packet out of order and the one that closes the gap, two slots of one sender in both orders, an opening behind a packet, and a completion with its slot opened again behind it (DR-1).
+     - Exact grants; the distance as taken; ``TOTAL_OUTSTANDING``; the sender's outstanding bytes exactly, by holding its message and releasing it once with ``SENDER_CAP`` at the model's figure (no grant) and once one byte above it (grant); ``STALL_CYCLES`` stays 0.
+   * - ``test=races``
+     - An eviction followed by the evicted message's next packet at distances of 1 to 5, where that message enters again or stays pending (DR-3); several messages of one sender, and a refill that must pass over the smaller classes of active senders (DR-5); a refill racing packets of the same message at 14 offsets (DR-3).
+     - Exact grants and ``STATUS`` in the first two parts; in the third, the bounds, that every message finishes, that no entry is left, and that headers cause no internal event afterwards, which a message left in a list as well as in the set would cause.
+   * - ``test=list_queue``
+     - Groups of 2 to 8 messages in one link bank whose packets each beat the last entry, so that every event queues an unlink and an insert (DR-4); then a refill needed while single-packet messages arrive in every cycle (DR-7).
+     - Exact grants; ``hdr_ready`` falls for the group of 8; the refill is granted under the stream; internal events that took header cycles stay within one in 17.
+   * - ``test=backpressure``
+     - Up to 8 live messages of distinct senders with reordering and duplicates, ``gnt_ready`` and ``cpl_ready`` low for random stretches of 10 to 200 cycles (DR-6), with exact prediction.
+     - Every grant and completion in order; ``hdr_ready`` falls while a ready input is low.
+   * - ``test=errors``
+     - Packets out of order, whole and partial duplicates, packets beyond the grant, drops while grants are disabled and the regrant after, a grant window of 1,024 bytes, an unscheduled allowance of 1,024 bytes, every kind of protocol error on a free and an open slot, and lengths of 1, 4,096, 4,097 and 4,224 bytes, with exact prediction.
+     - Counters after each part; a slot stays free after a protocol error.
+   * - ``test=resets``
+     - Each reset alone and both together in mid-traffic at their minimum lengths; a core reset starting at each of 16 ``clk`` cycles of a register read and of a write; an AXI reset at each of 8 ``axi_clk`` cycles of a read and of a write; accesses during a long core reset. The simulator starts from random values.
+     - A read in flight at a core reset answers OKAY with the right data or SLVERR with 0; accesses during ``rst_n`` and the SRAM clear answer SLVERR and a write there has no effect; a header and an access offered in the first cycle after each reset; reset values after a core reset; configuration kept and traffic unharmed through an AXI reset; the first access after an AXI reset answers OKAY.
+   * - ``test=holds``
+     - Random traffic with grants disabled, with ``SENDER_CAP`` at 6,000 bytes and several messages per sender, and with ``DELAY_LIMIT`` at 300 ns; then four held messages regranted when grants are enabled again, with exact prediction.
+     - No grant while disabled; the hold-back bounds; regrants in rank order; every message finishes.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``mpps``
+     - ``test=workload``
+     - header events accepted over the 12,000 measured cycles, in millions per second at the ``clk`` period
+   * - ``idle_latency_cycles``
+     - ``test=latency``
+     - longest count of ``clk`` edges from a header's accepting edge to the first edge at which its grant's ``gnt_valid`` is seen high
+   * - ``one_sender_mpps``, ``one_message_mpps``
+     - ``test=one_sender``, ``test=one_message``
+     - header rate at line rate from one sender and on one message
+   * - ``one_message_latency_cycles``
+     - ``test=one_message``
+     - the same latency for the grants of that message
+   * - ``stall_cycles``, ``internal_event_cycles``
+     - ``test=workload``
+     - ``STALL_CYCLES`` and ``INTERNAL_EVENTS`` over the measured cycles
+   * - ``hdr_not_ready_cycles``
+     - ``test=workload``
+     - measured cycles in which a header was offered and ``hdr_ready`` was low
+   * - ``clear_cycles``
+     - every run
+     - cycles from the end of ``rst_n`` until ``hdr_ready`` rose
+
+Interpretations
+---------------
+
+Where the specification leaves a point open, the bench takes the reading below.
+The directed runs avoid every other open point, and the model reports one that they meet.
+
+* A grant that brings a message's key to zero has priority level 0.
+* A protocol-error completion carries the slot, sender and message length of the header event.
+* ``GRANTS`` and ``COMPLETIONS`` count transfers on their links.
+* A write to a read-only register answers OKAY and changes nothing.
+* A regrant of an entry whose sender is at its cap grants nothing, and the entry stays held.
+* "At most one grant's bytes" over ``DELAY_LIMIT`` means that every grant is decided with the total before it within the limit.
+
+What is not checked
+-------------------
+
+* The exact values of ``STALL_CYCLES`` and ``INTERNAL_EVENTS``, except that they stay 0 where no stall or internal event may happen and that internal events stay within one in 17 header cycles.
+* The order among equal keys, a candidate with no ungranted bytes left entering a full set, a refill and a regrant due at once, and a ``SENDER_CAP`` change while a held entry waits with grants enabled.
+* Whether a duplicate, a window drop or a protocol error on an open message may issue a grant.
+* An opening packet that ends beyond the unscheduled allowance.
+* Counter saturation, which needs 2\ :sup:`32` events, and ``DELAY_ESTIMATE`` above 65,535 ns.
+* Scan, and any ``NUM_CLASSES`` other than the RTL's own, since the bench overrides no parameter.
