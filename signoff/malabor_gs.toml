@@ -10,8 +10,6 @@ related_clocks = [["clk", "axi_clk"]]
 synth = "build/synth/malabor_gs.v"
 def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
 
 [[mode]]
 name = "func"
