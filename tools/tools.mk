@@ -8,6 +8,9 @@ POPPY ?= poppy
 # Layout scripts run in the router with four threads
 PNR ?= $(LAYPNR) -threads 4 -no_init -exit
 
+# Four-state simulation of the testbench
+SIM_FOUR_STATE ?= $(POPPY) sim --threads 4
+
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIB := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(KIT_LIB)/$(macro).lib)
 
