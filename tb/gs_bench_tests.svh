@@ -280,6 +280,8 @@
           end
         end
         check_register(REG_STATUS);
+        check_register(REG_TOTAL_OUTSTANDING);
+        check_register(REG_DELAY_ESTIMATE);
       end
 
       $display("FIGURE idle_latency_cycles %0d", latency_max);
@@ -389,6 +391,7 @@
       quiesce(60);
       write_register(REG_SENDER_CAP, 65536);
       check_register(REG_TOTAL_OUTSTANDING);
+      check_register(REG_DELAY_ESTIMATE);
     endtask
 
     // Two events on one slot or one sender at distances of one to five cycles
@@ -714,15 +717,20 @@
 
     task refill_under_stream();
       bit used[int];
-      bit [31:0] internal_before;
-      bit [31:0] internal_after;
+      bit [31:0] internal_old;
+      bit [31:0] internal_new;
       int slot_x;
       int slot_p;
       int length_x;
       int length_p;
       int grant_p;
-      longint accept_x;
+      longint freed_at;
       longint granted_at;
+      longint backpressure_old;
+      longint backpressure_freed;
+      longint backpressure_granted;
+      bit [31:0] stalls_old;
+      bit [31:0] stalls_new;
       header_t h;
 
       slot_x = pick_slot(1, used);
@@ -735,41 +743,166 @@
       send(packet(slot_p, 100, 0, SEGMENT, length_p));
       send(packet(slot_p, 100, SEGMENT, SEGMENT, length_p));
       quiesce();
-      read_register(REG_INTERNAL_EVENTS, internal_before);
+      read_register(REG_INTERNAL_EVENTS, internal_old);
+      read_register(REG_STALL_CYCLES, stalls_old);
       grant_p = model.grant_of[slot_p];
+      backpressure_old = backpressure_cycles;
 
       // Offer single-packet messages in every cycle, banks and senders in turn
       for (int i = 0; i < 400; i++) begin
         if (i == 100) begin
           send(packet(slot_x, 100, 3 * SEGMENT, SEGMENT, length_x));
         end
-        h = packet(((random.below(SLOTS / 8) * 8) + (i % 8)) , 1 + 4 * (i % 200) + (i % 4), 0, SEGMENT, SEGMENT);
+        h = packet((random.below(SLOTS / 8) * 8) + (i % 8), 500 + i, 0, SEGMENT, SEGMENT);
         if (h.slot == slot_p || h.slot == slot_x) begin
           h.slot = h.slot ^ 8;
         end
         send(h);
       end
-      accept_x = -1;
+      freed_at = -1;
       granted_at = -1;
+      backpressure_freed = 0;
+      backpressure_granted = 0;
       while (offers.size() > 0) begin
         @(posedge bus.clk);
-        if (accept_x < 0 && model.grant_of[slot_x] == length_x) begin
-          accept_x = bus.cycle;
+        if (freed_at < 0 && model.grant_of[slot_x] == length_x) begin
+          freed_at = bus.cycle;
+          backpressure_freed = backpressure_cycles;
         end
         if (granted_at < 0 && model.grant_of[slot_p] != grant_p) begin
           granted_at = bus.cycle;
+          backpressure_granted = backpressure_cycles;
         end
       end
       quiesce();
-      read_register(REG_INTERNAL_EVENTS, internal_after);
-      progress($sformatf("refill under a header stream granted %0d cycles after the entry was freed, %0d internal events took header cycles",
-                         granted_at - accept_x, internal_after - internal_before));
+      read_register(REG_INTERNAL_EVENTS, internal_new);
+      read_register(REG_STALL_CYCLES, stalls_new);
+      progress($sformatf("refill under a header stream granted %0d cycles after the entry was freed", granted_at - freed_at));
+      progress($sformatf("%0d internal events took header cycles, hdr_ready low for %0d cycles",
+                         internal_new - internal_old, backpressure_cycles - backpressure_old));
       if (granted_at < 0) begin
         fail("refill never granted while headers arrived in every cycle");
       end
-      if (internal_after - internal_before > 400 / 17 + 1) begin
-        fail($sformatf("%0d internal events took header cycles from 400 headers", internal_after - internal_before));
+
+      // Without a gap or a stall, the refill waits 16 cycles and then takes one header cycle
+      if (granted_at >= 0 && stalls_new == stalls_old && backpressure_granted == backpressure_freed &&
+          granted_at - freed_at < 16) begin
+        fail($sformatf("refill granted %0d cycles after the entry was freed, before waiting 16 cycles",
+                       granted_at - freed_at));
       end
+      if (stalls_new == stalls_old && backpressure_cycles == backpressure_old && internal_new - internal_old != 1) begin
+        fail($sformatf("%0d internal events took header cycles, where one refill had no gap to use",
+                       internal_new - internal_old));
+      end
+      if (internal_new - internal_old > 400 / 17 + 1) begin
+        fail($sformatf("%0d internal events took header cycles from 400 headers", internal_new - internal_old));
+      end
+      drain();
+    endtask
+
+    // Refill search over every class. Two senders, each held in the set by a
+    // tiny message, own two pending messages in every class, so the search
+    // must walk past all of them to reach the one message that it may take.
+    task class_walk();
+      bit used[int];
+      int walkers[2] = '{1023, 0};
+      int probe_senders[6] = '{'h155, 'h2AA, 'h0F0, 'h30F, 'h1C7, 'h238};
+      int probe_exponents[6] = '{9, 12, 15, 18, 21, 23};
+      int key;
+      int slot;
+      int slot_tiny;
+      int slot_probe;
+      int probe_key;
+
+      write_register(REG_DELAY_LIMIT, 65535);
+
+      // Hold both walking senders with tiny messages
+      for (int i = 0; i < 2; i++) begin
+        send(packet(pick_slot(random.below(8), used), walkers[i], SEGMENT, SEGMENT, 4096 + 1 + i));
+      end
+
+      // Queue two messages of those senders in every class
+      for (int exponent = 2; exponent < 24; exponent++) begin
+        for (int mantissa = 0; mantissa < 4; mantissa++) begin
+          for (int member = 0; member < 2; member++) begin
+            key = (1 << exponent) + ((exponent >= 2) ? (mantissa << (exponent - 2)) : 0) + member;
+            if (exponent > 2 || member == 0) begin
+              slot = pick_slot(random.below(8), used);
+              send(packet(slot, walkers[member], SEGMENT, SEGMENT, 4096 + key));
+            end
+          end
+        end
+      end
+      quiesce();
+      check_register(REG_STATUS);
+      check_register(REG_TOTAL_OUTSTANDING);
+      check_register(REG_DELAY_ESTIMATE);
+
+      // Free one sender at a time; the search must find its message
+      for (int probe = 0; probe < 6; probe++) begin
+        progress($sformatf("refill search past every class to exponent %0d", probe_exponents[probe]));
+        slot_tiny = pick_slot(random.below(8), used);
+        send(packet(slot_tiny, probe_senders[probe], SEGMENT, SEGMENT, 4096 + 3 + probe));
+        quiesce();
+        probe_key = (1 << probe_exponents[probe]) + (1 << (probe_exponents[probe] - 2)) + 2;
+        slot_probe = pick_slot(random.below(8), used);
+        send(packet(slot_probe, probe_senders[probe], SEGMENT, SEGMENT, 4096 + probe_key));
+        send(packet(pick_slot(random.below(8), used), walkers[0], SEGMENT, SEGMENT, 4096 + probe_key + 1));
+        send(packet(slot_probe, probe_senders[probe], 0, SEGMENT, 4096 + probe_key));
+        quiesce();
+        send(packet(slot_tiny, probe_senders[probe], 0, SEGMENT, 4096 + 3 + probe));
+        quiesce();
+        check_register(REG_STATUS);
+        check_register(REG_DELAY_ESTIMATE);
+      end
+
+      // Clear the lists with a core reset
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    // Refill search restarted by an insert below its position. The search
+    // has found a pending message while the set is full; an eviction then
+    // puts a message into a smaller class, and a departure some cycles later
+    // frees an entry, which must go to the evicted message.
+    task refill_restart(int distance);
+      bit used[int];
+      int slot_leaver;
+      int slot_evicted;
+      int slot_new;
+      int slot_pending[2];
+      int length_middle[6];
+      int slot_middle[6];
+      longint base;
+
+      slot_leaver = pick_slot(random.below(8), used);
+      send(packet(slot_leaver, 40, 0, SEGMENT, 4096 + 200));
+      for (int i = 0; i < 6; i++) begin
+        slot_middle[i] = pick_slot(random.below(8), used);
+        length_middle[i] = 4224 + 4200 + 300 * i + i;
+        send(packet(slot_middle[i], 41 + i, 0, SEGMENT, length_middle[i]));
+      end
+      slot_evicted = pick_slot(random.below(8), used);
+      send(packet(slot_evicted, 47, 0, SEGMENT, 4224 + 9000));
+      for (int i = 0; i < 2; i++) begin
+        slot_pending[i] = pick_slot(random.below(8), used);
+        send(packet(slot_pending[i], 48 + i, 0, SEGMENT, 4224 + 40000 + 1000 * i));
+      end
+      quiesce();
+
+      // Evict the last entry, then free another entry right behind
+      slot_new = pick_slot(random.below(8), used);
+      base = bus.cycle + 2;
+      send_at(packet(slot_new, 50, 0, SEGMENT, 4224 + 7000), base);
+      send_at(packet(slot_leaver, 40, SEGMENT, SEGMENT, 4096 + 200), base + distance);
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Show where the evicted and the pending messages are
+      send(packet(slot_evicted, 47, SEGMENT, SEGMENT, 4224 + 9000));
+      quiesce();
+      send(packet(slot_pending[0], 48, SEGMENT, SEGMENT, 4224 + 40000));
+      quiesce();
       drain();
     endtask
 
@@ -781,6 +914,11 @@
         leapfrog(groups[i], 6);
       end
       check_counters();
+      for (int distance = 8; distance <= 16; distance += 4) begin
+        progress($sformatf("refill search restarted by an eviction %0d cycles ahead of a departure", distance));
+        refill_restart(distance);
+      end
+      class_walk();
       model.strict = 0;
       refill_under_stream();
       check_counters();

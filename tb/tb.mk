@@ -57,4 +57,4 @@ bench-poppy: $(BENCH_SOURCES) tb/gs_bench_tests.svh
 	    || { tail -20 $(BENCH_DIR)/four_state/run.log; exit 1; }
 	grep '^FIGURE' $(BENCH_DIR)/four_state/run.log || true
 	test "$$(tail -1 $(BENCH_DIR)/four_state/run.log)" = "BENCH PASS"
-	echo "bench-poppy: passed"
+	@echo "bench-poppy: passed"
