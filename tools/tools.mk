@@ -64,7 +64,7 @@ EQ_DIR = $(shell mkdir -p build/eq && cd build/eq && pwd -P)
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_REMOVE_PORTS ?=
-EQ_LIBERTY := $(foreach vt,LVT SLVT RVT,$(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) $(MACRO_LIB)
+EQ_LIBERTY := $(foreach vt,LVT SLVT RVT,$(foreach group,AO OA INVBUF SIMPLE SEQ,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(MACRO_LIB)
 EQ_LIBERTY_LIST := $(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBERTY),'$(lib)'))
 
 .PHONY: eqcheck
@@ -79,10 +79,11 @@ eqcheck: $(EQ_NETLIST)
 	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
 	python3 scripts/remove_output_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v $(EQ_REMOVE_PORTS)
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
-	golden_x=free; \
+	@golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
 	    golden_x=dont_care; \
 	    echo "equivalence: the RTL leaves some values open, so each x of the RTL may take any value"; \
 	fi; \
-	sed -e "s|@LIBERTY@|$(EQ_LIBERTY_LIST)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	sed -e "s|@LIBERTY@|$(EQ_LIBERTY_LIST)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml; \
+	echo "equivalence: wrote $(EQ_DIR)/job.yaml with golden_x $$golden_x"
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
