@@ -52,18 +52,22 @@ banned: $(BANNED_NETLIST)
 PLACE_DEF ?= $(PNR_DIR)/3_place.def
 PLACE_NETLIST ?= $(PNR_DIR)/3_place.v
 
+# Each step runs even when an earlier one failed, so that one run shows every miss.
+CI_STEPS := check synth place check_floorplan \
+    "eqcheck EQ_NETLIST=$(PLACE_NETLIST) EQ_REMOVE_PORTS=scan_out" \
+    "early EARLY_INPUT=$(PLACE_DEF)"
+
 ci:
-	@echo "ci: sign-off checks $(CHECKS)"
-	$(MAKE) check
-	@echo "ci: synthesis"
-	$(MAKE) synth
-	@test -f flow/flow.mk || { echo "ci: flow/flow.mk is missing, so the flow through placement can't run"; exit 1; }
-	@echo "ci: floorplan and placement"
-	$(MAKE) place
-	@echo "ci: floorplan check"
-	$(MAKE) check_floorplan
-	@echo "ci: equivalence of the placed netlist"
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACE_NETLIST) EQ_REMOVE_PORTS=scan_out
-	@echo "ci: early sign-off of the placed layout"
-	$(MAKE) early EARLY_INPUT=$(PLACE_DEF)
-	@echo "ci: passed"
+	@passed=0; \
+	failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: make $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "ci: make $$step failed"; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
