@@ -86,7 +86,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/malabor_gs_func.sdc"
     ]
