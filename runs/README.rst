@@ -45,3 +45,30 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 22,632
      - ``synthesis_classes.rst``
+   * - Equivalence, synthesized netlist, strict about open values
+     - equivalence
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``equivalence.rst``
+   * - Equivalence, synthesized and placed netlists
+     - equivalence
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``equivalence.rst``
+   * - Banned cells of the synthesized netlist
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``banned_cells.rst``

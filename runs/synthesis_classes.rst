@@ -51,12 +51,6 @@ At this commit, 128 classes come nearest 48,000 cells as placed (49,600), and 64
 The size-class unit was still being changed in the working tree during this run, and a synthesis of that working tree gave 39,558 cells at 64 classes.
 The choice of ``NUM_CLASSES`` therefore waits for the RTL to settle, and this run is repeated then.
 
-Lines from the synthesis logs::
-
-    NUM_CLASSES 32   [FLOW-040] 31206 cells, 7825 of them registers, area 20733.2; the clock of 1205 ps is met with 3 ps to spare
-    NUM_CLASSES 64   [FLOW-040] 34774 cells, 9431 of them registers, area 21383.4; the clock of 1205 ps is met with 1 ps to spare
-    NUM_CLASSES 128  [FLOW-040] 41386 cells, 12617 of them registers, area 22632.2; the clock of 1205 ps is met with 0 ps to spare
-
 The slack is synthesis' estimate of the layout, and the layout decides the timing.
 The estimate's latest paths run through the flow-state pipeline's E3 to E4 key update and its E5 grant into the sender total.
 
