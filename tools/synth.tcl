@@ -44,6 +44,7 @@ set_dont_use {
     OAI332xp33_ASAP7_75t_* OAI333xp33_ASAP7_75t_* OAI33xp33_ASAP7_75t_*
 }
 
+# Tie cells
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Read the layers and wire parasitics
