@@ -19,6 +19,7 @@ include tools/tools.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/malabor_gs.toml
+SIGNOFF_RUN = $(SIGNOFF) run -j 4 $(SIGNOFF_CONFIG)
 
 .PHONY: check early kit-update banned ci
 
@@ -26,13 +27,13 @@ SIGNOFF_CONFIG := signoff/malabor_gs.toml
 CHECKS ?= lock,design,bench
 
 check:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CHECKS)
+	$(SIGNOFF_RUN) --only $(CHECKS)
 
 # Constraints and taps before routing
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 early: $(EARLY_INPUT)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	$(SIGNOFF_RUN) --early $(EARLY_INPUT)
 
 # Updated kit for the ECO
 KIT_UPDATE_DIR := build/kit_update
