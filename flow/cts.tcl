@@ -1,4 +1,4 @@
-# Scan chains and clock tree
+# Clock tree and scan chains
 
 source [file join [file dirname [info script]] settings.tcl]
 set results $::env(RESULTS)
@@ -21,17 +21,9 @@ puts "cts: read $results/3_place.odb and [file tail $::env(SDC)] at the slow and
 # shift mode of sign-off holds scan_en high again.
 unset_case_analysis [get_ports scan_en]
 
-# Stitch the scan chains
-source [file join [file dirname [info script]] scan_stitch.tcl]
-
-# Buffer the scan nets and legalize
-puts "cts: electrical repair of the scan nets"
-estimate_parasitics -placement
-repair_design
-detailed_placement
-
 # Find the SRAM clock pins
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -128,6 +120,9 @@ foreach iterm $macro_clock_pins {
     [[$iterm getMTerm] getName] [$nearest getName] [expr {$best / double($dbu)}]]
   incr index
 }
+
+# Stitch the scan chains along the leaves of the tree
+source [file join [file dirname [info script]] scan_stitch.tcl]
 detailed_placement
 
 # Time against the tree

@@ -48,19 +48,70 @@ proc flop_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Order flops in a serpentine over horizontal bands
+# Order items, each {x y item}, in a serpentine over horizontal bands
 # Each band is swept west to east, the next one east to west, from the
 # south edge up. Tcl's sort keeps the order of equal keys.
-proc serpentine {flops band_height} {
+proc serpentine {items band_height} {
   set keyed {}
-  foreach inst $flops {
-    lassign [flop_centre $inst] x y
+  foreach entry $items {
+    lassign $entry x y item
     set band [expr {int(floor($y / $band_height))}]
-    set sweep [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $sweep $inst]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $item]
   }
-  set ordered [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
-  return [lmap entry $ordered {lindex $entry 2}]
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Order a domain's flops leaf by leaf of the clock tree
+# Flops on one leaf net follow each other, so that nearly every shift path
+# runs between flops of one leaf and needs no hold buffer. The leaves are
+# cut into slices along the strip, and each slice is swept in a
+# serpentine by the leaves' centres.
+proc leaf_order {flops slices} {
+  global scan_band_height scan_leaf_band_height
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getId] $inst
+  }
+
+  # Find each leaf's centre
+  set centres {}
+  dict for {id members} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [flop_centre $inst] flop_x flop_y
+      set x [expr {$x + $flop_x / [llength $members]}]
+      set y [expr {$y + $flop_y / [llength $members]}]
+    }
+    lappend centres [list $x $y $id]
+  }
+
+  # Cut the leaves into slices of about equal flop count
+  set total [llength $flops]
+  set order {}
+  set slice {}
+  set count 0
+  set index 0
+  foreach entry [lsort -real -index 0 $centres] {
+    lappend slice $entry
+    incr count [llength [dict get $leaves [lindex $entry 2]]]
+    if {$count >= ($index + 1) * $total / $slices} {
+      lappend order {*}[serpentine $slice $scan_leaf_band_height]
+      set slice {}
+      incr index
+    }
+  }
+  if {[llength $slice] > 0} {
+    lappend order {*}[serpentine $slice $scan_leaf_band_height]
+  }
+
+  # Sweep the flops of each leaf
+  set ordered {}
+  foreach id $order {
+    set items [lmap inst [dict get $leaves $id] {concat [flop_centre $inst] [list $inst]}]
+    lappend ordered {*}[serpentine $items $scan_band_height]
+  }
+  return $ordered
 }
 
 # Sort the flops by domain
@@ -77,19 +128,18 @@ if {[llength $core_flops] + [llength $host_flops] != $all_flops} {
 }
 puts "scan stitch: [llength $core_flops] flops on clk, [llength $host_flops] on axi_clk"
 
-# Cut the core flops into slices of equal count along the strip
-# Chains 0 to 6 each take one slice, west to east, and chain 7 takes the
-# host domain.
+# Cut the core flops into chains of equal length
+# Chains 0 to 6 take the core flops in order along the strip, west to
+# east, and chain 7 takes the host domain.
 set core_chains [expr {$scan_chains - 1}]
-set by_x [lmap entry [lsort -real -index 0 [lmap inst $core_flops {list [lindex [flop_centre $inst] 0] $inst}]] {lindex $entry 1}]
+set core_order [leaf_order $core_flops $core_chains]
 set chains {}
-set start 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set end [expr {($chain + 1) * [llength $by_x] / $core_chains}]
-  lappend chains [serpentine [lrange $by_x $start [expr {$end - 1}]] $scan_band_height]
-  set start $end
+  set first [expr {$chain * [llength $core_order] / $core_chains}]
+  set last [expr {($chain + 1) * [llength $core_order] / $core_chains - 1}]
+  lappend chains [lrange $core_order $first $last]
 }
-lappend chains [serpentine $host_flops $scan_band_height]
+lappend chains [leaf_order $host_flops 1]
 
 # Find the net on a flop's output, adding one where the output is unused
 proc output_net {inst} {

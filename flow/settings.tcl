@@ -145,10 +145,12 @@ set port_buffer BUFx2_ASAP7_75t_L
 
 # Scan chains
 # Chains 0 to 6 take the core flops in slices along the strip, and chain 7
-# takes the host flops on axi_clk. A serpentine over bands of 3.78 um
-# (14 rows) gives about the shortest chain at the flops' density.
+# takes the host flops on axi_clk. The leaves of the clock tree are swept
+# in bands of 10.8 um, and the flops of each leaf in bands of 3.78 um
+# (14 rows), which gives about the shortest chain at the flops' density.
 set scan_chains 8
 set host_chain 7
+set scan_leaf_band_height 10.8
 set scan_band_height 3.78
 set scan_buffer BUFx2_ASAP7_75t_L
 
