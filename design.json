@@ -74,7 +74,8 @@
       "+test=backpressure",
       "+test=errors",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=holds"
+      "+test=holds",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -31,9 +31,9 @@ At quiet points it compares ``HEADERS``, ``GRANTS``, ``COMPLETIONS``, ``DUPLICAT
 Grants depend on when internal events run, so the model checks them in one of two ways.
 
 Exact prediction
-  In the directed runs the model also keeps the active set, the class lists, held entries, refills and regrants, and predicts every grant (slot, sender, offset, priority level, message length) in order.
+  In the directed runs the model also keeps the active set, the class lists, held entries, the refill search, refills and regrants, and predicts every grant (slot, sender, offset, priority level, message length) in order.
   The bench arranges each directed case so that the outcome does not depend on the cycle of an internal event or on ``NUM_CLASSES``, and the model reports a case that leaves the specified behaviour as an error of the bench.
-  Refills and regrants are predicted when the block is quiet.
+  Refills and regrants are predicted when the block is quiet, and the model takes every walk of the refill search to finish before the next event.
 
 Bounds
   In the random runs every grant must name an open message with its sender and length, advance its grant offset, stay within the message length, and equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had since its last grant.
@@ -75,10 +75,14 @@ DR numbers name the design review findings that a case covers.
      - An eviction followed by the evicted message's next packet at distances of 1 to 5, where that message enters again or stays pending (DR-3); several messages of one sender, and a refill that must pass over the smaller classes of active senders (DR-5); a refill racing packets of the same message at 14 offsets (DR-3).
      - Exact grants and ``STATUS`` in the first two parts; in the third, the bounds, that every message finishes, that no entry is left, and that headers cause no internal event afterwards, which a message left in a list as well as in the set would cause.
    * - ``test=list_queue``
-     - Groups of 2 to 8 messages in one link bank whose packets each beat the last entry, so that every event queues an unlink and an insert (DR-4); then a refill needed while single-packet messages arrive in every cycle (DR-7).
-     - Exact grants; ``hdr_ready`` falls for the group of 8; the refill is granted under the stream; internal events that took header cycles stay within one in 17.
+     - Groups of 2 to 8 messages in one link bank whose packets each beat the last entry, so that every event queues an unlink and an insert (DR-4).
+       An eviction that must restart a refill search which had stopped further up.
+       Two senders held in the set by tiny messages own two waiting messages in every class, and other senders are freed one at a time, so that each refill walks all classes to reach a probe, from the smallest classes to the largest; a newcomer then joins a small class while the search walks.
+       Last, a refill needed while single-packet messages arrive in every cycle (DR-7).
+     - Exact grants and ``STATUS``; ``hdr_ready`` falls for the group of 8; without a gap or a stall, the refill under the stream waits at least 16 cycles and takes exactly one header cycle; internal events that took header cycles stay within one in 17.
    * - ``test=backpressure``
      - Up to 8 live messages of distinct senders with reordering and duplicates, ``gnt_ready`` and ``cpl_ready`` low for random stretches of 10 to 200 cycles (DR-6), with exact prediction.
+       It runs twice, with seeds 1 and 2.
      - Every grant and completion in order; ``hdr_ready`` falls while a ready input is low.
    * - ``test=errors``
      - Packets out of order, whole and partial duplicates, packets beyond the grant, drops while grants are disabled and the regrant after, a grant window of 1,024 bytes, an unscheduled allowance of 1,024 bytes, every kind of protocol error on a free and an open slot, and lengths of 1, 4,096, 4,097 and 4,224 bytes, with exact prediction.
@@ -132,6 +136,8 @@ The directed runs avoid every other open point, and the model reports one that t
 * ``GRANTS`` and ``COMPLETIONS`` count transfers on their links.
 * A write to a read-only register answers OKAY and changes nothing.
 * A regrant of an entry whose sender is at its cap grants nothing, and the entry stays held.
+* The refill search, once stopped, starts again only when its slot is unlinked or a slot joins a smaller class, so a sender that leaves the set does not move it back to a smaller class. After walking every class without a find, it starts again on any change of the set or the lists.
+* A refill whose sender has become active since the search stopped is dropped, and the search starts again.
 * "At most one grant's bytes" over ``DELAY_LIMIT`` means that every grant is decided with the total before it within the limit.
 
 What is not checked
@@ -139,6 +145,7 @@ What is not checked
 
 * The exact values of ``STALL_CYCLES`` and ``INTERNAL_EVENTS``, except that they stay 0 where no stall or internal event may happen and that internal events stay within one in 17 header cycles.
 * The order among equal keys, a candidate with no ungranted bytes left entering a full set, a refill and a regrant due at once, and a ``SENDER_CAP`` change while a held entry waits with grants enabled.
+* Which message a refill takes in the random runs, where it depends on how far the search has walked when the set or the lists change.
 * Whether a duplicate, a window drop or a protocol error on an open message may issue a grant.
 * An opening packet that ends beyond the unscheduled allowance.
 * Counter saturation, which needs 2\ :sup:`32` events, and ``DELAY_ESTIMATE`` above 65,535 ns.

@@ -256,6 +256,12 @@ package gs_model_pkg;
     longint last_event_total;
     int refills;
     int regrants;
+    int stale_refills;
+
+    // Refill search, taken to finish its walk before the next event: the
+    // slot where it stopped, or -1 after walking every class without a find
+    int search_target;
+    bit structure_changed;
 
     function new();
       reset_core();
@@ -302,8 +308,11 @@ package gs_model_pkg;
         entry_held[i] = 0;
       end
       pending_counter = 0;
+      search_target = -1;
+      structure_changed = 0;
       refills = 0;
       regrants = 0;
+      stale_refills = 0;
       settle_config();
     endfunction
 
@@ -865,6 +874,7 @@ package gs_model_pkg;
       int evict;
       int place;
       int evicted_slot;
+      int unlinked_slot;
       bit was_held;
 
       length = length_of[slot];
@@ -885,6 +895,8 @@ package gs_model_pkg;
           issue_grant(slot, new_offset, place, cycle);
           if (ranking_key > 0) begin
             insert_entry(place, slot, ranking_key, 0);
+          end else begin
+            search_after(-1, -1, 1);
           end
         end else begin
           insert_entry(place_of(ranking_key), slot, ranking_key, advance ? held : was_held);
@@ -915,6 +927,7 @@ package gs_model_pkg;
       if (!enter) begin
         if (opened) begin
           make_pending(slot);
+          search_after(-1, slot, 0);
         end
         return;
       end
@@ -923,11 +936,13 @@ package gs_model_pkg;
       end
 
       // Take the candidate into the set
+      evicted_slot = -1;
       if (evict >= 0) begin
         evicted_slot = entry_slot[evict];
         remove_entry(evict);
         make_pending(evicted_slot);
       end
+      unlinked_slot = pending[slot] ? slot : -1;
       pending[slot] = 0;
       if (can_grant) begin
         place = (ranking_key == 0) ? 0 : place_of(ranking_key);
@@ -939,6 +954,7 @@ package gs_model_pkg;
         place = place_of(ranking_key);
         insert_entry(place, slot, ranking_key, held);
       end
+      search_after(unlinked_slot, evicted_slot, 1);
     endfunction
 
     // An event that changes nothing must find nothing to grant
@@ -958,6 +974,52 @@ package gs_model_pkg;
             length_of[slot] - grant_of[slot] < entry_key[SET_SIZE - 1]) begin
           note_ambiguity($sformatf("%s on pending slot %0d, which could enter the set", what, slot));
         end
+      end
+    endfunction
+
+    // Refill search
+
+    // First eligible pending slot, noting where the class count would matter
+    function int search_choice();
+      int choice;
+      int choice64;
+      int choice32;
+      choice = refill_choice(128);
+      choice64 = refill_choice(64);
+      choice32 = refill_choice(32);
+      if (choice != choice64 || choice != choice32) begin
+        note_ambiguity($sformatf("refill choice depends on the class count (%0d, %0d, %0d)", choice32, choice64,
+                                 choice));
+      end
+      return choice;
+    endfunction
+
+    function bit class_below(int slot, int other);
+      bit below[3];
+      int counts[3] = '{32, 64, 128};
+      foreach (counts[i]) begin
+        below[i] = class_of(length_of[slot] - grant_of[slot], counts[i]) <
+                   class_of(length_of[other] - grant_of[other], counts[i]);
+      end
+      if (below[0] != below[1] || below[0] != below[2]) begin
+        note_ambiguity($sformatf("search restart after slot %0d depends on the class count", slot));
+      end
+      return below[2];
+    endfunction
+
+    // Restart the search where the specification says so: after walking
+    // every class it waits for any change, and once stopped it starts again
+    // only when its slot is unlinked or a slot joins a smaller class.
+    function void search_after(int unlinked, int inserted, bit set_changed);
+      bit restart;
+      structure_changed = 1;
+      if (search_target < 0) begin
+        restart = 1;
+      end else begin
+        restart = (unlinked == search_target) || (inserted >= 0 && class_below(inserted, search_target));
+      end
+      if (restart) begin
+        search_target = search_choice();
       end
     endfunction
 
@@ -1014,8 +1076,27 @@ package gs_model_pkg;
       return grant_enable && delay_of(total) <= delay_limit;
     endfunction
 
+    // Empty the active set and the lists once every message has completed
+    function void clear_active();
+      entry_count = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        pending[slot] = 0;
+      end
+      search_target = -1;
+      structure_changed = 0;
+    endfunction
+
+    function bit any_pending();
+      foreach (open_slots[slot]) begin
+        if (pending[slot]) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     function bit refill_possible();
-      return entry_count < SET_SIZE && refill_choice(128) >= 0;
+      return entry_count < SET_SIZE && search_target >= 0;
     endfunction
 
     function bit regrant_possible();
@@ -1030,8 +1111,6 @@ package gs_model_pkg;
     function void settle(longint cycle);
       int slot;
       int index;
-      int choice64;
-      int choice32;
       for (int step = 0; step < 64; step++) begin
         if (refill_possible() && regrant_possible()) begin
           note_ambiguity("refill and regrant both possible");
@@ -1045,15 +1124,17 @@ package gs_model_pkg;
           regrants++;
           candidate(slot, KIND_REGRANT, 0, 0, cycle);
         end else if (refill_possible()) begin
-          slot = refill_choice(128);
-          choice64 = refill_choice(64);
-          choice32 = refill_choice(32);
-          if (slot != choice64 || slot != choice32) begin
-            note_ambiguity($sformatf("refill choice depends on the class count (%0d, %0d, %0d)", choice32, choice64,
-                                     slot));
-          end
+          slot = search_target;
           refills++;
-          candidate(slot, KIND_REFILL, 0, 0, cycle);
+
+          // A refill whose sender has become active since the search stopped
+          // is dropped at E4, and the search starts again
+          if (sender_active(sender_of[slot])) begin
+            stale_refills++;
+            search_target = search_choice();
+          end else begin
+            candidate(slot, KIND_REFILL, 0, 0, cycle);
+          end
         end else begin
           return;
         end

@@ -24,6 +24,10 @@ package gs_bench_pkg;
     longint earliest;
   } offer_t;
 
+  // Senders of the refill search runs
+  localparam int WALKERS[2] = '{1023, 0};
+  localparam int PROBE_SENDERS[6] = '{'h155, 'h2AA, 'h0F0, 'h30F, 'h1C7, 'h238};
+
   class gs_bench;
 
     virtual gs_bench_if bus;
@@ -54,6 +58,7 @@ package gs_bench_pkg;
     // Header source
     offer_t offers[$];
     bit generating;
+    bit generation_paused;
     longint headers_accepted;
     longint accept_log[$];
     longint last_activity;
@@ -188,9 +193,16 @@ package gs_bench_pkg;
       if (result.outcome == OUTCOME_UNCERTAIN) begin
         fail($sformatf("testbench sent a packet of uncertain outcome on slot %0d", result.slot));
       end
-      if (model.strict && (offers.size() > 0 || generating) && model.internal_possible()) begin
+      if (model.strict && model.internal_possible() && offers.size() > 0) begin
         model.note_ambiguity("internal event possible while more headers follow");
       end
+
+      // Let the refill search finish its walk before the packet source goes on
+      if (model.strict && generating && (model.internal_possible() || (model.structure_changed && model.any_pending())))
+      begin
+        generation_paused = generating;
+      end
+      model.structure_changed = 0;
     endfunction
 
     function void take_grant();
@@ -205,6 +217,9 @@ package gs_bench_pkg;
       text = model.grant_seen(bus.gnt_data, gnt_first_index, expected, had_expected);
       if (text != "") begin
         fail(text);
+        if (model.strict && error_count <= 2) begin
+          progress({"model's active set after the grant:", model.set_text()});
+        end
       end
       seen = grant_unpack(bus.gnt_data);
       traffic.on_grant(seen.slot, seen.offset);
@@ -345,13 +360,13 @@ package gs_bench_pkg;
             bus.hdr_data <= offers[0].data;
             bus.hdr_valid <= 1;
             void'(offers.pop_front());
-          end else if (generating && core_state != CORE_RESET && traffic.next_header(next)) begin
+          end else if (generating && !generation_paused && core_state != CORE_RESET && traffic.next_header(next)) begin
             bus.hdr_data <= header_pack(next);
             bus.hdr_valid <= 1;
           end else begin
             bus.hdr_data <= {random.next(), random.next()};
             bus.hdr_valid <= 0;
-            if (generating && core_state == CORE_RUN) begin
+            if (generating && !generation_paused && core_state == CORE_RUN) begin
               starved_cycles++;
             end
           end
@@ -758,9 +773,19 @@ package gs_bench_pkg;
       end
       quiesce();
       model.strict = keep_strict;
-      model.entry_count = 0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        model.pending[slot] = 0;
+      model.clear_active();
+    endtask
+
+    // Let the packet source run, settling the model wherever an internal event may come
+    task run_traffic(int cycles);
+      longint stop;
+      stop = bus.cycle + cycles;
+      while (bus.cycle < stop) begin
+        @(posedge bus.clk);
+        if (generation_paused) begin
+          quiesce();
+          generation_paused = 0;
+        end
       end
     endtask
 
@@ -770,7 +795,7 @@ package gs_bench_pkg;
       traffic.opening = 0;
       start = bus.cycle;
       while (traffic.live_count() > 0) begin
-        wait_cycles(16);
+        run_traffic(16);
         if (bus.cycle - start > limit) begin
           fail($sformatf("%0d messages of the packet source unfinished after %0d cycles", traffic.live_count(), limit));
           break;
@@ -879,6 +904,7 @@ package gs_bench_pkg;
       core_resets = 0;
       offers.delete();
       generating = 0;
+      generation_paused = 0;
       headers_accepted = 0;
       accept_log.delete();
       last_activity = 0;

@@ -737,25 +737,27 @@
       slot_p = pick_slot(2, used);
       length_x = 4096 + 512;
       length_p = 40000;
-      send(packet(slot_x, 100, 0, SEGMENT, length_x));
-      send(packet(slot_x, 100, SEGMENT, SEGMENT, length_x));
-      send(packet(slot_x, 100, 2 * SEGMENT, SEGMENT, length_x));
-      send(packet(slot_p, 100, 0, SEGMENT, length_p));
-      send(packet(slot_p, 100, SEGMENT, SEGMENT, length_p));
+      send(packet(slot_x, 101, 0, SEGMENT, length_x));
+      send(packet(slot_x, 101, SEGMENT, SEGMENT, length_x));
+      send(packet(slot_x, 101, 2 * SEGMENT, SEGMENT, length_x));
+      send(packet(slot_p, 101, 0, SEGMENT, length_p));
+      send(packet(slot_p, 101, SEGMENT, SEGMENT, length_p));
       quiesce();
       read_register(REG_INTERNAL_EVENTS, internal_old);
       read_register(REG_STALL_CYCLES, stalls_old);
       grant_p = model.grant_of[slot_p];
       backpressure_old = backpressure_cycles;
 
-      // Offer single-packet messages in every cycle, banks and senders in turn
+      // Offer single-packet messages in every cycle, flow-state and sender banks in turn
       for (int i = 0; i < 400; i++) begin
-        if (i == 100) begin
-          send(packet(slot_x, 100, 3 * SEGMENT, SEGMENT, length_x));
-        end
         h = packet((random.below(SLOTS / 8) * 8) + (i % 8), 500 + i, 0, SEGMENT, SEGMENT);
         if (h.slot == slot_p || h.slot == slot_x) begin
           h.slot = h.slot ^ 8;
+        end
+
+        // Put the last packet of X where its slot and sender fit the turn
+        if (i == 97) begin
+          h = packet(slot_x, 101, 3 * SEGMENT, SEGMENT, length_x);
         end
         send(h);
       end
@@ -800,61 +802,127 @@
       drain();
     endtask
 
-    // Refill search over every class. Two senders, each held in the set by a
-    // tiny message, own two pending messages in every class, so the search
-    // must walk past all of them to reach the one message that it may take.
-    task class_walk();
-      bit used[int];
-      int walkers[2] = '{1023, 0};
-      int probe_senders[6] = '{'h155, 'h2AA, 'h0F0, 'h30F, 'h1C7, 'h238};
-      int probe_exponents[6] = '{9, 12, 15, 18, 21, 23};
+    // Two senders, each held in the set by a tiny message, own pending
+    // messages in every class, so the refill search must walk past all of
+    // them to reach a message that it may take.
+    task open_walkers(ref bit used[int]);
       int key;
-      int slot;
-      int slot_tiny;
-      int slot_probe;
-      int probe_key;
-
       write_register(REG_DELAY_LIMIT, 65535);
-
-      // Hold both walking senders with tiny messages
       for (int i = 0; i < 2; i++) begin
-        send(packet(pick_slot(random.below(8), used), walkers[i], SEGMENT, SEGMENT, 4096 + 1 + i));
+        send(packet(pick_slot(random.below(8), used), WALKERS[i], SEGMENT, SEGMENT, 4096 + 1 + i));
       end
-
-      // Queue two messages of those senders in every class
       for (int exponent = 2; exponent < 24; exponent++) begin
         for (int mantissa = 0; mantissa < 4; mantissa++) begin
           for (int member = 0; member < 2; member++) begin
-            key = (1 << exponent) + ((exponent >= 2) ? (mantissa << (exponent - 2)) : 0) + member;
+            key = (1 << exponent) + (mantissa << (exponent - 2)) + member;
             if (exponent > 2 || member == 0) begin
-              slot = pick_slot(random.below(8), used);
-              send(packet(slot, walkers[member], SEGMENT, SEGMENT, 4096 + key));
+              send(packet(pick_slot(random.below(8), used), WALKERS[member], SEGMENT, SEGMENT, 4096 + key));
             end
           end
         end
       end
       quiesce();
+
+      // Update the two smallest classes after the others are built
+      send(packet(pick_slot(random.below(8), used), WALKERS[0], SEGMENT, SEGMENT, 4096 + 2));
+      send(packet(pick_slot(random.below(8), used), WALKERS[0], SEGMENT, SEGMENT, 4096 + 3));
+      quiesce();
       check_register(REG_STATUS);
       check_register(REG_TOTAL_OUTSTANDING);
       check_register(REG_DELAY_ESTIMATE);
+    endtask
 
-      // Free one sender at a time; the search must find its message
-      for (int probe = 0; probe < 6; probe++) begin
-        progress($sformatf("refill search past every class to exponent %0d", probe_exponents[probe]));
+    // Free one sender at a time; the search must find its waiting message
+    task class_walk();
+      bit used[int];
+      int tiny_keys[3] = '{5, 9, 13};
+      int probe_exponents[6] = '{9, 12, 15, 18, 21, 23};
+      int slot_tiny;
+      int slot_probe;
+      int probe_key;
+      int sender;
+
+      open_walkers(used);
+
+      // Probes in the smallest classes leave the set again
+      foreach (tiny_keys[i]) begin
+        progress($sformatf("refill search past every class to key %0d", tiny_keys[i]));
+        sender = 'h0F0 + i;
         slot_tiny = pick_slot(random.below(8), used);
-        send(packet(slot_tiny, probe_senders[probe], SEGMENT, SEGMENT, 4096 + 3 + probe));
+        send(packet(slot_tiny, sender, SEGMENT, SEGMENT, 4096 + 3));
         quiesce();
-        probe_key = (1 << probe_exponents[probe]) + (1 << (probe_exponents[probe] - 2)) + 2;
         slot_probe = pick_slot(random.below(8), used);
-        send(packet(slot_probe, probe_senders[probe], SEGMENT, SEGMENT, 4096 + probe_key));
-        send(packet(pick_slot(random.below(8), used), walkers[0], SEGMENT, SEGMENT, 4096 + probe_key + 1));
-        send(packet(slot_probe, probe_senders[probe], 0, SEGMENT, 4096 + probe_key));
+        send(packet(slot_probe, sender, SEGMENT, SEGMENT, 4096 + tiny_keys[i]));
         quiesce();
-        send(packet(slot_tiny, probe_senders[probe], 0, SEGMENT, 4096 + 3 + probe));
+        send(packet(slot_tiny, sender, 0, SEGMENT, 4096 + 3));
+        quiesce();
+        check_register(REG_STATUS);
+        send(packet(slot_probe, sender, 0, SEGMENT, 4096 + tiny_keys[i]));
+        quiesce();
+        check_register(REG_STATUS);
+      end
+
+      // Probes in larger classes, each in the middle of its class
+      foreach (probe_exponents[i]) begin
+        progress($sformatf("refill search past every class to exponent %0d", probe_exponents[i]));
+        sender = PROBE_SENDERS[i];
+        slot_tiny = pick_slot(random.below(8), used);
+        send(packet(slot_tiny, sender, SEGMENT, SEGMENT, 4096 + 3 + i));
+        quiesce();
+        probe_key = (1 << probe_exponents[i]) + (1 << (probe_exponents[i] - 2)) + 2;
+        slot_probe = pick_slot(random.below(8), used);
+        send(packet(slot_probe, sender, SEGMENT, SEGMENT, 4096 + probe_key));
+        send(packet(pick_slot(random.below(8), used), WALKERS[0], SEGMENT, SEGMENT, 4096 + probe_key + 1));
+        send(packet(slot_probe, sender, 0, SEGMENT, 4096 + probe_key));
+        quiesce();
+        send(packet(slot_tiny, sender, 0, SEGMENT, 4096 + 3 + i));
         quiesce();
         check_register(REG_STATUS);
         check_register(REG_DELAY_ESTIMATE);
       end
+
+      // Clear the lists with a core reset
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    // A message that joins a class below the walking search's position. The
+    // set is full of small keys, so the newcomer waits; the search, restarted
+    // by a change of the set, walks toward a message at the far end and must
+    // start again when the newcomer arrives behind it.
+    task walk_restart();
+      bit used[int];
+      int slot_small[6];
+      int slot_far;
+      int slot_near;
+      int far_key;
+      int near_key;
+
+      open_walkers(used);
+      for (int i = 0; i < 6; i++) begin
+        slot_small[i] = pick_slot(random.below(8), used);
+        send(packet(slot_small[i], 'h300 + i, SEGMENT, SEGMENT, 4096 + 20 + i));
+      end
+      slot_far = pick_slot(random.below(8), used);
+      far_key = (1 << 23) + (3 << 21) + 7;
+      send(packet(slot_far, 'h1E1, SEGMENT, SEGMENT, 4096 + far_key));
+      quiesce(300);
+
+      // Change the set, then let a newcomer join a small class during the walk
+      send(packet(pick_slot(random.below(8), used), 'h305, SEGMENT, SEGMENT, 4096 + 19));
+      wait_cycles(120);
+      slot_near = pick_slot(random.below(8), used);
+      near_key = 1024 + 512 + 11;
+      send(packet(slot_near, 'h1E2, SEGMENT, SEGMENT, 4096 + near_key));
+      quiesce(300);
+
+      // Free an entry; the refill must take the newcomer
+      send(packet(slot_small[0], 'h300, 0, SEGMENT, 4096 + 20));
+      quiesce();
+      check_register(REG_STATUS);
+      send(packet(slot_near, 'h1E2, 0, SEGMENT, 4096 + near_key));
+      quiesce();
+      check_register(REG_STATUS);
 
       // Clear the lists with a core reset
       core_reset(CORE_RESET_CYCLES);
@@ -919,6 +987,8 @@
         refill_restart(distance);
       end
       class_walk();
+      progress("newcomer behind the walking refill search");
+      walk_restart();
       model.strict = 0;
       refill_under_stream();
       check_counters();
@@ -1027,6 +1097,15 @@
       write_register(REG_UNSCHED_BYTES, 4096);
       send(packet(slot_d, 13, SEGMENT, 3004 - SEGMENT, 3004));
       quiesce();
+
+      // Delay estimate over many totals
+      progress("delay estimate over many totals");
+      for (int i = 0; i < 40; i++) begin
+        send(packet(pick_slot(i % 8, used), 60 + i, 0, SEGMENT, 129 + 97 * i));
+        quiesce(10);
+        check_register(REG_TOTAL_OUTSTANDING);
+        check_register(REG_DELAY_ESTIMATE);
+      end
 
       // Protocol errors on a free slot, which stays free
       progress("protocol errors");
