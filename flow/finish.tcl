@@ -44,4 +44,40 @@ foreach corner {slow fast} {
   report_clock_skew -scenes $corner
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_limits.rpt
-report_design_area
+
+# Count cells and area
+# Utilization counts cells, taps and macros over the core, as sign-off
+# does, and leaves the filler cells out.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cells 0
+set hold_buffers 0
+set clock_buffers 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match hold* [$inst getName]]} {
+      incr hold_buffers
+    }
+    if {[string match clkbuf* [$inst getName]]} {
+      incr clock_buffers
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set summary [open $reports/6_final_summary.rpt w]
+puts $summary [format "%-32s %10d" "cells and taps" $cells]
+puts $summary [format "%-32s %10d" "hold buffers" $hold_buffers]
+puts $summary [format "%-32s %10d" "clock tree buffers" $clock_buffers]
+puts $summary [format "%-32s %10.1f" "cell and tap area (um2)" $cell_area]
+puts $summary [format "%-32s %10.1f" "utilization (%)" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $summary
+puts "finish: $cells cells and taps, [format %.1f $cell_area] um2, [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]% of the core"

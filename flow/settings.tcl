@@ -48,16 +48,17 @@ proc read_corners {} {
 }
 
 # Report setup and hold at both corners
+# The worst slack is printed with its sign, so that a met check shows its
+# margin.
 proc report_corners {stage file} {
   set report [open $file w]
-  puts $report [format "%-8s %-6s %10s %12s %12s" stage corner check "WNS (ps)" "TNS (ps)"]
+  puts $report [format "%-8s %-6s %6s %12s %12s" stage corner check "worst (ps)" "TNS (ps)"]
   foreach scene [sta::scenes] {
     foreach {check side} {setup max hold min} {
-      set worst [expr {1e12 * min(0.0, [sta::worst_slack_scene $scene $side])}]
+      set worst [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
       set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
-      set line [format "%-8s %-6s %10s %12.1f %12.1f" $stage [$scene name] $check $worst $total]
-      puts $report $line
-      puts "$stage: [$scene name] $check WNS [format %.1f $worst] ps, TNS [format %.1f $total] ps"
+      puts $report [format "%-8s %-6s %6s %12.1f %12.1f" $stage [$scene name] $check $worst $total]
+      puts "$stage: [$scene name] $check worst slack [format %.1f $worst] ps, TNS [format %.1f $total] ps"
     }
   }
   close $report
