@@ -8,7 +8,7 @@ CONVERT ?= convert
 
 PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) RESULTS=$(PNR_DIR)
 
-.PHONY: floorplan place picture check_floorplan cts route final gds signoff signoff_quick
+.PHONY: floorplan place picture check_floorplan cts route final gds routed_picture signoff signoff_quick
 
 # Cores for the clock tree and routing stages, which run on eight threads
 PNR_CORES ?= 7-14
@@ -55,6 +55,8 @@ final: $(PNR_DIR)/6_final.def
 
 gds: $(PNR_DIR)/6_final.gds
 
+routed_picture: runs/malabor_gs_routed.png
+
 # Stitch the scan chains and build the clock trees
 $(PNR_DIR)/4_cts.odb: flow/cts.tcl flow/scan_stitch.tcl flow/settings.tcl $(PNR_DIR)/3_place.odb $(wildcard $(dir $(PNR_SDC))*.sdc)
 	$(PNR_ENV) $(PINNED) $(PNR) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/4_cts.log
@@ -79,7 +81,13 @@ GDS_CELLS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 $(PNR_DIR)/6_final.gds: flow/gds.py $(PNR_DIR)/6_final.def
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(PNR_DIR)/6_final.def --top malabor_gs \
 	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
-	    --allow-empty 'fakeram.*' --out $@ 2>&1 | tee $(PNR_DIR)/logs/6_gds.log
+	    --allow-empty 'fakeram.*' --out $@ --picture $(PNR_DIR)/6_final.png 2>&1 | tee $(PNR_DIR)/logs/6_gds.log
+
+$(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.gds ;
+
+# Keep a small picture of the routed layout
+runs/malabor_gs_routed.png: $(PNR_DIR)/6_final.png
+	$(CONVERT) $< -colors 32 $@
 
 # Sign-off of the netlist, routed database and GDS
 # The SRAMs have no layout in the kit, so their cells stay empty in the GDS

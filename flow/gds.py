@@ -5,6 +5,7 @@ import re
 import sys
 
 import klayout.db as db
+import klayout.lay as lay
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
@@ -14,6 +15,7 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True)
 parser.add_argument("--allow-empty", default="^$")
 parser.add_argument("--out", required=True)
+parser.add_argument("--picture")
 args = parser.parse_args()
 
 # Read the routed design with the platform's layer map
@@ -65,3 +67,29 @@ if missing:
 # Write the merged layout
 layout.write(args.out)
 print(f"gds: wrote {args.out}, {layout.cells()} cells")
+
+# Draw the signal layers of the top cell, with the macros as frames
+# Only the routing of the top cell is drawn, so that M2 to M7 show where
+# the wires run. The supply mesh on M8 and M9 would hide them.
+if args.picture:
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-color", "#000000")
+    view.show_layout(layout, False)
+    view.max_hier_levels = 1
+    view.clear_layers()
+    colours = {"M2": 0xa0c0ff, "M3": 0x40b060, "M4": 0xe09000, "M5": 0xd03030, "M6": 0x9050c0, "M7": 0x00a0a0}
+    numbers = {"M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
+    for name, colour in colours.items():
+        layer = lay.LayerPropertiesNode()
+        layer.source = f"{numbers[name]}/0@1"
+        layer.name = name
+        layer.fill_color = colour
+        layer.frame_color = colour
+        layer.dither_pattern = 0
+        view.insert_layer(view.end_layers(), layer)
+    view.zoom_fit()
+    view.save_image(args.picture, 1200, 306)
+    print(f"gds: drew {args.picture}")
