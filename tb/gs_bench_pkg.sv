@@ -107,8 +107,7 @@ package gs_bench_pkg;
       if ($value$plusargs("test=%s", text)) begin
         test_name = text;
       end
-      if ($value$plusargs("seed=%d", seed)) begin
-      end
+      void'($value$plusargs("seed=%d", seed));
       if ($value$plusargs("period_ns=%s", text)) begin
         period_ns = text.atoreal();
       end
@@ -965,7 +964,9 @@ package gs_bench_pkg;
         "holds": test_holds();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
-      progress($sformatf("%0d headers, %0d grants, %0d completions", headers_accepted, grants_seen, completions_seen));
+      progress($sformatf("%0d headers, %0d grants, %0d completions, %0d core resets", headers_accepted, grants_seen,
+                         completions_seen, core_resets));
+      progress($sformatf("gnt_ready low for %0d cycles, cpl_ready low for %0d cycles", gnt_low_cycles, cpl_low_cycles));
       finish_bench();
     endtask
 

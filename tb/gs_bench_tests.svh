@@ -786,13 +786,14 @@
         fail("refill never granted while headers arrived in every cycle");
       end
 
-      // Without a gap or a stall, the refill waits 16 cycles and then takes one header cycle
-      if (granted_at >= 0 && stalls_new == stalls_old && backpressure_granted == backpressure_freed &&
+      // Without a gap or a stall, the refill waits 16 cycles and then takes one header
+      // cycle, which is the one cycle that hdr_ready may be low
+      if (granted_at >= 0 && stalls_new == stalls_old && backpressure_granted - backpressure_freed <= 1 &&
           granted_at - freed_at < 16) begin
         fail($sformatf("refill granted %0d cycles after the entry was freed, before waiting 16 cycles",
                        granted_at - freed_at));
       end
-      if (stalls_new == stalls_old && backpressure_cycles == backpressure_old && internal_new - internal_old != 1) begin
+      if (stalls_new == stalls_old && backpressure_cycles - backpressure_old <= 1 && internal_new - internal_old != 1) begin
         fail($sformatf("%0d internal events took header cycles, where one refill had no gap to use",
                        internal_new - internal_old));
       end
