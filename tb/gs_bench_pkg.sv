@@ -482,12 +482,19 @@ package gs_bench_pkg;
     // Let every event and internal event finish, and check that nothing is owed
     task quiesce(int quiet = 40);
       int internal_count;
+      longint start;
       wait_offers();
       wait_quiet(quiet);
       if (model.strict) begin
         internal_count = model.refills + model.regrants;
         model.settle(-1);
+
+        // A refill search may walk up to 2,047 messages first
         if (model.refills + model.regrants != internal_count) begin
+          start = bus.cycle;
+          while (model.grant_expect.size() > 0 && bus.cycle - start < 5000) begin
+            @(posedge bus.clk);
+          end
           wait_quiet(200);
         end
         while (model.grant_expect.size() > 0) begin

@@ -836,31 +836,49 @@
     // Free one sender at a time; the search must find its waiting message
     task class_walk();
       bit used[int];
-      int tiny_keys[3] = '{5, 9, 13};
+      int tiny_keys[6] = '{5, 9, 13, 40, 130, 200};
+      int holder_keys[6] = '{3, 4, 6, 7, 8, 10};
       int probe_exponents[6] = '{9, 12, 15, 18, 21, 23};
+      int slot_holder[6];
+      int slot_small[6];
       int slot_tiny;
       int slot_probe;
       int probe_key;
+      int key;
       int sender;
 
       open_walkers(used);
 
-      // Probes in the smallest classes leave the set again
+      // Queue probes in small classes behind held senders
+      foreach (tiny_keys[i]) begin
+        slot_holder[i] = pick_slot(random.below(8), used);
+        send(packet(slot_holder[i], 'h2E0 + i, SEGMENT, SEGMENT, 4096 + holder_keys[i]));
+      end
+      quiesce();
+      foreach (tiny_keys[i]) begin
+        slot_small[i] = pick_slot(random.below(8), used);
+        send(packet(slot_small[i], 'h2E0 + i, SEGMENT, SEGMENT, 4096 + tiny_keys[i]));
+      end
+      quiesce();
+
+      // Update every class once more after the probes have joined
+      for (int exponent = 3; exponent < 24; exponent++) begin
+        for (int mantissa = 0; mantissa < 4; mantissa++) begin
+          key = (1 << exponent) + (mantissa << (exponent - 2)) + 2;
+          send(packet(pick_slot(random.below(8), used), WALKERS[mantissa % 2], SEGMENT, SEGMENT, 4096 + key));
+        end
+      end
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Free each held sender; its probe must be refilled, then is granted in full and leaves
       foreach (tiny_keys[i]) begin
         progress($sformatf("refill search past every class to key %0d", tiny_keys[i]));
-        sender = 'h0F0 + i;
-        slot_tiny = pick_slot(random.below(8), used);
-        send(packet(slot_tiny, sender, SEGMENT, SEGMENT, 4096 + 3));
-        quiesce();
-        slot_probe = pick_slot(random.below(8), used);
-        send(packet(slot_probe, sender, SEGMENT, SEGMENT, 4096 + tiny_keys[i]));
-        quiesce();
-        send(packet(slot_tiny, sender, 0, SEGMENT, 4096 + 3));
+        send(packet(slot_holder[i], 'h2E0 + i, 0, SEGMENT, 4096 + holder_keys[i]));
         quiesce();
         check_register(REG_STATUS);
-        send(packet(slot_probe, sender, 0, SEGMENT, 4096 + tiny_keys[i]));
+        send(packet(slot_small[i], 'h2E0 + i, 0, SEGMENT, 4096 + tiny_keys[i]));
         quiesce();
-        check_register(REG_STATUS);
       end
 
       // Probes in larger classes, each in the middle of its class
