@@ -77,7 +77,9 @@ DR numbers name the design review findings that a case covers.
    * - ``test=list_queue``
      - Groups of 2 to 8 messages in one link bank whose packets each beat the last entry, so that every event queues an unlink and an insert (DR-4).
        An eviction that must restart a refill search which had stopped further up.
-       Two senders held in the set by tiny messages own two waiting messages in every class, and other senders are freed one at a time, so that each refill walks all classes to reach a probe, from the smallest classes to the largest; a newcomer then joins a small class while the search walks.
+       Two senders held in the set by tiny messages own waiting messages in every class, and other senders are freed one at a time, so that each refill walks all classes to reach a probe, from the smallest classes to the largest.
+       The probes of the small classes join their lists before every class is updated once more.
+       A newcomer then joins a small class while the search walks.
        Last, a refill needed while single-packet messages arrive in every cycle (DR-7).
      - Exact grants and ``STATUS``; ``hdr_ready`` falls for the group of 8; without a gap or a stall, the refill under the stream waits at least 16 cycles and takes exactly one header cycle; internal events that took header cycles stay within one in 17.
    * - ``test=backpressure``
