@@ -3,7 +3,9 @@ Runs
 
 This table lists every run that decided something, failed ones too.
 Each run has a record in this folder with its cause, its figures and what followed.
-Slack comes from the tool that ran the stage, so synthesis slack is an estimate of the layout with ideal clocks.
+Slack comes from the tool that ran the stage, so synthesis slack is an estimate of the layout with ideal clocks, and layout slack is the flow's own on extracted wires at the slow corner (setup) and the fast corner (hold).
+The synthesis area includes the 16,850 um2 of the macros, and the layout area counts cells and taps alone.
+The DRC count is the router's own.
 Every timing figure rests on the SRAM macros' typical-only views and is an estimate.
 
 .. list-table::
@@ -18,7 +20,7 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - DRC count
      - Area (um2)
      - Record
-   * - Trial synthesis, 32 classes
+   * - Trial synthesis, 32 classes, commit ``7d2fe87``
      - synthesis
      - +3
      - 
@@ -27,7 +29,7 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 20,733
      - ``synthesis_classes.rst``
-   * - Trial synthesis, 64 classes
+   * - Trial synthesis, 64 classes, commit ``7d2fe87``
      - synthesis
      - +1
      - 
@@ -36,7 +38,7 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 21,383
      - ``synthesis_classes.rst``
-   * - Trial synthesis, 128 classes
+   * - Trial synthesis, 128 classes, commit ``7d2fe87``
      - synthesis
      - 0
      - 
@@ -44,6 +46,33 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 
      - 22,632
+     - ``synthesis_classes.rst``
+   * - Trial synthesis, 32 classes, commit ``c8485c3``
+     - synthesis
+     - +5
+     - 
+     - 
+     - 
+     - 
+     - 20,761
+     - ``synthesis_classes.rst``
+   * - Trial synthesis, 64 classes, commit ``c8485c3``
+     - synthesis
+     - +3
+     - 
+     - 
+     - 
+     - 
+     - 21,380
+     - ``synthesis_classes.rst``
+   * - Trial synthesis, 128 classes, commit ``c8485c3``
+     - synthesis
+     - +6
+     - 
+     - 
+     - 
+     - 
+     - 22,634
      - ``synthesis_classes.rst``
    * - Equivalence, synthesized netlist, strict about open values
      - equivalence
@@ -72,3 +101,21 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 
      - ``banned_cells.rst``
+   * - First routed layout, chains stitched by location
+     - GDS
+     - +34.0
+     - 0
+     - +4.2
+     - 19 gcell edges
+     - 14
+     - 6,733.5
+     - ``first_route.rst``
+   * - Routed layout, chains stitched by clock leaf
+     - GDS
+     - +17.6
+     - 
+     - +4.4
+     - 
+     - 14
+     - 6,468.0
+     - ``scan_leaf_order.rst``
