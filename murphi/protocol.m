@@ -425,9 +425,7 @@ begin
     SearchRestart();
 
   case Regrant:
-    if !m.open then
-      error "regrant for a free slot";
-    end;
+    -- Packets ahead of a regrant may have completed its message
     Candidate(event, false);
   end;
   end;
