@@ -77,6 +77,7 @@ if args.picture:
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.set_config("cell-box-color", "#000000")
+    view.set_config("cell-box-text-transform", "false")
     view.show_layout(layout, False)
     view.max_hier_levels = 1
     view.clear_layers()
@@ -90,6 +91,6 @@ if args.picture:
         layer.frame_color = colour
         layer.dither_pattern = 0
         view.insert_layer(view.end_layers(), layer)
-    view.zoom_fit()
+    view.zoom_box(top.dbbox())
     view.save_image(args.picture, 1200, 306)
     print(f"gds: drew {args.picture}")

@@ -113,9 +113,9 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
    * - Routed layout, chains stitched by clock leaf
      - GDS
      - +17.6
-     - 
+     - 0
      - +4.4
-     - 
+     - 25 gcell edges
      - 14
      - 6,468.0
      - ``scan_leaf_order.rst``
