@@ -17,8 +17,8 @@ foreach group {SIMPLE AO OA INVBUF} {
     read_liberty [glob $nldm/asap7sc7p5t_${group}_SLVT_SS_nldm_*.lib.gz]
 }
 
-# The RVT views give the constraints' driving cell and the clock gate that
-# the RTL instantiates, and no other RVT cell may be chosen.
+# The RVT views give the constraints' driving cell, and no RVT cell may be
+# chosen.
 read_liberty [glob $nldm/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
 read_liberty [glob $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib]
 set_dont_use *_ASAP7_75t_R
@@ -32,17 +32,10 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
 # scan step swaps in after the floorplan.
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF*_ASAP7_75t_*}
 
-# Bar gates that the kit offers only in the xp33 drive. The kit update bans
-# that drive, and such a gate would have no one-for-one swap in the ECO.
-set_dont_use {
-    A2O1A1Ixp33_ASAP7_75t_*
-    AOI222xp33_ASAP7_75t_* AOI311xp33_ASAP7_75t_* AOI321xp33_ASAP7_75t_*
-    AOI32xp33_ASAP7_75t_* AOI331xp33_ASAP7_75t_* AOI332xp33_ASAP7_75t_*
-    AOI333xp33_ASAP7_75t_* AOI33xp33_ASAP7_75t_*
-    OAI222xp33_ASAP7_75t_* OAI311xp33_ASAP7_75t_* OAI321xp33_ASAP7_75t_*
-    OAI322xp33_ASAP7_75t_* OAI32xp33_ASAP7_75t_* OAI331xp33_ASAP7_75t_*
-    OAI332xp33_ASAP7_75t_* OAI333xp33_ASAP7_75t_* OAI33xp33_ASAP7_75t_*
-}
+# Bar the xp33 drive of every gate. The kit update bans it, and a netlist
+# without it leaves the ECO no swaps to make. The gates that the kit offers
+# only in that drive would have had no one-for-one swap at all.
+set_dont_use *xp33_ASAP7_75t_*
 
 # Tie cells
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
