@@ -74,7 +74,7 @@ Units
 The SRAMs are reached only through ``sram_256x128``, ``sram_256x64`` and ``sram_256x32``, which wrap the kit macros ``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_256x32``.
 Each macro is single-port, reads in one cycle and has no write mask.
 A write cycle returns no usable read data.
-Clock gates are reached only through ``clock_gate``, which holds one ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``.
+Clock gates are reached only through ``clock_gate``, which holds one ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``.
 
 Header event
 ------------

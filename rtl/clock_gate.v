@@ -7,7 +7,7 @@ module clock_gate (
     output wire gated_clk
 );
 
-    ICGx1_ASAP7_75t_R u_icg (
+    ICGx1_ASAP7_75t_L u_icg (
         .CLK  (clk),
         .ENA  (enable),
         .SE   (scan_en),

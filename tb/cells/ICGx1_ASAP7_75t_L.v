@@ -2,7 +2,7 @@
 
 // The enable is latched while the clock is low, so a change of the enable
 // in the high phase reaches the gated clock only at the next rising edge.
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
     input  wire CLK,
     input  wire ENA,
     input  wire SE,
