@@ -16,8 +16,10 @@ module cpl_queue (
     output wire [63:0] cpl_data
 );
 
-    // The output register is the sixteenth entry
-    localparam DEPTH = 15;
+    // The output register is the sixteenth entry, so at most fifteen of the
+    // sixteen store words are used at a time. The store keeps all sixteen, so
+    // that the pointers wrap by themselves and never index past its end.
+    localparam DEPTH = 16;
     localparam WIDTH = 49;
 
     reg  [WIDTH-1:0] store [0:DEPTH-1];
@@ -54,10 +56,10 @@ module cpl_queue (
             read_pointer <= 4'd0;
         end else begin
             if (store_push) begin
-                write_pointer <= (write_pointer == DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
+                write_pointer <= write_pointer + 4'd1;
             end
             if (store_pop) begin
-                read_pointer <= (read_pointer == DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
+                read_pointer <= read_pointer + 4'd1;
             end
         end
     end
