@@ -134,6 +134,8 @@ Where the specification leaves a point open, the bench takes the reading below.
 The directed runs avoid every other open point, and the model reports one that they meet.
 
 * A grant that brings a message's key to zero has priority level 0.
+* A candidate whose grant leaves it no ungranted bytes still replaces its sender's entry, or the entry at rank 7, and then leaves the set.
+* A duplicate or a window drop is an event of its message at E4, so it may enter the set or issue a grant; a protocol error changes nothing.
 * A protocol-error completion carries the slot, sender and message length of the header event.
 * ``GRANTS`` and ``COMPLETIONS`` count transfers on their links.
 * A write to a read-only register answers OKAY and changes nothing.
@@ -146,9 +148,8 @@ What is not checked
 -------------------
 
 * The exact values of ``STALL_CYCLES`` and ``INTERNAL_EVENTS``, except that they stay 0 where no stall or internal event may happen and that internal events stay within one in 17 header cycles.
-* The order among equal keys, a candidate with no ungranted bytes left entering a full set, a refill and a regrant due at once, and a ``SENDER_CAP`` change while a held entry waits with grants enabled.
+* The order among equal keys, a refill and a regrant due at once, and a ``SENDER_CAP`` change while a held entry waits with grants enabled.
 * Which message a refill takes in the random runs, where it depends on how far the search has walked when the set or the lists change.
-* Whether a duplicate, a window drop or a protocol error on an open message may issue a grant.
 * An opening packet that ends beyond the unscheduled allowance.
 * Counter saturation, which needs 2\ :sup:`32` events, and ``DELAY_ESTIMATE`` above 65,535 ns.
 * Scan, and any ``NUM_CLASSES`` other than the RTL's own, since the bench overrides no parameter.

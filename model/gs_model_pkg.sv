@@ -485,7 +485,6 @@ package gs_model_pkg;
       if (error) begin
         protocol_errors++;
         completion_expect.push_back('{h.slot, h.sender, h.message_length, 2, 0});
-        check_inert(h.slot, "protocol error");
         result.outcome = OUTCOME_PROTOCOL_ERROR;
         return result;
       end
@@ -507,8 +506,10 @@ package gs_model_pkg;
         if (result.opened) begin
           note_ambiguity("opening packet beyond the unscheduled bytes");
         end
-        check_inert(h.slot, "window drop");
         result.outcome = OUTCOME_WINDOW_DROP;
+        if (strict) begin
+          candidate(h.slot, KIND_HEADER, 0, result.opened, cycle);
+        end
         return result;
       end
       if (end_byte > grant_low) begin
@@ -533,8 +534,10 @@ package gs_model_pkg;
       end
       if (accepted == 0) begin
         duplicates++;
-        check_inert(h.slot, "duplicate");
         result.outcome = OUTCOME_DUPLICATE;
+        if (strict) begin
+          candidate(h.slot, KIND_HEADER, 0, 0, cycle);
+        end
         return result;
       end
 
@@ -785,15 +788,16 @@ package gs_model_pkg;
       entry_count--;
     endfunction
 
-    // Place of a key behind every entry of an equal or smaller key
-    function int place_of(int key);
+    // Place of a key behind every entry of an equal or smaller key. Which of
+    // two equal keys is older is left open for an entry that moves.
+    function int place_of(int key, bit moving);
       int place;
       place = 0;
       for (int i = 0; i < entry_count; i++) begin
         if (entry_key[i] <= key) begin
           place++;
         end
-        if (entry_key[i] == key) begin
+        if (moving && entry_key[i] == key) begin
           note_ambiguity($sformatf("equal keys %0d in the active set", key));
         end
       end
@@ -891,7 +895,7 @@ package gs_model_pkg;
         was_held = entry_held[index];
         remove_entry(index);
         if (can_grant) begin
-          place = (ranking_key == 0) ? 0 : place_of(ranking_key);
+          place = (ranking_key == 0) ? 0 : place_of(ranking_key, 1);
           issue_grant(slot, new_offset, place, cycle);
           if (ranking_key > 0) begin
             insert_entry(place, slot, ranking_key, 0);
@@ -899,7 +903,7 @@ package gs_model_pkg;
             search_after(-1, -1, 1);
           end
         end else begin
-          insert_entry(place_of(ranking_key), slot, ranking_key, advance ? held : was_held);
+          insert_entry(place_of(ranking_key, 1), slot, ranking_key, advance ? held : was_held);
         end
         return;
       end
@@ -931,9 +935,6 @@ package gs_model_pkg;
         end
         return;
       end
-      if (ranking_key == 0 && evict >= 0) begin
-        note_ambiguity($sformatf("slot %0d enters a full set only to leave it", slot));
-      end
 
       // Take the candidate into the set
       evicted_slot = -1;
@@ -945,36 +946,16 @@ package gs_model_pkg;
       unlinked_slot = pending[slot] ? slot : -1;
       pending[slot] = 0;
       if (can_grant) begin
-        place = (ranking_key == 0) ? 0 : place_of(ranking_key);
+        place = (ranking_key == 0) ? 0 : place_of(ranking_key, 0);
         issue_grant(slot, new_offset, place, cycle);
         if (ranking_key > 0) begin
           insert_entry(place, slot, ranking_key, 0);
         end
       end else begin
-        place = place_of(ranking_key);
+        place = place_of(ranking_key, 0);
         insert_entry(place, slot, ranking_key, held);
       end
       search_after(unlinked_slot, evicted_slot, 1);
-    endfunction
-
-    // An event that changes nothing must find nothing to grant
-    function void check_inert(int slot, string what);
-      int new_offset;
-      int index;
-      if (!strict || !open[slot]) begin
-        return;
-      end
-      new_offset = min_int(length_of[slot], recv_of[slot] + grant_window);
-      if (new_offset > grant_of[slot] && !hold_of(slot, 0)) begin
-        note_ambiguity($sformatf("%s on slot %0d, which has bytes to grant", what, slot));
-      end
-      index = find_entry(slot);
-      if (index < 0 && length_of[slot] > grant_of[slot]) begin
-        if (entry_count < SET_SIZE || find_sender(sender_of[slot]) >= 0 ||
-            length_of[slot] - grant_of[slot] < entry_key[SET_SIZE - 1]) begin
-          note_ambiguity($sformatf("%s on pending slot %0d, which could enter the set", what, slot));
-        end
-      end
     endfunction
 
     // Refill search

@@ -59,6 +59,9 @@ package gs_bench_pkg;
     offer_t offers[$];
     bit generating;
     bit generation_paused;
+
+    // Set where a directed case has the same outcome whichever comes first
+    bit race_ok;
     longint headers_accepted;
     longint accept_log[$];
     longint last_activity;
@@ -192,7 +195,7 @@ package gs_bench_pkg;
       if (result.outcome == OUTCOME_UNCERTAIN) begin
         fail($sformatf("testbench sent a packet of uncertain outcome on slot %0d", result.slot));
       end
-      if (model.strict && model.internal_possible() && offers.size() > 0) begin
+      if (model.strict && model.internal_possible() && offers.size() > 0 && !race_ok) begin
         model.note_ambiguity("internal event possible while more headers follow");
       end
 
@@ -911,6 +914,7 @@ package gs_bench_pkg;
       offers.delete();
       generating = 0;
       generation_paused = 0;
+      race_ok = 0;
       headers_accepted = 0;
       accept_log.delete();
       last_activity = 0;

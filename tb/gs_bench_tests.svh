@@ -504,7 +504,147 @@
       check_counters();
       drain();
       check_counters();
+      model_cases();
       check_idle_state();
+    endtask
+
+    // Cases of the pipeline and protocol models, each with 128 unscheduled bytes and a window of 128 bytes
+
+    task small_window(bit on);
+      write_register(REG_UNSCHED_BYTES, on ? 128 : 4096);
+      write_register(REG_GRANT_WINDOW, on ? 128 : 4096);
+    endtask
+
+    // Two headers of one slot, the second read skipped behind the first's retiring write
+    task case_skipped_read();
+      longint base;
+      longint index;
+      int slot;
+      for (int distance = 1; distance <= 6; distance++) begin
+        slot = 8 * distance;
+        index = headers_accepted;
+        base = bus.cycle + 2;
+        send_at(packet(slot, 0, 0, SEGMENT, 256), base);
+        send_at(packet(slot, 0, 0, SEGMENT, 256), base + distance);
+        quiesce();
+        check_distance(index, distance);
+        check_register(REG_TOTAL_OUTSTANDING);
+        check_register(REG_DUPLICATES);
+        send(packet(slot, 0, SEGMENT, SEGMENT, 256));
+        quiesce();
+      end
+    endtask
+
+    // A sender read that hits the write entry while E5 replaces it
+    task case_entry_hit();
+      longint base;
+      int cycles[5] = '{0, 1, 5, 20, 21};
+      header_t h[5];
+      write_register(REG_SENDER_CAP, 256);
+      h[0] = packet(0, 0, 0, SEGMENT, 256);
+      h[1] = packet(1, 4, 0, SEGMENT, 384);
+      h[2] = packet(0, 0, 0, SEGMENT, 256);
+      h[3] = packet(0, 0, SEGMENT, SEGMENT, 256);
+      h[4] = packet(16, 0, 0, SEGMENT, 384);
+      base = bus.cycle + 2;
+      foreach (h[i]) begin
+        send_at(h[i], base + cycles[i]);
+      end
+      quiesce();
+      check_counters();
+      write_register(REG_SENDER_CAP, 65536);
+    endtask
+
+    // A pending write that meets a write to another address of its bank
+    task case_pending_write();
+      longint base;
+      int cycles[5] = '{0, 1, 2, 5, 7};
+      header_t h[5];
+      h[0] = packet(8, 4, 0, SEGMENT, 384);
+      h[1] = packet(0, 0, 0, SEGMENT, 256);
+      h[2] = packet(16, 0, 0, SEGMENT, 256);
+      h[3] = packet(8, 4, 0, SEGMENT, 384);
+      h[4] = packet(0, 0, 0, SEGMENT, 256);
+      base = bus.cycle + 2;
+      foreach (h[i]) begin
+        send_at(h[i], base + cycles[i]);
+      end
+      quiesce();
+      check_counters();
+    endtask
+
+    // A held message granted by its own duplicate while its regrant waits behind
+    task case_regrant_behind_header();
+      write_register(REG_CONTROL, 0);
+      send(packet(0, 0, 0, SEGMENT, 256));
+      quiesce();
+      race_ok = 1;
+      for (int i = 0; i < 40; i++) begin
+        send_at(packet(0, 0, 0, SEGMENT, 256), bus.cycle + i);
+      end
+      write_register(REG_CONTROL, 1);
+      quiesce();
+      race_ok = 0;
+      check_counters();
+    endtask
+
+    // A refill and a header of the same message at E4 in either order
+    task case_refill_against_header(int delay);
+      longint base;
+      for (int i = 1; i <= 8; i++) begin
+        send(packet(i, i, 0, SEGMENT, 384));
+      end
+      send(packet(9, 9, 0, SEGMENT, 384));
+      quiesce();
+      race_ok = 1;
+      base = bus.cycle + 2;
+      send_at(packet(8, 8, SEGMENT, SEGMENT, 384), base);
+      send_at(packet(9, 9, 0, SEGMENT, 384), base + 1 + delay);
+      quiesce();
+      race_ok = 0;
+      check_counters();
+    endtask
+
+    // An evicted message whose duplicate follows one cycle behind
+    task case_eviction_against_packet();
+      longint base;
+      base = bus.cycle + 2;
+      race_ok = 1;
+      send_at(packet(0, 0, 0, SEGMENT, 512), base);
+      send_at(packet(8, 0, 0, SEGMENT, 256), base + 8);
+      send_at(packet(0, 0, 0, SEGMENT, 512), base + 9);
+      quiesce();
+      race_ok = 0;
+      check_register(REG_STATUS);
+      send(packet(0, 0, SEGMENT, SEGMENT, 512));
+      quiesce();
+      check_counters();
+    endtask
+
+    task model_cases();
+      small_window(1);
+      progress("case: skipped read behind a retiring write");
+      case_skipped_read();
+      drain(SEGMENT);
+      progress("case: entry hit while E5 writes the bank elsewhere");
+      case_entry_hit();
+      drain(SEGMENT);
+      progress("case: pending write meets a write to another address");
+      case_pending_write();
+      drain(SEGMENT);
+      progress("case: regrant behind a header of its message");
+      case_regrant_behind_header();
+      drain(SEGMENT);
+      for (int delay = 0; delay <= 4; delay++) begin
+        progress($sformatf("case: refill against a header of the same message, header %0d cycles later", delay));
+        case_refill_against_header(delay);
+        drain(SEGMENT);
+      end
+      progress("case: eviction against the next packet of the evicted message");
+      case_eviction_against_packet();
+      drain(SEGMENT);
+      small_window(0);
+      check_counters();
     endtask
 
     // Eviction racing the next packet of the evicted message

@@ -5,7 +5,7 @@ BENCH_BIN := $(BENCH_DIR)/obj/bench
 BENCH_TOP := malabor_gs_tb
 BENCH_PERIOD_NS := 1.2048
 BENCH_FILES := model/gs_model_pkg.sv tb/gs_traffic_pkg.sv tb/gs_bench_if.sv tb/gs_bench_pkg.sv tb/malabor_gs_tb.sv
-BENCH_MODELS := $(sort $(wildcard tb/macros/*.v)) tb/cells/ICGx1_ASAP7_75t_L.v
+BENCH_MODELS := $(sort $(wildcard tb/macros/*.v tb/cells/*.v))
 BENCH_SOURCES := $(BENCH_FILES) $(RTL_FILES) $(BENCH_MODELS)
 
 # Short run for the four-state simulator
