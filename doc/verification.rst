@@ -70,7 +70,7 @@ DR numbers name the design review findings that a case covers.
      - ``STALL_CYCLES`` stays 0; the completion of the 24-bit length.
    * - ``test=forwarding``
      - Two events on one slot and on one sender at distances of 1 to 5 cycles: two packets, a packet and its duplicate, a packet out of order and the one that closes the gap, two slots of one sender in both orders, an opening behind a packet, and a completion with its slot opened again behind it (DR-1).
-       Then the cases in ``tests/cases/`` that the pipeline and protocol models found, each as its page gives it.
+       Then the directed cases that the pipeline and protocol models found, each as its case description gives it.
      - Exact grants; the distance as taken; ``TOTAL_OUTSTANDING``; the sender's outstanding bytes exactly, by holding its message and releasing it once with ``SENDER_CAP`` at the model's figure (no grant) and once one byte above it (grant); ``STALL_CYCLES`` stays 0.
    * - ``test=races``
      - An eviction followed by the evicted message's next packet at distances of 1 to 5, where that message enters again or stays pending (DR-3); several messages of one sender, and a refill that must pass over the smaller classes of active senders (DR-5); a refill racing packets of the same message at 14 offsets (DR-3).
