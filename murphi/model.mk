@@ -32,14 +32,14 @@ endef
 
 $(eval $(call model_source,protocol,protocol,))
 $(eval $(call model_source,pipeline,pipeline,))
-$(eval $(call model_source,pipeline_one_bank,pipeline,FLOW_BANKS=1 HEADERS=7))
+$(eval $(call model_source,pipeline_one_bank,pipeline,FLOW_BANKS=1 HEADERS=6))
 $(eval $(call model_source,protocol_walk_waits,protocol,WALK_RESTART=0))
 $(eval $(call model_source,pipeline_no_retired_entry,pipeline,RETIRED_ENTRY=0))
-$(eval $(call model_source,pipeline_no_hit_guard,pipeline,ENTRY_HIT_GUARD=0))
+$(eval $(call model_source,pipeline_no_entry_keep,pipeline,ENTRY_KEEP=0))
 $(eval $(call model_source,pipeline_no_swap,pipeline,FLOW_BANKS=1 PENDING_SWAP=0))
 
 $(foreach run,protocol protocol_walk_waits,$(eval $(call model_verifier,$(run),stuck)))
-$(foreach run,pipeline pipeline_one_bank pipeline_no_retired_entry pipeline_no_hit_guard pipeline_no_swap,$(eval $(call model_verifier,$(run),stuttering)))
+$(foreach run,pipeline pipeline_one_bank pipeline_no_retired_entry pipeline_no_entry_keep pipeline_no_swap,$(eval $(call model_verifier,$(run),stuttering)))
 
 # Pass a run without an error trace, or fail one that has none
 MODEL_PASS = ! grep -q "error trace" $(1) && grep -q "^State Space Explored" $(1)
@@ -56,9 +56,9 @@ model: $(MODEL_BUILD)/protocol.log $(MODEL_BUILD)/pipeline.log $(MODEL_BUILD)/pi
 
 # Each rule taken out, so that the models show what it prevents
 model-without-fixes: $(MODEL_BUILD)/protocol_walk_waits.log $(MODEL_BUILD)/pipeline_no_retired_entry.log \
-    $(MODEL_BUILD)/pipeline_no_hit_guard.log $(MODEL_BUILD)/pipeline_no_swap.log
+    $(MODEL_BUILD)/pipeline_no_entry_keep.log $(MODEL_BUILD)/pipeline_no_swap.log
 	$(call MODEL_PASS,$(MODEL_BUILD)/protocol_walk_waits.log)
 	$(call MODEL_FAIL,$(MODEL_BUILD)/pipeline_no_retired_entry.log)
-	$(call MODEL_FAIL,$(MODEL_BUILD)/pipeline_no_hit_guard.log)
+	$(call MODEL_FAIL,$(MODEL_BUILD)/pipeline_no_entry_keep.log)
 	$(call MODEL_FAIL,$(MODEL_BUILD)/pipeline_no_swap.log)
 	@echo "model-without-fixes: PASS"

@@ -14,8 +14,8 @@ const
   -- Keep a write in the write entry after it retires
   RETIRED_ENTRY: 1;
 
-  -- Issue a read that hits the entry while E5 writes that bank elsewhere
-  ENTRY_HIT_GUARD: 1;
+  -- Keep the entry for a read that hit it while E5 writes that bank elsewhere
+  ENTRY_KEEP: 1;
 
   -- Retire a pending write before a new one in a cycle without a read
   PENDING_SWAP: 1;
@@ -91,7 +91,7 @@ type
     member: array[position_t] of slot_t;
   end;
 
-  search_state_t: enum { Walk, Found, Offered, Wait };
+  search_state_t: enum { Walk, Offer, Taken, Wait };
 
 var
   -- Data path
@@ -119,6 +119,9 @@ var
     slot: slot_t;
     changed: boolean;
   end;
+  seen_active: array[sender_t] of boolean;
+  seen_changed: boolean;
+  set_changed: boolean;
   headers: 0..HEADERS;
   resting: boolean;
 
@@ -238,72 +241,85 @@ begin
   end;
 end;
 
-procedure SetChanged();
-begin
-  switch search.state
-  case Wait:
-    SearchRestart();
-  case Walk:
-    search.changed := true;
-  else
-  end;
-end;
-
 procedure ListChanged(operation: operation_t);
 begin
-  switch search.state
-  case Wait:
+  if search.state = Wait then
     SearchRestart();
-  case Walk, Found:
-    if operation.unlink & operation.slot = search.slot then
-      SearchRestart();
-    elsif !operation.unlink & operation.class < search.class then
-      SearchRestart();
-    end;
-  else
+  elsif operation.unlink & operation.slot = search.slot then
+    SearchRestart();
+  elsif !operation.unlink & operation.class < search.class then
+    SearchRestart();
   end;
 end;
 
-procedure SearchStep();
+-- Move past the slot at the position
+procedure SearchMoveOn();
 var index: position_t;
     moved: boolean;
 begin
-  -- Find the position in its class
   for p := 0 to SLOTS-1 do
     if p < list[search.class].length & list[search.class].member[p] = search.slot then
       index := p;
     end;
   end;
 
-  if !SenderActive(SenderOf(search.slot)) then
-    search.state := Found;
-    return;
-  end;
-
-  -- Step to the next slot or class
   moved := false;
   if index + 1 < list[search.class].length then
     search.slot := list[search.class].member[index + 1];
+    search.state := Walk;
     moved := true;
   else
     for c := 0 to CLASSES-1 do
       if !moved & c > search.class & list[c].length > 0 then
         search.class := c;
         search.slot := list[c].member[0];
+        search.state := Walk;
         moved := true;
       end;
     end;
   end;
 
-  -- End the walk
+  -- End the walk, or start again after a set change
   if !moved then
     if search.changed then
       SearchRestart();
     else
       undefine search.slot;
       undefine search.class;
+      search.changed := false;
       search.state := Wait;
     end;
+  end;
+end;
+
+-- Run the search for one cycle with the registered view of the set
+procedure SearchCycle(need: boolean; engine_idle: boolean);
+begin
+  if seen_changed then
+    if search.state = Walk & need then
+      search.changed := true;
+    else
+      SearchRestart();
+      return;
+    end;
+  end;
+
+  if !engine_idle then
+    return;
+  end;
+
+  switch search.state
+  case Walk:
+    if seen_active[SenderOf(search.slot)] then
+      SearchMoveOn();
+    else
+      search.state := Offer;
+    end;
+  case Taken:
+    if need then
+      SearchMoveOn();
+    end;
+  else
   end;
 end;
 
@@ -488,7 +504,7 @@ begin
   end;
 
   if enter | evict then
-    SetChanged();
+    set_changed := true;
   end;
   end;
 end;
@@ -502,13 +518,11 @@ begin
     Candidate(event, event.opened);
 
   case Refill:
-    if search.state != Offered then
-      error "refill event that the search did not offer";
-    end;
     if m.open & !InSet(event.slot) & m.key > 0 & ClassOf(m.key) = event.class then
       Candidate(event, false);
+    else
+      SearchRestart();
     end;
-    SearchRestart();
 
   case Regrant:
     -- Packets ahead of a regrant may have completed its message
@@ -565,11 +579,7 @@ begin
       return true;
     end;
   end;
-  if FlowEntryHolds(BankOf(s), s) then
-    return ENTRY_HIT_GUARD = 0
-      | !(stage[5].valid & BankOf(stage[5].slot) = BankOf(s) & stage[5].slot != s);
-  end;
-  return false;
+  return FlowEntryHolds(BankOf(s), s);
 end;
 
 function SenderHit(sender: sender_t): boolean;
@@ -579,11 +589,21 @@ begin
       return true;
     end;
   end;
-  if SenderEntryHolds(sender) then
-    return ENTRY_HIT_GUARD = 0
-      | !(stage[5].valid & SenderOf(stage[5].slot) != sender);
-  end;
-  return false;
+  return SenderEntryHolds(sender);
+end;
+
+-- An E1 read that takes its data from the entry alone
+
+function FlowEntryHit(b: flow_bank_t): boolean;
+begin
+  return stage[1].valid & BankOf(stage[1].slot) = b & FlowEntryHolds(b, stage[1].slot)
+    & !exists k: stage_t do k > 1 & stage[k].valid & stage[k].slot = stage[1].slot end;
+end;
+
+function SenderEntryHit(): boolean;
+begin
+  return stage[1].valid & SenderEntryHolds(SenderOf(stage[1].slot))
+    & !exists k: stage_t do k > 1 & stage[k].valid & SenderOf(stage[k].slot) = SenderOf(stage[1].slot) end;
 end;
 
 -- Stage E1 stall
@@ -616,7 +636,10 @@ begin
     & (forall b: flow_bank_t do flow_entry[b].state != Pending end)
     & sender_entry.state != Pending
     & search.state != Walk
-    & !(search.state = Found & RefillNeed())
+    & !(search.state = Offer & RefillNeed() & !seen_active[SenderOf(search.slot)])
+    & !(search.state = Taken & RefillNeed())
+    & !seen_changed
+    & (forall sender: sender_t do seen_active[sender] = SenderActive(sender) end)
     & !HeldEntry();
 end;
 
@@ -649,6 +672,11 @@ var
   refill_slot: slot_t;
   refill_class: class_t;
   regrant_slot: slot_t;
+  flow_entry_hit: array[flow_bank_t] of boolean;
+  sender_entry_hit: boolean;
+  need: boolean;
+  engine_idle: boolean;
+  active_before: array[sender_t] of boolean;
 begin
   e := stage;
   undefine n;
@@ -667,17 +695,27 @@ begin
     flow_stall := FlowStall();
     sender_stall := SenderStall();
   end;
+  for fb := 0 to FLOW_BANKS-1 do
+    flow_entry_hit[fb] := FlowEntryHit(fb);
+  end;
+  sender_entry_hit := SenderEntryHit();
   stall := flow_stall | sender_stall;
   flow_read := flow_need & !stall;
   sender_read := sender_need & !stall;
 
   -- Choose an internal event for a cycle without a header
-  offer_refill := !stall & !take & search.state = Found & RefillNeed();
+  need := RefillNeed();
+  engine_idle := engine_busy = 0 & queue.length = 0;
+  for sender := 0 to SENDERS-1 do
+    active_before[sender] := SenderActive(sender);
+  end;
+  set_changed := false;
+  offer_refill := !stall & !take & search.state = Offer & need & !seen_active[SenderOf(search.slot)];
   offer_regrant := !stall & !take & !offer_refill & HeldEntry() & !InFlight(Regrant);
   if offer_refill then
     refill_slot := search.slot;
     refill_class := search.class;
-    search.state := Offered;
+    search.state := Taken;
   end;
   if offer_regrant then
     for r := SET_SIZE-1 to 0 by -1 do
@@ -752,7 +790,10 @@ begin
         entry.data := e[5].flow;
       end;
     elsif e[5].valid & BankOf(e[5].slot) = fb then
-      if entry.state = Pending & entry.slot != e[5].slot
+      if ENTRY_KEEP = 1 & flow_entry_hit[fb] & entry.slot != e[5].slot then
+        -- Write around the entry until E2 has taken its word
+        flow_sram[e[5].slot] := e[5].flow;
+      elsif entry.state = Pending & entry.slot != e[5].slot
          & (PENDING_SWAP = 1 | (flow_stall & BankOf(e[1].slot) = fb)) then
         flow_sram[entry.slot] := entry.data;
         entry.state := Pending;
@@ -783,7 +824,9 @@ begin
       sender_entry.data := e[5].outstanding;
     end;
   elsif e[5].valid then
-    if sender_entry.state = Pending & sender_entry.sender != SenderOf(e[5].slot)
+    if ENTRY_KEEP = 1 & sender_entry_hit & sender_entry.sender != SenderOf(e[5].slot) then
+      sender_sram[SenderOf(e[5].slot)] := e[5].outstanding;
+    elsif sender_entry.state = Pending & sender_entry.sender != SenderOf(e[5].slot)
        & (PENDING_SWAP = 1 | sender_stall) then
       sender_sram[sender_entry.sender] := sender_entry.data;
       sender_entry.state := Pending;
@@ -809,9 +852,8 @@ begin
     engine_busy := engine_busy - 1;
   elsif queue.length > 0 then
     ListOperation();
-  elsif search.state = Walk then
-    SearchStep();
   end;
+  SearchCycle(need, engine_idle);
 
   -- Push the list operations of E5
   if e[5].valid then
@@ -939,6 +981,11 @@ begin
     n[5].outstanding := true;
   end;
 
+  -- Register the set for the search
+  seen_active := active_before;
+  seen_changed := set_changed;
+  set_changed := false;
+
   stage := n;
   if take then
     headers := headers - 1;
@@ -981,6 +1028,11 @@ begin
   undefine search;
   search.state := Wait;
   search.changed := false;
+  for sender := 0 to SENDERS-1 do
+    seen_active[sender] := false;
+  end;
+  seen_changed := false;
+  set_changed := false;
   headers := HEADERS;
   resting := false;
 end;
@@ -1073,7 +1125,7 @@ invariant "the active set is sorted and of distinct senders"
   end;
 
 invariant "the search stands on a listed slot"
-  (search.state = Walk | search.state = Found) -> Listed(search.class, search.slot);
+  (search.state = Walk | search.state = Offer | search.state = Taken) -> Listed(search.class, search.slot);
 
 invariant "a drained pipeline leaves the newest counts in the banks"
   (forall k: stage_t do k = 1 | !stage[k].valid end)

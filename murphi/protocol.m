@@ -69,7 +69,7 @@ type
     member: array[position_t] of link_t;
   end;
 
-  search_state_t: enum { Walk, Found, Offered, Wait };
+  search_state_t: enum { Walk, Offer, Taken, Wait };
 
 var
   message: array[slot_t] of message_t;
@@ -212,30 +212,75 @@ begin
   end;
 end;
 
+-- A set change restarts the search, except a walk that a refill needs
 procedure SetChanged();
 begin
-  switch search.state
-  case Wait:
-    SearchRestart();
-  case Walk:
+  if search.state = Walk & RefillNeed() then
     search.changed := true;
   else
+    SearchRestart();
   end;
 end;
 
 procedure ListChanged(operation: operation_t);
 begin
-  switch search.state
-  case Wait:
+  if search.state = Wait then
     SearchRestart();
-  case Walk, Found:
-    if operation.unlink & operation.slot = search.slot then
-      SearchRestart();
-    elsif !operation.unlink & operation.class < search.class then
-      SearchRestart();
-    end;
-  else
+  elsif operation.unlink & operation.slot = search.slot then
+    SearchRestart();
+  elsif !operation.unlink & operation.class < search.class then
+    SearchRestart();
   end;
+end;
+
+-- Move past the slot at the position
+procedure SearchMoveOn();
+var index: position_t;
+    moved: boolean;
+begin
+  for p := 0 to SLOTS-1 do
+    if p < list[search.class].length & list[search.class].member[p].slot = search.slot then
+      index := p;
+    end;
+  end;
+
+  moved := false;
+  if index + 1 < list[search.class].length then
+    search.slot := list[search.class].member[index + 1].slot;
+    search.state := Walk;
+    moved := true;
+  else
+    for c := 0 to CLASSES-1 do
+      if !moved & c > search.class & list[c].length > 0 then
+        search.class := c;
+        search.slot := list[c].member[0].slot;
+        search.state := Walk;
+        moved := true;
+      end;
+    end;
+  end;
+
+  -- End the walk
+  if !moved then
+    if WALK_RESTART = 1 & search.changed then
+      SearchRestart();
+    else
+      undefine search.slot;
+      undefine search.class;
+      search.changed := false;
+      search.state := Wait;
+    end;
+  end;
+end;
+
+function LinkSender(): sender_t;
+begin
+  for p := 0 to SLOTS-1 do
+    if p < list[search.class].length & list[search.class].member[p].slot = search.slot then
+      return list[search.class].member[p].sender;
+    end;
+  end;
+  error "the search stands on an unlisted slot";
 end;
 
 -- Active set
@@ -416,13 +461,11 @@ begin
     Candidate(event, false);
 
   case Refill:
-    if search.state != Offered then
-      error "refill event that the search did not offer";
-    end;
     if m.open & !InSet(event.slot) & m.key > 0 & ClassOf(m.key) = event.class then
       Candidate(event, false);
+    else
+      SearchRestart();
     end;
-    SearchRestart();
 
   case Regrant:
     -- Packets ahead of a regrant may have completed its message
@@ -608,58 +651,31 @@ end;
 rule "search step"
   search.state = Walk & queue.length = 0
 ==>
-var index: position_t;
-    moved: boolean;
 begin
-  -- Find the position in its class
-  for p := 0 to SLOTS-1 do
-    if p < list[search.class].length & list[search.class].member[p].slot = search.slot then
-      index := p;
-    end;
-  end;
-
   -- Take the sender from the link word
-  if !SenderActive(list[search.class].member[index].sender) then
-    search.state := Found;
+  if SenderActive(LinkSender()) then
+    SearchMoveOn();
   else
-    -- Step to the next slot or class
-    moved := false;
-    if index + 1 < list[search.class].length then
-      search.slot := list[search.class].member[index + 1].slot;
-      moved := true;
-    else
-      for c := 0 to CLASSES-1 do
-        if !moved & c > search.class & list[c].length > 0 then
-          search.class := c;
-          search.slot := list[c].member[0].slot;
-          moved := true;
-        end;
-      end;
-    end;
-
-    -- End the walk
-    if !moved then
-      if WALK_RESTART = 1 & search.changed then
-        SearchRestart();
-      else
-        undefine search.slot;
-        undefine search.class;
-        search.changed := false;
-        search.state := Wait;
-      end;
-    end;
+    search.state := Offer;
   end;
+end;
+
+rule "search moves past a taken slot"
+  search.state = Taken & RefillNeed() & queue.length = 0
+==>
+begin
+  SearchMoveOn();
 end;
 
 -- Grant unit requests
 
 rule "refill event"
-  search.state = Found & RefillNeed() & pipe.length < PIPE_DEPTH
+  search.state = Offer & RefillNeed() & !SenderActive(LinkSender()) & pipe.length < PIPE_DEPTH
 ==>
 begin
   Issue(Refill, search.slot);
   pipe.event[pipe.length - 1].class := search.class;
-  search.state := Offered;
+  search.state := Taken;
 end;
 
 rule "regrant event"
@@ -752,5 +768,5 @@ invariant "the active set is sorted, of distinct senders and of active messages"
   end;
 
 invariant "the search stands on a listed slot"
-  (search.state = Walk | search.state = Found) -> Listed(search.class, search.slot);
+  (search.state = Walk | search.state = Offer | search.state = Taken) -> Listed(search.class, search.slot);
 
