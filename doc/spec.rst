@@ -246,7 +246,7 @@ Event pipeline
    * - E5
      - write-back into the flow-state and sender banks, grant into the grant skid buffer, list operation into the list queue, completion into its queue
 
-A header accepted at clock edge *n* has its grant on the grant link (``gnt_valid`` high) from edge *n* + 5 when there is no contention, against a limit of 8 cycles.
+A header accepted at clock edge *n* has its grant on the grant link from edge *n* + 5 when there is no contention, so ``gnt_valid`` is first sampled high at edge *n* + 6. The latency is therefore 6 cycles, against a limit of 8.
 
 Fields and forwarding
 ~~~~~~~~~~~~~~~~~~~~~
