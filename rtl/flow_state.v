@@ -135,7 +135,7 @@ module flow_state #(
     reg [31:0]  e4_bitmap_new;
     reg         e4_complete_new;
     reg         e4_nothing_new;
-    reg [24:0]  e4_delta_new;
+    reg [23:0]  e4_accepted;
     reg [23:0]  e4_grant_start;
     reg [23:0]  e4_grant_low;
     reg [23:0]  e4_grant_high;
@@ -368,6 +368,7 @@ module flow_state #(
 
     // Fields that E4 resolves for the next event
     wire        live_open;
+    wire        live_keep;
     wire [9:0]  live_sender;
     wire [23:0] live_length;
     wire [16:0] live_receive;
@@ -405,15 +406,15 @@ module flow_state #(
     wire mismatch;
     wire error;
     wire opening;
-    wire receive_on;
+    wire receive_check;
 
     assign is_header = e3_kind == KIND_HEADER;
     assign mismatch = open & ((sender != e3_sender) | (length != e3_message_length));
     assign error = is_header & (e3_header_bad | mismatch);
     assign opening = is_header & ~open & ~error;
-    assign receive_on = is_header & ~error;
+    assign receive_check = is_header & ~e3_header_bad;
 
-    // Open a free slot
+    // Open a free slot, whose receive offset and bitmap read as zero already
     wire [9:0]  sender_start;
     wire [23:0] length_start;
     wire [16:0] receive_start;
@@ -423,12 +424,38 @@ module flow_state #(
 
     assign sender_start = opening ? e3_sender : sender;
     assign length_start = opening ? e3_message_length : length;
-    assign receive_start = opening ? 17'd0 : receive;
-    assign bitmap_start = opening ? 32'd0 : bitmap;
+    assign receive_start = receive;
+    assign bitmap_start = bitmap;
     assign grant_low_start = opening ? e3_grant_start : grant_low;
     assign grant_high_start = opening ? e3_grant_start : grant_high;
 
-    // Update the receive offset and the reorder bitmap
+    // Place the packet against each receive offset that it may take, ahead of the choice
+    wire [17:0] first_from_start;
+    wire [17:0] first_from_new;
+    wire [17:0] first_from_e5;
+    wire [17:0] first_from_e3;
+    wire [18:0] last_from_start;
+    wire [18:0] last_from_new;
+    wire [18:0] last_from_e5;
+    wire [18:0] last_from_e3;
+    wire [17:0] first_relative;
+    wire [18:0] last_relative;
+
+    assign first_from_start = {1'b0, e3_first_segment} - {1'b0, e4_receive_start};
+    assign first_from_new = {1'b0, e3_first_segment} - {1'b0, e4_receive_new};
+    assign first_from_e5 = {1'b0, e3_first_segment} - {1'b0, e5_entry[75:59]};
+    assign first_from_e3 = {1'b0, e3_first_segment} - {1'b0, e3_entry[75:59]};
+    assign last_from_start = {1'b0, e3_last_segment} - {2'b00, e4_receive_start};
+    assign last_from_new = {1'b0, e3_last_segment} - {2'b00, e4_receive_new};
+    assign last_from_e5 = {1'b0, e3_last_segment} - {2'b00, e5_entry[75:59]};
+    assign last_from_e3 = {1'b0, e3_last_segment} - {2'b00, e3_entry[75:59]};
+
+    assign first_relative = e3_near1 ? (~live_open ? {1'b0, e3_first_segment} : (live_keep ? first_from_start : first_from_new))
+                                     : (e3_near2 ? first_from_e5 : first_from_e3);
+    assign last_relative = e3_near1 ? (~live_open ? {1'b0, e3_last_segment} : (live_keep ? last_from_start : last_from_new))
+                                    : (e3_near2 ? last_from_e5 : last_from_e3);
+
+    // Update the receive offset and the reorder bitmap, and leave a protocol error to E4
     wire [16:0] receive_new;
     wire [5:0]  segments_gained;
     wire [31:0] bitmap_new;
@@ -437,11 +464,11 @@ module flow_state #(
     wire        complete_new;
 
     receive_update u_receive (
-        .enable              (receive_on),
+        .enable              (receive_check),
         .receive_segment     (receive_start),
         .bitmap              (bitmap_start),
-        .first_segment       (e3_first_segment),
-        .last_segment        (e3_last_segment),
+        .first_relative      (first_relative),
+        .last_relative       (last_relative),
         .last_packet         (e3_last_packet),
         .last_shortfall      (e3_last_shortfall),
         .segment_count       (e3_segment_count),
@@ -457,8 +484,8 @@ module flow_state #(
     wire drop_low;
     wire drop_high;
 
-    assign drop_low = receive_on & (e3_packet_end > {1'b0, grant_low_start});
-    assign drop_high = receive_on & (e3_packet_end > {1'b0, grant_high_start});
+    assign drop_low = receive_check & (e3_packet_end > {1'b0, grant_low_start});
+    assign drop_high = receive_check & (e3_packet_end > {1'b0, grant_high_start});
 
     // Take the present key both ways, from the event in E4 when it has this slot
     wire [23:0] older_key;
@@ -486,8 +513,9 @@ module flow_state #(
     assign advance_bytes = {segments_gained, 7'd0};
     assign full_new = full_old | ({12'd0, advance_bytes} >= room_old[24:0]);
     assign target_old = full_old ? length_start : window_old[23:0];
-    assign target_new = full_new ? length_start : window_old[23:0] + {11'd0, advance_bytes};
     assign key_old = full_old ? 24'd0 : room_old[23:0];
+
+    assign target_new = full_new ? length_start : window_old[23:0] + {11'd0, advance_bytes};
     assign key_new = full_new ? 24'd0 : room_old[23:0] - {11'd0, advance_bytes};
 
     // Compare the window with the grant offset both ways
@@ -547,7 +575,7 @@ module flow_state #(
         e4_complete_new <= complete_new;
         e4_nothing_new <= nothing_new;
         e4_grant_start <= opening ? e3_grant_start : 24'd0;
-        e4_delta_new <= {1'b0, opening ? e3_grant_start : 24'd0} - {1'b0, accepted};
+        e4_accepted <= accepted;
         e4_grant_low <= grant_low_start;
         e4_grant_high <= grant_high_start;
         e4_drop_low <= drop_low;
@@ -574,6 +602,7 @@ module flow_state #(
     // Resolve the grant of the event ahead, now in E5
     wire after_grant;
     wire dropped;
+    wire keep;
     wire complete;
     wire open_final;
     wire eligible;
@@ -584,13 +613,14 @@ module flow_state #(
     wire [23:0] key_granted;
 
     assign after_grant = e4_near1 & e5_grant;
-    assign dropped = after_grant ? e4_drop_high : e4_drop_low;
-    assign complete = e4_complete_new & ~dropped;
+    assign dropped = ~e4_error & (after_grant ? e4_drop_high : e4_drop_low);
+    assign keep = e4_error | dropped;
+    assign complete = e4_complete_new & ~keep;
     assign open_final = e4_open_start & ~complete;
     assign grant_view = after_grant ? e4_grant_high : e4_grant_low;
-    assign grant_target = dropped ? e4_target_old : e4_target_new;
+    assign grant_target = keep ? e4_target_old : e4_target_new;
     assign key_now = after_grant ? e4_key_high : e4_key_low;
-    assign key_granted = dropped ? e4_key_old : e4_key_new;
+    assign key_granted = keep ? e4_key_old : e4_key_new;
 
     assign advance = after_grant ? (e4_drop_high ? e4_advance_high_old : e4_advance_high_new)
                                  : (e4_drop_low ? e4_advance_low_old : e4_advance_low_new);
@@ -613,20 +643,21 @@ module flow_state #(
     wire [31:0] bitmap_final;
 
     assign grant_final = e4_grant ? grant_target : grant_view;
-    assign receive_final = dropped ? e4_receive_start : e4_receive_new;
-    assign bitmap_final = dropped ? e4_bitmap_start : e4_bitmap_new;
+    assign receive_final = keep ? e4_receive_start : e4_receive_new;
+    assign bitmap_final = keep ? e4_bitmap_start : e4_bitmap_new;
 
     // Hand the sender unit its byte counts
     assign e4_grant_bytes = after_grant ? (e4_drop_high ? e4_bytes_high_old : e4_bytes_high_new)
                                         : (e4_drop_low ? e4_bytes_low_old : e4_bytes_low_new);
-    assign e4_outstanding_delta = dropped ? {1'b0, e4_grant_start} : e4_delta_new;
+    assign e4_outstanding_delta = {1'b0, e4_grant_start} - {1'b0, keep ? 24'd0 : e4_accepted};
 
     // Forward to the event in E3
     assign live_open = open_final;
+    assign live_keep = keep;
     assign live_sender = e4_sender_start;
     assign live_length = e4_length_start;
-    assign live_receive = receive_final;
-    assign live_bitmap = bitmap_final;
+    assign live_receive = open_final ? receive_final : 17'd0;
+    assign live_bitmap = open_final ? bitmap_final : 32'd0;
     assign live_grant_view = grant_view;
     assign live_grant_target = grant_target;
     assign live_key_now = key_now;

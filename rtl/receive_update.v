@@ -4,8 +4,8 @@ module receive_update (
     input  wire        enable,
     input  wire [16:0] receive_segment,
     input  wire [31:0] bitmap,
-    input  wire [16:0] first_segment,
-    input  wire [17:0] last_segment,
+    input  wire [17:0] first_relative,
+    input  wire [18:0] last_relative,
     input  wire        last_packet,
     input  wire [6:0]  last_shortfall,
     input  wire [17:0] segment_count,
@@ -17,15 +17,11 @@ module receive_update (
     output wire        complete
 );
 
-    // Place the packet relative to the receive segment
+    // The packet's first and last segment come relative to the receive segment
     wire [17:0] remaining;
-    wire [17:0] first_relative;
-    wire [18:0] last_relative;
     wire        first_below;
     wire        last_below;
 
-    assign first_relative = {1'b0, first_segment} - {1'b0, receive_segment};
-    assign last_relative = {1'b0, last_segment} - {2'b00, receive_segment};
     assign remaining = segment_count - {1'b0, receive_segment};
     assign first_below = first_relative[17];
     assign last_below = last_relative[18];
@@ -56,15 +52,27 @@ module receive_update (
     assign fresh = covered & ~recorded;
     assign updated = recorded | covered;
 
-    // Advance over the received segments
-    integer zero_position;
+    // Advance over the received segments up to the first gap
+    reg [32:0] all_below;
+    reg [32:0] first_gap;
+    integer    gap_position;
 
     always @(*) begin
-        advance = 6'd33;
-        for (zero_position = 32; zero_position >= 0; zero_position = zero_position - 1) begin
-            if (!updated[zero_position]) begin
-                advance = zero_position[5:0];
-            end
+        all_below[0] = 1'b1;
+        for (gap_position = 1; gap_position < 33; gap_position = gap_position + 1) begin
+            all_below[gap_position] = all_below[gap_position - 1] & updated[gap_position - 1];
+        end
+
+        first_gap = all_below & ~updated;
+    end
+
+    // Encode the gap's position, 33 when there is none
+    integer encode_position;
+
+    always @(*) begin
+        advance = (all_below[32] & updated[32]) ? 6'd33 : 6'd0;
+        for (encode_position = 0; encode_position < 33; encode_position = encode_position + 1) begin
+            advance = advance | ({6{first_gap[encode_position]}} & encode_position[5:0]);
         end
     end
 
@@ -77,15 +85,29 @@ module receive_update (
     assign new_receive_segment = receive_segment + {11'd0, advance};
     assign complete = enable & ({12'd0, advance} >= remaining);
 
-    // Count the accepted segments
+    // Count the accepted segments in a tree of small adders
+    reg [1:0] count_three [0:10];
+    reg [2:0] count_six [0:5];
+    reg [3:0] count_twelve [0:2];
     reg [5:0] fresh_count;
     integer   count_position;
 
     always @(*) begin
-        fresh_count = 6'd0;
-        for (count_position = 0; count_position < 33; count_position = count_position + 1) begin
-            fresh_count = fresh_count + {5'd0, fresh[count_position]};
+        for (count_position = 0; count_position < 11; count_position = count_position + 1) begin
+            count_three[count_position] = {1'b0, fresh[3 * count_position]} + {1'b0, fresh[3 * count_position + 1]} + {1'b0, fresh[3 * count_position + 2]};
         end
+
+        for (count_position = 0; count_position < 5; count_position = count_position + 1) begin
+            count_six[count_position] = {1'b0, count_three[2 * count_position]} + {1'b0, count_three[2 * count_position + 1]};
+        end
+
+        count_six[5] = {1'b0, count_three[10]};
+
+        for (count_position = 0; count_position < 3; count_position = count_position + 1) begin
+            count_twelve[count_position] = {1'b0, count_six[2 * count_position]} + {1'b0, count_six[2 * count_position + 1]};
+        end
+
+        fresh_count = {2'b00, count_twelve[0]} + {2'b00, count_twelve[1]} + {2'b00, count_twelve[2]};
     end
 
     // Shorten the message's last segment
