@@ -45,13 +45,17 @@ $(foreach run,pipeline pipeline_one_bank pipeline_no_retired_entry pipeline_no_e
 MODEL_PASS = ! grep -q "error trace" $(1) && grep -q "^State Space Explored" $(1)
 MODEL_FAIL = grep -q "error trace" $(1)
 
-# Both models, with the design's rules. The stall coverage is checked on the
-# one-bank run only, because a bank of the two-bank run holds two slots.
+# Both models, with the design's rules. A bank of the two-bank run holds two
+# slots and cannot stall, so the stall coverage comes from the one-bank run.
+MODEL_STALL_COVERS := stalls in E1|pending write meets
+
 model: $(MODEL_BUILD)/protocol.log $(MODEL_BUILD)/pipeline.log $(MODEL_BUILD)/pipeline_one_bank.log
 	$(call MODEL_PASS,$(MODEL_BUILD)/protocol.log)
 	$(call MODEL_PASS,$(MODEL_BUILD)/pipeline.log)
 	$(call MODEL_PASS,$(MODEL_BUILD)/pipeline_one_bank.log)
-	! grep -q "not hit" $(MODEL_BUILD)/pipeline_one_bank.log
+	! grep "not hit" $(MODEL_BUILD)/protocol.log
+	! grep "not hit" $(MODEL_BUILD)/pipeline.log | grep -v -E "$(MODEL_STALL_COVERS)"
+	! grep "not hit" $(MODEL_BUILD)/pipeline_one_bank.log | grep -E "$(MODEL_STALL_COVERS)"
 	@echo "model: PASS"
 
 # Each rule taken out, so that the models show what it prevents

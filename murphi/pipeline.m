@@ -9,7 +9,7 @@ const
   MAX_KEY: 2;
   QUEUE_DEPTH: 16;
   SENDER_CAP: 1;
-  HEADERS: 8;
+  HEADERS: 7;
 
   -- Keep a write in the write entry after it retires
   RETIRED_ENTRY: 1;
@@ -111,7 +111,11 @@ var
     length: 0..QUEUE_DEPTH;
     operation: array[queue_index_t] of operation_t;
   end;
-  engine_busy: 0..2;
+  engine_busy: 0..1;
+  incoming: record
+    length: 0..2;
+    operation: array[0..1] of operation_t;
+  end;
   list: array[class_t] of list_t;
   search: record
     state: search_state_t;
@@ -328,7 +332,6 @@ end;
 procedure ListOperation();
 var operation: operation_t;
     found: boolean;
-    middle: boolean;
 begin
   operation := queue.operation[0];
   for i := 0 to QUEUE_DEPTH-2 do
@@ -345,13 +348,15 @@ begin
       error "unlink of a slot that is not in its class";
     end;
 
-    -- Unlink and note a middle slot, which takes three cycles
+    -- Take a second cycle for the read that a list of three needs
+    if l.length = 3 then
+      engine_busy := 1;
+    end;
+
     found := false;
-    middle := false;
     for p := 0 to SLOTS-1 do
       if p < l.length & l.member[p] = operation.slot then
         found := true;
-        middle := p > 0 & p + 1 < l.length;
       end;
       if found & p + 1 < l.length then
         l.member[p] := l.member[p + 1];
@@ -359,9 +364,6 @@ begin
     end;
     l.length := l.length - 1;
     undefine l.member[l.length];
-    if middle then
-      engine_busy := 2;
-    end;
   else
     for c := 0 to CLASSES-1 do
       if Listed(c, operation.slot) then
@@ -444,6 +446,23 @@ begin
   can_grant := m.unreceived = 0 & Outstanding(SenderOf(s)) < SENDER_CAP;
   rank_key := can_grant ? m.key - 1 : m.key;
 
+  -- Grant the last window at rank 0 without taking an entry
+  if can_grant & rank_key = 0 then
+    if InSet(s) then
+      for r := 0 to SET_SIZE-1 do
+        if r < active.count & active.entry[r].slot = s then
+          RemoveRank(r);
+        end;
+      end;
+      set_changed := true;
+    elsif !opening then
+      AddOperation(event, true, s, ClassOf(m.key));
+    end;
+    m.key := 0;
+    m.unreceived := 1;
+    return;
+  end;
+
   -- Re-rank
   was_in := InSet(s);
   enter := false;
@@ -525,8 +544,10 @@ begin
     end;
 
   case Regrant:
-    -- Packets ahead of a regrant may have completed its message
-    Candidate(event, false);
+    -- Packets ahead of a regrant may have taken its message out of the set
+    if InSet(event.slot) then
+      Candidate(event, false);
+    end;
   end;
   end;
   undefine event.class;
@@ -632,7 +653,7 @@ end;
 
 function Idle(): boolean;
 begin
-  return EventsInFlight() = 0 & queue.length = 0 & engine_busy = 0
+  return EventsInFlight() = 0 & queue.length = 0 & incoming.length = 0 & engine_busy = 0
     & (forall b: flow_bank_t do flow_entry[b].state != Pending end)
     & sender_entry.state != Pending
     & search.state != Walk
@@ -855,12 +876,22 @@ begin
   end;
   SearchCycle(need, engine_idle);
 
-  -- Push the list operations of E5
+  -- Move the list operations from the input register into the queue
+  for k := 0 to 1 do
+    if k < incoming.length then
+      queue.operation[queue.length] := incoming.operation[k];
+      queue.length := queue.length + 1;
+    end;
+  end;
+  undefine incoming;
+  incoming.length := 0;
+
+  -- Take the list operations of E5 into the input register
   if e[5].valid then
     for k := 0 to 1 do
       if k < e[5].operations then
-        queue.operation[queue.length] := e[5].operation[k];
-        queue.length := queue.length + 1;
+        incoming.operation[incoming.length] := e[5].operation[k];
+        incoming.length := incoming.length + 1;
       end;
     end;
   end;
@@ -1021,6 +1052,8 @@ begin
   undefine queue;
   queue.length := 0;
   engine_busy := 0;
+  undefine incoming;
+  incoming.length := 0;
   for c := 0 to CLASSES-1 do
     undefine list[c];
     list[c].length := 0;
@@ -1042,7 +1075,8 @@ end;
 ruleset input: input_t do
   rule "clock"
     input = 0 & !Idle()
-    | input > 0 & headers > 0 & queue.length + 2 * (EventsInFlight() + 1) <= QUEUE_DEPTH
+    | input > 0 & headers > 0
+      & queue.length + incoming.length + 2 * (EventsInFlight() + 1) <= QUEUE_DEPTH
   ==>
   begin
     if input = 0 then
@@ -1078,6 +1112,14 @@ begin
   for i := 0 to QUEUE_DEPTH-1 do
     if i < queue.length & queue.operation[i].slot = s then
       if queue.operation[i].unlink = !listed then
+        return 3;
+      end;
+      listed := !listed;
+    end;
+  end;
+  for k := 0 to 1 do
+    if k < incoming.length & incoming.operation[k].slot = s then
+      if incoming.operation[k].unlink = !listed then
         return 3;
       end;
       listed := !listed;
@@ -1171,18 +1213,40 @@ cover "a header meets a refill of its message"
     & stage[j].slot = stage[k].slot
   end end;
 
-cover "an unlink follows an insert of the same slot that the engine has not taken"
-  exists i: queue_index_t do
-    i < queue.length & !queue.operation[i].unlink
-    & (exists j: queue_index_t do
-         i < j & j < queue.length & queue.operation[j].unlink
-         & queue.operation[j].slot = queue.operation[i].slot
-       end
-       | exists k: 0..1 do
-           stage[5].valid & k < stage[5].operations & stage[5].operation[k].unlink
-           & stage[5].operation[k].slot = queue.operation[i].slot
-         end)
+-- An insert not yet taken, with an unlink of its slot behind it
+function UnlinkBehindInsert(s: slot_t): boolean;
+var insert_seen: boolean;
+begin
+  insert_seen := false;
+  for i := 0 to QUEUE_DEPTH-1 do
+    if i < queue.length & queue.operation[i].slot = s then
+      if queue.operation[i].unlink & insert_seen then
+        return true;
+      end;
+      insert_seen := insert_seen | !queue.operation[i].unlink;
+    end;
   end;
+  for k := 0 to 1 do
+    if k < incoming.length & incoming.operation[k].slot = s then
+      if incoming.operation[k].unlink & insert_seen then
+        return true;
+      end;
+      insert_seen := insert_seen | !incoming.operation[k].unlink;
+    end;
+  end;
+  for k := 0 to 1 do
+    if stage[5].valid & k < stage[5].operations & stage[5].operation[k].slot = s then
+      if stage[5].operation[k].unlink & insert_seen then
+        return true;
+      end;
+      insert_seen := insert_seen | !stage[5].operation[k].unlink;
+    end;
+  end;
+  return false;
+end;
+
+cover "an unlink follows an insert of the same slot that the engine has not taken"
+  exists s: slot_t do UnlinkBehindInsert(s) end;
 
 cover "a regrant event is in flight"
   InFlight(Regrant);

@@ -357,6 +357,23 @@ begin
   can_grant := m.unreceived = 0 & !hold & Outstanding(m.sender) < SENDER_CAP;
   rank_key := can_grant ? m.key - 1 : m.key;
 
+  -- Grant the last window at rank 0 without taking an entry
+  if can_grant & rank_key = 0 then
+    if InSet(s) then
+      for r := 0 to SET_SIZE-1 do
+        if r < active.count & active.entry[r].slot = s then
+          RemoveRank(r);
+        end;
+      end;
+      SetChanged();
+    elsif !opening then
+      AddOperation(event, true, s, ClassOf(m.key));
+    end;
+    m.key := 0;
+    m.unreceived := 1;
+    return;
+  end;
+
   -- Re-rank
   was_in := InSet(s);
   enter := false;
@@ -468,8 +485,10 @@ begin
     end;
 
   case Regrant:
-    -- Packets ahead of a regrant may have completed its message
-    Candidate(event, false);
+    -- Packets ahead of a regrant may have taken its message out of the set
+    if InSet(event.slot) then
+      Candidate(event, false);
+    end;
   end;
   end;
   event.kind := Decided;
@@ -770,3 +789,53 @@ invariant "the active set is sorted, of distinct senders and of active messages"
 invariant "the search stands on a listed slot"
   (search.state = Walk | search.state = Offer | search.state = Taken) -> Listed(search.class, search.slot);
 
+
+-- Coverage
+
+cover "a header meets a refill of its message"
+  exists i: pipe_index_t do exists j: pipe_index_t do
+    i < pipe.length & j < pipe.length & pipe.event[i].kind = Refill
+    & (pipe.event[j].kind = Data | pipe.event[j].kind = Duplicate)
+    & pipe.event[i].slot = pipe.event[j].slot
+  end end;
+
+-- An insert not yet taken, with an unlink of its slot behind it
+function UnlinkBehindInsert(s: slot_t): boolean;
+var insert_seen: boolean;
+begin
+  insert_seen := false;
+  for i := 0 to QUEUE_DEPTH-1 do
+    if i < queue.length & queue.operation[i].slot = s then
+      if queue.operation[i].unlink & insert_seen then
+        return true;
+      end;
+      insert_seen := insert_seen | !queue.operation[i].unlink;
+    end;
+  end;
+  for i := 0 to PIPE_DEPTH-1 do
+    for k := 0 to 1 do
+      if i < pipe.length & pipe.event[i].kind = Decided & k < pipe.event[i].operations
+         & pipe.event[i].operation[k].slot = s then
+        if pipe.event[i].operation[k].unlink & insert_seen then
+          return true;
+        end;
+        insert_seen := insert_seen | !pipe.event[i].operation[k].unlink;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+cover "an unlink follows an insert of the same slot that the engine has not taken"
+  exists s: slot_t do UnlinkBehindInsert(s) end;
+
+cover "a refill event is dropped"
+  exists i: pipe_index_t do
+    i < pipe.length & pipe.event[i].kind = Refill
+    & !(message[pipe.event[i].slot].open & !InSet(pipe.event[i].slot)
+        & message[pipe.event[i].slot].key > 0
+        & ClassOf(message[pipe.event[i].slot].key) = pipe.event[i].class)
+  end;
+
+cover "a regrant event is in flight"
+  InFlight(Regrant);
