@@ -351,6 +351,93 @@ The total is a register that adds each E4 event's allowance and grant and subtra
 The estimate and the over-limit flag are registered from the total one cycle later, and the hold-back in E4 uses that flag.
 ``DELAY_ESTIMATE`` saturates at 65,535 ns, which a total above about 6.5 MB reaches, while the flag compares the full estimate with ``DELAY_LIMIT``.
 
+Model-checked properties
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two Murphi models in ``murphi/`` check the messages between the units and the pipeline that carries them, at three slots, two senders, an active set of two and two classes.
+You run both with ``make model``, and ``make model-without-fixes`` runs the pipeline model with one bank-port rule taken out at a time.
+Neither runs in CI.
+
+The message model lets every unit act at any time, so that every order of its messages is tried.
+A message that a unit does not expect in its state is an error, for example an unlink of a slot that is not in its class or an insert of a slot that is already listed.
+Two events can be in flight between acceptance and E5, and the list queue holds two operations.
+
+The pipeline model runs E1 to E5 cycle by cycle with two flow-state banks (slots 0 and 2 share one), one sender bank for both senders, the write entries, the hit check, the forwarding of "Fields and forwarding", the stall, the list input register, queue and engine timing, and the refill search with its one-cycle-late view of the set.
+Each field is a count of updates.
+The model marks every copy of a field in the stage registers, entries and banks as newest or not, and an event that takes an older copy at the stage that modifies the field is an error.
+A run ends after seven headers.
+A bank of two slots cannot stall, so a second run puts all three slots in one bank, with six headers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Checked as
+   * - ownership
+     - Every message with ungranted bytes is in exactly one place: the active set, one class list, or an insert still on its way to the engine. The check replays the operations in the queue, the input register and E5 in order.
+   * - data
+     - E3 takes the newest receive offset, E4 the newest grant offset and outstanding bytes, and a pipeline without events leaves the newest count in each bank or its entry.
+   * - order
+     - The engine applies list operations in the order that E4 decided them, so an unlink never misses its slot and an insert never finds it listed. The active set stays sorted, with distinct senders.
+   * - deadlock
+     - Once headers stop, the message model drains every message. The pipeline model never comes to rest with a free entry while a message of an inactive sender is pending, nor cycles without change outside such a rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time (s)
+     - Result
+   * - message model
+     - 5,419,416
+     - 60
+     - pass
+   * - pipeline model, two banks
+     - 3,850,368
+     - 85
+     - pass
+   * - pipeline model, one bank
+     - 1,320,001
+     - 25
+     - pass, the stall taken
+   * - message model, a walk waits after a set change
+     - 5,468,677
+     - 65
+     - pass
+   * - pipeline model, no retired entry
+     - 235,817
+     - 3
+     - fails, stale receive offset
+   * - pipeline model, E5 replaces an entry that E1 has hit
+     - 544,777
+     - 9
+     - fails, stale outstanding bytes
+   * - pipeline model, one bank, a pending write dropped
+     - 595,666
+     - 9
+     - fails, lost write
+
+Times are with four threads on a machine shared with other jobs.
+
+Both list races of the design review occur in the runs: a header that admits a message whose refill is in flight, and an unlink decided while the insert of the same slot has not reached the engine.
+No message is ever in two places.
+The retired write entry is needed: without it, a read skipped because the older event is in E5 finds no data at distance four.
+The entry keeping of "Flow-state entry" is needed as well: if the E5 write replaced the entry that E1 has hit, the skipped read would find no data.
+
+The models take these rules where the sections above leave a case open:
+
+* In a cycle without a read, an E5 write to a bank whose entry is pending at another address retires the pending write, and the new write becomes pending, as in the stall cycle. The first rule of "Bank ports and write entries" alone would drop the pending write, which the one-bank run shows.
+* An insert carries its message's sender, and the search takes the sender from the link word, because a slot can still be listed after its message has entered the set or completed, while its unlink is on its way. The refill's check at E4 then drops the refill.
+* A walk that saw the set change starts again at its end. With a walk that waits instead, both models still pass at this size, because the missed slot is found at the next change of the set.
+
+The pipeline model leaves out the accept stage and the 16-cycle rule for internal events, the grant and completion buffers, the host registers and the reorder bitmap.
+A key is a whole number of windows, up to two, and each slot has a fixed sender.
+A packet's meaning is decided at E3 from the message's state, so a packet may answer a grant of the same cycle, which only widens the cases tried.
+The message model leaves out the one-cycle-late view of the set, host hold-back changes while events are in flight, and duplicates of active messages.
+
+Each counterexample is a directed case in ``tests/cases``: "Skipped read behind a retiring write", "Entry hit while E5 writes the bank elsewhere", "Pending write meets a write to another address" and "Regrant behind a header of its message", with "Refill against a header of the same message" and "Eviction against the next packet of the evicted message" for the two list races.
+
 Size-class lists
 ----------------
 
