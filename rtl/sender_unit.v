@@ -270,13 +270,12 @@ module sender_unit (
 
     assign total_outstanding = total;
 
-    // Estimate the queuing delay as total * 41 / 4096 ns
+    // Report the queuing delay estimate, total * 41 / 4096 ns
     /* verilator lint_off UNUSEDSIGNAL */
     wire [37:0] scaled;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [25:0] estimate;
     reg  [15:0] estimate_held;
-    reg         over_limit;
 
     assign scaled = {total, 5'd0} + {3'd0, total, 3'd0} + {6'd0, total};
     assign estimate = scaled[37:12];
@@ -284,14 +283,88 @@ module sender_unit (
     always @(posedge clk) begin
         if (!rst_n) begin
             estimate_held <= 16'd0;
-            over_limit <= 1'b0;
         end else begin
             estimate_held <= (|estimate[25:16]) ? 16'hffff : estimate[15:0];
-            over_limit <= estimate > {10'd0, cfg_delay_limit};
         end
     end
 
     assign delay_estimate = estimate_held;
+
+    // Turn the limit into the smallest total whose estimate exceeds it,
+    // ceil((limit + 1) * 4096 / 41), one quotient bit a cycle
+    reg [15:0] limit_taken;
+    reg        dividing;
+    reg        threshold_ready;
+    reg [4:0]  divide_step;
+    reg [28:0] dividend;
+    reg [5:0]  remainder;
+    reg [21:0] quotient;
+    wire [16:0] limit_next;
+    reg [22:0] threshold;
+
+    wire [6:0] remainder_shifted;
+    wire       quotient_bit;
+
+    assign limit_next = {1'b0, cfg_delay_limit} + 17'd1;
+    assign remainder_shifted = {remainder, dividend[28]};
+    assign quotient_bit = remainder_shifted >= 7'd41;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            limit_taken <= 16'd0;
+            dividing <= 1'b0;
+            threshold_ready <= 1'b0;
+            divide_step <= 5'd0;
+        end else if (!dividing && (!threshold_ready || limit_taken != cfg_delay_limit)) begin
+            limit_taken <= cfg_delay_limit;
+            dividing <= 1'b1;
+            threshold_ready <= 1'b0;
+            divide_step <= 5'd0;
+        end else if (dividing) begin
+            divide_step <= divide_step + 5'd1;
+
+            // Start again when the limit changes during the division
+            if (limit_taken != cfg_delay_limit) begin
+                dividing <= 1'b0;
+            end else if (divide_step == 5'd28) begin
+                dividing <= 1'b0;
+                threshold_ready <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!dividing) begin
+            dividend <= {limit_next, 12'd0} + 29'd40;
+            remainder <= 6'd0;
+        end else begin
+            dividend <= {dividend[27:0], 1'b0};
+            remainder <= quotient_bit ? remainder_shifted[5:0] - 6'd41 : remainder_shifted[5:0];
+            quotient <= {quotient[20:0], quotient_bit};
+        end
+
+        if (dividing && divide_step == 5'd28) begin
+            threshold <= {quotient, quotient_bit};
+        end
+    end
+
+    // Hold back grants while the total after every older event is at the
+    // threshold; both totals are compared before the grant unit answers.
+    // Grants also wait while a new limit is being divided.
+    reg over_limit;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            over_limit <= 1'b1;
+        end else if (!threshold_ready || limit_taken != cfg_delay_limit) begin
+            over_limit <= 1'b1;
+        end else if (granted) begin
+            over_limit <= total_granted >= {9'd0, threshold};
+        end else begin
+            over_limit <= total_plain >= {9'd0, threshold};
+        end
+    end
+
     assign hold_clear = cfg_grant_enable & ~over_limit;
 
 endmodule

@@ -585,11 +585,19 @@ module flow_state_tb;
     endtask
 
     // Estimate the delay as the sender unit does
-    function automatic bit over_limit(longint amount);
+    function automatic longint over_limit_estimate(longint amount);
         longint estimate;
         estimate = (amount * 41) >> 12;
-        return estimate > longint'(cfg_delay_limit);
+        return (estimate > 65535) ? 65535 : estimate;
     endfunction
+
+    function automatic bit over_limit(longint amount);
+        return ((amount * 41) >> 12) > longint'(cfg_delay_limit);
+    endfunction
+
+    // Cycle of the last change of the limit
+    int limit_cycle = 0;
+    logic [15:0] limit_seen = 16'hffff;
 
     // Check every cycle at the rising edge
     bit e5_expected = 0;
@@ -601,12 +609,23 @@ module flow_state_tb;
                 check_e5();
             end
 
-            // The estimate and the hold-back lag the total by one and two cycles
+            // The hold-back follows the total after every older event, and
+            // holds while a new limit is divided
+            if (cfg_delay_limit != limit_seen) begin
+                limit_cycle = cycle;
+                limit_seen = cfg_delay_limit;
+            end
             if (total_outstanding !== 32'(total_history[0])) begin
                 fail($sformatf("total outstanding %0d, expected %0d", total_outstanding, total_history[0]));
             end
-            if (hold_clear !== (cfg_grant_enable && !over_limit(total_history[1]))) begin
-                fail($sformatf("hold_clear %0d with total %0d a cycle ago", hold_clear, total_history[1]));
+            if (cycle > limit_cycle + 34 && hold_clear !== (cfg_grant_enable && !over_limit(total_history[0]))) begin
+                fail($sformatf("hold_clear %0d with total %0d, limit %0d, threshold %0d ready %0d since %0d", hold_clear, total_history[0], cfg_delay_limit, u_sender.threshold, u_sender.threshold_ready, cycle - limit_cycle));
+            end
+            if (cycle > limit_cycle && cycle <= limit_cycle + 29 && hold_clear !== 1'b0) begin
+                fail("hold_clear high while the limit is divided");
+            end
+            if (delay_estimate !== 16'(over_limit_estimate(total_history[1]))) begin
+                fail($sformatf("delay estimate %0d with total %0d a cycle ago", delay_estimate, total_history[1]));
             end
 
             e5_expected = u_flow.e4_event;
@@ -708,6 +727,7 @@ module flow_state_tb;
     int pool_senders [0:5];
     int pool_size = 24;
     int order_percent = 0;
+    bit limit_varies = 0;
     int next_sender [0:23];
     int next_length [0:23];
     int next_offset [0:23];
@@ -801,6 +821,16 @@ module flow_state_tb;
             endcase
 
             send_header(slot, sender, offset, length, message_length, 20);
+
+            if (limit_varies && index % 1500 == 1499) begin
+                case ($urandom % 5)
+                    0: cfg_delay_limit = 16'd0;
+                    1: cfg_delay_limit = 16'd60;
+                    2: cfg_delay_limit = 16'd150;
+                    3: cfg_delay_limit = 16'(100 + $urandom % 400);
+                    default: cfg_delay_limit = 16'hffff;
+                endcase
+            end
         end
         hdr_valid = 1'b0;
     endtask
@@ -970,6 +1000,7 @@ module flow_state_tb;
                 cfg_grant_window = 13'd3000;
                 internal_on = 1;
                 room_varies = 1;
+                limit_varies = 1;
                 random_traffic(event_target);
                 drain();
             end
@@ -989,6 +1020,7 @@ module flow_state_tb;
                 cfg_delay_limit = 16'd60;
                 cfg_unsched_bytes = 13'd128;
                 cfg_grant_window = 13'd512;
+                limit_varies = 1;
                 in_set_percent = 80;
                 order_percent = 80;
                 pool_size = 3;
