@@ -348,8 +348,10 @@ The ``SENDER_CAP`` test of an event compares the sender's outstanding bytes as t
 E3 keeps both values that the event in E4 can leave (with and without its grant) and their cap tests, and E4 chooses in the same way as for the grant offset.
 
 The total is a register that adds each E4 event's allowance and grant and subtracts its accepted bytes.
-The estimate and the over-limit flag are registered from the total one cycle later, and the hold-back in E4 uses that flag.
-``DELAY_ESTIMATE`` saturates at 65,535 ns, which a total above about 6.5 MB reaches, while the flag compares the full estimate with ``DELAY_LIMIT``.
+The over-limit flag is registered together with the total, so the event in E4 sees the estimate of the total after every older event, and only its own grant can take the total beyond the limit.
+To keep the multiply off that path, the flag compares the total with the smallest total whose estimate exceeds the limit, ceil((``DELAY_LIMIT`` + 1) * 4,096 / 41) bytes.
+The block works this threshold out one bit a cycle after reset and after every change of ``DELAY_LIMIT``, and holds grants back for those 30 cycles.
+``DELAY_ESTIMATE`` is registered from the total one cycle later, and saturates at 65,535 ns, which a total above about 6.5 MB reaches.
 
 Model-checked properties
 ~~~~~~~~~~~~~~~~~~~~~~~~
