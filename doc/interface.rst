@@ -275,3 +275,40 @@ A write merges the bytes that ``axi_wstrb`` selects into the register's present 
 
 Counters are 32 bits, saturate at their maximum, and are cleared by a write of any value and any strobes.
 A counter that counts in the same cycle as its clearing write starts again from 1.
+
+Where requests meet
+-------------------
+
+The block takes header events in the order in which the header link transfers them, and every event acts as if each older event had finished.
+The table gives the outcome wherever two requests can meet on one address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - two header events of one slot, at any distance
+     - The younger event sees every field that the older one wrote: its receive offset, reorder bitmap, grant offset and whether the message is open. Grants, duplicates, drops and completions are those of the two events in acceptance order.
+   * - two header events of one sender, on any slots
+     - The younger event sees the sender's outstanding bytes as the older one left them, so ``SENDER_CAP`` is tested against every older event.
+   * - a read of a bank against a write still in its write entry
+     - Not visible at the ports. The read takes the buffered word. A bank conflict costs at most one cycle and counts in ``STALL_CYCLES``, and no event is lost.
+   * - a header against a refill or a regrant
+     - An internal event takes a cycle in which no header is offered. One that has waited 16 cycles takes the next header cycle and counts in ``INTERNAL_EVENTS``, so internal events take at most one cycle in 17 of a continuous header stream.
+   * - a header against a refill or a regrant of the same message
+     - The order is free. Whichever reaches E4 first acts, and the other changes nothing: a refill of a message that is no longer pending in its class is dropped, and a regrant of a message that has left the active set does nothing. Either way the message gets one grant for each new window.
+   * - a list operation against a later packet of the same message
+     - List operations take effect in the order of their events. A packet that follows an eviction or an admission sees the message inside or outside the active set as that event left it, so a message is never granted from two places.
+   * - an AXI write against a counter that counts in the same cycle
+     - The counter starts again from 1.
+   * - an AXI write and an AXI read waiting together
+     - The write is served first, so a read of the same register returns the written value.
+   * - a full grant skid buffer, completion queue or list queue
+     - ``hdr_ready`` is low until each has room for every event in flight. A low ``gnt_ready`` or ``cpl_ready`` therefore loses no grant and no completion.
+   * - ``rst_n`` during a transfer
+     - ``hdr_ready``, ``gnt_valid`` and ``cpl_valid`` go low, and a grant or completion that was offered and not taken is dropped with every event in flight. Configuration, counters, lists and the active set return to their reset values. An AXI access that the core has not answered completes with SLVERR, one that it has answered keeps its OKAY, and every access completes with SLVERR until the 256-cycle SRAM clear after the reset ends.
+   * - ``axi_rst_n`` during a transfer
+     - The AXI ready and valid outputs go low, and the core keeps scheduling. A write in flight may or may not take effect.
+
+The minimum length of ``rst_n`` is 8 ``clk`` cycles, and that of ``axi_rst_n`` is 4 ``axi_clk`` cycles.
