@@ -11,6 +11,10 @@ PNR ?= $(LAYPNR) -threads 4 -no_init -exit
 # Four-state simulation of the testbench
 SIM_FOUR_STATE ?= $(POPPY) sim --threads 4
 
+# Four-state run of a netlist from unknown state, with cell models as libraries
+# and their timing off: $(1) is the top, $(2) the cell models, $(3) the rest
+SIM_NETLIST_FOUR_STATE = $(SIM_FOUR_STATE) -nospecify --timescale 1ns/1ps --top $(1) $(addprefix -v ,$(2)) $(3)
+
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIB := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(KIT_LIB)/$(macro).lib)
 
