@@ -51,10 +51,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew
 
-# Find the nets that feed the leaf buffers of the register tree
-# The walk does not pass clock gates, so every net found is ungated.
-proc leaf_parents {net} {
-  set parents {}
+# Find the ungated leaf buffers of the register tree
+# The walk does not pass clock gates. Each leaf buffer is listed with the
+# registers that it clocks.
+proc ungated_leaves {net} {
+  set leaves [dict create]
   set nets [list $net]
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
@@ -70,54 +71,74 @@ proc leaf_parents {net} {
       set output [[$inst findITerm Y] getNet]
       foreach load [$output getITerms] {
         if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
-          dict set parents $net $inst
-          break
+          dict lappend leaves $inst [[$load getInst] getName]
         }
       }
       lappend nets $output
     }
   }
-  return $parents
+  return $leaves
 }
 
 # Hang each SRAM clock pin on the register tree
-# Each pin gets its own copy of a leaf buffer, fed from the net that feeds
-# the leaf buffers nearest the pin, so that the SRAM is clocked one leaf
-# stage down like its neighbouring registers.
-set parents [leaf_parents $clock_net]
-puts "cts: [dict size $parents] nets feed leaf buffers on clk"
+# Each pin gets its own copy of a leaf buffer that clocks the registers of
+# the SRAM's own wrapper, fed from that leaf's input, so that the SRAM is
+# clocked like the registers that write it and hold into it costs no more
+# than the SRAM's own hold time. Where no such leaf is ungated, the wrapper
+# name is shortened until one is found.
+set leaves [ungated_leaves $clock_net]
+puts "cts: [dict size $leaves] ungated leaf buffers on clk"
 set index 0
 foreach iterm $macro_clock_pins {
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-  # Pick the feeding net that passes nearest the pin
-  set nearest ""
-  set best 1e18
-  dict for {net leaf} $parents {
-    foreach pin [$net getITerms] {
-      lassign [[$pin getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best} {
-        set best $distance
-        set nearest $net
+  # Find the leaves of the wrapper's registers
+  set prefix [regsub {\.u_sram\..*$} [[$iterm getInst] getName] ""]
+  set owners {}
+  while {[llength $owners] == 0 && $prefix ne ""} {
+    dict for {leaf registers} $leaves {
+      foreach register $registers {
+        if {[string first "$prefix." $register] == 0} {
+          lappend owners $leaf
+          break
+        }
       }
     }
+    if {[llength $owners] == 0} {
+      set prefix [regsub {\.?[^.]*$} $prefix ""]
+    }
   }
-  set leaf [dict get $parents $nearest]
+  if {[llength $owners] == 0} {
+    set owners [dict keys $leaves]
+  }
 
-  # Copy a leaf buffer beside the pin
-  set copy [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_$index"]
-  [$copy findITerm A] connect $nearest
+  # Pick the nearest of them
+  set nearest ""
+  set best 1e18
+  foreach leaf $owners {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+
+  # Copy it beside the pin
+  set copy [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$index"]
+  [$copy findITerm A] connect $feed
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   [$copy findITerm Y] connect $net
   $iterm connect $net
   $copy setLocation $pin_x $pin_y
   $copy setPlacementStatus PLACED
-  puts [format "cts: %s/%s on %s, %.1f um from it" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$nearest getName] [expr {$best / double($dbu)}]]
+  puts [format "cts: %s/%s on a copy of %s, which clocks %s and lies %.1f um away" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] \
+    [expr {$prefix eq "" ? "registers nearby" : "$prefix"}] [expr {$best / double($dbu)}]]
   incr index
 }
 
@@ -132,6 +153,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# Widen hold at the SRAM clock pins for repair
+set sram_clock_pins {}
+foreach master $macro_masters {
+  foreach macro [get_cells -hierarchical -filter "ref_name == $master"] {
+    lappend sram_clock_pins {*}[get_pins -of_objects $macro -filter "is_clock"]
+  }
+}
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 estimate_parasitics -placement
 foreach corner {slow fast} {
   report_clock_latency -scenes $corner

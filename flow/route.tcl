@@ -13,6 +13,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# Widen hold at the SRAM clock pins for repair
+set sram_clock_pins {}
+foreach master $macro_masters {
+  foreach macro [get_cells -hierarchical -filter "ref_name == $master"] {
+    lappend sram_clock_pins {*}[get_pins -of_objects $macro -filter "is_clock"]
+  }
+}
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells

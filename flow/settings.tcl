@@ -167,8 +167,17 @@ set clock_wire_layer M5
 
 # Timing repair, in ps
 # Hold keeps a margin for the change from estimated to extracted wires.
-set setup_margin 0
+# Setup keeps 30 ps for the kit update's higher wire capacitance, which
+# the design takes by ECO.
+set setup_margin 30
 set hold_margin 10
+
+# Hold uncertainty at the SRAM clock pins during repair, in ps
+# The write buses run up to 150 um to the SRAMs, and extraction reads up
+# to 18 ps less delay on them than the estimates that repair works from.
+# Repair therefore times hold into the SRAMs with the constraints' 8 ps
+# and 12 ps more.
+set sram_hold_uncertainty 20
 
 # Routing
 # Global route holds back the same quarter of each layer as the
