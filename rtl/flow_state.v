@@ -227,14 +227,16 @@ module flow_state #(
     // Stall when the bank must retire a pending write for E5's write
     assign flow_conflict = read_needed & (|(write_conflict & e1_bank));
 
-    // Read the bank, or take the write entry at E2
+    // Read the bank, or take the write entry at E2. Neither waits for the
+    // event to issue: an event held back for room leaves E2 empty, and E2
+    // then ignores what the banks return.
     wire [7:0] read_enable;
     wire [7:0] entry_forward;
     wire       take_entry;
 
-    assign take_entry = ~hit_e2 & ~hit_e3 & ~hit_e4 & (hit_e5 | hit_entry);
-    assign read_enable = {8{e1_issue & read_needed}} & e1_bank;
-    assign entry_forward = {8{e1_issue & take_entry}} & e1_bank;
+    assign take_entry = e1_valid & ~hit_e2 & ~hit_e3 & ~hit_e4 & (hit_e5 | hit_entry);
+    assign read_enable = {8{read_needed & ~flow_conflict}} & e1_bank;
+    assign entry_forward = {8{take_entry}} & e1_bank;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -649,7 +651,10 @@ module flow_state #(
     // Hand the sender unit its byte counts
     assign e4_grant_bytes = after_grant ? (e4_drop_high ? e4_bytes_high_old : e4_bytes_high_new)
                                         : (e4_drop_low ? e4_bytes_low_old : e4_bytes_low_new);
-    assign e4_outstanding_delta = {1'b0, e4_grant_start} - {1'b0, keep ? 24'd0 : e4_accepted};
+    wire [24:0] delta_received;
+
+    assign delta_received = {1'b0, e4_grant_start} - {1'b0, e4_accepted};
+    assign e4_outstanding_delta = keep ? {1'b0, e4_grant_start} : delta_received;
 
     // Forward to the event in E3
     assign live_open = open_final;

@@ -86,14 +86,15 @@ module sender_unit (
     // Stall when the bank must retire a pending write for E5's write
     assign sender_conflict = read_needed & (|(write_conflict & e1_bank));
 
-    // Read the bank, or take the write entry at E2
+    // Read the bank, or take the write entry at E2, whether or not the
+    // event issues; E2 ignores the data of an event that did not
     wire [3:0] read_enable;
     wire [3:0] entry_forward;
     wire       take_entry;
 
-    assign take_entry = ~hit_s2 & ~hit_s3 & ~hit_s4 & (hit_s5 | hit_entry);
-    assign read_enable = {4{e1_issue & read_needed}} & e1_bank;
-    assign entry_forward = {4{e1_issue & take_entry}} & e1_bank;
+    assign take_entry = e1_valid & ~hit_s2 & ~hit_s3 & ~hit_s4 & (hit_s5 | hit_entry);
+    assign read_enable = {4{read_needed & ~sender_conflict}} & e1_bank;
+    assign entry_forward = {4{take_entry}} & e1_bank;
 
     always @(posedge clk) begin
         if (!rst_n) begin
