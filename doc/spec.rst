@@ -326,6 +326,7 @@ A free slot reads as zero, after the SRAM clear and after its message completes.
 
 Every event writes its slot's word back at E5, also when nothing changed, so that the write entry holds it for a younger event whose read was skipped.
 When the event in E1 takes its data from a write entry and E5 writes the same bank at another index, the E5 write goes straight into the SRAM and the entry keeps its word until E2 has taken it.
+An event that is held back for room still reads its bank or takes its write entry, so that the banks do not wait for the acceptance rule, and E2 ignores the data of a cycle in which no event issued.
 
 A header that opens a message sets the grant offset to the allowance and counts the allowance as outstanding, even when its own packet ends beyond it.
 The packet is then a window drop, and the message stays open.
