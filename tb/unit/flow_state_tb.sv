@@ -961,6 +961,47 @@ module flow_state_tb;
         if (completions != 1) fail("long message gave no completion");
     endtask
 
+    // Bring the total to one byte below and then onto the threshold of a limit
+    task automatic threshold_steps(int count);
+        int slot;
+
+        slot = 0;
+        in_set_percent = 0;
+        for (int step = 0; step < count; step++) begin
+            longint threshold;
+            int limit;
+            int below;
+
+            // Pick a limit whose threshold lies up to 4,096 bytes above the total
+            limit = int'((total + 1 + $urandom % 4000) * 41 / 4096);
+            threshold = ((longint'(limit) + 1) * 4096 + 40) / 41;
+            if (threshold <= total) begin
+                limit = limit + 1;
+                threshold = ((longint'(limit) + 1) * 4096 + 40) / 41;
+            end
+            cfg_delay_limit = 16'(limit);
+            repeat (40) @(negedge clk);
+
+            // Open messages whose packets are window drops, adding only the allowance
+            below = int'(threshold - total - 1);
+            if (below > 0) begin
+                cfg_unsched_bytes = 13'(below);
+                send_header(slot, 9, 16384, 128, 1000000, 0);
+                slot = slot + 1;
+                hdr_valid = 1'b0;
+                repeat (12) @(negedge clk);
+            end
+            cfg_unsched_bytes = 13'd1;
+            send_header(slot, 9, 16384, 128, 1000000, 0);
+            slot = slot + 1;
+            hdr_valid = 1'b0;
+            repeat (12) @(negedge clk);
+            if (hold_clear !== 1'b0) begin
+                fail($sformatf("hold_clear high at the threshold %0d of limit %0d", threshold, limit));
+            end
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test_name)) test_name = "random";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1051,6 +1092,10 @@ module flow_state_tb;
                 order_percent = 50;
                 internal_on = 1;
                 random_traffic(event_target);
+                drain();
+            end
+            "threshold": begin
+                threshold_steps(event_target);
                 drain();
             end
             "one_message": one_message();
