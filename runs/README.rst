@@ -119,3 +119,21 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 14
      - 6,468.0
      - ``scan_leaf_order.rst``
+   * - First full sign-off run, 34,334-cell netlist
+     - sign-off
+     - +83.7
+     - 0
+     - +1.6
+     - 11 gcell edges
+     - 14
+     - 6,523.3
+     - ``signoff_first_full.rst``
+   * - SRAM clocks on their wrapper's leaves, repair margins
+     - GDS
+     - +48.5
+     - 0
+     - +7.6
+     - 13 gcell edges
+     - 14
+     - 6,568.8
+     - ``sram_clock_margins.rst``
