@@ -33,7 +33,13 @@ set_propagated_clock [all_clocks]
 puts "finish: extraction"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+
+# Read the parasitics once for each corner
+# Read once for the session, they were seen to leave the fast corner's
+# hold a few picoseconds off sign-off's.
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/6_final.spef
+}
 
 # Report timing, clocks and limits
 report_corners final $reports/6_final.rpt

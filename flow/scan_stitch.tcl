@@ -2,7 +2,6 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Find the flops of one clock domain
 # The walk follows the clock from its port through buffers, inverters and

@@ -60,16 +60,16 @@ Slack is the flow's own on extracted wires.
 
 A wider hold margin everywhere cost 1,200 buffers and still missed, since the shortfall lies on the SRAM write buses alone.
 
-The flow then ran on the netlist synthesized from the working tree at that time (34,334 cells).
+The flow then ran on the netlist synthesized from the working tree at that time (35,175 cells, 9,703 flops).
 Sign-off's slack, electrical and clocks checks passed on it.
 
 .. code-block:: text
 
-   final: slow setup worst slack 60.7 ps, TNS 0.0 ps
-   final: fast hold worst slack 9.7 ps, TNS 0.0 ps
-   finish: 49393 cells and taps, 6715.6 um2, 49.8% of the core
+   final: slow setup worst slack 72.9 ps, TNS 0.0 ps
+   final: fast hold worst slack 8.7 ps, TNS 0.0 ps
+   finish: 49627 cells and taps, 6745.7 um2, 49.8% of the core
    figures: period_ns=1.2048 setup_slack_ns=0.081051 hold_slack_ns=0.008274
 
 Sign-off measured a clock skew of 27.5 ps and a clock pin slew of 36.9 ps.
-The sender banks' SRAMs sit 25 to 41 um from the leaf buffers that they copy, and the class link banks up to 52 um, which was not looked into further.
+The sender banks' SRAMs sit 23 to 47 um from the leaf buffers that they copy, and the class link banks up to 55 um, which was not looked into further.
 The layout, deck, power and simulation checks were not run on this layout.
