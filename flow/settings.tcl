@@ -148,7 +148,7 @@ set port_buffer BUFx2_ASAP7_75t_L
 # Chains 0 to 6 take the core flops in slices along the strip, and chain 7
 # takes the host flops on axi_clk. The leaves of the clock tree are swept
 # in bands of 10.8 um, and the flops of each leaf in bands of 3.78 um
-# (14 rows), which gives about the shortest chain at the flops' density.
+# (14 rows).
 set scan_chains 8
 set host_chain 7
 set scan_leaf_band_height 10.8
@@ -157,8 +157,9 @@ set scan_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree
 # Sign-off holds clock pin slew to 60 ps at the typical corner, and the tree
-# is built to that at the slow corner. Clock wires are estimated on M5,
-# whose resistance is well below the platform's default for clocks.
+# is built to that at the slow corner. The skew bound is sign-off's 30 ps
+# for the registers on port paths. Clock wires are estimated on M5, whose
+# resistance is well below the platform's default for clocks.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 60
