@@ -16,6 +16,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include murphi/model.mk
+-include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/malabor_gs.toml
@@ -24,7 +25,7 @@ SIGNOFF_RUN = $(SIGNOFF) run -j 4 $(SIGNOFF_CONFIG)
 .PHONY: check early kit-update banned ci
 
 # Sign-off checks of the sources
-CHECKS ?= lock,design,bench
+CHECKS ?= lock,design,bench,coverage,mutants
 
 check:
 	$(SIGNOFF_RUN) --only $(CHECKS)
