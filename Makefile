@@ -15,6 +15,7 @@ NUM_CLASSES ?=
 include tools/tools.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include murphi/model.mk
 -include scripts/checks.mk
 
