@@ -8,41 +8,89 @@ module malabor_gs_tb;
   gs_bench bench;
   real period_ns;
 
+  // Inputs of the design
+  logic rst_n;
+  logic axi_rst_n;
+  logic hdr_valid;
+  logic [127:0] hdr_data;
+  logic gnt_ready;
+  logic cpl_ready;
+  logic axi_awvalid;
+  logic [11:0] axi_awaddr;
+  logic axi_wvalid;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bready;
+  logic axi_arvalid;
+  logic [11:0] axi_araddr;
+  logic axi_rready;
+  logic scan_en;
+  logic [7:0] scan_in;
+
   malabor_gs dut (
     .clk         (bus.clk),
-    .rst_n       (bus.rst_n),
+    .rst_n       (rst_n),
     .axi_clk     (bus.axi_clk),
-    .axi_rst_n   (bus.axi_rst_n),
-    .hdr_valid   (bus.hdr_valid),
+    .axi_rst_n   (axi_rst_n),
+    .hdr_valid   (hdr_valid),
     .hdr_ready   (bus.hdr_ready),
-    .hdr_data    (bus.hdr_data),
+    .hdr_data    (hdr_data),
     .gnt_valid   (bus.gnt_valid),
-    .gnt_ready   (bus.gnt_ready),
+    .gnt_ready   (gnt_ready),
     .gnt_data    (bus.gnt_data),
     .cpl_valid   (bus.cpl_valid),
-    .cpl_ready   (bus.cpl_ready),
+    .cpl_ready   (cpl_ready),
     .cpl_data    (bus.cpl_data),
-    .axi_awvalid (bus.axi_awvalid),
+    .axi_awvalid (axi_awvalid),
     .axi_awready (bus.axi_awready),
-    .axi_awaddr  (bus.axi_awaddr),
-    .axi_wvalid  (bus.axi_wvalid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
     .axi_wready  (bus.axi_wready),
-    .axi_wdata   (bus.axi_wdata),
-    .axi_wstrb   (bus.axi_wstrb),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
     .axi_bvalid  (bus.axi_bvalid),
-    .axi_bready  (bus.axi_bready),
+    .axi_bready  (axi_bready),
     .axi_bresp   (bus.axi_bresp),
-    .axi_arvalid (bus.axi_arvalid),
+    .axi_arvalid (axi_arvalid),
     .axi_arready (bus.axi_arready),
-    .axi_araddr  (bus.axi_araddr),
+    .axi_araddr  (axi_araddr),
     .axi_rvalid  (bus.axi_rvalid),
-    .axi_rready  (bus.axi_rready),
+    .axi_rready  (axi_rready),
     .axi_rdata   (bus.axi_rdata),
     .axi_rresp   (bus.axi_rresp),
-    .scan_en     (bus.scan_en),
-    .scan_in     (bus.scan_in),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
     .scan_out    (bus.scan_out)
   );
+
+  // Copy the interface's inputs to the design
+  task automatic drive_inputs();
+    rst_n = bus.rst_n;
+    axi_rst_n = bus.axi_rst_n;
+    hdr_valid = bus.hdr_valid;
+    hdr_data = bus.hdr_data;
+    gnt_ready = bus.gnt_ready;
+    cpl_ready = bus.cpl_ready;
+    axi_awvalid = bus.axi_awvalid;
+    axi_awaddr = bus.axi_awaddr;
+    axi_wvalid = bus.axi_wvalid;
+    axi_wdata = bus.axi_wdata;
+    axi_wstrb = bus.axi_wstrb;
+    axi_bready = bus.axi_bready;
+    axi_arvalid = bus.axi_arvalid;
+    axi_araddr = bus.axi_araddr;
+    axi_rready = bus.axi_rready;
+    scan_en = bus.scan_en;
+    scan_in = bus.scan_in;
+  endtask
+
+  // The classes write the interface just after rising edges, and the
+  // simulator does not wake gates outside a process for such writes. Copy
+  // the inputs here instead, at each falling edge of clk, half a cycle
+  // before either clock rises again.
+  always @(negedge bus.clk) begin
+    drive_inputs();
+  end
 
   // Clocks, axi_clk rising on every other clk rising edge
   initial begin
@@ -90,6 +138,7 @@ module malabor_gs_tb;
     bus.axi_rready = 0;
     bus.scan_en = 0;
     bus.scan_in = 0;
+    drive_inputs();
     bench = new(bus);
     bench.run();
   end
