@@ -913,6 +913,16 @@ package gs_model_pkg;
         return;
       end
 
+      // Take a last grant at rank 0, displacing nobody
+      if (can_grant && ranking_key == 0) begin
+        issue_grant(slot, new_offset, 0, cycle);
+        if (pending[slot]) begin
+          pending[slot] = 0;
+          search_after(slot, -1, 0);
+        end
+        return;
+      end
+
       // Decide admission
       same_sender = find_sender(sender_of[slot]);
       enter = 0;
@@ -945,16 +955,11 @@ package gs_model_pkg;
       end
       unlinked_slot = pending[slot] ? slot : -1;
       pending[slot] = 0;
+      place = place_of(ranking_key, 0);
       if (can_grant) begin
-        place = (ranking_key == 0) ? 0 : place_of(ranking_key, 0);
         issue_grant(slot, new_offset, place, cycle);
-        if (ranking_key > 0) begin
-          insert_entry(place, slot, ranking_key, 0);
-        end
-      end else begin
-        place = place_of(ranking_key, 0);
-        insert_entry(place, slot, ranking_key, held);
       end
+      insert_entry(place, slot, ranking_key, held);
       search_after(unlinked_slot, evicted_slot, 1);
     endfunction
 

@@ -605,19 +605,22 @@
       check_counters();
     endtask
 
-    // An evicted message whose duplicate follows one cycle behind
+    // A message displaced from the full set, whose duplicate arrives after
+    // another entry has left, so that its unlink queues behind its insert
     task case_eviction_against_packet();
       longint base;
       base = bus.cycle + 2;
       race_ok = 1;
-      send_at(packet(0, 0, 0, SEGMENT, 512), base);
-      send_at(packet(8, 0, 0, SEGMENT, 256), base + 8);
-      send_at(packet(0, 0, 0, SEGMENT, 512), base + 9);
+      for (int i = 1; i <= 7; i++) begin
+        send_at(packet(i, i, 0, SEGMENT, 384), base + i - 1);
+      end
+      send_at(packet(8, 8, 0, SEGMENT, 640), base + 7);
+      send_at(packet(9, 9, 0, SEGMENT, 384), base + 30);
+      send_at(packet(1, 1, SEGMENT, SEGMENT, 384), base + 31);
+      send_at(packet(8, 8, 0, SEGMENT, 640), base + 32);
       quiesce();
       race_ok = 0;
       check_register(REG_STATUS);
-      send(packet(0, 0, SEGMENT, SEGMENT, 512));
-      quiesce();
       check_counters();
     endtask
 
