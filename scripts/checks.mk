@@ -1,0 +1,54 @@
+# Own checks of the routed layout
+
+CHECKS_DIR := build/checks
+CHECKS_NETLIST ?= $(PNR_DIR)/6_final.v
+CHECKS_DEF ?= $(PNR_DIR)/6_final.def
+CHECKS_SPEF ?= $(PNR_DIR)/6_final.spef
+CHECKS_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+CHECKS_MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
+CHECKS_STEPS := scan_shift four_state figures
+
+.PHONY: checks $(CHECKS_STEPS)
+
+# Run every check, even after one has failed, so that one run shows every miss
+# The checks judge the layout that the flow left in build/ and rebuild
+# nothing, so make signoff runs them after its own rebuild.
+checks:
+	@passed=0; \
+	failed=0; \
+	for step in $(CHECKS_STEPS); do \
+	    echo "checks: make $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "checks: make $$step failed"; \
+	    fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Trace every scan chain and shift a pattern through it
+scan_shift:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
+	    --verilator $(or $(VERILATOR),verilator) --out $(CHECKS_DIR)/scan 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
+
+# Run the netlist from unknown state through reset and a little traffic
+four_state:
+	test -f $(CHECKS_NETLIST) || { echo "four_state: FAIL, no netlist $(CHECKS_NETLIST)"; exit 1; }
+	rm -rf $(CHECKS_DIR)/four_state
+	mkdir -p $(CHECKS_DIR)/four_state
+	python3 scripts/kit_cell_models.py --netlist $(CHECKS_NETLIST) --macros $(CHECKS_MACRO_MODELS) \
+	    --out $(CHECKS_DIR)/four_state/kit_cells.v
+	@echo "four_state: running $(CHECKS_NETLIST) in four states, log $(CHECKS_DIR)/four_state/run.log"
+	$(call SIM_NETLIST_FOUR_STATE,four_state_tb,$(CHECKS_DIR)/four_state/kit_cells.v,tests/four_state_tb.sv $(CHECKS_NETLIST) $(CHECKS_MACRO_MODELS)) \
+	    > $(CHECKS_DIR)/four_state/run.log 2>&1 || { tail -60 $(CHECKS_DIR)/four_state/run.log; exit 1; }
+	grep '^four_state:' $(CHECKS_DIR)/four_state/run.log
+	test "$$(grep '^four_state:' $(CHECKS_DIR)/four_state/run.log | tail -1)" = "four_state: PASS"
+
+# Measure the targets that the sign-off command leaves out
+figures:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/figures.py --netlist $(CHECKS_NETLIST) --def $(CHECKS_DEF) --spef $(CHECKS_SPEF) \
+	    --out $(CHECKS_DIR)/figures 2>&1 | tee $(CHECKS_DIR)/figures.log
