@@ -16,6 +16,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 -include murphi/model.mk
 -include scripts/checks.mk
 
