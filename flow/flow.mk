@@ -89,11 +89,15 @@ $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.gds ;
 runs/malabor_gs_routed.png: $(PNR_DIR)/6_final.png
 	$(CONVERT) $< -colors 32 $@
 
-# Sign-off of the netlist, routed database and GDS
+# Sign-off of the netlist, routed database and GDS, then the project's own checks
 # The SRAMs have no layout in the kit, so their cells stay empty in the GDS
-# and sign-off takes them as black boxes.
+# and sign-off takes them as black boxes. The own checks run even when the
+# command fails, so that one run shows every miss.
 signoff: $(PNR_DIR)/6_final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # Timing, limits and clocks of the routed layout alone
 signoff_quick: $(PNR_DIR)/6_final.gds
