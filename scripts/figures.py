@@ -177,7 +177,8 @@ def rerank_structure(netlist):
     report(not no_candidate,
            f"every active-set register takes the candidate from the E4 registers u_flow.e4_* in the same cycle "
            f"({len(no_candidate)} registers do not)")
-    candidates = sorted({re.sub(r"\[\d+\].*|\$.*", "", start) for start in cone_starts if not ACTIVE_SET.match(start)})
+    candidates = sorted({re.sub(r"\[\d+\].*|\$.*", "", start) for start in cone_starts
+                         if not ACTIVE_SET.match(start) and start not in ("port", "undriven")})
     print(f"figures: the re-rank's other start registers: {', '.join(candidates)}")
     return registers, cone_cells, cone_nets
 
