@@ -31,7 +31,7 @@ checks:
 # Trace every scan chain and shift a pattern through it
 scan_shift:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
+	python3 -B scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
 	    --verilator $(or $(VERILATOR),verilator) --out $(CHECKS_DIR)/scan 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
 
 # Run the netlist from unknown state through reset and a little traffic
@@ -39,7 +39,7 @@ four_state:
 	test -f $(CHECKS_NETLIST) || { echo "four_state: FAIL, no netlist $(CHECKS_NETLIST)"; exit 1; }
 	rm -rf $(CHECKS_DIR)/four_state
 	mkdir -p $(CHECKS_DIR)/four_state
-	python3 scripts/kit_cell_models.py --netlist $(CHECKS_NETLIST) --macros $(CHECKS_MACRO_MODELS) \
+	python3 -B scripts/kit_cell_models.py --netlist $(CHECKS_NETLIST) --macros $(CHECKS_MACRO_MODELS) \
 	    --out $(CHECKS_DIR)/four_state/kit_cells.v
 	@echo "four_state: running $(CHECKS_NETLIST) in four states, log $(CHECKS_DIR)/four_state/run.log"
 	$(call SIM_NETLIST_FOUR_STATE,four_state_tb,$(CHECKS_DIR)/four_state/kit_cells.v,tests/four_state_tb.sv $(CHECKS_NETLIST) $(CHECKS_MACRO_MODELS)) \
@@ -50,5 +50,5 @@ four_state:
 # Measure the targets that the sign-off command leaves out
 figures:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/figures.py --netlist $(CHECKS_NETLIST) --def $(CHECKS_DEF) --spef $(CHECKS_SPEF) \
+	python3 -B scripts/figures.py --netlist $(CHECKS_NETLIST) --def $(CHECKS_DEF) --spef $(CHECKS_SPEF) \
 	    --out $(CHECKS_DIR)/figures 2>&1 | tee $(CHECKS_DIR)/figures.log

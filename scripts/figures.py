@@ -38,7 +38,7 @@ def report(ok, what):
 
 def run_script(label, command):
     # Run another check
-    print(f"figures: {label}: python3 {' '.join(command[1:])}", flush=True)
+    print(f"figures: {label}: python3 {' '.join(command[2:])}", flush=True)
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=900)
     except subprocess.TimeoutExpired:
@@ -384,15 +384,15 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
 
     # SLVT share of the cells
-    run_script("SLVT share", [sys.executable, os.path.join(SCRIPTS, "cell_counts.py"), arguments.netlist,
+    run_script("SLVT share", [sys.executable, "-B", os.path.join(SCRIPTS, "cell_counts.py"), arguments.netlist,
                               "--max-slvt", arguments.max_slvt])
 
     # Outline, pin sides and the rest of the floorplan rules, on the final layout
-    run_script("outline and pins", [sys.executable, os.path.join(SCRIPTS, "check_floorplan.py"),
+    run_script("outline and pins", [sys.executable, "-B", os.path.join(SCRIPTS, "check_floorplan.py"),
                                     "--def", arguments.def_file, "--settings", arguments.settings])
 
     # Instances that the kit update bans
-    run_script("banned instances", [sys.executable, os.path.join(SCRIPTS, "count_banned.py"), arguments.netlist,
+    run_script("banned instances", [sys.executable, "-B", os.path.join(SCRIPTS, "count_banned.py"), arguments.netlist,
                                     "--platform", arguments.platform] + (["--none"] if arguments.no_banned else []))
 
     # Active-set re-rank in one cycle
