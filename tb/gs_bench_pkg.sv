@@ -482,8 +482,10 @@ package gs_bench_pkg;
       end
     endtask
 
-    // Let every event and internal event finish, and check that nothing is owed
-    task quiesce(int quiet = 40);
+    // Let every event and internal event finish, and check that nothing is owed.
+    // After an internal event the outputs must stay quiet for walk_quiet
+    // cycles, long enough for the walks of the refill search that follow.
+    task quiesce(int quiet = 40, int walk_quiet = 200);
       int internal_count;
       longint start;
       wait_offers();
@@ -498,7 +500,7 @@ package gs_bench_pkg;
           while (model.grant_expect.size() > 0 && bus.cycle - start < 5000) begin
             @(posedge bus.clk);
           end
-          wait_quiet(200);
+          wait_quiet(walk_quiet);
         end
         while (model.grant_expect.size() > 0) begin
           fail($sformatf("expected grant not seen (%s)", grant_text(model.grant_expect.pop_front())));
@@ -973,6 +975,7 @@ package gs_bench_pkg;
         "errors": test_errors();
         "resets": test_resets();
         "holds": test_holds();
+        "failed_senders": test_failed_senders();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       progress($sformatf("%0d headers, %0d grants, %0d completions, %0d core resets", headers_accepted, grants_seen,

@@ -322,7 +322,81 @@
         fail($sformatf("%0d stall cycles with one sender and the banks taken in turn", stalls));
       end
       check_counters();
+      short_messages();
       check_idle_state();
+    endtask
+
+    // Two-packet messages of 128-byte packets at one header per cycle, while
+    // eight long messages fill the set. Messages within the unscheduled
+    // allowance never enter a list. With an allowance of 128 bytes each
+    // message takes its last grant at rank 0 and still displaces nobody.
+    task short_messages();
+      bit used[int];
+      int slot_long[8];
+      int length_long[8];
+
+      model.strict = 1;
+      for (int i = 0; i < 8; i++) begin
+        slot_long[i] = pick_slot(i, used);
+        length_long[i] = 4224 + 30000 + 1000 * i + i;
+        send(packet(slot_long[i], 800 + i, 0, SEGMENT, length_long[i]));
+      end
+      quiesce();
+      check_register(REG_STATUS);
+
+      progress("two-packet messages within the unscheduled allowance at line rate");
+      short_stream(used, "short_messages", 1);
+      write_register(REG_UNSCHED_BYTES, SEGMENT);
+      progress("two-packet messages just above an allowance of 128 bytes at line rate");
+      short_stream(used, "short_above_allowance", 0);
+      write_register(REG_UNSCHED_BYTES, 4096);
+      drain();
+      model.strict = 0;
+      check_counters();
+    endtask
+
+    // Stream of 2 * 500 headers, the flow-state and sender banks taken in turn
+    task short_stream(ref bit used[int], input string figure, input bit strict_rate);
+      bit [31:0] stalls_old;
+      bit [31:0] stalls_new;
+      bit [31:0] internal_old;
+      bit [31:0] internal_new;
+      longint first;
+      longint backpressure_old;
+      longint cycles;
+      longint not_ready;
+      int messages;
+      int slot;
+
+      messages = 500;
+      read_register(REG_STALL_CYCLES, stalls_old);
+      read_register(REG_INTERNAL_EVENTS, internal_old);
+      first = headers_accepted;
+      backpressure_old = backpressure_cycles;
+      for (int i = 0; i < messages; i++) begin
+        slot = pick_slot(i % 8, used);
+        send(packet(slot, 100 + i, 0, SEGMENT, 2 * SEGMENT));
+        send(packet(slot, 100 + i, SEGMENT, SEGMENT, 2 * SEGMENT));
+      end
+      wait_offers();
+      quiesce();
+      read_register(REG_STALL_CYCLES, stalls_new);
+      read_register(REG_INTERNAL_EVENTS, internal_new);
+      cycles = accept_log[first + 2 * messages - 1] - accept_log[first] + 1;
+      not_ready = backpressure_cycles - backpressure_old;
+      print_rate({figure, "_mpps"}, 2 * messages, cycles);
+      $display("FIGURE %s_not_ready_cycles %0d", figure, not_ready);
+      progress($sformatf("hdr_ready low for %0d cycles, %0d stall cycles, %0d internal events", not_ready,
+                         stalls_new - stalls_old, internal_new - internal_old));
+      check_register(REG_STATUS);
+      if (strict_rate && (not_ready != 0 || cycles != 2 * messages)) begin
+        fail($sformatf("%0d headers of short messages took %0d cycles, hdr_ready low for %0d", 2 * messages, cycles,
+                       not_ready));
+      end
+      if (stalls_new != stalls_old || internal_new != internal_old) begin
+        fail($sformatf("%0d stall cycles and %0d internal events in a stream without bank conflicts or free entries",
+                       stalls_new - stalls_old, internal_new - internal_old));
+      end
     endtask
 
     // One message of the largest length at line rate
@@ -505,7 +579,57 @@
       drain();
       check_counters();
       model_cases();
+      sender_addresses();
       check_idle_state();
+    endtask
+
+    // Sender of a bank whose address has one bit set or clear, the others
+    // all clear or all set
+    function int paired_sender(int address_bit, int half, int bank);
+      int address;
+      address = (address_bit % 2 == 0) ? 0 : 'hFF;
+      address = half ? (address | (1 << address_bit)) : (address & ~(1 << address_bit));
+      return bank + 4 * address;
+    endfunction
+
+    // Pairs of senders in one sender bank whose addresses differ in one bit.
+    // Each sender holds 4,096 bytes after its first grant, and the cap lets
+    // one sender's bytes through at the second grant but not the sum of two.
+    task sender_addresses();
+      bit used[int];
+      int slot_of[int];
+      int sender;
+      int length;
+
+      write_register(REG_SENDER_CAP, 6000);
+      for (int address_bit = 0; address_bit < 8; address_bit++) begin
+        progress($sformatf("senders apart in address bit %0d of every sender bank", address_bit));
+        for (int half = 0; half < 2; half++) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            sender = paired_sender(address_bit, half, bank);
+            length = 4352 + 4 * half + bank;
+            slot_of[sender] = pick_slot(bank + 4 * half, used);
+            send(packet(slot_of[sender], sender, 0, SEGMENT, length));
+          end
+
+          // Let the first half reach the banks before its partners read them
+          quiesce();
+        end
+
+        // Grant every message once more, each sender below the cap alone
+        for (int half = 0; half < 2; half++) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            sender = paired_sender(address_bit, half, bank);
+            length = 4352 + 4 * half + bank;
+            send(packet(slot_of[sender], sender, SEGMENT, SEGMENT, length));
+          end
+        end
+        quiesce();
+        check_register(REG_TOTAL_OUTSTANDING);
+        drain();
+      end
+      write_register(REG_SENDER_CAP, 65536);
+      check_counters();
     endtask
 
     // Cases of the pipeline and protocol models, each with 128 unscheduled bytes and a window of 128 bytes
@@ -1148,13 +1272,333 @@
         progress($sformatf("refill search restarted by an eviction %0d cycles ahead of a departure", distance));
         refill_restart(distance);
       end
+      progress("newcomer below the offer of the refill search");
+      newcomer_below_offer();
       class_walk();
       progress("newcomer behind the walking refill search");
       walk_restart();
+      for (int invert = 0; invert < 2; invert++) begin
+        small_class_unlinks(invert);
+      end
+      for (int quarter = 0; quarter < 4; quarter += 2) begin
+        for (int invert = 0; invert < 2; invert++) begin
+          tail_unlinks(quarter, invert);
+        end
+      end
       model.strict = 0;
       refill_under_stream();
       check_counters();
+      refill_walk();
       check_idle_state();
+    endtask
+
+    // A message that opens below the offer that the refill search holds.
+    // The set is full, so the search holds a large message. A smaller
+    // newcomer joins a lower class without a change of the set, and the
+    // next departure must refill the newcomer.
+    task newcomer_below_offer();
+      bit used[int];
+      int slot_holder[8];
+      int slot_far;
+      int slot_near;
+
+      for (int i = 0; i < 8; i++) begin
+        slot_holder[i] = pick_slot(i, used);
+        send(packet(slot_holder[i], 60 + i, 0, SEGMENT, 4224 + 20 + i));
+      end
+      quiesce();
+      slot_far = pick_slot(random.below(8), used);
+      send(packet(slot_far, 70, 0, SEGMENT, 4096 + 20000));
+      quiesce();
+      slot_near = pick_slot(random.below(8), used);
+      send(packet(slot_near, 71, 0, SEGMENT, 4096 + 1500));
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Free an entry; the refill must take the newcomer
+      send(packet(slot_holder[0], 60, SEGMENT, SEGMENT, 4224 + 20));
+      quiesce();
+      check_register(REG_STATUS);
+      drain();
+    endtask
+
+    // Holders of small keys for the unlinks, oldest first
+    int holder_slot[$];
+    int holder_sender[$];
+    int holder_key[$];
+
+    function void add_holder(ref bit used[int], input int sender, input int key);
+      holder_slot.push_back(pick_slot(random.below(8), used));
+      holder_sender.push_back(sender);
+      holder_key.push_back(key);
+      send(packet(holder_slot[$], sender, 0, SEGMENT, 4224 + key));
+    endfunction
+
+    // Let the oldest holder take its last grant and leave the set
+    function int release_holder();
+      int key;
+      key = holder_key.pop_front();
+      send(packet(holder_slot.pop_front(), holder_sender.pop_front(), SEGMENT, SEGMENT, 4224 + key));
+      return key;
+    endfunction
+
+    // Slots of the listed messages, kept for the pass with inverted slots
+    int unlink_slots[$];
+
+    // Take the slots of a pass, or those of the last pass with every bit inverted
+    function void take_unlink_slots(ref bit used[int], input int count, input bit invert);
+      if (invert) begin
+        foreach (unlink_slots[i]) begin
+          unlink_slots[i] = unlink_slots[i] ^ 'h7FF;
+          used[unlink_slots[i]] = 1;
+        end
+      end else begin
+        unlink_slots.delete();
+        for (int i = 0; i < count; i++) begin
+          unlink_slots.push_back(pick_slot(random.below(8), used));
+        end
+      end
+    endfunction
+
+    // Fill the set with the blocker and seven holders
+    function void open_holders(ref bit used[int], input int blocker, input int blocker_key, input int first_key,
+                               input int last_key, inout int next_sender);
+      holder_slot.delete();
+      holder_sender.delete();
+      holder_key.delete();
+      send(packet(pick_slot(random.below(8), used), blocker, 0, SEGMENT, 4224 + blocker_key));
+      for (int i = 0; i < 7; i++) begin
+        add_holder(used, next_sender++, (first_key == last_key) ? first_key : first_key + i);
+      end
+    endfunction
+
+    // Heads and tails unlinked in the classes of keys below 256: every key
+    // below 4, then one key in the first and one in the third quarter of
+    // each exponent. In each class a newcomer, a blocker's message and a
+    // second newcomer are listed, all with the same key. The
+    // blocker's sender keeps an entry, so its message stays listed. A
+    // departing holder lets a refill take the head. The head then takes its
+    // last grant and leaves, which refills the tail. A third newcomer joins
+    // behind the blocker's message and must be found by the refill when the
+    // tail leaves. Every key in the set is at most the newcomers' key, so no
+    // newcomer enters at its opening.
+    task small_class_unlinks(bit invert);
+      bit used[int];
+      int keys[$];
+      int key;
+      int sender[4];
+      int next_sender;
+
+      for (key = 1; key < 4; key++) begin
+        keys.push_back(key);
+      end
+      for (int exponent = 2; exponent < 8; exponent++) begin
+        for (int quarter = 0; quarter < 4; quarter += 2) begin
+          keys.push_back((1 << exponent) + (quarter << (exponent - 2)));
+        end
+      end
+      progress($sformatf("heads and tails unlinked in the %0d classes of keys below 256", keys.size()));
+      if (invert) begin
+        progress("the same lists with every bit of their slots inverted");
+      end
+      take_unlink_slots(used, 4 * keys.size(), invert);
+      write_register(REG_DELAY_LIMIT, 65535);
+      next_sender = 100;
+      open_holders(used, 1000, 1, 1, 1, next_sender);
+      quiesce(40, 40);
+
+      foreach (keys[i]) begin
+        key = keys[i];
+        for (int role = 0; role < 4; role++) begin
+          sender[role] = next_sender;
+          next_sender++;
+        end
+        sender[1] = 1000;
+
+        // List a newcomer, the blocker's message and a second newcomer
+        for (int role = 0; role < 3; role++) begin
+          send(packet(unlink_slots[4 * i + role], sender[role], SEGMENT, SEGMENT, 4096 + key));
+        end
+        quiesce(40, 40);
+
+        // Refill the head, then let it leave, which refills the tail
+        void'(release_holder());
+        quiesce(40, 40);
+        check_register(REG_STATUS);
+        send(packet(unlink_slots[4 * i], sender[0], 0, SEGMENT, 4096 + key));
+        quiesce(40, 40);
+        check_register(REG_STATUS);
+
+        // Refill a third newcomer, found behind the blocker's message
+        send(packet(unlink_slots[4 * i + 3], sender[3], SEGMENT, SEGMENT, 4096 + key));
+        quiesce(40, 40);
+        send(packet(unlink_slots[4 * i + 2], sender[2], 0, SEGMENT, 4096 + key));
+        quiesce(40, 40);
+        check_register(REG_STATUS);
+
+        // Let the third newcomer leave and fill its entry with a new holder
+        send(packet(unlink_slots[4 * i + 3], sender[3], 0, SEGMENT, 4096 + key));
+        add_holder(used, next_sender++, 1);
+        quiesce(40, 40);
+      end
+      check_counters();
+
+      // Clear the lists with a core reset
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    // Heads and tails unlinked in every class, from the largest exponent
+    // down, with keys in one quarter of each exponent. The blocker's sender
+    // holds an entry for the whole run, so its messages stay listed and are
+    // never refilled. In each class a newcomer, a blocker's message and a
+    // second newcomer are listed in that order. Two departures refill the
+    // head and then the tail, which leaves the blocker's message alone. A
+    // third newcomer joins behind it and must be found by the next refill.
+    // New holders then push the three newcomers back into their class,
+    // above every class still to come.
+    task tail_unlinks(int quarter, bit invert);
+      bit used[int];
+      int next_sender;
+      int base;
+      int index;
+      int freed[3];
+
+      progress($sformatf("heads and tails unlinked in every class, quarter %0d of each exponent", quarter));
+      if (invert) begin
+        progress("the same lists with every bit of their slots inverted");
+      end
+      take_unlink_slots(used, 4 * 20, invert);
+      write_register(REG_DELAY_LIMIT, 65535);
+      next_sender = 100;
+      open_holders(used, 1000, 1, 2, 8, next_sender);
+      quiesce(40, 40);
+
+      for (int exponent = 23; exponent >= 4; exponent--) begin
+        base = (1 << exponent) + (quarter << (exponent - 2));
+        index = 4 * (exponent - 4);
+
+        // List a newcomer, the blocker's message and a second newcomer
+        send(packet(unlink_slots[index], next_sender++, SEGMENT, SEGMENT, 4096 + base + 1));
+        send(packet(unlink_slots[index + 1], 1000, SEGMENT, SEGMENT, 4096 + base));
+        send(packet(unlink_slots[index + 2], next_sender++, SEGMENT, SEGMENT, 4096 + base + 2));
+        quiesce(40, 40);
+
+        // Refill the head, then the tail
+        for (int i = 0; i < 2; i++) begin
+          freed[i] = release_holder();
+          quiesce(40, 40);
+          check_register(REG_STATUS);
+        end
+
+        // Refill a third newcomer, found behind the blocker's message
+        send(packet(unlink_slots[index + 3], next_sender++, SEGMENT, SEGMENT, 4096 + base + 3));
+        quiesce(40, 40);
+        freed[2] = release_holder();
+        quiesce(40, 40);
+        check_register(REG_STATUS);
+
+        // Push the newcomers back with new holders
+        foreach (freed[i]) begin
+          add_holder(used, next_sender++, freed[i]);
+        end
+        quiesce(40, 40);
+      end
+      check_counters();
+
+      // Clear the lists with a core reset
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    // Refill search past hundreds of listed messages of an active sender.
+    // Sender A holds one entry and lists 400 messages in one class, and
+    // sender B's pending message is listed behind them. When B's own entry
+    // leaves, the set has seven free entries, and the search must walk past
+    // A's messages to B while single-packet messages arrive in every cycle.
+    task refill_walk();
+      bit used[int];
+      bit [31:0] internal_old;
+      bit [31:0] internal_new;
+      int pending_count;
+      int sender_a;
+      int sender_b;
+      int slot_b_active;
+      int slot_b;
+      int grant_b;
+      longint release_index;
+      longint released_at;
+      longint granted_at;
+      longint headers_at_grant;
+      longint backpressure_old;
+      longint backpressure_granted;
+      longint bound;
+      header_t h;
+
+      progress("refill search past 400 messages of an active sender");
+      write_register(REG_DELAY_LIMIT, 65535);
+      pending_count = 400;
+      sender_a = 901;
+      sender_b = 902;
+      send(packet(pick_slot(random.below(8), used), sender_a, 0, SEGMENT, 4224 + 1));
+      slot_b_active = pick_slot(random.below(8), used);
+      send(packet(slot_b_active, sender_b, 0, SEGMENT, 4224 + 1));
+      quiesce();
+      for (int i = 0; i < pending_count; i++) begin
+        send(packet(pick_slot(i % 8, used), sender_a, SEGMENT, SEGMENT, 4096 + 256));
+      end
+      slot_b = pick_slot(random.below(8), used);
+      send(packet(slot_b, sender_b, 0, SEGMENT, 4096 + 300));
+      quiesce();
+      check_register(REG_STATUS);
+      read_register(REG_INTERNAL_EVENTS, internal_old);
+      grant_b = model.grant_of[slot_b];
+      backpressure_old = backpressure_cycles;
+
+      // Release B's entry, then offer a header in every cycle
+      release_index = headers_accepted;
+      send(packet(slot_b_active, sender_b, SEGMENT, SEGMENT, 4224 + 1));
+      for (int i = 0; i < 1000; i++) begin
+        do begin
+          h = packet((random.below(SLOTS / 8) * 8) + (i % 8), 100 + (i % 512), 0, SEGMENT, SEGMENT);
+        end while (used.exists(h.slot));
+        send(h);
+      end
+      granted_at = -1;
+      while (offers.size() > 0) begin
+        @(posedge bus.clk);
+        if (granted_at < 0 && model.grant_of[slot_b] != grant_b) begin
+          granted_at = bus.cycle;
+          headers_at_grant = headers_accepted;
+          backpressure_granted = backpressure_cycles;
+        end
+      end
+      quiesce();
+      read_register(REG_INTERNAL_EVENTS, internal_new);
+      if (granted_at < 0) begin
+        fail("the message behind 400 listed messages of an active sender was never granted");
+        return;
+      end
+
+      // Bound the walk by the listed messages, the wait of an internal event
+      // under a header stream and the header-to-grant latency
+      released_at = accept_log[release_index];
+      bound = pending_count + 1 + 17 + 8;
+      $display("FIGURE refill_walk_cycles %0d", granted_at - released_at);
+      print_rate("refill_walk_mpps", headers_at_grant - release_index - 1, granted_at - released_at);
+      progress($sformatf("%0d internal events took header cycles, hdr_ready low for %0d cycles until the grant",
+                         internal_new - internal_old, backpressure_granted - backpressure_old));
+      if (granted_at - released_at > bound) begin
+        fail($sformatf("refill past %0d listed messages granted after %0d cycles, over %0d", pending_count,
+                       granted_at - released_at, bound));
+      end
+      if (backpressure_granted - backpressure_old > 1) begin
+        fail($sformatf("hdr_ready low for %0d cycles during the walk", backpressure_granted - backpressure_old));
+      end
+
+      // Clear the lists with a core reset
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
     endtask
 
     // Grant and completion links held back
@@ -1310,6 +1754,22 @@
       drain();
       check_counters();
       check_idle_state();
+      window_ends();
+    endtask
+
+    // Windows that end exactly 2^k bytes before the end of their message,
+    // for every k of a 24-bit length. The messages are too long to finish,
+    // so a core reset clears them.
+    task window_ends();
+      bit used[int];
+      progress("windows ending a power of two before the message end");
+      for (int k = 0; k < 24; k++) begin
+        send(packet(pick_slot(k % 8, used), 40 + k, 0, SEGMENT, 4096 + (1 << k)));
+        quiesce(20);
+      end
+      check_counters();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
     endtask
 
     // Resets
@@ -1593,6 +2053,62 @@
       write_register(REG_CONTROL, 1);
       quiesce();
       check_register(REG_STATUS);
+      drain();
+      check_counters();
+      check_idle_state();
+    endtask
+
+    // Failed senders
+
+    // Eight senders take every entry of the set, reach their cap and send
+    // nothing more. Larger messages of four other senders send their
+    // unscheduled bytes and must then be granted within 20,000 cycles. The
+    // design has no abort and no timeout, so they wait.
+    task test_failed_senders();
+      bit used[int];
+      int slot_other[4];
+      int length_other[4];
+      int limit;
+      int waiting;
+      header_t h;
+
+      limit = 20000;
+      progress("eight senders stop at their cap in the full set");
+      write_register(REG_SENDER_CAP, 4096);
+      for (int i = 0; i < 8; i++) begin
+        send(packet(pick_slot(i, used), 200 + i, 0, SEGMENT, 100000 + 1000 * i + i));
+      end
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Send the unscheduled bytes of larger messages of other senders
+      progress("larger messages of other senders send their unscheduled bytes");
+      for (int i = 0; i < 4; i++) begin
+        slot_other[i] = pick_slot(i, used);
+        length_other[i] = 200000 + 1000 * i + i;
+        send(packet(slot_other[i], 300 + i, 0, SEGMENT, length_other[i]));
+        send(packet(slot_other[i], 300 + i, SEGMENT, 4096 - SEGMENT, length_other[i]));
+      end
+      quiesce();
+
+      // Wait for a grant beyond the unscheduled bytes
+      for (int step = 0; step < limit / 2000; step++) begin
+        wait_cycles(2000);
+        waiting = 0;
+        foreach (slot_other[i]) begin
+          if (model.grant_of[slot_other[i]] <= 4096) begin
+            waiting++;
+          end
+        end
+        progress($sformatf("%0d of 4 messages of other senders still without a grant", waiting));
+      end
+      foreach (slot_other[i]) begin
+        if (model.grant_of[slot_other[i]] <= 4096) begin
+          fail($sformatf("message of sender %0d has no grant after %0d cycles behind eight failed senders",
+                         300 + i, limit));
+        end
+      end
+      write_register(REG_SENDER_CAP, 65536);
       drain();
       check_counters();
       check_idle_state();
