@@ -156,21 +156,24 @@ proc place_stack {stack x y step pins_face} {
   }
 }
 
-# Width of a facing pair on the site grid
-proc pair_width {width channel} {
-  global site_width
-  set first [expr {ceil(($width + $channel) / $site_width - 1e-6) * $site_width}]
-  set second [expr {ceil($width / $site_width - 1e-6) * $site_width}]
-  return [expr {$first + $second}]
+# Find where a facing pair ends that starts at x
+# The eastern stack stands on the first site at least a channel beyond the
+# western stack's pins, and the pair ends at its back, off the site grid.
+proc pair_end {x width channel} {
+  global core_left site_width
+  return [expr {[snap_up [expr {$x + $width + $channel}] $core_left $site_width] + $width}]
 }
 
 # Place a pair of stacks whose pins face a shared channel
+# A pair starts exactly at the back of the pair before it. A gap of less
+# than a site between two backs would leave their obstructions closer than
+# the spacing of M1 to M4.
 proc place_pair {west_stack east_stack x width channel} {
   global band_bottom stack_step
+  set end [pair_end $x $width $channel]
   place_stack $west_stack $x $band_bottom $stack_step east
-  set east_x [expr {$x + ceil(($width + $channel) / $::site_width - 1e-6) * $::site_width}]
-  place_stack $east_stack $east_x $band_bottom $stack_step west
-  return [expr {$x + [pair_width $width $channel]}]
+  place_stack $east_stack [expr {$end - $width}] $band_bottom $stack_step west
+  return $end
 }
 
 # Split banks into stacks of a given height
@@ -201,9 +204,12 @@ set centre_left $cursor
 # Place the class banks and flow-state banks 4 to 7 from the east edge
 # The last class stack ends on the core edge, so that no narrow strip of
 # rows is left behind it.
-set class_group [expr {2 * [pair_width $class_width $class_channel]}]
-set flow_group [expr {2 * [pair_width $flow_width $flow_channel]}]
-set cursor [snap_down [expr {$core_right - $class_group - $flow_group}] $core_left $site_width]
+set east_end $core_left
+foreach {width channel} [list $flow_width $flow_channel $flow_width $flow_channel \
+                             $class_width $class_channel $class_width $class_channel] {
+  set east_end [pair_end $east_end $width $channel]
+}
+set cursor [snap_down [expr {$core_right - ($east_end - $core_left)}] $core_left $site_width]
 set centre_right $cursor
 set start $cursor
 foreach {west_stack east_stack} [stacks [lrange $flow_banks 4 7] 1] {

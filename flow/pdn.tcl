@@ -27,11 +27,13 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m
 
 # Join the layers
 # The stacked vias from M6 up to M9 need a wider cut pitch than the
-# default, or the V6 and V8 cuts break the kit's spacing rules.
+# default, or the V6 and V8 cuts break the kit's spacing rules. Their V6
+# cuts are plain squares, because the long cuts of the kit's wide power
+# rule stand only 34 nm apart along the strip, where the kit wants 45 nm.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $top_via_cut_pitch
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $top_via_cut_pitch -dont_use_vias M7_M6widePWR1p152
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_via_cut_pitch
 
 # Join the macros' M4 supply stripes to the M5 straps above them

@@ -126,7 +126,9 @@ set m8_pitch 21.600
 # no via stack from M6 to M9 has to pass through an M8 strap of the other
 # net.
 set m8_offset [expr {$m6_offset + $m6_width / 2 + $m6_pitch / 4 - $m8_width / 2}]
-set m9_width 0.800
+# An M9 strap sets the width of the M7 pads in the via stacks below it,
+# which the kit caps at 0.64 um.
+set m9_width 0.640
 set m9_pitch 10.800
 set m9_offset 6.000
 set top_via_cut_pitch 0.114

@@ -228,9 +228,12 @@ def main():
     for macro in macros:
         counts[macro["master"]] += 1
     report(dict(counts) == expected, "macros %s match %s" % (dict(counts), expected))
+    # A macro whose back abuts another's stands off the site grid
     for macro in macros:
         inside = core_x0 <= macro["x0"] and macro["x1"] <= core_x1 and core_y0 <= macro["y0"] and macro["y1"] <= core_y1
-        on_grid = (macro["x0"] - core_x0) % site == 0 and (macro["y0"] - core_y0) % row_height == 0
+        abuts = any(other["x1"] == macro["x0"] and other["y0"] < macro["y1"] and macro["y0"] < other["y1"]
+                    for other in macros)
+        on_grid = ((macro["x0"] - core_x0) % site == 0 or abuts) and (macro["y0"] - core_y0) % row_height == 0
         fixed = design["components"][macro["name"]]["status"] in ("FIXED", "FIRM")
         report(inside and on_grid and fixed, "macro %s is fixed in the core on the placement grid" % macro["name"])
 
@@ -242,6 +245,10 @@ def main():
             a, b = macros[first], macros[second]
             if a["x0"] < b["x1"] and b["x0"] < a["x1"] and a["y0"] < b["y1"] and b["y0"] < a["y1"]:
                 report(False, "macros %s and %s overlap" % (a["name"], b["name"]))
+            gap = max(b["x0"] - a["x1"], a["x0"] - b["x1"])
+            if a["y0"] < b["y1"] and b["y0"] < a["y1"] and 0 < gap < site:
+                report(False, "macros %s and %s stand %.3f um apart, less than a site" % (
+                    a["name"], b["name"], gap / units))
     for macro in macros:
         facing = None
         for other in macros:
