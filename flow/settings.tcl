@@ -84,8 +84,8 @@ set tap_distance 25
 set m4_track_offset 0.012
 set m4_track_pitch 0.048
 
-# Outline, 4:1 at 52% utilization
-set die_height 110.16
+# Outline, 4:1 at 52% utilization, fixed at RTL freeze
+set die_height 108.00
 set die_width [expr {4 * $die_height}]
 set core_margin 1.08
 
