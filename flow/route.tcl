@@ -41,15 +41,17 @@ report_corners groute $reports/5_global_route.rpt
 # Repair on global routes
 puts "route: repair on global routes"
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Repair the slew of hold buffers on long wires, then hold once more
 # Hold repair puts its buffers beside the driver, so a weak one can end up
-# driving a whole bus wire to an SRAM.
-repair_design
+# driving a whole bus wire to an SRAM. The last round of hold repair can
+# do that again, so slew is repaired once more after it.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt

@@ -175,6 +175,11 @@ set clock_wire_layer M5
 set setup_margin 30
 set hold_margin 10
 
+# Electrical repair on global routes, margin in percent of the limits
+# Extraction read the wire of a hold buffer to an SRAM 2% over the slew
+# limit where the global routes had met it.
+set slew_margin 10
+
 # Hold uncertainty at the SRAM clock pins during repair, in ps
 # The write buses run up to 150 um to the SRAMs, and extraction reads up
 # to 18 ps less delay on them than the estimates that repair works from.
