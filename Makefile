@@ -24,6 +24,9 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/malabor_gs.toml
 SIGNOFF_RUN = $(SIGNOFF) run -j 4 $(SIGNOFF_CONFIG)
 
+# Options of the full sign-off run, such as --record
+SIGNOFF_FLAGS ?=
+
 .PHONY: check early kit-update banned ci
 
 # Sign-off checks of the sources

@@ -95,7 +95,7 @@ runs/malabor_gs_routed.png: $(PNR_DIR)/6_final.png
 # command fails, so that one run shows every miss.
 signoff: $(PNR_DIR)/6_final.gds
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
