@@ -4,7 +4,7 @@ Malabor-GS design review
 The plan of the block was reviewed before any design work by reviewers who saw only the requirements and the plan.
 Each finding below came with a failing case, and the specification now carries its fix.
 A second review then worked cases through the specification, and the model-checking runs of the event pipeline added two faults of the bank ports (MC-1 and MC-2).
-A test marked "to be written" does not exist yet.
+The last column names the bench runs (``test=...``, entries of the bench's plusargs) and other checks that cover each finding.
 
 Plan review
 -----------
@@ -22,37 +22,37 @@ Plan review
      - Two packets of one active message are accepted in consecutive cycles. The second takes the first's E3 result, which lacks the grant offset formed at E4, and grants the same bytes again. Two events of one sender lose an outstanding-bytes update the same way.
      - high
      - Every stage that modifies a field takes it from the youngest older result of the same slot or sender. The E3, E4 and E5 registers and the write entries are compared by slot and by sender.
-     - bench run test=same_slot_distance and test=same_sender_distance at distances 1 to 5 (to be written); make model, pipeline model
+     - bench run test=forwarding (one slot and one sender at distances 1 to 5); make model, pipeline model
    * - DR-2
      - One sender sends single-packet messages on random slots at one per cycle. Every event reads and writes the same sender bank, the write buffer stays full and every second cycle stalls, giving 0.5 events per cycle.
      - high
      - A read whose address is in flight or in the write entry is not issued, and a second write to the entry's address replaces it.
-     - workload runs test=one_sender and test=one_message with their rate (to be written); bench assertion that a hit never stalls (to be written)
+     - bench runs test=one_sender and test=one_message, with their rates and no stall cycle; test=forwarding, with no stall cycle for pairs of one slot or one sender
    * - DR-3
      - A refill pops message M while a header of M is in E2, so M is admitted twice. An evicted message re-enters the set from its next packet while its insert is still queued, so it is both active and listed.
      - high
      - A refill is a search that names a message, confirmed at E4. Every list operation is issued at E5 and the list engine takes them in order. One refill is in flight at a time.
-     - make model, both models; bench run test=refill_against_header and test=eviction_against_next_packet (to be written)
+     - make model, both models; bench run test=forwarding (refill against a header of the same message, eviction against the next packet of the evicted message); test=races (eviction races, refill races)
    * - DR-4
      - A header makes pending M beat the last entry L, so E5 must unlink M and insert L. That needs up to eight link accesses on one bank in one cycle.
      - high
      - The list engine has a 16-entry operation queue that pushes back into the accept stage, and its accesses per operation are stated.
-     - bench run test=list_queue_full on one link bank (to be written); workload run with list traffic
+     - bench run test=list_queue (groups of 2 to 8 in one link bank); test=workload
    * - DR-5
      - A pending message of a sender that is already active beats the last entry and takes a second place. A refill that pops a message of an active sender is rejected, and a free entry stays empty.
      - medium
      - The candidate's sender is compared with every entry, and it replaces its sender's entry only when smaller. The link word carries the sender, and the search skips active senders.
-     - make model (distinct senders in the active set); bench run test=one_sender_many_messages (to be written)
+     - make model (distinct senders in the active set); bench run test=races (several messages of one sender, refill past classes of active senders)
    * - DR-6
      - ``gnt_ready`` stays low for 20 cycles while headers arrive every cycle. The grant buffer overflows and a grant is lost with its bytes counted as outstanding. A full completion queue loses a completion the same way.
      - high
      - A header is accepted only while the grant buffer and the completion queue have room for every event in flight.
-     - bench run test=ready_low with long random stretches of low ``gnt_ready`` and ``cpl_ready`` (to be written)
+     - bench run test=backpressure, seeds 1 and 2
    * - DR-7
      - Headers arrive in every cycle, and every refill and regrant takes a header cycle that the rate never counted.
      - medium
      - Internal events take cycles without a header and take a header cycle only after waiting 16 cycles, so they take at most one cycle in 17.
-     - workload run, header cycles lost to internal events (to be written)
+     - bench run test=workload (``internal_event_cycles``); test=list_queue (refill under a header stream)
    * - DR-8
      - At 52% utilization the outline is about 406 um long, while the floorplan columns needed 417 um.
      - medium
@@ -82,12 +82,12 @@ Plan review
      - The header-to-grant latency was counted loosely.
      - low
      - A grant is valid five edges after acceptance, six if decode takes a cycle.
-     - bench run test=idle_latency (to be written)
+     - bench run test=latency (``idle_latency_cycles``)
    * - DR-12c
      - A message of 16 MiB cannot be encoded in 24 bits.
      - low
      - The limit is 16 MiB less one byte.
-     - bench run test=longest_message with 16,777,215 bytes (to be written)
+     - bench run test=one_message with 16,777,215 bytes
    * - DR-12d
      - ``NUM_CLASSES`` reaches 48,000 cells only within a narrow band of mapping ratios.
      - low
@@ -110,34 +110,34 @@ Second review and model runs
      - Short messages at line rate give the list engine an insert and an unlink for every packet, faster than it can take them.
      - high
      - None needed. A message no longer than the unscheduled allowance never enters a list, and an insert is one write, of the old tail's word held in flops, so the engine takes an insert in every cycle.
-     - workload run with short messages, list queue occupancy (to be written)
+     - bench run test=one_sender (two-packet messages at line rate with the set full, ``short_messages_mpps`` and ``short_above_allowance_not_ready_cycles``)
    * - SR-2
      - The refill search blocks headers for microseconds, or never finds an eligible message.
      - high
      - None needed. The search runs only in cycles when the engine has no operation to start, keeps its position between steps and walks every class.
-     - make model (no free entry while an eligible message waits); bench run test=refill_walk (to be written)
+     - make model (no free entry while an eligible message waits); bench run test=list_queue (refill past 400 listed messages under a header stream, ``refill_walk_cycles``)
    * - SR-3
      - Grants reach beyond what the 32-segment reorder bitmap can record.
      - medium
      - None needed. The grant window is at most 4,096 bytes, 32 segments of 128, and a packet beyond the grant offset is dropped and counted.
-     - bench run test=window_drop (to be written)
+     - bench run test=errors (packets beyond the grant, ``WINDOW_DROPS``); the grant offset check of every run
    * - SR-4
      - A failed sender or a lost packet leaves its message active and its bytes outstanding, so grants can stop until the core is reset.
      - high
      - Open. The design has no abort command and no timeout.
-     - none yet
+     - bench test=failed_senders, which fails and is kept out of the sign-off runs
    * - SR-5
      - A read that is skipped because the older event is in E5 loses its data when that event leaves E5.
      - high
      - None needed. The write entry keeps the retired write until the next write to its bank. The pipeline model fails without the retired entry and passes with it.
-     - make model-without-fixes; bench run test=skipped_read_retired_write (to be written)
+     - make model-without-fixes; bench run test=forwarding (skipped read behind a retiring write)
    * - MC-1
      - A read hits the write entry while E5 writes the same bank at another address. The entry is replaced, and the skipped read has no data.
      - high
      - The E5 write goes around the entry into the SRAM, and the entry keeps its word until E2 has taken it.
-     - make model and make model-without-fixes; bench run test=entry_hit_replaced_write (to be written)
+     - make model and make model-without-fixes; bench run test=forwarding (entry hit while E5 writes the bank elsewhere)
    * - MC-2
      - A pending write meets an E5 write to another address of its bank in a cycle without a read. The new write goes into the SRAM and replaces the entry, and the pending write is lost.
      - high
      - The pending write retires and the new write becomes pending, as in the stall cycle. The section on bank ports does not state this rule yet.
-     - make model and make model-without-fixes; bench run test=pending_write_meets_write (to be written)
+     - make model and make model-without-fixes; bench run test=forwarding (pending write meets a write to another address)

@@ -11,6 +11,8 @@ Testbench
 ---------
 
 The bench is a class (``gs_bench``) that drives the block through an interface (``gs_bench_if``).
+The class writes the interface just after rising clock edges, and the top module copies every input from the interface to the design at each falling edge of ``clk``.
+This is needed because Verilator does not re-evaluate a gate outside a process when class code writes its input, which left a netlist gate between two inputs at its start value.
 The model is the class ``gs_model`` in ``model/gs_model_pkg.sv``, and ``gs_traffic`` is the packet source of the random runs.
 
 ``clk`` takes its period from ``+period_ns``, and ``axi_clk`` runs at exactly twice that period with its rising edges on every other rising edge of ``clk``.
@@ -64,14 +66,17 @@ DR numbers name the design review findings that a case covers.
      - Reset values, ignored address bits, unlisted addresses, clamps, register widths, byte strobes, read-only registers, clearing writes; the longest header-to-grant latency.
    * - ``test=one_sender``
      - One sender, single-packet and multi-packet messages of at most 4,096 bytes, banks in turn, a header in every cycle.
+       Then eight long messages fill the set, and 500 two-packet messages of 128-byte packets arrive at one header per cycle, banks in turn, first at 256 bytes within the unscheduled allowance and then just above an allowance of 128 bytes (SR-1), with exact prediction.
      - ``STALL_CYCLES`` stays 0, since every sender read hits in flight and no flow-state bank is read and written at once (DR-2).
+       Within the allowance, ``hdr_ready`` stays high and every header takes one cycle; in both streams ``STALL_CYCLES`` and ``INTERNAL_EVENTS`` do not change and ``STATUS`` keeps the eight entries.
    * - ``test=one_message``
      - One message of 16,777,215 bytes, 128-byte packets at line rate for 6,000 cycles, then packets of the whole window to the end, with exact prediction.
      - ``STALL_CYCLES`` stays 0; the completion of the 24-bit length.
    * - ``test=forwarding``
      - Two events on one slot and on one sender at distances of 1 to 5 cycles: two packets, a packet and its duplicate, a packet out of order and the one that closes the gap, two slots of one sender in both orders, an opening behind a packet, and a completion with its slot opened again behind it (DR-1).
-       Then the directed cases that the pipeline and protocol models found, each as its case description gives it.
-     - Exact grants; the distance as taken; ``TOTAL_OUTSTANDING``; the sender's outstanding bytes exactly, by holding its message and releasing it once with ``SENDER_CAP`` at the model's figure (no grant) and once one byte above it (grant); ``STALL_CYCLES`` stays 0.
+       Then the directed cases that the pipeline and protocol models found, each as its case description gives it: a skipped read behind a retiring write (SR-5), an entry hit while E5 writes the bank elsewhere (MC-1), a pending write that meets a write to another address (MC-2), a regrant behind a header of its message, a refill against a header of the same message, and an eviction against the next packet of the evicted message on a full set (DR-3).
+       Last, for each of the 8 address bits of every sender bank, two senders whose addresses differ in that bit each open a message and are granted twice with ``SENDER_CAP`` at 6,000 bytes.
+     - Exact grants; the distance as taken; ``TOTAL_OUTSTANDING``; the sender's outstanding bytes exactly, by holding its message and releasing it once with ``SENDER_CAP`` at the model's figure (no grant) and once one byte above it (grant); ``STALL_CYCLES`` stays 0; no sender's bytes count for another sender of its bank.
    * - ``test=races``
      - An eviction followed by the evicted message's next packet at distances of 1 to 5, where that message enters again or stays pending (DR-3); several messages of one sender, and a refill that must pass over the smaller classes of active senders (DR-5); a refill racing packets of the same message at 14 offsets (DR-3).
      - Exact grants and ``STATUS`` in the first two parts; in the third, the bounds, that every message finishes, that no entry is left, and that headers cause no internal event afterwards, which a message left in a list as well as in the set would cause.
@@ -80,22 +85,69 @@ DR numbers name the design review findings that a case covers.
        An eviction that must restart a refill search which had stopped further up.
        Two senders held in the set by tiny messages own waiting messages in every class, and other senders are freed one at a time, so that each refill walks all classes to reach a probe, from the smallest classes to the largest.
        The probes of the small classes join their lists before every class is updated once more.
+       A newcomer joins a lower class while the search holds the offer of a larger message in a full set, with no change of the set, and the next departure must refill the newcomer.
        A newcomer then joins a small class while the search walks.
-       Last, a refill needed while single-packet messages arrive in every cycle (DR-7).
+       Heads and tails are unlinked in every class: a newcomer, a message of a sender that keeps an entry and a second newcomer are listed, refills take the head and then the tail, and a third newcomer must be found behind the remaining message.
+       This runs for the keys 1 to 3 and for keys in the first and the third quarter of every exponent from 2 to 23, which reaches every class of the RTL's 64, and again with every bit of the listed slots inverted.
+       Then a refill needed while single-packet messages arrive in every cycle (DR-7).
+       Last, one sender holds an entry and lists 400 messages in one class, and another sender's message is listed behind them. When that sender's own entry leaves, the search must walk past the 400 to it while single-packet messages arrive in every cycle (SR-2).
      - Exact grants and ``STATUS``; ``hdr_ready`` falls for the group of 8; without a gap or a stall, the refill under the stream waits at least 16 cycles and takes exactly one header cycle; internal events that took header cycles stay within one in 17.
+       The message behind the 400 is granted within 426 cycles of the departure (401 steps of the walk, 17 cycles for an internal event to take a header cycle, and the 8-cycle latency), with ``hdr_ready`` low for at most one cycle.
    * - ``test=backpressure``
      - Up to 8 live messages of distinct senders with reordering and duplicates, ``gnt_ready`` and ``cpl_ready`` low for random stretches of 10 to 200 cycles (DR-6), with exact prediction.
        It runs twice, with seeds 1 and 2.
      - Every grant and completion in order; ``hdr_ready`` falls while a ready input is low.
    * - ``test=errors``
-     - Packets out of order, whole and partial duplicates, packets beyond the grant, drops while grants are disabled and the regrant after, a grant window of 1,024 bytes, an unscheduled allowance of 1,024 bytes, every kind of protocol error on a free and an open slot, and lengths of 1, 4,096, 4,097 and 4,224 bytes, with exact prediction.
-     - Counters after each part; a slot stays free after a protocol error.
+     - Packets out of order, whole and partial duplicates, packets beyond the grant (SR-3), drops while grants are disabled and the regrant after, a grant window of 1,024 bytes, an unscheduled allowance of 1,024 bytes, every kind of protocol error on a free and an open slot, and lengths of 1, 4,096, 4,097 and 4,224 bytes, with exact prediction.
+       Last, 24 messages whose window after the first packet ends exactly 2\ :sup:`k` bytes before the message end, for k from 0 to 23, cleared by a core reset.
+     - Counters after each part, ``WINDOW_DROPS`` included; a slot stays free after a protocol error.
    * - ``test=resets``
      - Each reset alone and both together in mid-traffic at their minimum lengths; a core reset starting at each of 16 ``clk`` cycles of a register read and of a write; an AXI reset at each of 8 ``axi_clk`` cycles of a read and of a write; accesses during a long core reset. The simulator starts from random values.
      - A read in flight at a core reset answers OKAY with the right data or SLVERR with 0; accesses during ``rst_n`` and the SRAM clear answer SLVERR and a write there has no effect; a header and an access offered in the first cycle after each reset; reset values after a core reset; configuration kept and traffic unharmed through an AXI reset; the first access after an AXI reset answers OKAY.
    * - ``test=holds``
      - Random traffic with grants disabled, with ``SENDER_CAP`` at 6,000 bytes and several messages per sender, and with ``DELAY_LIMIT`` at 300 ns; then four held messages regranted when grants are enabled again, with exact prediction.
      - No grant while disabled; the hold-back bounds; regrants in rank order; every message finishes.
+
+No grant may pass the receive offset plus ``GRANT_WINDOW`` in any run: the exact prediction gives every grant offset, and the bounds require it to equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had (SR-3).
+
+Known misses
+------------
+
+The test below is in the bench but not in the plusargs of ``design.json``, because the design fails it.
+You run it with ``+test=failed_senders``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it does
+     - Result
+   * - ``test=failed_senders``
+     - With ``SENDER_CAP`` at 4,096 bytes, eight senders open messages of about 100,000 bytes that fill the set, take one grant each, reach their cap and send nothing more. Four other senders then open messages of about 200,000 bytes and send their 4,096 unscheduled bytes. Each of the four must be granted within 20,000 cycles (SR-4).
+     - Fails. None of the four is granted, because the eight entries stay held at the cap, and the design has no abort and no timeout to free them.
+
+Results
+-------
+
+These results are from the bench as it now stands.
+The four-state run (``make bench-poppy``) was not repeated after the last changes to the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make bench``, the twelve runs on the RTL
+     - All pass, in about 6 s of simulation together. ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6. ``short_messages_mpps`` and ``short_above_allowance_mpps`` are 830.0, with ``hdr_ready`` never low. ``refill_walk_cycles`` is 360, at 825.4 Mpps.
+   * - Sign-off bench and coverage
+     - Pass.
+   * - Sign-off mutants
+     - 30 of 30 caught over all modules, and 19 of 20 in control logic.
+       The survivor holds ``key_high_open`` in ``flow_state`` at 1. That flag counts only when the event ahead has just granted the same message down to a key of zero, and the message is then neither in the set nor a candidate, so the grant unit ignores the grant that the flag allows. No test at the ports was found for it.
+   * - Sign-off gate-level simulation, every run on the synthesized and on the final netlist, from three random starts and from all ones
+     - All 24 pass.
+   * - ``test=failed_senders``
+     - Fails, as given under Known misses.
 
 Figures
 -------
@@ -124,6 +176,18 @@ Figures
    * - ``hdr_not_ready_cycles``
      - ``test=workload``
      - measured cycles in which a header was offered and ``hdr_ready`` was low
+   * - ``short_messages_mpps``, ``short_above_allowance_mpps``
+     - ``test=one_sender``
+     - header rate of the two-packet messages within the unscheduled allowance, and just above an allowance of 128 bytes, with the set full
+   * - ``short_messages_not_ready_cycles``, ``short_above_allowance_not_ready_cycles``
+     - ``test=one_sender``
+     - cycles of those streams in which a header was offered and ``hdr_ready`` was low, which the list queue would cause if it filled
+   * - ``refill_walk_cycles``
+     - ``test=list_queue``
+     - ``clk`` cycles from the departure of the listed sender's entry until its message behind the 400 is first seen granted
+   * - ``refill_walk_mpps``
+     - ``test=list_queue``
+     - header rate over those cycles
    * - ``clear_cycles``
      - every run
      - cycles from the end of ``rst_n`` until ``hdr_ready`` rose
@@ -135,7 +199,6 @@ Where the specification leaves a point open, the bench takes the reading below.
 The directed runs avoid every other open point, and the model reports one that they meet.
 
 * A grant that brings a message's key to zero has priority level 0.
-* A candidate whose grant leaves it no ungranted bytes still replaces its sender's entry, or the entry at rank 7, and then leaves the set.
 * A duplicate or a window drop is an event of its message at E4, so it may enter the set or issue a grant; a protocol error changes nothing.
 * A protocol-error completion carries the slot, sender and message length of the header event.
 * ``GRANTS`` and ``COMPLETIONS`` count transfers on their links.
