@@ -137,3 +137,12 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 14
      - 6,568.8
      - ``sram_clock_margins.rst``
+   * - Kit update ECO on the first frozen database, scaled wire capacitance
+     - ECO GDS
+     - +31.6
+     - 0
+     - +8.4
+     - 
+     - 0
+     - 6,673.6
+     - ``eco_kit_update.rst``
