@@ -140,6 +140,26 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [leaf_order $host_flops 1]
 
+# End each chain on a flop with a reset
+# With scan_en low a scan output shows the last flop of its chain, which
+# stays unknown after the resets unless that flop is reset. The last flop
+# of each chain that synthesis named with a synchronous reset moves to
+# the end.
+proc end_on_reset_flop {flops} {
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $flops $index]
+    if {[string match {*$_SDFF*} [$inst getName]]} {
+      lassign [flop_centre $inst] x y
+      lassign [flop_centre [lindex $flops end]] last_x last_y
+      puts [format "scan stitch: %s ends its chain, %d flops and %.1f um from the end" \
+        [$inst getName] [expr {[llength $flops] - 1 - $index}] [expr {abs($x - $last_x) + abs($y - $last_y)}]]
+      return [concat [lreplace $flops $index $index] [list $inst]]
+    }
+  }
+  error "scan stitch: a chain holds no flop with a reset"
+}
+set chains [lmap flops $chains {end_on_reset_flop $flops}]
+
 # Find the net on a flop's output, adding one where the output is unused
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
