@@ -1,7 +1,7 @@
 Malabor-GS floorplan and clocking
 =================================
 
-Malabor-GS is laid out as a long 4:1 strip, 440.64 um wide and 110.16 um tall, between the receive pipeline to the north and the transmit engine to the south.
+Malabor-GS is laid out as a long 4:1 strip, 432.00 um wide and 108.00 um tall, between the receive pipeline to the north and the transmit engine to the south.
 Its twenty SRAM macros stand in one band across the middle of the strip.
 From west to east the strip holds the host logic, the sender banks, flow-state banks 0 to 3, the centre logic, flow-state banks 4 to 7, and the class link banks with the list engine.
 The header pins enter the centre from the north, and the grant pins leave it to the south.
@@ -69,20 +69,34 @@ The macros take a fixed share.
      -
      - 16,854
 
-The trial layout of the synthesized netlist at 64 classes (39,578 cells, 9,431 of them registers) has 6,655 um2 of cells and taps after placement.
-That figure includes the scan flops, the port buffers, electrical repair and 4,238 tap cells.
-The clock tree, the hold buffers and timing repair still add cells after placement.
-Hold buffering weighs most, because every one of the 1,736 macro inputs needs 50 ps of hold and may take up to five ``HB1xp67`` buffers of 0.058 um2 (about 510 um2).
-The outline leaves 1,116 um2 for these steps, so that the routed design reaches 52%.
+The outline was fixed at RTL freeze from a routed trial layout of the frozen netlist (35,175 cells, 9,703 of them registers) on the first outline, 440.64 x 110.16 um.
+That layout held 45,389 cells in 6,622.1 um2 and 4,238 taps in 123.6 um2.
+These 6,745.7 um2 include the scan flops, the port buffers, the clock tree, hold buffers and every repair, so no allowance for later steps is needed.
 
-The core is therefore (16,854 + 6,655 + 1,116) / 0.52 = 47,356 um2.
-At a ratio of 4:1 with a margin of 1.08 um on each side, that is a core of 438.48 x 108.00 um (8,120 sites of 0.054 um and 400 rows of 0.27 um) in a die of 440.64 x 110.16 um.
-The margin of four rows keeps the pins clear of the row ends.
-It also puts every multiple of 2.16 um on both the row grid and the M4 track grid, which the macro band uses below.
+.. list-table::
+   :header-rows: 1
 
-The netlist has since shrunk to 34,774 cells, whose placement has 6,225 um2 of cells and taps and sits at 48.7%.
-The outline is fixed at RTL freeze from the trial layout of the frozen netlist, by the same sum.
-To resize it you change ``die_height`` in the settings, and the die width, the centre column and the pins follow.
+   * - Item
+     - Area (um2)
+   * - cells of the routed trial layout
+     - 6,622.1
+   * - taps and end caps
+     - 123.6
+   * - macros
+     - 16,853.8
+   * - total
+     - 23,599.5
+   * - core at 52%, total / 0.52
+     - 45,383.7
+
+The die keeps a ratio of 4:1 and a margin of 1.08 um (four rows) on each side.
+Its height is a multiple of 2.16 um, so that every multiple of 2.16 um from the core's corner lies on both the row grid and the M4 track grid, which the macro band uses below.
+The nearest such die is 432.00 x 108.00 um, with a core of 429.84 x 105.84 um (7,960 sites of 0.054 um and 392 rows of 0.27 um) and 45,494.3 um2.
+The trial's area fills 51.9% of it.
+The next smaller die, 423.36 x 105.84 um, would have given 54.0%.
+
+The routed layout on this outline holds 48,926 cells and taps in 6,695.5 um2, and the sign-off run measures 51.8%.
+The outline is set by ``die_height`` in the settings, and the die width, the centre column and the pins follow it.
 
 Columns
 -------
@@ -105,42 +119,43 @@ The macros form a skeleton of 332.6 um, and the host and centre columns take the
    * - sender
      - sender banks 0 and 1 in one stack, banks 2 and 3 in the other, facing one channel
      - 21.11
-     - 69.71
-     - 48.60
+     - 69.69
+     - 48.58
    * - flow 0-3
      - flow-state banks 0 to 3 in two facing pairs
-     - 69.71
-     - 166.91
+     - 69.69
+     - 166.89
      - 97.20
    * - centre
      - header ingress, the event pipeline, the bank ports and the grant unit
-     - 166.91
-     - 252.72
-     - 85.81
+     - 166.89
+     - 244.08
+     - 77.19
    * - flow 4-7
      - flow-state banks 4 to 7 in two facing pairs
-     - 252.72
-     - 349.92
-     - 97.20
+     - 244.08
+     - 341.26
+     - 97.18
    * - class
      - class link banks in four stacks of two, as two facing pairs, with the list engine in their channels
-     - 349.92
-     - 439.56
-     - 89.64
+     - 341.26
+     - 430.92
+     - 89.66
 
-A facing pair of flow-state banks is 16.72 + 15.12 + 16.72 um wide, rounded to the site grid, which gives 48.60 um.
-A group of two pairs is 97.20 um, with the backs of the pairs abutting.
-A class pair is 8.36 + 28.08 + 8.36 um, so the two class pairs take 89.64 um, and the last class stack ends on the east edge of the core.
-The host column keeps 20 um, and the centre column is what remains, 438.48 - 20.03 - 48.60 - 97.20 - 97.20 - 89.64 = 85.81 um.
+A pair starts with its western macro, and its eastern macro stands on the first site at least a channel beyond the western macro's pins.
+The next pair starts exactly at the back of the eastern macro, so the backs of neighbouring pairs abut.
+A facing pair of flow-state banks is therefore 16.72 + 15.12 + 16.72 um wide plus up to one site, 48.58 or 48.60 um, and a class pair is 44.82 or 44.84 um.
+The group east of the centre is placed so that its last class stack ends within one site of the core's east edge.
+The host column keeps 20 um, and the centre column is what remains.
 
 The read chain of each flow-state group starts at its outer bank and ends at bank 3 or bank 4, beside the centre.
-The pins of bank 0 and bank 7, the farthest, lie about 80 um from the centre column and 123 um from its middle.
+The pins of bank 0 and bank 7, the farthest, lie about 80 um from the centre column and 119 um from its middle.
 
 The placer keeps the completion queue and the host registers near the pipeline in the centre, which writes them, so only their registered outputs and the register requests cross to the west.
-In the trial layout the header ingress registers sit on average 19 um below the north edge and 13 um west of the header pins' centre, and the grant unit's registers in the southern half of the centre.
+In the placed trial of the first outline the header ingress registers sat on average 19 um below the north edge and 13 um west of the header pins' centre, and the grant unit's registers in the southern half of the centre.
 
-The macro band is centred on the core and starts at y = 12.96 um.
-The band therefore keeps 11.88 um of rows below the macros and 12.00 um above them, for the buses that run along the strip on M2 and M4.
+The macro band starts at y = 12.96 um, four rows above the middle of the core, which is the nearest place where the pins of all three macros lie on the M4 tracks.
+The band therefore keeps 11.88 um of rows below the macros and 9.84 um above the stacks (9.96 um above the flow-state banks), for the buses that run along the strip on M2 and M4.
 
 Channels and keep-outs
 ----------------------
@@ -168,17 +183,22 @@ Each pair is therefore mirrored so that both members face the shared channel bet
      - ``R0`` below, ``MX`` above
      - 28.08
 
+The channels are the least widths, and a channel grows by up to one site where its eastern macro is moved onto the site grid.
+
 Rows are cut 0.54 um (two rows, ten sites) away from every macro edge.
 Tap cells stand at both ends of every row piece and at steps worked out from a distance of 25 um.
-In the trial layout every cell lies within 25 um of a tap in its own row, where the sign-off rule allows 30 um.
+In the routed layout every cell lies within 12.4 um of a tap, where the sign-off rule allows 30 um.
 A 15.12 um channel keeps rows of 14.04 um, which take taps.
 Row pieces shorter than 14 um would not be reached by a tap, so the tap step removes them, and no cell can be placed there.
-The backs of neighbouring pairs abut, so no such pieces arise along the strip.
+The backs of neighbouring pairs abut exactly, so no such pieces arise along the strip.
+A gap of a fraction of a site between two backs leaves the macros' obstructions on M1 to M4 closer than their spacing.
+On the first outline the backs stood 0.01 um (class links) and 0.02 um (flow state) apart, and the router ended with 14 violations there.
 
 The upper macro of a stack is mirrored across x.
 Its lowest supply stripe is then a VDD stripe that faces the VDD stripe at the top of the macro below.
 The upper macro starts 42.12 um above the lower one, the first step at which its edge lies on the row grid and its pins lie on the M4 tracks.
-Every macro edge lies on the placement grid, and every macro is placed ``FIRM``.
+Every macro's bottom edge lies on the row grid, and its west edge lies on the site grid unless it abuts the back of the macro before it.
+Every macro is placed ``FIRM``.
 
 Pins
 ----
@@ -195,12 +215,12 @@ Pins
      - north
      - M5
      - 0.192
-     - centred on the centre column, x = 209.82 um
+     - centred on the centre column, x = 205.49 um
    * - ``gnt_valid``, ``gnt_ready``, ``gnt_data``
      - south
      - M5
      - 0.192
-     - centred on the centre column, x = 209.82 um
+     - centred on the centre column, x = 205.49 um
    * - ``axi_*``, ``cpl_*``, ``scan_*``, including ``axi_clk`` and ``axi_rst_n``
      - west
      - M4
@@ -244,7 +264,7 @@ Power grid
    * - M9
      - north to south
      - mesh and supply pins
-     - 0.800
+     - 0.640
      - 10.8
 
 Each pitch holds one VDD and one VSS strap.
@@ -256,28 +276,33 @@ M6 is the only layer that runs along the strip over the macros, so its straps ar
 They take 7% of the M6 tracks at a cut through a macro.
 Each M8 strap lies in the middle of a gap between M6 straps.
 A stacked via from M6 to M9 can then never meet an M8 strap of the other net, where the grid builder would place no via at all.
-The stacked vias from M6 to M9 and from M8 to M9 use a cut pitch of 0.114 um, because the default pitch breaks the kit's spacing rules for V6 and V8.
 
-The via stacks under an M9 strap block M7 over the strap's width, so M9 costs M7 twice its width over its pitch, 14.8%.
+The via stacks from M6 to M9 use square cuts at a pitch of 0.114 um, 18 on V6, 18 on V7 and 12 on V8 under each crossing.
+The grid builder's wide power via for V6 has cuts 0.288 um long that stand only 34 nm apart along the strip, where the kit wants 45 nm, so that via is not used.
+The M7 pad of a stack is as wide as its cut array, 0.602 um, and the kit allows M7 shapes at most 0.64 um wide, so the M9 straps are 0.64 um wide.
+With straps of 0.8 um the pads were 0.716 um wide, and the first full sign-off run found both faults in the stacks.
+The straps from M8 to M9 also use a cut pitch of 0.114 um, because the default pitch breaks the V8 spacing rule.
+
+The via stacks under an M9 strap block M7 over the strap's width, so M9 costs M7 twice its width over its pitch, 11.9%.
 Narrow M9 straps at a short pitch cost the same as wide ones at a long pitch, but they shorten the M6 run from any cell to a feed.
-With straps of 1.6 um at 21.6 um the estimate below gave 2.34% on VDD, and with 0.8 um at 10.8 um it gives 1.84%.
 
 The placement report estimates the static IR drop of each rail, fed along the M9 straps as the sign-off run feeds the block's pins.
 It takes the slow corner's cell power at 20% input activity, and the specification's estimates of 3.0, 2.0 and 1.2 mW for the three macros, 82 mW in all.
 M8 and M9 have no resistance in the kit's tables, so the extraction rules' values for them (8.4e-3 and 8.9e-3) stand in.
-The trial layout drops 1.84% on VDD and 1.70% on VSS, against the specification's limit of 3% per rail.
+The trial layout on the frozen outline drops 2.58% on VDD and 1.89% on VSS, against the specification's limit of 3% per rail.
+The same placement with the straps of 0.8 um and their denser stacks gave 2.51% and 1.82%.
 The worst drop lies in the densest part of the centre column.
 These figures are estimates, because the activity is assumed.
-The sign-off run's power and ir checks measure the routed layout with the workload's activity.
+The sign-off run's power and ir checks measure the routed layout with the workload's activity, and found 103 mW and a drop of 1.34% on VDD and 1.26% on VSS.
 
 Scan
 ----
 
 After the floorplan every flop is replaced, under the same name, by its LVT scan twin (``DFFHQNx1`` by ``SDFHx1`` and so on).
 ``SE`` goes to ``scan_en``.
-Until the chains are stitched by location after global placement, each ``SI`` takes the flop's own ``QN``, so no input floats and no tie cell is added.
+Until the chains are stitched along the leaves of the clock tree, each ``SI`` takes the flop's own ``QN``, so no input floats and no tie cell is added.
 Because ``SDFH`` drives only ``QN``, a flop with a ``Q`` output would get an inverter behind its twin, but synthesis uses none of those.
-In the trial layout all 9,431 flops are scan flops.
+In the trial layout all 9,703 flops are scan flops.
 
 Placement
 ---------
@@ -292,46 +317,98 @@ The report step routes globally with a quarter of each layer held back for pin a
 Clock plan
 ----------
 
-``clk`` enters at the north centre and is to run as a spine along the middle of the strip, through the macro band, with the SRAM clock pins on the register tree.
-``axi_clk`` enters on the west edge beside the host column, whose registers it clocks.
+``clk`` enters at the north centre, between the header pins, and ``axi_clk`` enters on the west edge beside the host column, whose registers it clocks.
 Clock nets route on M4 to M7.
-The clock tree is not built yet, so the placement report times with ideal clocks.
+
+The tree of ``clk`` is the tree builder's balanced tree from the north-centre pin, and not the spine along the strip's centre line that the plan first asked for.
+Its root buffer stands under the pin, and the root net runs down the centre column to a buffer in the rows south of the macros.
+From there the tree splits west and east along that band, at x = 96 um and x = 296 um, and again at x = 19, 175, 225 and 358 um, before it turns north into the columns.
+Its top levels therefore run along the strip as a spine would, but in the band under the macros, where buffers can stand.
+
+A spine on the centre line was not built, for two reasons.
+On the centre line, rows exist only in the macro channels and the centre column, so its taps could stand only there, 17 to 34 um apart and at unequal distances from the pin.
+Also, 193 clock gates hang on ``clk``, and the tree builder balances the branches behind them against the ungated ones only when it builds the whole tree from the root.
+Given the tap nets of a hand-built trunk, it builds each tap's tree and each gated branch on its own and does not balance them against each other, so their skew would have to be balanced by hand.
+The balanced tree meets every clock limit of the sign-off run with margin, as the table shows, so a spine would gain nothing that the block needs.
+No spine was built or tried on this block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - mean clock arrival at the registers of ``clk``, SS, TT and FF
+     - 266, 204 and 170 ps
+     -
+   * - arrival at the registers, spread over the whole tree, SS
+     - 47.3 ps
+     -
+   * - skew at the registers on port paths, SS
+     - 36.7 ps
+     - 60.2 ps
+   * - slew at the clock pins
+     - 43.0 ps
+     - 60 ps
+   * - tree builder's estimate of insertion delay and skew, SS
+     - 279 to 293 ps, 14.0 ps
+     -
+
+The figures are the sign-off run's on the routed layout of the frozen outline, except the last row.
+The tree has 182 buffers on ``clk``, 161 of them leaves, and 11 on ``axi_clk``.
+The SRAM clock pins are taken off the clock while the tree is built, and each then hangs on a copy of a leaf buffer that clocks registers of the SRAM's own wrapper.
+The record *SRAM clocks and repair margins* gives the reason.
 
 Results
 -------
 
-The trial layout below was placed from the synthesized netlist of 34,774 cells.
+The trial layout below was built from the frozen netlist of 35,175 cells on the frozen outline.
 Timing figures rest in part on the macros' typical-only view, derated by 10%, and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Placed trial
+     - Placed
+     - Routed
      - Target
    * - outline (um)
-     - 440.64 x 110.16
+     - 432.00 x 108.00
+     - 432.00 x 108.00
      - 4:1
    * - utilization, cells, taps and macros over the core
-     - 48.7%
+     - 51.0%
+     - 51.8%
      - 52% at sign-off
    * - standard cells, taps included
-     - 46,019
+     - 45,624
+     - 48,926
      - about 48,000 without taps
    * - SLVT share of cells
-     - 12.3%
+     - 10.5%
+     - 5.1%
      - at most 35%
-   * - setup WNS at the slow corner, ideal clocks
-     - -22.2 ps
+   * - setup WNS at the slow corner
+     - -54.7 ps, ideal clocks
+     - +64.4 ps
      - 0
-   * - setup TNS at the slow corner, ideal clocks
-     - -43.8 ps
+   * - hold WNS at the fast corner
+     -
+     - +9.6 ps
+     - 0
+   * - router violations
+     -
+     - 0
      - 0
    * - static IR drop estimate, VDD and VSS
-     - 1.84% and 1.70%
+     - 2.58% and 1.89%
+     -
      - at most 3% per rail
 
-Global routing after placement leaves 29 gcell edges one track over the capacity that it may use, 21 in flow 0-3, 7 in the centre and 1 in flow 4-7, all of them horizontal.
+Routed slack is the flow's own on extracted wires.
+The sign-off run's own figures are in the record *Second full sign-off run*.
+
+Global routing after placement leaves 40 gcell edges one track over the capacity that it may use, 11 in flow 0-3, 6 in the centre, 22 in flow 4-7 and 1 in the class column, all of them horizontal.
 Each of them still has free tracks within the quarter held back for pin access.
 The report also counts the routed wires that cross each bank group, through its macro nearest the centre, against the free tracks of each layer that runs along the strip.
 
@@ -344,31 +421,31 @@ The report also counts the routed wires that cross each bank group, through its 
      - M6
      - Overflow
    * - sender banks
-     - 29 of 531
-     - 63 of 500
-     - 164 of 1,568
+     - 151 of 417
+     - 137 of 455
+     - 183 of 1,534
      - 0
    * - flow-state banks 0 to 3
-     - 231 of 429
-     - 255 of 500
-     - 794 of 1,568
+     - 154 of 477
+     - 170 of 455
+     - 734 of 1,534
      - 0
    * - flow-state banks 4 to 7
-     - 111 of 537
-     - 150 of 500
-     - 666 of 1,568
-     - 0
+     - 226 of 441
+     - 194 of 455
+     - 792 of 1,534
+     - 2
    * - class link banks
-     - 166 of 495
-     - 113 of 500
-     - 81 of 1,568
+     - 48 of 411
+     - 40 of 455
+     - 65 of 1,534
      - 0
 
-About 1,280 wires cross flow-state banks 0 to 3, the busiest cut, and M6 carries 794 of them at 51% of its free tracks.
-No cut overflows.
+About 1,210 wires cross flow-state banks 4 to 7, the busiest cut, and M6 carries 792 of them at 52% of its free tracks.
+Two gcell edges on that cut are one track over in the global route after placement, and detailed routing ends without a violation.
 
-The placed netlist ``3_place.v`` was proved equal to the RTL with ``scan_en`` held at 0 and the scan outputs removed.
-The sign-off command's early run on ``3_place.def`` passed its tap rule (41,781 of 41,781 cells within reach of a tap) and its sdc, constrained and exceptions checks.
+The sign-off command's early run on ``3_place.def`` passed its tap rule (41,470 of 41,470 cells within reach of a tap) and its sdc, constrained and exceptions checks.
+The placed netlist was proved equal to the RTL on the first outline, with ``scan_en`` held at 0 and the scan outputs removed, and was not proved again on this one.
 
 Floorplan check
 ---------------
@@ -377,12 +454,12 @@ Floorplan check
 
 * The outline is 4:1 and matches the settings.
 * Every component is placed, and utilization lies from 46% to 53%. A placed layout may sit below 52%, since the clock tree and repair still add cells, but never above it.
-* The store has 8, 4 and 8 macros of the three kinds, each fixed in the core on the placement grid, and none overlaps another.
+* The store has 8, 4 and 8 macros of the three kinds, each fixed in the core on the placement grid or abutting the back of another macro, none overlaps another, and no two stand less than a site apart without abutting.
 * The pins of every macro face the pins of another macro across a channel of at least 14 um of rows.
 * No row is shorter than 14 um, and no cell lies within a macro's halo.
 * Every signal pin is on its edge, the header and grant pins are centred on the centre column within 5 um, and ``clk`` and ``rst_n`` are at the north centre.
 * Signals and clocks route on M7 and below, signal pins are on M7 or below, supply pins are on M8 and M9, and supply straps use only M1, M2, M5, M6, M8 and M9.
 * Every flop is a scan flop with ``SE`` and ``SI`` connected.
 
-It was seen to fail on a copy of the trial DEF with flow-state bank 3 mirrored and one header pin moved to the south edge, and on one with a single plain flop.
+It was seen to fail on a copy of the trial DEF with flow-state bank 3 mirrored and one header pin moved to the south edge, on one with a single plain flop, and on one with flow-state bank 2 moved 0.02 um away from the back of bank 1.
 The chains themselves are not checked until they are stitched.
