@@ -146,3 +146,21 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,673.6
      - ``eco_kit_update.rst``
+   * - Second full sign-off run, frozen outline, chains ending on flops without reset
+     - sign-off
+     - +56.2
+     - 0
+     - +8.1
+     - 32 gcell edges
+     - 0
+     - 6,666.6
+     - ``signoff_second_full.rst``
+   * - Second full sign-off run, chains ending on reset flops
+     - sign-off
+     - +64.4
+     - 0
+     - +9.6
+     - 20 gcell edges
+     - 0
+     - 6,695.5
+     - ``signoff_second_full.rst``

@@ -1,0 +1,28 @@
+name,figure,value
+malabor_gs,bench_clear_cycles,257
+malabor_gs,bench_hdr_not_ready_cycles,438
+malabor_gs,bench_idle_latency_cycles,6
+malabor_gs,bench_internal_event_cycles,0
+malabor_gs,bench_mpps,799.7
+malabor_gs,bench_one_message_latency_cycles,6
+malabor_gs,bench_one_message_mpps,830
+malabor_gs,bench_one_sender_mpps,830
+malabor_gs,bench_refill_walk_cycles,360
+malabor_gs,bench_refill_walk_mpps,825.4
+malabor_gs,bench_short_above_allowance_mpps,830
+malabor_gs,bench_short_above_allowance_not_ready_cycles,0
+malabor_gs,bench_short_messages_mpps,830
+malabor_gs,bench_short_messages_not_ready_cycles,0
+malabor_gs,bench_stall_cycles,415
+malabor_gs,cell_area_um2,6574.34
+malabor_gs,core_area_um2,45494.3
+malabor_gs,die_area_um2,46656
+malabor_gs,excepted_endpoints,0
+malabor_gs,exceptions,2
+malabor_gs,hold_slack_ns,0.008757
+malabor_gs,period_ns,1.2048
+malabor_gs,power_mw,103.466
+malabor_gs,setup_slack_ns,0.080336
+malabor_gs,synth_cells,35175
+malabor_gs,timed_endpoints,42976
+malabor_gs,wire_length_um,557061
