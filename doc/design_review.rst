@@ -139,5 +139,5 @@ Second review and model runs
    * - MC-2
      - A pending write meets an E5 write to another address of its bank in a cycle without a read. The new write goes into the SRAM and replaces the entry, and the pending write is lost.
      - high
-     - The pending write retires and the new write becomes pending, as in the stall cycle. The section on bank ports does not state this rule yet.
+     - The pending write retires and the new write becomes pending, as in the stall cycle. *Malabor-GS specification*, section Bank ports and write entries, states the rule.
      - make model and make model-without-fixes; bench run test=forwarding (pending write meets a write to another address)

@@ -287,6 +287,8 @@ The entry holds the last write to its bank, either pending (not yet in the SRAM)
 * A second write to the pending entry's address replaces it.
 * A read whose address matches an event in E2 to E5 or the bank's entry (pending or retired) is not issued. The event takes the data from forwarding.
 * An event stalls in E1 for one cycle only when its read must be issued to a bank whose entry is pending at another address while E5 writes that bank at a third address. In that cycle the bank retires the pending write, and the new write becomes pending.
+* A pending write that meets an E5 write to another address of its bank, in a cycle without a read, retires in that cycle, and the new write becomes pending.
+* While an event in E1 takes its data from the entry, an E5 write to another address of the bank goes into the SRAM and leaves the entry as it is.
 
 Because the entry keeps a retired write until the next write to its bank, a read that is skipped never loses its data when the older event leaves E5.
 Random traffic over eight flow-state banks and four sender banks loses about 0.04 cycles per event to stalls.
