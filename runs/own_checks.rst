@@ -29,10 +29,10 @@ Each check writes its log under ``build/checks/`` and ends with a PASS or FAIL l
 The re-rank check passes when every path into the active set starts at a flop on the rising edge of ``clk`` (the core reset ``rst_n`` aside, which is an input timed on ``clk``), when every active-set register takes all 192 key bits of the set and the candidate's E4 registers ``u_flow.e4_*``, when each worst path runs from one ``clk`` edge to the next, and when no exception of the functional constraints names ``clk`` or an object on these paths.
 So the compare with every entry, the encoding of the place and the shift happen between two edges, and no register stage splits them.
 
-Results on the current layout
------------------------------
+Results on the signed-off layout
+--------------------------------
 
-These results are from the routed layout that the flow had left in ``build/pnr/`` when this record was written, with 44,413 cells and 9,703 flops.
+These results are from ``make checks`` on the layout of commit ``3ad1e84``, the one that the whole sign-off run passed, with 44,772 cells and 9,703 flops.
 
 .. list-table::
    :header-rows: 1
@@ -42,22 +42,22 @@ These results are from the routed layout that the flow had left in ``build/pnr/`
      - Figures
    * - scan chains
      - pass
-     - chains 0 to 6 on ``clk`` with 1,364 or 1,365 flops, chain 7 on ``axi_clk`` with 152; 0 to 12 inverters a chain in the shift paths; 0 mismatches in every phase
+     - chains 0, 1, 3 and 5 with 1,364 flops and chains 2, 4 and 6 with 1,365 on ``clk``, chain 7 on ``axi_clk`` with 152; 9,703 of 9,703 flops on a chain; 193 of 193 clock gates take ``scan_en``; 0 mismatches in every phase
    * - four states
-     - FAIL
-     - every link and AXI control output known in all 698 samples; ``scan_out[0]`` to ``scan_out[7]`` unknown in 259 to 698 samples
+     - pass
+     - every link and AXI control output and every ``scan_out`` bit known in all 698 samples
    * - SLVT share
      - pass
-     - 2,666 of 44,413 cells, 6.0%, against 35%
+     - 2,487 of 44,772 cells, 5.6%, against 35%
    * - outline and pins
      - pass
-     - 440.64 x 110.16 um (4.000), every pin on its edge, header and grant pins 0.01 um from the centre column, utilization 51.7%
+     - 432.00 x 108.00 um (4.000), every pin on its edge, utilization 51.8%
    * - banned instances
      - pass
-     - 0 of 44,399 cells
+     - 0 of 44,772 cells
    * - re-rank in one cycle
      - pass
-     - 507 to 800 start registers for each active-set register, all on ``clk``; 376 of 376 worst paths from one edge to the next, 1,204.8 ps; no exception
+     - 376 of 376 worst paths into the active set from one ``clk`` edge to the next; no exception
    * - clock slew
      - not applicable
      - no constraint file sets a clock-path slew limit
@@ -65,21 +65,15 @@ These results are from the routed layout that the flow had left in ``build/pnr/`
 Scan output in functional mode
 ------------------------------
 
-The four-state run fails only on the scan outputs.
-Each chain ends on a flop that has no reset, such as ``u_flow.banks[0].u_port.entry_data[125]``, ``u_ingress.slot_zero[38]`` or ``u_axi.req_addr[4]``, and with ``scan_en`` low ``scan_out`` shows that flop's unknown value::
-
-    four_state: scan_out[0] unknown in 698 of 698 samples
-    four_state: scan_out[7] unknown in 281 of 698 samples
-    four_state: FAIL, 8 outputs were unknown and 0 steps timed out
-
-The chains can end on a flop that is reset, or the stitch step can gate each scan output with ``scan_en`` so that it is 0 in functional mode. *Malabor-GS interface* gives only that ``scan_out`` is 0 until the chains are stitched.
-This is a miss of the current layout.
+An earlier layout, with 44,413 cells on the first outline, failed the four-state run on the scan outputs alone.
+Each chain ended on a flop without a reset, such as ``u_flow.banks[0].u_port.entry_data[125]``, and with ``scan_en`` low ``scan_out`` showed that flop's unknown value in 259 to 698 of 698 samples.
+The stitch step now ends each chain on a flop with a synchronous reset, and the run above passes.
 
 Each check seen to fail
 -----------------------
 
 Each bad input was a copy under ``build/checks/bad/``, given to the check through its make variable or option.
-The copies were made from the routed layout before the current one, which had the same 9,703 flops.
+The copies were made from an earlier routed layout with the same 9,703 flops.
 
 .. list-table::
    :header-rows: 1
