@@ -101,6 +101,15 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 
      - ``banned_cells.rst``
+   * - RTL freeze, commit ``dec5365``
+     - sign-off of the sources
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``rtl_freeze.rst``
    * - First routed layout, chains stitched by location
      - GDS
      - +34.0
