@@ -6,6 +6,7 @@ Each run has a record in this folder with its cause, its figures and what follow
 Slack comes from the tool that ran the stage, so synthesis slack is an estimate of the layout with ideal clocks, and layout slack is the flow's own on extracted wires at the slow corner (setup) and the fast corner (hold).
 The synthesis area includes the 16,850 um2 of the macros, and the layout area counts cells and taps alone.
 The DRC count is the router's own.
+The ECO's row gives the sign-off command's slack, with the updated kit and the scaled extraction rules.
 Every timing figure rests on the SRAM macros' typical-only views and is an estimate.
 
 .. list-table::
@@ -173,3 +174,12 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,695.5
      - ``signoff_second_full.rst``
+   * - Kit update ECO, whole sign-off on the frozen database of commit ``3ad1e84``
+     - sign-off
+     - +74.2
+     - 0
+     - +8.9
+     - 
+     - 0
+     - 6,695.5
+     - ``eco_kit_update.rst``

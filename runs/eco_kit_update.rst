@@ -225,3 +225,45 @@ Nothing of sign-off ran on the ECO database of the third.
 The checks design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, power, ir, rebuilt, levels, goals, faults and record were not run on any ECO database.
 The hand-off views of the ECO database were not built.
 Every timing figure rests on the SRAM macros' typical-only views and is an estimate.
+
+Whole sign-off of the ECO on the signed-off frozen database
+-----------------------------------------------------------
+
+``make kit-update eco-gds eco-signoff`` ran on the frozen database of commit ``3ad1e84``, the layout whose whole sign-off passed.
+The stage found nothing to change, so the ECO database equals the frozen one.
+
+.. code-block:: text
+
+   banned instances before                 0
+   banned instances after                  0
+   cells added                             0
+   cells resized, swaps aside              0
+   frozen cells moved                      0
+   nets routed again                       0
+
+The sign-off command passed 28 checks against the updated kit, with the scaled extraction rules at every corner.
+Setup slack at SS fell from +80.3 ps on the kit's rules to +74.2 ps, hold at FF was +8.9 ps, clock skew 48.8 ps, IR drop 1.34% and DRC clean.
+Two checks did not pass.
+The frozen check refused to compare a database with its own copy, which the pending list carries as a row of the command's, with the stage's summary above standing in.
+The record check had no row for the ECO configuration in ``runs/signoff.csv``, which a recording run of placement, slack and clocks then added.
+The whole run ended ``SIGNOFF FAIL`` on these two checks, and it was not repeated after the pending row and the recorded figures were added.
+A run of the frozen check alone then gave ``OPEN``, so a repeated whole run is expected to end ``SIGNOFF OPEN``, which is not a sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen design, kit rules
+     - ECO, updated kit and scaled rules
+   * - setup slack at SS (ps)
+     - +80.3
+     - +74.2
+   * - hold slack at FF (ps)
+     - +8.8
+     - +8.9
+   * - banned instances
+     - 0
+     - 0
+   * - instances changed
+     - 
+     - 0 of 44,772

@@ -26,3 +26,9 @@ malabor_gs,setup_slack_ns,0.080336
 malabor_gs,synth_cells,35175
 malabor_gs,timed_endpoints,42976
 malabor_gs,wire_length_um,557061
+malabor_gs_eco,cell_area_um2,6574.34
+malabor_gs_eco,core_area_um2,45494.3
+malabor_gs_eco,die_area_um2,46656
+malabor_gs_eco,hold_slack_ns,0.008938
+malabor_gs_eco,period_ns,1.2048
+malabor_gs_eco,setup_slack_ns,0.074184
