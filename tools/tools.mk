@@ -71,9 +71,9 @@ EQ_REMOVE_PORTS ?=
 EQ_LIBERTY := $(foreach vt,LVT SLVT RVT,$(foreach group,AO OA INVBUF SIMPLE SEQ,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(MACRO_LIB)
 EQ_LIBERTY_LIST := $(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBERTY),'$(lib)'))
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	@echo "equivalence: $(EQ_NETLIST) against the RTL, in $(EQ_DIR)"
 	test -d $(EQ_HINTS)
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/job.yaml $(EQ_DIR)/report.json $(EQ_DIR)/eqcheck.log
