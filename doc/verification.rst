@@ -4,7 +4,7 @@ Malabor-GS verification
 The top-level testbench checks ``malabor_gs`` from its ports only, against a reference model written from *Malabor-GS specification* and *Malabor-GS interface*.
 It never looks inside the design, and it overrides no parameter.
 You run it with ``make bench``, which builds it in Verilator under ``build/bench/`` and runs every entry of the bench's plusargs in ``design.json``, one log each.
-``make bench-poppy`` runs the latency run in four states, so that an unknown value on a control output after reset is seen.
+``make bench-four-state`` runs the latency run in four states, so that an unknown value on a control output after reset is seen.
 Sign-off runs the same entries on the RTL and on the netlists.
 
 Testbench
@@ -130,7 +130,7 @@ Results
 -------
 
 These results are from the bench as it now stands.
-The four-state run (``make bench-poppy``) was not repeated after the last changes to the bench.
+The four-state run (``make bench-four-state``) was not repeated after the last changes to the bench.
 
 .. list-table::
    :header-rows: 1

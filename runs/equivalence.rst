@@ -15,7 +15,7 @@ The same netlist then proved equal to the RTL in 18 s, with the 20 macros compar
 The placed netlist, with scan flops in place of the plain flops and ``scan_out`` taken off both designs, proved equal in 10 s.
 
 To see the check fail, one ``NAND2xp5`` of the synthesized netlist was changed to a ``NOR2xp33`` on the same nets.
-The check reported the two designs as not equal and ``make eqcheck`` failed.
+The check reported the two designs as not equal and ``make equivalence`` failed.
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,7 @@ BENCH_FOUR_STATE_ARGS ?= +test=latency
 VERILATOR ?= verilator
 BENCH_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb -j 4
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-four-state
 
 bench-build: $(BENCH_BIN)
 
@@ -50,11 +50,11 @@ bench: $(BENCH_BIN)
 	test $$failed -eq 0
 
 # Four-state run; SIM_FOUR_STATE is the simulator command from the tool include
-bench-poppy: $(BENCH_SOURCES) tb/gs_bench_tests.svh
+bench-four-state: $(BENCH_SOURCES) tb/gs_bench_tests.svh
 	mkdir -p $(BENCH_DIR)/four_state
 	$(SIM_FOUR_STATE) --timescale 1ns/1ps -Itb --top $(BENCH_TOP) $(BENCH_SOURCES) \
 	    $(BENCH_FOUR_STATE_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/four_state/run.log 2>&1 \
 	    || { tail -20 $(BENCH_DIR)/four_state/run.log; exit 1; }
 	grep '^FIGURE' $(BENCH_DIR)/four_state/run.log || true
 	test "$$(tail -1 $(BENCH_DIR)/four_state/run.log)" = "BENCH PASS"
-	@echo "bench-poppy: passed"
+	@echo "bench-four-state: passed"
