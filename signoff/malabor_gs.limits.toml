@@ -102,3 +102,10 @@ min = 676.0
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 8.0
+
+# outline fixed at RTL freeze: 432.00 x 108.00 um, 4:1, from the frozen
+# netlist's routed area at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 46655.0
+max = 46657.0
