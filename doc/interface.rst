@@ -161,7 +161,7 @@ The header event's fields are listed in *Malabor-GS specification*, section Head
    * - 44:21
      - message length
    * - 48:45
-     - status: 0 complete, 2 protocol error
+     - status: 0 complete, 1 aborted, 2 protocol error, 3 abort refused
    * - 63:49
      - 0
 
@@ -232,6 +232,11 @@ A write merges the bytes that ``axi_wstrb`` selects into the register's present 
      - RO
      - 0
      - queuing-delay estimate in ns
+   * - 0x024
+     - ``ABORT``
+     - RW
+     - 0
+     - bits 10:0 slot, bits 20:11 sender; every write aborts the message that the merged value names, and a read returns the last value written
    * - 0x040
      - ``HEADERS``
      - RO, write clears
@@ -274,6 +279,23 @@ A write merges the bytes that ``axi_wstrb`` selects into the register's present 
      - refill and regrant events that took a header cycle
 
 Counters are 32 bits, saturate at their maximum, and are cleared by a write of any value and any strobes.
+
+Abort
+-----
+
+You release a message whose packets will not all arrive, for example one of a failed sender, by writing its slot and sender to ``ABORT``.
+If the slot is open under that sender, the block subtracts the message's granted-but-unreceived bytes (its grant offset less the bytes received) from the sender's outstanding bytes and from ``TOTAL_OUTSTANDING``, frees the slot, takes the message out of the active set or its class list, and sends a completion with status 1 and the message length.
+Otherwise it changes nothing and sends a completion with status 3, the named slot and sender, and a message length of zero.
+Either completion counts in ``COMPLETIONS``.
+An abort sends no grant.
+
+The write completes once the abort has entered the event pipeline. In a continuous header stream that takes up to 16 cycles of ``clk``, plus up to three while an event of the same slot is ahead of it in the pipeline and one for each bank conflict.
+While ``hdr_ready`` is held low for a full grant skid buffer, completion queue or list queue, the abort waits as a header would, and so does the write's response.
+Grants that the block sent before the abort stay valid on the link, and the transmit scheduler may still act on them.
+
+The block keeps no record of an aborted message.
+A header for the slot that arrives after the abort opens a new message, as for any free slot, so stop the slot's flow in the receive parser before you abort it, and abort it again if a late packet opened it.
+
 A counter that counts in the same cycle as its clearing write starts again from 1.
 
 Where requests meet
@@ -300,6 +322,22 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The order is free. Whichever reaches E4 first acts, and the other changes nothing: a refill of a message that is no longer pending in its class is dropped, and a regrant of a message that has left the active set does nothing. Either way the message gets one grant for each new window.
    * - a list operation against a later packet of the same message
      - List operations take effect in the order of their events. A packet that follows an eviction or an admission sees the message inside or outside the active set as that event left it, so a message is never granted from two places.
+   * - an abort against a header of the same slot
+     - The two take effect in the order in which they enter the event pipeline, and a header still in the ingress skid buffer may enter before or after the abort. An abort waits in E1 while an event of its slot is in E2, E3 or E4, and counts one ``STALL_CYCLES`` for each such cycle. A header that enters first acts first, and its grant, duplicate, drop, completion or protocol error is reported as usual. The abort then releases the bytes that the header left outstanding, including a grant that the header has just issued. A header that enters after the abort finds the slot free and opens a new message.
+   * - an abort against a refill, a regrant, an admission or an eviction of the same message
+     - The order is free. If the refill, regrant or admission reaches E4 first, it acts, and the abort then finds the message in the active set and takes it out. If the abort reaches E4 first, a later refill or regrant of the message finds the slot free and changes nothing. A message that an older event evicted is pending when the abort reaches E4, so the abort queues its unlink behind the eviction's insert.
+   * - an abort against a list operation queued for the same message
+     - List operations take effect in the order of their events, so an unlink queued by the abort follows every insert or unlink queued before it, and the refill search never offers the slot again.
+   * - an abort of a free slot, or of a slot open under another sender
+     - Refused: nothing changes, and a completion with status 3 is sent.
+   * - two aborts back to back
+     - The second ``ABORT`` write starts only after the first has completed, so each abort enters the pipeline behind the one before. A second abort of the same slot and sender is refused with status 3.
+   * - an abort while the grant link or the completion queue is full
+     - The abort waits with the headers, and the write's response waits with it. No completion is lost.
+   * - an abort during ``rst_n``, or in the first cycle after it
+     - The write completes with SLVERR and does nothing, since every access does until the SRAM clear after the reset has ended. An abort already taken into the pipeline is dropped with every event in flight, and the reset frees every slot anyway.
+   * - an abort during ``axi_rst_n``, or in the first cycle after it
+     - During the reset the abort may or may not take effect, like any write in flight, and it loses its response. In the first cycle after the reset the slave serves the write as usual.
    * - an AXI write against a counter that counts in the same cycle
      - The counter starts again from 1.
    * - an AXI write and an AXI read waiting together

@@ -19,7 +19,7 @@ Terms
 
 Message
   One slot of the flow-state store.
-  A message is opened by the first header event seen for a free slot and freed when all its bytes have been received.
+  A message is opened by the first header event seen for a free slot and freed when all its bytes have been received, or when the host aborts it.
 
 Key
   The ungranted bytes of a message, its message length less its grant offset.
@@ -139,6 +139,33 @@ Since no packet beyond the grant offset is accepted, a sender's outstanding byte
 When the receive offset reaches the message length, the message completes: its slot is freed and a completion with status 0 is queued.
 Its key is then zero, so it is neither active nor pending.
 
+Abort
+-----
+
+A sender that fails, or a packet that is lost for good, leaves a message open with granted bytes that will never arrive.
+Those bytes stay in the sender's outstanding bytes and in the total, so the sender can stay at ``SENDER_CAP`` and the delay estimate can stay above ``DELAY_LIMIT``.
+The host releases such a message by writing its slot and sender to the ``ABORT`` register.
+
+``host_regs`` turns the write into an abort event (event kind 3) with that slot and sender.
+It passes through E1 to E5 like a header, and at E3 it finds the slot in one of two states:
+
+* The slot is open under the named sender. The abort takes effect: the message's granted-but-unreceived bytes, its grant offset less the bytes received, are subtracted from the sender's outstanding bytes and from the total, the slot is written back free, and a completion with status 1 is queued with the message length. If the message is in the active set it leaves the set, which requests a refill. If it is pending, an unlink from the class list of its present key is queued at E5.
+* The slot is free, or open under another sender. The abort is refused and changes nothing, and a completion with status 3 is queued with a message length of zero.
+
+An abort never issues a grant and never enters the set.
+The bytes received are the receive offset plus the bytes of every segment recorded in the reorder bitmap, where the message's last segment counts only its bytes below the message length.
+Because a packet is accepted only if it ends at or below the grant offset, the released bytes are exactly the message's share of the sender's outstanding bytes, and never negative.
+
+The block keeps no record of an aborted message.
+A header that reaches E3 after the abort finds the slot free and opens a new message, as for any free slot, with the header's sender and message length.
+So the receive parser should stop the slot's flow before the host aborts it, and a packet that still arrives opens the slot again, which the host can abort once more.
+
+Abort events are rare, so the pipeline keeps them off its forwarding paths.
+An abort waits in E1 while an event of its slot is in E2, E3 or E4, and such a cycle counts in ``STALL_CYCLES``.
+It therefore reads the slot's word at E2 from the bank, its write entry or the event in E5, all of which hold the final result of every older event of the slot.
+E3 works out the released bytes from that word alone, and E4 passes them to the sender unit as a negative change of the outstanding bytes.
+Events behind the abort take the free slot from it by the usual forwarding.
+
 Grants
 ------
 
@@ -189,7 +216,12 @@ It displaces nobody, and a pending one gets an unlink.
 For a candidate that is not in the set after the re-rank, ``e4_rank`` has no meaning.
 
 A refill event with ``e4_refill_ok`` low changes nothing, and neither does a regrant event whose message is no longer in the set.
-Event kind 3 is not a candidate.
+
+An abort (event kind 3) is given to the grant unit only when it takes effect, with ``e4_open`` low, ``e4_can_grant`` low and ``e4_key_granted`` equal to ``e4_key_now``, which for an abort is the message's key before the abort.
+If the message is in the set, it leaves it as any candidate whose message closed.
+Otherwise, if its key is above zero, it is pending, and the grant unit answers ``e4_op_unlink``.
+An abort takes no grant, marks nothing held and displaces nobody.
+A refused abort reaches the grant unit with ``e4_valid`` low, like a protocol error.
 
 The grant unit takes a grant as held back when ``e4_can_grant`` is low and ``e4_key_granted`` is below ``e4_key_now``.
 The pipeline therefore gives ``e4_key_granted`` as the key after the grant that the window allows, whether or not that grant is held back.
@@ -209,7 +241,7 @@ The grant skid buffer counts its output register as one of its eight entries, an
 Internal events
 ---------------
 
-The grant unit raises two kinds of internal event, which pass through the same pipeline as headers:
+The grant unit raises two kinds of internal event, and the host a third, which pass through the same pipeline as headers:
 
 Refill
   When the set has a free entry, the list engine's refill search names a pending message (slot, sender, class).
@@ -221,6 +253,12 @@ Regrant
   An active message whose grant was held back is marked held.
   When the hold-back conditions clear, the grant unit raises a regrant event for the held entry of lowest rank, so that no message waits for a packet that will not come.
 
+Abort
+  The host's ``ABORT`` write, held in ``host_regs`` until ``hdr_ingress`` takes it (see "Abort").
+  Only one abort is held at a time, because the write completes only once its event has been taken.
+
+When more than one internal event waits, an abort goes first, then a refill, then a regrant.
+An abort can wait behind a header stream like the others, and the next abort needs another AXI write, so it never holds a refill or regrant back for long.
 ``hdr_ingress`` gives an internal event the cycle when no header is offered, or when the pipeline would stall anyway.
 An internal event that has waited 16 cycles takes the next header cycle.
 Internal events therefore take at most one cycle in 17 from a continuous header stream, and only header events count towards the rate.
@@ -236,7 +274,7 @@ Event pipeline
    * - accept
      - the header handshake loads the ingress skid register
    * - E1
-     - decode, bank conflict check, hit check against every event in flight and every write entry, read address to the flow-state bank and the sender bank
+     - decode, bank conflict check, hit check against every event in flight and every write entry, read address to the flow-state bank and the sender bank; an abort waits here while an event of its slot is in E2 to E4
    * - E2
      - bank data returns, bank mux, merge with every younger result of the same slot or sender
    * - E3
@@ -612,7 +650,7 @@ The grant unit answers in the same cycle, and updates the active set at the end 
    * - ``e4_kind``
      - 2
      - to grant
-     - 0 header, 1 refill, 2 regrant
+     - 0 header, 1 refill, 2 regrant, 3 abort
    * - ``e4_slot``, ``e4_sender``
      - 11, 10
      - to grant
@@ -628,7 +666,7 @@ The grant unit answers in the same cycle, and updates the active set at the end 
    * - ``e4_key_now``
      - 24
      - to grant
-     - key before this event's grant
+     - key before this event's grant, or before the abort
    * - ``e4_key_granted``
      - 24
      - to grant
@@ -797,6 +835,10 @@ Host request
 
 ``host_axi`` (``axi_clk``) and ``host_regs`` (``clk``) use a four-phase handshake on registered levels.
 ``host_axi`` raises ``req`` with the request fields, ``host_regs`` executes the request once and raises ``ack`` with the response, ``host_axi`` lowers ``req``, and ``host_regs`` lowers ``ack``.
+A write to ``ABORT`` is the one request that ``host_regs`` does not answer at once.
+It holds the abort on ``abort_valid`` until ``hdr_ingress`` takes it, and raises ``ack`` in the cycle after ``abort_take``.
+If ``req`` has fallen meanwhile, because ``axi_rst_n`` reset ``host_axi``, the abort is still taken, and ``ack`` then rises and falls without a response.
+``rst_n`` drops a held abort.
 ``core_busy`` is a ``clk`` register that is high from the start of ``rst_n`` until the SRAM clear ends.
 While ``core_busy`` is high, ``host_axi`` answers every access itself with SLVERR, and lowers a raised ``req`` without waiting for ``ack``.
 
@@ -819,3 +861,22 @@ While ``core_busy`` is high, ``host_axi`` answers every access itself with SLVER
      - 1
      - from registers
      - the core is in reset or clearing its SRAMs
+
+Host to ingress
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``abort_valid``, ``abort_slot``, ``abort_sender``
+     - 1, 11, 10
+     - to ingress
+     - an abort from an ``ABORT`` write, held until taken
+   * - ``abort_take``
+     - 1
+     - to registers
+     - the abort event was accepted into E1
