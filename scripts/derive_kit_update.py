@@ -135,6 +135,7 @@ def filter_lef(source, target):
 
 def scale_set_rc(source, target):
     """Scale layer capacitance in the RC settings of the placer and router."""
+    scaled = set()
     with open(source) as reader, open(target, "w") as writer:
         for line in reader:
             layer = re.search(r"-layer M(\d+)\b", line)
@@ -142,34 +143,40 @@ def scale_set_rc(source, target):
             if capacitance and layer and int(layer.group(1)) in CAPACITANCE_SCALE:
                 scale = CAPACITANCE_SCALE[int(layer.group(1))]
                 line = line.replace(capacitance.group(0), f"-capacitance {float(capacitance.group(1)) * scale:.6E}")
+                scaled.add(int(layer.group(1)))
 
             # The averaged wire values take the larger scale, since signal and
             # clock wires both run mostly on M2 to M4.
             elif capacitance and line.startswith("set_wire_rc"):
                 line = line.replace(capacitance.group(0), f"-capacitance {float(capacitance.group(1)) * 1.10:.6E}")
             writer.write(line)
+    return scaled
 
 
 def scale_extraction_rules(source, target):
     """Scale the coupling and fringe columns of every capacitance table on M1 to M7."""
     scale = None
+    scaled = set()
     with open(source) as reader, open(target, "w") as writer:
         for line in reader:
             header = re.match(r"^Metal\s+(\d+)\s+(\w+)", line)
             if header:
                 resistance = header.group(2) == "RESOVER"
-                scale = None if resistance else CAPACITANCE_SCALE.get(int(header.group(1)))
+                metal = int(header.group(1))
+                scale = None if resistance else CAPACITANCE_SCALE.get(metal)
             fields = line.split()
             if scale and len(fields) == 4 and re.match(r"^[0-9.]", line):
                 fields[1] = f"{float(fields[1]) * scale:g}"
                 fields[2] = f"{float(fields[2]) * scale:g}"
                 line = " ".join(fields) + "\n"
+                scaled.add(metal)
             writer.write(line)
+    return scaled
 
 
 def main():
     parser = argparse.ArgumentParser(description="Derive the updated ASAP7 kit from the installed one.")
-    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     if not arguments.platform or not os.path.isdir(arguments.platform):
@@ -196,21 +203,40 @@ def main():
             for corner in CORNERS:
                 if not any(f"_{group}_{vt}_{corner}_" in path for path in files):
                     sys.exit(f"derive_kit_update: no Liberty file for {group} {vt} {corner}")
+    removed_by_corner = {corner: set() for corner in CORNERS}
     for path in files:
         target = os.path.join(arguments.out, "lib", os.path.basename(path))
         removed = filter_liberty(path, target)
+        corner = re.search(r"_(SS|TT|FF)_", os.path.basename(path)).group(1)
+        removed_by_corner[corner].update(removed)
         print(f"derive_kit_update: {os.path.basename(path)} without {len(removed)} cells")
 
     # Filter the cell LEF files
+    removed_from_lef = set()
     for path in lef_files(arguments.platform):
         target = os.path.join(arguments.out, "lef", os.path.basename(path))
         removed = filter_lef(path, target)
+        removed_from_lef.update(removed)
         print(f"derive_kit_update: {os.path.basename(path)} without {len(removed)} cells")
 
-    # Scale the wire capacitance
-    scale_set_rc(os.path.join(arguments.platform, "setRC.tcl"), os.path.join(arguments.out, "setRC.tcl"))
-    scale_extraction_rules(os.path.join(arguments.platform, "rcx_patterns.rules"),
-                           os.path.join(arguments.out, "rcx_patterns.rules"))
+    # Check that every banned cell left every view
+    for corner, removed in removed_by_corner.items():
+        if removed != set(banned):
+            sys.exit(f"derive_kit_update: the {corner} Liberty files still hold {len(set(banned) - removed)} banned cells, "
+                     f"such as {sorted(set(banned) - removed)[:3]}")
+    if removed_from_lef != set(banned):
+        sys.exit(f"derive_kit_update: the cell LEF files still hold {len(set(banned) - removed_from_lef)} banned cells")
+
+    # Scale the wire capacitance, and check that every signal layer was scaled
+    layers = set(CAPACITANCE_SCALE)
+    scaled = scale_set_rc(os.path.join(arguments.platform, "setRC.tcl"), os.path.join(arguments.out, "setRC.tcl"))
+    if scaled != layers:
+        sys.exit(f"derive_kit_update: setRC.tcl has no capacitance for M{sorted(layers - scaled)}")
+    scaled = scale_extraction_rules(os.path.join(arguments.platform, "rcx_patterns.rules"),
+                                    os.path.join(arguments.out, "rcx_patterns.rules"))
+    if scaled != layers:
+        sys.exit(f"derive_kit_update: the extraction rules have no capacitance table for M{sorted(layers - scaled)}")
+    print(f"derive_kit_update: capacitance scaled by 1.10 on M1 to M4 and 1.06 on M5 to M7")
     print(f"derive_kit_update: wrote {arguments.out}")
 
 
