@@ -20,6 +20,7 @@ package gs_model_pkg;
   localparam int REG_DELAY_LIMIT = 'h018;
   localparam int REG_TOTAL_OUTSTANDING = 'h01C;
   localparam int REG_DELAY_ESTIMATE = 'h020;
+  localparam int REG_ABORT = 'h024;
   localparam int REG_HEADERS = 'h040;
   localparam int REG_GRANTS = 'h044;
   localparam int REG_COMPLETIONS = 'h048;
@@ -35,6 +36,13 @@ package gs_model_pkg;
   localparam int KIND_HEADER = 0;
   localparam int KIND_REFILL = 1;
   localparam int KIND_REGRANT = 2;
+  localparam int KIND_ABORT = 3;
+
+  // Completion status
+  localparam int STATUS_COMPLETE = 0;
+  localparam int STATUS_ABORTED = 1;
+  localparam int STATUS_PROTOCOL_ERROR = 2;
+  localparam int STATUS_REFUSED = 3;
 
   // Outcomes of a header event
   localparam int OUTCOME_ACCEPTED = 0;
@@ -258,6 +266,16 @@ package gs_model_pkg;
     int regrants;
     int stale_refills;
 
+    // Aborts
+    bit [20:0] abort_value;
+    longint aborts;
+    longint aborts_refused;
+    longint released_bytes;
+
+    // Aborts that may or may not take effect, applied when their completion is seen
+    int maybe_slot[$];
+    int maybe_sender[$];
+
     // Refill search, taken to finish its walk before the next event: the
     // slot where it stopped, or -1 after walking every class without a find
     int search_target;
@@ -313,6 +331,12 @@ package gs_model_pkg;
       refills = 0;
       regrants = 0;
       stale_refills = 0;
+      abort_value = 0;
+      aborts = 0;
+      aborts_refused = 0;
+      released_bytes = 0;
+      maybe_slot.delete();
+      maybe_sender.delete();
       settle_config();
     endfunction
 
@@ -381,6 +405,10 @@ package gs_model_pkg;
         REG_DUPLICATES: duplicates = 0;
         REG_WINDOW_DROPS: window_drops = 0;
         REG_PROTOCOL_ERRORS: protocol_errors = 0;
+        REG_ABORT: begin
+          abort_value = value[20:0];
+          void'(abort(int'(value[10:0]), int'(value[20:11])));
+        end
         default: ;
       endcase
     endfunction
@@ -403,6 +431,7 @@ package gs_model_pkg;
         REG_GRANT_WINDOW: return grant_window;
         REG_SENDER_CAP: return sender_cap;
         REG_DELAY_LIMIT: return delay_limit;
+        REG_ABORT: return {11'd0, abort_value};
         default: return 0;
       endcase
     endfunction
@@ -413,7 +442,7 @@ package gs_model_pkg;
       word = address & 'hFFC;
       exact = 1;
       case (word)
-        REG_ID, REG_CONTROL, REG_UNSCHED_BYTES, REG_GRANT_WINDOW, REG_SENDER_CAP, REG_DELAY_LIMIT:
+        REG_ID, REG_CONTROL, REG_UNSCHED_BYTES, REG_GRANT_WINDOW, REG_SENDER_CAP, REG_DELAY_LIMIT, REG_ABORT:
           return read_config(word);
         REG_STATUS: begin
           exact = strict;
@@ -605,6 +634,90 @@ package gs_model_pkg;
       history_window[slot].delete();
     endfunction
 
+    // Bytes received: the receive offset and every segment in the reorder bitmap
+    function int received_bytes(int slot);
+      int received;
+      int segment;
+      received = recv_of[slot];
+      for (int i = 0; i < 32; i++) begin
+        if (bitmap_of[slot][i]) begin
+          segment = recv_of[slot] / SEGMENT + 1 + i;
+          received += min_int(SEGMENT, length_of[slot] - segment * SEGMENT);
+        end
+      end
+      return received;
+    endfunction
+
+    // Abort event at E3 to E5; returns 1 when it takes effect
+    function bit abort(int slot, int sender);
+      int index;
+      int released;
+      bit was_pending;
+      if (!open[slot] || sender_of[slot] != sender) begin
+        aborts_refused++;
+        completion_expect.push_back('{slot, sender, 0, STATUS_REFUSED, 0});
+        return 0;
+      end
+
+      // Release the granted bytes not yet received
+      released = grant_of[slot] - received_bytes(slot);
+      if (released < 0) begin
+        note_ambiguity($sformatf("slot %0d received %0d bytes beyond its grant offset", slot, -released));
+      end
+      outstanding[sender] -= released;
+      last_event_total = total;
+      total -= released;
+      aborts++;
+      released_bytes += released;
+      completion_expect.push_back('{slot, sender, length_of[slot], STATUS_ABORTED, 0});
+
+      // Take the message out of the set or its class list
+      index = find_entry(slot);
+      was_pending = pending[slot];
+      pending[slot] = 0;
+      if (index >= 0) begin
+        remove_entry(index);
+      end
+      close_message(slot);
+      if (index >= 0) begin
+        search_after(-1, -1, 1);
+
+        // A search that holds an offer starts again when the set changes, so
+        // the kept target must also be the first choice from the start
+        if (search_target >= 0 && search_target != search_choice()) begin
+          note_ambiguity($sformatf("refill after the abort of slot %0d depends on where the search stands", slot));
+        end
+      end else if (was_pending) begin
+        search_after(slot, -1, 0);
+      end
+      return 1;
+    endfunction
+
+    // An abort whose write may or may not take effect
+    function void abort_maybe(int slot, int sender);
+      maybe_slot.push_back(slot);
+      maybe_sender.push_back(sender);
+    endfunction
+
+    function void abort_maybe_clear();
+      maybe_slot.delete();
+      maybe_sender.delete();
+    endfunction
+
+    // Apply an abort that may or may not take effect if the completion is its own
+    function bit abort_maybe_seen(completion_t c);
+      foreach (maybe_slot[i]) begin
+        if (maybe_slot[i] == c.slot && maybe_sender[i] == c.sender) begin
+          maybe_slot.delete(i);
+          maybe_sender.delete(i);
+          void'(abort(c.slot, c.sender));
+          completion_expect.push_front(completion_expect.pop_back());
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // Grant seen on the link; returns an error text or ""
     // The grant was first valid when first_index headers had been taken. The
     // grant unit may have decided it before up to OPENING_MARGIN of those, so
@@ -746,6 +859,9 @@ package gs_model_pkg;
       completion_t want;
       c = completion_unpack(data);
       completions++;
+      if (maybe_slot.size() > 0 && (completion_expect.size() == 0 || completion_expect[0].slot != c.slot)) begin
+        void'(abort_maybe_seen(c));
+      end
       if (completion_expect.size() == 0) begin
         return $sformatf("unexpected completion (%s)", completion_text(c));
       end
