@@ -654,6 +654,11 @@ package gs_bench_pkg;
       end
     endtask
 
+    // Abort a message through ABORT; the model acts when the write is taken
+    task abort_message(int slot, int sender);
+      write_register(REG_ABORT, (sender << 11) | slot);
+    endtask
+
     task read_register(int address, output bit [31:0] data);
       bit [1:0] response;
       axi_read(address, data, response);
@@ -976,6 +981,8 @@ package gs_bench_pkg;
         "resets": test_resets();
         "holds": test_holds();
         "failed_senders": test_failed_senders();
+        "aborts": test_aborts();
+        "abort_resets": test_abort_resets();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       progress($sformatf("%0d headers, %0d grants, %0d completions, %0d core resets", headers_accepted, grants_seen,

@@ -2113,3 +2113,5 @@
       check_counters();
       check_idle_state();
     endtask
+
+    `include "gs_bench_abort_tests.svh"
