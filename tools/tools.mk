@@ -45,7 +45,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_DIR)/paramet
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(NUM_CLASSES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	python3 scripts/cell_counts.py $@ | tee $(SYNTH_DIR)/cell_counts.txt
 	python3 scripts/count_banned.py $@ > $(SYNTH_DIR)/banned.txt || { cat $(SYNTH_DIR)/banned.txt; exit 1; }
-	tail -2 $(SYNTH_DIR)/banned.txt
+	tail -3 $(SYNTH_DIR)/banned.txt
 	echo "source $(CURDIR)/constraints/malabor_gs_func.sdc" > $(SYNTH_DIR)/malabor_gs.sdc
 
 # Synthesize at each class count of the allowed range
