@@ -4,6 +4,7 @@ Malabor-GS design review
 The plan of the block was reviewed before any design work by reviewers who saw only the requirements and the plan.
 Each finding below came with a failing case, and the specification now carries its fix.
 A second review then worked cases through the specification, and the model-checking runs of the event pipeline added two faults of the bank ports (MC-1 and MC-2).
+The host abort command, added for SR-4, had a review of its own (AR-1 to AR-5).
 The last column names the bench runs (``test=...``, entries of the bench's plusargs) and other checks that cover each finding.
 
 Plan review
@@ -124,8 +125,8 @@ Second review and model runs
    * - SR-4
      - A failed sender or a lost packet leaves its message active and its bytes outstanding, so grants can stop until the core is reset.
      - high
-     - Open. The design has no abort command and no timeout.
-     - bench test=failed_senders, which fails and is kept out of the sign-off runs
+     - A host abort command (*Malabor-GS interface*, section Abort) releases the message: it frees the slot, takes the message out of the active set or its class list, subtracts its granted-but-unreceived bytes and sends a completion. Its design was reviewed again before its RTL (AR-1 to AR-5).
+     - bench runs test=failed_senders, test=aborts and test=abort_resets; make model (abort in both models)
    * - SR-5
      - A read that is skipped because the older event is in E5 loses its data when that event leaves E5.
      - high
@@ -141,3 +142,45 @@ Second review and model runs
      - high
      - The pending write retires and the new write becomes pending, as in the stall cycle. *Malabor-GS specification*, section Bank ports and write entries, states the rule.
      - make model and make model-without-fixes; bench run test=forwarding (pending write meets a write to another address)
+
+Abort review
+------------
+
+The abort command changed the architecture, so the requirements, the specification and the abort design went to a further reviewer before the RTL was written.
+The reviewer worked the abort against a header of its slot in each stage, refills, regrants, evictions, queued list operations, refused and back-to-back aborts, full output queues, both resets and the released-bytes arithmetic, and reported the five faults below.
+The cases that held include every pipeline and forwarding case and the arithmetic: the released bytes lie between 0 and 4,096, and neither a sender's outstanding bytes nor the total can go negative or keep a residue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - AR-1
+     - An ``ABORT`` write is held in ``host_regs`` behind a full grant skid buffer while ``axi_rst_n`` resets ``host_axi``. The host then starts a new write, and the late ``ack`` of the abort answers it, so the new write never runs.
+     - high
+     - ``host_regs`` withdraws a held abort whose ``req`` falls before ``abort_take``, and raises no ``ack``. It runs no other request while it holds an abort.
+     - bench run test=abort_resets (AXI reset at each ``axi_clk`` cycle of an abort write)
+   * - AR-2
+     - An abort of a slot whose headers arrive one a cycle waits 16 cycles and then three more in E1, so the stream loses four cycles in 20, against the stated one in 17.
+     - low
+     - The specification states the exception for an abort.
+     - bench run test=aborts (abort right behind headers of its slot)
+   * - AR-3
+     - ``STALL_CYCLES`` counted bank conflicts only in the register table, and also an abort's wait in the abort section.
+     - low
+     - The register table names both.
+     - bench run test=aborts (``STALL_CYCLES`` bounds)
+   * - AR-4
+     - A refill that reaches E4 ahead of the abort need not enter the set, and a regrant can finish the message's grants, yet the interface said that the abort then always finds the message in the set.
+     - low
+     - The interface gives all three outcomes.
+     - bench run test=aborts (abort against a refill and a regrant)
+   * - AR-5
+     - The interface said that the refill search never offers an aborted slot again, but an offer stands until the abort's unlink has run.
+     - low
+     - The interface says that such a refill is dropped at E4.
+     - bench run test=aborts (abort against a refill in flight)

@@ -271,7 +271,7 @@ A write merges the bytes that ``axi_wstrb`` selects into the register's present 
      - ``STALL_CYCLES``
      - RO, write clears
      - 0
-     - cycles in which E1 stalled for a bank conflict
+     - cycles in which E1 stalled for a bank conflict, or in which an abort waited for an event of its slot to leave E4
    * - 0x05C
      - ``INTERNAL_EVENTS``
      - RO, write clears
@@ -325,9 +325,9 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - an abort against a header of the same slot
      - The two take effect in the order in which they enter the event pipeline, and a header still in the ingress skid buffer may enter before or after the abort. An abort waits in E1 while an event of its slot is in E2, E3 or E4, and counts one ``STALL_CYCLES`` for each such cycle. A header that enters first acts first, and its grant, duplicate, drop, completion or protocol error is reported as usual. The abort then releases the bytes that the header left outstanding, including a grant that the header has just issued. A header that enters after the abort finds the slot free and opens a new message.
    * - an abort against a refill, a regrant, an admission or an eviction of the same message
-     - The order is free. If the refill, regrant or admission reaches E4 first, it acts, and the abort then finds the message in the active set and takes it out. If the abort reaches E4 first, a later refill or regrant of the message finds the slot free and changes nothing. A message that an older event evicted is pending when the abort reaches E4, so the abort queues its unlink behind the eviction's insert.
+     - The order is free. If the refill, regrant or admission reaches E4 first, it acts, and the abort then finds the message where that event left it: a message in the set is taken out, a pending one gets an unlink, and one whose last grant brought its key to zero needs neither. If the abort reaches E4 first, a later refill or regrant of the message finds the slot free and changes nothing. A message that an older event evicted is pending when the abort reaches E4, so the abort queues its unlink behind the eviction's insert.
    * - an abort against a list operation queued for the same message
-     - List operations take effect in the order of their events, so an unlink queued by the abort follows every insert or unlink queued before it, and the refill search never offers the slot again.
+     - List operations take effect in the order of their events, so an unlink queued by the abort follows every insert or unlink queued before it. The refill search may still offer the slot until the unlink has run, and a refill of it taken after the abort finds the slot free and is dropped at E4.
    * - an abort of a free slot, or of a slot open under another sender
      - Refused: nothing changes, and a completion with status 3 is sent.
    * - two aborts back to back
@@ -337,7 +337,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - an abort during ``rst_n``, or in the first cycle after it
      - The write completes with SLVERR and does nothing, since every access does until the SRAM clear after the reset has ended. An abort already taken into the pipeline is dropped with every event in flight, and the reset frees every slot anyway.
    * - an abort during ``axi_rst_n``, or in the first cycle after it
-     - During the reset the abort may or may not take effect, like any write in flight, and it loses its response. In the first cycle after the reset the slave serves the write as usual.
+     - During the reset the abort may or may not take effect, like any write in flight, and it loses its response. An abort that the core has not yet taken into the pipeline when ``host_axi`` withdraws the request is withdrawn too. In the first cycle after the reset the slave serves the write as usual.
    * - an AXI write against a counter that counts in the same cycle
      - The counter starts again from 1.
    * - an AXI write and an AXI read waiting together

@@ -262,6 +262,7 @@ An abort can wait behind a header stream like the others, and the next abort nee
 ``hdr_ingress`` gives an internal event the cycle when no header is offered, or when the pipeline would stall anyway.
 An internal event that has waited 16 cycles takes the next header cycle.
 Internal events therefore take at most one cycle in 17 from a continuous header stream, and only header events count towards the rate.
+The exception is an abort, which can take up to four cycles of the stream, because it then waits in E1 for up to three cycles while headers of its slot leave E4.
 
 Event pipeline
 --------------
@@ -837,8 +838,9 @@ Host request
 ``host_axi`` raises ``req`` with the request fields, ``host_regs`` executes the request once and raises ``ack`` with the response, ``host_axi`` lowers ``req``, and ``host_regs`` lowers ``ack``.
 A write to ``ABORT`` is the one request that ``host_regs`` does not answer at once.
 It holds the abort on ``abort_valid`` until ``hdr_ingress`` takes it, and raises ``ack`` in the cycle after ``abort_take``.
-If ``req`` has fallen meanwhile, because ``axi_rst_n`` reset ``host_axi``, the abort is still taken, and ``ack`` then rises and falls without a response.
-``rst_n`` drops a held abort.
+If ``req`` falls before ``abort_take``, because ``axi_rst_n`` reset ``host_axi``, ``host_regs`` withdraws the abort and raises no ``ack``, so a late ``ack`` can never answer the next request.
+An ``abort_take`` in the cycle in which the fall is seen still takes the abort, and its ``ack`` then rises and falls while ``req`` is low, which is harmless because ``axi_rst_n`` lasts at least eight ``clk`` cycles.
+``host_regs`` runs no other request while it holds an abort, and ``rst_n`` drops a held abort.
 ``core_busy`` is a ``clk`` register that is high from the start of ``rst_n`` until the SRAM clear ends.
 While ``core_busy`` is high, ``host_axi`` answers every access itself with SLVERR, and lowers a raised ``req`` without waiting for ``ack``.
 
