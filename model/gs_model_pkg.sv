@@ -710,6 +710,7 @@ package gs_model_pkg;
         if (maybe_slot[i] == c.slot && maybe_sender[i] == c.sender) begin
           maybe_slot.delete(i);
           maybe_sender.delete(i);
+          abort_value = {c.sender[9:0], c.slot[10:0]};
           void'(abort(c.slot, c.sender));
           completion_expect.push_front(completion_expect.pop_back());
           return 1;
