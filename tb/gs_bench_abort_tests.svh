@@ -1,8 +1,895 @@
 // Abort runs
 
+    // Races between an abort and another event of its message. The order is
+    // free, so the model is replayed in each order that the block may take,
+    // from its state before the race, and the order that matches the ports is
+    // kept. During the race the model checks grants by bounds only.
+
+    typedef enum int {STEP_HEADER, STEP_WRITE, STEP_SETTLE} step_kind_t;
+
+    typedef struct {
+      step_kind_t kind;
+      logic [127:0] data;
+      int address;
+      int value;
+    } race_step_t;
+
+    localparam int RACE_ORDERS = 4;
+
+    gs_model race_start;
+    bit race_watch;
+    grant_t race_grants[$];
+    completion_t race_completions[$];
+    race_step_t race_order[RACE_ORDERS][$];
+    int race_order_count;
+    bit race_monitor_running;
+
+    // Record grants and completions while a race runs
+    task race_monitor();
+      forever begin
+        @(posedge bus.clk);
+        if (race_watch && core_state == CORE_RUN) begin
+          if (bus.gnt_valid && bus.gnt_ready) begin
+            race_grants.push_back(grant_unpack(bus.gnt_data));
+          end
+          if (bus.cpl_valid && bus.cpl_ready) begin
+            race_completions.push_back(completion_unpack(bus.cpl_data));
+          end
+        end
+      end
+    endtask
+
+    function void start_race_monitor();
+      if (!race_monitor_running) begin
+        race_monitor_running = 1;
+        fork
+          race_monitor();
+        join_none
+      end
+    endfunction
+
+    function race_step_t header_step(header_t h);
+      race_step_t step;
+      step.kind = STEP_HEADER;
+      step.data = header_pack(h);
+      step.address = 0;
+      step.value = 0;
+      return step;
+    endfunction
+
+    function race_step_t write_step(int address, int value);
+      race_step_t step;
+      step.kind = STEP_WRITE;
+      step.data = 0;
+      step.address = address;
+      step.value = value;
+      return step;
+    endfunction
+
+    function race_step_t settle_step();
+      race_step_t step;
+      step.kind = STEP_SETTLE;
+      step.data = 0;
+      step.address = 0;
+      step.value = 0;
+      return step;
+    endfunction
+
+    function int abort_value(int slot, int sender);
+      return (sender << 11) | slot;
+    endfunction
+
+    // Take a snapshot of the model once the block is quiet
+    function void race_begin();
+      race_start = new model;
+      model.strict = 0;
+      race_grants.delete();
+      race_completions.delete();
+      for (int i = 0; i < RACE_ORDERS; i++) begin
+        race_order[i].delete();
+      end
+      race_order_count = 0;
+      race_watch = 1;
+    endfunction
+
+    function void race_add(race_step_t steps[$]);
+      race_order[race_order_count] = steps;
+      race_order_count++;
+    endfunction
+
+    function void replay(gs_model target, race_step_t steps[$]);
+      header_result_t result;
+      foreach (steps[i]) begin
+        case (steps[i].kind)
+          STEP_HEADER: result = target.header(steps[i].data, 0);
+          STEP_WRITE: target.write_register(steps[i].address, steps[i].value, 4'hF);
+          STEP_SETTLE: target.settle(0);
+        endcase
+      end
+      target.settle(0);
+    endfunction
+
+    function bit race_matches(gs_model trial, bit [31:0] total_seen, bit [31:0] status_seen);
+      grant_t want;
+      completion_t done;
+      if (trial.grant_expect.size() != race_grants.size() ||
+          trial.completion_expect.size() != race_completions.size()) begin
+        return 0;
+      end
+      foreach (race_grants[i]) begin
+        want = trial.grant_expect[i];
+        if (want.slot != race_grants[i].slot || want.sender != race_grants[i].sender ||
+            want.offset != race_grants[i].offset || want.level != race_grants[i].level ||
+            want.message_length != race_grants[i].message_length) begin
+          return 0;
+        end
+      end
+      foreach (race_completions[i]) begin
+        done = trial.completion_expect[i];
+        if (done.slot != race_completions[i].slot || done.sender != race_completions[i].sender ||
+            done.message_length != race_completions[i].message_length || done.status != race_completions[i].status) begin
+          return 0;
+        end
+      end
+      return trial.total[31:0] == total_seen && trial.entry_count == int'(status_seen[11:8]);
+    endfunction
+
+    // Keep the first order that matches the ports; returns its index, or -1
+    task race_end(string what, output int chosen);
+      gs_model live;
+      gs_model trial;
+      bit [31:0] total_seen;
+      bit [31:0] status_seen;
+      race_watch = 0;
+      live = model;
+      read_register(REG_TOTAL_OUTSTANDING, total_seen);
+      read_register(REG_STATUS, status_seen);
+      chosen = -1;
+      for (int i = 0; i < race_order_count && chosen < 0; i++) begin
+        trial = new race_start;
+        replay(trial, race_order[i]);
+        if (race_matches(trial, total_seen, status_seen)) begin
+          chosen = i;
+          trial.grant_expect.delete();
+          trial.completion_expect.delete();
+          trial.grants = live.grants;
+          trial.completions = live.completions;
+          model = trial;
+        end
+      end
+      if (chosen >= 0) begin
+        return;
+      end
+
+      // Report what the ports showed, then start again from a core reset
+      fail($sformatf("%s: no order of the events matches the ports (TOTAL_OUTSTANDING %0d, %0d active entries)", what,
+                     total_seen, status_seen[11:8]));
+      foreach (race_grants[i]) begin
+        progress($sformatf("grant seen: %s", grant_text(race_grants[i])));
+      end
+      foreach (race_completions[i]) begin
+        progress($sformatf("completion seen: %s", completion_text(race_completions[i])));
+      end
+      for (int i = 0; i < race_order_count; i++) begin
+        trial = new race_start;
+        replay(trial, race_order[i]);
+        progress($sformatf("order %0d predicts %0d grants, %0d completions, total %0d, %0d entries", i,
+                           trial.grant_expect.size(), trial.completion_expect.size(), trial.total,
+                           trial.entry_count));
+      end
+      model = race_start;
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    // Checks
+
+    task check_stalls(bit [31:0] stalls_old, int bound, string what);
+      bit [31:0] stalls_new;
+      read_register(REG_STALL_CYCLES, stalls_new);
+      if (stalls_new - stalls_old > bound) begin
+        fail($sformatf("%s: STALL_CYCLES rose by %0d, at most %0d allowed", what, stalls_new - stalls_old, bound));
+      end
+    endtask
+
+    // Abort on a quiet pipeline, which may not stall
+    task abort_quiet(int slot, int sender);
+      bit [31:0] stalls;
+      read_register(REG_STALL_CYCLES, stalls);
+      abort_message(slot, sender);
+      quiesce();
+      check_stalls(stalls, 0, $sformatf("abort of slot %0d", slot));
+      check_register(REG_TOTAL_OUTSTANDING);
+      check_register(REG_STATUS);
+    endtask
+
+    // Abort every open message
+    task abort_all();
+      int slots[$];
+      foreach (model.open_slots[slot]) begin
+        slots.push_back(slot);
+      end
+      foreach (slots[i]) begin
+        abort_message(slots[i], model.sender_of[slots[i]]);
+      end
+      quiesce();
+    endtask
+
+    // Every message is finished or aborted, so nothing may stay outstanding
+    task check_released();
+      longint sum;
+      sum = 0;
+      for (int sender = 0; sender < SENDERS; sender++) begin
+        sum += (model.outstanding[sender] < 0) ? -model.outstanding[sender] : model.outstanding[sender];
+      end
+      if (model.open_count() != 0 || sum != 0 || model.total != 0) begin
+        fail($sformatf("model keeps %0d open messages, %0d outstanding bytes by sender and a total of %0d",
+                       model.open_count(), sum, model.total));
+      end
+      check_register(REG_TOTAL_OUTSTANDING);
+      check_register(REG_DELAY_ESTIMATE);
+      check_register(REG_STATUS);
+    endtask
+
+    // Register and refused aborts
+
+    task abort_register();
+      bit used[int];
+      int slot;
+      int other;
+
+      progress("ABORT register, aborts of a free slot and of a slot of another sender");
+      check_register(REG_ABORT);
+      slot = pick_slot(3, used);
+      abort_quiet(slot, 77);
+      check_register(REG_ABORT);
+
+      // Merge byte strobes into the named message
+      write_register(REG_ABORT, abort_value(1234 % SLOTS, 1000), 4'b0001);
+      quiesce();
+      check_register(REG_ABORT);
+      write_register(REG_ABORT, abort_value(2047, 1023), 4'b0110);
+      quiesce();
+      check_register(REG_ABORT);
+
+      // Refuse a slot open under another sender, and keep its message
+      other = pick_slot(5, used);
+      send(packet(other, 500, 0, SEGMENT, 30001));
+      quiesce();
+      abort_quiet(other, 501);
+      send(packet(other, 500, SEGMENT, SEGMENT, 30001));
+      quiesce();
+      check_register(REG_ABORT);
+      abort_quiet(other, 500);
+      check_counters();
+    endtask
+
+    // Aborts of active and pending messages
+
+    // Fill the set with eight senders and list three more messages
+    task open_full_set(ref bit used[int], output int slot_entry[8], output int slot_listed[3]);
+      for (int i = 0; i < 8; i++) begin
+        slot_entry[i] = pick_slot(i, used);
+        send(packet(slot_entry[i], 20 + i, 0, SEGMENT, 4224 + 20000 + 1000 * i + i));
+      end
+      quiesce();
+      for (int i = 0; i < 3; i++) begin
+        slot_listed[i] = pick_slot(i + 2, used);
+        send(packet(slot_listed[i], 40 + i, 0, SEGMENT, 4224 + 40000 + 5000 * i + i));
+      end
+      quiesce();
+      check_register(REG_STATUS);
+    endtask
+
+    task abort_active_pending();
+      bit used[int];
+      int slot_entry[8];
+      int slot_listed[3];
+
+      // An active message in the middle of the set; the refill takes the first listed
+      progress("abort of an active message, refill from the class lists");
+      open_full_set(used, slot_entry, slot_listed);
+      abort_quiet(slot_entry[3], 23);
+      for (int i = 0; i < 8; i++) begin
+        if (i != 3) begin
+          send(packet(slot_entry[i], 20 + i, SEGMENT, SEGMENT, 4224 + 20000 + 1000 * i + i));
+          quiesce();
+        end
+      end
+      send(packet(slot_listed[0], 40, SEGMENT, SEGMENT, 4224 + 40000));
+      quiesce();
+      check_register(REG_STATUS);
+
+      // A listed message; the next departure refills the one behind it
+      progress("abort of a pending message in its class list");
+      abort_quiet(slot_listed[1], 41);
+      abort_quiet(slot_entry[0], 20);
+      send(packet(slot_listed[2], 42, SEGMENT, SEGMENT, 4224 + 50000 + 2));
+      quiesce();
+      check_register(REG_STATUS);
+
+      // The rank 0 and the rank 7 entries, with nothing left to refill
+      progress("abort of the entries at rank 0 and rank 7");
+      abort_quiet(slot_entry[1], 21);
+      abort_quiet(slot_listed[2], 42);
+      for (int i = 2; i < 8; i++) begin
+        if (i != 3) begin
+          send(packet(slot_entry[i], 20 + i, 2 * SEGMENT, SEGMENT, 4224 + 20000 + 1000 * i + i));
+          quiesce();
+        end
+      end
+      abort_all();
+      check_released();
+      check_counters();
+
+      // The middle of one class list, then its head and its tail
+      progress("abort in the middle, at the head and at the tail of one class list");
+      for (int i = 0; i < 8; i++) begin
+        slot_entry[i] = pick_slot(i, used);
+        send(packet(slot_entry[i], 60 + i, 0, SEGMENT, 4224 + 3000 + 100 * i + i));
+      end
+      quiesce();
+      for (int i = 0; i < 3; i++) begin
+        slot_listed[i] = pick_slot(i, used);
+        send(packet(slot_listed[i], 70 + i, 0, SEGMENT, 4224 + 9000 + i));
+      end
+      quiesce();
+      abort_quiet(slot_listed[1], 71);
+      send(packet(slot_entry[0], 60, SEGMENT, SEGMENT, 4224 + 3000));
+      quiesce();
+      check_register(REG_STATUS);
+      abort_quiet(slot_listed[2], 72);
+      send(packet(slot_entry[1], 61, SEGMENT, SEGMENT, 4224 + 3101));
+      quiesce();
+      check_register(REG_STATUS);
+      abort_all();
+      check_released();
+      check_counters();
+    endtask
+
+    // Aborts of messages whose bytes sit in the reorder bitmap
+
+    task abort_bitmaps();
+      bit used[int];
+      int slot;
+
+      // Never needed a grant, with its short last segment in the bitmap
+      progress("abort of a message within the allowance, short last segment received");
+      write_register(REG_UNSCHED_BYTES, 1000);
+      slot = pick_slot(1, used);
+      send(packet(slot, 80, 896, 4, 900));
+      send(packet(slot, 80, 256, SEGMENT, 900));
+      quiesce();
+      abort_quiet(slot, 80);
+
+      // Grant offset of 1,000 bytes with segments in the bitmap
+      progress("abort with grant offsets that are not a multiple of 128");
+      write_register(REG_GRANT_WINDOW, 1000);
+      slot = pick_slot(2, used);
+      send(packet(slot, 81, 256, SEGMENT, 10000));
+      send(packet(slot, 81, 640, 2 * SEGMENT, 10000));
+      quiesce();
+      abort_quiet(slot, 81);
+
+      // Grant offset of 1,128 bytes after the first segment
+      slot = pick_slot(3, used);
+      send(packet(slot, 82, 384, SEGMENT, 10000));
+      send(packet(slot, 82, 0, SEGMENT, 10000));
+      quiesce();
+      abort_quiet(slot, 82);
+
+      // Granted to a message end of 1,100 bytes, short last segment received
+      slot = pick_slot(4, used);
+      send(packet(slot, 83, 0, SEGMENT, 1100));
+      quiesce();
+      send(packet(slot, 83, 1024, 76, 1100));
+      send(packet(slot, 83, 512, SEGMENT, 1100));
+      quiesce();
+      abort_quiet(slot, 83);
+      write_register(REG_UNSCHED_BYTES, 4096);
+      write_register(REG_GRANT_WINDOW, 4096);
+
+      // Every bitmap segment below the grant offset, the first segment missing
+      progress("abort with 31 segments in the bitmap");
+      slot = pick_slot(5, used);
+      for (int segment = 1; segment < 32; segment++) begin
+        send(packet(slot, 84, segment * SEGMENT, SEGMENT, 4096));
+      end
+      quiesce();
+      abort_quiet(slot, 84);
+      check_released();
+      check_counters();
+    endtask
+
+    // Back-to-back aborts and slots opened again
+
+    task abort_pairs();
+      bit used[int];
+      int slot_a;
+      int slot_b;
+      bit [31:0] stalls;
+
+      progress("two aborts back to back, on one slot and on two slots of one sender");
+      slot_a = pick_slot(6, used);
+      slot_b = pick_slot(7, used);
+      send(packet(slot_a, 90, 0, SEGMENT, 20003));
+      send(packet(slot_b, 90, 0, SEGMENT, 30007));
+      quiesce();
+      read_register(REG_STALL_CYCLES, stalls);
+      abort_message(slot_a, 90);
+      abort_message(slot_a, 90);
+      quiesce();
+      check_stalls(stalls, 3, "two aborts of one slot");
+      check_counters();
+      send(packet(slot_a, 90, 0, SEGMENT, 20003));
+      quiesce();
+      read_register(REG_STALL_CYCLES, stalls);
+      abort_message(slot_a, 90);
+      abort_message(slot_b, 90);
+      quiesce();
+      check_stalls(stalls, 0, "aborts of two slots of one sender");
+      check_released();
+      check_counters();
+
+      // A late packet opens the slot again, under a new sender or the old one
+      progress("headers after an abort open a new message");
+      send(packet(slot_a, 91, 0, SEGMENT, 40009));
+      quiesce();
+      send(packet(slot_a, 91, SEGMENT, SEGMENT, 40009));
+      quiesce();
+      abort_quiet(slot_a, 91);
+      send(packet(slot_a, 92, 0, SEGMENT, 5555));
+      quiesce();
+      check_register(REG_STATUS);
+      abort_quiet(slot_a, 91);
+      send(packet(slot_a, 92, SEGMENT, SEGMENT, 5555));
+      quiesce();
+      abort_quiet(slot_a, 92);
+      send(packet(slot_a, 92, 3 * SEGMENT, SEGMENT, 5555));
+      quiesce();
+      check_register(REG_TOTAL_OUTSTANDING);
+      abort_quiet(slot_a, 92);
+      check_released();
+      check_counters();
+    endtask
+
+    // Abort right behind a header of its slot. The header is offered from 18
+    // cycles before the ABORT write starts to 13 cycles after it, so that it
+    // is ahead of the abort in each stage from E5 to E1, or follows it. The
+    // abort waits in E1 while the header is in E2 to E4, so STALL_CYCLES tells
+    // the stage: 3 for a header in E1 when the abort enters, 2 for E2, 1 for
+    // E3, and 0 for E4, E5 or a header that has left.
+    task abort_behind_header();
+      header_t h;
+      int slot;
+      int sender;
+      int length;
+      int chosen;
+      int stall;
+      int first_e3;
+      int last_header_first;
+      int first_abort_first;
+      int previous_stall;
+      bit seen[4];
+      bit [31:0] stalls;
+      bit [31:0] stalls_now;
+      bit [1:0] response;
+      longint start;
+
+      progress("aborts right behind a header of the same slot");
+      first_e3 = -1;
+      last_header_first = -1;
+      first_abort_first = -1;
+      previous_stall = 0;
+      for (int lead = 0; lead < 32; lead++) begin
+        slot = 8 * (100 + lead) + lead % 8;
+        sender = 400 + lead;
+        length = 50000 + 3 * lead;
+        send(packet(slot, sender, 0, SEGMENT, length));
+        quiesce();
+        h = packet(slot, sender, SEGMENT, SEGMENT, length);
+        read_register(REG_STALL_CYCLES, stalls);
+
+        // Header first, then abort first
+        race_begin();
+        race_add('{header_step(h), write_step(REG_ABORT, abort_value(slot, sender))});
+        race_add('{write_step(REG_ABORT, abort_value(slot, sender)), header_step(h)});
+        model.abort_maybe(slot, sender);
+        @(posedge bus.axi_clk);
+        start = bus.cycle;
+        send_at(h, start + lead);
+        wait_axi_cycles(9);
+        axi_write(REG_ABORT, abort_value(slot, sender), 4'hF, response, 1, 0);
+        if (response != RESP_OKAY) begin
+          fail($sformatf("ABORT write behind a header answered %0d", response));
+        end
+        quiesce();
+        race_end($sformatf("abort behind a header offered %0d cycles after the write's start", lead - 18), chosen);
+        read_register(REG_STALL_CYCLES, stalls_now);
+        stall = stalls_now - stalls;
+        progress($sformatf("header offered %0d cycles from the write's start: %s, %0d stall cycles", lead - 18,
+                           (chosen == 0) ? "header first" : (chosen == 1) ? "abort first" : "no match", stall));
+        if (stall > 3) begin
+          fail($sformatf("abort behind a header stalled %0d cycles, at most 3", stall));
+        end
+
+        // Stages only move on as the header comes later
+        if (chosen == 0) begin
+          if (first_abort_first >= 0) begin
+            fail($sformatf("header offered %0d cycles from the write's start acted first, after a header offered earlier did not",
+                           lead - 18));
+          end
+          if (stall < previous_stall) begin
+            fail($sformatf("header offered %0d cycles later caused %0d stall cycles after %0d", lead - 18, stall,
+                           previous_stall));
+          end
+          previous_stall = stall;
+          if (stall <= 3) begin
+            seen[stall] = 1;
+          end
+          if (stall == 1 && first_e3 < 0) begin
+            first_e3 = lead;
+          end
+          last_header_first = lead;
+        end else if (chosen == 1) begin
+          if (first_abort_first < 0) begin
+            first_abort_first = lead;
+          end
+          if (stall != 0) begin
+            fail($sformatf("abort ahead of a header of its slot counted %0d stall cycles", stall));
+          end
+
+          // Abort the message that the header opened
+          abort_quiet(slot, sender);
+        end
+      end
+
+      // Each stage from E1 to E5 must have been met
+      if (!seen[1] || !seen[2] || !seen[3] || first_e3 < 2) begin
+        fail($sformatf("headers ahead of an abort were not seen in every stage (stalls 1 %0d, 2 %0d, 3 %0d, first E3 at %0d)",
+                       seen[1], seen[2], seen[3], first_e3));
+      end
+      progress($sformatf("header first up to an offer %0d cycles from the write's start, abort first from %0d",
+                         last_header_first - 18, (first_abort_first < 0) ? 99 : first_abort_first - 18));
+      check_released();
+      check_counters();
+    endtask
+
+    // Abort of the message that the next refill takes. Seven holders and a
+    // message of 128 ungranted bytes fill the set, and a larger message is
+    // listed. The last packet of the small message frees its entry, and the
+    // ABORT write of the listed message starts from 13 cycles before that
+    // packet is offered to 18 cycles after it. If the refill reaches E4 first,
+    // the listed message is granted and then aborted out of the set;
+    // otherwise the abort unlinks it and the refill finds its slot free.
+    task abort_against_refill();
+      bit used[int];
+      header_t h;
+      int slot_small;
+      int slot_listed;
+      int chosen;
+      int refill_first;
+      int abort_first;
+      bit [1:0] response;
+      longint start;
+
+      progress("aborts against a refill in flight");
+      refill_first = 0;
+      abort_first = 0;
+      for (int lead = 0; lead < 32; lead++) begin
+        used.delete();
+        for (int i = 0; i < 7; i++) begin
+          send(packet(pick_slot(i, used), 100 + i, 0, SEGMENT, 4224 + 20000 + 1000 * i + i));
+        end
+        slot_small = pick_slot(7, used);
+        send(packet(slot_small, 110, 0, SEGMENT, 4352));
+        quiesce();
+        slot_listed = pick_slot(lead % 8, used);
+        send(packet(slot_listed, 111, 0, SEGMENT, 4224 + 60000 + lead));
+        quiesce();
+        h = packet(slot_small, 110, SEGMENT, SEGMENT, 4352);
+
+        // Refill first, abort between the header and the refill, abort first
+        race_begin();
+        race_add('{header_step(h), settle_step(), write_step(REG_ABORT, abort_value(slot_listed, 111))});
+        race_add('{header_step(h), write_step(REG_ABORT, abort_value(slot_listed, 111))});
+        race_add('{write_step(REG_ABORT, abort_value(slot_listed, 111)), header_step(h)});
+        model.abort_maybe(slot_listed, 111);
+        @(posedge bus.axi_clk);
+        start = bus.cycle;
+        send_at(h, start + 31 - lead);
+        wait_axi_cycles(9);
+        axi_write(REG_ABORT, abort_value(slot_listed, 111), 4'hF, response, 1, 0);
+        if (response != RESP_OKAY) begin
+          fail($sformatf("ABORT write against a refill answered %0d", response));
+        end
+        quiesce();
+        race_end($sformatf("abort against a refill, header offered %0d cycles from the write's start", 13 - lead),
+                 chosen);
+        progress($sformatf("header offered %0d cycles from the write's start: %s", 13 - lead,
+                           (chosen == 0) ? "refill first" : (chosen > 0) ? "abort first" : "no match"));
+        if (chosen == 0) begin
+          refill_first++;
+        end else if (chosen > 0) begin
+          abort_first++;
+        end
+        abort_all();
+        check_released();
+      end
+      if (refill_first == 0 || abort_first == 0) begin
+        fail($sformatf("the refill came first in %0d races and the abort in %0d, both orders wanted", refill_first,
+                       abort_first));
+      end
+      check_counters();
+    endtask
+
+    // Aborts of held messages. A held message aborted while grants are
+    // disabled gets no regrant when they are enabled. Then the enable and the
+    // ABORT write follow each other, and the regrant and the abort may come
+    // in either order.
+    task abort_held();
+      bit used[int];
+      int slot_a;
+      int slot_b;
+      int chosen;
+      bit [1:0] response;
+
+      progress("abort of a held message, then grants enabled");
+      write_register(REG_CONTROL, 0);
+      slot_a = pick_slot(1, used);
+      slot_b = pick_slot(2, used);
+      send(packet(slot_a, 120, 0, SEGMENT, 30001));
+      send(packet(slot_b, 121, 0, SEGMENT, 35002));
+      quiesce();
+      check_register(REG_STATUS);
+      abort_quiet(slot_a, 120);
+      write_register(REG_CONTROL, 1);
+      quiesce();
+      check_register(REG_STATUS);
+
+      progress("abort right behind the write that enables a regrant");
+      write_register(REG_CONTROL, 0);
+      send(packet(slot_b, 121, SEGMENT, SEGMENT, 35002));
+      quiesce();
+      race_begin();
+      race_add('{write_step(REG_CONTROL, 1), settle_step(), write_step(REG_ABORT, abort_value(slot_b, 121))});
+      race_add('{write_step(REG_CONTROL, 1), write_step(REG_ABORT, abort_value(slot_b, 121))});
+      model.abort_maybe(slot_b, 121);
+      write_register(REG_CONTROL, 1);
+      axi_write(REG_ABORT, abort_value(slot_b, 121), 4'hF, response, 0, 0);
+      if (response != RESP_OKAY) begin
+        fail($sformatf("ABORT write behind the enable answered %0d", response));
+      end
+      quiesce();
+      race_end("abort against a regrant", chosen);
+      progress($sformatf("%s", (chosen == 0) ? "regrant first" : (chosen == 1) ? "abort first" : "no match"));
+      check_released();
+      check_counters();
+    endtask
+
+    // Abort while hdr_ready is held low for a full grant skid buffer or a
+    // full completion queue. The write's response must wait with the abort.
+    task abort_backpressure(bit grant_link);
+      bit used[int];
+      int slot_target;
+      int sender_target;
+      int slot;
+      int headers;
+      bit done;
+      longint start;
+      longint completions_before;
+
+      progress(grant_link ? "abort while the grant link is stalled" : "abort while the completion queue is full");
+      if (!grant_link) begin
+        slot_target = pick_slot(0, used);
+        sender_target = 159;
+        send(packet(slot_target, sender_target, 0, SEGMENT, 30011));
+        quiesce();
+        set_ready_patterns(100, 1, 1, 0, 1, 1);
+      end else begin
+        set_ready_patterns(0, 1, 1, 100, 1, 1);
+      end
+      wait_cycles(4);
+
+      // Fill the buffer until hdr_ready stays low
+      headers = 0;
+      while (bus.hdr_ready && headers < 20) begin
+        slot = pick_slot(headers % 8, used);
+        if (grant_link) begin
+          send(packet(slot, 140 + headers, 0, SEGMENT, 30000 - 1000 * headers));
+          if (headers == 0) begin
+            slot_target = slot;
+            sender_target = 140;
+          end
+        end else begin
+          send(packet(slot, 140 + headers, 0, SEGMENT, SEGMENT));
+        end
+        headers++;
+        wait_offers(100);
+        wait_cycles(12);
+      end
+      progress($sformatf("hdr_ready low after %0d headers", headers));
+      if (bus.hdr_ready) begin
+        fail("hdr_ready stayed high with the outputs held back");
+      end
+
+      // The write may not complete until the outputs move again
+      completions_before = completions_seen;
+      done = 0;
+      fork
+        begin
+          abort_message(slot_target, sender_target);
+          done = 1;
+        end
+      join_none
+      wait_cycles(300);
+      if (done) begin
+        fail("ABORT write answered while hdr_ready was held low");
+      end
+      if (grant_link && completions_seen != completions_before) begin
+        fail("abort completed while hdr_ready was held low");
+      end
+      set_ready_patterns(100, 1, 1, 100, 1, 1);
+      start = bus.cycle;
+      while (!done && bus.cycle - start < 4000) begin
+        @(posedge bus.clk);
+      end
+      if (!done) begin
+        fail("ABORT write not answered after the outputs moved again");
+      end
+      quiesce();
+      check_counters();
+      abort_all();
+      check_released();
+    endtask
+
     task test_aborts();
       model.strict = 1;
+      start_race_monitor();
+      abort_register();
+      abort_active_pending();
+      abort_bitmaps();
+      abort_pairs();
+      abort_held();
+      abort_backpressure(1);
+      abort_backpressure(0);
+      abort_behind_header();
+      abort_against_refill();
+      check_counters();
+      check_idle_state();
+    endtask
+
+    // Resets
+
+    // ABORT writes during rst_n and in the first cycle after it answer
+    // SLVERR and do nothing
+    task abort_in_core_reset();
+      bit used[int];
+      bit [1:0] response;
+      int slot;
+
+      progress("ABORT writes during rst_n and in the first cycle after it");
+      slot = pick_slot(2, used);
+      send(packet(slot, 150, 0, SEGMENT, 30000));
+      quiesce();
+      fork
+        core_reset(60);
+        begin
+          wait_cycles(4);
+          axi_write(REG_ABORT, abort_value(slot, 150), 4'hF, response);
+          if (response != RESP_SLVERR) begin
+            fail($sformatf("ABORT write during rst_n answered %0d", response));
+          end
+        end
+      join
+      axi_write(REG_ABORT, abort_value(slot, 151), 4'hF, response, 1);
+      if (response != RESP_SLVERR) begin
+        fail($sformatf("ABORT write in the first cycle after rst_n answered %0d", response));
+      end
+      after_core_reset(1);
+      check_register(REG_ABORT);
+    endtask
+
+    // AXI reset in each axi_clk cycle of an ABORT write. The abort may or
+    // may not act, but its completion, the released bytes and the register
+    // must agree. The first access after the reset reads ABORT or writes it.
+    task abort_in_axi_reset(int delay, bit read_first);
+      bit used[int];
+      bit [31:0] data;
+      bit [31:0] value_old;
+      bit [1:0] response;
+      bit [1:0] first_response;
+      int slot;
+      int slot_next;
+      int sender;
+      bit acted;
+
+      sender = 160 + delay;
+      slot = pick_slot(delay % 8, used);
+      slot_next = pick_slot((delay + 1) % 8, used);
+      send(packet(slot, sender, 0, SEGMENT, 20000 + delay));
+      send(packet(slot_next, sender + 8, 0, SEGMENT, 25000 + delay));
+      quiesce();
+      value_old = model.read_config(REG_ABORT);
+      model.abort_maybe(slot, sender);
+      fork
+        axi_write(REG_ABORT, abort_value(slot, sender), 4'hF, response);
+        begin
+          wait_axi_cycles(delay);
+          axi_reset(AXI_RESET_CYCLES);
+        end
+      join
+
+      // Access in the first cycle after the reset
+      if (read_first) begin
+        axi_read(REG_ABORT, data, first_response, 1);
+      end else begin
+        axi_write(REG_ABORT, abort_value(slot_next, sender + 8), 4'hF, first_response, 1, 1);
+      end
+      if (first_response != RESP_OKAY) begin
+        fail($sformatf("first access after an AXI reset %0d cycles into an ABORT write answered %0d", delay,
+                       first_response));
+      end
+      quiesce();
+      acted = !model.open[slot];
+      model.abort_maybe_clear();
+      progress($sformatf("AXI reset %0d cycles into an ABORT write: %s, response %0d", delay,
+                         acted ? "aborted" : "no effect", response));
+      if (response == RESP_OKAY && !acted) begin
+        fail("ABORT write answered OKAY without its completion");
+      end
+      if (read_first && data != (acted ? abort_value(slot, sender) : value_old)) begin
+        fail($sformatf("ABORT reads %08h after a write cut by an AXI reset, which %s", data,
+                       acted ? "aborted" : "had no effect"));
+      end
+      check_counters();
+      check_register(REG_ABORT);
+      abort_all();
+      check_released();
+    endtask
+
+    // Core reset in each clk cycle of an ABORT write. A completion may come
+    // only before the reset, and then the write must answer OKAY.
+    task abort_at_core_reset(int delay);
+      bit used[int];
+      bit [1:0] response;
+      int slot;
+      int sender;
+      longint completions_before;
+
+      sender = 170 + delay;
+      slot = pick_slot(delay % 8, used);
+      send(packet(slot, sender, 0, SEGMENT, 40000 + delay));
+      quiesce();
+      model.abort_maybe(slot, sender);
+      completions_before = completions_seen;
+      fork
+        axi_write(REG_ABORT, abort_value(slot, sender), 4'hF, response);
+        core_reset_at(delay, CORE_RESET_CYCLES);
+      join
+      progress($sformatf("core reset %0d cycles into an ABORT write: response %0d, %0d completions", delay, response,
+                         completions_seen - completions_before));
+      if (response != RESP_OKAY && response != RESP_SLVERR) begin
+        fail($sformatf("ABORT write with a core reset %0d cycles in answered %0d", delay, response));
+      end
+      if (completions_seen != completions_before && response != RESP_OKAY) begin
+        fail("abort completed although its write answered SLVERR");
+      end
+      after_core_reset(1);
+      check_register(REG_ABORT);
     endtask
 
     task test_abort_resets();
+      model.strict = 1;
+      abort_in_core_reset();
+      for (int delay = 0; delay < 8; delay++) begin
+        progress($sformatf("AXI reset %0d cycles into an ABORT write", delay));
+        abort_in_axi_reset(delay, 0);
+        abort_in_axi_reset(delay, 1);
+      end
+      for (int delay = 0; delay < 16; delay++) begin
+        abort_at_core_reset(delay);
+      end
+      check_counters();
+      check_idle_state();
     endtask
