@@ -2062,15 +2062,19 @@
 
     // Eight senders take every entry of the set, reach their cap and send
     // nothing more. Larger messages of four other senders send their
-    // unscheduled bytes and must then be granted within 20,000 cycles. The
-    // design has no abort and no timeout, so they wait.
+    // unscheduled bytes. The host finds the messages whose granted bytes
+    // make no progress and aborts them, and the four must then be granted
+    // within 20,000 cycles of sending their unscheduled bytes.
     task test_failed_senders();
       bit used[int];
       int slot_other[4];
       int length_other[4];
+      int received[int];
+      int failed[$];
       int limit;
       int waiting;
-      header_t h;
+      longint start;
+      longint granted_at;
 
       limit = 20000;
       progress("eight senders stop at their cap in the full set");
@@ -2090,17 +2094,39 @@
         send(packet(slot_other[i], 300 + i, SEGMENT, 4096 - SEGMENT, length_other[i]));
       end
       quiesce();
+      start = bus.cycle;
+
+      // Find the messages with granted bytes that make no progress
+      foreach (model.open_slots[slot]) begin
+        received[slot] = model.received_bytes(slot);
+      end
+      wait_cycles(2000);
+      foreach (model.open_slots[slot]) begin
+        if (model.grant_of[slot] > model.received_bytes(slot) && received[slot] == model.received_bytes(slot)) begin
+          failed.push_back(slot);
+        end
+      end
+      progress($sformatf("%0d messages make no progress, aborting them", failed.size()));
+      if (failed.size() != 8) begin
+        fail($sformatf("%0d messages without progress, 8 expected", failed.size()));
+      end
+      foreach (failed[i]) begin
+        abort_message(failed[i], model.sender_of[failed[i]]);
+      end
 
       // Wait for a grant beyond the unscheduled bytes
-      for (int step = 0; step < limit / 2000; step++) begin
-        wait_cycles(2000);
+      granted_at = -1;
+      while (granted_at < 0 && bus.cycle - start < limit) begin
+        @(posedge bus.clk);
         waiting = 0;
         foreach (slot_other[i]) begin
           if (model.grant_of[slot_other[i]] <= 4096) begin
             waiting++;
           end
         end
-        progress($sformatf("%0d of 4 messages of other senders still without a grant", waiting));
+        if (waiting == 0) begin
+          granted_at = bus.cycle;
+        end
       end
       foreach (slot_other[i]) begin
         if (model.grant_of[slot_other[i]] <= 4096) begin
@@ -2108,6 +2134,12 @@
                          300 + i, limit));
         end
       end
+      if (granted_at >= 0) begin
+        $display("FIGURE failed_senders_grant_cycles %0d", granted_at - start);
+        progress($sformatf("the four messages were granted within %0d cycles", granted_at - start));
+      end
+      quiesce();
+      check_counters();
       write_register(REG_SENDER_CAP, 65536);
       drain();
       check_counters();
