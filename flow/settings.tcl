@@ -19,16 +19,17 @@ foreach master $macro_masters {
   lappend macro_libs $platform_dir/lib/NLDM/$master.lib
 }
 
-# Slow corner libraries
-# LVT carries the registers, SLVT only logic, and RVT the clock gates and the
-# constraints' driving cell.
+# Slow corner libraries, every group of every Vt that synthesis may choose
 set slow_libs {}
 foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz
                OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz
                SEQ_LVT_SS_nldm_220123.lib
+               AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz
+               OA_RVT_SS_nldm_211120.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz
+               SEQ_RVT_SS_nldm_220123.lib
                AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz
                OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz
-               INVBUF_RVT_SS_nldm_220122.lib.gz SEQ_RVT_SS_nldm_220123.lib} {
+               SEQ_SLVT_SS_nldm_220123.lib} {
   lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_$group
 }
 
@@ -65,10 +66,11 @@ proc report_corners {stage file} {
 }
 
 # Cells that layout steps must not add
-# The kit update bans every xp33 gate, so repair keeps clear of them now to
-# leave the ECO only one-for-one swaps. No SLVT register library is read,
-# and RVT cells stay where synthesis put them.
-set dont_use_cells {*xp33_ASAP7_75t_* *_ASAP7_75t_R}
+# The kit offers these 18 gates only in the xp33 drive, so repair could
+# never upsize one of them.
+set xp33_only_gates {A2O1A1I AOI222 AOI311 AOI321 AOI32 AOI331 AOI332 AOI333 AOI33
+                     OAI222 OAI311 OAI321 OAI322 OAI32 OAI331 OAI332 OAI333 OAI33}
+set dont_use_cells [lmap gate $xp33_only_gates {string cat $gate xp33_ASAP7_75t_*}]
 
 # Threads
 set threads 4
