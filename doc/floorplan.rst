@@ -311,7 +311,7 @@ Placement stops first if the constraints leave an endpoint unconstrained, a regi
 Global placement is timing-driven at a target density of 0.6, which the cells reach mainly in the centre and in the class channels.
 Every port except the clock inputs and the constant scan outputs then gets a ``BUFx2`` LVT buffer, electrical repair fixes slew, capacitance and fanout, and detailed placement legalizes.
 Routability-driven placement is left off, because global routing finds no overflow at any cut without it.
-Repair may add no xp33 gate and no RVT cell, so that the kit update can be taken by one-for-one swaps.
+Repair may add none of the 18 gates that the kit offers only in the xp33 drive (``AOI33xp33`` and the like), because it could never upsize one of them.
 The report step routes globally with a quarter of each layer held back for pin access, and times the design at the slow corner with the derates and uncertainty of the constraints.
 
 Clock plan
