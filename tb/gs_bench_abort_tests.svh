@@ -285,6 +285,7 @@
       bit used[int];
       int slot_entry[8];
       int slot_listed[3];
+      int slot_class[4];
 
       // An active message in the middle of the set; the refill takes the first listed
       progress("abort of an active message, refill from the class lists");
@@ -322,24 +323,26 @@
       check_released();
       check_counters();
 
-      // The middle of one class list, then its head and its tail
+      // The middle of one class list, then its head and its tail. Eight
+      // entries of 128 ungranted bytes leave with one packet each.
       progress("abort in the middle, at the head and at the tail of one class list");
       for (int i = 0; i < 8; i++) begin
         slot_entry[i] = pick_slot(i, used);
-        send(packet(slot_entry[i], 60 + i, 0, SEGMENT, 4224 + 3000 + 100 * i + i));
+        send(packet(slot_entry[i], 60 + i, 0, SEGMENT, 4352 - i));
       end
       quiesce();
-      for (int i = 0; i < 3; i++) begin
-        slot_listed[i] = pick_slot(i, used);
-        send(packet(slot_listed[i], 70 + i, 0, SEGMENT, 4224 + 9000 + i));
+      for (int i = 0; i < 4; i++) begin
+        slot_class[i] = pick_slot(i, used);
+        send(packet(slot_class[i], 70 + i, 0, SEGMENT, 4224 + 9000 + i));
       end
       quiesce();
-      abort_quiet(slot_listed[1], 71);
-      send(packet(slot_entry[0], 60, SEGMENT, SEGMENT, 4224 + 3000));
+      abort_quiet(slot_class[1], 71);
+      abort_quiet(slot_class[0], 70);
+      abort_quiet(slot_class[3], 73);
+      send(packet(slot_entry[0], 60, SEGMENT, SEGMENT, 4352));
       quiesce();
       check_register(REG_STATUS);
-      abort_quiet(slot_listed[2], 72);
-      send(packet(slot_entry[1], 61, SEGMENT, SEGMENT, 4224 + 3101));
+      send(packet(slot_entry[1], 61, SEGMENT, SEGMENT, 4351));
       quiesce();
       check_register(REG_STATUS);
       abort_all();
@@ -887,7 +890,7 @@
         abort_in_axi_reset(delay, 0);
         abort_in_axi_reset(delay, 1);
       end
-      for (int delay = 0; delay < 16; delay++) begin
+      for (int delay = 0; delay < 24; delay++) begin
         abort_at_core_reset(delay);
       end
       check_counters();
