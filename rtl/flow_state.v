@@ -22,6 +22,7 @@ module flow_state #(
     input  wire [6:0]   e1_class,
     input  wire         e1_issue,
     output wire         flow_conflict,
+    output wire         slot_busy,
 
     // Start-up clear
     output reg          core_ready,
@@ -86,6 +87,7 @@ module flow_state #(
 
     localparam [1:0] KIND_HEADER = 2'd0;
     localparam [1:0] KIND_REFILL = 2'd1;
+    localparam [1:0] KIND_ABORT = 2'd3;
 
     // Pipeline registers
     reg         e2_valid;
@@ -136,7 +138,9 @@ module flow_state #(
     reg         e4_complete_new;
     reg         e4_nothing_new;
     reg [23:0]  e4_accepted;
-    reg [23:0]  e4_grant_start;
+    reg [24:0]  e4_start_delta;
+    reg         e4_abort_close;
+    reg         e4_abort_refused;
     reg [23:0]  e4_grant_low;
     reg [23:0]  e4_grant_high;
     reg         e4_drop_low;
@@ -169,6 +173,8 @@ module flow_state #(
     reg         e5_error;
     reg         e5_duplicate;
     reg         e5_dropped;
+    reg         e5_aborted;
+    reg         e5_refused;
     reg         e5_own_op;
     reg         e5_own_unlink;
     reg [23:0]  e5_key;
@@ -223,6 +229,7 @@ module flow_state #(
     assign hit_e5 = e5_valid & (e5_slot == e1_slot);
     assign hit_entry = |(entry_match & e1_bank);
     assign read_needed = e1_valid & ~hit_e2 & ~hit_e3 & ~hit_e4 & ~hit_e5 & ~hit_entry;
+    assign slot_busy = hit_e2 | hit_e3 | hit_e4;
 
     // Stall when the bank must retire a pending write for E5's write
     assign flow_conflict = read_needed & (|(write_conflict & e1_bank));
@@ -548,13 +555,81 @@ module flow_state #(
         .class_number (class_low)
     );
 
+    // An abort waited in E1 until no older event of its slot was in E2 to
+    // E4, so the word in E3 is final and nothing here comes from E4.
+    wire        is_abort;
+    wire        abort_hit;
+    wire        abort_close;
+    wire        abort_refused;
+
+    assign is_abort = e3_kind == KIND_ABORT;
+    assign abort_hit = older_entry[0] & (older_entry[10:1] == e3_sender);
+    assign abort_close = is_abort & abort_hit;
+    assign abort_refused = is_abort & ~abort_hit;
+
+    // Count the segments recorded in the reorder bitmap
+    wire [31:0] recorded_bitmap;
+    reg  [1:0]  count_two [0:15];
+    reg  [2:0]  count_four [0:7];
+    reg  [3:0]  count_eight [0:3];
+    reg  [4:0]  count_sixteen [0:1];
+    reg  [5:0]  recorded_count;
+    integer     count_position;
+
+    assign recorded_bitmap = older_entry[107:76];
+
+    always @(*) begin
+        for (count_position = 0; count_position < 16; count_position = count_position + 1) begin
+            count_two[count_position] = {1'b0, recorded_bitmap[2 * count_position]} + {1'b0, recorded_bitmap[2 * count_position + 1]};
+        end
+
+        for (count_position = 0; count_position < 8; count_position = count_position + 1) begin
+            count_four[count_position] = {1'b0, count_two[2 * count_position]} + {1'b0, count_two[2 * count_position + 1]};
+        end
+
+        for (count_position = 0; count_position < 4; count_position = count_position + 1) begin
+            count_eight[count_position] = {1'b0, count_four[2 * count_position]} + {1'b0, count_four[2 * count_position + 1]};
+        end
+
+        for (count_position = 0; count_position < 2; count_position = count_position + 1) begin
+            count_sixteen[count_position] = {1'b0, count_eight[2 * count_position]} + {1'b0, count_eight[2 * count_position + 1]};
+        end
+
+        recorded_count = {1'b0, count_sixteen[0]} + {1'b0, count_sixteen[1]};
+    end
+
+    // Find whether the segment that holds a partial grant offset was received.
+    // Only the message's last packet can end inside a segment, so such a
+    // segment is the last one and holds exactly the bytes below the grant
+    // offset. No bit beyond the grant offset is ever set, so bit 31 stands
+    // in safely when that segment is the receive segment itself.
+    wire [4:0]  partial_bit;
+    wire        partial_received;
+
+    assign partial_bit = older_entry[46:42] - older_entry[63:59] - 5'd1;
+    assign partial_received = (older_entry[41:35] != 7'd0) & recorded_bitmap[partial_bit];
+
+    // Release the grant offset less the bytes received. The result lies
+    // between 0 and 4,096, so 14 bits of each operand are enough.
+    wire [6:0]  release_grant_segments;
+    wire [6:0]  release_received_segments;
+    wire [13:0] release_grant;
+    wire [13:0] release_received;
+    wire [13:0] minus_released;
+
+    assign release_grant_segments = older_entry[48:42] + {6'd0, partial_received};
+    assign release_received_segments = older_entry[65:59] + {1'b0, recorded_count};
+    assign release_grant = {release_grant_segments, partial_received ? 7'd0 : older_entry[41:35]};
+    assign release_received = {release_received_segments, 7'd0};
+    assign minus_released = release_received - release_grant;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             e4_event <= 1'b0;
             e4_valid <= 1'b0;
         end else begin
             e4_event <= e3_valid;
-            e4_valid <= e3_valid & ~error;
+            e4_valid <= e3_valid & ~error & ~abort_refused;
         end
     end
 
@@ -568,6 +643,8 @@ module flow_state #(
         e4_opening <= opening;
         e4_sender_match <= open & (sender == e3_sender);
         e4_open_start <= open | opening;
+        e4_abort_close <= abort_close;
+        e4_abort_refused <= abort_refused;
         e4_sender_start <= sender_start;
         e4_length_start <= length_start;
         e4_receive_start <= receive_start;
@@ -576,7 +653,8 @@ module flow_state #(
         e4_bitmap_new <= bitmap_new;
         e4_complete_new <= complete_new;
         e4_nothing_new <= nothing_new;
-        e4_grant_start <= opening ? e3_grant_start : 24'd0;
+        // An abort's release leaves the sender in place of an allowance
+        e4_start_delta <= ({25{opening}} & {1'b0, e3_grant_start}) | ({25{abort_close}} & {{11{minus_released[13]}}, minus_released});
         e4_accepted <= accepted;
         e4_grant_low <= grant_low_start;
         e4_grant_high <= grant_high_start;
@@ -606,6 +684,7 @@ module flow_state #(
     wire dropped;
     wire keep;
     wire complete;
+    wire open_kept;
     wire open_final;
     wire eligible;
     wire advance;
@@ -618,7 +697,8 @@ module flow_state #(
     assign dropped = ~e4_error & (after_grant ? e4_drop_high : e4_drop_low);
     assign keep = e4_error | dropped;
     assign complete = e4_complete_new & ~keep;
-    assign open_final = e4_open_start & ~complete;
+    assign open_kept = e4_open_start & ~complete;
+    assign open_final = open_kept & ~e4_abort_close;
     assign grant_view = after_grant ? e4_grant_high : e4_grant_low;
     assign grant_target = keep ? e4_target_old : e4_target_new;
     assign key_now = after_grant ? e4_key_high : e4_key_low;
@@ -633,7 +713,8 @@ module flow_state #(
     // Answer the grant unit
     assign e4_open = e4_event & open_final;
     assign e4_opened = e4_event & e4_opening;
-    assign e4_key_now = open_final ? key_now : 24'd0;
+    // An abort gives the key that the message had before it
+    assign e4_key_now = open_kept ? key_now : 24'd0;
     assign e4_key_granted = eligible ? key_granted : e4_key_now;
     assign e4_can_grant = e4_event & eligible & advance & hold_clear & ~sender_hold;
     // A refill behind a grant to its own message finds the message active
@@ -653,8 +734,8 @@ module flow_state #(
                                         : (e4_drop_low ? e4_bytes_low_old : e4_bytes_low_new);
     wire [24:0] delta_received;
 
-    assign delta_received = {1'b0, e4_grant_start} - {1'b0, e4_accepted};
-    assign e4_outstanding_delta = keep ? {1'b0, e4_grant_start} : delta_received;
+    assign delta_received = e4_start_delta - {1'b0, e4_accepted};
+    assign e4_outstanding_delta = keep ? e4_start_delta : delta_received;
 
     // Forward to the event in E3
     assign live_open = open_final;
@@ -680,6 +761,8 @@ module flow_state #(
             e5_error <= 1'b0;
             e5_duplicate <= 1'b0;
             e5_dropped <= 1'b0;
+            e5_aborted <= 1'b0;
+            e5_refused <= 1'b0;
             e5_own_op <= 1'b0;
             e5_evict_valid <= 1'b0;
         end else begin
@@ -689,6 +772,8 @@ module flow_state #(
             e5_error <= e4_event & e4_error;
             e5_duplicate <= e4_event & e4_nothing_new & (e4_kind == KIND_HEADER) & ~e4_error & ~dropped;
             e5_dropped <= e4_event & dropped;
+            e5_aborted <= e4_event & e4_abort_close;
+            e5_refused <= e4_event & e4_abort_refused;
             e5_own_op <= e4_event & (e4_op_unlink | e4_op_insert);
             e5_evict_valid <= e4_event & e4_evict_valid;
         end
@@ -722,8 +807,13 @@ module flow_state #(
     assign lop_key = {e5_evict_key, e5_own_op ? e5_key : e5_evict_key};
 
     // Queue the completion
-    assign cpl_push = e5_complete | e5_error;
-    assign cpl_push_data = {15'd0, e5_error ? 4'd2 : 4'd0, e5_length, e5_sender, e5_slot};
+    wire [3:0]  status;
+    wire [23:0] completed_length;
+
+    assign status = {2'b00, e5_error | e5_refused, e5_aborted | e5_refused};
+    assign completed_length = e5_refused ? 24'd0 : e5_length;
+    assign cpl_push = e5_complete | e5_error | e5_aborted | e5_refused;
+    assign cpl_push_data = {15'd0, status, completed_length, e5_sender, e5_slot};
 
     // Count
     assign cnt_grant = e5_grant;

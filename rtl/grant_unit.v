@@ -89,6 +89,7 @@ module grant_unit (
     wire header_event;
     wire refill_event;
     wire regrant_event;
+    wire abort_event;
     wire [7:0] pair_hit;
     wire slot_found;
     wire member;
@@ -97,17 +98,19 @@ module grant_unit (
     assign header_event = e4_valid & (e4_kind == 2'd0);
     assign refill_event = e4_valid & (e4_kind == 2'd1) & e4_refill_ok;
     assign regrant_event = e4_valid & (e4_kind == 2'd2);
+    assign abort_event = e4_valid & (e4_kind == 2'd3);
     assign pair_hit = slot_hit & sender_hit;
     assign slot_found = |slot_hit;
     assign member = |pair_hit;
     assign sender_found = |sender_hit;
 
-    // Decide for a member
+    // Decide for a member. An aborted message comes with e4_open low, so a
+    // member leaves as any closed message does.
     wire member_event;
     wire leave;
     wire stay;
 
-    assign member_event = member & (header_event | refill_event | regrant_event);
+    assign member_event = member & (header_event | refill_event | regrant_event | abort_event);
     assign leave = member_event & (~e4_open | key_zero);
     assign stay = member_event & ~leave;
 
@@ -125,6 +128,11 @@ module grant_unit (
     assign beats_sender = |(sender_hit & ~key_ahead);
     assign enter = ranked_newcomer & (sender_found ? beats_sender : ~key_ahead[7]);
     assign evict = enter & (sender_found | valid_q[7]);
+
+    // Unlink an aborted message that was pending
+    wire abort_unlink;
+
+    assign abort_unlink = abort_event & ~member & (e4_key_now != 24'd0);
 
     // A candidate whose ranking key is zero takes its last grant at rank 0
     // and holds no entry afterwards, so it displaces nobody.
@@ -265,7 +273,7 @@ module grant_unit (
     assign e4_in_set = stay | enter | last_grant;
     assign e4_grant = e4_can_grant & e4_in_set;
     assign e4_rank = key_zero ? 3'd0 : place;
-    assign e4_op_unlink = ~e4_opened & (enter | (newcomer & last_grant));
+    assign e4_op_unlink = (~e4_opened & (enter | (newcomer & last_grant))) | abort_unlink;
     assign e4_op_insert = e4_opened & ranked_newcomer & ~enter;
     assign e4_evict_valid = evict;
 

@@ -27,9 +27,14 @@ module hdr_ingress (
     input  wire [10:0]  regrant_slot,
     input  wire [9:0]   regrant_sender,
     output wire         regrant_take,
+    input  wire         abort_valid,
+    input  wire [10:0]  abort_slot,
+    input  wire [9:0]   abort_sender,
+    output wire         abort_take,
 
     // Event in E1
     input  wire         flow_conflict,
+    input  wire         slot_busy,
     input  wire         sender_conflict,
     output wire         e1_valid,
     output wire [1:0]   e1_kind,
@@ -50,6 +55,7 @@ module hdr_ingress (
     localparam [1:0] KIND_HEADER = 2'd0;
     localparam [1:0] KIND_REFILL = 2'd1;
     localparam [1:0] KIND_REGRANT = 2'd2;
+    localparam [1:0] KIND_ABORT = 2'd3;
     localparam [4:0] WAIT_LIMIT = 5'd16;
 
     // Skid buffer of two headers, without the flags and reserved bits
@@ -77,19 +83,27 @@ module hdr_ingress (
     end
 
     // Choose between the oldest header and an internal event
-    reg  [4:0] wait_count;
+    reg  [4:0]  wait_count;
     wire [84:0] head;
-    wire       internal_valid;
-    wire       use_internal;
+    wire        internal_valid;
+    wire        use_internal;
+    wire [1:0]  internal_kind;
+    wire [10:0] internal_slot;
+    wire [9:0]  internal_sender;
 
     assign head = read_pointer ? slot_one : slot_zero;
-    assign internal_valid = refill_valid | regrant_valid;
+    assign internal_valid = abort_valid | refill_valid | regrant_valid;
     assign use_internal = internal_valid & (~head_valid | (wait_count == WAIT_LIMIT));
 
+    // Rank the internal events, an abort first
+    assign internal_kind = abort_valid ? KIND_ABORT : (refill_valid ? KIND_REFILL : KIND_REGRANT);
+    assign internal_slot = abort_valid ? abort_slot : (refill_valid ? refill_slot : regrant_slot);
+    assign internal_sender = abort_valid ? abort_sender : (refill_valid ? refill_sender : regrant_sender);
+
     assign e1_valid = core_ready & (head_valid | internal_valid);
-    assign e1_kind = ~use_internal ? KIND_HEADER : (refill_valid ? KIND_REFILL : KIND_REGRANT);
-    assign e1_slot = ~use_internal ? head[10:0] : (refill_valid ? refill_slot : regrant_slot);
-    assign e1_sender = ~use_internal ? head[20:11] : (refill_valid ? refill_sender : regrant_sender);
+    assign e1_kind = use_internal ? internal_kind : KIND_HEADER;
+    assign e1_slot = use_internal ? internal_slot : head[10:0];
+    assign e1_sender = use_internal ? internal_sender : head[20:11];
     assign e1_offset = head[44:21];
     assign e1_length = head[60:45];
     assign e1_message_length = head[84:61];
@@ -98,14 +112,20 @@ module hdr_ingress (
     // Hold events back while a grant, completion or list operation could find no room
     wire room;
     wire conflict;
+    wire abort_wait;
 
     assign room = (gnt_free >= 4'd6) & (cpl_free >= 5'd6) & (lop_free >= 5'd12);
     assign conflict = flow_conflict | sender_conflict;
-    assign e1_issue = e1_valid & room & ~conflict;
+
+    // An abort waits until no event of its slot is in E2 to E4, so that it
+    // reads the slot's final word and stays off the forwarding paths.
+    assign abort_wait = use_internal & abort_valid & slot_busy;
+    assign e1_issue = e1_valid & room & ~conflict & ~abort_wait;
 
     assign pop = e1_issue & ~use_internal;
-    assign refill_take = e1_issue & use_internal & refill_valid;
-    assign regrant_take = e1_issue & use_internal & ~refill_valid;
+    assign abort_take = e1_issue & use_internal & abort_valid;
+    assign refill_take = e1_issue & use_internal & ~abort_valid & refill_valid;
+    assign regrant_take = e1_issue & use_internal & ~abort_valid & ~refill_valid;
 
     // Move the skid buffer pointers
     wire [1:0] count_next;
@@ -151,8 +171,8 @@ module hdr_ingress (
             cnt_internal <= 1'b0;
         end else begin
             cnt_header <= push;
-            cnt_stall <= e1_valid & room & conflict;
-            cnt_internal <= e1_issue & use_internal & head_valid;
+            cnt_stall <= e1_valid & room & (conflict | abort_wait);
+            cnt_internal <= e1_issue & use_internal & ~abort_valid & head_valid;
         end
     end
 

@@ -32,7 +32,12 @@ module host_regs (
     input  wire        cnt_window_drop,
     input  wire        cnt_protocol_error,
     input  wire        cnt_stall,
-    input  wire        cnt_internal
+    input  wire        cnt_internal,
+
+    output reg         abort_valid,
+    output wire [10:0] abort_slot,
+    output wire [9:0]  abort_sender,
+    input  wire        abort_take
 );
 
     // Word addresses
@@ -45,6 +50,7 @@ module host_regs (
     localparam [9:0] ADDR_DELAY_LIMIT       = 10'h006;
     localparam [9:0] ADDR_TOTAL_OUTSTANDING = 10'h007;
     localparam [9:0] ADDR_DELAY_ESTIMATE    = 10'h008;
+    localparam [9:0] ADDR_ABORT             = 10'h009;
     localparam [9:0] ADDR_COUNTERS          = 10'h010;
 
     localparam [31:0] BLOCK_ID     = 32'h4D475301;
@@ -59,6 +65,8 @@ module host_regs (
     wire [31:0] window_merged;
     wire [23:0] cap_merged;
     wire [15:0] limit_merged;
+    wire [20:0] abort_merged;
+    wire        abort_write;
     wire [12:0] unsched_clamped;
     wire [12:0] window_clamped;
     wire        config_clock;
@@ -66,21 +74,42 @@ module host_regs (
 
     reg  [32*NUM_COUNTERS-1:0] counters;
     reg  [31:0] read_value;
+    reg  [20:0] abort_value;
 
-    // Execute once per rising request
-    assign execute = req && !ack && !core_busy;
+    // Execute once per rising request, and nothing while an abort is held
+    assign execute = req && !ack && !core_busy && !abort_valid;
     assign execute_write = execute && req_write;
+    assign abort_write = execute_write && (req_addr == ADDR_ABORT);
 
-    // Handshake
+    // Handshake. An abort write is answered in the cycle after its event is
+    // taken. A request that falls before then was reset on the AXI side, so
+    // the abort is withdrawn unanswered and no late ack can meet the next
+    // request.
     always @(posedge clk) begin
         if (!rst_n) begin
             ack <= 1'b0;
-        end else if (execute) begin
+        end else if (execute && !abort_write) begin
+            ack <= 1'b1;
+        end else if (abort_take) begin
             ack <= 1'b1;
         end else if (!req) begin
             ack <= 1'b0;
         end
     end
+
+    // Hold the abort until it is taken or withdrawn
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            abort_valid <= 1'b0;
+        end else if (abort_write) begin
+            abort_valid <= 1'b1;
+        end else if (abort_take || !req) begin
+            abort_valid <= 1'b0;
+        end
+    end
+
+    assign abort_slot = abort_value[10:0];
+    assign abort_sender = abort_value[20:11];
 
     // Core busy until the SRAM clear ends
     always @(posedge clk) begin
@@ -97,6 +126,7 @@ module host_regs (
     assign window_merged = ({19'd0, cfg_grant_window} & ~byte_mask) | (req_wdata & byte_mask);
     assign cap_merged = (cfg_sender_cap & ~byte_mask[23:0]) | (req_wdata[23:0] & byte_mask[23:0]);
     assign limit_merged = (cfg_delay_limit & ~byte_mask[15:0]) | (req_wdata[15:0] & byte_mask[15:0]);
+    assign abort_merged = (abort_value & ~byte_mask[20:0]) | (req_wdata[20:0] & byte_mask[20:0]);
 
     // Clamp the allowance and the window
     assign unsched_clamped = (unsched_merged > WINDOW_MAX) ? WINDOW_MAX[12:0] :
@@ -122,6 +152,7 @@ module host_regs (
             cfg_grant_window <= 13'd4096;
             cfg_sender_cap <= 24'd65536;
             cfg_delay_limit <= 16'd5000;
+            abort_value <= 21'd0;
         end else if (execute_write) begin
             if (req_addr == ADDR_CONTROL && req_wstrb[0]) begin
                 cfg_grant_enable <= req_wdata[0];
@@ -137,6 +168,9 @@ module host_regs (
             end
             if (req_addr == ADDR_DELAY_LIMIT) begin
                 cfg_delay_limit <= limit_merged;
+            end
+            if (req_addr == ADDR_ABORT) begin
+                abort_value <= abort_merged;
             end
         end
     end
@@ -181,6 +215,7 @@ module host_regs (
             ADDR_DELAY_LIMIT:       read_value = {16'd0, cfg_delay_limit};
             ADDR_TOTAL_OUTSTANDING: read_value = total_outstanding;
             ADDR_DELAY_ESTIMATE:    read_value = {16'd0, delay_estimate};
+            ADDR_ABORT:             read_value = {11'd0, abort_value};
             ADDR_COUNTERS + 10'd0:  read_value = counters[31:0];
             ADDR_COUNTERS + 10'd1:  read_value = counters[63:32];
             ADDR_COUNTERS + 10'd2:  read_value = counters[95:64];

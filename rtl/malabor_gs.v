@@ -57,6 +57,7 @@ module malabor_gs #(
     wire [6:0]   e1_class;
     wire         e1_issue;
     wire         flow_conflict;
+    wire         slot_busy;
     wire         sender_conflict;
 
     // Start-up clear
@@ -148,6 +149,12 @@ module malabor_gs #(
     wire [31:0]  ack_rdata;
     wire         core_busy;
 
+    // Host abort
+    wire         abort_valid;
+    wire [10:0]  abort_slot;
+    wire [9:0]   abort_sender;
+    wire         abort_take;
+
     // Header ingress
     hdr_ingress u_ingress (
         .clk               (clk),
@@ -168,7 +175,12 @@ module malabor_gs #(
         .regrant_slot      (regrant_slot),
         .regrant_sender    (regrant_sender),
         .regrant_take      (regrant_take),
+        .abort_valid       (abort_valid),
+        .abort_slot        (abort_slot),
+        .abort_sender      (abort_sender),
+        .abort_take        (abort_take),
         .flow_conflict     (flow_conflict),
+        .slot_busy         (slot_busy),
         .sender_conflict   (sender_conflict),
         .e1_valid          (e1_valid),
         .e1_kind           (e1_kind),
@@ -203,6 +215,7 @@ module malabor_gs #(
         .e1_class             (e1_class),
         .e1_issue             (e1_issue),
         .flow_conflict        (flow_conflict),
+        .slot_busy            (slot_busy),
         .core_ready           (core_ready),
         .sram_clear           (sram_clear),
         .sram_clear_index     (sram_clear_index),
@@ -397,7 +410,11 @@ module malabor_gs #(
         .cnt_window_drop    (cnt_window_drop),
         .cnt_protocol_error (cnt_protocol_error),
         .cnt_stall          (cnt_stall),
-        .cnt_internal       (cnt_internal)
+        .cnt_internal       (cnt_internal),
+        .abort_valid        (abort_valid),
+        .abort_slot         (abort_slot),
+        .abort_sender       (abort_sender),
+        .abort_take         (abort_take)
     );
 
     // Completion queue
