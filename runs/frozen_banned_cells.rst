@@ -7,7 +7,7 @@ Layout repair bars the same 18 gates and reads the same libraries.
 The later kit update bans the xp33 drive of every gate and the SLVT flops and latches, so the frozen netlist now holds banned instances, and the ECO swaps each for its twin of the same gate.
 
 The netlist was built with ``taskset -c 0-3 make synth`` and the synthesis script of commit ``9c06b2b``.
-The same run at commit ``4339521`` gave the same netlist byte for byte.
+The same script in a clean clone of commit ``594e2ce`` gave the same netlist byte for byte.
 ``scripts/count_banned.py`` of commit ``99d5494`` counted the banned instances and their twins' widths from the cell LEF files.
 
 Synthesis
