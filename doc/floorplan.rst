@@ -298,7 +298,7 @@ The sign-off run's power and ir checks measure the routed layout with the worklo
 Scan
 ----
 
-After the floorplan every flop is replaced, under the same name, by its LVT scan twin (``DFFHQNx1`` by ``SDFHx1`` and so on).
+After the floorplan every flop is replaced, under the same name, by its scan twin of the same Vt (``DFFHQNx1`` by ``SDFHx1`` and so on).
 ``SE`` goes to ``scan_en``.
 Until the chains are stitched along the leaves of the clock tree, each ``SI`` takes the flop's own ``QN``, so no input floats and no tie cell is added.
 Because ``SDFH`` drives only ``QN``, a flop with a ``Q`` output would get an inverter behind its twin, but synthesis uses none of those.

@@ -1,6 +1,6 @@
 # Scan flop swap
 
-# Scan twins, always LVT
+# Scan twins, in the flop's own Vt
 # DFFHQx4 and DFFLQx4 drive Q, but every scan flop of the kit drives only
 # QN, so those two get an inverter behind the scan flop.
 set scan_twins {
@@ -47,8 +47,11 @@ puts "scan swap: [llength $flops] flops"
 set inverted 0
 foreach inst $flops {
   set name [$inst getName]
-  regexp {^(DFF[A-Z0-9]*x\d+)_} [[$inst getMaster] getName] -> kind
-  set twin [$db findMaster "[dict get $scan_twins $kind]_ASAP7_75t_L"]
+  regexp {^(DFF[A-Z0-9]*x\d+)_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> kind vt
+  set twin [$db findMaster "[dict get $scan_twins $kind]_ASAP7_75t_$vt"]
+  if {$twin eq "NULL"} {
+    error "scan swap: no scan twin [dict get $scan_twins $kind] in Vt $vt"
+  }
   set clock [[$inst findITerm CLK] getNet]
   set data [[$inst findITerm D] getNet]
   set output_pin [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]

@@ -172,8 +172,8 @@ set clock_wire_layer M5
 
 # Timing repair, in ps
 # Hold keeps a margin for the change from estimated to extracted wires.
-# Setup keeps 30 ps for the kit update's higher wire capacitance, which
-# the design takes by ECO.
+# Setup keeps 30 ps as room for ECOs on the routed database. Changed
+# extraction rules and resized cells have cost this block 6 to 15 ps.
 set setup_margin 30
 set hold_margin 10
 
