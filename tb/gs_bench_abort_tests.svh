@@ -478,6 +478,7 @@
       bit [31:0] stalls_now;
       bit [1:0] response;
       longint start;
+      string outcome;
 
       progress("aborts right behind a header of the same slot");
       first_e3 = -1;
@@ -510,8 +511,9 @@
         race_end($sformatf("abort behind a header offered %0d cycles after the write's start", lead - 18), chosen);
         read_register(REG_STALL_CYCLES, stalls_now);
         stall = stalls_now - stalls;
-        progress($sformatf("header offered %0d cycles from the write's start: %s, %0d stall cycles", lead - 18,
-                           (chosen == 0) ? "header first" : (chosen == 1) ? "abort first" : "no match", stall));
+        outcome = (chosen == 0) ? "header first" : (chosen == 1) ? "abort first" : "no match";
+        progress($sformatf("header offered %0d cycles from the write's start: %s, %0d stall cycles", lead - 18, outcome,
+                           stall));
         if (stall > 3) begin
           fail($sformatf("abort behind a header stalled %0d cycles, at most 3", stall));
         end
@@ -575,6 +577,7 @@
       int abort_first;
       bit [1:0] response;
       longint start;
+      string outcome;
 
       progress("aborts against a refill in flight");
       refill_first = 0;
@@ -609,8 +612,8 @@
         quiesce();
         race_end($sformatf("abort against a refill, header offered %0d cycles from the write's start", 13 - lead),
                  chosen);
-        progress($sformatf("header offered %0d cycles from the write's start: %s", 13 - lead,
-                           (chosen == 0) ? "refill first" : (chosen > 0) ? "abort first" : "no match"));
+        outcome = (chosen == 0) ? "refill first" : (chosen > 0) ? "abort first" : "no match";
+        progress($sformatf("header offered %0d cycles from the write's start: %s", 13 - lead, outcome));
         if (chosen == 0) begin
           refill_first++;
         end else if (chosen > 0) begin
@@ -636,6 +639,7 @@
       int slot_b;
       int chosen;
       bit [1:0] response;
+      string outcome;
 
       progress("abort of a held message, then grants enabled");
       write_register(REG_CONTROL, 0);
@@ -665,20 +669,28 @@
       end
       quiesce();
       race_end("abort against a regrant", chosen);
-      progress($sformatf("%s", (chosen == 0) ? "regrant first" : (chosen == 1) ? "abort first" : "no match"));
+      outcome = (chosen == 0) ? "regrant first" : (chosen == 1) ? "abort first" : "no match";
+      progress(outcome);
       check_released();
       check_counters();
     endtask
 
     // Abort while hdr_ready is held low for a full grant skid buffer or a
     // full completion queue. The write's response must wait with the abort.
+    // Once the outputs move again, the abort has waited longer than 16
+    // cycles and may enter ahead of accepted headers that still wait in the
+    // ingress skid buffer, so the model is replayed with none, one or two of
+    // them behind it.
     task abort_backpressure(bit grant_link);
       bit used[int];
+      header_t sent[$];
+      race_step_t steps[$];
+      header_t h;
       int slot_target;
       int sender_target;
-      int slot;
-      int headers;
+      int chosen;
       bit done;
+      bit [1:0] response;
       longint start;
       longint completions_before;
 
@@ -688,40 +700,43 @@
         sender_target = 159;
         send(packet(slot_target, sender_target, 0, SEGMENT, 30011));
         quiesce();
-        set_ready_patterns(100, 1, 1, 0, 1, 1);
-      end else begin
+      end
+      race_begin();
+      if (grant_link) begin
         set_ready_patterns(0, 1, 1, 100, 1, 1);
+      end else begin
+        set_ready_patterns(100, 1, 1, 0, 1, 1);
       end
       wait_cycles(4);
 
       // Fill the buffer until hdr_ready stays low
-      headers = 0;
-      while (bus.hdr_ready && headers < 20) begin
-        slot = pick_slot(headers % 8, used);
+      while (bus.hdr_ready && sent.size() < 20) begin
         if (grant_link) begin
-          send(packet(slot, 140 + headers, 0, SEGMENT, 30000 - 1000 * headers));
-          if (headers == 0) begin
-            slot_target = slot;
-            sender_target = 140;
+          h = packet(pick_slot(sent.size() % 8, used), 140 + sent.size(), 0, SEGMENT, 30000 - 1000 * sent.size());
+          if (sent.size() == 0) begin
+            slot_target = h.slot;
+            sender_target = h.sender;
           end
         end else begin
-          send(packet(slot, 140 + headers, 0, SEGMENT, SEGMENT));
+          h = packet(pick_slot(sent.size() % 8, used), 140 + sent.size(), 0, SEGMENT, SEGMENT);
         end
-        headers++;
+        send(h);
+        sent.push_back(h);
         wait_offers(100);
         wait_cycles(12);
       end
-      progress($sformatf("hdr_ready low after %0d headers", headers));
+      progress($sformatf("hdr_ready low after %0d headers", sent.size()));
       if (bus.hdr_ready) begin
         fail("hdr_ready stayed high with the outputs held back");
       end
 
       // The write may not complete until the outputs move again
       completions_before = completions_seen;
+      model.abort_maybe(slot_target, sender_target);
       done = 0;
       fork
         begin
-          abort_message(slot_target, sender_target);
+          axi_write(REG_ABORT, abort_value(slot_target, sender_target), 4'hF, response, 0, 0);
           done = 1;
         end
       join_none
@@ -739,8 +754,28 @@
       end
       if (!done) begin
         fail("ABORT write not answered after the outputs moved again");
+      end else if (response != RESP_OKAY) begin
+        fail($sformatf("ABORT write under backpressure answered %0d", response));
       end
       quiesce();
+
+      // Replay with the abort behind every header, or ahead of the last one or two
+      for (int behind = 0; behind <= 2 && behind <= sent.size(); behind++) begin
+        steps.delete();
+        for (int i = 0; i < sent.size() - behind; i++) begin
+          steps.push_back(header_step(sent[i]));
+        end
+        steps.push_back(write_step(REG_ABORT, abort_value(slot_target, sender_target)));
+        for (int i = sent.size() - behind; i < sent.size(); i++) begin
+          steps.push_back(header_step(sent[i]));
+        end
+        race_add(steps);
+      end
+      race_end(grant_link ? "abort while the grant link is stalled" : "abort while the completion queue is full",
+               chosen);
+      if (chosen >= 0) begin
+        progress($sformatf("the abort entered ahead of %0d accepted headers", chosen));
+      end
       check_counters();
       abort_all();
       check_released();
@@ -806,6 +841,8 @@
       int slot_next;
       int sender;
       bit acted;
+      string outcome;
+      string answer;
 
       sender = 160 + delay;
       slot = pick_slot(delay % 8, used);
@@ -836,8 +873,9 @@
       quiesce();
       acted = !model.open[slot];
       model.abort_maybe_clear();
-      progress($sformatf("AXI reset %0d cycles into an ABORT write: %s, response %0d", delay,
-                         acted ? "aborted" : "no effect", response));
+      outcome = acted ? "aborted" : "no effect";
+      answer = (response == RESP_ABORTED) ? "no response" : $sformatf("response %0d", response);
+      progress($sformatf("AXI reset %0d cycles into an ABORT write: %s, %s", delay, outcome, answer));
       if (response == RESP_OKAY && !acted) begin
         fail("ABORT write answered OKAY without its completion");
       end
@@ -885,7 +923,7 @@
     task test_abort_resets();
       model.strict = 1;
       abort_in_core_reset();
-      for (int delay = 0; delay < 8; delay++) begin
+      for (int delay = 0; delay < 12; delay++) begin
         progress($sformatf("AXI reset %0d cycles into an ABORT write", delay));
         abort_in_axi_reset(delay, 0);
         abort_in_axi_reset(delay, 1);
