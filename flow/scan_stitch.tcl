@@ -140,6 +140,40 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [leaf_order $host_flops 1]
 
+# Lend a reset flop to a core chain that has none
+# A chain over the class registers can hold only flops without a reset.
+# It takes the reset flop of its western neighbour that lies nearest its
+# own last flop, and the neighbour keeps at least one.
+proc reset_flops {flops} {
+  return [lmap inst $flops {expr {[string match {*$_SDFF*} [$inst getName]] ? $inst : [continue]}}]
+}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  if {[llength [reset_flops [lindex $chains $chain]]] > 0} {
+    continue
+  }
+  set donor [expr {$chain > 0 ? $chain - 1 : $chain + 1}]
+  set candidates [reset_flops [lindex $chains $donor]]
+  if {[llength $candidates] < 2} {
+    error "scan stitch: chains $chain and $donor hold too few flops with a reset"
+  }
+  lassign [flop_centre [lindex $chains $chain end]] end_x end_y
+  set nearest ""
+  set best 1e9
+  foreach inst [lrange $candidates 0 end-1] {
+    lassign [flop_centre $inst] x y
+    set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  set donor_flops [lindex $chains $donor]
+  set index [lsearch -exact $donor_flops $nearest]
+  lset chains $donor [lreplace $donor_flops $index $index]
+  lset chains $chain [concat [lindex $chains $chain] [list $nearest]]
+  puts [format "scan stitch: chain %d takes %s from chain %d, %.1f um from its end" $chain [$nearest getName] $donor $best]
+}
+
 # End each chain on a flop with a reset
 # With scan_en low a scan output shows the last flop of its chain, which
 # stays unknown after the resets unless that flop is reset. The last flop
