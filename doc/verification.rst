@@ -30,6 +30,12 @@ The model follows every accepted header event exactly: protocol errors, opening,
 Completions come out in event order, so the bench compares every completion field with the model's next one.
 At quiet points it compares ``HEADERS``, ``GRANTS``, ``COMPLETIONS``, ``DUPLICATES``, ``WINDOW_DROPS``, ``PROTOCOL_ERRORS``, ``TOTAL_OUTSTANDING``, ``DELAY_ESTIMATE`` and ``STATUS`` with the model.
 
+The model follows every ``ABORT`` write in the same way.
+It predicts the completion (status 1 with the message length, or status 3 with a length of zero), subtracts the message's grant offset less its bytes received from the sender's outstanding bytes and from the total, frees the slot, and takes the message out of the active set or its class list.
+The bytes received are the receive offset and every segment recorded in the reorder bitmap, where the message's last segment counts only its bytes below the message length.
+The bench gives the model the abort when the slave takes the write's address and data, so a run writes ``ABORT`` this way only while no header is in flight.
+Where a reset may or may not let the write act, the model applies the abort when its completion is seen, at that place in the completion order.
+
 Grants depend on when internal events run, so the model checks them in one of two ways.
 
 Exact prediction
@@ -44,6 +50,12 @@ Bounds
   The unscheduled bytes of messages opened by the last 32 headers before the grant was first valid are left out of these two sums, because the grant unit may have decided the grant before those headers reached it.
   No grant may follow a write that disables grants once the grants in flight have drained.
   At the end every message must complete and every expected completion must have been seen.
+
+Races
+  Where an abort meets a header, a refill or a regrant of its message, the order is free.
+  The bench copies the model while the block is quiet, checks the race by bounds, and records every grant and completion.
+  It then replays the copy in each order that the block may take, and keeps the order whose grants, completions, ``TOTAL_OUTSTANDING`` and active entry count match the ports exactly.
+  When no order matches, the run fails and goes on from a core reset.
 
 Runs
 ----
@@ -107,38 +119,60 @@ DR numbers name the design review findings that a case covers.
    * - ``test=holds``
      - Random traffic with grants disabled, with ``SENDER_CAP`` at 6,000 bytes and several messages per sender, and with ``DELAY_LIMIT`` at 300 ns; then four held messages regranted when grants are enabled again, with exact prediction.
      - No grant while disabled; the hold-back bounds; regrants in rank order; every message finishes.
+   * - ``test=aborts``
+     - Aborts on a quiet pipeline, with exact prediction: of a free slot and of a slot open under another sender, also with byte strobes; of active messages at ranks 0, 3 and 7, each followed by a refill of the next listed message; of listed messages in the middle, at the head and at the tail of one class list before refills take the rest; of messages with bytes in the reorder bitmap (a message within the allowance with its short last segment received, grant offsets of 1,000 and 1,128 bytes with ``UNSCHED_BYTES`` and ``GRANT_WINDOW`` at 1,000, and 31 recorded segments); two aborts back to back on one slot and on two slots of one sender; headers that open an aborted slot again under a new or the old sender; a held message aborted before grants are enabled again.
+       Then the races, each replayed in every order: an abort right behind a header of its slot, with the header offered from 18 cycles before the ``ABORT`` write starts to 13 cycles after it; an abort of the listed message that the next refill takes, over the same 32 offsets; an abort right behind the write that enables a regrant; an abort while ``hdr_ready`` is held low by ``gnt_ready`` low and by ``cpl_ready`` low.
+     - Completions and ``COMPLETIONS``; ``TOTAL_OUTSTANDING``, ``DELAY_ESTIMATE`` and ``STATUS`` after every abort; ``ABORT`` reads the last value written; an abort on a quiet pipeline leaves ``STALL_CYCLES`` unchanged.
+       Behind a header, ``STALL_CYCLES`` rises by at most 3 and by 0 when the abort enters first, the header is met in each stage from E1 to E5 (3, 2 and 1 stall cycles for E1, E2 and E3, then two earlier offers without a stall), a later header never enters ahead of the abort when an earlier one did not, and the stall count never falls as the header comes later.
+       Both orders of the refill race occur.
+       Under held outputs the write's response waits at least 300 cycles, and the abort enters ahead of at most two accepted headers.
+       Every outstanding byte returns to 0 once every message is finished or aborted.
+   * - ``test=abort_resets``
+     - An ``ABORT`` write during a core reset of 60 cycles and one in the first cycle after it; an AXI reset starting in each of 12 ``axi_clk`` cycles of an ``ABORT`` write, followed in its first cycle by a read of ``ABORT`` or by another abort; a core reset starting in each of 24 ``clk`` cycles of an ``ABORT`` write.
+     - Writes during and right after ``rst_n`` answer SLVERR, send no completion and leave ``ABORT`` at 0.
+       After an AXI reset the abort acts or not, and its completion, the released bytes, ``STATUS`` and the value read from ``ABORT`` agree; an OKAY response comes only with the completion; the first access answers OKAY.
+       Across a core reset the write answers OKAY or SLVERR, and a completion comes only with OKAY.
+   * - ``test=failed_senders``
+     - With ``SENDER_CAP`` at 4,096 bytes, eight senders open messages of about 100,000 bytes that fill the set, take one grant each, reach their cap and send nothing more. Four other senders then open messages of about 200,000 bytes and send their 4,096 unscheduled bytes.
+       After 2,000 cycles the bench, acting as the host, aborts every message whose granted bytes made no progress (SR-4).
+     - Exactly the eight messages are aborted; each of the four is granted within 20,000 cycles of sending its unscheduled bytes; every message finishes.
 
 No grant may pass the receive offset plus ``GRANT_WINDOW`` in any run: the exact prediction gives every grant offset, and the bounds require it to equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had (SR-3).
 
 Known misses
 ------------
 
-The test below is in the bench but not in the plusargs of ``design.json``, because the design fails it.
-You run it with ``+test=failed_senders``.
+``test=failed_senders`` was listed here until the abort was added, because none of the four messages was granted while the eight entries stayed held at the cap.
+It now aborts the failed senders' messages, passes, and joins the sign-off runs.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Test
-     - What it does
-     - Result
-   * - ``test=failed_senders``
-     - With ``SENDER_CAP`` at 4,096 bytes, eight senders open messages of about 100,000 bytes that fill the set, take one grant each, reach their cap and send nothing more. Four other senders then open messages of about 200,000 bytes and send their 4,096 unscheduled bytes. Each of the four must be granted within 20,000 cycles (SR-4).
-     - Fails. None of the four is granted, because the eight entries stay held at the cap, and the design has no abort and no timeout to free them.
+``test=aborts`` fails in four-state simulation (``make bench-four-state BENCH_FOUR_STATE_ARGS=+test=aborts``).
+Its first abort, of a free slot, is refused as it should be, but ``TOTAL_OUTSTANDING`` is then unknown, and at the next header ``hdr_ready`` and ``gnt_valid`` are unknown (cycle 577).
+A shorter sequence shows the same: with one message open, a refused abort leaves ``TOTAL_OUTSTANDING`` unknown where 4,096 is expected.
+The same run passes in Verilator, also from random initial values, and ``test=abort_resets`` and ``test=failed_senders``, whose first effective abort comes before any refused one, pass in four states.
 
 Results
 -------
 
-These results are from the bench as it now stands.
-The four-state run (``make bench-four-state``) was not repeated after the last changes to the bench.
+These results are from the bench as it now stands, on the RTL with the abort.
+The Verilator runs were built with ``make bench-build`` and run one by one with ``+period_ns=1.2048``.
+The four-state latency run (``make bench-four-state``) and the sign-off rows were not repeated after the abort was added.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - ``make bench``, the twelve runs on the RTL
-     - All pass, in about 6 s of simulation together. ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6. ``short_messages_mpps`` and ``short_above_allowance_mpps`` are 830.0, with ``hdr_ready`` never low. ``refill_walk_cycles`` is 360, at 825.4 Mpps.
+   * - ``make bench``, the twelve runs of ``design.json`` without the abort runs
+     - 11 of 12 pass, in about 5 s of simulation together. ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6. ``short_messages_mpps`` and ``short_above_allowance_mpps`` are 830.0, with ``hdr_ready`` never low. ``refill_walk_cycles`` is 360, at 825.4 Mpps.
+       ``test=latency`` fails, because its register checks write address 0x024 as an unlisted address, and that write is now an abort of a free slot with an unexpected completion. With 0x028 in its place, in a copy of the bench, the run passes.
+   * - ``test=aborts``, with seeds 1, 2 and 3, and with random initial values
+     - Pass. Behind a header, the abort waited 1, 2 and 3 cycles for headers offered 7, 8 and 9 or 10 cycles after the write's start, and entered first from 11 cycles on. The refill came first for headers offered up to 5 cycles after the write's start, and the abort from 6 cycles on. The regrant came first. Under a held grant link the abort entered behind all 5 accepted headers, and under a full completion queue ahead of the last 2 of 13.
+   * - ``test=abort_resets``, with seeds 1 and 2, and with random initial values
+     - Pass. An AXI reset up to 4 ``axi_clk`` cycles into the write left the abort without effect, and from 5 cycles on it acted. Across a core reset the write answered SLVERR up to 13 cycles in and OKAY from 14 cycles on, and the completion came out before the reset from 17 cycles on.
+   * - ``test=failed_senders``, with seeds 1 and 2
+     - Pass. ``failed_senders_grant_cycles`` is 2,144.
+   * - Four-state simulation of ``test=aborts``, ``test=abort_resets`` and ``test=failed_senders``
+     - ``test=aborts`` fails, as given under Known misses. The other two pass.
    * - Sign-off bench and coverage
      - Pass.
    * - Sign-off mutants
@@ -146,8 +180,6 @@ The four-state run (``make bench-four-state``) was not repeated after the last c
        The survivor holds ``key_high_open`` in ``flow_state`` at 1. That flag counts only when the event ahead has just granted the same message down to a key of zero, and the message is then neither in the set nor a candidate, so the grant unit ignores the grant that the flag allows. No test at the ports was found for it.
    * - Sign-off gate-level simulation, every run on the synthesized and on the final netlist, from three random starts and from all ones
      - All 24 pass.
-   * - ``test=failed_senders``
-     - Fails, as given under Known misses.
 
 Figures
 -------
@@ -188,6 +220,9 @@ Figures
    * - ``refill_walk_mpps``
      - ``test=list_queue``
      - header rate over those cycles
+   * - ``failed_senders_grant_cycles``
+     - ``test=failed_senders``
+     - ``clk`` cycles from the quiet point after the four messages sent their unscheduled bytes until each of them is seen granted beyond those bytes, with the 2,000 cycles in which the host looks for progress
    * - ``clear_cycles``
      - every run
      - cycles from the end of ``rst_n`` until ``hdr_ready`` rose
@@ -207,6 +242,8 @@ The directed runs avoid every other open point, and the model reports one that t
 * The refill search, once stopped, starts again only when its slot is unlinked or a slot joins a smaller class, so a sender that leaves the set does not move it back to a smaller class. After walking every class without a find, it starts again on any change of the set or the lists.
 * A refill whose sender has become active since the search stopped is dropped, and the search starts again.
 * "At most one grant's bytes" over ``DELAY_LIMIT`` means that every grant is decided with the total before it within the limit.
+* An ``ABORT`` write that an AXI reset cuts either sets the register and acts, or does neither.
+* The ingress skid buffer holds up to two accepted headers, since ``hdr_ready`` is registered at the port, and while the outputs are held back they wait there for room. An abort that has waited 16 cycles may enter ahead of both.
 
 What is not checked
 -------------------
@@ -217,3 +254,7 @@ What is not checked
 * An opening packet that ends beyond the unscheduled allowance.
 * Counter saturation, which needs 2\ :sup:`32` events, and ``DELAY_ESTIMATE`` above 65,535 ns.
 * Scan, and any ``NUM_CLASSES`` other than the RTL's own, since the bench overrides no parameter.
+* Bits 31:21 of ``ABORT``, which the bench always writes as 0.
+* An abort amid random traffic. Every abort is written on a quiet pipeline or in one of the directed races.
+* An abort ahead of a regrant that was raised before the ``ABORT`` write. The race after the enabling write found the regrant first.
+* The cycles that an abort takes from a continuous header stream.
