@@ -182,6 +182,24 @@
       after_core_reset(1);
     endtask
 
+    // Offer a header and start an ABORT write 18 cycles after the next
+    // axi_clk edge, the header offset cycles from that edge
+    task abort_with_header(header_t h, int offset, int slot, int sender);
+      bit [1:0] response;
+      longint start;
+      model.abort_maybe(slot, sender);
+      @(posedge bus.axi_clk);
+      start = bus.cycle;
+      send_at(h, start + offset);
+      wait_axi_cycles(9);
+      axi_write(REG_ABORT, abort_value(slot, sender), 4'hF, response, 1, 0);
+      if (response != RESP_OKAY) begin
+        fail($sformatf("ABORT write of slot %0d with a header %0d cycles from its start answered %0d", slot,
+                       offset - 18, response));
+      end
+      quiesce();
+    endtask
+
     // Checks
 
     task check_stalls(bit [31:0] stalls_old, int bound, string what);
@@ -476,8 +494,6 @@
       bit seen[4];
       bit [31:0] stalls;
       bit [31:0] stalls_now;
-      bit [1:0] response;
-      longint start;
       string outcome;
 
       progress("aborts right behind a header of the same slot");
@@ -498,16 +514,7 @@
         race_begin();
         race_add('{header_step(h), write_step(REG_ABORT, abort_value(slot, sender))});
         race_add('{write_step(REG_ABORT, abort_value(slot, sender)), header_step(h)});
-        model.abort_maybe(slot, sender);
-        @(posedge bus.axi_clk);
-        start = bus.cycle;
-        send_at(h, start + lead);
-        wait_axi_cycles(9);
-        axi_write(REG_ABORT, abort_value(slot, sender), 4'hF, response, 1, 0);
-        if (response != RESP_OKAY) begin
-          fail($sformatf("ABORT write behind a header answered %0d", response));
-        end
-        quiesce();
+        abort_with_header(h, lead, slot, sender);
         race_end($sformatf("abort behind a header offered %0d cycles after the write's start", lead - 18), chosen);
         read_register(REG_STALL_CYCLES, stalls_now);
         stall = stalls_now - stalls;
@@ -575,8 +582,6 @@
       int chosen;
       int refill_first;
       int abort_first;
-      bit [1:0] response;
-      longint start;
       string outcome;
 
       progress("aborts against a refill in flight");
@@ -600,16 +605,7 @@
         race_add('{header_step(h), settle_step(), write_step(REG_ABORT, abort_value(slot_listed, 111))});
         race_add('{header_step(h), write_step(REG_ABORT, abort_value(slot_listed, 111))});
         race_add('{write_step(REG_ABORT, abort_value(slot_listed, 111)), header_step(h)});
-        model.abort_maybe(slot_listed, 111);
-        @(posedge bus.axi_clk);
-        start = bus.cycle;
-        send_at(h, start + 31 - lead);
-        wait_axi_cycles(9);
-        axi_write(REG_ABORT, abort_value(slot_listed, 111), 4'hF, response, 1, 0);
-        if (response != RESP_OKAY) begin
-          fail($sformatf("ABORT write against a refill answered %0d", response));
-        end
-        quiesce();
+        abort_with_header(h, 31 - lead, slot_listed, 111);
         race_end($sformatf("abort against a refill, header offered %0d cycles from the write's start", 13 - lead),
                  chosen);
         outcome = (chosen == 0) ? "refill first" : (chosen > 0) ? "abort first" : "no match";
@@ -625,6 +621,76 @@
       if (refill_first == 0 || abort_first == 0) begin
         fail($sformatf("the refill came first in %0d races and the abort in %0d, both orders wanted", refill_first,
                        abort_first));
+      end
+      check_counters();
+    endtask
+
+    // Abort against an eviction or an admission of the same message. Eight
+    // entries fill the set, and a message of a larger key is listed. For an
+    // eviction, a newcomer's header displaces the entry at rank 7 and the
+    // ABORT write names that entry. For an admission, a listed message's
+    // packet takes it into the set in place of that entry, and the write
+    // names the listed message. The header comes at the offsets of the
+    // header race. An entry then leaves, and its refill must take a message
+    // that is still listed, never the aborted one.
+    task abort_against_list_change(bit admission);
+      bit used[int];
+      header_t h;
+      int slot_entry[8];
+      int slot_large;
+      int slot_moved;
+      int sender_moved;
+      int length_moved;
+      int chosen;
+      int counts[2];
+      string outcome;
+
+      progress(admission ? "aborts against an admission" : "aborts against an eviction");
+      counts = '{0, 0};
+      for (int lead = 0; lead < 32; lead++) begin
+        used.delete();
+        for (int i = 0; i < 8; i++) begin
+          slot_entry[i] = pick_slot(i, used);
+          send(packet(slot_entry[i], 180 + i, 0, SEGMENT, 4224 + 10000 + 1000 * i + i));
+        end
+        quiesce();
+        slot_large = pick_slot((lead + 3) % 8, used);
+        send(packet(slot_large, 190, 0, SEGMENT, 4224 + 60000 + lead));
+        if (admission) begin
+          slot_moved = pick_slot(lead % 8, used);
+          sender_moved = 191;
+          length_moved = 4224 + 17007 + 1000 + lead;
+          send(packet(slot_moved, sender_moved, 0, SEGMENT, length_moved));
+          h = packet(slot_moved, sender_moved, SEGMENT, 4096 - SEGMENT, length_moved);
+        end else begin
+          slot_moved = slot_entry[7];
+          sender_moved = 187;
+          h = packet(pick_slot(lead % 8, used), 192, 0, SEGMENT, 4224 + 5000 + lead);
+        end
+        quiesce();
+        check_register(REG_STATUS);
+
+        // Header first, then abort first
+        race_begin();
+        race_add('{header_step(h), write_step(REG_ABORT, abort_value(slot_moved, sender_moved))});
+        race_add('{write_step(REG_ABORT, abort_value(slot_moved, sender_moved)), header_step(h)});
+        abort_with_header(h, lead, slot_moved, sender_moved);
+        race_end($sformatf("abort against %s, header offered %0d cycles from the write's start",
+                           admission ? "an admission" : "an eviction", lead - 18), chosen);
+        outcome = (chosen == 0) ? "header first" : (chosen == 1) ? "abort first" : "no match";
+        progress($sformatf("header offered %0d cycles from the write's start: %s", lead - 18, outcome));
+        if (chosen >= 0) begin
+          counts[chosen]++;
+        end
+
+        // Free an entry; the refill takes a listed message
+        abort_quiet(slot_entry[0], 180);
+        abort_all();
+        check_released();
+      end
+      if (admission && (counts[0] == 0 || counts[1] == 0)) begin
+        fail($sformatf("the admission came first in %0d races and the abort in %0d, both orders wanted", counts[0],
+                       counts[1]));
       end
       check_counters();
     endtask
@@ -793,6 +859,8 @@
       abort_backpressure(0);
       abort_behind_header();
       abort_against_refill();
+      abort_against_list_change(0);
+      abort_against_list_change(1);
       check_counters();
       check_idle_state();
     endtask
