@@ -121,10 +121,10 @@ DR numbers name the design review findings that a case covers.
      - No grant while disabled; the hold-back bounds; regrants in rank order; every message finishes.
    * - ``test=aborts``
      - Aborts on a quiet pipeline, with exact prediction: of a free slot and of a slot open under another sender, also with byte strobes; of active messages at ranks 0, 3 and 7, each followed by a refill of the next listed message; of listed messages in the middle, at the head and at the tail of one class list before refills take the rest; of messages with bytes in the reorder bitmap (a message within the allowance with its short last segment received, grant offsets of 1,000 and 1,128 bytes with ``UNSCHED_BYTES`` and ``GRANT_WINDOW`` at 1,000, and 31 recorded segments); two aborts back to back on one slot and on two slots of one sender; headers that open an aborted slot again under a new or the old sender; a held message aborted before grants are enabled again.
-       Then the races, each replayed in every order: an abort right behind a header of its slot, with the header offered from 18 cycles before the ``ABORT`` write starts to 13 cycles after it; an abort of the listed message that the next refill takes, over the same 32 offsets; an abort right behind the write that enables a regrant; an abort while ``hdr_ready`` is held low by ``gnt_ready`` low and by ``cpl_ready`` low.
+       Then the races, each replayed in every order: an abort right behind a header of its slot, with the header offered from 18 cycles before the ``ABORT`` write starts to 13 cycles after it; an abort of the listed message that the next refill takes, over the same 32 offsets; an abort of the entry that a newcomer's header evicts, and of a listed message that its own packet admits, over the same offsets, each followed by a refill; an abort right behind the write that enables a regrant; an abort while ``hdr_ready`` is held low by ``gnt_ready`` low and by ``cpl_ready`` low.
      - Completions and ``COMPLETIONS``; ``TOTAL_OUTSTANDING``, ``DELAY_ESTIMATE`` and ``STATUS`` after every abort; ``ABORT`` reads the last value written; an abort on a quiet pipeline leaves ``STALL_CYCLES`` unchanged.
        Behind a header, ``STALL_CYCLES`` rises by at most 3 and by 0 when the abort enters first, the header is met in each stage from E1 to E5 (3, 2 and 1 stall cycles for E1, E2 and E3, then two earlier offers without a stall), a later header never enters ahead of the abort when an earlier one did not, and the stall count never falls as the header comes later.
-       Both orders of the refill race occur.
+       Both orders of the refill race and of the admission race occur, and a refill after an eviction race takes only a message that is still listed.
        Under held outputs the write's response waits at least 300 cycles, and the abort enters ahead of at most two accepted headers.
        Every outstanding byte returns to 0 once every message is finished or aborted.
    * - ``test=abort_resets``
@@ -163,10 +163,10 @@ The four-state latency run (``make bench-four-state``) and the sign-off rows wer
    * - Check
      - Result
    * - ``make bench``, the twelve runs of ``design.json`` without the abort runs
-     - 11 of 12 pass, in about 5 s of simulation together. ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6. ``short_messages_mpps`` and ``short_above_allowance_mpps`` are 830.0, with ``hdr_ready`` never low. ``refill_walk_cycles`` is 360, at 825.4 Mpps.
+     - 11 of 12 pass, in about 5 s of simulation together (RTL at b30c0aa). ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6. ``short_messages_mpps`` and ``short_above_allowance_mpps`` are 830.0, with ``hdr_ready`` never low. ``refill_walk_cycles`` is 360, at 825.4 Mpps.
        ``test=latency`` fails, because its register checks write address 0x024 as an unlisted address, and that write is now an abort of a free slot with an unexpected completion. With 0x028 in its place, in a copy of the bench, the run passes.
    * - ``test=aborts``, with seeds 1, 2 and 3, and with random initial values
-     - Pass. Behind a header, the abort waited 1, 2 and 3 cycles for headers offered 7, 8 and 9 or 10 cycles after the write's start, and entered first from 11 cycles on. The refill came first for headers offered up to 5 cycles after the write's start, and the abort from 6 cycles on. The regrant came first. Under a held grant link the abort entered behind all 5 accepted headers, and under a full completion queue ahead of the last 2 of 13.
+     - Pass. Behind a header, the abort waited 1, 2 and 3 cycles for headers offered 7, 8 and 9 or 10 cycles after the write's start, and entered first from 11 cycles on. The refill came first for headers offered up to 5 cycles after the write's start, and the abort from 6 cycles on. The admission came first for headers offered up to 10 cycles after the write's start, and the abort from 11 cycles on. In the eviction race both orders give the same ports. The regrant came first. Under a held grant link the abort entered behind all 5 accepted headers, and under a full completion queue ahead of the last 2 of 13.
    * - ``test=abort_resets``, with seeds 1 and 2, and with random initial values
      - Pass. An AXI reset up to 4 ``axi_clk`` cycles into the write left the abort without effect, and from 5 cycles on it acted. Across a core reset the write answered SLVERR up to 13 cycles in and OKAY from 14 cycles on, and the completion came out before the reset from 17 cycles on.
    * - ``test=failed_senders``, with seeds 1 and 2
