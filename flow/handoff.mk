@@ -1,35 +1,96 @@
-# Hand-off views of the routed block
+# Hand-off views of the frozen and the ECO database
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_VIEWS := $(HANDOFF_DIR)/malabor_gs.gds $(HANDOFF_DIR)/malabor_gs.lef \
-    $(HANDOFF_DIR)/malabor_gs.v $(HANDOFF_DIR)/malabor_gs.spef \
-    $(HANDOFF_DIR)/malabor_gs_slow.lib $(HANDOFF_DIR)/malabor_gs_fast.lib \
-    $(HANDOFF_DIR)/malabor_gs_func.sdc $(HANDOFF_DIR)/malabor_gs_shift.sdc
+HANDOFF_FROZEN ?= $(PNR_DIR)/6_final
+HANDOFF_ECO ?= $(ECO_DIR)/7_eco
+HANDOFF_CHECK = python3 scripts/handoff_check.py
+STA ?= sta -no_init -no_splash -threads 4 -exit
 
-.PHONY: handoff
+# Defaults of eco/eco.mk, which is read after this file
+ECO_DIR ?= build/eco
+KIT_UPDATE_DIR ?= build/kit_update
 
-handoff: $(HANDOFF_VIEWS)
-	@echo "handoff: views in $(HANDOFF_DIR)"
+.PHONY: handoff handoff-frozen handoff-eco handoff-figures
 
-# Copy the layout, parasitics and constraints
-$(HANDOFF_DIR)/malabor_gs.gds: $(PNR_DIR)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+handoff: handoff-frozen handoff-eco
 
-$(HANDOFF_DIR)/malabor_gs.spef: $(PNR_DIR)/6_final.def
-	mkdir -p $(HANDOFF_DIR)
-	cp $(PNR_DIR)/6_final.spef $@
+handoff-frozen: $(HANDOFF_DIR)/frozen/run.txt
 
-$(HANDOFF_DIR)/malabor_gs_%.sdc: constraints/malabor_gs_%.sdc constraints/malabor_gs_common.sdc
-	mkdir -p $(HANDOFF_DIR)
-	awk '/^source .*malabor_gs_common.sdc/ { system("cat constraints/malabor_gs_common.sdc"); next } { print }' $< > $@
+handoff-eco: $(HANDOFF_DIR)/eco/run.txt
 
-# Drop the driving cells for the timing views
-$(HANDOFF_DIR)/malabor_gs_views.sdc: $(HANDOFF_DIR)/malabor_gs_func.sdc
-	grep -v '^set_driving_cell' $< > $@
+# Fill the layout's figures in the integration notes
+handoff-figures: $(HANDOFF_DIR)/frozen/run.txt $(HANDOFF_DIR)/eco/run.txt
+	python3 scripts/handoff_figures.py --frozen $(HANDOFF_DIR)/frozen --eco $(HANDOFF_DIR)/eco --doc doc/integration.rst
 
-# Write each corner's timing view in a session of its own
-$(HANDOFF_DIR)/malabor_gs_%.lib: flow/handoff.tcl $(PNR_DIR)/6_final.def $(HANDOFF_DIR)/malabor_gs_views.sdc
-	RESULTS=$(PNR_DIR) HANDOFF=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(PNR) flow/handoff.tcl
+HANDOFF_SCRIPTS := flow/handoff.tcl scripts/handoff_libs.tcl scripts/handoff_spef.tcl \
+    scripts/handoff_sdc.tcl scripts/handoff_check_sdc.tcl scripts/handoff_check.py
 
-$(HANDOFF_DIR)/malabor_gs.lef $(HANDOFF_DIR)/malabor_gs.v: $(HANDOFF_DIR)/malabor_gs_slow.lib ;
+# Constraints of one mode and corner, checked in a session that reads them
+# alone: $(1) is the views' folder, $(2) the Liberty folder, $(3) the mode
+# and $(4) the corner
+define handoff_constraints
+$(1)/malabor_gs_$(3)_$(4).sdc: $(HANDOFF_SCRIPTS) $(SDC_FILES) $(1)/malabor_gs.v $(1)/malabor_gs_$(4).spef
+	HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_LIB_DIR=$(2) HANDOFF_NETLIST=$(1)/malabor_gs.v \
+	    HANDOFF_SPEF=$(1)/malabor_gs_$(4).spef HANDOFF_SDC=$$@ HANDOFF_REFERENCE=$(1)/work/$(3)_$(4).reference \
+	    $(STA) scripts/handoff_sdc.tcl 2>&1 | tee $(1)/logs/sdc_$(3)_$(4).log
+	HANDOFF_CORNER=$(4) HANDOFF_LIB_DIR=$(2) HANDOFF_NETLIST=$(1)/malabor_gs.v \
+	    HANDOFF_SPEF=$(1)/malabor_gs_$(4).spef HANDOFF_SDC=$$@ HANDOFF_REFERENCE=$(1)/work/$(3)_$(4).reference \
+	    HANDOFF_CHECKED=$(1)/work/$(3)_$(4).checked \
+	    $(STA) scripts/handoff_check_sdc.tcl 2>&1 | tee $(1)/logs/check_sdc_$(3)_$(4).log
+endef
+
+# Views of one database: $(1) is their folder, $(2) the database's files
+# without their extension, $(3) the Liberty folder, $(4) the extraction rules
+# and $(5) what makes the kit
+define handoff_views
+$(1)_VIEWS := $(addprefix $(1)/,malabor_gs.gds malabor_gs.v malabor_gs.lef \
+    malabor_gs_slow.spef malabor_gs_fast.spef malabor_gs_slow.lib malabor_gs_fast.lib \
+    malabor_gs_func_slow.sdc malabor_gs_func_fast.sdc malabor_gs_shift_slow.sdc malabor_gs_shift_fast.sdc)
+
+# Copy the layout and the netlist, and check each against the DEF
+$(1)/malabor_gs.gds: $(2).gds $(2).def scripts/handoff_check.py
+	mkdir -p $(1)/work $(1)/logs
+	cp $(2).gds $$@
+	$(HANDOFF_CHECK) gds $$@ --def $(2).def
+
+$(1)/malabor_gs.v: $(2).v $(2).def scripts/handoff_check.py
+	mkdir -p $(1)/work $(1)/logs
+	cp $(2).v $$@
+	$(HANDOFF_CHECK) netlist $$@ --def $(2).def
+
+# Extract the wires once for each corner
+$(1)/malabor_gs_%.spef: scripts/handoff_spef.tcl scripts/handoff_check.py $(2).odb $(2).def $(5)
+	mkdir -p $(1)/work $(1)/logs
+	HANDOFF_DB=$(2).odb HANDOFF_RULES=$(4) HANDOFF_SPEF=$$@ $(PNR) scripts/handoff_spef.tcl 2>&1 | tee $(1)/logs/spef_$$*.log
+	$(HANDOFF_CHECK) spef $$@ --def $(2).def
+
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call handoff_constraints,$(1),$(3),$(mode),$(corner)))))
+
+# Write each corner's timing view in a session of its own, from the
+# functional constraints without the driving cells
+$(1)/malabor_gs_%.lib: $(HANDOFF_SCRIPTS) $(2).odb $(2).def $(1)/malabor_gs_%.spef $(1)/malabor_gs_func_%.sdc
+	grep -v '^set_driving_cell' $(1)/malabor_gs_func_$$*.sdc > $(1)/work/malabor_gs_views_$$*.sdc
+	HANDOFF_DB=$(2).odb HANDOFF=$(1) HANDOFF_CORNER=$$* HANDOFF_LIB_DIR=$(3) \
+	    $(PNR) flow/handoff.tcl 2>&1 | tee $(1)/logs/views_$$*.log
+	$(HANDOFF_CHECK) lib $$@ --def $(2).def --sdc $(1)/malabor_gs_func_$$*.sdc \
+	    $$(if $$(filter fast,$$*),--slower $(1)/malabor_gs_slow.lib)
+	$$(if $$(filter slow,$$*),$(HANDOFF_CHECK) lef $(1)/malabor_gs.lef --def $(2).def)
+
+$(1)/malabor_gs_fast.lib: $(1)/malabor_gs_slow.lib
+
+$(1)/malabor_gs.lef: $(1)/malabor_gs_slow.lib ;
+
+# Record the run that made the views
+$(1)/run.txt: $$($(1)_VIEWS)
+	{ echo "commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- $(HANDOFF_SCRIPTS) $(SDC_FILES) || echo ' with local changes')"; \
+	  echo "written $$$$(date -u '+%Y-%m-%d %H:%M')"; \
+	  echo "database $(2).odb"; \
+	  echo "database_date $$$$(date -u -r $(2).odb '+%Y-%m-%d %H:%M')"; \
+	  echo "def_sha256 $$$$(sha256sum < $(2).def | cut -d ' ' -f 1)"; \
+	  echo "liberty $(3)"; \
+	  echo "rules $(4)"; } > $$@
+	cat $$@
+endef
+
+$(eval $(call handoff_views,$(HANDOFF_DIR)/frozen,$(HANDOFF_FROZEN),$(KIT_LIB),$(PLATFORM_DIR)/rcx_patterns.rules,))
+$(eval $(call handoff_views,$(HANDOFF_DIR)/eco,$(HANDOFF_ECO),$(KIT_UPDATE_DIR)/lib,$(KIT_UPDATE_DIR)/rcx_patterns.rules,$(KIT_UPDATE_DIR)/banned_cells.txt))
