@@ -75,7 +75,10 @@
       "+test=errors",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=holds",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=aborts",
+      "+test=abort_resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=failed_senders"
     ]
   },
   "spec": "doc/spec.rst",

@@ -104,7 +104,7 @@
     task test_registers();
       bit [31:0] data;
       bit [1:0] response;
-      int unlisted[6] = '{'h024, 'h03C, 'h060, 'h100, 'h7FC, 'hFFC};
+      int unlisted[6] = '{'h028, 'h03C, 'h060, 'h100, 'h7FC, 'hFFC};
       int config_registers[6] = '{REG_ID, REG_CONTROL, REG_UNSCHED_BYTES, REG_GRANT_WINDOW, REG_SENDER_CAP,
                                    REG_DELAY_LIMIT};
       int status_registers[11] = '{REG_STATUS, REG_TOTAL_OUTSTANDING, REG_DELAY_ESTIMATE, REG_HEADERS, REG_GRANTS,
