@@ -89,6 +89,8 @@ proc ungated_leaves {net} {
 set leaves [ungated_leaves $clock_net]
 puts "cts: [dict size $leaves] ungated leaf buffers on clk"
 set index 0
+set feed_copies [dict create]
+set copies_per_feed 2
 foreach iterm $macro_clock_pins {
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -114,10 +116,16 @@ foreach iterm $macro_clock_pins {
     set owners [dict keys $leaves]
   }
 
-  # Pick the nearest of them
+  # Pick the nearest of them whose feed has room
+  # Eight link banks once hung on one feed net, whose slew then rose to
+  # 92 ps, so each feed takes at most two copies.
   set nearest ""
   set best 1e18
   foreach leaf $owners {
+    set feed_name [[[$leaf findITerm A] getNet] getName]
+    if {[dict exists $feed_copies $feed_name] && [dict get $feed_copies $feed_name] >= $copies_per_feed} {
+      continue
+    }
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best} {
@@ -125,7 +133,11 @@ foreach iterm $macro_clock_pins {
       set nearest $leaf
     }
   }
+  if {$nearest eq ""} {
+    error "cts: no leaf feed with room for [[$iterm getInst] getName]"
+  }
   set feed [[$nearest findITerm A] getNet]
+  dict incr feed_copies [$feed getName]
 
   # Copy it beside the pin
   set copy [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$index"]
