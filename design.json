@@ -65,20 +65,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,races",
       "+test=one_sender",
       "+test=one_message",
       "+test=forwarding",
-      "+test=races",
       "+test=list_queue",
       "+test=backpressure",
       "+test=errors",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets,abort_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=holds",
       "+test=backpressure +seed=2",
-      "+test=aborts",
-      "+test=abort_resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=failed_senders"
+      "+test=failed_senders,aborts"
     ]
   },
   "spec": "doc/spec.rst",

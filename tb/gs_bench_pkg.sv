@@ -101,6 +101,8 @@ package gs_bench_pkg;
     bit r_pending;
     logic [33:0] r_pending_data;
 
+    string test_names[$];
+
     // Settings from the command line
     function void read_plusargs();
       string text;
@@ -110,6 +112,19 @@ package gs_bench_pkg;
       if ($value$plusargs("test=%s", text)) begin
         test_name = text;
       end
+
+      // Split a list of tests, which run in turn with a core reset between them
+      test_names.delete();
+      text = "";
+      for (int index = 0; index < test_name.len(); index++) begin
+        if (test_name.getc(index) == ",") begin
+          test_names.push_back(text);
+          text = "";
+        end else begin
+          text = {text, test_name.substr(index, index)};
+        end
+      end
+      test_names.push_back(text);
       void'($value$plusargs("seed=%d", seed));
       if ($value$plusargs("period_ns=%s", text)) begin
         period_ns = text.atoreal();
@@ -968,7 +983,23 @@ package gs_bench_pkg;
       join_none
 
       reset_start();
-      case (test_name)
+      foreach (test_names[index]) begin
+        if (index > 0) begin
+          progress($sformatf("core reset before test %s", test_names[index]));
+          core_reset(CORE_RESET_CYCLES);
+          after_core_reset(1);
+        end
+        run_test(test_names[index]);
+      end
+      progress($sformatf("%0d headers, %0d grants, %0d completions, %0d core resets", headers_accepted, grants_seen,
+                         completions_seen, core_resets));
+      progress($sformatf("gnt_ready low for %0d cycles, cpl_ready low for %0d cycles", gnt_low_cycles, cpl_low_cycles));
+      finish_bench();
+    endtask
+
+    // Run one test by name
+    task run_test(string name);
+      case (name)
         "workload": test_workload();
         "latency": test_latency();
         "one_sender": test_one_sender();
@@ -983,12 +1014,8 @@ package gs_bench_pkg;
         "failed_senders": test_failed_senders();
         "aborts": test_aborts();
         "abort_resets": test_abort_resets();
-        default: fail($sformatf("unknown test %s", test_name));
+        default: fail($sformatf("unknown test %s", name));
       endcase
-      progress($sformatf("%0d headers, %0d grants, %0d completions, %0d core resets", headers_accepted, grants_seen,
-                         completions_seen, core_resets));
-      progress($sformatf("gnt_ready low for %0d cycles, cpl_ready low for %0d cycles", gnt_low_cycles, cpl_low_cycles));
-      finish_bench();
     endtask
 
   endclass
