@@ -61,6 +61,7 @@ Runs
 ----
 
 Each run is one plusargs entry of ``design.json``.
+An entry may name several tests separated by commas (``+test=failed_senders,aborts``), which run in turn with a core reset between them.
 DR numbers name the design review findings that a case covers.
 
 .. list-table::
@@ -162,15 +163,14 @@ The four-state latency run (``make bench-four-state``) and the sign-off rows wer
 
    * - Check
      - Result
-   * - ``make bench``, the twelve runs of ``design.json`` without the abort runs
-     - 11 of 12 pass, in about 5 s of simulation together (RTL at b30c0aa). ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6. ``short_messages_mpps`` and ``short_above_allowance_mpps`` are 830.0, with ``hdr_ready`` never low. ``refill_walk_cycles`` is 360, at 825.4 Mpps.
-       ``test=latency`` fails, because its register checks write address 0x024 as an unlisted address, and that write is now an abort of a free slot with an unexpected completion. With 0x028 in its place, in a copy of the bench, the run passes.
-   * - ``test=aborts``, with seeds 1, 2 and 3, and with random initial values
+   * - ``make bench``, the twelve entries of ``design.json`` at d5a8893, with the abort runs
+     - All pass, in about 8 s of simulation together. ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6. ``short_messages_mpps`` and ``short_above_allowance_mpps`` are 830.0, with ``hdr_ready`` never low. ``refill_walk_cycles`` is 360, at 825.4 Mpps. ``failed_senders_grant_cycles`` is 2,144.
+   * - ``test=aborts`` alone, with seeds 1, 2 and 3, and with random initial values
      - Pass. Behind a header, the abort waited 1, 2 and 3 cycles for headers offered 7, 8 and 9 or 10 cycles after the write's start, and entered first from 11 cycles on. The refill came first for headers offered up to 5 cycles after the write's start, and the abort from 6 cycles on. The admission came first for headers offered up to 10 cycles after the write's start, and the abort from 11 cycles on. In the eviction race both orders give the same ports. The regrant came first. Under a held grant link the abort entered behind all 5 accepted headers, and under a full completion queue ahead of the last 2 of 13.
-   * - ``test=abort_resets``, with seeds 1 and 2, and with random initial values
+   * - ``test=abort_resets`` alone, with seeds 1 and 2, and with random initial values
      - Pass. An AXI reset up to 4 ``axi_clk`` cycles into the write left the abort without effect, and from 5 cycles on it acted. Across a core reset the write answered SLVERR up to 13 cycles in and OKAY from 14 cycles on, and the completion came out before the reset from 17 cycles on.
-   * - ``test=failed_senders``, with seeds 1 and 2
-     - Pass. ``failed_senders_grant_cycles`` is 2,144.
+   * - ``test=failed_senders`` alone, with seeds 1 and 2
+     - Pass, with ``failed_senders_grant_cycles`` at 2,144.
    * - Four-state simulation of ``test=aborts``, ``test=abort_resets`` and ``test=failed_senders``
      - ``test=aborts`` fails, as given under Known misses. The other two pass.
    * - Sign-off bench and coverage
