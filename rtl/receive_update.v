@@ -116,8 +116,10 @@ module receive_update (
     /* verilator lint_on UNUSEDSIGNAL */
     wire        last_fresh;
 
+    // Gate with the fresh segments, because an internal event's packet
+    // fields are left over from an older header or unknown after reset.
     assign fresh_at_high = fresh >> high;
-    assign last_fresh = last_packet & fresh_at_high[0];
+    assign last_fresh = last_packet & (|fresh) & fresh_at_high[0];
     assign accepted_bytes = {11'd0, fresh_count, 7'd0} - {17'd0, last_fresh ? last_shortfall : 7'd0};
     assign nothing_new = ~|fresh;
 

@@ -18,7 +18,7 @@ BENCH_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --tim
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_SOURCES) tb/gs_bench_tests.svh
+$(BENCH_BIN): $(BENCH_SOURCES) $(wildcard tb/*.svh)
 	rm -rf $(BENCH_DIR)/obj
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o bench \
@@ -50,7 +50,7 @@ bench: $(BENCH_BIN)
 	test $$failed -eq 0
 
 # Four-state run; SIM_FOUR_STATE is the simulator command from the tool include
-bench-four-state: $(BENCH_SOURCES) tb/gs_bench_tests.svh
+bench-four-state: $(BENCH_SOURCES) $(wildcard tb/*.svh)
 	mkdir -p $(BENCH_DIR)/four_state
 	$(SIM_FOUR_STATE) --timescale 1ns/1ps -Itb --top $(BENCH_TOP) $(BENCH_SOURCES) \
 	    $(BENCH_FOUR_STATE_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/four_state/run.log 2>&1 \
