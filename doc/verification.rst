@@ -146,10 +146,12 @@ Known misses
 ``test=failed_senders`` was listed here until the abort was added, because none of the four messages was granted while the eight entries stayed held at the cap.
 It now aborts the failed senders' messages, passes, and joins the sign-off runs.
 
-``test=aborts`` fails in four-state simulation (``make bench-four-state BENCH_FOUR_STATE_ARGS=+test=aborts``).
-Its first abort, of a free slot, is refused as it should be, but ``TOTAL_OUTSTANDING`` is then unknown, and at the next header ``hdr_ready`` and ``gnt_valid`` are unknown (cycle 577).
-A shorter sequence shows the same: with one message open, a refused abort leaves ``TOTAL_OUTSTANDING`` unknown where 4,096 is expected.
-The same run passes in Verilator, also from random initial values, and ``test=abort_resets`` and ``test=failed_senders``, whose first effective abort comes before any refused one, pass in four states.
+``test=aborts`` failed in four-state simulation until commit ``4d972bc``: a refused abort before the first header left ``TOTAL_OUTSTANDING`` unknown, and at the next header ``hdr_ready`` and ``gnt_valid`` were unknown.
+The abort carries no packet fields, so the accepted bytes took an unknown shift of the short last segment.
+The segment is now gated with the fresh segments, and the run passes in four states.
+
+``test=failed_senders`` passes alone and ahead of other tests in one run, but fails when it follows another test after a core reset (``+test=holds,failed_senders``), because its model then sees a sender-cap decision that depends on when bytes are subtracted.
+So it runs first in its entry of ``design.json`` (``+test=failed_senders,aborts``).
 
 Results
 -------
@@ -171,8 +173,8 @@ The four-state latency run (``make bench-four-state``) and the sign-off rows wer
      - Pass. An AXI reset up to 4 ``axi_clk`` cycles into the write left the abort without effect, and from 5 cycles on it acted. Across a core reset the write answered SLVERR up to 13 cycles in and OKAY from 14 cycles on, and the completion came out before the reset from 17 cycles on.
    * - ``test=failed_senders`` alone, with seeds 1 and 2
      - Pass, with ``failed_senders_grant_cycles`` at 2,144.
-   * - Four-state simulation of ``test=aborts``, ``test=abort_resets`` and ``test=failed_senders``
-     - ``test=aborts`` fails, as given under Known misses. The other two pass.
+   * - Four-state simulation (``make bench-four-state``) of ``+test=failed_senders,aborts``, ``+test=resets,abort_resets``, ``+test=latency,races`` and ``+test=holds`` at commit ``4d972bc``
+     - All pass.
    * - Sign-off bench and coverage
      - Pass.
    * - Sign-off mutants
