@@ -273,7 +273,7 @@ Event pipeline
    * - Stage
      - Work
    * - accept
-     - the header handshake loads the ingress skid register
+     - the header handshake loads the ingress skid buffer, which holds two headers because ``hdr_ready`` is a register output
    * - E1
      - decode, bank conflict check, hit check against every event in flight and every write entry, read address to the flow-state bank and the sender bank; an abort waits here while an event of its slot is in E2 to E4
    * - E2
@@ -337,6 +337,7 @@ Backpressure
 ~~~~~~~~~~~~
 
 A header is accepted only while the grant skid buffer and the completion queue each have room for every event in accept to E5 (six entries), and while the list queue has room for two operations from every event in flight.
+Accepted headers wait in the ingress skid buffer while E1 is held back, and an internal event, an abort included, may enter E1 ahead of them.
 So a low ``gnt_ready`` or ``cpl_ready``, or a full list queue, holds ``hdr_ready`` low and loses nothing.
 
 Flow-state entry
