@@ -11,6 +11,11 @@ create_clock -name axi_clk -period 2409.6 [get_ports axi_clk]
 set_clock_uncertainty -setup 36 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock transition
+# Every pin of the tree is held to 80 ps, which is sign-off's 60 ps at the
+# clock pins at the typical corner, scaled to the slow corner.
+set_max_transition -clock_path 80 [all_clocks]
+
 # Derates, drivers and loads
 source [file join [file dirname [info script]] malabor_gs_common.sdc]
 

@@ -8,6 +8,11 @@ create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 set_clock_uncertainty -setup 36 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock transition
+# Scan shift keeps the functional limit, because both modes run the same
+# tree and its slew does not depend on the period.
+set_max_transition -clock_path 80 [all_clocks]
+
 # Derates, drivers and loads
 source [file join [file dirname [info script]] malabor_gs_common.sdc]
 
