@@ -6,7 +6,8 @@ CHECKS_DEF ?= $(PNR_DIR)/6_final.def
 CHECKS_SPEF ?= $(PNR_DIR)/6_final.spef
 CHECKS_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 CHECKS_MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
-CHECKS_STEPS := scan_shift four_state figures
+CHECKS_SDC_DIR ?= constraints
+CHECKS_STEPS := scan_shift four_state figures clock_slew
 
 .PHONY: checks $(CHECKS_STEPS)
 
@@ -52,3 +53,30 @@ figures:
 	mkdir -p $(CHECKS_DIR)
 	python3 -B scripts/figures.py --netlist $(CHECKS_NETLIST) --def $(CHECKS_DEF) --spef $(CHECKS_SPEF) \
 	    --out $(CHECKS_DIR)/figures 2>&1 | tee $(CHECKS_DIR)/figures.log
+
+# Hold every pin of the clock tree to its mode's clock-path slew limit
+CLOCK_SLEW_MODES := func shift
+CLOCK_SLEW_CORNERS := SS TT FF
+CLOCK_SLEW_STA ?= sta -no_init -no_splash -exit
+
+clock_slew:
+	rm -rf $(CHECKS_DIR)/clock_slew
+	mkdir -p $(CHECKS_DIR)/clock_slew
+	@failed=0; \
+	for mode in $(CLOCK_SLEW_MODES); do \
+	    for corner in $(CLOCK_SLEW_CORNERS); do \
+	        out=$(CHECKS_DIR)/clock_slew/$${mode}_$$corner; \
+	        echo "clock_slew: $$mode at $$corner, log $$out.log"; \
+	        status=0; \
+	        MODE=$$mode CORNER=$$corner NETLIST=$(CHECKS_NETLIST) SPEF=$(CHECKS_SPEF) \
+	            SDC=$(CHECKS_SDC_DIR)/malabor_gs_$$mode.sdc OUT=$$out \
+	            timeout 900 $(CLOCK_SLEW_STA) scripts/clock_slew.tcl > $$out.log 2>&1 || status=$$?; \
+	        grep '^clock_slew:' $$out.log || true; \
+	        if [ $$status -ne 0 ] || ! grep -qx "clock_slew: $$mode $$corner PASS" $$out.log; then \
+	            echo "clock_slew: $$mode at $$corner failed (exit $$status)"; \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "clock_slew: FAIL, $$failed runs failed"; exit 1; fi; \
+	echo "clock_slew: PASS"

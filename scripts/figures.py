@@ -7,9 +7,8 @@ import os
 import re
 import subprocess
 import sys
-import tomllib
 
-from netlist_graph import BUFFER, CLOCK_GATE, FLOP, INVERTER, LATCH, Netlist
+from netlist_graph import CLOCK_GATE, FLOP, LATCH, Netlist
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 LIBERTY_GROUPS = ("AO", "OA", "INVBUF", "SIMPLE", "SEQ")
@@ -250,125 +249,12 @@ def rerank_timing(netlist, registers, cone_cells, cone_nets, arguments):
     report(not covering, f"no exception of the functional constraints reaches the active set ({len(covering)} may)")
 
 
-def clock_tree_pins(netlist):
-    # List the clock tree's pins
-    pins = set()
-    stack = [port for port in ("clk", "axi_clk") if port in netlist.ports]
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for name, pin in netlist.loads.get(net, []):
-            if name == "port":
-                continue
-            master = netlist.master(name)
-            pins.add(f"{name}/{pin}")
-            if BUFFER.match(master) or INVERTER.match(master) or (CLOCK_GATE.match(master) and pin == "CLK"):
-                for output_pin, output_net in netlist.outputs(name):
-                    pins.add(f"{name}/{output_pin}")
-                    stack.append(output_net)
-    return sorted(pins)
-
-
-def clock_slew(netlist, arguments):
-    # Measure clock slew against its limit
-    limited = []
-    for path in sorted(glob.glob(os.path.join(arguments.constraints, "*.sdc"))):
-        with open(path) as file:
-            for line in file:
-                if re.match(r"^\s*set_max_transition\b.*-clock_path", line):
-                    limited.append(f"{path}: {line.strip()}")
-    if not limited:
-        print("figures: n/a clock slew at every clock tree pin: no constraint file sets a clock-path slew limit "
-              "(set_max_transition -clock_path), so there is nothing to measure against", flush=True)
-        return
-    for line in limited:
-        print(f"figures: clock slew limit {line}")
-
-    # Take the modes from the sign-off configuration
-    with open(arguments.config, "rb") as file:
-        modes = tomllib.load(file).get("mode", [])
-    if not modes:
-        report(False, f"{arguments.config} names the modes")
-        return
-    pins = clock_tree_pins(netlist)
-    folder = os.path.join(arguments.out, "clock_slew")
-    os.makedirs(folder, exist_ok=True)
-    pins_file = os.path.join(folder, "pins.txt")
-    with open(pins_file, "w") as file:
-        file.write("\n".join(pins) + "\n")
-    print(f"figures: {len(pins)} clock tree pins", flush=True)
-
-    for corner in ("SS", "FF"):
-        for mode in modes:
-            label = f"{mode['name']} at {corner}"
-            prefix = os.path.join(folder, f"{mode['name']}_{corner}")
-            environment = {
-                "LIBERTY": " ".join(liberty_files(arguments.platform, corner)),
-                "NETLIST": arguments.netlist,
-                "SPEF": arguments.spef,
-                "SDC": " ".join(mode["sdc"]),
-                "PINS": pins_file,
-                "REPORT": prefix + ".slew",
-                "SDC_OUT": prefix + ".sdc",
-            }
-            ok, _ = run_sta(arguments.sta, os.path.join(SCRIPTS, "clock_slew.tcl"), environment, prefix + ".log")
-            if not ok:
-                report(False, f"OpenSTA measured the clock slew, {label}")
-                continue
-
-            # Read the limit of each clock as the constraints set it
-            limits = {}
-            with open(prefix + ".sdc") as file:
-                for line in file:
-                    if "set_max_transition" not in line or "-clock_path" not in line:
-                        continue
-                    value = re.search(r"-clock_path\s+(?:-\w+\s+)*([\d.]+)", line)
-                    clocks = re.search(r"get_clocks\s+\{?([^}\]]+)\}?\]", line)
-                    if not value or not clocks:
-                        report(False, f"the slew limit can be read, {label}: {line.strip()}")
-                        continue
-                    for clock in clocks.group(1).split():
-                        limits[clock] = min(float(value.group(1)), limits.get(clock, float("inf")))
-            if not limits:
-                report(False, f"OpenSTA took the clock-path slew limit, {label}")
-                continue
-
-            # Compare each pin with the limit of its clock
-            over = []
-            worst = 0.0
-            measured = 0
-            with open(prefix + ".slew") as file:
-                for line in file:
-                    name, value = line.split()
-                    instance = name.rsplit("/", 1)[0]
-                    root, _, _ = netlist.clock_root(netlist.net(instance, "CLK") or netlist.net(instance, "A")
-                                                    or netlist.net(instance, "clk"))
-                    limit = limits.get(root)
-                    if limit is None:
-                        continue
-                    slew = float(value)
-                    measured += 1
-                    worst = max(worst, slew)
-                    if slew > limit:
-                        over.append((slew, name, limit))
-            for slew, name, limit in sorted(over, reverse=True)[:10]:
-                print(f"figures: {name} has {slew:.1f} ps of slew, limit {limit:g} ps, {label}")
-            report(measured == len(pins) and not over,
-                   f"clock slew at {measured} of {len(pins)} clock tree pins is within its limit, {label} "
-                   f"(worst {worst:.1f} ps, {len(over)} over)")
-
-
 def main():
     parser = argparse.ArgumentParser(description="Measure the layout's targets that the sign-off command does not.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--config", default="signoff/malabor_gs.toml")
-    parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--func-sdc", default="constraints/malabor_gs_func.sdc")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
     parser.add_argument("--out", default="build/checks/figures")
@@ -400,9 +286,6 @@ def main():
     netlist = Netlist(arguments.netlist, arguments.platform)
     registers, cone_cells, cone_nets = rerank_structure(netlist)
     rerank_timing(netlist, registers, cone_cells, cone_nets, arguments)
-
-    # Clock slew against a clock-path limit
-    clock_slew(netlist, arguments)
 
     print(f"figures: {len(failures)} failed")
     print("figures: FAIL" if failures else "figures: PASS")
