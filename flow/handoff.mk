@@ -40,8 +40,8 @@ $(1)/malabor_gs_$(3)_$(4).sdc: $(HANDOFF_SCRIPTS) $(SDC_FILES) $(1)/malabor_gs.v
 endef
 
 # Views of one database: $(1) is their folder, $(2) the database's files
-# without their extension, $(3) the Liberty folder, $(4) the extraction rules
-# and $(5) what makes the kit
+# without their extension, $(3) the Liberty folder, $(4) the extraction rules,
+# $(5) what makes the kit and $(6) the frozen DEF that an ECO started from
 define handoff_views
 $(1)_VIEWS := $(addprefix $(1)/,malabor_gs.gds malabor_gs.v malabor_gs.lef \
     malabor_gs_slow.spef malabor_gs_fast.spef malabor_gs_slow.lib malabor_gs_fast.lib \
@@ -81,16 +81,25 @@ $(1)/malabor_gs_fast.lib: $(1)/malabor_gs_slow.lib
 $(1)/malabor_gs.lef: $(1)/malabor_gs_slow.lib ;
 
 # Record the run that made the views
+# A layout run that rewrites the database during the views' run leaves views
+# of two layouts, so the record fails on any view older than the database.
 $(1)/run.txt: $$($(1)_VIEWS)
-	{ echo "commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- $(HANDOFF_SCRIPTS) $(SDC_FILES) || echo ' with local changes')"; \
+	for database in $(2).odb $(2).def $(2).v $(2).gds; do \
+	    if [ -n "$$$$(find $$($(1)_VIEWS) ! -newer $$$$database)" ]; then \
+	        echo "handoff: $$$$database is newer than some views in $(1), so remove them and run again"; \
+	        exit 1; \
+	    fi; \
+	done
+	{ echo "commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- flow/handoff.mk $(HANDOFF_SCRIPTS) $(SDC_FILES) || echo ' with local changes')"; \
 	  echo "written $$$$(date -u '+%Y-%m-%d %H:%M')"; \
 	  echo "database $(2).odb"; \
 	  echo "database_date $$$$(date -u -r $(2).odb '+%Y-%m-%d %H:%M')"; \
 	  echo "def_sha256 $$$$(sha256sum < $(2).def | cut -d ' ' -f 1)"; \
 	  echo "liberty $(3)"; \
-	  echo "rules $(4)"; } > $$@
+	  echo "rules $(4)"; \
+	  $(if $(6),test ! -f $(6) || echo "start_def_sha256 $$$$(sha256sum < $(6) | cut -d ' ' -f 1)";) } > $$@
 	cat $$@
 endef
 
 $(eval $(call handoff_views,$(HANDOFF_DIR)/frozen,$(HANDOFF_FROZEN),$(KIT_LIB),$(PLATFORM_DIR)/rcx_patterns.rules,))
-$(eval $(call handoff_views,$(HANDOFF_DIR)/eco,$(HANDOFF_ECO),$(KIT_UPDATE_DIR)/lib,$(KIT_UPDATE_DIR)/rcx_patterns.rules,$(KIT_UPDATE_DIR)/banned_cells.txt))
+$(eval $(call handoff_views,$(HANDOFF_DIR)/eco,$(HANDOFF_ECO),$(KIT_UPDATE_DIR)/lib,$(KIT_UPDATE_DIR)/rcx_patterns.rules,$(KIT_UPDATE_DIR)/banned_cells.txt,$(dir $(HANDOFF_ECO))6_final.def))
