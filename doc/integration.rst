@@ -1,0 +1,349 @@
+Malabor-GS integration notes
+============================
+
+Malabor-GS is a hardened block of 432.00 by 108.00 um that schedules the grants of one 800G port.
+The chip places two copies of it, one for each port, each in a strip between its port's receive pipeline to the north and transmit engine to the south.
+The two copies share no signal, and each has separate clocks, resets, links, AXI4-Lite slave and scan chains.
+Its ports and registers are specified in *Malabor-GS interface*, and its layout is described in *Malabor-GS floorplan and clocking*.
+
+Views
+-----
+
+``make handoff`` writes the views of the frozen database into ``build/handoff/frozen/`` and those of the ECO database into ``build/handoff/eco/``.
+``make handoff-frozen`` and ``make handoff-eco`` build one set.
+The database files are named by ``HANDOFF_FROZEN`` and ``HANDOFF_ECO`` (``build/pnr/6_final`` and ``build/eco/7_eco`` without their extensions), and the folder by ``HANDOFF_DIR``.
+Make rebuilds a database first when any of its sources is newer.
+To write the views of a database as it stands, give make ``-o`` for each of its files, or name a copy of it.
+Both sets took about ten minutes on two cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``malabor_gs.gds``
+     - the layout, with the SRAM cells empty
+   * - ``malabor_gs.lef``
+     - the abstract: outline, pins, supply pins and obstructions
+   * - ``malabor_gs.v``
+     - the netlist, without taps and fillers
+   * - ``malabor_gs_slow.lib``, ``malabor_gs_fast.lib``
+     - the timing view at SS, 0.63 V, 100 C and at FF, 0.77 V, 0 C
+   * - ``malabor_gs_slow.spef``, ``malabor_gs_fast.spef``
+     - the extracted parasitics of the routed wires
+   * - ``malabor_gs_func_slow.sdc``, ``malabor_gs_func_fast.sdc``, ``malabor_gs_shift_slow.sdc``, ``malabor_gs_shift_fast.sdc``
+     - the constraints of each mode at each corner
+   * - ``run.txt``
+     - the commit, the database and the time of the run
+
+The ECO's Liberty views come from the cell libraries of the updated kit (``make kit-update``), and its parasitics from the updated kit's extraction rules, whose wire capacitance is 10% higher on M1 to M4 and 6% higher on M5 to M7.
+Use the ECO's views for the chip, because the updated kit no longer offers the cells that it bans.
+The frozen views show the block before the update.
+
+The kit has no layout for the SRAMs, so their cells are empty in the GDS, and sign-off took them as black boxes with their LEF pins.
+Your GDS merge has to supply them or treat them the same way.
+
+Placement and pins
+------------------
+
+Place each copy in the R0 orientation, with its north edge towards the receive pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pitch (um)
+   * - north
+     - ``hdr_valid``, ``hdr_ready``, ``hdr_data``, with ``clk`` and ``rst_n`` in their middle, centred on x = 205.49 um
+     - M5
+     - 0.192
+   * - south
+     - ``gnt_valid``, ``gnt_ready``, ``gnt_data``, centred on x = 205.49 um
+     - M5
+     - 0.192
+   * - west
+     - ``axi_*``, ``cpl_*``, ``scan_*``, with ``axi_clk`` and ``axi_rst_n``
+     - M4
+     - 0.528
+   * - east
+     - none
+     -
+     -
+
+Each pin is a minimum-area shape on a routing track, ending on the die edge.
+The abstract blocks M1 to M9 over the whole outline, so no wire of the chip may cross the block, and you reach each pin from outside its edge on the pin's layer.
+
+Power
+-----
+
+The supply pins are the block's top straps: M8 straps run east to west, 1.6 um wide at a pitch of 21.6 um, and M9 straps run north to south, 0.64 um wide at a pitch of 10.8 um, each pitch with one VDD and one VSS strap.
+Connect the chip's grid to every M9 strap of both nets.
+
+The specification allows a static IR drop of 3% on each rail.
+In the chip the drop inside the block adds to that of the chip's grid up to the M9 straps, so the chip's grid may take only what the block leaves.
+The figures below are those of the whole sign-off run of commit ``3ad1e84`` (``make signoff``) on the frozen layout of that commit, which fed each rail at all its M9 pin shapes (39 for VDD, 40 for VSS).
+The sign-off run of the ECO database on the same layout read the same drop.
+They will be replaced when the final layouts are signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop in the block
+     - Limit
+     - Left for the chip's grid
+   * - VDD
+     - 1.34% (9.41 mV)
+     - 3%
+     - 1.66%
+   * - VSS
+     - 1.26% (8.84 mV)
+     - 3%
+     - 1.74%
+
+The same run measured 103.5 mW at the typical corner on the testbench's sustained workload, 89.0 mW of it in the SRAMs.
+The drop takes the specification's SRAM powers of 3.0, 2.0 and 1.2 mW for the three macros, and the total takes the SRAMs' typical-only views, so both are estimates.
+
+Clocks
+------
+
+``clk`` enters at the north centre between the header pins, and ``axi_clk`` enters on the west edge beside the host column, whose registers it clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``axi_clk``
+   * - ``func``
+     - 1,204.8 ps (830 MHz)
+     - 2,409.6 ps (415 MHz)
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+
+The block was closed with 36 ps of setup and 8 ps of hold uncertainty on both clocks, derates of 5% early and late on cells and nets, and 10% on the SRAMs.
+
+``axi_clk`` is divided by two from the source of ``clk``, and its rising edges fall on every other rising edge of ``clk``.
+The block has no synchronizer, and the paths between the two domains are timed in one core period, with the rising edges of both clocks at time zero at their pins.
+Deliver the two clocks so that these edges reach the block's pins together.
+Any offset between the pins adds to the skew of those paths, which sign-off took as zero.
+
+The sign-off run of commit ``3ad1e84`` measured these mean arrivals at the registers, from the clock pins.
+Inside the block the tree of ``clk`` is thus about 190 ps longer than that of ``axi_clk`` at SS, and sign-off has timed the paths between the domains with that difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 265.5
+     - 203.8
+     - 169.9
+   * - ``axi_clk``
+     - 72.6
+     - 52.6
+     - 41.4
+
+The registers on port paths of ``clk`` lie within 36.7 ps of the mean at SS, against sign-off's limit of 60.2 ps.
+The figures of the views, from the flow's extraction, are in the table under `Layout figures`_.
+
+Port timing
+-----------
+
+Each port is registered in its clock domain, and no path runs from an input to an output.
+The block was closed to these budgets in the ``func`` mode, with all ``-min`` delays at 0, a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output.
+In the ``shift`` mode all ports have 3,000 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
+     - ``clk``
+     - 480
+     - 480
+   * - ``gnt_valid``, ``gnt_data``, ``gnt_ready``
+     - ``clk``
+     - 480
+     - 480
+   * - ``cpl_valid``, ``cpl_data``, ``cpl_ready``
+     - ``clk``
+     - 600
+     - 600
+   * - ``axi_*``, with ``axi_rst_n``
+     - ``axi_clk``
+     - 1,200
+     - 1,200
+   * - ``rst_n``, ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 480
+     - 480
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``axi_clk``
+     - 480
+     - 480
+
+A budget counts from the clock's arrival at the block's registers, not from the clock pin.
+An input with a budget of 480 ps must therefore settle at most 480 ps after the clock reaches the block's registers.
+The hand-off constraints write each budget as a number from the edge at the clock pin: they add the clock's arrival at the register nearest the mean arrival, late for ``-max`` and early for ``-min``, as the sign-off timer does.
+Each file's header gives these arrivals, and the table under `Layout figures`_ gives them for both databases.
+The numbers thus assume that the registers beyond each port are clocked when the block's registers are, one insertion delay after the edge at the block's clock pin.
+Balance the chip's tree so that it reaches the block's clock pins that much earlier than the neighbouring registers.
+
+Resets
+------
+
+Each domain has a synchronous, active-low reset, timed like the data of its clock.
+The block has no synchronizer, so drive each reset from a register on its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - clears the core, then clears the SRAMs for 256 ``clk`` cycles; ``hdr_ready``, ``gnt_valid`` and ``cpl_valid`` stay low, and AXI accesses complete with SLVERR until the clear is done
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 4 ``axi_clk`` cycles
+     - clears the AXI4-Lite slave; the core keeps scheduling
+
+*Malabor-GS specification*, section Clocks and resets, gives what each reset clears and what the other domain sees.
+
+Registers and the abort command
+-------------------------------
+
+Each copy has an AXI4-Lite slave with a 12-bit byte address, so give each copy a 4 KB window.
+The registers are listed in *Malabor-GS interface*, section Registers.
+These points matter for integration:
+
+* ``ID`` at 0x000 reads the same on both copies, so only the window tells them apart.
+* ``STATUS`` bit 0 is set once the SRAM clear after ``rst_n`` is done. ``GRANT_ENABLE`` resets to 1, so the block grants from then on without a register write.
+* The block has no interrupt output. Software polls the status and counter registers.
+
+The abort command releases a message whose sender has failed or whose packets are lost.
+Software writes the message's slot and sender to the ``ABORT`` register.
+The write's response comes once the core has taken the abort, and a completion on the completion link reports whether it took effect.
+The receive parser should stop the slot's flow before software aborts it, because a packet that arrives afterwards opens the slot again.
+*Malabor-GS specification*, section Abort, gives the details.
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on ``clk`` and chain 7 on ``axi_clk``.
+In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and the clock gates pass the clock.
+Hold ``scan_en`` low in functional operation.
+
+Timing views
+------------
+
+Use the Liberty views for the chip's timing.
+Each holds one cell, ``malabor_gs``, with setup and hold checks at the inputs, clock-to-output arcs at the outputs and the insertion delay of each clock, all from the clock pins.
+Each corner is written in a separate session, because with both corners loaded the fast view took the slow corner's clock-to-output and would hide hold misses in the chip.
+The views are written from the ``func`` constraints without their driving cells, because a driving cell on the clock pin would count into every arc, and with ``scan_en`` free, so that it has arcs too.
+
+The SPEF files hold the flow's extraction of each corner.
+The kit has one set of extraction rules, so both files of a database hold the same values.
+
+The constraint files stand alone: they read no other file and need no sign-off helper.
+``scripts/handoff_sdc.tcl`` writes them from the project's constraints, and they are not kept in the repository.
+
+The SRAMs have a typical view only, which serves both corners with the 10% derate.
+Since each port is registered, no arc at the block's pins passes through an SRAM.
+The slack inside the block, the minimum period in the Liberty views, the power and the IR drop rest on the SRAMs' typical-only views or power estimates, and are estimates.
+
+What the ECO changed
+--------------------
+
+The ECO takes the kit update on a copy of the frozen database.
+It swaps each banned instance for its one-for-one twin, may resize cells and add a few buffers, and leaves the macros, the pins and the outline where they are.
+The frozen netlist of commit ``3ad1e84`` had no banned instance.
+The ECO therefore changed no cell, and its views differ from the frozen ones only in the updated kit's libraries and the higher wire capacitance, which cost some setup slack (table below).
+The ECO's whole sign-off run on that database read +74.2 ps of setup at SS and +8.9 ps of hold at FF, and failed two checks, so the ECO database is not signed off.
+
+The final frozen netlist is synthesized on all three Vts and holds banned instances (the record *Banned cells of the frozen netlist on the full cell set*), so the final ECO will change many cells.
+The table's row of cells against the frozen netlist will show how many.
+
+Layout figures
+--------------
+
+``scripts/handoff_figures.py`` writes the table below from the views (``make handoff-figures``), and each column names the database and the run that made its views.
+The present table was made on copies of the frozen and the ECO database that the sign-off runs of commit ``3ad1e84`` judged, and it will be replaced when the final layouts are built.
+An insertion delay is the mean clock arrival at the block's registers, with the arrival of the register nearest that mean, early to late, in parentheses.
+The hand-off constraints include that register's arrival.
+The slack is timed on the views with the hand-off constraints and the flow's extraction, which reads some picoseconds less setup slack than the extraction of sign-off.
+
+.. handoff figures begin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+   * - Run
+     - ``build/h_handoff/pnr/6_final.odb`` of 2026-12-25 04:08, views of 2026-12-25 06:55 at commit ``7b728df``
+     - ``build/h_handoff/eco/7_eco.odb`` of 2026-12-25 04:13, views of 2026-12-25 06:55 at commit ``7b728df``
+   * - Outline (um)
+     - 432.00 x 108.00
+     - 432.00 x 108.00
+   * - Signal pins, north, south and west
+     - 132, 98, 191
+     - 132, 98, 191
+   * - Supply pin shapes
+     - VDD 44 on M8 M9, VSS 45 on M8 M9
+     - VDD 44 on M8 M9, VSS 45 on M8 M9
+   * - Cells and SRAMs in the netlist
+     - 44,772 and 20
+     - 44,772 and 20
+   * - Cells against the frozen netlist
+     - -
+     - 0 changed, 0 added, 0 removed
+   * - ``clk`` insertion delay, slow (ps)
+     - 259.9 (238.3 to 281.6)
+     - 265.1 (239.9 to 290.3)
+   * - ``clk`` insertion delay, fast (ps)
+     - 165.0 (152.6 to 177.4)
+     - 168.1 (155.4 to 180.8)
+   * - ``axi_clk`` insertion delay, slow (ps)
+     - 73.4 (66.2 to 80.6)
+     - 74.5 (67.2 to 81.7)
+   * - ``axi_clk`` insertion delay, fast (ps)
+     - 41.6 (38.0 to 45.3)
+     - 42.1 (38.5 to 45.8)
+   * - Worst setup slack, ``func``, slow (ps)
+     - +64.8
+     - +51.5
+   * - Worst hold slack, ``func``, fast (ps)
+     - +8.9
+     - +9.1
+
+.. handoff figures end
+
+Checks of the views
+-------------------
+
+Each view is checked as it is written, and the make target fails and deletes the view when a check fails:
+
+* The GDS has the top cell ``malabor_gs`` within the die, and a label for each pin of the DEF.
+* The netlist, the LEF and the SPEF have all ports of the DEF, and the LEF has the outline of the DEF, the same directions and uses, a shape on each pin and obstructions.
+* Each Liberty view has all ports with their directions, the clock pins that the constraints clock, and a nonzero clock-to-output arc from each clock. Every output of the fast view is faster than at the slow corner.
+* Each constraint file is read in OpenSTA alone, and a file outside its folder is refused. It must leave the same endpoints unconstrained as the project's constraints with the sign-off helper, and give each port the same setup and hold slack within 0.01 ps.
+
+The record of the run, ``run.txt``, fails when a view is older than a file of its database, as happens when a layout run rewrites the database during the views' run.
+
+Each check was seen to fail on a bad copy: a GDS with its top cell renamed, a netlist without ``scan_en``, a SPEF without ``hdr_valid`` among its ports, a LEF 0.54 um too low and one without ``gnt_valid``, a Liberty view without its clock on ``clk``, the slow view checked against the fast one, a constraint file that sources the sign-off helper, one with the ``rst_n`` input delay changed, and a set of views whose database was rewritten during their run.
+The writer of the constraints stops on a line of the project's constraints that it cannot turn into numbers.
