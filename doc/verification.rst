@@ -122,6 +122,7 @@ DR numbers name the design review findings that a case covers.
      - No grant while disabled; the hold-back bounds; regrants in rank order; every message finishes.
    * - ``test=aborts``
      - Aborts on a quiet pipeline, with exact prediction: of a free slot and of a slot open under another sender, also with byte strobes; of active messages at ranks 0, 3 and 7, each followed by a refill of the next listed message; of listed messages in the middle, at the head and at the tail of one class list before refills take the rest; of messages with bytes in the reorder bitmap (a message within the allowance with its short last segment received, grant offsets of 1,000 and 1,128 bytes with ``UNSCHED_BYTES`` and ``GRANT_WINDOW`` at 1,000, and 31 recorded segments); two aborts back to back on one slot and on two slots of one sender; headers that open an aborted slot again under a new or the old sender; a held message aborted before grants are enabled again.
+       Twelve aborts of messages whose grant offset is their message length, not a multiple of 128, with the short last segment 0 to 4 and 29 to 31 segments above the receive segment and, where above it, received behind a gap, two of them granted to the end and two with one more segment recorded. After each abort, another message of the same sender is released from a hold once with ``SENDER_CAP`` at the model's outstanding bytes, when it must stay held, and once one byte above, when it must be granted.
        Then the races, each replayed in every order: an abort right behind a header of its slot, with the header offered from 18 cycles before the ``ABORT`` write starts to 13 cycles after it; an abort of the listed message that the next refill takes, over the same 32 offsets; an abort of the entry that a newcomer's header evicts, and of a listed message that its own packet admits, over the same offsets, each followed by a refill; an abort right behind the write that enables a regrant; an abort while ``hdr_ready`` is held low by ``gnt_ready`` low and by ``cpl_ready`` low.
      - Completions and ``COMPLETIONS``; ``TOTAL_OUTSTANDING``, ``DELAY_ESTIMATE`` and ``STATUS`` after every abort; ``ABORT`` reads the last value written; an abort on a quiet pipeline leaves ``STALL_CYCLES`` unchanged.
        Behind a header, ``STALL_CYCLES`` rises by at most 3 and by 0 when the abort enters first, the header is met in each stage from E1 to E5 (3, 2 and 1 stall cycles for E1, E2 and E3, then two earlier offers without a stall), a later header never enters ahead of the abort when an earlier one did not, and the stall count never falls as the header comes later.

@@ -422,6 +422,107 @@
       check_counters();
     endtask
 
+    // Aborts of a message whose grant offset is its message length, not a
+    // multiple of 128, with the short last segment received out of order.
+    // The segment that holds the grant offset lies an odd or an even number
+    // of segments above the receive segment, and the released bytes must
+    // count it whole. One case leaves it as the receive segment itself.
+    // Another message of the same sender stays in the set, and its next
+    // grants probe the sender's outstanding bytes after the abort.
+
+    typedef struct {
+      int length;
+      int receive_segments;
+      int extra_segment;
+    } short_last_case_t;
+
+    task abort_short_last_segment();
+      short_last_case_t cases[12];
+      bit used[int];
+      int slot;
+      int slot_probe;
+      int sender;
+      int last_segment;
+      int last_bytes;
+      int next_offset;
+      int released_want;
+      longint released_before;
+
+      // Message length, receive segment, one more bitmap segment or -1
+      cases = '{
+        '{300, 0, -1},
+        '{129, 0, -1},
+        '{511, 0, -1},
+        '{556, 0, 2},
+        '{556, 2, -1},
+        '{684, 2, -1},
+        '{812, 2, 4},
+        '{300, 2, -1},
+        '{4012, 1, -1},
+        '{4012, 2, -1},
+        '{5000, 9, -1},
+        '{5000, 8, -1}
+      };
+
+      progress("abort of messages granted to a short last segment in the bitmap");
+      foreach (cases[index]) begin
+        sender = 210 + index;
+        slot = pick_slot(index % 8, used);
+        slot_probe = pick_slot((index + 3) % 8, used);
+        last_segment = (cases[index].length - 1) / SEGMENT;
+        last_bytes = cases[index].length - last_segment * SEGMENT;
+
+        // Receive the first segments; a message above the allowance is granted to its end
+        if (cases[index].receive_segments > 0) begin
+          send(packet(slot, sender, 0, cases[index].receive_segments * SEGMENT, cases[index].length));
+          quiesce();
+        end
+
+        // Open the probe message, which takes an entry
+        send(packet(slot_probe, sender, 0, SEGMENT, 30000 + index));
+        quiesce();
+
+        // Receive the last segment behind a gap
+        if (cases[index].extra_segment >= 0) begin
+          send(packet(slot, sender, cases[index].extra_segment * SEGMENT, SEGMENT, cases[index].length));
+        end
+        if (last_segment > cases[index].receive_segments) begin
+          send(packet(slot, sender, last_segment * SEGMENT, last_bytes, cases[index].length));
+        end
+        quiesce();
+        if (model.grant_of[slot] != cases[index].length) begin
+          fail($sformatf("message of %0d bytes has a grant offset of %0d in the model", cases[index].length,
+                         model.grant_of[slot]));
+        end
+        check_register(REG_TOTAL_OUTSTANDING);
+
+        // Release the grant offset less the bytes received
+        released_want = cases[index].length - cases[index].receive_segments * SEGMENT;
+        if (cases[index].extra_segment >= 0) begin
+          released_want -= SEGMENT;
+        end
+        if (last_segment > cases[index].receive_segments) begin
+          released_want -= last_bytes;
+        end
+        released_before = model.released_bytes;
+        abort_quiet(slot, sender);
+        progress($sformatf("message of %0d bytes, receive segment %0d, last segment %0d: %0d bytes released",
+                           cases[index].length, cases[index].receive_segments, last_segment,
+                           model.released_bytes - released_before));
+        if (model.released_bytes - released_before != released_want) begin
+          fail($sformatf("model released %0d bytes, %0d wanted", model.released_bytes - released_before,
+                         released_want));
+        end
+
+        // Probe the sender through the next grants of its other message
+        next_offset = SEGMENT;
+        probe_sender(slot_probe, next_offset);
+        abort_quiet(slot_probe, sender);
+      end
+      check_released();
+      check_counters();
+    endtask
+
     // Back-to-back aborts and slots opened again
 
     task abort_pairs();
@@ -853,6 +954,7 @@
       abort_register();
       abort_active_pending();
       abort_bitmaps();
+      abort_short_last_segment();
       abort_pairs();
       abort_held();
       abort_backpressure(1);
