@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import hashlib
+import os
 import re
 import sys
 
@@ -115,6 +116,7 @@ def main():
     parser.add_argument("--fillers", default="FILLER*", help="pattern of the filler masters, which are left out")
     parser.add_argument("--macros", default="fakeram*", help="pattern of the macro masters")
     parser.add_argument("--moved", help="file that gets the name of every frozen cell that moved")
+    parser.add_argument("--except-file", help="sign-off configuration that lists the moved cells under [frozen] except")
     arguments = parser.parse_args()
 
     try:
@@ -207,6 +209,17 @@ def main():
         faults.append(f"{share:.3f}% of the frozen instances changed beyond the swaps, against a limit of under {arguments.limit}%")
     for fault in faults:
         print(f"eco_changes: {fault}")
+
+    # List the moved cells for sign-off, only for an ECO that passes
+    if arguments.except_file and os.path.exists(arguments.except_file):
+        os.remove(arguments.except_file)
+    if arguments.except_file and not faults:
+        with open(arguments.except_file, "w") as listing:
+            listing.write("# Frozen cells that the ECO moved, from scripts/eco_changes.py\n")
+            listing.write("[frozen]\nexcept = [\n")
+            for name in moved:
+                listing.write('    "' + name.replace("\\", "\\\\").replace('"', '\\"') + '",\n')
+            listing.write("]\n")
     print(f"eco_changes: {'FAIL' if faults else 'PASS'}")
     sys.exit(1 if faults else 0)
 
