@@ -359,6 +359,64 @@ The tree has 182 buffers on ``clk``, 161 of them leaves, and 11 on ``axi_clk``.
 The SRAM clock pins are taken off the clock while the tree is built, and each then hangs on a copy of a leaf buffer that clocks registers of the SRAM's own wrapper.
 The record *SRAM clocks and repair margins* gives the reason.
 
+Clock transition limit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints of both modes limit the slew at every pin of both clock trees to 80 ps (``set_max_transition -clock_path``).
+The limit covers the buffer and clock gate pins as well as the register and SRAM clock pins.
+It applies at every corner, so the slow corner decides whether the tree meets it.
+
+The value follows from what the pins at the end of the tree need at SS.
+
+* The sign-off command holds the register clock pins to 60 ps at the typical corner. The slowest register clock pin of the routed layout of commit ``0fbfd78`` reads 42.6 ps at TT and 56.5 ps at SS, a ratio of 1.33, so that rule is worth about 80 ps at SS.
+* The kit's SS Liberty characterises the clock pins of the scan flops and clock gates from 5 to 320 ps, with points at 40, 80 and 160 ps. The registers are mostly RVT ``SDFHx1``, and the commonest clock gate is SLVT ``ICGx2``. From 40 to 80 ps of clock slew, the flop's clock-to-output delay grows by 11 ps, its hold time by 11 ps and the gate's enable setup time by 5 ps. From 80 to 160 ps they grow by another 15, 13 and 15 ps.
+* A clock buffer at SS takes about 1.6 ps more delay for each 10 ps of input slew. A leaf whose input reads 110 ps instead of 60 ps therefore clocks its registers about 7 ps late, half the 14.0 ps skew that sign-off measures at the port registers of that layout.
+* The SRAM clock pins are characterised from 9 to 227 ps, and their typical-only view does not change with clock slew, so they set no tighter bound.
+
+80 ps is the sign-off rule carried to SS, and it is a point of the SS tables, so every clock pin is timed between table points at most 40 ps apart.
+Above 80 ps the points lie 80 ps apart.
+Scan shift keeps the same limit, because both modes run the same tree and its slew does not depend on the period.
+The shift's hold checks between neighbouring flops see the same growth of hold time.
+
+``make clock_slew`` measures the limit on the routed netlist and SPEF in both modes at SS, TT and FF.
+It walks each tree from its clock port through every cell that carries the clock, reads the slew at every pin with propagated clocks, and fails on a pin over the limit, a clock without a limit, an empty tree, a tree net without parasitics or a slew limit that it cannot read.
+In a trial on the frozen layout, OpenSTA's slew report (``report_check_types -max_slew``) counted no pin over a clock-path limit of 60 ps where a leaf input read 83.8 ps, so this check is the one that holds the tree to the limit.
+
+On the routed layout of commit ``0fbfd78``, ``make clock_slew`` at commit ``30dbc82`` finds the limit met with 19 ps to spare, and the figures are the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Register clock pins (ps)
+     - SRAM clock pins (ps)
+     - Clock gate pins (ps)
+     - Buffer pins (ps)
+     - Pins over 80 ps
+   * - SS
+     - 56.5
+     - 40.0
+     - 55.9
+     - 60.7
+     - 0 of 11,192
+   * - TT
+     - 42.6
+     - 33.2
+     - 44.6
+     - 53.3
+     - 0
+   * - FF
+     - 36.3
+     - 29.8
+     - 40.9
+     - 51.1
+     - 0
+
+The worst pin is the input of an SRAM clock copy, because each copy adds its wire to the feed that it hangs on.
+The tree builder aims at 60 ps on its estimate of M5 wires, and that target alone does not keep the routed tree under 80 ps.
+The tree of the frozen layout (commit ``3ad1e84``) missed the limit at 96 pins at SS, up to 115.8 ps where six SRAM copies hung on one feed and up to 85.2 ps on nets of the builder's own.
+The record *Clock slew on the routed layout* gives both runs.
+
 Results
 -------
 
