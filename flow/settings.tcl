@@ -175,7 +175,11 @@ set clock_wire_layer M5
 # Setup keeps 30 ps as room for ECOs on the routed database. Changed
 # extraction rules and resized cells have cost this block 6 to 15 ps.
 set setup_margin 30
-set hold_margin 10
+
+# Hold keeps 20 ps, because sign-off read the fast corner's hold 2 to 5 ps
+# below the flow's, and a block's hold in a flat top is 4 to 6 ps worse
+# than alone.
+set hold_margin 20
 
 # Electrical repair on global routes, margin in percent of the limits
 # Extraction read the wire of a hold buffer to an SRAM 2% over the slew
