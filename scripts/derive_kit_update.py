@@ -96,23 +96,42 @@ def open_text(path, mode):
     return open(path, mode)
 
 
-def filter_liberty(source, target):
-    """Copy a Liberty file without its banned cells, counting braces to skip a cell group."""
+def filter_liberty(source, target, banned_target):
+    """Split a Liberty file into its allowed cells and a library of its banned ones, counting braces."""
     removed = []
+    banned_lines = []
     depth = 0
-    skip_depth = None
+    cell_depth = None
+    in_banned = False
+    cells_seen = False
     with open_text(source, "r") as reader, open_text(target, "w") as writer:
         for line in reader:
-            if skip_depth is None:
+            if cell_depth is None:
                 match = re.match(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
-                if match and is_banned(match.group(1)):
-                    removed.append(match.group(1))
-                    skip_depth = depth
-            if skip_depth is None:
+                if match:
+                    cells_seen = True
+                    cell_depth = depth
+                    in_banned = is_banned(match.group(1))
+                    if in_banned:
+                        removed.append(match.group(1))
+            closing = depth + line.count("{") - line.count("}") == 0 and "}" in line
+            if cell_depth is not None and in_banned:
+                banned_lines.append(line)
+            elif cell_depth is not None:
                 writer.write(line)
+            elif not cells_seen:
+                writer.write(line)
+                banned_lines.append(re.sub(r"^(\s*library\s*\(\s*)([^)\s]+)", r"\1\2_banned", line))
+            else:
+                writer.write(line)
+                if closing:
+                    banned_lines.append(line)
             depth += line.count("{") - line.count("}")
-            if skip_depth is not None and depth == skip_depth and "}" in line:
-                skip_depth = None
+            if cell_depth is not None and depth == cell_depth and "}" in line:
+                cell_depth = None
+    if removed:
+        with open_text(banned_target, "w") as writer:
+            writer.writelines(banned_lines)
     return removed
 
 
@@ -204,9 +223,10 @@ def main():
                 if not any(f"_{group}_{vt}_{corner}_" in path for path in files):
                     sys.exit(f"derive_kit_update: no Liberty file for {group} {vt} {corner}")
     removed_by_corner = {corner: set() for corner in CORNERS}
+    os.makedirs(os.path.join(arguments.out, "banned"), exist_ok=True)
     for path in files:
         target = os.path.join(arguments.out, "lib", os.path.basename(path))
-        removed = filter_liberty(path, target)
+        removed = filter_liberty(path, target, os.path.join(arguments.out, "banned", os.path.basename(path)))
         corner = re.search(r"_(SS|TT|FF)_", os.path.basename(path)).group(1)
         removed_by_corner[corner].update(removed)
         print(f"derive_kit_update: {os.path.basename(path)} without {len(removed)} cells")

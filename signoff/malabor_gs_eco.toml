@@ -1,5 +1,7 @@
 # Malabor-GS sign-off after the kit update
-include = "signoff/malabor_gs.limits.toml"
+# The second file lists the frozen cells that the ECO moved, which make eco
+# writes once the change count passes.
+include = ["signoff/malabor_gs.limits.toml", "$eco_dir/reports/7_eco_frozen_except.toml"]
 name = "malabor_gs_eco"
 design = "design.json"
 
@@ -7,43 +9,81 @@ design = "design.json"
 # between them is timed in one core period.
 related_clocks = [["clk", "axi_clk"]]
 
+# The ECO's folder and the updated kit's, which make gives as ECO_DIR and
+# KIT_UPDATE_DIR
+[vars]
+eco_dir = "build/eco"
+kit_dir = "build/kit_update"
+
 [files]
 synth = "build/synth/malabor_gs.v"
-def = "build/eco/7_eco.def"
-gds = "build/eco/7_eco.gds"
+def = "$eco_dir/7_eco.def"
+gds = "$eco_dir/7_eco.gds"
 
-# Updated kit without the banned cells
+# Cell abstracts of the installed kit
+# The frozen start holds banned cells, which the updated kit's LEF lacks, and
+# both layouts are read with one set of abstracts. For every other cell the
+# two kits' abstracts are the same. Timing reads the updated Liberty, which
+# has no banned cell, and make eco fails on any banned instance left.
 [platform]
-lef = ["$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef", "build/kit_update/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+lef = ["$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
 
 # Corners of the updated kit, with the scaled wire capacitance
+# The banned cells' own Liberty, which make kit-update writes apart, gives
+# the function of the frozen start's banned cells to the frozen check. The
+# ECO database holds none of them, and make eco fails on any left.
 [[corner]]
 name = "SS"
-lib = ["build/kit_update/lib/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz", "build/kit_update/lib/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz",
-       "build/kit_update/lib/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz", "build/kit_update/lib/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib",
-       "build/kit_update/lib/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib.gz"]
-rcx = "build/kit_update/rcx_patterns.rules"
+lib = ["$kit_dir/lib/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz", "$kit_dir/lib/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz",
+       "$kit_dir/lib/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz", "$kit_dir/lib/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib",
+       "$kit_dir/lib/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib.gz"]
+extra_lib = ["$kit_dir/banned/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz", "$kit_dir/banned/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz",
+             "$kit_dir/banned/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz", "$kit_dir/banned/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib",
+             "$kit_dir/banned/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib.gz"]
+rcx = "$kit_dir/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
-lib = ["build/kit_update/lib/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz", "build/kit_update/lib/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz",
-       "build/kit_update/lib/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz", "build/kit_update/lib/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib",
-       "build/kit_update/lib/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib.gz"]
-rcx = "build/kit_update/rcx_patterns.rules"
+lib = ["$kit_dir/lib/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz", "$kit_dir/lib/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz",
+       "$kit_dir/lib/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz", "$kit_dir/lib/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib",
+       "$kit_dir/lib/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib.gz"]
+extra_lib = ["$kit_dir/banned/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz", "$kit_dir/banned/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz",
+             "$kit_dir/banned/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz", "$kit_dir/banned/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib",
+             "$kit_dir/banned/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib.gz"]
+rcx = "$kit_dir/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
-lib = ["build/kit_update/lib/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz", "build/kit_update/lib/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz",
-       "build/kit_update/lib/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz", "build/kit_update/lib/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib",
-       "build/kit_update/lib/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz"]
-rcx = "build/kit_update/rcx_patterns.rules"
+lib = ["$kit_dir/lib/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz", "$kit_dir/lib/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz",
+       "$kit_dir/lib/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz", "$kit_dir/lib/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib",
+       "$kit_dir/lib/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz"]
+extra_lib = ["$kit_dir/banned/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz", "$kit_dir/banned/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz",
+             "$kit_dir/banned/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz", "$kit_dir/banned/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib",
+             "$kit_dir/banned/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz"]
+rcx = "$kit_dir/rcx_patterns.rules"
 
-# The ECO starts from a copy of the frozen database, and changes only sizes,
-# buffers and the wires of the nets that these touch.
+# The ECO starts from a copy of the frozen database. It swaps each banned
+# cell for its twin, sizes and buffers, and routes again the nets that these
+# touch. A wider twin that finds no free site beside it moves to the nearest
+# free sites, and so does a changed cell whose new neighbour leaves its pin
+# no way in. The included list names every cell so moved, and holds only
+# after the change count has passed.
 [frozen]
-start = "build/eco/6_final.def"
+start = "$eco_dir/6_final.def"
 keep = ["logic", "pins", "outline", "placement"]
-reason = "banned cells are swapped one for one, and repair resizes cells in place and adds buffers in free sites"
+reason = "banned cells are swapped one for one and repair resizes cells in place, and the cells listed as exceptions are wider twins and changed cells that moved to free sites, counted with every other change under the specification's 5%"
+
+# The specification's limit on change beyond the swaps, on the frozen check's
+# figures. Resizes and swaps share one figure, so scripts/eco_changes.py
+# counts the resizes apart and fails make eco-signoff at 5%.
+[[goal]]
+figure = "eco_moves_adds_removals_pct"
+value = "100.0 * (cells_added + cells_removed + cells_moved) / placed_cells"
+max = 4.99
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[mode]]
 name = "func"
