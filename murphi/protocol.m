@@ -16,6 +16,12 @@ const
   -- A walk that saw the active set change starts again instead of waiting
   WALK_RESTART: 1;
 
+  -- Aborts that the host may write before traffic stops
+  ABORTS: 2;
+
+  -- Let a sender fail when traffic stops, and check that its messages are released
+  RELEASE: 1;
+
 type
   slot_t: scalarset(SLOTS);
   sender_t: scalarset(SENDERS);
@@ -46,7 +52,8 @@ type
     class: class_t;
   end;
 
-  kind_t: enum { Opening, Data, Duplicate, Refill, Regrant, Decided };
+  -- A late packet is one of an aborted message that follows its abort
+  kind_t: enum { Opening, Data, Duplicate, Refill, Regrant, Abort, Late, Decided };
 
   event_t: record
     kind: kind_t;
@@ -98,8 +105,14 @@ var
     changed: boolean;
   end;
 
+  -- Granted windows not yet received
+  outstanding: array[sender_t] of 0..SLOTS;
+  total: 0..SLOTS;
+
+  aborts: 0..ABORTS;
   hold: boolean;
   quiet: boolean;
+  failed: array[sender_t] of boolean;
 
 -- Class of a key
 
@@ -136,7 +149,7 @@ begin
   return message[active.entry[r].slot].key;
 end;
 
-function Outstanding(sender: sender_t): 0..SLOTS;
+function OpenWindows(sender: sender_t): 0..SLOTS;
 var total: 0..SLOTS;
 begin
   total := 0;
@@ -327,6 +340,27 @@ begin
   event.operations := event.operations + 1;
 end;
 
+-- Outstanding bytes
+
+procedure Grant(s: slot_t);
+begin
+  message[s].unreceived := 1;
+  outstanding[message[s].sender] := outstanding[message[s].sender] + 1;
+  total := total + 1;
+end;
+
+procedure Release(s: slot_t);
+begin
+  alias m: message[s] do
+  if outstanding[m.sender] < m.unreceived | total < m.unreceived then
+    error "outstanding bytes fall below zero";
+  end;
+  outstanding[m.sender] := outstanding[m.sender] - m.unreceived;
+  total := total - m.unreceived;
+  m.unreceived := 0;
+  end;
+end;
+
 -- Candidate at E4
 
 procedure Candidate(var event: event_t; opening: boolean);
@@ -354,7 +388,7 @@ begin
   end;
 
   -- Form the ranking key
-  can_grant := m.unreceived = 0 & !hold & Outstanding(m.sender) < SENDER_CAP;
+  can_grant := m.unreceived = 0 & !hold & outstanding[m.sender] < SENDER_CAP;
   rank_key := can_grant ? m.key - 1 : m.key;
 
   -- Grant the last window at rank 0 without taking an entry
@@ -370,7 +404,7 @@ begin
       AddOperation(event, true, s, ClassOf(m.key));
     end;
     m.key := 0;
-    m.unreceived := 1;
+    Grant(s);
     return;
   end;
 
@@ -422,7 +456,7 @@ begin
     held := false;
     if can_grant then
       m.key := m.key - 1;
-      m.unreceived := 1;
+      Grant(s);
     elsif m.unreceived = 0 then
       held := true;
     end;
@@ -463,7 +497,7 @@ begin
     if !m.open | m.unreceived = 0 then
       error "data packet for bytes that were never granted";
     end;
-    m.unreceived := 0;
+    Release(event.slot);
     if m.key = 0 then
       if InSet(event.slot) then
         error "a completing message is still active";
@@ -478,10 +512,57 @@ begin
     Candidate(event, false);
 
   case Refill:
-    if m.open & !InSet(event.slot) & m.key > 0 & ClassOf(m.key) = event.class then
+    if m.open & m.sender = event.sender & !InSet(event.slot) & m.key > 0
+       & ClassOf(m.key) = event.class then
       Candidate(event, false);
     else
       SearchRestart();
+    end;
+
+  case Abort:
+    if m.open & m.sender = event.sender then
+      Release(event.slot);
+
+      -- Leave the active set or the class list
+      if InSet(event.slot) then
+        for r := 0 to SET_SIZE-1 do
+          if r < active.count & active.entry[r].slot = event.slot then
+            RemoveRank(r);
+          end;
+        end;
+        SetChanged();
+      elsif m.key > 0 then
+        AddOperation(event, true, event.slot, ClassOf(m.key));
+      end;
+
+      -- Let the packets behind the abort find the slot free
+      for i := 0 to PIPE_DEPTH-1 do
+        if i < pipe.length & (pipe.event[i].kind = Data | pipe.event[i].kind = Duplicate)
+           & pipe.event[i].slot = event.slot then
+          pipe.event[i].kind := Late;
+          pipe.event[i].sender := m.sender;
+        end;
+      end;
+
+      undefine m;
+      m.open := false;
+    end;
+
+  case Late:
+    -- Open the free slot again, or act as a duplicate or a protocol error
+    if !m.open then
+      m.open := true;
+      m.sender := event.sender;
+      m.key := event.key;
+      m.unreceived := 0;
+      if m.key = 0 then
+        undefine m;
+        m.open := false;
+      else
+        Candidate(event, true);
+      end;
+    elsif m.sender = event.sender then
+      Candidate(event, false);
     end;
 
   case Regrant:
@@ -528,6 +609,12 @@ begin
   undefine search;
   search.state := Wait;
   search.changed := false;
+  for sender: sender_t do
+    outstanding[sender] := 0;
+    failed[sender] := false;
+  end;
+  total := 0;
+  aborts := ABORTS;
   hold := false;
   quiet := false;
 end;
@@ -547,7 +634,8 @@ end;
 
 ruleset s: slot_t do
   rule "data header"
-    pipe.length < PIPE_DEPTH & message[s].open & message[s].unreceived > DataInFlight(s)
+    pipe.length < PIPE_DEPTH & message[s].open & !failed[message[s].sender]
+    & message[s].unreceived > DataInFlight(s)
   ==>
   begin
     Issue(Data, s);
@@ -579,19 +667,64 @@ begin
   hold := false;
 end;
 
+-- Stop with one sender failed, so that its granted bytes never arrive
+ruleset sender: sender_t do
+  rule "stop traffic with a failed sender"
+    RELEASE = 1 & !quiet
+  ==>
+  begin
+    quiet := true;
+    hold := false;
+    failed[sender] := true;
+  end;
+end;
+
+-- Abort under any sender, and after traffic stops each message of a failed sender
+ruleset s: slot_t; sender: sender_t do
+  rule "host aborts"
+    pipe.length < PIPE_DEPTH
+    & (!quiet & aborts > 0 | failed[sender] & message[s].open & message[s].sender = sender & !InFlight(Abort))
+  ==>
+  begin
+    if !quiet then
+      aborts := aborts - 1;
+    end;
+    Issue(Abort, s);
+    pipe.event[pipe.length - 1].sender := sender;
+  end;
+end;
+
 -- Pipeline
 
-rule "stage E4"
-  exists i: pipe_index_t do i < pipe.length & pipe.event[i].kind != Decided end
-==>
-var found: boolean;
+function NextUndecided(): pipe_index_t;
 begin
-  found := false;
   for i := 0 to PIPE_DEPTH-1 do
-    if !found & i < pipe.length & pipe.event[i].kind != Decided then
-      Decide(pipe.event[i]);
-      found := true;
+    if i < pipe.length & pipe.event[i].kind != Decided then
+      return i;
     end;
+  end;
+  error "no event to decide";
+end;
+
+-- A late packet that finds its slot free opens it with any message length
+function LateOpens(): boolean;
+begin
+  return pipe.event[NextUndecided()].kind = Late
+    & !message[pipe.event[NextUndecided()].slot].open;
+end;
+
+ruleset key: key_t do
+  rule "stage E4"
+    exists i: pipe_index_t do i < pipe.length & pipe.event[i].kind != Decided end
+    & (key = 0 | LateOpens())
+  ==>
+  var i: pipe_index_t;
+  begin
+    i := NextUndecided();
+    if pipe.event[i].kind = Late then
+      pipe.event[i].key := key;
+    end;
+    Decide(pipe.event[i]);
   end;
 end;
 
@@ -693,6 +826,7 @@ rule "refill event"
 ==>
 begin
   Issue(Refill, search.slot);
+  pipe.event[pipe.length - 1].sender := LinkSender();
   pipe.event[pipe.length - 1].class := search.class;
   search.state := Taken;
 end;
@@ -726,6 +860,9 @@ rule "drained"
 ==>
 begin
 end;
+
+liveness "traffic that stops drains, with a failed sender's messages aborted"
+  RELEASE = 0 | !quiet | Drained();
 
 -- Ownership
 
@@ -789,6 +926,24 @@ invariant "the active set is sorted, of distinct senders and of active messages"
 invariant "the search stands on a listed slot"
   (search.state = Walk | search.state = Offer | search.state = Taken) -> Listed(search.class, search.slot);
 
+-- Data
+
+function AllWindows(): 0..SLOTS;
+var windows: 0..SLOTS;
+begin
+  windows := 0;
+  for s: slot_t do
+    if message[s].open then
+      windows := windows + message[s].unreceived;
+    end;
+  end;
+  return windows;
+end;
+
+invariant "outstanding bytes are the granted bytes of open messages not yet received"
+  (forall sender: sender_t do outstanding[sender] = OpenWindows(sender) end)
+  & total = AllWindows();
+
 
 -- Coverage
 
@@ -839,3 +994,70 @@ cover "a refill event is dropped"
 
 cover "a regrant event is in flight"
   InFlight(Regrant);
+
+-- Cover aborts and failures in the runs that have them
+
+function AbortOf(i: pipe_index_t): boolean;
+begin
+  return i < pipe.length & pipe.event[i].kind = Abort;
+end;
+
+function AbortFinds(i: pipe_index_t): boolean;
+begin
+  return AbortOf(i) & message[pipe.event[i].slot].open
+    & message[pipe.event[i].slot].sender = pipe.event[i].sender;
+end;
+
+cover "an abort meets a packet of its message"
+  ABORTS > 0 ->
+  (exists i: pipe_index_t do exists j: pipe_index_t do
+     AbortOf(i) & j < pipe.length & (pipe.event[j].kind = Data | pipe.event[j].kind = Duplicate)
+     & pipe.event[i].slot = pipe.event[j].slot
+   end end);
+
+cover "an abort meets a refill of its message"
+  ABORTS > 0 ->
+  (exists i: pipe_index_t do exists j: pipe_index_t do
+     AbortOf(i) & j < pipe.length & pipe.event[j].kind = Refill & pipe.event[i].slot = pipe.event[j].slot
+   end end);
+
+cover "an abort meets a regrant of its message"
+  ABORTS > 0 ->
+  (exists i: pipe_index_t do exists j: pipe_index_t do
+     AbortOf(i) & j < pipe.length & pipe.event[j].kind = Regrant & pipe.event[i].slot = pipe.event[j].slot
+   end end);
+
+cover "two aborts are in flight"
+  ABORTS > 1 ->
+  (exists i: pipe_index_t do exists j: pipe_index_t do i != j & AbortOf(i) & AbortOf(j) end end);
+
+cover "an abort of an active message is in flight"
+  ABORTS > 0 ->
+  (exists i: pipe_index_t do AbortFinds(i) & InSet(pipe.event[i].slot) end);
+
+cover "an abort of a pending message is in flight"
+  ABORTS > 0 ->
+  (exists i: pipe_index_t do
+     AbortFinds(i) & !InSet(pipe.event[i].slot) & message[pipe.event[i].slot].key > 0
+   end);
+
+cover "an abort under another sender is in flight"
+  ABORTS > 0 ->
+  (exists i: pipe_index_t do
+     AbortOf(i) & message[pipe.event[i].slot].open
+     & message[pipe.event[i].slot].sender != pipe.event[i].sender
+   end);
+
+cover "an abort of a free slot is in flight"
+  ABORTS > 0 ->
+  (exists i: pipe_index_t do AbortOf(i) & !message[pipe.event[i].slot].open end);
+
+cover "a late packet opens its slot again"
+  ABORTS > 0 ->
+  (exists i: pipe_index_t do
+     i < pipe.length & pipe.event[i].kind = Late & !message[pipe.event[i].slot].open
+   end);
+
+cover "traffic stops with a failed sender's message open"
+  RELEASE = 1 ->
+  (exists s: slot_t do quiet & message[s].open & failed[message[s].sender] end);
