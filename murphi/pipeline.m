@@ -20,6 +20,12 @@ const
   -- Retire a pending write before a new one in a cycle without a read
   PENDING_SWAP: 1;
 
+  -- Aborts that the host may write
+  ABORTS: 1;
+
+  -- Hold an abort in E1 while an event of its slot is in E2 to E4
+  ABORT_WAIT: 1;
+
 type
   slot_t: 0..SLOTS-1;
   sender_t: 0..SENDERS-1;
@@ -58,7 +64,7 @@ type
     class: class_t;
   end;
 
-  kind_t: enum { Header, Refill, Regrant };
+  kind_t: enum { Header, Refill, Regrant, Abort };
 
   event_t: record
     valid: boolean;
@@ -67,6 +73,7 @@ type
     key: key_t;
     class: class_t;
     opened: boolean;
+    released: boolean;
     flow_read: boolean;
     sender_read: boolean;
     flow: flow_copy_t;
@@ -127,6 +134,9 @@ var
   seen_changed: boolean;
   set_changed: boolean;
   headers: 0..HEADERS;
+  aborts: 0..ABORTS;
+  abort_held: boolean;
+  abort_slot: slot_t;
   resting: boolean;
 
 -- Mapping
@@ -548,6 +558,24 @@ begin
     if InSet(event.slot) then
       Candidate(event, false);
     end;
+
+  case Abort:
+    -- Take the freed message out of the set or its class list
+    if event.released then
+      if InSet(event.slot) then
+        for r := 0 to SET_SIZE-1 do
+          if r < active.count & active.entry[r].slot = event.slot then
+            RemoveRank(r);
+          end;
+        end;
+        set_changed := true;
+      elsif event.key > 0 then
+        AddOperation(event, true, event.slot, ClassOf(event.key));
+      end;
+      undefine m;
+      m.open := false;
+    end;
+    undefine event.key;
   end;
   end;
   undefine event.class;
@@ -574,7 +602,18 @@ begin
     end;
     end;
   end;
-  undefine event.key;
+
+  -- Free the slot, and keep the key and the granted bytes until E4
+  if event.kind = Abort then
+    event.released := message[event.slot].open;
+    if event.released then
+      event.key := message[event.slot].key;
+      message[event.slot].open := false;
+    end;
+  end;
+  if event.kind != Abort | !event.released then
+    undefine event.key;
+  end;
 end;
 
 -- Write entries
@@ -649,6 +688,14 @@ begin
     & sender_entry.state = Pending & sender_entry.sender != SenderOf(stage[5].slot);
 end;
 
+-- An abort waits for the events of its slot to reach E5
+
+function AbortWait(): boolean;
+begin
+  return ABORT_WAIT = 1 & stage[1].valid & stage[1].kind = Abort
+    & exists k: stage_t do k > 1 & k < 5 & stage[k].valid & stage[k].slot = stage[1].slot end;
+end;
+
 -- Idle and stalled states
 
 function Idle(): boolean;
@@ -661,7 +708,8 @@ begin
     & !(search.state = Taken & RefillNeed())
     & !seen_changed
     & (forall sender: sender_t do seen_active[sender] = SenderActive(sender) end)
-    & !HeldEntry();
+    & !HeldEntry()
+    & !abort_held;
 end;
 
 function Eligible(s: slot_t): boolean;
@@ -679,6 +727,7 @@ var
   sender_need: boolean;
   flow_stall: boolean;
   sender_stall: boolean;
+  abort_wait: boolean;
   stall: boolean;
   flow_read: boolean;
   sender_read: boolean;
@@ -688,6 +737,7 @@ var
   x: slot_t;
   y: sender_t;
   b: flow_bank_t;
+  offer_abort: boolean;
   offer_refill: boolean;
   offer_regrant: boolean;
   refill_slot: slot_t;
@@ -710,17 +760,19 @@ begin
   sender_need := false;
   flow_stall := false;
   sender_stall := false;
+  abort_wait := false;
   if e[1].valid then
     flow_need := !FlowHit(e[1].slot);
     sender_need := !SenderHit(SenderOf(e[1].slot));
     flow_stall := FlowStall();
     sender_stall := SenderStall();
+    abort_wait := AbortWait();
   end;
   for fb := 0 to FLOW_BANKS-1 do
     flow_entry_hit[fb] := FlowEntryHit(fb);
   end;
   sender_entry_hit := SenderEntryHit();
-  stall := flow_stall | sender_stall;
+  stall := flow_stall | sender_stall | abort_wait;
   flow_read := flow_need & !stall;
   sender_read := sender_need & !stall;
 
@@ -731,8 +783,10 @@ begin
     active_before[sender] := SenderActive(sender);
   end;
   set_changed := false;
-  offer_refill := !stall & !take & search.state = Offer & need & !seen_active[SenderOf(search.slot)];
-  offer_regrant := !stall & !take & !offer_refill & HeldEntry() & !InFlight(Regrant);
+  offer_abort := !stall & !take & abort_held;
+  offer_refill := !stall & !take & !offer_abort & search.state = Offer & need
+    & !seen_active[SenderOf(search.slot)];
+  offer_regrant := !stall & !take & !offer_abort & !offer_refill & HeldEntry() & !InFlight(Regrant);
   if offer_refill then
     refill_slot := search.slot;
     refill_class := search.class;
@@ -900,11 +954,22 @@ begin
   if e[4].valid then
     x := e[4].slot;
     y := SenderOf(x);
-    if e[5].valid & e[5].slot = x then
-      e[4].flow.grant := e[5].flow.grant;
-    end;
     if e[5].valid & SenderOf(e[5].slot) = y then
       e[4].outstanding := e[5].outstanding;
+    end;
+
+    -- Check the grant offset that the abort used at E3
+    if e[4].kind = Abort then
+      if !e[4].flow.grant then
+        error "the abort takes a stale grant offset";
+      end;
+      if !e[4].outstanding then
+        error "the abort takes stale outstanding bytes";
+      end;
+    end;
+
+    if e[5].valid & e[5].slot = x then
+      e[4].flow.grant := e[5].flow.grant;
     end;
     if !e[4].flow.grant then
       error "E4 takes a stale grant offset";
@@ -930,6 +995,12 @@ begin
     end;
     if e[5].valid & SenderOf(e[5].slot) = y then
       e[3].outstanding := e[5].outstanding;
+    end;
+    if e[3].kind = Abort & !e[3].flow.receive then
+      error "the abort takes a stale receive offset";
+    end;
+    if e[3].kind = Abort & !e[3].flow.grant then
+      error "the abort takes a stale grant offset";
     end;
     if !e[3].flow.receive then
       error "E3 takes a stale receive offset";
@@ -969,6 +1040,12 @@ begin
     n[1].valid := true;
     n[1].kind := Regrant;
     n[1].slot := regrant_slot;
+  elsif offer_abort then
+    n[1].valid := true;
+    n[1].kind := Abort;
+    n[1].slot := abort_slot;
+    abort_held := false;
+    undefine abort_slot;
   end;
 
   -- Mark every other copy of an updated receive offset stale
@@ -1067,6 +1144,9 @@ begin
   seen_changed := false;
   set_changed := false;
   headers := HEADERS;
+  aborts := ABORTS;
+  abort_held := false;
+  undefine abort_slot;
   resting := false;
 end;
 
@@ -1084,6 +1164,19 @@ ruleset input: input_t do
     else
       Cycle(true, (input - 1) / 2, (input - 1) % 2 + 1);
     end;
+  end;
+end;
+
+-- Host write to ABORT, held until E1 takes it
+
+ruleset s: slot_t do
+  rule "host writes ABORT"
+    aborts > 0 & !abort_held
+  ==>
+  begin
+    abort_held := true;
+    abort_slot := s;
+    aborts := aborts - 1;
   end;
 end;
 
@@ -1150,15 +1243,22 @@ begin
   return stage[4].valid & stage[4].kind = Header & stage[4].opened & stage[4].slot = s;
 end;
 
+-- A message freed at E3 by an abort leaves its place at E4
+function Aborting(s: slot_t): boolean;
+begin
+  return stage[4].valid & stage[4].kind = Abort & stage[4].released & stage[4].slot = s;
+end;
+
 invariant "a message is in exactly one place"
   forall s: slot_t do
-    Places(s) = ((message[s].open & message[s].key > 0 & !Unplaced(s)) ? 1 : 0)
+    Places(s) = ((message[s].open & message[s].key > 0 & !Unplaced(s)
+                  | Aborting(s) & message[s].key > 0) ? 1 : 0)
   end;
 
 invariant "the active set is sorted and of distinct senders"
   forall r: rank_t do
     r < active.count ->
-      (message[active.entry[r].slot].open & EntryKey(r) > 0
+      ((message[active.entry[r].slot].open | Aborting(active.entry[r].slot)) & EntryKey(r) > 0
        & (r > 0 -> EntryKey(r - 1) <= EntryKey(r))
        & forall q: rank_t do
            (q < active.count & q != r) ->
@@ -1250,3 +1350,43 @@ cover "an unlink follows an insert of the same slot that the engine has not take
 
 cover "a regrant event is in flight"
   InFlight(Regrant);
+
+-- Aborts
+
+invariant "an abort takes its word from the bank or the write entry"
+  ABORT_WAIT = 1 ->
+    forall j: stage_t do forall k: stage_t do
+      (j > 1 & j < 4 & k > j & stage[j].valid & stage[j].kind = Abort & stage[k].valid)
+        -> stage[k].slot != stage[j].slot
+    end end;
+
+-- Cover aborts in the runs that have them
+
+cover "an abort waits in E1"
+  ABORTS > 0 -> AbortWait();
+
+cover "an abort meets a refill or a regrant of its slot"
+  ABORTS > 0 ->
+  exists j: stage_t do exists k: stage_t do
+    stage[j].valid & stage[k].valid & stage[j].kind = Abort
+    & (stage[k].kind = Refill | stage[k].kind = Regrant) & stage[j].slot = stage[k].slot
+  end end;
+
+cover "two aborts are in flight"
+  ABORTS > 1 ->
+  exists j: stage_t do exists k: stage_t do
+    j != k & stage[j].valid & stage[k].valid & stage[j].kind = Abort & stage[k].kind = Abort
+  end end;
+
+cover "an abort takes a message out of the active set"
+  ABORTS > 0 -> (stage[4].valid & Aborting(stage[4].slot) & InSet(stage[4].slot));
+
+cover "an abort unlinks a pending message"
+  ABORTS > 0 -> (stage[4].valid & Aborting(stage[4].slot) & !InSet(stage[4].slot) & stage[4].key > 0);
+
+cover "an abort of a free slot is refused"
+  ABORTS > 0 -> (stage[3].valid & stage[3].kind = Abort & !message[stage[3].slot].open);
+
+cover "a header behind an abort opens the freed slot"
+  ABORTS > 0 ->
+  (stage[3].valid & stage[3].kind = Header & Aborting(stage[3].slot) & !message[stage[3].slot].open);
