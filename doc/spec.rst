@@ -400,18 +400,28 @@ Model-checked properties
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two Murphi models in ``murphi/`` check the messages between the units and the pipeline that carries them, at three slots, two senders, an active set of two and two classes.
-You run both with ``make model``, and ``make model-without-fixes`` runs the pipeline model with one bank-port rule taken out at a time.
+You run both with ``make model``, and ``make model-without-fixes`` runs them with one rule taken out at a time.
 Neither runs in CI.
 
 The message model lets every unit act at any time, so that every order of its messages is tried.
 A message that a unit does not expect in its state is an error, for example an unlink of a slot that is not in its class or an insert of a slot that is already listed.
 Two events can be in flight between acceptance and E5, and the list queue holds two operations.
+The host can abort any slot, under the slot's sender or another one, and the abort passes the pipeline and acts at E4 as "Abort" states.
+The packets of an aborted message that follow its abort find the slot free.
+Outstanding bytes are counted in windows, per sender and in total.
+A grant adds one, an accepted packet takes one away, and an abort takes away its message's window if that window has been granted and not received.
+When traffic stops, one sender may fail and send nothing more, and the host then aborts each of its open messages.
 
 The pipeline model runs E1 to E5 cycle by cycle with two flow-state banks (slots 0 and 2 share one), one sender bank for both senders, the write entries, the hit check, the forwarding of "Fields and forwarding", the stall, the list input register, queue and engine timing, and the refill search with its one-cycle-late view of the set.
 Each field is a count of updates.
 The model marks every copy of a field in the stage registers, entries and banks as newest or not, and an event that takes an older copy at the stage that modifies the field is an error.
-A run ends after seven headers.
-A bank of two slots cannot stall, so a second run puts all three slots in one bank, with six headers.
+The receive offset stands for every field that E3 writes, and so also for the open state that an abort clears.
+The host writes ``ABORT`` at any time, and the abort enters E1 in the next cycle without a header, ahead of a refill or a regrant.
+It waits in E1 as "Abort" states, uses the receive and grant offsets at E3 and the outstanding bytes at E4, and clears the open state at E3.
+It leaves the set or queues its unlink at E4, and writes the free word back at E5.
+Its grant offset is checked at the end of E3, after the event in E4 has written its own.
+A run ends after seven headers, or after five headers and one abort, or four headers and two aborts.
+A bank of two slots cannot stall, so further runs put all three slots in one bank.
 
 .. list-table::
    :header-rows: 1
@@ -419,13 +429,13 @@ A bank of two slots cannot stall, so a second run puts all three slots in one ba
    * - Property
      - Checked as
    * - ownership
-     - Every message with ungranted bytes is in exactly one place: the active set, one class list, or an insert still on its way to the engine. The check replays the operations in the queue, the input register and E5 in order.
+     - Every message with ungranted bytes is in exactly one place: the active set, one class list, or an insert still on its way to the engine. The check replays the operations in the queue, the input register and E5 in order, so an aborted message must be in no place once its unlink has been applied. A message that an abort freed at E3 keeps its place until the abort's E4.
    * - data
-     - E3 takes the newest receive offset, E4 the newest grant offset and outstanding bytes, and a pipeline without events leaves the newest count in each bank or its entry.
+     - E3 takes the newest receive offset, E4 the newest grant offset and outstanding bytes, and a pipeline without events leaves the newest count in each bank or its entry. An abort takes the newest receive and grant offsets at E3 and the newest outstanding bytes at E4, and a header behind it takes the freed slot at E3. In the message model, the outstanding bytes of each sender are the sum, over its open messages, of the grant offset less the bytes received, and the total is the sum over the senders. Neither goes below zero, so both are zero when no message is open.
    * - order
-     - The engine applies list operations in the order that E4 decided them, so an unlink never misses its slot and an insert never finds it listed. The active set stays sorted, with distinct senders.
+     - The engine applies list operations in the order that E4 decided them, so an unlink never misses its slot and an insert never finds it listed. This holds for the unlink of an aborted pending message as well. The active set stays sorted, with distinct senders.
    * - deadlock
-     - Once headers stop, the message model drains every message. The pipeline model never comes to rest with a free entry while a message of an inactive sender is pending, nor cycles without change outside such a rest.
+     - Once headers and aborts stop, no state of the message model is stuck before every message has drained. After a sender fails, every state can still reach one in which every message is closed, through the host's aborts of that sender's messages (a liveness property). The pipeline model never comes to rest with a free entry while a message of an inactive sender is pending, nor cycles without change outside such a rest.
 
 .. list-table::
    :header-rows: 1
@@ -435,53 +445,95 @@ A bank of two slots cannot stall, so a second run puts all three slots in one ba
      - Time (s)
      - Result
    * - message model
-     - 5,419,416
-     - 60
+     - 5,440,753
+     - 69
      - pass
+   * - message model, two aborts, no hold-back changes
+     - 12,174,628
+     - 163
+     - pass
+   * - message model, a failed sender, no hold-back changes
+     - 3,003,437
+     - 87
+     - pass, liveness proved
    * - pipeline model, two banks
      - 3,850,368
-     - 85
+     - 82
      - pass
    * - pipeline model, one bank
      - 1,320,001
-     - 25
+     - 23
      - pass, the stall taken
+   * - pipeline model, two banks, one abort
+     - 3,908,318
+     - 70
+     - pass
+   * - pipeline model, one bank, one abort
+     - 4,195,704
+     - 78
+     - pass, the stall taken
+   * - pipeline model, two banks, two aborts
+     - 4,915,519
+     - 89
+     - pass
    * - message model, a walk waits after a set change
-     - 5,468,677
-     - 65
+     - 5,490,014
+     - 67
      - pass
    * - pipeline model, no retired entry
-     - 235,817
-     - 3
+     - 49,752
+     - 0
      - fails, stale receive offset
    * - pipeline model, E5 replaces an entry that E1 has hit
-     - 544,777
-     - 9
-     - fails, stale outstanding bytes
+     - 702,376
+     - 11
+     - fails, stale receive offset
    * - pipeline model, one bank, a pending write dropped
-     - 595,666
-     - 9
+     - 1,325,945
+     - 21
      - fails, lost write
+   * - pipeline model, an abort that does not wait in E1
+     - 99,312
+     - 1
+     - fails, stale grant offset
 
-Times are with four threads on a machine shared with other jobs.
+Times are with four threads on a machine shared with other jobs, from one run of ``make model`` and one of ``make model-without-fixes``.
+A failing run stops at its first error, so its count of states changes from run to run with the order in which the four threads work.
 
 Both list races of the design review occur in the runs: a header that admits a message whose refill is in flight, and an unlink decided while the insert of the same slot has not reached the engine.
 No message is ever in two places.
 The retired write entry is needed: without it, a read skipped because the older event is in E5 finds no data at distance four.
 The entry keeping of "Flow-state entry" is needed as well: if the E5 write replaced the entry that E1 has hit, the skipped read would find no data.
 
+The wait of an abort in E1 is needed too.
+Without it, an abort that enters E1 right behind a header of its slot is at E3 while that header grants at E4.
+The abort then works out its released bytes from the grant offset before the grant, and the granted bytes stay outstanding with no message open.
+The run without the wait gives the abort every forwarding path of a header, and still fails, because the grant is written at E4 in the same cycle.
+With the wait, no event of the abort's slot is ahead of it in E3 to E5 while it is in E2 or E3.
+So its word comes from the bank or the write entry, and an event in E5 that its read hit at E1 has reached the write entry by then.
+The covers of the runs with aborts show an abort against a packet, a refill and a regrant of its message, aborts of an active, a pending and a free slot and under another sender, two aborts in flight, an abort waiting in E1, and a header right behind an abort that opens the freed slot.
+
 The models take these rules where the sections above leave a case open:
 
 * In a cycle without a read, an E5 write to a bank whose entry is pending at another address retires the pending write, and the new write becomes pending, as in the stall cycle. The first rule of "Bank ports and write entries" alone would drop the pending write, which the one-bank run shows.
-* An insert carries its message's sender, and the search takes the sender from the link word, because a slot can still be listed after its message has entered the set or completed, while its unlink is on its way. The refill's check at E4 then drops the refill.
-* A walk that saw the set change starts again at its end. With a walk that waits instead, both models still pass at this size, because the missed slot is found at the next change of the set.
+* An insert carries its message's sender, and the search takes the sender from the link word, because a slot can still be listed after its message has entered the set, completed or been aborted, while its unlink is on its way. The refill carries that sender, and the check at E4 drops the refill.
+* A walk that saw the set change starts again at its end. With a walk that waits instead, the message model still passes at this size, because the missed slot is found at the next change of the set.
+* A packet of an aborted message that reaches E3 after the abort opens the free slot with its own message length, as "Abort" states for a header. If a new message of the packet's sender is open on the slot by then, the message model takes the packet as a duplicate, and under another sender as a protocol error.
+* After traffic stops, the host aborts only open messages of the failed sender, under the right sender and one at a time.
 
 The pipeline model leaves out the accept stage and the 16-cycle rule for internal events, the grant and completion buffers, the host registers and the reorder bitmap.
-A key is a whole number of windows, up to two, and each slot has a fixed sender.
+A key is a whole number of windows, up to two, and each slot has a fixed sender, so the pipeline model aborts only under the slot's own sender and refuses only aborts of a free slot.
 A packet's meaning is decided at E3 from the message's state, so a packet may answer a grant of the same cycle, which only widens the cases tried.
 The message model leaves out the one-cycle-late view of the set, host hold-back changes while events are in flight, and duplicates of active messages.
+It does not let a late packet that meets a new message of its sender be accepted into that message's window, which the block may do.
 
-Each counterexample is a directed case in ``tests/cases``: "Skipped read behind a retiring write", "Entry hit while E5 writes the bank elsewhere", "Pending write meets a write to another address" and "Regrant behind a header of its message", with "Refill against a header of the same message" and "Eviction against the next packet of the evicted message" for the two list races.
+The whole message model runs past five minutes, so each run leaves a part out.
+A run with one abort and the hold-back changes had explored 19.7 million states when it was stopped at five minutes, and one with one abort and a failed sender took 360 s.
+So the run with aborts has no hold-back changes, the run with a failed sender has no abort before traffic stops, and the other two runs have neither.
+In the runs without a failed sender, the deadlock check is that no state is stuck, which does not rule out a cycle that never drains.
+A pipeline run with six headers and one abort had explored 14.3 million states when it was stopped at five minutes, so the abort runs have five headers or fewer.
+
+Each counterexample is a directed case in ``tests/cases``: "Skipped read behind a retiring write", "Entry hit while E5 writes the bank elsewhere", "Pending write meets a write to another address", "Regrant behind a header of its message" and "Abort right behind a header that grants", with "Refill against a header of the same message" and "Eviction against the next packet of the evicted message" for the two list races.
 
 Size-class lists
 ----------------
