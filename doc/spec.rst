@@ -162,7 +162,7 @@ So the receive parser should stop the slot's flow before the host aborts it, and
 
 Abort events are rare, so the pipeline keeps them off its forwarding paths.
 An abort waits in E1 while an event of its slot is in E2, E3 or E4, and such a cycle counts in ``STALL_CYCLES``.
-It therefore reads the slot's word at E2 from the bank, its write entry or the event in E5, all of which hold the final result of every older event of the slot.
+It therefore reads the slot's word at E2 from the bank or its write entry, which hold the final result of every older event of the slot.
 E3 works out the released bytes from that word alone, and E4 passes them to the sender unit as a negative change of the outstanding bytes.
 Events behind the abort take the free slot from it by the usual forwarding.
 
