@@ -1,7 +1,7 @@
 Kit update ECO
 ==============
 
-The kit update bans the xp33 drive of every gate in the three Vts and the SLVT flops and latches, and it raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7.
+The kit update bans the xp33 drive of every gate in the three Vts and the SLVT flops, latches and clock gates, and it raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7.
 The design takes it by ECO on the frozen routed database, and the frozen RTL and layout scripts stay as they are.
 
 .. list-table::
@@ -9,261 +9,241 @@ The design takes it by ECO on the frozen routed database, and the frozen RTL and
 
    * - Command
      - Result
+   * - ``make kit-update``
+     - ``build/kit_update/``: the updated Liberty and cell LEF, the banned cells' own Liberty in ``banned/``, the scaled RC settings and extraction rules, and ``banned_cells.txt`` with each banned cell's twin
    * - ``make eco``
      - ``build/eco/7_eco.odb``, ``7_eco.def``, ``7_eco.v`` and ``7_eco.spef``, with reports in ``build/eco/reports/``
    * - ``make eco-gds``
      - ``build/eco/7_eco.gds``
    * - ``make eco-signoff``
-     - sign-off of the ECO database with ``signoff/malabor_gs_eco.toml``
+     - the change count and the sign-off of the ECO database with ``signoff/malabor_gs_eco.toml``
 
-``make eco`` copies ``build/pnr/6_final.odb``, its DEF and netlist into ``build/eco/``, so that a later layout run leaves the ECO's start alone.
-The stage in ``eco/kit_update.tcl`` then works on the copy in these steps:
+``ECO_DIR`` moves the ECO's folder, ``ECO_CORES`` pins its sessions to cores (``4-6``, say) and ``ECO_THREADS`` sets their threads.
+Pass ``ECO_SIGNOFF_FLAGS`` to add options such as ``--only`` or ``--out`` to the sign-off run.
 
-#. It reads the updated kit's Liberty at both corners, the functional constraints with the scan enable free, and the scaled layer RC from ``make kit-update``.
-#. It swaps each banned instance for the twin that ``build/kit_update/banned_cells.txt`` names, legalizes the swapped cells with every other cell locked, and routes again the nets whose pins moved or changed shape. A change of Vt alone keeps every pin, so its wires stay.
-#. It extracts the routed wires with the scaled rules and times both corners.
-#. It repairs slew and capacitance, then setup by sizing, pin swaps and buffers alone, and hold only where an end misses 3 ps.
-#. It legalizes the new and resized cells with the others locked, routes their nets again, fills the rows, writes the database, and extracts and times it once more.
+How the stage works
+-------------------
 
-The stage fails if a banned instance has no one-for-one swap or remains at the end, and ``make eco`` runs ``scripts/count_banned.py --none`` on the ECO netlist.
-``build/eco/reports/7_eco_summary.rpt`` holds the counts below, and ``7_eco_moved.txt`` names every frozen cell that moved.
-Sign-off's frozen placement fails on such a cell until you list it under ``except`` in the ``[frozen]`` table of ``signoff/malabor_gs_eco.toml``.
+``make eco`` copies ``build/pnr/6_final.odb``, its DEF and netlist into the ECO's folder, so that a later layout run leaves the ECO's start alone.
+``eco/frozen_timing.tcl`` then times the frozen layout on the kit's wires and on the scaled ones, and ``eco/kit_update.tcl`` works on the copy in these steps:
 
-The sign-off configuration gives the updated cell LEF as ``[platform]`` and the updated Liberty with the scaled extraction rules as its three corners.
-It reads the ECO's DEF, because the sign-off command's OpenROAD refused the router's database (schema revision 0.139 against its 0.129).
-Its ``[frozen]`` table compares logic, pins, outline and placement with ``build/eco/6_final.def``.
+#. It reads the updated kit's Liberty at both corners, the functional constraints with the scan enable free, and the scaled RC settings.
+#. It swaps each banned instance for the twin that ``banned_cells.txt`` names. A register or clock gate takes its LVT copy, and a gate the weakest allowed drive of the same gate and Vt. The twins of NOR2, NAND3, NOR3, AOI31, OAI31 and O2A1O1I are wider than the banned cell.
+#. It legalizes the swapped cells with every other cell locked, so that a wider twin with no free site beside it moves to the nearest free sites and no other cell moves.
+#. It routes again the nets of moved cells, and the nets on a pin whose old shape does not lie within the twin's, where the wire's via may no longer land. A change of Vt alone keeps every pin, and so does a same-width twin on most pins, so those wires stay.
+#. It routes in detail and checks the wires. Nets that a fault names are routed again, and from the second try a changed cell beside a fault moves to sites with a free site on each side.
+#. It extracts the wires in OpenROAD with the scaled rules, as sign-off does (``runs/eco_extraction.rst`` gives the reason), and times both corners.
+#. It repairs slew and capacitance, sizes up clock drivers whose nets break the clock slew limit, repairs setup by sizing, pin swaps and buffers alone, and repairs hold only where an end misses 3 ps.
+#. It legalizes and routes the repaired cells in the same way, fills the rows, writes the database and times it once more.
 
-Runs on the frozen database
----------------------------
+``make eco`` then fails on any banned instance left (``scripts/count_banned.py --none``), and ``scripts/eco_changes.py`` compares ``6_final.def`` with ``7_eco.def``.
+It counts cells added, removed, resized other than by a swap, and moved, and fails at 5% of the frozen instances or more, on a moved macro, fixed cell or pin, or on a changed die or core.
+Only when it passes does it write ``reports/7_eco_frozen_except.toml``, which names every moved cell for sign-off's frozen check.
 
-The layout was rebuilt twice while the stage was written, and ``make eco`` ran on each frozen database that ``make final`` left in ``build/pnr/``.
-The first still had one slew miss, which the flow's later repair with a slew margin removed.
-On none of them did ``count_banned.py`` find a banned instance, since synthesis and repair already keep clear of the xp33 gates and read no SLVT register library.
+Sign-off's frozen check needs two things that the updated kit lacks.
+It reads the frozen start, which holds banned cells, so the configuration reads both layouts with the installed kit's cell LEF, whose abstracts equal the updated kit's for every allowed cell.
+It also compares the logic, so each corner gets the banned cells' own Liberty as extra Liberty.
+Without it, a start with banned cells gave 26,666 logic changes, and with it none.
+The configuration's goals hold the moves, additions and removals under 5% of the placed cells, and no cell removed, on the frozen check's figures, while ``eco_changes.py`` counts the resizes that the frozen check lumps with the swaps.
 
-.. list-table::
-   :header-rows: 1
+Run on the frozen database with banned cells
+--------------------------------------------
 
-   * - Frozen database
-     - Cells and taps
-     - Banned
-     - Setup at SS, kit RC (ps)
-     - Setup at SS, scaled RC (ps)
-     - Hold at FF, scaled RC (ps)
-     - ECO changes
-   * - first
-     - 48,567
-     - 0
-     - +45.6
-     - +31.6
-     - +8.4
-     - one cell from LVT to SLVT
-   * - second, with the flow's slew margin
-     - 48,553
-     - 0
-     - +56.2
-     - +41.7
-     - +8.5
-     - none
-   * - third
-     - 48,926
-     - 0
-     - +64.4
-     - +51.1
-     - +9.8
-     - none
-
-Slack in this table is the flow's own on extracted wires.
-Where the ECO changes nothing, ``7_eco.def`` equals the frozen DEF byte for byte, and sign-off's frozen check then stops with the line below.
-The ECO database is then the frozen one with the updated kit's views, and that check has nothing to compare.
-
-.. code-block:: text
-
-   ERROR frozen       0 of 1 items passed, 14 s
-           error run: frozen.start is the final layout itself
-
-First frozen database
----------------------
-
-The first frozen database has 44,413 logic cells.
-
-.. code-block:: text
-
-   count_banned: 44413 cells, 0 banned, 0 without a one-for-one swap
-
-The scaled capacitance took 14 ps of setup at the slow corner and moved hold by under 1 ps.
-It also pushed the one slew miss that the frozen layout already had, at ``hold16752/Y``, from 325 ps to 339 ps against the limit of 320 ps.
-That ``HB1xp67`` drives 90 um of wire to ``addr_in[2]`` of flow-state bank 6.
-Repair changed it from LVT to SLVT at the same size, which keeps its pins, so no wire changed.
-No end was under the 5 ps of setup or the 3 ps of hold that repair aims at, so neither repair changed anything.
+The frozen database that the layout flow wrote to ``build/pnr/`` at 06:28 on 25 December, with the checkout at commit ``0fbfd78``, is the first to hold banned cells.
+The stage of commit ``2767874`` ran on it with ``make eco ECO_DIR=build/e_eco KIT_UPDATE_DIR=build/e_eco/kit_update ECO_CORES=4-6 ECO_THREADS=3``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Banned gate or register
+     - Swapped
+     - Twin wider
+     - Moved
+   * - OAI22xp33 to OAI22xp5
+     - 9,011
+     - no
+     - 57
+   * - INVxp33 to INVxp67
+     - 2,573
+     - no
+     - 48
+   * - NOR2xp33 to NOR2xp67
+     - 1,574
+     - yes
+     - 627
+   * - AOI22xp33 to AOI22xp5
+     - 896
+     - no
+     - 8
+   * - NAND2xp33 to NAND2xp5
+     - 579
+     - no
+     - 31
+   * - OAI21xp33 to OAI21xp5
+     - 569
+     - no
+     - 21
+   * - AOI21xp33 to AOI21xp5
+     - 345
+     - no
+     - 14
+   * - NAND3xp33 to NAND3x1
+     - 248
+     - yes
+     - 177
+   * - O2A1O1Ixp33 to O2A1O1Ixp5
+     - 197
+     - yes
+     - 107
+   * - NOR3xp33 to NOR3x1
+     - 196
+     - yes
+     - 130
+   * - SLVT ICG to LVT
+     - 167
+     - no
+     - 5
+   * - AOI31xp33 to AOI31xp67
+     - 127
+     - yes
+     - 91
+   * - OAI31xp33 to OAI31xp67
+     - 86
+     - yes
+     - 59
+   * - SLVT SDFH to LVT
+     - 68
+     - no
+     - 0
+   * - all
+     - 16,636
+     - 2,428
+     - 1,375
+
+Legalization of the swaps moved 1,374 frozen cells: 1,190 of the 2,428 wider twins and 184 same-width swapped cells that gave way to them.
+It moved no other cell, and the largest move was 3.7 um.
+``reports/7_eco_swaps.rpt`` lists the swaps by Vt.
+
+The first route left 7 rule violations (``Lef58EolKeepOut`` and ``Lef58SpacingEndOfLine`` on M2) at three ``SDFHx1`` registers of ``u_class.occupied``.
+In each case a moved ``OAI31xp67`` twin abutted the register's left edge, and its pin at that edge left the net no legal way in.
+Routing the 15 nets of those cells again left the same 7, and so did routing again the 568 nets of every cell within 4 um, in two earlier runs of the stage.
+The stage now moves such a changed cell to sites with a free site on each side; it moved 6 cells, routed 27 nets again, and the next route was clean.
+
+Timing
+~~~~~~
+
+Every figure in this table comes from the stage's sessions, on OpenROAD's extraction of the routed wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
      - Frozen, kit RC
      - Frozen, scaled RC
+     - Swapped, scaled RC
      - ECO, scaled RC
-     - ECO, sign-off
-   * - setup at SS (ps)
-     - +45.6
-     - +31.6
-     - +31.6
-     - +58.8
-   * - hold at SS (ps)
-     - +26.6
-     - +27.3
-     - +27.3
-     - +27.5
-   * - hold at TT (ps)
-     -
-     -
-     -
-     - +15.3
-   * - setup at FF (ps)
-     - +323.6
-     - +318.8
-     - +318.8
-     - +329.4
-   * - hold at FF (ps)
-     - +8.1
-     - +8.4
-     - +8.4
-     - +8.1
-   * - pins over the slew limit
-     - 1
-     - 1
-     - 0
-     - 0
+   * - setup at SS
+     - +70.8
+     - +61.6
+     - -51.8 (TNS -868.8)
+     - +11.5
+   * - hold at SS
+     - +26.1
+     - +26.0
+     - +28.5
+     - +28.5
+   * - setup at FF
+     - +342.8
+     - +337.8
+     - +332.7
+     - +332.7
+   * - hold at FF
+     - +3.7
+     - +4.3
+     - +3.0
+     - +3.0
 
-The first three columns are the flow's own timing on extracted wires, and the last is sign-off's, in which the worst slew is 293 ps at ``hold16752/Y``.
+The scaled wires cost 9 ps of setup.
+The swaps, with their moves and new wires, cost another 113 ps and left 78 ends that missed setup, the worst at ``u_flow.e4_key_new[23]``.
+No pin broke a slew, capacitance or fanout limit, the clock slew limit of 80 ps included, before or after repair.
+Setup repair resized 18 cells, 7 to a larger drive and 11 to a faster Vt, with no buffer and no change in area to one decimal, and 4 of them moved.
+Hold met its 3 ps margin at both corners, so hold repair did not run.
+
+Changes
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Stage
+     - ``eco_changes.py``
      - Sign-off's frozen check
-   * - banned instances before
-     - 0
-     -
-   * - banned instances after
-     - 0
-     -
+   * - banned instances swapped one for one
+     - 16,636
+     - 16,635
+     - 16,653 resized, swaps included
    * - cells added
      - 0
      - 0
+     - 0
+   * - cells removed
+     - 0
+     - 0
+     - 0
    * - cells resized, swaps aside
-     - 1
-     - 1
-   * - frozen cells moved
-     - 0
-     - 0
-   * - nets routed again
-     - 0
-     - 0
-   * - share of the 44,413 cells, swaps aside
-     - 0.002%
+     - 18
+     - 18
      -
+   * - frozen cells moved
+     - 1,379
+     - 1,379
+     - 1,379
+   * - nets routed again
+     - 12,583 marked
+     - 13,678 with new wiring
+     - 12,570
+   * - share of the frozen instances
+     - 2.873% of 48,621
+     - 2.873% of 48,621
+     - 3.10% of 44,447 placed cells (goal)
 
-SLVT cells make up 6.0% of the ECO netlist.
-The cell and tap area stays at 6,673.6 um2, and the router's check found no violation.
+One swapped cell was resized again by repair, so the script counts 16,635 swaps and 18 resizes.
+Its 48,621 frozen instances include taps and macros, and the goal's 44,447 placed cells do not, so the goal's share is the larger.
+The router also moved wires of nets that the stage did not mark, to make way.
+The banned count of the ECO netlist is 0, and SLVT cells make up 9.6% of it.
 
-An earlier version of the stage ran hold repair even though no end missed.
-The repair then padded 20 ends that met hold narrowly with 12 buffers, which sign-off counted as 12 cells added and 25 nets routed again, and hold at FF stayed at 8.1 ps.
-The stage now runs hold repair only when an end misses its margin.
+Sign-off
+~~~~~~~~
 
-On the same worst setup path (``u_axi.req_wstrb[1]`` to ``u_regs.cfg_unsched_bytes[7]``), the stage reads an arrival of 1,364.5 ps where sign-off reads 1,343.0 ps.
-The stage is the more pessimistic by 27 ps of setup, and the cause was not looked into.
-For hold the two agree within 0.3 ps.
+``signoff run signoff/malabor_gs_eco.toml --only frozen,placement,routing,corners,parasitics,slack,electrical,clocks,goals -D eco_dir=build/e_eco -D kit_dir=build/e_eco/kit_update`` passed every check it ran but goals.
 
-Swaps on planted databases
---------------------------
+.. code-block:: text
 
-Because the frozen netlist holds no banned cell, the swap steps were run on two copies of the frozen database with banned cells planted in them.
-These copies stay out of the repository.
+   PASS  frozen       5 of 5 items passed, 233 s
+           note: placement: frozen.except allows 1379 changes
+   PASS  slack        36 of 36 items passed, 482 s
+   PASS  routing      6 of 6 items passed, 614 s
+   PASS  clocks       16 of 16 items passed, 1079 s
+   ERROR goals        4 of 6 items passed, 0 s
 
-.. list-table::
-   :header-rows: 1
+Setup at SS was +12.3 ps on the same path as the stage's +11.5 ps, hold +28.8 ps at SS, +13.3 ps at TT and +3.8 ps at FF, clock skew 29.5 ps and the worst clock slew 43.0 ps.
+The ECO's own goals passed (moves, additions and removals at 3.10%, no cell removed).
+Goals stopped on the two bench figures of the locked limits, which only a run with the bench measures.
 
-   * - Planted
-     - Swapped
-     - Moved
-     - Nets routed again
-     - Router's violations
-   * - 40 each of ``INVxp33``, ``NAND2xp33``, ``NOR2xp33`` and ``OAI22xp33`` in LVT, ``AOI21xp33`` in SLVT and ``SDFHx1`` in SLVT, each in place of its twin
-     - 240
-     - 0
-     - 488
-     - 0
-   * - 20 ``NOR2xp33`` in ``NAND2xp5`` sites that abut the next cell
-     - 20
-     - 20
-     - 52
-     - 0
+Planted databases
+-----------------
 
-In the first copy every swap restored the frozen cell, and timing came within 0.5 ps of the frozen layout's.
-The second copy changes the logic on purpose and shows only the mechanics.
-Its twin ``NOR2xp67`` is 0.108 um wider, so the placer moved all 20, and ``7_eco_moved.txt`` listed them.
+Before the frozen database with banned cells existed, the stage ran on a copy of the frozen layout with 17,006 cells turned into banned ones, 300 of them ``NAND2xp5`` sites that took a ``NOR2xp33`` so that their twin needed room.
+That copy stays out of the repository.
+There the stage moved 182 of the 300.
+It marked 8,985 nets to route again, but 19,401 came out with new wiring, because the swaps were made inside the incremental global route, which then routed the nets of every swapped cell again.
+The swaps now come before that route starts, and only the marked nets join it, which took the count to 9,369 nets with new wiring.
+Earlier runs on frozen databases without banned cells changed nothing, and the frozen check then rightly had nothing to compare.
 
 What was checked and what was not
 ---------------------------------
 
-Sign-off runs with ``--only`` judged the ECO database of the first and of the second frozen database.
-On the first, the checks lock, structure, frozen, placement, grid, macros, routing, corners, parasitics, slack, electrical, clocks, sdc, constrained, exceptions, drc and lvs passed, and antenna was not applicable.
-The DRC deck ran on 97 of the die's 484 windows, as the command draws them.
-
-.. code-block:: text
-
-   PASS  frozen       4 of 4 items passed, 147 s
-   PASS  slack        36 of 36 items passed, 309 s
-   PASS  electrical   13 of 13 items passed, 305 s
-   figures: ... setup_slack_ns=0.058779 hold_slack_ns=0.008116 timed_endpoints=42976
-
-On the second, placement, routing, corners, parasitics, slack, electrical, clocks and sdc passed, with setup +60.3 ps at SS, hold +15.3 ps at TT and +8.2 ps at FF, and frozen failed as shown above.
-Nothing of sign-off ran on the ECO database of the third.
-
-The checks design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, power, ir, rebuilt, levels, goals, faults and record were not run on any ECO database.
-The hand-off views of the ECO database were not built.
+Sign-off ran only the checks named above on the ECO database; the others, and a whole run, were not run on it.
+The hand-off views of the ECO database were not built here.
 Every timing figure rests on the SRAM macros' typical-only views and is an estimate.
-
-Whole sign-off of the ECO on the signed-off frozen database
------------------------------------------------------------
-
-``make kit-update eco-gds eco-signoff`` ran on the frozen database of commit ``3ad1e84``, the layout whose whole sign-off passed.
-The stage found nothing to change, so the ECO database equals the frozen one.
-
-.. code-block:: text
-
-   banned instances before                 0
-   banned instances after                  0
-   cells added                             0
-   cells resized, swaps aside              0
-   frozen cells moved                      0
-   nets routed again                       0
-
-The sign-off command passed 28 checks against the updated kit, with the scaled extraction rules at every corner.
-Setup slack at SS fell from +80.3 ps on the kit's rules to +74.2 ps, hold at FF was +8.9 ps, clock skew 48.8 ps, IR drop 1.34% and DRC clean.
-Two checks did not pass.
-The frozen check refused to compare a database with its own copy, which the pending list carries as a row of the command's, with the stage's summary above standing in.
-The record check had no row for the ECO configuration in ``runs/signoff.csv``, which a recording run of placement, slack and clocks then added.
-The whole run ended ``SIGNOFF FAIL`` on these two checks, and it was not repeated after the pending row and the recorded figures were added.
-A run of the frozen check alone then gave ``OPEN``, so a repeated whole run is expected to end ``SIGNOFF OPEN``, which is not a sign-off.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Frozen design, kit rules
-     - ECO, updated kit and scaled rules
-   * - setup slack at SS (ps)
-     - +80.3
-     - +74.2
-   * - hold slack at FF (ps)
-     - +8.8
-     - +8.9
-   * - banned instances
-     - 0
-     - 0
-   * - instances changed
-     - 
-     - 0 of 44,772
