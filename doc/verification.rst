@@ -121,7 +121,8 @@ DR numbers name the design review findings that a case covers.
      - Random traffic with grants disabled, with ``SENDER_CAP`` at 6,000 bytes and several messages per sender, and with ``DELAY_LIMIT`` at 300 ns; then four held messages regranted when grants are enabled again, with exact prediction.
      - No grant while disabled; the hold-back bounds; regrants in rank order; every message finishes.
    * - ``test=aborts``
-     - Aborts on a quiet pipeline, with exact prediction: of a free slot and of a slot open under another sender, also with byte strobes; of active messages at ranks 0, 3 and 7, each followed by a refill of the next listed message; of listed messages in the middle, at the head and at the tail of one class list before refills take the rest; of messages with bytes in the reorder bitmap (a message within the allowance with its short last segment received, grant offsets of 1,000 and 1,128 bytes with ``UNSCHED_BYTES`` and ``GRANT_WINDOW`` at 1,000, and 31 recorded segments); two aborts back to back on one slot and on two slots of one sender; headers that open an aborted slot again under a new or the old sender; a held message aborted before grants are enabled again.
+     - First the directed case that the pipeline model found, an abort right behind a header that grants, as its case description gives it. The header of slot 1 is taken 2 to 12 cycles after the ``ABORT`` write's data handshake, as the first and as the second packet of its message, and each run is replayed in that one order, with exact grants, completions, ``TOTAL_OUTSTANDING`` and active entries, a second abort refused with status 3, and stall counts that must fit 3, 2 and 1 at distances 1, 2 and 3 from one entry cycle of the abort.
+       Aborts on a quiet pipeline, with exact prediction: of a free slot and of a slot open under another sender, also with byte strobes; of active messages at ranks 0, 3 and 7, each followed by a refill of the next listed message; of listed messages in the middle, at the head and at the tail of one class list before refills take the rest; of messages with bytes in the reorder bitmap (a message within the allowance with its short last segment received, grant offsets of 1,000 and 1,128 bytes with ``UNSCHED_BYTES`` and ``GRANT_WINDOW`` at 1,000, and 31 recorded segments); two aborts back to back on one slot and on two slots of one sender; headers that open an aborted slot again under a new or the old sender; a held message aborted before grants are enabled again.
        Twelve aborts of messages whose grant offset is their message length, not a multiple of 128, with the short last segment 0 to 4 and 29 to 31 segments above the receive segment and, where above it, received behind a gap, two of them granted to the end and two with one more segment recorded. After each abort, another message of the same sender is released from a hold once with ``SENDER_CAP`` at the model's outstanding bytes, when it must stay held, and once one byte above, when it must be granted.
        Then the races, each replayed in every order: an abort right behind a header of its slot, with the header offered from 18 cycles before the ``ABORT`` write starts to 13 cycles after it; an abort of the listed message that the next refill takes, over the same 32 offsets; an abort of the entry that a newcomer's header evicts, and of a listed message that its own packet admits, over the same offsets, each followed by a refill; an abort right behind the write that enables a regrant; an abort while ``hdr_ready`` is held low by ``gnt_ready`` low and by ``cpl_ready`` low.
      - Completions and ``COMPLETIONS``; ``TOTAL_OUTSTANDING``, ``DELAY_ESTIMATE`` and ``STATUS`` after every abort; ``ABORT`` reads the last value written; an abort on a quiet pipeline leaves ``STALL_CYCLES`` unchanged.

@@ -948,9 +948,273 @@
       check_released();
     endtask
 
+    // Abort right behind a header that grants, the case of that title. A
+    // duplicate stream on slot 2 holds the ABORT write's event back until
+    // the header of slot 1 is taken n cycles after the write's data
+    // handshake. The header always enters first, so the run is replayed in
+    // that one order and its grants, completions, TOTAL_OUTSTANDING and
+    // active entries must match exactly. The cycle from which the abort can
+    // enter E1 is not specified, so each run's stall count is bounded, and
+    // the counts over n must fit 3, 2, 1 and 0 at distances 1, 2, 3 and
+    // beyond for one such cycle.
+
+    localparam int GRANTING_FIRST_N = 2;
+    localparam int GRANTING_LAST_N = 12;
+
+    // Stall cycles when the abort can enter from a cycle after the handshake
+    function int granting_stall(int ready, int n);
+      return max_int(0, 4 - max_int(1, ready - n));
+    endfunction
+
+    // Drop the replay's notes of slot 2 moving among an equal key. In the
+    // second-packet runs the duplicates move slot 2 behind slot 1, as the
+    // specification's "Active set and re-rank" states for a candidate that
+    // is already in the set, and the model places it so, but notes every
+    // such move as open. No grant of the case depends on it, because slot
+    // 1's next grant brings its key to zero and is taken at rank 0.
+    function void drop_equal_key_notes();
+      string kept[$];
+      foreach (model.ambiguity[i]) begin
+        if (model.ambiguity[i] != "equal keys 128 in the active set") begin
+          kept.push_back(model.ambiguity[i]);
+        end
+      end
+      model.ambiguity = kept;
+    endfunction
+
+    task granting_header_run(bit second_packet, int n, output int stall);
+      header_t stream;
+      header_t opening;
+      header_t target;
+      race_step_t steps[$];
+      longint base;
+      longint handshake;
+      longint accepted;
+      longint answered;
+      longint index;
+      int length;
+      int errors;
+      int chosen;
+      int slot_grants;
+      int last_offset;
+      bit done;
+      bit [1:0] response;
+      bit [31:0] stalls_old;
+      bit [31:0] stalls_new;
+      bit [31:0] total;
+      string name;
+
+      errors = error_count;
+      name = second_packet ? "second packet" : "first packet";
+      name = $sformatf("%s, n %0d", name, n);
+      length = second_packet ? 384 : 256;
+      stream = packet(2, 2, 0, SEGMENT, 384);
+      opening = packet(1, 1, 0, SEGMENT, 384);
+      target = second_packet ? packet(1, 1, SEGMENT, SEGMENT, 384) : packet(1, 1, 0, SEGMENT, 256);
+      read_register(REG_STALL_CYCLES, stalls_old);
+      race_begin();
+      model.abort_maybe(1, 1);
+
+      // Queue the opening headers and more duplicates than needed
+      @(posedge bus.axi_clk);
+      base = bus.cycle + 2;
+      index = headers_accepted;
+      send_at(stream, base - 1);
+      steps.push_back(header_step(stream));
+      if (second_packet) begin
+        send_at(opening, base);
+        steps.push_back(header_step(opening));
+      end
+      for (int cycle = 20; cycle < 80; cycle++) begin
+        send_at(stream, base + cycle - 1);
+        steps.push_back(header_step(stream));
+      end
+
+      // Start the write at cycle 24, an axi_clk edge
+      done = 0;
+      fork
+        begin
+          while (bus.cycle < base + 24) begin
+            @(posedge bus.axi_clk);
+          end
+          axi_write(REG_ABORT, abort_value(1, 1), 4'hF, response, 1, 0);
+          answered = bus.cycle;
+          done = 1;
+        end
+      join_none
+
+      // Find the data handshake
+      handshake = 0;
+      while (handshake == 0 && bus.cycle < base + 60) begin
+        @(posedge bus.axi_clk);
+        if (bus.axi_wvalid && bus.axi_wready) begin
+          handshake = bus.cycle;
+        end
+      end
+      if (handshake == 0) begin
+        fail($sformatf("%s: ABORT write data not taken", name));
+        handshake = base + 40;
+      end
+
+      // End the duplicates at n - 1 and offer slot 1's header at n
+      while (offers.size() > 0 && offers[$].earliest >= handshake + n - 1) begin
+        void'(offers.pop_back());
+        void'(steps.pop_back());
+      end
+      if (offers.size() == 0 || offers[$].earliest != handshake + n - 2) begin
+        fail($sformatf("%s: duplicate stream does not reach the cycle before n", name));
+      end
+      send_at(target, handshake + n - 1);
+      steps.push_back(header_step(target));
+      steps.push_back(write_step(REG_ABORT, abort_value(1, 1)));
+      race_add(steps);
+
+      // Check the cycle of the header and that no free cycle came before it
+      while (headers_accepted < index + steps.size() - 1 && bus.cycle < handshake + 200) begin
+        @(posedge bus.clk);
+      end
+      if (headers_accepted < index + steps.size() - 1) begin
+        fail($sformatf("%s: %0d of %0d headers taken", name, headers_accepted - index, steps.size() - 1));
+        accepted = handshake + n;
+      end else begin
+        accepted = accept_log[index + steps.size() - 2];
+        if (accepted - handshake != n || accept_log[index + steps.size() - 3] != accepted - 1) begin
+          fail($sformatf("%s: slot 1's header taken %0d cycles after the handshake, %0d after the last duplicate",
+                         name, accepted - handshake, accepted - accept_log[index + steps.size() - 3]));
+        end
+      end
+
+      // The write completes only once the abort has entered, behind the header
+      while (!done && bus.cycle < accepted + 4000) begin
+        @(posedge bus.clk);
+      end
+      if (!done) begin
+        fail($sformatf("%s: ABORT write got no response", name));
+      end else if (response != RESP_OKAY) begin
+        fail($sformatf("%s: ABORT write answered %0d", name, response));
+      end else if (answered <= accepted) begin
+        fail($sformatf("%s: ABORT write answered %0d cycles before slot 1's header was taken", name,
+                       accepted - answered));
+      end
+      quiesce();
+      read_register(REG_STALL_CYCLES, stalls_new);
+      stall = stalls_new - stalls_old;
+      if (stall > 3) begin
+        fail($sformatf("%s: STALL_CYCLES rose by %0d, at most 3", name, stall));
+      end
+
+      // Slot 1 granted to its end, aborted with status 1, slot 2's 128 bytes left
+      slot_grants = 0;
+      last_offset = 0;
+      foreach (race_grants[i]) begin
+        if (race_grants[i].slot == 1) begin
+          slot_grants++;
+          last_offset = race_grants[i].offset;
+        end
+      end
+      if (slot_grants != 1 + second_packet || last_offset != length) begin
+        fail($sformatf("%s: slot 1 got %0d grants, the last to %0d", name, slot_grants, last_offset));
+      end
+      if (race_completions.size() != 1 || race_completions[0].slot != 1 || race_completions[0].sender != 1 ||
+          race_completions[0].status != STATUS_ABORTED || race_completions[0].message_length != length) begin
+        fail($sformatf("%s: %0d completions, the first %s", name, race_completions.size(),
+                       (race_completions.size() > 0) ? completion_text(race_completions[0]) : "missing"));
+      end
+      read_register(REG_TOTAL_OUTSTANDING, total);
+      if (total != 128) begin
+        fail($sformatf("%s: TOTAL_OUTSTANDING %0d after the abort, 128 wanted", name, total));
+      end
+
+      // Replay the one order
+      race_end($sformatf("abort behind a granting header, %s", name), chosen);
+      drop_equal_key_notes();
+      if (chosen < 0) begin
+        small_window(1);
+        return;
+      end
+      progress($sformatf("case: abort behind a granting header, %s: slot 1 granted to %0d, %0d stall cycles", name,
+                         last_offset, stall));
+
+      // Refuse a second abort
+      race_completions.delete();
+      race_watch = 1;
+      abort_message(1, 1);
+      quiesce();
+      race_watch = 0;
+      read_register(REG_TOTAL_OUTSTANDING, total);
+      if (race_completions.size() != 1 || race_completions[0].status != STATUS_REFUSED || total != 128) begin
+        fail($sformatf("%s: second abort gave %0d completions and left TOTAL_OUTSTANDING at %0d", name,
+                       race_completions.size(), total));
+      end
+
+      // Start again from a core reset after a failed run
+      if (error_count != errors) begin
+        core_reset(CORE_RESET_CYCLES);
+        after_core_reset(1);
+        small_window(1);
+        return;
+      end
+      drain(SEGMENT);
+      check_counters();
+    endtask
+
+    // Fit the stall counts over n to one cycle from which the abort can enter
+    function void granting_stalls(bit second_packet, int stalls[GRANTING_LAST_N + 1]);
+      string name;
+      string counts;
+      int ready;
+      bit fits;
+
+      name = second_packet ? "second packet" : "first packet";
+      counts = "";
+      for (int n = GRANTING_FIRST_N; n <= GRANTING_LAST_N; n++) begin
+        counts = {counts, $sformatf(" %0d", stalls[n])};
+      end
+      ready = -1;
+      for (int candidate = 1; candidate <= 40 && ready < 0; candidate++) begin
+        fits = 1;
+        for (int n = GRANTING_FIRST_N; n <= GRANTING_LAST_N; n++) begin
+          if (stalls[n] != granting_stall(candidate, n)) begin
+            fits = 0;
+          end
+        end
+        if (fits) begin
+          ready = candidate;
+        end
+      end
+      if (ready < 0) begin
+        fail($sformatf("abort behind a granting header, %s: stall cycles%s for n %0d to %0d fit no entry cycle", name,
+                       counts, GRANTING_FIRST_N, GRANTING_LAST_N));
+      end else if (stalls[GRANTING_LAST_N] != 3) begin
+        fail($sformatf("abort behind a granting header, %s: never right behind the header (stall cycles%s)", name,
+                       counts));
+      end else begin
+        progress($sformatf("case: abort behind a granting header, %s: stall cycles%s for n %0d to %0d, abort enters E1 from %0d cycles after the handshake",
+                           name, counts, GRANTING_FIRST_N, GRANTING_LAST_N, ready));
+      end
+    endfunction
+
+    task abort_behind_granting_header();
+      int stalls[GRANTING_LAST_N + 1];
+
+      progress("case: abort right behind a header that grants");
+      start_race_monitor();
+      small_window(1);
+      for (int second_packet = 0; second_packet < 2; second_packet++) begin
+        stalls = '{default: 0};
+        for (int n = GRANTING_FIRST_N; n <= GRANTING_LAST_N; n++) begin
+          granting_header_run(second_packet, n, stalls[n]);
+        end
+        granting_stalls(second_packet, stalls);
+      end
+      small_window(0);
+      check_counters();
+    endtask
+
     task test_aborts();
       model.strict = 1;
       start_race_monitor();
+      abort_behind_granting_header();
       abort_register();
       abort_active_pending();
       abort_bitmaps();
