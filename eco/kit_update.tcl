@@ -413,34 +413,43 @@ proc next_drive {master} {
   return $best
 }
 
+# Find the drivers of clock nets with a pin over its slew limit
+proc clock_slew_drivers {report} {
+  report_check_types -max_slew -violators > $report
+  set drivers [dict create]
+  set reader [open $report]
+  while {[gets $reader line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[llength $net] != 1 || [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  close $reader
+  return $drivers
+}
+
 # Size up the drivers of clock nets whose pins break their slew limit
 # Repair of slew and capacitance leaves clock nets alone, and the scaled
-# wires can take a long clock net over its limit. Each round steps each such
-# driver up to the next drive of its gate and Vt.
+# wires can take a clock net over its limit. Each round steps each such
+# driver up to the next drive of its gate and Vt. A driver whose net is
+# still over the limit after the last round gets its own cell back, since
+# the wire and not the driver sets that slew, and the change would gain
+# nothing.
 proc repair_clock_slew {report rounds} {
-  set resized [dict create]
+  set original [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
-    report_check_types -max_slew -violators > $report
-    set drivers [dict create]
-    set reader [open $report]
-    while {[gets $reader line] >= 0} {
-      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-        continue
-      }
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] != 1} {
-        continue
-      }
-      set net [get_nets -of_objects $pin]
-      if {[llength $net] != 1 || [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
-        continue
-      }
-      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        set cell [get_cells -of_objects $driver]
-        dict set drivers [get_full_name $cell] $cell
-      }
-    }
-    close $reader
+    set drivers [clock_slew_drivers $report]
     if {[dict size $drivers] == 0} {
       break
     }
@@ -451,12 +460,22 @@ proc repair_clock_slew {report rounds} {
         puts "eco: clock driver $name is a $master, which has no stronger drive"
         continue
       }
+      if {![dict exists $original $name]} {
+        dict set original $name $master
+      }
       replace_cell $cell $stronger
-      dict set resized $name 1
       puts "eco: clock driver $name from $master to $stronger"
     }
   }
-  return [dict size $resized]
+  dict for {name cell} [clock_slew_drivers $report] {
+    if {[dict exists $original $name]} {
+      replace_cell $cell [dict get $original $name]
+      puts "eco: clock driver $name back to [dict get $original $name], since its net stays over the slew limit"
+      dict unset original $name
+    }
+  }
+  report_check_types -max_slew -violators > $report
+  return [dict size $original]
 }
 
 # Repair slew and capacitance, then setup, then hold
