@@ -87,6 +87,7 @@ The frozen-layout timing that ``make eco`` now also reports uses the same extrac
 
 On the first frozen database with banned cells (``runs/eco_kit_update.rst``), the stage of commit ``2767874`` read +11.5 ps of setup at the slow corner after repair, and sign-off read +12.3 ps on the same path.
 At the fast corner the stage read +3.0 ps of hold and sign-off +3.8 ps.
+On the frozen database of 07:17 the stage of commit ``35cd538`` read +5.0 ps of setup and sign-off +5.5 ps on the same path, and +10.2 ps and +11.4 ps of hold at the fast corner.
 
 The layout flow's own final report (``flow/finish.tcl``) still uses the router's extractor, so its slack is lower than sign-off's by a similar amount.
 On that frozen database the flow reported +56.8 ps of setup at the slow corner, and the stage's timing of the same layout with OpenROAD's extraction and the kit's rules gave +70.8 ps.

@@ -46,190 +46,191 @@ It also compares the logic, so each corner gets the banned cells' own Liberty as
 Without it, a start with banned cells gave 26,666 logic changes, and with it none.
 The configuration's goals hold the moves, additions and removals under 5% of the placed cells, and no cell removed, on the frozen check's figures, while ``eco_changes.py`` counts the resizes that the frozen check lumps with the swaps.
 
-Run on the frozen database with banned cells
---------------------------------------------
+Runs on frozen databases with banned cells
+------------------------------------------
 
-The frozen database that the layout flow wrote to ``build/pnr/`` at 06:28 on 25 December, with the checkout at commit ``0fbfd78``, is the first to hold banned cells.
-The stage of commit ``2767874`` ran on it with ``make eco ECO_DIR=build/e_eco KIT_UPDATE_DIR=build/e_eco/kit_update ECO_CORES=4-6 ECO_THREADS=3``.
+Two frozen databases with banned cells were taken through the ECO, each as the layout flow wrote it to ``build/pnr/``: one at 06:28 on 25 December, with the checkout at commit ``0fbfd78``, and one at 07:17, with the checkout at commit ``e6e0df7``.
+Each ran with ``make eco ECO_DIR=build/e_eco KIT_UPDATE_DIR=build/e_eco/kit_update ECO_CORES=4-6 ECO_THREADS=3``, the first with the stage of commit ``2767874`` and the second with that of commit ``35cd538``.
+Sign-off ran with ``signoff run signoff/malabor_gs_eco.toml --only ... -D eco_dir=build/e_eco -D kit_dir=build/e_eco/kit_update`` and the checks named below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Banned gate or register
+   * - Figure
+     - 06:28
+     - 07:17
+   * - frozen cells, taps and macros
+     - 48,621
+     - 49,334
+   * - banned instances swapped
+     - 16,636
+     - 16,992
+   * - of them with a wider twin
+     - 2,428
+     - 2,408
+   * - frozen cells moved by legalizing the swaps
+     - 1,374
+     - 1,363
+   * - frozen cells moved in all
+     - 1,379
+     - 1,368
+   * - cells resized, swaps aside
+     - 18
+     - 5
+   * - cells added or removed
+     - 0
+     - 0
+   * - changed beyond the swaps (``eco_changes.py``)
+     - 2.873%
+     - 2.783%
+   * - nets routed again (stage, sign-off)
+     - 12,583, 12,570
+     - 10,861, 11,205
+   * - setup at SS, frozen, kit RC (ps)
+     - +70.8
+     - +68.2
+   * - setup at SS, frozen, scaled RC (ps)
+     - +61.6
+     - +47.4
+   * - setup at SS, swapped, scaled RC (ps)
+     - -51.8
+     - +3.4
+   * - setup at SS, ECO, scaled RC (ps)
+     - +11.5
+     - +5.0
+   * - hold at FF, frozen, kit RC (ps)
+     - +3.7
+     - +15.0
+   * - hold at FF, ECO, scaled RC (ps)
+     - +3.0
+     - +10.2
+   * - setup at SS, ECO, sign-off (ps)
+     - +12.3
+     - +5.5
+   * - hold at SS, TT and FF, ECO, sign-off (ps)
+     - +28.8, +13.3, +3.8
+     - +43.8, +25.2, +11.4
+   * - moves, additions and removals, sign-off's goal
+     - 3.10% of 44,447
+     - 3.03% of 45,160
+
+Slack in the stage's rows is the stage's own, on OpenROAD's extraction of the routed wires, so it reads as sign-off does (``runs/eco_extraction.rst``).
+On both databases legalization moved only swapped cells, none further than 3.7 um, and no frozen cell that the ECO did not change.
+``reports/7_eco_swaps.rpt`` lists the swaps by Vt, and ``reports/7_eco_moved_cells.txt`` the moved cells.
+
+Swaps on the database of 07:17
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned gate or register, every Vt
      - Swapped
      - Twin wider
      - Moved
    * - OAI22xp33 to OAI22xp5
-     - 9,011
+     - 9,179
      - no
-     - 57
+     - 63
    * - INVxp33 to INVxp67
-     - 2,573
+     - 2,593
      - no
-     - 48
+     - 62
    * - NOR2xp33 to NOR2xp67
-     - 1,574
+     - 1,631
      - yes
-     - 627
+     - 626
    * - AOI22xp33 to AOI22xp5
-     - 896
+     - 980
      - no
-     - 8
-   * - NAND2xp33 to NAND2xp5
-     - 579
-     - no
-     - 31
+     - 10
    * - OAI21xp33 to OAI21xp5
-     - 569
+     - 638
+     - no
+     - 18
+   * - NAND2xp33 to NAND2xp5
+     - 590
      - no
      - 21
    * - AOI21xp33 to AOI21xp5
-     - 345
+     - 399
      - no
-     - 14
+     - 20
    * - NAND3xp33 to NAND3x1
-     - 248
+     - 232
      - yes
-     - 177
+     - 178
    * - O2A1O1Ixp33 to O2A1O1Ixp5
-     - 197
+     - 176
      - yes
-     - 107
+     - 99
    * - NOR3xp33 to NOR3x1
-     - 196
+     - 168
      - yes
-     - 130
+     - 115
    * - SLVT ICG to LVT
-     - 167
+     - 115
      - no
-     - 5
+     - 9
    * - AOI31xp33 to AOI31xp67
-     - 127
+     - 103
      - yes
-     - 91
+     - 74
    * - OAI31xp33 to OAI31xp67
-     - 86
+     - 98
      - yes
-     - 59
+     - 73
    * - SLVT SDFH to LVT
-     - 68
+     - 90
      - no
      - 0
    * - all
-     - 16,636
-     - 2,428
-     - 1,375
+     - 16,992
+     - 2,408
+     - 1,368
 
-Legalization of the swaps moved 1,374 frozen cells: 1,190 of the 2,428 wider twins and 184 same-width swapped cells that gave way to them.
-It moved no other cell, and the largest move was 3.7 um.
-``reports/7_eco_swaps.rpt`` lists the swaps by Vt.
+Of the 1,368 moved cells, 1,165 are wider twins and 203 same-width swapped cells that gave way to them.
+The scaled wires cost 21 ps of setup at the slow corner, and the swaps with their moves and new wires another 44 ps, which left no end short of zero and one short of the 5 ps margin.
+Setup repair resized 5 cells (2 to a larger drive, 1 to a smaller one and 2 to a faster Vt), with no buffer and no change in area to one decimal.
+Hold met its margin, so hold repair did not run.
 
-The first route left 7 rule violations (``Lef58EolKeepOut`` and ``Lef58SpacingEndOfLine`` on M2) at three ``SDFHx1`` registers of ``u_class.occupied``.
+This frozen layout already breaks the clock slew limit of 80 ps at four pins of the net ``clknet_6_4__f_clk`` on the kit's wires (98.6 ps at ``clkbuf_leaf_57_clk/A``), and 102.2 ps on the scaled ones.
+The stage sized the net's driver from ``BUFx12f`` to ``BUFx24``, which took the worst pin only to 101.1 ps, since the long wire sets that slew, so it gave the driver its own cell back.
+The net is left to the frozen layout's clock tree, and the ECO database keeps the miss.
+Sign-off's clocks check passed, since it judges the slew at register clock pins at the typical corner (45.4 ps against 60 ps), and the limit at every pin of the tree at the slow corner is the project's own check, which was not run here.
+
+Sign-off of this ECO database passed frozen, placement, routing, corners, parasitics, slack, electrical, clocks, structure, grid, macros, sdc, constrained, exceptions, drc and lvs.
+Its worst setup path at SS, from ``u_grant.held_q[0]`` to the write data of flow-state bank 0, read +5.5 ps, where the stage read +5.0 ps.
+Goals passed the ECO's own two and stopped, as on the database of 06:28 below, on the two bench figures of the locked limits.
+
+Faults of the first route
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the database of 06:28 the first route left 7 rule violations (``Lef58EolKeepOut`` and ``Lef58SpacingEndOfLine`` on M2) at three ``SDFHx1`` registers of ``u_class.occupied``.
 In each case a moved ``OAI31xp67`` twin abutted the register's left edge, and its pin at that edge left the net no legal way in.
-Routing the 15 nets of those cells again left the same 7, and so did routing again the 568 nets of every cell within 4 um, in two earlier runs of the stage.
-The stage now moves such a changed cell to sites with a free site on each side; it moved 6 cells, routed 27 nets again, and the next route was clean.
+Routing the 15 nets of those cells again left the same 7, and so did routing again the 568 nets of every cell within 4 um, in earlier runs of the stage.
+The stage now moves such a changed cell to sites with a free site on each side.
+It moved 6 cells there and routed 27 nets again, and on the database of 07:17 it moved 13 cells and routed 56 nets again after 8 violations; both next routes were clean.
 
-Timing
-~~~~~~
+Sign-off of the ECO on the database of 06:28
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure in this table comes from the stage's sessions, on OpenROAD's extraction of the routed wires.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slack (ps)
-     - Frozen, kit RC
-     - Frozen, scaled RC
-     - Swapped, scaled RC
-     - ECO, scaled RC
-   * - setup at SS
-     - +70.8
-     - +61.6
-     - -51.8 (TNS -868.8)
-     - +11.5
-   * - hold at SS
-     - +26.1
-     - +26.0
-     - +28.5
-     - +28.5
-   * - setup at FF
-     - +342.8
-     - +337.8
-     - +332.7
-     - +332.7
-   * - hold at FF
-     - +3.7
-     - +4.3
-     - +3.0
-     - +3.0
-
-The scaled wires cost 9 ps of setup.
-The swaps, with their moves and new wires, cost another 113 ps and left 78 ends that missed setup, the worst at ``u_flow.e4_key_new[23]``.
-No pin broke a slew, capacitance or fanout limit, the clock slew limit of 80 ps included, before or after repair.
-Setup repair resized 18 cells, 7 to a larger drive and 11 to a faster Vt, with no buffer and no change in area to one decimal, and 4 of them moved.
-Hold met its 3 ps margin at both corners, so hold repair did not run.
-
-Changes
-~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Change
-     - Stage
-     - ``eco_changes.py``
-     - Sign-off's frozen check
-   * - banned instances swapped one for one
-     - 16,636
-     - 16,635
-     - 16,653 resized, swaps included
-   * - cells added
-     - 0
-     - 0
-     - 0
-   * - cells removed
-     - 0
-     - 0
-     - 0
-   * - cells resized, swaps aside
-     - 18
-     - 18
-     -
-   * - frozen cells moved
-     - 1,379
-     - 1,379
-     - 1,379
-   * - nets routed again
-     - 12,583 marked
-     - 13,678 with new wiring
-     - 12,570
-   * - share of the frozen instances
-     - 2.873% of 48,621
-     - 2.873% of 48,621
-     - 3.10% of 44,447 placed cells (goal)
-
-One swapped cell was resized again by repair, so the script counts 16,635 swaps and 18 resizes.
-Its 48,621 frozen instances include taps and macros, and the goal's 44,447 placed cells do not, so the goal's share is the larger.
-The router also moved wires of nets that the stage did not mark, to make way.
-The banned count of the ECO netlist is 0, and SLVT cells make up 9.6% of it.
-
-Sign-off
-~~~~~~~~
-
-``signoff run signoff/malabor_gs_eco.toml --only frozen,placement,routing,corners,parasitics,slack,electrical,clocks,goals -D eco_dir=build/e_eco -D kit_dir=build/e_eco/kit_update`` passed every check it ran but goals.
+Of the checks run (frozen, placement, routing, corners, parasitics, slack, electrical, clocks, structure, grid, macros, sdc, constrained, exceptions, drc, lvs and goals), all passed but goals, and antenna was not applicable.
 
 .. code-block:: text
 
    PASS  frozen       5 of 5 items passed, 233 s
            note: placement: frozen.except allows 1379 changes
    PASS  slack        36 of 36 items passed, 482 s
-   PASS  routing      6 of 6 items passed, 614 s
    PASS  clocks       16 of 16 items passed, 1079 s
+   PASS  drc          3 of 3 items passed, 1311 s
    ERROR goals        4 of 6 items passed, 0 s
 
-Setup at SS was +12.3 ps on the same path as the stage's +11.5 ps, hold +28.8 ps at SS, +13.3 ps at TT and +3.8 ps at FF, clock skew 29.5 ps and the worst clock slew 43.0 ps.
-The ECO's own goals passed (moves, additions and removals at 3.10%, no cell removed).
+Setup at SS was +12.3 ps on the stage's worst path, whose slack the stage read as +11.5 ps, and the worst clock slew 43.0 ps with 29.5 ps of skew.
+The ECO's own goals passed (moves, additions and removals at 3.10% of the 44,447 placed cells, no cell removed).
 Goals stopped on the two bench figures of the locked limits, which only a run with the bench measures.
+The frozen check counted 16,653 cells resized, which holds the swaps, and ``eco_changes.py`` counted the resizes apart from them.
+Its 48,621 frozen instances include taps and macros and the goal's placed cells do not, so the goal's share is the larger.
 
 Planted databases
 -----------------
@@ -244,6 +245,10 @@ Earlier runs on frozen databases without banned cells changed nothing, and the f
 What was checked and what was not
 ---------------------------------
 
-Sign-off ran only the checks named above on the ECO database; the others, and a whole run, were not run on it.
+The change count was seen to fail on bad input: a copy of the frozen DEF with one cell in sixteen moved by one site gave 5.717% and exit 1, and a copy with one SRAM moved and a truncated copy also failed.
+``make kit-update`` was seen to fail on a copy of the kit whose RC settings lack M5.
+
+Sign-off ran only the checks named above on the two ECO databases.
+Lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, power, ir, rebuilt, levels, faults and record were not run on either, and neither was a whole run.
 The hand-off views of the ECO database were not built here.
 Every timing figure rests on the SRAM macros' typical-only views and is an estimate.
