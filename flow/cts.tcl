@@ -154,6 +154,30 @@ foreach iterm $macro_clock_pins {
   incr index
 }
 
+# Drive each feed that took a copy with the strongest clock buffer
+# A feed that also drives two leaves reached 93 ps at the slow corner with
+# two copies on it. All its loads arrive earlier by the same amount.
+dict for {feed_name count} $feed_copies {
+  set feed [$block findNet $feed_name]
+  foreach driver [$feed getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && $master ne $clock_root_buffer} {
+      puts "cts: [$inst getName] from $master to $clock_root_buffer for $count SRAM clock copies"
+      $inst swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+    }
+  }
+}
+
+# Buffer the clock nets that run across the strip
+# The tree builder ran one feed 90 um from the south rows to two leaves
+# and two SRAM copies in the north rows, and its far end reached 82 ps at
+# the slow corner even from the strongest buffer.
+repair_clock_nets -max_wire_length $clock_max_wire
+
 # Stitch the scan chains along the leaves of the tree
 source [file join [file dirname [info script]] scan_stitch.tcl]
 detailed_placement
