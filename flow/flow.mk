@@ -8,7 +8,7 @@ CONVERT ?= convert
 
 PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) RESULTS=$(PNR_DIR)
 
-.PHONY: floorplan place picture check_floorplan cts route final gds routed_picture signoff signoff_quick
+.PHONY: floorplan place picture check_floorplan cts route final gds routed_picture signoff signoff_quick release
 
 # Cores for the clock tree and routing stages, which run on eight threads
 PNR_CORES ?= 7-14
@@ -89,15 +89,22 @@ $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.gds ;
 runs/malabor_gs_routed.png: $(PNR_DIR)/6_final.png
 	$(CONVERT) $< -colors 32 $@
 
-# Sign-off of the netlist, routed database and GDS, then the project's own checks
+# Sign-off of both databases, then the project's own checks on each
 # The SRAMs have no layout in the kit, so their cells stay empty in the GDS
-# and sign-off takes them as black boxes. The own checks run even when the
-# command fails, so that one run shows every miss.
+# and sign-off takes them as black boxes. Every step runs even when an
+# earlier one failed, so that one run shows every miss.
 signoff: $(PNR_DIR)/6_final.gds
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
+
+# Release of both databases: the whole sign-off with the release bars, its
+# figures written to runs/signoff.csv
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
 
 # Timing, limits and clocks of the routed layout alone
 signoff_quick: $(PNR_DIR)/6_final.gds

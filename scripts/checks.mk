@@ -9,7 +9,7 @@ CHECKS_MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 CHECKS_SDC_DIR ?= constraints
 CHECKS_STEPS := scan_shift four_state figures clock_slew
 
-.PHONY: checks $(CHECKS_STEPS)
+.PHONY: checks eco-checks $(CHECKS_STEPS)
 
 # Run every check, even after one has failed, so that one run shows every miss
 # The checks judge the layout that the flow left in build/ and rebuild
@@ -52,7 +52,13 @@ four_state:
 figures:
 	mkdir -p $(CHECKS_DIR)
 	python3 -B scripts/figures.py --netlist $(CHECKS_NETLIST) --def $(CHECKS_DEF) --spef $(CHECKS_SPEF) \
-	    --out $(CHECKS_DIR)/figures 2>&1 | tee $(CHECKS_DIR)/figures.log
+	    --out $(CHECKS_DIR)/figures $(FIGURES_FLAGS) 2>&1 | tee $(CHECKS_DIR)/figures.log
+
+# The same checks on the ECO database, which may hold no banned instance
+# The chains are the frozen layout's, which the ECO keeps.
+eco-checks:
+	$(MAKE) --no-print-directory checks CHECKS_DIR=build/checks_eco CHECKS_NETLIST=$(ECO_DIR)/7_eco.v \
+	    CHECKS_DEF=$(ECO_DIR)/7_eco.def CHECKS_SPEF=$(ECO_DIR)/7_eco.spef FIGURES_FLAGS=--no-banned
 
 # Hold every pin of the clock tree to its mode's clock-path slew limit
 CLOCK_SLEW_MODES := func shift
