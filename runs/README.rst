@@ -183,3 +183,84 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,695.5
      - ``eco_kit_update.rst``
+   * - Synthesis on the full cell set, before the abort, commit ``594e2ce``
+     - synthesis
+     - +2
+     - 
+     - 
+     - 
+     - 
+     - 21,416
+     - ``frozen_banned_cells.rst``
+   * - Layout A, full cell set, flops all LVT
+     - GDS
+     - +60.6
+     - 0
+     - +11.0
+     - 
+     - 0
+     - 6,607.9
+     - ``closure_full_cell_set.rst``
+   * - Layout C, abort, each flop in its own Vt
+     - GDS
+     - +55.7
+     - 0
+     - +7.6
+     - 
+     - 0
+     - 6,599.9
+     - ``closure_full_cell_set.rst``
+   * - Layout D, two SRAM clock copies on a feed, whole sign-off
+     - sign-off
+     - +71.3
+     - 0
+     - +3.1
+     - 
+     - 0
+     - 6,471.1
+     - ``closure_full_cell_set.rst``
+   * - Layout E, hold repaired to 20 ps, sign-off of slack and clocks
+     - sign-off
+     - +68.6
+     - 0
+     - +15.1
+     - 
+     - 0
+     - 6,624.9
+     - ``closure_full_cell_set.rst``
+   * - Clean sign-off of commit ``2fb6206``
+     - sign-off and own checks
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``signoff_abort_full.rst``
+   * - Kit-update ECO on the 06:28 frozen database, stage ``2767874``, sign-off of layout and decks
+     - sign-off
+     - +12.3
+     - 0
+     - +3.8
+     - 
+     - 0
+     - 6,583.5
+     - ``eco_kit_update.rst``
+   * - Kit-update ECO on the 07:17 frozen database, stage ``35cd538``, sign-off of layout and decks
+     - sign-off
+     - +5.5
+     - 0
+     - +11.4
+     - 
+     - 0
+     - 6,612
+     - ``eco_kit_update.rst``
+   * - ECO stage against sign-off on one path, ``3ad1e84`` database
+     - timing comparison
+     - +51.1 (stage), +75.9 (sign-off)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_extraction.rst``
