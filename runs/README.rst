@@ -228,14 +228,14 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,624.9
      - ``closure_full_cell_set.rst``
-   * - Clean sign-off of commit ``2fb6206``
+   * - Clean sign-off of commit ``2fb6206``, own clock-slew check failed
      - sign-off and own checks
-     - 
-     - 
-     - 
+     - +68.6
+     - 0
+     - +15.1
      - 
      - 0
-     - 
+     - 6,503.8
      - ``signoff_abort_full.rst``
    * - Kit-update ECO on the 06:28 frozen database, stage ``2767874``, sign-off of layout and decks
      - sign-off
