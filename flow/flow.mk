@@ -101,10 +101,15 @@ signoff: $(PNR_DIR)/6_final.gds
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-# Release of both databases: the whole sign-off with the release bars, its
-# figures written to runs/signoff.csv
+# Release bars of both databases
+# The bars compare the figures with runs/signoff.csv, which a run of its
+# own writes first: make signoff SIGNOFF_FLAGS=--record.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	status=0; \
+	$(SIGNOFF_RUN) --release --out build/signoff_release/malabor_gs || status=1; \
+	$(SIGNOFF) run -j 4 $(ECO_CONFIG) -D eco_dir=$(ECO_DIR) -D kit_dir=$(KIT_UPDATE_DIR) --release \
+	    --out build/signoff_release/malabor_gs_eco || status=1; \
+	exit $$status
 
 # Timing, limits and clocks of the routed layout alone
 signoff_quick: $(PNR_DIR)/6_final.gds
