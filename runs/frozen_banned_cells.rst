@@ -219,8 +219,35 @@ That count was not measured here, because the layout was not run.
 Frozen cells that the wider twins' legalization would move
 ------------------------------------------------------------
 
-This figure is measured later, on the routed database of this netlist, and is not yet known.
-It counts the frozen cells that legalization must move to make room for the 2,691 wider twins, and it counts against the ECO's limit of 5% of instances changed beyond one-for-one swaps.
+The figure counts the frozen cells that legalization moves to make room for the wider twins, and it counts against the ECO's limit of 5% of instances changed beyond one-for-one swaps.
+It was measured by ``make eco`` (``scripts/eco_changes.py``) on three frozen databases of later netlists, whose banned instances differ a little from the netlist above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen database
+     - Banned instances in the layout
+     - Wider twins
+     - Frozen cells moved
+     - Of them not swapped
+   * - layout of 06:28, commit ``0fbfd78``
+     - 16,636
+     - 2,428
+     - 1,374
+     - 0
+   * - layout of 07:17, commit ``e6e0df7``
+     - 16,992
+     - 2,408
+     - 1,363
+     - 0
+   * - release build, commit ``903dbb3``
+     - 16,646
+     - 
+     - 1,589
+     - 4
+
+The release build's synthesized netlist holds 18,044 banned instances, 2,476 of them with a wider twin (7,463 sites more); repair and the scan swap leave 16,646 in the routed layout.
+Legalization moves mostly the swapped cells themselves, at most a few um, and of the release build's 1,589 moved cells 4 were other frozen cells.
 
 Checks
 ------
