@@ -22,7 +22,7 @@ handoff-eco: $(HANDOFF_DIR)/eco/run.txt
 handoff-figures: $(HANDOFF_DIR)/frozen/run.txt $(HANDOFF_DIR)/eco/run.txt
 	python3 scripts/handoff_figures.py --frozen $(HANDOFF_DIR)/frozen --eco $(HANDOFF_DIR)/eco --doc doc/integration.rst
 
-HANDOFF_SCRIPTS := flow/handoff.tcl scripts/handoff_libs.tcl scripts/handoff_spef.tcl \
+HANDOFF_SCRIPTS := flow/handoff.tcl scripts/handoff_libs.tcl eco/extract.tcl \
     scripts/handoff_sdc.tcl scripts/handoff_check_sdc.tcl scripts/handoff_check.py
 
 # Constraints of one mode and corner, checked in a session that reads them
@@ -58,10 +58,12 @@ $(1)/malabor_gs.v: $(2).v $(2).def scripts/handoff_check.py
 	cp $(2).v $$@
 	$(HANDOFF_CHECK) netlist $$@ --def $(2).def
 
-# Extract the wires once for each corner
-$(1)/malabor_gs_%.spef: scripts/handoff_spef.tcl scripts/handoff_check.py $(2).odb $(2).def $(5)
+# Extract the wires once for each corner, in OpenROAD as sign-off does
+# The router's own extraction read 7.7% more wire capacitance from the
+# same rules, and about 13 ps less setup slack.
+$(1)/malabor_gs_%.spef: eco/extract.tcl scripts/handoff_check.py $(2).odb $(2).def $(5)
 	mkdir -p $(1)/work $(1)/logs
-	HANDOFF_DB=$(2).odb HANDOFF_RULES=$(4) HANDOFF_SPEF=$$@ $(PNR) scripts/handoff_spef.tcl 2>&1 | tee $(1)/logs/spef_$$*.log
+	DEF=$(2).def RULES=$(4) RC=$(dir $(4))setRC.tcl SPEF=$$@ $(OPENROAD) -no_init -exit eco/extract.tcl 2>&1 | tee $(1)/logs/spef_$$*.log
 	$(HANDOFF_CHECK) spef $$@ --def $(2).def
 
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call handoff_constraints,$(1),$(3),$(mode),$(corner)))))
