@@ -181,7 +181,17 @@ The four-state latency run (``make bench-four-state``) and the sign-off rows wer
      - Pass.
    * - Sign-off mutants
      - 30 of 30 caught over all modules, and 19 of 20 in control logic.
-       The survivor holds ``key_high_open`` in ``flow_state`` at 1. That flag counts only when the event ahead has just granted the same message down to a key of zero, and the message is then neither in the set nor a candidate, so the grant unit ignores the grant that the flag allows. No test at the ports was found for it.
+       The survivor holds ``key_high_open`` in ``flow_state`` at 1. No test can catch it, because it changes nothing at the ports, and ``make proof-key-high`` proves that.
+       The flag counts only for an event right behind a grant of its own message, with the window full. Held at 1, it also raises ``e4_can_grant`` where that grant left the key at zero. ``e4_key_now`` and ``e4_key_granted`` are then zero and the slot has just left the active set, so the grant unit answers as it does without the mutation.
+       The proof runs by unbounded induction (SBY, smtbmc with Z3) on a copy of ``rtl/flow_state.v`` with that one line changed, in two parts.
+       The flow-state part runs the design's and the mutant's flow state side by side on the same inputs, with any answers from the grant unit. Every register but the two that the flag feeds stays equal, every output but ``e4_can_grant`` stays equal, and the mutant's ``e4_can_grant`` differs only for an eligible event right behind a grant that left the key at zero.
+       The grant part runs the design's flow state and grant unit with a second grant unit beside it, which is given any ``e4_can_grant`` that differs only in that way. The second unit keeps the same state and gives the same answers. This part also proves the invariants that it needs: the valid entries come first and sorted by key, no two of them share a slot or a sender, and an event right behind a grant of its slot sees that grant's key.
+       Since each part holds for any inputs, the mutant's flow state and grant unit give the other units the same signals as the design's in every cycle, and so the ports are the same.
+       Both parts passed at commit ``92b171d`` (RTL of ``4d972bc``), in about 12 minutes on two cores.
+       The proof starts with every register at zero and the core reset low in the first cycle, and leaves the SRAM read data free but the same in both copies. It does not cover other start states, and the two parts are joined by the argument above, not in one run.
+       The flow-state part was seen to fail with the flag held at 0 instead, and the grant part when the second unit could take the mutant's ``e4_can_grant`` without a grant right ahead.
+       Before the proof, the twelve bench runs were made on the design and on the mutant, built in Verilator from the RTL of ``4d972bc``, and their port traces were the same in every cycle. The mutant's ``e4_can_grant`` was high and the design's low in 66 of those cycles.
+       Sign-off still lists the mutant as a survivor, because its own equivalence check leaves it undecided within its time limit.
    * - Sign-off gate-level simulation, every run on the synthesized and on the final netlist, from three random starts and from all ones
      - All 24 pass.
 
