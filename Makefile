@@ -19,6 +19,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include murphi/model.mk
 -include scripts/checks.mk
+-include formal/formal.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/malabor_gs.toml
