@@ -81,8 +81,9 @@ proc ungated_leaves {net} {
 }
 
 # Hang each SRAM clock pin on the register tree
-# Each pin gets its own copy of a leaf buffer that clocks the registers of
-# the SRAM's own wrapper, fed from that leaf's input, so that the SRAM is
+# Each pin gets its own buffer beside a leaf buffer that clocks the
+# registers of the SRAM's own wrapper, fed from that leaf's input, so that
+# the SRAM is
 # clocked like the registers that write it and hold into it costs no more
 # than the SRAM's own hold time. Where no such leaf is ungated, the wrapper
 # name is shortened until one is found.
@@ -139,14 +140,24 @@ foreach iterm $macro_clock_pins {
   set feed [[$nearest findITerm A] getNet]
   dict incr feed_copies [$feed getName]
 
-  # Copy it beside the pin
-  set copy [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$index"]
+  # Place a strong copy halfway between the feed's driver and the pin
+  # Beside the pin, a copy lengthened a feed that the tree builder had run
+  # 90 um across the strip, to 93 ps at the slow corner. Beside the driver
+  # it left 87 ps at the SRAM pin. Halfway, each half of the wire is short.
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] "sram_clock_buffer_$index"]
   [$copy findITerm A] connect $feed
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   [$copy findITerm Y] connect $net
   $iterm connect $net
-  $copy setLocation $pin_x $pin_y
+  set feed_driver ""
+  foreach feed_iterm [$feed getITerms] {
+    if {[$feed_iterm isOutputSignal]} {
+      set feed_driver [$feed_iterm getInst]
+    }
+  }
+  lassign [$feed_driver getLocation] driver_x driver_y
+  $copy setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
   $copy setPlacementStatus PLACED
   puts [format "cts: %s/%s on a copy of %s, which clocks %s and lies %.1f um away" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] \
@@ -171,12 +182,6 @@ dict for {feed_name count} $feed_copies {
     }
   }
 }
-
-# Buffer the clock nets that run across the strip
-# The tree builder ran one feed 90 um from the south rows to two leaves
-# and two SRAM copies in the north rows, and its far end reached 82 ps at
-# the slow corner even from the strongest buffer.
-repair_clock_nets -max_wire_length $clock_max_wire
 
 # Stitch the scan chains along the leaves of the tree
 source [file join [file dirname [info script]] scan_stitch.tcl]

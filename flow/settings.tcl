@@ -169,7 +169,6 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 60
 set clock_max_skew 30
 set clock_wire_layer M5
-set clock_max_wire 60
 
 # Timing repair, in ps
 # Hold keeps a margin for the change from estimated to extracted wires.
