@@ -356,8 +356,10 @@ No spine was built or tried on this block.
 
 The figures are the sign-off run's on the routed layout of the frozen outline, except the last row.
 The tree has 182 buffers on ``clk``, 161 of them leaves, and 11 on ``axi_clk``.
-The SRAM clock pins are taken off the clock while the tree is built, and each then hangs on a copy of a leaf buffer that clocks registers of the SRAM's own wrapper.
+The SRAM clock pins are taken off the clock while the tree is built, and each then hangs on a buffer of its own, fed from the input of a leaf buffer that clocks registers of the SRAM's own wrapper.
 The record *SRAM clocks and repair margins* gives the reason.
+At most two such buffers share a feed, each is the strongest clock buffer (``BUFx16f``), and each stands halfway between the feed's driver and the SRAM's clock pin, so that neither the feed nor the new wire to the pin is long.
+The driver of each such feed is sized up to the same buffer.
 
 Clock transition limit
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -412,7 +414,9 @@ On the routed layout of commit ``0fbfd78``, ``make clock_slew`` at commit ``30db
      - 51.1
      - 0
 
-The worst pin is the input of an SRAM clock copy, because each copy adds its wire to the feed that it hangs on.
+On that layout the worst pin was the input of an SRAM clock buffer standing beside its pin, because each such buffer added its wire to the feed that it hung on.
+The clean sign-off run of commit ``2fb6206`` found one feed that the tree builder had run 90 um across the strip at 93.1 ps, and buffering every clock net over 60 um met the limit but raised the skew at the port registers to 103.8 ps, against sign-off's 60.2 ps.
+With the SRAM clock buffers halfway along their feeds, the worst pin of the same placement read 76.5 ps at SS (``signoff_abort_full.rst``).
 The tree builder aims at 60 ps on its estimate of M5 wires, and that target alone does not keep the routed tree under 80 ps.
 The tree of the frozen layout (commit ``3ad1e84``) missed the limit at 96 pins at SS, up to 115.8 ps where six SRAM copies hung on one feed and up to 85.2 ps on nets of the builder's own.
 The record *Clock slew on the routed layout* gives both runs.
