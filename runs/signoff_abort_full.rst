@@ -45,8 +45,32 @@ The own checks then failed on one of four: the clock-path slew check found four 
    clock_slew: func SS worst 93.1 ps at clkbuf_leaf_57_clk/A, 4 of 10904 tree pins over the limit
    checks: 3 passed, 1 failed
 
-The tree builder had run that feed 90 um from a buffer in the south rows to two leaves and two SRAM clock copies in the north rows.
-A stronger driver alone brought the far end to 81.7 ps, because the wire sets that slew.
-The clock tree stage now buffers clock nets longer than 60 um after the SRAM copies are placed (18 buffers on 11 nets), and drives each feed that carries a copy from the strongest clock buffer.
-On the same placement the worst tree pin then read 69.3 ps at SS, with the flow's setup at +57.8 ps and hold at +14.9 ps.
-The release run (``release_1_0.rst``) rebuilt everything with that change.
+The tree builder had run that feed 90 um from a buffer in the south rows to two leaves and two SRAM clock buffers in the north rows.
+Three fixes were tried on the same placement, each through the clock tree, routing and extraction, then ``make clock_slew`` and the sign-off command's clock checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the clock tree stage
+     - Worst tree pin at SS (ps)
+     - Port-register skew at SS (ps)
+     - Setup, hold in the flow (ps)
+   * - feed drivers sized up to ``BUFx16f``
+     - 81.7
+     - 
+     - +55.0, +14.3
+   * - and every clock net over 60 um buffered (18 buffers on 11 nets)
+     - 69.3
+     - 103.8, against 60.2
+     - +57.8, +14.9
+   * - SRAM clock buffers beside the feed's driver instead, no net buffering
+     - 87.2 at an SRAM pin
+     - within the limit
+     - +65.1, +14.5
+   * - SRAM clock buffers ``BUFx16f``, halfway between the feed's driver and the pin
+     - 76.5
+     - 
+     - +73.4, +13.5
+
+Buffering the long nets unbalanced the tree, and the sign-off command's clock check failed on the port registers, so the last variant was taken.
+The release run (``release_1_0.rst``) rebuilt everything with it.
