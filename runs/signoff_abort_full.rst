@@ -69,7 +69,7 @@ Three fixes were tried on the same placement, each through the clock tree, routi
      - +65.1, +14.5
    * - SRAM clock buffers ``BUFx16f``, halfway between the feed's driver and the pin
      - 76.5
-     - 
+     - within the limit
      - +73.4, +13.5
 
 Buffering the long nets unbalanced the tree, and the sign-off command's clock check failed on the port registers, so the last variant was taken.
