@@ -83,9 +83,8 @@ Connect the chip's grid to every M9 strap of both nets.
 
 The specification allows a static IR drop of 3% on each rail.
 In the chip the drop inside the block adds to that of the chip's grid up to the M9 straps, so the chip's grid may take only what the block leaves.
-The figures below are those of the whole sign-off run of commit ``3ad1e84`` (``make signoff``) on the frozen layout of that commit, which fed each rail at all its M9 pin shapes (39 for VDD, 40 for VSS).
-The sign-off run of the ECO database on the same layout read the same drop.
-They will be replaced when the final layouts are signed off.
+The figures below are those of the release run of commit ``1c09df9`` (*Release 1.0 run* in ``runs/``) on the frozen layout, which fed each rail at all its M9 pin shapes (39 for VDD, 40 for VSS).
+The sign-off of the ECO database in the same run read the drop given under `What the ECO changed`_.
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +98,11 @@ They will be replaced when the final layouts are signed off.
      - 3%
      - 1.66%
    * - VSS
-     - 1.26% (8.84 mV)
+     - 1.27% (8.86 mV)
      - 3%
-     - 1.74%
+     - 1.73%
 
-The same run measured 103.5 mW at the typical corner on the testbench's sustained workload, 89.0 mW of it in the SRAMs.
+The same run measured 103.2 mW at the typical corner on the testbench's sustained workload, 89.0 mW of it in the SRAMs.
 The drop takes the specification's SRAM powers of 3.0, 2.0 and 1.2 mW for the three macros, and the total takes the SRAMs' typical-only views, so both are estimates.
 
 Clocks
@@ -131,8 +130,8 @@ The block has no synchronizer, and the paths between the two domains are timed i
 Deliver the two clocks so that these edges reach the block's pins together.
 Any offset between the pins adds to the skew of those paths, which sign-off took as zero.
 
-The sign-off run of commit ``3ad1e84`` measured these mean arrivals at the registers, from the clock pins.
-Inside the block the tree of ``clk`` is thus about 190 ps longer than that of ``axi_clk`` at SS, and sign-off has timed the paths between the domains with that difference.
+The release run measured these mean arrivals at the registers of the frozen layout, from the clock pins.
+Inside the block the tree of ``clk`` is thus about 160 ps longer than that of ``axi_clk`` at SS, and sign-off has timed the paths between the domains with that difference.
 
 .. list-table::
    :header-rows: 1
@@ -142,16 +141,16 @@ Inside the block the tree of ``clk`` is thus about 190 ps longer than that of ``
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 265.5
-     - 203.8
-     - 169.9
+     - 267.4
+     - 200.9
+     - 163.2
    * - ``axi_clk``
-     - 72.6
-     - 52.6
-     - 41.4
+     - 109.3
+     - 78.9
+     - 62.0
 
-The registers on port paths of ``clk`` lie within 36.7 ps of the mean at SS, against sign-off's limit of 60.2 ps.
-The figures of the views, from the flow's extraction, are in the table under `Layout figures`_.
+The registers on port paths of ``clk`` lie within 12.3 ps of the mean at SS, against sign-off's limit of 60.2 ps.
+The figures of the views are in the table under `Layout figures`_.
 
 Port timing
 -----------
@@ -270,21 +269,21 @@ What the ECO changed
 
 The ECO takes the kit update on a copy of the frozen database.
 It swaps each banned instance for its one-for-one twin, may resize cells and add a few buffers, and leaves the macros, the pins and the outline where they are.
-The frozen netlist of commit ``3ad1e84`` had no banned instance.
-The ECO therefore changed no cell, and its views differ from the frozen ones only in the updated kit's libraries and the higher wire capacitance, which cost some setup slack (table below).
-The ECO's whole sign-off run on that database read +74.2 ps of setup at SS and +8.9 ps of hold at FF, and failed two checks, so the ECO database is not signed off.
-
-The final frozen netlist is synthesized on all three Vts and holds banned instances (the record *Banned cells of the frozen netlist on the full cell set*), so the final ECO will change many cells.
-The table's row of cells against the frozen netlist will show how many.
+In the release run the frozen layout held 16,872 banned instances, and the ECO swapped every one of them.
+Beyond the swaps it moved 1,530 frozen cells, 1,529 of them swapped cells that legalization moved to make room for a wider twin, resized 1 cell, and added and removed none: 3.10% of the frozen layout's 49,338 instances, against the specification's 5%.
+It routed 12,187 nets again, and the macros, pins and outline stayed where they were (``runs/eco_kit_update.rst``).
+Its sign-off in the release run, with the updated kit and the scaled wire capacitance, gave ``SIGNOFF PASS`` with +20.7 ps of setup at SS, +12.4 ps of hold at FF, a static drop of 1.34% on VDD and 1.26% on VSS, and a utilization of 51.9%.
+The frozen database had +83.4 ps of setup in the same run, so the swaps to a stronger drive, whose inputs load their drivers more, and the scaled capacitance took 62.7 ps of it.
+Use the ECO's views for the chip, because the updated kit no longer offers the cells that the frozen views hold.
 
 Layout figures
 --------------
 
 ``scripts/handoff_figures.py`` writes the table below from the views (``make handoff-figures``), and each column names the database and the run that made its views.
-The present table was made on copies of the frozen and the ECO database that the sign-off runs of commit ``3ad1e84`` judged, and it will be replaced when the final layouts are built.
+The present table was made on the two databases of the release run.
 An insertion delay is the mean clock arrival at the block's registers, with the arrival of the register nearest that mean, early to late, in parentheses.
 The hand-off constraints include that register's arrival.
-The slack is timed on the views with the hand-off constraints and the flow's extraction, which reads some picoseconds less setup slack than the extraction of sign-off.
+The slack is timed on the views with the hand-off constraints and parasitics extracted in OpenROAD, as sign-off extracts them.
 
 .. handoff figures begin
 
@@ -295,8 +294,8 @@ The slack is timed on the views with the hand-off constraints and the flow's ext
      - Frozen
      - ECO
    * - Run
-     - ``build/h_handoff/pnr/6_final.odb`` of 2026-12-25 04:08, views of 2026-12-25 06:55 at commit ``7b728df``
-     - ``build/h_handoff/eco/7_eco.odb`` of 2026-12-25 04:13, views of 2026-12-25 06:55 at commit ``7b728df``
+     - ``build/pnr/6_final.odb`` of 2026-12-25 09:30, views of 2026-12-25 10:13 at commit ``de74bb3``
+     - ``build/eco/7_eco.odb`` of 2026-12-25 10:02, views of 2026-12-25 10:18 at commit ``de74bb3``
    * - Outline (um)
      - 432.00 x 108.00
      - 432.00 x 108.00
@@ -307,29 +306,29 @@ The slack is timed on the views with the hand-off constraints and the flow's ext
      - VDD 44 on M8 M9, VSS 45 on M8 M9
      - VDD 44 on M8 M9, VSS 45 on M8 M9
    * - Cells and SRAMs in the netlist
-     - 44,772 and 20
-     - 44,772 and 20
+     - 45,164 and 20
+     - 45,164 and 20
    * - Cells against the frozen netlist
      - -
-     - 0 changed, 0 added, 0 removed
+     - 16,873 changed, 0 added, 0 removed
    * - ``clk`` insertion delay, slow (ps)
-     - 259.9 (238.3 to 281.6)
-     - 265.1 (239.9 to 290.3)
+     - 267.4 (246.8 to 287.9)
+     - 272.7 (249.6 to 295.9)
    * - ``clk`` insertion delay, fast (ps)
-     - 165.0 (152.6 to 177.4)
-     - 168.1 (155.4 to 180.8)
+     - 163.3 (151.5 to 175.0)
+     - 166.1 (153.2 to 179.0)
    * - ``axi_clk`` insertion delay, slow (ps)
-     - 73.4 (66.2 to 80.6)
-     - 74.5 (67.2 to 81.7)
+     - 109.3 (100.0 to 118.6)
+     - 111.4 (102.0 to 120.8)
    * - ``axi_clk`` insertion delay, fast (ps)
-     - 41.6 (38.0 to 45.3)
-     - 42.1 (38.5 to 45.8)
+     - 62.0 (57.2 to 66.7)
+     - 63.0 (58.2 to 67.7)
    * - Worst setup slack, ``func``, slow (ps)
-     - +64.8
-     - +51.5
+     - +83.4
+     - +20.7
    * - Worst hold slack, ``func``, fast (ps)
-     - +8.9
-     - +9.1
+     - +12.4
+     - +12.5
 
 .. handoff figures end
 
