@@ -264,3 +264,30 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 
      - ``eco_extraction.rst``
+   * - Clock-tree variants on the placement of the clean run
+     - GDS and clock checks
+     - +55.0 to +73.4
+     - 0
+     - +13.5 to +14.9
+     - 
+     - 0
+     - 
+     - ``signoff_abort_full.rst``
+   * - Release run, frozen database, commit ``1c09df9``
+     - sign-off and own checks
+     - +83.4
+     - 0
+     - +12.4
+     - 
+     - 0
+     - 6,530.9
+     - ``release_1_0.rst``
+   * - Release run, kit-update ECO database, commit ``1c09df9``
+     - sign-off and own checks
+     - +20.7
+     - 0
+     - +12.4
+     - 
+     - 0
+     - 6,637.3
+     - ``release_1_0.rst``, ``eco_kit_update.rst``

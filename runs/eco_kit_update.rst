@@ -252,3 +252,62 @@ Sign-off ran only the checks named above on the two ECO databases.
 Lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, power, ir, rebuilt, levels, faults and record were not run on either, and neither was a whole run.
 The hand-off views of the ECO database were not built here.
 Every timing figure rests on the SRAM macros' typical-only views and is an estimate.
+
+Release run
+-----------
+
+The release run (*Release 1.0 run*) built the frozen database from a clean clone of commit ``1c09df9`` and ran ``make eco`` on it through ``make signoff``.
+The stage swapped all 16,872 banned instances of 46 cell types, among them 115 SLVT clock gates, which took their LVT twins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned cell
+     - Twin
+     - Swapped
+   * - ``OAI22xp33``, RVT, LVT and SLVT
+     - ``OAI22xp5``
+     - 9,118
+   * - ``INVxp33``, RVT, LVT and SLVT
+     - ``INVxp67``
+     - 2,575
+   * - ``NOR2xp33``, RVT (wider twin)
+     - ``NOR2xp67``
+     - 996
+   * - ``AOI22xp33``, RVT
+     - ``AOI22xp5``
+     - 730
+   * - the 38 other types
+     - 
+     - 3,453
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - frozen cells moved, of them swapped cells
+     - 1,530, 1,529
+   * - cells resized beyond the swaps, added, removed
+     - 1, 0, 0
+   * - changed beyond the swaps (``eco_changes.py``), of the 49,338 frozen instances
+     - 3.10%
+   * - moves, additions and removals (sign-off's goal), of the 45,164 placed cells
+     - 3.39%, goal at most 4.99%
+   * - nets routed again
+     - 12,187
+   * - setup at SS in the stage after the swaps, after repair
+     - +20.0 ps, +20.0 ps
+   * - sign-off of the ECO database: setup at SS, hold at FF
+     - +20.7 ps, +12.4 ps
+   * - frozen check: logic, pins, outline, placement beyond the listed moves
+     - 0 changes each
+
+The frozen database had +83.4 ps of setup at SS in the same run, so the swaps and the scaled wire capacitance cost 62.7 ps, and repair had nothing to mend.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 120 s
+   PASS  slack        36 of 36 items passed
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS malabor_gs_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
