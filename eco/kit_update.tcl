@@ -128,7 +128,8 @@ proc legalize_and_route {before round} {
     if {[[$inst getMaster] isFiller]} {
       continue
     }
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+        || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -487,6 +488,37 @@ set eco_hold_margin 3
 repair_design
 set clock_drivers [repair_clock_slew $reports/7_eco_clock_slew.rpt 3]
 puts "eco: $clock_drivers clock drivers sized up for slew"
+
+# Move an SRAM clock buffer nearer its pin where the scaled wires take the
+# pin close to the clock-path limit of the constraints
+# The buffer is the strongest clock buffer already, so the wire to the pin
+# sets that slew, and the timer's slew report leaves clock-path limits out.
+# A third of the way nearer keeps its feed within the limit.
+set clock_path_limit 80.0
+set sram_clock_moves 0
+foreach inst [$block getInsts] {
+  if {![string match sram_clock_buffer_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  foreach term [$output getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set slew [get_property [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"] slew_max]
+    if {$slew <= $clock_path_limit - 5.0} {
+      continue
+    }
+    set box [$term getBBox]
+    lassign [$inst getLocation] x y
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setLocation [expr {round($x + ($pin_x - $x) / 3.0)}] [expr {round($y + ($pin_y - $y) / 3.0)}]
+    puts [format "eco: %s moved a third of the way to its SRAM pin, which read %.1f ps" [$inst getName] $slew]
+    incr sram_clock_moves
+  }
+}
+puts "eco: $sram_clock_moves SRAM clock buffers moved"
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "size,swap,buffer,vt_swap" \
   -skip_cell_moves -skip_remap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 
