@@ -282,7 +282,7 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,530.9
      - ``release_1_0.rst``
-   * - Release run, kit-update ECO database, commit ``1c09df9``
+   * - Release run, kit-update ECO database, commit ``1c09df9``, own clock-slew check missed at 82.3 ps
      - sign-off and own checks
      - +20.7
      - 0
@@ -291,3 +291,12 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,637.3
      - ``release_1_0.rst``, ``eco_kit_update.rst``
+   * - Release run, kit-update ECO again with the stage of ``c3420b2``, own clock-slew check missed at 80.03 ps
+     - sign-off and own checks
+     - +20.7
+     - 0
+     - +12.8
+     - 
+     - 0
+     - 6,637.3
+     - ``release_1_0.rst``

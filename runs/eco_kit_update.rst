@@ -304,6 +304,7 @@ The stage swapped all 16,872 banned instances of 46 cell types, among them 115 S
      - 0 changes each
 
 The frozen database had +83.4 ps of setup at SS in the same run, so the swaps and the scaled wire capacitance cost 62.7 ps, and repair had nothing to mend.
+The own clock-path slew check then found the clock pin of flow-state bank 1 at 82.3 ps at SS, which the stage of commit ``c3420b2`` answers by moving the two SRAM clock buffers of that feed nearer their pins. Its second run moved 1,531 frozen cells (2 of them not swapped cells), kept +20.7 ps of setup and +12.8 ps of hold in sign-off, and left the feed's far leaf at 80.03 ps, 0.03 ps over the limit (``release_1_0.rst``).
 
 .. code-block:: text
 

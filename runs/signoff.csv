@@ -1,5 +1,6 @@
 name,figure,value
 malabor_gs,bench_clear_cycles,257
+malabor_gs,bench_failed_senders_grant_cycles,2144
 malabor_gs,bench_hdr_not_ready_cycles,438
 malabor_gs,bench_idle_latency_cycles,6
 malabor_gs,bench_internal_event_cycles,0
@@ -14,21 +15,44 @@ malabor_gs,bench_short_above_allowance_not_ready_cycles,0
 malabor_gs,bench_short_messages_mpps,830
 malabor_gs,bench_short_messages_not_ready_cycles,0
 malabor_gs,bench_stall_cycles,415
-malabor_gs,cell_area_um2,6574.34
+malabor_gs,cell_area_um2,6530.89
 malabor_gs,core_area_um2,45494.3
 malabor_gs,die_area_um2,46656
 malabor_gs,excepted_endpoints,0
 malabor_gs,exceptions,2
-malabor_gs,hold_slack_ns,0.008757
+malabor_gs,hold_slack_ns,0.012442
 malabor_gs,period_ns,1.2048
-malabor_gs,power_mw,103.466
-malabor_gs,setup_slack_ns,0.080336
-malabor_gs,synth_cells,35175
-malabor_gs,timed_endpoints,42976
-malabor_gs,wire_length_um,557061
-malabor_gs_eco,cell_area_um2,6574.34
+malabor_gs,power_mw,103.201
+malabor_gs,setup_slack_ns,0.083433
+malabor_gs,synth_cells,34427
+malabor_gs,timed_endpoints,43084
+malabor_gs,wire_length_um,529114
+malabor_gs_eco,bench_clear_cycles,257
+malabor_gs_eco,bench_failed_senders_grant_cycles,2144
+malabor_gs_eco,bench_hdr_not_ready_cycles,438
+malabor_gs_eco,bench_idle_latency_cycles,6
+malabor_gs_eco,bench_internal_event_cycles,0
+malabor_gs_eco,bench_mpps,799.7
+malabor_gs_eco,bench_one_message_latency_cycles,6
+malabor_gs_eco,bench_one_message_mpps,830
+malabor_gs_eco,bench_one_sender_mpps,830
+malabor_gs_eco,bench_refill_walk_cycles,360
+malabor_gs_eco,bench_refill_walk_mpps,825.4
+malabor_gs_eco,bench_short_above_allowance_mpps,830
+malabor_gs_eco,bench_short_above_allowance_not_ready_cycles,0
+malabor_gs_eco,bench_short_messages_mpps,830
+malabor_gs_eco,bench_short_messages_not_ready_cycles,0
+malabor_gs_eco,bench_stall_cycles,415
+malabor_gs_eco,cell_area_um2,6637.34
 malabor_gs_eco,core_area_um2,45494.3
 malabor_gs_eco,die_area_um2,46656
-malabor_gs_eco,hold_slack_ns,0.008938
+malabor_gs_eco,eco_moves_adds_removals_pct,3.38987
+malabor_gs_eco,excepted_endpoints,0
+malabor_gs_eco,exceptions,2
+malabor_gs_eco,hold_slack_ns,0.012826
 malabor_gs_eco,period_ns,1.2048
-malabor_gs_eco,setup_slack_ns,0.074184
+malabor_gs_eco,power_mw,103.527
+malabor_gs_eco,setup_slack_ns,0.020659
+malabor_gs_eco,synth_cells,34427
+malabor_gs_eco,timed_endpoints,43084
+malabor_gs_eco,wire_length_um,530683
