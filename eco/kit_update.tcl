@@ -390,6 +390,131 @@ extract_for_timing $kit/rcx_patterns.rules $kit/setRC.tcl $results/7_eco_swapped
 report_corners swapped $reports/7_eco_swapped.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_swapped_limits.rpt
 
+# Split the feeds that cross the SRAM band to reach SRAM clock pins
+# The frozen tree hangs each SRAM clock pin on a buffer of its own, meant to
+# stand halfway along the feed that it hangs on. The SRAM band holds no rows,
+# so where the feed's driver stands on the other side of the band from the
+# SRAM's clock pin, the buffer stands in the driver's row, and its output
+# wire crosses the band to the pin. The feed then crosses the band too, to
+# leaves of its own in the rows beyond it. The scaled wires take both wires
+# near the clock-path limit of the constraints, at the SRAM pin and at the
+# far leaves, and a stronger driver gains little on a wire that long.
+# Where an SRAM pin reads within 5 ps of that limit, the SRAM buffers of its
+# feed whose pins lie across the band move to the free site nearest their
+# pins, and a new clock buffer of the same cell, placed among the feed's
+# loads across the band, drives those loads: the far leaves and the moved
+# SRAM buffers. The band is crossed once, by the feed alone, with one load at
+# its end, and each SRAM buffer's own wire is short. The new buffer delays
+# the far leaves and the SRAM pins by its own delay, in place of the wire
+# that it replaces, and the repairs below see the new arrivals.
+set clock_path_limit 80.0
+set band_low ""
+set band_high ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {$band_low eq "" || [$box yMin] < $band_low} {
+      set band_low [$box yMin]
+    }
+    if {$band_high eq "" || [$box yMax] > $band_high} {
+      set band_high [$box yMax]
+    }
+  }
+}
+set band_middle [expr {($band_low + $band_high) / 2}]
+proc band_side {y} {
+  return [expr {$y < $::band_middle ? "low" : "high"}]
+}
+proc sram_clock_pin {inst} {
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal] && [[[$term getInst] getMaster] isBlock]} {
+      return $term
+    }
+  }
+  return ""
+}
+proc term_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set split_feeds [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sram_clock_buffer_* [$inst getName]]} {
+    continue
+  }
+  set pin [sram_clock_pin $inst]
+  set output [[$inst findITerm Y] getNet]
+  set slew [get_property [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"] slew_max]
+  if {$slew <= $clock_path_limit - 5.0} {
+    continue
+  }
+  set feed [[$inst findITerm A] getNet]
+  set driver [lindex [lmap term [$feed getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+  set side [band_side [lindex [term_centre $pin] 1]]
+  if {[band_side [lindex [$driver getLocation] 1]] eq $side} {
+    puts [format "eco: %s reads %.1f ps at its SRAM pin, and its feed %s does not cross the SRAM band" [$inst getName] $slew [$feed getName]]
+    continue
+  }
+  puts [format "eco: %s reads %.1f ps at its SRAM pin, across the SRAM band from %s, the driver of its feed %s" \
+    [$inst getName] $slew [$driver getName] [$feed getName]]
+  dict set split_feeds [$feed getName] [list $feed $driver $side]
+}
+set feed_buffers 0
+dict for {name entry} $split_feeds {
+  lassign $entry feed driver side
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach term [$feed getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set load [$term getInst]
+    if {[string match sram_clock_buffer_* [$load getName]]} {
+      set pin [sram_clock_pin $load]
+      if {[band_side [lindex [term_centre $pin] 1]] ne $side} {
+        continue
+      }
+      lassign [$load getLocation] x y
+      lassign [term_centre $pin] pin_x pin_y
+      $load setLocation $pin_x $pin_y
+      puts [format "eco: %s moved from (%.2f, %.2f) to its SRAM pin at (%.2f, %.2f)" \
+        [$load getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]]
+    } elseif {[band_side [lindex [$load getLocation] 1]] ne $side} {
+      continue
+    }
+    lassign [$load getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend loads "[$load getName]/[[$term getMTerm] getName]"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set place [list [expr {$sum_x / [llength $loads] / double($dbu)}] [expr {$sum_y / [llength $loads] / double($dbu)}]]
+  set buffer [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins $loads] \
+    -location $place -buffer_name sram_feed_buffer -net_name sram_feed]
+  set buffer [$block findInst [get_full_name $buffer]]
+  $buffer rename sram_feed_buffer_$feed_buffers
+  set net [[$buffer findITerm Y] getNet]
+  $net rename sram_feed_$feed_buffers
+  $net setSigType CLOCK
+  puts [format "eco: %s (%s) placed at (%.2f, %.2f) drives %s from %s" [$buffer getName] [[$buffer getMaster] getName] \
+    {*}$place [join $loads " "] $name]
+  incr feed_buffers
+}
+puts "eco: $feed_buffers feeds split at the SRAM band"
+if {$feed_buffers > 0} {
+  legalize_and_route $swapped_cells feeds
+  set swapped_cells [cell_places]
+  foreach inst [$block getInsts] {
+    if {[string match sram_clock_buffer_* [$inst getName]] || [string match sram_feed_buffer* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      puts [format "eco: %s stands at (%.2f, %.2f)" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+  }
+  extract_for_timing $kit/rcx_patterns.rules $kit/setRC.tcl $results/7_eco_feeds.spef
+  report_corners feeds $reports/7_eco_feeds.rpt
+}
+
 # Find the next stronger drive of a cell's gate and Vt in the updated kit
 proc next_drive {master} {
   if {![regexp {^(.*?)x(p?)(\d+)(?:p(\d+))?(f|DC)?_ASAP7_75t_(\w+)$} $master -> base fraction whole part - vt]} {
@@ -489,36 +614,6 @@ repair_design
 set clock_drivers [repair_clock_slew $reports/7_eco_clock_slew.rpt 3]
 puts "eco: $clock_drivers clock drivers sized up for slew"
 
-# Move an SRAM clock buffer nearer its pin where the scaled wires take the
-# pin close to the clock-path limit of the constraints
-# The buffer is the strongest clock buffer already, so the wire to the pin
-# sets that slew, and the timer's slew report leaves clock-path limits out.
-# A third of the way nearer keeps its feed within the limit.
-set clock_path_limit 80.0
-set sram_clock_moves 0
-foreach inst [$block getInsts] {
-  if {![string match sram_clock_buffer_* [$inst getName]]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  foreach term [$output getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set slew [get_property [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"] slew_max]
-    if {$slew <= $clock_path_limit - 5.0} {
-      continue
-    }
-    set box [$term getBBox]
-    lassign [$inst getLocation] x y
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    $inst setLocation [expr {round($x + ($pin_x - $x) / 3.0)}] [expr {round($y + ($pin_y - $y) / 3.0)}]
-    puts [format "eco: %s moved a third of the way to its SRAM pin, which read %.1f ps" [$inst getName] $slew]
-    incr sram_clock_moves
-  }
-}
-puts "eco: $sram_clock_moves SRAM clock buffers moved"
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "size,swap,buffer,vt_swap" \
   -skip_cell_moves -skip_remap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 
