@@ -360,6 +360,10 @@ The SRAM clock pins are taken off the clock while the tree is built, and each th
 The record *SRAM clocks and repair margins* gives the reason.
 At most two such buffers share a feed, each is the strongest clock buffer (``BUFx16f``), and each stands halfway between the feed's driver and the SRAM's clock pin, so that neither the feed nor the new wire to the pin is long.
 The driver of each such feed is sized up to the same buffer.
+The SRAM band and its channels hold no rows, so where the halfway point lies over an SRAM, legalization puts the buffer in the nearest row.
+On the frozen layout this happened to the buffers of flow-state banks 0 and 1: their feed starts in the south rows, they stand beside its driver, and their output wires cross the band to clock pins at its top edge, while the feed itself crosses the band to two leaves in the north rows.
+The frozen layout meets the limit there (76.5 ps at SS), but after the kit update's swaps, on its scaled wires, the SRAM pins read 78.4 and 81.4 ps (record *Kit update ECO*, *Split of the feed across the SRAM band*).
+The kit-update ECO therefore splits such a feed: the SRAM buffers move beside their pins, and a new clock buffer of the same cell, among the feed's loads across the band, drives them and the far leaves (``eco/kit_update.tcl``, *Split the feeds that cross the SRAM band*).
 
 Clock transition limit
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -33,6 +33,7 @@ How the stage works
 #. It routes again the nets of moved cells, and the nets on a pin whose old shape does not lie within the twin's, where the wire's via may no longer land. A change of Vt alone keeps every pin, and so does a same-width twin on most pins, so those wires stay.
 #. It routes in detail and checks the wires. Nets that a fault names are routed again, and from the second try a changed cell beside a fault moves to sites with a free site on each side.
 #. It extracts the wires in OpenROAD with the scaled rules, as sign-off does (``runs/eco_extraction.rst`` gives the reason), and times both corners.
+#. It splits each clock feed that crosses the SRAM band to an SRAM clock buffer whose pin reads within 5 ps of the 80 ps clock-path limit: the SRAM buffers move beside their pins, and a new clock buffer across the band drives them and the feed's far leaves. It routes the changed nets, extracts and times again.
 #. It repairs slew and capacitance, sizes up clock drivers whose nets break the clock slew limit, repairs setup by sizing, pin swaps and buffers alone, and repairs hold only where an end misses 3 ps.
 #. It legalizes and routes the repaired cells in the same way, fills the rows, writes the database and times it once more.
 
@@ -312,3 +313,65 @@ The own clock-path slew check then found the clock pin of flow-state bank 1 at 8
    PASS  slack        36 of 36 items passed
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS malabor_gs_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Split of the feed across the SRAM band
+--------------------------------------
+
+The own clock-path slew check read 80.03 ps at ``clkbuf_leaf_57_clk/A`` on the ECO database of the release run (stage of commit ``c3420b2``).
+The stage of commit ``04829eb`` ran on the same frozen database (the release run's ``6_final.odb``) in a folder of its own, and these figures come from that run and from OpenSTA with the netlists and SPEF named.
+
+The feed ``clknet_6_4__f_clk`` runs from ``clkbuf_6_4__f_clk`` at (101.9, 11.1) in the south rows to four leaves beside it, to ``clkbuf_leaf_56_clk`` and ``clkbuf_leaf_57_clk`` at y = 99.4 in the north rows, and to ``sram_clock_buffer_8`` and ``_9``.
+The flow had meant those two to stand halfway to the clock pins of flow-state banks 0 and 1, at y = 96.5 on the top edge of the SRAM band, but the band and its channels hold no rows, so they stood at y = 12.2 beside the driver.
+The stage of ``c3420b2`` moved them a third of the way to their pins, and legalization put them back in the south rows (one of them 33.3 um away), so the move changed nothing but the feed's route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Far leaf input (ps)
+     - SRAM pins, banks 0 and 1 (ps)
+     - SRAM pin arrival, bank 0 (ps)
+   * - frozen, kit's wires (router's SPEF)
+     - 66.8
+     - 76.5, 76.0
+     - 313.7
+   * - after the swaps, scaled wires
+     - 74.6
+     - 78.4, 81.4
+     - 325.4
+   * - ECO of ``c3420b2``: buffers moved a third of the way, feed routed again
+     - 80.03
+     - 79.7, 72.8
+     - 327.0
+   * - trial: buffers beside their pins, on the same feed
+     - 90.5
+     - 25.9, 25.9
+     - 327.9
+   * - ECO of ``04829eb``: feed split by ``sram_feed_buffer_0``
+     - 22.6
+     - 24.0, 27.4
+     - 341.0
+
+All at SS, ``func``.
+Sizing the feed's driver and both SRAM buffers up to ``BUFx24`` without a move would have left the bank 1 pin at 78.7 ps and the far leaf at 71.4 ps, by OpenSTA on the swapped layout's parasitics with the cells changed in the netlist, with the routes unchanged; a wider cell changes its pins, and the rerouted feed of ``c3420b2`` had cost 5.4 ps at the far leaf.
+Moving the SRAM buffers beside their pins on the same feed put two more loads at the far end of the 90 um wire and took the far leaf to 90.5 ps; setup repair then added 249 cells and left -87.9 ps at SS.
+Splitting the feed leaves one load at the end of the long wire, 54.5 ps at the new buffer's input.
+
+.. code-block:: text
+
+   eco: sram_feed_buffer_0 (BUFx16f_ASAP7_75t_L) placed at (102.66, 98.02) drives clkbuf_leaf_56_clk/A clkbuf_leaf_57_clk/A sram_clock_buffer_8/A sram_clock_buffer_9/A from clknet_6_4__f_clk
+   eco: feeds changed 3 cells, moved 2 of them, and routes 4 nets again
+   eco: slow setup worst slack 20.0 ps, TNS 0.0 ps
+   eco: fast hold worst slack 11.3 ps, TNS 0.0 ps
+   eco_changes: cells added                                     1
+   eco_changes: share of the frozen instances (%)           3.105
+   clock_slew: func SS worst 62.5 ps at u_class.class_groups[3].u_group.class_entry[1].tail_sender_q[5]$_DFF_P_/CLK, 0 of 10906 tree pins over the limit
+   PASS  frozen       5 of 5 items passed, 128 s
+   PASS  electrical   13 of 13 items passed, 256 s
+   PASS  slack        36 of 36 items passed, 256 s
+   PASS  clocks       16 of 16 items passed, 526 s
+   figures: period_ns=1.2048 setup_slack_ns=0.020659 hold_slack_ns=0.012653
+
+The sign-off lines are from ``signoff run signoff/malabor_gs_eco.toml --only frozen,slack,clocks,electrical`` on that database; every clock-tree pin met the limit in both modes at SS, TT and FF.
+The SRAM clocks of banks 0 and 1 now arrive 15.6 ps later than after the swaps, and sign-off read +20.7 ps of setup and +12.7 ps of hold, against +20.7 ps and +12.8 ps on the ECO database of ``c3420b2``.
+The whole sign-off of this stage is in the release run (*Release 1.0 run*).
