@@ -83,7 +83,7 @@ Connect the chip's grid to every M9 strap of both nets.
 
 The specification allows a static IR drop of 3% on each rail.
 In the chip the drop inside the block adds to that of the chip's grid up to the M9 straps, so the chip's grid may take only what the block leaves.
-The figures below are those of the release run of commit ``1c09df9`` (*Release 1.0 run* in ``runs/``) on the frozen layout, which fed each rail at all its M9 pin shapes (39 for VDD, 40 for VSS).
+The figures below are those of the release run of commit ``04829eb`` (*Release 1.0 run* in ``runs/``) on the frozen layout, which fed each rail at all its M9 pin shapes (39 for VDD, 40 for VSS).
 The sign-off of the ECO database in the same run read the drop given under `What the ECO changed`_.
 
 .. list-table::
@@ -270,9 +270,11 @@ What the ECO changed
 The ECO takes the kit update on a copy of the frozen database.
 It swaps each banned instance for its one-for-one twin, may resize cells and add a few buffers, and leaves the macros, the pins and the outline where they are.
 In the release run the frozen layout held 16,872 banned instances, and the ECO swapped every one of them.
-Beyond the swaps it moved 1,530 frozen cells, 1,529 of them swapped cells that legalization moved to make room for a wider twin, resized 1 cell, and added and removed none: 3.10% of the frozen layout's 49,338 instances, against the specification's 5%.
-It routed 12,187 nets again, and the macros, pins and outline stayed where they were (``runs/eco_kit_update.rst``).
-Its sign-off in the release run, with the updated kit and the scaled wire capacitance, gave ``SIGNOFF PASS`` with +20.7 ps of setup at SS, +12.4 ps of hold at FF, a static drop of 1.34% on VDD and 1.26% on VSS, and a utilization of 51.9%.
+Beyond the swaps it moved 1,531 frozen cells, 1,529 of them swapped cells that legalization moved to make room for a wider twin, added one clock buffer and resized and removed none: 3.1% of the frozen layout's 49,338 instances, against the specification's 5%.
+The two other moved cells are the clock buffers of the SRAMs of flow-state banks 0 and 1, which now stand beside their clock pins in the north rows. The added buffer, ``sram_feed_buffer_0``, stands beside them and drives them and two leaf buffers of the tree, so that the feed from the south rows crosses the SRAM band once, with one load at its end. After the swaps, on the scaled wires, one of those SRAM clock pins read 81.4 ps at SS, over the 80 ps clock-path limit of the constraints, and the other 78.4 ps (record *Kit update ECO*, *Split of the feed across the SRAM band*).
+The 40 clock pins of those two leaves are clocked 34 to 35 ps later at SS than on the frozen layout, while the mean arrival over all registers is only 5.3 ps later; the ECO without the split buffer had them 17 to 20 ps earlier (OpenSTA on the netlists and SPEF of both runs). The skew over all registers that sign-off reports is 52.5 ps, against 30.2 ps on the frozen layout, and the skew at the port registers is 12.1 ps.
+It routed 12,190 nets again, and the macros, pins and outline stayed where they were (``runs/eco_kit_update.rst``).
+Its sign-off in the release run, with the updated kit and the scaled wire capacitance, gave ``SIGNOFF PASS`` with +20.7 ps of setup at SS, +12.7 ps of hold at FF, a static drop of 1.34% on VDD and 1.26% on VSS, and a utilization of 51.9%.
 The frozen database had +83.4 ps of setup in the same run, so the swaps to a stronger drive, whose inputs load their drivers more, and the scaled capacitance took 62.7 ps of it.
 Use the ECO's views for the chip, because the updated kit no longer offers the cells that the frozen views hold.
 
@@ -294,8 +296,8 @@ The slack is timed on the views with the hand-off constraints and parasitics ext
      - Frozen
      - ECO
    * - Run
-     - ``build/pnr/6_final.odb`` of 2026-12-25 09:30, views of 2026-12-25 10:13 at commit ``de74bb3``
-     - ``build/eco/7_eco.odb`` of 2026-12-25 10:02, views of 2026-12-25 10:18 at commit ``de74bb3``
+     - ``build/pnr/6_final.odb`` of 2026-12-25 12:03, views of 2026-12-25 13:32 at commit ``04829eb``
+     - ``build/eco/7_eco.odb`` of 2026-12-25 12:44, views of 2026-12-25 13:38 at commit ``04829eb``
    * - Outline (um)
      - 432.00 x 108.00
      - 432.00 x 108.00
@@ -307,16 +309,16 @@ The slack is timed on the views with the hand-off constraints and parasitics ext
      - VDD 44 on M8 M9, VSS 45 on M8 M9
    * - Cells and SRAMs in the netlist
      - 45,164 and 20
-     - 45,164 and 20
+     - 45,165 and 20
    * - Cells against the frozen netlist
      - -
-     - 16,873 changed, 0 added, 0 removed
+     - 16,872 changed, 1 added, 0 removed
    * - ``clk`` insertion delay, slow (ps)
      - 267.4 (246.8 to 287.9)
-     - 272.7 (249.6 to 295.9)
+     - 272.7 (251.7 to 293.8)
    * - ``clk`` insertion delay, fast (ps)
      - 163.3 (151.5 to 175.0)
-     - 166.1 (153.2 to 179.0)
+     - 166.1 (153.4 to 178.7)
    * - ``axi_clk`` insertion delay, slow (ps)
      - 109.3 (100.0 to 118.6)
      - 111.4 (102.0 to 120.8)
@@ -328,7 +330,7 @@ The slack is timed on the views with the hand-off constraints and parasitics ext
      - +20.7
    * - Worst hold slack, ``func``, fast (ps)
      - +12.4
-     - +12.5
+     - +12.8
 
 .. handoff figures end
 

@@ -273,7 +273,7 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 
      - ``signoff_abort_full.rst``
-   * - Release run, frozen database, commit ``1c09df9``
+   * - First release run, frozen database, commit ``1c09df9``
      - sign-off and own checks
      - +83.4
      - 0
@@ -281,8 +281,8 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 0
      - 6,530.9
-     - ``release_1_0.rst``
-   * - Release run, kit-update ECO database, commit ``1c09df9``, own clock-slew check missed at 82.3 ps
+     - ``eco_kit_update.rst``
+   * - First release run, kit-update ECO database, commit ``1c09df9``, own clock-slew check missed at 82.3 ps
      - sign-off and own checks
      - +20.7
      - 0
@@ -290,8 +290,8 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 0
      - 6,637.3
-     - ``release_1_0.rst``, ``eco_kit_update.rst``
-   * - Release run, kit-update ECO again with the stage of ``c3420b2``, own clock-slew check missed at 80.03 ps
+     - ``eco_kit_update.rst``
+   * - First release run, kit-update ECO again with the stage of ``c3420b2``, own clock-slew check missed at 80.03 ps
      - sign-off and own checks
      - +20.7
      - 0
@@ -299,4 +299,31 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 0
      - 6,637.3
+     - ``eco_kit_update.rst``
+   * - ECO stage of ``04829eb`` on the first release run's frozen database, feed split at the SRAM band
+     - partial sign-off and clock-slew check
+     - +20.7
+     - 0
+     - +12.7
+     - 
+     - 0
+     - 
+     - ``eco_kit_update.rst``
+   * - Release run, frozen database, commit ``04829eb``
+     - sign-off, own checks and release bars
+     - +83.4
+     - 0
+     - +12.4
+     - 
+     - 0
+     - 6,530.9
      - ``release_1_0.rst``
+   * - Release run, kit-update ECO database, commit ``04829eb``
+     - sign-off, own checks and release bars
+     - +20.7
+     - 0
+     - +12.7
+     - 
+     - 0
+     - 6,637.5
+     - ``release_1_0.rst``, ``eco_kit_update.rst``

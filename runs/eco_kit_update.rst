@@ -254,10 +254,10 @@ Lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, po
 The hand-off views of the ECO database were not built here.
 Every timing figure rests on the SRAM macros' typical-only views and is an estimate.
 
-Release run
------------
+First release run
+-----------------
 
-The release run (*Release 1.0 run*) built the frozen database from a clean clone of commit ``1c09df9`` and ran ``make eco`` on it through ``make signoff``.
+The first release run built the frozen database from a clean clone of commit ``1c09df9`` and ran ``make eco`` on it through ``make signoff``.
 The stage swapped all 16,872 banned instances of 46 cell types, among them 115 SLVT clock gates, which took their LVT twins.
 
 .. list-table::
@@ -305,7 +305,7 @@ The stage swapped all 16,872 banned instances of 46 cell types, among them 115 S
      - 0 changes each
 
 The frozen database had +83.4 ps of setup at SS in the same run, so the swaps and the scaled wire capacitance cost 62.7 ps, and repair had nothing to mend.
-The own clock-path slew check then found the clock pin of flow-state bank 1 at 82.3 ps at SS, which the stage of commit ``c3420b2`` answers by moving the two SRAM clock buffers of that feed nearer their pins. Its second run moved 1,531 frozen cells (2 of them not swapped cells), kept +20.7 ps of setup and +12.8 ps of hold in sign-off, and left the feed's far leaf at 80.03 ps, 0.03 ps over the limit (``release_1_0.rst``).
+The sign-off of that first ECO database:
 
 .. code-block:: text
 
@@ -314,11 +314,24 @@ The own clock-path slew check then found the clock pin of flow-state bank 1 at 8
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS malabor_gs_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The own clock-path slew check then found the clock pin of flow-state bank 1 at 82.3 ps at SS.
+The stage of commit ``c3420b2`` answered by moving the two SRAM clock buffers of that feed a third of the way nearer their pins, and ran again in the same checkout on the same frozen database, followed by ``make eco-signoff ECO_SIGNOFF_FLAGS=--record`` and ``make eco-checks``.
+It moved 1,531 frozen cells (2 of them not swapped cells), kept +20.7 ps of setup and +12.8 ps of hold in sign-off, and left the feed's far leaf at 80.03 ps, 0.03 ps over the limit:
+
+.. code-block:: text
+
+   eco: sram_clock_buffer_8 moved a third of the way to its SRAM pin, which read 78.4 ps
+   eco: sram_clock_buffer_9 moved a third of the way to its SRAM pin, which read 78.8 ps
+   eco_changes: share of the frozen instances (%)           3.105
+   SIGNOFF PASS malabor_gs_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   clock_slew: func SS over: 80.0 ps at clkbuf_leaf_57_clk/A (buffer, limit 80 ps)
+   checks: 3 passed, 1 failed
+
 Split of the feed across the SRAM band
 --------------------------------------
 
-The own clock-path slew check read 80.03 ps at ``clkbuf_leaf_57_clk/A`` on the ECO database of the release run (stage of commit ``c3420b2``).
-The stage of commit ``04829eb`` ran on the same frozen database (the release run's ``6_final.odb``) in a folder of its own, and these figures come from that run and from OpenSTA with the netlists and SPEF named.
+The own clock-path slew check read 80.03 ps at ``clkbuf_leaf_57_clk/A`` on the ECO database of the first release run (stage of commit ``c3420b2``).
+The stage of commit ``04829eb`` ran on the same frozen database (that run's ``6_final.odb``) in a folder of its own, and these figures come from that run and from OpenSTA with the netlists and SPEF named.
 
 The feed ``clknet_6_4__f_clk`` runs from ``clkbuf_6_4__f_clk`` at (101.9, 11.1) in the south rows to four leaves beside it, to ``clkbuf_leaf_56_clk`` and ``clkbuf_leaf_57_clk`` at y = 99.4 in the north rows, and to ``sram_clock_buffer_8`` and ``_9``.
 The flow had meant those two to stand halfway to the clock pins of flow-state banks 0 and 1, at y = 96.5 on the top edge of the SRAM band, but the band and its channels hold no rows, so they stood at y = 12.2 beside the driver.

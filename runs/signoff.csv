@@ -43,16 +43,16 @@ malabor_gs_eco,bench_short_above_allowance_not_ready_cycles,0
 malabor_gs_eco,bench_short_messages_mpps,830
 malabor_gs_eco,bench_short_messages_not_ready_cycles,0
 malabor_gs_eco,bench_stall_cycles,415
-malabor_gs_eco,cell_area_um2,6637.34
+malabor_gs_eco,cell_area_um2,6637.55
 malabor_gs_eco,core_area_um2,45494.3
 malabor_gs_eco,die_area_um2,46656
-malabor_gs_eco,eco_moves_adds_removals_pct,3.38987
+malabor_gs_eco,eco_moves_adds_removals_pct,3.39201
 malabor_gs_eco,excepted_endpoints,0
 malabor_gs_eco,exceptions,2
-malabor_gs_eco,hold_slack_ns,0.012826
+malabor_gs_eco,hold_slack_ns,0.012653
 malabor_gs_eco,period_ns,1.2048
-malabor_gs_eco,power_mw,103.527
+malabor_gs_eco,power_mw,103.523
 malabor_gs_eco,setup_slack_ns,0.020659
 malabor_gs_eco,synth_cells,34427
 malabor_gs_eco,timed_endpoints,43084
-malabor_gs_eco,wire_length_um,530683
+malabor_gs_eco,wire_length_um,530531
