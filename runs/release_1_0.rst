@@ -153,5 +153,5 @@ Both reports give ``release`` as true and the verdict as ``PASS``.
 Hand-off views
 --------------
 
-``make handoff handoff-figures`` then built the views of both databases from the same build and wrote the table of figures in the integration notes (*Malabor-GS integration notes*, *Layout figures*); its 38 self-checks of the views passed.
+``make handoff handoff-figures`` then built the views of both databases from the same build and wrote the table of figures in the integration notes (*Malabor-GS integration notes*, *Layout figures*); all 22 of its self-checks of the views passed (GDS, LEF, netlist, Liberty and SPEF of each corner, and the constraints of each mode and corner).
 It ran with make's ``-o`` on the databases, the netlists, the GDS and the synthesized netlist, so that it read them as the run had left them and rebuilt nothing.
