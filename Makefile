@@ -20,6 +20,8 @@ include tools/tools.mk
 -include murphi/model.mk
 -include scripts/checks.mk
 -include formal/formal.mk
+-include scripts/clock_offset.mk
+-include scripts/census.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/malabor_gs.toml
