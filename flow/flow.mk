@@ -85,9 +85,14 @@ $(PNR_DIR)/6_final.gds: flow/gds.py $(PNR_DIR)/6_final.def
 
 $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.gds ;
 
-# Keep a small picture of the routed layout
-runs/malabor_gs_routed.png: $(PNR_DIR)/6_final.png
-	$(CONVERT) $< -colors 32 $@
+# Draw the routed layout without its signal wires and shrink it for the README
+ROUTED_PICTURE ?= $(PNR_DIR)/6_final_routed.png
+
+runs/malabor_gs_routed.png: flow/routed_picture.tcl $(PNR_DIR)/6_final.def
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) PICTURE=$(ROUTED_PICTURE) $(OPENROAD) -exit -no_init flow/routed_picture.tcl 2>&1 | tee $(basename $(ROUTED_PICTURE)).log
+	mkdir -p runs
+	$(CONVERT) $(ROUTED_PICTURE) -resize 1200x -colors 32 $@
 
 # Sign-off of both databases, then the project's own checks on each
 # The SRAMs have no layout in the kit, so their cells stay empty in the GDS
