@@ -281,6 +281,10 @@ package gs_model_pkg;
     int search_target;
     bit structure_changed;
 
+    // Class count of the block under test, or 0 to accept only choices
+    // that every allowed class count makes alike
+    int classes;
+
     function new();
       reset_core();
     endfunction
@@ -942,24 +946,19 @@ package gs_model_pkg;
     endfunction
 
     // Hold-back decision, noting where the specification leaves it open
-    function bit hold_of(int slot, int accepted);
-      bit cap_after;
-      bit cap_before;
+    // The sender cap is tested on the outstanding bytes as the older events
+    // left them, so this event's allowance and accepted bytes are taken out.
+    function bit hold_of(int slot, int accepted, int allowance);
+      bit cap_held;
       bit delay_now;
       bit delay_before;
-      longint held_out;
-      cap_after = outstanding[sender_of[slot]] >= sender_cap;
-      held_out = outstanding[sender_of[slot]] + accepted;
-      cap_before = held_out >= sender_cap;
-      if (cap_after != cap_before) begin
-        note_ambiguity($sformatf("sender cap decision depends on when slot %0d's bytes are subtracted", slot));
-      end
+      cap_held = outstanding[sender_of[slot]] + accepted - allowance >= sender_cap;
       delay_now = delay_of(total + accepted) > delay_limit;
       delay_before = delay_of(last_event_total) > delay_limit;
       if (delay_now != delay_before || delay_now != (delay_of(total) > delay_limit)) begin
         note_ambiguity("delay limit decision depends on the cycle of the estimate");
       end
-      return !grant_enable || cap_after || delay_now;
+      return !grant_enable || cap_held || delay_now;
     endfunction
 
     // Issue a predicted grant
@@ -1002,7 +1001,7 @@ package gs_model_pkg;
       key_now = length - grant_of[slot];
       new_offset = min_int(length, recv_of[slot] + grant_window);
       advance = new_offset > grant_of[slot];
-      held = advance ? hold_of(slot, accepted) : 0;
+      held = advance ? hold_of(slot, accepted, opened ? grant_of[slot] : 0) : 0;
       can_grant = advance && !held;
       ranking_key = can_grant ? length - new_offset : key_now;
       index = find_entry(slot);
@@ -1087,6 +1086,9 @@ package gs_model_pkg;
       int choice;
       int choice64;
       int choice32;
+      if (classes > 0) begin
+        return refill_choice(classes);
+      end
       choice = refill_choice(128);
       choice64 = refill_choice(64);
       choice32 = refill_choice(32);
@@ -1100,6 +1102,10 @@ package gs_model_pkg;
     function bit class_below(int slot, int other);
       bit below[3];
       int counts[3] = '{32, 64, 128};
+      if (classes > 0) begin
+        return class_of(length_of[slot] - grant_of[slot], classes) <
+               class_of(length_of[other] - grant_of[other], classes);
+      end
       foreach (counts[i]) begin
         below[i] = class_of(length_of[slot] - grant_of[slot], counts[i]) <
                    class_of(length_of[other] - grant_of[other], counts[i]);

@@ -15,6 +15,9 @@ package gs_bench_pkg;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int ERROR_LIMIT = 20;
 
+  // Class count of the block as built, the RTL's default
+  localparam int BLOCK_CLASSES = 64;
+
   localparam bit [1:0] RESP_OKAY = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
   localparam bit [1:0] RESP_ABORTED = 2'b11;
@@ -37,6 +40,7 @@ package gs_bench_pkg;
     int seed;
     real period_ns;
     longint watchdog_cycles;
+    longint watchdog_start;
 
     // Objects
     gs_model model;
@@ -168,7 +172,7 @@ package gs_bench_pkg;
         if (error_count >= ERROR_LIMIT) begin
           finish_bench();
         end
-        if (watchdog_cycles > 0 && bus.cycle > watchdog_cycles) begin
+        if (watchdog_cycles > 0 && bus.cycle - watchdog_start > watchdog_cycles) begin
           fail($sformatf("watchdog at cycle %0d", bus.cycle));
           finish_bench();
         end
@@ -927,6 +931,7 @@ package gs_bench_pkg;
       first_error = "";
       finishing = 0;
       watchdog_cycles = 400000;
+      watchdog_start = 0;
       core_state = CORE_UNKNOWN;
       axi_state = CORE_UNKNOWN;
       reset_edges = 0;
@@ -974,6 +979,7 @@ package gs_bench_pkg;
       read_plusargs();
       random = new(longint'(seed));
       model = new();
+      model.classes = BLOCK_CLASSES;
       traffic = new(random);
       progress($sformatf("seed %0d, clk period %0.4f ns", seed, period_ns));
       fork
@@ -988,6 +994,7 @@ package gs_bench_pkg;
           progress($sformatf("core reset before test %s", test_names[index]));
           core_reset(CORE_RESET_CYCLES);
           after_core_reset(1);
+          start_test();
         end
         run_test(test_names[index]);
       end
@@ -996,6 +1003,21 @@ package gs_bench_pkg;
       progress($sformatf("gnt_ready low for %0d cycles, cpl_ready low for %0d cycles", gnt_low_cycles, cpl_low_cycles));
       finish_bench();
     endtask
+
+    // Give a test the bench state of a run's start
+    // Only what the block keeps through its core reset may then differ
+    // from a run in which the test comes first.
+    function void start_test();
+      model.strict = 0;
+      traffic = new(random);
+      generating = 0;
+      generation_paused = 0;
+      race_ok = 0;
+      latency_max = 0;
+      latency_count = 0;
+      latency_sum = 0;
+      watchdog_start = bus.cycle;
+    endfunction
 
     // Run one test by name
     task run_test(string name);

@@ -403,10 +403,14 @@
 
     task test_one_message();
       bit [31:0] stalls;
+      longint test_cycle;
+      longint test_completions;
       longint start_cycle;
       longint start_headers;
       int slot;
 
+      test_cycle = bus.cycle;
+      test_completions = completions_seen;
       model.strict = 1;
       slot = random.below(SLOTS);
       traffic.opening = 0;
@@ -425,7 +429,7 @@
       while (traffic.live_count() > 0) begin
         wait_cycles(4000);
         progress($sformatf("receive offset %0d", model.recv_of[slot]));
-        if (bus.cycle > 60000) begin
+        if (bus.cycle - test_cycle > 60000) begin
           fail("message of 16,777,215 bytes not finished");
           break;
         end
@@ -437,7 +441,7 @@
       if (stalls != 0) begin
         fail($sformatf("%0d stall cycles with one message", stalls));
       end
-      if (model.open_count() != 0 || completions_seen != 1) begin
+      if (model.open_count() != 0 || completions_seen - test_completions != 1) begin
         fail("message of 16,777,215 bytes did not complete");
       end
       check_counters();
@@ -1870,6 +1874,7 @@
     endtask
 
     task test_resets();
+      int open_slot;
       bit [31:0] data;
       bit [1:0] response;
       bit [1:0] write_response;
@@ -1890,7 +1895,9 @@
           generating = 0;
 
           // Offer a header and a write in the first cycle after the reset
-          send(packet(random.below(SLOTS), 5, 0, SEGMENT, 6000));
+          open_slot = random.below(SLOTS);
+          send(packet(open_slot, 5, 0, SEGMENT, 6000));
+          traffic.keep_out(open_slot, 5);
           axi_write(REG_SENDER_CAP, 999, 4'hF, write_response, 1);
         end
       join
@@ -1939,7 +1946,9 @@
       bus.axi_rst_n <= 1;
       bus.rst_n <= 1;
       generating = 0;
-      send(packet(random.below(SLOTS), 5, 0, SEGMENT, 6000));
+      open_slot = random.below(SLOTS);
+      send(packet(open_slot, 5, 0, SEGMENT, 6000));
+      traffic.keep_out(open_slot, 5);
       axi_read(REG_ID, data, response, 1);
       if (response != RESP_SLVERR) begin
         fail($sformatf("read in the first cycle after both resets answered %0d", response));
@@ -2077,6 +2086,7 @@
       longint granted_at;
 
       limit = 20000;
+      model.strict = 1;
       progress("eight senders stop at their cap in the full set");
       write_register(REG_SENDER_CAP, 4096);
       for (int i = 0; i < 8; i++) begin

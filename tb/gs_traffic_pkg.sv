@@ -84,6 +84,10 @@ package gs_traffic_pkg;
     longint finished;
     longint duplicates_sent;
 
+    // Slots and senders of messages that the bench opened outside the source
+    bit kept_out[int];
+    bit senders_kept_out[int];
+
     function new(gs_random random_source);
       random = random_source;
       live_target = 64;
@@ -113,6 +117,15 @@ package gs_traffic_pkg;
       opened = 0;
       finished = 0;
       duplicates_sent = 0;
+      kept_out.delete();
+      senders_kept_out.delete();
+    endfunction
+
+    // Keep the source off the slot and sender of a message that a directed packet left open
+    // A message of that sender would wait behind the open one's entry in the active set.
+    function void keep_out(int slot, int sender);
+      kept_out[slot] = 1;
+      senders_kept_out[sender] = 1;
     endfunction
 
     function int live_count();
@@ -151,7 +164,7 @@ package gs_traffic_pkg;
         if (bank >= 0) begin
           slot = (slot & ~7) | bank;
         end
-        if (!flows.exists(slot)) begin
+        if (!flows.exists(slot) && !kept_out.exists(slot)) begin
           return slot;
         end
       end
@@ -168,6 +181,9 @@ package gs_traffic_pkg;
       end
       flow.slot = slot;
       flow.sender = sender_base + random.below(sender_count);
+      for (int attempt = 0; attempt < 64 && senders_kept_out.exists(flow.sender); attempt++) begin
+        flow.sender = sender_base + random.below(sender_count);
+      end
       if (random.chance(short_percent)) begin
         flow.length = random.range(1, short_max);
       end else begin
