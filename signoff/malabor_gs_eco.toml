@@ -110,7 +110,7 @@ model = ["tb/macros/fakeram7_256x32.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched once the clock tree is built, and the RTL ties scan_out low"
 
 # Reserved and ignored fields of the ports
 [[allow]]
