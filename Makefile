@@ -63,7 +63,7 @@ PLACE_DEF ?= $(PNR_DIR)/3_place.def
 PLACE_NETLIST ?= $(PNR_DIR)/3_place.v
 
 # Each step runs even when an earlier one failed, so that one run shows every miss.
-CI_STEPS := check synth place check_floorplan \
+CI_STEPS := check bench-pairs synth place check_floorplan \
     "equivalence EQ_NETLIST=$(PLACE_NETLIST) EQ_REMOVE_PORTS=scan_out" \
     "early EARLY_INPUT=$(PLACE_DEF)"
 

@@ -58,3 +58,29 @@ bench-four-state: $(BENCH_SOURCES) $(wildcard tb/*.svh)
 	grep '^FIGURE' $(BENCH_DIR)/four_state/run.log || true
 	test "$$(tail -1 $(BENCH_DIR)/four_state/run.log)" = "BENCH PASS"
 	@echo "bench-four-state: passed"
+
+# Run every ordered pair of tests, one after the other behind a core reset
+BENCH_TESTS := workload latency races one_sender one_message forwarding list_queue backpressure errors \
+    resets holds failed_senders aborts abort_resets
+BENCH_PAIR_JOBS ?= 4
+
+.PHONY: bench-pairs
+
+bench-pairs: $(BENCH_BIN)
+	rm -rf $(BENCH_DIR)/pairs
+	mkdir -p $(BENCH_DIR)/pairs
+	@for first in $(BENCH_TESTS); do \
+	    for second in $(BENCH_TESTS); do \
+	        if [ $$first != $$second ]; then echo "$$first,$$second"; fi; \
+	    done; \
+	done > $(BENCH_DIR)/pairs/list.txt
+	@xargs -P $(BENCH_PAIR_JOBS) -I{} sh -c '$(BENCH_BIN) +test={} +period_ns=$(BENCH_PERIOD_NS) +verilator+quiet \
+	    > $(BENCH_DIR)/pairs/{}.log 2>&1; \
+	    if [ "$$(grep -v "^- " $(BENCH_DIR)/pairs/{}.log | tail -1)" = "BENCH PASS" ]; then echo "pass {}"; \
+	    else echo "FAIL {}: $$(grep -m 1 -E "ERROR|BENCH FAIL|%Error" $(BENCH_DIR)/pairs/{}.log)"; fi' \
+	    < $(BENCH_DIR)/pairs/list.txt | sort -k2 > $(BENCH_DIR)/pairs/result.txt
+	@grep '^FAIL' $(BENCH_DIR)/pairs/result.txt || true
+	@pairs=$$(wc -l < $(BENCH_DIR)/pairs/list.txt); \
+	passed=$$(grep -c '^pass' $(BENCH_DIR)/pairs/result.txt || true); \
+	echo "bench-pairs: $$passed of $$pairs ordered pairs passed"; \
+	test "$$passed" -eq "$$pairs"
