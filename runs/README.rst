@@ -327,3 +327,12 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,637.5
      - ``release_1_0.rst``, ``eco_kit_update.rst``
+   * - Layout census of release 1.0, frozen and ECO databases, replayed clock tree and routing stages
+     - census of the added cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,530.9
+     - ``layout_census.rst``
