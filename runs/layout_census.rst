@@ -14,6 +14,7 @@ The census read the release build of commit ``04829eb`` (the *Release 1.0 run*) 
 
    make census CENSUS_BUILD=/var/cache/malabor_gs/release3/build CENSUS_DIR=<own folder>/census
 
+The census scripts are those of commit ``ba05614``.
 The target takes 50 seconds on four threads (cores 4 to 7) and does the following:
 
 * It dumps the cells and nets of the stage databases ``3_place.odb``, ``4_cts.odb``, ``5_route.odb``, ``6_final.odb`` and of the ECO's ``7_eco.odb`` in the router (``scripts/census_dump.tcl``).
