@@ -1,0 +1,46 @@
+# Offset budget between the two clock pins
+
+OFFSET_VIEWS_DIR ?= $(HANDOFF_DIR)
+OFFSET_DIR ?= build/clock_offset
+OFFSET_FROZEN_LIB ?= $(KIT_LIB)
+OFFSET_ECO_LIB ?= $(KIT_UPDATE_DIR)/lib
+OFFSET_CORES ?= 0-3
+OFFSET_STA ?= taskset -c $(OFFSET_CORES) $(STA)
+OFFSET_SCRIPTS := scripts/clock_offset.tcl scripts/handoff_libs.tcl flow/settings.tcl
+OFFSET_RUNS := $(foreach database,frozen eco,$(foreach corner,slow fast,$(OFFSET_DIR)/$(database)/$(corner)))
+
+.PHONY: clock-offset
+
+clock-offset: $(OFFSET_DIR)/check.txt
+	cat $(OFFSET_DIR)/budget.txt
+
+# Time one corner of one database in a session of its own: $(1) is the
+# database, $(2) the corner, $(3) its Liberty folder, $(4) the output without
+# extension and $(5) the results that it waits for
+define clock_offset_run
+$(4).txt: $(OFFSET_SCRIPTS) $(OFFSET_VIEWS_DIR)/$(1)/run.txt $(5)
+	mkdir -p $$(@D)
+	@echo "clock_offset: $(1) database at $(2), log $(4).log"
+	@status=0; \
+	OFFSET_VIEWS=$(OFFSET_VIEWS_DIR)/$(1) OFFSET_CORNER=$(2) OFFSET_LIB_DIR=$(3) OFFSET_OUT=$(4) \
+	    $(if $(5),OFFSET_SHIFTS="$$$$(cat $(OFFSET_DIR)/$(1)/shifts.txt)") \
+	    $(OFFSET_STA) scripts/clock_offset.tcl > $(4).log 2>&1 || status=$$$$?; \
+	grep '^clock_offset:' $(4).log || true; \
+	if [ $$$$status -ne 0 ] || [ "$$$$(grep '^clock_offset:' $(4).log | tail -1)" != "clock_offset: $(2) PASS" ]; then \
+	    rm -f $$@; \
+	    echo "clock_offset: FAIL, $(1) at $(2) (exit $$$$status), see $(4).log"; \
+	    exit 1; \
+	fi
+endef
+
+$(foreach database,frozen eco,$(foreach corner,slow fast,$(eval $(call clock_offset_run,$(database),$(corner),$(if $(filter eco,$(database)),$(OFFSET_ECO_LIB),$(OFFSET_FROZEN_LIB)),$(OFFSET_DIR)/$(database)/$(corner),))))
+
+# Take the budget as the least offset that any corner allows
+$(OFFSET_DIR)/budget.txt: scripts/clock_offset.py $(addsuffix .txt,$(OFFSET_RUNS))
+	python3 -B scripts/clock_offset.py budget --results $(OFFSET_DIR)
+
+# Shift axi_clk late and early by the budget and time again
+$(foreach database,frozen eco,$(foreach corner,slow fast,$(eval $(call clock_offset_run,$(database),$(corner),$(if $(filter eco,$(database)),$(OFFSET_ECO_LIB),$(OFFSET_FROZEN_LIB)),$(OFFSET_DIR)/$(database)/$(corner)_shifted,$(OFFSET_DIR)/budget.txt))))
+
+$(OFFSET_DIR)/check.txt: scripts/clock_offset.py $(addsuffix _shifted.txt,$(OFFSET_RUNS))
+	python3 -B scripts/clock_offset.py check --results $(OFFSET_DIR)
