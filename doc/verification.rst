@@ -62,6 +62,8 @@ Runs
 
 Each run is one plusargs entry of ``design.json``.
 An entry may name several tests separated by commas (``+test=failed_senders,aborts``), which run in turn with a core reset between them.
+Before each test after the first, the bench sets the state that it has at the start of a run (exact prediction off, the packet source's default settings, empty latency statistics, the watchdog counting from the test's start), so only what the block keeps through its core reset can differ.
+The last entry runs every directed test behind a core reset, each behind another test than in the other entries, and ``make bench-pairs`` runs every ordered pair of the 14 tests.
 DR numbers name the design review findings that a case covers.
 
 .. list-table::
@@ -152,8 +154,10 @@ It now aborts the failed senders' messages, passes, and joins the sign-off runs.
 The abort carries no packet fields, so the accepted bytes took an unknown shift of the short last segment.
 The segment is now gated with the fresh segments, and the run passes in four states.
 
-``test=failed_senders`` passes alone and ahead of other tests in one run, but fails when it follows another test after a core reset (``+test=holds,failed_senders``), because its model then sees a sender-cap decision that depends on when bytes are subtracted.
-So it runs first in its entry of ``design.json`` (``+test=failed_senders,aborts``).
+``+test=holds,failed_senders`` failed until commit ``e9c9258``, and 36 of the 182 ordered pairs of tests failed with it.
+The block was not at fault.
+The bench kept its exact-prediction mode and its packet source's settings through the core reset between tests, and the model called the sender-cap decision open where the specification settles it (*Malabor-GS specification*, section *Sender entry*).
+The bench now starts each test from a run's start state, the model takes the cap test on the outstanding bytes as the older events left them, and all 182 pairs pass (*Bench order after a core reset* in ``runs/``).
 
 Results
 -------
@@ -167,14 +171,18 @@ The sign-off rows are from the release run of commit ``04829eb`` (*Release 1.0 r
 
    * - Check
      - Result
-   * - ``make bench``, the twelve entries of ``design.json`` at d5a8893, with the abort runs
-     - All pass, in about 8 s of simulation together. ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6. ``short_messages_mpps`` and ``short_above_allowance_mpps`` are 830.0, with ``hdr_ready`` never low. ``refill_walk_cycles`` is 360, at 825.4 Mpps. ``failed_senders_grant_cycles`` is 2,144.
+   * - ``make bench``, the twelve entries of ``design.json`` at ``1e774f1``, with the run of every directed test
+     - All pass, in 13.9 s of simulation together on a loaded machine. ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6. ``short_messages_mpps`` and ``short_above_allowance_mpps`` are 830.0, with ``hdr_ready`` never low. ``refill_walk_cycles`` is 360, at 825.4 Mpps. ``failed_senders_grant_cycles`` is 2,144.
+   * - ``make bench-pairs`` at ``808deb7``
+     - 182 of 182 ordered pairs pass. The bench of ``9deb4de`` passed 146.
    * - ``test=aborts`` alone, with seeds 1, 2 and 3, and with random initial values
      - Pass. Behind a header, the abort waited 1, 2 and 3 cycles for headers offered 7, 8 and 9 or 10 cycles after the write's start, and entered first from 11 cycles on. The refill came first for headers offered up to 5 cycles after the write's start, and the abort from 6 cycles on. The admission came first for headers offered up to 10 cycles after the write's start, and the abort from 11 cycles on. In the eviction race both orders give the same ports. The regrant came first. Under a held grant link the abort entered behind all 5 accepted headers, and under a full completion queue ahead of the last 2 of 13.
    * - ``test=abort_resets`` alone, with seeds 1 and 2, and with random initial values
      - Pass. An AXI reset up to 4 ``axi_clk`` cycles into the write left the abort without effect, and from 5 cycles on it acted. Across a core reset the write answered SLVERR up to 13 cycles in and OKAY from 14 cycles on, and the completion came out before the reset from 17 cycles on.
-   * - ``test=failed_senders`` alone, with seeds 1 and 2
+   * - ``test=failed_senders`` alone, with seeds 1, 2 and 3, with exact prediction
      - Pass, with ``failed_senders_grant_cycles`` at 2,144.
+   * - ``test=resets`` alone, with seeds 1 to 12
+     - Pass. Seed 9 failed before the packet source kept off the slot and sender that the test opens outside it.
    * - Four-state simulation (``make bench-four-state``) of ``+test=failed_senders,aborts``, ``+test=resets,abort_resets``, ``+test=latency,races`` and ``+test=holds`` at commit ``4d972bc``
      - All pass.
    * - Sign-off bench and coverage
