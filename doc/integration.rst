@@ -127,8 +127,8 @@ The block was closed with 36 ps of setup and 8 ps of hold uncertainty on both cl
 
 ``axi_clk`` is divided by two from the source of ``clk``, and its rising edges fall on every other rising edge of ``clk``.
 The block has no synchronizer, and the paths between the two domains are timed in one core period, with the rising edges of both clocks at time zero at their pins.
-Deliver the two clocks so that these edges reach the block's pins together.
-Any offset between the pins adds to the skew of those paths, which sign-off took as zero.
+Deliver the two clocks so that these edges reach the block's pins together, within the budget under `Offset between the clock pins`_.
+Sign-off took the offset between the pins as zero, and any offset adds to the skew of those paths.
 
 The release run measured these mean arrivals at the registers of the frozen layout, from the clock pins.
 Inside the block the tree of ``clk`` is thus about 160 ps longer than that of ``axi_clk`` at SS, and sign-off has timed the paths between the domains with that difference.
@@ -151,6 +151,82 @@ Inside the block the tree of ``clk`` is thus about 160 ps longer than that of ``
 
 The registers on port paths of ``clk`` lie within 12.3 ps of the mean at SS, against sign-off's limit of 60.2 ps.
 The figures of the views are in the table under `Layout figures`_.
+
+Offset between the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``axi_clk`` reaches its pin later than ``clk`` reaches its own, the paths from ``clk`` to ``axi_clk`` gain that offset in setup slack and lose it in hold slack.
+The paths from ``axi_clk`` to ``clk`` lose it in setup slack and gain it in hold slack, and an early ``axi_clk`` does the reverse.
+The table gives the worst slack of the paths between the domains in ps, and the offset of ``axi_clk`` at its pin that each corner allows.
+There are 42 endpoints from ``clk`` to ``axi_clk`` and 379 from ``axi_clk`` to ``clk``, in both databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Corner
+     - ``clk`` to ``axi_clk`` setup
+     - ``clk`` to ``axi_clk`` hold
+     - ``axi_clk`` to ``clk`` setup
+     - ``axi_clk`` to ``clk`` hold
+     - ``axi_clk`` late by at most
+     - ``axi_clk`` early by at most
+   * - Frozen
+     - SS
+     - +427.8
+     - +221.1
+     - +241.4
+     - +117.0
+     - 221.1
+     - 117.0
+   * - Frozen
+     - FF
+     - +745.8
+     - +127.2
+     - +730.5
+     - +28.2
+     - 127.1
+     - 28.1
+   * - ECO
+     - SS
+     - +403.9
+     - +223.2
+     - +197.1
+     - +99.2
+     - 197.1
+     - 99.2
+   * - ECO
+     - FF
+     - +721.9
+     - +128.6
+     - +707.6
+     - +15.8
+     - 128.6
+     - 15.8
+
+The budget of a database is the least offset over both directions and both corners.
+Hold at FF bounds it on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``axi_clk`` late by at most
+     - ``axi_clk`` early by at most
+   * - Frozen
+     - 127.1 ps
+     - 28.1 ps
+   * - ECO
+     - 128.6 ps
+     - 15.8 ps
+
+Use the ECO's budget for the chip, so that ``axi_clk`` reaches its pin at most 15.8 ps before and at most 128.6 ps after ``clk`` reaches its own, at every corner.
+The early side is short because the tree of ``clk`` is about 100 ps longer than that of ``axi_clk`` at FF, and the configuration registers that the host writes sit behind a clock gate at its end.
+The slack includes the constraints' uncertainty of 36 ps for setup and 8 ps for hold and their derates.
+Port paths are not part of the budget, because each port's delay counts from its own clock pin, and no path between the domains starts or ends at a port.
+The ``shift`` mode has at least as much slack between the domains.
+No path between the domains passes through an SRAM, so these figures do not rest on the SRAMs' typical views.
+The figures come from ``make clock-offset`` (OpenSTA, one corner per session) on the hand-off views of both databases of the release run of commit ``04829eb``, and shifting ``axi_clk`` by each budget left a worst slack of 0.01 to 0.08 ps (record *Offset between the clock pins* in ``runs/``).
 
 Port timing
 -----------

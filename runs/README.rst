@@ -336,3 +336,12 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 6,530.9
      - ``layout_census.rst``
+   * - Offset between the clock pins, frozen and ECO databases of the release run, commit ``04829eb``
+     - timing between the clock domains at SS and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clock_offset.rst``
