@@ -92,7 +92,7 @@ runs/malabor_gs_routed.png: flow/routed_picture.tcl $(PNR_DIR)/6_final.def
 	mkdir -p $(dir $(ROUTED_PICTURE))
 	QT_QPA_PLATFORM=offscreen $(PNR_ENV) PICTURE=$(ROUTED_PICTURE) $(OPENROAD) -exit -no_init flow/routed_picture.tcl 2>&1 | tee $(basename $(ROUTED_PICTURE)).log
 	mkdir -p runs
-	$(CONVERT) $(ROUTED_PICTURE) -resize 1200x -colors 32 $@
+	$(CONVERT) $(ROUTED_PICTURE) -resize 1200x -colors 32 -define png:exclude-chunk=date,time $@
 
 # Sign-off of both databases, then the project's own checks on each
 # The SRAMs have no layout in the kit, so their cells stay empty in the GDS
