@@ -164,7 +164,7 @@ Results
 
 These results are from the bench as it now stands, on the RTL with the abort.
 The Verilator runs were built with ``make bench-build`` and run one by one with ``+period_ns=1.2048``.
-The sign-off rows are from the release run of commit ``04829eb`` (*Release 1.0 run* in ``runs/``).
+The sign-off rows are from the release 1.0.1 run of commit ``2809bfc`` (*Release 1.0.1 run* in ``runs/``), whose bench has the run of every directed test.
 
 .. list-table::
    :header-rows: 1

@@ -345,3 +345,21 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 
      - ``clock_offset.rst``
+   * - Bench order after a core reset, every ordered pair of the 14 tests, commits ``9deb4de`` and ``e9c9258``
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_order.rst``
+   * - Release 1.0.1 run, both databases rebuilt with the same DEF files, commit ``2809bfc``
+     - sign-off, own checks and release bars
+     - +83.4, +20.7
+     - 0
+     - +12.4, +12.7
+     - 
+     - 0
+     - 6,530.9, 6,637.5
+     - ``release_1_0_1.rst``
