@@ -275,7 +275,8 @@ What is not checked
 * Which message a refill takes in the random runs, where it depends on how far the search has walked when the set or the lists change.
 * An opening packet that ends beyond the unscheduled allowance.
 * Counter saturation, which needs 2\ :sup:`32` events, and ``DELAY_ESTIMATE`` above 65,535 ns.
-* Scan, and any ``NUM_CLASSES`` other than the RTL's own, since the bench overrides no parameter.
+* Scan, and any ``NUM_CLASSES`` other than the RTL's own, since the bench overrides no parameter. The model predicts the refill choice at the RTL's 64 classes.
+* Orders of three or more tests, except in the last entry, and the ordered pairs at any seed but 1.
 * Bits 31:21 of ``ABORT``, which the bench always writes as 0.
 * An abort amid random traffic. Every abort is written on a quiet pipeline or in one of the directed races.
 * An abort ahead of a regrant that was raised before the ``ABORT`` write. The race after the enabling write found the regrant first.
