@@ -44,3 +44,30 @@ $(foreach database,frozen eco,$(foreach corner,slow fast,$(eval $(call clock_off
 
 $(OFFSET_DIR)/check.txt: scripts/clock_offset.py $(addsuffix _shifted.txt,$(OFFSET_RUNS))
 	python3 -B scripts/clock_offset.py check --results $(OFFSET_DIR)
+
+# Budget of the level on the updated kit, from its own views
+# Its results and tables stand in a folder of their own, so that the
+# released budget stays as it is.
+OFFSET_KIT2_LIB ?= $(KIT_UPDATE_DIR)/lib
+OFFSET_KIT2_RUNS := $(OFFSET_DIR)/kit2/slow $(OFFSET_DIR)/kit2/fast
+
+.PHONY: kit2-clock-offset
+
+kit2-clock-offset: $(OFFSET_DIR)/kit2/check.txt
+	cat $(OFFSET_DIR)/kit2/budget.txt
+
+$(foreach corner,slow fast,$(eval $(call clock_offset_run,kit2,$(corner),$(OFFSET_KIT2_LIB),$(OFFSET_DIR)/kit2/$(corner),)))
+
+$(OFFSET_DIR)/kit2/budget.txt: scripts/clock_offset.py $(addsuffix .txt,$(OFFSET_KIT2_RUNS))
+	python3 -B scripts/clock_offset.py budget --results $(OFFSET_DIR) --databases kit2 --summary $(OFFSET_DIR)/kit2
+
+$(foreach corner,slow fast,$(eval $(call clock_offset_run,kit2,$(corner),$(OFFSET_KIT2_LIB),$(OFFSET_DIR)/kit2/$(corner)_shifted,$(OFFSET_DIR)/kit2/budget.txt)))
+
+$(OFFSET_DIR)/kit2/check.txt: scripts/clock_offset.py $(addsuffix _shifted.txt,$(OFFSET_KIT2_RUNS))
+	python3 -B scripts/clock_offset.py check --results $(OFFSET_DIR) --databases kit2 --summary $(OFFSET_DIR)/kit2
+
+# Read the kit through the level's platform folder in the timer's sessions
+# The variable is private, so that the rules that make the views and the kit
+# folders keep theirs.
+$(addsuffix .txt,$(OFFSET_KIT2_RUNS)) $(addsuffix _shifted.txt,$(OFFSET_KIT2_RUNS)): \
+    private PLATFORM_DIR = $(abspath $(KIT2_PLATFORM))

@@ -8,6 +8,7 @@ import re
 import sys
 
 DATABASES = ["frozen", "eco"]
+DATABASE_NAMES = {"frozen": "Frozen", "eco": "ECO", "kit2": "``malabor_gs_kit2``"}
 CORNERS = ["slow", "fast"]
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 DIRECTIONS = [("clk", "axi_clk"), ("axi_clk", "clk")]
@@ -109,7 +110,7 @@ def budget(arguments):
     folder = arguments.results
     rows = []
     budgets = {}
-    for database in DATABASES:
+    for database in arguments.databases:
         runs = {corner: read_results(os.path.join(folder, database, f"{corner}.txt"), corner) for corner in CORNERS}
         views = {runs[corner]["views"] for corner in CORNERS}
         if len(views) != 1:
@@ -153,45 +154,45 @@ def budget(arguments):
                      f"{row[('clk', 'axi_clk', 'endpoints')]:4d}/{row[('axi_clk', 'clk', 'endpoints')]:<4d} "
                      f"{row['uncertainty'][0]:g}/{row['uncertainty'][1]:g}")
     lines.append("")
-    for database in DATABASES:
+    for database in arguments.databases:
         run = budgets[database]["run"]
         for side in ("late", "early"):
             value, corner, (start, end, check) = budgets[database][side]
             lines.append(f"budget {database} {side} {round_down(value):.1f} limited by {start} to {end} {check} "
                          f"at {CORNER_NAMES[corner]} ({value:.3f}), {run['database']} at commit {run['commit']}")
     text = "\n".join(lines) + "\n"
-    with open(os.path.join(folder, "budget.txt"), "w") as handle:
+    with open(os.path.join(arguments.summary, "budget.txt"), "w") as handle:
         handle.write(text)
     print(text, end="")
 
     # Write the shifts of the cross-check
-    for database in DATABASES:
+    for database in arguments.databases:
         shifts = " ".join(f"{side} {round_down(budgets[database][side][0]):.1f}" for side in ("late", "early"))
         with open(os.path.join(folder, database, "shifts.txt"), "w") as handle:
             handle.write(shifts + "\n")
         print(f"clock_offset: {database} cross-check shifts {shifts}")
 
     # Write the table of the integration notes
-    names = {"frozen": "Frozen", "eco": "ECO"}
     table = [".. list-table::", "   :header-rows: 1", ""]
     header = ["Database", "Corner", "``clk`` to ``axi_clk`` setup", "``clk`` to ``axi_clk`` hold",
               "``axi_clk`` to ``clk`` setup", "``axi_clk`` to ``clk`` hold", "``axi_clk`` late by at most",
               "``axi_clk`` early by at most"]
-    for row in [header] + [[names[row["database"]], CORNER_NAMES[row["corner"]]]
+    for row in [header] + [[DATABASE_NAMES[row["database"]], CORNER_NAMES[row["corner"]]]
                            + [f"{row[(start, end, check)]:+.1f}" for start, end in DIRECTIONS for check in CHECKS]
                            + [f"{round_down(row['late']):.1f}", f"{round_down(row['early']):.1f}"] for row in rows]:
         table.append(f"   * - {row[0]}")
         table.extend(f"     - {cell}" for cell in row[1:])
-    with open(os.path.join(folder, "table.rst"), "w") as handle:
+    with open(os.path.join(arguments.summary, "table.rst"), "w") as handle:
         handle.write("\n".join(table) + "\n")
-    print(f"clock_offset: wrote {os.path.join(folder, 'budget.txt')} and {os.path.join(folder, 'table.rst')}")
+    print(f"clock_offset: wrote {os.path.join(arguments.summary, 'budget.txt')} and "
+          f"{os.path.join(arguments.summary, 'table.rst')}")
 
 
 def check(arguments):
     folder = arguments.results
     failures = 0
     lines = []
-    for database in DATABASES:
+    for database in arguments.databases:
         path = os.path.join(folder, database, "shifts.txt")
         if not os.path.isfile(path):
             fail(f"no shifts {path}")
@@ -221,7 +222,7 @@ def check(arguments):
     # Keep the record only when every cross-check passed
     text = "\n".join(lines) + "\n"
     print(text, end="")
-    record = os.path.join(folder, "check.txt")
+    record = os.path.join(arguments.summary, "check.txt")
     if failures:
         if os.path.exists(record):
             os.remove(record)
@@ -238,7 +239,11 @@ def main():
     for name in ("budget", "check"):
         command = commands.add_parser(name)
         command.add_argument("--results", required=True, help="folder of the timer's results")
+        command.add_argument("--databases", nargs="+", choices=sorted(DATABASE_NAMES), default=DATABASES,
+                             help="databases to take, each in a folder of the results")
+        command.add_argument("--summary", help="folder of the budget, table and check, by default the results")
     arguments = parser.parse_args()
+    arguments.summary = arguments.summary or arguments.results
     {"budget": budget, "check": check}[arguments.command](arguments)
 
 
