@@ -20,40 +20,118 @@ def say(message):
 
 # Replay script
 
+HOOKED_COMMANDS = ("repair_timing", "repair_design", "set_clock_uncertainty", "unset_clock_uncertainty",
+                   "set_thread_count", "read_sdc")
+WIDENING = re.compile(r"^set_clock_uncertainty\s+-hold\s+(\S+)\s+(\S+)\s*$")
+
+
+def logical_lines(lines):
+    """Join continued lines, giving the index of each command's first line."""
+    commands = []
+    index = 0
+    while index < len(lines):
+        start = index
+        text = lines[index]
+        while text.endswith("\\") and index + 1 < len(lines):
+            index += 1
+            text = text[:-1] + " " + lines[index].strip()
+        commands.append((start, index, text))
+        index += 1
+    return commands
+
+
 def replay_script(args):
-    """Write a stage script that stops after its last hold repair."""
+    """Write a stage script that stops after its last repair, with a measurement before each timing repair."""
     flow_dir = os.path.dirname(os.path.abspath(args.stage_script))
     with open(args.stage_script) as file:
         lines = file.read().split("\n")
+    commands = logical_lines(lines)
 
-    # Find the repairs
-    repairs = [index for index, line in enumerate(lines) if line.startswith("repair_timing ")]
-    holds = [index for index in repairs if " -hold" in lines[index]]
+    # Refuse a hooked command that is not a plain command of the script's top level
+    # The hooks stand before top-level lines only, so a repair inside a loop,
+    # a proc or a continued line would run unmeasured.
+    for start, end, text in commands:
+        if text.lstrip().startswith("#"):
+            continue
+        for command in HOOKED_COMMANDS:
+            if re.search(rf"(^|[^\w:]){command}(?!\w)", text) and not re.match(rf"{command}(\s|$)", text):
+                raise CensusError(f"{args.stage_script}:{start + 1}: {command} is not a top-level command "
+                                  "of the script, which the replay cannot hook")
+
+    # Find the repairs and the last resizer command, where the replay stops
+    timing = [(start, text) for start, end, text in commands if text.startswith("repair_timing ")]
+    holds = [start for start, text in timing if re.search(r"\s-hold(\s|$)", text)]
     if not holds:
         raise CensusError(f"{args.stage_script} has no repair_timing -hold line")
-    threads = [index for index, line in enumerate(lines) if line.startswith("set_thread_count ")]
+    resizer = [(start, end, text) for start, end, text in commands if re.match(r"repair_(timing|design)(\s|$)", text)]
+    cut = resizer[-1][1]
+    threads = [start for start, end, text in commands if text.startswith("set_thread_count ")]
     if len(threads) != 1:
         raise CensusError(f"{args.stage_script} sets the thread count {len(threads)} times, not once")
+    if threads[0] > timing[0][0]:
+        raise CensusError(f"{args.stage_script} sets the thread count after its first repair")
+    for start, end, text in commands:
+        if start <= cut and re.match(r"(detailed_route|write_db|write_def)(\s|$)", text):
+            raise CensusError(f"{args.stage_script}:{start + 1}: {text.split()[0]} comes before the last repair")
 
-    # Copy the stage up to its last hold repair, with a measurement before each repair
+    # Take each repair's hold margin, and for a setup repair that of the next hold repair
+    margins = {}
+    for position, (start, text) in enumerate(timing):
+        for later_start, later_text in timing[position:]:
+            match = re.search(r"\s-hold_margin\s+(\S+)", later_text)
+            if match and (later_start == start or later_start in holds):
+                margins[start] = match.group(1)
+                break
+        if start not in margins:
+            raise CensusError(f"{args.stage_script}:{start + 1}: no hold margin is given for this repair "
+                              "or a hold repair after it")
+
+    # Find the hold widening that stands at each repair
+    # A later read of the constraints clears an earlier widening.
+    widening = None
+    widenings = {}
+    for start, end, text in commands:
+        if text.startswith("read_sdc"):
+            widening = None
+        elif text.startswith("set_clock_uncertainty") or text.startswith("unset_clock_uncertainty"):
+            match = WIDENING.match(text)
+            if not match:
+                raise CensusError(f"{args.stage_script}:{start + 1}: the hold uncertainty is set in a form that "
+                                  f"the replay cannot undo: {text.strip()}")
+            widening = (match.group(2), match.group(1))
+        widenings[start] = widening
+
+    # Copy the stage up to its last repair, with a hook before each repair
     output = []
-    for index, line in enumerate(lines[:holds[-1] + 1]):
+    step = 0
+    timing_starts = {start for start, text in timing}
+    resizer_starts = {start for start, end, text in resizer}
+    last_timing = timing[-1][0]
+    for index, line in enumerate(lines[:cut + 1]):
         line = line.replace("[file dirname [info script]]", "{" + flow_dir + "}")
         if index == threads[0]:
             output.append(f"set_thread_count {args.threads}")
             output.append("source {" + os.path.abspath(args.hooks) + "}")
             continue
-        if index in repairs:
-            step = repairs.index(index) + 1
+        if index in timing_starts:
+            step += 1
             kind = "hold" if index in holds else "setup"
-            output.append(f"census_measure step{step}_{kind}")
+            pins, value = widenings[index] or ("{}", "{}")
+            output.append(f"census_measure step{step}_{kind} {margins[index]} {pins} {value}")
+        elif index in resizer_starts and index > last_timing:
+            step += 1
+            output.append(f"census_mark step{step}_design")
+        elif index in resizer_starts:
+            output.append("census_pass")
         output.append(line)
-    output.append(f"census_measure step{len(repairs) + 1}_end")
+    output.append(f"census_measure step{step + 1}_end {margins[last_timing]} "
+                  f"{' '.join(widenings[resizer[-1][0]] or ('{}', '{}'))}")
+    output.append(f"census_finish {len(resizer)}")
     output.append("exit")
     with open(args.out, "w") as file:
         file.write("\n".join(output) + "\n")
-    say(f"wrote {args.out}: {args.stage_script} up to line {holds[-1] + 1}, "
-        f"measured before each of {len(repairs)} repairs, on {args.threads} threads")
+    say(f"wrote {args.out}: {args.stage_script} up to line {cut + 1}, "
+        f"measured before each of {len(timing)} timing repairs, on {args.threads} threads")
 
 
 
@@ -261,7 +339,9 @@ def classify_repair_buffer(layout, name, fanout_limit, span_limit, tree_cache):
     fanout, span = tree_cache[root_net]
     own_sinks = tree_sinks(layout, layout.output_net[name])
     root_cell, root_pin = root
-    facts = {"root": terminal_name(root), "fanout": fanout, "span": span, "sinks": len(own_sinks)}
+    facts = {"root": terminal_name(root), "fanout": fanout, "span": span, "sinks": len(own_sinks),
+             "sram_pins": sorted(terminal_name(sink) for sink in own_sinks
+                                 if sink[0] != "" and layout.cells[sink[0]]["macro"])}
 
     # Scan enable, scan input and shift paths
     if root_cell == "" and root_pin.startswith("scan_"):
@@ -305,11 +385,13 @@ def first_stage(name, stage_cells, eco):
 
 
 def replay_steps(folder, stage, before, after):
-    """Name the replay step that added each cell of a stage, and the snapshot before it."""
+    """Name the replay step that added each cell of a stage, and the snapshot before each measured step."""
     snapshots = sorted((entry for entry in os.listdir(folder) if entry.endswith(".cells")),
                        key=lambda entry: int(re.match(r"step(\d+)_", entry).group(1)))
     if not snapshots:
         raise CensusError(f"no replay snapshot in {folder}")
+    if not snapshots[-1].endswith("_end.cells"):
+        raise CensusError(f"the replay in {folder} did not reach its end")
     steps = {}
     starts = {}
     previous = before
@@ -322,7 +404,8 @@ def replay_steps(folder, stage, before, after):
                 steps[name] = label
         previous = cells
         label = f"{stage}: repair {number} ({kind})"
-        starts[label] = os.path.join(folder, entry[:-len(".cells")])
+        if kind != "design":
+            starts[label] = os.path.join(folder, entry[:-len(".cells")])
 
     # Compare the end of the replay with the stage's database
     missing = set(after) - set(previous)
@@ -333,6 +416,21 @@ def replay_steps(folder, stage, before, after):
                           f"{len(extra)} beyond it, {len(changed)} other masters")
     say(f"{stage} replay reproduces its database: {len(previous)} cells, same names and masters")
     return steps, starts
+
+
+def read_margin(path):
+    """Read the hold margin that the repair after a hook aims at, in ps."""
+    values = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                raise CensusError(f"{path}:{number}: unparsed line {line.strip()[:80]}")
+            values[fields[0]] = fields[1]
+    try:
+        return float(values["hold_margin"])
+    except (KeyError, ValueError):
+        raise CensusError(f"{path} gives no hold margin as a number")
 
 
 # Hold measurements
@@ -443,7 +541,7 @@ def hold_band(repair_slack, constraint_slack, margin):
     return "met the margin before repair"
 
 
-def classify_hold_buffers(layout, stage_layouts, steps, measurements, margin):
+def classify_hold_buffers(layout, stage_layouts, steps, measurements):
     """Find each hold buffer's endpoint and its slack before the repair that added it."""
     rows = []
     for name in sorted(layout.cells):
@@ -456,7 +554,9 @@ def classify_hold_buffers(layout, stage_layouts, steps, measurements, margin):
         sinks = tree_sinks(stage_layout, stage_layout.output_net[name], is_hold_buffer)
         if not sinks:
             raise CensusError(f"hold buffer {name} drives nothing")
-        repair_view, constraint_view = measurements[step]
+        if step not in measurements:
+            raise CensusError(f"hold buffer {name} was added by {step}, which the replay did not measure")
+        repair_view, constraint_view, margin = measurements[step]
 
         # Take the pin with the least slack before repair
         best = None
@@ -550,16 +650,6 @@ def power_group(layout, name, master, tree_buffers, gates):
     return by_origin[origin]
 
 
-def read_setting(path, name):
-    """Read one number that the layout settings set."""
-    with open(path) as file:
-        for line in file:
-            match = re.match(rf"^set {name} ([0-9.]+)\s*$", line)
-            if match:
-                return float(match.group(1))
-    raise CensusError(f"{path} does not set {name} to a number")
-
-
 def read_macro_power(path):
     """Read the SRAM power estimates that sign-off adds, in mW per instance."""
     powers = {}
@@ -587,6 +677,7 @@ def power_census(layout, instances_path, report_path, macro_power):
     tree_buffers, gates = clock_tree(layout)
     groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     cell_power = {}
+    cell_group = {}
     seen = 0
     with open(instances_path) as file:
         reader = csv.reader(file, delimiter="\t")
@@ -608,11 +699,13 @@ def power_census(layout, instances_path, report_path, macro_power):
             entry[3] += leakage
             entry[4] += total
             cell_power[name] = total
+            cell_group[name] = group
             if group == "SRAM macros":
                 master = layout.cells[name]["master"]
                 if master not in macro_power:
                     raise CensusError(f"no power estimate for SRAM {master}")
                 entry[4] += macro_power[master]
+                cell_power[name] += macro_power[master]
             seen += 1
     expected = len(layout.cells) + layout.fillers
     if seen != expected:
@@ -630,7 +723,7 @@ def power_census(layout, instances_path, report_path, macro_power):
         f"difference {difference:+.6f} mW")
     if abs(difference) > 1e-3:
         raise CensusError(f"power groups miss the sign-off total by {difference:.6f} mW")
-    return groups, cell_power, figures, len(tree_buffers), len(gates)
+    return groups, cell_power, cell_group, figures, len(tree_buffers), len(gates)
 
 
 # Tables
@@ -674,13 +767,12 @@ STAGE_LABELS = [label for key, label in STAGES] + ["ECO"]
 
 
 def census_database(name, layout, stage_cells, stage_layouts, steps, measurements, args, macro_power,
-                    instances_path, report_path, out):
+                    instances_path, report_path, out, eco=False):
     """Write the census tables of one database."""
-    eco = name == "eco"
     text = [f"{name} database: {layout.path}\n"]
     say(f"{name}: {len(layout.cells)} cells and {layout.fillers} fillers in {layout.path}")
 
-    groups, cell_power, figures, tree_count, gate_count = power_census(layout, instances_path, report_path,
+    groups, cell_power, cell_group, figures, tree_count, gate_count = power_census(layout, instances_path, report_path,
                                                                        macro_power)
 
     # Every cell by origin and stage
@@ -706,6 +798,7 @@ def census_database(name, layout, stage_cells, stage_layouts, steps, measurement
     # Repair buffers by kind of net
     cache = {}
     buffers = []
+    sram_pins = {}
     for cell_name in sorted(layout.cells):
         if layout.origin[cell_name] != "repair buffer":
             continue
@@ -715,6 +808,7 @@ def census_database(name, layout, stage_cells, stage_layouts, steps, measurement
         cell = layout.cells[cell_name]
         buffers.append([cell_name, cell["master"], round(cell["area"], 4), stage, step, kind, facts["root"],
                         facts["fanout"], round(facts["span"], 1), facts["sinks"]])
+        sram_pins[cell_name] = facts["sram_pins"]
     write_tsv(os.path.join(out, f"{name}_repair_buffers.tsv"),
               ["buffer", "master", "area_um2", "stage", "step", "kind", "root", "tree_fanout", "tree_span_um",
                "own_sinks"], buffers)
@@ -740,7 +834,7 @@ def census_database(name, layout, stage_cells, stage_layouts, steps, measurement
     say(f"{name}: {len(buffers)} repair buffers in {len(cache)} buffered trees")
 
     # Hold buffers by endpoint and band
-    holds = classify_hold_buffers(layout, stage_layouts, steps, measurements, args.hold_margin)
+    holds = classify_hold_buffers(layout, stage_layouts, steps, measurements)
     write_tsv(os.path.join(out, f"{name}_hold_buffers.tsv"),
               ["buffer", "master", "area_um2", "step", "pin", "endpoint", "pins", "kind", "slack_repair_ps",
                "slack_constraints_ps", "corner", "startpoint", "band"],
@@ -764,7 +858,7 @@ def census_database(name, layout, stage_cells, stage_layouts, steps, measurement
                 + [number(sum(1 for row in holds if row["band"] == band)) for band in HOLD_BANDS]
                 + ["", f"{sum(cell_power[row['name']] for row in holds):.3f}"])
     text.append(list_table(f"Hold buffers of the {name} database by endpoint kind and by the endpoint's slack "
-                           f"before the repair that added them (margin {args.hold_margin:g} ps)",
+                           f"before the repair that added them (margin {args.hold_margin_text} ps)",
                            ["Endpoint kind", "Buffers", "Endpoints", "Area (um2)"] + HOLD_BANDS
                            + ["Worst slack (ps)", "Power at TT (mW)"], rows))
     rows = []
@@ -799,21 +893,55 @@ def census_database(name, layout, stage_cells, stage_layouts, steps, measurement
     write_tsv(os.path.join(out, f"{name}_power.tsv"), ["group", "cells", "internal_mw", "switching_mw",
                                                        "leakage_mw", "total_mw"],
               [[group] + [round(value, 6) for value in groups[group]] for group in POWER_GROUPS if group in groups])
+
+    # Write every cell with its group, kind and power
+    # The kind of a repair or hold buffer is the row of its table, and an
+    # SRAM input buffer names the SRAM pins that it serves.
+    repair_rows = {row[0]: row for row in buffers}
+    hold_rows = {row["name"]: row for row in holds}
+    rows = []
+    for cell_name in sorted(layout.cells):
+        cell = layout.cells[cell_name]
+        if cell_name not in cell_group:
+            raise CensusError(f"cell {cell_name} has no row in {instances_path}")
+        kind = ""
+        pins = []
+        if cell_name in repair_rows:
+            kind = repair_rows[cell_name][5]
+            pins = sram_pins[cell_name] if kind == "SRAM inputs" else []
+        elif cell_name in hold_rows:
+            kind = hold_rows[cell_name]["kind"]
+            pins = [hold_rows[cell_name]["endpoint"]] if kind == "SRAM inputs" else []
+        rows.append([cell_name, cell["master"], cell["area"], layout.origin[cell_name],
+                     first_stage(cell_name, stage_cells, eco), cell_group[cell_name], kind, ",".join(pins),
+                     round(cell_power[cell_name], 9)])
+    fillers = groups["taps and fillers"][4] - sum(cell_power[row[0]] for row in rows
+                                                   if cell_group[row[0]] == "taps and fillers")
+    rows.append(["fillers", "", 0, "filler", "", "taps and fillers", "", "", round(fillers, 9)])
+    write_tsv(os.path.join(out, f"{name}_cells.tsv"), ["cell", "master", "area_um2", "origin", "stage",
+                                                       "power_group", "kind", "sram_pins", "power_mw"], rows)
     return "\n".join(text)
 
 
 def report(args):
-    """Census both databases and write the tables."""
+    """Census the final database, and the ECO database where there is one, and write the tables."""
     os.makedirs(args.out, exist_ok=True)
-    for path in [args.synth, args.settings, args.place, args.cts, args.route, args.final, args.eco,
-                 args.frozen_power, args.eco_power, args.frozen_report, args.eco_report, args.limits]:
+    for path in [args.synth, args.place, args.cts, args.route, args.final, args.limits]:
         if not os.path.isfile(path):
             raise CensusError(f"missing input {path}")
-    args.hold_margin = read_setting(args.settings, "hold_margin")
+    databases = [(args.name, args.final, args.final_power, args.final_report, False)]
+    if args.eco:
+        databases.append(("eco", args.eco, args.eco_power, args.eco_report, True))
+    elif args.eco_power or args.eco_report:
+        raise CensusError("sign-off tables of an ECO database are given without its dump")
+    for name, dump, power, report_path, eco in databases:
+        for path, what in [(dump, "dump"), (power, "sign-off power table"), (report_path, "sign-off report")]:
+            if not path or not os.path.isfile(path):
+                raise CensusError(f"missing {what} of the {name} database: {path}")
     synthesized = read_synthesized(args.synth)
     say(f"read {len(synthesized)} synthesized cells from {args.synth}")
     layouts = {}
-    for key in ("place", "cts", "route", "final", "eco"):
+    for key in ("place", "cts", "route", "final") + (("eco",) if args.eco else ()):
         layouts[key] = Layout(getattr(args, key), synthesized)
         say(f"read {getattr(args, key)}: {len(layouts[key].cells)} cells")
     stage_cells = {key: set(layouts[key].cells) for key, label in STAGES}
@@ -821,25 +949,234 @@ def report(args):
     # Replay steps and the hold measured before each repair
     steps = {}
     measurements = {}
+    margins = []
     for folder, stage, before, after in [(args.replay_cts, "clock tree", "place", "cts"),
                                          (args.replay_route, "global route", "cts", "route")]:
         stage_steps, starts = replay_steps(folder, stage, layouts[before].cells, layouts[after].cells)
         steps.update(stage_steps)
         for label, start in starts.items():
-            measurements[label] = (read_hold(start + ".repair.hold"), read_hold(start + ".constraints.hold"))
+            margin = read_margin(start + ".margin")
+            if margin not in margins:
+                margins.append(margin)
+            measurements[label] = (read_hold(start + ".repair.hold"), read_hold(start + ".constraints.hold"),
+                                   margin)
+    args.hold_margin_text = " and ".join(f"{margin:g}" for margin in margins)
     macro_power = read_macro_power(args.limits)
 
-    text = [f"census: fanout limit {args.fanout}, span limit {args.span:g} um, hold margin {args.hold_margin:g} ps\n"]
+    text = [f"census: fanout limit {args.fanout}, span limit {args.span:g} um, "
+            f"hold margin {args.hold_margin_text} ps\n"]
     stage_layouts = [layouts["cts"], layouts["route"]]
-    text.append(census_database("frozen", layouts["final"], stage_cells, stage_layouts, steps, measurements,
-                                args, macro_power, args.frozen_power, args.frozen_report, args.out))
-    text.append(census_database("eco", layouts["eco"], stage_cells, stage_layouts, steps, measurements,
-                                args, macro_power, args.eco_power, args.eco_report, args.out))
+    for name, dump, power, report_path, eco in databases:
+        text.append(census_database(name, layouts["eco" if eco else "final"], stage_cells, stage_layouts, steps,
+                                    measurements, args, macro_power, power, report_path, args.out, eco))
     path = os.path.join(args.out, "census.rst")
     with open(path, "w") as file:
         file.write("\n".join(text))
     print("\n".join(text))
     say(f"wrote {path} and the per-cell tables beside it")
+
+
+# Comparison of two databases
+
+COMPARE_GROUPS = ["SRAM macros", "registers", "clock gates", "clock tree buffers and inverters", "other logic",
+                  "SRAM inputs, repair and hold buffers", "scan, repair, hold and scan buffers",
+                  "repair buffers, port", "repair buffers, SRAM read data", "repair buffers, high-fanout register net",
+                  "repair buffers, high-fanout select or logic net", "repair buffers, long wire",
+                  "repair buffers, other", "hold buffers, port inputs", "hold buffers, port outputs",
+                  "hold buffers, register to register", "hold buffers, other", "remap cells",
+                  "port and slew buffers", "taps and fillers"]
+TIMING_LINE = re.compile(r"^(\S+)\s+(slow|fast)\s+(setup|hold)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*$")
+
+
+def read_table(path):
+    """Read a census table with its header."""
+    if not os.path.isfile(path):
+        raise CensusError(f"missing census table {path}")
+    with open(path) as file:
+        reader = csv.DictReader(file, delimiter="\t")
+        rows = list(reader)
+    if not rows:
+        raise CensusError(f"{path} holds no row")
+    return rows
+
+
+def compare_group(row):
+    """Put a cell of the census into one comparison group."""
+    group, kind, origin = row["power_group"], row["kind"], row["origin"]
+    if origin == "scan buffer" or (group in ("repair buffers", "hold buffers") and kind == "scan"):
+        return "scan, repair, hold and scan buffers"
+    if group in ("repair buffers", "hold buffers") and kind == "SRAM inputs":
+        return "SRAM inputs, repair and hold buffers"
+    if group == "repair buffers":
+        return f"repair buffers, {kind}"
+    if group == "hold buffers":
+        return "hold buffers, register to register" if kind.startswith("register to register") \
+            else f"hold buffers, {kind}"
+    if group == "port, slew and scan buffers":
+        return "port and slew buffers"
+    return group
+
+
+def side_census(folder, name, report_path, timing_path):
+    """Read one database's census tables, sign-off figures and flow timing."""
+    cells = read_table(os.path.join(folder, f"{name}_cells.tsv"))
+    repairs = read_table(os.path.join(folder, f"{name}_repair_buffers.tsv"))
+    holds = read_table(os.path.join(folder, f"{name}_hold_buffers.tsv"))
+    side = {"groups": collections.defaultdict(lambda: [0, 0.0, 0.0]), "added": [0, 0.0, 0.0],
+            "repairs": repairs, "holds": holds, "pins": collections.defaultdict(lambda: [0, 0])}
+    for row in cells:
+        group = compare_group(row)
+        if group not in COMPARE_GROUPS:
+            raise CensusError(f"{folder}: cell {row['cell']} falls into group {group} outside the table")
+        entry = side["groups"][group]
+        power = float(row["power_mw"])
+        if row["origin"] != "filler":
+            entry[0] += 1
+        entry[1] += float(row["area_um2"])
+        entry[2] += power
+        if row["origin"] not in ("synthesized", "filler") and group != "SRAM macros":
+            side["added"][0] += 1
+            side["added"][1] += float(row["area_um2"])
+            side["added"][2] += power
+
+        # Count the repair and hold buffers at each SRAM input pin together
+        if group == "SRAM inputs, repair and hold buffers":
+            pins = [pin for pin in row["sram_pins"].split(",") if pin]
+            if not pins:
+                raise CensusError(f"{folder}: SRAM input buffer {row['cell']} names no SRAM pin")
+            for pin in pins:
+                side["pins"][pin][0 if row["power_group"] == "repair buffers" else 1] += 1
+
+    # Check the groups against the sign-off total
+    with open(report_path) as file:
+        side["figures"] = json.load(file)["figures"]
+    total = sum(entry[2] for entry in side["groups"].values())
+    if "power_mw" not in side["figures"]:
+        raise CensusError(f"{report_path} has no figure power_mw")
+    difference = total - side["figures"]["power_mw"]
+    say(f"{name}: groups add up to {total:.4f} mW, sign-off total {side['figures']['power_mw']:.4f} mW, "
+        f"difference {difference:+.6f} mW")
+    if abs(difference) > 1e-3:
+        raise CensusError(f"the groups of {folder} miss the sign-off total by {difference:.6f} mW")
+
+    # Read the flow's own timing of the database
+    side["timing"] = {}
+    with open(timing_path) as file:
+        for line in file:
+            match = TIMING_LINE.match(line)
+            if match:
+                side["timing"][(match.group(2), match.group(3))] = (float(match.group(4)), float(match.group(5)))
+            elif line.strip() and not line.startswith("stage "):
+                raise CensusError(f"{timing_path}: unparsed line {line.strip()[:80]}")
+    if len(side["timing"]) != 4:
+        raise CensusError(f"{timing_path} does not give setup and hold at both corners")
+    return side
+
+
+def compare(args):
+    """Write the comparison of a released database with a level's database."""
+    release = side_census(args.release, args.release_name, args.release_report, args.release_timing)
+    level = side_census(args.level, args.level_name, args.level_report, args.level_timing)
+    first, second = args.release_label, args.level_label
+    text = [f"{first} ({args.release}, {args.release_name}) against {second} ({args.level}, {args.level_name})\n"]
+
+    # Cells, area and power by group
+    rows = []
+    for group in COMPARE_GROUPS:
+        one, two = release["groups"][group], level["groups"][group]
+        rows.append([group, number(one[0]), number(two[0]), area(one[1]), area(two[1]), f"{one[2]:.3f}",
+                     f"{two[2]:.3f}", f"{two[2] - one[2]:+.3f}"])
+    for label, one, two in [("added by the layout", release["added"], level["added"]),
+                            ("all", [sum(entry[index] for entry in release["groups"].values()) for index in range(3)],
+                             [sum(entry[index] for entry in level["groups"].values()) for index in range(3)])]:
+        rows.append([label, number(one[0]), number(two[0]), area(one[1]), area(two[1]), f"{one[2]:.3f}",
+                     f"{two[2]:.3f}", f"{two[2] - one[2]:+.3f}"])
+    text.append(list_table("Cells, area and power at TT by group (fillers counted in power only)",
+                           ["Group", f"Cells, {first}", f"Cells, {second}", f"Area (um2), {first}",
+                            f"Area (um2), {second}", f"Power (mW), {first}", f"Power (mW), {second}",
+                            "Power change (mW)"], rows))
+
+    # Repair buffers by kind and stage
+    stages = ["placement", "clock tree", "global route and repair", "ECO"]
+    rows = []
+    for kind in REPAIR_KINDS + ["all"]:
+        counts = []
+        for side in (release, level):
+            selected = [row for row in side["repairs"] if kind in ("all", row["kind"])]
+            counts.append(number(len(selected)))
+            counts += [number(sum(1 for row in selected if row["stage"] == stage)) for stage in stages[:3]]
+        rows.append([kind] + counts)
+    unknown = [row for side in (release, level) for row in side["repairs"] if row["stage"] not in stages[:3]]
+    if unknown:
+        raise CensusError(f"repair buffer {unknown[0]['buffer']} was added by {unknown[0]['stage']}")
+    text.append(list_table("Repair buffers by kind and by the stage that added them",
+                           ["Kind"] + [f"{label}, {side}" for side in (first, second)
+                                       for label in ["all", "placement", "clock tree", "routing"]], rows))
+
+    # Hold buffers by endpoint kind and by band
+    rows = []
+    for kind in HOLD_KINDS + ["all"]:
+        row = [kind]
+        for side in (release, level):
+            selected = [entry for entry in side["holds"] if kind in ("all", entry["kind"])]
+            row += [number(len(selected)), number(len({entry["endpoint"] for entry in selected}))]
+        rows.append(row)
+    text.append(list_table("Hold buffers by endpoint kind",
+                           ["Endpoint kind", f"Buffers, {first}", f"Endpoints, {first}", f"Buffers, {second}",
+                            f"Endpoints, {second}"], rows))
+    rows = []
+    for band in HOLD_BANDS:
+        rows.append([band] + [number(sum(1 for entry in side["holds"] if entry["band"] == band))
+                              for side in (release, level)])
+    unknown = [entry for side in (release, level) for entry in side["holds"] if entry["band"] not in HOLD_BANDS]
+    if unknown:
+        raise CensusError(f"hold buffer {unknown[0]['buffer']} has band {unknown[0]['band']} outside the table")
+    text.append(list_table("Hold buffers by the endpoint's slack before the repair that added them",
+                           ["Slack before repair", first, second], rows))
+    rows = []
+    for side_name, side in ((first, release), (second, level)):
+        for step, count in sorted(collections.Counter(entry["step"] for entry in side["holds"]).items()):
+            rows.append([side_name, step, number(count)])
+    text.append(list_table("Hold buffers by the repair that added them", ["Database", "Repair", "Buffers"], rows))
+
+    # Buffers at the SRAM input pins, repair and hold together
+    rows = []
+    buses = sorted({re.sub(r"\[\d+\]$", "", pin.rsplit("/", 1)[1]) for side in (release, level)
+                    for pin in side["pins"]})
+    for bus in buses + ["all"]:
+        row = [bus]
+        for side in (release, level):
+            pins = {pin: counts for pin, counts in side["pins"].items()
+                    if bus == "all" or re.sub(r"\[\d+\]$", "", pin.rsplit("/", 1)[1]) == bus}
+            row += [number(len(pins)), number(sum(counts[0] for counts in pins.values())),
+                    number(sum(counts[1] for counts in pins.values())),
+                    number(sum(1 for counts in pins.values() if counts[0] and counts[1])),
+                    number(max((sum(counts) for counts in pins.values()), default=0))]
+        rows.append(row)
+    text.append(list_table("SRAM input pins served by repair or hold buffers, by pin",
+                           ["Pin"] + [f"{label}, {side}" for side in (first, second)
+                                      for label in ["pins", "repair buffers", "hold buffers", "pins with both",
+                                                    "most at one pin"]], rows))
+
+    # Timing
+    rows = []
+    for corner, check in [("slow", "setup"), ("slow", "hold"), ("fast", "setup"), ("fast", "hold")]:
+        one, two = release["timing"][(corner, check)], level["timing"][(corner, check)]
+        rows.append([f"flow, {check} at the {corner} corner", f"{one[0]:+.1f}", f"{one[1]:.1f}", f"{two[0]:+.1f}",
+                     f"{two[1]:.1f}"])
+    for key, label in [("setup_slack_ns", "sign-off, setup"), ("hold_slack_ns", "sign-off, hold")]:
+        values = []
+        for side in (release, level):
+            value = side["figures"].get(key)
+            values += [f"{1000 * value:+.1f}" if value is not None else "not run", ""]
+        rows.append([label] + values)
+    text.append(list_table("Worst slack and total negative slack in ps, from the flow's final report and from "
+                           "sign-off", ["Check", f"Worst, {first}", f"TNS, {first}", f"Worst, {second}",
+                                        f"TNS, {second}"], rows))
+    with open(args.out, "w") as file:
+        file.write("\n".join(text))
+    print("\n".join(text))
+    say(f"wrote {args.out}")
 
 
 def main():
@@ -859,12 +1196,21 @@ def main():
     pins.set_defaults(run=hold_pins)
 
     tables = commands.add_parser("report")
-    for option in ("synth", "settings", "place", "cts", "route", "final", "eco", "replay-cts", "replay-route",
-                   "frozen-power", "eco-power", "frozen-report", "eco-report", "limits", "out"):
+    for option in ("synth", "place", "cts", "route", "final", "replay-cts", "replay-route", "final-power",
+                   "final-report", "limits", "out"):
         tables.add_argument(f"--{option}", required=True)
+    for option in ("eco", "eco-power", "eco-report"):
+        tables.add_argument(f"--{option}")
+    tables.add_argument("--name", default="frozen")
     tables.add_argument("--fanout", type=int, default=16)
     tables.add_argument("--span", type=float, default=100.0)
     tables.set_defaults(run=report)
+
+    comparison = commands.add_parser("compare")
+    for option in ("release", "release-name", "release-label", "release-report", "release-timing", "level",
+                   "level-name", "level-label", "level-report", "level-timing", "out"):
+        comparison.add_argument(f"--{option}", required=True)
+    comparison.set_defaults(run=compare)
 
     args = parser.parse_args()
     try:

@@ -81,13 +81,66 @@ proc census_hold_paths {label view} {
 
 # Measure hold before a repair, as repair sees it and as the constraints set it
 # The timer works on the wires that the stage last estimated, as repair
-# does. Repair widens hold at the SRAM clock pins, so the second view takes
-# that widening off to show what the constraints alone ask, then puts it
-# back so that the repair that follows runs as in the flow.
-proc census_measure {label} {
+# does. Repair may widen hold at the SRAM clock pins, so the second view
+# takes that widening off to show what the constraints alone ask, then puts
+# it back so that the repair that follows runs as in the stage. The margin
+# is the one that the repair after the hook aims at.
+proc census_measure {label margin pins uncertainty} {
   census_snapshot $label
+  set file [open $::census_out/$label.margin w]
+  puts $file "hold_margin\t$margin\nwidened_pins\t[llength $pins]\nwidened_uncertainty\t$uncertainty"
+  close $file
   census_hold_paths $label repair
-  unset_clock_uncertainty -hold $::sram_clock_pins
-  census_hold_paths $label constraints
-  set_clock_uncertainty -hold $::sram_hold_uncertainty $::sram_clock_pins
+  if {[llength $pins] > 0} {
+    unset_clock_uncertainty -hold $pins
+    census_hold_paths $label constraints
+    set_clock_uncertainty -hold $uncertainty $pins
+  } else {
+    file copy -force $::census_out/$label.repair.hold $::census_out/$label.constraints.hold
+    puts "census_replay: $label has no widened hold, so both views are the same"
+  }
+  set ::census_armed 1
+}
+
+# Snapshot before a repair that ends the replay
+proc census_mark {label} {
+  census_snapshot $label
+  set ::census_armed 1
+}
+
+# Let an earlier electrical repair run unmeasured
+proc census_pass {} {
+  set ::census_armed 1
+}
+
+# Guard the repairs
+# Every repair of the stage must follow a hook. A repair that the stage
+# runs from a loop, a procedure or a sourced file has none, so it stops the
+# replay rather than adding cells that no step accounts for.
+set census_armed 0
+set census_repairs 0
+foreach command {repair_timing repair_design} {
+  if {[info commands $command] eq ""} {
+    puts "census_replay: FAIL, the router has no command $command"
+    exit 1
+  }
+  rename $command census_real_$command
+  proc $command {args} [string map [list @COMMAND@ $command] {
+    if {!$::census_armed} {
+      puts "census_replay: FAIL, @COMMAND@ $args ran without a hook before it"
+      exit 1
+    }
+    set ::census_armed 0
+    incr ::census_repairs
+    uplevel 1 [list census_real_@COMMAND@ {*}$args]
+  }]
+}
+
+# Check that the replay ran every hooked repair
+proc census_finish {expected} {
+  puts "census_replay: $::census_repairs repairs ran, each after its hook"
+  if {$::census_repairs != $expected} {
+    puts "census_replay: FAIL, the stage script has $expected repairs"
+    exit 1
+  }
 }
