@@ -142,6 +142,63 @@ The worst slack over both directions, both checks and both corners then reads ab
 The unshifted slack of these sessions equals that of the first ones to the last digit.
 The check fails outside 0 to 0.1 ps, the rounding of the budget.
 
+Level on the updated kit
+------------------------
+
+``make kit2-clock-offset`` gives the same budget for the level ``malabor_gs_kit2`` from its own hand-off views (``make kit2-handoff``), with the updated kit's cell libraries.
+It writes into ``build/clock_offset/kit2/``, and the released budget above stays as it was.
+The run read a copy of the level's database of 2026-12-25 19:57 (DEF sha256 ``ab9f6e3cd847``), whose views were written at commit ``a457a55``, with the scripts of commit ``a53a86b``:
+
+.. code-block:: text
+
+   make kit2-clock-offset KIT2_DIR=<own folder> HANDOFF_DIR=<own folder>/handoff \
+       OFFSET_DIR=<own folder>/clock_offset -o <own folder>/pnr/6_final.def
+
+The target took 1 minute 44 seconds on three cores, with three timer threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to ``axi_clk`` setup
+     - ``clk`` to ``axi_clk`` hold
+     - ``axi_clk`` to ``clk`` setup
+     - ``axi_clk`` to ``clk`` hold
+     - ``axi_clk`` late by at most
+     - ``axi_clk`` early by at most
+   * - SS
+     - +427.8
+     - +279.7
+     - +127.9
+     - +145.2
+     - 127.9
+     - 145.1
+   * - FF
+     - +745.4
+     - +161.3
+     - +687.6
+     - +38.7
+     - 161.2
+     - 38.7
+
+The level's budget is 127.9 ps late and 38.7 ps early, against 128.6 ps and 15.8 ps on the ECO database.
+The endpoints are the same 42 and 379 as on the released databases.
+As on the released databases, the early side is bounded by hold at FF into the register block, here from ``u_axi.req`` to ``u_regs.abort_valid``.
+The late side is bounded by setup at SS from ``axi_clk`` to ``clk``, not by hold at FF as on the released databases.
+The worst path of this direction, from ``u_axi.req`` to ``u_regs.counters[192]``, passes nine hold buffers that add 707.8 ps at SS, so the hold repair of the level spent the setup slack of this direction.
+
+The cross-check shifted ``axi_clk`` by the budget and read:
+
+.. code-block:: text
+
+   check kit2 axi_clk late by 127.9 ps: worst slack 0.017 ps, axi_clk to clk setup at SS, PASS
+   check kit2 axi_clk early by 38.7 ps: worst slack 0.002 ps, axi_clk to clk hold at FF, PASS
+
+The level will be rebuilt, so run the target again on the new database, and take the level's figures from the integration notes, section *Level on the updated kit*.
+
+To see that the changes for the level left the released budget as it was, ``make clock-offset`` was run again on the views of the release build of commit ``04829eb`` with the scripts of commit ``a53a86b``.
+Its ``budget.txt``, ``table.rst``, ``check.txt`` and the result files of each database and corner, shifted and not, were byte for byte those of the released run (3 minutes 23 seconds on three cores).
+
 What was not run
 ----------------
 

@@ -2,11 +2,20 @@
 # Layout figures of the integration notes
 
 import argparse
+import json
+import os
 import re
 import sys
+import time
 
 BEGIN = ".. handoff figures begin"
 END = ".. handoff figures end"
+KIT2_BEGIN = ".. kit2 figures begin"
+KIT2_END = ".. kit2 figures end"
+OFFSET_BEGIN = ".. kit2 offset begin"
+OFFSET_END = ".. kit2 offset end"
+CORNERS = ("SS", "TT", "FF")
+CLOCKS = ("clk", "axi_clk")
 MACRO_PREFIX = "fakeram"
 
 
@@ -147,24 +156,167 @@ def table(frozen, eco):
     return lines
 
 
+def signoff_item(report, check, name):
+    """The text of one item of a sign-off check."""
+    if check not in report["checks"]:
+        raise Failed(f"the sign-off report has no {check} check")
+    for item in report["checks"][check]["items"]:
+        if item["name"] == name:
+            return item["text"], item["status"]
+    raise Failed(f"the sign-off report's {check} check has no item {name}")
+
+
+def signoff_figures(path, views_run):
+    """IR drop, clock arrivals and port skew of a sign-off report on the views' layout."""
+    report = json.load(open(path))
+    layouts = {name: digest for name, digest in report["inputs"].items() if name.endswith(".def")}
+    if len(layouts) != 1:
+        raise Failed(f"{path} names {len(layouts)} DEF files among its inputs, not one")
+    (layout, digest), = layouts.items()
+    if digest != views_run["def_sha256"]:
+        raise Failed(f"{path} signed off {layout} of sha256 {digest[:12]}, "
+                     f"but the views are of {views_run['def_sha256'][:12]}")
+    figures = {"signoff_run": f"``signoff`` {report['version']} on ``{layout}``, ``{path}`` of "
+                      f"{time.strftime('%Y-%m-%d %H:%M', time.gmtime(os.path.getmtime(path)))}, "
+                      f"verdict {report['verdict']}"}
+    for rail in ("VDD", "VSS"):
+        text, status = signoff_item(report, "ir", f"drop/{rail}")
+        match = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV", text)
+        if not match:
+            raise Failed(f"cannot read the drop of {rail}, '{text}'")
+        drop, limit, millivolts = (float(value) for value in match.groups())
+        figures[f"ir_{rail}"] = (f"{drop:.2f}% ({millivolts:.2f} mV) of at most {limit:g}%, {status}, "
+                                 f"{limit - drop:.2f}% left for the chip's grid")
+    for clock in CLOCKS:
+        values = []
+        for corner in CORNERS:
+            key = f"clock_arrival_{clock}_func_{corner}_ns"
+            if key not in report["figures"]:
+                raise Failed(f"{path} has no figure {key}")
+            values.append(f"{1000 * report['figures'][key]:.1f}")
+        figures[f"arrival_{clock}"] = ", ".join(values)
+        text, status = signoff_item(report, "clocks", f"port_skew/func/SS/{clock}")
+        match = re.match(r"([\d.]+) ns \(at most ([\d.]+)\), \S+ at [\d.]+, mean [\d.]+; (\d+) of (\d+) port registers", text)
+        if not match:
+            raise Failed(f"cannot read the port skew of {clock}, '{text}'")
+        skew, limit = 1000 * float(match.group(1)), 1000 * float(match.group(2))
+        figures[f"skew_{clock}"] = f"{skew:.1f} over {int(match.group(4)):,} registers, at most {limit:.1f}, {status}"
+    return figures
+
+
+def offset_figures(folder, views, database):
+    """The clock pin offset budget and its cross-check."""
+    budgets = {}
+    for line in open(f"{folder}/budget.txt"):
+        match = re.match(r"^budget kit2 (late|early) (\d+\.\d) limited by (\w+) to (\w+) (setup|hold) at (\w+) "
+                         r"\((-?[\d.]+)\), (\S+) at commit (\S+)$", line.strip())
+        if match:
+            budgets[match.group(1)] = match.groups()
+    if set(budgets) != {"late", "early"}:
+        raise Failed(f"{folder}/budget.txt has no late and early budget of kit2")
+    for corner in ("slow", "fast"):
+        timed = open(f"{folder}/{corner}.txt").readline().split()
+        if timed[:1] != ["views"] or os.path.realpath(timed[1]) != os.path.realpath(views):
+            raise Failed(f"{folder}/{corner}.txt timed other views than {views}")
+    checks = [line for line in open(f"{folder}/check.txt") if line.startswith("check kit2 ")]
+    if len(checks) != 2 or not all(line.rstrip().endswith(", PASS") for line in checks):
+        raise Failed(f"{folder}/check.txt does not hold two passed cross-checks of kit2")
+    figures = {}
+    for side, (_, value, start, end, check, corner, exact, timed, _) in budgets.items():
+        if timed != database:
+            raise Failed(f"{folder}/budget.txt was timed on the views of {timed}, not of {database}")
+        figures[f"offset_{side}"] = f"{value}, bounded by {start} to {end} {check} at {corner} ({float(exact):.3f})"
+    written = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(f"{folder}/check.txt")))
+    figures["offset_run"] = f"``make kit2-clock-offset`` on the views above, ``{folder}`` of {written}, cross-check passed"
+    return figures
+
+
+def kit2_table(views, signoff, offset):
+    """The figures of the level on the updated kit, with the run of each."""
+    layout = figures_of(views)
+    run = layout["run"]
+    figures = dict(layout)
+    figures.update(signoff_figures(signoff, run))
+    figures.update(offset_figures(offset, views, run["database"]))
+    runs = {
+        "views": f"``make kit2-handoff`` on ``{run['database']}`` of {run['database_date']}, "
+                 f"views of {run['written']} at commit ``{run['commit']}``",
+        "sign-off": figures["signoff_run"],
+        "offset": figures["offset_run"],
+    }
+    rows = [
+        ("Outline (um)", "outline", "views"),
+        ("Signal pins, north, south and west", "pins", "views"),
+        ("Supply pin shapes", "supply", "views"),
+        ("Cells and SRAMs in the netlist", "instances", "views"),
+        ("Static IR drop, VDD", "ir_VDD", "sign-off"),
+        ("Static IR drop, VSS", "ir_VSS", "sign-off"),
+        ("``clk`` mean arrival, SS, TT and FF (ps)", "arrival_clk", "sign-off"),
+        ("``axi_clk`` mean arrival, SS, TT and FF (ps)", "arrival_axi_clk", "sign-off"),
+        ("``clk`` port register skew, SS (ps)", "skew_clk", "sign-off"),
+        ("``axi_clk`` port register skew, SS (ps)", "skew_axi_clk", "sign-off"),
+        ("``clk`` insertion delay, slow (ps)", "clk_slow", "views"),
+        ("``clk`` insertion delay, fast (ps)", "clk_fast", "views"),
+        ("``axi_clk`` insertion delay, slow (ps)", "axi_clk_slow", "views"),
+        ("``axi_clk`` insertion delay, fast (ps)", "axi_clk_fast", "views"),
+        ("Worst setup slack, ``func``, slow (ps)", "setup", "views"),
+        ("Worst hold slack, ``func``, fast (ps)", "hold", "views"),
+        ("``axi_clk`` late by at most (ps)", "offset_late", "offset"),
+        ("``axi_clk`` early by at most (ps)", "offset_early", "offset"),
+    ]
+    lines = [".. list-table::", "   :header-rows: 1", "", "   * - Figure", "     - ``malabor_gs_kit2``", "     - Run"]
+    for label, key, source in rows:
+        lines += [f"   * - {label}", f"     - {figures[key]}", f"     - {source}"]
+    lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - Run", "     - Made by"]
+    for source, text in runs.items():
+        lines += [f"   * - {source}", f"     - {text}"]
+    return lines
+
+
+def fill(path, begin, end, lines):
+    """Replace the lines between the two markers of the document."""
+    text = open(path).read().split("\n")
+    if text.count(begin) != 1 or text.count(end) != 1:
+        raise Failed(f"{path} needs one '{begin}' and one '{end}' line")
+    start, stop = text.index(begin), text.index(end)
+    text = text[:start + 1] + [""] + lines + [""] + text[stop:]
+    with open(path, "w") as writer:
+        writer.write("\n".join(text))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Fill the layout's figures into the integration notes.")
-    parser.add_argument("--frozen", required=True)
-    parser.add_argument("--eco", required=True)
+    parser.add_argument("--frozen", help="views of the frozen database")
+    parser.add_argument("--eco", help="views of the ECO database")
+    parser.add_argument("--kit2", help="views of the level on the updated kit")
+    parser.add_argument("--signoff", help="the level's sign-off report, report.json")
+    parser.add_argument("--offset", help="the level's clock offset results")
     parser.add_argument("--doc", required=True)
     arguments = parser.parse_args()
+    if arguments.kit2:
+        if not arguments.signoff or not arguments.offset or arguments.frozen or arguments.eco:
+            parser.error("--kit2 needs --signoff and --offset, and goes without --frozen and --eco")
+    elif not arguments.frozen or not arguments.eco:
+        parser.error("give --frozen and --eco, or --kit2")
     try:
-        lines = table(figures_of(arguments.frozen), figures_of(arguments.eco))
-        text = open(arguments.doc).read().split("\n")
-        if text.count(BEGIN) != 1 or text.count(END) != 1:
-            raise Failed(f"{arguments.doc} needs one '{BEGIN}' and one '{END}' line")
-        start, end = text.index(BEGIN), text.index(END)
-        text = text[:start + 1] + [""] + lines + [""] + text[end:]
-    except (Failed, OSError, ValueError, KeyError, AttributeError) as error:
+        if arguments.kit2:
+            lines = kit2_table(arguments.kit2, arguments.signoff, arguments.offset)
+            offset = open(f"{arguments.offset}/table.rst").read().rstrip("\n").split("\n")
+            rows = [line for line in offset if line.startswith("   * - ")]
+            if offset[0] != ".. list-table::" or rows != ["   * - Database"] + 2 * ["   * - ``malabor_gs_kit2``"]:
+                raise Failed(f"{arguments.offset}/table.rst is not the table of the level's two corners")
+            fill(arguments.doc, KIT2_BEGIN, KIT2_END, lines)
+            fill(arguments.doc, OFFSET_BEGIN, OFFSET_END, offset)
+            lines += [""] + offset
+        else:
+            lines = table(figures_of(arguments.frozen), figures_of(arguments.eco))
+            fill(arguments.doc, BEGIN, END, lines)
+    except (Failed, OSError, ValueError, KeyError, AttributeError, IndexError) as error:
         sys.exit(f"handoff_figures: {error}")
-    with open(arguments.doc, "w") as writer:
-        writer.write("\n".join(text))
-    print(f"handoff_figures: wrote the table of {arguments.frozen} and {arguments.eco} into {arguments.doc}")
+    if arguments.kit2:
+        print(f"handoff_figures: wrote the table of {arguments.kit2} into {arguments.doc}")
+    else:
+        print(f"handoff_figures: wrote the table of {arguments.frozen} and {arguments.eco} into {arguments.doc}")
     print("\n".join(lines))
 
 

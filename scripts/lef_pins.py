@@ -198,7 +198,7 @@ def compare(arguments):
     for line in found:
         print(f"lef_pins: differs, {line}")
     if found:
-        raise Failed(f"{len(found)} differences from release 1.0")
+        raise Failed(f"{len(found)} difference{'' if len(found) == 1 else 's'} from release 1.0")
     print(f"lef_pins: PASS, outline {um(lef['size'][0])} x {um(lef['size'][1])} um and every pin's "
           f"direction, use, layer and shapes are release 1.0's")
 
