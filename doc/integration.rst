@@ -354,6 +354,163 @@ Its sign-off in the release run, with the updated kit and the scaled wire capaci
 The frozen database had +83.4 ps of setup in the same run, so the swaps to a stronger drive, whose inputs load their drivers more, and the scaled capacitance took 62.7 ps of it.
 Use the ECO's views for the chip, because the updated kit no longer offers the cells that the frozen views hold.
 
+Level on the updated kit
+------------------------
+
+The block is also implemented anew on the updated kit, as the sign-off level ``malabor_gs_kit2``.
+It is synthesized, placed and routed from the frozen RTL and constraints with the updated kit's cells and scaled wire capacitance, and keeps the floorplan, pins and power grid of release 1.0.
+The level is not yet signed off, and its database will be rebuilt, so take its figures below as those of the run that each names.
+
+Views of the level
+~~~~~~~~~~~~~~~~~~
+
+``make kit2-handoff`` writes the level's views into ``build/handoff/kit2/``, beside those of the two released databases, with the same files, rules, scripts and self-checks.
+The database files are named by ``HANDOFF_KIT2`` (``build/kit2/pnr/6_final`` without extension).
+The Liberty views and the constraints take the updated kit's cell libraries (``make kit-update``) as the ECO's views do, the parasitics are extracted with the updated kit's rules, and every other kit file is read through the level's platform folder (``build/kit2/platform``).
+As with the released views, make rebuilds the database first when one of its sources is newer, so give make ``-o`` for its DEF to write the views of the database as it stands.
+
+Pins and outline of the level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level must fit the chip in the place of release 1.0 without any change to the chip.
+``make kit2-lef-check`` compares the level's abstract with release 1.0's outline of 432.00 by 108.00 um, each signal pin's name, direction, layer and shape, and each shape of the supply pins, which must lie on M8 and M9 alone.
+It fails on any difference and names it.
+Its reference, ``kit2/release_pins.txt``, is written by ``scripts/lef_pins.py`` from the frozen abstract of release 1.0, and its header gives the command.
+The ECO's abstract of release 1.0 is byte for byte the same file, so the reference serves both.
+
+On the database of the run in the table below, the check passed, and the level's abstract was byte for byte release 1.0's, obstructions included.
+
+Figures of the level
+~~~~~~~~~~~~~~~~~~~~
+
+``make kit2-handoff-figures`` writes the table below from the level's views, from its sign-off report (``KIT2_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_kit2/report.json``) and from its clock offset budget (``make kit2-clock-offset``).
+It fails when the sign-off report is of another layout than the views, and when a figure is missing.
+Run it again once the level is rebuilt and signed off.
+The last column names the run that made each figure, and the second table gives those runs.
+
+The drop in the block adds to that of the chip's grid up to the M9 straps, as under `Power`_, so the chip's grid may take only what the level leaves of the 3% on each rail.
+The mean arrivals are sign-off's, over all registers of each clock, from the clock pins.
+The port register skew is the largest distance of a port register's clock arrival from the mean at SS, against sign-off's limit, as under `Clocks`_.
+The insertion delays and the slack are timed on the views as under `Layout figures`_.
+The present table was made on a copy of the level's database of 2026-12-25 19:57 (DEF sha256 ``ab9f6e3cd847``), with a sign-off run of the ``ir`` and ``clocks`` checks alone (``--only ir,clocks``), because the level's full sign-off had not been run on it.
+That run read its DEF outside the checkout, so ``KIT2_SIGNOFF_DEF`` named it.
+
+.. kit2 figures begin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``malabor_gs_kit2``
+     - Run
+   * - Outline (um)
+     - 432.00 x 108.00
+     - views
+   * - Signal pins, north, south and west
+     - 132, 98, 191
+     - views
+   * - Supply pin shapes
+     - VDD 44 on M8 M9, VSS 45 on M8 M9
+     - views
+   * - Cells and SRAMs in the netlist
+     - 45,346 and 20
+     - views
+   * - Static IR drop, VDD
+     - 1.35% (9.42 mV) of at most 3%, pass, 1.65% left for the chip's grid
+     - sign-off
+   * - Static IR drop, VSS
+     - 1.27% (8.87 mV) of at most 3%, pass, 1.73% left for the chip's grid
+     - sign-off
+   * - ``clk`` mean arrival, SS, TT and FF (ps)
+     - 257.7, 196.0, 161.5
+     - sign-off
+   * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
+     - 79.9, 56.9, 44.4
+     - sign-off
+   * - ``clk`` port register skew, SS (ps)
+     - 16.1 over 1,722 registers, at most 60.2, pass
+     - sign-off
+   * - ``axi_clk`` port register skew, SS (ps)
+     - 1.6 over 106 registers, at most 120.5, pass
+     - sign-off
+   * - ``clk`` insertion delay, slow (ps)
+     - 257.7 (237.1 to 278.3)
+     - views
+   * - ``clk`` insertion delay, fast (ps)
+     - 161.6 (149.5 to 173.6)
+     - views
+   * - ``axi_clk`` insertion delay, slow (ps)
+     - 79.9 (72.4 to 87.3)
+     - views
+   * - ``axi_clk`` insertion delay, fast (ps)
+     - 44.4 (40.7 to 48.2)
+     - views
+   * - Worst setup slack, ``func``, slow (ps)
+     - +60.8
+     - views
+   * - Worst hold slack, ``func``, fast (ps)
+     - +13.9
+     - views
+   * - ``axi_clk`` late by at most (ps)
+     - 127.9, bounded by axi_clk to clk setup at SS (127.917)
+     - offset
+   * - ``axi_clk`` early by at most (ps)
+     - 38.7, bounded by axi_clk to clk hold at FF (38.702)
+     - offset
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Made by
+   * - views
+     - ``make kit2-handoff`` on ``/var/cache/malabor_gs/h_kit2handoff/pnr/6_final.odb`` of 2026-12-25 19:57, views of 2026-12-25 20:07 at commit ``a457a55``
+   * - sign-off
+     - ``signoff`` 1.6d on ``/var/cache/malabor_gs/h_kit2handoff/pnr/6_final.def``, ``/var/cache/malabor_gs/h_kit2handoff/so/report.json`` of 2026-12-25 20:31, verdict PARTIAL
+   * - offset
+     - ``make kit2-clock-offset`` on the views above, ``/var/cache/malabor_gs/h_kit2handoff/clock_offset/kit2`` of 2026-12-25 20:10, cross-check passed
+
+.. kit2 figures end
+
+Offset between the clock pins of the level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make kit2-clock-offset`` gives the level's budget for the offset between the two clock pins from its views, as under `Offset between the clock pins`_, and writes it into ``build/clock_offset/kit2/``.
+It times the paths between the domains with the updated kit's cell libraries, and then checks the budget by shifting ``axi_clk`` at its pin.
+The budget of the released databases stays as given there.
+
+.. kit2 offset begin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Corner
+     - ``clk`` to ``axi_clk`` setup
+     - ``clk`` to ``axi_clk`` hold
+     - ``axi_clk`` to ``clk`` setup
+     - ``axi_clk`` to ``clk`` hold
+     - ``axi_clk`` late by at most
+     - ``axi_clk`` early by at most
+   * - ``malabor_gs_kit2``
+     - SS
+     - +427.8
+     - +279.7
+     - +127.9
+     - +145.2
+     - 127.9
+     - 145.1
+   * - ``malabor_gs_kit2``
+     - FF
+     - +745.4
+     - +161.3
+     - +687.6
+     - +38.7
+     - 161.2
+     - 38.7
+
+.. kit2 offset end
+
 Layout figures
 --------------
 

@@ -27,6 +27,10 @@ kit2-lef-check: scripts/lef_pins.py $(KIT2_LEF_REFERENCE) $(KIT2_LEF)
 # Fill the level's figures in the integration notes
 KIT2_SIGNOFF_REPORT ?= build/signoff/malabor_gs_kit2/report.json
 
+# The DEF of a sign-off run on a folder outside the checkout, whose report
+# lists no DEF among its inputs
+KIT2_SIGNOFF_DEF ?=
+
 kit2-handoff-figures: scripts/handoff_figures.py $(KIT2_HANDOFF)/run.txt $(OFFSET_DIR)/kit2/check.txt
 	python3 -B scripts/handoff_figures.py --kit2 $(KIT2_HANDOFF) --signoff $(KIT2_SIGNOFF_REPORT) \
-	    --offset $(OFFSET_DIR)/kit2 --doc doc/integration.rst
+	    --offset $(OFFSET_DIR)/kit2 $(if $(KIT2_SIGNOFF_DEF),--signoff-def $(KIT2_SIGNOFF_DEF)) --doc doc/integration.rst
