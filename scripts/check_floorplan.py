@@ -46,16 +46,23 @@ def report(ok, what):
 
 def read_settings(path):
     # Evaluate the settings in Tcl, as the flow does
+    # A settings file may print lines of its own, so each value is marked.
     script = "source %s\n" % path
     for name in SETTINGS:
-        script += 'puts "%s=[set %s]"\n' % (name, name)
+        script += 'puts "setting %s=[set %s]"\n' % (name, name)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit("check_floorplan: cannot read %s: %s" % (path, result.stderr.strip()))
     settings = {}
     for line in result.stdout.splitlines():
-        name, _, value = line.partition("=")
+        if not line.startswith("setting "):
+            print("check_floorplan: %s printed: %s" % (path, line))
+            continue
+        name, _, value = line[len("setting "):].partition("=")
         settings[name] = value
+    missing = [name for name in SETTINGS if name not in settings]
+    if missing:
+        sys.exit("check_floorplan: %s gave no %s" % (path, ", ".join(missing)))
     return settings
 
 

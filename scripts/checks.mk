@@ -9,7 +9,7 @@ CHECKS_MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 CHECKS_SDC_DIR ?= constraints
 CHECKS_STEPS := scan_shift four_state figures clock_slew
 
-.PHONY: checks eco-checks $(CHECKS_STEPS)
+.PHONY: checks eco-checks kit2-checks $(CHECKS_STEPS)
 
 # Run every check, even after one has failed, so that one run shows every miss
 # The checks judge the layout that the flow left in build/ and rebuild
@@ -59,6 +59,19 @@ figures:
 eco-checks:
 	$(MAKE) --no-print-directory checks CHECKS_DIR=build/checks_eco CHECKS_NETLIST=$(ECO_DIR)/7_eco.v \
 	    CHECKS_DEF=$(ECO_DIR)/7_eco.def CHECKS_SPEF=$(ECO_DIR)/7_eco.spef FIGURES_FLAGS=--no-banned
+
+# The same checks on the level on the updated kit, with its own chains
+# Each check reads the updated kit through the level's platform folder. That
+# kit lists no banned cell, so the banned count reads the installed kit's
+# cell list. A CHECKS_DIR given to make takes the place of build/checks_kit2.
+KIT2_CHECKS_DIR = $(if $(filter command line,$(origin CHECKS_DIR)),$(CHECKS_DIR),build/checks_kit2)
+
+kit2-checks:
+	test -n "$(KIT2_PNR)" && test -n "$(KIT2_PLATFORM)" || { echo "kit2-checks: FAIL, the level's make file is not read"; exit 1; }
+	$(MAKE) --no-print-directory checks CHECKS_DIR=$(KIT2_CHECKS_DIR) CHECKS_NETLIST=$(KIT2_PNR)/6_final.v \
+	    CHECKS_DEF=$(KIT2_PNR)/6_final.def CHECKS_SPEF=$(KIT2_PNR)/6_final.spef CHECKS_CHAINS=$(KIT2_PNR)/scan_chains.txt \
+	    PLATFORM_DIR=$(abspath $(KIT2_PLATFORM)) \
+	    FIGURES_FLAGS="--no-banned --settings kit2/settings.tcl --installed-platform $(PLATFORM_DIR)"
 
 # Hold every pin of the clock tree to its mode's clock-path slew limit
 CLOCK_SLEW_MODES := func shift

@@ -30,7 +30,15 @@ foreach library [concat $libraries $macro_libs] {
 # The port budgets do not change any slew, so the constraints are read as
 # before the tree, without the registers' mean clock arrival.
 read_verilog $::env(NETLIST)
-link_design malabor_gs
+
+# Link with no black box
+# The timer would take a cell that no library holds as a black box and
+# stop the tree walk there, so such a cell fails the run. On the updated
+# kit that is any banned cell.
+link_design -no_black_boxes malabor_gs
+if {[catch {get_cells -quiet *}]} {
+  fail "the netlist holds a cell that no library read has"
+}
 read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

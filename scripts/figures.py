@@ -260,10 +260,15 @@ def main():
     parser.add_argument("--out", default="build/checks/figures")
     parser.add_argument("--max-slvt", default="35")
     parser.add_argument("--no-banned", action="store_true", help="fail on any banned instance, as after the kit update")
+    parser.add_argument("--installed-platform", help="installed kit, whose cell list still names the banned cells "
+                        "(default: --platform)")
     parser.add_argument("--sta", default=os.environ.get("STA", "sta"))
     arguments = parser.parse_args()
     if not arguments.platform or not os.path.isdir(arguments.platform):
         sys.exit(f"figures: FAIL, no platform folder {arguments.platform}")
+    installed = arguments.installed_platform or arguments.platform
+    if not os.path.isdir(installed):
+        sys.exit(f"figures: FAIL, no platform folder {installed}")
     for path in (arguments.netlist, arguments.def_file, arguments.spef, arguments.func_sdc):
         if not os.path.isfile(path):
             sys.exit(f"figures: FAIL, no file {path}")
@@ -278,8 +283,11 @@ def main():
                                     "--def", arguments.def_file, "--settings", arguments.settings])
 
     # Instances that the kit update bans
+    # The count looks only at cells that the given kit lists, and the updated
+    # kit lists no banned cell, so a layout on it is counted against the
+    # installed kit.
     run_script("banned instances", [sys.executable, "-B", os.path.join(SCRIPTS, "count_banned.py"), arguments.netlist,
-                                    "--platform", arguments.platform] + (["--none"] if arguments.no_banned else []))
+                                    "--platform", installed] + (["--none"] if arguments.no_banned else []))
 
     # Active-set re-rank in one cycle
     print(f"figures: reading {arguments.netlist}", flush=True)

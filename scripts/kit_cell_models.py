@@ -8,10 +8,13 @@ import re
 import sys
 
 from count_banned import instance_counts
+from derive_kit_update import catalogue_of
 
 # The kit ships behavioural models of its RVT cells only. The LVT and SLVT
 # cells have the same functions under other suffixes, so each model is
-# written once for each suffix.
+# written once for each suffix. A platform folder of the updated kit keeps
+# the installed models, so a model is written only for a cell that the
+# kit's cell abstracts list, and a banned cell then has none.
 SUFFIXES = ("R", "L", "SL")
 BLOCK = re.compile(r"^\s*(module|primitive)\s+(\w+).*?^\s*end\1\b", re.M | re.S)
 
@@ -40,8 +43,14 @@ def main():
             (primitives if kind == "primitive" else modules).setdefault(name, match.group(0).strip())
     print(f"kit_cell_models: read {len(modules)} cells and {len(primitives)} primitives from {len(paths)} files")
 
-    # Write each primitive once and each cell under every suffix
+    # Read the kit's cell list
+    catalogue = catalogue_of(arguments.platform)
+    if not catalogue:
+        sys.exit(f"kit_cell_models: FAIL, no cell in the cell LEF files of {arguments.platform}")
+
+    # Write each primitive once and each cell of the kit under every suffix
     written = set()
+    left_out = set()
     os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
     with open(arguments.out, "w") as out:
         out.write("`timescale 1ns/10ps\n\n")
@@ -52,10 +61,16 @@ def main():
                 continue
             base = name[:-len("R")]
             for suffix in SUFFIXES:
+                if base + suffix not in catalogue:
+                    left_out.add(base + suffix)
+                    continue
                 out.write("`celldefine\n")
                 out.write(text.replace(name, base + suffix, 1) + "\n")
                 out.write("`endcelldefine\n\n")
                 written.add(base + suffix)
+
+    if left_out:
+        print(f"kit_cell_models: left out {len(left_out)} models of cells that the kit does not list")
 
     # Every cell of the netlist needs a model
     for path in arguments.macros:
