@@ -91,3 +91,9 @@ equivalence: $(EQ_NETLIST)
 	sed -e "s|@LIBERTY@|$(EQ_LIBERTY_LIST)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml; \
 	echo "equivalence: wrote $(EQ_DIR)/job.yaml with golden_x $$golden_x"
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
+
+# Synthesis of the level on the updated kit
+# The script reads its Liberty through PLATFORM_DIR, which the level's make
+# file points at the updated kit's platform folder.
+KIT2_SYNTH_SCRIPT ?= tools/synth.tcl
+KIT2_SYNTHESIZE = $(GATESYN) $(KIT2_SYNTH_SCRIPT) $(KIT2_SYNTH_DIR)
