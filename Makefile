@@ -22,6 +22,8 @@ include tools/tools.mk
 -include formal/formal.mk
 -include scripts/clock_offset.mk
 -include scripts/census.mk
+-include kit2/kit2.mk
+-include kit2/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/malabor_gs.toml
@@ -44,6 +46,43 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	$(SIGNOFF_RUN) --early $(EARLY_INPUT)
 
+# Sign-off of every level, then the project's own checks on each
+# The SRAMs have no layout in the kit, so their cells stay empty in the GDS
+# and sign-off takes them as black boxes. The frozen and the ECO database
+# must be release 1.0's, byte for byte. Every step runs even when an
+# earlier one failed, so that one run shows every miss.
+.PHONY: signoff release release-checksums
+
+signoff: $(PNR_DIR)/6_final.gds
+	status=0; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory release-checksums || status=1; \
+	$(MAKE) --no-print-directory kit2-signoff KIT2_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory kit2-checks || status=1; \
+	$(MAKE) --no-print-directory kit2-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory kit2-lef-check || status=1; \
+	$(MAKE) --no-print-directory kit2-clock-offset || status=1; \
+	exit $$status
+
+# Compare the frozen and the ECO DEF with the release record of 1.0.1
+release-checksums: $(PNR_DIR)/6_final.def $(ECO_DIR)/7_eco.def
+	python3 scripts/release_checksums.py --record runs/release_1_0_1.rst
+
+# Release bars of every level
+# The bars compare the figures with runs/signoff.csv, which a run of its
+# own writes first: make signoff SIGNOFF_FLAGS=--record.
+release:
+	status=0; \
+	$(SIGNOFF_RUN) --release --out build/signoff_release/malabor_gs || status=1; \
+	$(SIGNOFF) run -j 4 $(ECO_CONFIG) -D eco_dir=$(ECO_DIR) -D kit_dir=$(KIT_UPDATE_DIR) --release \
+	    --out build/signoff_release/malabor_gs_eco || status=1; \
+	$(SIGNOFF) run -j 4 $(KIT2_CONFIG) -D kit2_dir=$(KIT2_DIR) -D kit_dir=$(KIT_UPDATE_DIR) --release \
+	    --out build/signoff_release/malabor_gs_kit2 || status=1; \
+	exit $$status
+
 # Updated kit for the ECO
 KIT_UPDATE_DIR := build/kit_update
 
@@ -58,14 +97,15 @@ BANNED_NETLIST ?= $(SYNTH_NETLIST)
 banned: $(BANNED_NETLIST)
 	python3 scripts/count_banned.py $(BANNED_NETLIST)
 
-# Continuous integration, through global placement
+# Continuous integration, through global placement of the frozen level and
+# of the level on the updated kit
 PLACE_DEF ?= $(PNR_DIR)/3_place.def
 PLACE_NETLIST ?= $(PNR_DIR)/3_place.v
 
 # Each step runs even when an earlier one failed, so that one run shows every miss.
 CI_STEPS := check bench-pairs synth place check_floorplan \
     "equivalence EQ_NETLIST=$(PLACE_NETLIST) EQ_REMOVE_PORTS=scan_out" \
-    "early EARLY_INPUT=$(PLACE_DEF)"
+    "early EARLY_INPUT=$(PLACE_DEF)" kit2-check-floorplan kit2-early
 
 ci:
 	@passed=0; \

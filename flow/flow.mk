@@ -8,7 +8,7 @@ CONVERT ?= convert
 
 PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) RESULTS=$(PNR_DIR)
 
-.PHONY: floorplan place picture check_floorplan cts route final gds routed_picture signoff signoff_quick release
+.PHONY: floorplan place picture check_floorplan cts route final gds routed_picture signoff_quick
 
 # Cores for the clock tree and routing stages, which run on eight threads
 PNR_CORES ?= 7-14
@@ -93,28 +93,6 @@ runs/malabor_gs_routed.png: flow/routed_picture.tcl $(PNR_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen $(PNR_ENV) PICTURE=$(ROUTED_PICTURE) $(OPENROAD) -exit -no_init flow/routed_picture.tcl 2>&1 | tee $(basename $(ROUTED_PICTURE)).log
 	mkdir -p runs
 	$(CONVERT) $(ROUTED_PICTURE) -resize 1200x -colors 32 -define png:exclude-chunk=date,time $@
-
-# Sign-off of both databases, then the project's own checks on each
-# The SRAMs have no layout in the kit, so their cells stay empty in the GDS
-# and sign-off takes them as black boxes. Every step runs even when an
-# earlier one failed, so that one run shows every miss.
-signoff: $(PNR_DIR)/6_final.gds
-	status=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	exit $$status
-
-# Release bars of both databases
-# The bars compare the figures with runs/signoff.csv, which a run of its
-# own writes first: make signoff SIGNOFF_FLAGS=--record.
-release:
-	status=0; \
-	$(SIGNOFF_RUN) --release --out build/signoff_release/malabor_gs || status=1; \
-	$(SIGNOFF) run -j 4 $(ECO_CONFIG) -D eco_dir=$(ECO_DIR) -D kit_dir=$(KIT_UPDATE_DIR) --release \
-	    --out build/signoff_release/malabor_gs_eco || status=1; \
-	exit $$status
 
 # Timing, limits and clocks of the routed layout alone
 signoff_quick: $(PNR_DIR)/6_final.gds
