@@ -5,7 +5,8 @@ The plan of the block was reviewed before any design work by reviewers who saw o
 Each finding below came with a failing case, and the specification now carries its fix.
 A second review then worked cases through the specification, and the model-checking runs of the event pipeline added two faults of the bank ports (MC-1 and MC-2).
 The host abort command, added for SR-4, had a review of its own (AR-1 to AR-5).
-The last column names the bench runs (``test=...``, entries of the bench's plusargs) and other checks that cover each finding.
+Release 1.1 implements the block anew on the updated kit as the level ``malabor_gs_kit2``, and its plan had a review of its own too (DR-13 to DR-17), as did that level's floorplan and clock plan (KR findings).
+The last column names the bench runs (``test=...``, entries of the bench's plusargs) and the other checks and run records that cover each finding.
 
 Plan review
 -----------
@@ -184,3 +185,51 @@ The cases that held include every pipeline and forwarding case and the arithmeti
      - low
      - The interface says that such a refill is dropped at E4.
      - bench run test=aborts (abort against a refill in flight)
+
+Release 1.1 plan review
+-----------------------
+
+The plan of release 1.1 places the frozen RTL anew on the updated kit, with goals for standard-cell power and area below release 1.0's.
+Its review reported the five faults below, and the plan now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-13
+     - The power goal of 13.5 mW lay below the plan's own estimate. The ECO database draws 14.55 mW in standard cells (103.523 mW less 88.975 mW), so the goal needed a cut of 1.05 mW where the plan expected about 1 mW. Registers (7.01 mW) and clock gates are fixed by the RTL and the workload. Most buffer power is switching on wires that stay, so removing every buffer returns only about half of their 2.1 mW.
+     - high
+     - The budget counts a third of the buffer power and 0.2 mW from the clock tree, about 0.55 mW. The locked goal is 14.2 mW, below the frozen database's 14.23 mW on the installed kit, and the plan aims at 14.0 mW.
+     - the level's sign-off power; ``make kit2-census``, power by group before and after in its comparison table
+   * - DR-14
+     - The area budget counted the SRAM input pins twice. The 1,471 one-sink repair trees and the 1,331 hold endpoints share at least 1,066 of the 1,736 SRAM input pins. The placement buffers came before hold repair, so removing one takes at least 11 ps off its hold path, and an end at +25 ps then falls under the 20 ps margin and keeps its hold buffer. The budget also left out the setup repair that the higher wire capacitance asks for (a 30 ps target in the flow cost 104 um2 on release 1.0). That left 12.5 um2 of margin against 6,350 um2.
+     - high
+     - The budget takes the SRAM input buffers net of the hold delay that they gave, about 190 um2 in all. A setup target is budgeted once the flow's extraction agrees with sign-off's. The locked goal is 6,500 um2, below the frozen database's 6,530.9 um2, and the plan aims at 6,450 um2.
+     - ``make kit2-census`` on each run of the level that decides something, with repair and hold buffers at the SRAM pins counted together (group "SRAM inputs, repair and hold buffers")
+   * - DR-15
+     - The hold cut rested on estimated wires, since the census read hold on the estimated parasitics that repair used. Bank 7 write data was estimated at 35 ps and extracted at 14 to 17 ps, so an end at +20 ps before repair lands between -1 and +2 ps after extraction. A recorded run without the extra SRAM hold uncertainty ended at -1.8 ps in the flow's own timing.
+     - medium
+     - Only buffers at ends that already met the margin count as candidates, because the level's hold repair pads only the ends that miss it. The extra SRAM hold uncertainty stays until hold is repaired on extracted wires or the level measures the write-bus estimate error.
+     - hold at the fast corner in the level's sign-off; run record *Write-bus estimate error on the level on the updated kit*
+   * - DR-16
+     - Stage scripts shared with release 1.0 would change its scripts. Every stage script sources the released settings, and so do the ECO scripts. Five scripts read the installed kit's RC files directly, while the derived kit holds no technology LEF or macro views.
+     - medium
+     - The released flow and ECO scripts stay as released. The level's stage scripts and settings are in ``kit2/`` and read the updated kit through a platform folder laid out in the build, with the installed kit's structure and the updated kit's Liberty, cell abstracts and RC files. They source released scripts only where these serve unchanged.
+     - ``make signoff`` compares the frozen and ECO DEF files with the SHA-256 sums in *Release 1.0.1 run* (``make release-checksums``). A copy of the ECO DEF with its design name changed read DIFFERENT and failed.
+   * - DR-17
+     - The locked limits do not name the kit that the goals are judged on. They say only ``kit = "asap7"``, and the updated Liberty and scaled RC come in through the project's corners. A configuration left on the installed kit would pass the lock and read about 0.32 mW less on the same netlist.
+     - low
+     - The corners stay in the project's configuration, since their paths follow the build. Every corner of the level's configuration names the updated kit's Liberty and scaled extraction rules.
+     - banned-cell count on the level's synthesized netlist (its synthesis rule) and final netlist (``make kit2-checks``, figures) in ``make signoff``; the configuration's corners in the release record of release 1.1
+
+Floorplan and clock review of release 1.1
+-----------------------------------------
+
+A reviewer who saw only the requirements and the section *Level on the updated kit* of *Malabor-GS floorplan and clocking* reviewed the level's floorplan and clock plan.
+
+.. KR findings follow
