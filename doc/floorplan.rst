@@ -529,3 +529,47 @@ Floorplan check
 
 It was seen to fail on a copy of the trial DEF with flow-state bank 3 mirrored and one header pin moved to the south edge, on one with a single plain flop, and on one with flow-state bank 2 moved 0.02 um away from the back of bank 1.
 The chains themselves are not checked until they are stitched.
+
+Level on the updated kit
+------------------------
+
+The level ``malabor_gs_kit2`` is the frozen RTL implemented anew on the updated kit, with its stage scripts and settings in ``kit2/``.
+It reads the updated kit through a platform folder that ``kit2/platform.sh`` lays out in the build.
+That folder has the installed kit's structure, but its cell Liberty, cell abstracts and RC files are the updated kit's, so synthesis, the released floorplan and power grid scripts, the level's own stages and its extraction all read the updated kit.
+
+Floorplan
+~~~~~~~~~
+
+The outline, every pin's position and layer, and the supply pins on M8 and M9 are release 1.0's, and ``make kit2-lef-check`` compares the level's hand-off LEF with them.
+The floorplan and power grid stages are the released scripts, run unchanged on the level's netlist, so the macros stand where they stand in release 1.0.
+No macro was moved, because no run of this release placed the block with moved macros, and the repair buffers at the SRAM inputs were taken on by the settings below instead.
+
+Scan enable
+~~~~~~~~~~~
+
+Sign-off holds ``scan_en`` at 0 in functional mode and at 1 in shift mode, so no timed path starts at it, and its tree needs to meet only the slew and load limits.
+The level plans that tree after global placement (``kit2/scan_enable.tcl``).
+The 9,923 enable pins are split along the longer side of their spread, again and again, into the least number of clusters of at most 64 pins, 156 clusters of 63 or 64 pins each.
+Each cluster gets a ``BUFx6f`` at its centre, which drives about 100 fF with its wire, within the 184 fF that the kit allows it.
+The leaves are grouped the same way, 12 to a ``BUFx8``, and the 13 trunk buffers hang on one ``BUFx12f`` behind the port buffer.
+The tree's nets and buffers are marked so that repair leaves them alone, and the repair stages cut the paths that start at ``scan_en`` itself.
+The shift paths between chained flops stay timed, since ``scan_en`` is still freed for repair.
+
+Clock
+~~~~~
+
+The tree of each clock is the tree builder's, built to 60 ps of slew at the register pins at the slow corner and 30 ps of skew, as in release 1.0.
+It may use ``BUFx4``, ``BUFx6f`` and ``BUFx8``, with ``BUFx16f`` at the root, and each leaf is a ``BUFx6f``.
+Release 1.0's tree also used ``BUFx12f`` and ``BUFx16f`` within it.
+Built on one placement of the level, the released buffer list gave a tree that drew 3.49 mW at the slow corner, and this list one of 3.17 mW, with the same slew and 16 ps of skew.
+The smaller buffers add a level to part of the tree, but their internal power is about half that of a ``BUFx12f``.
+The SRAM clock pins hang on the register tree as in release 1.0, each on a ``BUFx16f`` of its own fed from a leaf's input.
+The project's clock slew check reads every pin of the tree, SRAM clock pins included, in both modes at every corner.
+
+Repair
+~~~~~~
+
+* Setup repair aims at 0 ps on estimated wires, and sizing and buffering give slack beyond that back as area. The level's final stage extracts as sign-off does, and on the four layouts built while the level was set up, the estimated wires read 27 to 52 ps less setup slack on the worst path than that extraction. The aim of 0 ps therefore leaves at least 27 ps at sign-off.
+* Hold repair keeps its margin of 20 ps at the fast corner, and pads only the ends that miss it. Release 1.0's repair also padded 536 ends that already met the margin.
+* The SRAM clock pins keep their 20 ps of extra hold uncertainty during repair, for the reason that the section *Clock plan* gives.
+* The final stage extracts the routed wires with OpenROAD's extractor, as sign-off does.

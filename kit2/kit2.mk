@@ -88,3 +88,14 @@ kit2-early: $(KIT2_PNR)/3_place.def
 # Sign-off of the level
 kit2-signoff: $(KIT2_PNR)/6_final.gds
 	$(SIGNOFF) run -j 4 $(KIT2_CONFIG) -D kit2_dir=$(KIT2_DIR) -D kit_dir=$(KIT_UPDATE_DIR) $(KIT2_SIGNOFF_FLAGS)
+
+# Draw the routed layout without its signal wires and shrink it for the README
+.PHONY: kit2-routed-picture
+KIT2_PICTURE ?= $(KIT2_PNR)/6_final_routed.png
+
+kit2-routed-picture: runs/malabor_gs_kit2_routed.png
+
+runs/malabor_gs_kit2_routed.png: flow/routed_picture.tcl $(KIT2_PNR)/6_final.def
+	mkdir -p $(dir $(KIT2_PICTURE))
+	QT_QPA_PLATFORM=offscreen $(KIT2_ENV) PICTURE=$(KIT2_PICTURE) $(OPENROAD) -exit -no_init flow/routed_picture.tcl 2>&1 | tee $(basename $(KIT2_PICTURE)).log
+	$(CONVERT) $(KIT2_PICTURE) -resize 1200x -colors 32 -define png:exclude-chunk=date,time $@

@@ -15,11 +15,23 @@ set scan_enable_levels {64 BUFx6f_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L 16 BUFx12f_AS
 # margin before repair.
 set hold_options {-hold_missed_only}
 
-# Further options of the clock tree builder
-set clock_tree_options {}
+# Timing repair, in ps
+# On this level the flow's final stage extracts as sign-off does, and the
+# estimated wires that repair works from read 27 to 52 ps less setup slack
+# than that extraction on the worst path, in the four layouts built while
+# the level was set up. Repair therefore aims at 0 ps on estimated wires,
+# which leaves at least 27 ps at sign-off, and gives slack beyond its aim
+# back as area in every repair stage.
+set setup_margin 0
+set opt_config {-spend_slack 1}
 
-# Settings that steer sizing and buffering in every repair
-set opt_config {}
+# Clock tree, with further options of the tree builder
+# Without BUFx12f and BUFx16f inside the tree and with BUFx6f leaves, the
+# tree builder's tree on one placement drew 3.17 mW at the slow corner
+# where the released buffer list drew 3.49 mW, with the same 60 ps slew and
+# 16 ps of skew.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_tree_options {-sink_clustering_buffer BUFx6f_ASAP7_75t_L}
 
 # Settings of a trial run, from a file that KIT2_TRIAL names
 if {[info exists ::env(KIT2_TRIAL)] && $::env(KIT2_TRIAL) ne ""} {
