@@ -232,4 +232,55 @@ Floorplan and clock review of release 1.1
 
 A reviewer who saw only the requirements and the section *Level on the updated kit* of *Malabor-GS floorplan and clocking* reviewed the level's floorplan and clock plan.
 
-.. KR findings follow
+It reported the eight findings below, each answered in the plan, by a check, or with the reason why nothing changed.
+The figures in the last column are those of the candidate layout of the level, whose DEF the release run rebuilt byte for byte (record *Recovery on the updated kit*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - KR-1
+     - Setup repair aims at 0 ps on estimated wires and gives slack beyond that back as area, and no repair follows routing. Detours through the crowded centre and the higher wire capacitance could push such paths negative at sign-off.
+     - high
+     - No change. The level's final stage extracts as sign-off does, and on four trial layouts the estimated wires read 27 to 52 ps less setup slack on the worst path than that extraction. The plan now gives this derivation.
+     - sign-off setup at SS on the level, +38.2 ps on the candidate layout
+   * - KR-2
+     - The scan enable text said the pins are halved until a cluster holds at most 64, which would give 256 clusters of about 39, not the 156 leaves and 13 trunk buffers that it names. One ``BUFx12f`` drives trunk buffers across the whole strip, and the tree is kept from repair, so a later slew or load miss there would stand.
+     - medium
+     - The text now says that the pins are split into the least number of clusters of at most 64, which gives 156 leaves of 63 or 64 pins. The tree stands as planned. The router's repair reports that the top buffer's slew is within the limit but not within its own 10% margin.
+     - sign-off's electrical check on the routed level at every corner, 13 of 13 items passed on the candidate layout
+   * - KR-3
+     - Repair frees ``scan_en``, so in functional mode it times the links between chained flops at 830 MHz, which sign-off times only in shift mode at 100 MHz.
+     - medium
+     - No change. The links run from a flop's output to the scan input of its neighbour and have ample setup slack, and hold repair needs them timed. Sign-off times both modes at every corner.
+     - sign-off slack in shift mode at SS and FF
+   * - KR-4
+     - The plan's 60 ps slew figure covers register pins only, the SRAM clock pins hang outside the tree builder's balancing, and smaller buffers add levels and insertion delay without a stated reason.
+     - medium
+     - The project's clock slew check already reads every pin of the tree, SRAM clock pins included, in both modes at every corner, and the plan now says so. The SRAM pins hang on copies of leaf feeds as in release 1.0. The plan now gives the power figures that chose the smaller buffers.
+     - ``make kit2-checks`` (clock slew at every tree pin against 80 ps); sign-off's clocks check, 16 of 16 items passed on the candidate layout
+   * - KR-5
+     - The trees of ``clk`` and ``axi_clk`` are built apart, so their mismatch becomes skew on the paths between the two clocks.
+     - medium
+     - No change. Both clocks enter at pins from one source, sign-off times every path between them, and the integration notes give the offset between the two pins that the level allows.
+     - sign-off slack between the clocks; ``make kit2-clock-offset``
+   * - KR-6
+     - The plan names no measurement of area, power, SLVT share, banned cells or IR drop for the level.
+     - medium
+     - The level has its own sign-off configuration, which includes its locked limits with both goals, and the plan now says so. The own checks give SLVT share and banned cells.
+     - ``make kit2-signoff``; ``make kit2-checks``
+   * - KR-7
+     - The extra 20 ps of hold uncertainty at the SRAM clock pins has no stated reason, and "no run placed moved macros" is no reason to keep the macros where they are.
+     - low
+     - The plan now refers to the reason in the section *Clock plan*, and the run record *Write-bus estimate error on the level on the updated kit* measures the error that the uncertainty stands for. The macros stay where release 1.0 put them. That reason stands as written, since no run of release 1.1 placed them elsewhere.
+     - the run record named here; sign-off hold at FF
+   * - KR-8
+     - With the outline fixed and less cell area, utilization falls below the 52% of the outline's derivation.
+     - low
+     - No change. The floorplan check allows 46% to 53% after placement, and the outline is fixed by the chip's floorplan.
+     - ``make kit2-check-floorplan``; utilization 51.5% on the candidate layout

@@ -535,6 +535,7 @@ Level on the updated kit
 
 The level ``malabor_gs_kit2`` is the frozen RTL implemented anew on the updated kit, with its stage scripts and settings in ``kit2/``.
 It reads the updated kit through a platform folder that ``kit2/platform.sh`` lays out in the build.
+Its sign-off configuration includes the level's locked limits, which hold every target of the frozen design and the goals for standard-cell area and power.
 That folder has the installed kit's structure, but its cell Liberty, cell abstracts and RC files are the updated kit's, so synthesis, the released floorplan and power grid scripts, the level's own stages and its extraction all read the updated kit.
 
 Floorplan

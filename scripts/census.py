@@ -146,6 +146,7 @@ CELL_PATTERNS = [
     ("port buffer", re.compile(r"(input|output)\d+$")),
     ("slew buffer", re.compile(r"load_slew\d+$")),
     ("scan buffer", re.compile(r"scan_(in|out)_buffer_\d+$")),
+    ("scan buffer", re.compile(r"scan_enable_\d+_\d+$")),
     ("tap cell", re.compile(r"(PHY_EDGE_ROW|TAP_TAPCELL_ROW)_[0-9_]+(Left_|Right_)?\d+$")),
 ]
 BUFFER_MASTER = re.compile(r"(BUF|HB|INV|CKINV)")
