@@ -247,7 +247,7 @@ The figures in the last column are those of the candidate layout of the level, w
    * - KR-1
      - Setup repair aims at 0 ps on estimated wires and gives slack beyond that back as area, and no repair follows routing. Detours through the crowded centre and the higher wire capacitance could push such paths negative at sign-off.
      - high
-     - No change. The level's final stage extracts as sign-off does, and on four trial layouts the estimated wires read 27 to 52 ps less setup slack on the worst path than that extraction. The plan now gives this derivation.
+     - No change. The level's final stage extracts as sign-off does, and on five trial layouts the estimated wires read 17 to 52 ps less setup slack on the worst path than that extraction. The plan now gives this derivation.
      - sign-off setup at SS on the level, +38.2 ps on the candidate layout
    * - KR-2
      - The scan enable text said the pins are halved until a cluster holds at most 64, which would give 256 clusters of about 39, not the 156 leaves and 13 trunk buffers that it names. One ``BUFx12f`` drives trunk buffers across the whole strip, and the tree is kept from repair, so a later slew or load miss there would stand.

@@ -17,10 +17,10 @@ set hold_options {-hold_missed_only}
 
 # Timing repair, in ps
 # On this level the flow's final stage extracts as sign-off does, and the
-# estimated wires that repair works from read 27 to 52 ps less setup slack
-# than that extraction on the worst path, in the four layouts built while
+# estimated wires that repair works from read 17 to 52 ps less setup slack
+# than that extraction on the worst path, in the five layouts built while
 # the level was set up. Repair therefore aims at 0 ps on estimated wires,
-# which leaves at least 27 ps at sign-off, and gives slack beyond its aim
+# which leaves at least 17 ps at sign-off, and gives slack beyond its aim
 # back as area in every repair stage.
 set setup_margin 0
 set opt_config {-spend_slack 1}

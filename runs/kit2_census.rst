@@ -347,3 +347,260 @@ What was not measured
 * The replay hooks cover the clock tree and routing scripts. A repair in the settings file, which the stage reads before the hooks, is not guarded.
 * A cell that a new layout step names in a new way stops the census, which then needs a rule for that name.
 * The census makes no recommendation.
+
+The level as released
+---------------------
+
+The census ran again on the level built with the settings of commit ``61f2a3f`` (``build/kit2``, ``6_final.def`` with SHA-256 ``1b61124e...``), which are the candidate run C of *Recovery on the updated kit*.
+Its power comes from that run's sign-off of the same DEF (``--only power,slack,electrical,clocks``, all four passed).
+The census scripts are those of the commit that adds this section, with the planned ``scan_en`` buffers named as scan buffers.
+
+.. code-block:: text
+
+   make kit2-census KIT2_DIR=build/kit2 KIT2_CENSUS_SIGNOFF=build/kit2_c/so \
+       KIT2_RELEASE_BUILD=<release 1.0.1 build> CENSUS_CORES=0-3
+
+The table sets release 1.0's ECO database beside the first layout above and the level as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells, release 1.0 ECO
+     - Cells, first layout
+     - Cells, level
+     - Area (um2), release 1.0 ECO
+     - Area (um2), first layout
+     - Area (um2), level
+     - Power (mW), release 1.0 ECO
+     - Power (mW), first layout
+     - Power (mW), level
+   * - SRAM macros
+     - 20
+     - 20
+     - 20
+     - 16,853.8
+     - 16,853.8
+     - 16,853.8
+     - 88.975
+     - 88.972
+     - 88.971
+   * - registers
+     - 9,730
+     - 9,730
+     - 9,730
+     - 3,559.8
+     - 3,557.8
+     - 3,551.7
+     - 7.013
+     - 6.982
+     - 6.975
+   * - clock gates
+     - 193
+     - 193
+     - 193
+     - 78.8
+     - 95.7
+     - 89.2
+     - 0.078
+     - 0.090
+     - 0.081
+   * - clock tree buffers and inverters
+     - 385
+     - 382
+     - 459
+     - 74.5
+     - 72.2
+     - 75.7
+     - 3.934
+     - 3.952
+     - 3.639
+   * - other logic
+     - 23,796
+     - 23,601
+     - 23,858
+     - 2,115.5
+     - 2,076.0
+     - 2,096.8
+     - 1.114
+     - 1.116
+     - 1.140
+   * - SRAM inputs, repair and hold buffers
+     - 3,136
+     - 3,342
+     - 2,585
+     - 218.8
+     - 234.9
+     - 179.3
+     - 1.026
+     - 1.003
+     - 0.941
+   * - scan, repair, hold and scan buffers
+     - 1,268
+     - 1,402
+     - 385
+     - 117.9
+     - 121.5
+     - 39.3
+     - 0.031
+     - 0.026
+     - 0.006
+   * - repair buffers, port
+     - 140
+     - 93
+     - 100
+     - 10.1
+     - 6.9
+     - 8.4
+     - 0.084
+     - 0.080
+     - 0.057
+   * - repair buffers, SRAM read data
+     - 0
+     - 0
+     - 3
+     - 0.0
+     - 0.0
+     - 0.2
+     - 0.000
+     - 0.000
+     - 0.000
+   * - repair buffers, high-fanout register net
+     - 696
+     - 706
+     - 723
+     - 47.9
+     - 48.6
+     - 47.9
+     - 0.289
+     - 0.295
+     - 0.271
+   * - repair buffers, high-fanout select or logic net
+     - 1,293
+     - 1,415
+     - 1,403
+     - 107.9
+     - 120.2
+     - 113.5
+     - 0.485
+     - 0.464
+     - 0.472
+   * - repair buffers, long wire
+     - 643
+     - 692
+     - 743
+     - 45.7
+     - 48.2
+     - 50.5
+     - 0.082
+     - 0.089
+     - 0.104
+   * - repair buffers, other
+     - 2,362
+     - 2,022
+     - 1,993
+     - 137.1
+     - 124.1
+     - 119.9
+     - 0.252
+     - 0.269
+     - 0.245
+   * - hold buffers, port inputs
+     - 191
+     - 195
+     - 138
+     - 12.2
+     - 13.8
+     - 10.1
+     - 0.007
+     - 0.007
+     - 0.004
+   * - hold buffers, port outputs
+     - 0
+     - 0
+     - 0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.000
+     - 0.000
+     - 0.000
+   * - hold buffers, register to register
+     - 143
+     - 304
+     - 154
+     - 9.4
+     - 22.1
+     - 11.6
+     - 0.006
+     - 0.001
+     - 0.000
+   * - hold buffers, other
+     - 4
+     - 1
+     - 0
+     - 0.3
+     - 0.1
+     - 0.0
+     - 0.000
+     - 0.000
+     - 0.000
+   * - remap cells
+     - 683
+     - 780
+     - 442
+     - 66.1
+     - 71.6
+     - 39.0
+     - 0.059
+     - 0.088
+     - 0.028
+   * - port and slew buffers
+     - 502
+     - 488
+     - 481
+     - 35.4
+     - 33.5
+     - 33.2
+     - 0.088
+     - 0.067
+     - 0.082
+   * - taps and fillers
+     - 4,154
+     - 4,154
+     - 4,154
+     - 121.1
+     - 121.1
+     - 121.1
+     - 0.000
+     - 0.000
+     - 0.000
+   * - added by the layout
+     - 15,644
+     - 16,020
+     - 13,807
+     - 1,006.4
+     - 1,040.7
+     - 851.6
+     - 6.343
+     - 6.342
+     - 5.850
+   * - all
+     - 49,339
+     - 49,520
+     - 47,564
+     - 23,612.4
+     - 23,622.0
+     - 23,441.2
+     - 103.523
+     - 103.502
+     - 103.017
+
+Against release 1.0's ECO database, the layout of the level adds 1,837 fewer cells, 154.8 um2 less area and 0.49 mW less power.
+
+* The planned ``scan_en`` tree took the scan group from 1,268 cells and 117.9 um2 to 385 cells and 39.3 um2.
+* The SRAM input pins carry 2,585 repair and hold buffers (179.3 um2) against 3,136 (218.8 um2). Repair on global routes added 226 buffers at SRAM inputs, where release 1.0's added none, since its setup target now lies at 0 ps.
+* Hold padding at ends that already met the margin fell from 536 buffers to 94. This run did not look into why repair still padded those 94.
+* The clock tree has 459 buffers against 385 but draws 3.64 mW against 3.93 mW.
+* The high-fanout select and register trees and the long-wire buffers were left as repair builds them (2,869 buffers against 2,632).
+* Hold at FF, by slack before the repair that added the buffer: negative 343, 0 to margin 702, SRAM hold uncertainty only 486, met the margin 94.
