@@ -363,3 +363,30 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,530.9, 6,637.5
      - ``release_1_0_1.rst``
+   * - Level on the updated kit, own checks on its first layout
+     - own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``kit2_own_checks.rst``
+   * - Level on the updated kit, six layouts and four clock trees that set its settings, commit ``61f2a3f`` for the candidate
+     - sign-off power and slack of each layout
+     - +60.8 to +38.2
+     - 0
+     - +13.9 to +8.4
+     - 
+     - 
+     - 6,647.2 to 6,466.3
+     - ``kit2_recovery.rst``
+   * - Layout census of the level on the updated kit, first layout and candidate, against release 1.0's ECO database
+     - census of the added cells
+     - +60.8, +38.2
+     - 0
+     - +13.9, +8.4
+     - 
+     - 
+     - 6,647.2, 6,466.3
+     - ``kit2_census.rst``
