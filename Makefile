@@ -24,6 +24,7 @@ include tools/tools.mk
 -include scripts/census.mk
 -include kit2/kit2.mk
 -include kit2/handoff.mk
+-include scripts/estimate_error.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/malabor_gs.toml
