@@ -572,5 +572,5 @@ Repair
 
 * Setup repair aims at 0 ps on estimated wires, and sizing and buffering give slack beyond that back as area. The level's final stage extracts as sign-off does, and on the five layouts built while the level was set up, the estimated wires read 17 to 52 ps less setup slack on the worst path than that extraction. The aim of 0 ps therefore leaves at least 17 ps at sign-off.
 * Hold repair keeps its margin of 20 ps at the fast corner, and pads only the ends that miss it. Release 1.0's repair also padded 536 ends that already met the margin.
-* The SRAM clock pins keep their 20 ps of extra hold uncertainty during repair, for the reason that the section *Clock plan* gives.
+* The SRAM clock pins keep their 20 ps of extra hold uncertainty during repair, for the reason that the section *Clock plan* gives. On the level's candidate layout, the placement estimate still read more delay than extraction on the SRAM inputs, by up to 42.1 ps on a driver stage at the fast corner, and overstated hold slack by up to 38.6 ps on the tenth of the pins with the least slack (record *Write-bus estimate error on the level on the updated kit*). Those figures give no room to lower the uncertainty.
 * The final stage extracts the routed wires with OpenROAD's extractor, as sign-off does.

@@ -390,3 +390,12 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 6,647.2, 6,466.3
      - ``kit2_census.rst``
+   * - Write-bus estimate error on the level on the updated kit, candidate layout
+     - timing of the SRAM inputs, estimated and extracted, at SS and FF
+     - 
+     - 
+     - +17.4 at the SRAM inputs
+     - 
+     - 
+     - 
+     - ``kit2_write_bus_estimate.rst``
