@@ -399,3 +399,12 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 
      - ``kit2_write_bus_estimate.rst``
+   * - High-fanout nets of the level on the updated kit, and four synthesis variants
+     - synthesis and the level's census
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``kit2_high_fanout.rst``
