@@ -359,7 +359,7 @@ Level on the updated kit
 
 The block is also implemented anew on the updated kit, as the sign-off level ``malabor_gs_kit2``.
 It is synthesized, placed and routed from the frozen RTL and constraints with the updated kit's cells and scaled wire capacitance, and keeps the floorplan, pins and power grid of release 1.0.
-The level is not yet signed off, and its database will be rebuilt, so take its figures below as those of the run that each names.
+The level is signed off in the release 1.1 run, and chip integration takes its database (``build/kit2/pnr/6_final``) in the place of release 1.0's.
 
 Views of the level
 ~~~~~~~~~~~~~~~~~~
@@ -378,7 +378,7 @@ It fails on any difference and names it.
 Its reference, ``kit2/release_pins.txt``, is written by ``scripts/lef_pins.py`` from the frozen abstract of release 1.0, and its header gives the command.
 The ECO's abstract of release 1.0 is byte for byte the same file, so the reference serves both.
 
-On the database of the run in the table below, the check passed, and the level's abstract was byte for byte release 1.0's, obstructions included.
+In the release 1.1 run the check passed, and the level's abstract was byte for byte release 1.0's, obstructions included.
 
 Figures of the level
 ~~~~~~~~~~~~~~~~~~~~
@@ -392,8 +392,9 @@ The drop in the block adds to that of the chip's grid up to the M9 straps, as un
 The mean arrivals are sign-off's, over all registers of each clock, from the clock pins.
 The port register skew is the largest distance of a port register's clock arrival from the mean at SS, against sign-off's limit, as under `Clocks`_.
 The insertion delays and the slack are timed on the views as under `Layout figures`_.
-The present table was made on a copy of the level's database of 2026-12-25 19:57 (DEF sha256 ``ab9f6e3cd847``), with a sign-off run of the ``ir`` and ``clocks`` checks alone (``--only ir,clocks``), because the level's full sign-off had not been run on it.
-That run read its DEF outside the checkout, so ``KIT2_SIGNOFF_DEF`` named it.
+The present table was made on the release 1.1 run's build, whose whole sign-off of the level passed, with ``KIT2_SIGNOFF_DEF`` naming the DEF of that build.
+The hold slack on the views (+7.0 ps) is timed with the hand-off constraints, and sign-off read +8.4 ps on the same layout.
+The smaller clock buffers of the level put ``clk`` about 40 ps later at SS than on the level's first layout, and the late side of the offset budget falls with it.
 
 .. kit2 figures begin
 
@@ -413,7 +414,7 @@ That run read its DEF outside the checkout, so ``KIT2_SIGNOFF_DEF`` named it.
      - VDD 44 on M8 M9, VSS 45 on M8 M9
      - views
    * - Cells and SRAMs in the netlist
-     - 45,346 and 20
+     - 43,390 and 20
      - views
    * - Static IR drop, VDD
      - 1.35% (9.42 mV) of at most 3%, pass, 1.65% left for the chip's grid
@@ -422,40 +423,40 @@ That run read its DEF outside the checkout, so ``KIT2_SIGNOFF_DEF`` named it.
      - 1.27% (8.87 mV) of at most 3%, pass, 1.73% left for the chip's grid
      - sign-off
    * - ``clk`` mean arrival, SS, TT and FF (ps)
-     - 257.7, 196.0, 161.5
+     - 298.7, 220.4, 176.3
      - sign-off
    * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
-     - 79.9, 56.9, 44.4
+     - 105.3, 75.0, 58.2
      - sign-off
    * - ``clk`` port register skew, SS (ps)
-     - 16.1 over 1,722 registers, at most 60.2, pass
+     - 8.9 over 1,720 registers, at most 60.2, pass
      - sign-off
    * - ``axi_clk`` port register skew, SS (ps)
-     - 1.6 over 106 registers, at most 120.5, pass
+     - 0.9 over 106 registers, at most 120.5, pass
      - sign-off
    * - ``clk`` insertion delay, slow (ps)
-     - 257.7 (237.1 to 278.3)
+     - 298.7 (273.7 to 323.7)
      - views
    * - ``clk`` insertion delay, fast (ps)
-     - 161.6 (149.5 to 173.6)
+     - 176.3 (162.2 to 190.4)
      - views
    * - ``axi_clk`` insertion delay, slow (ps)
-     - 79.9 (72.4 to 87.3)
+     - 105.3 (96.9 to 113.7)
      - views
    * - ``axi_clk`` insertion delay, fast (ps)
-     - 44.4 (40.7 to 48.2)
+     - 58.2 (53.9 to 62.5)
      - views
    * - Worst setup slack, ``func``, slow (ps)
-     - +60.8
+     - +38.2
      - views
    * - Worst hold slack, ``func``, fast (ps)
-     - +13.9
+     - +7.0
      - views
    * - ``axi_clk`` late by at most (ps)
-     - 127.9, bounded by axi_clk to clk setup at SS (127.917)
+     - 82.7, bounded by axi_clk to clk setup at SS (82.782)
      - offset
    * - ``axi_clk`` early by at most (ps)
-     - 38.7, bounded by axi_clk to clk hold at FF (38.702)
+     - 24.1, bounded by axi_clk to clk hold at FF (24.141)
      - offset
 
 .. list-table::
@@ -464,11 +465,11 @@ That run read its DEF outside the checkout, so ``KIT2_SIGNOFF_DEF`` named it.
    * - Run
      - Made by
    * - views
-     - ``make kit2-handoff`` on ``/var/cache/malabor_gs/h_kit2handoff/pnr/6_final.odb`` of 2026-12-25 19:57, views of 2026-12-25 20:07 at commit ``a457a55``
+     - ``make kit2-handoff`` on ``build/kit2/pnr/6_final.odb`` of 2026-12-25 22:04, views of 2026-12-25 22:41 at commit ``61f2a3f``
    * - sign-off
-     - ``signoff`` 1.6d on ``/var/cache/malabor_gs/h_kit2handoff/pnr/6_final.def``, ``/var/cache/malabor_gs/h_kit2handoff/so/report.json`` of 2026-12-25 20:31, verdict PARTIAL
+     - ``signoff`` 1.6d on ``build/kit2/pnr/6_final.def``, ``/var/cache/malabor_gs/release5/build/signoff/malabor_gs_kit2/report.json`` of 2026-12-25 22:33, verdict PASS
    * - offset
-     - ``make kit2-clock-offset`` on the views above, ``/var/cache/malabor_gs/h_kit2handoff/clock_offset/kit2`` of 2026-12-25 20:10, cross-check passed
+     - ``make kit2-clock-offset`` on the views above, ``/var/cache/malabor_gs/release5/build/clock_offset/kit2`` of 2026-12-25 22:42, cross-check passed
 
 .. kit2 figures end
 
@@ -494,20 +495,20 @@ The budget of the released databases stays as given there.
      - ``axi_clk`` early by at most
    * - ``malabor_gs_kit2``
      - SS
-     - +427.8
-     - +279.7
-     - +127.9
-     - +145.2
-     - 127.9
-     - 145.1
+     - +437.3
+     - +286.0
+     - +82.8
+     - +106.8
+     - 82.7
+     - 106.8
    * - ``malabor_gs_kit2``
      - FF
-     - +745.4
-     - +161.3
-     - +687.6
-     - +38.7
-     - 161.2
-     - 38.7
+     - +767.5
+     - +159.7
+     - +680.5
+     - +24.1
+     - 159.7
+     - 24.1
 
 .. kit2 offset end
 

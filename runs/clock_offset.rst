@@ -194,7 +194,47 @@ The cross-check shifted ``axi_clk`` by the budget and read:
    check kit2 axi_clk late by 127.9 ps: worst slack 0.017 ps, axi_clk to clk setup at SS, PASS
    check kit2 axi_clk early by 38.7 ps: worst slack 0.002 ps, axi_clk to clk hold at FF, PASS
 
-The level will be rebuilt, so run the target again on the new database, and take the level's figures from the integration notes, section *Level on the updated kit*.
+The figures above are those of the level's first layout.
+
+Release 1.1 run
+~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` ran ``make kit2-clock-offset`` on the level as released, a clean checkout of commit ``61f2a3f`` (record *Release 1.1 run*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to ``axi_clk`` setup
+     - ``clk`` to ``axi_clk`` hold
+     - ``axi_clk`` to ``clk`` setup
+     - ``axi_clk`` to ``clk`` hold
+     - ``axi_clk`` late by at most
+     - ``axi_clk`` early by at most
+   * - SS
+     - +437.3
+     - +286.0
+     - +82.8
+     - +106.8
+     - 82.7
+     - 106.8
+   * - FF
+     - +767.5
+     - +159.7
+     - +680.5
+     - +24.1
+     - 159.7
+     - 24.1
+
+.. code-block:: text
+
+   check kit2 axi_clk late by 82.7 ps: worst slack 0.082 ps, axi_clk to clk setup at SS, PASS
+   check kit2 axi_clk early by 24.1 ps: worst slack 0.041 ps, axi_clk to clk hold at FF, PASS
+
+The level as released allows ``axi_clk`` 82.7 ps late and 24.1 ps early at its pin.
+The late side is bounded by setup at SS from ``u_axi.req`` to ``u_regs.counters[225]``, and the early side by hold at FF from ``u_axi.req_wstrb[0]`` to ``u_regs.cfg_delay_limit[3]``.
+Its ``clk`` tree is about 40 ps later at SS than on the first layout, since its smaller buffers add a level to part of the tree, and the late side fell by 45 ps with it.
+The integration notes give these figures in the section *Level on the updated kit*.
 
 To see that the changes for the level left the released budget as it was, ``make clock-offset`` was run again on the views of the release build of commit ``04829eb`` with the scripts of commit ``a53a86b``.
 Its ``budget.txt``, ``table.rst``, ``check.txt`` and the result files of each database and corner, shifted and not, were byte for byte those of the released run (3 minutes 23 seconds on three cores).
