@@ -408,3 +408,12 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 
      - 
      - ``kit2_high_fanout.rst``
+   * - Release 1.1 run, three levels, the frozen and ECO DEF files of release 1.0 and the new level on the updated kit, commit ``61f2a3f``
+     - sign-off, own checks and release bars
+     - +83.4, +20.7, +38.2
+     - 0
+     - +12.4, +12.7, +8.4
+     - 
+     - 0
+     - 6,530.9, 6,637.5, 6,466.3
+     - ``release_1_1.rst``
