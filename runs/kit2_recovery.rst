@@ -4,7 +4,7 @@ Recovery on the updated kit
 This record gives the runs that decided the settings of the level ``malabor_gs_kit2``, the block implemented anew on the updated kit.
 Each run built the level from synthesis or from a saved stage with ``make kit2-final KIT2_DIR=build/kit2_<run>``, and a trial settings file named by ``KIT2_TRIAL`` changed the settings of ``kit2/settings.tcl`` as the table says.
 The sign-off figures come from ``signoff run signoff/malabor_gs_kit2.toml --only power,slack`` (with ``placement`` on the first run and ``electrical,clocks`` on the candidate), which read the same limits, corners and workload as the whole run.
-The trial files and builds are not kept: the candidate's settings are in commit ``61f2a3f``, and the other runs differ from them only as the table says.
+The trial files and builds are not in the repository: the candidate's settings are in commit ``61f2a3f``, and the other runs differ from them only as the table says.
 
 Runs
 ----
@@ -75,7 +75,7 @@ Cell power is ``power_mw - macro_power_mw`` of each sign-off run.
 
 * **A.** The planned enable tree has 170 buffers (25.5 um2) where repair had built 1,175 (107.9 um2), most of them sized for setup and hold on paths that sign-off never times. Hold padding at ends that already met the margin was worth 741 hold buffers and 58 um2. The clock tree builder gave this placement 63 more buffers, so power rose by 0.09 mW.
 * **B.** Giving spare slack back as area took 36 um2 off. The tree builder used ``BUFx12f`` leaves on this placement, and the clock still drew 4.03 mW.
-* **C.** The candidate met both goals with 33.7 um2 and 0.15 mW in hand, and its whole-level DEF is the one that the level's scratch build wrote again, byte for byte (SHA-256 ``1b61124e...``).
+* **C.** The candidate met both goals with 33.7 um2 and 0.15 mW in hand, and its DEF is the one that a build of the level from scratch wrote again, byte for byte (SHA-256 ``1b61124e...``), and so did the release 1.1 run (record *Release 1.1 run*).
 * **D.** Power recovery changed no cell on the candidate's global routes (its table ends with no buffer removed, no cell resized and none inserted), so it is not part of the flow. The hold and slew repairs that ran after it moved the flow's figures by 2 ps at most.
 * **E.** Padding every end under the margin on global routes raised the flow's hold at FF from +5.0 to +14.5 ps, for 556 hold buffers and 33.5 um2, which leaves 0.2 um2 below the area goal. It was not taken, and hold on the candidate is +8.4 ps at sign-off.
 
