@@ -97,3 +97,6 @@ equivalence: $(EQ_NETLIST)
 # file points at the updated kit's platform folder.
 KIT2_SYNTH_SCRIPT ?= tools/synth.tcl
 KIT2_SYNTHESIZE = $(GATESYN) $(KIT2_SYNTH_SCRIPT) $(KIT2_SYNTH_DIR)
+
+# Synthesis of the patched copy of the RTL, run inside that copy
+KIT2_ECO1_SYNTHESIZE = $(GATESYN) $(abspath $(KIT2_SYNTH_SCRIPT)) $(abspath $(KIT2_ECO1_SYNTH_DIR))
