@@ -24,6 +24,7 @@ include tools/tools.mk
 -include scripts/census.mk
 -include kit2/kit2.mk
 -include kit2/handoff.mk
+-include kit2_eco1/kit2_eco1.mk
 -include scripts/estimate_error.mk
 
 SIGNOFF ?= signoff
