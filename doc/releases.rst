@@ -1,0 +1,76 @@
+Malabor-GS releases
+===================
+
+Each release of Malabor-GS is a commit whose clean run built and signed off every level that it holds.
+A level is one database with its own sign-off configuration.
+Chip integration takes the ``malabor_gs_kit2`` database of release 1.1, and the database of ``malabor_gs_kit2_eco1`` will replace it once release 1.2 is recorded.
+Each section below gives a release's commit and the record of its run in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Levels
+     - Record
+   * - 1.0
+     - ``04829eb``
+     - ``malabor_gs``, ``malabor_gs_eco``
+     - *Release 1.0 run*
+   * - 1.0.1
+     - ``2809bfc``
+     - ``malabor_gs``, ``malabor_gs_eco``, the databases of release 1.0
+     - *Release 1.0.1 run*
+   * - 1.1
+     - ``61f2a3f``
+     - ``malabor_gs``, ``malabor_gs_eco``, ``malabor_gs_kit2``
+     - *Release 1.1 run*
+   * - 1.2
+     - in progress
+     - the three of release 1.1 and ``malabor_gs_kit2_eco1``
+     - none yet
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``04829eb``, the frozen design ``malabor_gs`` and its kit-update ECO database ``malabor_gs_eco``.
+The frozen design is built on the kit as installed, with every drive and all three Vts on offer, and the kit update is taken by ECO on a copy of its database (record *Kit update ECO*).
+The RTL was frozen at commit ``dec5365`` and changed once after freeze, for the host abort that the second review asked for (SR-4, record *RTL freeze*).
+
+One ``make signoff SIGNOFF_FLAGS=--record`` run from a clean checkout of ``04829eb`` with an empty ``build/`` rebuilt both databases and signed off both.
+``make release`` on the same build then ran the sign-off command's release bars on both (record *Release 1.0 run*).
+``make routed_picture`` draws the frozen database into ``runs/malabor_gs_routed.png``.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit ``2809bfc``.
+It keeps both databases of release 1.0, and its clean run rebuilt them with the same DEF files, byte for byte, and signed off both again (record *Release 1.0.1 run*).
+It changes the testbench, adds measurements for the chip team, and corrects documents:
+
+* Every test now starts from the bench's start state after a core reset, and the reference model takes the sender-cap decision as the specification settles it. One test had failed behind another, and the sign-off runs had hidden that by their order. The last bench run now runs every directed test behind a new predecessor, and ``make bench-pairs`` runs every ordered pair (record *Bench order after a core reset*).
+* The integration notes give the offset that the two clock pins may have (record *Offset between the clock pins*).
+* A census of the cells that the layout added gives their stage, purpose, hold slack before repair and power (record *Layout census of release 1.0*).
+* The README's picture of the frozen database leaves out the signal and clock wires, and the ECO sign-off's scan reason says when the chains are stitched.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``61f2a3f``.
+It keeps the frozen and the ECO database of release 1.0, which its run rebuilt byte for byte, and adds the level ``malabor_gs_kit2``, the frozen RTL implemented anew on the updated kit.
+Chip integration takes the new level's database, whose hand-off LEF is release 1.0's byte for byte.
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``61f2a3f`` with an empty ``build/``, then ``make release``, built and signed off all three levels (record *Release 1.1 run*).
+The new level met its goals with 6,466.3 um2 of standard-cell area and 14.05 mW of standard-cell power.
+
+* The new level reads the updated kit from synthesis on, through a platform folder that holds the updated kit's Liberty, cell abstracts and RC files (*Malabor-GS floorplan and clocking*, section Level on the updated kit).
+* It plans the scan enable tree, pads hold only at ends that miss the margin, aims setup repair at 0 ps on estimated wires, gives spare slack back as area, and builds the clock tree from smaller buffers (record *Recovery on the updated kit*).
+* Its layout adds 154.8 um2 and 0.49 mW less than that of release 1.0's ECO database (record *Layout census of the level on the updated kit*).
+
+Release 1.2
+-----------
+
+Release 1.2 is in progress and has no commit or run record yet.
+It adds the ``UNSCHEDULED`` counter of the header's unscheduled flag as a functional ECO on a copy of the routed ``malabor_gs_kit2`` database, the level ``malabor_gs_kit2_eco1``, and raises ``ID`` to 0x4D475302 on that level (*Malabor-GS interface*, section Registers).
+``rtl/``, ``tb/`` and ``model/`` stay as released, and ``make kit2-eco1-src`` applies the change, a set of patches in ``eco/``, to a copy of them in ``build/kit2_eco1/src/``.
+The level's locked limits hold every target of the frozen design, a standard-cell area of at most 6,520 um2 and a standard-cell power of at most 14.2 mW.
+The three databases of release 1.1 stay as released.
