@@ -6,6 +6,7 @@ Each finding below came with a failing case, and the specification now carries i
 A second review then worked cases through the specification, and the model-checking runs of the event pipeline added two faults of the bank ports (MC-1 and MC-2).
 The host abort command, added for SR-4, had a review of its own (AR-1 to AR-5).
 Release 1.1 implements the block anew on the updated kit as the level ``malabor_gs_kit2``, and its plan had a review of its own too (DR-13 to DR-17), as did that level's floorplan and clock plan (KR findings).
+Release 1.2 adds the ``UNSCHEDULED`` counter as a functional ECO on that level's database, the level ``malabor_gs_kit2_eco1``, and its plan was reviewed as well (DR-18 to DR-22).
 The last column names the bench runs (``test=...``, entries of the bench's plusargs) and the other checks and run records that cover each finding.
 
 Plan review
@@ -284,3 +285,46 @@ The figures in the last column are those of the candidate layout of the level, w
      - low
      - No change. The floorplan check allows 46% to 53% after placement, and the outline is fixed by the chip's floorplan.
      - ``make kit2-check-floorplan``; utilization 51.5% on the candidate layout
+
+Release 1.2 plan review
+-----------------------
+
+The plan of release 1.2 adds the ``UNSCHEDULED`` counter as a functional ECO on a copy of the routed ``malabor_gs_kit2`` database, the level ``malabor_gs_kit2_eco1``.
+A reviewer who had no part in the plan read the requirements, the plan, the earlier findings, the locked limits of ``malabor_gs_kit2``, the released RTL of the header ingress and the register block, the sign-off configurations and that level's scripts and records.
+The reviewer recomputed the area, power and change budgets and reported the five faults below, and the plan now carries each fix.
+Their tests run on the new level, and each result follows in the record of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-18
+     - The level's ``[frozen]`` table keeps the clock tree, which compares the tree's cells, places and sinks, and its ``except`` list named only the cells that the change removes or resizes. The ECO adds 33 sinks, the count-pulse register on the leaf that clocks the ``cnt_header`` register and the 32 counter bits near the register block. The frozen check of the clock tree therefore fails, and the level cannot pass.
+     - medium
+     - The 33 new registers are listed under ``except`` with a reason. The tree's cells and places stay kept, and the new flops still count among the added cells.
+     - the ``frozen`` check in the new level's sign-off. The result follows in the record of release 1.2.
+   * - DR-19
+     - The counter's clear decodes ``req_addr`` from ``axi_clk`` registers into ``clk`` registers, the same kind of path that bounds the start database's clock pin offset budget (82.7 ps late at SS, 24.1 ps early at FF). At FF ``clk`` reaches the registers about 118 ps after ``axi_clk``, so each such path needs about 70 ps of hold padding. Repaired to the 3 ps margin of the released ECO, the early budget falls from 24.1 ps to about 3 ps, and a chip that delivers ``axi_clk`` 15 ps early, within the published budget, misses hold on the counter by about 12 ps. The start's +8.4 ps of hold also covers a flat top that has read 4 to 6 ps worse than the block alone.
+     - medium
+     - The ECO's targets include hold at FF of at least +8.0 ps and a clock pin offset budget of at least 24.0 ps early and 82.0 ps late. The integration notes give the new level's budget once it is measured.
+     - sign-off slack at FF on the new level, and the clock pin offset budget run on its views. The result follows in the record of release 1.2.
+   * - DR-20
+     - ``malabor_gs_kit2`` marks every ``scan_enable_*`` net and buffer do-not-touch, and its final database still holds the mark, so connecting a new enable pin stops the edit. The 9,923 enables over 156 leaves are 63.6 a leaf against the planned 64, and 33 more on one leaf give about 102 fF against the 100 fF that the plan allows a leaf.
+     - low
+     - The edit clears the mark on the leaves that it uses and sets it again, spreads the new enables over leaves near their flops, and checks the slew of those nets.
+     - clock-path and signal slew in the new level's sign-off, and the scan shift run through every chain. The result follows in the record of release 1.2.
+   * - DR-21
+     - Synthesis reads ``rtl/*.v`` in its working folder, and every configuration names ``design.json``, whose files and bench are in ``rtl/`` and ``tb/``. A level built that way would compare the ECO netlist with the unpatched RTL and run the locked bench, which expects ``ID`` 0x4D475301 and reads 0x060 as an unlisted address that returns 0, so the bench and equivalence would fail.
+     - low
+     - Make builds a patched copy of ``rtl/``, ``tb/`` and ``model/`` with its own ``design.json`` in the level's build folder (``make kit2-eco1-src``) and synthesizes inside it (``make kit2-eco1-synth``). The level's configuration reads that copy, and CI's early sign-off of the level is planned on its synthesis.
+     - the ``rtl`` and ``equiv`` checks and the bench run of the new level, and CI's early sign-off on the patched synthesis. The result follows in the record of release 1.2.
+   * - DR-22
+     - The plan put the counter at about 20 um2 and the level at 6,486 um2. Recomputed, the 33 scan flops take 12.0 um2 (0.365 um2 each) and the logic at least 12.6 um2, so the level comes to 6,492 to 6,497 um2 before the hold padding of DR-19. That leaves 3 to 8 um2 under the 6,500 um2 goal of ``malabor_gs_kit2``. The change-count limit is also at most 433 instances, under 1% of the start's 43,390, and not 434.
+     - medium
+     - The new level has locked limits of its own, with an area goal of 6,520 um2, the 6,466.3 um2 of ``malabor_gs_kit2`` and the counter's budget of 25 to 35 um2 with margin. That goal stays below release 1.0's 6,530.9 um2. The power goal stays at 14.2 mW, against an estimate of about 14.10 mW.
+     - ``cell_area_um2`` and ``cell_power_mw`` in the new level's sign-off, and the change count by kind in its record. The result follows in the record of release 1.2.

@@ -190,8 +190,8 @@ A write merges the bytes that ``axi_wstrb`` selects into the register's present 
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D475301
-     - block identifier and version
+     - 0x4D475301 or 0x4D475302
+     - block identifier and version, by database as in the table below
    * - 0x004
      - ``CONTROL``
      - RW
@@ -277,8 +277,33 @@ A write merges the bytes that ``axi_wstrb`` selects into the register's present 
      - RO, write clears
      - 0
      - refill and regrant events that took a header cycle
+   * - 0x060
+     - ``UNSCHEDULED``
+     - RO, write clears
+     - 0
+     - header events accepted with the unscheduled flag set, on ``malabor_gs_kit2_eco1`` only
 
 Counters are 32 bits, saturate at their maximum, and are cleared by a write of any value and any strobes.
+
+``UNSCHEDULED`` counts each header event that ``HEADERS`` counts and whose flags bit 0, the unscheduled flag (``hdr_data[85]``), is set, in the same cycle as ``HEADERS``.
+It keeps every rule of the other counters: it is 32 bits wide and saturates, a write of any value and any strobes clears it, it starts again from 1 when it counts in the cycle of its clearing write, and ``rst_n`` clears it while ``axi_rst_n`` does not.
+
+The databases of the block differ at the ports and registers only in ``ID`` and ``UNSCHEDULED``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``ID``
+     - ``UNSCHEDULED``
+   * - ``malabor_gs``, ``malabor_gs_eco`` and ``malabor_gs_kit2``
+     - 0x4D475301
+     - none, so 0x060 is an unlisted address and reads 0
+   * - ``malabor_gs_kit2_eco1``
+     - 0x4D475302
+     - at 0x060
+
+A host driver tells the databases apart by ``ID``, and should read ``UNSCHEDULED`` only where ``ID`` is 0x4D475302.
 
 Abort
 -----

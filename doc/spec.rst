@@ -109,6 +109,9 @@ Header event
 
 A packet covers whole segments from its offset, except the message's last packet, which ends at the message length.
 The ``unscheduled`` flag is carried for the host's counters and does not change the scheduling.
+On ``malabor_gs_kit2_eco1`` the unscheduled flag, flags bit 0 (``hdr_data[85]``), is counted in the register ``UNSCHEDULED`` (*Malabor-GS interface*, section Registers).
+``hdr_ingress`` registers a count pulse, ``cnt_unscheduled``, beside ``cnt_header`` for each accepted header whose flag is set, and ``host_regs`` counts it.
+No register counts the flag on the released databases, and on every database it still does not change the scheduling.
 
 A header event is a protocol error, changes no state, counts in ``PROTOCOL_ERRORS`` and queues a completion with status 2, when any of these hold:
 
