@@ -8,7 +8,8 @@ import re
 import sys
 
 DATABASES = ["frozen", "eco"]
-DATABASE_NAMES = {"frozen": "Frozen", "eco": "ECO", "kit2": "``malabor_gs_kit2``"}
+DATABASE_NAMES = {"frozen": "Frozen", "eco": "ECO", "kit2": "``malabor_gs_kit2``",
+                  "kit2_eco1": "``malabor_gs_kit2_eco1``"}
 CORNERS = ["slow", "fast"]
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 DIRECTIONS = [("clk", "axi_clk"), ("axi_clk", "clk")]
@@ -191,6 +192,7 @@ def budget(arguments):
 def check(arguments):
     folder = arguments.results
     failures = 0
+    short = 0
     lines = []
     for database in arguments.databases:
         path = os.path.join(folder, database, "shifts.txt")
@@ -219,18 +221,40 @@ def check(arguments):
                 failures += 1
             lines.append(f"check {database} axi_clk {side} by {value:.1f} ps: worst slack {slack:.3f} ps, "
                          f"{start} to {end} {check_name} at {CORNER_NAMES[corner]}, {status}")
-    # Keep the record only when every cross-check passed
+
+        # Hold the budget to the level's bounds
+        for side, least in arguments.least.items():
+            status = "PASS" if shifts[side] >= least else "FAIL"
+            if status == "FAIL":
+                short += 1
+            lines.append(f"bound {database} axi_clk {side} by {shifts[side]:.1f} ps, at least {least:.1f} ps, {status}")
+    # Keep the record only when every cross-check and bound passed
     text = "\n".join(lines) + "\n"
     print(text, end="")
     record = os.path.join(arguments.summary, "check.txt")
-    if failures:
+    if failures or short:
         if os.path.exists(record):
             os.remove(record)
-        fail(f"{failures} cross-checks read a worst slack outside {CHECK_LOW} to {CHECK_HIGH} ps")
+        fail(f"{failures} cross-checks read a worst slack outside {CHECK_LOW} to {CHECK_HIGH} ps, "
+             f"and {short} budgets are below their bounds")
     with open(record, "w") as handle:
         handle.write(text)
     print(f"clock_offset: wrote {record}")
     print("clock_offset: PASS")
+
+
+def least_bounds(parser, entries):
+    """{side: ps} of the --least options."""
+    bounds = {}
+    for entry in entries:
+        side, _, value = entry.partition("=")
+        if side not in TAKEN_BY or side in bounds:
+            parser.error(f"--least takes late=PS or early=PS once each, not '{entry}'")
+        try:
+            bounds[side] = float(value)
+        except ValueError:
+            parser.error(f"--least takes a number of ps, not '{entry}'")
+    return bounds
 
 
 def main():
@@ -242,8 +266,12 @@ def main():
         command.add_argument("--databases", nargs="+", choices=sorted(DATABASE_NAMES), default=DATABASES,
                              help="databases to take, each in a folder of the results")
         command.add_argument("--summary", help="folder of the budget, table and check, by default the results")
+        if name == "check":
+            command.add_argument("--least", action="append", default=[], metavar="SIDE=PS",
+                                 help="least budget of one side, late or early, that the check passes")
     arguments = parser.parse_args()
     arguments.summary = arguments.summary or arguments.results
+    arguments.least = least_bounds(parser, getattr(arguments, "least", []))
     {"budget": budget, "check": check}[arguments.command](arguments)
 
 
