@@ -11,10 +11,7 @@ import time
 
 BEGIN = ".. handoff figures begin"
 END = ".. handoff figures end"
-KIT2_BEGIN = ".. kit2 figures begin"
-KIT2_END = ".. kit2 figures end"
-OFFSET_BEGIN = ".. kit2 offset begin"
-OFFSET_END = ".. kit2 offset end"
+LEVELS = ("kit2", "kit2_eco1")
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk", "axi_clk")
 MACRO_PREFIX = "fakeram"
@@ -213,42 +210,48 @@ def signoff_figures(path, views_run, named_layout):
     return figures
 
 
-def offset_figures(folder, views, database):
+def offset_figures(folder, views, database, level):
     """The clock pin offset budget and its cross-check."""
     budgets = {}
     for line in open(f"{folder}/budget.txt"):
-        match = re.match(r"^budget kit2 (late|early) (\d+\.\d) limited by (\w+) to (\w+) (setup|hold) at (\w+) "
+        match = re.match(rf"^budget {level} (late|early) (\d+\.\d) limited by (\w+) to (\w+) (setup|hold) at (\w+) "
                          r"\((-?[\d.]+)\), (\S+) at commit (\S+)$", line.strip())
         if match:
             budgets[match.group(1)] = match.groups()
     if set(budgets) != {"late", "early"}:
-        raise Failed(f"{folder}/budget.txt has no late and early budget of kit2")
+        raise Failed(f"{folder}/budget.txt has no late and early budget of {level}")
     for corner in ("slow", "fast"):
         timed = open(f"{folder}/{corner}.txt").readline().split()
         if timed[:1] != ["views"] or os.path.realpath(timed[1]) != os.path.realpath(views):
             raise Failed(f"{folder}/{corner}.txt timed other views than {views}")
-    checks = [line for line in open(f"{folder}/check.txt") if line.startswith("check kit2 ")]
+    checks = [line for line in open(f"{folder}/check.txt") if line.startswith(f"check {level} ")]
     if len(checks) != 2 or not all(line.rstrip().endswith(", PASS") for line in checks):
-        raise Failed(f"{folder}/check.txt does not hold two passed cross-checks of kit2")
+        raise Failed(f"{folder}/check.txt does not hold two passed cross-checks of {level}")
     figures = {}
     for side, (_, value, start, end, check, corner, exact, timed, _) in budgets.items():
         if timed != database:
             raise Failed(f"{folder}/budget.txt was timed on the views of {timed}, not of {database}")
         figures[f"offset_{side}"] = f"{value}, bounded by {start} to {end} {check} at {corner} ({float(exact):.3f})"
     written = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(f"{folder}/check.txt")))
-    figures["offset_run"] = f"``make kit2-clock-offset`` on the views above, ``{folder}`` of {written}, cross-check passed"
+    figures["offset_run"] = (f"``make {target(level)}-clock-offset`` on the views above, ``{folder}`` of {written}, "
+                             f"cross-check passed")
     return figures
 
 
-def kit2_table(views, signoff, offset, named_layout):
-    """The figures of the level on the updated kit, with the run of each."""
+def target(level):
+    """The stem of the level's make targets."""
+    return level.replace("_", "-")
+
+
+def kit2_table(views, signoff, offset, named_layout, level):
+    """The figures of a level on the updated kit, with the run of each."""
     layout = figures_of(views)
     run = layout["run"]
     figures = dict(layout)
     figures.update(signoff_figures(signoff, run, named_layout))
-    figures.update(offset_figures(offset, views, run["database"]))
+    figures.update(offset_figures(offset, views, run["database"], level))
     runs = {
-        "views": f"``make kit2-handoff`` on ``{run['database']}`` of {run['database_date']}, "
+        "views": f"``make {target(level)}-handoff`` on ``{run['database']}`` of {run['database_date']}, "
                  f"views of {run['written']} at commit ``{run['commit']}``",
         "sign-off": figures["signoff_run"],
         "offset": figures["offset_run"],
@@ -273,7 +276,7 @@ def kit2_table(views, signoff, offset, named_layout):
         ("``axi_clk`` late by at most (ps)", "offset_late", "offset"),
         ("``axi_clk`` early by at most (ps)", "offset_early", "offset"),
     ]
-    lines = [".. list-table::", "   :header-rows: 1", "", "   * - Figure", "     - ``malabor_gs_kit2``", "     - Run"]
+    lines = [".. list-table::", "   :header-rows: 1", "", "   * - Figure", f"     - ``malabor_gs_{level}``", "     - Run"]
     for label, key, source in rows:
         lines += [f"   * - {label}", f"     - {figures[key]}", f"     - {source}"]
     lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - Run", "     - Made by"]
@@ -297,7 +300,8 @@ def main():
     parser = argparse.ArgumentParser(description="Fill the layout's figures into the integration notes.")
     parser.add_argument("--frozen", help="views of the frozen database")
     parser.add_argument("--eco", help="views of the ECO database")
-    parser.add_argument("--kit2", help="views of the level on the updated kit")
+    parser.add_argument("--kit2", help="views of a level on the updated kit")
+    parser.add_argument("--level", choices=LEVELS, default="kit2", help="the level of the --kit2 views")
     parser.add_argument("--signoff", help="the level's sign-off report, report.json")
     parser.add_argument("--offset", help="the level's clock offset results")
     parser.add_argument("--signoff-def", help="the DEF of a sign-off run outside the checkout, whose report lists none")
@@ -310,13 +314,14 @@ def main():
         parser.error("give --frozen and --eco, or --kit2")
     try:
         if arguments.kit2:
-            lines = kit2_table(arguments.kit2, arguments.signoff, arguments.offset, arguments.signoff_def)
+            level = arguments.level
+            lines = kit2_table(arguments.kit2, arguments.signoff, arguments.offset, arguments.signoff_def, level)
             offset = open(f"{arguments.offset}/table.rst").read().rstrip("\n").split("\n")
             rows = [line for line in offset if line.startswith("   * - ")]
-            if offset[0] != ".. list-table::" or rows != ["   * - Database"] + 2 * ["   * - ``malabor_gs_kit2``"]:
+            if offset[0] != ".. list-table::" or rows != ["   * - Database"] + 2 * [f"   * - ``malabor_gs_{level}``"]:
                 raise Failed(f"{arguments.offset}/table.rst is not the table of the level's two corners")
-            fill(arguments.doc, KIT2_BEGIN, KIT2_END, lines)
-            fill(arguments.doc, OFFSET_BEGIN, OFFSET_END, offset)
+            fill(arguments.doc, f".. {level} figures begin", f".. {level} figures end", lines)
+            fill(arguments.doc, f".. {level} offset begin", f".. {level} offset end", offset)
             lines += [""] + offset
         else:
             lines = table(figures_of(arguments.frozen), figures_of(arguments.eco))
