@@ -51,8 +51,9 @@ early: $(EARLY_INPUT)
 # Sign-off of every level, then the project's own checks on each
 # The SRAMs have no layout in the kit, so their cells stay empty in the GDS
 # and sign-off takes them as black boxes. The frozen and the ECO database
-# must be release 1.0's, byte for byte. Every step runs even when an
-# earlier one failed, so that one run shows every miss.
+# must be release 1.0's, byte for byte, and that of malabor_gs_kit2 release
+# 1.1's. Every step runs even when an earlier one failed, so that one run
+# shows every miss.
 .PHONY: signoff release release-checksums
 
 signoff: $(PNR_DIR)/6_final.gds
@@ -69,9 +70,10 @@ signoff: $(PNR_DIR)/6_final.gds
 	$(MAKE) --no-print-directory kit2-clock-offset || status=1; \
 	exit $$status
 
-# Compare the frozen and the ECO DEF with the release record of 1.0.1
-release-checksums: $(PNR_DIR)/6_final.def $(ECO_DIR)/7_eco.def
-	python3 scripts/release_checksums.py --record runs/release_1_0_1.rst
+# Compare the frozen and the ECO DEF with the release record of 1.0.1, and
+# the DEF of malabor_gs_kit2 with that of 1.1
+release-checksums: $(PNR_DIR)/6_final.def $(ECO_DIR)/7_eco.def $(KIT2_PNR)/6_final.def
+	python3 scripts/release_checksums.py --record runs/release_1_0_1.rst --record runs/release_1_1.rst
 
 # Release bars of every level
 # The bars compare the figures with runs/signoff.csv, which a run of its
