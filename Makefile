@@ -25,6 +25,7 @@ include tools/tools.mk
 -include kit2/kit2.mk
 -include kit2/handoff.mk
 -include kit2_eco1/kit2_eco1.mk
+-include kit2_eco1/checks.mk
 -include scripts/estimate_error.mk
 
 SIGNOFF ?= signoff
@@ -68,6 +69,11 @@ signoff: $(PNR_DIR)/6_final.gds
 	$(MAKE) --no-print-directory kit2-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory kit2-lef-check || status=1; \
 	$(MAKE) --no-print-directory kit2-clock-offset || status=1; \
+	$(MAKE) --no-print-directory kit2-eco1-signoff KIT2_ECO1_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory kit2-eco1-checks || status=1; \
+	$(MAKE) --no-print-directory kit2-eco1-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory kit2-eco1-lef-check || status=1; \
+	$(MAKE) --no-print-directory kit2-eco1-clock-offset || status=1; \
 	exit $$status
 
 # Compare the frozen and the ECO DEF with the release record of 1.0.1, and
@@ -85,6 +91,7 @@ release:
 	    --out build/signoff_release/malabor_gs_eco || status=1; \
 	$(SIGNOFF) run -j 4 $(KIT2_CONFIG) -D kit2_dir=$(KIT2_DIR) -D kit_dir=$(KIT_UPDATE_DIR) --release \
 	    --out build/signoff_release/malabor_gs_kit2 || status=1; \
+	$(KIT2_ECO1_SIGNOFF) --release --out build/signoff_release/malabor_gs_kit2_eco1 || status=1; \
 	exit $$status
 
 # Updated kit for the ECO
@@ -102,14 +109,15 @@ banned: $(BANNED_NETLIST)
 	python3 scripts/count_banned.py $(BANNED_NETLIST)
 
 # Continuous integration, through global placement of the frozen level and
-# of the level on the updated kit
+# of the level on the updated kit, and through synthesis of the patched copy
 PLACE_DEF ?= $(PNR_DIR)/3_place.def
 PLACE_NETLIST ?= $(PNR_DIR)/3_place.v
 
 # Each step runs even when an earlier one failed, so that one run shows every miss.
 CI_STEPS := check bench-pairs synth place check_floorplan \
     "equivalence EQ_NETLIST=$(PLACE_NETLIST) EQ_REMOVE_PORTS=scan_out" \
-    "early EARLY_INPUT=$(PLACE_DEF)" kit2-check-floorplan kit2-early
+    "early EARLY_INPUT=$(PLACE_DEF)" kit2-check-floorplan kit2-early \
+    kit2-eco1-src kit2-eco1-function kit2-eco1-early
 
 ci:
 	@passed=0; \
