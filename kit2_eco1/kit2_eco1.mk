@@ -17,7 +17,7 @@ KIT2_ECO1_SIGNOFF_FLAGS ?=
 KIT2_ECO1_SIGNOFF = $(SIGNOFF) run -j 4 $(KIT2_ECO1_CONFIG) -D kit2_dir=$(KIT2_DIR) -D kit_dir=$(KIT_UPDATE_DIR) \
     -D eco1_dir=$(KIT2_ECO1_DIR)
 
-.PHONY: kit2-eco1-src kit2-eco1-synth kit2-eco1-bench kit2-eco1-early-function
+.PHONY: kit2-eco1-src kit2-eco1-synth
 
 kit2-eco1-src: $(KIT2_ECO1_DESIGN)
 kit2-eco1-synth: $(KIT2_ECO1_NETLIST)

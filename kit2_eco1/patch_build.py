@@ -557,6 +557,11 @@ def write_tcl(patch, path):
             fail(f"a name with braces: {text}")
         return "{" + text + "}"
 
+    # Write a new cell's name as the database writes names, with its brackets
+    # escaped, since it holds no bus bit
+    def cell_name(text):
+        return quoted(text.replace("[", "\\[").replace("]", "\\]"))
+
     with open(path, "w") as handle:
         handle.write("# Patch of the unscheduled-flag counter\n")
         handle.write("# Written by kit2_eco1/patch_cones.py from the start netlist and the synthesis\n")
@@ -565,10 +570,10 @@ def write_tcl(patch, path):
             handle.write(f"eco1_net {quoted(net)}\n")
         for name in sorted(patch["cells"]):
             cell = patch["cells"][name]
-            handle.write(f"eco1_cell {quoted(name)} {cell['master']} {cell['x']} {cell['y']} {quoted(cell['kind'])}\n")
+            handle.write(f"eco1_cell {cell_name(name)} {cell['master']} {cell['x']} {cell['y']} {quoted(cell['kind'])}\n")
         for name in sorted(patch["cells"]):
             for pin, net in sorted(patch["cells"][name]["pins"].items()):
-                handle.write(f"eco1_pin {quoted(name)} {pin} {quoted(net)}\n")
+                handle.write(f"eco1_pin {cell_name(name)} {pin} {quoted(net)}\n")
         for move in patch["moves"]:
             handle.write(f"eco1_move {quoted(move['inst'])} {move['pin']} {quoted(move['net'])}\n")
     print(f"patch_build: wrote {path}")
