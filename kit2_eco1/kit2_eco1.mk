@@ -84,15 +84,18 @@ $(KIT2_ECO1_PNR)/patch.tcl: $(KIT2_ECO1_PATCH_SCRIPTS) $(KIT2_ECO1_NETLIST) $(KI
 $(KIT2_ECO1_PNR)/scan_chains.txt $(KIT2_ECO1_PNR)/patch.json: $(KIT2_ECO1_PNR)/patch.tcl ;
 
 # Apply the patch, repair the new paths, route the touched nets and extract
+# A failed check after the stage removes the DEF, so that make runs it again.
 $(KIT2_ECO1_PNR)/7_eco.def: kit2_eco1/eco.tcl $(KIT2_SCRIPTS) eco/timing.tcl eco/extract.tcl kit2_eco1/check_except.py \
     $(KIT2_ECO1_PNR)/patch.tcl $(KIT2_ECO1_START)/6_final.odb $(SDC_FILES)
 	PLATFORM_DIR=$(abspath $(KIT2_PLATFORM)) ECO1_START=$(KIT2_ECO1_START)/6_final.odb ECO1_PATCH=$(KIT2_ECO1_PNR)/patch.tcl \
 	    RESULTS=$(KIT2_ECO1_PNR) SDC=$(PNR_SDC) ECO1_THREADS=$(KIT2_ECO1_THREADS) OPENROAD=$(OPENROAD) \
 	    taskset -c $(KIT2_ECO1_CORES) $(PNR) kit2_eco1/eco.tcl 2>&1 | tee $(KIT2_ECO1_PNR)/logs/7_eco.log
-	test -f $(KIT2_ECO1_PNR)/reports/7_eco_summary.rpt
-	python3 scripts/count_banned.py --none $(KIT2_ECO1_PNR)/7_eco.v | tee $(KIT2_ECO1_PNR)/reports/7_eco_banned.rpt
+	test -f $(KIT2_ECO1_PNR)/reports/7_eco_summary.rpt || { rm -f $@; exit 1; }
+	python3 scripts/count_banned.py --none $(KIT2_ECO1_PNR)/7_eco.v > $(KIT2_ECO1_PNR)/reports/7_eco_banned.rpt \
+	    || { cat $(KIT2_ECO1_PNR)/reports/7_eco_banned.rpt; rm -f $@; exit 1; }
+	tail -1 $(KIT2_ECO1_PNR)/reports/7_eco_banned.rpt
 	python3 kit2_eco1/check_except.py --changes $(KIT2_ECO1_PNR)/reports/7_eco_start_changes.txt \
-	    --config $(KIT2_ECO1_CONFIG) --new $(KIT2_ECO1_PNR)/patch.json
+	    --config $(KIT2_ECO1_CONFIG) --new $(KIT2_ECO1_PNR)/patch.json || { rm -f $@; exit 1; }
 
 $(KIT2_ECO1_PNR)/7_eco.odb $(KIT2_ECO1_PNR)/7_eco.v $(KIT2_ECO1_PNR)/7_eco.spef: $(KIT2_ECO1_PNR)/7_eco.def ;
 

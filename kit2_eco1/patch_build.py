@@ -209,8 +209,9 @@ def build_patch(args, start, new, functions, start_values, new_values, words, ma
         if net in flop_of_output:
             new_net_of[net] = patch.net(net)
             return new_net_of[net]
+        # A net that reads constant on every word is never taken as equal
         value = new_values.get(net)
-        if value is not None and value in index:
+        if value is not None and value not in (0, mask) and value in index:
             chosen = nearest_net(index[value], anchor)
             if start.drivers[chosen][0] == "port":
                 chosen = port_net(chosen)
@@ -244,6 +245,9 @@ def build_patch(args, start, new, functions, start_values, new_values, words, ma
         d_net = resolve(new_regs[name]["D"], anchor, kind)
         q_net = resolve(new_regs[name]["QN"], anchor, kind)
         patch.cell(name, twin, {"D": d_net, "QN": q_net}, "register")
+        # Keep the pulse beside cnt_header, whose clock leaf it joins
+        if name.startswith(PULSE):
+            patch.cells[name]["held"] = pulse_anchor
     print(f"patch_build: {len(patch.cells)} cells for the new registers and their cones")
 
     # Find the read path's terms among the start's nets
@@ -425,8 +429,13 @@ def place_cells(patch, start, places, port_places):
     for name in position:
         if position[name] is None:
             position[name] = default
+    for name, cell in patch.cells.items():
+        if "held" in cell:
+            position[name] = cell["held"]
     for _ in range(50):
         for name, cell in patch.cells.items():
+            if "held" in cell:
+                continue
             points = list(fixed[name])
             for net in cell["pins"].values():
                 for other in members.get(net, []):

@@ -54,11 +54,32 @@ def shared_words(start, new, width, seed):
                 if (address >> bit) & 1:
                     word |= 1 << index
             chosen[f"{group}[{bit}]"] = word
+    # Bits of a register bus take, in half of the words, ones from bit 0 of
+    # each 32-bit field up to a random bit, so that the carries and the
+    # all-ones tests of counters are seen both ways
+    buses = {}
+    for name in names:
+        match = re.match(r"^(.*)\[(\d+)\]\$", name)
+        if match:
+            buses.setdefault(match.group(1), []).append(int(match.group(2)))
+    filled = {}
+    for bus in sorted(buses):
+        fill = rng.getrandbits(width)
+        tops = [rng.randrange(33) for _ in range(width)]
+        for bit in sorted(buses[bus]):
+            word = 0
+            for index, top in enumerate(tops):
+                if bit % 32 < top:
+                    word |= 1 << index
+            filled[f"{bus}[{bit}]"] = (word & fill) | (rng.getrandbits(width) & ~fill & mask)
     words = {}
     for name in sorted(names):
         match = re.match(r"^u_axi\.((?:req_addr|awaddr_q|araddr_q)\[\d+\])", name)
+        bus_bit = re.match(r"^(.*\[\d+\])\$", name)
         if match:
             words[name] = chosen[match.group(1)]
+        elif bus_bit and bus_bit.group(1) in filled:
+            words[name] = filled[bus_bit.group(1)]
         elif EXECUTE_LOW.match(name):
             words[name] = rng.getrandbits(width) & rng.getrandbits(width)
         elif EXECUTE_HIGH.match(name):

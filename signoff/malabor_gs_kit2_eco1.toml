@@ -112,8 +112,8 @@ except = [
     "u_regs.counters[280]$_SDFFE_PP0P_", "u_regs.counters[281]$_SDFFE_PP0P_", "u_regs.counters[282]$_SDFFE_PP0P_",
     "u_regs.counters[283]$_SDFFE_PP0P_", "u_regs.counters[284]$_SDFFE_PP0P_", "u_regs.counters[285]$_SDFFE_PP0P_",
     "u_regs.counters[286]$_SDFFE_PP0P_", "u_regs.counters[287]$_SDFFE_PP0P_",
-    # Start cells that the router moved by one site to reach the pins of new
-    # cells beside them, which make kit2-eco1 lists and compares with these
-    "_43103_", "_43203_", "hold14379", "rebuffer10256", "rebuffer10257", "rebuffer13919", "rebuffer14003",
+    # The start cell that the router moved by one site to reach the pins of
+    # new cells beside it, which make kit2-eco1 lists and compares with this
+    "_59454_",
 ]
-reason = "the counter is a change of function: its 33 new registers are new sinks of the clock tree, on leaves that the tree already has, and the router moved seven start cells by one site to reach the pins of new cells beside them; the change removes and resizes no start cell"
+reason = "the counter is a change of function: its 33 new registers are new sinks of the clock tree, on leaves that the tree already has, and the router moved one start cell by one site to reach the pins of new cells beside it; the change removes and resizes no start cell"
