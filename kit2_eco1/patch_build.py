@@ -114,6 +114,7 @@ class Patch:
         self.cells = {}
         self.nets = []
         self.moves = []
+        self.cuts = {}
         self.count = 0
 
     def net(self, hint):
@@ -213,6 +214,7 @@ def build_patch(args, start, new, functions, start_values, new_values, words, ma
         value = new_values.get(net)
         if value is not None and value not in (0, mask) and value in index:
             chosen = nearest_net(index[value], anchor)
+            patch.cuts[net] = chosen
             if start.drivers[chosen][0] == "port":
                 chosen = port_net(chosen)
             new_net_of[net] = chosen
@@ -332,7 +334,23 @@ def build_patch(args, start, new, functions, start_values, new_values, words, ma
     for kind, count in sorted(kinds.items()):
         print(f"patch_build: {count:4d} {kind}")
     print(f"patch_build: {len(patch.cells)} new cells, {len(patch.nets)} new nets, {len(patch.moves)} start pins moved")
-    return {"cells": patch.cells, "nets": patch.nets, "moves": patch.moves, "chains": chains, "kinds": kinds}
+    return {"cells": patch.cells, "nets": patch.nets, "moves": patch.moves, "chains": chains, "kinds": kinds,
+            "cuts": patch.cuts, "new_net_of": new_net_of}
+
+
+def recheck_patch(patch, start, start_values, new_values, new_regs, functions, mask, added, changed):
+    # Compare every cut and every patched D input again on other words
+    wrong = [net for net, chosen in patch["cuts"].items()
+             if new_values.get(net) is None or new_values.get(net) != start_values.get(chosen)]
+    for net in wrong[:10]:
+        print(f"patch_build: the synthesis's net {net} differs from the start's {patch['cuts'][net]} on the second words")
+    if wrong:
+        fail(f"{len(wrong)} of {len(patch['cuts'])} cut nets differ from their start nets on the second words")
+    moves = [move for move in patch["moves"] if move["pin"] == "D"]
+    holder = Patch()
+    holder.cells, holder.nets, holder.moves = patch["cells"], patch["nets"], moves
+    check_patch(holder, start, start_values, new_values, new_regs, functions, mask, added, changed, patch["new_net_of"])
+    print(f"patch_build: all {len(patch['cuts'])} cut nets equal their start nets on the second words")
 
 
 def check_patch(patch, start, start_values, new_values, new_regs, functions, mask, added, changed, new_net_of):

@@ -17,7 +17,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from logic_sim import FLOP, Netlist, Simulation, read_functions  # noqa: E402
-from patch_build import build_patch, write_chains, write_tcl  # noqa: E402
+from patch_build import build_patch, recheck_patch, write_chains, write_tcl  # noqa: E402
 
 # Word addresses of the register map, which the address registers take
 # more often than others so that every decode is seen true
@@ -65,10 +65,14 @@ def shared_words(start, new, width, seed):
     filled = {}
     for bus in sorted(buses):
         fill = rng.getrandbits(width)
-        tops = [rng.randrange(33) for _ in range(width)]
+        tops = {}
         for bit in sorted(buses[bus]):
+            # Each 32-bit field takes its own run lengths
+            field = bit // 32
+            if field not in tops:
+                tops[field] = [rng.randrange(33) for _ in range(width)]
             word = 0
-            for index, top in enumerate(tops):
+            for index, top in enumerate(tops[field]):
                 if bit % 32 < top:
                     word |= 1 << index
             filled[f"{bus}[{bit}]"] = (word & fill) | (rng.getrandbits(width) & ~fill & mask)
@@ -175,6 +179,13 @@ def main():
     # Build the patch and write it
     patch = build_patch(args, start, new, functions, start_values, new_values, words, mask,
                         start_regs, new_regs, added, changed)
+
+    # Check every cut and D input again on words of another seed
+    words, macro_words, ports, mask = shared_words(start, new, args.width, args.seed + 1)
+    start_values = Simulation(start, functions, args.width).run(sources_of(start, words, macro_words, ports, mask))
+    new_values = Simulation(new, functions, args.width).run(sources_of(new, words, macro_words, ports, mask))
+    recheck_patch(patch, start, start_values, new_values, new_regs, functions, mask, added, changed)
+    del patch["new_net_of"]
     with open(args.out, "w") as handle:
         json.dump(patch, handle, indent=1, sort_keys=True)
     print(f"patch_cones: wrote {args.out}")
