@@ -138,8 +138,16 @@ dict for {name net} $reopened {
 }
 puts "eco1: [dict size $new_cells] new cells, [dict size $touched] nets touched, do-not-touch opened and set again on [dict size $reopened] nets: [dict keys $reopened]"
 
+# Free sites left and right of each new cell, which a trial may set
+set padding [expr {[info exists ::env(ECO1_PADDING)] && $::env(ECO1_PADDING) ne "" ? $::env(ECO1_PADDING) : 0}]
+puts "eco1: $padding free sites beside each new cell"
+
 # Legalize the new cells with every start cell locked
 proc legalize_new {} {
+  if {$::padding > 0} {
+    set_placement_padding -instances [lmap name [dict keys $::new_cells] {$::block findInst $name}] \
+      -left $::padding -right $::padding
+  }
   set locked {}
   foreach inst [$::block getInsts] {
     if {![dict exists $::new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

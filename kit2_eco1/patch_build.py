@@ -28,7 +28,9 @@ PORT_BUFFER = "HB1xp67_ASAP7_75t_R"
 SELECT_LOADS = 11
 
 # Load limits of a clock leaf and a scan enable leaf once the new flops join
-CLOCK_LEAF_LIMIT = 40
+# The leaves of the counters hold 37 or 38 loads, and the largest leaf of
+# the start 43.
+CLOCK_LEAF_LIMIT = 44
 ENABLE_LEAF_LIMIT = 66
 
 READ_REGISTER = re.compile(r"^u_regs\.ack_rdata\[(\d+)\]")
@@ -325,6 +327,7 @@ def build_patch(args, start, new, functions, start_values, new_values, words, ma
     # Place the new cells, then choose clock leaves, enable leaves and chain places
     place_cells(patch, start, places, port_places)
     connect_clock(patch, start, places, start_regs, added)
+    place_cells(patch, start, places, port_places)
     connect_enable(patch, start, places)
     chains = stitch_chains(patch, start, places, args.chains, added)
 
@@ -482,6 +485,8 @@ def connect_clock(patch, start, places, start_regs, added):
             leaf = min(open_leaves, key=lambda leaf: (distance(places[start.drivers[leaf][0]][1:], (cell["x"], cell["y"])), leaf))
         cell["pins"]["CLK"] = leaf
         loads[leaf] += 1
+        # Hold the flop beside its leaf's buffer, so that its clock wire stays short
+        cell["held"] = places[start.drivers[leaf][0]][1:]
         print(f"patch_build: {name} on {leaf}, now {loads[leaf]} loads")
 
 
