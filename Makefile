@@ -70,6 +70,7 @@ signoff: $(PNR_DIR)/6_final.gds
 	$(MAKE) --no-print-directory kit2-lef-check || status=1; \
 	$(MAKE) --no-print-directory kit2-clock-offset || status=1; \
 	$(MAKE) --no-print-directory kit2-eco1-signoff KIT2_ECO1_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory kit2-eco1-except || status=1; \
 	$(MAKE) --no-print-directory kit2-eco1-checks || status=1; \
 	$(MAKE) --no-print-directory kit2-eco1-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory kit2-eco1-lef-check || status=1; \

@@ -57,7 +57,13 @@ KIT2_ECO1_THREADS ?= 4
 KIT2_ECO1_CORES ?= $(PNR_CORES)
 KIT2_ECO1_PATCH_SCRIPTS := kit2_eco1/patch_cones.py kit2_eco1/patch_build.py kit2_eco1/logic_sim.py scripts/netlist_graph.py
 
-.PHONY: kit2-eco1 kit2-eco1-patch kit2-eco1-gds
+.PHONY: kit2-eco1 kit2-eco1-patch kit2-eco1-gds kit2-eco1-except
+
+# Check that the level's frozen table names exactly the start cells that the
+# ECO changed and the new registers
+kit2-eco1-except: $(KIT2_ECO1_PNR)/7_eco.def
+	python3 kit2_eco1/check_except.py --changes $(KIT2_ECO1_PNR)/reports/7_eco_start_changes.txt \
+	    --config $(KIT2_ECO1_CONFIG) --new $(KIT2_ECO1_PNR)/patch.json
 
 kit2-eco1-patch: $(KIT2_ECO1_PNR)/patch.tcl
 kit2-eco1: $(KIT2_ECO1_PNR)/7_eco.def
@@ -85,7 +91,7 @@ $(KIT2_ECO1_PNR)/scan_chains.txt $(KIT2_ECO1_PNR)/patch.json: $(KIT2_ECO1_PNR)/p
 
 # Apply the patch, repair the new paths, route the touched nets and extract
 # A failed check after the stage removes the DEF, so that make runs it again.
-$(KIT2_ECO1_PNR)/7_eco.def: kit2_eco1/eco.tcl $(KIT2_SCRIPTS) eco/timing.tcl eco/extract.tcl kit2_eco1/check_except.py \
+$(KIT2_ECO1_PNR)/7_eco.def: kit2_eco1/eco.tcl $(KIT2_SCRIPTS) eco/timing.tcl eco/extract.tcl \
     $(KIT2_ECO1_PNR)/patch.tcl $(KIT2_ECO1_START)/6_final.odb $(SDC_FILES)
 	PLATFORM_DIR=$(abspath $(KIT2_PLATFORM)) ECO1_START=$(KIT2_ECO1_START)/6_final.odb ECO1_PATCH=$(KIT2_ECO1_PNR)/patch.tcl \
 	    RESULTS=$(KIT2_ECO1_PNR) SDC=$(PNR_SDC) ECO1_THREADS=$(KIT2_ECO1_THREADS) OPENROAD=$(OPENROAD) \
@@ -94,8 +100,6 @@ $(KIT2_ECO1_PNR)/7_eco.def: kit2_eco1/eco.tcl $(KIT2_SCRIPTS) eco/timing.tcl eco
 	python3 scripts/count_banned.py --none $(KIT2_ECO1_PNR)/7_eco.v > $(KIT2_ECO1_PNR)/reports/7_eco_banned.rpt \
 	    || { cat $(KIT2_ECO1_PNR)/reports/7_eco_banned.rpt; rm -f $@; exit 1; }
 	tail -1 $(KIT2_ECO1_PNR)/reports/7_eco_banned.rpt
-	python3 kit2_eco1/check_except.py --changes $(KIT2_ECO1_PNR)/reports/7_eco_start_changes.txt \
-	    --config $(KIT2_ECO1_CONFIG) --new $(KIT2_ECO1_PNR)/patch.json || { rm -f $@; exit 1; }
 
 $(KIT2_ECO1_PNR)/7_eco.odb $(KIT2_ECO1_PNR)/7_eco.v $(KIT2_ECO1_PNR)/7_eco.spef: $(KIT2_ECO1_PNR)/7_eco.def ;
 

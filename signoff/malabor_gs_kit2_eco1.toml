@@ -112,12 +112,9 @@ except = [
     "u_regs.counters[280]$_SDFFE_PP0P_", "u_regs.counters[281]$_SDFFE_PP0P_", "u_regs.counters[282]$_SDFFE_PP0P_",
     "u_regs.counters[283]$_SDFFE_PP0P_", "u_regs.counters[284]$_SDFFE_PP0P_", "u_regs.counters[285]$_SDFFE_PP0P_",
     "u_regs.counters[286]$_SDFFE_PP0P_", "u_regs.counters[287]$_SDFFE_PP0P_",
-    # Start cells that the router moved by one site to reach the pins of new
-    # cells beside them, which make kit2-eco1 lists and compares with these
-    "_42904_", "_42908_", "_43001_", "_43187_", "_43190_", "_59245_", "_59256_", "_59268_", "_59274_", "_59287_",
-    "_59307_", "_59337_", "_59384_", "_59451_", "_59466_", "_59523_", "_59533_", "hold12919", "rebuffer10213",
-    "rebuffer10259", "rebuffer10261", "rebuffer5365", "rebuffer7049",
-    "u_sender.banks[2].u_port.entry_data[6]$_DFFE_PP_", "u_sender.banks[3].u_port.entry_data[0]$_DFFE_PP_",
-    "u_sender.banks[3].u_port.entry_data[10]$_DFFE_PP_", "u_sender.banks[3].u_port.entry_data[7]$_DFFE_PP_",
+    # Start cells that the router moved by one or two sites to reach the pins of new
+    # cells beside them, which make kit2-eco1-except compares with the ECO's list
+    "_43102_", "_43194_", "_43197_", "_43200_", "_43202_", "_43901_", "_59325_", "_59525_", "rebuffer10254",
+    "rebuffer7067", "rebuffer7298",
 ]
-reason = "the counter is a change of function: its 33 new registers are new sinks of the clock tree, on leaves that the tree already has, and the router moved 27 start cells by one site to reach the pins of new cells beside them; the change removes and resizes no start cell"
+reason = "the counter is a change of function: its 33 new registers are new sinks of the clock tree, on leaves that the tree already has, and the router moved 11 start cells by one or two sites to reach the pins of new cells beside them; the change removes and resizes no start cell"
