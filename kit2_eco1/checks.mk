@@ -82,7 +82,7 @@ $(addsuffix .txt,$(OFFSET_KIT2_ECO1_RUNS)) $(addsuffix _shifted.txt,$(OFFSET_KIT
 
 # Fill the level's figures in the integration notes
 KIT2_ECO1_SIGNOFF_REPORT ?= build/signoff/malabor_gs_kit2_eco1/report.json
-KIT2_ECO1_SIGNOFF_DEF ?=
+KIT2_ECO1_SIGNOFF_DEF ?= $(KIT2_ECO1_DB).def
 KIT2_ECO1_FIGURES_DOC ?= doc/integration.rst
 
 kit2-eco1-handoff-figures: scripts/handoff_figures.py $(KIT2_ECO1_HANDOFF)/run.txt kit2-eco1-clock-offset

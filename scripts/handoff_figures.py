@@ -175,6 +175,10 @@ def signoff_figures(path, views_run, named_layout):
     if not layouts and named_layout:
         layouts = {named_layout: hashlib.sha256(open(named_layout, "rb").read()).hexdigest()}
         print(f"handoff_figures: {path} lists no DEF, so it is taken to be of {named_layout}")
+    # Take the named layout where the report also lists a frozen start's DEF
+    if len(layouts) > 1 and named_layout in layouts:
+        layouts = {named_layout: layouts[named_layout]}
+        print(f"handoff_figures: {path} lists several DEF files, and the named {named_layout} is taken")
     if len(layouts) != 1:
         raise Failed(f"{path} names {len(layouts)} DEF files among its inputs, not one, "
                      f"and a run outside the checkout needs --signoff-def")
