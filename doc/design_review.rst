@@ -321,7 +321,7 @@ Their tests run on the new level, and each result follows in the record of relea
    * - DR-21
      - Synthesis reads ``rtl/*.v`` in its working folder, and every configuration names ``design.json``, whose files and bench are in ``rtl/`` and ``tb/``. A level built that way would compare the ECO netlist with the unpatched RTL and run the locked bench, which expects ``ID`` 0x4D475301 and reads 0x060 as an unlisted address that returns 0, so the bench and equivalence would fail.
      - low
-     - Make builds a patched copy of ``rtl/``, ``tb/`` and ``model/`` with its own ``design.json`` in the level's build folder (``make kit2-eco1-src``) and synthesizes inside it (``make kit2-eco1-synth``). The level's configuration reads that copy, and CI's early sign-off of the level is planned on its synthesis.
+     - Make builds a patched copy of ``rtl/``, ``tb/`` and ``model/`` with its own ``design.json`` in the level's build folder (``make kit2-eco1-src``) and synthesizes inside it (``make kit2-eco1-synth``). The level's configuration reads that copy. CI builds the copy, runs the lock, design and bench checks on the level's configuration (``make kit2-eco1-function``) and the early sign-off on its synthesis (``make kit2-eco1-early``).
      - the ``rtl`` and ``equiv`` checks and the bench run of the new level, and CI's early sign-off on the patched synthesis. The result follows in the record of release 1.2.
    * - DR-22
      - The plan put the counter at about 20 um2 and the level at 6,486 um2. Recomputed, the 33 scan flops take 12.0 um2 (0.365 um2 each) and the logic at least 12.6 um2, so the level comes to 6,492 to 6,497 um2 before the hold padding of DR-19. That leaves 3 to 8 um2 under the 6,500 um2 goal of ``malabor_gs_kit2``. The change-count limit is also at most 433 instances, under 1% of the start's 43,390, and not 434.

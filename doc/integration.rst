@@ -512,6 +512,143 @@ The budget of the released databases stays as given there.
 
 .. kit2 offset end
 
+Level with the unscheduled-flag counter
+---------------------------------------
+
+Release 1.2 adds the register ``UNSCHEDULED`` at byte address 0x060, which counts the header events with flags bit 0 set, and raises ``ID`` to 0x4D475302 (*Malabor-GS interface*, *Registers*).
+The change goes in as a functional ECO on a copy of the routed database of ``malabor_gs_kit2``, the sign-off level ``malabor_gs_kit2_eco1``, and chip integration takes its database (``build/kit2_eco1/pnr/7_eco``) once release 1.2 is recorded.
+Ports, pins, outline, abstract and power grid are those of ``malabor_gs_kit2``, so the database drops into the same place in the chip.
+A host driver tells the databases apart by ``ID``.
+
+What the counter's ECO changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start database has no spare cells, so the ECO is an all-layer change: it places new cells in free sites and routes their nets on every layer.
+Every start cell stays where it is, except one that the router moved by one site to reach the pins of a new cell beside it, and no start cell is removed or resized.
+The clock tree keeps its cells and places, and the 33 new registers hang on leaves that it already has: the count pulse beside ``cnt_header`` on that register's leaf, and the counter's 32 flops on the leaves of the other counters.
+The new flops are scan flops in chain 0, whose length goes from 1,368 to 1,401 flops, and their scan enables sit on 13 leaves of the planned enable tree.
+The patch is shipped with the views, as ``unscheduled_counter_rtl.patch`` for the RTL and ``unscheduled_counter_bench.patch`` for the testbench and model.
+The record *Functional ECO: the unscheduled-flag counter* in ``runs/`` gives the change by kind and the timing before and after.
+
+Views and figures of the level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make kit2-eco1-handoff`` writes the level's views into ``build/handoff/kit2_eco1/``, with the same files, rules and self-checks as those of ``malabor_gs_kit2``, and ``make kit2-eco1-lef-check`` compares its abstract with release 1.0's.
+``make kit2-eco1-handoff-figures`` writes the tables below from the views, the level's sign-off report and its clock offset budget (``make kit2-eco1-clock-offset``), which must be at least 24.0 ps early and 82.0 ps late.
+The new paths from ``axi_clk`` registers into the counter's clear and the read word were repaired so that the budget stays that of ``malabor_gs_kit2``.
+
+The present tables were made on a build of commit ``5059b40``, whose sign-off of the level passed every check but the record check, which failed only because ``runs/signoff.csv`` had no row for the level yet, so the table gives its verdict as FAIL.
+The sign-off's hold at FF is +11.6 ps, and the views read +11.8 ps with the hand-off constraints.
+
+.. kit2_eco1 figures begin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``malabor_gs_kit2_eco1``
+     - Run
+   * - Outline (um)
+     - 432.00 x 108.00
+     - views
+   * - Signal pins, north, south and west
+     - 132, 98, 191
+     - views
+   * - Supply pin shapes
+     - VDD 44 on M8 M9, VSS 45 on M8 M9
+     - views
+   * - Cells and SRAMs in the netlist
+     - 43,690 and 20
+     - views
+   * - Static IR drop, VDD
+     - 1.35% (9.42 mV) of at most 3%, pass, 1.65% left for the chip's grid
+     - sign-off
+   * - Static IR drop, VSS
+     - 1.27% (8.87 mV) of at most 3%, pass, 1.73% left for the chip's grid
+     - sign-off
+   * - ``clk`` mean arrival, SS, TT and FF (ps)
+     - 298.9, 220.5, 176.4
+     - sign-off
+   * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
+     - 105.3, 74.9, 58.2
+     - sign-off
+   * - ``clk`` port register skew, SS (ps)
+     - 9.1 over 1,753 registers, at most 60.2, pass
+     - sign-off
+   * - ``axi_clk`` port register skew, SS (ps)
+     - 0.9 over 106 registers, at most 120.5, pass
+     - sign-off
+   * - ``clk`` insertion delay, slow (ps)
+     - 298.9 (274.7 to 323.1)
+     - views
+   * - ``clk`` insertion delay, fast (ps)
+     - 176.4 (164.1 to 188.7)
+     - views
+   * - ``axi_clk`` insertion delay, slow (ps)
+     - 105.3 (96.9 to 113.7)
+     - views
+   * - ``axi_clk`` insertion delay, fast (ps)
+     - 58.2 (53.8 to 62.5)
+     - views
+   * - Worst setup slack, ``func``, slow (ps)
+     - +38.7
+     - views
+   * - Worst hold slack, ``func``, fast (ps)
+     - +11.8
+     - views
+   * - ``axi_clk`` late by at most (ps)
+     - 113.1, bounded by axi_clk to clk setup at SS (113.164)
+     - offset
+   * - ``axi_clk`` early by at most (ps)
+     - 25.4, bounded by axi_clk to clk hold at FF (25.438)
+     - offset
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Made by
+   * - views
+     - ``make kit2-eco1-handoff`` on ``build/kit2_eco1/pnr/7_eco.odb`` of 2026-12-26 02:45, views of 2026-12-26 02:55 at commit ``5059b40``
+   * - sign-off
+     - ``signoff`` 1.6d on ``build/kit2_eco1/pnr/7_eco.def``, ``build/signoff/malabor_gs_kit2_eco1/report.json`` of 2026-12-26 03:24, verdict FAIL
+   * - offset
+     - ``make kit2-eco1-clock-offset`` on the views above, ``build/clock_offset/kit2_eco1`` of 2026-12-26 03:26, cross-check passed
+
+.. kit2_eco1 figures end
+
+.. kit2_eco1 offset begin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Corner
+     - ``clk`` to ``axi_clk`` setup
+     - ``clk`` to ``axi_clk`` hold
+     - ``axi_clk`` to ``clk`` setup
+     - ``axi_clk`` to ``clk`` hold
+     - ``axi_clk`` late by at most
+     - ``axi_clk`` early by at most
+   * - ``malabor_gs_kit2_eco1``
+     - SS
+     - +436.4
+     - +288.4
+     - +113.2
+     - +109.4
+     - 113.1
+     - 109.3
+   * - ``malabor_gs_kit2_eco1``
+     - FF
+     - +766.9
+     - +161.0
+     - +681.3
+     - +25.4
+     - 160.9
+     - 25.4
+
+.. kit2_eco1 offset end
+
 Layout figures
 --------------
 

@@ -74,3 +74,5 @@ It adds the ``UNSCHEDULED`` counter of the header's unscheduled flag as a functi
 ``rtl/``, ``tb/`` and ``model/`` stay as released, and ``make kit2-eco1-src`` applies the change, a set of patches in ``eco/``, to a copy of them in ``build/kit2_eco1/src/``.
 The level's locked limits hold every target of the frozen design, a standard-cell area of at most 6,520 um2 and a standard-cell power of at most 14.2 mW.
 The three databases of release 1.1 stay as released.
+The ECO's fifth run, at commit ``5059b40``, passed every check of the level's sign-off but the record check, for which ``runs/signoff.csv`` had no row yet, with 311 changes, 6,500.0 um2 and 14.11 mW (record *Functional ECO: the unscheduled-flag counter*).
+The release run from a clean checkout of ``5059b40`` is not recorded yet.

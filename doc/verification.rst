@@ -144,6 +144,32 @@ DR numbers name the design review findings that a case covers.
 
 No grant may pass the receive offset plus ``GRANT_WINDOW`` in any run: the exact prediction gives every grant offset, and the bounds require it to equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had (SR-3).
 
+Bench of the level with the counter
+-----------------------------------
+
+The level ``malabor_gs_kit2_eco1`` adds ``UNSCHEDULED`` and ``ID`` 0x4D475302 (*Malabor-GS interface*, *Registers*).
+Its bench is the released one with ``eco/unscheduled_counter_bench.patch``, which ``make kit2-eco1-src`` applies to a copy of ``tb/``, ``model/`` and ``design.json`` in ``build/kit2_eco1/src/``, with the RTL patch.
+The model counts flags bit 0 with every header event that ``HEADERS`` counts, and the bench compares ``UNSCHEDULED`` wherever it compares ``HEADERS``, so every directed and random test checks it.
+The workload fails unless 40 to 60% of its headers have the flag, and 51% had it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it does
+     - Passes when
+   * - ``test=unscheduled``
+     - Reads ``ID`` and ``UNSCHEDULED`` after reset. Sends flagged and unflagged headers of every outcome (opening, in order, duplicate, window drop, protocol error, single packet), some back to back. Clears ``UNSCHEDULED`` with any value and any strobes, and clears ``HEADERS`` and ``UNSCHEDULED`` apart. Clears in the cycle of a count, with a stream of one header a cycle shifted by 1 to 8 cycles. Asserts ``rst_n`` alone in mid-traffic and ``axi_rst_n`` alone, with a read during the core reset and in the first cycle after each reset.
+     - ``ID`` is 0x4D475302, each count equals the bench's tally and the model's, a count in the clearing cycle restarts the counter from 1, a read during the core reset answers SLVERR with 0, the core reset clears the counter and ``axi_rst_n`` does not.
+
+The new test runs first in the entry with ``resets``, from random start values, and last in the entry of every directed test, behind ``errors``, a predecessor that it follows nowhere else.
+Saturation of ``UNSCHEDULED`` is not tested, as for the other counters, because it needs 2\ :sup:`32` events and the bench does not reach inside the design.
+A clear in the cycle of a count is judged against ``HEADERS``, so a fault that both counters shared would not show.
+
+A sign-off run of the patched copy at commit ``0d6753b`` (``--only design,bench`` and then ``--only coverage,mutants``) passed all twelve runs, with 99.6% of lines and 99.1% of branches, and caught 30 of 30 mutants and 19 of 20 in control logic.
+The survivor is the ``key_high_open`` mutant of the released bench, and no mutant of that draw fell in the counter.
+Nine copies with one fault each in the counter (unflagged headers counted, another flag bit counted, headers counted that were not taken, the clear or the count winning in the clearing cycle, a clear by ``axi_rst_n``, no clear by ``rst_n``, the old ``ID``, the read at 0x064) each failed the patched bench.
+
 Known misses
 ------------
 

@@ -417,3 +417,12 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,530.9, 6,637.5, 6,466.3
      - ``release_1_1.rst``
+   * - Functional ECO of the unscheduled-flag counter on a copy of the level on the updated kit, five runs, the last at commit ``5059b40``
+     - the ECO stage, sign-off, own checks and the clock pin offset budget
+     - +38.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 6,500.0
+     - ``kit2_eco1.rst``
