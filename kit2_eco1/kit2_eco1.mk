@@ -108,3 +108,19 @@ $(KIT2_ECO1_PNR)/7_eco.gds: flow/gds.py $(KIT2_ECO1_PNR)/7_eco.def
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(KIT2_ECO1_PNR)/7_eco.def --top malabor_gs \
 	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT2_GDS_LEFS) --gds $(GDS_CELLS) \
 	    --allow-empty 'fakeram.*' --out $@ --picture $(KIT2_ECO1_PNR)/7_eco.png 2>&1 | tee $(KIT2_ECO1_PNR)/logs/7_eco_gds.log
+
+# Draw the routed layout without its signal wires and shrink it for the README
+# The released drawing script reads 6_final.def from its folder, so the
+# picture's folder holds a link of that name to the ECO's DEF.
+.PHONY: kit2-eco1-routed-picture
+KIT2_ECO1_PICTURE_DIR := $(KIT2_ECO1_DIR)/picture
+
+kit2-eco1-routed-picture: runs/malabor_gs_kit2_eco1_routed.png
+
+runs/malabor_gs_kit2_eco1_routed.png: flow/routed_picture.tcl $(KIT2_ECO1_PNR)/7_eco.def
+	mkdir -p $(KIT2_ECO1_PICTURE_DIR)
+	ln -sfn $(abspath $(KIT2_ECO1_PNR))/7_eco.def $(KIT2_ECO1_PICTURE_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(abspath $(KIT2_PLATFORM)) RESULTS=$(KIT2_ECO1_PICTURE_DIR) \
+	    PICTURE=$(KIT2_ECO1_PICTURE_DIR)/routed.png $(OPENROAD) -exit -no_init flow/routed_picture.tcl 2>&1 \
+	    | tee $(KIT2_ECO1_PICTURE_DIR)/routed.log
+	$(CONVERT) $(KIT2_ECO1_PICTURE_DIR)/routed.png -resize 1200x -colors 32 -define png:exclude-chunk=date,time $@

@@ -176,3 +176,9 @@ What was not done
 * No spare cells were placed, since the start had none, and the change is on every layer.
 * The 76 repair buffers were not recovered. A placement of the new logic in the free sites nearest its start nets, rather than at the mean of its neighbours, might need fewer.
 * Chain 0 is now 31 flops longer than the next longest chain, which lengthens the shift by 2.3%. The chains were not rebalanced, so that no other chain changed.
+
+Picture
+-------
+
+``make kit2-eco1-routed-picture`` draws ``runs/malabor_gs_kit2_eco1_routed.png`` from the DEF of run 5 with the released drawing script, with the signal and clock wires left out.
+At this scale it cannot be told from the start's picture, since the 300 new cells stand among 43,390.
