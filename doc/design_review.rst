@@ -307,24 +307,24 @@ Their tests run on the new level, and each result follows in the record of relea
      - The level's ``[frozen]`` table keeps the clock tree, which compares the tree's cells, places and sinks, and its ``except`` list named only the cells that the change removes or resizes. The ECO adds 33 sinks, the count-pulse register on the leaf that clocks the ``cnt_header`` register and the 32 counter bits near the register block. The frozen check of the clock tree therefore fails, and the level cannot pass.
      - medium
      - The 33 new registers are listed under ``except`` with a reason. The tree's cells and places stay kept, and the new flops still count among the added cells.
-     - the ``frozen`` check in the new level's sign-off. The result follows in the record of release 1.2.
+     - the ``frozen`` check in the new level's sign-off, which passed 6 of 6 items in the record run of release 1.2, with the 33 new sinks and the 11 start cells that the router moved as exceptions, and ``make kit2-eco1-except`` (record *Release 1.2 run*).
    * - DR-19
      - The counter's clear decodes ``req_addr`` from ``axi_clk`` registers into ``clk`` registers, the same kind of path that bounds the start database's clock pin offset budget (82.7 ps late at SS, 24.1 ps early at FF). At FF ``clk`` reaches the registers about 118 ps after ``axi_clk``, so each such path needs about 70 ps of hold padding. Repaired to the 3 ps margin of the released ECO, the early budget falls from 24.1 ps to about 3 ps, and a chip that delivers ``axi_clk`` 15 ps early, within the published budget, misses hold on the counter by about 12 ps. The start's +8.4 ps of hold also covers a flat top that has read 4 to 6 ps worse than the block alone.
      - medium
      - The ECO's targets include hold at FF of at least +8.0 ps and a clock pin offset budget of at least 24.0 ps early and 82.0 ps late. The integration notes give the new level's budget once it is measured.
-     - sign-off slack at FF on the new level, and the clock pin offset budget run on its views. The result follows in the record of release 1.2.
+     - sign-off slack at FF on the new level, +11.6 ps, and the clock pin offset budget run on its views, 25.4 ps early and 113.1 ps late, both in the record run of release 1.2 (record *Release 1.2 run*).
    * - DR-20
      - ``malabor_gs_kit2`` marks every ``scan_enable_*`` net and buffer do-not-touch, and its final database still holds the mark, so connecting a new enable pin stops the edit. The 9,923 enables over 156 leaves are 63.6 a leaf against the planned 64, and 33 more on one leaf give about 102 fF against the 100 fF that the plan allows a leaf.
      - low
      - The edit clears the mark on the leaves that it uses and sets it again, spreads the new enables over leaves near their flops, and checks the slew of those nets.
-     - clock-path and signal slew in the new level's sign-off, and the scan shift run through every chain. The result follows in the record of release 1.2.
+     - clock-path and signal slew in the new level's sign-off, the own clock-slew check (60.1 ps at worst against 80 ps), and the scan shift run through every chain, all passed in the record run of release 1.2. The new enables sit on 13 leaves, 66 loads at most (record *Functional ECO: the unscheduled-flag counter*).
    * - DR-21
      - Synthesis reads ``rtl/*.v`` in its working folder, and every configuration names ``design.json``, whose files and bench are in ``rtl/`` and ``tb/``. A level built that way would compare the ECO netlist with the unpatched RTL and run the locked bench, which expects ``ID`` 0x4D475301 and reads 0x060 as an unlisted address that returns 0, so the bench and equivalence would fail.
      - low
      - Make builds a patched copy of ``rtl/``, ``tb/`` and ``model/`` with its own ``design.json`` in the level's build folder (``make kit2-eco1-src``) and synthesizes inside it (``make kit2-eco1-synth``). The level's configuration reads that copy. CI builds the copy, runs the lock, design and bench checks on the level's configuration (``make kit2-eco1-function``) and the early sign-off on its synthesis (``make kit2-eco1-early``).
-     - the ``rtl`` and ``equiv`` checks and the bench run of the new level, and CI's early sign-off on the patched synthesis. The result follows in the record of release 1.2.
+     - the ``rtl`` and ``equiv`` checks and the bench run of the new level, which passed in the record run of release 1.2, and CI's early sign-off on the patched synthesis, which passed in a CI run of a clean clone.
    * - DR-22
      - The plan put the counter at about 20 um2 and the level at 6,486 um2. Recomputed, the 33 scan flops take 12.0 um2 (0.365 um2 each) and the logic at least 12.6 um2, so the level comes to 6,492 to 6,497 um2 before the hold padding of DR-19. That leaves 3 to 8 um2 under the 6,500 um2 goal of ``malabor_gs_kit2``. The change-count limit is also at most 433 instances, under 1% of the start's 43,390, and not 434.
      - medium
      - The new level has locked limits of its own, with an area goal of 6,520 um2, the 6,466.3 um2 of ``malabor_gs_kit2`` and the counter's budget of 25 to 35 um2 with margin. That goal stays below release 1.0's 6,530.9 um2. The power goal stays at 14.2 mW, against an estimate of about 14.10 mW.
-     - ``cell_area_um2`` and ``cell_power_mw`` in the new level's sign-off, and the change count by kind in its record. The result follows in the record of release 1.2.
+     - ``cell_area_um2`` and ``cell_power_mw`` in the new level's sign-off, 6,500.0 um2 and 14.11 mW in the record run of release 1.2, and the change count by kind, 311 of at most 433 (record *Functional ECO: the unscheduled-flag counter*).

@@ -537,7 +537,7 @@ Views and figures of the level
 ``make kit2-eco1-handoff-figures`` writes the tables below from the views, the level's sign-off report and its clock offset budget (``make kit2-eco1-clock-offset``), which must be at least 24.0 ps early and 82.0 ps late.
 The new paths from ``axi_clk`` registers into the counter's clear and the read word were repaired so that the budget stays that of ``malabor_gs_kit2``.
 
-The present tables were made on a build of commit ``5059b40``, whose sign-off of the level passed every check but the record check, which failed only because ``runs/signoff.csv`` had no row for the level yet, so the table gives its verdict as FAIL.
+The views and the offset budget in the present tables are those of a build of commit ``5059b40``, and the sign-off figures those of the record run of release 1.2 from a clean checkout of the same commit (*Release 1.2 run*), whose DEF is the same file.
 The sign-off's hold at FF is +11.6 ps, and the views read +11.8 ps with the hand-off constraints.
 
 .. kit2_eco1 figures begin
@@ -611,9 +611,9 @@ The sign-off's hold at FF is +11.6 ps, and the views read +11.8 ps with the hand
    * - views
      - ``make kit2-eco1-handoff`` on ``build/kit2_eco1/pnr/7_eco.odb`` of 2026-12-26 02:45, views of 2026-12-26 02:55 at commit ``5059b40``
    * - sign-off
-     - ``signoff`` 1.6d on ``build/kit2_eco1/pnr/7_eco.def``, ``build/signoff/malabor_gs_kit2_eco1/report.json`` of 2026-12-26 03:24, verdict FAIL
+     - ``signoff`` 1.6d on ``build/kit2_eco1/pnr/7_eco.def``, ``/var/cache/malabor_gs/release6/build/signoff/malabor_gs_kit2_eco1/report.json`` of 2026-12-26 05:33, verdict PASS
    * - offset
-     - ``make kit2-eco1-clock-offset`` on the views above, ``build/clock_offset/kit2_eco1`` of 2026-12-26 03:26, cross-check passed
+     - ``make kit2-eco1-clock-offset`` on the views above, ``build/clock_offset/kit2_eco1`` of 2026-12-26 05:44, cross-check passed
 
 .. kit2_eco1 figures end
 

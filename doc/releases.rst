@@ -26,9 +26,9 @@ Each section below gives a release's commit and the record of its run in ``runs/
      - ``malabor_gs``, ``malabor_gs_eco``, ``malabor_gs_kit2``
      - *Release 1.1 run*
    * - 1.2
-     - in progress
+     - in progress, record run of ``5059b40``
      - the three of release 1.1 and ``malabor_gs_kit2_eco1``
-     - none yet
+     - *Release 1.2 run*, release bars not yet run to the end
 
 Release 1.0
 -----------
@@ -69,10 +69,11 @@ The new level met its goals with 6,466.3 um2 of standard-cell area and 14.05 mW 
 Release 1.2
 -----------
 
-Release 1.2 is in progress and has no commit or run record yet.
+Release 1.2 is in progress.
 It adds the ``UNSCHEDULED`` counter of the header's unscheduled flag as a functional ECO on a copy of the routed ``malabor_gs_kit2`` database, the level ``malabor_gs_kit2_eco1``, and raises ``ID`` to 0x4D475302 on that level (*Malabor-GS interface*, section Registers).
 ``rtl/``, ``tb/`` and ``model/`` stay as released, and ``make kit2-eco1-src`` applies the change, a set of patches in ``eco/``, to a copy of them in ``build/kit2_eco1/src/``.
 The level's locked limits hold every target of the frozen design, a standard-cell area of at most 6,520 um2 and a standard-cell power of at most 14.2 mW.
 The three databases of release 1.1 stay as released.
-The ECO's fifth run, at commit ``5059b40``, passed every check of the level's sign-off but the record check, for which ``runs/signoff.csv`` had no row yet, with 311 changes, 6,500.0 um2 and 14.11 mW (record *Functional ECO: the unscheduled-flag counter*).
-The release run from a clean checkout of ``5059b40`` is not recorded yet.
+The ECO was built in five runs, the last at commit ``5059b40`` (record *Functional ECO: the unscheduled-flag counter*).
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``5059b40`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all four levels with every own check passing, rebuilt the three released DEF files byte for byte, and wrote the new level's figures to ``runs/signoff.csv``: 311 changes, 6,500.0 um2 and 14.11 mW (record *Release 1.2 run*).
+``make release`` had not ended on that build when the record was written, so the release is not complete and has no release commit yet.

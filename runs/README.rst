@@ -426,3 +426,12 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,500.0
      - ``kit2_eco1.rst``
+   * - Release 1.2 record run, four levels, the released DEF files of releases 1.0.1 and 1.1 and the counter level, commit ``5059b40``
+     - sign-off and own checks of all four levels; release bars not yet run to the end
+     - +83.4, +20.7, +38.2, +38.7
+     - 0
+     - +12.4, +12.7, +8.4, +11.6
+     - 
+     - 0
+     - 6,530.9, 6,637.5, 6,466.3, 6,500.0
+     - ``release_1_2.rst``

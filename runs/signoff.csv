@@ -85,3 +85,32 @@ malabor_gs_kit2,setup_slack_ns,0.038233
 malabor_gs_kit2,synth_cells,34355
 malabor_gs_kit2,timed_endpoints,43084
 malabor_gs_kit2,wire_length_um,533328
+malabor_gs_kit2_eco1,bench_clear_cycles,257
+malabor_gs_kit2_eco1,bench_failed_senders_grant_cycles,2144
+malabor_gs_kit2_eco1,bench_hdr_not_ready_cycles,438
+malabor_gs_kit2_eco1,bench_idle_latency_cycles,6
+malabor_gs_kit2_eco1,bench_internal_event_cycles,0
+malabor_gs_kit2_eco1,bench_mpps,799.7
+malabor_gs_kit2_eco1,bench_one_message_latency_cycles,6
+malabor_gs_kit2_eco1,bench_one_message_mpps,830
+malabor_gs_kit2_eco1,bench_one_sender_mpps,830
+malabor_gs_kit2_eco1,bench_refill_walk_cycles,360
+malabor_gs_kit2_eco1,bench_refill_walk_mpps,825.4
+malabor_gs_kit2_eco1,bench_short_above_allowance_mpps,830
+malabor_gs_kit2_eco1,bench_short_above_allowance_not_ready_cycles,0
+malabor_gs_kit2_eco1,bench_short_messages_mpps,830
+malabor_gs_kit2_eco1,bench_short_messages_not_ready_cycles,0
+malabor_gs_kit2_eco1,bench_stall_cycles,415
+malabor_gs_kit2_eco1,cell_area_um2,6499.95
+malabor_gs_kit2_eco1,cell_power_mw,14.1136
+malabor_gs_kit2_eco1,core_area_um2,45494.3
+malabor_gs_kit2_eco1,die_area_um2,46656
+malabor_gs_kit2_eco1,excepted_endpoints,0
+malabor_gs_kit2_eco1,exceptions,2
+malabor_gs_kit2_eco1,hold_slack_ns,0.011617
+malabor_gs_kit2_eco1,period_ns,1.2048
+malabor_gs_kit2_eco1,power_mw,103.085
+malabor_gs_kit2_eco1,setup_slack_ns,0.038693
+malabor_gs_kit2_eco1,synth_cells,34516
+malabor_gs_kit2_eco1,timed_endpoints,43216
+malabor_gs_kit2_eco1,wire_length_um,537151
