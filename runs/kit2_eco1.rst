@@ -182,3 +182,11 @@ Picture
 
 ``make kit2-eco1-routed-picture`` draws ``runs/malabor_gs_kit2_eco1_routed.png`` from the DEF of run 5 with the released drawing script, with the signal and clock wires left out.
 At this scale it cannot be told from the start's picture, since the 300 new cells stand among 43,390.
+
+Checks of the level's scripts, seen to fail
+-------------------------------------------
+
+* ``kit2_eco1/check_except.py`` failed on the change list of run 3 against the frozen table of run 1 (``changed but not listed: _59454_``, and seven listed cells that did not change), and on a list with one made-up moved cell added (``hold99999``).
+* The second-seed check of ``kit2_eco1/patch_cones.py`` failed once when it compared a cut with the new input buffer of ``hdr_data[85]``, a net that the start does not have, and now compares the port's own net.
+* ``kit2_eco1/design_json.py`` failed on a copy of ``design.json`` with one more RTL file outside the copied folders (``design_json: FAIL, not in the copy: other/x.v``).
+* The ECO stage fails over 433 changes. That bound was not seen to fail, since no run came near it.
