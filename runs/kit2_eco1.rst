@@ -128,7 +128,7 @@ The hand-off LEF is that of ``malabor_gs_kit2`` byte for byte, which is release 
 Both hold figures end at the same path, ``scan_in[1]`` into ``u_sender.banks[3].u_port.entry_data[63]``, which the ECO did not touch; the 3.2 ps of difference was not traced.
 The late side of the offset budget rose from 82.7 to 113.1 ps (``make kit2-eco1-clock-offset``, ``slow.rpt`` against release 1.1's).
 On the start it was bound by ``u_axi.req`` into ``u_regs.counters[225]``, a path through the request's execute condition.
-The patch joins that start net, so repair was free to buffer it, and setup repair, aimed at 92 ps above the specification's uncertainty on the paths from ``axi_clk``, took that path above 113 ps.
+Repair may buffer the start nets that the patch joins, and 8 of the 76 repair buffers read a start net. Setup repair was aimed at 92 ps above the specification's uncertainty on the paths from ``axi_clk``, and that path now reads above 113 ps. Which buffer moved it was not traced.
 The new bound is ``u_axi.req_addr[0]`` into ``u_regs.ack_rdata[1]`` at +113.2 ps.
 The early side is bound by the same path as on the start, ``u_axi.req_wstrb[0]`` into ``u_regs.cfg_delay_limit[3]`` at FF, at +25.4 ps against +24.1 ps. The 1.3 ps of difference was not traced.
 
