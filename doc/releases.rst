@@ -76,4 +76,4 @@ The level's locked limits hold every target of the frozen design, a standard-cel
 The three databases of release 1.1 stay as released.
 The ECO was built in five runs, the last at commit ``5059b40`` (record *Functional ECO: the unscheduled-flag counter*).
 One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``5059b40`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all four levels with every own check passing, rebuilt the three released DEF files byte for byte, and wrote the new level's figures to ``runs/signoff.csv``: 311 changes, 6,500.0 um2 and 14.11 mW (record *Release 1.2 run*).
-``make release`` had not ended on that build when the record was written, so the release is not complete and has no release commit yet.
+``make release`` on that build had passed the bars of ``malabor_gs`` and ``malabor_gs_eco`` when the record was written, and not yet those of the two updated-kit levels, so the release is not complete and has no release commit yet.

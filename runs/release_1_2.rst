@@ -11,7 +11,7 @@ This run built and signed off all four levels from a clean clone of commit ``505
 
 ``make signoff`` ran from 02:56 to 05:44.
 The run added the new level's figures to ``runs/signoff.csv`` and left those of the three released levels as they were.
-``make release``, the release bars of all four levels, started on the same build at 05:44 and had not ended when this record was written, so release 1.2 is not complete.
+``make release``, the release bars of all four levels, started on the same build at 05:44. It had passed ``malabor_gs`` and ``malabor_gs_eco`` when this record was written, and the other two had not ended, so release 1.2 is not complete.
 Commits after ``5059b40`` change documents, records, the picture's rule and the script that fills the integration notes, none of which changes a database.
 
 Released databases
@@ -136,4 +136,16 @@ The start is ``malabor_gs_kit2`` and the ECO is ``malabor_gs_kit2_eco1``, both f
 Release bars
 ------------
 
-Not yet run to the end on this build: ``make release`` was started at 05:44 and is to be recorded here once it has ended on all four levels.
+``make release`` started on the same build at 05:44 and runs the sign-off command with ``--release`` on the four levels in turn.
+When this record was written it had passed the first two, each comparing its figures with ``runs/signoff.csv`` as the run above wrote it, with ``release`` true in both reports:
+
+.. code-block:: text
+
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS malabor_gs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed, 162 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS malabor_gs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The bars of ``malabor_gs_kit2`` and ``malabor_gs_kit2_eco1`` had not run to the end, so release 1.2 is not complete.
+To finish it, run ``make release`` on a build of ``5059b40`` made by ``make signoff SIGNOFF_FLAGS=--record``, and record the four verdicts here.
