@@ -125,12 +125,17 @@ The hand-off LEF is that of ``malabor_gs_kit2`` byte for byte, which is release 
      - 1,368, 1,368, 1,368, 1,369, 1,368, 1,367, 1,370, 152
      - 1,401, 1,368, 1,368, 1,369, 1,368, 1,367, 1,370, 152
 
-Both hold figures end at the same path, ``scan_in[1]`` into ``u_sender.banks[3].u_port.entry_data[63]``, which the ECO did not touch; the 3.2 ps of difference was not traced.
+Both hold figures end at the same path, ``scan_in[1]`` into ``u_sender.banks[3].u_port.entry_data[63]``, which the ECO did not touch.
+After the release 1.2 run, ``kit2_eco1/trace_bounds.tcl`` in OpenSTA on the hand-off views of that run's build (views of ``malabor_gs_kit2`` against those of ``malabor_gs_kit2_eco1``, at FF in shift mode) traced the difference: the port's net keeps its wires and its one load, byte for byte in the DEF, but its extracted capacitance rose from 3.62 to 4.76 fF, all of it coupling to the ECO's new wires beside it.
+The slower edge at the port and its buffer puts the data 3.3 ps later (+7.95 to +11.25 ps with the hand-off constraints), with the clock unchanged.
 The late side of the offset budget rose from 82.7 to 113.1 ps (``make kit2-eco1-clock-offset``, ``slow.rpt`` against release 1.1's).
 On the start it was bound by ``u_axi.req`` into ``u_regs.counters[225]``, a path through the request's execute condition.
-Repair may buffer the start nets that the patch joins, and 8 of the 76 repair buffers read a start net. Setup repair was aimed at 92 ps above the specification's uncertainty on the paths from ``axi_clk``, and that path now reads above 113 ps. Which buffer moved it was not traced.
+Repair may buffer the start nets that the patch joins, and 8 of the 76 repair buffers read a start net. Setup repair was aimed at 92 ps above the specification's uncertainty on the paths from ``axi_clk``.
+The same script on the views at SS in the functional mode found the buffer that moved the start's bound: the patch joins its gates to the start net ``net13855`` (driven by ``hold14268``), and setup repair put a string of three buffers on it (``rebuffer14764`` to ``rebuffer14766``), which now drives two new gates and, at its end, four of the net's five start loads.
+``hold14268`` then drives 1.36 fF in the place of 5.69 fF, 33.2 ps faster, and the capture leaf ``clkbuf_leaf_33_clk``, which took six new sinks, is 4.7 ps later, so that path reads +133.6 ps against +82.8 ps on the start.
 The new bound is ``u_axi.req_addr[0]`` into ``u_regs.ack_rdata[1]`` at +113.2 ps.
-The early side is bound by the same path as on the start, ``u_axi.req_wstrb[0]`` into ``u_regs.cfg_delay_limit[3]`` at FF, at +25.4 ps against +24.1 ps. The 1.3 ps of difference was not traced.
+The early side is bound by the same path as on the start, ``u_axi.req_wstrb[0]`` into ``u_regs.cfg_delay_limit[3]`` at FF, at +25.4 ps against +24.1 ps.
+In the same trace, the net ``net11131`` on that path keeps its wires and loads but carries 0.87 fF more, coupling to new wires again, and the data arrives 1.3 ps later.
 
 Change by kind
 ~~~~~~~~~~~~~~
