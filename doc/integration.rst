@@ -5,6 +5,7 @@ Malabor-GS is a hardened block of 432.00 by 108.00 um that schedules the grants 
 The chip places two copies of it, one for each port, each in a strip between its port's receive pipeline to the north and transmit engine to the south.
 The two copies share no signal, and each has separate clocks, resets, links, AXI4-Lite slave and scan chains.
 Its ports and registers are specified in *Malabor-GS interface*, and its layout is described in *Malabor-GS floorplan and clocking*.
+From release 1.2 on, the chip takes the database of the sign-off level ``malabor_gs_kit2_eco1``, whose views, figures and changes are given in section Level with the unscheduled-flag counter. The sections before it give the views and figures of the databases of releases 1.0 and 1.1, which that level builds on.
 
 Views
 -----
@@ -359,7 +360,7 @@ Level on the updated kit
 
 The block is also implemented anew on the updated kit, as the sign-off level ``malabor_gs_kit2``.
 It is synthesized, placed and routed from the frozen RTL and constraints with the updated kit's cells and scaled wire capacitance, and keeps the floorplan, pins and power grid of release 1.0.
-The level is signed off in the release 1.1 run, and chip integration takes its database (``build/kit2/pnr/6_final``) in the place of release 1.0's.
+The level is signed off in the release 1.1 run, and chip integration took its database (``build/kit2/pnr/6_final``) in the place of release 1.0's until release 1.2, whose counter level is an ECO on a copy of it (section Level with the unscheduled-flag counter).
 
 Views of the level
 ~~~~~~~~~~~~~~~~~~
@@ -516,7 +517,7 @@ Level with the unscheduled-flag counter
 ---------------------------------------
 
 Release 1.2 adds the register ``UNSCHEDULED`` at byte address 0x060, which counts the header events with flags bit 0 set, and raises ``ID`` to 0x4D475302 (*Malabor-GS interface*, *Registers*).
-The change goes in as a functional ECO on a copy of the routed database of ``malabor_gs_kit2``, the sign-off level ``malabor_gs_kit2_eco1``, and chip integration takes its database (``build/kit2_eco1/pnr/7_eco``) once release 1.2 is recorded.
+The change goes in as a functional ECO on a copy of the routed database of ``malabor_gs_kit2``, the sign-off level ``malabor_gs_kit2_eco1``, and chip integration takes its database (``build/kit2_eco1/pnr/7_eco``) from release 1.2 on, in the place of that of ``malabor_gs_kit2``.
 Ports, pins, outline, abstract and power grid are those of ``malabor_gs_kit2``, so the database drops into the same place in the chip.
 A host driver tells the databases apart by ``ID``.
 
@@ -524,7 +525,7 @@ What the counter's ECO changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The start database has no spare cells, so the ECO is an all-layer change: it places new cells in free sites and routes their nets on every layer.
-Every start cell stays where it is, except one that the router moved by one site to reach the pins of a new cell beside it, and no start cell is removed or resized.
+Every start cell stays where it is, except 11 that the router moved by one or two sites beside new cells, which the level's frozen table lists, and no start cell is removed or resized.
 The clock tree keeps its cells and places, and the 33 new registers hang on leaves that it already has: the count pulse beside ``cnt_header`` on that register's leaf, and the counter's 32 flops on the leaves of the other counters.
 The new flops are scan flops in chain 0, whose length goes from 1,368 to 1,401 flops, and their scan enables sit on 13 leaves of the planned enable tree.
 The patch is shipped with the views, as ``unscheduled_counter_rtl.patch`` for the RTL and ``unscheduled_counter_bench.patch`` for the testbench and model.
@@ -535,7 +536,7 @@ Views and figures of the level
 
 ``make kit2-eco1-handoff`` writes the level's views into ``build/handoff/kit2_eco1/``, with the same files, rules and self-checks as those of ``malabor_gs_kit2``, and ``make kit2-eco1-lef-check`` compares its abstract with release 1.0's.
 ``make kit2-eco1-handoff-figures`` writes the tables below from the views, the level's sign-off report and its clock offset budget (``make kit2-eco1-clock-offset``), which must be at least 24.0 ps early and 82.0 ps late.
-The new paths from ``axi_clk`` registers into the counter's clear and the read word were repaired so that the budget stays that of ``malabor_gs_kit2``.
+The new paths from ``axi_clk`` registers into the counter's clear and the read word were repaired so that the budget stays at least that of ``malabor_gs_kit2``: 25.4 ps early and 113.1 ps late, against 24.1 and 82.7 ps.
 
 The views and the offset budget in the present tables are those of a build of commit ``5059b40``, and the sign-off figures those of the record run of release 1.2 from a clean checkout of the same commit (*Release 1.2 run*), whose DEF is the same file.
 The sign-off's hold at FF is +11.6 ps, and the views read +11.8 ps with the hand-off constraints.

@@ -3,7 +3,7 @@ Malabor-GS releases
 
 Each release of Malabor-GS is a commit whose clean run built and signed off every level that it holds.
 A level is one database with its own sign-off configuration.
-Chip integration takes the ``malabor_gs_kit2`` database of release 1.1, and the database of ``malabor_gs_kit2_eco1`` will replace it once release 1.2 is recorded.
+Chip integration takes the ``malabor_gs_kit2_eco1`` database of release 1.2, in the place of the ``malabor_gs_kit2`` database of release 1.1.
 Each section below gives a release's commit and the record of its run in ``runs/``.
 
 .. list-table::
@@ -26,9 +26,9 @@ Each section below gives a release's commit and the record of its run in ``runs/
      - ``malabor_gs``, ``malabor_gs_eco``, ``malabor_gs_kit2``
      - *Release 1.1 run*
    * - 1.2
-     - in progress, record run of ``5059b40``
+     - ``5059b40``
      - the three of release 1.1 and ``malabor_gs_kit2_eco1``
-     - *Release 1.2 run*, release bars not yet run to the end
+     - *Release 1.2 run*
 
 Release 1.0
 -----------
@@ -69,11 +69,14 @@ The new level met its goals with 6,466.3 um2 of standard-cell area and 14.05 mW 
 Release 1.2
 -----------
 
-Release 1.2 is in progress.
+Release 1.2 is commit ``5059b40``.
 It adds the ``UNSCHEDULED`` counter of the header's unscheduled flag as a functional ECO on a copy of the routed ``malabor_gs_kit2`` database, the level ``malabor_gs_kit2_eco1``, and raises ``ID`` to 0x4D475302 on that level (*Malabor-GS interface*, section Registers).
+Chip integration takes the new level's database in the place of that of ``malabor_gs_kit2``, and its hand-off LEF is release 1.0's byte for byte.
 ``rtl/``, ``tb/`` and ``model/`` stay as released, and ``make kit2-eco1-src`` applies the change, a set of patches in ``eco/``, to a copy of them in ``build/kit2_eco1/src/``.
 The level's locked limits hold every target of the frozen design, a standard-cell area of at most 6,520 um2 and a standard-cell power of at most 14.2 mW.
 The three databases of release 1.1 stay as released.
 The ECO was built in five runs, the last at commit ``5059b40`` (record *Functional ECO: the unscheduled-flag counter*).
-One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``5059b40`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all four levels with every own check passing, rebuilt the three released DEF files byte for byte, and wrote the new level's figures to ``runs/signoff.csv``: 311 changes, 6,500.0 um2 and 14.11 mW (record *Release 1.2 run*).
-``make release`` on that build had passed the bars of ``malabor_gs`` and ``malabor_gs_eco`` when the record was written, and not yet those of the two updated-kit levels, so the release is not complete and has no release commit yet.
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``5059b40`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all four levels with every own check passing, rebuilt the three released DEF files byte for byte, and wrote the new level's figures to ``runs/signoff.csv``: 311 changes, 6,500.0 um2 and 14.11 mW.
+``make release`` on that build then gave ``SIGNOFF PASS`` with the release bars on all four levels (record *Release 1.2 run*).
+Commits after ``5059b40`` change records, documents, the picture's make rule, the script and make default that fill the integration notes' figures, and a script that traces the counter level's bounds, none of which changes a database.

@@ -426,8 +426,8 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,500.0
      - ``kit2_eco1.rst``
-   * - Release 1.2 record run, four levels, the released DEF files of releases 1.0.1 and 1.1 and the counter level, commit ``5059b40``
-     - sign-off and own checks of all four levels, release bars of the first two
+   * - Release 1.2 run, four levels, the released DEF files of releases 1.0.1 and 1.1 and the counter level, commit ``5059b40``
+     - sign-off, own checks and release bars of all four levels
      - +83.4, +20.7, +38.2, +38.7
      - 0
      - +12.4, +12.7, +8.4, +11.6

@@ -11,8 +11,10 @@ This run built and signed off all four levels from a clean clone of commit ``505
 
 ``make signoff`` ran from 02:56 to 05:44.
 The run added the new level's figures to ``runs/signoff.csv`` and left those of the three released levels as they were.
-``make release``, the release bars of all four levels, started on the same build at 05:44. It had passed ``malabor_gs`` and ``malabor_gs_eco`` when this record was written, and the other two had not ended, so release 1.2 is not complete.
-Commits after ``5059b40`` change documents, records, the picture's rule and the script that fills the integration notes, none of which changes a database.
+``make release``, the release bars of all four levels, then ran on the same build.
+A first ``make release`` started at 05:44 and passed ``malabor_gs`` and ``malabor_gs_eco``, and it was stopped before the other two had ended.
+A second ``make release`` on the same build, from 07:01 to 08:59, passed all four with ``release`` true, so release 1.2 is commit ``5059b40``.
+Commits after ``5059b40`` change documents, records, the picture's rule, the script that fills the integration notes and a script that traces the counter level's bounds in OpenSTA, none of which changes a database.
 
 Released databases
 ------------------
@@ -136,16 +138,22 @@ The start is ``malabor_gs_kit2`` and the ECO is ``malabor_gs_kit2_eco1``, both f
 Release bars
 ------------
 
-``make release`` started on the same build at 05:44 and runs the sign-off command with ``--release`` on the four levels in turn.
-When this record was written it had passed the first two, each comparing its figures with ``runs/signoff.csv`` as the run above wrote it, with ``release`` true in both reports:
+``make release`` runs the sign-off command with ``--release`` on the four levels in turn, each comparing its figures with ``runs/signoff.csv`` as the run above wrote it.
+The first, started at 05:44, passed the first two levels and was stopped during the third.
+The second, on the same build with nothing rebuilt in between, ran from 07:01 to 08:59 and passed all four, with ``release`` true in each report:
 
 .. code-block:: text
 
    PASS  record       30 of 30 items passed, 0 s
    SIGNOFF PASS malabor_gs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   PASS  frozen       5 of 5 items passed, 162 s
+   PASS  frozen       5 of 5 items passed, 172 s
    PASS  record       31 of 31 items passed, 0 s
    SIGNOFF PASS malabor_gs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS malabor_gs_kit2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       6 of 6 items passed, 157 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS malabor_gs_kit2_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The bars of ``malabor_gs_kit2`` and ``malabor_gs_kit2_eco1`` had not run to the end, so release 1.2 is not complete.
-To finish it, run ``make release`` on a build of ``5059b40`` made by ``make signoff SIGNOFF_FLAGS=--record``, and record the four verdicts here.
+The first run's two verdicts were the same as the second's.
+Release 1.2 is commit ``5059b40``, and chip integration takes the database of ``malabor_gs_kit2_eco1``.
