@@ -100,3 +100,8 @@ KIT2_SYNTHESIZE = $(GATESYN) $(KIT2_SYNTH_SCRIPT) $(KIT2_SYNTH_DIR)
 
 # Synthesis of the patched copy of the RTL, run inside that copy
 KIT2_ECO1_SYNTHESIZE = $(GATESYN) $(abspath $(KIT2_SYNTH_SCRIPT)) $(abspath $(KIT2_ECO1_SYNTH_DIR))
+
+# Synthesis of the 900 MHz speed grade's copy of the sources, run inside
+# that copy, whose constraints/ holds the grade's functional constraints
+G900_SYNTH_SCRIPT ?= tools/synth.tcl
+G900_SYNTHESIZE = $(GATESYN) $(abspath $(G900_SYNTH_SCRIPT)) $(abspath $(G900_SYNTH_DIR))
