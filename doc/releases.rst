@@ -4,6 +4,7 @@ Malabor-GS releases
 Each release of Malabor-GS is a commit whose clean run built and signed off every level that it holds.
 A level is one database with its own sign-off configuration.
 Chip integration takes the ``malabor_gs_kit2_eco1`` database of release 1.2, in the place of the ``malabor_gs_kit2`` database of release 1.1.
+Release 1.3 will add the 900 MHz speed grade ``malabor_gs_900``, which is in work and not signed off yet.
 Each section below gives a release's commit and the record of its run in ``runs/``.
 
 .. list-table::
@@ -72,6 +73,7 @@ Release 1.2
 Release 1.2 is commit ``5059b40``.
 It adds the ``UNSCHEDULED`` counter of the header's unscheduled flag as a functional ECO on a copy of the routed ``malabor_gs_kit2`` database, the level ``malabor_gs_kit2_eco1``, and raises ``ID`` to 0x4D475302 on that level (*Malabor-GS interface*, section Registers).
 Chip integration takes the new level's database in the place of that of ``malabor_gs_kit2``, and its hand-off LEF is release 1.0's byte for byte.
+Its pins, clock tree and start cells stay where ``malabor_gs_kit2`` has them, but for the changes that its frozen table lists.
 ``rtl/``, ``tb/`` and ``model/`` stay as released, and ``make kit2-eco1-src`` applies the change, a set of patches in ``eco/``, to a copy of them in ``build/kit2_eco1/src/``.
 The level's locked limits hold every target of the frozen design, a standard-cell area of at most 6,520 um2 and a standard-cell power of at most 14.2 mW.
 The three databases of release 1.1 stay as released.
@@ -79,4 +81,114 @@ The ECO was built in five runs, the last at commit ``5059b40`` (record *Function
 
 One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``5059b40`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all four levels with every own check passing, rebuilt the three released DEF files byte for byte, and wrote the new level's figures to ``runs/signoff.csv``: 311 changes, 6,500.0 um2 and 14.11 mW.
 ``make release`` on that build then gave ``SIGNOFF PASS`` with the release bars on all four levels (record *Release 1.2 run*).
+The project's own checks (scan shift through all eight chains, the four-state run of the netlist, the figures, and the clock-path slew at every tree pin) passed on all four layouts.
+So did the floorplan check, the comparison of the hand-off LEF with release 1.0's pins and outline and the clock pin offset budget of both updated-kit levels, and the comparison of the counter level's frozen table with the start cells that its ECO changed.
+Nothing was listed as pending.
 Commits after ``5059b40`` change records, documents, the picture's make rule, the script and make default that fill the integration notes' figures, and a script that traces the counter level's bounds, none of which changes a database.
+
+Figures of the released levels
+------------------------------
+
+The table gives the targets and figures of the three levels before the counter level, one column each.
+``malabor_gs`` is built on the kit as installed, and ``malabor_gs_eco`` is the same database after the kit update, judged with the updated kit and the scaled wire capacitance.
+``malabor_gs_kit2`` is built on the updated kit from synthesis on.
+Every figure is that of the release 1.1 run, one ``make signoff SIGNOFF_FLAGS=--record`` and then ``make release`` from a clean checkout of ``61f2a3f`` with an empty ``build/``, which rebuilt the frozen and the ECO database of release 1.0 byte for byte (record *Release 1.1 run* in ``runs/``).
+The release 1.2 run rebuilt all three DEF files byte for byte, so these figures hold for release 1.2 as well (record *Release 1.2 run*).
+The frozen and ECO databases have no area or power goal, and their figures are given for comparison.
+The targets and figures of ``malabor_gs_kit2_eco1``, the database that chip integration takes, stand in the README beside those of the speed grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - ``malabor_gs``
+     - ``malabor_gs_eco``
+     - ``malabor_gs_kit2``
+   * - Core clock setup, SS 0.63 V 100 C, 5% OCV, 36 ps uncertainty
+     - 830 MHz (1,204.8 ps)
+     - met, +83.4 ps
+     - met, +20.7 ps
+     - met, +38.2 ps
+   * - Hold at FF, 8 ps uncertainty
+     - no negative slack
+     - met, +12.4 ps
+     - met, +12.7 ps
+     - met, +8.4 ps
+   * - AXI4-Lite clock
+     - 415 MHz, synchronous to the core clock
+     - met, both clocks timed together
+     - met
+     - met
+   * - Scan shift
+     - 100 MHz, 8 chains
+     - met, shift simulation through all eight chains passes
+     - met, shift simulation passes
+     - met, shift simulation through all eight chains passes
+   * - Port budgets and edges
+     - header and grant 480 ps, completion 600 ps, AXI4-Lite 1.2 ns, header north, grants south, the rest west
+     - met (port skew 12.3 ps), every pin on its edge
+     - met, pins unmoved
+     - met (port skew 8.9 ps), pins and LEF as release 1.0
+   * - Outline and utilization
+     - 4:1 at 52%, fixed at RTL freeze
+     - 432.00 x 108.00 um, 51.7%
+     - outline unmoved, 51.9%
+     - outline and macros as release 1.0, 51.5%
+   * - Layers
+     - signals M1 to M7, supply M8 and M9
+     - met
+     - met
+     - met
+   * - Vt mix
+     - SLVT at most 35% of cells
+     - 14.7%
+     - 14.3%
+     - 11.1%
+   * - Static IR drop, SRAMs at 3.0, 2.0 and 1.2 mW
+     - 3% per rail
+     - 1.34% (estimate)
+     - 1.34% (estimate)
+     - 1.35% (estimate)
+   * - Clock-path transition, every pin of both trees, both modes, SS, TT and FF
+     - 80 ps (derived in *Malabor-GS floorplan and clocking*)
+     - worst 76.5 ps
+     - worst 62.5 ps
+     - worst 57.5 ps
+   * - Header rate, sustained workload
+     - 676 Mpps
+     - 799.7 Mpps, one sender and one message 830 Mpps
+     - same RTL
+     - same RTL
+   * - Header accepted to grant valid, no contention
+     - at most 8 cycles
+     - 6 cycles
+     - same RTL
+     - same RTL
+   * - Active-set re-rank
+     - one cycle of compare, encode and shift
+     - one cycle, every path into the 376 active-set registers
+     - one cycle
+     - one cycle
+   * - Size
+     - about 48,000 cells and 20 SRAMs as placed
+     - 45,164 cells placed (34,427 synthesized), 20 SRAMs, ``NUM_CLASSES`` = 64
+     - 45,165 cells placed
+     - 43,390 cells placed (34,355 synthesized)
+   * - Kit update
+     - no banned instance, under 5% of instances changed beyond one-for-one swaps, macros, pins and outline unmoved
+     - 16,872 banned instances, all with a one-for-one twin
+     - 0 banned, 3.1% of instances changed beyond the swaps (1,531 moved, 1 clock buffer added), macros, pins and outline unmoved
+     - built on the updated kit, 0 banned in the synthesized and the final netlist
+   * - Standard-cell area (``cell_area_um2``), goal of the level's locked limits
+     - at most 6,500 um2 on ``malabor_gs_kit2``
+     - 6,530.9 um2
+     - 6,637.5 um2
+     - met, 6,466.3 um2
+   * - Standard-cell power at TT on the workload run (``power_mw - macro_power_mw``), goal of the level's locked limits
+     - at most 14.2 mW on ``malabor_gs_kit2``
+     - 14.23 mW
+     - 14.55 mW
+     - met, 14.05 mW
+
+Every figure that involves the SRAMs rests on their typical-only views and is an estimate, and the IR drop assumes the SRAM powers of the specification.
