@@ -166,6 +166,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check a placed layout against the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--max-utilization", type=float, default=None,
+                        help="a further cap, in percent of the core, on cells, taps and macros")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -211,6 +213,9 @@ def main():
     report(UTILIZATION_TARGET - UTILIZATION_BELOW <= utilization <= UTILIZATION_TARGET + UTILIZATION_ABOVE,
            "utilization %.1f%% lies within %.0f%% to %.0f%%" % (
                utilization, UTILIZATION_TARGET - UTILIZATION_BELOW, UTILIZATION_TARGET + UTILIZATION_ABOVE))
+    if args.max_utilization is not None:
+        report(utilization <= args.max_utilization, "utilization %.2f%% of the core, taps included, is at most %.1f%%" % (
+            utilization, args.max_utilization))
 
     # Macros
     site = round(float(settings["site_width"]) * units)
