@@ -27,6 +27,7 @@ include tools/tools.mk
 -include kit2_eco1/kit2_eco1.mk
 -include kit2_eco1/checks.mk
 -include scripts/estimate_error.mk
+-include grade900/grade900.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/malabor_gs.toml
