@@ -3,6 +3,9 @@
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set constraints constraints/malabor_gs_$mode.sdc
+if {[info exists ::env(HANDOFF_CONSTRAINTS)] && $::env(HANDOFF_CONSTRAINTS) ne ""} {
+  set constraints $::env(HANDOFF_CONSTRAINTS)
+}
 set sdc $::env(HANDOFF_SDC)
 set reference $::env(HANDOFF_REFERENCE)
 source [file join [file dirname [info script]] handoff_libs.tcl]
@@ -19,6 +22,8 @@ puts "handoff: read $constraints for the $mode mode at the $corner corner"
 
 # Read the constraints' lines, with each sourced file of the project in place
 # The sign-off helper is left out, and set_propagated_clock takes its place.
+# A file may source any file under the working folder, such as the released
+# common constraints from a level's own folder.
 proc project_lines {file} {
   set lines {}
   set handle [open $file]
@@ -31,7 +36,7 @@ proc project_lines {file} {
     set path [file normalize [subst $argument]]
     if {[file tail $path] eq "sdc.tcl" && ![string match [file normalize [pwd]]/* $path]} {
       lappend lines "set_propagated_clock \[all_clocks\]"
-    } elseif {[file dirname $path] eq [file dirname [file normalize $file]]} {
+    } elseif {[string match [file normalize [pwd]]/* $path]} {
       lappend lines {*}[lrange [project_lines $path] 1 end]
     } else {
       error "handoff: $file sources $path, which is neither the project's nor the sign-off helper"
