@@ -9,7 +9,7 @@ import sys
 
 DATABASES = ["frozen", "eco"]
 DATABASE_NAMES = {"frozen": "Frozen", "eco": "ECO", "kit2": "``malabor_gs_kit2``",
-                  "kit2_eco1": "``malabor_gs_kit2_eco1``"}
+                  "kit2_eco1": "``malabor_gs_kit2_eco1``", "g900": "``malabor_gs_900``"}
 CORNERS = ["slow", "fast"]
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 DIRECTIONS = [("clk", "axi_clk"), ("axi_clk", "clk")]
@@ -34,6 +34,7 @@ VIEWS_LINE = re.compile(r"^views (\S+)$")
 LIBERTY_LINE = re.compile(r"^liberty (\S+)$")
 CORNER_LINE = re.compile(r"^corner (slow|fast)$")
 UNCERTAINTY_LINE = re.compile(r"^uncertainty (\d+(?:\.\d+)?) (\d+(?:\.\d+)?)$")
+BETWEEN_LINE = re.compile(r"^between (setup|hold) (clk|axi_clk) (clk|axi_clk) (\d+(?:\.\d+)?) taken off$")
 RUN_LINE = re.compile(r"^(commit|written|database|database_date|def_sha256|liberty|rules|start_def_sha256) (.+)$")
 
 
@@ -46,7 +47,7 @@ def read_results(path, corner):
     """Read one timer run's results, failing on any line it cannot parse."""
     if not os.path.isfile(path):
         fail(f"no results {path}")
-    results = {"slack": {}, "endpoints": {}, "shift": {}}
+    results = {"slack": {}, "endpoints": {}, "shift": {}, "between": {}}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
@@ -66,6 +67,8 @@ def read_results(path, corner):
                 results["corner"] = corner
             elif match := UNCERTAINTY_LINE.match(line):
                 results["uncertainty"] = (float(match.group(1)), float(match.group(2)))
+            elif (match := BETWEEN_LINE.match(line)) and match.group(2) != match.group(3):
+                results["between"][match.group(1, 2, 3)] = float(match.group(4))
             else:
                 fail(f"cannot parse line {number} of {path}: '{line}'")
     for key in ("views", "liberty", "corner", "uncertainty"):
@@ -127,6 +130,10 @@ def budget(arguments):
             if timed != made:
                 fail(f"the {database} views were made with {run.get('liberty')}, "
                      f"but {corner} was timed with {runs[corner]['liberty']}")
+        # Check that both corners took off the same uncertainty between the clocks
+        between = {corner: runs[corner]["between"] for corner in CORNERS}
+        if between["slow"] != between["fast"]:
+            fail(f"the {database} corners took off different uncertainty between the clocks: {between}")
         limits = {"late": [], "early": []}
         for corner in CORNERS:
             results = runs[corner]
@@ -143,6 +150,7 @@ def budget(arguments):
             rows.append(row)
         budgets[database] = {side: min(limits[side]) for side in limits}
         budgets[database]["run"] = run
+        budgets[database]["between"] = between["slow"]
 
     # Write the plain table
     lines = [f"{'database':8} {'corner':6} {'clk>axi setup':>13} {'clk>axi hold':>12} {'axi>clk setup':>13} "
@@ -161,6 +169,11 @@ def budget(arguments):
             value, corner, (start, end, check) = budgets[database][side]
             lines.append(f"budget {database} {side} {round_down(value):.1f} limited by {start} to {end} {check} "
                          f"at {CORNER_NAMES[corner]} ({value:.3f}), {run['database']} at commit {run['commit']}")
+        between = budgets[database]["between"]
+        if between:
+            taken = ", ".join(f"{check} {start} to {end} {value:g}" for (check, start, end), value in between.items())
+            lines.append(f"taken off {database}: the views' uncertainty between the clocks ({taken} ps), "
+                         f"so the budget counts from the clocks' own")
     text = "\n".join(lines) + "\n"
     with open(os.path.join(arguments.summary, "budget.txt"), "w") as handle:
         handle.write(text)

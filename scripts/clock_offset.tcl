@@ -73,12 +73,52 @@ foreach check {setup hold} {
 }
 puts "clock_offset: propagated clocks, uncertainty $uncertainty(setup) ps setup and $uncertainty(hold) ps hold"
 
+# Read the uncertainty between the clocks
+# A level's constraints may add the budget itself to the uncertainty between
+# the clocks, as those of the 900 MHz grade do. The budget counts from the
+# clocks' own uncertainty, so those lines are recorded and taken off below.
+set between {}
+foreach line [split $sdc_text \n] {
+  if {![regexp {^\s*set_clock_uncertainty\M} $line] || [regexp {^set_clock_uncertainty -(setup|hold) [0-9.]+ \[all_clocks\]$} $line]} {
+    continue
+  }
+  if {![regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) -from \[get_clocks (\w+)\] -to \[get_clocks (\w+)\]$} $line -> check value from to]
+      || ![string is double -strict $value] || [lsort [list $from $to]] ne {axi_clk clk}} {
+    fail "cannot read '$line' in $sdc as uncertainty between clk and axi_clk"
+  }
+  if {[dict exists $between "$check $from $to"]} {
+    fail "$sdc sets the $check uncertainty from $from to $to twice"
+  }
+  dict set between "$check $from $to" $value
+}
+
 # Start the results, which are renamed once complete
 set results [open $out.txt.partial w]
 puts $results "views [file normalize $views]"
 puts $results "liberty [file normalize $::env(OFFSET_LIB_DIR)]"
 puts $results "corner $corner"
 puts $results "uncertainty $uncertainty(setup) $uncertainty(hold)"
+
+# Take off the uncertainty between the clocks and check the paths' own
+dict for {key value} $between {
+  lassign $key check from to
+  unset_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -$check
+  puts $results "between $check $from $to $value taken off"
+  puts "clock_offset: took off the views' $check uncertainty of $value ps from $from to $to"
+}
+dict for {key value} $between {
+  lassign $key check from to
+  set side [dict get {setup max hold min} $check]
+  sta::with_output_to_variable report [list report_checks -from [get_clocks $from] -to [get_clocks $to] \
+    -path_delay $side -format full_clock_expanded -digits 3]
+  if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty$} $report -> timed]} {
+    fail "no clock uncertainty in the $check path from $from to $to"
+  }
+  if {abs(abs($timed) - $uncertainty($check)) > 0.0005} {
+    fail "the $check path from $from to $to is timed with $timed ps of uncertainty, not the clocks' own $uncertainty($check) ps"
+  }
+  puts "clock_offset: the $check paths from $from to $to are timed with the clocks' own $uncertainty($check) ps"
+}
 
 # Write the worst slack of each direction and check
 # Each path is read before the next search, because the timer frees the
