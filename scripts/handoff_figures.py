@@ -11,7 +11,8 @@ import time
 
 BEGIN = ".. handoff figures begin"
 END = ".. handoff figures end"
-LEVELS = ("kit2", "kit2_eco1")
+LEVELS = ("kit2", "kit2_eco1", "g900")
+LEVEL_NAMES = {"kit2": "malabor_gs_kit2", "kit2_eco1": "malabor_gs_kit2_eco1", "g900": "malabor_gs_900"}
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk", "axi_clk")
 MACRO_PREFIX = "fakeram"
@@ -280,7 +281,7 @@ def kit2_table(views, signoff, offset, named_layout, level):
         ("``axi_clk`` late by at most (ps)", "offset_late", "offset"),
         ("``axi_clk`` early by at most (ps)", "offset_early", "offset"),
     ]
-    lines = [".. list-table::", "   :header-rows: 1", "", "   * - Figure", f"     - ``malabor_gs_{level}``", "     - Run"]
+    lines = [".. list-table::", "   :header-rows: 1", "", "   * - Figure", f"     - ``{LEVEL_NAMES[level]}``", "     - Run"]
     for label, key, source in rows:
         lines += [f"   * - {label}", f"     - {figures[key]}", f"     - {source}"]
     lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - Run", "     - Made by"]
@@ -322,7 +323,7 @@ def main():
             lines = kit2_table(arguments.kit2, arguments.signoff, arguments.offset, arguments.signoff_def, level)
             offset = open(f"{arguments.offset}/table.rst").read().rstrip("\n").split("\n")
             rows = [line for line in offset if line.startswith("   * - ")]
-            if offset[0] != ".. list-table::" or rows != ["   * - Database"] + 2 * [f"   * - ``malabor_gs_{level}``"]:
+            if offset[0] != ".. list-table::" or rows != ["   * - Database"] + 2 * [f"   * - ``{LEVEL_NAMES[level]}``"]:
                 raise Failed(f"{arguments.offset}/table.rst is not the table of the level's two corners")
             fill(arguments.doc, f".. {level} figures begin", f".. {level} figures end", lines)
             fill(arguments.doc, f".. {level} offset begin", f".. {level} offset end", offset)
