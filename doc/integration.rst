@@ -650,6 +650,57 @@ The sign-off's hold at FF is +11.6 ps, and the views read +11.8 ps with the hand
 
 .. kit2_eco1 offset end
 
+900 MHz speed grade
+-------------------
+
+Release 1.3 adds the speed grade ``malabor_gs_900``, which has the function of ``malabor_gs_kit2_eco1`` (the ``UNSCHEDULED`` counter, ``ID`` 0x4D475302) and is implemented anew on the updated kit with faster clocks.
+Its outline, pins and abstract are those of the counter level, so it drops into the same place in the chip, and ``make g900-lef-check`` compares its abstract with release 1.0's as under `Pins and outline of the level`_.
+Port budgets, edges, the uncertainty of each clock (36 ps setup and 8 ps hold) and the derates are also the counter level's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``axi_clk``
+   * - ``func``
+     - 1,111.1 ps (900 MHz)
+     - 2,222.2 ps (450 MHz)
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+
+The static IR drop of the grade is computed with the specification's SRAM powers scaled by 900/830: 3.26 mW per 256x128, 2.17 mW per 256x64 and 1.31 mW per 256x32.
+These are estimates, as are those of the other levels, and the chip's grid may take what the grade leaves of the 3% on each rail, as under `Power`_.
+
+Offset between the clock pins of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock pin offset budget is that of the counter level: deliver ``axi_clk`` at most 24.0 ps before and at most 82.0 ps after ``clk``, at every corner.
+The chip's clock distribution does not shrink with the period, so the grade's ``func`` constraints add the budget to the uncertainty between the two clocks: 118 ps of setup from ``axi_clk`` to ``clk`` and 60 ps from ``clk`` to ``axi_clk``, and 32 ps of hold from ``axi_clk`` to ``clk`` and 90 ps from ``clk`` to ``axi_clk``.
+The grade's constraint views keep these lines.
+
+``make g900-clock-offset`` measures the budget on the grade's views as under `Offset between the clock pins`_, and fails below 82.0 ps late or 24.0 ps early.
+Before it times the paths, it takes the uncertainty between the clocks off the views' constraints and checks that the paths are timed with the clocks' own 36 ps and 8 ps, so the budget means what it means for the other levels.
+Its log, its results and ``budget.txt`` name the uncertainty that it took off.
+
+Views and figures of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make g900-handoff`` writes the grade's views into ``build/handoff/g900/`` from ``build/grade900/pnr/6_final`` (``HANDOFF_G900``), with the same files, rules and self-checks as those of the counter level, and ``make handoff`` builds them with the others.
+The constraint views are written from the grade's own ``func`` and ``shift`` constraints in ``grade900/``, which read the released common constraints.
+The patches that the grade's sources were made with are shipped with the views.
+``make g900-handoff-figures`` writes the tables below from the views, the grade's sign-off report (``G900_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900/report.json``) and its clock offset budget.
+The tables stay empty until that target has run on the grade's signed-off database.
+
+.. g900 figures begin
+
+.. g900 figures end
+
+.. g900 offset begin
+
+.. g900 offset end
+
 Layout figures
 --------------
 
