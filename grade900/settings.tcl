@@ -4,3 +4,24 @@
 # level on the updated kit runs with the grade's settings. The grade's
 # changes to those settings follow.
 puts "settings: 900 MHz speed grade"
+
+# Scan enable tree, from the leaves up
+# On the grade's first layout, leaves of 64 enable pins left 35 pins of
+# five leaves over the 320 ps slew limit at the slow corner, up to 366 ps,
+# where the flops of a leaf lay up to 88 um apart. Leaves of 48 pins carry
+# a quarter less load and wire.
+set scan_enable_levels {48 BUFx6f_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L 18 BUFx12f_ASAP7_75t_L}
+
+# Clock tree buffers
+# With BUFx12f and BUFx16f inside the tree, as in the released flow, the
+# trees on the grade's placement reached the registers 42 ps (clk) and 27 ps
+# (axi_clk) sooner, OCV on the tree took 20.2 ps of the worst 300 core ends'
+# margin against 23.9 ps, and the slow corner's clock power fell from 3.42
+# to 3.38 mW. Repair then closed setup with 23.5 um2 less cell area.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Settings of a trial run, from a file that G900_TRIAL names
+if {[info exists ::env(G900_TRIAL)] && $::env(G900_TRIAL) ne ""} {
+  puts "settings: grade trial settings from $::env(G900_TRIAL)"
+  source $::env(G900_TRIAL)
+}
