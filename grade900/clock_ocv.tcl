@@ -5,7 +5,7 @@ set database $::env(OCV_DB)
 set out $::env(OCV_OUT)
 set count [expr {[info exists ::env(OCV_COUNT)] ? $::env(OCV_COUNT) : 200}]
 
-# Read the routed layout at the slow corner with its extracted wires
+# Read the layout at the slow corner, with extracted or estimated wires
 read_db $database
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
@@ -13,8 +13,16 @@ foreach lib [concat $slow_libs $macro_libs] {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(OCV_SPEF)
-puts "ocv: read $database, [file tail $::env(SDC)] and $::env(OCV_SPEF)"
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+if {[info exists ::env(OCV_SPEF)] && $::env(OCV_SPEF) ne ""} {
+  read_spef $::env(OCV_SPEF)
+  set wires $::env(OCV_SPEF)
+} else {
+  estimate_parasitics -placement
+  set wires "placement estimates"
+}
+puts "ocv: read $database and [file tail $::env(SDC)], wires from $wires"
 
 # Take the worst ends with every derate
 proc worst_ends {count} {
