@@ -28,6 +28,7 @@ include tools/tools.mk
 -include kit2_eco1/checks.mk
 -include scripts/estimate_error.mk
 -include grade900/grade900.mk
+-include grade900/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/malabor_gs.toml
@@ -76,12 +77,19 @@ signoff: $(PNR_DIR)/6_final.gds
 	$(MAKE) --no-print-directory kit2-eco1-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory kit2-eco1-lef-check || status=1; \
 	$(MAKE) --no-print-directory kit2-eco1-clock-offset || status=1; \
+	$(MAKE) --no-print-directory g900-signoff G900_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory g900-checks || status=1; \
+	$(MAKE) --no-print-directory g900-check-floorplan G900_CHECK_DEF=$(G900_PNR)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory g900-lef-check || status=1; \
+	$(MAKE) --no-print-directory g900-clock-offset || status=1; \
 	exit $$status
 
-# Compare the frozen and the ECO DEF with the release record of 1.0.1, and
-# the DEF of malabor_gs_kit2 with that of 1.1
-release-checksums: $(PNR_DIR)/6_final.def $(ECO_DIR)/7_eco.def $(KIT2_PNR)/6_final.def
-	python3 scripts/release_checksums.py --record runs/release_1_0_1.rst --record runs/release_1_1.rst
+# Compare the frozen and the ECO DEF with the release record of 1.0.1, the
+# DEF of malabor_gs_kit2 with that of 1.1 and the counter level's with that
+# of 1.2
+release-checksums: $(PNR_DIR)/6_final.def $(ECO_DIR)/7_eco.def $(KIT2_PNR)/6_final.def $(KIT2_ECO1_PNR)/7_eco.def
+	python3 scripts/release_checksums.py --record runs/release_1_0_1.rst --record runs/release_1_1.rst \
+	    --record runs/release_1_2.rst
 
 # Release bars of every level
 # The bars compare the figures with runs/signoff.csv, which a run of its
@@ -94,6 +102,7 @@ release:
 	$(SIGNOFF) run -j 4 $(KIT2_CONFIG) -D kit2_dir=$(KIT2_DIR) -D kit_dir=$(KIT_UPDATE_DIR) --release \
 	    --out build/signoff_release/malabor_gs_kit2 || status=1; \
 	$(KIT2_ECO1_SIGNOFF) --release --out build/signoff_release/malabor_gs_kit2_eco1 || status=1; \
+	$(G900_SIGNOFF) --release --out build/signoff_release/malabor_gs_900 || status=1; \
 	exit $$status
 
 # Updated kit for the ECO
@@ -110,8 +119,9 @@ BANNED_NETLIST ?= $(SYNTH_NETLIST)
 banned: $(BANNED_NETLIST)
 	python3 scripts/count_banned.py $(BANNED_NETLIST)
 
-# Continuous integration, through global placement of the frozen level and
-# of the level on the updated kit, and through synthesis of the patched copy
+# Continuous integration, through global placement of the frozen level, of
+# the level on the updated kit and of the 900 MHz speed grade, and through
+# synthesis of the counter level's patched copy
 PLACE_DEF ?= $(PNR_DIR)/3_place.def
 PLACE_NETLIST ?= $(PNR_DIR)/3_place.v
 
@@ -119,7 +129,8 @@ PLACE_NETLIST ?= $(PNR_DIR)/3_place.v
 CI_STEPS := check bench-pairs synth place check_floorplan \
     "equivalence EQ_NETLIST=$(PLACE_NETLIST) EQ_REMOVE_PORTS=scan_out" \
     "early EARLY_INPUT=$(PLACE_DEF)" kit2-check-floorplan kit2-early \
-    kit2-eco1-src kit2-eco1-function kit2-eco1-early
+    kit2-eco1-src kit2-eco1-function kit2-eco1-early \
+    g900-place g900-check-floorplan g900-equivalence g900-early
 
 ci:
 	@passed=0; \

@@ -131,3 +131,28 @@ g900-function: $(G900_DESIGN)
 # Sign-off of the grade
 g900-signoff: $(G900_DESIGN) $(G900_NETLIST) $(G900_PNR)/6_final.gds
 	$(G900_SIGNOFF) $(G900_SIGNOFF_FLAGS)
+
+# Equivalence of the grade's placed netlist with its patched sources
+# The scan outputs leave both sides, since the chains are stitched only
+# once the clock tree is built.
+G900_EQ_NETLIST ?= $(G900_PNR)/3_place.v
+
+.PHONY: g900-equivalence
+
+g900-equivalence: $(G900_EQ_NETLIST) | $(G900_DESIGN)
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(G900_EQ_NETLIST) EQ_REMOVE_PORTS=scan_out \
+	    EQ_HINTS=$(G900_SYNTH_DIR)/stages RTL_FILES="$$(ls $(G900_SRC)/rtl/*.v | sort | tr '\n' ' ')"
+
+# Own checks on the grade's layout
+# The chains are the grade's own, clock-path slew is judged under the copy's
+# constraints, which hold the grade's clocks, and the re-rank under the
+# grade's functional constraints.
+G900_CHECKS_DIR = $(if $(filter command line,$(origin CHECKS_DIR)),$(CHECKS_DIR),build/checks_g900)
+
+.PHONY: g900-checks
+
+g900-checks: | $(G900_DESIGN)
+	$(MAKE) --no-print-directory checks CHECKS_DIR=$(G900_CHECKS_DIR) CHECKS_NETLIST=$(G900_PNR)/6_final.v \
+	    CHECKS_DEF=$(G900_PNR)/6_final.def CHECKS_SPEF=$(G900_PNR)/6_final.spef CHECKS_CHAINS=$(G900_PNR)/scan_chains.txt \
+	    CHECKS_SDC_DIR=$(G900_SRC)/constraints PLATFORM_DIR=$(abspath $(KIT2_PLATFORM)) \
+	    FIGURES_FLAGS="--no-banned --settings kit2/settings.tcl --installed-platform $(PLATFORM_DIR) --func-sdc $(G900_SDC)"
