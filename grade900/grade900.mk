@@ -156,3 +156,14 @@ g900-checks: | $(G900_DESIGN)
 	    CHECKS_DEF=$(G900_PNR)/6_final.def CHECKS_SPEF=$(G900_PNR)/6_final.spef CHECKS_CHAINS=$(G900_PNR)/scan_chains.txt \
 	    CHECKS_SDC_DIR=$(G900_SRC)/constraints PLATFORM_DIR=$(abspath $(KIT2_PLATFORM)) \
 	    FIGURES_FLAGS="--no-banned --settings kit2/settings.tcl --installed-platform $(PLATFORM_DIR) --func-sdc $(G900_SDC)"
+
+# Draw the routed layout without its signal wires and shrink it for the README
+.PHONY: g900-routed-picture
+G900_PICTURE ?= $(G900_PNR)/6_final_routed.png
+
+g900-routed-picture: runs/malabor_gs_900_routed.png
+
+runs/malabor_gs_900_routed.png: flow/routed_picture.tcl $(G900_PNR)/6_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(abspath $(KIT2_PLATFORM)) RESULTS=$(G900_PNR) PICTURE=$(G900_PICTURE) \
+	    $(OPENROAD) -exit -no_init flow/routed_picture.tcl 2>&1 | tee $(basename $(G900_PICTURE)).log
+	$(CONVERT) $(G900_PICTURE) -resize 1200x -colors 32 -define png:exclude-chunk=date,time $@
