@@ -126,8 +126,18 @@ Commands
      - the own checks, floorplan and scan check, LEF check, clock pin offset budget and hand-off views of that level
    * - ``make kit2-eco1-routed-picture``
      - the README's picture, ``runs/malabor_gs_kit2_eco1_routed.png``
+   * - ``make g900-src``, ``make g900-function``
+     - the 900 MHz grade's copy of the sources in ``build/grade900/src/``, with the counter's patches and the grade's functional constraints, and the lock, design and bench checks on it with the bench at 1.1111 ns
+   * - ``make g900-synth``, ``make g900-place``, ``make g900-cts``, ``make g900-route``, ``make g900-final``, ``make g900-gds``
+     - the grade's stages into ``build/grade900/``, from synthesis of that copy to the GDS, with the released floorplan and power grid scripts and the updated kit's stage scripts under the grade's settings
+   * - ``make g900-signoff``, ``make g900-early``, ``make g900-equivalence``
+     - the grade's sign-off, the early sign-off of its placement, and the proof that its placed netlist equals its sources
+   * - ``make g900-checks``, ``make g900-check-floorplan``, ``make g900-lef-check``, ``make g900-clock-offset``, ``make g900-handoff``, ``make g900-handoff-figures``
+     - the own checks, the floorplan and scan check with the cap of 52.0% of the core (``G900_CHECK_DEF`` names the layout, the placement by default), the LEF check, the clock pin offset budget, the hand-off views and the integration notes' figures of the grade
+   * - ``make g900-routed-picture``
+     - the grade's picture, ``runs/malabor_gs_900_routed.png``
    * - ``make release-checksums``
-     - the comparison of the frozen and ECO DEF files with release 1.0.1's SHA-256 sums, and of the DEF of ``malabor_gs_kit2`` with release 1.1's
+     - the comparison of the frozen and ECO DEF files with release 1.0.1's SHA-256 sums, of the DEF of ``malabor_gs_kit2`` with release 1.1's and of the counter level's with release 1.2's
    * - ``make model``, ``make model-without-fixes``
      - the Murphi models, outside CI
    * - ``make proof-key-high``
@@ -156,12 +166,12 @@ Every released result is rebuilt from a clean checkout with an empty ``build/``:
    make release
    make handoff
 
-``make signoff`` builds the four levels in turn, runs the sign-off command and the own checks on each, and compares the three released DEF files with their release sums.
+``make signoff`` builds the five levels in turn, runs the sign-off command and the own checks on each, and compares the four released DEF files with their release sums.
 Every step runs even when an earlier one failed, so that one run shows every miss.
 ``make release`` then runs the release bars on the same build.
 In the release 1.2 run, ``make signoff`` took 2 hours 48 minutes and ``make release`` 1 hour 58 minutes (record *Release 1.2 run*).
 
-``make handoff`` writes the views of every database, and ``make clock-offset``, ``make kit2-clock-offset`` and ``make kit2-eco1-clock-offset`` their clock pin offset budgets.
+``make handoff`` writes the views of every database, and ``make clock-offset``, ``make kit2-clock-offset``, ``make kit2-eco1-clock-offset`` and ``make g900-clock-offset`` their clock pin offset budgets.
 The measurements of the records (census, estimate error, pictures) have targets of their own in the table above, and each record gives the command that made it.
 
 Continuous integration
@@ -178,8 +188,11 @@ The script installs ``make``, ``python3``, ``g++`` and ``gzip`` and then runs ``
    early EARLY_INPUT=build/pnr/3_place.def
    kit2-check-floorplan kit2-early
    kit2-eco1-src kit2-eco1-function kit2-eco1-early
+   g900-place g900-check-floorplan g900-equivalence g900-early
 
 It ends with the count of the targets that passed and failed.
+The grade's steps synthesize and place it, check its floorplan with the 52.0% cap, prove its placed netlist equal to its patched sources and run the early sign-off on its placement.
+CI does not run the grade's bench, because the grade patches no RTL beyond the counter level's, whose bench CI runs in ``kit2-eco1-function``, and the grade's whole sign-off runs the bench at 1.1111 ns.
 ``make signoff`` and the Murphi models run outside CI.
 
 Documents
