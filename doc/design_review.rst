@@ -7,6 +7,7 @@ A second review then worked cases through the specification, and the model-check
 The host abort command, added for SR-4, had a review of its own (AR-1 to AR-5).
 Release 1.1 implements the block anew on the updated kit as the level ``malabor_gs_kit2``, and its plan had a review of its own too (DR-13 to DR-17), as did that level's floorplan and clock plan (KR findings).
 Release 1.2 adds the ``UNSCHEDULED`` counter as a functional ECO on that level's database, the level ``malabor_gs_kit2_eco1``, and its plan was reviewed as well (DR-18 to DR-22).
+Release 1.3 adds the 900 MHz speed grade ``malabor_gs_900``, whose plan was reviewed too (DR-23 to DR-26).
 The last column names the bench runs (``test=...``, entries of the bench's plusargs) and the other checks and run records that cover each finding.
 
 Plan review
@@ -328,3 +329,41 @@ Their tests run on the new level, and each result follows in the record of relea
      - medium
      - The new level has locked limits of its own, with an area goal of 6,520 um2, the 6,466.3 um2 of ``malabor_gs_kit2`` and the counter's budget of 25 to 35 um2 with margin. That goal stays below release 1.0's 6,530.9 um2. The power goal stays at 14.2 mW, against an estimate of about 14.10 mW.
      - ``cell_area_um2`` and ``cell_power_mw`` in the new level's sign-off, 6,500.0 um2 and 14.11 mW in the record run of release 1.2, and the change count by kind, 311 of at most 433 (record *Functional ECO: the unscheduled-flag counter*).
+
+Release 1.3 plan review
+-----------------------
+
+The plan of release 1.3 implements the counter level's function anew on the updated kit with ``clk`` at 900 MHz and ``axi_clk`` at 450 MHz, the level ``malabor_gs_900``.
+Two reviewers who had no part in the plan read the requirements, the whole plan with its release 1.3 section, and the new level's limits beside the counter level's, and recomputed the timing, area, power and port budgets at 1.1111 ns.
+They reported the four faults below, and the plan now carries each fix.
+The figures in the last column are those of run 3 of the record *900 MHz speed grade*, signed off by ``make g900-signoff`` at commit ``32e8d53``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-23
+     - The clock pin offset budget is the setup slack of the ``axi_clk`` to ``clk`` paths at SS (late) and their hold slack at FF (early). Every crossing path loses 93.7 ps at 1,111.1 ps, so the counter level's late budget of 113.1 ps would become about 19 ps, and ``clk`` to ``axi_clk`` setup loses as much. The plan had budgeted 55 ps for the worst path alone, so a chip that delivers ``axi_clk`` 82 ps late, within the published budget, would miss setup by about 70 ps.
+     - high
+     - The grade's functional constraints add the budget to the uncertainty between the clocks, each line with its reason: setup ``axi_clk`` to ``clk`` 118 ps and ``clk`` to ``axi_clk`` 60 ps, hold ``axi_clk`` to ``clk`` 32 ps and ``clk`` to ``axi_clk`` 90 ps. Synthesis, repair and sign-off hold it, the crossings are a class of their own in the first run, and tree trials are judged with both clocks.
+     - setup and hold in the grade's sign-off under those constraints, and ``make g900-clock-offset`` on its hand-off views: 145.4 ps late and 41.2 ps early. On the counter level's database timed at 900 MHz the same check reads 19.4 ps late and fails (record *900 MHz speed grade*, section *Clock pin offset budget* of *Malabor-GS floorplan and clocking*).
+   * - DR-24
+     - The counter level takes 6,500 um2, so 190 um2 remain under the 6,690 um2 goal. At release 1.0's repair cost of about 3.5 um2 for each ps of setup target, 55 ps costs 191 um2 and the crossings' 93.7 ps about 325 um2, which gives 6,821 um2 and 52.3% of the core.
+     - high
+     - The plan orders the levers by area, threshold voltage first, and the first run projects the area of closing each class. Each idea is judged with its area beside its slack.
+     - the ``cell_area_um2`` goal in the grade's sign-off, and area beside slack for each run in the record *900 MHz speed grade*. Repair closed every class mostly by threshold voltage (15.6% SLVT against 35%), for about a quarter of the 190 um2.
+   * - DR-25
+     - The locked limits asked only for hold slack of at least 0 ps after the 8 ps uncertainty, so a database with +0.5 ps of hold at FF and a 10 ps late budget would have signed off, against the plan's +8.0 ps and 82.0 ps.
+     - medium
+     - The locked limits add a goal of ``hold_slack_ns`` of at least 0.008 ns. The offset budget is held by the constraints of DR-23 and measured by ``make g900-clock-offset``, which ``make signoff`` runs and which fails below 24.0 ps early or 82.0 ps late.
+     - the goals in the grade's sign-off, and the offset check, which failed on the counter level's database at 900 MHz (19.4 ps late) and on the counter level's own views with the late bound raised above its budget.
+   * - DR-26
+     - The area goal leaves 110 um2 for taps. Macro moves change the rows and so the taps, and with 120 um2 of taps and 6,690 um2 of cells the core is 52.02% used while the goal passes.
+     - low
+     - The floorplan check holds the placed design, taps included, to 52.0% of the core (``--max-utilization``), and the limits' comment says that the goal's figure counts no taps. The sign-off command's own utilization is not used, since it is taken over the die's bounding box.
+     - ``make g900-check-floorplan`` on the grade's placement in CI (51.25%) and on its final layout in ``make signoff`` (51.72%). The check failed on the first run's final layout with the cap set to 51.0%. The taps take 121 um2.

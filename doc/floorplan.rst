@@ -574,3 +574,73 @@ Repair
 * Hold repair keeps its margin of 20 ps at the fast corner, and pads only the ends that miss it. Release 1.0's repair also padded 536 ends that already met the margin.
 * The SRAM clock pins keep their 20 ps of extra hold uncertainty during repair, for the reason that the section *Clock plan* gives. On the level's candidate layout, the placement estimate still read more delay than extraction on the SRAM inputs, by up to 42.1 ps on a driver stage at the fast corner, and overstated hold slack by up to 38.6 ps on the tenth of the pins with the least slack (record *Write-bus estimate error on the level on the updated kit*). Those figures give no room to lower the uncertainty.
 * The final stage extracts the routed wires with OpenROAD's extractor, as sign-off does.
+
+900 MHz speed grade
+-------------------
+
+The level ``malabor_gs_900`` is the counter level's function implemented anew on the updated kit with ``clk`` at 1.1111 ns and ``axi_clk`` at 2.2222 ns.
+Its outline, pins, macro positions, power grid and hand-off LEF are the counter level's, since the released floorplan and power grid scripts run unchanged on its netlist, and ``make g900-lef-check`` compares its LEF with release 1.0's pins.
+Its settings (``grade900/settings.tcl``) change two things of the updated kit's: leaves of 48 scan enables in place of 64, and BUFx12f and BUFx16f inside the clock trees.
+The record *900 MHz speed grade* gives the runs behind both.
+The figures below are those of run 3 of that record, signed off by ``make g900-signoff`` at commit ``32e8d53``.
+
+Period budget of the worst path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path at SS runs from the grant unit's ``held_q[4]`` register to a write data pin of flow-state bank 7's SRAM.
+It meets the period with 42.1 ps to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - period of ``clk``
+     - 1,111.1
+   * - launch clock arrival at the register, late
+     - -286.7
+   * - capture clock arrival at the SRAM, early, and the credit for the shared part of the tree
+     - +253.5 and +12.1
+   * - clock uncertainty for setup
+     - -36.0
+   * - SRAM setup time of the typical view, derated by 10%
+     - -50.0
+   * - register clock to output
+     - -69.9
+   * - logic, 21 cells with their wires
+     - -666.4
+   * - two hold buffers ahead of the SRAM pin, with their wires
+     - -225.7
+   * - slack
+     - +42.1
+
+OCV lies inside these figures.
+The 5% late derate adds 45.8 ps to the data path, and the derates of the clock paths add 27.0 ps less the 12.1 ps of credit, 14.9 ps, which is close to what ``grade900/clock_ocv.tcl`` measured on the worst core ends (record *900 MHz speed grade*, *Clock tree*).
+The two hold buffers are what limits this path.
+Repair pads each SRAM input for the SRAM's 50 ps hold time and 20 ps of extra hold uncertainty (``sram_hold_uncertainty`` of the released settings), and on this path the padding takes 226 ps of the period.
+The SRAM read paths, by contrast, read 84.3 ps of slack at worst on the final layout.
+
+Clock pin offset budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget is how late and how early chip integration may deliver ``axi_clk`` at its pin against ``clk``.
+The grade's functional constraints add it to the uncertainty between the two clocks, so that synthesis, repair and sign-off hold it directly.
+
+* Setup from ``axi_clk`` to ``clk`` takes 118 ps, the clocks' own 36 ps and 82 ps for ``axi_clk`` late.
+* Setup from ``clk`` to ``axi_clk`` takes 60 ps, 36 ps and 24 ps for ``axi_clk`` early.
+* Hold from ``axi_clk`` to ``clk`` takes 32 ps, 8 ps and 24 ps for ``axi_clk`` early.
+* Hold from ``clk`` to ``axi_clk`` takes 90 ps, 8 ps and 82 ps for ``axi_clk`` late.
+
+``make g900-clock-offset`` measures the budget on the grade's hand-off views as it does on the other levels, with those four lines taken off so that it counts from the clocks' own uncertainty.
+On run 3's views it gives 145.4 ps late, bound by hold from ``clk`` to ``axi_clk`` at FF, and 41.2 ps early, bound by hold from ``axi_clk`` to ``clk`` at FF, against 82.0 and 24.0 ps.
+The trees reach the registers at a mean of 265.5 ps (``clk``) and 152.8 ps (``axi_clk``) at SS, and 163.3 and 91.0 ps at FF, so ``axi_clk`` arrives about 110 ps before ``clk`` at SS.
+The same margin on the counter level's database at 900 MHz reads only 19.4 ps late, so the grade's constraints were needed to keep the budget.
+
+Area and power goals
+~~~~~~~~~~~~~~~~~~~~
+
+The core is 45,494.3 um2 and the macros take 16,853.8 um2.
+At 52% of the core, cells and taps may take 6,803.2 um2.
+The limits allow 110 um2 of taps, which leaves the area goal of 6,690 um2 of cells.
+On run 3 the taps take 121 um2, so the floorplan check (``make g900-check-floorplan``) also holds the placed design, taps included, to 52.0% of the core: 51.25% at placement and 51.72% on the final layout.
+The power goal is the counter level's 14.11 mW scaled by 900/830 to 15.30 mW, with about 0.7 mW more for faster cells, 16.0 mW in all.

@@ -78,6 +78,8 @@ Its pins, clock tree and start cells stay where ``malabor_gs_kit2`` has them, bu
 The level's locked limits hold every target of the frozen design, a standard-cell area of at most 6,520 um2 and a standard-cell power of at most 14.2 mW.
 The three databases of release 1.1 stay as released.
 The ECO was built in five runs, the last at commit ``5059b40`` (record *Functional ECO: the unscheduled-flag counter*).
+Its targets as an ECO were under 1% of the start's instances changed (at most 433), the pins, pin order, outline, clock tree and every start cell's place kept but for listed exceptions, and the final netlist equal to the patched RTL and its synthesis.
+It met them with 311 changes (300 cells added, 11 start cells moved by one or two sites, none removed or resized), and the frozen check and both equivalence checks passed.
 
 One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``5059b40`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all four levels with every own check passing, rebuilt the three released DEF files byte for byte, and wrote the new level's figures to ``runs/signoff.csv``: 311 changes, 6,500.0 um2 and 14.11 mW.
 ``make release`` on that build then gave ``SIGNOFF PASS`` with the release bars on all four levels (record *Release 1.2 run*).
@@ -85,6 +87,14 @@ The project's own checks (scan shift through all eight chains, the four-state ru
 So did the floorplan check, the comparison of the hand-off LEF with release 1.0's pins and outline and the clock pin offset budget of both updated-kit levels, and the comparison of the counter level's frozen table with the start cells that its ECO changed.
 Nothing was listed as pending.
 Commits after ``5059b40`` change records, documents, the picture's make rule, the script and make default that fill the integration notes' figures, and a script that traces the counter level's bounds, none of which changes a database.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 900 MHz speed grade ``malabor_gs_900``: the counter level's function, implemented anew on the updated kit from synthesis on with ``clk`` at 1.1111 ns and ``axi_clk`` at 2.2222 ns, with that level's outline, pins, hand-off LEF and clock pin offset budget.
+Its scripts and settings are in ``grade900/``, its constraints add the offset budget to the uncertainty between the clocks, and its locked limits hold every target of the counter level at the new periods, a standard-cell area of at most 6,690 um2, a standard-cell power of at most 16.0 mW and hold at FF of at least +8.0 ps.
+The four released databases stay as released, and ``make signoff`` compares their DEF files with their release sums.
+The grade was closed in three runs (record *900 MHz speed grade*), and its release run has not run yet.
 
 Figures of the released levels
 ------------------------------

@@ -435,3 +435,30 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,530.9, 6,637.5, 6,466.3, 6,500.0
      - ``release_1_2.rst``
+   * - 900 MHz grade, run 1, commit ``5f7b588``, sign-off command's slack and area
+     - sign-off of 12 checks, failed ``electrical`` on 35 scan enable pins
+     - +37.3
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 6,539.5
+     - ``grade900_closure.rst``
+   * - 900 MHz grade, clock tree trials A, B and C on one placement, estimates after repair
+     - clock tree with repair
+     - +1.6, +0.2, -49.3
+     - 
+     - 
+     - 
+     - 
+     - 6,575.9, 6,552.4, 6,591.1 with taps
+     - ``grade900_closure.rst``
+   * - 900 MHz grade, run 3, commit ``0e2f9af``, sign-off command's slack and area
+     - whole sign-off, all checks but ``record`` passed, own checks, offset budget
+     - +42.1
+     - 0
+     - +15.1
+     - 
+     - 0
+     - 6,553.5
+     - ``grade900_closure.rst``
