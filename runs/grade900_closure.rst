@@ -211,7 +211,8 @@ Clock tree
 ``grade900/clock_ocv.tcl`` times the worst 300 ends of each clock group once with every derate and once with the clock network's derates set to 1.
 The difference is what OCV takes on the tree after the credit for its shared part.
 On run 1's routed layout, OCV on the tree took 22.2 to 23.0 ps of the margin of the worst core paths, whose launch and capture branches shared only the first levels (11.7 ps of credit), and 10 ps where they shared more (27 ps of credit).
-The mean over the worst 300 core ends was 14.7 ps and the largest 30.0 ps.
+Over the worst 300 ends inside ``clk`` the mean was 20.3 ps and the largest 30.0 ps.
+On run 3's routed layout, with trial B's tree, the mean over the same kind of ends fell to 14.8 ps and the largest to 26.5 ps, and on the sign-off command's worst path OCV on the tree takes 19.6 ps.
 
 Three trees were built on one placement of run 3's scan enable settings, each with the same repair after it.
 The figures are the tree stage's, on placement estimates.
