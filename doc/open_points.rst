@@ -19,7 +19,7 @@ Speed grade
 
 * The 900 MHz speed grade ``malabor_gs_900`` is not signed off yet. Run 3 of its record passed every check of the sign-off command but ``record``, which needs the release run's rows in ``runs/signoff.csv``, and every own check, the floorplan check, the LEF check and the offset check. Chip integration can take it once release 1.3 signs it off (record *900 MHz speed grade*).
 * Its worst path at SS, +42.1 ps, runs into an SRAM's write data pin behind two hold buffers of 226 ps, which repair adds for the SRAM's 50 ps hold time and the 20 ps of extra hold uncertainty at SRAM inputs. A later change that needs setup margin on the write buses would start there (*Malabor-GS floorplan and clocking*, section Period budget of the worst path).
-* The router's timer reads some paths of the grade up to 25.9 ps worse than the sign-off command's timer on the same layout and parasitics, so the grade's class tables are pessimistic there, and the arcs that differ were not traced (record *900 MHz speed grade*, section Run 3).
+* The router's timer reads some paths of the grade up to 25.9 ps worse than the sign-off command's timer on the same layout and parasitics, so the grade's class tables are pessimistic there. On the path traced, majority gates read up to 7.3 ps slower in the router's timer at the same slew and load, and why was not traced further (record *900 MHz speed grade*, section Run 3).
 * The flow's own limit report listed no slew fault where sign-off found 35 scan enable pins over the limit on the grade's first layout, so only sign-off shows such faults (record *900 MHz speed grade*, section Cause of the slew fault).
 * No trunk along the band was built for the grade's clock trees. The trials of the record kept the tree builder's tree with stronger buffers (record *900 MHz speed grade*, section Clock tree).
 * The hand-off record (``run.txt``) marks local changes only in the released constraints and scripts, not in the grade's own constraint files in ``grade900/``.

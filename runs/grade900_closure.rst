@@ -374,7 +374,9 @@ The clock arrivals are those at the launching and capturing register or SRAM at 
 These figures come from ``grade900/path_classes.tcl``, which runs in the router's timer.
 On the ``u_flow`` to ``u_sender`` class it reads less than the sign-off command's timer (OpenROAD) does.
 To ``u_sender.over_limit`` it reads +17.2 ps from ``u_flow.e4_accepted[0]``, while OpenROAD, given the sign-off run's own database, parasitics, Liberty and the grade's constraints, reads +43.1 ps from ``u_flow.e5_grant`` as the worst path to that end.
-The two timers were given the same parasitics, so the 25.9 ps lie in how they time the path, and which arcs differ was not traced.
+The two timers were given the same parasitics, so the 25.9 ps lie in how they time the path.
+Along the router's path both timers agree within 0.1 ps up to ``_37779_``, 804.5 ps after the launch edge, and after that the majority gates part them: ``_42604_`` (``MAJx2``) takes 43.2 ps in the router's timer and 35.9 ps in OpenROAD at the same input slew (37.0 ps) and load, so the router's worst path to that end is not OpenROAD's.
+Why the two timers read that cell differently was not traced further.
 The class tables of this record are therefore the router's view, which may be pessimistic, and the sign-off figures are OpenROAD's.
 The sign-off command's worst path is the ``u_grant`` into SRAM write path, and the section *Period budget of the worst path* of *Malabor-GS floorplan and clocking* splits it up.
 Two hold buffers that repair put ahead of the SRAM's write data pin take 226 ps of it, for the SRAM's 50 ps hold time and the 20 ps of extra hold uncertainty at SRAM inputs.
