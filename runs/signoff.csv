@@ -27,6 +27,35 @@ malabor_gs,setup_slack_ns,0.083433
 malabor_gs,synth_cells,34427
 malabor_gs,timed_endpoints,43084
 malabor_gs,wire_length_um,529114
+malabor_gs_900,bench_clear_cycles,257
+malabor_gs_900,bench_failed_senders_grant_cycles,2144
+malabor_gs_900,bench_hdr_not_ready_cycles,438
+malabor_gs_900,bench_idle_latency_cycles,6
+malabor_gs_900,bench_internal_event_cycles,0
+malabor_gs_900,bench_mpps,867.2
+malabor_gs_900,bench_one_message_latency_cycles,6
+malabor_gs_900,bench_one_message_mpps,900
+malabor_gs_900,bench_one_sender_mpps,900
+malabor_gs_900,bench_refill_walk_cycles,360
+malabor_gs_900,bench_refill_walk_mpps,895
+malabor_gs_900,bench_short_above_allowance_mpps,900
+malabor_gs_900,bench_short_above_allowance_not_ready_cycles,0
+malabor_gs_900,bench_short_messages_mpps,900
+malabor_gs_900,bench_short_messages_not_ready_cycles,0
+malabor_gs_900,bench_stall_cycles,415
+malabor_gs_900,cell_area_um2,6553.55
+malabor_gs_900,cell_power_mw,15.2646
+malabor_gs_900,core_area_um2,45494.3
+malabor_gs_900,die_area_um2,46656
+malabor_gs_900,excepted_endpoints,0
+malabor_gs_900,exceptions,2
+malabor_gs_900,hold_slack_ns,0.015148
+malabor_gs_900,period_ns,1.1111
+malabor_gs_900,power_mw,111.583
+malabor_gs_900,setup_slack_ns,0.042076
+malabor_gs_900,synth_cells,34654
+malabor_gs_900,timed_endpoints,43216
+malabor_gs_900,wire_length_um,525157
 malabor_gs_eco,bench_clear_cycles,257
 malabor_gs_eco,bench_failed_senders_grant_cycles,2144
 malabor_gs_eco,bench_hdr_not_ready_cycles,438
