@@ -691,13 +691,114 @@ Views and figures of the grade
 The constraint views are written from the grade's own ``func`` and ``shift`` constraints in ``grade900/``, which read the released common constraints.
 The patches that the grade's sources were made with are shipped with the views.
 ``make g900-handoff-figures`` writes the tables below from the views, the grade's sign-off report (``G900_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900/report.json``) and its clock offset budget.
-The tables stay empty until that target has run on the grade's signed-off database.
+The tables below were written by that target on the build of the release 1.3 record run, whose ``make signoff`` signed off the grade (record *Release 1.3 run*).
 
 .. g900 figures begin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``malabor_gs_900``
+     - Run
+   * - Outline (um)
+     - 432.00 x 108.00
+     - views
+   * - Signal pins, north, south and west
+     - 132, 98, 191
+     - views
+   * - Supply pin shapes
+     - VDD 44 on M8 M9, VSS 45 on M8 M9
+     - views
+   * - Cells and SRAMs in the netlist
+     - 44,431 and 20
+     - views
+   * - Static IR drop, VDD
+     - 1.46% (10.20 mV) of at most 3%, pass, 1.54% left for the chip's grid
+     - sign-off
+   * - Static IR drop, VSS
+     - 1.37% (9.56 mV) of at most 3%, pass, 1.63% left for the chip's grid
+     - sign-off
+   * - ``clk`` mean arrival, SS, TT and FF (ps)
+     - 265.4, 199.9, 163.3
+     - sign-off
+   * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
+     - 152.8, 113.1, 91.0
+     - sign-off
+   * - ``clk`` port register skew, SS (ps)
+     - 13.0 over 1,754 registers, at most 55.6, pass
+     - sign-off
+   * - ``axi_clk`` port register skew, SS (ps)
+     - 4.8 over 106 registers, at most 111.1, pass
+     - sign-off
+   * - ``clk`` insertion delay, slow (ps)
+     - 265.5 (243.0 to 287.9)
+     - views
+   * - ``clk`` insertion delay, fast (ps)
+     - 163.3 (151.2 to 175.4)
+     - views
+   * - ``axi_clk`` insertion delay, slow (ps)
+     - 152.8 (140.8 to 165.0)
+     - views
+   * - ``axi_clk`` insertion delay, fast (ps)
+     - 91.0 (84.4 to 97.5)
+     - views
+   * - Worst setup slack, ``func``, slow (ps)
+     - +42.1
+     - views
+   * - Worst hold slack, ``func``, fast (ps)
+     - +15.1
+     - views
+   * - ``axi_clk`` late by at most (ps)
+     - 145.4, bounded by clk to axi_clk hold at FF (145.444)
+     - offset
+   * - ``axi_clk`` early by at most (ps)
+     - 41.2, bounded by axi_clk to clk hold at FF (41.255)
+     - offset
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Made by
+   * - views
+     - ``make g900-handoff`` on ``build/grade900/pnr/6_final.odb`` of 2026-12-26 13:32, views of 2026-12-26 14:16 at commit ``bb727dd``
+   * - sign-off
+     - ``signoff`` 1.6d on ``build/grade900/pnr/6_final.def``, ``build/signoff/malabor_gs_900/report.json`` of 2026-12-26 14:05, verdict PASS
+   * - offset
+     - ``make g900-clock-offset`` on the views above, ``build/clock_offset/g900`` of 2026-12-26 14:22, cross-check passed
 
 .. g900 figures end
 
 .. g900 offset begin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Corner
+     - ``clk`` to ``axi_clk`` setup
+     - ``clk`` to ``axi_clk`` hold
+     - ``axi_clk`` to ``clk`` setup
+     - ``axi_clk`` to ``clk`` hold
+     - ``axi_clk`` late by at most
+     - ``axi_clk`` early by at most
+   * - ``malabor_gs_900``
+     - SS
+     - +248.6
+     - +279.3
+     - +162.0
+     - +109.5
+     - 162.0
+     - 109.4
+   * - ``malabor_gs_900``
+     - FF
+     - +659.6
+     - +145.4
+     - +610.6
+     - +41.3
+     - 145.4
+     - 41.2
 
 .. g900 offset end
 
