@@ -94,7 +94,9 @@ Release 1.3
 Release 1.3 adds the 900 MHz speed grade ``malabor_gs_900``: the counter level's function, implemented anew on the updated kit from synthesis on with ``clk`` at 1.1111 ns and ``axi_clk`` at 2.2222 ns, with that level's outline, pins, hand-off LEF and clock pin offset budget.
 Its scripts and settings are in ``grade900/``, its constraints add the offset budget to the uncertainty between the clocks, and its locked limits hold every target of the counter level at the new periods, a standard-cell area of at most 6,690 um2, a standard-cell power of at most 16.0 mW and hold at FF of at least +8.0 ps.
 The four released databases stay as released, and ``make signoff`` compares their DEF files with their release sums.
-The grade was closed in three runs (record *900 MHz speed grade*), and its release run has not run yet.
+The grade was closed in three runs (record *900 MHz speed grade*).
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``bb727dd`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all five levels with every own check passing, and rebuilt the four released DEF files byte for byte (record *Release 1.3 run*).
+``make release`` on all five levels has not run yet, so release 1.3 is not complete.
 
 Figures of the released levels
 ------------------------------
