@@ -11,7 +11,15 @@ This run built and signed off all five levels from a clean clone of commit ``bb7
 
 ``make signoff`` ran from 10:37 to 14:18.
 The run added the grade's figures to ``runs/signoff.csv`` and left those of the four released levels as they were.
-The release bars of the grade alone then ran on the same build, with the command that ``make release`` runs for it.
+The release bars of the grade alone then ran on the same build from 14:22 to 14:56, with the command that ``make release`` runs for it, and passed with ``release`` true:
+
+.. code-block:: text
+
+   signoff run -j 4 signoff/malabor_gs_900.toml -D g900_dir=build/grade900 -D kit_dir=build/kit_update --release \
+       --out build/signoff_release/malabor_gs_900
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS malabor_gs_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 ``make release`` on all five levels has not run yet, so release 1.3 is not complete.
 Commits after ``bb727dd`` change documents, records and ``runs/signoff.csv``, none of which changes a database.
 
