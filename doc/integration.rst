@@ -35,7 +35,7 @@ Both sets took about ten minutes on two cores.
    * - ``malabor_gs_func_slow.sdc``, ``malabor_gs_func_fast.sdc``, ``malabor_gs_shift_slow.sdc``, ``malabor_gs_shift_fast.sdc``
      - the constraints of each mode at each corner
    * - ``run.txt``
-     - the commit, the database and the time of the run
+     - the commit, marked ``with local changes`` when the make file, scripts or constraints of the views differ from it, the database and the time of the run
 
 The ECO's Liberty views come from the cell libraries of the updated kit (``make kit-update``), and its parasitics from the updated kit's extraction rules, whose wire capacitance is 10% higher on M1 to M4 and 6% higher on M5 to M7.
 Use the ECO's views for the chip, because the updated kit no longer offers the cells that it bans.

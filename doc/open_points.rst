@@ -22,7 +22,6 @@ Speed grade
 * The router's timer reads some paths of the grade up to 25.9 ps worse than the sign-off command's timer on the same layout and parasitics, so the grade's class tables are pessimistic there. On the path traced, majority gates read up to 7.3 ps slower in the router's timer at the same slew and load, and why was not traced further (record *900 MHz speed grade*, section Run 3).
 * The flow's own limit report listed no slew fault where sign-off found 35 scan enable pins over the limit on the grade's first layout, so only sign-off shows such faults (record *900 MHz speed grade*, section Cause of the slew fault).
 * No trunk along the band was built for the grade's clock trees. The trials of the record kept the tree builder's tree with stronger buffers (record *900 MHz speed grade*, section Clock tree).
-* The hand-off record (``run.txt``) marks local changes only in the released constraints and scripts, not in the grade's own constraint files in ``grade900/``.
 
 Verification
 ------------

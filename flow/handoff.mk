@@ -83,6 +83,8 @@ $(1)/malabor_gs_fast.lib: $(1)/malabor_gs_slow.lib
 $(1)/malabor_gs.lef: $(1)/malabor_gs_slow.lib ;
 
 # Record the run that made the views
+# The commit is marked when the released make file, scripts or constraints,
+# or a level's own files in HANDOFF_MARKED, differ from it.
 # A layout run that rewrites the database during the views' run leaves views
 # of two layouts, so the record fails on any view older than the database.
 $(1)/run.txt: $$($(1)_VIEWS)
@@ -92,7 +94,7 @@ $(1)/run.txt: $$($(1)_VIEWS)
 	        exit 1; \
 	    fi; \
 	done
-	{ echo "commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- flow/handoff.mk $(HANDOFF_SCRIPTS) $(SDC_FILES) || echo ' with local changes')"; \
+	{ echo "commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- flow/handoff.mk $(HANDOFF_SCRIPTS) $(SDC_FILES) $$(HANDOFF_MARKED) || echo ' with local changes')"; \
 	  echo "written $$$$(date -u '+%Y-%m-%d %H:%M')"; \
 	  echo "database $(2).odb"; \
 	  echo "database_date $$$$(date -u -r $(2).odb '+%Y-%m-%d %H:%M')"; \

@@ -42,6 +42,10 @@ $(G900_FUNC_VIEWS): private export HANDOFF_CONSTRAINTS = $(G900_SDC)
 $(G900_SHIFT_VIEWS): $(G900_SHIFT_SDC)
 $(G900_SHIFT_VIEWS): private export HANDOFF_CONSTRAINTS = $(G900_SHIFT_SDC)
 
+# Mark the commit in the views' record when the grade's own make file or
+# constraints differ from it, as the released ones do
+$(G900_HANDOFF)/run.txt: private HANDOFF_MARKED = grade900/handoff.mk $(G900_SDC) $(G900_SHIFT_SDC)
+
 # Ship the patches that the grade's sources were made with
 $(G900_HANDOFF)/%.patch: eco/%.patch
 	mkdir -p $(@D)
