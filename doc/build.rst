@@ -169,7 +169,7 @@ Every released result is rebuilt from a clean checkout with an empty ``build/``:
 ``make signoff`` builds the five levels in turn, runs the sign-off command and the own checks on each, and compares the four released DEF files with their release sums.
 Every step runs even when an earlier one failed, so that one run shows every miss.
 ``make release`` then runs the release bars on the same build.
-In the release 1.2 run, ``make signoff`` took 2 hours 48 minutes and ``make release`` 1 hour 58 minutes (record *Release 1.2 run*).
+In the release 1.3 run, with five levels, ``make signoff`` took 3 hours 41 minutes and ``make release`` 2 hours 41 minutes (record *Release 1.3 run*).
 
 ``make handoff`` writes the views of every database, and ``make clock-offset``, ``make kit2-clock-offset``, ``make kit2-eco1-clock-offset`` and ``make g900-clock-offset`` their clock pin offset budgets.
 The measurements of the records (census, estimate error, pictures) have targets of their own in the table above, and each record gives the command that made it.

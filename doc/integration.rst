@@ -6,6 +6,7 @@ The chip places two copies of it, one for each port, each in a strip between its
 The two copies share no signal, and each has separate clocks, resets, links, AXI4-Lite slave and scan chains.
 Its ports and registers are specified in *Malabor-GS interface*, and its layout is described in *Malabor-GS floorplan and clocking*.
 From release 1.2 on, the chip takes the database of the sign-off level ``malabor_gs_kit2_eco1``, whose views, figures and changes are given in section Level with the unscheduled-flag counter. The sections before it give the views and figures of the databases of releases 1.0 and 1.1, which that level builds on.
+From release 1.3 on, the chip can take the 900 MHz speed grade ``malabor_gs_900`` in its place, as given in section 900 MHz speed grade.
 
 Views
 -----

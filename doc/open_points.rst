@@ -1,7 +1,7 @@
 Malabor-GS open points
 ======================
 
-Release 1.2 is signed off at all four levels, and nothing is listed as pending.
+Release 1.3 is signed off at all five levels, and nothing is listed as pending.
 The points below are what its databases still leave open, and what was noticed on the way and left alone, each with the record or document section that gives its figures.
 Records are in ``runs/``.
 
@@ -17,7 +17,8 @@ These points concern ``malabor_gs_kit2_eco1``, the database that chip integratio
 Speed grade
 -----------
 
-* The release 1.3 record run gave ``SIGNOFF PASS`` on the 900 MHz speed grade ``malabor_gs_900`` with every own check, the floorplan check, the LEF check and the offset check passing, but ``make release`` has not yet run on all five levels, so release 1.3 is not complete (record *Release 1.3 run*).
+These points concern ``malabor_gs_900``, the 900 MHz speed grade that chip integration can take from release 1.3 on.
+
 * Its worst path at SS, +42.1 ps, runs into an SRAM's write data pin behind two hold buffers of 226 ps, which repair adds for the SRAM's 50 ps hold time and the 20 ps of extra hold uncertainty at SRAM inputs. A later change that needs setup margin on the write buses would start there (*Malabor-GS floorplan and clocking*, section Period budget of the worst path).
 * The router's timer reads some paths of the grade up to 25.9 ps worse than the sign-off command's timer on the same layout and parasitics, so the grade's class tables are pessimistic there. On the path traced, majority gates read up to 7.3 ps slower in the router's timer at the same slew and load, and why was not traced further (record *900 MHz speed grade*, section Run 3).
 * The flow's own limit report listed no slew fault where sign-off found 35 scan enable pins over the limit on the grade's first layout, so only sign-off shows such faults (record *900 MHz speed grade*, section Cause of the slew fault).

@@ -96,7 +96,8 @@ Its scripts and settings are in ``grade900/``, its constraints add the offset bu
 The four released databases stay as released, and ``make signoff`` compares their DEF files with their release sums.
 The grade was closed in three runs (record *900 MHz speed grade*).
 One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``bb727dd`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all five levels with every own check passing, and rebuilt the four released DEF files byte for byte (record *Release 1.3 run*).
-The grade's release bars then passed on the same build, but ``make release`` on all five levels has not run yet, so release 1.3 is not complete.
+``make release`` on that build then gave ``SIGNOFF PASS`` with the release bars on all five levels (record *Release 1.3 run*).
+Release 1.3 is commit ``bb727dd``, and chip integration can take either ``malabor_gs_kit2_eco1`` or the grade.
 
 Figures of the released levels
 ------------------------------

@@ -463,7 +463,7 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 6,553.5
      - ``grade900_closure.rst``
    * - Release 1.3 run, five levels, the four released DEF files and the grade, commit ``bb727dd``
-     - sign-off and own checks of all five levels, the grade's release bars
+     - sign-off and own checks of all five levels, then the release bars of all five
      - +83.4, +20.7, +38.2, +38.7, +42.1
      - 0
      - +12.4, +12.7, +8.4, +11.6, +15.1

@@ -45,7 +45,7 @@ Area is the sign-off command's ``cell_area_um2`` (standard cells without taps), 
    * - 3, commit ``0e2f9af``
      - leaves of 48 scan enables, BUFx12f and BUFx16f inside the clock trees
      - 6,553.5
-     - 15.27
+     - 15.26
      - +42.1
      - +15.1
      - 1,894
@@ -289,7 +289,7 @@ No violation was left after routing, so the level needs no ECO stage on its rout
      - at most 6,690
    * - cell power at TT (mW)
      - 15.25
-     - 15.27
+     - 15.26
      - at most 16.0
    * - SLVT cells
      - 15.5%

@@ -11,17 +11,27 @@ This run built and signed off all five levels from a clean clone of commit ``bb7
 
 ``make signoff`` ran from 10:37 to 14:18.
 The run added the grade's figures to ``runs/signoff.csv`` and left those of the four released levels as they were.
-The release bars of the grade alone then ran on the same build from 14:22 to 14:56, with the command that ``make release`` runs for it, and passed with ``release`` true:
+The release bars of the grade alone then ran on the same build from 14:22 to 14:56, with the command that ``make release`` runs for it, and passed with ``release`` true.
+
+``make release`` then ran on the same build, on a fresh clone of ``bb727dd`` with the ``runs/signoff.csv`` that the record run wrote, from 15:18 to 17:59 (2 hours 41 minutes).
+It ran the release bars of all five levels in turn, and each passed with ``release`` true in its report:
 
 .. code-block:: text
 
-   signoff run -j 4 signoff/malabor_gs_900.toml -D g900_dir=build/grade900 -D kit_dir=build/kit_update --release \
-       --out build/signoff_release/malabor_gs_900
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS malabor_gs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS malabor_gs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS malabor_gs_kit2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS malabor_gs_kit2_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  goals        7 of 7 items passed, 0 s
    PASS  record       31 of 31 items passed, 0 s
    SIGNOFF PASS malabor_gs_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``make release`` on all five levels has not run yet, so release 1.3 is not complete.
-Commits after ``bb727dd`` change documents, records and ``runs/signoff.csv``, none of which changes a database.
+So release 1.3 is commit ``bb727dd``.
+Commits after it change documents, records, ``runs/signoff.csv`` and the mark of local changes in the hand-off record of the grade's views, none of which changes a database.
 
 Released databases
 ------------------
