@@ -530,6 +530,14 @@ Floorplan check
 It was seen to fail on a copy of the trial DEF with flow-state bank 3 mirrored and one header pin moved to the south edge, on one with a single plain flop, and on one with flow-state bank 2 moved 0.02 um away from the back of bank 1.
 The chains themselves are not checked until they are stitched.
 
+On the 2:1 derivative, ``make o21-check-floorplan`` runs the check with ``--outline 2to1`` on the derivative's placement, reads the settings through the grade's and the derivative's settings files, and holds the placed design, taps included, to 52.0% of the core.
+In place of the 4:1 rule, the die must have a width over height from 1.96 to 2.04 and an area of at most 46,660 um2, and the core must keep the set margin of 1.08 um.
+The eight flow-state banks must stand in one band within nine rows (2.43 um) of the core's north edge, and the sender and class link banks must stand unstacked in one band within nine rows of its south edge.
+The channel between the bands must be at least 15.12 um tall and hold a row across the full core width in every row slot clear of the macro halos.
+The channel that each macro's pins face must also hold a row of at least 14 um in every row slot beside the macro, because the strip's rule measures a channel from the macros alone, and the strip's 15.12 um flow-state and sender channels hold no rows.
+The header pins, ``clk`` and ``rst_n`` must be centred on the north centre column between flow-state banks 3 and 4, the grant pins on the south centre column between the sender and class link groups, both within 5 um, and no completion, AXI4-Lite or scan pin may lie below the north band.
+``make o21-check-floorplan-bad`` writes six bad copies of the placement (the die widened to a ratio of 2.06, one flow-state bank mirrored, the grant pins moved 10 um east, a row of 10 um added, one AXI4-Lite pin moved down to 30 um, and the rows of every macro channel removed), and passes only when the check fails each copy on the rule that it breaks.
+
 Level on the updated kit
 ------------------------
 

@@ -18,6 +18,14 @@ UTILIZATION_ABOVE = 1.0
 # Pin groups that must sit over their unit, within this distance
 CENTRE_TOLERANCE = 5.0
 
+# Shape of the 2:1 outline
+# A band may stand up to nine rows off its core edge, because the floorplan
+# moves it by whole rows until the macro pins lie on the M4 tracks.
+RATIO_2TO1 = (1.96, 2.04)
+MAX_DIE_AREA_2TO1 = 46660.0
+MIN_BAND_CHANNEL_2TO1 = 15.12
+BAND_GAP_ROWS_2TO1 = 9
+
 EDGES = [
     ("clk", "north"),
     ("rst_n", "north"),
@@ -32,7 +40,7 @@ SETTINGS = [
     "tech_lef", "cell_lefs", "macro_lefs", "site_width", "row_height",
     "die_width", "die_height", "macro_halo", "min_channel", "tap_cell",
     "flow_macro", "sender_macro", "class_macro", "signal_layers",
-    "clock_layers", "supply_layers",
+    "clock_layers", "supply_layers", "core_margin",
 ]
 
 failures = []
@@ -157,6 +165,17 @@ def read_def(path):
     return design
 
 
+def channel_rows(rows, x0, x1, y0, y1, slots, min_length):
+    # Count the row slots between y0 and y1 that hold a row of min_length
+    # lying wholly between x0 and x1
+    held = set()
+    for row_x0, row_y, row_x1 in rows:
+        if x0 <= row_x0 and row_x1 <= x1 and row_x1 - row_x0 >= min_length:
+            held.add(row_y)
+    wanted = [slot for slot in slots if y0 <= slot[0] and slot[1] <= y1]
+    return sum(1 for slot in wanted if slot[0] in held), len(wanted)
+
+
 def layer_number(name):
     match = re.fullmatch(r"M(\d+)", name)
     return int(match.group(1)) if match else None
@@ -168,6 +187,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--max-utilization", type=float, default=None,
                         help="a further cap, in percent of the core, on cells, taps and macros")
+    parser.add_argument("--outline", choices=("strip", "2to1"), default="strip",
+                        help="the floorplan's shape: the 4:1 strip or the derivative's 2:1 outline with two bands")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -182,8 +203,15 @@ def main():
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     die_width = (die_x1 - die_x0) / units
     die_height = (die_y1 - die_y0) / units
-    report(abs(die_width / die_height - 4.0) < 0.02,
-           "outline %.3f x %.3f um is 4:1 (%.3f)" % (die_width, die_height, die_width / die_height))
+    if args.outline == "2to1":
+        ratio = die_width / die_height
+        report(RATIO_2TO1[0] <= ratio <= RATIO_2TO1[1], "outline %.3f x %.3f um is 2:1 (%.3f, from %.2f to %.2f)" % (
+            die_width, die_height, ratio, RATIO_2TO1[0], RATIO_2TO1[1]))
+        report(die_width * die_height <= MAX_DIE_AREA_2TO1, "die area %.1f um2 is at most %.0f um2" % (
+            die_width * die_height, MAX_DIE_AREA_2TO1))
+    else:
+        report(abs(die_width / die_height - 4.0) < 0.02,
+               "outline %.3f x %.3f um is 4:1 (%.3f)" % (die_width, die_height, die_width / die_height))
     report(abs(die_width - float(settings["die_width"])) < 0.01 and abs(die_height - float(settings["die_height"])) < 0.01,
            "outline matches the settings")
 
@@ -194,6 +222,19 @@ def main():
     core_y0 = min(row[1] for row in design["rows"])
     core_y1 = max(row[1] for row in design["rows"]) + row_height
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0) / units / units
+
+    # Core margin of the 2:1 outline
+    # The floorplan snaps the east and north core edges down onto the site
+    # and row grids, so those margins may exceed the setting by less than
+    # a site or a row.
+    site = round(float(settings["site_width"]) * units)
+    if args.outline == "2to1":
+        margin = round(float(settings["core_margin"]) * units)
+        margins = (core_x0 - die_x0, core_y0 - die_y0, die_x1 - core_x1, die_y1 - core_y1)
+        report(margins[0] == margin and margins[1] == margin and margin <= margins[2] < margin + site
+               and margin <= margins[3] < margin + row_height,
+               "core margins west, south, east and north %s um are %.2f um" % (
+                   " ".join("%.3f" % (value / units) for value in margins), margin / units))
 
     # Utilization, cells, taps and macros over the core
     area = 0.0
@@ -218,7 +259,6 @@ def main():
             utilization, args.max_utilization))
 
     # Macros
-    site = round(float(settings["site_width"]) * units)
     expected = {settings["flow_macro"]: 8, settings["sender_macro"]: 4, settings["class_macro"]: 8}
     macros = []
     for name, component in design["components"].items():
@@ -252,6 +292,7 @@ def main():
     # Overlaps and facing pairs
     min_channel = float(settings["min_channel"]) * units
     halo = float(settings["macro_halo"]) * units
+    slots = [(y, y + row_height) for y in range(core_y0, core_y1, row_height)]
     for first in range(len(macros)):
         for second in range(first + 1, len(macros)):
             a, b = macros[first], macros[second]
@@ -279,6 +320,40 @@ def main():
         report(facing["pins"] != macro["pins"] and channel >= min_channel + 2 * halo,
                "pins of macro %s face %s across a %.2f um channel" % (
                    macro["name"], facing["name"], channel / units))
+        if args.outline == "2to1":
+            # Hold the channel to its rows, since pins facing an empty
+            # channel leave their wires nowhere to land
+            west, east = (macro, facing) if macro["pins"] == "east" else (facing, macro)
+            held, wanted = channel_rows(design["rows"], west["x1"], east["x0"], max(west["y0"], east["y0"]),
+                                        min(west["y1"], east["y1"]), slots, min_channel)
+            report(wanted > 0 and held == wanted,
+                   "channel of macro %s holds rows of at least %.1f um in %d of its %d row slots" % (
+                       macro["name"], min_channel / units, held, wanted))
+
+    # Bands of the 2:1 outline
+    north_bottom = None
+    if args.outline == "2to1":
+        north = [m for m in macros if m["master"] == settings["flow_macro"]]
+        south = [m for m in macros if m["master"] in (settings["sender_macro"], settings["class_macro"])]
+        band_gap = BAND_GAP_ROWS_2TO1 * row_height
+        if north and south:
+            north_bottom = min(m["y0"] for m in north)
+            north_top = max(m["y1"] for m in north)
+            south_bottom = min(m["y0"] for m in south)
+            south_top = max(m["y1"] for m in south)
+            report(len({(m["y0"], m["y1"]) for m in north}) == 1 and core_y1 - north_top <= band_gap,
+                   "flow-state banks stand in one north band %.3f um below the core's north edge (at most %.2f um)" % (
+                       (core_y1 - north_top) / units, band_gap / units))
+            report(len({m["y0"] for m in south}) == 1 and south_bottom - core_y0 <= band_gap,
+                   "sender and class link banks stand unstacked in one south band %.3f um above the core's south edge (at most %.2f um)" % (
+                       (south_bottom - core_y0) / units, band_gap / units))
+            held, wanted = channel_rows(design["rows"], core_x0, core_x1, south_top + halo, north_bottom - halo,
+                                        slots, core_x1 - core_x0)
+            report(north_bottom - south_top >= MIN_BAND_CHANNEL_2TO1 * units and wanted > 0 and held == wanted,
+                   "channel between the bands is %.2f um tall (at least %.2f um) with full rows in %d of its %d row slots" % (
+                       (north_bottom - south_top) / units, MIN_BAND_CHANNEL_2TO1, held, wanted))
+        else:
+            report(False, "both bands are found")
 
     # Rows beside macros are wide enough for taps, and no cell enters a halo
     short = [row for row in design["rows"] if row[2] - row[0] < min_channel]
@@ -316,18 +391,40 @@ def main():
             misplaced.append(name)
             print("check_floorplan: pin %s is on the %s edge, wanted %s" % (name, sides[name], wanted))
     report(not misplaced, "every signal pin is on its edge (%d are not)" % len(misplaced))
+    columns = {"hdr_": ("the centre column", centre), "gnt_": ("the centre column", centre)}
+    if args.outline == "2to1":
+        # Find the south centre between the sender and class link groups
+        groups = [sorted((m for m in macros if m["master"] == settings[key]), key=lambda m: m["x0"])
+                  for key in ("sender_macro", "class_macro")]
+        south_centre = None
+        if all(groups):
+            west_group, east_group = sorted(groups, key=lambda group: group[0]["x0"])
+            if west_group[-1]["x1"] < east_group[0]["x0"]:
+                south_centre = (west_group[-1]["x1"] + east_group[0]["x0"]) / 2
+        report(south_centre is not None, "the south centre column is found between the sender and class link groups")
+        columns = {"hdr_": ("the north centre column", centre), "gnt_": ("the south centre column", south_centre)}
     if centre is not None:
         for label, pattern in (("header", "hdr_"), ("grant", "gnt_")):
+            column, x = columns[pattern]
+            if x is None:
+                continue
             xs = [design["pins"][name]["x"] for name in signal_pins if name.startswith(pattern)]
             middle = (min(xs) + max(xs)) / 2 if xs else 0
-            report(bool(xs) and abs(middle - centre) <= CENTRE_TOLERANCE * units,
-                   "%s pins are centred on the centre column (%.2f um from it)" % (label, abs(middle - centre) / units))
+            report(bool(xs) and abs(middle - x) <= CENTRE_TOLERANCE * units,
+                   "%s pins are centred on %s (%.2f um from it)" % (label, column, abs(middle - x) / units))
         for name in ("clk", "rst_n"):
             pin = design["pins"].get(name)
             report(pin is not None and abs(pin["x"] - centre) <= CENTRE_TOLERANCE * units,
                    "%s is at the north centre" % name)
     else:
         report(False, "the centre column is found between flow-state banks 3 and 4")
+    if args.outline == "2to1" and north_bottom is not None:
+        # Hold the west pins beside the host column
+        west_pins = [name for name in signal_pins if re.match(r"(cpl|axi|scan)_", name)]
+        lowest = min((design["pins"][name]["y"] for name in west_pins), default=None)
+        report(lowest is not None and lowest >= north_bottom,
+               "completion, AXI4-Lite and scan pins lie no lower than the north band's bottom at %.3f um (lowest %s)" % (
+                   north_bottom / units, "none" if lowest is None else "%.3f um" % (lowest / units)))
 
     # Layers
     top_signal = layer_number(settings["signal_layers"].split("-")[1])
