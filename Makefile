@@ -29,6 +29,8 @@ include tools/tools.mk
 -include scripts/estimate_error.mk
 -include grade900/grade900.mk
 -include grade900/handoff.mk
+-include outline2to1/outline2to1.mk
+-include outline2to1/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/malabor_gs.toml
