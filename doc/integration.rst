@@ -803,6 +803,64 @@ The tables below were written by that target on the build of the release 1.3 rec
 
 .. g900 offset end
 
+900 MHz grade in a 2:1 outline
+------------------------------
+
+Release 1.4 adds ``malabor_gs_900_2to1`` for a chip whose floorplan leaves the block a slot of 2:1 instead of the 4:1 strip.
+It is the synthesized netlist of ``malabor_gs_900`` under the grade's constraints, laid out anew from the floorplan on in a die of 306.72 by 151.20 um with a core margin of 1.08 um.
+Its function, registers, clocks, port budgets, uncertainty and derates are therefore the grade's, as given under `900 MHz speed grade`_, and its outline, pins, layout and views are its own.
+
+Pins and outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Place each copy in the R0 orientation, with its north edge towards the receive pipeline.
+The pins keep the grade's edges on the new outline.
+The header pins lie on the north edge over the centre column between the flow-state banks, with ``clk`` and ``rst_n`` in their middle, and the grant pins lie on the south edge over the south centre column.
+The completion, AXI4-Lite and scan pins lie on the west edge beside the host column, which fills the west end of the north band only, so these pins use the upper part of that edge.
+The pin table under `Views and figures of the derivative`_ gives the edge, layer and span of each group, read from the hand-off abstract.
+As for the other levels, each pin is a minimum-area shape on a routing track that ends on the die edge, and the abstract blocks M1 to M9 over the whole outline.
+
+The abstract cannot be compared with release 1.0's, so ``make o21-lef-check`` compares it with the derivative's own pin plan, ``outline2to1/pin_plan.txt``.
+It compares the outline, each signal pin's name, direction, layer and shapes, and each shape of the supply pins, which must lie on M8 and M9 alone, and it fails on any difference and names it.
+Its messages call the reference release 1.0, which here means the plan.
+The floorplan stage places every pin, so ``make o21-pin-plan`` writes the plan from the abstract of the floorplan database (``O21_PLAN_DB``, by default ``build/outline2to1/pnr/2_pdn.odb``), and the plan's header names that database and the commit of the floorplan.
+The plan changes only when you run that target, so a pin that moves later fails the check until the plan is written again on purpose.
+``make o21-lef-check-moved`` moves ``clk`` by 0.192 um along its edge in a copy of the hand-off abstract, and passes only when the abstract itself matches the plan and the check fails the copy on ``clk`` alone.
+
+Clocks and power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks and modes are the grade's.
+``clk`` enters on the north edge in the middle of the header pins, and ``axi_clk`` enters on the west edge among the AXI4-Lite pins.
+Deliver both as under `Clocks`_, within the budget under `Offset between the clock pins of the derivative`_.
+
+The supply pins are the top straps of the power grid, with the widths and pitches of the strip: M8 straps run east to west, 1.6 um wide at a pitch of 21.6 um, and M9 straps run north to south, 0.64 um wide at a pitch of 10.8 um.
+Connect the chip's grid to every M9 strap of both nets.
+The static IR drop is computed with the grade's SRAM powers of 3.26, 2.17 and 1.31 mW, which are estimates, and the chip's grid may take what the derivative leaves of the 3% on each rail.
+
+Offset between the clock pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the grade's constraints, so they hold the budget as uncertainty between the clocks, as under `Offset between the clock pins of the grade`_.
+``make o21-clock-offset`` measures the budget on the derivative's own views in the same way, with that uncertainty taken off, and fails below 82.0 ps late or 24.0 ps early.
+It writes its results into ``build/clock_offset/o21/g900/``, because the offset scripts file them under the grade's name.
+
+Views and figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make o21-handoff`` writes the derivative's views into ``build/handoff/o21/`` from ``build/outline2to1/pnr/6_final`` (``HANDOFF_O21``), with the same files, rules and self-checks as the grade's, and ``make handoff`` builds them with the others.
+The constraint views are written from the grade's ``func`` and ``shift`` constraints, and the patches that the grade's sources were made with are shipped with the views.
+``make o21-handoff-figures`` writes the tables below from the views, the derivative's sign-off report (``O21_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900_2to1/report.json``) and its clock offset budget.
+The tables are empty until the derivative's routed layout has been signed off.
+
+.. o21 figures begin
+
+.. o21 figures end
+
+.. o21 offset begin
+
+.. o21 offset end
+
 Layout figures
 --------------
 

@@ -11,8 +11,14 @@ import time
 
 BEGIN = ".. handoff figures begin"
 END = ".. handoff figures end"
-LEVELS = ("kit2", "kit2_eco1", "g900")
-LEVEL_NAMES = {"kit2": "malabor_gs_kit2", "kit2_eco1": "malabor_gs_kit2_eco1", "g900": "malabor_gs_900"}
+LEVELS = ("kit2", "kit2_eco1", "g900", "o21")
+LEVEL_NAMES = {"kit2": "malabor_gs_kit2", "kit2_eco1": "malabor_gs_kit2_eco1", "g900": "malabor_gs_900",
+               "o21": "malabor_gs_900_2to1"}
+# The offset tables know the derivative by the grade's name
+OFFSET_KEYS = {"o21": "g900"}
+# Pin groups of the pin table, each by the start of the pin names
+PIN_GROUPS = (("clk", "clk"), ("rst_n", "rst_n"), ("axi_clk", "axi_clk"), ("axi_rst_n", "axi_rst_n"),
+              ("hdr_*", "hdr_"), ("gnt_*", "gnt_"), ("cpl_*", "cpl_"), ("axi_*", "axi_"), ("scan_*", "scan_"))
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk", "axi_clk")
 MACRO_PREFIX = "fakeram"
@@ -95,6 +101,48 @@ def read_checked(folder, mode, corner):
             key, value = line.split()
             figures[key] = float(value)
     return figures
+
+
+def pin_table(folder):
+    """Each pin group's edge, layers and span along that edge."""
+    text = open(f"{folder}/malabor_gs.lef").read()
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    if not size:
+        raise Failed(f"{folder}/malabor_gs.lef has no SIZE")
+    width, height = float(size.group(1)), float(size.group(2))
+    groups = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\s*$", text, re.M | re.S):
+        if re.search(r"USE (POWER|GROUND)", body):
+            continue
+        labels = [label for label, start in PIN_GROUPS if name == start or (start.endswith("_") and name.startswith(start))]
+        if not labels:
+            raise Failed(f"pin {name} is in no pin group")
+        label = labels[0]
+        box = [float(value) for value in re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+)", body).groups()]
+        if box[3] >= height - 0.001:
+            edge, position = "north", (box[0] + box[2]) / 2
+        elif box[1] <= 0.001:
+            edge, position = "south", (box[0] + box[2]) / 2
+        elif box[0] <= 0.001:
+            edge, position = "west", (box[1] + box[3]) / 2
+        elif box[2] >= width - 0.001:
+            edge, position = "east", (box[1] + box[3]) / 2
+        else:
+            raise Failed(f"pin {name} lies on no edge")
+        layers = set(re.findall(r"LAYER (\S+) ;", body))
+        groups.setdefault((label, edge), []).append((position, layers))
+    lines = [".. list-table::", "   :header-rows: 1", "", "   * - Pins", "     - Edge", "     - Count",
+             "     - Layers", "     - Along the edge (um)"]
+    for label, _ in PIN_GROUPS:
+        for edge in ("north", "south", "west", "east"):
+            pins = groups.get((label, edge))
+            if not pins:
+                continue
+            positions = sorted(position for position, _ in pins)
+            layers = " ".join(sorted(set().union(*(layers for _, layers in pins))))
+            span = f"{positions[0]:.3f}" if len(pins) == 1 else f"{positions[0]:.3f} to {positions[-1]:.3f}"
+            lines += [f"   * - ``{label}``", f"     - {edge}", f"     - {len(pins)}", f"     - {layers}", f"     - {span}"]
+    return lines
 
 
 def figures_of(folder):
@@ -219,7 +267,8 @@ def offset_figures(folder, views, database, level):
     """The clock pin offset budget and its cross-check."""
     budgets = {}
     for line in open(f"{folder}/budget.txt"):
-        match = re.match(rf"^budget {level} (late|early) (\d+\.\d) limited by (\w+) to (\w+) (setup|hold) at (\w+) "
+        match = re.match(rf"^budget {OFFSET_KEYS.get(level, level)} (late|early) (\d+\.\d) limited by (\w+) to (\w+) "
+                         r"(setup|hold) at (\w+) "
                          r"\((-?[\d.]+)\), (\S+) at commit (\S+)$", line.strip())
         if match:
             budgets[match.group(1)] = match.groups()
@@ -229,7 +278,7 @@ def offset_figures(folder, views, database, level):
         timed = open(f"{folder}/{corner}.txt").readline().split()
         if timed[:1] != ["views"] or os.path.realpath(timed[1]) != os.path.realpath(views):
             raise Failed(f"{folder}/{corner}.txt timed other views than {views}")
-    checks = [line for line in open(f"{folder}/check.txt") if line.startswith(f"check {level} ")]
+    checks = [line for line in open(f"{folder}/check.txt") if line.startswith(f"check {OFFSET_KEYS.get(level, level)} ")]
     if len(checks) != 2 or not all(line.rstrip().endswith(", PASS") for line in checks):
         raise Failed(f"{folder}/check.txt does not hold two passed cross-checks of {level}")
     figures = {}
@@ -287,6 +336,8 @@ def kit2_table(views, signoff, offset, named_layout, level):
     lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - Run", "     - Made by"]
     for source, text in runs.items():
         lines += [f"   * - {source}", f"     - {text}"]
+    if level == "o21":
+        lines += [""] + pin_table(views)
     return lines
 
 
@@ -323,8 +374,10 @@ def main():
             lines = kit2_table(arguments.kit2, arguments.signoff, arguments.offset, arguments.signoff_def, level)
             offset = open(f"{arguments.offset}/table.rst").read().rstrip("\n").split("\n")
             rows = [line for line in offset if line.startswith("   * - ")]
-            if offset[0] != ".. list-table::" or rows != ["   * - Database"] + 2 * [f"   * - ``{LEVEL_NAMES[level]}``"]:
+            timed = LEVEL_NAMES[OFFSET_KEYS.get(level, level)]
+            if offset[0] != ".. list-table::" or rows != ["   * - Database"] + 2 * [f"   * - ``{timed}``"]:
                 raise Failed(f"{arguments.offset}/table.rst is not the table of the level's two corners")
+            offset = [f"   * - ``{LEVEL_NAMES[level]}``" if line == f"   * - ``{timed}``" else line for line in offset]
             fill(arguments.doc, f".. {level} figures begin", f".. {level} figures end", lines)
             fill(arguments.doc, f".. {level} offset begin", f".. {level} offset end", offset)
             lines += [""] + offset
