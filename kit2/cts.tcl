@@ -95,10 +95,35 @@ proc ungated_leaves {net} {
 # than the SRAM's own hold time. Where no such leaf is ungated, the wrapper
 # name is shortened until one is found.
 set leaves [ungated_leaves $clock_net]
+
+# Find the net that feeds an SRAM clock copy beside a leaf buffer: the
+# leaf's input, or the input of a buffer further up the tree where the
+# settings ask for an earlier clock at the SRAMs
+if {![info exists sram_clock_feed_levels]} {
+  set sram_clock_feed_levels 1
+}
+proc sram_feed {leaf} {
+  set feed [[$leaf findITerm A] getNet]
+  for {set level 1} {$level < $::sram_clock_feed_levels} {incr level} {
+    set upper ""
+    foreach feed_iterm [$feed getITerms] {
+      if {[$feed_iterm isOutputSignal] && [regexp {^BUF} [[[$feed_iterm getInst] getMaster] getName]]} {
+        set upper [[[$feed_iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$upper eq "" || $upper eq "NULL"} {
+      break
+    }
+    set feed $upper
+  }
+  return $feed
+}
 puts "cts: [dict size $leaves] ungated leaf buffers on clk"
 set index 0
 set feed_copies [dict create]
-set copies_per_feed 2
+if {![info exists copies_per_feed]} {
+  set copies_per_feed 2
+}
 foreach iterm $macro_clock_pins {
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -127,24 +152,32 @@ foreach iterm $macro_clock_pins {
   # Pick the nearest of them whose feed has room
   # Eight link banks once hung on one feed net, whose slew then rose to
   # 92 ps, so each feed takes at most two copies.
+  # Where the feeds of the wrapper's leaves are full, which only feeds
+  # further up the tree have been, the nearest leaf of any register
+  # serves.
   set nearest ""
   set best 1e18
-  foreach leaf $owners {
-    set feed_name [[[$leaf findITerm A] getNet] getName]
-    if {[dict exists $feed_copies $feed_name] && [dict get $feed_copies $feed_name] >= $copies_per_feed} {
-      continue
+  foreach pool [list $owners [dict keys $leaves]] {
+    foreach leaf $pool {
+      set feed_name [[sram_feed $leaf] getName]
+      if {[dict exists $feed_copies $feed_name] && [dict get $feed_copies $feed_name] >= $copies_per_feed} {
+        continue
+      }
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
     }
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
+    if {$nearest ne ""} {
+      break
     }
   }
   if {$nearest eq ""} {
     error "cts: no leaf feed with room for [[$iterm getInst] getName]"
   }
-  set feed [[$nearest findITerm A] getNet]
+  set feed [sram_feed $nearest]
   dict incr feed_copies [$feed getName]
 
   # Place a strong copy halfway between the feed's driver and the pin
