@@ -31,6 +31,7 @@ include tools/tools.mk
 -include grade900/handoff.mk
 -include outline2to1/outline2to1.mk
 -include outline2to1/checks.mk
+-include outline2to1/limits.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/malabor_gs.toml
@@ -84,14 +85,21 @@ signoff: $(PNR_DIR)/6_final.gds
 	$(MAKE) --no-print-directory g900-check-floorplan G900_CHECK_DEF=$(G900_PNR)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory g900-lef-check || status=1; \
 	$(MAKE) --no-print-directory g900-clock-offset || status=1; \
+	$(MAKE) --no-print-directory o21-signoff O21_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory o21-checks || status=1; \
+	$(MAKE) --no-print-directory o21-check-floorplan O21_CHECK_DEF=$(O21_PNR)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory o21-limits || status=1; \
+	$(MAKE) --no-print-directory o21-lef-check || status=1; \
+	$(MAKE) --no-print-directory o21-clock-offset || status=1; \
 	exit $$status
 
 # Compare the frozen and the ECO DEF with the release record of 1.0.1, the
-# DEF of malabor_gs_kit2 with that of 1.1 and the counter level's with that
-# of 1.2
-release-checksums: $(PNR_DIR)/6_final.def $(ECO_DIR)/7_eco.def $(KIT2_PNR)/6_final.def $(KIT2_ECO1_PNR)/7_eco.def
+# DEF of malabor_gs_kit2 with that of 1.1, the counter level's with that of
+# 1.2 and the speed grade's with that of 1.3
+release-checksums: $(PNR_DIR)/6_final.def $(ECO_DIR)/7_eco.def $(KIT2_PNR)/6_final.def $(KIT2_ECO1_PNR)/7_eco.def \
+    $(G900_PNR)/6_final.def
 	python3 scripts/release_checksums.py --record runs/release_1_0_1.rst --record runs/release_1_1.rst \
-	    --record runs/release_1_2.rst
+	    --record runs/release_1_2.rst --record runs/release_1_3.rst
 
 # Release bars of every level
 # The bars compare the figures with runs/signoff.csv, which a run of its
@@ -105,6 +113,7 @@ release:
 	    --out build/signoff_release/malabor_gs_kit2 || status=1; \
 	$(KIT2_ECO1_SIGNOFF) --release --out build/signoff_release/malabor_gs_kit2_eco1 || status=1; \
 	$(G900_SIGNOFF) --release --out build/signoff_release/malabor_gs_900 || status=1; \
+	$(O21_SIGNOFF) --release --out build/signoff_release/malabor_gs_900_2to1 || status=1; \
 	exit $$status
 
 # Updated kit for the ECO
