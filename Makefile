@@ -32,6 +32,7 @@ include tools/tools.mk
 -include outline2to1/outline2to1.mk
 -include outline2to1/checks.mk
 -include outline2to1/limits.mk
+-include outline2to1/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/malabor_gs.toml
@@ -131,8 +132,8 @@ banned: $(BANNED_NETLIST)
 	python3 scripts/count_banned.py $(BANNED_NETLIST)
 
 # Continuous integration, through global placement of the frozen level, of
-# the level on the updated kit and of the 900 MHz speed grade, and through
-# synthesis of the counter level's patched copy
+# the level on the updated kit, of the 900 MHz speed grade and of its 2:1
+# derivative, and through synthesis of the counter level's patched copy
 PLACE_DEF ?= $(PNR_DIR)/3_place.def
 PLACE_NETLIST ?= $(PNR_DIR)/3_place.v
 
@@ -141,7 +142,8 @@ CI_STEPS := check bench-pairs synth place check_floorplan \
     "equivalence EQ_NETLIST=$(PLACE_NETLIST) EQ_REMOVE_PORTS=scan_out" \
     "early EARLY_INPUT=$(PLACE_DEF)" kit2-check-floorplan kit2-early \
     kit2-eco1-src kit2-eco1-function kit2-eco1-early \
-    g900-place g900-check-floorplan g900-equivalence g900-early
+    g900-place g900-check-floorplan g900-equivalence g900-early \
+    o21-place o21-check-floorplan o21-equivalence o21-early
 
 ci:
 	@passed=0; \

@@ -96,13 +96,17 @@ o21-equivalence: $(O21_EQ_NETLIST) | $(G900_DESIGN)
 	    EQ_HINTS=$(G900_SYNTH_DIR)/stages RTL_FILES="$$(ls $(G900_SRC)/rtl/*.v | sort | tr '\n' ' ')"
 
 # Own checks on the derivative's layout, as on the grade's
+# The floorplan rules in the figures are the derivative's, read through the
+# grade's and the derivative's settings files.
 O21_CHECKS_DIR = $(if $(filter command line,$(origin CHECKS_DIR)),$(CHECKS_DIR),build/checks_o21)
 
 o21-checks: | $(G900_DESIGN)
+	KIT2_TRIAL=grade900/settings.tcl G900_TRIAL=outline2to1/settings.tcl O21_TRIAL=$(O21_TRIAL) \
 	$(MAKE) --no-print-directory checks CHECKS_DIR=$(O21_CHECKS_DIR) CHECKS_NETLIST=$(O21_PNR)/6_final.v \
 	    CHECKS_DEF=$(O21_PNR)/6_final.def CHECKS_SPEF=$(O21_PNR)/6_final.spef CHECKS_CHAINS=$(O21_PNR)/scan_chains.txt \
 	    CHECKS_SDC_DIR=$(G900_SRC)/constraints PLATFORM_DIR=$(abspath $(KIT2_PLATFORM)) \
-	    FIGURES_FLAGS="--no-banned --settings kit2/settings.tcl --installed-platform $(PLATFORM_DIR) --func-sdc $(G900_SDC)"
+	    FIGURES_FLAGS="--no-banned --settings kit2/settings.tcl --outline 2to1 --installed-platform $(PLATFORM_DIR) \
+	    --func-sdc $(G900_SDC)"
 
 # Placement report by region: congestion, slack, power, IR, repair buffers
 # and each region's density, on any placed database with its regions

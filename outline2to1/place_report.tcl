@@ -120,7 +120,7 @@ foreach inst [$block getInsts] {
 
 # Sum cell area and row area in each region
 proc overlap {a0 a1 b0 b1} {
-  return [expr {max(0.0, min($a1, $b1) - max($a0, $b0))}]
+  return [expr {max(0.0, double(min($a1, $b1) - max($a0, $b0)))}]
 }
 set region_cells [dict create]
 set region_rows [dict create]

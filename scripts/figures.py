@@ -255,6 +255,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--outline", help="the floorplan check's outline rules, when not the strip's")
     parser.add_argument("--func-sdc", default="constraints/malabor_gs_func.sdc")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
     parser.add_argument("--out", default="build/checks/figures")
@@ -280,7 +281,8 @@ def main():
 
     # Outline, pin sides and the rest of the floorplan rules, on the final layout
     run_script("outline and pins", [sys.executable, "-B", os.path.join(SCRIPTS, "check_floorplan.py"),
-                                    "--def", arguments.def_file, "--settings", arguments.settings])
+                                    "--def", arguments.def_file, "--settings", arguments.settings]
+               + (["--outline", arguments.outline] if arguments.outline else []))
 
     # Instances that the kit update bans
     # The count looks only at cells that the given kit lists, and the updated
