@@ -79,13 +79,10 @@ o21-pin-plan: scripts/lef_pins.py $(O21_PLAN_DB)
 	@echo "o21-pin-plan: wrote $(O21_PIN_PLAN)"
 
 # Compare the abstract with the pin plan
-# The comparison's messages call the reference release 1.0, and here it is
-# the plan.
 O21_LEF ?= $(O21_HANDOFF)/malabor_gs.lef
 
 o21-lef-check: scripts/lef_pins.py $(O21_PIN_PLAN) $(O21_LEF)
-	@echo "o21-lef-check: $(O21_LEF) against the pin plan $(O21_PIN_PLAN)"
-	python3 -B scripts/lef_pins.py compare $(O21_LEF) --reference $(O21_PIN_PLAN)
+	python3 -B scripts/lef_pins.py compare $(O21_LEF) --reference $(O21_PIN_PLAN) --source "the pin plan"
 
 # Move one pin of a copy of the abstract, which the comparison must report
 # on that pin's lines alone
@@ -96,43 +93,24 @@ o21-lef-check-moved: outline2to1/moved_pin.py scripts/lef_pins.py $(O21_PIN_PLAN
 	python3 -B outline2to1/moved_pin.py --lef $(O21_LEF) --reference $(O21_PIN_PLAN) --out $(O21_MOVED_DIR)
 
 # Clock pin offset budget, from the derivative's own views
-# The bounds are the grade's, in ps. The offset tables know the released
-# levels and the grade by name, not the derivative, so its runs are timed
-# under the grade's name in a results folder of their own.
+# The bounds are the grade's, in ps. The grade's constraints add them to
+# the uncertainty between the clocks, and the timer takes that off, so the
+# budget is measured as for the other levels.
 O21_OFFSET_LATE := 82.0
 O21_OFFSET_EARLY := 24.0
-O21_OFFSET_RESULTS := $(OFFSET_DIR)/o21
-O21_OFFSET_DIR := $(O21_OFFSET_RESULTS)/g900
+O21_OFFSET_DIR := $(OFFSET_DIR)/o21
 O21_OFFSET_RUNS := $(O21_OFFSET_DIR)/slow $(O21_OFFSET_DIR)/fast
 
-# Time one corner of the views in a session of its own: $(1) is the corner,
-# $(2) the output without extension and $(3) the results that it waits for
-define o21_offset_run
-$(2).txt: $(OFFSET_SCRIPTS) $(O21_HANDOFF)/run.txt $(3)
-	mkdir -p $$(@D)
-	@echo "clock_offset: o21 database at $(1), log $(2).log"
-	@status=0; \
-	OFFSET_VIEWS=$(O21_HANDOFF) OFFSET_CORNER=$(1) OFFSET_LIB_DIR=$(OFFSET_KIT2_LIB) OFFSET_OUT=$(2) \
-	    $(if $(3),OFFSET_SHIFTS="$$$$(cat $(O21_OFFSET_DIR)/shifts.txt)") \
-	    $(OFFSET_STA) scripts/clock_offset.tcl > $(2).log 2>&1 || status=$$$$?; \
-	grep '^clock_offset:' $(2).log || true; \
-	if [ $$$$status -ne 0 ] || [ "$$$$(grep '^clock_offset:' $(2).log | tail -1)" != "clock_offset: $(1) PASS" ]; then \
-	    rm -f $$@; \
-	    echo "clock_offset: FAIL, o21 at $(1) (exit $$$$status), see $(2).log"; \
-	    exit 1; \
-	fi
-endef
-
-$(foreach corner,slow fast,$(eval $(call o21_offset_run,$(corner),$(O21_OFFSET_DIR)/$(corner),)))
+$(foreach corner,slow fast,$(eval $(call clock_offset_run,o21,$(corner),$(OFFSET_KIT2_LIB),$(O21_OFFSET_DIR)/$(corner),)))
 
 $(O21_OFFSET_DIR)/budget.txt: scripts/clock_offset.py $(addsuffix .txt,$(O21_OFFSET_RUNS))
-	python3 -B scripts/clock_offset.py budget --results $(O21_OFFSET_RESULTS) --databases g900 --summary $(O21_OFFSET_DIR)
+	python3 -B scripts/clock_offset.py budget --results $(OFFSET_DIR) --databases o21 --summary $(O21_OFFSET_DIR)
 
-$(foreach corner,slow fast,$(eval $(call o21_offset_run,$(corner),$(O21_OFFSET_DIR)/$(corner)_shifted,$(O21_OFFSET_DIR)/budget.txt)))
+$(foreach corner,slow fast,$(eval $(call clock_offset_run,o21,$(corner),$(OFFSET_KIT2_LIB),$(O21_OFFSET_DIR)/$(corner)_shifted,$(O21_OFFSET_DIR)/budget.txt)))
 
 # Judge the cross-check and the bounds on every call
 o21-clock-offset: scripts/clock_offset.py $(addsuffix _shifted.txt,$(O21_OFFSET_RUNS))
-	python3 -B scripts/clock_offset.py check --results $(O21_OFFSET_RESULTS) --databases g900 --summary $(O21_OFFSET_DIR) \
+	python3 -B scripts/clock_offset.py check --results $(OFFSET_DIR) --databases o21 --summary $(O21_OFFSET_DIR) \
 	    --least late=$(O21_OFFSET_LATE) --least early=$(O21_OFFSET_EARLY)
 	cat $(O21_OFFSET_DIR)/budget.txt
 

@@ -45,7 +45,8 @@ def move_pin(text, pin, step):
 
 def compare(lef, reference):
     """Exit status and difference lines of the comparison with the reference."""
-    result = subprocess.run([sys.executable, "-B", LEF_PINS, "compare", lef, "--reference", reference],
+    result = subprocess.run([sys.executable, "-B", LEF_PINS, "compare", lef, "--reference", reference,
+                             "--source", "the pin plan"],
                             capture_output=True, text=True)
     lines = result.stdout.splitlines()
     if result.returncode not in (0, 1) or not any(line.startswith("lef_pins: ") for line in lines):

@@ -9,7 +9,8 @@ import sys
 
 DATABASES = ["frozen", "eco"]
 DATABASE_NAMES = {"frozen": "Frozen", "eco": "ECO", "kit2": "``malabor_gs_kit2``",
-                  "kit2_eco1": "``malabor_gs_kit2_eco1``", "g900": "``malabor_gs_900``"}
+                  "kit2_eco1": "``malabor_gs_kit2_eco1``", "g900": "``malabor_gs_900``",
+                  "o21": "``malabor_gs_900_2to1``"}
 CORNERS = ["slow", "fast"]
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 DIRECTIONS = [("clk", "axi_clk"), ("axi_clk", "clk")]

@@ -14,8 +14,6 @@ END = ".. handoff figures end"
 LEVELS = ("kit2", "kit2_eco1", "g900", "o21")
 LEVEL_NAMES = {"kit2": "malabor_gs_kit2", "kit2_eco1": "malabor_gs_kit2_eco1", "g900": "malabor_gs_900",
                "o21": "malabor_gs_900_2to1"}
-# The offset tables know the derivative by the grade's name
-OFFSET_KEYS = {"o21": "g900"}
 # Pin groups of the pin table, each by the start of the pin names
 PIN_GROUPS = (("clk", "clk"), ("rst_n", "rst_n"), ("axi_clk", "axi_clk"), ("axi_rst_n", "axi_rst_n"),
               ("hdr_*", "hdr_"), ("gnt_*", "gnt_"), ("cpl_*", "cpl_"), ("axi_*", "axi_"), ("scan_*", "scan_"))
@@ -267,7 +265,7 @@ def offset_figures(folder, views, database, level):
     """The clock pin offset budget and its cross-check."""
     budgets = {}
     for line in open(f"{folder}/budget.txt"):
-        match = re.match(rf"^budget {OFFSET_KEYS.get(level, level)} (late|early) (\d+\.\d) limited by (\w+) to (\w+) "
+        match = re.match(rf"^budget {level} (late|early) (\d+\.\d) limited by (\w+) to (\w+) "
                          r"(setup|hold) at (\w+) "
                          r"\((-?[\d.]+)\), (\S+) at commit (\S+)$", line.strip())
         if match:
@@ -278,7 +276,7 @@ def offset_figures(folder, views, database, level):
         timed = open(f"{folder}/{corner}.txt").readline().split()
         if timed[:1] != ["views"] or os.path.realpath(timed[1]) != os.path.realpath(views):
             raise Failed(f"{folder}/{corner}.txt timed other views than {views}")
-    checks = [line for line in open(f"{folder}/check.txt") if line.startswith(f"check {OFFSET_KEYS.get(level, level)} ")]
+    checks = [line for line in open(f"{folder}/check.txt") if line.startswith(f"check {level} ")]
     if len(checks) != 2 or not all(line.rstrip().endswith(", PASS") for line in checks):
         raise Failed(f"{folder}/check.txt does not hold two passed cross-checks of {level}")
     figures = {}
@@ -374,7 +372,7 @@ def main():
             lines = kit2_table(arguments.kit2, arguments.signoff, arguments.offset, arguments.signoff_def, level)
             offset = open(f"{arguments.offset}/table.rst").read().rstrip("\n").split("\n")
             rows = [line for line in offset if line.startswith("   * - ")]
-            timed = LEVEL_NAMES[OFFSET_KEYS.get(level, level)]
+            timed = LEVEL_NAMES[level]
             if offset[0] != ".. list-table::" or rows != ["   * - Database"] + 2 * [f"   * - ``{timed}``"]:
                 raise Failed(f"{arguments.offset}/table.rst is not the table of the level's two corners")
             offset = [f"   * - ``{LEVEL_NAMES[level]}``" if line == f"   * - ``{timed}``" else line for line in offset]

@@ -152,30 +152,30 @@ def read_reference(path):
     return reference
 
 
-def differences(reference, lef):
+def differences(reference, lef, source="release 1.0"):
     """Every difference of the abstract from the reference, one line each."""
     found = []
     if lef["size"] != reference["size"]:
         found.append(f"outline {um(lef['size'][0])} x {um(lef['size'][1])} um, "
-                     f"release 1.0 {um(reference['size'][0])} x {um(reference['size'][1])} um")
+                     f"{source} {um(reference['size'][0])} x {um(reference['size'][1])} um")
     if lef["class"] != reference["class"]:
-        found.append(f"class {lef['class']}, release 1.0 {reference['class']}")
+        found.append(f"class {lef['class']}, {source} {reference['class']}")
     for name in sorted(set(reference["pins"]) - set(lef["pins"])):
         found.append(f"pin {name} is missing")
     for name in sorted(set(lef["pins"]) - set(reference["pins"])):
-        found.append(f"pin {name} is not in release 1.0")
+        found.append(f"pin {name} is not in {source}")
     for name in sorted(set(reference["pins"]) & set(lef["pins"])):
         want, have = reference["pins"][name], lef["pins"][name]
         for key in ("direction", "use"):
             if have[key] != want[key]:
-                found.append(f"pin {name} {key} {have[key]}, release 1.0 {want[key]}")
+                found.append(f"pin {name} {key} {have[key]}, {source} {want[key]}")
         if have["shapes"] != want["shapes"]:
             for shape in sorted(set(want["shapes"]) - set(have["shapes"])):
-                found.append(f"pin {name} lacks release 1.0's shape {shape_text(shape)}")
+                found.append(f"pin {name} lacks {source}'s shape {shape_text(shape)}")
             for shape in sorted(set(have["shapes"]) - set(want["shapes"])):
-                found.append(f"pin {name} has the shape {shape_text(shape)}, not in release 1.0")
+                found.append(f"pin {name} has the shape {shape_text(shape)}, not in {source}")
             if set(have["shapes"]) == set(want["shapes"]):
-                found.append(f"pin {name} has {len(have['shapes'])} shapes, release 1.0 {len(want['shapes'])}")
+                found.append(f"pin {name} has {len(have['shapes'])} shapes, {source} {len(want['shapes'])}")
 
     # Check the supply pins' layers
     for name, pin in sorted(lef["pins"].items()):
@@ -194,13 +194,13 @@ def compare(arguments):
     print(f"lef_pins: read {arguments.lef}, {len(lef['pins']) - len(supplies)} signal pins, "
           f"{len(supplies)} supply pins and {shapes} pin shapes")
     print(f"lef_pins: read {arguments.reference}, {len(reference['pins'])} pins")
-    found = differences(reference, lef)
+    found = differences(reference, lef, arguments.source)
     for line in found:
         print(f"lef_pins: differs, {line}")
     if found:
-        raise Failed(f"{len(found)} difference{'' if len(found) == 1 else 's'} from release 1.0")
+        raise Failed(f"{len(found)} difference{'' if len(found) == 1 else 's'} from {arguments.source}")
     print(f"lef_pins: PASS, outline {um(lef['size'][0])} x {um(lef['size'][1])} um and every pin's "
-          f"direction, use, layer and shapes are release 1.0's")
+          f"direction, use, layer and shapes are {arguments.source}'s")
 
 
 def main():
@@ -212,6 +212,7 @@ def main():
     check = commands.add_parser("compare", help="compare a LEF with the reference")
     check.add_argument("lef")
     check.add_argument("--reference", required=True)
+    check.add_argument("--source", default="release 1.0", help="what the reference holds, as the messages name it")
     arguments = parser.parse_args()
     try:
         {"write": write_reference, "compare": compare}[arguments.command](arguments)
