@@ -42,9 +42,16 @@ A make variable names each build folder, so you can point a level's output elsew
      - ``kit2_eco1/`` and the patches in ``eco/``
      - ``build/kit2_eco1/`` (``KIT2_ECO1_DIR``) with ``src/``, ``synth/``, ``start/`` and ``pnr/``
      - ``build/kit2_eco1/pnr/7_eco``
+   * - ``malabor_gs_900``, the counter level's function implemented anew at 900 MHz
+     - ``grade900/``, with the released ``kit2/`` and ``flow/`` scripts
+     - ``build/grade900/`` (``G900_DIR``) with ``src/``, ``synth/`` and ``pnr/``
+     - ``build/grade900/pnr/6_final``
+   * - ``malabor_gs_900_2to1``, the grade's netlist laid out anew in a 2:1 outline
+     - ``outline2to1/``, with the released ``kit2/`` and ``flow/`` scripts
+     - ``build/outline2to1/`` (``O21_DIR``) with ``pnr/``, reading the grade's ``src/`` and ``synth/``
+     - ``build/outline2to1/pnr/6_final``
 
-The other folders under ``build/`` hold the testbench (``bench/``), the equivalence runs (``eq/``), the own checks of each level (``checks/``, ``checks_eco/``, ``checks_kit2/``, ``checks_kit2_eco1/``), the hand-off views (``handoff/``), the clock offset runs (``clock_offset/``), the census (``census/``), the estimate error (``estimate_error/``), the Murphi models (``murphi/``), the formal proof (``formal/``), and the sign-off reports (``signoff/`` and ``signoff_release/``).
-The 900 MHz speed grade ``malabor_gs_900`` is in work and not signed off yet, and the commands below do not build it.
+The other folders under ``build/`` hold the testbench (``bench/``), the equivalence runs (``eq/``), the own checks of each level (``checks/``, ``checks_eco/``, ``checks_kit2/``, ``checks_kit2_eco1/``, ``checks_g900/``, ``checks_o21/``), the hand-off views (``handoff/``), the clock offset runs (``clock_offset/``), the census (``census/``), the estimate error (``estimate_error/``), the Murphi models (``murphi/``), the formal proof (``formal/``), and the sign-off reports (``signoff/`` and ``signoff_release/``).
 
 Commands
 --------
@@ -55,7 +62,7 @@ Commands
    * - Command
      - What it does
    * - ``make ci``
-     - the test command: sign-off of the sources (lock, design, bench, coverage, mutants), every ordered pair of tests, synthesis, placement, the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout, then synthesis, placement, the floorplan check and the early sign-off of the level on the updated kit, and the patched copy, its lock, design and bench checks and the early sign-off of its synthesis for the counter's level
+     - the test command: sign-off of the sources (lock, design, bench, coverage, mutants), every ordered pair of tests, synthesis, placement, the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout, then synthesis, placement, the floorplan check and the early sign-off of the level on the updated kit, the patched copy, its lock, design and bench checks and the early sign-off of its synthesis for the counter's level, and synthesis, placement, the floorplan check, equivalence and the early sign-off of the 900 MHz grade and of its 2:1 derivative
    * - ``make check``, ``make early``
      - the sign-off command's checks of the sources (``CHECKS``, by default lock, design, bench, coverage and mutants), and its early checks of constraints and taps on ``EARLY_INPUT``, by default the synthesized netlist
    * - ``make bench``
@@ -136,8 +143,18 @@ Commands
      - the own checks, the floorplan and scan check with the cap of 52.0% of the core (``G900_CHECK_DEF`` names the layout, the placement by default), the LEF check, the clock pin offset budget, the hand-off views and the integration notes' figures of the grade
    * - ``make g900-routed-picture``
      - the grade's picture, ``runs/malabor_gs_900_routed.png``
+   * - ``make o21-floorplan``, ``make o21-place``, ``make o21-cts``, ``make o21-route``, ``make o21-final``, ``make o21-gds``
+     - the 2:1 derivative's stages into ``build/outline2to1/``, from the grade's synthesized netlist to the GDS, with its own floorplan script, the released power grid script and the updated kit's stage scripts under the grade's and the derivative's settings (``O21_TRIAL`` names a trial's settings)
+   * - ``make o21-place-report``
+     - the placement report by region: congestion, slack, power, IR, repair buffers and each region's density (``O21_REPORT_DB`` and ``O21_REPORT_REGIONS`` name another placement and its regions)
+   * - ``make o21-signoff``, ``make o21-early``, ``make o21-equivalence``
+     - the derivative's sign-off, the early sign-off of its placement, and the proof that its placed netlist equals the grade's sources
+   * - ``make o21-checks``, ``make o21-check-floorplan``, ``make o21-check-floorplan-bad``, ``make o21-limits``
+     - the own checks, the floorplan and scan check of the 2:1 outline with the cap of 52.0% of the core, the six bad copies that it must fail, and the slew check of every cell pin against its own Liberty limit at SS
+   * - ``make o21-handoff``, ``make o21-pin-plan``, ``make o21-lef-check``, ``make o21-lef-check-moved``, ``make o21-clock-offset``, ``make o21-handoff-figures``
+     - the derivative's hand-off views, the pin plan written from its floorplan, the LEF check against that plan and the moved pin that it must fail, the clock pin offset budget, and the integration notes' figures
    * - ``make release-checksums``
-     - the comparison of the frozen and ECO DEF files with release 1.0.1's SHA-256 sums, of the DEF of ``malabor_gs_kit2`` with release 1.1's and of the counter level's with release 1.2's
+     - the comparison of the frozen and ECO DEF files with release 1.0.1's SHA-256 sums, of the DEF of ``malabor_gs_kit2`` with release 1.1's, of the counter level's with release 1.2's and of the grade's with release 1.3's
    * - ``make model``, ``make model-without-fixes``
      - the Murphi models, outside CI
    * - ``make proof-key-high``
@@ -166,12 +183,12 @@ Every released result is rebuilt from a clean checkout with an empty ``build/``:
    make release
    make handoff
 
-``make signoff`` builds the five levels in turn, runs the sign-off command and the own checks on each, and compares the four released DEF files with their release sums.
+``make signoff`` builds the six levels in turn, runs the sign-off command and the own checks on each, and compares the five released DEF files with their release sums.
 Every step runs even when an earlier one failed, so that one run shows every miss.
 ``make release`` then runs the release bars on the same build.
 In the release 1.3 run, with five levels, ``make signoff`` took 3 hours 41 minutes and ``make release`` 2 hours 41 minutes (record *Release 1.3 run*).
 
-``make handoff`` writes the views of every database, and ``make clock-offset``, ``make kit2-clock-offset``, ``make kit2-eco1-clock-offset`` and ``make g900-clock-offset`` their clock pin offset budgets.
+``make handoff`` writes the views of every database, and ``make clock-offset``, ``make kit2-clock-offset``, ``make kit2-eco1-clock-offset``, ``make g900-clock-offset`` and ``make o21-clock-offset`` their clock pin offset budgets.
 The measurements of the records (census, estimate error, pictures) have targets of their own in the table above, and each record gives the command that made it.
 
 Continuous integration
@@ -189,9 +206,11 @@ The script installs ``make``, ``python3``, ``g++`` and ``gzip`` and then runs ``
    kit2-check-floorplan kit2-early
    kit2-eco1-src kit2-eco1-function kit2-eco1-early
    g900-place g900-check-floorplan g900-equivalence g900-early
+   o21-place o21-check-floorplan o21-equivalence o21-early
 
 It ends with the count of the targets that passed and failed.
 The grade's steps synthesize and place it, check its floorplan with the 52.0% cap, prove its placed netlist equal to its patched sources and run the early sign-off on its placement.
+The derivative's steps do the same from the grade's netlist, with its own floorplan and the floorplan check's 2:1 rules.
 CI does not run the grade's bench, because the grade patches no RTL beyond the counter level's, whose bench CI runs in ``kit2-eco1-function``, and the grade's whole sign-off runs the bench at 1.1111 ns.
 ``make signoff`` and the Murphi models run outside CI.
 

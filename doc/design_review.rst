@@ -8,6 +8,7 @@ The host abort command, added for SR-4, had a review of its own (AR-1 to AR-5).
 Release 1.1 implements the block anew on the updated kit as the level ``malabor_gs_kit2``, and its plan had a review of its own too (DR-13 to DR-17), as did that level's floorplan and clock plan (KR findings).
 Release 1.2 adds the ``UNSCHEDULED`` counter as a functional ECO on that level's database, the level ``malabor_gs_kit2_eco1``, and its plan was reviewed as well (DR-18 to DR-22).
 Release 1.3 adds the 900 MHz speed grade ``malabor_gs_900``, whose plan was reviewed too (DR-23 to DR-26).
+Release 1.4 lays the grade out anew in a 2:1 outline as the level ``malabor_gs_900_2to1``, and that plan had a review of its own (DR-27 to DR-30).
 The last column names the bench runs (``test=...``, entries of the bench's plusargs) and the other checks and run records that cover each finding.
 
 Plan review
@@ -367,3 +368,41 @@ The figures in the last column are those of run 3 of the record *900 MHz speed g
      - low
      - The floorplan check holds the placed design, taps included, to 52.0% of the core (``--max-utilization``), and the limits' comment says that the goal's figure counts no taps. The sign-off command's own utilization is not used, since it is taken over the die's bounding box.
      - ``make g900-check-floorplan`` on the grade's placement in CI (51.25%) and on its final layout in ``make signoff`` (51.72%). The check failed on the first run's final layout with the cap set to 51.0%. The taps take 121 um2.
+
+Release 1.4 plan review
+-----------------------
+
+The plan of release 1.4 places the grade's synthesized netlist on a floorplan of its own in a 2:1 outline, the level ``malabor_gs_900_2to1``.
+One reviewer who had no part in the plan read the requirements, the whole plan with its release 1.4 section, and the new level's limits beside the grade's, and recomputed the outline, the sketch's widths and heights, the region areas, the pins, and the area, power, clock, IR and CI budgets.
+The pins, the vertical stack, the clock's reach, IR and CI time held, and the reviewer reported the four faults below.
+The figures in the last column are those of the record *900 MHz grade in a 2:1 outline*, whose run 3 is the layout at commit ``6db8200``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-27
+     - The sketch gave channels that hold cells at least 14 um. The eight class link macros take 66.88 um of the sketched 123 um, which leaves four channels of 14.03 um, whose rows are 12.95 um long after the 0.54 um cut at each macro edge, so the flow removes them and the list engine has nowhere to go. With 15.12 um channels the class group is 127.36 um wide, and the south band overruns the core.
+     - high
+     - A channel that holds cells keeps rows of at least 14 um after the cut, so it is 15.12 um wide. The host column stops at the channel between the bands, the south band spans the core, and the west pins use the upper part of the west edge. The tap step removes pieces of exactly 14.04 um when it is given 14 um, so the derivative gives it 13.5 um and the check holds every row to 14 um.
+     - ``make o21-check-floorplan`` on the placement in CI and on the final layout in ``make signoff``: every macro faces a channel whose rows are at least 14 um in every row slot (311 of 311 slots in the flow-state channels, 155 of 155 in the sender and class channels), no row under 14 um, and the pin sides. It failed a copy with every channel's rows removed, and the rule also fails the strip, whose 15.12 um channels hold no rows.
+   * - DR-28
+     - Scaled from the grade, the grant, sender and class logic sketched in the south band is about 3,770 um2 against about 3,870 um2 of rows in the south centre and the sender channels, 97% local density, while the north centre sits near 14%.
+     - high
+     - The class heads, tails, counts and occupancy sit beside the channel between the bands, and the floorplan document budgets each region's cell area.
+     - the region densities and congested gcell edges of run 1 beside the strip's: the south centre 23.1%, the sender channels 16.4%, the class channels 13.7%, the channel between the bands 35.5% and the north centre 28.3%, against 43.3% in the strip's centre column.
+   * - DR-29
+     - The plan's 304 x 152 um die is off the row and M4 track grids, and with the strip's tap area it is 52.02% used. Only 306.72 x 151.20 um and 302.40 x 153.36 um fit the ratio window, the die limit and the cap with the height on the 2.16 um grid.
+     - medium
+     - The derivative takes 306.72 x 151.20 um (46,376 um2), derived in the floorplan document from the grade's measured content. The floorplan check counts 6,675.8 um2 of cells and taps in the grade, of which the taps take 43.0 um2, not the 122.3 um2 that the plan read from the same figure.
+     - ``die_area_um2`` in the derivative's sign-off (46,376, from 45,500 to 46,660), and the ratio (2.029) and the cap with taps (51.75% on the final layout) in the floorplan check, which failed a copy with the die widened to a ratio of 2.06.
+   * - DR-30
+     - With the grant unit near x = 148 um only four of the twelve south macros lie within 60 um of it, and the farthest class pins lie about 146 um away. The area and power goals leave only 46.5 um2 and 0.24 mW over the grade, while repair, the hold buffers and the clock tree are all redone.
+     - medium
+     - The plan states the real distances and puts the class link group nearest the centre, with banks 0 and 1 beside the south centre. The placer put the list engine's registers at the south end of the north centre and in the channel above that pair. The first placement's wire length, buffers and power were compared with the grade's before the clock tree, with a floorplan that came out worse to be redrawn.
+     - run 1's comparison: 415,469 against 448,584 um of wire, 6,422 against 7,931 repair buffers and 94.60 against 96.90 mW at placement. In the derivative's sign-off ``cell_area_um2`` is 6,418.8 um2 (at most 6,600) and ``cell_power_mw`` 14.76 mW (at most 15.5).

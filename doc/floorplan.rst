@@ -188,8 +188,10 @@ The channels are the least widths, and a channel grows by up to one site where i
 Rows are cut 0.54 um (two rows, ten sites) away from every macro edge.
 Tap cells stand at both ends of every row piece and at steps worked out from a distance of 25 um.
 In the routed layout every cell lies within 12.4 um of a tap, where the sign-off rule allows 30 um.
-A 15.12 um channel keeps rows of 14.04 um, which take taps.
-Row pieces shorter than 14 um would not be reached by a tap, so the tap step removes them, and no cell can be placed there.
+A 15.12 um channel leaves row pieces of 14.04 um after the cut.
+The tap step removes row pieces that it finds shorter than its least width of 14 um, because a tap would not reach them, and it removes these 14.04 um pieces too.
+The layouts of the strip therefore hold no rows in the flow-state and sender channels, only in the 28.08 um class channels, so the cells that serve those banks stand in the rows above and below the band.
+This was found on the 2:1 derivative's first floorplan (section *2:1 outline of the 900 MHz grade*), and the released layouts keep it.
 The backs of neighbouring pairs abut exactly, so no such pieces arise along the strip.
 A gap of a fraction of a site between two backs leaves the macros' obstructions on M1 to M4 closer than their spacing.
 On the first outline the backs stood 0.01 um (class links) and 0.02 um (flow state) apart, and the router ended with 14 violations there.
@@ -652,3 +654,248 @@ At 52% of the core, cells and taps may take 6,803.2 um2.
 The limits allow 110 um2 of taps, which leaves the area goal of 6,690 um2 of cells.
 On run 3 the taps take 121 um2, so the floorplan check (``make g900-check-floorplan``) also holds the placed design, taps included, to 52.0% of the core: 51.25% at placement and 51.72% on the final layout.
 The power goal is the counter level's 14.11 mW scaled by 900/830 to 15.30 mW, with about 0.7 mW more for faster cells, 16.0 mW in all.
+
+2:1 outline of the 900 MHz grade
+--------------------------------
+
+The level ``malabor_gs_900_2to1`` is the 900 MHz grade for a chip whose floorplan leaves the block a slot of about 2:1 in place of the 4:1 strip.
+It places the grade's synthesized netlist, under the grade's functional and shift constraints, on a floorplan of its own.
+Its scripts and settings are in ``outline2to1/``: ``floorplan.tcl`` is its own, and the released power grid script and the updated kit's stage scripts run under the grade's settings and then ``outline2to1/settings.tcl``.
+The figures below come from the derivative's build at commit ``6db8200`` (``make o21-gds``), its placement report (``make o21-place-report``) and its sign-off, unless another run is named.
+The record *900 MHz grade in a 2:1 outline* gives every run.
+
+Outline
+~~~~~~~
+
+The outline comes from the grade's measured content at 52% of the core.
+On the grade's final layout the floorplan check counts 6,675.8 um2 of cells and taps (51.72% of 45,494.3 um2, less 16,853.8 um2 of macros).
+With the macros that is 23,529.6 um2, so the core needs at least 45,249 um2.
+The 6,675.8 um2 hold 43.0 um2 of taps (1,474 cells of 0.029 um2) and 6,632.8 um2 of other cells, 79.3 um2 more than the sign-off command's cell area of 6,553.5 um2, so the tap share is smaller than the 122.3 um2 that the plan took from the same figures.
+
+The die keeps the strip's margin of 1.08 um, and its height and width are multiples of 2.16 um, so that every multiple of 2.16 um from the core's corner lies on the row grid, the site grid and the M4 track grid.
+The die must keep a width over height from 1.96 to 2.04, at most 46,660 um2 and at most 52.0% of the core used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die (um)
+     - Ratio
+     - Die (um2)
+     - Core (um)
+     - Core (um2)
+     - Grade's content
+     - Result
+   * - 304.56 x 151.20
+     - 2.01
+     - 46,049
+     - 302.40 x 149.04
+     - 45,069.7
+     - 52.21%
+     - over the cap
+   * - 306.72 x 151.20
+     - 2.03
+     - 46,376
+     - 304.56 x 149.04
+     - 45,391.6
+     - 51.84%
+     - taken
+   * - 308.88 x 151.20
+     - 2.04 (2.043)
+     - 46,703
+     - 306.72 x 149.04
+     - 45,713.5
+     - 51.47%
+     - over the ratio and the die limit
+   * - 302.40 x 153.36
+     - 1.97
+     - 46,376
+     - 300.24 x 151.20
+     - 45,396.3
+     - 51.83%
+     - fits, but the south centre column would be 4.3 um narrower
+   * - 310.32 x 149.04
+     - 2.08
+     - 46,250
+     - 308.16 x 146.88
+     - 45,262.5
+     - 51.99%
+     - over the ratio
+
+The derivative takes 306.72 x 151.20 um, whose core has 5,640 sites and 552 rows.
+The south band is the tighter one, since its macros and the south centre column fill the core's width, so the wider of the two that fit is taken.
+On the final layout the taps are 1,167 cells in 34.0 um2, fewer than the strip's because each band cuts the rows once, and the floorplan check measures 51.75% of the core with taps.
+
+Bands and channels
+~~~~~~~~~~~~~~~~~~
+
+The strip's single band of macros is 332.6 um long and cannot fit a core of 304.56 um, and the core is too short for two bands of 84 um.
+The flow-state banks, 84 um tall, therefore stand in a north band, and the sender and class link banks, 42 um tall, stand unstacked in a south band.
+Each band lies against its core edge, at the nearest row to that edge where the macros' pins lie on the M4 tracks: the north band from y = 64.80 to 148.80 um, 1.32 um below the core's north edge, and the south band from y = 2.16 to 44.16 um, four rows above the core's south edge.
+The channel between them is 20.64 um tall and holds 72 full rows across the core for the buses between the bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+     - From x (um)
+     - To x (um)
+     - Width (um)
+   * - host, north band only
+     - AXI4-Lite slave and completion queue, beside their west pins
+     - 1.08
+     - 21.11
+     - 20.03
+   * - flow 0-3, north band
+     - flow-state banks 0 to 3 in two facing pairs
+     - 21.11
+     - 118.29
+     - 97.18
+   * - north centre
+     - header ingress under the header pins, the event pipeline and the bank ports
+     - 118.29
+     - 208.44
+     - 90.15
+   * - flow 4-7, north band
+     - flow-state banks 4 to 7 in two facing pairs
+     - 208.44
+     - 305.64
+     - 97.20
+   * - sender, south band
+     - sender banks unstacked in two facing pairs
+     - 1.08
+     - 98.26
+     - 97.18
+   * - south centre
+     - grant unit over the grant pins, with the sender and class update logic
+     - 98.26
+     - 178.20
+     - 79.94
+   * - class, south band
+     - class link banks unstacked in four facing pairs
+     - 178.20
+     - 305.64
+     - 127.44
+
+Pairs are built as in the strip: the western macro is mirrored (``MY``) so that its pins face east, the eastern one stands unmirrored (``R0``) on the first site at least 15.12 um beyond, and the next pair starts at the back of the one before.
+The eastern groups end within a site of the core's east edge.
+The class link banks are interleaved by the low slot bits, so the list engine reads all eight, and the class pair nearest the centre holds banks 0 and 1.
+On the final layout the placer put the list engine's operation queue (558 registers) at the south end of the north centre, around x = 168 and y = 78 um, and its refill search (200 registers) in the channel between the bands around x = 180 um, above that pair.
+A second floorplan with the class link banks west and the sender banks east put the south centre under the north centre, but its first placement was worse on every figure (record *900 MHz grade in a 2:1 outline*, run 1), so the sketch's order stands.
+
+Rows are cut 0.54 um from every macro edge, and a 15.12 um channel keeps rows of 14.04 um.
+The tap step, given a least width of 14 um, removes pieces of exactly that width, as it does in the strip's layouts.
+The derivative therefore gives the tap step a least width of 13.5 um (``row_cut_min_width``), and the floorplan check holds every row to 14 um, so every macro channel holds rows: 311 row slots in the flow-state channels and 155 in the sender and class channels.
+No row strips are left above the north band or below the south band.
+
+Region budget
+~~~~~~~~~~~~~
+
+The budget of each region's cell area below starts from the grade's placement in the strip, measured by ``make o21-place-report`` with the strip's columns as regions: host 130.5, sender 155.3, flow-state 638.0 and 202.4, centre 3,496.1 and class 1,841.5 um2.
+The host, sender and flow-state figures go to the same units' regions.
+The class column's cells go to the class channels, as far as their rows take them at about the strip's density, and the rest, with the class heads, tails, counts and occupancy, to the channel between the bands, rather than to the south band as the plan's review asked.
+The strip's centre goes to the north centre, less about 800 um2 of grant unit, sender and class update logic in the south centre.
+The last columns give the derivative's first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows (um2)
+     - Budget (um2)
+     - Placed (um2)
+     - Placed density
+   * - host column
+     - 1,580
+     - 150
+     - 78
+     - 4.9%
+   * - flow-state channels, both groups
+     - 3,792
+     - 800
+     - 754
+     - 19.9%
+   * - north centre
+     - 7,584
+     - 2,800
+     - 2,147
+     - 28.3%
+   * - channel between the bands
+     - 6,084
+     - 1,500
+     - 2,170
+     - 35.7%
+   * - south centre
+     - 3,351
+     - 800
+     - 785
+     - 23.4%
+   * - sender channels
+     - 958
+     - 150
+     - 198
+     - 20.7%
+   * - class channels
+     - 1,916
+     - 260
+     - 332
+     - 17.3%
+
+The placer pulled about 650 um2 from the north centre into the channel between the bands, where the class flops and the buses between the bands meet, and no region came near the plan's feared 97% in the south band.
+
+Pins
+~~~~
+
+The pins keep the strip's edges, names, layers and shapes, and the floorplan script places them over the logic that they serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - Place
+   * - 130 header pins, with ``clk`` and ``rst_n`` in their middle
+     - north, M5
+     - centred on the north centre column, x = 163.37 um, over the header ingress
+   * - 98 grant pins
+     - south, M5
+     - centred on the south centre column, x = 138.23 um, under the grant unit
+   * - 191 completion, AXI4-Lite and scan pins
+     - west, M4
+     - from y = 148.14 um down at a pitch of 0.384 um to y = 75.18 um, beside the host column
+
+The west pins stay above the north band's bottom edge, because the sender banks fill the west end of the south band.
+The header pins span 25.2 um and the grant pins 18.6 um, well inside their columns.
+The hand-off LEF is held to the derivative's own pin plan (section *2:1 derivative* of the integration notes).
+
+Power grid
+~~~~~~~~~~
+
+The released power grid script runs unchanged on the new floorplan, with the strip's straps, layers and via rules: rails on M1 and M2 along the rows, straps on M5 (5.4 um pitch), M6 (10.8 um), M8 (21.6 um) and M9 (10.8 um), and the macros' M4 supply stripes joined to the M5 straps above them.
+The script finds the rows and macros by query, so nothing in it names the outline.
+The M6 straps now cross the north band's macros along their 84 um height as well as the south band's.
+The sign-off command's static IR drop with the grade's SRAM powers of 3.26, 2.17 and 1.31 mW is 1.49% on VDD and 1.52% on VSS, against 3% (1.46% and 1.37% for the grade in the strip), with the worst points at class link banks 4 and 3 in the south band.
+
+Clock plan
+~~~~~~~~~~
+
+``clk`` enters at the north centre, between the header pins, and its tree reaches both bands through the north centre and the channel between them.
+The tree is built with the grade's settings (BUFx12f and BUFx16f inside the tree, 60 ps slew at SS).
+Its farthest register lies about 300 um from the pin, against about 320 um in the strip, and the tree reaches the registers 224.6 to 241.2 ps after the pin at SS, where the grade's takes 278.4 to 295.8 ps (the tree builder's figures on the placement).
+``axi_clk`` reaches its 152 registers in the host column in 129.2 to 130.3 ps, against 162.5 to 169.6 ps in the strip.
+On the routed layout the sign-off command reads the registers' mean ``clk`` arrival at SS as 215.0 ps, against 265.4 ps for the grade, and OCV on the tree takes 11.3 ps of the worst 300 ``clk`` ends' margin on average and 22.0 ps at most, against 14.8 and 26.5 ps.
+The own clock-path slew check reads 64.6 ps at worst, at flow-state bank 7's SRAM clock pin, against the limit of 80 ps.
+
+Each SRAM clock pin hangs on a copy of the clock buffer one level above a leaf of its wrapper's registers (``sram_clock_feed_levels`` of 2), so the SRAM is clocked one buffer sooner than the registers that write it, and each upper net takes up to four copies.
+Hold into an SRAM then needs less padding, and the SRAM read paths gain the same time.
+On the first placement this cut hold repair from 1,796 to 1,313 buffers and the cell and tap area after the clock tree from 6,687.0 to 6,633.7 um2, with setup at SS up from +5.6 to +8.1 ps and hold at FF unchanged at +20.0 ps (record *900 MHz grade in a 2:1 outline*, run 2).
+The script change that allows it keeps the released hang by default, and the grade's clock tree to final stages rebuilt with it give the grade's released DEF byte for byte.
+
+Scan
+~~~~
+
+The scan flops are stitched after the clock tree by the released script, which orders them leaf by leaf along the clock tree's leaves in slices across the core's width.
+On the derivative's layout chains 0 to 6 take 1,373 flops each on ``clk`` and chain 7 takes the 152 host flops on ``axi_clk``.
+The scan enable tree is the grade's plan of leaves of 48 enable pins, 208 BUFx6f leaves under trunk buffers, 227 buffers in all.
+``make o21-limits`` holds every cell pin of the routed layout, the scan enables among them, to its own Liberty slew limit at SS on the extracted wires, and fails on any pin over.
+On the grade's first layout, rebuilt, it failed on the same 35 scan enable pins that sign-off failed, and on the released grade it passed (record *Scan enable slew limit*).

@@ -2,6 +2,7 @@ Malabor-GS open points
 ======================
 
 Release 1.3 is signed off at all five levels, and nothing is listed as pending.
+The 2:1 derivative ``malabor_gs_900_2to1`` of release 1.4 passed every sign-off check but ``record`` on its own run, and release 1.4's record run and release bars are still to run.
 The points below are what its databases still leave open, and what was noticed on the way and left alone, each with the record or document section that gives its figures.
 Records are in ``runs/``.
 
@@ -21,8 +22,17 @@ These points concern ``malabor_gs_900``, the 900 MHz speed grade that chip integ
 
 * Its worst path at SS, +42.1 ps, runs into an SRAM's write data pin behind two hold buffers of 226 ps, which repair adds for the SRAM's 50 ps hold time and the 20 ps of extra hold uncertainty at SRAM inputs. A later change that needs setup margin on the write buses would start there (*Malabor-GS floorplan and clocking*, section Period budget of the worst path).
 * The router's timer reads some paths of the grade up to 25.9 ps worse than the sign-off command's timer on the same layout and parasitics, so the grade's class tables are pessimistic there. On the path traced, majority gates read up to 7.3 ps slower in the router's timer at the same slew and load, and why was not traced further (record *900 MHz speed grade*, section Run 3).
-* The flow's own limit report listed no slew fault where sign-off found 35 scan enable pins over the limit on the grade's first layout, so only sign-off shows such faults (record *900 MHz speed grade*, section Cause of the slew fault).
+* The flow's own limit report lists the 35 scan enable pins over their limit on the grade's first layout, rebuilt, but no step of the grade's flow fails on that report, so only sign-off stops such a fault there. The derivative's ``make o21-limits`` fails on it (record *Scan enable slew limit*).
 * No trunk along the band was built for the grade's clock trees. The trials of the record kept the tree builder's tree with stronger buffers (record *900 MHz speed grade*, section Clock tree).
+
+2:1 derivative
+--------------
+
+These points concern ``malabor_gs_900_2to1``, the grade's netlist in a 2:1 outline.
+
+* Its worst path at SS, +30.1 ps, is the sender's outstanding-bytes comparison, an adder and majority chain of 39 cells from ``u_flow.e4_accepted[0]`` to ``u_sender.over_limit``, and the tree's skew between its two leaves takes 23.4 ps of it (record *900 MHz grade in a 2:1 outline*, section Worst path at SS).
+* Its late clock pin offset budget is 100.2 ps, 45.2 ps less than the grade's, because its shorter ``clk`` tree launches the ``clk`` to ``axi_clk`` hold paths sooner. A change that shortens that tree further takes from it.
+* Its SRAM clocks hang one buffer level above the registers' leaves, so a change to the tree's upper levels moves them. The SRAM read class lost 13.9 ps against the grade, and why was not traced (record *900 MHz grade in a 2:1 outline*, run 3).
 
 Verification
 ------------
@@ -47,3 +57,7 @@ Noticed and left alone
 * Hold at FF on ``malabor_gs_kit2`` is +8.4 ps, against +12.4 and +12.7 ps on the released databases, since its hold repair pads only the ends that miss the margin, and a block in a flat top has read 4 to 6 ps worse than alone. Padding every end under the margin gave +14.5 ps in the flow for 33.5 um2, which would have left 0.2 um2 below the area goal (record *Recovery on the updated kit*).
 * On ``malabor_gs_kit2`` 1,434 repair buffers stand at SRAM inputs and 2,869 on high-fanout and long nets, which synthesis leaves to the layout. A clock gate on the bank entries, not placed, would take out about 130 um2 by estimate (record *High-fanout nets of the level on the updated kit*).
 * The placement estimate reads up to 38.6 ps more hold slack than extraction at the SRAM inputs with the least slack, so the 20 ps of extra SRAM hold uncertainty stays (record *Write-bus estimate error on the level on the updated kit*).
+* The tap step removes row pieces of exactly 14.04 um when it is given a least width of 14 um, so the strip's 15.12 um flow-state and sender channels hold no rows in any released layout, and the released floorplan check, which measures a channel from the macros, does not see it. The released layouts keep it, since they must stay byte for byte (*Malabor-GS floorplan and clocking*, section Channels and keep-outs).
+* The floorplan check counts 122.3 um2 more than the sign-off command's cell area on the grade's final layout, of which the taps take 43.0 um2. The other 79.3 um2 are cells that the sign-off command's figure does not count, and which cells was not traced (*Malabor-GS floorplan and clocking*, section 2:1 outline of the 900 MHz grade).
+* No SRAM input pin has a slew limit of its own in the SRAMs' Liberty, so neither the flow nor sign-off judges them. On the released grade one sender bank write data pin reads 245.0 ps, over the SRAM library's default of 227 ps, which applies only to outputs (record *Scan enable slew limit*).
+* The placement report's IR estimate read 3.08% on VDD for the derivative's first placement, with the released SRAM powers at 20% activity, where sign-off read 1.49% on its final layout, so that estimate only ranks layouts (record *900 MHz grade in a 2:1 outline*, run 1).

@@ -119,3 +119,14 @@ o21-place-report: $(O21_REPORT_DB) $(O21_REPORT_REGIONS)
 	$(O21_ENV) REPORT_DB=$(O21_REPORT_DB) REPORT_REGIONS=$(O21_REPORT_REGIONS) REPORT_OUT=$(O21_REPORT_OUT) \
 	    $(PNR) outline2to1/place_report.tcl 2>&1 | tee $(O21_REPORT_OUT)/place_report.log
 	grep -h 'legalized HPWL' $(dir $(O21_REPORT_DB))logs/3_place.log
+
+# Draw the routed layout without its signal wires and shrink it for the README
+.PHONY: o21-routed-picture
+O21_PICTURE ?= $(O21_PNR)/6_final_routed.png
+
+o21-routed-picture: runs/malabor_gs_900_2to1_routed.png
+
+runs/malabor_gs_900_2to1_routed.png: flow/routed_picture.tcl $(O21_PNR)/6_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(abspath $(KIT2_PLATFORM)) RESULTS=$(O21_PNR) PICTURE=$(O21_PICTURE) \
+	    $(OPENROAD) -exit -no_init flow/routed_picture.tcl 2>&1 | tee $(basename $(O21_PICTURE)).log
+	$(CONVERT) $(O21_PICTURE) -resize 900x -colors 32 -define png:exclude-chunk=date,time $@

@@ -471,3 +471,39 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,530.9, 6,637.5, 6,466.3, 6,500.0, 6,553.5
      - ``release_1_3.rst``
+   * - 900 MHz grade, run 1 rebuilt, scan enable slew check, commit ``2d2bfba``
+     - final layout, own slew check against each pin's own limit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``scan_enable_limit.rst``
+   * - 2:1 derivative, run 1, commit ``1529b8d``, the sketch and the south groups swapped, placement estimates before timing repair
+     - placement
+     - -20.5, -57.8
+     - -262.9, -266.2
+     - 
+     - 
+     - 
+     - 6,464.5, 6,483.0 with taps
+     - ``outline2to1_closure.rst``
+   * - 2:1 derivative, run 2, released SRAM clock hang and one level up, estimates after repair
+     - clock tree with repair
+     - +5.6, +8.1
+     - 0
+     - +20.0, +20.0
+     - 
+     - 
+     - 6,687.0, 6,633.7 with taps
+     - ``outline2to1_closure.rst``
+   * - 2:1 derivative, run 3, commit ``6db8200``, sign-off command's slack and area
+     - whole sign-off, all checks but ``record`` passed, own checks, offset budget
+     - +30.1
+     - 0
+     - +13.4
+     - 82 gcell edges one track over
+     - 0
+     - 6,418.8
+     - ``outline2to1_closure.rst``

@@ -202,7 +202,7 @@ Cause of the slew fault
 35 scan enable pins on five leaves of the planned enable tree read up to 365.5 ps at SS, over the 320 ps that the kit's Liberty gives the scan flops' SE pins.
 The tree plan halves the enable pins into clusters of 64, and on this placement the flops of one such leaf lay 68 by 88 um apart.
 The same plan met the limit on the counter level, whose flops lie differently.
-The flow's own limit report on the same extracted wires listed no pin over, so the fault showed only at sign-off.
+The flow's own limit report on the same extracted wires lists the same 35 pins when the run is rebuilt, but no step fails on that report, so the fault showed only at sign-off (record *Scan enable slew limit*). An earlier version of this record said the report listed no pin over, which the rebuild did not bear out.
 Leaves of 48 pins carry a quarter less load and wire, at 52 more leaf buffers (208 against 156).
 
 Clock tree
