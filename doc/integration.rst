@@ -7,6 +7,7 @@ The two copies share no signal, and each has separate clocks, resets, links, AXI
 Its ports and registers are specified in *Malabor-GS interface*, and its layout is described in *Malabor-GS floorplan and clocking*.
 From release 1.2 on, the chip takes the database of the sign-off level ``malabor_gs_kit2_eco1``, whose views, figures and changes are given in section Level with the unscheduled-flag counter. The sections before it give the views and figures of the databases of releases 1.0 and 1.1, which that level builds on.
 From release 1.3 on, the chip can take the 900 MHz speed grade ``malabor_gs_900`` in its place, as given in section 900 MHz speed grade.
+A chip whose floorplan leaves the block a 2:1 slot can take ``malabor_gs_900_2to1``, the grade's netlist in an outline of 306.72 by 151.20 um, as given in section 900 MHz grade in a 2:1 outline, once release 1.4 is signed off.
 
 Views
 -----
@@ -822,7 +823,6 @@ As for the other levels, each pin is a minimum-area shape on a routing track tha
 
 The abstract cannot be compared with release 1.0's, so ``make o21-lef-check`` compares it with the derivative's own pin plan, ``outline2to1/pin_plan.txt``.
 It compares the outline, each signal pin's name, direction, layer and shapes, and each shape of the supply pins, which must lie on M8 and M9 alone, and it fails on any difference and names it.
-Its messages call the reference release 1.0, which here means the plan.
 The floorplan stage places every pin, so ``make o21-pin-plan`` writes the plan from the abstract of the floorplan database (``O21_PLAN_DB``, by default ``build/outline2to1/pnr/2_pdn.odb``), and the plan's header names that database and the commit of the floorplan.
 The plan changes only when you run that target, so a pin that moves later fails the check until the plan is written again on purpose.
 ``make o21-lef-check-moved`` moves ``clk`` by 0.192 um along its edge in a copy of the hand-off abstract, and passes only when the abstract itself matches the plan and the check fails the copy on ``clk`` alone.
@@ -843,7 +843,7 @@ Offset between the clock pins of the derivative
 
 The derivative has the grade's constraints, so they hold the budget as uncertainty between the clocks, as under `Offset between the clock pins of the grade`_.
 ``make o21-clock-offset`` measures the budget on the derivative's own views in the same way, with that uncertainty taken off, and fails below 82.0 ps late or 24.0 ps early.
-It writes its results into ``build/clock_offset/o21/g900/``, because the offset scripts file them under the grade's name.
+It writes its results into ``build/clock_offset/o21/``.
 
 Views and figures of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -851,13 +851,168 @@ Views and figures of the derivative
 ``make o21-handoff`` writes the derivative's views into ``build/handoff/o21/`` from ``build/outline2to1/pnr/6_final`` (``HANDOFF_O21``), with the same files, rules and self-checks as the grade's, and ``make handoff`` builds them with the others.
 The constraint views are written from the grade's ``func`` and ``shift`` constraints, and the patches that the grade's sources were made with are shipped with the views.
 ``make o21-handoff-figures`` writes the tables below from the views, the derivative's sign-off report (``O21_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900_2to1/report.json``) and its clock offset budget.
-The tables are empty until the derivative's routed layout has been signed off.
+The tables below come from the derivative's own sign-off run, whose only failed check is ``record``, which needs the level's rows in ``runs/signoff.csv`` that release 1.4's record run writes.
 
 .. o21 figures begin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``malabor_gs_900_2to1``
+     - Run
+   * - Outline (um)
+     - 306.72 x 151.20
+     - views
+   * - Signal pins, north, south and west
+     - 132, 98, 191
+     - views
+   * - Supply pin shapes
+     - VDD 35 on M8 M9, VSS 35 on M8 M9
+     - views
+   * - Cells and SRAMs in the netlist
+     - 42,596 and 20
+     - views
+   * - Static IR drop, VDD
+     - 1.49% (10.40 mV) of at most 3%, pass, 1.51% left for the chip's grid
+     - sign-off
+   * - Static IR drop, VSS
+     - 1.52% (10.60 mV) of at most 3%, pass, 1.48% left for the chip's grid
+     - sign-off
+   * - ``clk`` mean arrival, SS, TT and FF (ps)
+     - 215.0, 160.7, 130.7
+     - sign-off
+   * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
+     - 116.9, 87.5, 71.0
+     - sign-off
+   * - ``clk`` port register skew, SS (ps)
+     - 15.3 over 1,755 registers, at most 55.6, pass
+     - sign-off
+   * - ``axi_clk`` port register skew, SS (ps)
+     - 1.4 over 106 registers, at most 111.1, pass
+     - sign-off
+   * - ``clk`` insertion delay, slow (ps)
+     - 215.0 (193.3 to 236.6)
+     - views
+   * - ``clk`` insertion delay, fast (ps)
+     - 130.7 (119.7 to 141.8)
+     - views
+   * - ``axi_clk`` insertion delay, slow (ps)
+     - 116.9 (106.8 to 127.0)
+     - views
+   * - ``axi_clk`` insertion delay, fast (ps)
+     - 71.0 (65.3 to 76.7)
+     - views
+   * - Worst setup slack, ``func``, slow (ps)
+     - +30.1
+     - views
+   * - Worst hold slack, ``func``, fast (ps)
+     - +13.4
+     - views
+   * - ``axi_clk`` late by at most (ps)
+     - 100.2, bounded by clk to axi_clk hold at FF (100.223)
+     - offset
+   * - ``axi_clk`` early by at most (ps)
+     - 48.5, bounded by axi_clk to clk hold at FF (48.589)
+     - offset
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Made by
+   * - views
+     - ``make o21-handoff`` on ``build/outline2to1/pnr/6_final.odb`` of 2026-12-26 19:27, views of 2026-12-26 20:08 at commit ``c347742``
+   * - sign-off
+     - ``signoff`` 1.6d on ``build/outline2to1/pnr/6_final.def``, ``build/signoff/malabor_gs_900_2to1/report.json`` of 2026-12-26 20:02, verdict FAIL
+   * - offset
+     - ``make o21-clock-offset`` on the views above, ``build/clock_offset/o21`` of 2026-12-26 20:10, cross-check passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Count
+     - Layers
+     - Along the edge (um)
+   * - ``clk``
+     - north
+     - 1
+     - M5
+     - 163.260
+   * - ``rst_n``
+     - north
+     - 1
+     - M5
+     - 163.452
+   * - ``axi_clk``
+     - west
+     - 1
+     - M4
+     - 135.852
+   * - ``axi_rst_n``
+     - west
+     - 1
+     - M4
+     - 122.028
+   * - ``hdr_*``
+     - north
+     - 130
+     - M5
+     - 150.780 to 175.932
+   * - ``gnt_*``
+     - south
+     - 98
+     - M5
+     - 128.940 to 147.564
+   * - ``cpl_*``
+     - west
+     - 66
+     - M4
+     - 81.708 to 106.668
+   * - ``axi_*``
+     - west
+     - 106
+     - M4
+     - 107.052 to 148.140
+   * - ``scan_*``
+     - west
+     - 17
+     - M4
+     - 75.180 to 81.324
 
 .. o21 figures end
 
 .. o21 offset begin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Corner
+     - ``clk`` to ``axi_clk`` setup
+     - ``clk`` to ``axi_clk`` hold
+     - ``axi_clk`` to ``clk`` setup
+     - ``axi_clk`` to ``clk`` hold
+     - ``axi_clk`` late by at most
+     - ``axi_clk`` early by at most
+   * - ``malabor_gs_900_2to1``
+     - SS
+     - +372.5
+     - +189.1
+     - +202.5
+     - +133.4
+     - 189.1
+     - 133.4
+   * - ``malabor_gs_900_2to1``
+     - FF
+     - +704.7
+     - +100.2
+     - +666.8
+     - +48.6
+     - 100.2
+     - 48.5
 
 .. o21 offset end
 
