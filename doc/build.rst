@@ -211,6 +211,7 @@ The script installs ``make``, ``python3``, ``g++`` and ``gzip`` and then runs ``
 It ends with the count of the targets that passed and failed.
 The grade's steps synthesize and place it, check its floorplan with the 52.0% cap, prove its placed netlist equal to its patched sources and run the early sign-off on its placement.
 The derivative's steps do the same from the grade's netlist, with its own floorplan and the floorplan check's 2:1 rules.
+A rehearsal of ``.ci/run`` on a fresh clone of commit ``19f0a19``, with an empty ``HOME`` and pinned to four cores while a release run used the other cores, passed all 20 targets in 16 minutes 48 seconds, against 15 minutes 25 seconds for the 16 targets of release 1.3.
 CI does not run the grade's bench, because the grade patches no RTL beyond the counter level's, whose bench CI runs in ``kit2-eco1-function``, and the grade's whole sign-off runs the bench at 1.1111 ns.
 ``make signoff`` and the Murphi models run outside CI.
 
