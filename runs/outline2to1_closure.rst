@@ -250,6 +250,7 @@ Run 3: routed and signed off
 
 ``make o21-gds`` at commit ``6db8200`` built the layout (DEF ``57f6eb1957e0...``), and a second build from an empty folder gave the same DEF byte for byte.
 Detailed routing ended with no violation, and global routing left 82 gcell edges one track over the adjusted capacity, each with free tracks (grade 12).
+The flow's final stage, which extracts as sign-off does, read +30.1 ps of setup at SS and +14.0 ps of hold at FF, and its limit report listed no pin, so no violation was left for an ECO stage on the routed database and none ran.
 ``make o21-signoff`` passed every check but ``record``:
 
 .. code-block:: text
