@@ -399,7 +399,7 @@ The figures in the last column are those of the record *900 MHz grade in a 2:1 o
    * - DR-29
      - The plan's 304 x 152 um die is off the row and M4 track grids, and with the strip's tap area it is 52.02% used. Only 306.72 x 151.20 um and 302.40 x 153.36 um fit the ratio window, the die limit and the cap with the height on the 2.16 um grid.
      - medium
-     - The derivative takes 306.72 x 151.20 um (46,376 um2), derived in the floorplan document from the grade's measured content. The floorplan check counts 6,675.8 um2 of cells and taps in the grade, of which the taps take 43.0 um2, not the 122.3 um2 that the plan read from the same figure.
+     - The derivative takes 306.72 x 151.20 um (46,376 um2), derived in the floorplan document from the grade's measured content. Its taps and row-end caps take 215.6 um2 against the strip's 121.1 um2, since both bands cut the rows, so with the grade's cells the core would be 52.04% used, and the cap of 52.0%, not the area goal, bounds the cells at 6,534 um2.
      - ``die_area_um2`` in the derivative's sign-off (46,376, from 45,500 to 46,660), and the ratio (2.029) and the cap with taps (51.75% on the final layout) in the floorplan check, which failed a copy with the die widened to a ratio of 2.06.
    * - DR-30
      - With the grant unit near x = 148 um only four of the twelve south macros lie within 60 um of it, and the farthest class pins lie about 146 um away. The area and power goals leave only 46.5 um2 and 0.24 mW over the grade, while repair, the hold buffers and the clock tree are all redone.

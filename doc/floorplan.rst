@@ -670,7 +670,7 @@ Outline
 The outline comes from the grade's measured content at 52% of the core.
 On the grade's final layout the floorplan check counts 6,675.8 um2 of cells and taps (51.72% of 45,494.3 um2, less 16,853.8 um2 of macros).
 With the macros that is 23,529.6 um2, so the core needs at least 45,249 um2.
-The 6,675.8 um2 hold 43.0 um2 of taps (1,474 cells of 0.029 um2) and 6,632.8 um2 of other cells, 79.3 um2 more than the sign-off command's cell area of 6,553.5 um2, so the tap share is smaller than the 122.3 um2 that the plan took from the same figures.
+The 6,675.8 um2 hold 121.1 um2 of taps and row-end caps (4,154 cells of 0.029 um2) and the grade's 6,553.5 um2 of cells, within the rounding of the utilization, so the plan's 122 um2 of taps stands.
 
 The die keeps the strip's margin of 1.08 um, and its height and width are multiples of 2.16 um, so that every multiple of 2.16 um from the core's corner lies on the row grid, the site grid and the M4 track grid.
 The die must keep a width over height from 1.96 to 2.04, at most 46,660 um2 and at most 52.0% of the core used.
@@ -723,7 +723,9 @@ The die must keep a width over height from 1.96 to 2.04, at most 46,660 um2 and 
 
 The derivative takes 306.72 x 151.20 um, whose core has 5,640 sites and 552 rows.
 The south band is the tighter one, since its macros and the south centre column fill the core's width, so the wider of the two that fit is taken.
-On the final layout the taps are 1,167 cells in 34.0 um2, fewer than the strip's because each band cuts the rows once, and the floorplan check measures 51.75% of the core with taps.
+On the final layout the taps and row-end caps are 7,395 cells in 215.6 um2, against 4,154 cells in 121.1 um2 in the strip, because the channels of both bands cut the rows into more pieces and each piece has a cap at either end.
+With the grade's 6,553.5 um2 of cells these would fill 52.04% of the core, so the cap of 52.0% leaves 6,534 um2 of cells, less than the area goal's 6,600 um2, and binds first.
+The derivative's own cells take 6,418.8 um2, and the floorplan check measures 51.75% of the core with taps and caps.
 
 Bands and channels
 ~~~~~~~~~~~~~~~~~~

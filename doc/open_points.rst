@@ -58,6 +58,6 @@ Noticed and left alone
 * On ``malabor_gs_kit2`` 1,434 repair buffers stand at SRAM inputs and 2,869 on high-fanout and long nets, which synthesis leaves to the layout. A clock gate on the bank entries, not placed, would take out about 130 um2 by estimate (record *High-fanout nets of the level on the updated kit*).
 * The placement estimate reads up to 38.6 ps more hold slack than extraction at the SRAM inputs with the least slack, so the 20 ps of extra SRAM hold uncertainty stays (record *Write-bus estimate error on the level on the updated kit*).
 * The tap step removes row pieces of exactly 14.04 um when it is given a least width of 14 um, so the strip's 15.12 um flow-state and sender channels hold no rows in any released layout, and the released floorplan check, which measures a channel from the macros, does not see it. The released layouts keep it, since they must stay byte for byte (*Malabor-GS floorplan and clocking*, section Channels and keep-outs).
-* The floorplan check counts 122.3 um2 more than the sign-off command's cell area on the grade's final layout, of which the taps take 43.0 um2. The other 79.3 um2 are cells that the sign-off command's figure does not count, and which cells was not traced (*Malabor-GS floorplan and clocking*, section 2:1 outline of the 900 MHz grade).
+* The derivative's taps and row-end caps take 215.6 um2, against 121.1 um2 in the strip, so its cap of 52.0% of the core leaves 6,534 um2 of cells, less than its area goal of 6,600 um2. Its cells take 6,418.8 um2, and a change that adds more than about 115 um2 fails the floorplan check before the goal (*Malabor-GS floorplan and clocking*, section 2:1 outline of the 900 MHz grade).
 * No SRAM input pin has a slew limit of its own in the SRAMs' Liberty, so neither the flow nor sign-off judges them. On the released grade one sender bank write data pin reads 245.0 ps, over the SRAM library's default of 227 ps, which applies only to outputs (record *Scan enable slew limit*).
 * The placement report's IR estimate read 3.08% on VDD for the derivative's first placement, with the released SRAM powers at 20% activity, where sign-off read 1.49% on its final layout, so that estimate only ranks layouts (record *900 MHz grade in a 2:1 outline*, run 1).
