@@ -2,7 +2,7 @@ Malabor-GS open points
 ======================
 
 Release 1.3 is signed off at all five levels, and nothing is listed as pending.
-The 2:1 derivative ``malabor_gs_900_2to1`` of release 1.4 passed every sign-off check but ``record`` on its own run, and release 1.4's record run and release bars are still to run.
+The 2:1 derivative ``malabor_gs_900_2to1`` of release 1.4 signed off in the release's record run with the five released levels, and ``make release`` is still to run on that build (record *Release 1.4 run*).
 The points below are what its databases still leave open, and what was noticed on the way and left alone, each with the record or document section that gives its figures.
 Records are in ``runs/``.
 

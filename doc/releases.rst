@@ -4,7 +4,7 @@ Malabor-GS releases
 Each release of Malabor-GS is a commit whose clean run built and signed off every level that it holds.
 A level is one database with its own sign-off configuration.
 Chip integration takes the ``malabor_gs_kit2_eco1`` database of release 1.2, in the place of the ``malabor_gs_kit2`` database of release 1.1, or the 900 MHz speed grade ``malabor_gs_900`` of release 1.3.
-Release 1.4 will add ``malabor_gs_900_2to1``, the grade's netlist laid out anew in a 2:1 outline, which passed every sign-off check but ``record`` on its own run and awaits the release's record run.
+Release 1.4 will add ``malabor_gs_900_2to1``, the grade's netlist laid out anew in a 2:1 outline, whose record run passed on all six levels and whose release bars are still to run.
 Each section below gives a release's commit and the record of its run in ``runs/``.
 
 .. list-table::
@@ -110,7 +110,8 @@ Release 1.4 adds ``malabor_gs_900_2to1``, the grade's synthesized netlist and co
 Its scripts and settings are in ``outline2to1/``, and its locked limits hold every target of the grade, a die of 45,500 to 46,660 um2, a standard-cell area of at most 6,600 um2, a standard-cell power of at most 15.5 mW and hold at FF of at least +8.0 ps.
 The five released databases stay as released, and ``make signoff`` compares their DEF files with their release sums.
 The derivative was closed in three runs, and its sign-off passed every check but ``record``, with +30.1 ps of setup at SS, +13.4 ps of hold at FF, 6,418.8 um2 and 14.76 mW (record *900 MHz grade in a 2:1 outline*).
-Release 1.4's record run and its release bars are still to run.
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``19f0a19`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all six levels with every own check passing, and rebuilt the five released DEF files byte for byte (record *Release 1.4 run*).
+``make release`` has not run on that build yet, so release 1.4 is not cut.
 
 Figures of the released levels
 ------------------------------

@@ -507,3 +507,12 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,418.8
      - ``outline2to1_closure.rst``
+   * - Release 1.4 record run, six levels, the five released DEF files and the derivative, commit ``19f0a19``
+     - sign-off and own checks of all six levels; release bars not run yet
+     - +83.4, +20.7, +38.2, +38.7, +42.1, +30.1
+     - 0
+     - +12.4, +12.7, +8.4, +11.6, +15.1, +13.4
+     - 
+     - 0
+     - 6,530.9, 6,637.5, 6,466.3, 6,500.0, 6,553.5, 6,418.8
+     - ``release_1_4.rst``

@@ -56,6 +56,35 @@ malabor_gs_900,setup_slack_ns,0.042076
 malabor_gs_900,synth_cells,34654
 malabor_gs_900,timed_endpoints,43216
 malabor_gs_900,wire_length_um,525157
+malabor_gs_900_2to1,bench_clear_cycles,257
+malabor_gs_900_2to1,bench_failed_senders_grant_cycles,2144
+malabor_gs_900_2to1,bench_hdr_not_ready_cycles,438
+malabor_gs_900_2to1,bench_idle_latency_cycles,6
+malabor_gs_900_2to1,bench_internal_event_cycles,0
+malabor_gs_900_2to1,bench_mpps,867.2
+malabor_gs_900_2to1,bench_one_message_latency_cycles,6
+malabor_gs_900_2to1,bench_one_message_mpps,900
+malabor_gs_900_2to1,bench_one_sender_mpps,900
+malabor_gs_900_2to1,bench_refill_walk_cycles,360
+malabor_gs_900_2to1,bench_refill_walk_mpps,895
+malabor_gs_900_2to1,bench_short_above_allowance_mpps,900
+malabor_gs_900_2to1,bench_short_above_allowance_not_ready_cycles,0
+malabor_gs_900_2to1,bench_short_messages_mpps,900
+malabor_gs_900_2to1,bench_short_messages_not_ready_cycles,0
+malabor_gs_900_2to1,bench_stall_cycles,415
+malabor_gs_900_2to1,cell_area_um2,6418.79
+malabor_gs_900_2to1,cell_power_mw,14.762
+malabor_gs_900_2to1,core_area_um2,45391.6
+malabor_gs_900_2to1,die_area_um2,46376.1
+malabor_gs_900_2to1,excepted_endpoints,0
+malabor_gs_900_2to1,exceptions,2
+malabor_gs_900_2to1,hold_slack_ns,0.013362
+malabor_gs_900_2to1,period_ns,1.1111
+malabor_gs_900_2to1,power_mw,111.064
+malabor_gs_900_2to1,setup_slack_ns,0.030057
+malabor_gs_900_2to1,synth_cells,34654
+malabor_gs_900_2to1,timed_endpoints,43216
+malabor_gs_900_2to1,wire_length_um,466396
 malabor_gs_eco,bench_clear_cycles,257
 malabor_gs_eco,bench_failed_senders_grant_cycles,2144
 malabor_gs_eco,bench_hdr_not_ready_cycles,438
