@@ -71,11 +71,11 @@
       "+test=forwarding",
       "+test=list_queue",
       "+test=backpressure",
-      "+test=resets,abort_resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=unscheduled,resets,abort_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=holds,errors",
       "+test=backpressure +seed=2",
       "+test=failed_senders,aborts",
-      "+test=errors,holds,failed_senders,races,latency,abort_resets,aborts,resets,one_message,forwarding,list_queue,backpressure,one_sender,errors"
+      "+test=errors,holds,failed_senders,races,latency,abort_resets,aborts,resets,one_message,forwarding,list_queue,backpressure,one_sender,errors,unscheduled"
     ]
   },
   "spec": "doc/spec.rst",

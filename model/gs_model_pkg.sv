@@ -29,8 +29,9 @@ package gs_model_pkg;
   localparam int REG_PROTOCOL_ERRORS = 'h054;
   localparam int REG_STALL_CYCLES = 'h058;
   localparam int REG_INTERNAL_EVENTS = 'h05C;
+  localparam int REG_UNSCHEDULED = 'h060;
 
-  localparam bit [31:0] ID_VALUE = 32'h4D475301;
+  localparam bit [31:0] ID_VALUE = 32'h4D475302;
 
   // Event kinds at E4
   localparam int KIND_HEADER = 0;
@@ -203,6 +204,11 @@ package gs_model_pkg;
     return (total * 41) >>> 12;
   endfunction
 
+  // Counter as read, held at its maximum
+  function automatic bit [31:0] counter_read(longint count);
+    return (count > longint'(32'hFFFFFFFF)) ? 32'hFFFFFFFF : count[31:0];
+  endfunction
+
   class gs_model;
 
     // Configuration
@@ -240,6 +246,7 @@ package gs_model_pkg;
     longint duplicates;
     longint window_drops;
     longint protocol_errors;
+    longint unscheduled;
 
     completion_t completion_expect[$];
 
@@ -351,6 +358,7 @@ package gs_model_pkg;
       duplicates = 0;
       window_drops = 0;
       protocol_errors = 0;
+      unscheduled = 0;
     endfunction
 
     // Forget older configuration once no decision can still use it
@@ -409,6 +417,7 @@ package gs_model_pkg;
         REG_DUPLICATES: duplicates = 0;
         REG_WINDOW_DROPS: window_drops = 0;
         REG_PROTOCOL_ERRORS: protocol_errors = 0;
+        REG_UNSCHEDULED: unscheduled = 0;
         REG_ABORT: begin
           abort_value = value[20:0];
           void'(abort(int'(value[10:0]), int'(value[20:11])));
@@ -457,12 +466,13 @@ package gs_model_pkg;
           exact = (delay_of(total) < 65536);
           return delay_of(total);
         end
-        REG_HEADERS: return headers;
-        REG_GRANTS: return grants;
-        REG_COMPLETIONS: return completions;
-        REG_DUPLICATES: return duplicates;
-        REG_WINDOW_DROPS: return window_drops;
-        REG_PROTOCOL_ERRORS: return protocol_errors;
+        REG_HEADERS: return counter_read(headers);
+        REG_GRANTS: return counter_read(grants);
+        REG_COMPLETIONS: return counter_read(completions);
+        REG_DUPLICATES: return counter_read(duplicates);
+        REG_WINDOW_DROPS: return counter_read(window_drops);
+        REG_PROTOCOL_ERRORS: return counter_read(protocol_errors);
+        REG_UNSCHEDULED: return counter_read(unscheduled);
         REG_STALL_CYCLES, REG_INTERNAL_EVENTS: begin
           exact = 0;
           return 0;
@@ -495,6 +505,11 @@ package gs_model_pkg;
       h = header_unpack(data);
       headers++;
       header_index++;
+
+      // Count flags bit 0 with every header event
+      if (h.flags[0]) begin
+        unscheduled++;
+      end
       result.outcome = OUTCOME_ACCEPTED;
       result.slot = h.slot;
       result.accepted = 0;

@@ -48,6 +48,7 @@ module hdr_ingress (
 
     // Count pulses
     output reg          cnt_header,
+    output reg          cnt_unscheduled,
     output reg          cnt_stall,
     output reg          cnt_internal
 );
@@ -167,10 +168,12 @@ module hdr_ingress (
     always @(posedge clk) begin
         if (!rst_n) begin
             cnt_header <= 1'b0;
+            cnt_unscheduled <= 1'b0;
             cnt_stall <= 1'b0;
             cnt_internal <= 1'b0;
         end else begin
             cnt_header <= push;
+            cnt_unscheduled <= push & hdr_data[85];
             cnt_stall <= e1_valid & room & (conflict | abort_wait);
             cnt_internal <= e1_issue & use_internal & ~abort_valid & head_valid;
         end

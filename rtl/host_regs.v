@@ -26,6 +26,7 @@ module host_regs (
     input  wire [3:0]  active_count,
 
     input  wire        cnt_header,
+    input  wire        cnt_unscheduled,
     input  wire        cnt_grant,
     input  wire        cnt_completion,
     input  wire        cnt_duplicate,
@@ -53,10 +54,10 @@ module host_regs (
     localparam [9:0] ADDR_ABORT             = 10'h009;
     localparam [9:0] ADDR_COUNTERS          = 10'h010;
 
-    localparam [31:0] BLOCK_ID     = 32'h4D475301;
+    localparam [31:0] BLOCK_ID     = 32'h4D475302;
     localparam [31:0] WINDOW_MIN   = 32'd128;
     localparam [31:0] WINDOW_MAX   = 32'd4096;
-    localparam        NUM_COUNTERS = 8;
+    localparam        NUM_COUNTERS = 9;
 
     wire        execute;
     wire        execute_write;
@@ -175,8 +176,9 @@ module host_regs (
         end
     end
 
-    // Count events
-    assign count = {cnt_internal, cnt_stall, cnt_protocol_error, cnt_window_drop,
+    // Count events; counter 8 is UNSCHEDULED at byte address 0x060, which
+    // counts the headers with flags bit 0 set
+    assign count = {cnt_unscheduled, cnt_internal, cnt_stall, cnt_protocol_error, cnt_window_drop,
                     cnt_duplicate, cnt_completion, cnt_grant, cnt_header};
 
     genvar index;
@@ -224,6 +226,7 @@ module host_regs (
             ADDR_COUNTERS + 10'd5:  read_value = counters[191:160];
             ADDR_COUNTERS + 10'd6:  read_value = counters[223:192];
             ADDR_COUNTERS + 10'd7:  read_value = counters[255:224];
+            ADDR_COUNTERS + 10'd8:  read_value = counters[287:256];
             default:                read_value = 32'd0;
         endcase
     end

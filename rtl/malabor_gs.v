@@ -131,6 +131,7 @@ module malabor_gs #(
     wire [15:0]  delay_estimate;
     wire [3:0]   active_count;
     wire         cnt_header;
+    wire         cnt_unscheduled;
     wire         cnt_grant;
     wire         cnt_completion;
     wire         cnt_duplicate;
@@ -192,6 +193,7 @@ module malabor_gs #(
         .e1_class          (e1_class),
         .e1_issue          (e1_issue),
         .cnt_header        (cnt_header),
+        .cnt_unscheduled   (cnt_unscheduled),
         .cnt_stall         (cnt_stall),
         .cnt_internal      (cnt_internal)
     );
@@ -404,6 +406,7 @@ module malabor_gs #(
         .delay_estimate     (delay_estimate),
         .active_count       (active_count),
         .cnt_header         (cnt_header),
+        .cnt_unscheduled    (cnt_unscheduled),
         .cnt_grant          (cnt_grant),
         .cnt_completion     (cnt_completion),
         .cnt_duplicate      (cnt_duplicate),

@@ -67,6 +67,7 @@ package gs_bench_pkg;
     // Set where a directed case has the same outcome whichever comes first
     bit race_ok;
     longint headers_accepted;
+    longint flagged_accepted;
     longint accept_log[$];
     longint last_activity;
     longint starved_cycles;
@@ -209,6 +210,9 @@ package gs_bench_pkg;
       header_result_t result;
       result = model.header(bus.hdr_data, bus.cycle);
       headers_accepted++;
+      if (bus.hdr_data[85]) begin
+        flagged_accepted++;
+      end
       accept_log.push_back(bus.cycle);
       last_activity = bus.cycle;
       if (result.outcome == OUTCOME_UNCERTAIN) begin
@@ -709,6 +713,7 @@ package gs_bench_pkg;
       check_register(REG_TOTAL_OUTSTANDING);
       check_register(REG_DELAY_ESTIMATE);
       check_register(REG_HEADERS);
+      check_register(REG_UNSCHEDULED);
       check_register(REG_GRANTS);
       check_register(REG_COMPLETIONS);
       check_register(REG_DUPLICATES);
@@ -943,6 +948,7 @@ package gs_bench_pkg;
       generation_paused = 0;
       race_ok = 0;
       headers_accepted = 0;
+      flagged_accepted = 0;
       accept_log.delete();
       last_activity = 0;
       starved_cycles = 0;
@@ -1036,6 +1042,7 @@ package gs_bench_pkg;
         "failed_senders": test_failed_senders();
         "aborts": test_aborts();
         "abort_resets": test_abort_resets();
+        "unscheduled": test_unscheduled();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask

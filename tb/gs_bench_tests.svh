@@ -40,6 +40,7 @@
       bit [31:0] internal;
       longint start_cycle;
       longint start_headers;
+      longint start_flagged;
       longint start_starved;
       longint start_backpressure;
       longint cycles;
@@ -69,6 +70,7 @@
       write_register(REG_INTERNAL_EVENTS, 0);
       start_cycle = bus.cycle;
       start_headers = headers_accepted;
+      start_flagged = flagged_accepted;
       start_starved = starved_cycles;
       start_backpressure = backpressure_cycles;
       for (int i = 0; i < window / 2000; i++) begin
@@ -92,6 +94,15 @@
         fail($sformatf("%0d internal events took header cycles in %0d cycles", internal, cycles));
       end
 
+      // Mix headers with and without flags bit 0
+      progress($sformatf("%0d of the %0d measured headers have flags bit 0 set", flagged_accepted - start_flagged,
+                         headers));
+      if ((flagged_accepted - start_flagged) * 10 < headers * 4 || (flagged_accepted - start_flagged) * 10 > headers * 6)
+      begin
+        fail($sformatf("%0d of %0d measured headers have flags bit 0 set, not about half", flagged_accepted - start_flagged,
+                       headers));
+      end
+
       // Finish every message
       set_ready_patterns(100, 1, 1, 100, 1, 1);
       drain_traffic();
@@ -104,12 +115,12 @@
     task test_registers();
       bit [31:0] data;
       bit [1:0] response;
-      int unlisted[6] = '{'h028, 'h03C, 'h060, 'h100, 'h7FC, 'hFFC};
+      int unlisted[6] = '{'h028, 'h03C, 'h064, 'h100, 'h7FC, 'hFFC};
       int config_registers[6] = '{REG_ID, REG_CONTROL, REG_UNSCHED_BYTES, REG_GRANT_WINDOW, REG_SENDER_CAP,
                                    REG_DELAY_LIMIT};
-      int status_registers[11] = '{REG_STATUS, REG_TOTAL_OUTSTANDING, REG_DELAY_ESTIMATE, REG_HEADERS, REG_GRANTS,
+      int status_registers[12] = '{REG_STATUS, REG_TOTAL_OUTSTANDING, REG_DELAY_ESTIMATE, REG_HEADERS, REG_GRANTS,
                                     REG_COMPLETIONS, REG_DUPLICATES, REG_WINDOW_DROPS, REG_PROTOCOL_ERRORS,
-                                    REG_STALL_CYCLES, REG_INTERNAL_EVENTS};
+                                    REG_STALL_CYCLES, REG_INTERNAL_EVENTS, REG_UNSCHEDULED};
 
       // Read the reset values
       progress("register reset values");
@@ -215,8 +226,8 @@
 
     // Clear every counter by a write and check it
     task check_counter_clears();
-      int counters[6] = '{REG_HEADERS, REG_GRANTS, REG_COMPLETIONS, REG_DUPLICATES, REG_WINDOW_DROPS,
-                           REG_PROTOCOL_ERRORS};
+      int counters[7] = '{REG_HEADERS, REG_GRANTS, REG_COMPLETIONS, REG_DUPLICATES, REG_WINDOW_DROPS,
+                           REG_PROTOCOL_ERRORS, REG_UNSCHEDULED};
       bit [31:0] data;
       check_counters();
       foreach (counters[i]) begin
@@ -2157,3 +2168,5 @@
     endtask
 
     `include "gs_bench_abort_tests.svh"
+
+    `include "gs_bench_unscheduled_tests.svh"
