@@ -17,6 +17,7 @@ module grant_unit (
     input  wire         e4_refill_ok,
 
     // E4 answer
+    output wire         e4_refill_stale,
     output wire         e4_in_set,
     output wire         e4_grant,
     output wire [2:0]   e4_rank,
@@ -60,6 +61,7 @@ module grant_unit (
     reg  [87:0]  slot_q;
     reg  [79:0]  sender_q;
     reg  [7:0]   held_q;
+    reg  [7:0]   served_q;
     reg          set_changed_q;
     reg          refill_in_flight_q;
 
@@ -95,12 +97,18 @@ module grant_unit (
     wire member;
     wire sender_found;
 
+    assign slot_found = |slot_hit;
     assign header_event = e4_valid & (e4_kind == 2'd0);
-    assign refill_event = e4_valid & (e4_kind == 2'd1) & e4_refill_ok;
     assign regrant_event = e4_valid & (e4_kind == 2'd2);
     assign abort_event = e4_valid & (e4_kind == 2'd3);
     assign pair_hit = slot_hit & sender_hit;
-    assign slot_found = |slot_hit;
+
+    // A refill can reach E4 for a message that an earlier refill has just
+    // put in the set, because the search sees the set a cycle late. It then
+    // changes nothing and ends as a dropped refill, so that the search
+    // starts again.
+    assign refill_event = e4_valid & (e4_kind == 2'd1) & e4_refill_ok & ~slot_found;
+    assign e4_refill_stale = e4_valid & (e4_kind == 2'd1) & e4_refill_ok & slot_found;
     assign member = |pair_hit;
     assign sender_found = |sender_hit;
 
@@ -110,7 +118,7 @@ module grant_unit (
     wire leave;
     wire stay;
 
-    assign member_event = member & (header_event | refill_event | regrant_event | abort_event);
+    assign member_event = member & (header_event | regrant_event | abort_event);
     assign leave = member_event & (~e4_open | key_zero);
     assign stay = member_event & ~leave;
 
@@ -181,7 +189,19 @@ module grant_unit (
         end
     endgenerate
 
-    // Find the held entry of lowest rank
+    // Serve the held entries in turn, nearest rank 0 first. An entry whose
+    // regrant finds its sender still at the cap is marked held again, so
+    // the entries behind it must get their turn before it comes round.
+    wire [7:0] held_live;
+    wire [7:0] round_open;
+    wire       round_over;
+    wire [7:0] round_choice;
+
+    assign held_live = held_q & valid_q;
+    assign round_open = held_live & ~served_q;
+    assign round_over = ~|round_open;
+    assign round_choice = round_over ? held_live : round_open;
+
     reg [7:0]  regrant_at;
     reg        held_seen;
     reg [10:0] regrant_slot_sel;
@@ -194,8 +214,8 @@ module grant_unit (
         regrant_slot_sel = 11'd0;
         regrant_sender_sel = 10'd0;
         for (index = 0; index < 8; index = index + 1) begin
-            regrant_at[index] = held_q[index] & valid_q[index] & ~held_seen;
-            held_seen = held_seen | (held_q[index] & valid_q[index]);
+            regrant_at[index] = round_choice[index] & ~held_seen;
+            held_seen = held_seen | round_choice[index];
             regrant_slot_sel = regrant_slot_sel | ({11{regrant_at[index]}} & slot_q[index * 11 +: 11]);
             regrant_sender_sel = regrant_sender_sel | ({10{regrant_at[index]}} & sender_q[index * 10 +: 10]);
         end
@@ -220,12 +240,23 @@ module grant_unit (
     assign sender_ext = {10'd0, sender_q, 10'd0};
     assign held_ext = {1'b0, held_kept, 1'b0};
 
+    // Mark the entry whose regrant is taken, and start a new round once
+    // every held entry has had one. A member keeps its mark when it moves.
+    wire [7:0] served_marked;
+    wire [9:0] served_ext;
+    wire       served_cand;
+
+    assign served_marked = ({8{regrant_take}} & regrant_at) | (served_q & ~({8{regrant_take & round_over}}));
+    assign served_ext = {1'b0, served_marked, 1'b0};
+    assign served_cand = member_event & |(sender_hit & served_marked);
+
     // Shift the array
     wire [7:0]   valid_next;
     wire [191:0] key_next;
     wire [87:0]  slot_next;
     wire [79:0]  sender_next;
     wire [7:0]   held_next;
+    wire [7:0]   served_next;
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : shift
@@ -234,6 +265,7 @@ module grant_unit (
             assign slot_next[i * 11 +: 11] = take_cand[i] ? e4_slot : take_next[i] ? slot_ext[(i + 2) * 11 +: 11] : take_prev[i] ? slot_ext[i * 11 +: 11] : slot_ext[(i + 1) * 11 +: 11];
             assign sender_next[i * 10 +: 10] = take_cand[i] ? e4_sender : take_next[i] ? sender_ext[(i + 2) * 10 +: 10] : take_prev[i] ? sender_ext[i * 10 +: 10] : sender_ext[(i + 1) * 10 +: 10];
             assign held_next[i] = take_cand[i] ? held_back & ~leave : take_next[i] ? held_ext[i + 2] : take_prev[i] ? held_ext[i] : held_ext[i + 1];
+            assign served_next[i] = take_cand[i] ? served_cand & ~leave : take_next[i] ? served_ext[i + 2] : take_prev[i] ? served_ext[i] : served_ext[i + 1];
         end
     endgenerate
 
@@ -246,11 +278,14 @@ module grant_unit (
         if (!rst_n) begin
             valid_q <= 8'd0;
             held_q <= 8'd0;
+            served_q <= 8'd0;
         end else if (update) begin
             valid_q <= valid_next;
             held_q <= held_next;
+            served_q <= served_next & valid_next;
         end else begin
             held_q <= held_kept;
+            served_q <= served_marked;
         end
     end
 

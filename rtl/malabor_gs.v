@@ -81,6 +81,7 @@ module malabor_gs #(
     wire [23:0]  e4_key_granted;
     wire         e4_can_grant;
     wire         e4_refill_ok;
+    wire         e4_refill_stale;
     wire         e4_in_set;
     wire         e4_grant;
     wire [2:0]   e4_rank;
@@ -284,6 +285,11 @@ module malabor_gs #(
         .delay_estimate       (delay_estimate)
     );
 
+    // Start the search again after a dropped or stale refill
+    wire search_restart;
+
+    assign search_restart = refill_restart | e4_refill_stale;
+
     // Size-class lists
     size_class #(
         .NUM_CLASSES (NUM_CLASSES)
@@ -303,7 +309,7 @@ module malabor_gs #(
         .refill_sender  (refill_sender),
         .refill_class   (refill_class),
         .refill_take    (refill_take),
-        .refill_restart (refill_restart),
+        .refill_restart (search_restart),
         .active_valid   (active_valid),
         .active_sender  (active_sender),
         .set_changed    (set_changed)
@@ -323,6 +329,7 @@ module malabor_gs #(
         .e4_key_granted  (e4_key_granted),
         .e4_can_grant    (e4_can_grant),
         .e4_refill_ok    (e4_refill_ok),
+        .e4_refill_stale (e4_refill_stale),
         .e4_in_set       (e4_in_set),
         .e4_grant        (e4_grant),
         .e4_rank         (e4_rank),
