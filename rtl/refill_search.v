@@ -204,20 +204,23 @@ module refill_search #(
     wire taken;
     wire restart;
     wire set_restart;
+    wire insert_below;
 
     assign walking = (state == SEARCH_WALK) | loading;
     assign holding = offer | passed;
     assign taken = offer & refill_need & refill_take;
 
-    // A set change restarts a walk in progress only while no refill is
-    // needed. Otherwise the walk goes on, so that a frequent change cannot
-    // keep the search from ever offering.
+    // A set change or an insert below the position restarts a walk in
+    // progress only while no refill is needed. Otherwise the walk goes on
+    // and starts again at its end, so that frequent changes cannot keep
+    // the search from ever offering.
     assign set_restart = set_changed_q & ((state == SEARCH_WAIT) | holding | (walking & ~refill_need));
+    assign insert_below = list_change & walking & change_insert & (change_class < position_class);
 
     assign restart = refill_restart
                    | set_restart
                    | (list_change & (state == SEARCH_WAIT))
-                   | (list_change & walking & change_insert & (change_class < position_class))
+                   | (insert_below & ~refill_need)
                    | (list_change & walking & ~change_insert & (change_slot == position_slot));
 
     // Step the search
@@ -295,7 +298,7 @@ module refill_search #(
                 next_sender = first_head_sender;
                 next_next = first_head_next;
             end else begin
-                next_state = (dirty | set_changed_q) ? SEARCH_START : SEARCH_WAIT;
+                next_state = (dirty | set_changed_q | insert_below) ? SEARCH_START : SEARCH_WAIT;
             end
         end
     end
@@ -313,7 +316,7 @@ module refill_search #(
             passed <= next_passed;
             if ((state == SEARCH_START) & engine_idle) begin
                 dirty <= 1'b0;
-            end else if (set_changed_q) begin
+            end else if (set_changed_q | insert_below) begin
                 dirty <= 1'b1;
             end
         end
