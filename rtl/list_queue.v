@@ -71,27 +71,42 @@ module list_queue #(
     // Pack the entries, operation 0 first
     wire [ENTRY_BITS-1:0] entry_zero;
     wire [ENTRY_BITS-1:0] entry_one;
-    wire [ENTRY_BITS-1:0] push_first;
-    wire                  push_any;
-    wire                  push_both;
-    wire [1:0]            push_count;
 
     assign entry_zero = {stage_unlink[0], stage_slot[10:0], stage_sender[9:0], class_first};
     assign entry_one = {stage_unlink[1], stage_slot[21:11], stage_sender[19:10], class_second};
-    assign push_first = stage_valid[0] ? entry_zero : entry_one;
-    assign push_any = |stage_valid;
-    assign push_both = &stage_valid;
-    assign push_count = {1'b0, stage_valid[0]} + {1'b0, stage_valid[1]};
 
     // Move the pointers
     reg  [3:0] write_pointer;
     reg  [3:0] read_pointer;
     reg  [4:0] count;
+    wire [3:0] first_pointer;
     wire [3:0] second_pointer;
     wire       pop_entry;
+    wire [ENTRY_BITS-1:0] push_first;
+    wire                  push_any;
+    wire                  push_both;
+    wire [4:0]            push_count;
+    wire                  take_back;
+    wire [4:0]            count_next;
 
+    // Keep the slot of the newest entry while it is an insert
+    reg        newest_insert;
+    reg [10:0] newest_slot;
+
+    // An unlink whose message's insert is the newest entry, and is not taken
+    // in this cycle, takes that insert back, and neither reaches the engine.
+    // Two messages that displace each other at rank 7 then cost the engine
+    // one operation an event instead of two.
+    assign take_back = stage_valid[0] & stage_unlink[0] & newest_insert & (newest_slot == stage_slot[10:0])
+                     & (count != {4'b0000, pop_entry});
+
+    assign first_pointer = take_back ? write_pointer - 4'd1 : write_pointer;
     assign second_pointer = write_pointer + 4'd1;
     assign pop_entry = pop & head_valid;
+    assign push_first = (stage_valid[0] & ~take_back) ? entry_zero : entry_one;
+    assign push_any = take_back ? stage_valid[1] : |stage_valid;
+    assign push_both = &stage_valid & ~take_back;
+    assign push_count = {4'b0000, push_any} + {4'b0000, push_both};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -99,9 +114,27 @@ module list_queue #(
             read_pointer <= 4'd0;
             count <= 5'd0;
         end else begin
-            write_pointer <= write_pointer + {2'b00, push_count};
+            write_pointer <= first_pointer + push_count[3:0];
             read_pointer <= read_pointer + {3'b000, pop_entry};
             count <= count_next;
+        end
+    end
+
+    // Track the newest entry. After a take-back with nothing pushed, the
+    // entry below is unknown here, so it is never taken back.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            newest_insert <= 1'b0;
+        end else if (push_any) begin
+            newest_insert <= push_both ? ~stage_unlink[1] : ~push_first[ENTRY_BITS-1];
+        end else if (take_back) begin
+            newest_insert <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push_any) begin
+            newest_slot <= push_both ? stage_slot[21:11] : push_first[ENTRY_BITS-2 -: 11];
         end
     end
 
@@ -118,7 +151,7 @@ module list_queue #(
             reg [ENTRY_BITS-1:0] entry_q;
 
             always @(posedge clk) begin
-                if (push_any & (write_pointer == POSITION)) begin
+                if (push_any & (first_pointer == POSITION)) begin
                     entry_q <= push_first;
                 end else if (push_both & (second_pointer == POSITION)) begin
                     entry_q <= entry_one;
@@ -150,9 +183,8 @@ module list_queue #(
 
     // Count the operations still staged as taken
     reg  [4:0] free_q;
-    wire [4:0] count_next;
 
-    assign count_next = count + {3'b000, push_count} - {4'b0000, pop_entry};
+    assign count_next = count + push_count - {4'b0000, take_back} - {4'b0000, pop_entry};
 
     always @(posedge clk) begin
         if (!rst_n) begin
