@@ -16,7 +16,6 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include flow/handoff.mk
--include eco/eco.mk
 -include murphi/model.mk
 -include scripts/checks.mk
 -include formal/formal.mk
@@ -35,13 +34,13 @@ include tools/tools.mk
 -include outline2to1/handoff.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/malabor_gs.toml
+SIGNOFF_CONFIG := signoff/malabor_gs_kit2_eco1.toml
 SIGNOFF_RUN = $(SIGNOFF) run -j 4 $(SIGNOFF_CONFIG)
 
 # Options of the full sign-off run, such as --record
 SIGNOFF_FLAGS ?=
 
-.PHONY: check early kit-update banned ci
+.PHONY: check kit-update banned ci
 
 # Sign-off checks of the sources
 CHECKS ?= lock,design,bench,coverage,mutants
@@ -49,34 +48,18 @@ CHECKS ?= lock,design,bench,coverage,mutants
 check:
 	$(SIGNOFF_RUN) --only $(CHECKS)
 
-# Constraints and taps before routing
-EARLY_INPUT ?= $(SYNTH_NETLIST)
-
-early: $(EARLY_INPUT)
-	$(SIGNOFF_RUN) --early $(EARLY_INPUT)
-
-# Sign-off of every level, then the project's own checks on each
+# Sign-off of every database that chip integration can take, then the
+# project's own checks on each
 # The SRAMs have no layout in the kit, so their cells stay empty in the GDS
-# and sign-off takes them as black boxes. The frozen and the ECO database
-# must be release 1.0's, byte for byte, and that of malabor_gs_kit2 release
-# 1.1's. Every step runs even when an earlier one failed, so that one run
-# shows every miss.
-.PHONY: signoff release release-checksums
+# and sign-off takes them as black boxes. Every step runs even when an
+# earlier one failed, so that one run shows every miss. The databases of
+# releases 1.0 to 1.3 are rebuilt at commit 19f0a19, which holds their
+# flows, ECO scripts and release checksums.
+.PHONY: signoff release
 
-signoff: $(PNR_DIR)/6_final.gds
+signoff:
 	status=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory release-checksums || status=1; \
-	$(MAKE) --no-print-directory kit2-signoff KIT2_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
-	$(MAKE) --no-print-directory kit2-checks || status=1; \
-	$(MAKE) --no-print-directory kit2-check-floorplan || status=1; \
-	$(MAKE) --no-print-directory kit2-lef-check || status=1; \
-	$(MAKE) --no-print-directory kit2-clock-offset || status=1; \
 	$(MAKE) --no-print-directory kit2-eco1-signoff KIT2_ECO1_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
-	$(MAKE) --no-print-directory kit2-eco1-except || status=1; \
 	$(MAKE) --no-print-directory kit2-eco1-checks || status=1; \
 	$(MAKE) --no-print-directory kit2-eco1-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory kit2-eco1-lef-check || status=1; \
@@ -94,30 +77,17 @@ signoff: $(PNR_DIR)/6_final.gds
 	$(MAKE) --no-print-directory o21-clock-offset || status=1; \
 	exit $$status
 
-# Compare the frozen and the ECO DEF with the release record of 1.0.1, the
-# DEF of malabor_gs_kit2 with that of 1.1, the counter level's with that of
-# 1.2 and the speed grade's with that of 1.3
-release-checksums: $(PNR_DIR)/6_final.def $(ECO_DIR)/7_eco.def $(KIT2_PNR)/6_final.def $(KIT2_ECO1_PNR)/7_eco.def \
-    $(G900_PNR)/6_final.def
-	python3 scripts/release_checksums.py --record runs/release_1_0_1.rst --record runs/release_1_1.rst \
-	    --record runs/release_1_2.rst --record runs/release_1_3.rst
-
 # Release bars of every level
 # The bars compare the figures with runs/signoff.csv, which a run of its
 # own writes first: make signoff SIGNOFF_FLAGS=--record.
 release:
 	status=0; \
-	$(SIGNOFF_RUN) --release --out build/signoff_release/malabor_gs || status=1; \
-	$(SIGNOFF) run -j 4 $(ECO_CONFIG) -D eco_dir=$(ECO_DIR) -D kit_dir=$(KIT_UPDATE_DIR) --release \
-	    --out build/signoff_release/malabor_gs_eco || status=1; \
-	$(SIGNOFF) run -j 4 $(KIT2_CONFIG) -D kit2_dir=$(KIT2_DIR) -D kit_dir=$(KIT_UPDATE_DIR) --release \
-	    --out build/signoff_release/malabor_gs_kit2 || status=1; \
 	$(KIT2_ECO1_SIGNOFF) --release --out build/signoff_release/malabor_gs_kit2_eco1 || status=1; \
 	$(G900_SIGNOFF) --release --out build/signoff_release/malabor_gs_900 || status=1; \
 	$(O21_SIGNOFF) --release --out build/signoff_release/malabor_gs_900_2to1 || status=1; \
 	exit $$status
 
-# Updated kit for the ECO
+# Updated kit
 KIT_UPDATE_DIR := build/kit_update
 
 kit-update: $(KIT_UPDATE_DIR)/banned_cells.txt
@@ -131,17 +101,9 @@ BANNED_NETLIST ?= $(SYNTH_NETLIST)
 banned: $(BANNED_NETLIST)
 	python3 scripts/count_banned.py $(BANNED_NETLIST)
 
-# Continuous integration, through global placement of the frozen level, of
-# the level on the updated kit, of the 900 MHz speed grade and of its 2:1
-# derivative, and through synthesis of the counter level's patched copy
-PLACE_DEF ?= $(PNR_DIR)/3_place.def
-PLACE_NETLIST ?= $(PNR_DIR)/3_place.v
-
+# Continuous integration, through global placement of each level
 # Each step runs even when an earlier one failed, so that one run shows every miss.
-CI_STEPS := check bench-pairs synth place check_floorplan \
-    "equivalence EQ_NETLIST=$(PLACE_NETLIST) EQ_REMOVE_PORTS=scan_out" \
-    "early EARLY_INPUT=$(PLACE_DEF)" kit2-check-floorplan kit2-early \
-    kit2-eco1-src kit2-eco1-function kit2-eco1-early \
+CI_STEPS := check bench-pairs kit2-place kit2-check-floorplan kit2-eco1-equivalence kit2-eco1-early \
     g900-place g900-check-floorplan g900-equivalence g900-early \
     o21-place o21-check-floorplan o21-equivalence o21-early
 

@@ -1,4 +1,7 @@
-# Hand-off views of the frozen and the ECO database
+# Hand-off views
+# make handoff builds the views of every database that chip integration can
+# take, which the levels' make files add. The rules of the frozen and the
+# ECO database of release 1.0.1 stay for their own targets.
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FROZEN ?= $(PNR_DIR)/6_final
@@ -6,13 +9,13 @@ HANDOFF_ECO ?= $(ECO_DIR)/7_eco
 HANDOFF_CHECK = python3 scripts/handoff_check.py
 STA ?= sta -no_init -no_splash -threads 4 -exit
 
-# Defaults of eco/eco.mk, which is read after this file
+# Folders of the release 1.0.1 databases
 ECO_DIR ?= build/eco
 KIT_UPDATE_DIR ?= build/kit_update
 
 .PHONY: handoff handoff-frozen handoff-eco handoff-figures
 
-handoff: handoff-frozen handoff-eco
+handoff:
 
 handoff-frozen: $(HANDOFF_DIR)/frozen/run.txt
 

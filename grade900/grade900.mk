@@ -1,14 +1,14 @@
-# Level malabor_gs_900: the counter level's function with clk at 900 MHz
+# Level malabor_gs_900: the block's function with clk at 900 MHz
 # The grade is implemented anew on the updated kit, from synthesis on. It
-# reads the kit through the platform folder of malabor_gs_kit2, the sources
-# through a patched copy like that of malabor_gs_kit2_eco1, and runs the
-# released stage scripts of flow/ and kit2/ where they serve unchanged.
+# reads the kit through the platform folder of the updated kit's level, the
+# sources through a copy with the grade's constraints, and runs the stage
+# scripts of flow/ and kit2/ where they serve unchanged.
 
 G900_DIR ?= build/grade900
 G900_SRC := $(G900_DIR)/src
-# The counter's patches first, then the grade's own in name order
-G900_RTL_PATCHES := eco/unscheduled_counter_rtl.patch $(sort $(wildcard grade900/*_rtl.patch))
-G900_PATCHES := $(G900_RTL_PATCHES) eco/unscheduled_counter_bench.patch
+# The grade's own patches, in name order
+G900_RTL_PATCHES := $(sort $(wildcard grade900/*_rtl.patch))
+G900_PATCHES := $(G900_RTL_PATCHES)
 G900_DESIGN := $(G900_SRC)/design.json
 G900_SDC := grade900/malabor_gs_900_func.sdc
 G900_SHIFT_SDC := grade900/malabor_gs_900_shift.sdc

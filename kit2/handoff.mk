@@ -7,9 +7,6 @@ KIT2_HANDOFF := $(HANDOFF_DIR)/kit2
 
 kit2-handoff: $(KIT2_HANDOFF)/run.txt
 
-# Build the level's views with those of release 1.0
-handoff: kit2-handoff
-
 # Write the views with the released rules and scripts
 # The Liberty and extraction rules are the updated kit's, as in the ECO's
 # views, and every other kit file is read through the level's platform folder.

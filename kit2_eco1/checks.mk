@@ -1,16 +1,12 @@
-# Checks, hand-off and sign-off of malabor_gs_kit2_eco1
-# The level reads the updated kit through the platform folder of
-# malabor_gs_kit2, and its hand-off LEF must be release 1.0's.
-
-KIT2_ECO1_PNR ?= $(KIT2_ECO1_DIR)/pnr
-KIT2_ECO1_DB = $(KIT2_ECO1_PNR)/7_eco
+# Checks and hand-off of malabor_gs_kit2_eco1
+# The level reads the updated kit through its platform folder, and its
+# hand-off LEF must be release 1.0's.
 
 .PHONY: kit2-eco1-checks kit2-eco1-check-floorplan kit2-eco1-clock-offset kit2-eco1-handoff kit2-eco1-lef-check \
-    kit2-eco1-handoff-figures kit2-eco1-signoff kit2-eco1-early kit2-eco1-function
+    kit2-eco1-handoff-figures
 
 # Own checks
-# The chains are those of malabor_gs_kit2, which the ECO keeps, and the
-# figures take that level's settings. A CHECKS_DIR given to make takes the
+# The figures take the settings of the stages in kit2/. A CHECKS_DIR given to make takes the
 # place of build/checks_kit2_eco1.
 KIT2_ECO1_CHECKS_DIR = $(if $(filter command line,$(origin CHECKS_DIR)),$(CHECKS_DIR),build/checks_kit2_eco1)
 
@@ -21,33 +17,25 @@ kit2-eco1-checks:
 	    PLATFORM_DIR=$(abspath $(KIT2_PLATFORM)) \
 	    FIGURES_FLAGS="--no-banned --settings kit2/settings.tcl --installed-platform $(PLATFORM_DIR)"
 
-# Floorplan and scan check on the ECO's layout
+# Floorplan and scan check on the routed layout
 kit2-eco1-check-floorplan: $(KIT2_ECO1_DB).def
 	PLATFORM_DIR=$(abspath $(KIT2_PLATFORM)) python3 scripts/check_floorplan.py --def $(KIT2_ECO1_DB).def --settings kit2/settings.tcl
 
 # Hand-off views
 HANDOFF_KIT2_ECO1 ?= $(KIT2_ECO1_DB)
 KIT2_ECO1_HANDOFF := $(HANDOFF_DIR)/kit2_eco1
-KIT2_ECO1_HANDOFF_PATCHES := $(addprefix $(KIT2_ECO1_HANDOFF)/,$(notdir $(KIT2_ECO1_PATCHES)))
 
-kit2-eco1-handoff: $(KIT2_ECO1_HANDOFF)/run.txt $(KIT2_ECO1_HANDOFF_PATCHES)
+kit2-eco1-handoff: $(KIT2_ECO1_HANDOFF)/run.txt
 
 handoff: kit2-eco1-handoff
 
-# Write the views with the released rules and scripts
-# The Liberty and extraction rules are the updated kit's, and the record
-# names the DEF of malabor_gs_kit2 that the ECO started from.
-$(eval $(call handoff_views,$(KIT2_ECO1_HANDOFF),$(HANDOFF_KIT2_ECO1),$(KIT_UPDATE_DIR)/lib,$(KIT2_PLATFORM)/rcx_patterns.rules,$(KIT2_PLATFORM)/setRC.tcl,$(KIT2_PNR)/6_final.def))
+# Write the views with the updated kit's Liberty and extraction rules
+$(eval $(call handoff_views,$(KIT2_ECO1_HANDOFF),$(HANDOFF_KIT2_ECO1),$(KIT_UPDATE_DIR)/lib,$(KIT2_PLATFORM)/rcx_patterns.rules,$(KIT2_PLATFORM)/setRC.tcl,))
 
 # Read the kit through the platform folder in each step
 # The variable is private, because the rules that make the kit folders read
 # the installed kit through the same name.
 $(KIT2_ECO1_HANDOFF)/run.txt $($(KIT2_ECO1_HANDOFF)_VIEWS): private PLATFORM_DIR = $(abspath $(KIT2_PLATFORM))
-
-# Ship the patches that the level's sources were made with
-$(KIT2_ECO1_HANDOFF)/%.patch: eco/%.patch
-	mkdir -p $(@D)
-	cp $< $@
 
 # Compare the abstract with release 1.0's pins and outline
 KIT2_ECO1_LEF ?= $(KIT2_ECO1_HANDOFF)/malabor_gs.lef
@@ -89,19 +77,3 @@ kit2-eco1-handoff-figures: scripts/handoff_figures.py $(KIT2_ECO1_HANDOFF)/run.t
 	python3 -B scripts/handoff_figures.py --kit2 $(KIT2_ECO1_HANDOFF) --level kit2_eco1 --signoff $(KIT2_ECO1_SIGNOFF_REPORT) \
 	    --offset $(KIT2_ECO1_OFFSET_DIR) $(if $(KIT2_ECO1_SIGNOFF_DEF),--signoff-def $(KIT2_ECO1_SIGNOFF_DEF)) \
 	    --doc $(KIT2_ECO1_FIGURES_DOC)
-
-# Sign-off of the level
-kit2-eco1-signoff: $(KIT2_ECO1_DESIGN) $(KIT2_ECO1_NETLIST) $(KIT2_ECO1_DB).gds
-	$(KIT2_ECO1_SIGNOFF) $(KIT2_ECO1_SIGNOFF_FLAGS)
-
-# Constraints before the layout, on the patched synthesis
-KIT2_ECO1_EARLY_OUT ?= build/signoff/malabor_gs_kit2_eco1.early
-
-kit2-eco1-early: $(KIT2_ECO1_NETLIST)
-	$(KIT2_ECO1_SIGNOFF) --early $(KIT2_ECO1_NETLIST) --out $(KIT2_ECO1_EARLY_OUT)
-
-# Lock, design and bench checks on the patched sources
-KIT2_ECO1_FUNCTION_OUT ?= build/signoff/malabor_gs_kit2_eco1.function
-
-kit2-eco1-function: $(KIT2_ECO1_DESIGN)
-	$(KIT2_ECO1_SIGNOFF) --only lock,design,bench --out $(KIT2_ECO1_FUNCTION_OUT)

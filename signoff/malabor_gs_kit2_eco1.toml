@@ -1,26 +1,23 @@
-# Malabor-GS sign-off after the unscheduled-flag counter
-# The counter goes in as a functional ECO on the routed database of the
-# level on the updated kit. The level reads the patched copy of the RTL,
-# bench and model that make builds in its folder.
+# Malabor-GS sign-off at 830 MHz on the updated kit
+# The level is implemented anew from synthesis on by the stages of kit2/.
 include = "signoff/malabor_gs_kit2_eco1.limits.toml"
 name = "malabor_gs_kit2_eco1"
-design = "$eco1_dir/src/design.json"
+design = "design.json"
 
 # Both clocks come from one source with aligned rising edges, and every path
 # between them is timed in one core period.
 related_clocks = [["clk", "axi_clk"]]
 
-# The level's folder, the start level's and the updated kit's, which make
-# gives as KIT2_ECO1_DIR, KIT2_DIR and KIT_UPDATE_DIR
+# The run's folder and the updated kit's, which make gives as KIT2_DIR and
+# KIT_UPDATE_DIR
 [vars]
-eco1_dir = "build/kit2_eco1"
 kit2_dir = "build/kit2"
 kit_dir = "build/kit_update"
 
 [files]
-synth = "$eco1_dir/synth/malabor_gs.v"
-def = "$eco1_dir/pnr/7_eco.def"
-gds = "$eco1_dir/pnr/7_eco.gds"
+synth = "$kit2_dir/synth/malabor_gs.v"
+def = "$kit2_dir/pnr/6_final.def"
+gds = "$kit2_dir/pnr/6_final.gds"
 
 # Abstracts: the installed kit's technology, the updated kit's cells
 [platform]
@@ -90,31 +87,3 @@ reason = "flags bits 7:1 do not change the scheduling and bits 127:93 are reserv
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "registers are 32-bit words, and bits 1:0 of an AXI4-Lite address are ignored"
-
-# The ECO starts from a copy of the routed database of the level on the
-# updated kit. It adds the counter's cells, removes and resizes the gates
-# that the change replaces, and reroutes the nets that these touch.
-[frozen]
-start = "$kit2_dir/pnr/6_final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-    # The 33 new sinks: the count pulse beside cnt_header on its leaf, and
-    # the counter's 32 flops on the leaves of the other counters
-    "u_ingress.cnt_unscheduled$_SDFF_PP0_",
-    "u_regs.counters[256]$_SDFFE_PP0P_", "u_regs.counters[257]$_SDFFE_PP0P_", "u_regs.counters[258]$_SDFFE_PP0P_",
-    "u_regs.counters[259]$_SDFFE_PP0P_", "u_regs.counters[260]$_SDFFE_PP0P_", "u_regs.counters[261]$_SDFFE_PP0P_",
-    "u_regs.counters[262]$_SDFFE_PP0P_", "u_regs.counters[263]$_SDFFE_PP0P_", "u_regs.counters[264]$_SDFFE_PP0P_",
-    "u_regs.counters[265]$_SDFFE_PP0P_", "u_regs.counters[266]$_SDFFE_PP0P_", "u_regs.counters[267]$_SDFFE_PP0P_",
-    "u_regs.counters[268]$_SDFFE_PP0P_", "u_regs.counters[269]$_SDFFE_PP0P_", "u_regs.counters[270]$_SDFFE_PP0P_",
-    "u_regs.counters[271]$_SDFFE_PP0P_", "u_regs.counters[272]$_SDFFE_PP0P_", "u_regs.counters[273]$_SDFFE_PP0P_",
-    "u_regs.counters[274]$_SDFFE_PP0P_", "u_regs.counters[275]$_SDFFE_PP0P_", "u_regs.counters[276]$_SDFFE_PP0P_",
-    "u_regs.counters[277]$_SDFFE_PP0P_", "u_regs.counters[278]$_SDFFE_PP0P_", "u_regs.counters[279]$_SDFFE_PP0P_",
-    "u_regs.counters[280]$_SDFFE_PP0P_", "u_regs.counters[281]$_SDFFE_PP0P_", "u_regs.counters[282]$_SDFFE_PP0P_",
-    "u_regs.counters[283]$_SDFFE_PP0P_", "u_regs.counters[284]$_SDFFE_PP0P_", "u_regs.counters[285]$_SDFFE_PP0P_",
-    "u_regs.counters[286]$_SDFFE_PP0P_", "u_regs.counters[287]$_SDFFE_PP0P_",
-    # Start cells that the router moved by one or two sites to reach the pins of new
-    # cells beside them, which make kit2-eco1-except compares with the ECO's list
-    "_43102_", "_43194_", "_43197_", "_43200_", "_43202_", "_43901_", "_59325_", "_59525_", "rebuffer10254",
-    "rebuffer7067", "rebuffer7298",
-]
-reason = "the counter is a change of function: its 33 new registers are new sinks of the clock tree, on leaves that the tree already has, and the router moved 11 start cells by one or two sites to reach the pins of new cells beside them; the change removes and resizes no start cell"
