@@ -263,6 +263,7 @@ package gs_model_pkg;
     int entry_sender[SET_SIZE];
     int entry_key[SET_SIZE];
     bit entry_held[SET_SIZE];
+    bit entry_served[SET_SIZE];
     bit pending[SLOTS];
     longint pending_order[SLOTS];
     longint pending_counter;
@@ -335,6 +336,7 @@ package gs_model_pkg;
         entry_sender[i] = 0;
         entry_key[i] = 0;
         entry_held[i] = 0;
+        entry_served[i] = 0;
       end
       pending_counter = 0;
       search_target = -1;
@@ -920,6 +922,7 @@ package gs_model_pkg;
         entry_sender[i] = entry_sender[i + 1];
         entry_key[i] = entry_key[i + 1];
         entry_held[i] = entry_held[i + 1];
+        entry_served[i] = entry_served[i + 1];
       end
       entry_count--;
     endfunction
@@ -940,17 +943,19 @@ package gs_model_pkg;
       return place;
     endfunction
 
-    function void insert_entry(int place, int slot, int key, bit held);
+    function void insert_entry(int place, int slot, int key, bit held, bit served = 0);
       for (int i = entry_count; i > place; i--) begin
         entry_slot[i] = entry_slot[i - 1];
         entry_sender[i] = entry_sender[i - 1];
         entry_key[i] = entry_key[i - 1];
         entry_held[i] = entry_held[i - 1];
+        entry_served[i] = entry_served[i - 1];
       end
       entry_slot[place] = slot;
       entry_sender[place] = sender_of[slot];
       entry_key[place] = key;
       entry_held[place] = held;
+      entry_served[place] = held & served;
       entry_count++;
     endfunction
 
@@ -1011,6 +1016,7 @@ package gs_model_pkg;
       int evicted_slot;
       int unlinked_slot;
       bit was_held;
+      bit was_served;
 
       length = length_of[slot];
       key_now = length - grant_of[slot];
@@ -1021,9 +1027,12 @@ package gs_model_pkg;
       ranking_key = can_grant ? length - new_offset : key_now;
       index = find_entry(slot);
 
-      // Re-rank a message that is already active
+      // Re-rank a message that is already active. An entry that stays held
+      // keeps its place in the regrant round, and its own regrant counts as
+      // served.
       if (index >= 0) begin
         was_held = entry_held[index];
+        was_served = entry_served[index] | (kind == KIND_REGRANT);
         remove_entry(index);
         if (can_grant) begin
           place = (ranking_key == 0) ? 0 : place_of(ranking_key, 1);
@@ -1034,7 +1043,8 @@ package gs_model_pkg;
             search_after(-1, -1, 1);
           end
         end else begin
-          insert_entry(place_of(ranking_key, 1), slot, ranking_key, advance ? held : was_held);
+          insert_entry(place_of(ranking_key, 1), slot, ranking_key, advance ? held : was_held,
+                       was_held & was_served);
         end
         return;
       end
@@ -1133,14 +1143,17 @@ package gs_model_pkg;
 
     // Restart the search where the specification says so: after walking
     // every class it waits for any change, and once stopped it starts again
-    // only when its slot is unlinked or a slot joins a smaller class.
+    // when its slot is unlinked, or when a slot joins a smaller class while
+    // no refill is needed. A needed walk goes on past such an insert and
+    // starts again at its end, so it still names its target first.
     function void search_after(int unlinked, int inserted, bit set_changed);
       bit restart;
       structure_changed = 1;
       if (search_target < 0) begin
         restart = 1;
       end else begin
-        restart = (unlinked == search_target) || (inserted >= 0 && class_below(inserted, search_target));
+        restart = (unlinked == search_target) ||
+                  (inserted >= 0 && entry_count == SET_SIZE && class_below(inserted, search_target));
       end
       if (restart) begin
         search_target = search_choice();
@@ -1176,13 +1189,32 @@ package gs_model_pkg;
       return best;
     endfunction
 
+    // Held entry whose regrant comes next: the one nearest rank 0 that has
+    // not been served in the present round, or the first of a new round
     function int regrant_choice();
+      for (int i = 0; i < entry_count; i++) begin
+        if (entry_held[i] && !entry_served[i]) begin
+          return i;
+        end
+      end
       for (int i = 0; i < entry_count; i++) begin
         if (entry_held[i]) begin
           return i;
         end
       end
       return -1;
+    endfunction
+
+    // Start a new regrant round once every held entry has been served
+    function void regrant_round();
+      for (int i = 0; i < entry_count; i++) begin
+        if (entry_held[i] && !entry_served[i]) begin
+          return;
+        end
+      end
+      for (int i = 0; i < entry_count; i++) begin
+        entry_served[i] = 0;
+      end
     endfunction
 
     // A held entry of the sender, other than this slot, that its cap blocks
@@ -1232,19 +1264,31 @@ package gs_model_pkg;
     endfunction
 
     // Run internal events until the set is quiet
+    // A regrant that finds its sender at the cap only marks its entry
+    // served, so the others get theirs. Once a whole round finds every held
+    // entry capped, the regrants change nothing more.
     function void settle(longint cycle);
       int slot;
       int index;
+      int capped;
+      capped = 0;
       for (int step = 0; step < 64; step++) begin
         if (refill_possible() && regrant_possible()) begin
           note_ambiguity("refill and regrant both possible");
         end
         if (regrant_possible()) begin
+          regrant_round();
           index = regrant_choice();
           slot = entry_slot[index];
           if (outstanding[sender_of[slot]] >= sender_cap) begin
-            return;
+            entry_served[index] = 1;
+            capped++;
+            if (capped > entry_count) begin
+              return;
+            end
+            continue;
           end
+          capped = 0;
           regrants++;
           candidate(slot, KIND_REGRANT, 0, 0, cycle);
         end else if (refill_possible()) begin
@@ -1252,7 +1296,9 @@ package gs_model_pkg;
           refills++;
 
           // A refill whose sender has become active since the search stopped
-          // is dropped at E4, and the search starts again
+          // is dropped at E4, and the search starts again. This covers a
+          // refill of a message that is already in the set, which changes
+          // nothing.
           if (sender_active(sender_of[slot])) begin
             stale_refills++;
             search_target = search_choice();
