@@ -14,7 +14,7 @@
       int value;
     } race_step_t;
 
-    localparam int RACE_ORDERS = 4;
+    localparam int RACE_ORDERS = 6;
 
     gs_model race_start;
     bit race_watch;
@@ -31,6 +31,7 @@
         if (race_watch && core_state == CORE_RUN) begin
           if (bus.gnt_valid && bus.gnt_ready) begin
             race_grants.push_back(grant_unpack(bus.gnt_data));
+            race_grants[$].cycle = bus.cycle;
           end
           if (bus.cpl_valid && bus.cpl_ready) begin
             race_completions.push_back(completion_unpack(bus.cpl_data));

@@ -105,6 +105,7 @@ package gs_bench_pkg;
     logic [1:0] b_pending_resp;
     bit r_pending;
     logic [33:0] r_pending_data;
+    longint last_write_taken;
 
     string test_names[$];
 
@@ -581,6 +582,7 @@ package gs_bench_pkg;
           return;
         end
       end
+      last_write_taken = bus.cycle;
 
       // Let the model see the write as soon as the core can act on it
       if (to_model) begin
@@ -979,7 +981,9 @@ package gs_bench_pkg;
       b_pending_resp = 0;
       r_pending = 0;
       r_pending_data = 0;
-
+      last_write_taken = 0;
+      watch_slot = -1;
+      watch_at = -1;
 
       // Create the model and the packet source
       read_plusargs();
@@ -1043,6 +1047,10 @@ package gs_bench_pkg;
         "aborts": test_aborts();
         "abort_resets": test_abort_resets();
         "unscheduled": test_unscheduled();
+        "refill_member": test_refill_member();
+        "rank7_churn": test_rank7_churn();
+        "refill_walk_inserts": test_refill_walk_inserts();
+        "regrant_cap": test_regrant_cap();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
