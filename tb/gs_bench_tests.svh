@@ -2170,3 +2170,5 @@
     `include "gs_bench_abort_tests.svh"
 
     `include "gs_bench_unscheduled_tests.svh"
+
+    `include "gs_bench_schedule_tests.svh"

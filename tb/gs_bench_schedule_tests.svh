@@ -1,0 +1,589 @@
+// Scheduling runs
+
+    // Grant watch on the link, for waits that run beside a header stream
+    int watch_slot;
+    longint watch_at;
+    bit watch_running;
+
+    task watch_grant();
+      forever begin
+        @(posedge bus.clk);
+        if (watch_slot >= 0 && watch_at < 0 && bus.gnt_valid && bus.gnt_ready && int'(bus.gnt_data[10:0]) == watch_slot)
+        begin
+          watch_at = bus.cycle;
+        end
+      end
+    endtask
+
+    function void start_watch(int slot);
+      watch_slot = slot;
+      watch_at = -1;
+      if (!watch_running) begin
+        watch_running = 1;
+        fork
+          watch_grant();
+        join_none
+      end
+    endfunction
+
+    // Refill of a message already in the set
+
+    localparam int MEMBER_X_SLOT = 32;
+    localparam int MEMBER_Y_SLOT = 622;
+    localparam int MEMBER_Z_SLOT = 1222;
+    localparam int MEMBER_SENDER = 72;
+    localparam int MEMBER_Z_SENDER = 522;
+    localparam int MEMBER_X_LENGTH = 4608;
+    localparam int MEMBER_Y_LENGTH = 60000;
+    localparam int MEMBER_Z_LENGTH = 50000;
+
+    // AXI cycles from the aligned edge to the start of the window write
+    localparam int MEMBER_LEAD = 40;
+
+    // Core cycles from the start of a write to its handshake
+    int write_latency;
+
+    // Measure the handshake of a register write on an idle bus
+    task measure_write_latency(int address, bit [31:0] data);
+      bit [1:0] response;
+      longint start;
+      @(posedge bus.axi_clk);
+      start = bus.cycle;
+      axi_write(address, data, 4'hF, response, 1, 1);
+      if (response != RESP_OKAY) begin
+        fail($sformatf("write of %08h to %03h answered %0d", data, address, response));
+      end
+      write_latency = int'(last_write_taken - start);
+    endtask
+
+    // X leaves the set with its last grant, and the search offers Y, the
+    // pending message of X's sender. Z enters z_gap + 1 cycles after X's
+    // packet, which changes the set while the search holds Y as taken, and
+    // GRANT_WINDOW grows write_gap cycles after it. Y must get exactly one
+    // grant, at the window of its refill, and no second refill.
+    task refill_member_case(int z_gap, int write_gap, output int y_grants);
+      race_step_t prefix[$];
+      race_step_t tail[3];
+      race_step_t order[$];
+      header_t x_open;
+      header_t y_open;
+      header_t x_packet;
+      header_t z_open;
+      header_t y_next;
+      bit [1:0] response;
+      longint start;
+      longint taken;
+      longint n;
+      longint first_index;
+      int chosen;
+      int permutations[6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+
+      write_register(REG_GRANT_WINDOW, 1024);
+      quiesce();
+      x_open = packet(MEMBER_X_SLOT, MEMBER_SENDER, 0, SEGMENT, MEMBER_X_LENGTH);
+      y_open = packet(MEMBER_Y_SLOT, MEMBER_SENDER, 0, 4096, MEMBER_Y_LENGTH);
+      x_packet = packet(MEMBER_X_SLOT, MEMBER_SENDER, SEGMENT, 4096 - SEGMENT, MEMBER_X_LENGTH);
+      z_open = packet(MEMBER_Z_SLOT, MEMBER_Z_SENDER, 0, SEGMENT, MEMBER_Z_LENGTH);
+
+      // Keep every order of Z, the refills and the write that the block may take
+      race_begin();
+      prefix.push_back(header_step(x_open));
+      prefix.push_back(header_step(y_open));
+      prefix.push_back(header_step(x_packet));
+      tail[0] = header_step(z_open);
+      tail[1] = settle_step();
+      tail[2] = write_step(REG_GRANT_WINDOW, 4096);
+      foreach (permutations[i]) begin
+        order = prefix;
+        foreach (permutations[i][j]) begin
+          order.push_back(tail[permutations[i][j]]);
+        end
+        race_add(order);
+      end
+
+      // Place the headers around the write's handshake, an offer being taken one edge after its earliest cycle
+      @(posedge bus.axi_clk);
+      start = bus.cycle;
+      taken = start + 2 * MEMBER_LEAD + write_latency;
+      n = taken - write_gap;
+      first_index = headers_accepted;
+      send_at(x_open, n - 44);
+      send_at(y_open, n - 43);
+      send_at(x_packet, n - 1);
+      send_at(z_open, n + z_gap);
+      wait_axi_cycles(MEMBER_LEAD);
+      axi_write(REG_GRANT_WINDOW, 4096, 4'hF, response, 1, 1);
+      if (response != RESP_OKAY) begin
+        fail($sformatf("GRANT_WINDOW write answered %0d", response));
+      end
+      quiesce(200);
+
+      // Check the placement of the case
+      if (headers_accepted - first_index != 4 || accept_log[first_index + 2] != n ||
+          accept_log[first_index + 3] != n + 1 + z_gap || last_write_taken != taken) begin
+        fail($sformatf("refill of a member, Z gap %0d, write gap %0d: headers taken at %0d, %0d, %0d, %0d and the write at %0d, wanted X's packet at %0d and the write at %0d",
+                       z_gap, write_gap, accept_log[first_index], accept_log[first_index + 1],
+                       accept_log[first_index + 2], accept_log[first_index + 3], last_write_taken, n, taken));
+      end
+
+      // Count Y's grants on the link
+      y_grants = 0;
+      foreach (race_grants[i]) begin
+        if (race_grants[i].slot == MEMBER_Y_SLOT) begin
+          y_grants++;
+          if (race_grants[i].offset != 5120 && race_grants[i].offset != 8192) begin
+            fail($sformatf("Z gap %0d, write gap %0d: grant of Y to %0d at cycle %0d, neither 5120 nor 8192", z_gap,
+                           write_gap, race_grants[i].offset, race_grants[i].cycle));
+          end
+        end
+      end
+      if (y_grants != 1) begin
+        fail($sformatf("Z gap %0d, write gap %0d: %0d grants of Y before its next packet, one expected", z_gap,
+                       write_gap, y_grants));
+        foreach (race_grants[i]) begin
+          progress($sformatf("grant at cycle %0d (X's packet at %0d): %s", race_grants[i].cycle, n,
+                             grant_text(race_grants[i])));
+        end
+      end
+      race_end($sformatf("refill of a member, Z gap %0d, write gap %0d", z_gap, write_gap), chosen);
+
+      // Y's next packet takes the next grant
+      if (chosen >= 0) begin
+        y_next = packet(MEMBER_Y_SLOT, MEMBER_SENDER, 4096, SEGMENT, MEMBER_Y_LENGTH);
+        send(y_next);
+        quiesce();
+        check_register(REG_STATUS);
+        check_register(REG_TOTAL_OUTSTANDING);
+      end
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    // Equal keys show the order of two entries. W enters with Y's key
+    // around Y's refill, with no window change, and a second refill of Y
+    // would put Y behind W. Five more entries fill the set with W and Y at
+    // ranks 6 and 7, a newcomer evicts the younger of them, and a grown
+    // window lets the refill that follows the next departure show which.
+    task refill_member_order(int w_gap, int z_gap);
+      header_t x_open;
+      header_t y_open;
+      header_t x_packet;
+      header_t z_open;
+      header_t w_open;
+      longint n;
+      longint first_index;
+      int holder_slots[5];
+      int w_slot;
+      int newcomer_slot;
+      int y_first;
+      int w_first;
+      int y_seen;
+      int w_seen;
+      int y_refill;
+      int w_refill;
+      int younger;
+
+      write_register(REG_GRANT_WINDOW, 1024);
+      quiesce();
+      model.strict = 0;
+      start_race_monitor();
+      race_grants.delete();
+      race_watch = 1;
+      x_open = packet(MEMBER_X_SLOT, MEMBER_SENDER, 0, SEGMENT, MEMBER_X_LENGTH);
+      y_open = packet(MEMBER_Y_SLOT, MEMBER_SENDER, 0, 4096, MEMBER_Y_LENGTH);
+      x_packet = packet(MEMBER_X_SLOT, MEMBER_SENDER, SEGMENT, 4096 - SEGMENT, MEMBER_X_LENGTH);
+      z_open = packet(MEMBER_Z_SLOT, MEMBER_Z_SENDER, 0, SEGMENT, MEMBER_Z_LENGTH);
+      w_slot = 1015;
+      w_open = packet(w_slot, 301, 0, 4096, MEMBER_Y_LENGTH);
+      n = bus.cycle + 60;
+      first_index = headers_accepted;
+      send_at(x_open, n - 44);
+      send_at(y_open, n - 43);
+      send_at(x_packet, n - 1);
+      if (z_gap < w_gap) begin
+        send_at(z_open, n + z_gap);
+        send_at(w_open, n + w_gap);
+      end else begin
+        send_at(w_open, n + w_gap);
+        send_at(z_open, n + z_gap);
+      end
+      quiesce(200);
+
+      // Find which of Y and W took its grant first
+      y_first = -1;
+      w_first = -1;
+      y_seen = 0;
+      w_seen = 0;
+      foreach (race_grants[i]) begin
+        if (race_grants[i].slot == MEMBER_Y_SLOT) begin
+          y_seen++;
+          if (y_first < 0) begin
+            y_first = i;
+          end
+        end
+        if (race_grants[i].slot == w_slot) begin
+          w_seen++;
+          if (w_first < 0) begin
+            w_first = i;
+          end
+        end
+      end
+      if (y_seen != 1 || w_seen != 1) begin
+        fail($sformatf("W gap %0d, Z gap %0d: %0d grants of Y and %0d of W, one each expected", w_gap, z_gap,
+                       y_seen, w_seen));
+      end
+
+      // Fill the set, then evict the younger of the two equal keys
+      for (int i = 0; i < 5; i++) begin
+        holder_slots[i] = 40 + 8 * i;
+        send(packet(holder_slots[i], 400 + i, 0, SEGMENT, 4224 + 100 + 100 * i));
+      end
+      quiesce();
+      newcomer_slot = 48 + 8 * 5;
+      send(packet(newcomer_slot, 410, 0, SEGMENT, 40000));
+      quiesce();
+
+      // Grow the window and let a holder leave, which refills the evicted one
+      write_register(REG_GRANT_WINDOW, 4096);
+      quiesce();
+      race_grants.delete();
+      send(packet(holder_slots[0], 400, SEGMENT, SEGMENT, 4224 + 100));
+      quiesce(200);
+      race_watch = 0;
+      y_refill = 0;
+      w_refill = 0;
+      foreach (race_grants[i]) begin
+        if (race_grants[i].slot == MEMBER_Y_SLOT && race_grants[i].offset == 8192) begin
+          y_refill++;
+        end
+        if (race_grants[i].slot == w_slot && race_grants[i].offset == 8192) begin
+          w_refill++;
+        end
+      end
+      if (y_first >= 0 && w_first >= 0 && y_refill + w_refill == 1) begin
+        younger = (y_first < w_first) ? w_slot : MEMBER_Y_SLOT;
+        progress($sformatf("W gap %0d, Z gap %0d: %s granted first, %s evicted", w_gap, z_gap,
+                           (y_first < w_first) ? "Y" : "W", y_refill ? "Y" : "W"));
+        if ((younger == MEMBER_Y_SLOT) != (y_refill == 1)) begin
+          fail($sformatf("W gap %0d, Z gap %0d: %s entered first with the same key, but %s was evicted as the younger",
+                         w_gap, z_gap, (y_first < w_first) ? "Y" : "W", y_refill ? "Y" : "W"));
+        end
+      end else begin
+        fail($sformatf("W gap %0d, Z gap %0d: %0d refills of Y and %0d of W after the departure, one expected",
+                       w_gap, z_gap, y_refill, w_refill));
+      end
+      model.strict = 1;
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    task test_refill_member();
+      int y_grants;
+      int doubled;
+      model.strict = 1;
+      start_race_monitor();
+      measure_write_latency(REG_GRANT_WINDOW, 4096);
+      progress($sformatf("register write taken %0d cycles after its start", write_latency));
+      doubled = 0;
+      for (int z_gap = 0; z_gap <= 6; z_gap++) begin
+        for (int write_gap = 0; write_gap <= 10; write_gap++) begin
+          refill_member_case(z_gap, write_gap, y_grants);
+          if (y_grants != 1) begin
+            doubled++;
+          end
+        end
+        progress($sformatf("Z %0d cycles after X's packet: %0d of the cases so far gave Y other than one grant",
+                           z_gap + 1, doubled));
+      end
+      $display("FIGURE refill_member_doubled_cases %0d", doubled);
+
+      // Order of equal keys around the refill
+      for (int z_gap = 0; z_gap <= 6; z_gap++) begin
+        for (int w_gap = 4; w_gap <= 14; w_gap++) begin
+          if (w_gap != z_gap) begin
+            refill_member_order(w_gap, z_gap);
+          end
+        end
+      end
+      check_idle_state();
+    endtask
+
+    // Rank-7 churn
+
+    // X and Y displace each other at rank 7 with every header. With tail
+    // set, three more messages of their class are listed ahead of them, so
+    // that X and Y come and go at the list's tail.
+    task rank7_churn(bit tail);
+      bit [31:0] stalls;
+      bit [31:0] internal;
+      longint first_header;
+      longint first_low;
+      longint first_cycle;
+      longint headers;
+      longint low;
+      longint cycles;
+      int x_length;
+      int y_length;
+      real rate;
+      string name;
+
+      name = tail ? "rank7_churn_tail" : "rank7_churn";
+      x_length = tail ? 1001000 : 1000000;
+      y_length = x_length + 64;
+      progress($sformatf("two messages displace each other at rank 7%s", tail ? ", three more listed ahead" : ""));
+      for (int i = 0; i < 7; i++) begin
+        send(packet(10 + i, 100 + i, 0, SEGMENT, 4324 + 100 * i));
+      end
+      quiesce();
+      send(packet(24, 200, 0, SEGMENT, x_length));
+      quiesce();
+      send(packet(25, 201, 0, SEGMENT, y_length));
+      if (tail) begin
+        for (int i = 0; i < 3; i++) begin
+          send(packet(40 + i, 300 + i, 0, SEGMENT, 1006000 + 100 * i));
+        end
+      end
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Offer one header in every cycle, Y's and X's segments in turn
+      write_register(REG_STALL_CYCLES, 0);
+      write_register(REG_INTERNAL_EVENTS, 0);
+      first_header = headers_accepted;
+      first_low = backpressure_cycles;
+      first_cycle = bus.cycle;
+      for (int segment = 1; segment <= 1200; segment++) begin
+        send(packet(25, 201, segment * SEGMENT, SEGMENT, y_length));
+        send(packet(24, 200, segment * SEGMENT, SEGMENT, x_length));
+      end
+      wait_offers(100000);
+      headers = headers_accepted - first_header;
+      low = backpressure_cycles - first_low;
+      cycles = bus.cycle - first_cycle;
+      read_register(REG_STALL_CYCLES, stalls);
+      read_register(REG_INTERNAL_EVENTS, internal);
+      quiesce();
+
+      // Judge the rate over the cycles in which a header was offered
+      rate = real'(headers) / real'(headers + low);
+      $display("FIGURE %s_events_per_cycle %0.3f", name, rate);
+      print_rate({name, "_mpps"}, headers, headers + low);
+      progress($sformatf("hdr_ready low in %0d of %0d cycles with a header offered, STALL_CYCLES %0d, INTERNAL_EVENTS %0d",
+                         low, headers + low, stalls, internal));
+      if (headers != 2400) begin
+        fail($sformatf("%0d of the 2400 headers of the churn taken", headers));
+      end
+      if (rate < 0.815) begin
+        fail($sformatf("%0.3f events per cycle while two messages displace each other at rank 7, below 0.815", rate));
+      end
+      if (low > stalls) begin
+        fail($sformatf("hdr_ready low in %0d cycles with a header offered, %0d of them without a bank conflict", low,
+                       low - stalls));
+      end
+      if (internal > cycles / 17 + 1) begin
+        fail($sformatf("%0d internal events took header cycles in %0d cycles", internal, cycles));
+      end
+      check_counters();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    task test_rank7_churn();
+      model.strict = 1;
+      rank7_churn(0);
+      rank7_churn(1);
+      check_idle_state();
+    endtask
+
+    // Refill walk under inserts into a smaller class
+
+    // Seven entries are free and B is the one message of an inactive
+    // sender, listed behind 1,500 messages of an active sender. That sender
+    // opens a message every 90 cycles, each listed in a smaller class. The
+    // walk must reach B within the longest walk plus the cycles that the
+    // inserts take.
+    task test_refill_walk_inserts();
+      int LISTED = 1500;
+      int OPENINGS = 250;
+      int SPACING = 90;
+      int B_SLOT = 1600;
+      int B_LENGTH = 40628;
+      longint base;
+      longint abort_start;
+      longint last_opening;
+      longint opened_before;
+      longint opened_during;
+      longint bound;
+      longint waited;
+
+      model.strict = 1;
+      write_register(REG_UNSCHED_BYTES, 128);
+      traffic.unsched_bytes = 128;
+      write_register(REG_SENDER_CAP, 16777215);
+      write_register(REG_DELAY_LIMIT, 65535);
+
+      // Eight members, then the listed messages and B
+      for (int i = 0; i < 8; i++) begin
+        send(packet(10 + i, 100 + i, 0, SEGMENT, 4324 + 10 * i));
+      end
+      quiesce();
+      progress($sformatf("%0d messages of sender 100 listed in one class, B behind them", LISTED));
+      for (int i = 0; i < LISTED; i++) begin
+        send(packet(20 + i, 100, 0, SEGMENT, 40128 + (i * 899) / (LISTED - 1)));
+      end
+      send(packet(B_SLOT, 107, 0, SEGMENT, B_LENGTH));
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Free six entries; the search walks every class and waits
+      for (int i = 1; i <= 6; i++) begin
+        abort_message(10 + i, 100 + i);
+      end
+      quiesce();
+      wait_cycles(3000);
+      check_register(REG_STATUS);
+
+      // Open a message of sender 100 every 90 cycles, then free B's sender after the fifth
+      progress($sformatf("sender 100 opens a message every %0d cycles in a smaller class", SPACING));
+      race_ok = 1;
+      start_watch(B_SLOT);
+      opened_before = headers_accepted;
+      base = bus.cycle + 10;
+      for (int i = 0; i < OPENINGS; i++) begin
+        send_at(packet(1700 + i, 100, 0, SEGMENT, 5128 + (i % 100)), base + SPACING * i);
+      end
+      while (headers_accepted - opened_before < 5) begin
+        @(posedge bus.clk);
+      end
+      wait_cycles(20);
+      abort_start = bus.cycle;
+      progress("abort of B's sender's entry, slot 17");
+      abort_message(17, 107);
+      opened_before = headers_accepted;
+
+      // Wait for B's refill while the openings go on
+      while (watch_at < 0 && (offers.size() > 0 || bus.hdr_valid)) begin
+        @(posedge bus.clk);
+      end
+      last_opening = bus.cycle;
+      opened_during = headers_accepted - opened_before;
+      waited = 0;
+      while (watch_at < 0 && waited < 10000) begin
+        @(posedge bus.clk);
+        waited++;
+      end
+      race_ok = 0;
+
+      // Bound the walk by 2,047 idle steps, one engine cycle for each insert
+      // after the abort, and 32 cycles for the abort's write to reach E4 and
+      // for the refill's own path to the grant link
+      if (watch_at < 0) begin
+        fail($sformatf("B never refilled, %0d cycles after the abort of slot 17", bus.cycle - abort_start));
+      end else begin
+        opened_during = 0;
+        foreach (accept_log[i]) begin
+          if (accept_log[i] > abort_start && accept_log[i] <= watch_at) begin
+            opened_during++;
+          end
+        end
+        bound = 2047 + opened_during + 32;
+        $display("FIGURE refill_walk_inserts_cycles %0d", watch_at - abort_start);
+        progress($sformatf("B refilled %0d cycles after the abort of slot 17, %0d openings in between, bound %0d",
+                           watch_at - abort_start, opened_during, bound));
+        if (watch_at > last_opening) begin
+          progress($sformatf("B refilled %0d cycles after the openings stopped", watch_at - last_opening));
+        end
+        if (watch_at - abort_start > bound) begin
+          fail($sformatf("B refilled %0d cycles after the abort of slot 17 with %0d inserts in a smaller class, over %0d",
+                         watch_at - abort_start, opened_during, bound));
+        end
+      end
+      watch_slot = -1;
+      quiesce();
+      check_register(REG_STATUS);
+      check_register(REG_TOTAL_OUTSTANDING);
+
+      // Clear the lists with a core reset
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+      check_idle_state();
+    endtask
+
+    // Regrants behind an entry at its sender's cap
+
+    // A and B are held with grants disabled. Sender 500 also holds F's
+    // bytes and stays at the cap, so A's regrants find the cap. Once grants
+    // are enabled under a header stream, B's regrant must come within two
+    // waits of an internal event and the header-to-grant latency.
+    task test_regrant_cap();
+      int STREAM = 3100;
+      bit [31:0] internal_old;
+      bit [31:0] internal_new;
+      longint enable_start;
+      longint stream_end;
+      longint bound;
+      header_t h;
+
+      model.strict = 1;
+      send(packet(50, 500, 0, SEGMENT, 5224));
+      send(packet(51, 501, 0, SEGMENT, 6224));
+      send(packet(52, 500, 0, SEGMENT, 1000));
+      quiesce();
+      write_register(REG_CONTROL, 0);
+      send(packet(50, 500, SEGMENT, SEGMENT, 5224));
+      send(packet(51, 501, SEGMENT, SEGMENT, 6224));
+      quiesce();
+      write_register(REG_SENDER_CAP, 4500);
+      quiesce();
+      check_register(REG_TOTAL_OUTSTANDING);
+      read_register(REG_INTERNAL_EVENTS, internal_old);
+
+      // Offer single-packet messages of other senders in every cycle
+      progress("single-packet messages in every cycle, grants enabled after 100 cycles");
+      race_ok = 1;
+      start_watch(51);
+      for (int i = 0; i < STREAM; i++) begin
+        h = packet(100 + (i % 1900), 600 + (i % 400), 0, SEGMENT, SEGMENT);
+        send(h);
+      end
+      wait_cycles(100);
+      enable_start = bus.cycle;
+      write_register(REG_CONTROL, 1);
+      while (offers.size() > 0 || bus.hdr_valid) begin
+        @(posedge bus.clk);
+      end
+      stream_end = bus.cycle;
+      read_register(REG_INTERNAL_EVENTS, internal_new);
+      quiesce();
+      race_ok = 0;
+
+      // The write reaches hold_clear within eight cycles, A's regrant and
+      // then B's each wait at most 16 cycles and take the next, and the
+      // grant follows within the latency limit of eight cycles
+      bound = 8 + 2 * 17 + 8;
+      progress($sformatf("%0d internal events took header cycles in %0d cycles of the stream",
+                         internal_new - internal_old, stream_end - enable_start));
+      if (watch_at < 0) begin
+        fail("B was never regranted");
+      end else begin
+        $display("FIGURE regrant_cap_cycles %0d", watch_at - enable_start);
+        progress($sformatf("B regranted %0d cycles after the write of CONTROL, bound %0d%s", watch_at - enable_start,
+                           bound, (watch_at > stream_end) ? ", after the stream ended" : ""));
+        if (watch_at > stream_end) begin
+          fail($sformatf("B regranted only after the header stream ended, %0d cycles after grants were enabled",
+                         watch_at - enable_start));
+        end else if (watch_at - enable_start > bound) begin
+          fail($sformatf("B regranted %0d cycles after grants were enabled, over %0d", watch_at - enable_start, bound));
+        end
+      end
+      if (internal_new - internal_old > (stream_end - enable_start) / 17 + 2) begin
+        fail($sformatf("%0d internal events took header cycles in %0d cycles", internal_new - internal_old,
+                       stream_end - enable_start));
+      end
+      watch_slot = -1;
+      check_register(REG_STATUS);
+      check_register(REG_TOTAL_OUTSTANDING);
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+      check_idle_state();
+    endtask
