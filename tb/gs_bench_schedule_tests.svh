@@ -499,6 +499,7 @@
         end
       end
       watch_slot = -1;
+      wait_offers(OPENINGS * SPACING + 1000);
       quiesce();
       check_register(REG_STATUS);
       check_register(REG_TOTAL_OUTSTANDING);
@@ -519,7 +520,10 @@
       int STREAM = 3100;
       bit [31:0] internal_old;
       bit [31:0] internal_new;
+      bit [31:0] stalls_old;
+      bit [31:0] stalls_new;
       longint enable_start;
+      longint enable_done;
       longint stream_end;
       longint bound;
       header_t h;
@@ -537,6 +541,7 @@
       quiesce();
       check_register(REG_TOTAL_OUTSTANDING);
       read_register(REG_INTERNAL_EVENTS, internal_old);
+      read_register(REG_STALL_CYCLES, stalls_old);
 
       // Offer single-packet messages of other senders in every cycle
       progress("single-packet messages in every cycle, grants enabled after 100 cycles");
@@ -549,31 +554,36 @@
       wait_cycles(100);
       enable_start = bus.cycle;
       write_register(REG_CONTROL, 1);
+      enable_done = bus.cycle;
       while (offers.size() > 0 || bus.hdr_valid) begin
         @(posedge bus.clk);
       end
       stream_end = bus.cycle;
       read_register(REG_INTERNAL_EVENTS, internal_new);
+      read_register(REG_STALL_CYCLES, stalls_new);
       quiesce();
       race_ok = 0;
 
-      // The write reaches hold_clear within eight cycles, A's regrant and
-      // then B's each wait at most 16 cycles and take the next, and the
-      // grant follows within the latency limit of eight cycles
-      bound = 8 + 2 * 17 + 8;
-      progress($sformatf("%0d internal events took header cycles in %0d cycles of the stream",
-                         internal_new - internal_old, stream_end - enable_start));
+      // Count from the write's response, by which grants are enabled. A's
+      // regrant and then B's each wait at most 16 cycles and take the next
+      // header cycle, one more for each stall, and the grant follows within
+      // the latency limit of eight cycles.
+      bound = 2 * 17 + (stalls_new - stalls_old) + 8;
+      progress($sformatf("%0d internal events took header cycles in %0d cycles of the stream, %0d stall cycles",
+                         internal_new - internal_old, stream_end - enable_start, stalls_new - stalls_old));
+      progress($sformatf("CONTROL write answered %0d cycles after its start, its handshake %0d cycles after",
+                         enable_done - enable_start, last_write_taken - enable_start));
       if (watch_at < 0) begin
         fail("B was never regranted");
       end else begin
-        $display("FIGURE regrant_cap_cycles %0d", watch_at - enable_start);
-        progress($sformatf("B regranted %0d cycles after the write of CONTROL, bound %0d%s", watch_at - enable_start,
-                           bound, (watch_at > stream_end) ? ", after the stream ended" : ""));
+        $display("FIGURE regrant_cap_cycles %0d", watch_at - enable_done);
+        progress($sformatf("B regranted %0d cycles after the response of the CONTROL write, bound %0d%s",
+                           watch_at - enable_done, bound, (watch_at > stream_end) ? ", after the stream ended" : ""));
         if (watch_at > stream_end) begin
           fail($sformatf("B regranted only after the header stream ended, %0d cycles after grants were enabled",
-                         watch_at - enable_start));
-        end else if (watch_at - enable_start > bound) begin
-          fail($sformatf("B regranted %0d cycles after grants were enabled, over %0d", watch_at - enable_start, bound));
+                         watch_at - enable_done));
+        end else if (watch_at - enable_done > bound) begin
+          fail($sformatf("B regranted %0d cycles after grants were enabled, over %0d", watch_at - enable_done, bound));
         end
       end
       if (internal_new - internal_old > (stream_end - enable_start) / 17 + 2) begin
