@@ -24,6 +24,7 @@ module grant_unit_tb;
     logic        e4_refill_ok = 1'b0;
 
     // E4 answer
+    logic        e4_refill_stale;
     logic        e4_in_set;
     logic        e4_grant;
     logic [2:0]  e4_rank;
@@ -69,6 +70,7 @@ module grant_unit_tb;
         .e4_key_granted  (e4_key_granted),
         .e4_can_grant    (e4_can_grant),
         .e4_refill_ok    (e4_refill_ok),
+        .e4_refill_stale (e4_refill_stale),
         .e4_in_set       (e4_in_set),
         .e4_grant        (e4_grant),
         .e4_rank         (e4_rank),
@@ -131,6 +133,7 @@ module grant_unit_tb;
     int unsigned m_slot [8];
     int unsigned m_sender [8];
     bit          m_held [8];
+    bit          m_served [8];
     bit          m_changed;
     bit          m_in_flight;
 
@@ -138,6 +141,7 @@ module grant_unit_tb;
         for (int i = 0; i < 8; i++) begin
             m_valid[i] = 1'b0;
             m_held[i] = 1'b0;
+            m_served[i] = 1'b0;
         end
         m_changed = 1'b0;
         m_in_flight = 1'b0;
@@ -150,12 +154,15 @@ module grant_unit_tb;
             m_slot[i] = m_slot[i + 1];
             m_sender[i] = m_sender[i + 1];
             m_held[i] = m_held[i + 1];
+            m_served[i] = m_served[i + 1];
         end
         m_valid[7] = 1'b0;
         m_held[7] = 1'b0;
+        m_served[7] = 1'b0;
     endtask
 
-    task automatic model_insert(input int unsigned key, input int unsigned slot, input int unsigned sender, input bit held, output int place);
+    task automatic model_insert(input int unsigned key, input int unsigned slot, input int unsigned sender, input bit held, output int place,
+                                input bit served = 1'b0);
         place = 0;
         while (place < 8 && m_valid[place] && m_key[place] <= key) begin
             place++;
@@ -166,12 +173,14 @@ module grant_unit_tb;
             m_slot[i] = m_slot[i - 1];
             m_sender[i] = m_sender[i - 1];
             m_held[i] = m_held[i - 1];
+            m_served[i] = m_served[i - 1];
         end
         m_valid[place] = 1'b1;
         m_key[place] = key;
         m_slot[place] = slot;
         m_sender[place] = sender;
         m_held[place] = held;
+        m_served[place] = served;
     endtask
 
     function automatic int model_find_slot(input int unsigned slot);
@@ -200,16 +209,40 @@ module grant_unit_tb;
         return count;
     endfunction
 
-    function automatic int model_regrant_at();
+    // Held entries take their regrants in rounds, nearest rank 0 first
+    function automatic bit model_round_over();
         for (int i = 0; i < 8; i++) begin
-            if (m_valid[i] && m_held[i]) begin
+            if (m_valid[i] && m_held[i] && !m_served[i]) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic int model_regrant_at();
+        bit over = model_round_over();
+
+        for (int i = 0; i < 8; i++) begin
+            if (m_valid[i] && m_held[i] && (over || !m_served[i])) begin
                 return i;
             end
         end
         return -1;
     endfunction
 
+    // Mark a taken regrant, starting a new round when the last one is over
+    task automatic model_regrant_taken(input int at);
+        if (model_round_over()) begin
+            for (int i = 0; i < 8; i++) begin
+                m_served[i] = 1'b0;
+            end
+        end
+        m_served[at] = 1'b1;
+        m_held[at] = 1'b0;
+    endtask
+
     // Expected answer
+    bit          x_stale;
     bit          x_in_set;
     bit          x_grant;
     int          x_rank;
@@ -234,6 +267,8 @@ module grant_unit_tb;
     int n_ties = 0;
     int n_refills = 0;
     int n_refills_dropped = 0;
+    int n_refills_stale = 0;
+    int n_aborts = 0;
     int n_regrants = 0;
     int n_grants_out = 0;
     int n_buffer_full = 0;
@@ -248,7 +283,9 @@ module grant_unit_tb;
         int          place;
         bit          candidate;
         bit          held;
+        bit          served;
 
+        x_stale = 1'b0;
         x_in_set = 1'b0;
         x_grant = 1'b0;
         x_rank = 0;
@@ -258,9 +295,19 @@ module grant_unit_tb;
         m_changed = 1'b0;
 
         key = e4_can_grant ? int'(e4_key_granted) : int'(e4_key_now);
-        candidate = e4_valid && (e4_kind == 2'd0 || e4_kind == 2'd2 || (e4_kind == 2'd1 && e4_refill_ok));
+        candidate = e4_valid && (e4_kind != 2'd1 || e4_refill_ok);
         held = !e4_can_grant && e4_key_granted < e4_key_now;
         member = model_find_slot(32'(e4_slot));
+
+        // A refill of a message already in the set changes nothing
+        if (candidate && e4_kind == 2'd1 && member >= 0) begin
+            candidate = 1'b0;
+            x_stale = 1'b1;
+            n_refills_stale++;
+        end
+        if (e4_valid && e4_kind == 2'd3) begin
+            n_aborts++;
+        end
         if (member >= 0 && m_sender[member] != 32'(e4_sender)) begin
             candidate = 1'b0;
             n_foreign++;
@@ -274,6 +321,7 @@ module grant_unit_tb;
         end
 
         if (candidate && member >= 0) begin
+            served = m_served[member];
             model_remove(member);
             if (!e4_open || key == 0) begin
                 m_changed = 1'b1;
@@ -284,11 +332,14 @@ module grant_unit_tb;
                     n_leave_freed++;
                 end
             end else begin
-                model_insert(key, 32'(e4_slot), 32'(e4_sender), held, place);
+                // An entry that stays held keeps its round mark
+                model_insert(key, 32'(e4_slot), 32'(e4_sender), held, place, served && held);
                 x_in_set = 1'b1;
                 x_rank = place;
                 n_rerank++;
             end
+        end else if (candidate && e4_kind == 2'd3) begin
+            x_unlink = e4_key_now != 0;
         end else if (candidate && e4_kind != 2'd2 && e4_open && e4_key_now != 0) begin
             holder = model_find_sender(32'(e4_sender));
             if (key == 0) begin
@@ -332,6 +383,7 @@ module grant_unit_tb;
 
     // Compare the answer
     task automatic check_answer();
+        if (e4_refill_stale !== x_stale) fail($sformatf("e4_refill_stale %0b, expected %0b", e4_refill_stale, x_stale));
         if (e4_in_set !== x_in_set) fail($sformatf("e4_in_set %0b, expected %0b", e4_in_set, x_in_set));
         if (e4_grant !== x_grant) fail($sformatf("e4_grant %0b, expected %0b", e4_grant, x_grant));
         if (x_in_set && e4_rank !== 3'(x_rank)) fail($sformatf("e4_rank %0d, expected %0d", e4_rank, x_rank));
@@ -450,6 +502,14 @@ module grant_unit_tb;
             e4_key_now = 24'(msg_key[slot]);
             e4_open = 1'b1;
 
+            // An abort that takes effect comes with the message closed
+            if (kind == 2'd3) begin
+                e4_open = 1'b0;
+                e4_can_grant = 1'b0;
+                e4_key_granted = e4_key_now;
+                return;
+            end
+
             // Give an active slot a foreign sender now and then, as a
             // stale regrant or a protocol error does
             if (kind != 2'd1 && model_find_slot(slot) >= 0 && $urandom_range(49) == 0) begin
@@ -467,6 +527,14 @@ module grant_unit_tb;
             end
         end else begin
             e4_sender = 10'($urandom_range(SENDERS - 1));
+
+            // A refused abort reaches the grant unit with e4_valid low
+            if (kind == 2'd3) begin
+                e4_valid = 1'b0;
+                e4_open = 1'b0;
+                e4_can_grant = 1'b0;
+                return;
+            end
             e4_open = $urandom_range(9) != 0 && kind == 2'd0;
             e4_opened = e4_open;
             e4_key_now = $urandom_range(9) == 0 ? 24'd0 : 24'(random_key());
@@ -582,6 +650,7 @@ module grant_unit_tb;
         $display("              refills %0d (dropped %0d), regrants %0d, grants out %0d, buffer full %0d, resets %0d",
                  n_refills, n_refills_dropped, n_regrants, n_grants_out, n_buffer_full, n_resets);
         $display("              foreign senders on an active slot %0d", n_foreign);
+        $display("              refills of a message in the set %0d, aborts %0d", n_refills_stale, n_aborts);
     endtask
 
     initial begin
@@ -636,7 +705,7 @@ module grant_unit_tb;
             if (gnt_free >= 4'd2) begin
                 if (refill_state == 1 && refill_due <= cycle) begin
                     drive_event(refill_slot, 2'd1);
-                    e4_refill_ok = msg_pending[refill_slot] && $urandom_range(9) != 0;
+                    e4_refill_ok = msg_open[refill_slot] && msg_key[refill_slot] != 0 && $urandom_range(9) != 0;
                     refill_done = 1'b1;
                     refill_state = 2;
                     n_refills++;
@@ -699,7 +768,7 @@ module grant_unit_tb;
             // Check the requests, clear the taken mark, then re-rank
             check_requests(regrant_at, full);
             if (regrant_take && regrant_at >= 0) begin
-                m_held[regrant_at] = 1'b0;
+                model_regrant_taken(regrant_at);
             end
 
             model_step();
