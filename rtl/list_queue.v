@@ -76,54 +76,37 @@ module list_queue #(
     assign entry_one = {stage_unlink[1], stage_slot[21:11], stage_sender[19:10], class_second};
 
     // Move the pointers
-    reg  [3:0]            write_pointer;
-    reg  [3:0]            read_pointer;
-    reg  [4:0]            count;
-    wire [3:0]            newest_pointer;
-    wire [3:0]            first_pointer;
-    wire [3:0]            second_pointer;
-    wire                  pop_entry;
-    wire                  drop_entry;
-    wire                  advance;
+    reg  [3:0] write_pointer;
+    reg  [3:0] read_pointer;
+    reg  [4:0] count;
+    wire [3:0] first_pointer;
+    wire [3:0] second_pointer;
+    wire       pop_entry;
     wire [ENTRY_BITS-1:0] push_first;
     wire                  push_any;
     wire                  push_both;
     wire [4:0]            push_count;
+    wire                  take_back;
     wire [4:0]            count_next;
 
-    // Entries, each with a live bit that a take-back clears
-    wire [16*ENTRY_BITS-1:0] entries;
-    reg  [15:0]              live;
-    wire [15:0]              read_hot;
-    wire [15:0]              newest_hot;
-    wire [15:0]              first_hot;
-    wire [15:0]              second_hot;
-    wire [15:0]              match;
-    wire                     head_live;
+    // Keep the slot of the newest entry while it is an insert
+    reg        newest_insert;
+    reg [10:0] newest_slot;
 
-    // An unlink whose slot has an insert queued that the engine has not
-    // taken takes that insert back, and neither reaches the engine. So two
-    // messages that displace each other at rank 7, also between the events
-    // of other such pairs, cost the engine about one operation an event.
-    // A slot has at most one insert queued, since its next insert follows
-    // an unlink that took the last one back or that waits behind it.
-    wire take_back;
-    wire retract;
+    // An unlink whose message's insert is the newest entry, and is not taken
+    // in this cycle, takes that insert back, and neither reaches the engine.
+    // Two messages that displace each other at rank 7 then cost the engine
+    // one operation an event instead of two.
+    assign take_back = stage_valid[0] & stage_unlink[0] & newest_insert & (newest_slot == stage_slot[10:0])
+                     & (count != {4'b0000, pop_entry});
 
-    assign take_back = stage_valid[0] & stage_unlink[0] & (|match);
-    assign retract = take_back & (|(match & newest_hot));
-
-    assign newest_pointer = write_pointer - 4'd1;
-    assign first_pointer = retract ? newest_pointer : write_pointer;
+    assign first_pointer = take_back ? write_pointer - 4'd1 : write_pointer;
     assign second_pointer = write_pointer + 4'd1;
     assign pop_entry = pop & head_valid;
-    assign drop_entry = (count != 5'd0) & ~head_live;
-    assign advance = pop_entry | drop_entry;
     assign push_first = (stage_valid[0] & ~take_back) ? entry_zero : entry_one;
     assign push_any = take_back ? stage_valid[1] : |stage_valid;
     assign push_both = &stage_valid & ~take_back;
     assign push_count = {4'b0000, push_any} + {4'b0000, push_both};
-    assign count_next = count + push_count - {4'b0000, retract} - {4'b0000, advance};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -132,12 +115,33 @@ module list_queue #(
             count <= 5'd0;
         end else begin
             write_pointer <= first_pointer + push_count[3:0];
-            read_pointer <= read_pointer + {3'b000, advance};
+            read_pointer <= read_pointer + {3'b000, pop_entry};
             count <= count_next;
         end
     end
 
+    // Track the newest entry. After a take-back with nothing pushed, the
+    // entry below is unknown here, so it is never taken back.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            newest_insert <= 1'b0;
+        end else if (push_any) begin
+            newest_insert <= push_both ? ~stage_unlink[1] : ~push_first[ENTRY_BITS-1];
+        end else if (take_back) begin
+            newest_insert <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push_any) begin
+            newest_slot <= push_both ? stage_slot[21:11] : push_first[ENTRY_BITS-2 -: 11];
+        end
+    end
+
     // Store the entries
+    wire [16*ENTRY_BITS-1:0] entries;
+    wire [15:0]              read_hot;
+
     genvar index;
 
     generate
@@ -146,38 +150,18 @@ module list_queue #(
 
             reg [ENTRY_BITS-1:0] entry_q;
 
-            assign read_hot[index] = read_pointer == POSITION;
-            assign newest_hot[index] = newest_pointer == POSITION;
-            assign first_hot[index] = push_any & (first_pointer == POSITION);
-            assign second_hot[index] = push_both & (second_pointer == POSITION);
-
-            // Match a queued insert of the unlinked slot that is not leaving
-            assign match[index] = live[index] & ~entry_q[ENTRY_BITS-1] & (entry_q[ENTRY_BITS-2 -: 11] == stage_slot[10:0])
-                                & ~(read_hot[index] & pop_entry);
-
             always @(posedge clk) begin
-                if (first_hot[index]) begin
+                if (push_any & (first_pointer == POSITION)) begin
                     entry_q <= push_first;
-                end else if (second_hot[index]) begin
+                end else if (push_both & (second_pointer == POSITION)) begin
                     entry_q <= entry_one;
                 end
             end
 
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    live[index] <= 1'b0;
-                end else if (first_hot[index] | second_hot[index]) begin
-                    live[index] <= 1'b1;
-                end else if ((read_hot[index] & advance) | (take_back & match[index])) begin
-                    live[index] <= 1'b0;
-                end
-            end
-
             assign entries[index * ENTRY_BITS +: ENTRY_BITS] = entry_q;
+            assign read_hot[index] = read_pointer == POSITION;
         end
     endgenerate
-
-    assign head_live = |(live & read_hot);
 
     // Read the oldest entry
     wire [ENTRY_BITS-1:0] head_entry;
@@ -191,7 +175,7 @@ module list_queue #(
         .value  (head_entry)
     );
 
-    assign head_valid = (count != 5'd0) & head_live;
+    assign head_valid = count != 5'd0;
     assign head_unlink = head_entry[ENTRY_BITS-1];
     assign head_slot = head_entry[ENTRY_BITS-2 -: 11];
     assign head_sender = head_entry[CLASS_BITS+9 -: 10];
@@ -199,6 +183,8 @@ module list_queue #(
 
     // Count the operations still staged as taken
     reg  [4:0] free_q;
+
+    assign count_next = count + push_count - {4'b0000, take_back} - {4'b0000, pop_entry};
 
     always @(posedge clk) begin
         if (!rst_n) begin
