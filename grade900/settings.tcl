@@ -20,6 +20,14 @@ set scan_enable_levels {48 BUFx6f_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L 18 BUFx12f_AS
 # to 3.38 mW. Repair then closed setup with 23.5 um2 less cell area.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
+# SRAM clocks on the leaves of their wrappers' registers
+# One level up, the grade's first routed layout of the repaired sources took
+# 564 fewer hold buffers and 50 um2 less area, but hold at FF fell from
+# +13.4 to +9.0 ps in the flow, against the grade's target of +8.0 ps, and
+# the grade meets its area and power goals without it.
+set sram_clock_feed_levels 1
+set copies_per_feed 2
+
 # Settings of a trial run, from a file that G900_TRIAL names
 if {[info exists ::env(G900_TRIAL)] && $::env(G900_TRIAL) ne ""} {
   puts "settings: grade trial settings from $::env(G900_TRIAL)"
