@@ -274,6 +274,7 @@ module grant_unit_tb;
     int n_buffer_full = 0;
     int n_resets = 0;
     int n_foreign = 0;
+    int n_served_moved = 0;
 
     // Apply the rules of the specification to the model
     task automatic model_step();
@@ -332,8 +333,9 @@ module grant_unit_tb;
                     n_leave_freed++;
                 end
             end else begin
-                // An entry that stays held keeps its round mark
-                model_insert(key, 32'(e4_slot), 32'(e4_sender), held, place, served && held);
+                // Carry the served mark, held or not
+                if (served && !held) n_served_moved++;
+                model_insert(key, 32'(e4_slot), 32'(e4_sender), held, place, served);
                 x_in_set = 1'b1;
                 x_rank = place;
                 n_rerank++;
@@ -423,6 +425,7 @@ module grant_unit_tb;
                 if (dut.slot_q[i * 11 +: 11] !== 11'(m_slot[i])) fail($sformatf("entry %0d slot %0d, expected %0d", i, dut.slot_q[i * 11 +: 11], m_slot[i]));
                 if (dut.sender_q[i * 10 +: 10] !== 10'(m_sender[i])) fail($sformatf("entry %0d sender %0d, expected %0d", i, dut.sender_q[i * 10 +: 10], m_sender[i]));
                 if (dut.held_q[i] !== m_held[i]) fail($sformatf("entry %0d held %0b, expected %0b", i, dut.held_q[i], m_held[i]));
+                if (dut.served_q[i] !== m_served[i]) fail($sformatf("entry %0d served %0b, expected %0b", i, dut.served_q[i], m_served[i]));
                 if (active_sender[i * 10 +: 10] !== dut.sender_q[i * 10 +: 10]) fail("active_sender differs from the array");
             end
         end
@@ -651,6 +654,7 @@ module grant_unit_tb;
                  n_refills, n_refills_dropped, n_regrants, n_grants_out, n_buffer_full, n_resets);
         $display("              foreign senders on an active slot %0d", n_foreign);
         $display("              refills of a message in the set %0d, aborts %0d", n_refills_stale, n_aborts);
+        $display("              served marks moved with an entry that is not held %0d", n_served_moved);
     endtask
 
     initial begin
