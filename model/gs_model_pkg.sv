@@ -955,7 +955,7 @@ package gs_model_pkg;
       entry_sender[place] = sender_of[slot];
       entry_key[place] = key;
       entry_held[place] = held;
-      entry_served[place] = held & served;
+      entry_served[place] = served;
       entry_count++;
     endfunction
 
@@ -1027,9 +1027,9 @@ package gs_model_pkg;
       ranking_key = can_grant ? length - new_offset : key_now;
       index = find_entry(slot);
 
-      // Re-rank a message that is already active. An entry that stays held
-      // keeps its place in the regrant round, and its own regrant counts as
-      // served.
+      // Re-rank a message that is already active. Its served mark moves
+      // with it, held or not, and its own regrant counts as served.
+      // Only a new round or leaving the set clears the mark.
       if (index >= 0) begin
         was_held = entry_held[index];
         was_served = entry_served[index] | (kind == KIND_REGRANT);
@@ -1038,13 +1038,12 @@ package gs_model_pkg;
           place = (ranking_key == 0) ? 0 : place_of(ranking_key, 1);
           issue_grant(slot, new_offset, place, cycle);
           if (ranking_key > 0) begin
-            insert_entry(place, slot, ranking_key, 0);
+            insert_entry(place, slot, ranking_key, 0, was_served);
           end else begin
             search_after(-1, -1, 1);
           end
         end else begin
-          insert_entry(place_of(ranking_key, 1), slot, ranking_key, advance ? held : was_held,
-                       was_held & was_served);
+          insert_entry(place_of(ranking_key, 1), slot, ranking_key, advance ? held : was_held, was_served);
         end
         return;
       end
