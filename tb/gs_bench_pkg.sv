@@ -1049,6 +1049,7 @@ package gs_bench_pkg;
         "unscheduled": test_unscheduled();
         "refill_member": test_refill_member();
         "rank7_churn": test_rank7_churn();
+        "rank7_pairs": test_rank7_pairs();
         "refill_walk_inserts": test_refill_walk_inserts();
         "regrant_cap": test_regrant_cap();
         default: fail($sformatf("unknown test %s", name));

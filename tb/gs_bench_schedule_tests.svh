@@ -395,6 +395,116 @@
       check_idle_state();
     endtask
 
+    // Offer a stream of headers at one per cycle and measure the rate over
+    // the cycles in which a header was offered
+    longint stream_headers;
+    longint stream_low;
+    longint stream_cycles;
+    bit [31:0] stream_stalls;
+    bit [31:0] stream_internal;
+
+    task offer_stream(header_t stream[$]);
+      longint first_header;
+      longint first_low;
+      longint first_cycle;
+
+      write_register(REG_STALL_CYCLES, 0);
+      write_register(REG_INTERNAL_EVENTS, 0);
+      first_header = headers_accepted;
+      first_low = backpressure_cycles;
+      first_cycle = bus.cycle;
+      foreach (stream[i]) begin
+        send(stream[i]);
+      end
+      wait_offers(100000);
+      stream_headers = headers_accepted - first_header;
+      stream_low = backpressure_cycles - first_low;
+      stream_cycles = bus.cycle - first_cycle;
+      read_register(REG_STALL_CYCLES, stream_stalls);
+      read_register(REG_INTERNAL_EVENTS, stream_internal);
+      quiesce();
+      if (stream_headers != stream.size()) begin
+        fail($sformatf("%0d of the %0d headers of the stream taken", stream_headers, stream.size()));
+      end
+      progress($sformatf("hdr_ready low in %0d of %0d cycles with a header offered, STALL_CYCLES %0d, INTERNAL_EVENTS %0d",
+                         stream_low, stream_headers + stream_low, stream_stalls, stream_internal));
+    endtask
+
+    function real stream_rate(string name);
+      real rate;
+      rate = real'(stream_headers) / real'(stream_headers + stream_low);
+      $display("FIGURE %s_events_per_cycle %0.3f", name, rate);
+      print_rate({name, "_mpps"}, stream_headers, stream_headers + stream_low);
+      return rate;
+    endfunction
+
+    // Two interleaved pairs
+
+    // Pair one displaces itself at rank 7 as in rank7_churn, A pending 64
+    // bytes above B. Pair two belongs to one sender at rank 6, C pending
+    // 64 bytes above D, its sender's entry. Each packet of a pending
+    // message takes it 64 bytes below its partner, so every event evicts.
+    // In the order A, C, B, D each unlink finds its partner's insert
+    // behind the other pair's.
+    task test_rank7_pairs();
+      int SEGMENTS = 1200;
+      int A_SLOT = 25;
+      int B_SLOT = 24;
+      int C_SLOT = 27;
+      int D_SLOT = 26;
+      int A_SENDER = 201;
+      int B_SENDER = 200;
+      int PAIR_SENDER = 202;
+      int A_LENGTH = 1000064;
+      int B_LENGTH = 1000000;
+      int C_LENGTH = 500064;
+      int D_LENGTH = 500000;
+      header_t stream[$];
+      real rate;
+
+      model.strict = 1;
+      progress("two pairs displace each other with their events interleaved");
+
+      // Six members, then D and B enter and A and C stay pending
+      for (int i = 0; i < 6; i++) begin
+        send(packet(10 + i, 100 + i, 0, SEGMENT, 4324 + 100 * i));
+      end
+      quiesce();
+      send(packet(D_SLOT, PAIR_SENDER, 0, SEGMENT, D_LENGTH));
+      quiesce();
+      send(packet(B_SLOT, B_SENDER, 0, SEGMENT, B_LENGTH));
+      quiesce();
+      send(packet(A_SLOT, A_SENDER, 0, SEGMENT, A_LENGTH));
+      send(packet(C_SLOT, PAIR_SENDER, 0, SEGMENT, C_LENGTH));
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Offer the segments in the order A, C, B, D
+      for (int segment = 1; segment <= SEGMENTS; segment++) begin
+        stream.push_back(packet(A_SLOT, A_SENDER, segment * SEGMENT, SEGMENT, A_LENGTH));
+        stream.push_back(packet(C_SLOT, PAIR_SENDER, segment * SEGMENT, SEGMENT, C_LENGTH));
+        stream.push_back(packet(B_SLOT, B_SENDER, segment * SEGMENT, SEGMENT, B_LENGTH));
+        stream.push_back(packet(D_SLOT, PAIR_SENDER, segment * SEGMENT, SEGMENT, D_LENGTH));
+      end
+      offer_stream(stream);
+      rate = stream_rate("rank7_pairs");
+
+      if (rate < 0.815) begin
+        fail($sformatf("%0.3f events per cycle while two pairs displace each other, below 0.815", rate));
+      end
+      if (stream_low > stream_stalls) begin
+        fail($sformatf("hdr_ready low in %0d cycles with a header offered, %0d of them without a bank conflict",
+                       stream_low, stream_low - stream_stalls));
+      end
+      if (stream_internal > stream_cycles / 17 + 1) begin
+        fail($sformatf("%0d internal events took header cycles in %0d cycles", stream_internal, stream_cycles));
+      end
+      check_counters();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+      check_idle_state();
+    endtask
+
     // Refill walk under inserts into a smaller class
 
     // Seven entries are free and B is the one message of an inactive
