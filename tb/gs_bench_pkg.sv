@@ -1050,6 +1050,7 @@ package gs_bench_pkg;
         "refill_member": test_refill_member();
         "rank7_churn": test_rank7_churn();
         "rank7_pairs": test_rank7_pairs();
+        "rank7_rotation": test_rank7_rotation();
         "refill_walk_inserts": test_refill_walk_inserts();
         "regrant_cap": test_regrant_cap();
         default: fail($sformatf("unknown test %s", name));

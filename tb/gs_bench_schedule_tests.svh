@@ -505,6 +505,68 @@
       check_idle_state();
     endtask
 
+    // Messages in turn at rank 7
+
+    // Each of count messages of its own sender enters at rank 7 with its
+    // packet and evicts the one that entered before it. The first is the
+    // longest and each next one is shorter by less than a segment over
+    // count, so a round of packets keeps the order.
+    task rank7_rotation(int count, int segments);
+      int step;
+      int lengths[];
+      // Sender 204 would share a bank with sender 200, whose event follows
+      int senders[5] = '{200, 201, 202, 203, 205};
+      header_t stream[$];
+      string name;
+      real rate;
+
+      name = (count == 3) ? "rank7_rotation" : $sformatf("rank7_rotation_%0d", count);
+      step = (SEGMENT - 1) / count;
+      lengths = new[count];
+      foreach (lengths[i]) begin
+        lengths[i] = 1000000 - step * i;
+      end
+      progress($sformatf("%0d messages displace each other in turn at rank 7", count));
+
+      // Seven members, then the shortest enters at rank 7 and the rest stay pending
+      for (int i = 0; i < 7; i++) begin
+        send(packet(10 + i, 100 + i, 0, SEGMENT, 4324 + 100 * i));
+      end
+      quiesce();
+      send(packet(24 + count - 1, senders[count - 1], 0, SEGMENT, lengths[count - 1]));
+      quiesce();
+      for (int i = 0; i < count - 1; i++) begin
+        send(packet(24 + i, senders[i], 0, SEGMENT, lengths[i]));
+      end
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Offer one segment of each message in turn
+      for (int segment = 1; segment <= segments; segment++) begin
+        for (int i = 0; i < count; i++) begin
+          stream.push_back(packet(24 + i, senders[i], segment * SEGMENT, SEGMENT, lengths[i]));
+        end
+      end
+      offer_stream(stream);
+      rate = stream_rate(name);
+
+      // The list engine is not expected to keep up here, so only a collapse fails
+      if (rate < 0.25) begin
+        fail($sformatf("%0.3f events per cycle with %0d messages in turn at rank 7, below 0.25", rate, count));
+      end
+      check_counters();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    task test_rank7_rotation();
+      model.strict = 1;
+      rank7_rotation(3, 800);
+      rank7_rotation(4, 600);
+      rank7_rotation(5, 480);
+      check_idle_state();
+    endtask
+
     // Refill walk under inserts into a smaller class
 
     // Seven entries are free and B is the one message of an inactive
