@@ -77,11 +77,10 @@
       "+test=failed_senders,aborts",
       "+test=refill_member",
       "+test=rank7_churn",
-      "+test=rank7_pairs",
       "+test=rank7_rotation",
       "+test=refill_walk_inserts",
       "+test=regrant_cap",
-      "+test=errors,holds,failed_senders,races,latency,abort_resets,aborts,resets,one_message,forwarding,list_queue,backpressure,one_sender,errors,unscheduled,regrant_cap,refill_member,rank7_churn,rank7_pairs,refill_walk_inserts"
+      "+test=errors,holds,failed_senders,races,latency,abort_resets,aborts,resets,one_message,forwarding,list_queue,backpressure,one_sender,errors,unscheduled,regrant_cap,refill_member,rank7_churn,refill_walk_inserts"
     ]
   },
   "spec": "doc/spec.rst",

@@ -82,10 +82,13 @@ module size_class_tb;
     int issued_sender [$];
     bit issued_take_back [$];
 
-    // The queue may take back any queued insert of a slot when an unlink
-    // of that slot arrives on lane 0 in a later cycle
+    // The queue may take back an insert that is its newest entry when an
+    // unlink of the same slot arrives on lane 0 in a later cycle
+    bit last_insert = 1'b0;
+    int last_slot = 0;
+    int last_stamp = 0;
+    int stamp = 0;
     int take_backs = 0;
-    int take_backs_behind = 0;
     int driven_now = 0;
 
     int executed_class [SLOTS];
@@ -230,19 +233,12 @@ module size_class_tb;
         slot_class[slot] = -1;
     endtask
 
-    // Find the insert of a slot still queued ahead of a position
-    function automatic int queued_insert(int slot, int limit);
-        for (int index = limit - 1; index >= 0; index--) begin
-            if (issued_slot[index] == slot) begin
-                return issued_unlink[index] ? -1 : index;
-            end
-        end
-        return -1;
-    endfunction
-
     // Drive one operation on a lane
     task automatic drive_op(int lane, bit unlink, int slot, int key, int sender);
-        issued_take_back.push_back(unlink && lane == 0 && queued_insert(slot, issued_slot.size() - driven_now) >= 0);
+        issued_take_back.push_back(unlink && lane == 0 && last_insert && last_slot == slot && last_stamp != stamp);
+        last_insert = !unlink;
+        last_slot = slot;
+        last_stamp = stamp;
         driven_now++;
         issued_unlink.push_back(unlink);
         issued_slot.push_back(slot);
@@ -272,13 +268,6 @@ module size_class_tb;
         end else if (linked.size() != 0) begin
             slot = linked[$urandom_range(linked.size() - 1)];
             if (refill_in_flight && slot == refill_named_slot) begin
-                return;
-            end
-
-            // Keep a lane 1 unlink off a slot whose insert is still queued.
-            // Only lane 0 takes an insert back, and the flow-state unit puts
-            // every unlink there, so the queue never holds two inserts of a slot.
-            if (lane == 1 && queued_insert(slot, issued_slot.size()) >= 0) begin
                 return;
             end
             drive_op(lane, 1'b1, slot, slot_key[slot], slot_sender[slot]);
@@ -312,6 +301,7 @@ module size_class_tb;
         refill_restart = 1'b0;
         set_changed = 1'b0;
         lane = 0;
+        stamp++;
 
         // Finish a refill in flight as the pipeline would
         if (refill_in_flight) begin
@@ -427,35 +417,26 @@ module size_class_tb;
         end
     end
 
-    task automatic drop_issued(int at);
-        issued_unlink.delete(at);
-        issued_slot.delete(at);
-        issued_class.delete(at);
-        issued_sender.delete(at);
-        issued_take_back.delete(at);
-    endtask
-
     // Follow each insert that the queue takes back. The unlink is the first
-    // staged operation, and the insert the last one of its slot queued
-    // before it, which need not be the newest entry.
+    // staged operation, and the insert the operation issued just before it.
     always @(negedge clk) begin
         int unlink_at;
-        int insert_at;
 
         if (rst_n && dut.u_queue.take_back) begin
             unlink_at = issued_slot.size() - driven_now - int'(dut.u_queue.stage_valid[0]) - int'(dut.u_queue.stage_valid[1]);
-            insert_at = (unlink_at < 1) ? -1 : queued_insert(issued_slot[unlink_at], unlink_at);
-            if (unlink_at < 1 || !issued_unlink[unlink_at] || !issued_take_back[unlink_at] || insert_at < 0 ||
-                32'(dut.u_queue.stage_slot[10:0]) != issued_slot[unlink_at]) begin
-                $display("FAIL queue takes back an operation for the unlink of slot %0d, which has no insert queued at %0t",
+            if (unlink_at < 1 || !issued_unlink[unlink_at] || !issued_take_back[unlink_at] ||
+                issued_unlink[unlink_at - 1] || issued_slot[unlink_at - 1] != issued_slot[unlink_at]) begin
+                $display("FAIL queue takes back an operation for the unlink of slot %0d, which does not follow its insert at %0t",
                          dut.u_queue.stage_slot[10:0], $time);
                 errors++;
             end else begin
-                if (insert_at != unlink_at - 1) begin
-                    take_backs_behind++;
+                repeat (2) begin
+                    issued_unlink.delete(unlink_at - 1);
+                    issued_slot.delete(unlink_at - 1);
+                    issued_class.delete(unlink_at - 1);
+                    issued_sender.delete(unlink_at - 1);
+                    issued_take_back.delete(unlink_at - 1);
                 end
-                drop_issued(unlink_at);
-                drop_issued(insert_at);
                 take_backs++;
             end
         end
@@ -814,8 +795,7 @@ module size_class_tb;
         $display("size_class_tb: mean cycles per operation %0.3f (insert %0.3f, unlink %0.3f)",
                  ratio(busy_cycles, started), ratio(insert_cycles, insert_started), ratio(unlink_cycles, unlink_started));
         $display("size_class_tb: %0d search reads, %0d cycles with room for fewer than two operations", search_reads, full_cycles);
-        $display("size_class_tb: %0d inserts taken back by an unlink of the same slot, %0d of them behind a newer entry",
-                 take_backs, take_backs_behind);
+        $display("size_class_tb: %0d inserts taken back by an unlink of the same slot", take_backs);
 
         if (errors == 0) begin
             $display("PASS size_class_tb, %0d checks", checks);
