@@ -14,8 +14,7 @@ G900_SHIFT_SDC ?= grade900/malabor_gs_900_shift.sdc
 # Hand-off views
 HANDOFF_G900 ?= $(G900_PNR)/6_final
 G900_HANDOFF := $(HANDOFF_DIR)/g900
-G900_HANDOFF_PATCHES := $(addprefix $(G900_HANDOFF)/,unscheduled_counter_rtl.patch unscheduled_counter_bench.patch \
-    $(notdir $(wildcard grade900/*_rtl.patch)))
+G900_HANDOFF_PATCHES := $(addprefix $(G900_HANDOFF)/,$(notdir $(wildcard grade900/*_rtl.patch)))
 
 g900-handoff: $(G900_HANDOFF)/run.txt $(G900_HANDOFF_PATCHES)
 
@@ -46,11 +45,7 @@ $(G900_SHIFT_VIEWS): private export HANDOFF_CONSTRAINTS = $(G900_SHIFT_SDC)
 # constraints differ from it, as the released ones do
 $(G900_HANDOFF)/run.txt: private HANDOFF_MARKED = grade900/handoff.mk $(G900_SDC) $(G900_SHIFT_SDC)
 
-# Ship the patches that the grade's sources were made with
-$(G900_HANDOFF)/%.patch: eco/%.patch
-	mkdir -p $(@D)
-	cp $< $@
-
+# Ship the grade's own patches, of which there are none at present
 $(G900_HANDOFF)/%.patch: grade900/%.patch
 	mkdir -p $(@D)
 	cp $< $@

@@ -12,8 +12,7 @@ O21_PNR ?= $(O21_DIR)/pnr
 # Hand-off views
 HANDOFF_O21 ?= $(O21_PNR)/6_final
 O21_HANDOFF := $(HANDOFF_DIR)/o21
-O21_HANDOFF_PATCHES := $(addprefix $(O21_HANDOFF)/,unscheduled_counter_rtl.patch unscheduled_counter_bench.patch \
-    $(notdir $(wildcard grade900/*_rtl.patch)))
+O21_HANDOFF_PATCHES := $(addprefix $(O21_HANDOFF)/,$(notdir $(wildcard grade900/*_rtl.patch)))
 
 o21-handoff: $(O21_HANDOFF)/run.txt $(O21_HANDOFF_PATCHES)
 
@@ -42,11 +41,7 @@ $(O21_SHIFT_VIEWS): private export HANDOFF_CONSTRAINTS = $(G900_SHIFT_SDC)
 # constraints differ from it
 $(O21_HANDOFF)/run.txt: private HANDOFF_MARKED = outline2to1/handoff.mk $(G900_SDC) $(G900_SHIFT_SDC)
 
-# Ship the patches that the grade's netlist was made with
-$(O21_HANDOFF)/%.patch: eco/%.patch
-	mkdir -p $(@D)
-	cp $< $@
-
+# Ship the grade's own patches, of which there are none at present
 $(O21_HANDOFF)/%.patch: grade900/%.patch
 	mkdir -p $(@D)
 	cp $< $@
