@@ -66,8 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,races",
-      "+test=one_sender",
-      "+test=one_message",
+      "+test=one_sender,one_message",
       "+test=forwarding",
       "+test=list_queue",
       "+test=backpressure",
@@ -75,11 +74,7 @@
       "+test=holds,errors",
       "+test=backpressure +seed=2",
       "+test=failed_senders,aborts",
-      "+test=refill_member",
-      "+test=rank7_churn",
-      "+test=rank7_rotation",
-      "+test=refill_walk_inserts",
-      "+test=regrant_cap",
+      "+test=refill_member,rank7_churn,rank7_rotation,refill_walk_inserts,regrant_cap",
       "+test=errors,holds,failed_senders,races,latency,abort_resets,aborts,resets,one_message,forwarding,list_queue,backpressure,one_sender,errors,unscheduled,regrant_cap,refill_member,rank7_churn,refill_walk_inserts"
     ]
   },
