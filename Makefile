@@ -43,9 +43,11 @@ SIGNOFF_FLAGS ?=
 .PHONY: check kit-update banned ci
 
 # Sign-off checks of the sources
+# The configuration names the updated kit's Liberty, which the checks read
+# for the ports, so the kit is derived first.
 CHECKS ?= lock,design,bench,coverage,mutants
 
-check:
+check: $(KIT_UPDATE_DIR)/banned_cells.txt
 	$(SIGNOFF_RUN) --only $(CHECKS)
 
 # Sign-off of every database that chip integration can take, then the

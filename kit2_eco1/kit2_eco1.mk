@@ -29,7 +29,7 @@ kit2-eco1-early: $(KIT2_PNR)/3_place.def
 # Lock, design and bench checks on the sources
 KIT2_ECO1_FUNCTION_OUT ?= build/signoff/malabor_gs_kit2_eco1.function
 
-kit2-eco1-function:
+kit2-eco1-function: $(KIT_UPDATE_DIR)/banned_cells.txt
 	$(KIT2_ECO1_SIGNOFF) --only lock,design,bench --out $(KIT2_ECO1_FUNCTION_OUT)
 
 # Equivalence of the placed netlist with the sources
