@@ -165,17 +165,22 @@ The header event's fields are listed in *Malabor-GS specification*, section Head
    * - 63:49
      - 0
 
+A completion with status 2 carries the header event's slot, sender and message length.
+
 Registers
 ---------
 
 The AXI4-Lite slave decodes a 12-bit byte address, with 32-bit registers on word addresses.
 Bits 1:0 of the address are ignored, and ``axi_wstrb`` is honoured by byte.
 Reads of an unlisted address return 0 with OKAY, and writes to it are ignored with OKAY.
+Bits outside a register's fields read 0, and writes to them are ignored.
+A write to a read-only register is ignored with OKAY, except that a write clears a counter.
 While the core is in reset or clearing its SRAMs, every access completes with SLVERR (``2'b10``), and a read returns 0.
 An access that the core has already answered when ``rst_n`` is asserted keeps its OKAY response.
 
 The slave serves one access at a time.
-It takes a write once both its address and its data are offered, and a read once its address is offered.
+It takes a read once its address is offered, and a write once both its address and its data are offered.
+A write waits only from then on, so a read offered before that is served first.
 When a write and a read are both waiting, the write is served first, so a read offered in the same cycle as a write to the same register returns the written value.
 A write merges the bytes that ``axi_wstrb`` selects into the register's present value, and the clamps of ``UNSCHED_BYTES`` and ``GRANT_WINDOW`` apply to the merged word.
 
@@ -246,12 +251,12 @@ A write merges the bytes that ``axi_wstrb`` selects into the register's present 
      - ``GRANTS``
      - RO, write clears
      - 0
-     - grants sent
+     - grants, counted as each enters the grant skid buffer at E5, so that a read during traffic can be up to eight grants ahead of the grant link
    * - 0x048
      - ``COMPLETIONS``
      - RO, write clears
      - 0
-     - completions sent
+     - completions, counted as each enters the completion queue at E5, so that a read during traffic can be up to sixteen completions ahead of the completion link
    * - 0x04C
      - ``DUPLICATES``
      - RO, write clears
@@ -281,7 +286,7 @@ A write merges the bytes that ``axi_wstrb`` selects into the register's present 
      - ``UNSCHEDULED``
      - RO, write clears
      - 0
-     - header events accepted with the unscheduled flag set, on ``malabor_gs_kit2_eco1`` only
+     - header events accepted with the unscheduled flag set, on the databases whose ``ID`` is 0x4D475302 only
 
 Counters are 32 bits, saturate at their maximum, and are cleared by a write of any value and any strobes.
 
@@ -299,7 +304,7 @@ The databases of the block differ at the ports and registers only in ``ID`` and 
    * - ``malabor_gs``, ``malabor_gs_eco`` and ``malabor_gs_kit2``
      - 0x4D475301
      - none, so 0x060 is an unlisted address and reads 0
-   * - ``malabor_gs_kit2_eco1``
+   * - ``malabor_gs_kit2_eco1``, ``malabor_gs_900`` and ``malabor_gs_900_2to1``
      - 0x4D475302
      - at 0x060
 
@@ -314,8 +319,8 @@ Otherwise it changes nothing and sends a completion with status 3, the named slo
 Either completion counts in ``COMPLETIONS``.
 An abort sends no grant.
 
-The write completes once the abort has entered the event pipeline. In a continuous header stream that takes up to 16 cycles of ``clk``, plus up to three while an event of the same slot is ahead of it in the pipeline and one for each bank conflict.
-While ``hdr_ready`` is held low for a full grant skid buffer, completion queue or list queue, the abort waits as a header would, and so does the write's response.
+The write completes once the abort has entered the event pipeline. In a continuous header stream that takes up to 16 cycles of ``clk``, plus up to three while an event of the same slot is ahead of it in the pipeline, and one more for each cycle that E1 stalls while it waits.
+While E1 is held back for a full grant skid buffer, completion queue or list queue, the abort waits as a header would, and so does the write's response.
 Grants that the block sent before the abort stay valid on the link, and the transmit scheduler may still act on them.
 
 The block keeps no record of an aborted message.
@@ -340,11 +345,13 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - two header events of one sender, on any slots
      - The younger event sees the sender's outstanding bytes as the older one left them, so ``SENDER_CAP`` is tested against every older event.
    * - a read of a bank against a write still in its write entry
-     - Not visible at the ports. The read takes the buffered word. A bank conflict costs at most one cycle and counts in ``STALL_CYCLES``, and no event is lost.
+     - Not visible at the ports. The read takes the buffered word. A bank conflict costs at most one cycle and counts in ``STALL_CYCLES``, and no event is lost. An event stalls at most one cycle, even when both of its banks conflict.
    * - a header against a refill or a regrant
      - An internal event takes a cycle in which no header is offered. One that has waited 16 cycles takes the next header cycle and counts in ``INTERNAL_EVENTS``, so internal events take at most one cycle in 17 of a continuous header stream.
    * - a header against a refill or a regrant of the same message
-     - The order is free. Whichever reaches E4 first acts, and the other changes nothing: a refill of a message that is no longer pending in its class is dropped, and a regrant of a message that has left the active set does nothing. Either way the message gets one grant for each new window.
+     - The order is free. Whichever reaches E4 first acts, and the other changes nothing: a refill of a message that is no longer pending in its class, or that is in the active set, is dropped, and a regrant of a message that has left the active set does nothing. Either way the message gets one grant for each new window. A regrant that reaches E4 second grants again only if ``GRANT_WINDOW`` has grown since.
+   * - a refill against changes of the active set and the class lists
+     - A refill taken in the cycle in which an entry frees can take the message that the search offered before the set changed. Once the search has seen the change, and while the lists and the set stay as they are, a refill takes the first message of an inactive sender in the smallest class, in insertion order. While a refill is needed, a set change or an insert into a smaller class does not move the search back, so the refill can take a message of a larger class. The search then starts again from the smallest class at the end of its walk. A second refill of a message that an earlier refill has just put in the set changes nothing, and the search starts again.
    * - a list operation against a later packet of the same message
      - List operations take effect in the order of their events. A packet that follows an eviction or an admission sees the message inside or outside the active set as that event left it, so a message is never granted from two places.
    * - an abort against a header of the same slot
@@ -368,7 +375,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - an AXI write and an AXI read waiting together
      - The write is served first, so a read of the same register returns the written value.
    * - a full grant skid buffer, completion queue or list queue
-     - ``hdr_ready`` is low until each has room for every event in flight. A low ``gnt_ready`` or ``cpl_ready`` therefore loses no grant and no completion.
+     - E1 takes an event only while the grant skid buffer and the completion queue each have room for every event in E1 to E5, and the list queue for two operations of each. Accepted headers wait in the ingress skid buffer meanwhile, and ``hdr_ready`` falls once that holds two headers. A low ``gnt_ready`` or ``cpl_ready`` therefore loses no grant and no completion.
    * - ``rst_n`` during a transfer
      - ``hdr_ready``, ``gnt_valid`` and ``cpl_valid`` go low, and a grant or completion that was offered and not taken is dropped with every event in flight. Configuration, counters, lists and the active set return to their reset values. An AXI access that the core has not answered completes with SLVERR, one that it has answered keeps its OKAY, and every access completes with SLVERR until the 256-cycle SRAM clear after the reset ends.
    * - ``axi_rst_n`` during a transfer

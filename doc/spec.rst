@@ -219,6 +219,8 @@ It displaces nobody, and a pending one gets an unlink.
 For a candidate that is not in the set after the re-rank, ``e4_rank`` has no meaning.
 
 A refill event with ``e4_refill_ok`` low changes nothing, and neither does a regrant event whose message is no longer in the set.
+A confirmed refill whose slot is in the set is stale, because an earlier refill has just put the message there while the search saw the set a cycle late.
+It changes nothing either, and the grant unit raises ``e4_refill_stale``, so that the search starts again as after a dropped refill.
 
 An abort (event kind 3) is given to the grant unit only when it takes effect, with ``e4_open`` low, ``e4_can_grant`` low and ``e4_key_granted`` equal to ``e4_key_now``, which for an abort is the message's key before the abort.
 If the message is in the set, it leaves it as any candidate whose message closed.
@@ -229,10 +231,13 @@ A refused abort reaches the grant unit with ``e4_valid`` low, like a protocol er
 The grant unit takes a grant as held back when ``e4_can_grant`` is low and ``e4_key_granted`` is below ``e4_key_now``.
 The pipeline therefore gives ``e4_key_granted`` as the key after the grant that the window allows, whether or not that grant is held back.
 The entry is marked held when it takes its place, and the mark moves with it.
-While ``hold_clear`` is high and an entry is held, ``regrant_valid`` is high with the slot and sender of the held entry of lowest rank.
-``regrant_take`` is given in a cycle in which ``regrant_valid`` is high, and clears that entry's mark.
-Because ``hold_clear`` does not cover ``SENDER_CAP``, a regrant may find its sender still at the cap, and its entry is then marked again.
-Such regrants repeat, within the share of cycles that internal events may take.
+Held entries get their regrants in turn.
+Each entry also carries a served mark, which ``regrant_take`` sets and which moves with the entry, also when the entry's own event places it again.
+While ``hold_clear`` is high and an entry is held, ``regrant_valid`` is high with the slot and sender of the held entry nearest rank 0 that is not served.
+When every held entry is served, a new round begins: the held entry nearest rank 0 is shown, and the ``regrant_take`` of that entry clears every other served mark.
+``regrant_take`` is given in a cycle in which ``regrant_valid`` is high, and clears that entry's held mark.
+Because ``hold_clear`` does not cover ``SENDER_CAP``, a regrant may find its sender still at the cap, and its entry is then marked held again.
+Such regrants repeat, within the share of cycles that internal events may take, and the entries behind one whose sender stays at the cap get their turn in between.
 
 The grant unit keeps ``refill_need`` high while the set has a free entry and no refill is in flight.
 A refill is in flight from its ``refill_take`` until its ``refill_done``, so one refill at most is in flight at a time.
@@ -250,11 +255,11 @@ Refill
   When the set has a free entry, the list engine's refill search names a pending message (slot, sender, class).
   The refill event reads its state, confirms at E4 that it is still open, pending and of that class, and offers it as a candidate.
   Only one refill is in flight at a time.
-  One that finds the message changed is dropped, and the search starts again.
+  One that finds the message changed, or already in the set, is dropped, and the search starts again.
 
 Regrant
   An active message whose grant was held back is marked held.
-  When the hold-back conditions clear, the grant unit raises a regrant event for the held entry of lowest rank, so that no message waits for a packet that will not come.
+  When the hold-back conditions clear, the grant unit raises regrant events for the held entries in turn, nearest rank 0 first, so that no message waits for a packet that will not come.
 
 Abort
   The host's ``ABORT`` write, held in ``host_regs`` until ``hdr_ingress`` takes it (see "Abort").
@@ -333,15 +338,19 @@ The entry holds the last write to its bank, either pending (not yet in the SRAM)
 * While an event in E1 takes its data from the entry, an E5 write to another address of the bank goes into the SRAM and leaves the entry as it is.
 
 Because the entry keeps a retired write until the next write to its bank, a read that is skipped never loses its data when the older event leaves E5.
-Random traffic over eight flow-state banks and four sender banks loses about 0.04 cycles per event to stalls.
+Random traffic over eight flow-state banks and four sender banks loses about 0.04 cycles per event to stalls, and the rate of 676 Mpps holds for traffic spread over the banks.
+A stream that keeps reading one bank can fall to one event in two cycles, which the rule of one cycle per bank conflict allows.
+Six or more messages in turn on slots that share their low three bits, or on senders that share their low two bits, lose a cycle on nearly every event, and five such messages run at about 0.56 events a cycle.
+An event stalls at most one cycle, even when both of its banks conflict.
 One sender or one message at line rate loses nothing, because its reads hit in flight.
 
 Backpressure
 ~~~~~~~~~~~~
 
-A header is accepted only while the grant skid buffer and the completion queue each have room for every event in accept to E5 (six entries), and while the list queue has room for two operations from every event in flight.
+E1 takes an event only while the grant skid buffer and the completion queue each have room for every event in E1 to E5 (six entries), and while the list queue has room for two operations of each.
 Accepted headers wait in the ingress skid buffer while E1 is held back, and an internal event, an abort included, may enter E1 ahead of them.
-So a low ``gnt_ready`` or ``cpl_ready``, or a full list queue, holds ``hdr_ready`` low and loses nothing.
+``hdr_ready`` depends only on the ingress skid buffer, and falls once it holds two headers.
+So a low ``gnt_ready`` or ``cpl_ready``, or a full list queue, holds E1 back and then ``hdr_ready`` low, and loses nothing.
 
 Flow-state entry
 ~~~~~~~~~~~~~~~~
@@ -382,7 +391,7 @@ E3 therefore works out the window drop, the present key, whether a grant advance
 ``e4_key_granted`` equals ``e4_key_now`` for an event that cannot grant: a closed message, or an internal event whose sender is not the slot's.
 A refill is confirmed (``e4_refill_ok``) when the slot is open under the refill's sender, its present key is above zero and the class of that key is the refill's class.
 A refill right behind an event of its slot that takes a grant is not confirmed, because its message is then in the set.
-Otherwise whether the message is pending rather than active is left to the grant unit, which looks it up in the set.
+Otherwise whether the message is pending rather than active is left to the grant unit, which looks it up in the set and takes a refill of a member as stale.
 
 Sender entry
 ~~~~~~~~~~~~
@@ -569,6 +578,8 @@ List engine
 The engine takes operations from its queue in order and runs one at a time.
 The queue has 16 entries behind a register that takes up to two operations a cycle from E5, and ``lop_free`` counts the operations in that register as taken.
 Either operation of a cycle may come alone.
+An unlink that reaches the queue while the newest entry is an insert of the same slot takes that insert back, unless the engine takes the insert in that cycle, and neither operation reaches the engine.
+The queue keeps the newest entry's slot and kind in a register for this compare, and after a take-back with nothing pushed behind it the entry below is not taken back.
 The class is formed from the key in that register, so the queue holds only the class number.
 Only the 24 of every 32 class numbers that keys reach have head and tail registers.
 
@@ -602,6 +613,10 @@ A neighbour's new word is formed from its read data in the cycle that the data r
 Each operation finishes its writes before the next one starts, so no link word is in flight between operations and nothing needs to be forwarded.
 The next operation starts in the cycle after one ends, so the engine keeps up with an insert in every cycle.
 An event queues at most one unlink (its own message entering the set) and one insert (the message that leaves).
+An eviction queues both, so a stream of evictions keeps one event a cycle only through the take-back.
+Two messages that displace each other at rank 7 cost the engine one operation an event, because each unlink takes back the insert of its own message, which the event before queued last.
+When other list operations come between their events, as for two such pairs whose events interleave or three or more messages that displace each other in turn, each event costs an insert and an unlink of one to five cycles.
+The bench measures 0.438 events a cycle for two interleaved pairs, and 0.438, 0.334 and 0.334 for three, four and five messages in turn, below the 0.815 that 676 Mpps needs.
 Unlinks come only from messages that enter the set, at most one for each message that leaves it, and a message leaves only once it is fully granted or displaced by a smaller one.
 In the unit testbench, random traffic of equal numbers of inserts and unlinks took about 2.1 accesses and 1.9 cycles per operation.
 The workload run reports the mean accesses per operation and the cycles that ``hdr_ready`` was low for a full list queue.
@@ -623,12 +638,12 @@ After ``refill_take`` the search does not offer that slot again until it starts 
 
 The search starts again from the smallest occupied class when any of these happen:
 
-* ``refill_restart`` is high;
+* ``refill_restart`` is high, for a refill that was dropped at E4 or found stale by the grant unit;
 * an operation unlinks the slot at its position;
-* an operation inserts into a class below its position;
+* an operation inserts into a class below its position while ``refill_need`` is low;
 * ``set_changed`` is high while the search holds an offer or a taken slot, while it waits, or while it walks with ``refill_need`` low.
 
-A set change during a walk while ``refill_need`` is high does not restart the walk, so that frequent changes cannot keep a needed refill from being offered.
+A set change or an insert below the position during a walk while ``refill_need`` is high does not restart the walk, so that frequent changes cannot keep a needed refill from being offered.
 Instead, a walk that reaches the last tail without a find after such a change starts again at once.
 An operation that changes the next field of the slot at the position (an insert behind it, or an unlink of its next slot) also updates the search's copy of that field, even in the cycle when the slot's word is still arriving from its bank.
 Its longest walk is the number of pending messages, at most 2,047 steps, counted in cycles when the engine is idle.
@@ -736,6 +751,10 @@ The grant unit answers in the same cycle, and updates the active set at the end 
      - 1
      - to grant
      - for a refill, the message is still pending in the class that the search named
+   * - ``e4_refill_stale``
+     - 1
+     - from grant
+     - a confirmed refill whose slot is in the set; it changes nothing
    * - ``e4_in_set``
      - 1
      - from grant
@@ -848,7 +867,7 @@ Pipeline to size class
    * - ``refill_restart``
      - 1
      - to list
-     - a refill was dropped at E4; search again from the smallest class
+     - a refill was dropped at E4 or found stale; search again from the smallest class
 
 ``refill_valid`` is raised only while ``refill_need`` is high.
 
