@@ -9,6 +9,7 @@ Release 1.1 implements the block anew on the updated kit as the level ``malabor_
 Release 1.2 adds the ``UNSCHEDULED`` counter as a functional ECO on that level's database, the level ``malabor_gs_kit2_eco1``, and its plan was reviewed as well (DR-18 to DR-22).
 Release 1.3 adds the 900 MHz speed grade ``malabor_gs_900``, whose plan was reviewed too (DR-23 to DR-26).
 Release 1.4 lays the grade out anew in a 2:1 outline as the level ``malabor_gs_900_2to1``, and that plan had a review of its own (DR-27 to DR-30).
+The repair of four scheduling faults after that changes rules of the specification and the list engine's plan, and had a review of its own (DR-31 to DR-33).
 The last column names the bench runs (``test=...``, entries of the bench's plusargs) and the other checks and run records that cover each finding.
 
 Plan review
@@ -406,3 +407,37 @@ The figures in the last column are those of the record *900 MHz grade in a 2:1 o
      - medium
      - The plan states the real distances and puts the class link group nearest the centre, with banks 0 and 1 beside the south centre. The placer put the list engine's registers at the south end of the north centre and in the channel above that pair. The first placement's wire length, buffers and power were compared with the grade's before the clock tree, with a floorplan that came out worse to be redrawn.
      - run 1's comparison: 415,469 against 448,584 um of wire, 6,422 against 7,931 repair buffers and 94.60 against 96.90 mW at placement. In the derivative's sign-off ``cell_area_um2`` is 6,418.8 um2 (at most 6,600) and ``cell_power_mw`` 14.76 mW (at most 15.5).
+
+Scheduling repair review
+------------------------
+
+Four scheduling faults were seen at the ports after release 1.4's record run: a second refill of a message that its first refill had just put in the set, the header rate while two messages displace each other at rank 7, a needed refill walk that inserts below its position kept restarting, and regrants that never reached the entries behind one whose sender stays at ``SENDER_CAP``.
+The repair changes four rules of the specification (sections Active set and re-rank, Internal events, List engine and Refill search), and the list queue's take-back changes the list engine's plan.
+One reviewer who had no part in the repair read the requirements, the specification and the interface, and the four rule changes, and worked cases through them cycle by cycle, with a cycle model of the list queue and engine of the reviewer's own.
+The first form of the take-back, the compare with the newest queued entry, was already in the RTL when the review ran. The review's finding on the regrant rule changed the RTL before any layout of the repair was signed off, and the two on the list engine's rate stay open.
+The reviewer found no fault in the stale-refill rule or in the needed walk, and reported the three below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-31
+     - The take-back compares an unlink only with the newest queued entry. Two pairs that displace each other, A and B at rank 7 and two messages C and D of one sender that replace each other, with their events in the order A, C, B, D, leave each unlink behind the other pair's insert, so every event costs an unlink and an insert and the rate falls to 0.25 to 0.5 events a cycle.
+     - high
+     - Not fixed. A compare of the unlink with every queued insert, dead entries dropped at the head, was built: it raised this case from 0.438 to 0.584 events a cycle in the bench, for 45.5 um2 more cells in the queue, and it took ``malabor_gs_kit2_eco1`` to 6,520.8 um2 against its goal of 6,520. The queue's room for six events in flight leaves four entries, so most partner inserts reach the engine before their unlink comes. *Malabor-GS open points* keeps the finding with its measured rates.
+     - bench run test=rank7_pairs, a known miss outside the sign-off runs (*Malabor-GS verification*, section Known misses)
+   * - DR-32
+     - Three or more messages that displace each other in turn at rank 7, as in an incast of equal-length messages or one sender's three messages of like size, still cost an unlink and an insert per event. By the reviewer's model the rate is 0.50 events a cycle at best and about 0.25 with unlinks from the middle of a list, against the 0.815 that 676 Mpps needs.
+     - high
+     - Not fixed. The reviewer's fix, inserts held back behind unlinks in a queue of 32 entries with the compare over every insert, sustains one event a cycle up to about 17 such messages by the reviewer's model, but its storage and compares come to more than 100 um2 of cells, which the area goals of the three databases cannot carry. *Malabor-GS open points* keeps the finding with its measured rates.
+     - bench run test=rank7_rotation, which checks every grant and reports 0.438, 0.334 and 0.334 events a cycle for three, four and five messages in turn
+   * - DR-33
+     - With the first regrant rule an entry left the round once its held mark was cleared at ``regrant_take``. A held at rank 0 under a sender at the cap, C held at rank 5 by the delay limit: A's regrant clears A's mark, C is shown for three cycles, A comes back held and unserved, and under a continuous header stream the next internal-event cycle takes A again, so C waits until an idle cycle falls in that window.
+     - high
+     - Each entry carries a served mark apart from its held mark. ``regrant_take`` sets it, it moves with the entry, also when the entry's own event places it again, and only a new round or the entry's leaving clears it. A and C then alternate, and C waits at most two internal-event slots.
+     - bench run test=regrant_cap (B's regrant within 42 cycles of the enabling write under a header in every cycle); the grant unit's unit bench

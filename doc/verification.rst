@@ -63,7 +63,7 @@ Runs
 Each run is one plusargs entry of ``design.json``.
 An entry may name several tests separated by commas (``+test=failed_senders,aborts``), which run in turn with a core reset between them.
 Before each test after the first, the bench sets the state that it has at the start of a run (exact prediction off, the packet source's default settings, empty latency statistics, the watchdog counting from the test's start), so only what the block keeps through its core reset can differ.
-The last entry runs every directed test behind a core reset, each behind another test than in the other entries, and ``make bench-pairs`` runs every ordered pair of the 14 tests.
+The last entry runs every directed test behind a core reset, each behind another test than in the other entries, and ``make bench-pairs`` runs every ordered pair of the 14 tests that the locked bench make file names, which leaves out ``unscheduled`` and the scheduling runs.
 DR numbers name the design review findings that a case covers.
 
 .. list-table::
@@ -142,36 +142,34 @@ DR numbers name the design review findings that a case covers.
        After 2,000 cycles the bench, acting as the host, aborts every message whose granted bytes made no progress (SR-4).
      - Exactly the eight messages are aborted; each of the four is granted within 20,000 cycles of sending its unscheduled bytes; every message finishes.
 
-No grant may pass the receive offset plus ``GRANT_WINDOW`` in any run: the exact prediction gives every grant offset, and the bounds require it to equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had (SR-3).
-
-Bench of the level with the counter
------------------------------------
-
-The level ``malabor_gs_kit2_eco1`` adds ``UNSCHEDULED`` and ``ID`` 0x4D475302 (*Malabor-GS interface*, *Registers*).
-Its bench is the released one with ``eco/unscheduled_counter_bench.patch``, which ``make kit2-eco1-src`` applies to a copy of ``tb/``, ``model/`` and ``design.json`` in ``build/kit2_eco1/src/``, with the RTL patch.
-The model counts flags bit 0 with every header event that ``HEADERS`` counts, and the bench compares ``UNSCHEDULED`` wherever it compares ``HEADERS``, so every directed and random test checks it.
-The workload fails unless 40 to 60% of its headers have the flag, and 51% had it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Test
-     - What it does
-     - Passes when
    * - ``test=unscheduled``
      - Reads ``ID`` and ``UNSCHEDULED`` after reset. Sends flagged and unflagged headers of every outcome (opening, in order, duplicate, window drop, protocol error, single packet), some back to back. Clears ``UNSCHEDULED`` with any value and any strobes, and clears ``HEADERS`` and ``UNSCHEDULED`` apart. Clears in the cycle of a count, with a stream of one header a cycle shifted by 1 to 8 cycles. Asserts ``rst_n`` alone in mid-traffic and ``axi_rst_n`` alone, with a read during the core reset and in the first cycle after each reset.
      - ``ID`` is 0x4D475302, each count equals the bench's tally and the model's, a count in the clearing cycle restarts the counter from 1, a read during the core reset answers SLVERR with 0, the core reset clears the counter and ``axi_rst_n`` does not.
+   * - ``test=refill_member``
+     - With ``GRANT_WINDOW`` at 1,024, X (slot 32, sender 72, 4,608 bytes) and Y (slot 622, the same sender, 60,000 bytes) open 43 and 42 cycles before X's packet of 3,968 bytes, whose grant takes X out of the set and calls a refill of Y. Z (slot 1222, sender 522) opens 1 to 7 cycles after that packet and a write raises ``GRANT_WINDOW`` to 4,096 0 to 10 cycles after it, 77 timings in all. Then W, a new sender with Y's key, over 70 timings without a window change, and a newcomer that evicts the younger of Y and W.
+     - Y gets exactly one grant until its next packet, at 5,120 or 8,192 bytes; every grant matches one of the six orders of Z, the refill and the write replayed in the model; the newcomer evicts the one of Y and W that was granted last.
+   * - ``test=rank7_churn``
+     - Seven members (slots 10 to 16, keys 100 to 700), X (slot 24, 1,000,000 bytes) at rank 7 and Y (slot 25, 64 bytes more) pending, then 2,400 headers at one a cycle, Y's and X's segments in turn, so that each packet makes its message enter and evict the other. Again with three more pending messages in the same class and X at 1,001,000 bytes, so that X and Y come and go at the list's tail.
+     - At least 0.815 events per offered cycle; ``hdr_ready`` low in no more cycles than ``STALL_CYCLES`` rises; internal events within one in 17 cycles; exact grants.
+   * - ``test=refill_walk_inserts``
+     - With ``UNSCHED_BYTES`` at 128, eight members, 1,500 pending messages of sender 100 in one class, and B of sender 107 behind them. Six members are aborted, sender 100 opens a message in a smaller class every 90 cycles, and after the fifth opening the member of sender 107 is aborted, which leaves B the one message of an inactive sender; 250 openings in all.
+     - B is refilled within 2,047 cycles plus one for each insert after the abort plus 32, from the start of that abort's write; exact grants.
+   * - ``test=regrant_cap``
+     - A (sender 500, rank 0) and B (sender 501, rank 1) held with grants disabled, F adds 872 bytes of sender 500, ``SENDER_CAP`` goes to 4,500, and single-packet messages then arrive at one a cycle; 100 cycles later ``CONTROL`` enables grants.
+     - B's regrant comes while the stream lasts, within two waits of an internal event, one cycle for each stall and the 8-cycle latency (42 cycles) of the enabling write's response; internal events within one in 17 cycles; exact grants.
+   * - ``test=rank7_rotation``
+     - Three, four and then five messages of their own senders that displace each other in turn at rank 7, one segment each in turn at one header a cycle, with the set's other six entries fixed (DR-32).
+     - Exact grants, and a rate of at least 0.25 events per offered cycle; the rates are reported, since they are known to lie below 0.815 (*Malabor-GS open points*).
 
-The new test runs first in the entry with ``resets``, from random start values, and last in the entry of every directed test, behind ``errors``, a predecessor that it follows nowhere else.
-Saturation of ``UNSCHEDULED`` is not tested, as for the other counters, because it needs 2\ :sup:`32` events and the bench does not reach inside the design.
-A clear in the cycle of a count is judged against ``HEADERS``, so a fault that both counters shared would not show.
-
-A sign-off run of the patched copy at commit ``0d6753b`` (``--only design,bench`` and then ``--only coverage,mutants``) passed all twelve runs, with 99.6% of lines and 99.1% of branches, and caught 30 of 30 mutants and 19 of 20 in control logic.
-The survivor is the ``key_high_open`` mutant of the released bench, and no mutant of that draw fell in the counter.
-Nine copies with one fault each in the counter (unflagged headers counted, another flag bit counted, headers counted that were not taken, the clear or the count winning in the clearing cycle, a clear by ``axi_rst_n``, no clear by ``rst_n``, the old ``ID``, the read at 0x064) each failed the patched bench.
+No grant may pass the receive offset plus ``GRANT_WINDOW`` in any run: the exact prediction gives every grant offset, and the bounds require it to equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had (SR-3).
 
 Known misses
 ------------
+
+``test=rank7_pairs`` fails and stays out of the sign-off runs; you run it with ``+test=rank7_pairs``.
+Six members stay fixed, A and B of two senders displace each other at rank 7, and C and D of one sender, at rank 6, replace each other, with 1,200 segments each in the order A, C, B, D at one header a cycle (DR-31).
+It requires 0.815 events per offered cycle with exact grants, and the block gives 0.438, because each unlink finds the other pair's insert as the newest queued entry.
+The grants all match.
 
 ``test=failed_senders`` was listed here until the abort was added, because none of the four messages was granted while the eight entries stayed held at the cap.
 It now aborts the failed senders' messages, passes, and joins the sign-off runs.
@@ -188,15 +186,21 @@ The bench now starts each test from a run's start state, the model takes the cap
 Results
 -------
 
-These results are from the bench as it now stands, on the RTL with the abort.
+The first row is from the bench at the repair of the scheduling faults, on the RTL with the counter and the repairs.
+The rows below it are from the bench on the RTL with the abort, before the counter and the repairs.
 The Verilator runs were built with ``make bench-build`` and run one by one with ``+period_ns=1.2048``.
-The sign-off rows are from the release 1.0.1 run of commit ``2809bfc`` (*Release 1.0.1 run* in ``runs/``), whose bench has the run of every directed test.
+Those sign-off rows are from the release 1.0.1 run of commit ``2809bfc`` (*Release 1.0.1 run* in ``runs/``), whose bench has the run of every directed test.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
+   * - ``make bench``, the 18 entries of ``design.json`` at ``17761f6``
+     - All pass. ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6, as before the repairs. ``rank7_churn`` runs at 1.000 events a cycle alone and at the list's tail, ``refill_member_doubled_cases`` is 0, ``refill_walk_inserts_cycles`` is 1,170 against a bound of 2,092, ``regrant_cap_cycles`` is 36 against 42, and ``rank7_rotation`` gives 0.438, 0.334 and 0.334 events a cycle for three, four and five messages in turn.
+       On the RTL before the repairs (commit ``8e03d40``) the four runs of the faults failed: a second grant of Y in 13 of the 77 timings, 0.438 and 0.334 events a cycle in ``rank7_churn``, B refilled 23,619 cycles after the abort against 2,324, and B's regrant 3,178 cycles after grants were enabled, once the stream had ended.
+   * - ``test=rank7_pairs`` at ``17761f6``
+     - Fails, with every grant matched: 0.438 events a cycle against 0.815 (Known misses).
    * - ``make bench``, the twelve entries of ``design.json`` at ``1e774f1``, with the run of every directed test
      - All pass, in 13.9 s of simulation together on a loaded machine. ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6. ``short_messages_mpps`` and ``short_above_allowance_mpps`` are 830.0, with ``hdr_ready`` never low. ``refill_walk_cycles`` is 360, at 825.4 Mpps. ``failed_senders_grant_cycles`` is 2,144.
    * - ``make bench-pairs`` at ``808deb7``
@@ -271,6 +275,21 @@ Figures
    * - ``failed_senders_grant_cycles``
      - ``test=failed_senders``
      - ``clk`` cycles from the quiet point after the four messages sent their unscheduled bytes until each of them is seen granted beyond those bytes, with the 2,000 cycles in which the host looks for progress
+   * - ``refill_member_doubled_cases``
+     - ``test=refill_member``
+     - timings of the 77 in which Y got a second grant before its next packet
+   * - ``rank7_churn_events_per_cycle``, ``rank7_churn_mpps``, ``rank7_churn_tail_events_per_cycle``, ``rank7_churn_tail_mpps``
+     - ``test=rank7_churn``
+     - header events per offered cycle, and in millions per second, for the pair alone and for the pair at the tail of a longer list
+   * - ``refill_walk_inserts_cycles``
+     - ``test=refill_walk_inserts``
+     - ``clk`` cycles from the start of the abort's write until B is seen granted
+   * - ``regrant_cap_cycles``
+     - ``test=regrant_cap``
+     - ``clk`` cycles from the enabling write's response until B's regrant is seen
+   * - ``rank7_rotation_events_per_cycle``, ``rank7_rotation_4_events_per_cycle``, ``rank7_rotation_5_events_per_cycle`` and their ``_mpps``
+     - ``test=rank7_rotation``
+     - header events per offered cycle for three, four and five messages in turn
    * - ``clear_cycles``
      - every run
      - cycles from the end of ``rst_n`` until ``hdr_ready`` rose
@@ -283,12 +302,7 @@ The directed runs avoid every other open point, and the model reports one that t
 
 * A grant that brings a message's key to zero has priority level 0.
 * A duplicate or a window drop is an event of its message at E4, so it may enter the set or issue a grant; a protocol error changes nothing.
-* A protocol-error completion carries the slot, sender and message length of the header event.
-* ``GRANTS`` and ``COMPLETIONS`` count transfers on their links.
-* A write to a read-only register answers OKAY and changes nothing.
 * A regrant of an entry whose sender is at its cap grants nothing, and the entry stays held.
-* The refill search, once stopped, starts again only when its slot is unlinked or a slot joins a smaller class, so a sender that leaves the set does not move it back to a smaller class. After walking every class without a find, it starts again on any change of the set or the lists.
-* A refill whose sender has become active since the search stopped is dropped, and the search starts again.
 * "At most one grant's bytes" over ``DELAY_LIMIT`` means that every grant is decided with the total before it within the limit.
 * An ``ABORT`` write that an AXI reset cuts either sets the register and acts, or does neither.
 * The ingress skid buffer holds up to two accepted headers, since ``hdr_ready`` is registered at the port, and while the outputs are held back they wait there for room. An abort that has waited 16 cycles may enter ahead of both.
@@ -296,6 +310,8 @@ The directed runs avoid every other open point, and the model reports one that t
 What is not checked
 -------------------
 
+* The regrant order when ``CONTROL`` disables and enables grants again within a round of regrants. The grant unit's unit bench checks the served marks in every cycle.
+* The unit benches of ``tb/unit/``, which no make target runs. The size-class and grant unit benches pass on seeds 1 to 3 at the repair, built with Verilator from ``tb/unit/NAME_tb.sv``, ``rtl/``, ``tb/macros/`` and ``tb/cells/``.
 * The exact values of ``STALL_CYCLES`` and ``INTERNAL_EVENTS``, except that they stay 0 where no stall or internal event may happen and that internal events stay within one in 17 header cycles.
 * The order among equal keys, a refill and a regrant due at once, and a ``SENDER_CAP`` change while a held entry waits with grants enabled.
 * Which message a refill takes in the random runs, where it depends on how far the search has walked when the set or the lists change.
