@@ -225,7 +225,7 @@ Those sign-off rows are from the release 1.0.1 run of commit ``2809bfc`` (*Relea
        The flow-state part runs the design's and the mutant's flow state side by side on the same inputs, with any answers from the grant unit. Every register but the two that the flag feeds stays equal, every output but ``e4_can_grant`` stays equal, and the mutant's ``e4_can_grant`` differs only for an eligible event right behind a grant that left the key at zero.
        The grant part runs the design's flow state and grant unit with a second grant unit beside it, which is given any ``e4_can_grant`` that differs only in that way. The second unit keeps the same state and gives the same answers. This part also proves the invariants that it needs: the valid entries come first and sorted by key, no two of them share a slot or a sender, and an event right behind a grant of its slot sees that grant's key.
        Since each part holds for any inputs, the mutant's flow state and grant unit give the other units the same signals as the design's in every cycle, and so the ports are the same.
-       Both parts passed at commit ``92b171d`` (RTL of ``4d972bc``), in about 12 minutes on two cores.
+       Both parts passed at commit ``92b171d`` (RTL of ``4d972bc``), in about 12 minutes on two cores, and again on the repaired RTL at the commit that adds the served marks and the stale-refill output to the grant part's comparison, in about 17 minutes on two cores. Without the served marks among the compared registers, the grant part's induction failed on the repaired RTL, since the two grant units could then start from different marks.
        The proof starts with every register at zero and the core reset low in the first cycle, and leaves the SRAM read data free but the same in both copies. It does not cover other start states, and the two parts are joined by the argument above, not in one run.
        The flow-state part was seen to fail with the flag held at 0 instead, and the grant part when the second unit could take the mutant's ``e4_can_grant`` without a grant right ahead.
        Before the proof, the twelve bench runs were made on the design and on the mutant, built in Verilator from the RTL of ``4d972bc``, and their port traces were the same in every cycle. The mutant's ``e4_can_grant`` was high and the design's low in 66 of those cycles.

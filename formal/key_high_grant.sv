@@ -117,6 +117,7 @@ module key_high_grant (
     wire         regrant_valid;
     wire         set_changed;
     wire         gnt_valid;
+    wire         refill_stale;
 
     grant_unit u_grant (
         .clk             (clk),
@@ -131,6 +132,7 @@ module key_high_grant (
         .e4_key_granted  (e4_key_granted),
         .e4_can_grant    (e4_can_grant),
         .e4_refill_ok    (e4_refill_ok),
+        .e4_refill_stale (refill_stale),
         .e4_in_set       (e4_in_set),
         .e4_grant        (e4_grant),
         .e4_rank         (e4_rank),
@@ -181,6 +183,7 @@ module key_high_grant (
     wire [3:0]   other_active_count;
     wire         other_gnt_valid;
     wire [95:0]  other_gnt_data;
+    wire         other_refill_stale;
 
     grant_unit u_other (
         .clk             (clk),
@@ -195,6 +198,7 @@ module key_high_grant (
         .e4_key_granted  (e4_key_granted),
         .e4_can_grant    (mutant_can_grant),
         .e4_refill_ok    (e4_refill_ok),
+        .e4_refill_stale (other_refill_stale),
         .e4_in_set       (other_in_set),
         .e4_grant        (other_grant),
         .e4_rank         (other_rank),
@@ -257,6 +261,7 @@ module key_high_grant (
         assert (u_other.slot_q == u_grant.slot_q);
         assert (u_other.sender_q == u_grant.sender_q);
         assert (u_other.held_q == u_grant.held_q);
+        assert (u_other.served_q == u_grant.served_q);
         assert (u_other.set_changed_q == u_grant.set_changed_q);
         assert (u_other.refill_in_flight_q == u_grant.refill_in_flight_q);
         assert (u_other.u_buffer.store_q == u_grant.u_buffer.store_q);
@@ -270,11 +275,13 @@ module key_high_grant (
         assert ({other_in_set, other_grant, other_rank, other_op_unlink, other_op_insert, other_evict_valid,
                  other_evict_slot, other_evict_sender, other_evict_key, other_gnt_free, other_refill_need,
                  other_regrant_valid, other_regrant_slot, other_regrant_sender, other_active_valid,
-                 other_active_sender, other_set_changed, other_active_count, other_gnt_valid, other_gnt_data}
+                 other_active_sender, other_set_changed, other_active_count, other_gnt_valid, other_gnt_data,
+                 other_refill_stale}
                 == {e4_in_set, e4_grant, e4_rank, e4_op_unlink, e4_op_insert, e4_evict_valid,
                     e4_evict_slot, e4_evict_sender, e4_evict_key, gnt_free, refill_need,
                     regrant_valid, regrant_slot, regrant_sender, active_valid,
-                    active_sender, set_changed, active_count, gnt_valid, gnt_data});
+                    active_sender, set_changed, active_count, gnt_valid, gnt_data,
+                    refill_stale});
     end
 
     // Invariants of the design
