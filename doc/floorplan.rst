@@ -544,6 +544,8 @@ Level on the updated kit
 ------------------------
 
 The level ``malabor_gs_kit2`` is the frozen RTL implemented anew on the updated kit, with its stage scripts and settings in ``kit2/``.
+On the present sources the same stages and settings build ``malabor_gs_kit2_eco1``, the block with the counter and the scheduling repairs, and its sign-off configuration includes that level's limits, with the lower area and power goals of the counter.
+The figures of this section are those of ``malabor_gs_kit2`` at commit ``19f0a19`` unless a sentence names the repaired level.
 It reads the updated kit through a platform folder that ``kit2/platform.sh`` lays out in the build.
 Its sign-off configuration includes the level's locked limits, which hold every target of the frozen design and the goals for standard-cell area and power.
 That folder has the installed kit's structure, but its cell Liberty, cell abstracts and RC files are the updated kit's, so synthesis, the released floorplan and power grid scripts, the level's own stages and its extraction all read the updated kit.
@@ -574,7 +576,8 @@ It may use ``BUFx4``, ``BUFx6f`` and ``BUFx8``, with ``BUFx16f`` at the root, an
 Release 1.0's tree also used ``BUFx12f`` and ``BUFx16f`` within it.
 Built on one placement of the level, the released buffer list gave a tree that drew 3.49 mW at the slow corner, and this list one of 3.17 mW, with the same slew and 16 ps of skew.
 The smaller buffers add a level to part of the tree, but their internal power is about half that of a ``BUFx12f``.
-The SRAM clock pins hang on the register tree as in release 1.0, each on a ``BUFx16f`` of its own fed from a leaf's input.
+The SRAM clock pins of ``malabor_gs_kit2`` hang on the register tree as in release 1.0, each on a ``BUFx16f`` of its own fed from a leaf's input.
+Those of the repaired level hang one level higher, each on a copy of the buffer above a leaf of its wrapper's registers, with up to four copies on an upper net, as in the 2:1 derivative (section Clock plan of the derivative below). On the first routed layout of the repaired sources the leaves' hang needed 1,755 hold buffers and 6,534.2 um2 of cells, over the area goal of 6,520 um2, and the hang one level up 931 and 6,459.9 um2 (record *Repair of four scheduling faults*).
 The project's clock slew check reads every pin of the tree, SRAM clock pins included, in both modes at every corner.
 
 Repair

@@ -5,9 +5,10 @@ Malabor-GS is a hardened block of 432.00 by 108.00 um that schedules the grants 
 The chip places two copies of it, one for each port, each in a strip between its port's receive pipeline to the north and transmit engine to the south.
 The two copies share no signal, and each has separate clocks, resets, links, AXI4-Lite slave and scan chains.
 Its ports and registers are specified in *Malabor-GS interface*, and its layout is described in *Malabor-GS floorplan and clocking*.
-From release 1.2 on, the chip takes the database of the sign-off level ``malabor_gs_kit2_eco1``, whose views, figures and changes are given in section Level with the unscheduled-flag counter. The sections before it give the views and figures of the databases of releases 1.0 and 1.1, which that level builds on.
-From release 1.3 on, the chip can take the 900 MHz speed grade ``malabor_gs_900`` in its place, as given in section 900 MHz speed grade.
-A chip whose floorplan leaves the block a 2:1 slot can take ``malabor_gs_900_2to1``, the grade's netlist in an outline of 306.72 by 151.20 um, as given in section 900 MHz grade in a 2:1 outline, once release 1.4 is signed off.
+The chip takes one of three databases with the same function, the block with the ``UNSCHEDULED`` counter and the repairs of four scheduling faults, all built anew from the present sources.
+``malabor_gs_kit2_eco1`` runs at 830 MHz and the speed grade ``malabor_gs_900`` at 900 MHz, both in the 4:1 outline with release 1.0's pins (sections Level with the unscheduled-flag counter and 900 MHz speed grade).
+A chip whose floorplan leaves the block a 2:1 slot can take ``malabor_gs_900_2to1``, the grade's netlist in an outline of 306.72 by 151.20 um (section 900 MHz grade in a 2:1 outline).
+The sections before them give the views and figures of the databases of releases 1.0 and 1.1, which build at commit ``19f0a19``.
 
 Views
 -----
@@ -362,7 +363,8 @@ Level on the updated kit
 
 The block is also implemented anew on the updated kit, as the sign-off level ``malabor_gs_kit2``.
 It is synthesized, placed and routed from the frozen RTL and constraints with the updated kit's cells and scaled wire capacitance, and keeps the floorplan, pins and power grid of release 1.0.
-The level is signed off in the release 1.1 run, and chip integration took its database (``build/kit2/pnr/6_final``) in the place of release 1.0's until release 1.2, whose counter level is an ECO on a copy of it (section Level with the unscheduled-flag counter).
+The level is signed off in the release 1.1 run, and chip integration took its database (``build/kit2/pnr/6_final``) in the place of release 1.0's until release 1.2, whose counter level was an ECO on a copy of it.
+This section gives that database, which builds at commit ``19f0a19``. On the present sources the same stages and folder build ``malabor_gs_kit2_eco1`` (section Level with the unscheduled-flag counter).
 
 Views of the level
 ~~~~~~~~~~~~~~~~~~
@@ -518,30 +520,26 @@ The budget of the released databases stays as given there.
 Level with the unscheduled-flag counter
 ---------------------------------------
 
-Release 1.2 adds the register ``UNSCHEDULED`` at byte address 0x060, which counts the header events with flags bit 0 set, and raises ``ID`` to 0x4D475302 (*Malabor-GS interface*, *Registers*).
-The change goes in as a functional ECO on a copy of the routed database of ``malabor_gs_kit2``, the sign-off level ``malabor_gs_kit2_eco1``, and chip integration takes its database (``build/kit2_eco1/pnr/7_eco``) from release 1.2 on, in the place of that of ``malabor_gs_kit2``.
-Ports, pins, outline, abstract and power grid are those of ``malabor_gs_kit2``, so the database drops into the same place in the chip.
-A host driver tells the databases apart by ``ID``.
+The register ``UNSCHEDULED`` at byte address 0x060 counts the header events with flags bit 0 set, and ``ID`` reads 0x4D475302 (*Malabor-GS interface*, *Registers*).
+Release 1.2 added them as a functional ECO on a copy of the routed database of ``malabor_gs_kit2``.
+The present sources hold the counter and the repairs of four scheduling faults (*Malabor-GS specification*, sections Active set and re-rank, List engine and Refill search), which do not fit an ECO on that database, so the level is implemented anew from synthesis on by the stages of ``malabor_gs_kit2``, and chip integration takes its database (``build/kit2/pnr/6_final``).
+Its ports, pins, outline, abstract and power grid are those of release 1.0, so the database drops into the same place in the chip.
+The repairs change no port or register, and ``ID`` stays 0x4D475302, so a host driver cannot tell the repaired databases from release 1.2's by ``ID``.
 
-What the counter's ECO changed
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What the new layout changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The start database has no spare cells, so the ECO is an all-layer change: it places new cells in free sites and routes their nets on every layer.
-Every start cell stays where it is, except 11 that the router moved by one or two sites beside new cells, which the level's frozen table lists, and no start cell is removed or resized.
-The clock tree keeps its cells and places, and the 33 new registers hang on leaves that it already has: the count pulse beside ``cnt_header`` on that register's leaf, and the counter's 32 flops on the leaves of the other counters.
-The new flops are scan flops in chain 0, whose length goes from 1,368 to 1,401 flops, and their scan enables sit on 13 leaves of the planned enable tree.
-The patch is shipped with the views, as ``unscheduled_counter_rtl.patch`` for the RTL and ``unscheduled_counter_bench.patch`` for the testbench and model.
-The record *Functional ECO: the unscheduled-flag counter* in ``runs/`` gives the change by kind and the timing before and after.
+Every cell is placed and routed anew, so no cell keeps its place from release 1.2, and the scan chains are stitched anew: seven ``clk`` chains of 1,375 and 1,376 flops and one ``axi_clk`` chain of 152.
+The SRAMs are clocked one level of the register tree above their wrappers' registers, as those of the 2:1 derivative are, which took 824 hold buffers and 74.3 um2 off (record *Repair of four scheduling faults*).
+The counter's ECO scripts and patches stay in the tree and run at commit ``19f0a19``.
 
 Views and figures of the level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make kit2-eco1-handoff`` writes the level's views into ``build/handoff/kit2_eco1/``, with the same files, rules and self-checks as those of ``malabor_gs_kit2``, and ``make kit2-eco1-lef-check`` compares its abstract with release 1.0's.
 ``make kit2-eco1-handoff-figures`` writes the tables below from the views, the level's sign-off report and its clock offset budget (``make kit2-eco1-clock-offset``), which must be at least 24.0 ps early and 82.0 ps late.
-The new paths from ``axi_clk`` registers into the counter's clear and the read word were repaired so that the budget stays at least that of ``malabor_gs_kit2``: 25.4 ps early and 113.1 ps late, against 24.1 and 82.7 ps.
-
-The views and the offset budget in the present tables are those of a build of commit ``5059b40``, and the sign-off figures those of the record run of release 1.2 from a clean checkout of the same commit (*Release 1.2 run*), whose DEF is the same file.
-The sign-off's hold at FF is +11.6 ps, and the views read +11.8 ps with the hand-off constraints.
+The tables below were written by that target on the build of the repair's record run, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``0389e43`` with an empty ``build/`` (record *Repair of four scheduling faults*).
+The budget of 26.6 ps early and 185.0 ps late meets the level's 24.0 and 82.0 ps, against 25.4 and 113.1 ps on the database of release 1.2.
 
 .. kit2_eco1 figures begin
 
@@ -561,49 +559,49 @@ The sign-off's hold at FF is +11.6 ps, and the views read +11.8 ps with the hand
      - VDD 44 on M8 M9, VSS 45 on M8 M9
      - views
    * - Cells and SRAMs in the netlist
-     - 43,690 and 20
+     - 43,184 and 20
      - views
    * - Static IR drop, VDD
-     - 1.35% (9.42 mV) of at most 3%, pass, 1.65% left for the chip's grid
+     - 1.34% (9.41 mV) of at most 3%, pass, 1.66% left for the chip's grid
      - sign-off
    * - Static IR drop, VSS
-     - 1.27% (8.87 mV) of at most 3%, pass, 1.73% left for the chip's grid
+     - 1.27% (8.86 mV) of at most 3%, pass, 1.73% left for the chip's grid
      - sign-off
    * - ``clk`` mean arrival, SS, TT and FF (ps)
-     - 298.9, 220.5, 176.4
+     - 331.0, 245.2, 196.6
      - sign-off
    * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
-     - 105.3, 74.9, 58.2
+     - 138.0, 102.0, 81.6
      - sign-off
    * - ``clk`` port register skew, SS (ps)
-     - 9.1 over 1,753 registers, at most 60.2, pass
+     - 14.9 over 1,759 registers, at most 60.2, pass
      - sign-off
    * - ``axi_clk`` port register skew, SS (ps)
-     - 0.9 over 106 registers, at most 120.5, pass
+     - 4.0 over 105 registers, at most 120.5, pass
      - sign-off
    * - ``clk`` insertion delay, slow (ps)
-     - 298.9 (274.7 to 323.1)
+     - 331.0 (306.8 to 355.1)
      - views
    * - ``clk`` insertion delay, fast (ps)
-     - 176.4 (164.1 to 188.7)
+     - 196.6 (183.1 to 210.1)
      - views
    * - ``axi_clk`` insertion delay, slow (ps)
-     - 105.3 (96.9 to 113.7)
+     - 138.0 (126.6 to 149.4)
      - views
    * - ``axi_clk`` insertion delay, fast (ps)
-     - 58.2 (53.8 to 62.5)
+     - 81.6 (75.5 to 87.7)
      - views
    * - Worst setup slack, ``func``, slow (ps)
-     - +38.7
+     - +38.5
      - views
    * - Worst hold slack, ``func``, fast (ps)
-     - +11.8
+     - +15.2
      - views
    * - ``axi_clk`` late by at most (ps)
-     - 113.1, bounded by axi_clk to clk setup at SS (113.164)
+     - 185.0, bounded by axi_clk to clk setup at SS (185.098)
      - offset
    * - ``axi_clk`` early by at most (ps)
-     - 25.4, bounded by axi_clk to clk hold at FF (25.438)
+     - 26.6, bounded by axi_clk to clk hold at FF (26.651)
      - offset
 
 .. list-table::
@@ -612,11 +610,11 @@ The sign-off's hold at FF is +11.6 ps, and the views read +11.8 ps with the hand
    * - Run
      - Made by
    * - views
-     - ``make kit2-eco1-handoff`` on ``build/kit2_eco1/pnr/7_eco.odb`` of 2026-12-26 02:45, views of 2026-12-26 02:55 at commit ``5059b40``
+     - ``make kit2-eco1-handoff`` on ``build/kit2/pnr/6_final.odb`` of 2026-12-27 09:29, views of 2026-12-27 10:22 at commit ``0389e43``
    * - sign-off
-     - ``signoff`` 1.6d on ``build/kit2_eco1/pnr/7_eco.def``, ``/var/cache/malabor_gs/release6/build/signoff/malabor_gs_kit2_eco1/report.json`` of 2026-12-26 05:33, verdict PASS
+     - ``signoff`` 1.6d on ``build/kit2/pnr/6_final.def``, ``build/signoff/malabor_gs_kit2_eco1/report.json`` of 2026-12-27 10:12, verdict PASS
    * - offset
-     - ``make kit2-eco1-clock-offset`` on the views above, ``build/clock_offset/kit2_eco1`` of 2026-12-26 05:44, cross-check passed
+     - ``make kit2-eco1-clock-offset`` on the views above, ``build/clock_offset/kit2_eco1`` of 2026-12-27 10:24, cross-check passed
 
 .. kit2_eco1 figures end
 
@@ -635,20 +633,20 @@ The sign-off's hold at FF is +11.6 ps, and the views read +11.8 ps with the hand
      - ``axi_clk`` early by at most
    * - ``malabor_gs_kit2_eco1``
      - SS
-     - +436.4
-     - +288.4
-     - +113.2
-     - +109.4
-     - 113.1
-     - 109.3
+     - +290.8
+     - +353.8
+     - +185.1
+     - +96.6
+     - 185.0
+     - 96.5
    * - ``malabor_gs_kit2_eco1``
      - FF
-     - +766.9
-     - +161.0
-     - +681.3
-     - +25.4
-     - 160.9
-     - 25.4
+     - +710.1
+     - +186.8
+     - +701.3
+     - +26.7
+     - 186.8
+     - 26.6
 
 .. kit2_eco1 offset end
 
@@ -691,7 +689,6 @@ Views and figures of the grade
 
 ``make g900-handoff`` writes the grade's views into ``build/handoff/g900/`` from ``build/grade900/pnr/6_final`` (``HANDOFF_G900``), with the same files, rules and self-checks as those of the counter level, and ``make handoff`` builds them with the others.
 The constraint views are written from the grade's own ``func`` and ``shift`` constraints in ``grade900/``, which read the released common constraints.
-The patches that the grade's sources were made with are shipped with the views.
 ``make g900-handoff-figures`` writes the tables below from the views, the grade's sign-off report (``G900_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900/report.json``) and its clock offset budget.
 The tables below were written by that target on the build of the release 1.3 record run, whose ``make signoff`` signed off the grade (record *Release 1.3 run*).
 
@@ -849,7 +846,7 @@ Views and figures of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make o21-handoff`` writes the derivative's views into ``build/handoff/o21/`` from ``build/outline2to1/pnr/6_final`` (``HANDOFF_O21``), with the same files, rules and self-checks as the grade's, and ``make handoff`` builds them with the others.
-The constraint views are written from the grade's ``func`` and ``shift`` constraints, and the patches that the grade's sources were made with are shipped with the views.
+The constraint views are written from the grade's ``func`` and ``shift`` constraints.
 ``make o21-handoff-figures`` writes the tables below from the views, the derivative's sign-off report (``O21_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900_2to1/report.json``) and its clock offset budget.
 The tables below come from the derivative's own sign-off run, whose only failed check is ``record``, which needs the level's rows in ``runs/signoff.csv`` that release 1.4's record run writes.
 
