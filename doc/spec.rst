@@ -232,7 +232,7 @@ The grant unit takes a grant as held back when ``e4_can_grant`` is low and ``e4_
 The pipeline therefore gives ``e4_key_granted`` as the key after the grant that the window allows, whether or not that grant is held back.
 The entry is marked held when it takes its place, and the mark moves with it.
 Held entries get their regrants in turn.
-Each entry also carries a served mark, which ``regrant_take`` sets and which moves with the entry, also when the entry's own event places it again.
+Each entry also carries a served mark, which ``regrant_take`` sets and which moves with the entry, also when the entry's own event places it again. A message that enters the set starts without it.
 While ``hold_clear`` is high and an entry is held, ``regrant_valid`` is high with the slot and sender of the held entry nearest rank 0 that is not served.
 When every held entry is served, a new round begins: the held entry nearest rank 0 is shown, and the ``regrant_take`` of that entry clears every other served mark.
 ``regrant_take`` is given in a cycle in which ``regrant_valid`` is high, and clears that entry's held mark.
