@@ -1,7 +1,7 @@
 Malabor-GS build guide
 ======================
 
-The repository builds every sign-off level of Malabor-GS from its own checkout and the tools installed on the machine, and ``make`` drives every step.
+The repository builds the sign-off levels of Malabor-GS from its own checkout and the tools installed on the machine, and ``make`` drives every step.
 Each level is one database with its own sign-off configuration in ``signoff/``.
 Everything that make writes goes into ``build/``, which is never committed.
 
@@ -16,7 +16,8 @@ The sign-off command is installed on the machine and is not part of this reposit
 Levels and build folders
 ------------------------
 
-Each released level has a folder of scripts and a build folder of its own.
+The repository builds the three databases that chip integration can take, each as a level with a folder of scripts and a build folder of its own.
+All three hold the same function, the block with the ``UNSCHEDULED`` counter and ``ID`` 0x4D475302 as ``rtl/`` gives it, and each is implemented anew from synthesis on.
 A make variable names each build folder, so you can point a level's output elsewhere, for example ``make kit2-final KIT2_DIR=/scratch/kit2``.
 
 .. list-table::
@@ -26,32 +27,22 @@ A make variable names each build folder, so you can point a level's output elsew
      - Scripts
      - Build folder (variable)
      - Database
-   * - ``malabor_gs``, the frozen design on the kit as installed
-     - ``flow/``, ``tools/synth.tcl``
-     - ``build/synth/`` and ``build/pnr/`` (``PNR_DIR``)
-     - ``build/pnr/6_final``
-   * - ``malabor_gs_eco``, its kit-update ECO
-     - ``eco/``, ``scripts/derive_kit_update.py``
-     - ``build/kit_update/`` (``KIT_UPDATE_DIR``) and ``build/eco/`` (``ECO_DIR``)
-     - ``build/eco/7_eco``
-   * - ``malabor_gs_kit2``, the frozen RTL implemented anew on the updated kit
-     - ``kit2/`` and the released ``flow/`` scripts
-     - ``build/kit2/`` (``KIT2_DIR``) with ``platform/``, ``synth/`` and ``pnr/``
+   * - ``malabor_gs_kit2_eco1``, the block at 830 MHz on the updated kit
+     - ``kit2/``, ``kit2_eco1/`` and the ``flow/`` scripts
+     - ``build/kit_update/`` (``KIT_UPDATE_DIR``) and ``build/kit2/`` (``KIT2_DIR``) with ``platform/``, ``synth/`` and ``pnr/``
      - ``build/kit2/pnr/6_final``
-   * - ``malabor_gs_kit2_eco1``, the ``UNSCHEDULED`` counter as a functional ECO on ``malabor_gs_kit2``
-     - ``kit2_eco1/`` and the patches in ``eco/``
-     - ``build/kit2_eco1/`` (``KIT2_ECO1_DIR``) with ``src/``, ``synth/``, ``start/`` and ``pnr/``
-     - ``build/kit2_eco1/pnr/7_eco``
-   * - ``malabor_gs_900``, the counter level's function implemented anew at 900 MHz
-     - ``grade900/``, with the released ``kit2/`` and ``flow/`` scripts
+   * - ``malabor_gs_900``, the block at 900 MHz
+     - ``grade900/``, with the ``kit2/`` and ``flow/`` scripts
      - ``build/grade900/`` (``G900_DIR``) with ``src/``, ``synth/`` and ``pnr/``
      - ``build/grade900/pnr/6_final``
-   * - ``malabor_gs_900_2to1``, the grade's netlist laid out anew in a 2:1 outline
-     - ``outline2to1/``, with the released ``kit2/`` and ``flow/`` scripts
+   * - ``malabor_gs_900_2to1``, the grade's netlist laid out in a 2:1 outline
+     - ``outline2to1/``, with the ``kit2/`` and ``flow/`` scripts
      - ``build/outline2to1/`` (``O21_DIR``) with ``pnr/``, reading the grade's ``src/`` and ``synth/``
      - ``build/outline2to1/pnr/6_final``
 
-The other folders under ``build/`` hold the testbench (``bench/``), the equivalence runs (``eq/``), the own checks of each level (``checks/``, ``checks_eco/``, ``checks_kit2/``, ``checks_kit2_eco1/``, ``checks_g900/``, ``checks_o21/``), the hand-off views (``handoff/``), the clock offset runs (``clock_offset/``), the census (``census/``), the estimate error (``estimate_error/``), the Murphi models (``murphi/``), the formal proof (``formal/``), and the sign-off reports (``signoff/`` and ``signoff_release/``).
+The databases of releases 1.0 to 1.3 are rebuilt at commit ``19f0a19``, whose ``make signoff`` builds them from their own sources and compares each DEF file with its release sum: the frozen design ``malabor_gs`` (``flow/``), its kit-update ECO ``malabor_gs_eco`` (``eco/eco.mk`` and the ECO scripts in ``eco/``), ``malabor_gs_kit2`` (``kit2/``), and ``malabor_gs_kit2_eco1`` of release 1.2, the counter as a functional ECO on ``malabor_gs_kit2`` (``kit2_eco1/counter_eco.mk``, ``kit2_eco1/counter_eco.toml``, the ECO scripts in ``kit2_eco1/`` and the patches in ``eco/``).
+Those make files, configurations, patches and scripts stay in this tree, outside the build and CI, and run only at that commit, where ``rtl/`` is the frozen design without the counter.
+The other folders under ``build/`` hold the testbench (``bench/``), the equivalence runs (``eq/``), the own checks of each level (``checks_kit2_eco1/``, ``checks_g900/``, ``checks_o21/``), the hand-off views (``handoff/``), the clock offset runs (``clock_offset/``), the Murphi models (``murphi/``), the formal proof (``formal/``), and the sign-off reports (``signoff/`` and ``signoff_release/``).
 
 Commands
 --------
@@ -62,81 +53,31 @@ Commands
    * - Command
      - What it does
    * - ``make ci``
-     - the test command: sign-off of the sources (lock, design, bench, coverage, mutants), every ordered pair of tests, synthesis, placement, the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout, then synthesis, placement, the floorplan check and the early sign-off of the level on the updated kit, the patched copy, its lock, design and bench checks and the early sign-off of its synthesis for the counter's level, and synthesis, placement, the floorplan check, equivalence and the early sign-off of the 900 MHz grade and of its 2:1 derivative
-   * - ``make check``, ``make early``
-     - the sign-off command's checks of the sources (``CHECKS``, by default lock, design, bench, coverage and mutants), and its early checks of constraints and taps on ``EARLY_INPUT``, by default the synthesized netlist
+     - the test command: sign-off of the sources (lock, design, bench, coverage, mutants), every ordered pair of the first 14 tests, and for each level placement, the floorplan check, equivalence of the placed netlist with the sources and the early sign-off of the placement
+   * - ``make check``
+     - the sign-off command's checks of the sources (``CHECKS``, by default lock, design, bench, coverage and mutants) under the configuration of ``malabor_gs_kit2_eco1``
    * - ``make bench``
      - every testbench run in Verilator
    * - ``make bench-pairs``
-     - every ordered pair of tests as one run behind a core reset, 182 runs
+     - every ordered pair of the 14 tests that the locked bench make file names, as one run behind a core reset, 182 runs
    * - ``make bench-four-state``
      - a short run of the testbench in the four-state simulator
-   * - ``make synth``
-     - synthesis into ``build/synth/``
-   * - ``make synth-classes``
-     - synthesis at 32, 64 and 128 classes, each in a folder of its own
-   * - ``make equivalence``
-     - equivalence of ``EQ_NETLIST``, by default the synthesized netlist, with the RTL
-   * - ``make banned``
-     - the count of banned instances in ``BANNED_NETLIST``, by default the synthesized netlist
-   * - ``make floorplan``, ``make place``, ``make cts``, ``make route``, ``make final``, ``make gds``
-     - the layout stages of the frozen database into ``build/pnr/``
-   * - ``make check_floorplan``
-     - the floorplan and scan check on the frozen database's placement
    * - ``make kit-update``
      - the updated kit, derived from the installed one into ``build/kit_update/``
-   * - ``make eco``, ``make eco-gds``, ``make eco-signoff``
-     - the kit-update ECO on a copy of the frozen database in ``build/eco/``, and its sign-off with the change count
-   * - ``make checks``, ``make eco-checks``
-     - the project's own checks of a layout: scan shift, four-state run, figures and clock-path slew
-   * - ``make signoff``
-     - all four levels from the sources to the GDS, the sign-off command on each, the own checks on each, and the comparison of the released DEF files with their release sums
-   * - ``make signoff SIGNOFF_FLAGS=--record``, then ``make release``
-     - the sign-off that writes the figures to ``runs/signoff.csv``, then the release bars of all four levels, which compare with them
-   * - ``make signoff_quick``
-     - the sign-off command's timing, electrical and clock checks on the routed frozen layout alone
-   * - ``make handoff``
-     - the hand-off views of all four databases in ``build/handoff/frozen/``, ``build/handoff/eco/``, ``build/handoff/kit2/`` and ``build/handoff/kit2_eco1/``, the last with the level's patches
-   * - ``make handoff-frozen``, ``make handoff-eco``, ``make kit2-handoff``, ``make kit2-eco1-handoff``
-     - the hand-off views of one database
-   * - ``make handoff-figures``, ``make kit2-handoff-figures``, ``make kit2-eco1-handoff-figures``
-     - the layout figures of each database, written into *Malabor-GS integration notes*
-   * - ``make clock-offset``
-     - the slack between the clock domains of both hand-off views at SS and FF, and the offset that the clock pins may have
-   * - ``make census``
-     - the census of the cells that the layout added, with their stage, purpose, hold slack before repair and power
-   * - ``make picture``, ``make routed_picture``
-     - the pictures of the placed and of the routed frozen layout, ``runs/malabor_gs_placed.png`` and ``runs/malabor_gs_routed.png``
    * - ``make kit2-platform``
-     - the level's platform folder, which holds the updated kit's Liberty, cell abstracts and RC files in the installed kit's structure
-   * - ``make kit2-synth``, ``make kit2-floorplan``, ``make kit2-place``, ``make kit2-cts``, ``make kit2-route``
-     - the stages of the level on the updated kit into ``build/kit2/``
-   * - ``make kit2-final``, ``make kit2-gds``, ``make kit2-signoff``
-     - the level on the updated kit from synthesis to the GDS in ``build/kit2/``, and its sign-off
-   * - ``make kit2-early``
-     - the early sign-off of that level's placement
-   * - ``make kit2-checks``, ``make kit2-check-floorplan``, ``make kit2-lef-check``, ``make kit2-clock-offset``
-     - the own checks on that level, its floorplan and scan check, the comparison of its hand-off LEF with release 1.0's pins and outline, and its clock pin offset budget
-   * - ``make kit2-census``, ``make estimate-error``, ``make kit2-routed-picture``
-     - the census of that level against release 1.0's ECO database, the estimate error at its SRAM inputs, and its picture
-   * - ``make kit2-eco1-src``
-     - the copy of ``rtl/``, ``tb/``, ``model/``, ``constraints/`` and ``design.json`` for ``malabor_gs_kit2_eco1`` in ``build/kit2_eco1/src/``, with the level's patches from ``eco/`` applied
-   * - ``make kit2-eco1-function``, ``make kit2-eco1-early``
-     - the lock, design and bench checks on that copy, and the early sign-off of its synthesis
-   * - ``make kit2-eco1-synth``
-     - synthesis of that copy on the updated kit into ``build/kit2_eco1/synth/``
-   * - ``make kit2-eco1-patch``
-     - the comparison of the start with the patched synthesis, which writes the patch's cells, nets and scan chains
-   * - ``make kit2-eco1``, ``make kit2-eco1-gds``, ``make kit2-eco1-signoff``, ``make kit2-eco1-except``
-     - the counter's ECO on a copy of the routed database of ``malabor_gs_kit2`` in ``build/kit2_eco1/``, its GDS, its sign-off, and the comparison of its frozen table with the start cells that it changed
-   * - ``make kit2-eco1-checks``, ``make kit2-eco1-check-floorplan``, ``make kit2-eco1-lef-check``, ``make kit2-eco1-clock-offset``, ``make kit2-eco1-handoff``
-     - the own checks, floorplan and scan check, LEF check, clock pin offset budget and hand-off views of that level
+     - the platform folder of the updated kit, which holds its Liberty, cell abstracts and RC files in the installed kit's structure
+   * - ``make kit2-synth``, ``make kit2-floorplan``, ``make kit2-place``, ``make kit2-cts``, ``make kit2-route``, ``make kit2-final``, ``make kit2-gds``
+     - the stages of ``malabor_gs_kit2_eco1`` into ``build/kit2/``, from synthesis to the GDS
+   * - ``make kit2-check-floorplan``, ``make kit2-eco1-early``, ``make kit2-eco1-equivalence``, ``make kit2-eco1-function``
+     - its floorplan and scan check on the placement, the early sign-off of the placement, the proof that the placed netlist equals the sources, and the lock, design and bench checks
+   * - ``make kit2-eco1-signoff``, ``make kit2-eco1-checks``, ``make kit2-eco1-check-floorplan``, ``make kit2-eco1-lef-check``, ``make kit2-eco1-clock-offset``, ``make kit2-eco1-handoff``, ``make kit2-eco1-handoff-figures``
+     - its sign-off, own checks, floorplan and scan check on the routed layout, the comparison of its hand-off LEF with release 1.0's pins and outline, its clock pin offset budget, its hand-off views and the integration notes' figures
    * - ``make kit2-eco1-routed-picture``
-     - the README's picture, ``runs/malabor_gs_kit2_eco1_routed.png``
+     - its picture, ``runs/malabor_gs_kit2_eco1_routed.png``
    * - ``make g900-src``, ``make g900-function``
-     - the 900 MHz grade's copy of the sources in ``build/grade900/src/``, with the counter's patches and the grade's functional constraints, and the lock, design and bench checks on it with the bench at 1.1111 ns
+     - the 900 MHz grade's copy of the sources in ``build/grade900/src/`` with the grade's functional constraints, and the lock, design and bench checks on it with the bench at 1.1111 ns
    * - ``make g900-synth``, ``make g900-place``, ``make g900-cts``, ``make g900-route``, ``make g900-final``, ``make g900-gds``
-     - the grade's stages into ``build/grade900/``, from synthesis of that copy to the GDS, with the released floorplan and power grid scripts and the updated kit's stage scripts under the grade's settings
+     - the grade's stages into ``build/grade900/``, from synthesis of that copy to the GDS, with the floorplan and power grid scripts of ``flow/`` and the stage scripts of ``kit2/`` under the grade's settings
    * - ``make g900-signoff``, ``make g900-early``, ``make g900-equivalence``
      - the grade's sign-off, the early sign-off of its placement, and the proof that its placed netlist equals its sources
    * - ``make g900-checks``, ``make g900-check-floorplan``, ``make g900-lef-check``, ``make g900-clock-offset``, ``make g900-handoff``, ``make g900-handoff-figures``
@@ -144,7 +85,7 @@ Commands
    * - ``make g900-routed-picture``
      - the grade's picture, ``runs/malabor_gs_900_routed.png``
    * - ``make o21-floorplan``, ``make o21-place``, ``make o21-cts``, ``make o21-route``, ``make o21-final``, ``make o21-gds``
-     - the 2:1 derivative's stages into ``build/outline2to1/``, from the grade's synthesized netlist to the GDS, with its own floorplan script, the released power grid script and the updated kit's stage scripts under the grade's and the derivative's settings (``O21_TRIAL`` names a trial's settings)
+     - the 2:1 derivative's stages into ``build/outline2to1/``, from the grade's synthesized netlist to the GDS, with its own floorplan script, the power grid script of ``flow/`` and the stage scripts of ``kit2/`` under the grade's and the derivative's settings (``O21_TRIAL`` names a trial's settings)
    * - ``make o21-place-report``
      - the placement report by region: congestion, slack, power, IR, repair buffers and each region's density (``O21_REPORT_DB`` and ``O21_REPORT_REGIONS`` name another placement and its regions)
    * - ``make o21-signoff``, ``make o21-early``, ``make o21-equivalence``
@@ -153,28 +94,33 @@ Commands
      - the own checks, the floorplan and scan check of the 2:1 outline with the cap of 52.0% of the core, the six bad copies that it must fail, and the slew check of every cell pin against its own Liberty limit at SS
    * - ``make o21-handoff``, ``make o21-pin-plan``, ``make o21-lef-check``, ``make o21-lef-check-moved``, ``make o21-clock-offset``, ``make o21-handoff-figures``
      - the derivative's hand-off views, the pin plan written from its floorplan, the LEF check against that plan and the moved pin that it must fail, the clock pin offset budget, and the integration notes' figures
-   * - ``make release-checksums``
-     - the comparison of the frozen and ECO DEF files with release 1.0.1's SHA-256 sums, of the DEF of ``malabor_gs_kit2`` with release 1.1's, of the counter level's with release 1.2's and of the grade's with release 1.3's
+   * - ``make o21-routed-picture``
+     - the derivative's picture, ``runs/malabor_gs_900_2to1_routed.png``
+   * - ``make signoff``
+     - the three levels from the sources to the GDS, the sign-off command on each, and the own checks on each
+   * - ``make signoff SIGNOFF_FLAGS=--record``, then ``make release``
+     - the sign-off that writes the figures to ``runs/signoff.csv``, then the release bars of the three levels, which compare with them
+   * - ``make handoff``
+     - the hand-off views of the three databases in ``build/handoff/kit2_eco1/``, ``build/handoff/g900/`` and ``build/handoff/o21/``
    * - ``make model``, ``make model-without-fixes``
      - the Murphi models, outside CI
    * - ``make proof-key-high``
-     - the formal proof about the one surviving control mutant, outside CI
+     - the formal proof about the one surviving control mutant of release 1.0, outside CI
 
 Make rebuilds a database first when any of its sources is newer.
-The own checks, the census and the estimate error read the build as it stands and rebuild nothing, so ``make signoff`` runs the checks after its own rebuild.
+The own checks read the build as it stands and rebuild nothing, so ``make signoff`` runs the checks after its own rebuild.
 
 Cores
 -----
 
-The clock tree, routing and final stages are pinned to ``PNR_CORES`` (by default 7 to 14), and the clock tree and routing run on eight threads, and the counter's ECO to ``KIT2_ECO1_CORES``, which defaults to the same.
-The timer sessions of the clock offset and the estimate error are pinned to ``OFFSET_CORES`` and ``ESTIMATE_CORES`` (0 to 3), and those of the census to ``CENSUS_CORES`` (4 to 7).
-``ECO_CORES`` pins the kit-update ECO, which is not pinned by default.
-Set these variables to fit the cores that you have.
+The clock tree, routing and final stages are pinned to ``PNR_CORES`` (by default 7 to 14), and the clock tree and routing run on eight threads.
+The timer sessions of the clock offset budget are pinned to ``OFFSET_CORES`` (0 to 3).
+Set these variables to fit the cores that you have, for example ``make kit2-gds PNR_CORES=0-7`` beside ``make g900-gds`` on a machine with 15 cores.
 
 Rebuilding every result
 -----------------------
 
-Every released result is rebuilt from a clean checkout with an empty ``build/``:
+Every result is rebuilt from a clean checkout with an empty ``build/``:
 
 .. code-block:: text
 
@@ -183,13 +129,12 @@ Every released result is rebuilt from a clean checkout with an empty ``build/``:
    make release
    make handoff
 
-``make signoff`` builds the six levels in turn, runs the sign-off command and the own checks on each, and compares the five released DEF files with their release sums.
+``make signoff`` builds the three levels in turn, and runs the sign-off command and the own checks on each.
 Every step runs even when an earlier one failed, so that one run shows every miss.
 ``make release`` then runs the release bars on the same build.
-In the release 1.3 run, with five levels, ``make signoff`` took 3 hours 41 minutes and ``make release`` 2 hours 41 minutes (record *Release 1.3 run*).
+In the repair's record run, with three levels, ``make signoff`` took 2 hours 51 minutes from a clean clone (record *Repair of four scheduling faults*).
 
-``make handoff`` writes the views of every database, and ``make clock-offset``, ``make kit2-clock-offset``, ``make kit2-eco1-clock-offset``, ``make g900-clock-offset`` and ``make o21-clock-offset`` their clock pin offset budgets.
-The measurements of the records (census, estimate error, pictures) have targets of their own in the table above, and each record gives the command that made it.
+``make handoff`` writes the views of every database, and ``make kit2-eco1-clock-offset``, ``make g900-clock-offset`` and ``make o21-clock-offset`` their clock pin offset budgets.
 
 Continuous integration
 ----------------------
@@ -200,19 +145,17 @@ The script installs ``make``, ``python3``, ``g++`` and ``gzip`` and then runs ``
 
 .. code-block:: text
 
-   check bench-pairs synth place check_floorplan
-   equivalence EQ_NETLIST=build/pnr/3_place.v EQ_REMOVE_PORTS=scan_out
-   early EARLY_INPUT=build/pnr/3_place.def
-   kit2-check-floorplan kit2-early
-   kit2-eco1-src kit2-eco1-function kit2-eco1-early
+   check bench-pairs
+   kit2-place kit2-check-floorplan kit2-eco1-equivalence kit2-eco1-early
    g900-place g900-check-floorplan g900-equivalence g900-early
    o21-place o21-check-floorplan o21-equivalence o21-early
 
 It ends with the count of the targets that passed and failed.
-The grade's steps synthesize and place it, check its floorplan with the 52.0% cap, prove its placed netlist equal to its patched sources and run the early sign-off on its placement.
-The derivative's steps do the same from the grade's netlist, with its own floorplan and the floorplan check's 2:1 rules.
-A rehearsal of ``.ci/run`` on a fresh clone of commit ``19f0a19``, with an empty ``HOME`` and pinned to four cores while a release run used the other cores, passed all 20 targets in 16 minutes 48 seconds, against 15 minutes 25 seconds for the 16 targets of release 1.3.
-CI does not run the grade's bench, because the grade patches no RTL beyond the counter level's, whose bench CI runs in ``kit2-eco1-function``, and the grade's whole sign-off runs the bench at 1.1111 ns.
+Each level's steps synthesize and place it, check its floorplan, prove its placed netlist equal to its sources and run the early sign-off on its placement.
+The derivative's steps start from the grade's netlist, with its own floorplan and the floorplan check's 2:1 rules.
+``make bench-pairs`` leaves out the tests that the locked bench make file does not name (``unscheduled`` and the scheduling runs), which ``check`` runs in the sign-off command's bench.
+A rehearsal of ``.ci/run`` on a fresh clone of commit ``0389e43``, with an empty ``HOME`` and pinned to four cores while a sign-off run and a proof used other cores, passed all 14 targets in 18 minutes 29 seconds.
+CI does not run the grade's bench at 1.1111 ns, because the grade changes no RTL, and the grade's whole sign-off runs it.
 ``make signoff`` and the Murphi models run outside CI.
 
 Documents

@@ -653,7 +653,7 @@ The budget of 26.6 ps early and 185.0 ps late meets the level's 24.0 and 82.0 ps
 900 MHz speed grade
 -------------------
 
-Release 1.3 adds the speed grade ``malabor_gs_900``, which has the function of ``malabor_gs_kit2_eco1`` (the ``UNSCHEDULED`` counter, ``ID`` 0x4D475302) and is implemented anew on the updated kit with faster clocks.
+Release 1.3 adds the speed grade ``malabor_gs_900``, which has the function of ``malabor_gs_kit2_eco1`` (the ``UNSCHEDULED`` counter, ``ID`` 0x4D475302, and now the scheduling repairs) and is implemented anew on the updated kit with faster clocks.
 Its outline, pins and abstract are those of the counter level, so it drops into the same place in the chip, and ``make g900-lef-check`` compares its abstract with release 1.0's as under `Pins and outline of the level`_.
 Port budgets, edges, the uncertainty of each clock (36 ps setup and 8 ps hold) and the derates are also the counter level's.
 
@@ -690,7 +690,7 @@ Views and figures of the grade
 ``make g900-handoff`` writes the grade's views into ``build/handoff/g900/`` from ``build/grade900/pnr/6_final`` (``HANDOFF_G900``), with the same files, rules and self-checks as those of the counter level, and ``make handoff`` builds them with the others.
 The constraint views are written from the grade's own ``func`` and ``shift`` constraints in ``grade900/``, which read the released common constraints.
 ``make g900-handoff-figures`` writes the tables below from the views, the grade's sign-off report (``G900_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900/report.json``) and its clock offset budget.
-The tables below were written by that target on the build of the release 1.3 record run, whose ``make signoff`` signed off the grade (record *Release 1.3 run*).
+The tables below were written by that target on the build of the repair's record run from a clean clone of commit ``0389e43``, whose ``make signoff`` signed off the grade built anew from the repaired sources (record *Repair of four scheduling faults*).
 
 .. g900 figures begin
 
@@ -710,49 +710,49 @@ The tables below were written by that target on the build of the release 1.3 rec
      - VDD 44 on M8 M9, VSS 45 on M8 M9
      - views
    * - Cells and SRAMs in the netlist
-     - 44,431 and 20
+     - 45,152 and 20
      - views
    * - Static IR drop, VDD
      - 1.46% (10.20 mV) of at most 3%, pass, 1.54% left for the chip's grid
      - sign-off
    * - Static IR drop, VSS
-     - 1.37% (9.56 mV) of at most 3%, pass, 1.63% left for the chip's grid
+     - 1.37% (9.57 mV) of at most 3%, pass, 1.63% left for the chip's grid
      - sign-off
    * - ``clk`` mean arrival, SS, TT and FF (ps)
-     - 265.4, 199.9, 163.3
+     - 319.3, 236.3, 189.1
      - sign-off
    * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
-     - 152.8, 113.1, 91.0
+     - 133.6, 99.5, 80.3
      - sign-off
    * - ``clk`` port register skew, SS (ps)
-     - 13.0 over 1,754 registers, at most 55.6, pass
+     - 10.2 over 1,762 registers, at most 55.6, pass
      - sign-off
    * - ``axi_clk`` port register skew, SS (ps)
-     - 4.8 over 106 registers, at most 111.1, pass
+     - 2.8 over 105 registers, at most 111.1, pass
      - sign-off
    * - ``clk`` insertion delay, slow (ps)
-     - 265.5 (243.0 to 287.9)
+     - 319.3 (295.5 to 343.1)
      - views
    * - ``clk`` insertion delay, fast (ps)
-     - 163.3 (151.2 to 175.4)
+     - 189.1 (175.3 to 203.0)
      - views
    * - ``axi_clk`` insertion delay, slow (ps)
-     - 152.8 (140.8 to 165.0)
+     - 133.6 (123.0 to 144.2)
      - views
    * - ``axi_clk`` insertion delay, fast (ps)
-     - 91.0 (84.4 to 97.5)
+     - 80.3 (74.4 to 86.3)
      - views
    * - Worst setup slack, ``func``, slow (ps)
-     - +42.1
+     - +29.4
      - views
    * - Worst hold slack, ``func``, fast (ps)
-     - +15.1
+     - +11.6
      - views
    * - ``axi_clk`` late by at most (ps)
-     - 145.4, bounded by clk to axi_clk hold at FF (145.444)
+     - 132.7, bounded by axi_clk to clk setup at SS (132.784)
      - offset
    * - ``axi_clk`` early by at most (ps)
-     - 41.2, bounded by axi_clk to clk hold at FF (41.255)
+     - 48.3, bounded by axi_clk to clk hold at FF (48.308)
      - offset
 
 .. list-table::
@@ -761,11 +761,11 @@ The tables below were written by that target on the build of the release 1.3 rec
    * - Run
      - Made by
    * - views
-     - ``make g900-handoff`` on ``build/grade900/pnr/6_final.odb`` of 2026-12-26 13:32, views of 2026-12-26 14:16 at commit ``bb727dd``
+     - ``make g900-handoff`` on ``build/grade900/pnr/6_final.odb`` of 2026-12-27 10:27, views of 2026-12-27 11:19 at commit ``0389e43``
    * - sign-off
-     - ``signoff`` 1.6d on ``build/grade900/pnr/6_final.def``, ``build/signoff/malabor_gs_900/report.json`` of 2026-12-26 14:05, verdict PASS
+     - ``signoff`` 1.6d on ``build/grade900/pnr/6_final.def``, ``build/signoff/malabor_gs_900/report.json`` of 2026-12-27 11:08, verdict PASS
    * - offset
-     - ``make g900-clock-offset`` on the views above, ``build/clock_offset/g900`` of 2026-12-26 14:22, cross-check passed
+     - ``make g900-clock-offset`` on the views above, ``build/clock_offset/g900`` of 2026-12-27 11:21, cross-check passed
 
 .. g900 figures end
 
@@ -784,27 +784,27 @@ The tables below were written by that target on the build of the release 1.3 rec
      - ``axi_clk`` early by at most
    * - ``malabor_gs_900``
      - SS
-     - +248.6
-     - +279.3
-     - +162.0
-     - +109.5
-     - 162.0
-     - 109.4
+     - +221.5
+     - +278.8
+     - +132.8
+     - +129.4
+     - 132.7
+     - 129.4
    * - ``malabor_gs_900``
      - FF
-     - +659.6
-     - +145.4
-     - +610.6
-     - +41.3
-     - 145.4
-     - 41.2
+     - +597.8
+     - +140.5
+     - +629.0
+     - +48.3
+     - 140.5
+     - 48.3
 
 .. g900 offset end
 
 900 MHz grade in a 2:1 outline
 ------------------------------
 
-Release 1.4 adds ``malabor_gs_900_2to1`` for a chip whose floorplan leaves the block a slot of 2:1 instead of the 4:1 strip.
+The level ``malabor_gs_900_2to1``, planned for release 1.4, serves a chip whose floorplan leaves the block a slot of 2:1 instead of the 4:1 strip.
 It is the synthesized netlist of ``malabor_gs_900`` under the grade's constraints, laid out anew from the floorplan on in a die of 306.72 by 151.20 um with a core margin of 1.08 um.
 Its function, registers, clocks, port budgets, uncertainty and derates are therefore the grade's, as given under `900 MHz speed grade`_, and its outline, pins, layout and views are its own.
 
@@ -848,7 +848,7 @@ Views and figures of the derivative
 ``make o21-handoff`` writes the derivative's views into ``build/handoff/o21/`` from ``build/outline2to1/pnr/6_final`` (``HANDOFF_O21``), with the same files, rules and self-checks as the grade's, and ``make handoff`` builds them with the others.
 The constraint views are written from the grade's ``func`` and ``shift`` constraints.
 ``make o21-handoff-figures`` writes the tables below from the views, the derivative's sign-off report (``O21_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900_2to1/report.json``) and its clock offset budget.
-The tables below come from the derivative's own sign-off run, whose only failed check is ``record``, which needs the level's rows in ``runs/signoff.csv`` that release 1.4's record run writes.
+The tables below were written by that target on the build of the repair's record run from a clean clone of commit ``0389e43`` (record *Repair of four scheduling faults*).
 
 .. o21 figures begin
 
@@ -868,49 +868,49 @@ The tables below come from the derivative's own sign-off run, whose only failed 
      - VDD 35 on M8 M9, VSS 35 on M8 M9
      - views
    * - Cells and SRAMs in the netlist
-     - 42,596 and 20
+     - 42,839 and 20
      - views
    * - Static IR drop, VDD
-     - 1.49% (10.40 mV) of at most 3%, pass, 1.51% left for the chip's grid
+     - 1.49% (10.50 mV) of at most 3%, pass, 1.51% left for the chip's grid
      - sign-off
    * - Static IR drop, VSS
      - 1.52% (10.60 mV) of at most 3%, pass, 1.48% left for the chip's grid
      - sign-off
    * - ``clk`` mean arrival, SS, TT and FF (ps)
-     - 215.0, 160.7, 130.7
+     - 209.3, 156.0, 126.6
      - sign-off
    * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
-     - 116.9, 87.5, 71.0
+     - 105.5, 78.2, 63.1
      - sign-off
    * - ``clk`` port register skew, SS (ps)
-     - 15.3 over 1,755 registers, at most 55.6, pass
+     - 9.1 over 1,764 registers, at most 55.6, pass
      - sign-off
    * - ``axi_clk`` port register skew, SS (ps)
-     - 1.4 over 106 registers, at most 111.1, pass
+     - 1.3 over 106 registers, at most 111.1, pass
      - sign-off
    * - ``clk`` insertion delay, slow (ps)
-     - 215.0 (193.3 to 236.6)
+     - 209.2 (191.2 to 227.3)
      - views
    * - ``clk`` insertion delay, fast (ps)
-     - 130.7 (119.7 to 141.8)
+     - 126.6 (115.3 to 137.8)
      - views
    * - ``axi_clk`` insertion delay, slow (ps)
-     - 116.9 (106.8 to 127.0)
+     - 105.5 (96.2 to 114.8)
      - views
    * - ``axi_clk`` insertion delay, fast (ps)
-     - 71.0 (65.3 to 76.7)
+     - 63.1 (58.0 to 68.2)
      - views
    * - Worst setup slack, ``func``, slow (ps)
-     - +30.1
+     - +35.0
      - views
    * - Worst hold slack, ``func``, fast (ps)
-     - +13.4
+     - +10.8
      - views
    * - ``axi_clk`` late by at most (ps)
-     - 100.2, bounded by clk to axi_clk hold at FF (100.223)
+     - 105.4, bounded by clk to axi_clk hold at FF (105.464)
      - offset
    * - ``axi_clk`` early by at most (ps)
-     - 48.5, bounded by axi_clk to clk hold at FF (48.589)
+     - 50.0, bounded by axi_clk to clk hold at FF (50.058)
      - offset
 
 .. list-table::
@@ -919,11 +919,11 @@ The tables below come from the derivative's own sign-off run, whose only failed 
    * - Run
      - Made by
    * - views
-     - ``make o21-handoff`` on ``build/outline2to1/pnr/6_final.odb`` of 2026-12-26 19:27, views of 2026-12-26 20:08 at commit ``c347742``
+     - ``make o21-handoff`` on ``build/outline2to1/pnr/6_final.odb`` of 2026-12-27 11:22, views of 2026-12-27 12:15 at commit ``0389e43``
    * - sign-off
-     - ``signoff`` 1.6d on ``build/outline2to1/pnr/6_final.def``, ``build/signoff/malabor_gs_900_2to1/report.json`` of 2026-12-26 20:02, verdict FAIL
+     - ``signoff`` 1.6d on ``build/outline2to1/pnr/6_final.def``, ``build/signoff/malabor_gs_900_2to1/report.json`` of 2026-12-27 12:04, verdict PASS
    * - offset
-     - ``make o21-clock-offset`` on the views above, ``build/clock_offset/o21`` of 2026-12-26 20:10, cross-check passed
+     - ``make o21-clock-offset`` on the views above, ``build/clock_offset/o21`` of 2026-12-27 12:17, cross-check passed
 
 .. list-table::
    :header-rows: 1
@@ -996,20 +996,20 @@ The tables below come from the derivative's own sign-off run, whose only failed 
      - ``axi_clk`` early by at most
    * - ``malabor_gs_900_2to1``
      - SS
-     - +372.5
-     - +189.1
-     - +202.5
-     - +133.4
-     - 189.1
-     - 133.4
+     - +404.6
+     - +200.4
+     - +220.7
+     - +121.7
+     - 200.3
+     - 121.7
    * - ``malabor_gs_900_2to1``
      - FF
-     - +704.7
-     - +100.2
-     - +666.8
-     - +48.6
-     - 100.2
-     - 48.5
+     - +715.0
+     - +105.5
+     - +674.8
+     - +50.1
+     - 105.4
+     - 50.0
 
 .. o21 offset end
 

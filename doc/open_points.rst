@@ -1,52 +1,45 @@
 Malabor-GS open points
 ======================
 
-Release 1.3 is signed off at all five levels, and nothing is listed as pending.
-The 2:1 derivative ``malabor_gs_900_2to1`` of release 1.4 signed off in the release's record run with the five released levels, and ``make release`` is still to run on that build (record *Release 1.4 run*).
-The points below are what its databases still leave open, and what was noticed on the way and left alone, each with the record or document section that gives its figures.
+The present sources hold the ``UNSCHEDULED`` counter and the repairs of four scheduling faults, and the three databases that chip integration can take are built anew from them: ``malabor_gs_kit2_eco1``, ``malabor_gs_900`` and ``malabor_gs_900_2to1`` (record *Repair of four scheduling faults*).
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``0389e43`` gave ``SIGNOFF PASS`` on all three, with every own check passing, and nothing is listed as pending.
+Release 1.3 is the last release, and the release bars of release 1.4 never ran, so the 2:1 derivative of that record run was not released either.
+The points below are what the databases still leave open, and what was noticed on the way and left alone, each with the record or document section that gives its figures.
 Records are in ``runs/``.
 
-Database that chip integration takes
-------------------------------------
+List engine rate
+----------------
 
-These points concern ``malabor_gs_kit2_eco1``, the database that chip integration takes from release 1.2 on.
+* The requirements ask for one event in and one grant out per cycle, at least 676 Mpps. The list engine runs one operation at a time, and an eviction queues an unlink and an insert. The queue takes back an insert that the next event's unlink names as its newest entry, which keeps two messages that displace each other at rank 7 at one event a cycle, but not two such pairs whose events interleave (0.438 events a cycle, ``test=rank7_pairs``, a known miss) or three, four and five messages in turn (0.438, 0.334 and 0.334, ``test=rank7_rotation``). Such churn arises wherever several messages of like size near the rank-7 key take packets in turn, as in an incast of equal-length messages or one sender's messages of like size (*Malabor-GS design review*, DR-31 and DR-32).
+* A compare with every queued insert raised those rates to 0.584, 0.584, 0.501 and 0.438 for 45.5 um2 more cells in the queue, which took ``malabor_gs_kit2_eco1`` over its area goal, and it was taken out again. Holding inserts back behind unlinks in a queue of about 32 entries would sustain one event a cycle up to about 17 such messages by the design review's model, for more than 100 um2, which none of the three area goals can carry. The fix is an architecture change of its own (record *Repair of four scheduling faults*).
 
-* The counter's ECO adds 300 cells, 76 of them setup repair buffers on the new paths, and the router moved 11 start cells by one or two sites, which its frozen table lists. Its scan chain 0 grows from 1,368 to 1,401 flops, against 1,370 for the longest other chain, and the chains were not rebalanced (record *Functional ECO: the unscheduled-flag counter*).
-* ``axi_clk`` may reach its pin at most 25.4 ps before ``clk`` and at most 113.1 ps after it, against 24.1 and 82.7 ps on its start. Its late bound rose because the repair buffers on a start net that the patch joins took four loads off a hold buffer on the start's bounding path, and its hold at FF rose from +8.4 to +11.6 ps at an end that the ECO did not touch, through coupling to the new wires beside an input's net. Both are side effects of the ECO's wires and buffers, which a later change near those nets can take back (records *Release 1.2 run* and *Functional ECO: the unscheduled-flag counter*).
+Databases that chip integration takes
+-------------------------------------
+
+* The repairs change no port or register, so ``ID`` stays 0x4D475302 and a host driver cannot tell the repaired databases from those of release 1.2 and 1.3 by ``ID``.
 * The SRAM power, the IR drop and the slack at the SRAMs rest on the SRAMs' typical-only views and the specification's power estimates, so they are estimates (*Malabor-GS integration notes*, sections Power and Timing views).
-
-Speed grade
------------
-
-These points concern ``malabor_gs_900``, the 900 MHz speed grade that chip integration can take from release 1.3 on.
-
-* Its worst path at SS, +42.1 ps, runs into an SRAM's write data pin behind two hold buffers of 226 ps, which repair adds for the SRAM's 50 ps hold time and the 20 ps of extra hold uncertainty at SRAM inputs. A later change that needs setup margin on the write buses would start there (*Malabor-GS floorplan and clocking*, section Period budget of the worst path).
-* The router's timer reads some paths of the grade up to 25.9 ps worse than the sign-off command's timer on the same layout and parasitics, so the grade's class tables are pessimistic there. On the path traced, majority gates read up to 7.3 ps slower in the router's timer at the same slew and load, and why was not traced further (record *900 MHz speed grade*, section Run 3).
-* The flow's own limit report lists the 35 scan enable pins over their limit on the grade's first layout, rebuilt, but no step of the grade's flow fails on that report, so only sign-off stops such a fault there. The derivative's ``make o21-limits`` fails on it (record *Scan enable slew limit*).
-* No trunk along the band was built for the grade's clock trees. The trials of the record kept the tree builder's tree with stronger buffers (record *900 MHz speed grade*, section Clock tree).
-
-2:1 derivative
---------------
-
-These points concern ``malabor_gs_900_2to1``, the grade's netlist in a 2:1 outline.
-
-* Its worst path at SS, +30.1 ps, is the sender's outstanding-bytes comparison, an adder and majority chain of 39 cells from ``u_flow.e4_accepted[0]`` to ``u_sender.over_limit``, and the tree's skew between its two leaves takes 23.4 ps of it (record *900 MHz grade in a 2:1 outline*, section Worst path at SS).
-* Its late clock pin offset budget is 100.2 ps, 45.2 ps less than the grade's, because its shorter ``clk`` tree launches the ``clk`` to ``axi_clk`` hold paths sooner. A change that shortens that tree further takes from it.
-* Its SRAM clocks hang one buffer level above the registers' leaves, so a change to the tree's upper levels moves them. The SRAM read class lost 13.9 ps against the grade, and why was not traced (record *900 MHz grade in a 2:1 outline*, run 3).
+* On ``malabor_gs_kit2_eco1`` the worst path at SS, +38.5 ps, runs from ``u_flow.e5_grant`` to the sender's over-limit flag. Its cells take 6,459.9 of 6,520 um2 and 14.14 of 14.2 mW, so power binds first for a later change.
+* On the grade the worst path at SS, +29.4 ps against +42.1 ps at release 1.3, is the sender's cap test from ``u_flow.e4_accepted[0]``. Its SRAM clocks stay on the leaves, with 2,200 hold buffers, since one level up left hold at FF at +9.0 ps in the flow against its goal of +8.0 ps. Its worst clock-path pin reads 76.0 ps against 80 ps.
+* On the derivative the worst path at SS, +35.0 ps, runs from ``u_flow.e4_near1`` into the bytes granted after a grant, and its cells and taps take 51.81% of the core against its cap of 52.0%.
 
 Verification
 ------------
 
 * The control mutant that holds ``key_high_open`` at 1 survives the mutant check because nothing at the ports can see it, and ``make proof-key-high`` proves that by induction from a reset start at 64 classes, in two parts joined by a written argument (*Malabor-GS verification*, section Results).
+* The mutant that holds ``e4_refill_ok`` at 1 in the grant unit's ``e4_refill_stale`` survives, and an argument, not a proof, shows that it changes nothing at the ports (*Malabor-GS verification*, section Results).
+* The Murphi models of the specification's model-checked properties do not model the repaired rules, and they did not run at the repair, since this machine has no ``rumur``.
+* The size-class and grant unit benches of ``tb/unit/`` check the repaired rules, but no make target runs them, and they were run by hand on seeds 1 to 3.
+* ``make bench-pairs`` leaves out the counter's run and the scheduling runs, because the locked bench make file names the 14 tests before them.
 
 Older databases
 ---------------
 
-These points concern the databases of releases 1.0 and 1.1, which release 1.2 keeps byte for byte.
+These points concern the databases of releases 1.0 to 1.3, which build at commit ``19f0a19`` and which chip integration no longer takes.
 
-* The ECO adds one clock buffer to split a feed across the SRAM band, where the scaled wires took one SRAM clock pin to 81.4 ps against the 80 ps clock-path limit and another to 78.4 ps. Its skew over all registers is 52.5 ps, against 30.2 ps on the frozen database and 33.7 ps on an earlier ECO without the split, and 12.1 ps at the port registers (record *Kit update ECO*).
-* The ECO keeps +20.7 ps of setup at SS against +83.4 ps on the frozen database, because the swaps to a stronger drive and the scaled capacitance took the difference (record *Kit update ECO*).
-* On the ECO database ``axi_clk`` may reach its pin at most 15.8 ps before ``clk`` and at most 128.6 ps after it (record *Offset between the clock pins*).
+* The counter's ECO of release 1.2 adds 300 cells, 76 of them setup repair buffers on the new paths, and the router moved 11 start cells by one or two sites. Its scan chain 0 grows from 1,368 to 1,401 flops, against 1,370 for the longest other chain. Its hold at FF rose from +8.4 to +11.6 ps and its late clock pin offset bound from 82.7 to 113.1 ps as side effects of the ECO's wires and buffers (records *Functional ECO: the unscheduled-flag counter* and *Release 1.2 run*).
+* The kit-update ECO of release 1.0 adds one clock buffer to split a feed across the SRAM band, where the scaled wires took one SRAM clock pin to 81.4 ps against the 80 ps clock-path limit and another to 78.4 ps. Its skew over all registers is 52.5 ps, against 30.2 ps on the frozen database and 33.7 ps on an earlier ECO without the split, and 12.1 ps at the port registers (record *Kit update ECO*).
+* The kit-update ECO keeps +20.7 ps of setup at SS against +83.4 ps on the frozen database, because the swaps to a stronger drive and the scaled capacitance took the difference (record *Kit update ECO*).
+* On the kit-update ECO's database ``axi_clk`` may reach its pin at most 15.8 ps before ``clk`` and at most 128.6 ps after it (record *Offset between the clock pins*).
 * The smaller clock buffers of ``malabor_gs_kit2`` draw 0.3 mW less but put ``clk`` about 40 ps later at SS than on its first layout, so ``axi_clk`` may reach its pin at most 82.7 ps late and 24.1 ps early (records *Recovery on the updated kit* and *Offset between the clock pins*).
 
 Noticed and left alone

@@ -3,8 +3,9 @@ Malabor-GS releases
 
 Each release of Malabor-GS is a commit whose clean run built and signed off every level that it holds.
 A level is one database with its own sign-off configuration.
-Chip integration takes the ``malabor_gs_kit2_eco1`` database of release 1.2, in the place of the ``malabor_gs_kit2`` database of release 1.1, or the 900 MHz speed grade ``malabor_gs_900`` of release 1.3.
-Release 1.4 will add ``malabor_gs_900_2to1``, the grade's netlist laid out anew in a 2:1 outline, whose record run passed on all six levels and whose release bars are still to run.
+Release 1.3 is the last release.
+Release 1.4 was to add ``malabor_gs_900_2to1``, the grade's netlist laid out anew in a 2:1 outline, whose record run passed on all six levels, but its release bars never ran, and the repair of four scheduling faults came first (section Repair of the scheduling faults).
+The present sources build the three databases that chip integration can take, ``malabor_gs_kit2_eco1``, ``malabor_gs_900`` and ``malabor_gs_900_2to1``, anew with the repairs, and commit ``19f0a19`` rebuilds the databases of releases 1.0 to 1.3.
 Each section below gives a release's commit and the record of its run in ``runs/``.
 
 .. list-table::
@@ -111,7 +112,16 @@ Its scripts and settings are in ``outline2to1/``, and its locked limits hold eve
 The five released databases stay as released, and ``make signoff`` compares their DEF files with their release sums.
 The derivative was closed in three runs, and its sign-off passed every check but ``record``, with +30.1 ps of setup at SS, +13.4 ps of hold at FF, 6,418.8 um2 and 14.76 mW (record *900 MHz grade in a 2:1 outline*).
 One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``19f0a19`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all six levels with every own check passing, and rebuilt the five released DEF files byte for byte (record *Release 1.4 run*).
-``make release`` has not run on that build yet, so release 1.4 is not cut.
+``make release`` never ran on that build, so release 1.4 was not cut.
+
+Repair of the scheduling faults
+-------------------------------
+
+Four scheduling faults were seen at the ports on the function of release 1.2 on: a second refill of a message that its first refill had just put in the set, the header rate while two messages displace each other at rank 7, a needed refill walk held back by inserts below it, and regrants that never reached the entries behind one at ``SENDER_CAP``.
+Commit ``8e03d40`` folds the counter patches into the sources, and the repairs follow in ``rtl/``, with a test of each fault and a review of the rule changes (record *Repair of four scheduling faults*).
+The repairs do not fit an ECO on the databases of releases 1.2 and 1.3, so the three databases that chip integration can take are built anew from the repaired sources with the stages and settings of their releases, and ``malabor_gs_kit2_eco1`` now clocks its SRAMs one tree level above their wrappers' registers, as the derivative does.
+The older levels' make files, configurations, ECO scripts, patches and release checksums stay in the tree, outside the build, and run at commit ``19f0a19``.
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``0389e43`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all three levels with every own check passing: +38.5, +29.4 and +35.0 ps of setup at SS, +15.2, +11.8 and +10.8 ps of hold at FF, 6,459.9, 6,605.2 and 6,447.0 um2, and 14.14, 15.26 and 14.95 mW. ``make release`` did not run, so no release is cut from these databases.
 
 Figures of the released levels
 ------------------------------

@@ -201,6 +201,10 @@ Those sign-off rows are from the release 1.0.1 run of commit ``2809bfc`` (*Relea
        On the RTL before the repairs (commit ``8e03d40``) the four runs of the faults failed: a second grant of Y in 13 of the 77 timings, 0.438 and 0.334 events a cycle in ``rank7_churn``, B refilled 23,619 cycles after the abort against 2,324, and B's regrant 3,178 cycles after grants were enabled, once the stream had ended.
    * - ``test=rank7_pairs`` at ``17761f6``
      - Fails, with every grant matched: 0.438 events a cycle against 0.815 (Known misses).
+   * - Sign-off bench, coverage, mutants and gate-level simulation of ``malabor_gs_kit2_eco1`` in the repair's record run at ``0389e43``
+     - Pass: all 12 runs, 99.6% of lines and 99.1% of branches, 29 of 30 mutants over all modules and 19 of 20 in control logic, and all 24 gate-level runs.
+       The control survivor is the ``key_high_open`` mutant below.
+       The other survivor holds ``e4_refill_ok`` at 1 in the grant unit's ``e4_refill_stale``. It changes nothing at the ports: it raises ``e4_refill_stale`` only for a refill that E4 did not confirm, which ``refill_restart`` already marks as dropped in the same cycle, since ``e4_valid`` is never high without the event that ``refill_done`` counts, and ``e4_refill_stale`` feeds only that restart. This argument was not run as a proof.
    * - ``make bench``, the twelve entries of ``design.json`` at ``1e774f1``, with the run of every directed test
      - All pass, in 13.9 s of simulation together on a loaded machine. ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6. ``short_messages_mpps`` and ``short_above_allowance_mpps`` are 830.0, with ``hdr_ready`` never low. ``refill_walk_cycles`` is 360, at 825.4 Mpps. ``failed_senders_grant_cycles`` is 2,144.
    * - ``make bench-pairs`` at ``808deb7``

@@ -516,3 +516,39 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,530.9, 6,637.5, 6,466.3, 6,500.0, 6,553.5, 6,418.8
      - ``release_1_4.rst``
+   * - Scheduling repair, first layouts of the three levels, commit ``98ccfc9``, flows' final stage
+     - GDS
+     - +36.9, +29.3, +33.8
+     - 0
+     - +15.3, +13.4, +10.7
+     - 
+     - 
+     - 6,534.2, 6,605.2, 6,447.0
+     - ``scheduling_repair.rst``
+   * - Scheduling repair, ``malabor_gs_kit2_eco1`` and the grade with the SRAM clocks one level up, commit ``98ccfc9``
+     - GDS
+     - +38.2, +32.3
+     - 0
+     - +14.2, +9.0
+     - 
+     - 
+     - 6,459.9, 6,555.2
+     - ``scheduling_repair.rst``
+   * - Scheduling repair, compare with every queued insert, commit ``87b9d61``, flows' final stage
+     - GDS
+     - +19.9, +24.0, +37.3
+     - 0
+     - +11.9, +6.0, +10.2
+     - 
+     - 
+     - 6,520.8, 6,632.9, 6,519.8
+     - ``scheduling_repair.rst``
+   * - Scheduling repair record run, three levels from a clean clone, commit ``0389e43``, sign-off command's slack and area
+     - sign-off and own checks of all three levels
+     - +38.5, +29.4, +35.0
+     - 0
+     - +15.2, +11.8, +10.8
+     - 
+     - 0
+     - 6,459.9, 6,605.2, 6,447.0
+     - ``scheduling_repair.rst``

@@ -12,7 +12,7 @@ This run built and signed off all six levels from a clean clone of commit ``19f0
 ``make signoff`` ran from 20:03 on 12-26 to 00:26 on 12-27 (4 hours 23 minutes).
 A CI rehearsal ran on four other cores during its first 17 minutes.
 The run added the derivative's figures to ``runs/signoff.csv`` and left those of the five released levels as they were.
-``make release`` has not run on this build yet, so release 1.4 is not cut.
+``make release`` never ran on this build, because the repair of four scheduling faults came first, so release 1.4 was not cut (record *Repair of four scheduling faults*). The repair's record run wrote the three repaired levels' rows of ``runs/signoff.csv`` over those of this run.
 
 Sign-off
 --------

@@ -36,26 +36,39 @@ malabor_gs_900,bench_mpps,867.2
 malabor_gs_900,bench_one_message_latency_cycles,6
 malabor_gs_900,bench_one_message_mpps,900
 malabor_gs_900,bench_one_sender_mpps,900
+malabor_gs_900,bench_rank7_churn_events_per_cycle,1
+malabor_gs_900,bench_rank7_churn_mpps,900
+malabor_gs_900,bench_rank7_churn_tail_events_per_cycle,1
+malabor_gs_900,bench_rank7_churn_tail_mpps,900
+malabor_gs_900,bench_rank7_rotation_4_events_per_cycle,0.334
+malabor_gs_900,bench_rank7_rotation_4_mpps,300.5
+malabor_gs_900,bench_rank7_rotation_5_events_per_cycle,0.334
+malabor_gs_900,bench_rank7_rotation_5_mpps,300.5
+malabor_gs_900,bench_rank7_rotation_events_per_cycle,0.438
+malabor_gs_900,bench_rank7_rotation_mpps,394.3
+malabor_gs_900,bench_refill_member_doubled_cases,0
 malabor_gs_900,bench_refill_walk_cycles,360
+malabor_gs_900,bench_refill_walk_inserts_cycles,1170
 malabor_gs_900,bench_refill_walk_mpps,895
+malabor_gs_900,bench_regrant_cap_cycles,36
 malabor_gs_900,bench_short_above_allowance_mpps,900
 malabor_gs_900,bench_short_above_allowance_not_ready_cycles,0
 malabor_gs_900,bench_short_messages_mpps,900
 malabor_gs_900,bench_short_messages_not_ready_cycles,0
 malabor_gs_900,bench_stall_cycles,415
-malabor_gs_900,cell_area_um2,6553.55
-malabor_gs_900,cell_power_mw,15.2646
+malabor_gs_900,cell_area_um2,6605.22
+malabor_gs_900,cell_power_mw,15.2555
 malabor_gs_900,core_area_um2,45494.3
 malabor_gs_900,die_area_um2,46656
 malabor_gs_900,excepted_endpoints,0
 malabor_gs_900,exceptions,2
-malabor_gs_900,hold_slack_ns,0.015148
+malabor_gs_900,hold_slack_ns,0.011761
 malabor_gs_900,period_ns,1.1111
-malabor_gs_900,power_mw,111.583
-malabor_gs_900,setup_slack_ns,0.042076
-malabor_gs_900,synth_cells,34654
-malabor_gs_900,timed_endpoints,43216
-malabor_gs_900,wire_length_um,525157
+malabor_gs_900,power_mw,111.573
+malabor_gs_900,setup_slack_ns,0.029351
+malabor_gs_900,synth_cells,35228
+malabor_gs_900,timed_endpoints,43296
+malabor_gs_900,wire_length_um,517991
 malabor_gs_900_2to1,bench_clear_cycles,257
 malabor_gs_900_2to1,bench_failed_senders_grant_cycles,2144
 malabor_gs_900_2to1,bench_hdr_not_ready_cycles,438
@@ -65,26 +78,39 @@ malabor_gs_900_2to1,bench_mpps,867.2
 malabor_gs_900_2to1,bench_one_message_latency_cycles,6
 malabor_gs_900_2to1,bench_one_message_mpps,900
 malabor_gs_900_2to1,bench_one_sender_mpps,900
+malabor_gs_900_2to1,bench_rank7_churn_events_per_cycle,1
+malabor_gs_900_2to1,bench_rank7_churn_mpps,900
+malabor_gs_900_2to1,bench_rank7_churn_tail_events_per_cycle,1
+malabor_gs_900_2to1,bench_rank7_churn_tail_mpps,900
+malabor_gs_900_2to1,bench_rank7_rotation_4_events_per_cycle,0.334
+malabor_gs_900_2to1,bench_rank7_rotation_4_mpps,300.5
+malabor_gs_900_2to1,bench_rank7_rotation_5_events_per_cycle,0.334
+malabor_gs_900_2to1,bench_rank7_rotation_5_mpps,300.5
+malabor_gs_900_2to1,bench_rank7_rotation_events_per_cycle,0.438
+malabor_gs_900_2to1,bench_rank7_rotation_mpps,394.3
+malabor_gs_900_2to1,bench_refill_member_doubled_cases,0
 malabor_gs_900_2to1,bench_refill_walk_cycles,360
+malabor_gs_900_2to1,bench_refill_walk_inserts_cycles,1170
 malabor_gs_900_2to1,bench_refill_walk_mpps,895
+malabor_gs_900_2to1,bench_regrant_cap_cycles,36
 malabor_gs_900_2to1,bench_short_above_allowance_mpps,900
 malabor_gs_900_2to1,bench_short_above_allowance_not_ready_cycles,0
 malabor_gs_900_2to1,bench_short_messages_mpps,900
 malabor_gs_900_2to1,bench_short_messages_not_ready_cycles,0
 malabor_gs_900_2to1,bench_stall_cycles,415
-malabor_gs_900_2to1,cell_area_um2,6418.79
-malabor_gs_900_2to1,cell_power_mw,14.762
+malabor_gs_900_2to1,cell_area_um2,6447.04
+malabor_gs_900_2to1,cell_power_mw,14.9517
 malabor_gs_900_2to1,core_area_um2,45391.6
 malabor_gs_900_2to1,die_area_um2,46376.1
 malabor_gs_900_2to1,excepted_endpoints,0
 malabor_gs_900_2to1,exceptions,2
-malabor_gs_900_2to1,hold_slack_ns,0.013362
+malabor_gs_900_2to1,hold_slack_ns,0.010782
 malabor_gs_900_2to1,period_ns,1.1111
-malabor_gs_900_2to1,power_mw,111.064
-malabor_gs_900_2to1,setup_slack_ns,0.030057
-malabor_gs_900_2to1,synth_cells,34654
-malabor_gs_900_2to1,timed_endpoints,43216
-malabor_gs_900_2to1,wire_length_um,466396
+malabor_gs_900_2to1,power_mw,111.254
+malabor_gs_900_2to1,setup_slack_ns,0.034964
+malabor_gs_900_2to1,synth_cells,35228
+malabor_gs_900_2to1,timed_endpoints,43296
+malabor_gs_900_2to1,wire_length_um,472807
 malabor_gs_eco,bench_clear_cycles,257
 malabor_gs_eco,bench_failed_senders_grant_cycles,2144
 malabor_gs_eco,bench_hdr_not_ready_cycles,438
@@ -152,23 +178,36 @@ malabor_gs_kit2_eco1,bench_mpps,799.7
 malabor_gs_kit2_eco1,bench_one_message_latency_cycles,6
 malabor_gs_kit2_eco1,bench_one_message_mpps,830
 malabor_gs_kit2_eco1,bench_one_sender_mpps,830
+malabor_gs_kit2_eco1,bench_rank7_churn_events_per_cycle,1
+malabor_gs_kit2_eco1,bench_rank7_churn_mpps,830
+malabor_gs_kit2_eco1,bench_rank7_churn_tail_events_per_cycle,1
+malabor_gs_kit2_eco1,bench_rank7_churn_tail_mpps,830
+malabor_gs_kit2_eco1,bench_rank7_rotation_4_events_per_cycle,0.334
+malabor_gs_kit2_eco1,bench_rank7_rotation_4_mpps,277.1
+malabor_gs_kit2_eco1,bench_rank7_rotation_5_events_per_cycle,0.334
+malabor_gs_kit2_eco1,bench_rank7_rotation_5_mpps,277.1
+malabor_gs_kit2_eco1,bench_rank7_rotation_events_per_cycle,0.438
+malabor_gs_kit2_eco1,bench_rank7_rotation_mpps,363.6
+malabor_gs_kit2_eco1,bench_refill_member_doubled_cases,0
 malabor_gs_kit2_eco1,bench_refill_walk_cycles,360
+malabor_gs_kit2_eco1,bench_refill_walk_inserts_cycles,1170
 malabor_gs_kit2_eco1,bench_refill_walk_mpps,825.4
+malabor_gs_kit2_eco1,bench_regrant_cap_cycles,36
 malabor_gs_kit2_eco1,bench_short_above_allowance_mpps,830
 malabor_gs_kit2_eco1,bench_short_above_allowance_not_ready_cycles,0
 malabor_gs_kit2_eco1,bench_short_messages_mpps,830
 malabor_gs_kit2_eco1,bench_short_messages_not_ready_cycles,0
 malabor_gs_kit2_eco1,bench_stall_cycles,415
-malabor_gs_kit2_eco1,cell_area_um2,6499.95
-malabor_gs_kit2_eco1,cell_power_mw,14.1136
+malabor_gs_kit2_eco1,cell_area_um2,6459.87
+malabor_gs_kit2_eco1,cell_power_mw,14.1352
 malabor_gs_kit2_eco1,core_area_um2,45494.3
 malabor_gs_kit2_eco1,die_area_um2,46656
 malabor_gs_kit2_eco1,excepted_endpoints,0
 malabor_gs_kit2_eco1,exceptions,2
-malabor_gs_kit2_eco1,hold_slack_ns,0.011617
+malabor_gs_kit2_eco1,hold_slack_ns,0.015196
 malabor_gs_kit2_eco1,period_ns,1.2048
-malabor_gs_kit2_eco1,power_mw,103.085
-malabor_gs_kit2_eco1,setup_slack_ns,0.038693
-malabor_gs_kit2_eco1,synth_cells,34516
-malabor_gs_kit2_eco1,timed_endpoints,43216
-malabor_gs_kit2_eco1,wire_length_um,537151
+malabor_gs_kit2_eco1,power_mw,103.106
+malabor_gs_kit2_eco1,setup_slack_ns,0.038534
+malabor_gs_kit2_eco1,synth_cells,34895
+malabor_gs_kit2_eco1,timed_endpoints,43296
+malabor_gs_kit2_eco1,wire_length_um,521578
