@@ -262,6 +262,7 @@ module key_high_grant (
         assert (u_other.sender_q == u_grant.sender_q);
         assert (u_other.held_q == u_grant.held_q);
         assert (u_other.served_q == u_grant.served_q);
+        assert (u_other.listed_q == u_grant.listed_q);
         assert (u_other.set_changed_q == u_grant.set_changed_q);
         assert (u_other.refill_in_flight_q == u_grant.refill_in_flight_q);
         assert (u_other.u_buffer.store_q == u_grant.u_buffer.store_q);

@@ -1,6 +1,8 @@
 // Grant unit
 
-module grant_unit (
+module grant_unit #(
+    parameter MANTISSA_BITS = 1
+) (
     input  wire         clk,
     input  wire         rst_n,
 
@@ -62,6 +64,7 @@ module grant_unit (
     reg  [79:0]  sender_q;
     reg  [7:0]   held_q;
     reg  [7:0]   served_q;
+    reg  [7:0]   listed_q;
     reg          set_changed_q;
     reg          refill_in_flight_q;
 
@@ -72,12 +75,31 @@ module grant_unit (
     assign rank_key = e4_can_grant ? e4_key_granted : e4_key_now;
     assign key_zero = rank_key == 24'd0;
 
+    // Compare the classes of the key before the event and the ranking key.
+    // They share a class when they agree on every bit from MANTISSA_BITS
+    // below the leading one of the key before upward. A ranking key of zero
+    // never matches, because the key before is above zero.
+    wire [23:0] above_mantissa;
+    wire        class_kept;
+
+    genvar i;
+
+    generate
+        for (i = 0; i < 24; i = i + 1) begin : class_span
+            if (i + MANTISSA_BITS + 1 <= 23) begin : below
+                assign above_mantissa[i] = ~|e4_key_now[23:i + MANTISSA_BITS + 1];
+            end else begin : top
+                assign above_mantissa[i] = 1'b1;
+            end
+        end
+    endgenerate
+
+    assign class_kept = ~|((e4_key_now ^ rank_key) & above_mantissa);
+
     // Compare with every entry
     wire [7:0] slot_hit;
     wire [7:0] sender_hit;
     wire [7:0] key_ahead;
-
-    genvar i;
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : compare
@@ -167,6 +189,21 @@ module grant_unit (
         end
     endgenerate
 
+    // A message that enters from its class list stays listed there while its
+    // key keeps that class, so an eviction between such messages queues no
+    // list operation. A listed member is unlinked when its own event changes
+    // its class or takes it out of the set, and a displaced listed member is
+    // pending again at its old place.
+    wire member_listed;
+    wire evict_listed;
+    wire listed_cand;
+    wire listed_unlink;
+
+    assign member_listed = |(sender_hit & listed_q);
+    assign evict_listed = |(remove_at & listed_q);
+    assign listed_cand = class_kept & (member_event ? member_listed : ~e4_opened);
+    assign listed_unlink = member_event & member_listed & (leave | ~class_kept);
+
     // Rank a leaving member behind every valid entry
     wire [7:0] ahead;
     wire [9:0] ahead_ext;
@@ -232,6 +269,7 @@ module grant_unit (
     wire [99:0]  sender_ext;
     wire [9:0]   held_ext;
     wire [7:0]   held_kept;
+    wire [9:0]   listed_ext;
 
     assign held_kept = held_q & ~({8{regrant_take}} & regrant_at);
     assign valid_ext = {1'b0, valid_q, 1'b0};
@@ -239,6 +277,7 @@ module grant_unit (
     assign slot_ext = {11'd0, slot_q, 11'd0};
     assign sender_ext = {10'd0, sender_q, 10'd0};
     assign held_ext = {1'b0, held_kept, 1'b0};
+    assign listed_ext = {1'b0, listed_q, 1'b0};
 
     // Mark the entry whose regrant is taken, and start a new round once
     // every held entry has had one. A member keeps its mark when it moves.
@@ -257,6 +296,7 @@ module grant_unit (
     wire [79:0]  sender_next;
     wire [7:0]   held_next;
     wire [7:0]   served_next;
+    wire [7:0]   listed_next;
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : shift
@@ -266,6 +306,7 @@ module grant_unit (
             assign sender_next[i * 10 +: 10] = take_cand[i] ? e4_sender : take_next[i] ? sender_ext[(i + 2) * 10 +: 10] : take_prev[i] ? sender_ext[i * 10 +: 10] : sender_ext[(i + 1) * 10 +: 10];
             assign held_next[i] = take_cand[i] ? held_back & ~leave : take_next[i] ? held_ext[i + 2] : take_prev[i] ? held_ext[i] : held_ext[i + 1];
             assign served_next[i] = take_cand[i] ? served_cand & ~leave : take_next[i] ? served_ext[i + 2] : take_prev[i] ? served_ext[i] : served_ext[i + 1];
+            assign listed_next[i] = take_cand[i] ? listed_cand & ~leave : take_next[i] ? listed_ext[i + 2] : take_prev[i] ? listed_ext[i] : listed_ext[i + 1];
         end
     endgenerate
 
@@ -279,10 +320,12 @@ module grant_unit (
             valid_q <= 8'd0;
             held_q <= 8'd0;
             served_q <= 8'd0;
+            listed_q <= 8'd0;
         end else if (update) begin
             valid_q <= valid_next;
             held_q <= held_next;
             served_q <= served_next & valid_next;
+            listed_q <= listed_next & valid_next;
         end else begin
             held_q <= held_kept;
             served_q <= served_marked;
@@ -308,9 +351,9 @@ module grant_unit (
     assign e4_in_set = stay | enter | last_grant;
     assign e4_grant = e4_can_grant & e4_in_set;
     assign e4_rank = key_zero ? 3'd0 : place;
-    assign e4_op_unlink = (~e4_opened & (enter | (newcomer & last_grant))) | abort_unlink;
+    assign e4_op_unlink = (~e4_opened & ((enter & ~class_kept) | (newcomer & last_grant))) | abort_unlink | listed_unlink;
     assign e4_op_insert = e4_opened & ranked_newcomer & ~enter;
-    assign e4_evict_valid = evict;
+    assign e4_evict_valid = evict & ~evict_listed;
 
     // Select the evicted entry
     reg [10:0] evict_slot;

@@ -316,7 +316,9 @@ module malabor_gs #(
     );
 
     // Active set and grants
-    grant_unit u_grant (
+    grant_unit #(
+        .MANTISSA_BITS ((NUM_CLASSES >= 128) ? 2 : ((NUM_CLASSES >= 64) ? 1 : 0))
+    ) u_grant (
         .clk             (clk),
         .rst_n           (rst_n),
         .e4_valid        (e4_valid),
