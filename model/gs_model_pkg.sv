@@ -264,6 +264,7 @@ package gs_model_pkg;
     int entry_key[SET_SIZE];
     bit entry_held[SET_SIZE];
     bit entry_served[SET_SIZE];
+    bit entry_listed[SET_SIZE];
     bit pending[SLOTS];
     longint pending_order[SLOTS];
     longint pending_counter;
@@ -337,6 +338,7 @@ package gs_model_pkg;
         entry_key[i] = 0;
         entry_held[i] = 0;
         entry_served[i] = 0;
+        entry_listed[i] = 0;
       end
       pending_counter = 0;
       search_target = -1;
@@ -923,6 +925,7 @@ package gs_model_pkg;
         entry_key[i] = entry_key[i + 1];
         entry_held[i] = entry_held[i + 1];
         entry_served[i] = entry_served[i + 1];
+        entry_listed[i] = entry_listed[i + 1];
       end
       entry_count--;
     endfunction
@@ -943,26 +946,48 @@ package gs_model_pkg;
       return place;
     endfunction
 
-    function void insert_entry(int place, int slot, int key, bit held, bit served = 0);
+    function void insert_entry(int place, int slot, int key, bit held, bit served = 0, bit listed = 0);
       for (int i = entry_count; i > place; i--) begin
         entry_slot[i] = entry_slot[i - 1];
         entry_sender[i] = entry_sender[i - 1];
         entry_key[i] = entry_key[i - 1];
         entry_held[i] = entry_held[i - 1];
         entry_served[i] = entry_served[i - 1];
+        entry_listed[i] = entry_listed[i - 1];
       end
       entry_slot[place] = slot;
       entry_sender[place] = sender_of[slot];
       entry_key[place] = key;
       entry_held[place] = held;
       entry_served[place] = served;
+      entry_listed[place] = listed;
       entry_count++;
     endfunction
 
-    function void make_pending(int slot);
+    // A listed message is pending again at the place in its class that it
+    // kept while in the set. Any other message goes to the tail.
+    function void make_pending(int slot, bit listed = 0);
       pending[slot] = 1;
-      pending_counter++;
-      pending_order[slot] = pending_counter;
+      if (!listed) begin
+        pending_counter++;
+        pending_order[slot] = pending_counter;
+      end
+    endfunction
+
+    // Same size class of two keys, noting where the class count would matter
+    function bit class_same(int key, int other);
+      bit same[3];
+      int counts[3] = '{32, 64, 128};
+      if (classes > 0) begin
+        return class_of(key, classes) == class_of(other, classes);
+      end
+      foreach (counts[i]) begin
+        same[i] = class_of(key, counts[i]) == class_of(other, counts[i]);
+      end
+      if (same[0] != same[1] || same[0] != same[2]) begin
+        note_ambiguity($sformatf("listed mark of keys %0d and %0d depends on the class count", key, other));
+      end
+      return same[2];
     endfunction
 
     // Hold-back decision, noting where the specification leaves it open
@@ -1017,6 +1042,9 @@ package gs_model_pkg;
       int unlinked_slot;
       bit was_held;
       bit was_served;
+      bit was_listed;
+      bit listed;
+      bit evicted_listed;
 
       length = length_of[slot];
       key_now = length - grant_of[slot];
@@ -1030,20 +1058,27 @@ package gs_model_pkg;
       // Re-rank a message that is already active. Its served mark moves
       // with it, held or not, and its own regrant counts as served.
       // Only a new round or leaving the set clears the mark.
+      // A listed member stays listed while its key keeps its class, and is
+      // unlinked when it leaves or its key moves to another class.
       if (index >= 0) begin
         was_held = entry_held[index];
         was_served = entry_served[index] | (kind == KIND_REGRANT);
+        was_listed = entry_listed[index];
+        listed = was_listed && ranking_key > 0 && class_same(ranking_key, key_now);
         remove_entry(index);
         if (can_grant) begin
           place = (ranking_key == 0) ? 0 : place_of(ranking_key, 1);
           issue_grant(slot, new_offset, place, cycle);
           if (ranking_key > 0) begin
-            insert_entry(place, slot, ranking_key, 0, was_served);
+            insert_entry(place, slot, ranking_key, 0, was_served, listed);
           end else begin
             search_after(-1, -1, 1);
           end
         end else begin
-          insert_entry(place_of(ranking_key, 1), slot, ranking_key, advance ? held : was_held, was_served);
+          insert_entry(place_of(ranking_key, 1), slot, ranking_key, advance ? held : was_held, was_served, listed);
+        end
+        if (was_listed && !listed) begin
+          search_after(slot, -1, 0);
         end
         return;
       end
@@ -1086,20 +1121,23 @@ package gs_model_pkg;
         return;
       end
 
-      // Take the candidate into the set
+      // Take the candidate into the set. A pending message stays listed
+      // in its class unless this event moves its key to another class.
       evicted_slot = -1;
       if (evict >= 0) begin
         evicted_slot = entry_slot[evict];
+        evicted_listed = entry_listed[evict];
         remove_entry(evict);
-        make_pending(evicted_slot);
+        make_pending(evicted_slot, evicted_listed);
       end
+      listed = pending[slot] && class_same(ranking_key, key_now);
       unlinked_slot = pending[slot] ? slot : -1;
       pending[slot] = 0;
       place = place_of(ranking_key, 0);
       if (can_grant) begin
         issue_grant(slot, new_offset, place, cycle);
       end
-      insert_entry(place, slot, ranking_key, held);
+      insert_entry(place, slot, ranking_key, held, 0, listed);
       search_after(unlinked_slot, evicted_slot, 1);
     endfunction
 
@@ -1123,28 +1161,34 @@ package gs_model_pkg;
       return choice;
     endfunction
 
-    function bit class_below(int slot, int other);
-      bit below[3];
+    // Pending slot ahead of another in the walk: in a smaller class, or
+    // earlier in the same class. A slot inserted at the tail is never
+    // earlier, but a listed one that returns keeps its old place.
+    function bit search_before(int slot, int other);
+      bit ahead[3];
       int counts[3] = '{32, 64, 128};
-      if (classes > 0) begin
-        return class_of(length_of[slot] - grant_of[slot], classes) <
-               class_of(length_of[other] - grant_of[other], classes);
+      int class_slot;
+      int class_other;
+      for (int i = 0; i < 3; i++) begin
+        class_slot = class_of(length_of[slot] - grant_of[slot], (classes > 0) ? classes : counts[i]);
+        class_other = class_of(length_of[other] - grant_of[other], (classes > 0) ? classes : counts[i]);
+        ahead[i] = class_slot < class_other ||
+                    (class_slot == class_other && pending_order[slot] < pending_order[other]);
       end
-      foreach (counts[i]) begin
-        below[i] = class_of(length_of[slot] - grant_of[slot], counts[i]) <
-                   class_of(length_of[other] - grant_of[other], counts[i]);
-      end
-      if (below[0] != below[1] || below[0] != below[2]) begin
+      if (ahead[0] != ahead[1] || ahead[0] != ahead[2]) begin
         note_ambiguity($sformatf("search restart after slot %0d depends on the class count", slot));
       end
-      return below[2];
+      return ahead[2];
     endfunction
 
     // Restart the search where the specification says so: after walking
     // every class it waits for any change, and once stopped it starts again
-    // when its slot is unlinked, or when a slot joins a smaller class while
-    // no refill is needed. A needed walk goes on past such an insert and
-    // starts again at its end, so it still names its target first.
+    // when its slot leaves the lists or the pending messages, or when a slot
+    // becomes pending ahead of it while no refill is needed. A needed walk
+    // goes on past such a slot and starts again at its end, so it still
+    // names its target first. A listed message enters and returns without a
+    // list operation, but the set change that comes with it starts the
+    // search again as an unlink or an insert would.
     function void search_after(int unlinked, int inserted, bit set_changed);
       bit restart;
       structure_changed = 1;
@@ -1152,7 +1196,7 @@ package gs_model_pkg;
         restart = 1;
       end else begin
         restart = (unlinked == search_target) ||
-                  (inserted >= 0 && entry_count == SET_SIZE && class_below(inserted, search_target));
+                  (inserted >= 0 && entry_count == SET_SIZE && search_before(inserted, search_target));
       end
       if (restart) begin
         search_target = search_choice();
@@ -1315,8 +1359,8 @@ package gs_model_pkg;
       string text;
       text = "";
       for (int i = 0; i < entry_count; i++) begin
-        text = {text, $sformatf(" [%0d] slot %0d sender %0d key %0d%s", i, entry_slot[i], entry_sender[i],
-                                entry_key[i], entry_held[i] ? " held" : "")};
+        text = {text, $sformatf(" [%0d] slot %0d sender %0d key %0d%s%s", i, entry_slot[i], entry_sender[i],
+                                entry_key[i], entry_held[i] ? " held" : "", entry_listed[i] ? " listed" : "")};
       end
       return text;
     endfunction
