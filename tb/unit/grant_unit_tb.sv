@@ -4,6 +4,8 @@
 
 module grant_unit_tb;
 
+    parameter int MANTISSA_BITS = 1;
+
     localparam int HALF_PERIOD = 602;
     localparam int SLOTS = 40;
     localparam int SENDERS = 12;
@@ -57,7 +59,9 @@ module grant_unit_tb;
     logic        gnt_ready = 1'b0;
     logic [95:0] gnt_data;
 
-    grant_unit dut (
+    grant_unit #(
+        .MANTISSA_BITS (MANTISSA_BITS)
+    ) dut (
         .clk             (clk),
         .rst_n           (rst_n),
         .e4_valid        (e4_valid),
@@ -121,11 +125,30 @@ module grant_unit_tb;
         end
     endtask
 
-    // Messages
+    // Messages, and the class list that each one is in, or -1
     bit          msg_open [SLOTS];
     int unsigned msg_sender [SLOTS];
     int unsigned msg_key [SLOTS];
-    bit          msg_pending [SLOTS];
+    int          msg_list [SLOTS];
+
+    // Size class of a key, written from the rule and not from the RTL
+    function automatic int class_of(input int unsigned key);
+        int exponent;
+        int mantissa;
+
+        exponent = 0;
+        for (int bit_index = 0; bit_index < 24; bit_index++) begin
+            if (key[bit_index]) begin
+                exponent = bit_index;
+            end
+        end
+        if (exponent >= MANTISSA_BITS) begin
+            mantissa = (key >> (exponent - MANTISSA_BITS)) & ((1 << MANTISSA_BITS) - 1);
+        end else begin
+            mantissa = (key << (MANTISSA_BITS - exponent)) & ((1 << MANTISSA_BITS) - 1);
+        end
+        return (exponent << MANTISSA_BITS) | mantissa;
+    endfunction
 
     // Set model
     bit          m_valid [8];
@@ -134,6 +157,7 @@ module grant_unit_tb;
     int unsigned m_sender [8];
     bit          m_held [8];
     bit          m_served [8];
+    bit          m_listed [8];
     bit          m_changed;
     bit          m_in_flight;
 
@@ -142,6 +166,7 @@ module grant_unit_tb;
             m_valid[i] = 1'b0;
             m_held[i] = 1'b0;
             m_served[i] = 1'b0;
+            m_listed[i] = 1'b0;
         end
         m_changed = 1'b0;
         m_in_flight = 1'b0;
@@ -155,14 +180,16 @@ module grant_unit_tb;
             m_sender[i] = m_sender[i + 1];
             m_held[i] = m_held[i + 1];
             m_served[i] = m_served[i + 1];
+            m_listed[i] = m_listed[i + 1];
         end
         m_valid[7] = 1'b0;
         m_held[7] = 1'b0;
         m_served[7] = 1'b0;
+        m_listed[7] = 1'b0;
     endtask
 
     task automatic model_insert(input int unsigned key, input int unsigned slot, input int unsigned sender, input bit held, output int place,
-                                input bit served = 1'b0);
+                                input bit served = 1'b0, input bit listed = 1'b0);
         place = 0;
         while (place < 8 && m_valid[place] && m_key[place] <= key) begin
             place++;
@@ -174,6 +201,7 @@ module grant_unit_tb;
             m_sender[i] = m_sender[i - 1];
             m_held[i] = m_held[i - 1];
             m_served[i] = m_served[i - 1];
+            m_listed[i] = m_listed[i - 1];
         end
         m_valid[place] = 1'b1;
         m_key[place] = key;
@@ -181,6 +209,7 @@ module grant_unit_tb;
         m_sender[place] = sender;
         m_held[place] = held;
         m_served[place] = served;
+        m_listed[place] = listed;
     endtask
 
     function automatic int model_find_slot(input int unsigned slot);
@@ -275,6 +304,12 @@ module grant_unit_tb;
     int n_resets = 0;
     int n_foreign = 0;
     int n_served_moved = 0;
+    int n_enter_listed = 0;
+    int n_enter_unlinked = 0;
+    int n_listed_class_change = 0;
+    int n_listed_leave = 0;
+    int n_evict_listed = 0;
+    int n_evict_unlisted = 0;
 
     // Apply the rules of the specification to the model
     task automatic model_step();
@@ -285,6 +320,8 @@ module grant_unit_tb;
         bit          candidate;
         bit          held;
         bit          served;
+        bit          listed;
+        bit          same_class;
 
         x_stale = 1'b0;
         x_in_set = 1'b0;
@@ -299,6 +336,7 @@ module grant_unit_tb;
         candidate = e4_valid && (e4_kind != 2'd1 || e4_refill_ok);
         held = !e4_can_grant && e4_key_granted < e4_key_now;
         member = model_find_slot(32'(e4_slot));
+        same_class = class_of(key) == class_of(32'(e4_key_now));
 
         // A refill of a message already in the set changes nothing
         if (candidate && e4_kind == 2'd1 && member >= 0) begin
@@ -321,11 +359,16 @@ module grant_unit_tb;
             end
         end
 
+        // A listed member is unlinked when it leaves the set or its key
+        // moves to another class, and stays listed otherwise
         if (candidate && member >= 0) begin
             served = m_served[member];
+            listed = m_listed[member];
             model_remove(member);
             if (!e4_open || key == 0) begin
                 m_changed = 1'b1;
+                x_unlink = listed;
+                if (listed) n_listed_leave++;
                 if (e4_open && e4_can_grant) begin
                     x_in_set = 1'b1;
                     n_leave_zero++;
@@ -335,7 +378,12 @@ module grant_unit_tb;
             end else begin
                 // Carry the served mark, held or not
                 if (served && !held) n_served_moved++;
-                model_insert(key, 32'(e4_slot), 32'(e4_sender), held, place, served);
+                if (listed && !same_class) begin
+                    x_unlink = 1'b1;
+                    listed = 1'b0;
+                    n_listed_class_change++;
+                end
+                model_insert(key, 32'(e4_slot), 32'(e4_sender), held, place, served, listed);
                 x_in_set = 1'b1;
                 x_rank = place;
                 n_rerank++;
@@ -364,18 +412,25 @@ module grant_unit_tb;
                     n_enter_free++;
                 end
 
+                // Insert a displaced member only when it is not listed
                 if (holder >= 0) begin
-                    x_evict = 1'b1;
+                    x_evict = !m_listed[holder];
                     x_evict_slot = m_slot[holder];
                     x_evict_sender = m_sender[holder];
                     x_evict_key = m_key[holder];
+                    if (m_listed[holder]) n_evict_listed++;
+                    else n_evict_unlisted++;
                     model_remove(holder);
                 end
 
-                model_insert(key, 32'(e4_slot), 32'(e4_sender), held, place);
+                // Keep a pending message listed unless its class changes
+                listed = !e4_opened && same_class;
+                if (listed) n_enter_listed++;
+                else if (!e4_opened) n_enter_unlinked++;
+                model_insert(key, 32'(e4_slot), 32'(e4_sender), held, place, 1'b0, listed);
                 x_in_set = 1'b1;
                 x_rank = place;
-                x_unlink = !e4_opened;
+                x_unlink = !e4_opened && !same_class;
                 m_changed = 1'b1;
             end
         end
@@ -447,18 +502,23 @@ module grant_unit_tb;
         if (set_changed !== m_changed) fail($sformatf("set_changed %0b, expected %0b", set_changed, m_changed));
     endtask
 
-    // Check that every open message with bytes to grant is in exactly one place
+    // Check that every open message with bytes to grant is in the set or
+    // its class list, and in both only while listed in the class of its key
     task automatic check_places();
         for (int s = 0; s < SLOTS; s++) begin
-            bit active = model_find_slot(s) >= 0;
+            int  at = model_find_slot(s);
+            bit  active = at >= 0;
+            bit  linked = msg_list[s] >= 0;
 
             if (msg_open[s] && msg_key[s] > 0) begin
-                if (active == msg_pending[s]) fail($sformatf("slot %0d active %0b and pending %0b", s, active, msg_pending[s]));
+                if (active && linked != m_listed[at]) fail($sformatf("slot %0d in a class list %0b, listed %0b", s, linked, m_listed[at]));
+                if (!active && !linked) fail($sformatf("slot %0d neither active nor in a class list", s));
+                if (linked && msg_list[s] != class_of(msg_key[s])) fail($sformatf("slot %0d of class %0d in the list of class %0d", s, class_of(msg_key[s]), msg_list[s]));
             end else begin
-                if (active || msg_pending[s]) fail($sformatf("slot %0d held without bytes to grant", s));
+                if (active || linked) fail($sformatf("slot %0d held without bytes to grant", s));
             end
 
-            if (active && m_key[model_find_slot(s)] != msg_key[s]) fail($sformatf("slot %0d entry key differs from the message", s));
+            if (active && m_key[at] != msg_key[s]) fail($sformatf("slot %0d entry key differs from the message", s));
         end
     endtask
 
@@ -567,7 +627,7 @@ module grant_unit_tb;
         for (int n = 0; n < SLOTS; n++) begin
             int unsigned s = (start + n) % SLOTS;
 
-            if (msg_pending[s] && model_find_sender(msg_sender[s]) < 0) begin
+            if (msg_list[s] >= 0 && model_find_sender(msg_sender[s]) < 0) begin
                 return s;
             end
         end
@@ -595,21 +655,23 @@ module grant_unit_tb;
             msg_key[slot] = 32'(e4_key_granted);
         end
 
+        // Unlink from the class of the key before this event
         if (e4_op_unlink) begin
-            if (!msg_pending[slot]) fail($sformatf("unlink of slot %0d, which is not pending", slot));
-            msg_pending[slot] = 1'b0;
+            if (msg_list[slot] < 0) fail($sformatf("unlink of slot %0d, which is in no class list", slot));
+            else if (msg_list[slot] != class_of(32'(e4_key_now))) fail($sformatf("unlink of slot %0d from class %0d, listed in class %0d", slot, class_of(32'(e4_key_now)), msg_list[slot]));
+            msg_list[slot] = -1;
         end
 
         if (e4_op_insert) begin
-            if (msg_pending[slot]) fail($sformatf("insert of slot %0d, which is pending", slot));
-            msg_pending[slot] = 1'b1;
+            if (msg_list[slot] >= 0) fail($sformatf("insert of slot %0d, which is in a class list", slot));
+            msg_list[slot] = class_of(32'(e4_key_now));
         end
 
         if (e4_evict_valid) begin
             int unsigned evicted = 32'(e4_evict_slot);
 
-            if (msg_pending[evicted]) fail($sformatf("eviction of slot %0d, which is pending", evicted));
-            msg_pending[evicted] = 1'b1;
+            if (msg_list[evicted] >= 0) fail($sformatf("insert of displaced slot %0d, which is in a class list", evicted));
+            msg_list[evicted] = class_of(32'(e4_evict_key));
         end
     endtask
 
@@ -617,7 +679,7 @@ module grant_unit_tb;
         for (int s = 0; s < SLOTS; s++) begin
             msg_open[s] = 1'b0;
             msg_key[s] = 0;
-            msg_pending[s] = 1'b0;
+            msg_list[s] = -1;
         end
         model_clear();
         link_queue.delete();
@@ -655,6 +717,9 @@ module grant_unit_tb;
         $display("              foreign senders on an active slot %0d", n_foreign);
         $display("              refills of a message in the set %0d, aborts %0d", n_refills_stale, n_aborts);
         $display("              served marks moved with an entry that is not held %0d", n_served_moved);
+        $display("              entries listed %0d, unlinked %0d, listed members unlinked at a class change %0d, on leaving %0d",
+                 n_enter_listed, n_enter_unlinked, n_listed_class_change, n_listed_leave);
+        $display("              displaced members listed %0d, inserted %0d", n_evict_listed, n_evict_unlisted);
     endtask
 
     initial begin
@@ -668,7 +733,7 @@ module grant_unit_tb;
         void'($value$plusargs("cycles=%d", cycles));
         void'($value$plusargs("reset_at=%d", reset_at));
         void'($urandom(seed));
-        $display("grant_unit_tb: seed %0d, %0d cycles, reset at cycle %0d", seed, cycles, reset_at);
+        $display("grant_unit_tb: seed %0d, %0d cycles, reset at cycle %0d, %0d classes", seed, cycles, reset_at, 32 << MANTISSA_BITS);
 
         reset_unit();
         e5_next = 1'b0;
