@@ -73,6 +73,12 @@ package gs_bench_pkg;
     longint starved_cycles;
     longint backpressure_cycles;
 
+    // Packets whose message enters at rank 7 and evicts the entry there
+    bit turn_watch;
+    longint turn_evictions;
+    longint turn_misses;
+    string turn_first_miss;
+
     // Grant and completion sinks
     bit gnt_pending;
     longint gnt_first_cycle;
@@ -209,7 +215,28 @@ package gs_bench_pkg;
 
     function void take_header();
       header_result_t result;
+      header_t offered;
+      int member;
+      bit was_active;
+      offered = header_unpack(bus.hdr_data);
+      member = (model.entry_count == SET_SIZE) ? model.entry_slot[SET_SIZE - 1] : -1;
+      was_active = model.find_entry(offered.slot) >= 0;
       result = model.header(bus.hdr_data, bus.cycle);
+
+      // Count a turn at rank 7 as the model sees it
+      if (turn_watch) begin
+        if (!was_active && member >= 0 && member != result.slot && model.entry_count == SET_SIZE &&
+            model.entry_slot[SET_SIZE - 1] == result.slot && model.find_entry(member) < 0) begin
+          turn_evictions++;
+        end else begin
+          if (turn_misses == 0) begin
+            turn_first_miss = $sformatf("slot %0d at cycle %0d, rank 7 held slot %0d before and slot %0d after",
+                                        result.slot, bus.cycle, member,
+                                        (model.entry_count == SET_SIZE) ? model.entry_slot[SET_SIZE - 1] : -1);
+          end
+          turn_misses++;
+        end
+      end
       headers_accepted++;
       if (bus.hdr_data[85]) begin
         flagged_accepted++;
@@ -955,6 +982,7 @@ package gs_bench_pkg;
       last_activity = 0;
       starved_cycles = 0;
       backpressure_cycles = 0;
+      turn_watch = 0;
       gnt_pending = 0;
       gnt_first_cycle = 0;
       gnt_first_index = 0;
@@ -1023,6 +1051,7 @@ package gs_bench_pkg;
       generating = 0;
       generation_paused = 0;
       race_ok = 0;
+      turn_watch = 0;
       latency_max = 0;
       latency_count = 0;
       latency_sum = 0;

@@ -403,7 +403,7 @@
     bit [31:0] stream_stalls;
     bit [31:0] stream_internal;
 
-    task offer_stream(header_t stream[$]);
+    task offer_stream(header_t stream[$], bit turns = 0);
       longint first_header;
       longint first_low;
       longint first_cycle;
@@ -413,10 +413,14 @@
       first_header = headers_accepted;
       first_low = backpressure_cycles;
       first_cycle = bus.cycle;
+      turn_evictions = 0;
+      turn_misses = 0;
+      turn_watch = turns;
       foreach (stream[i]) begin
         send(stream[i]);
       end
       wait_offers(100000);
+      turn_watch = 0;
       stream_headers = headers_accepted - first_header;
       stream_low = backpressure_cycles - first_low;
       stream_cycles = bus.cycle - first_cycle;
@@ -436,6 +440,32 @@
       $display("FIGURE %s_events_per_cycle %0.3f", name, rate);
       print_rate({name, "_mpps"}, stream_headers, stream_headers + stream_low);
       return rate;
+    endfunction
+
+    // Require every packet of the stream to turn the entry at rank 7
+    function void check_turns(string what);
+      progress($sformatf("%0d of %0d packets entered at rank 7 and evicted the entry there", turn_evictions,
+                         stream_headers));
+      if (turn_evictions != stream_headers) begin
+        fail($sformatf("%s: %0d of %0d packets evicted the entry at rank 7, first other %s", what,
+                       turn_evictions, stream_headers, turn_first_miss));
+      end
+    endfunction
+
+    // Require the line rate, with hdr_ready low only for stalls and internal events
+    function void check_stream_rate(string what, real rate);
+      if (rate < 0.815) begin
+        fail($sformatf("%0.3f events per cycle %s, below 0.815", rate, what));
+      end
+      if (stream_low > stream_stalls + stream_internal) begin
+        fail($sformatf("hdr_ready low in %0d cycles with a header offered %s, %0d of them beyond %0d stall and %0d internal-event cycles",
+                       stream_low, what, stream_low - stream_stalls - stream_internal, stream_stalls,
+                       stream_internal));
+      end
+      if (stream_internal > stream_cycles / 17 + 1) begin
+        fail($sformatf("%0d internal events took header cycles in %0d cycles %s", stream_internal, stream_cycles,
+                       what));
+      end
     endfunction
 
     // Two interleaved pairs
@@ -547,13 +577,10 @@
           stream.push_back(packet(24 + i, senders[i], segment * SEGMENT, SEGMENT, lengths[i]));
         end
       end
-      offer_stream(stream);
+      offer_stream(stream, 1);
       rate = stream_rate(name);
-
-      // The list engine is not expected to keep up here, so only a collapse fails
-      if (rate < 0.25) begin
-        fail($sformatf("%0.3f events per cycle with %0d messages in turn at rank 7, below 0.25", rate, count));
-      end
+      check_turns(name);
+      check_stream_rate($sformatf("with %0d messages in turn at rank 7", count), rate);
       check_counters();
       core_reset(CORE_RESET_CYCLES);
       after_core_reset(1);
