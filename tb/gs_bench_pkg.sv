@@ -1080,6 +1080,7 @@ package gs_bench_pkg;
         "rank7_churn": test_rank7_churn();
         "rank7_pairs": test_rank7_pairs();
         "rank7_rotation": test_rank7_rotation();
+        "rank7_turns": test_rank7_turns();
         "refill_walk_inserts": test_refill_walk_inserts();
         "regrant_cap": test_regrant_cap();
         default: fail($sformatf("unknown test %s", name));

@@ -594,6 +594,90 @@
       check_idle_state();
     endtask
 
+    // Messages in turn, shortest entered first
+
+    // The shortest of count messages enters at rank 7, the others stay
+    // pending at their allowance, each 32 bytes longer than the last, and
+    // the longest sends first. A packet takes its message 32 bytes below
+    // the entry at rank 7, which is the one that sent just before. With
+    // tail set, three more messages of the class are listed ahead of the
+    // pending ones.
+    task rank7_turns(string name, int count, int shortest, bit tail);
+      int SEGMENTS = 900;
+      int lengths[];
+      header_t stream[$];
+      longint drops;
+      string what;
+      real rate;
+
+      lengths = new[count];
+      foreach (lengths[i]) begin
+        lengths[i] = shortest + 32 * i;
+      end
+      what = $sformatf("with %0d messages in turn at rank 7", count);
+      if (tail) begin
+        what = {what, " at their class's tail"};
+      end
+      progress($sformatf("%0d messages of %0d to %0d bytes displace each other in turn at rank 7", count, lengths[0],
+                         lengths[count - 1]));
+
+      // Seven members, then the shortest enters at rank 7
+      for (int i = 0; i < 7; i++) begin
+        send(packet(10 + i, 100 + i, 0, SEGMENT, 4324 + 100 * i));
+      end
+      quiesce();
+      send(packet(24, 200, 0, SEGMENT, lengths[0]));
+      quiesce();
+
+      // List the others behind three more messages of the class for the tail case
+      if (tail) begin
+        progress("three more messages listed ahead in the same class");
+        for (int i = 0; i < 3; i++) begin
+          send(packet(40 + i, 300 + i, 0, SEGMENT, 1007000 + 100 * i));
+        end
+        quiesce();
+        if (class_of(1007000 - 4096, model.classes) != class_of(lengths[0] - 4096 - SEGMENT, model.classes) ||
+            class_of(1007200 - 4096, model.classes) != class_of(lengths[0] - 4096 - SEGMENT, model.classes)) begin
+          fail("the three listed ahead are not in the class of the messages in turn");
+        end
+      end
+      for (int i = 1; i < count; i++) begin
+        send(packet(24 + i, 200 + i, 0, SEGMENT, lengths[i]));
+      end
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Offer segment r of each message in turn, longest first
+      for (int segment = 1; segment <= SEGMENTS; segment++) begin
+        for (int i = count - 1; i >= 0; i--) begin
+          stream.push_back(packet(24 + i, 200 + i, segment * SEGMENT, SEGMENT, lengths[i]));
+        end
+      end
+      drops = model.window_drops;
+      offer_stream(stream, 1);
+      rate = stream_rate(name);
+      $display("FIGURE %s_not_ready_cycles %0d", name, stream_low);
+      $display("FIGURE %s_stall_cycles %0d", name, stream_stalls);
+      $display("FIGURE %s_internal_events %0d", name, stream_internal);
+      $display("FIGURE %s_evictions %0d", name, turn_evictions);
+      if (model.window_drops != drops) begin
+        fail($sformatf("%s: %0d packets beyond the grant offset", name, model.window_drops - drops));
+      end
+      check_turns(name);
+      check_stream_rate(what, rate);
+      check_counters();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    task test_rank7_turns();
+      model.strict = 1;
+      rank7_turns("rank7_turns", 3, 1000000, 0);
+      rank7_turns("rank7_turns_4", 4, 1001000, 0);
+      rank7_turns("rank7_turns_tail", 3, 1002000, 1);
+      check_idle_state();
+    endtask
+
     // Refill walk under inserts into a smaller class
 
     // Seven entries are free and B is the one message of an inactive
