@@ -158,18 +158,50 @@ DR numbers name the design review findings that a case covers.
      - A (sender 500, rank 0) and B (sender 501, rank 1) held with grants disabled, F adds 872 bytes of sender 500, ``SENDER_CAP`` goes to 4,500, and single-packet messages then arrive at one a cycle; 100 cycles later ``CONTROL`` enables grants.
      - B's regrant comes while the stream lasts, within two waits of an internal event, one cycle for each stall and the 8-cycle latency (42 cycles) of the enabling write's response; internal events within one in 17 cycles; exact grants.
    * - ``test=rank7_rotation``
-     - Three, four and then five messages of their own senders that displace each other in turn at rank 7, one segment each in turn at one header a cycle, with the set's other six entries fixed (DR-32).
-     - Exact grants, and a rate of at least 0.25 events per offered cycle; the rates are reported, since they are known to lie below 0.815 (*Malabor-GS open points*).
+     - Three, four and then five messages of their own senders that displace each other in turn at rank 7, one segment each in turn at one header a cycle, with the set's other seven entries fixed (DR-32).
+     - As in ``test=rank7_churn``, with ``hdr_ready`` low in no more cycles than ``STALL_CYCLES`` and ``INTERNAL_EVENTS`` rise together; in the model, every packet makes its message enter at rank 7 and evict the entry there.
+   * - ``test=rank7_turns``
+     - Seven members as in ``test=rank7_churn``, then three cases of 900 segments per message at one header a cycle, each message of its own sender and slot from 24 on, the shortest entered at rank 7 and the others pending at their allowance, 32 bytes apart, the longest sending first.
+       Three messages of 1,000,000 to 1,000,064 bytes, four of 1,001,000 to 1,001,096 bytes, and three of 1,002,000 to 1,002,064 bytes listed behind three more messages of their class (slots 40 to 42, 1,007,000 to 1,007,200 bytes), so that they come and go at the list's tail.
+     - As in ``test=rank7_rotation`` for each case, with the eviction count printed, and no packet beyond its grant offset.
+   * - ``test=rank7_pairs``
+     - Six members stay fixed, A and B of two senders displace each other at rank 7, and C and D of one sender, at rank 6, replace each other, with 1,200 segments each in the order A, C, B, D at one header a cycle (DR-31).
+     - As in ``test=rank7_churn``.
 
 No grant may pass the receive offset plus ``GRANT_WINDOW`` in any run: the exact prediction gives every grant offset, and the bounds require it to equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had (SR-3).
 
 Known misses
 ------------
 
-``test=rank7_pairs`` fails and stays out of the sign-off runs; you run it with ``+test=rank7_pairs``.
-Six members stay fixed, A and B of two senders displace each other at rank 7, and C and D of one sender, at rank 6, replace each other, with 1,200 segments each in the order A, C, B, D at one header a cycle (DR-31).
-It requires 0.815 events per offered cycle with exact grants, and the block gives 0.438, because each unlink finds the other pair's insert as the newest queued entry.
-The grants all match.
+``test=rank7_pairs``, ``test=rank7_rotation`` and ``test=rank7_turns`` fail on the present RTL, and with them the two ``make bench`` entries that run them.
+Every grant matches, every packet of the rotation and turn streams evicts the entry at rank 7, and ``STALL_CYCLES`` and ``INTERNAL_EVENTS`` stay 0, but ``hdr_ready`` is low in the cycles below.
+The list engine runs one operation at a time, and each eviction queues an unlink and an insert, of which the queue takes back only an unlink that names the newest queued insert.
+The Verilator runs were built with ``make bench-build`` and run one by one with ``+period_ns=1.2048``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Events per offered cycle
+     - ``hdr_ready`` low, of offered cycles
+   * - ``rank7_pairs``
+     - 0.438
+     - 6,165 of 10,965
+   * - ``rank7_rotation``, three, four and five messages
+     - 0.438, 0.334, 0.334
+     - 3,078 of 5,478, 4,788 of 7,188, 4,788 of 7,188
+   * - ``rank7_turns``, three messages
+     - 0.438
+     - 3,465 of 6,165
+   * - ``rank7_turns``, four messages
+     - 0.334
+     - 7,182 of 10,782
+   * - ``rank7_turns``, three messages at the tail
+     - 0.250
+     - 8,082 of 10,782
+
+Built from a copy of the RTL whose top level defaults to 128 classes, the same runs give the same rates, except for the tail case at 0.287.
+Its messages leave the class of the three listed ahead after about 630 segments at that class count, since a class then spans a quarter of a power of two.
 
 ``test=failed_senders`` was listed here until the abort was added, because none of the four messages was granted while the eight entries stayed held at the cap.
 It now aborts the failed senders' messages, passes, and joins the sign-off runs.
@@ -294,6 +326,15 @@ Figures
    * - ``rank7_rotation_events_per_cycle``, ``rank7_rotation_4_events_per_cycle``, ``rank7_rotation_5_events_per_cycle`` and their ``_mpps``
      - ``test=rank7_rotation``
      - header events per offered cycle for three, four and five messages in turn
+   * - ``rank7_pairs_events_per_cycle``, ``rank7_pairs_mpps``
+     - ``test=rank7_pairs``
+     - header events per offered cycle, and in millions per second, for the two interleaved pairs
+   * - ``rank7_turns_events_per_cycle``, ``rank7_turns_mpps``, and the same for ``rank7_turns_4`` and ``rank7_turns_tail``
+     - ``test=rank7_turns``
+     - header events per offered cycle, and in millions per second, for three messages, four messages and three messages at the tail
+   * - ``rank7_turns_not_ready_cycles``, ``rank7_turns_stall_cycles``, ``rank7_turns_internal_events``, ``rank7_turns_evictions``, and the same for ``rank7_turns_4`` and ``rank7_turns_tail``
+     - ``test=rank7_turns``
+     - offered cycles with ``hdr_ready`` low, the rise of ``STALL_CYCLES`` and ``INTERNAL_EVENTS``, and the packets that evicted the entry at rank 7 in the model, for each case
    * - ``clear_cycles``
      - every run
      - cycles from the end of ``rst_n`` until ``hdr_ready`` rose
