@@ -80,9 +80,16 @@ module size_class_tb;
     int issued_slot [$];
     int issued_class [$];
     int issued_sender [$];
+    bit issued_take_back [$];
 
-    // Unlinks issued while the insert of their slot was still queued
-    int unlinks_behind_insert = 0;
+    // The queue may take back an insert that is its newest entry when an
+    // unlink of the same slot arrives on lane 0 in a later cycle
+    bit last_insert = 1'b0;
+    int last_slot = 0;
+    int last_stamp = 0;
+    int stamp = 0;
+    int take_backs = 0;
+    int driven_now = 0;
 
     int executed_class [SLOTS];
     int executed_sender [SLOTS];
@@ -149,6 +156,7 @@ module size_class_tb;
     task automatic cycle(input int cycles = 1);
         repeat (cycles) begin
             @(posedge clk);
+            driven_now = 0;
             #1;
         end
     endtask
@@ -225,17 +233,13 @@ module size_class_tb;
         slot_class[slot] = -1;
     endtask
 
-    // Drive one operation on a lane. An unlink of a slot whose insert is
-    // still queued runs after that insert, as two operations in order.
+    // Drive one operation on a lane
     task automatic drive_op(int lane, bit unlink, int slot, int key, int sender);
-        if (unlink) begin
-            foreach (issued_slot[index]) begin
-                if (issued_slot[index] == slot && !issued_unlink[index]) begin
-                    unlinks_behind_insert++;
-                    break;
-                end
-            end
-        end
+        issued_take_back.push_back(unlink && lane == 0 && last_insert && last_slot == slot && last_stamp != stamp);
+        last_insert = !unlink;
+        last_slot = slot;
+        last_stamp = stamp;
+        driven_now++;
         issued_unlink.push_back(unlink);
         issued_slot.push_back(slot);
         issued_class.push_back(class_of(key));
@@ -297,6 +301,7 @@ module size_class_tb;
         refill_restart = 1'b0;
         set_changed = 1'b0;
         lane = 0;
+        stamp++;
 
         // Finish a refill in flight as the pipeline would
         if (refill_in_flight) begin
@@ -406,7 +411,33 @@ module size_class_tb;
                     void'(issued_slot.pop_front());
                     void'(issued_class.pop_front());
                     void'(issued_sender.pop_front());
+                    void'(issued_take_back.pop_front());
                 end
+            end
+        end
+    end
+
+    // Follow each insert that the queue takes back. The unlink is the first
+    // staged operation, and the insert the operation issued just before it.
+    always @(negedge clk) begin
+        int unlink_at;
+
+        if (rst_n && dut.u_queue.take_back) begin
+            unlink_at = issued_slot.size() - driven_now - int'(dut.u_queue.stage_valid[0]) - int'(dut.u_queue.stage_valid[1]);
+            if (unlink_at < 1 || !issued_unlink[unlink_at] || !issued_take_back[unlink_at] ||
+                issued_unlink[unlink_at - 1] || issued_slot[unlink_at - 1] != issued_slot[unlink_at]) begin
+                $display("FAIL queue takes back an operation for the unlink of slot %0d, which does not follow its insert at %0t",
+                         dut.u_queue.stage_slot[10:0], $time);
+                errors++;
+            end else begin
+                repeat (2) begin
+                    issued_unlink.delete(unlink_at - 1);
+                    issued_slot.delete(unlink_at - 1);
+                    issued_class.delete(unlink_at - 1);
+                    issued_sender.delete(unlink_at - 1);
+                    issued_take_back.delete(unlink_at - 1);
+                end
+                take_backs++;
             end
         end
     end
@@ -764,7 +795,7 @@ module size_class_tb;
         $display("size_class_tb: mean cycles per operation %0.3f (insert %0.3f, unlink %0.3f)",
                  ratio(busy_cycles, started), ratio(insert_cycles, insert_started), ratio(unlink_cycles, unlink_started));
         $display("size_class_tb: %0d search reads, %0d cycles with room for fewer than two operations", search_reads, full_cycles);
-        $display("size_class_tb: %0d unlinks issued behind a queued insert of their slot", unlinks_behind_insert);
+        $display("size_class_tb: %0d inserts taken back by an unlink of the same slot", take_backs);
 
         if (errors == 0) begin
             $display("PASS size_class_tb, %0d checks", checks);
