@@ -351,13 +351,13 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - a header against a refill or a regrant of the same message
      - The order is free. Whichever reaches E4 first acts, and the other changes nothing: a refill of a message that is no longer pending in its class, or that is in the active set, is dropped, and a regrant of a message that has left the active set does nothing. Either way the message gets one grant for each new window. A regrant that reaches E4 second grants again only if ``GRANT_WINDOW`` has grown since.
    * - a refill against changes of the active set and the class lists
-     - A refill taken in the cycle in which an entry frees can take the message that the search offered before the set changed. Once the search has seen the change, and while the lists and the set stay as they are, a refill takes the first message of an inactive sender in the smallest class, in insertion order. While a refill is needed, a set change or an insert into a smaller class does not move the search back, so the refill can take a message of a larger class. The search then starts again from the smallest class at the end of its walk. A second refill of a message that an earlier refill has just put in the set changes nothing, and the search starts again.
+     - A refill taken in the cycle in which an entry frees can take the message that the search offered before the set changed. Once the search has seen the change, and while the lists and the set stay as they are, a refill takes the first message of an inactive sender in the smallest class, in insertion order. A message that was displaced from the active set without changing the class that it entered from keeps the place of its insert in that class. While a refill is needed, a set change or an insert into a smaller class does not move the search back, so the refill can take a message of a larger class. The search then starts again from the smallest class at the end of its walk. A second refill of a message that an earlier refill has just put in the set changes nothing, and the search starts again.
    * - a list operation against a later packet of the same message
      - List operations take effect in the order of their events. A packet that follows an eviction or an admission sees the message inside or outside the active set as that event left it, so a message is never granted from two places.
    * - an abort against a header of the same slot
      - The two take effect in the order in which they enter the event pipeline, and a header still in the ingress skid buffer may enter before or after the abort. An abort waits in E1 while an event of its slot is in E2, E3 or E4, and counts one ``STALL_CYCLES`` for each such cycle. A header that enters first acts first, and its grant, duplicate, drop, completion or protocol error is reported as usual. The abort then releases the bytes that the header left outstanding, including a grant that the header has just issued. A header that enters after the abort finds the slot free and opens a new message.
    * - an abort against a refill, a regrant, an admission or an eviction of the same message
-     - The order is free. If the refill, regrant or admission reaches E4 first, it acts, and the abort then finds the message where that event left it: a message in the set is taken out, a pending one gets an unlink, and one whose last grant brought its key to zero needs neither. If the abort reaches E4 first, a later refill or regrant of the message finds the slot free and changes nothing. A message that an older event evicted is pending when the abort reaches E4, so the abort queues its unlink behind the eviction's insert.
+     - The order is free. If the refill, regrant or admission reaches E4 first, it acts, and the abort then finds the message where that event left it: a message in the set is taken out, a pending one gets an unlink, and one whose last grant brought its key to zero needs neither. If the abort reaches E4 first, a later refill or regrant of the message finds the slot free and changes nothing. A message that an older event evicted is pending when the abort reaches E4, so the abort queues its unlink behind the eviction's insert, if the eviction queued one.
    * - an abort against a list operation queued for the same message
      - List operations take effect in the order of their events, so an unlink queued by the abort follows every insert or unlink queued before it. The refill search may still offer the slot until the unlink has run, and a refill of it taken after the abort finds the slot free and is dropped at E4.
    * - an abort of a free slot, or of a slot open under another sender

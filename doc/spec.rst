@@ -32,6 +32,7 @@ Active set
 Pending message
   An open message with a key above zero that is not in the active set.
   Every pending message is in exactly one class list, or has its insert queued.
+  A member of the active set can stay in the class list that it entered from (a listed member).
 
 Segment
   128 bytes of a message, aligned to the start of the message.
@@ -152,7 +153,7 @@ The host releases such a message by writing its slot and sender to the ``ABORT``
 ``host_regs`` turns the write into an abort event (event kind 3) with that slot and sender.
 It passes through E1 to E5 like a header, and at E3 it finds the slot in one of two states:
 
-* The slot is open under the named sender. The abort takes effect: the message's granted-but-unreceived bytes, its grant offset less the bytes received, are subtracted from the sender's outstanding bytes and from the total, the slot is written back free, and a completion with status 1 is queued with the message length. If the message is in the active set it leaves the set, which requests a refill. If it is pending, an unlink from the class list of its present key is queued at E5.
+* The slot is open under the named sender. The abort takes effect: the message's granted-but-unreceived bytes, its grant offset less the bytes received, are subtracted from the sender's outstanding bytes and from the total, the slot is written back free, and a completion with status 1 is queued with the message length. If the message is in the active set it leaves the set, which requests a refill, and an unlink is queued at E5 if its entry is listed. If it is pending, an unlink from the class list of its present key is queued at E5.
 * The slot is free, or open under another sender. The abort is refused and changes nothing, and a completion with status 3 is queued with a message length of zero.
 
 An abort never issues a grant and never enters the set.
@@ -205,8 +206,17 @@ In one cycle the grant unit compares the candidate's ranking key, slot and sende
 #. A candidate that does not enter stays pending, or becomes pending if this was its opening event.
 
 Equal keys keep the older entry ahead.
-A message that becomes pending gets an insert into the class list of its key, queued at E5.
-A pending message that enters gets an unlink from its class list, queued at E5.
+
+Each entry carries a listed mark, which moves with it.
+A pending message that enters keeps its place in its class list when its ranking key is above zero and of the same class as its present key, the class that it is listed in.
+Its entry is then marked listed, and no list operation is queued.
+When the class changes, an unlink from its class list is queued at E5 and the entry is not listed.
+A message that enters at its opening event is not listed.
+A listed member whose own event (a header, a regrant or an abort) gives it a ranking key of another class, or takes it out of the set, gets an unlink queued at E5, with the class of its key before the event.
+So a listed member's key is always of the class that it is listed in.
+A displaced member (rule 2 or 3) that is listed is pending again at its place in its class, and no operation is queued.
+A displaced member that is not listed, and a message that becomes pending at its opening event, get an insert into the class list of the key, queued at E5.
+An eviction between messages that keep their classes therefore costs the list engine nothing.
 
 A message whose key becomes zero while it is not in the active set (which happens at opening) is never inserted.
 
@@ -223,7 +233,7 @@ A confirmed refill whose slot is in the set is stale, because an earlier refill 
 It changes nothing either, and the grant unit raises ``e4_refill_stale``, so that the search starts again as after a dropped refill.
 
 An abort (event kind 3) is given to the grant unit only when it takes effect, with ``e4_open`` low, ``e4_can_grant`` low and ``e4_key_granted`` equal to ``e4_key_now``, which for an abort is the message's key before the abort.
-If the message is in the set, it leaves it as any candidate whose message closed.
+If the message is in the set, it leaves it as any candidate whose message closed, with an unlink if its entry is listed.
 Otherwise, if its key is above zero, it is pending, and the grant unit answers ``e4_op_unlink``.
 An abort takes no grant, marks nothing held and displaces nobody.
 A refused abort reaches the grant unit with ``e4_valid`` low, like a protocol error.
@@ -414,6 +424,7 @@ Model-checked properties
 Two Murphi models in ``murphi/`` check the messages between the units and the pipeline that carries them, at three slots, two senders, an active set of two and two classes.
 You run both with ``make model``, and ``make model-without-fixes`` runs them with one rule taken out at a time.
 Neither runs in CI.
+The models predate the listed mark of "Active set and re-rank", so in them a member is never in a class list, and their ownership property below describes the block as it was before that rule.
 
 The message model lets every unit act at any time, so that every order of its messages is tried.
 A message that a unit does not expect in its state is an error, for example an unlink of a slot that is not in its class or an insert of a slot that is already listed.
@@ -555,6 +566,7 @@ The class of a key *k* above zero is ``(e << M) | m``, where *e* is the position
 So 24 of every 32 class numbers are used.
 
 Each class is a doubly linked list of slots, in insertion order.
+A listed member that is displaced keeps the place of its insert, so it can stand ahead of messages that became pending while it was in the set.
 The link word of a slot is in link bank ``slot[2:0]`` at index ``slot[10:3]``:
 
 .. list-table::
@@ -612,12 +624,14 @@ A neighbour's new word is formed from its read data in the cycle that the data r
 
 Each operation finishes its writes before the next one starts, so no link word is in flight between operations and nothing needs to be forwarded.
 The next operation starts in the cycle after one ends, so the engine keeps up with an insert in every cycle.
-An event queues at most one unlink (its own message entering the set) and one insert (the message that leaves).
-An eviction queues both, so a stream of evictions keeps one event a cycle only through the take-back.
-Two messages that displace each other at rank 7 cost the engine one operation an event, because each unlink takes back the insert of its own message, which the event before queued last.
-When other list operations come between their events, as for two such pairs whose events interleave or three or more messages that displace each other in turn, each event costs an insert and an unlink of one to five cycles.
-The bench measures 0.438 events a cycle for two interleaved pairs, and 0.438, 0.334 and 0.334 for three, four and five messages in turn, below the 0.815 that 676 Mpps needs.
-Unlinks come only from messages that enter the set, at most one for each message that leaves it, and a message leaves only once it is fully granted or displaced by a smaller one.
+An event queues at most one unlink, for its own message, and one insert, for a displaced member that is not listed or for its own message at its opening event.
+A message that passes through the active set costs the engine at most one unlink and one insert, however often it is displaced and enters again without a change of class.
+An eviction between messages that keep their classes queues nothing, so a stream of such evictions runs at one event a cycle.
+A message changes class only when its key crosses a class boundary.
+With ``NUM_CLASSES`` 64 a class whose keys have their leading one at bit *e* spans 2^(*e* - 1) bytes, so a message of 128-byte packets changes class at most once in 2^(*e* - 8) of its events, and each change costs an unlink at that event and an insert when the message is displaced, up to six engine cycles.
+For keys of 2,048 bytes and more (4,096 with 128 classes and 1,024 with 32) that is at most 0.75 engine cycles an event, within the 1.23 cycles an event that 0.815 events a cycle leave.
+Below those keys a message can change class at every event, and a stream of such evictions falls below 0.815 events a cycle (*Malabor-GS open points*).
+Two messages that displace each other there still cost one operation an event, because each unlink takes back the insert of its own message, which the event before queued last.
 In the unit testbench, random traffic of equal numbers of inserts and unlinks took about 2.1 accesses and 1.9 cycles per operation.
 The workload run reports the mean accesses per operation and the cycles that ``hdr_ready`` was low for a full list queue.
 
@@ -646,7 +660,7 @@ The search starts again from the smallest occupied class when any of these happe
 A set change or an insert below the position during a walk while ``refill_need`` is high does not restart the walk, so that frequent changes cannot keep a needed refill from being offered.
 Instead, a walk that reaches the last tail without a find after such a change starts again at once.
 An operation that changes the next field of the slot at the position (an insert behind it, or an unlink of its next slot) also updates the search's copy of that field, even in the cycle when the slot's word is still arriving from its bank.
-Its longest walk is the number of pending messages, at most 2,047 steps, counted in cycles when the engine is idle.
+Its longest walk is the number of listed slots, pending messages and listed members, at most 2,048 steps, counted in cycles when the engine is idle.
 When it has walked every class without a find and the set has not changed during the walk, it waits until an operation starts or the set changes.
 
 Clocks and resets
@@ -770,7 +784,7 @@ The grant unit answers in the same cycle, and updates the active set at the end 
    * - ``e4_op_unlink``
      - 1
      - from grant
-     - unlink the message from its class (a pending message entered)
+     - unlink the message from its class (a pending message entered into another class, a listed member changed class or left, or a pending message took its last grant or was aborted)
    * - ``e4_op_insert``
      - 1
      - from grant
@@ -778,7 +792,7 @@ The grant unit answers in the same cycle, and updates the active set at the end 
    * - ``e4_evict_valid``, ``e4_evict_slot``, ``e4_evict_sender``, ``e4_evict_key``
      - 1, 11, 10, 24
      - from grant
-     - an entry left the set for the candidate and must be inserted into its class
+     - an entry that is not listed left the set for the candidate and must be inserted into its class
 
 The pipeline registers these answers into E5, forms the grant and the list operations there, and sends the grant to ``grant_unit``:
 
