@@ -310,6 +310,7 @@ module grant_unit_tb;
     int n_listed_leave = 0;
     int n_evict_listed = 0;
     int n_evict_unlisted = 0;
+    int n_listed_compared = 0;
 
     // Apply the rules of the specification to the model
     task automatic model_step();
@@ -481,6 +482,8 @@ module grant_unit_tb;
                 if (dut.sender_q[i * 10 +: 10] !== 10'(m_sender[i])) fail($sformatf("entry %0d sender %0d, expected %0d", i, dut.sender_q[i * 10 +: 10], m_sender[i]));
                 if (dut.held_q[i] !== m_held[i]) fail($sformatf("entry %0d held %0b, expected %0b", i, dut.held_q[i], m_held[i]));
                 if (dut.served_q[i] !== m_served[i]) fail($sformatf("entry %0d served %0b, expected %0b", i, dut.served_q[i], m_served[i]));
+                if (dut.listed_q[i] !== m_listed[i]) fail($sformatf("entry %0d listed %0b, expected %0b", i, dut.listed_q[i], m_listed[i]));
+                if (m_listed[i]) n_listed_compared++;
                 if (active_sender[i * 10 +: 10] !== dut.sender_q[i * 10 +: 10]) fail("active_sender differs from the array");
             end
         end
@@ -720,6 +723,7 @@ module grant_unit_tb;
         $display("              entries listed %0d, unlinked %0d, listed members unlinked at a class change %0d, on leaving %0d",
                  n_enter_listed, n_enter_unlinked, n_listed_class_change, n_listed_leave);
         $display("              displaced members listed %0d, inserted %0d", n_evict_listed, n_evict_unlisted);
+        $display("              listed marks compared on an entry %0d", n_listed_compared);
     endtask
 
     initial begin
