@@ -1083,6 +1083,7 @@ package gs_bench_pkg;
         "rank7_turns": test_rank7_turns();
         "refill_walk_inserts": test_refill_walk_inserts();
         "regrant_cap": test_regrant_cap();
+        "listed_last_grant": test_listed_last_grant();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask

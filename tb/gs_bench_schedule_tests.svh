@@ -880,3 +880,217 @@
       after_core_reset(1);
       check_idle_state();
     endtask
+
+    // Last grant of a pending message of the smallest class
+
+    // With grants disabled, sender 300 opens P and then Q, each one byte
+    // above the allowance, so that P enters at rank 0 with a key of 1,
+    // unlisted and held, and Q is pending in the class of key 1. R is
+    // pending in a larger class behind its sender's member M, which is held
+    // with its last grant to come. Once grants are enabled, Q's next packet
+    // takes Q's last grant at rank 0 and must unlink Q. P's regrant then
+    // takes P's last grant, and the search, started again by the set change
+    // with sender 300 inactive, must not stop at Q. M's regrant takes M's
+    // last grant, and R must be refilled.
+    task test_listed_last_grant();
+      int P_SLOT = 1;
+      int Q_SLOT = 2;
+      int R_SLOT = 40;
+      int N_SLOT = 2;
+      int S_SENDER = 300;
+      int MEMBER_SLOT = 10;
+      int MEMBER_SENDER = 100;
+      int LENGTH = 4097;
+      int M_LENGTH = 4324;
+      int R_LENGTH = 100000;
+      int N_LENGTH = 4624;
+      int FILLER_SLOT = 100;
+      int FILLER_SENDER = 600;
+      int FILLERS_AFTER_WRITE = 3;
+      int LISTED_AHEAD = 1;
+      longint write_before;
+      longint p_at;
+      longint q_at;
+      longint m_at;
+      longint r_at;
+      longint n_at;
+      longint bound;
+      int index;
+      int fillers;
+      int q_level;
+      int p_level;
+      header_t q_next;
+
+      model.strict = 1;
+      write_register(REG_UNSCHED_BYTES, 4096);
+      traffic.unsched_bytes = 4096;
+      write_register(REG_GRANT_WINDOW, 4096);
+      quiesce();
+
+      // Seven members with keys of 100 to 700 bytes
+      for (int i = 0; i < 7; i++) begin
+        send(packet(MEMBER_SLOT + i, MEMBER_SENDER + i, 0, SEGMENT, M_LENGTH + 100 * i));
+      end
+      quiesce();
+
+      // Open P, Q and R with grants disabled, and hold M's last grant
+      write_register(REG_CONTROL, 0);
+      quiesce();
+      send(packet(P_SLOT, S_SENDER, 0, SEGMENT, LENGTH));
+      quiesce();
+      send(packet(Q_SLOT, S_SENDER, 0, SEGMENT, LENGTH));
+      quiesce();
+      send(packet(R_SLOT, MEMBER_SENDER, 0, SEGMENT, R_LENGTH));
+      quiesce();
+      send(packet(MEMBER_SLOT, MEMBER_SENDER, SEGMENT, SEGMENT, M_LENGTH));
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Check that the case is set up
+      index = model.find_entry(P_SLOT);
+      if (index != 0 || model.entry_key[0] != 1 || !model.entry_held[0] || model.entry_listed[0]) begin
+        fail($sformatf("P is not at rank 0 with key 1, held and unlisted:%s", model.set_text()));
+      end
+      index = model.find_entry(MEMBER_SLOT);
+      if (index != 1 || !model.entry_held[1]) begin
+        fail($sformatf("M is not held at rank 1:%s", model.set_text()));
+      end
+      if (!model.pending[Q_SLOT] || model.length_of[Q_SLOT] - model.grant_of[Q_SLOT] != 1) begin
+        fail("Q is not pending with a key of 1");
+      end
+      if (!model.pending[R_SLOT] || class_of(R_LENGTH - 4096, model.classes) <= class_of(1, model.classes)) begin
+        fail("R is not pending in a larger class than Q");
+      end
+      progress($sformatf("P at rank 0, key 1, held, unlisted; M held at rank 1; Q pending in class %0d; R pending in class %0d",
+                         class_of(1, model.classes), class_of(R_LENGTH - 4096, model.classes)));
+
+      // Enable grants under a stream of single-packet messages, Q's next
+      // packet a few cycles behind the write. The stream keeps the regrants
+      // waiting until Q's packet has been taken.
+      progress("grants enabled under a header stream, Q's next packet behind the write");
+      start_race_monitor();
+      race_grants.delete();
+      race_watch = 1;
+      race_ok = 1;
+      write_before = last_write_taken;
+      q_next = packet(Q_SLOT, S_SENDER, SEGMENT, SEGMENT, LENGTH);
+      fillers = 0;
+      fork
+        write_register(REG_CONTROL, 1);
+        begin
+          while (last_write_taken == write_before) begin
+            if (offers.size() < 2) begin
+              send(packet(FILLER_SLOT + fillers, FILLER_SENDER + fillers, 0, SEGMENT, SEGMENT));
+              fillers++;
+            end
+            @(posedge bus.clk);
+          end
+          for (int i = 0; i < FILLERS_AFTER_WRITE; i++) begin
+            send(packet(FILLER_SLOT + fillers, FILLER_SENDER + fillers, 0, SEGMENT, SEGMENT));
+            fillers++;
+          end
+          send(q_next);
+          for (int i = 0; i < 2; i++) begin
+            send(packet(FILLER_SLOT + fillers, FILLER_SENDER + fillers, 0, SEGMENT, SEGMENT));
+            fillers++;
+          end
+        end
+      join
+      quiesce();
+      race_ok = 0;
+      race_watch = 0;
+      progress($sformatf("%0d single-packet messages around the write", fillers));
+
+      // Find the last grants of Q, P and M, then R's refill
+      q_at = -1;
+      p_at = -1;
+      m_at = -1;
+      r_at = -1;
+      foreach (race_grants[i]) begin
+        progress($sformatf("grant at cycle %0d: %s", race_grants[i].cycle, grant_text(race_grants[i])));
+        if (race_grants[i].slot == Q_SLOT && race_grants[i].offset == LENGTH && q_at < 0) begin
+          q_at = race_grants[i].cycle;
+          q_level = race_grants[i].level;
+        end
+        if (race_grants[i].slot == P_SLOT && race_grants[i].offset == LENGTH && p_at < 0) begin
+          p_at = race_grants[i].cycle;
+          p_level = race_grants[i].level;
+        end
+        if (race_grants[i].slot == MEMBER_SLOT && race_grants[i].offset == M_LENGTH && m_at < 0) begin
+          m_at = race_grants[i].cycle;
+        end
+        if (race_grants[i].slot == R_SLOT && r_at < 0) begin
+          r_at = race_grants[i].cycle;
+        end
+      end
+      if (q_at < 0 || q_level != 0) begin
+        fail($sformatf("Q took no last grant at rank 0 (cycle %0d, level %0d)", q_at, q_level));
+      end
+      if (p_at < 0 || p_level != 0 || (q_at >= 0 && p_at < q_at)) begin
+        fail($sformatf("P's regrant took no last grant at rank 0 after Q's (P at cycle %0d, level %0d, Q at %0d)",
+                       p_at, p_level, q_at));
+      end
+      if (m_at < 0 || (p_at >= 0 && m_at < p_at)) begin
+        fail($sformatf("M's regrant took no last grant after P's (M at cycle %0d, P at %0d)", m_at, p_at));
+      end
+      if (model.pending[Q_SLOT] || model.find_entry(P_SLOT) >= 0 || model.find_entry(R_SLOT) < 0) begin
+        fail($sformatf("Q still pending, P still in the set or R not in the set:%s", model.set_text()));
+      end
+
+      // Bound R's grant from M's, which frees R's sender. The set change
+      // reaches the search in two cycles (set_changed and the search's own
+      // register), the search starts at the smallest occupied class in one
+      // and walks the listed slots one a cycle, R alone here. The offer is
+      // taken in one more cycle, and the refill's event reaches the grant
+      // link within the latency limit of eight cycles. Q's unlink may still
+      // be queued, and costs the engine at most five cycles.
+      bound = 2 + 1 + LISTED_AHEAD + 1 + 8 + 5;
+      if (r_at < 0 || m_at < 0) begin
+        fail($sformatf("R was never refilled after M left the set at cycle %0d", m_at));
+      end else begin
+        $display("FIGURE listed_last_grant_refill_cycles %0d", r_at - m_at);
+        progress($sformatf("last grants of Q at cycle %0d, P at %0d and M at %0d, R refilled and granted at %0d, %0d cycles after M's, bound %0d",
+                           q_at, p_at, m_at, r_at, r_at - m_at, bound));
+        if (r_at - m_at > bound) begin
+          fail($sformatf("R granted %0d cycles after M's last grant, over %0d", r_at - m_at, bound));
+        end
+      end
+      check_register(REG_STATUS);
+
+      // Complete Q and open slot 2 again, pending behind its sender's entry
+      progress("Q completes and slot 2 opens again for a message of sender 101, pending");
+      send(packet(Q_SLOT, S_SENDER, 2 * SEGMENT, LENGTH - 2 * SEGMENT, LENGTH));
+      quiesce();
+      send(packet(N_SLOT, MEMBER_SENDER + 1, 0, SEGMENT, N_LENGTH));
+      quiesce();
+      if (!model.pending[N_SLOT] || model.find_entry(N_SLOT) >= 0) begin
+        fail($sformatf("the new message of slot 2 is not pending:%s", model.set_text()));
+      end
+      check_register(REG_STATUS);
+
+      // Let sender 101's member take its last grant, so that the new message is refilled
+      progress("sender 101's member leaves, the new message of slot 2 must be refilled");
+      race_grants.delete();
+      race_watch = 1;
+      send(packet(MEMBER_SLOT + 1, MEMBER_SENDER + 1, SEGMENT, 4096, M_LENGTH + 100));
+      quiesce();
+      race_watch = 0;
+      n_at = -1;
+      foreach (race_grants[i]) begin
+        progress($sformatf("grant at cycle %0d: %s", race_grants[i].cycle, grant_text(race_grants[i])));
+        if (race_grants[i].slot == N_SLOT && race_grants[i].offset == 4224) begin
+          n_at = race_grants[i].cycle;
+        end
+      end
+      if (n_at < 0 || model.find_entry(N_SLOT) < 0) begin
+        fail("the new message of slot 2 was not refilled and granted to 4224");
+      end
+
+      // Its next packet takes the next grant in the set
+      send(packet(N_SLOT, MEMBER_SENDER + 1, SEGMENT, SEGMENT, N_LENGTH));
+      quiesce();
+      check_counters();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+      check_idle_state();
+    endtask
