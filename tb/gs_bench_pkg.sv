@@ -1084,6 +1084,7 @@ package gs_bench_pkg;
         "refill_walk_inserts": test_refill_walk_inserts();
         "regrant_cap": test_regrant_cap();
         "listed_last_grant": test_listed_last_grant();
+        "rank7_small_keys": test_rank7_small_keys();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -1094,3 +1094,172 @@
       after_core_reset(1);
       check_idle_state();
     endtask
+
+    // Messages in turn at rank 7 with small keys
+
+    // Below 2,048 bytes a message of 128-byte packets changes class at one
+    // event in four or more, and below 512 bytes at every event.
+
+    // Seven members with keys of 8 to 56 bytes stay ahead of the messages
+    // in turn
+    task open_small_members();
+      for (int i = 0; i < 7; i++) begin
+        send(packet(10 + i, 100 + i, 0, SEGMENT, 4224 + 8 * (i + 1)));
+      end
+      quiesce();
+    endtask
+
+    // Print the figures of a run and check its rate and its evictions
+    function void judge_small_keys(string name, real rate, longint evictions_wanted);
+      $display("FIGURE %s_not_ready_cycles %0d", name, stream_low);
+      $display("FIGURE %s_stall_cycles %0d", name, stream_stalls);
+      $display("FIGURE %s_internal_events %0d", name, stream_internal);
+      $display("FIGURE %s_evictions %0d", name, turn_evictions);
+      progress($sformatf("%0d of %0d packets entered at rank 7 and evicted the entry there, %0d wanted",
+                         turn_evictions, stream_headers, evictions_wanted));
+      if (turn_evictions != evictions_wanted) begin
+        fail($sformatf("%s: %0d of %0d packets evicted the entry at rank 7, %0d wanted, first other %s", name,
+                       turn_evictions, stream_headers, evictions_wanted, turn_first_miss));
+      end
+      check_stream_rate($sformatf("with three messages in turn at rank 7 in %s", name), rate);
+    endfunction
+
+    // Three messages in turn as in rank7_turns. The shortest enters with a
+    // key of top_key, the others wait at their allowance 32 and 64 bytes
+    // longer, and each round of packets lowers every key by 128.
+    task rank7_small_keys_case(string name, int top_key, int rounds);
+      int lengths[3];
+      header_t stream[$];
+      real rate;
+      longint key_sum;
+
+      foreach (lengths[i]) begin
+        lengths[i] = top_key + 4224 + 32 * i;
+      end
+      key_sum = 0;
+      for (int segment = 1; segment <= rounds; segment++) begin
+        for (int i = 2; i >= 0; i--) begin
+          key_sum += lengths[i] - 4096 - (segment + 1) * SEGMENT;
+        end
+      end
+      progress($sformatf("%s: three messages in turn at rank 7, keys from %0d down to %0d, mean %0d", name,
+                         top_key + 64 - SEGMENT, top_key - rounds * SEGMENT, key_sum / (3 * rounds)));
+      open_small_members();
+      send(packet(24, 200, 0, SEGMENT, lengths[0]));
+      quiesce();
+      for (int i = 1; i < 3; i++) begin
+        send(packet(24 + i, 200 + i, 0, SEGMENT, lengths[i]));
+      end
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Offer segment r of each message in turn, longest first
+      for (int segment = 1; segment <= rounds; segment++) begin
+        for (int i = 2; i >= 0; i--) begin
+          stream.push_back(packet(24 + i, 200 + i, segment * SEGMENT, SEGMENT, lengths[i]));
+        end
+      end
+      offer_stream(stream, 1);
+      rate = stream_rate(name);
+      judge_small_keys(name, rate, stream_headers);
+      check_counters();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    // Groups of three fresh messages, one group after another. Every group
+    // waits pending at its allowance, and its shortest message is refilled
+    // when the last one leaves. Its keys then fall from 1,472 bytes by 128
+    // a round, and in the last round all three take their last grants, the
+    // entry at rank 7 leaving the set. The next group's refill comes in the
+    // pause that follows, which has no header offered and is left out of
+    // the rate.
+    task rank7_small_keys_supply(int groups);
+      int ROUNDS = 12;
+      int LENGTH = 4224 + 1472;
+      header_t stream[$];
+      longint first_header;
+      longint first_low;
+      longint first_cycle;
+      longint evictions;
+      int slot;
+      int sender;
+      real rate;
+
+      progress($sformatf("rank7_small_keys_supply: %0d groups of three fresh messages, keys from 1,472 bytes down to their last grants",
+                         groups));
+      open_small_members();
+
+      // The first group's shortest enters, every other message waits
+      send(packet(200, 300, 0, SEGMENT, LENGTH));
+      quiesce();
+      for (int group = 0; group < groups; group++) begin
+        for (int i = (group == 0) ? 1 : 0; i < 3; i++) begin
+          send(packet(200 + 8 * group + i, 300 + 4 * group + i, 0, SEGMENT, LENGTH + 32 * i));
+        end
+      end
+      quiesce();
+      check_register(REG_STATUS);
+
+      write_register(REG_STALL_CYCLES, 0);
+      write_register(REG_INTERNAL_EVENTS, 0);
+      first_header = headers_accepted;
+      first_low = backpressure_cycles;
+      first_cycle = bus.cycle;
+      turn_evictions = 0;
+      turn_misses = 0;
+      evictions = 0;
+      for (int group = 0; group < groups; group++) begin
+
+        // Offer the group's rounds at one header a cycle, longest first
+        stream.delete();
+        for (int segment = 1; segment <= ROUNDS; segment++) begin
+          for (int i = 2; i >= 0; i--) begin
+            slot = 200 + 8 * group + i;
+            sender = 300 + 4 * group + i;
+            stream.push_back(packet(slot, sender, segment * SEGMENT, SEGMENT, LENGTH + 32 * i));
+          end
+        end
+        turn_watch = 1;
+        foreach (stream[i]) begin
+          send(stream[i]);
+        end
+        wait_offers(100000);
+        turn_watch = 0;
+        evictions += 3 * (ROUNDS - 1);
+
+        // Let the next group's refill settle
+        quiesce();
+        if (group % 7 == 6) begin
+          progress($sformatf("%0d groups done, %0d headers, %0d evictions", group + 1,
+                             headers_accepted - first_header, turn_evictions));
+        end
+        if (group + 1 < groups && model.find_entry(200 + 8 * (group + 1)) != SET_SIZE - 1) begin
+          fail($sformatf("the shortest message of group %0d was not refilled at rank 7:%s", group + 1,
+                         model.set_text()));
+        end
+      end
+      stream_headers = headers_accepted - first_header;
+      stream_low = backpressure_cycles - first_low;
+      stream_cycles = bus.cycle - first_cycle;
+      read_register(REG_STALL_CYCLES, stream_stalls);
+      read_register(REG_INTERNAL_EVENTS, stream_internal);
+      progress($sformatf("hdr_ready low in %0d of %0d cycles with a header offered, STALL_CYCLES %0d, INTERNAL_EVENTS %0d",
+                         stream_low, stream_headers + stream_low, stream_stalls, stream_internal));
+      if (stream_headers != groups * ROUNDS * 3) begin
+        fail($sformatf("%0d of the %0d headers of the supply taken", stream_headers, groups * ROUNDS * 3));
+      end
+      rate = stream_rate("rank7_small_keys_supply");
+      judge_small_keys("rank7_small_keys_supply", rate, evictions);
+      check_counters();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    task test_rank7_small_keys();
+      model.strict = 1;
+      rank7_small_keys_case("rank7_small_keys_1500", 2000, 8);
+      rank7_small_keys_case("rank7_small_keys_450", 680, 3);
+      rank7_small_keys_supply(28);
+      check_idle_state();
+    endtask
