@@ -10,6 +10,7 @@ Release 1.2 adds the ``UNSCHEDULED`` counter as a functional ECO on that level's
 Release 1.3 adds the 900 MHz speed grade ``malabor_gs_900``, whose plan was reviewed too (DR-23 to DR-26).
 Release 1.4 lays the grade out anew in a 2:1 outline as the level ``malabor_gs_900_2to1``, and that plan had a review of its own (DR-27 to DR-30).
 The repair of four scheduling faults after that changes rules of the specification and the list engine's plan, and had a review of its own (DR-31 to DR-33).
+The listed mark, which mends the list engine's rate under evictions, changes the rules of the active set and the class lists, and had a review of its own before its RTL (DR-34 to DR-38).
 The last column names the bench runs (``test=...``, entries of the bench's plusargs) and the other checks and run records that cover each finding.
 
 Plan review
@@ -429,15 +430,59 @@ The reviewer found no fault in the stale-refill rule or in the needed walk, and 
    * - DR-31
      - The take-back compares an unlink only with the newest queued entry. Two pairs that displace each other, A and B at rank 7 and two messages C and D of one sender that replace each other, with their events in the order A, C, B, D, leave each unlink behind the other pair's insert, so every event costs an unlink and an insert and the rate falls to 0.25 to 0.5 events a cycle.
      - high
-     - Not fixed. A compare of the unlink with every queued insert, dead entries dropped at the head, was built: it raised this case from 0.438 to 0.584 events a cycle in the bench, for 45.5 um2 more cells in the queue, and it took ``malabor_gs_kit2_eco1`` to 6,520.8 um2 against its goal of 6,520. The queue's room for six events in flight leaves four entries, so most partner inserts reach the engine before their unlink comes. *Malabor-GS open points* keeps the finding with its measured rates.
-     - bench run test=rank7_pairs, a known miss outside the sign-off runs (*Malabor-GS verification*, section Known misses)
+     - Fixed by the listed mark (DR-34 to DR-38): a message that enters from its class list without a change of class stays listed, and its displacement queues nothing, so neither pair reaches the list engine. A compare of the unlink with every queued insert had raised this case only to 0.584 events a cycle, for 45.5 um2 more cells in the queue.
+     - bench run test=rank7_pairs, 1.000 events a cycle, in the sign-off runs
    * - DR-32
      - Three or more messages that displace each other in turn at rank 7, as in an incast of equal-length messages or one sender's three messages of like size, still cost an unlink and an insert per event. By the reviewer's model the rate is 0.50 events a cycle at best and about 0.25 with unlinks from the middle of a list, against the 0.815 that 676 Mpps needs.
      - high
-     - Not fixed. The reviewer's fix, inserts held back behind unlinks in a queue of 32 entries with the compare over every insert, sustains one event a cycle up to about 17 such messages by the reviewer's model, but its storage and compares come to more than 100 um2 of cells, which the area goals of the three databases cannot carry. *Malabor-GS open points* keeps the finding with its measured rates.
-     - bench run test=rank7_rotation, which checks every grant and reports 0.438, 0.334 and 0.334 events a cycle for three, four and five messages in turn
+     - Fixed by the listed mark (DR-34 to DR-38), for messages of any number that keep their classes. The reviewer's fix of inserts held back in a queue of 32 entries was not built, since it needs more than 100 um2 and still fails above about 17 messages.
+     - bench runs test=rank7_rotation and test=rank7_turns, 1.000 events a cycle for three, four and five messages in turn and at a class's tail
    * - DR-33
      - With the first regrant rule an entry left the round once its held mark was cleared at ``regrant_take``. A held at rank 0 under a sender at the cap, C held at rank 5 by the delay limit: A's regrant clears A's mark, C is shown for three cycles, A comes back held and unserved, and under a continuous header stream the next internal-event cycle takes A again, so C waits until an idle cycle falls in that window.
      - high
      - Each entry carries a served mark apart from its held mark. ``regrant_take`` sets it, it moves with the entry, also when the entry's own event places it again, and only a new round or the entry's leaving clears it. A and C then alternate, and C waits at most two internal-event slots.
      - bench run test=regrant_cap (B's regrant within 42 cycles of the enabling write under a header in every cycle); the grant unit's unit bench
+
+Listed mark review
+------------------
+
+The repair of DR-31 and DR-32 lets a message that enters the set from its class list stay there while its key keeps that class, marks its entry listed, unlinks a listed member only when its own event changes its class or takes it out of the set, and leaves a displaced listed member pending at its place without an insert.
+As first written, the rule also took out the list queue's take-back.
+One reviewer who had no part in the rule read the requirements, the specification, the interface and the rule, worked cases through them by hand, and reported the five findings below before the RTL was written.
+The reviewer found no fault in queued inserts of a message that enters again, unlinks at a class change followed by a displacement, aborts of listed and unlisted members and slot reuse after them, same-sender replacements, refills racing headers of the same message, the search's restarts, or the held and served marks.
+By the reviewer's working, three, four and five messages in turn, three messages at a class's tail and two interleaved pairs all run at one event a cycle under the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-34
+     - A pending message Q with key 1 takes its last grant at rank 0. A class compare of key 0 with key 1 that reads the class of 0 as that of 1 keeps Q listed and queues no unlink. The search then offers Q again and again, each refill is dropped at E4, and no other pending message is refilled.
+     - medium
+     - The rule keeps a message listed only for a ranking key above zero. The RTL's compare never matches a ranking key of zero, since the key before is above zero, and a pending message that takes its last grant keeps its unlink.
+     - bench run test=listed_last_grant
+   * - DR-35
+     - At small keys a message changes class at most events: with 64 classes a class below 512 bytes is at most 256 bytes wide, so every 128-byte packet moves its message on. Three messages in turn at rank 7 with keys of about 450 bytes then queue an unlink and an insert at every event, and run at 0.17 to 0.5 events a cycle by the reviewer's working. The keys below which this happens are 1,024, 2,048 and 4,096 bytes at 32, 64 and 128 classes, so the rate there depends on the class count.
+     - high
+     - Not fixed. Both fixes that the reviewer gave change what the classes mean: one class for every key below a floor (which leaves the head and tail registers of the classes below it without use), or a listed message left in a class above its key, with a refill confirmed against a larger class and a background move. *Malabor-GS open points* keeps the finding with its measured rates.
+     - bench run test=rank7_small_keys, a known miss outside the sign-off runs (*Malabor-GS verification*, section Known misses)
+   * - DR-36
+     - Without the take-back, two messages that displace each other while changing class at every event (keys below 512 bytes at 64 classes) queue an unlink and an insert per event and fall from 1.0 to 0.33 to 0.5 events a cycle.
+     - medium
+     - The take-back of the newest queued insert stays. An unlink that meets a queued insert of its slot comes only at entry or at a listed member's class change, and both carry the class of that insert.
+     - the size-class unit bench, which follows every insert taken back
+   * - DR-37
+     - The Murphi models check that every message is in exactly one place. A listed member is in the set and in a class list, so the property no longer holds, and the pipeline model's keys of one or two windows in two classes never let a member take a grant within its class.
+     - medium
+     - Not fixed. The models were not updated and did not run, since this machine has no ``rumur``. The specification marks them as predating the rule.
+     - none
+   * - DR-38
+     - The specification and the interface still said that an entering pending message gets an unlink and a displaced member an insert, gave the old rates and the longest walk of 2,047 steps, and did not say that a returning message keeps its place in its class.
+     - low
+     - The specification's sections Active set and re-rank, Size-class lists, List engine and Refill search, and the interface's rows on the refill and on the abort against an eviction, state the rule.
+     - none

@@ -167,15 +167,18 @@ DR numbers name the design review findings that a case covers.
    * - ``test=rank7_pairs``
      - Six members stay fixed, A and B of two senders displace each other at rank 7, and C and D of one sender, at rank 6, replace each other, with 1,200 segments each in the order A, C, B, D at one header a cycle (DR-31).
      - As in ``test=rank7_churn``.
+   * - ``test=listed_last_grant``
+     - With grants disabled, P and Q of one sender (slots 1 and 2, 4,097 bytes) open, P enters held with key 1 and Q stays pending with key 1, behind seven members and R (slot 40, 100,000 bytes), whose sender holds the member M. Grants are enabled under a stream of single-packet messages, Q takes its last grant at rank 0, and then P and M take theirs. Slot 2 then opens again with a message that stays pending (DR-34).
+     - Q's grant at rank 0 before P's and M's; R refilled and granted within 18 cycles of M's grant; the new message of slot 2 refilled and granted to 4,224; exact grants.
 
 No grant may pass the receive offset plus ``GRANT_WINDOW`` in any run: the exact prediction gives every grant offset, and the bounds require it to equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had (SR-3).
 
 Known misses
 ------------
 
-``test=rank7_pairs``, ``test=rank7_rotation`` and ``test=rank7_turns`` fail on the present RTL, and with them the two ``make bench`` entries that run them.
-Every grant matches, every packet of the rotation and turn streams evicts the entry at rank 7, and ``STALL_CYCLES`` and ``INTERNAL_EVENTS`` stay 0, but ``hdr_ready`` is low in the cycles below.
-The list engine runs one operation at a time, and each eviction queues an unlink and an insert, of which the queue takes back only an unlink that names the newest queued insert.
+``test=rank7_small_keys`` fails and stays out of the sign-off runs; you run it with ``+test=rank7_small_keys``.
+Seven members with keys of 8 to 56 bytes stay fixed, and three messages of their own senders displace each other in turn at rank 7, one header a cycle, with keys small enough to change class at most events (DR-35).
+It requires what ``test=rank7_turns`` does for each of three cases, and the block meets the rate only where the list queue absorbs the class changes.
 The Verilator runs were built with ``make bench-build`` and run one by one with ``+period_ns=1.2048``.
 
 .. list-table::
@@ -183,25 +186,21 @@ The Verilator runs were built with ``make bench-build`` and run one by one with 
 
    * - Case
      - Events per offered cycle
-     - ``hdr_ready`` low, of offered cycles
-   * - ``rank7_pairs``
-     - 0.438
-     - 6,165 of 10,965
-   * - ``rank7_rotation``, three, four and five messages
-     - 0.438, 0.334, 0.334
-     - 3,078 of 5,478, 4,788 of 7,188, 4,788 of 7,188
-   * - ``rank7_turns``, three messages
-     - 0.438
-     - 3,465 of 6,165
-   * - ``rank7_turns``, four messages
-     - 0.334
-     - 7,182 of 10,782
-   * - ``rank7_turns``, three messages at the tail
-     - 0.250
-     - 8,082 of 10,782
+     - ``hdr_ready`` low outside stall and internal-event cycles
+   * - keys from 1,936 down to 976 bytes, 24 events
+     - 0.960
+     - 1 cycle
+   * - keys from 616 down to 296 bytes, 9 events
+     - 1.000
+     - none
+   * - 28 groups of three fresh messages, keys from 1,472 bytes down to their last grants, 1,008 headers
+     - 0.750 (622.5 Mpps)
+     - 336 cycles, 12 in each group of 36 headers
 
-Built from a copy of the RTL whose top level defaults to 128 classes, the same runs give the same rates, except for the tail case at 0.287.
-Its messages leave the class of the three listed ahead after about 630 segments at that class count, since a class then spans a quarter of a power of two.
+The 128-class figures below come from a copy of the RTL whose top level defaults to 128 classes, built with the same bench.
+There a class spans a quarter of a power of two, so messages near 1,000,000 bytes change class once in 1,024 segments.
+``test=rank7_rotation`` then runs at 1.000 events a cycle for three, four and five messages, and ``test=rank7_turns`` at 1.000, 0.999 and 0.999, but each fails on the cycle or two in which ``hdr_ready`` is low while the list queue holds the unlinks and inserts of the messages that change class together.
+``test=rank7_pairs`` and ``test=listed_last_grant`` pass, and ``test=rank7_small_keys`` gives 0.960, 1.000 and 0.531.
 
 ``test=failed_senders`` was listed here until the abort was added, because none of the four messages was granted while the eight entries stayed held at the cap.
 It now aborts the failed senders' messages, passes, and joins the sign-off runs.
@@ -218,8 +217,8 @@ The bench now starts each test from a run's start state, the model takes the cap
 Results
 -------
 
-The first row is from the bench at the repair of the scheduling faults, on the RTL with the counter and the repairs.
-The rows below it are from the bench on the RTL with the abort, before the counter and the repairs.
+The first two rows are from the bench with the listed mark, and the next ones from the bench at the repair of the scheduling faults, on the RTL with the counter and the repairs.
+The rows below them are from the bench on the RTL with the abort, before the counter and the repairs.
 The Verilator runs were built with ``make bench-build`` and run one by one with ``+period_ns=1.2048``.
 Those sign-off rows are from the release 1.0.1 run of commit ``2809bfc`` (*Release 1.0.1 run* in ``runs/``), whose bench has the run of every directed test.
 
@@ -228,11 +227,13 @@ Those sign-off rows are from the release 1.0.1 run of commit ``2809bfc`` (*Relea
 
    * - Check
      - Result
+   * - ``make bench``, the 12 entries of ``design.json`` at ``d3d9f55``
+     - All pass. ``mpps`` is 799.9. ``rank7_rotation``, ``rank7_turns`` (three, four and three at a class's tail), ``rank7_pairs`` and ``rank7_churn`` run at 1.000 events a cycle with ``hdr_ready`` never low, every packet of the rotation and turn streams evicting the entry at rank 7, and ``listed_last_grant_refill_cycles`` is 6 against 18.
+   * - The rank-7 runs on the RTL before the listed mark (commit ``b4bf136``)
+     - Fail on the rate with every grant matched: ``rank7_rotation`` 0.438, 0.334 and 0.334, ``rank7_turns`` 0.438, 0.334 and 0.250, and ``rank7_pairs`` 0.438 events a cycle, with ``STALL_CYCLES`` and ``INTERNAL_EVENTS`` at 0.
    * - ``make bench``, the 18 entries of ``design.json`` at ``17761f6``
      - All pass. ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6, as before the repairs. ``rank7_churn`` runs at 1.000 events a cycle alone and at the list's tail, ``refill_member_doubled_cases`` is 0, ``refill_walk_inserts_cycles`` is 1,170 against a bound of 2,092, ``regrant_cap_cycles`` is 36 against 42, and ``rank7_rotation`` gives 0.438, 0.334 and 0.334 events a cycle for three, four and five messages in turn.
        On the RTL before the repairs (commit ``8e03d40``) the four runs of the faults failed: a second grant of Y in 13 of the 77 timings, 0.438 and 0.334 events a cycle in ``rank7_churn``, B refilled 23,619 cycles after the abort against 2,324, and B's regrant 3,178 cycles after grants were enabled, once the stream had ended.
-   * - ``test=rank7_pairs`` at ``17761f6``
-     - Fails, with every grant matched: 0.438 events a cycle against 0.815 (Known misses).
    * - Sign-off bench, coverage, mutants and gate-level simulation of ``malabor_gs_kit2_eco1`` in the repair's record run at ``0389e43``
      - Pass: all 12 runs, 99.6% of lines and 99.1% of branches, 29 of 30 mutants over all modules and 19 of 20 in control logic, and all 24 gate-level runs.
        The control survivor is the ``key_high_open`` mutant below.
@@ -356,7 +357,7 @@ What is not checked
 -------------------
 
 * The regrant order when ``CONTROL`` disables and enables grants again within a round of regrants. The grant unit's unit bench checks the served marks in every cycle.
-* The unit benches of ``tb/unit/``, which no make target runs. The size-class and grant unit benches pass on seeds 1 to 3 at the repair, built with Verilator from ``tb/unit/NAME_tb.sv``, ``rtl/``, ``tb/macros/`` and ``tb/cells/``.
+* The unit benches of ``tb/unit/``, which no make target runs. With the listed mark, the grant unit bench passes on seeds 1 to 3 with ``MANTISSA_BITS`` 0, 1 and 2, comparing the listed marks in every cycle, and the size-class bench on seeds 1 to 3 with 32, 64 and 128 classes, built with Verilator from ``tb/unit/NAME_tb.sv``, ``rtl/``, ``tb/macros/`` and ``tb/cells/``.
 * The exact values of ``STALL_CYCLES`` and ``INTERNAL_EVENTS``, except that they stay 0 where no stall or internal event may happen and that internal events stay within one in 17 header cycles.
 * The order among equal keys, a refill and a regrant due at once, and a ``SENDER_CAP`` change while a held entry waits with grants enabled.
 * Which message a refill takes in the random runs, where it depends on how far the search has walked when the set or the lists change.
