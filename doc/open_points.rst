@@ -10,8 +10,9 @@ Records are in ``runs/``.
 List engine rate
 ----------------
 
-* The requirements ask for one event in and one grant out per cycle, at least 676 Mpps. The list engine runs one operation at a time, and an eviction queues an unlink and an insert. The queue takes back an insert that the next event's unlink names as its newest entry, which keeps two messages that displace each other at rank 7 at one event a cycle, but not two such pairs whose events interleave (0.438 events a cycle, ``test=rank7_pairs``, a known miss) or three, four and five messages in turn (0.438, 0.334 and 0.334, ``test=rank7_rotation``). Such churn arises wherever several messages of like size near the rank-7 key take packets in turn, as in an incast of equal-length messages or one sender's messages of like size (*Malabor-GS design review*, DR-31 and DR-32).
-* A compare with every queued insert raised those rates to 0.584, 0.584, 0.501 and 0.438 for 45.5 um2 more cells in the queue, which took ``malabor_gs_kit2_eco1`` over its area goal, and it was taken out again. Holding inserts back behind unlinks in a queue of about 32 entries would sustain one event a cycle up to about 17 such messages by the design review's model, for more than 100 um2, which none of the three area goals can carry. The fix is an architecture change of its own (record *Repair of four scheduling faults*).
+* The requirements ask for one event in and one grant out per cycle, at least 676 Mpps (0.815 events a cycle). A message that enters the set from its class list stays listed while its key keeps that class, so evictions between such messages queue no list operation, and the rank-7 runs keep one event a cycle at 64 classes. A message that changes class still costs an unlink and an insert, up to six engine cycles, and the list engine runs one operation at a time.
+* Below 2,048 bytes at 64 classes (1,024 at 32, 4,096 at 128) a message changes class every one to four packets, and a stream in which such messages displace each other at rank 7 falls below the rate: 0.750 events a cycle for 28 groups of three fresh messages from 1,472 bytes down, and one low cycle in 24 events from 1,936 bytes down (``test=rank7_small_keys``, a known miss outside the sign-off runs). At 128 classes the same runs give 0.960, 1.000 and 0.531, and the rank-7 runs at 1,000,000 bytes lose one or two cycles where their messages change class together (*Malabor-GS design review*, DR-35, and *Malabor-GS verification*, section Known misses).
+* Both fixes in view change what the classes mean: one class for every key below the floor above, which leaves the head and tail registers of the classes below it without use unless they are removed, or a listed message left in a class above its key, with refills confirmed against a larger class and a background move. Either is an architecture change of its own.
 
 Databases that chip integration takes
 -------------------------------------
@@ -27,7 +28,7 @@ Verification
 
 * The control mutant that holds ``key_high_open`` at 1 survives the mutant check because nothing at the ports can see it, and ``make proof-key-high`` proves that by induction from a reset start at 64 classes, in two parts joined by a written argument (*Malabor-GS verification*, section Results).
 * The mutant that holds ``e4_refill_ok`` at 1 in the grant unit's ``e4_refill_stale`` survives, and an argument, not a proof, shows that it changes nothing at the ports (*Malabor-GS verification*, section Results).
-* The Murphi models of the specification's model-checked properties do not model the repaired rules, and they did not run at the repair, since this machine has no ``rumur``.
+* The Murphi models of the specification's model-checked properties do not model the repaired rules or the listed mark, under which a listed member is both in the set and in a class list, and they did not run at the repair, since this machine has no ``rumur`` (DR-37).
 * The size-class and grant unit benches of ``tb/unit/`` check the repaired rules, but no make target runs them, and they were run by hand on seeds 1 to 3.
 * ``make bench-pairs`` leaves out the counter's run and the scheduling runs, because the locked bench make file names the 14 tests before them.
 
