@@ -1467,17 +1467,22 @@
     // down, with keys in one quarter of each exponent. The blocker's sender
     // holds an entry for the whole run, so its messages stay listed and are
     // never refilled. In each class a newcomer, a blocker's message and a
-    // second newcomer are listed in that order. Two departures refill the
-    // head and then the tail, which leaves the blocker's message alone. A
-    // third newcomer joins behind it and must be found by the next refill.
-    // New holders then push the three newcomers back into their class,
-    // above every class still to come.
+    // second newcomer are listed in that order. A departure refills the
+    // head. Refilled members stay listed, so the head is aborted, which
+    // unlinks it and refills the tail, and the tail is aborted in turn. Its
+    // unlink reads the slot ahead of the tail from the class registers, which
+    // the head's unlink must have left alone. A new holder takes the free
+    // entry, a third newcomer joins behind the blocker's message and must be
+    // found by the next refill. Another holder then pushes it back into its
+    // class, above every class still to come.
     task tail_unlinks(int quarter, bit invert);
       bit used[int];
       int next_sender;
       int base;
       int index;
-      int freed[3];
+      int head_sender;
+      int tail_sender;
+      int freed[2];
 
       progress($sformatf("heads and tails unlinked in every class, quarter %0d of each exponent", quarter));
       if (invert) begin
@@ -1494,29 +1499,37 @@
         index = 4 * (exponent - 4);
 
         // List a newcomer, the blocker's message and a second newcomer
-        send(packet(unlink_slots[index], next_sender++, SEGMENT, SEGMENT, 4096 + base + 1));
+        head_sender = next_sender++;
+        tail_sender = next_sender++;
+        send(packet(unlink_slots[index], head_sender, SEGMENT, SEGMENT, 4096 + base + 1));
         send(packet(unlink_slots[index + 1], 1000, SEGMENT, SEGMENT, 4096 + base));
-        send(packet(unlink_slots[index + 2], next_sender++, SEGMENT, SEGMENT, 4096 + base + 2));
+        send(packet(unlink_slots[index + 2], tail_sender, SEGMENT, SEGMENT, 4096 + base + 2));
         quiesce(40, 40);
 
-        // Refill the head, then the tail
-        for (int i = 0; i < 2; i++) begin
-          freed[i] = release_holder();
-          quiesce(40, 40);
-          check_register(REG_STATUS);
-        end
+        // Refill the head and abort it, which refills the tail
+        freed[0] = release_holder();
+        quiesce(40, 40);
+        check_register(REG_STATUS);
+        abort_message(unlink_slots[index], head_sender);
+        quiesce(40, 40);
+        check_register(REG_STATUS);
+
+        // Abort the tail and fill its entry with a new holder
+        abort_message(unlink_slots[index + 2], tail_sender);
+        quiesce(40, 40);
+        check_register(REG_STATUS);
+        add_holder(used, next_sender++, freed[0]);
+        quiesce(40, 40);
 
         // Refill a third newcomer, found behind the blocker's message
         send(packet(unlink_slots[index + 3], next_sender++, SEGMENT, SEGMENT, 4096 + base + 3));
         quiesce(40, 40);
-        freed[2] = release_holder();
+        freed[1] = release_holder();
         quiesce(40, 40);
         check_register(REG_STATUS);
 
-        // Push the newcomers back with new holders
-        foreach (freed[i]) begin
-          add_holder(used, next_sender++, freed[i]);
-        end
+        // Push the newcomer back with a new holder
+        add_holder(used, next_sender++, freed[1]);
         quiesce(40, 40);
       end
       check_counters();
