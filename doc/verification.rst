@@ -103,6 +103,7 @@ DR numbers name the design review findings that a case covers.
        A newcomer joins a lower class while the search holds the offer of a larger message in a full set, with no change of the set, and the next departure must refill the newcomer.
        A newcomer then joins a small class while the search walks.
        Heads and tails are unlinked in every class: a newcomer, a message of a sender that keeps an entry and a second newcomer are listed, refills take the head and then the tail, and a third newcomer must be found behind the remaining message.
+       Refilled messages stay listed, so the head is unlinked by its last grant or by an abort, and from key 16 up the tail is aborted before the third newcomer joins, so that its unlink must read the slot ahead of the tail from the class registers.
        This runs for the keys 1 to 3 and for keys in the first and the third quarter of every exponent from 2 to 23, which reaches every class of the RTL's 64, and again with every bit of the listed slots inverted.
        Then a refill needed while single-packet messages arrive in every cycle (DR-7).
        Last, one sender holds an entry and lists 400 messages in one class, and another sender's message is listed behind them. When that sender's own entry leaves, the search must walk past the 400 to it while single-packet messages arrive in every cycle (SR-2).
