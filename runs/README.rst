@@ -552,3 +552,30 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,459.9, 6,605.2, 6,447.0
      - ``scheduling_repair.rst``
+   * - Listed mark, the three levels, commit ``414e6f4``, flows' final stage
+     - GDS
+     - +45.0, +14.7, +33.7
+     - 0
+     - +13.7, +11.2, +12.6
+     - 
+     - 0
+     - 6,455.1, 6,648.3, 6,480.7
+     - ``list_engine_rate.rst``
+   * - Listed mark, ``malabor_gs_kit2_eco1`` sign-off in the build folder without ``--record``, commit ``564280a``, sign-off command's slack and area
+     - sign-off, failed on ``record`` alone, one mutant surviving in ``list_queue``'s class sweep
+     - +45.5
+     - 0
+     - +13.9
+     - 
+     - 0
+     - 6,455.1
+     - ``list_engine_rate.rst``
+   * - Listed mark record run, three levels from a clean clone, commit ``9e6f109``, sign-off command's slack and area
+     - sign-off and own checks of all three levels
+     - +45.5, +14.6, +34.6
+     - 0
+     - +13.9, +8.7, +12.2
+     - 
+     - 0
+     - 6,455.1, 6,648.3, 6,480.7
+     - ``list_engine_rate.rst``

@@ -29,10 +29,11 @@ malabor_gs,timed_endpoints,43084
 malabor_gs,wire_length_um,529114
 malabor_gs_900,bench_clear_cycles,257
 malabor_gs_900,bench_failed_senders_grant_cycles,2144
-malabor_gs_900,bench_hdr_not_ready_cycles,438
+malabor_gs_900,bench_hdr_not_ready_cycles,440
 malabor_gs_900,bench_idle_latency_cycles,6
 malabor_gs_900,bench_internal_event_cycles,0
-malabor_gs_900,bench_mpps,867.2
+malabor_gs_900,bench_listed_last_grant_refill_cycles,6
+malabor_gs_900,bench_mpps,867.3
 malabor_gs_900,bench_one_message_latency_cycles,6
 malabor_gs_900,bench_one_message_mpps,900
 malabor_gs_900,bench_one_sender_mpps,900
@@ -40,12 +41,32 @@ malabor_gs_900,bench_rank7_churn_events_per_cycle,1
 malabor_gs_900,bench_rank7_churn_mpps,900
 malabor_gs_900,bench_rank7_churn_tail_events_per_cycle,1
 malabor_gs_900,bench_rank7_churn_tail_mpps,900
-malabor_gs_900,bench_rank7_rotation_4_events_per_cycle,0.334
-malabor_gs_900,bench_rank7_rotation_4_mpps,300.5
-malabor_gs_900,bench_rank7_rotation_5_events_per_cycle,0.334
-malabor_gs_900,bench_rank7_rotation_5_mpps,300.5
-malabor_gs_900,bench_rank7_rotation_events_per_cycle,0.438
-malabor_gs_900,bench_rank7_rotation_mpps,394.3
+malabor_gs_900,bench_rank7_pairs_events_per_cycle,1
+malabor_gs_900,bench_rank7_pairs_mpps,900
+malabor_gs_900,bench_rank7_rotation_4_events_per_cycle,1
+malabor_gs_900,bench_rank7_rotation_4_mpps,900
+malabor_gs_900,bench_rank7_rotation_5_events_per_cycle,1
+malabor_gs_900,bench_rank7_rotation_5_mpps,900
+malabor_gs_900,bench_rank7_rotation_events_per_cycle,1
+malabor_gs_900,bench_rank7_rotation_mpps,900
+malabor_gs_900,bench_rank7_turns_4_events_per_cycle,1
+malabor_gs_900,bench_rank7_turns_4_evictions,3600
+malabor_gs_900,bench_rank7_turns_4_internal_events,0
+malabor_gs_900,bench_rank7_turns_4_mpps,900
+malabor_gs_900,bench_rank7_turns_4_not_ready_cycles,0
+malabor_gs_900,bench_rank7_turns_4_stall_cycles,0
+malabor_gs_900,bench_rank7_turns_events_per_cycle,1
+malabor_gs_900,bench_rank7_turns_evictions,2700
+malabor_gs_900,bench_rank7_turns_internal_events,0
+malabor_gs_900,bench_rank7_turns_mpps,900
+malabor_gs_900,bench_rank7_turns_not_ready_cycles,0
+malabor_gs_900,bench_rank7_turns_stall_cycles,0
+malabor_gs_900,bench_rank7_turns_tail_events_per_cycle,1
+malabor_gs_900,bench_rank7_turns_tail_evictions,2700
+malabor_gs_900,bench_rank7_turns_tail_internal_events,0
+malabor_gs_900,bench_rank7_turns_tail_mpps,900
+malabor_gs_900,bench_rank7_turns_tail_not_ready_cycles,0
+malabor_gs_900,bench_rank7_turns_tail_stall_cycles,0
 malabor_gs_900,bench_refill_member_doubled_cases,0
 malabor_gs_900,bench_refill_walk_cycles,360
 malabor_gs_900,bench_refill_walk_inserts_cycles,1170
@@ -55,26 +76,27 @@ malabor_gs_900,bench_short_above_allowance_mpps,900
 malabor_gs_900,bench_short_above_allowance_not_ready_cycles,0
 malabor_gs_900,bench_short_messages_mpps,900
 malabor_gs_900,bench_short_messages_not_ready_cycles,0
-malabor_gs_900,bench_stall_cycles,415
-malabor_gs_900,cell_area_um2,6605.22
-malabor_gs_900,cell_power_mw,15.2555
+malabor_gs_900,bench_stall_cycles,437
+malabor_gs_900,cell_area_um2,6648.31
+malabor_gs_900,cell_power_mw,15.2546
 malabor_gs_900,core_area_um2,45494.3
 malabor_gs_900,die_area_um2,46656
 malabor_gs_900,excepted_endpoints,0
 malabor_gs_900,exceptions,2
-malabor_gs_900,hold_slack_ns,0.011761
+malabor_gs_900,hold_slack_ns,0.008703
 malabor_gs_900,period_ns,1.1111
-malabor_gs_900,power_mw,111.573
-malabor_gs_900,setup_slack_ns,0.029351
-malabor_gs_900,synth_cells,35228
-malabor_gs_900,timed_endpoints,43296
-malabor_gs_900,wire_length_um,517991
+malabor_gs_900,power_mw,111.574
+malabor_gs_900,setup_slack_ns,0.0146
+malabor_gs_900,synth_cells,35161
+malabor_gs_900,timed_endpoints,43328
+malabor_gs_900,wire_length_um,532122
 malabor_gs_900_2to1,bench_clear_cycles,257
 malabor_gs_900_2to1,bench_failed_senders_grant_cycles,2144
-malabor_gs_900_2to1,bench_hdr_not_ready_cycles,438
+malabor_gs_900_2to1,bench_hdr_not_ready_cycles,440
 malabor_gs_900_2to1,bench_idle_latency_cycles,6
 malabor_gs_900_2to1,bench_internal_event_cycles,0
-malabor_gs_900_2to1,bench_mpps,867.2
+malabor_gs_900_2to1,bench_listed_last_grant_refill_cycles,6
+malabor_gs_900_2to1,bench_mpps,867.3
 malabor_gs_900_2to1,bench_one_message_latency_cycles,6
 malabor_gs_900_2to1,bench_one_message_mpps,900
 malabor_gs_900_2to1,bench_one_sender_mpps,900
@@ -82,12 +104,32 @@ malabor_gs_900_2to1,bench_rank7_churn_events_per_cycle,1
 malabor_gs_900_2to1,bench_rank7_churn_mpps,900
 malabor_gs_900_2to1,bench_rank7_churn_tail_events_per_cycle,1
 malabor_gs_900_2to1,bench_rank7_churn_tail_mpps,900
-malabor_gs_900_2to1,bench_rank7_rotation_4_events_per_cycle,0.334
-malabor_gs_900_2to1,bench_rank7_rotation_4_mpps,300.5
-malabor_gs_900_2to1,bench_rank7_rotation_5_events_per_cycle,0.334
-malabor_gs_900_2to1,bench_rank7_rotation_5_mpps,300.5
-malabor_gs_900_2to1,bench_rank7_rotation_events_per_cycle,0.438
-malabor_gs_900_2to1,bench_rank7_rotation_mpps,394.3
+malabor_gs_900_2to1,bench_rank7_pairs_events_per_cycle,1
+malabor_gs_900_2to1,bench_rank7_pairs_mpps,900
+malabor_gs_900_2to1,bench_rank7_rotation_4_events_per_cycle,1
+malabor_gs_900_2to1,bench_rank7_rotation_4_mpps,900
+malabor_gs_900_2to1,bench_rank7_rotation_5_events_per_cycle,1
+malabor_gs_900_2to1,bench_rank7_rotation_5_mpps,900
+malabor_gs_900_2to1,bench_rank7_rotation_events_per_cycle,1
+malabor_gs_900_2to1,bench_rank7_rotation_mpps,900
+malabor_gs_900_2to1,bench_rank7_turns_4_events_per_cycle,1
+malabor_gs_900_2to1,bench_rank7_turns_4_evictions,3600
+malabor_gs_900_2to1,bench_rank7_turns_4_internal_events,0
+malabor_gs_900_2to1,bench_rank7_turns_4_mpps,900
+malabor_gs_900_2to1,bench_rank7_turns_4_not_ready_cycles,0
+malabor_gs_900_2to1,bench_rank7_turns_4_stall_cycles,0
+malabor_gs_900_2to1,bench_rank7_turns_events_per_cycle,1
+malabor_gs_900_2to1,bench_rank7_turns_evictions,2700
+malabor_gs_900_2to1,bench_rank7_turns_internal_events,0
+malabor_gs_900_2to1,bench_rank7_turns_mpps,900
+malabor_gs_900_2to1,bench_rank7_turns_not_ready_cycles,0
+malabor_gs_900_2to1,bench_rank7_turns_stall_cycles,0
+malabor_gs_900_2to1,bench_rank7_turns_tail_events_per_cycle,1
+malabor_gs_900_2to1,bench_rank7_turns_tail_evictions,2700
+malabor_gs_900_2to1,bench_rank7_turns_tail_internal_events,0
+malabor_gs_900_2to1,bench_rank7_turns_tail_mpps,900
+malabor_gs_900_2to1,bench_rank7_turns_tail_not_ready_cycles,0
+malabor_gs_900_2to1,bench_rank7_turns_tail_stall_cycles,0
 malabor_gs_900_2to1,bench_refill_member_doubled_cases,0
 malabor_gs_900_2to1,bench_refill_walk_cycles,360
 malabor_gs_900_2to1,bench_refill_walk_inserts_cycles,1170
@@ -97,20 +139,20 @@ malabor_gs_900_2to1,bench_short_above_allowance_mpps,900
 malabor_gs_900_2to1,bench_short_above_allowance_not_ready_cycles,0
 malabor_gs_900_2to1,bench_short_messages_mpps,900
 malabor_gs_900_2to1,bench_short_messages_not_ready_cycles,0
-malabor_gs_900_2to1,bench_stall_cycles,415
-malabor_gs_900_2to1,cell_area_um2,6447.04
-malabor_gs_900_2to1,cell_power_mw,14.9517
+malabor_gs_900_2to1,bench_stall_cycles,437
+malabor_gs_900_2to1,cell_area_um2,6480.68
+malabor_gs_900_2to1,cell_power_mw,14.882
 malabor_gs_900_2to1,core_area_um2,45391.6
 malabor_gs_900_2to1,die_area_um2,46376.1
 malabor_gs_900_2to1,excepted_endpoints,0
 malabor_gs_900_2to1,exceptions,2
-malabor_gs_900_2to1,hold_slack_ns,0.010782
+malabor_gs_900_2to1,hold_slack_ns,0.012177
 malabor_gs_900_2to1,period_ns,1.1111
-malabor_gs_900_2to1,power_mw,111.254
-malabor_gs_900_2to1,setup_slack_ns,0.034964
-malabor_gs_900_2to1,synth_cells,35228
-malabor_gs_900_2to1,timed_endpoints,43296
-malabor_gs_900_2to1,wire_length_um,472807
+malabor_gs_900_2to1,power_mw,111.184
+malabor_gs_900_2to1,setup_slack_ns,0.034562
+malabor_gs_900_2to1,synth_cells,35161
+malabor_gs_900_2to1,timed_endpoints,43328
+malabor_gs_900_2to1,wire_length_um,474192
 malabor_gs_eco,bench_clear_cycles,257
 malabor_gs_eco,bench_failed_senders_grant_cycles,2144
 malabor_gs_eco,bench_hdr_not_ready_cycles,438
@@ -171,10 +213,11 @@ malabor_gs_kit2,timed_endpoints,43084
 malabor_gs_kit2,wire_length_um,533328
 malabor_gs_kit2_eco1,bench_clear_cycles,257
 malabor_gs_kit2_eco1,bench_failed_senders_grant_cycles,2144
-malabor_gs_kit2_eco1,bench_hdr_not_ready_cycles,438
+malabor_gs_kit2_eco1,bench_hdr_not_ready_cycles,440
 malabor_gs_kit2_eco1,bench_idle_latency_cycles,6
 malabor_gs_kit2_eco1,bench_internal_event_cycles,0
-malabor_gs_kit2_eco1,bench_mpps,799.7
+malabor_gs_kit2_eco1,bench_listed_last_grant_refill_cycles,6
+malabor_gs_kit2_eco1,bench_mpps,799.9
 malabor_gs_kit2_eco1,bench_one_message_latency_cycles,6
 malabor_gs_kit2_eco1,bench_one_message_mpps,830
 malabor_gs_kit2_eco1,bench_one_sender_mpps,830
@@ -182,12 +225,32 @@ malabor_gs_kit2_eco1,bench_rank7_churn_events_per_cycle,1
 malabor_gs_kit2_eco1,bench_rank7_churn_mpps,830
 malabor_gs_kit2_eco1,bench_rank7_churn_tail_events_per_cycle,1
 malabor_gs_kit2_eco1,bench_rank7_churn_tail_mpps,830
-malabor_gs_kit2_eco1,bench_rank7_rotation_4_events_per_cycle,0.334
-malabor_gs_kit2_eco1,bench_rank7_rotation_4_mpps,277.1
-malabor_gs_kit2_eco1,bench_rank7_rotation_5_events_per_cycle,0.334
-malabor_gs_kit2_eco1,bench_rank7_rotation_5_mpps,277.1
-malabor_gs_kit2_eco1,bench_rank7_rotation_events_per_cycle,0.438
-malabor_gs_kit2_eco1,bench_rank7_rotation_mpps,363.6
+malabor_gs_kit2_eco1,bench_rank7_pairs_events_per_cycle,1
+malabor_gs_kit2_eco1,bench_rank7_pairs_mpps,830
+malabor_gs_kit2_eco1,bench_rank7_rotation_4_events_per_cycle,1
+malabor_gs_kit2_eco1,bench_rank7_rotation_4_mpps,830
+malabor_gs_kit2_eco1,bench_rank7_rotation_5_events_per_cycle,1
+malabor_gs_kit2_eco1,bench_rank7_rotation_5_mpps,830
+malabor_gs_kit2_eco1,bench_rank7_rotation_events_per_cycle,1
+malabor_gs_kit2_eco1,bench_rank7_rotation_mpps,830
+malabor_gs_kit2_eco1,bench_rank7_turns_4_events_per_cycle,1
+malabor_gs_kit2_eco1,bench_rank7_turns_4_evictions,3600
+malabor_gs_kit2_eco1,bench_rank7_turns_4_internal_events,0
+malabor_gs_kit2_eco1,bench_rank7_turns_4_mpps,830
+malabor_gs_kit2_eco1,bench_rank7_turns_4_not_ready_cycles,0
+malabor_gs_kit2_eco1,bench_rank7_turns_4_stall_cycles,0
+malabor_gs_kit2_eco1,bench_rank7_turns_events_per_cycle,1
+malabor_gs_kit2_eco1,bench_rank7_turns_evictions,2700
+malabor_gs_kit2_eco1,bench_rank7_turns_internal_events,0
+malabor_gs_kit2_eco1,bench_rank7_turns_mpps,830
+malabor_gs_kit2_eco1,bench_rank7_turns_not_ready_cycles,0
+malabor_gs_kit2_eco1,bench_rank7_turns_stall_cycles,0
+malabor_gs_kit2_eco1,bench_rank7_turns_tail_events_per_cycle,1
+malabor_gs_kit2_eco1,bench_rank7_turns_tail_evictions,2700
+malabor_gs_kit2_eco1,bench_rank7_turns_tail_internal_events,0
+malabor_gs_kit2_eco1,bench_rank7_turns_tail_mpps,830
+malabor_gs_kit2_eco1,bench_rank7_turns_tail_not_ready_cycles,0
+malabor_gs_kit2_eco1,bench_rank7_turns_tail_stall_cycles,0
 malabor_gs_kit2_eco1,bench_refill_member_doubled_cases,0
 malabor_gs_kit2_eco1,bench_refill_walk_cycles,360
 malabor_gs_kit2_eco1,bench_refill_walk_inserts_cycles,1170
@@ -197,17 +260,17 @@ malabor_gs_kit2_eco1,bench_short_above_allowance_mpps,830
 malabor_gs_kit2_eco1,bench_short_above_allowance_not_ready_cycles,0
 malabor_gs_kit2_eco1,bench_short_messages_mpps,830
 malabor_gs_kit2_eco1,bench_short_messages_not_ready_cycles,0
-malabor_gs_kit2_eco1,bench_stall_cycles,415
-malabor_gs_kit2_eco1,cell_area_um2,6459.87
-malabor_gs_kit2_eco1,cell_power_mw,14.1352
+malabor_gs_kit2_eco1,bench_stall_cycles,437
+malabor_gs_kit2_eco1,cell_area_um2,6455.06
+malabor_gs_kit2_eco1,cell_power_mw,13.9733
 malabor_gs_kit2_eco1,core_area_um2,45494.3
 malabor_gs_kit2_eco1,die_area_um2,46656
 malabor_gs_kit2_eco1,excepted_endpoints,0
 malabor_gs_kit2_eco1,exceptions,2
-malabor_gs_kit2_eco1,hold_slack_ns,0.015196
+malabor_gs_kit2_eco1,hold_slack_ns,0.013915
 malabor_gs_kit2_eco1,period_ns,1.2048
-malabor_gs_kit2_eco1,power_mw,103.106
-malabor_gs_kit2_eco1,setup_slack_ns,0.038534
-malabor_gs_kit2_eco1,synth_cells,34895
-malabor_gs_kit2_eco1,timed_endpoints,43296
-malabor_gs_kit2_eco1,wire_length_um,521578
+malabor_gs_kit2_eco1,power_mw,102.949
+malabor_gs_kit2_eco1,setup_slack_ns,0.045532
+malabor_gs_kit2_eco1,synth_cells,35225
+malabor_gs_kit2_eco1,timed_endpoints,43328
+malabor_gs_kit2_eco1,wire_length_um,528305
