@@ -132,7 +132,7 @@ Every result is rebuilt from a clean checkout with an empty ``build/``:
 ``make signoff`` builds the three levels in turn, and runs the sign-off command and the own checks on each.
 Every step runs even when an earlier one failed, so that one run shows every miss.
 ``make release`` then runs the release bars on the same build.
-In the repair's record run, with three levels, ``make signoff`` took 2 hours 51 minutes from a clean clone (record *Repair of four scheduling faults*).
+In the listed mark's record run, with three levels, ``make signoff`` took 2 hours 11 minutes from a clean clone while other jobs used the machine (record *List engine rate under evictions*).
 
 ``make handoff`` writes the views of every database, and ``make kit2-eco1-clock-offset``, ``make g900-clock-offset`` and ``make o21-clock-offset`` their clock pin offset budgets.
 
@@ -154,7 +154,7 @@ It ends with the count of the targets that passed and failed.
 Each level's steps synthesize and place it, check its floorplan, prove its placed netlist equal to its sources and run the early sign-off on its placement.
 The derivative's steps start from the grade's netlist, with its own floorplan and the floorplan check's 2:1 rules.
 ``make bench-pairs`` leaves out the tests that the locked bench make file does not name (``unscheduled`` and the scheduling runs), which ``check`` runs in the sign-off command's bench.
-A rehearsal of ``.ci/run`` on a fresh clone of commit ``0389e43``, with an empty ``HOME`` and pinned to four cores while a sign-off run and a proof used other cores, passed all 14 targets in 18 minutes 29 seconds.
+A rehearsal of ``.ci/run`` on a fresh clone of commit ``9e6f109``, with an empty ``HOME`` and pinned to four cores while a sign-off run used other cores, passed all 14 targets in 15 minutes 32 seconds.
 CI does not run the grade's bench at 1.1111 ns, because the grade changes no RTL, and the grade's whole sign-off runs it.
 ``make signoff`` and the Murphi models run outside CI.
 

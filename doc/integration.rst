@@ -522,14 +522,14 @@ Level with the unscheduled-flag counter
 
 The register ``UNSCHEDULED`` at byte address 0x060 counts the header events with flags bit 0 set, and ``ID`` reads 0x4D475302 (*Malabor-GS interface*, *Registers*).
 Release 1.2 added them as a functional ECO on a copy of the routed database of ``malabor_gs_kit2``.
-The present sources hold the counter and the repairs of four scheduling faults (*Malabor-GS specification*, sections Active set and re-rank, List engine and Refill search), which do not fit an ECO on that database, so the level is implemented anew from synthesis on by the stages of ``malabor_gs_kit2``, and chip integration takes its database (``build/kit2/pnr/6_final``).
+The present sources hold the counter, the repairs of four scheduling faults and the listed mark (*Malabor-GS specification*, sections Active set and re-rank, List engine and Refill search), which do not fit an ECO on that database, so the level is implemented anew from synthesis on by the stages of ``malabor_gs_kit2``, and chip integration takes its database (``build/kit2/pnr/6_final``).
 Its ports, pins, outline, abstract and power grid are those of release 1.0, so the database drops into the same place in the chip.
-The repairs change no port or register, and ``ID`` stays 0x4D475302, so a host driver cannot tell the repaired databases from release 1.2's by ``ID``.
+The repairs and the listed mark change no port or register, and ``ID`` stays 0x4D475302, so a host driver cannot tell the repaired databases from release 1.2's by ``ID``.
 
 What the new layout changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every cell is placed and routed anew, so no cell keeps its place from release 1.2, and the scan chains are stitched anew: seven ``clk`` chains of 1,375 and 1,376 flops and one ``axi_clk`` chain of 152.
+Every cell is placed and routed anew, so no cell keeps its place from release 1.2, and the scan chains are stitched anew: seven ``clk`` chains of 1,376 to 1,378 flops and one ``axi_clk`` chain of 152.
 The SRAMs are clocked one level of the register tree above their wrappers' registers, as those of the 2:1 derivative are, which took 824 hold buffers and 74.3 um2 off (record *Repair of four scheduling faults*).
 The counter's ECO scripts and patches stay in the tree and run at commit ``19f0a19``.
 
@@ -538,8 +538,8 @@ Views and figures of the level
 
 ``make kit2-eco1-handoff`` writes the level's views into ``build/handoff/kit2_eco1/``, with the same files, rules and self-checks as those of ``malabor_gs_kit2``, and ``make kit2-eco1-lef-check`` compares its abstract with release 1.0's.
 ``make kit2-eco1-handoff-figures`` writes the tables below from the views, the level's sign-off report and its clock offset budget (``make kit2-eco1-clock-offset``), which must be at least 24.0 ps early and 82.0 ps late.
-The tables below were written by that target on the build of the repair's record run, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``0389e43`` with an empty ``build/`` (record *Repair of four scheduling faults*).
-The budget of 26.6 ps early and 185.0 ps late meets the level's 24.0 and 82.0 ps, against 25.4 and 113.1 ps on the database of release 1.2.
+The tables below were written by that target on the build of the listed mark's record run, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``9e6f109`` with an empty ``build/`` (record *List engine rate under evictions*).
+The budget of 29.4 ps early and 114.6 ps late meets the level's 24.0 and 82.0 ps, against 25.4 and 113.1 ps on the database of release 1.2.
 
 .. kit2_eco1 figures begin
 
@@ -559,49 +559,49 @@ The budget of 26.6 ps early and 185.0 ps late meets the level's 24.0 and 82.0 ps
      - VDD 44 on M8 M9, VSS 45 on M8 M9
      - views
    * - Cells and SRAMs in the netlist
-     - 43,184 and 20
+     - 42,930 and 20
      - views
    * - Static IR drop, VDD
-     - 1.34% (9.41 mV) of at most 3%, pass, 1.66% left for the chip's grid
+     - 1.35% (9.44 mV) of at most 3%, pass, 1.65% left for the chip's grid
      - sign-off
    * - Static IR drop, VSS
-     - 1.27% (8.86 mV) of at most 3%, pass, 1.73% left for the chip's grid
+     - 1.26% (8.80 mV) of at most 3%, pass, 1.74% left for the chip's grid
      - sign-off
    * - ``clk`` mean arrival, SS, TT and FF (ps)
-     - 331.0, 245.2, 196.6
+     - 271.7, 196.8, 154.6
      - sign-off
    * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
-     - 138.0, 102.0, 81.6
+     - 119.4, 85.1, 65.9
      - sign-off
    * - ``clk`` port register skew, SS (ps)
-     - 14.9 over 1,759 registers, at most 60.2, pass
+     - 13.7 over 1,770 registers, at most 60.2, pass
      - sign-off
    * - ``axi_clk`` port register skew, SS (ps)
-     - 4.0 over 105 registers, at most 120.5, pass
+     - 0.9 over 105 registers, at most 120.5, pass
      - sign-off
    * - ``clk`` insertion delay, slow (ps)
-     - 331.0 (306.8 to 355.1)
+     - 271.6 (248.0 to 295.1)
      - views
    * - ``clk`` insertion delay, fast (ps)
-     - 196.6 (183.1 to 210.1)
+     - 154.5 (143.8 to 165.3)
      - views
    * - ``axi_clk`` insertion delay, slow (ps)
-     - 138.0 (126.6 to 149.4)
+     - 119.4 (110.2 to 128.7)
      - views
    * - ``axi_clk`` insertion delay, fast (ps)
-     - 81.6 (75.5 to 87.7)
+     - 65.9 (61.1 to 70.7)
      - views
    * - Worst setup slack, ``func``, slow (ps)
-     - +38.5
+     - +45.5
      - views
    * - Worst hold slack, ``func``, fast (ps)
-     - +15.2
+     - +13.9
      - views
    * - ``axi_clk`` late by at most (ps)
-     - 185.0, bounded by axi_clk to clk setup at SS (185.098)
+     - 114.6, bounded by clk to axi_clk hold at FF (114.613)
      - offset
    * - ``axi_clk`` early by at most (ps)
-     - 26.6, bounded by axi_clk to clk hold at FF (26.651)
+     - 29.4, bounded by axi_clk to clk hold at FF (29.404)
      - offset
 
 .. list-table::
@@ -610,11 +610,11 @@ The budget of 26.6 ps early and 185.0 ps late meets the level's 24.0 and 82.0 ps
    * - Run
      - Made by
    * - views
-     - ``make kit2-eco1-handoff`` on ``build/kit2/pnr/6_final.odb`` of 2026-12-27 09:29, views of 2026-12-27 10:22 at commit ``0389e43``
+     - ``make kit2-eco1-handoff`` on ``build/kit2/pnr/6_final.odb`` of 2026-12-27 14:16, views of 2026-12-27 14:58 at commit ``9e6f109``
    * - sign-off
-     - ``signoff`` 1.6d on ``build/kit2/pnr/6_final.def``, ``build/signoff/malabor_gs_kit2_eco1/report.json`` of 2026-12-27 10:12, verdict PASS
+     - ``signoff`` 1.6d on ``build/kit2/pnr/6_final.def``, ``build/signoff/malabor_gs_kit2_eco1/report.json`` of 2026-12-27 14:50, verdict PASS
    * - offset
-     - ``make kit2-eco1-clock-offset`` on the views above, ``build/clock_offset/kit2_eco1`` of 2026-12-27 10:24, cross-check passed
+     - ``make kit2-eco1-clock-offset`` on the views above, ``build/clock_offset/kit2_eco1`` of 2026-12-27 15:45, cross-check passed
 
 .. kit2_eco1 figures end
 
@@ -633,20 +633,20 @@ The budget of 26.6 ps early and 185.0 ps late meets the level's 24.0 and 82.0 ps
      - ``axi_clk`` early by at most
    * - ``malabor_gs_kit2_eco1``
      - SS
-     - +290.8
-     - +353.8
-     - +185.1
-     - +96.6
-     - 185.0
-     - 96.5
+     - +323.2
+     - +214.9
+     - +223.3
+     - +105.3
+     - 214.8
+     - 105.3
    * - ``malabor_gs_kit2_eco1``
      - FF
-     - +710.1
-     - +186.8
-     - +701.3
-     - +26.7
-     - 186.8
-     - 26.6
+     - +737.5
+     - +114.6
+     - +712.8
+     - +29.4
+     - 114.6
+     - 29.4
 
 .. kit2_eco1 offset end
 
@@ -690,7 +690,7 @@ Views and figures of the grade
 ``make g900-handoff`` writes the grade's views into ``build/handoff/g900/`` from ``build/grade900/pnr/6_final`` (``HANDOFF_G900``), with the same files, rules and self-checks as those of the counter level, and ``make handoff`` builds them with the others.
 The constraint views are written from the grade's own ``func`` and ``shift`` constraints in ``grade900/``, which read the released common constraints.
 ``make g900-handoff-figures`` writes the tables below from the views, the grade's sign-off report (``G900_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900/report.json``) and its clock offset budget.
-The tables below were written by that target on the build of the repair's record run from a clean clone of commit ``0389e43``, whose ``make signoff`` signed off the grade built anew from the repaired sources (record *Repair of four scheduling faults*).
+The tables below were written by that target on the build of the listed mark's record run from a clean clone of commit ``9e6f109``, whose ``make signoff`` signed off the grade built anew from the sources with the listed mark (record *List engine rate under evictions*).
 
 .. g900 figures begin
 
@@ -710,49 +710,49 @@ The tables below were written by that target on the build of the repair's record
      - VDD 44 on M8 M9, VSS 45 on M8 M9
      - views
    * - Cells and SRAMs in the netlist
-     - 45,152 and 20
+     - 45,265 and 20
      - views
    * - Static IR drop, VDD
-     - 1.46% (10.20 mV) of at most 3%, pass, 1.54% left for the chip's grid
+     - 1.45% (10.20 mV) of at most 3%, pass, 1.55% left for the chip's grid
      - sign-off
    * - Static IR drop, VSS
-     - 1.37% (9.57 mV) of at most 3%, pass, 1.63% left for the chip's grid
+     - 1.37% (9.60 mV) of at most 3%, pass, 1.63% left for the chip's grid
      - sign-off
    * - ``clk`` mean arrival, SS, TT and FF (ps)
-     - 319.3, 236.3, 189.1
+     - 259.7, 195.2, 159.4
      - sign-off
    * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
-     - 133.6, 99.5, 80.3
+     - 93.8, 66.0, 50.5
      - sign-off
    * - ``clk`` port register skew, SS (ps)
-     - 10.2 over 1,762 registers, at most 55.6, pass
+     - 15.8 over 1,771 registers, at most 55.6, pass
      - sign-off
    * - ``axi_clk`` port register skew, SS (ps)
-     - 2.8 over 105 registers, at most 111.1, pass
+     - 1.4 over 106 registers, at most 111.1, pass
      - sign-off
    * - ``clk`` insertion delay, slow (ps)
-     - 319.3 (295.5 to 343.1)
+     - 259.7 (238.3 to 281.1)
      - views
    * - ``clk`` insertion delay, fast (ps)
-     - 189.1 (175.3 to 203.0)
+     - 159.4 (147.4 to 171.4)
      - views
    * - ``axi_clk`` insertion delay, slow (ps)
-     - 133.6 (123.0 to 144.2)
+     - 93.8 (85.8 to 101.7)
      - views
    * - ``axi_clk`` insertion delay, fast (ps)
-     - 80.3 (74.4 to 86.3)
+     - 50.5 (46.5 to 54.4)
      - views
    * - Worst setup slack, ``func``, slow (ps)
-     - +29.4
+     - +14.6
      - views
    * - Worst hold slack, ``func``, fast (ps)
-     - +11.6
+     - +10.3
      - views
    * - ``axi_clk`` late by at most (ps)
-     - 132.7, bounded by axi_clk to clk setup at SS (132.784)
+     - 114.3, bounded by axi_clk to clk setup at SS (114.385)
      - offset
    * - ``axi_clk`` early by at most (ps)
-     - 48.3, bounded by axi_clk to clk hold at FF (48.308)
+     - 68.3, bounded by axi_clk to clk hold at FF (68.330)
      - offset
 
 .. list-table::
@@ -761,11 +761,11 @@ The tables below were written by that target on the build of the repair's record
    * - Run
      - Made by
    * - views
-     - ``make g900-handoff`` on ``build/grade900/pnr/6_final.odb`` of 2026-12-27 10:27, views of 2026-12-27 11:19 at commit ``0389e43``
+     - ``make g900-handoff`` on ``build/grade900/pnr/6_final.odb`` of 2026-12-27 15:01, views of 2026-12-27 15:41 at commit ``9e6f109``
    * - sign-off
-     - ``signoff`` 1.6d on ``build/grade900/pnr/6_final.def``, ``build/signoff/malabor_gs_900/report.json`` of 2026-12-27 11:08, verdict PASS
+     - ``signoff`` 1.6d on ``build/grade900/pnr/6_final.def``, ``build/signoff/malabor_gs_900/report.json`` of 2026-12-27 15:32, verdict PASS
    * - offset
-     - ``make g900-clock-offset`` on the views above, ``build/clock_offset/g900`` of 2026-12-27 11:21, cross-check passed
+     - ``make g900-clock-offset`` on the views above, ``build/clock_offset/g900`` of 2026-12-27 15:54, cross-check passed
 
 .. g900 figures end
 
@@ -784,20 +784,20 @@ The tables below were written by that target on the build of the repair's record
      - ``axi_clk`` early by at most
    * - ``malabor_gs_900``
      - SS
-     - +221.5
-     - +278.8
-     - +132.8
-     - +129.4
-     - 132.7
-     - 129.4
+     - +322.5
+     - +267.7
+     - +114.4
+     - +205.2
+     - 114.3
+     - 205.2
    * - ``malabor_gs_900``
      - FF
-     - +597.8
-     - +140.5
-     - +629.0
-     - +48.3
-     - 140.5
-     - 48.3
+     - +662.1
+     - +160.0
+     - +647.5
+     - +68.3
+     - 159.9
+     - 68.3
 
 .. g900 offset end
 
@@ -848,7 +848,7 @@ Views and figures of the derivative
 ``make o21-handoff`` writes the derivative's views into ``build/handoff/o21/`` from ``build/outline2to1/pnr/6_final`` (``HANDOFF_O21``), with the same files, rules and self-checks as the grade's, and ``make handoff`` builds them with the others.
 The constraint views are written from the grade's ``func`` and ``shift`` constraints.
 ``make o21-handoff-figures`` writes the tables below from the views, the derivative's sign-off report (``O21_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900_2to1/report.json``) and its clock offset budget.
-The tables below were written by that target on the build of the repair's record run from a clean clone of commit ``0389e43`` (record *Repair of four scheduling faults*).
+The tables below were written by that target on the build of the listed mark's record run from a clean clone of commit ``9e6f109`` (record *List engine rate under evictions*).
 
 .. o21 figures begin
 
@@ -868,49 +868,49 @@ The tables below were written by that target on the build of the repair's record
      - VDD 35 on M8 M9, VSS 35 on M8 M9
      - views
    * - Cells and SRAMs in the netlist
-     - 42,839 and 20
+     - 43,103 and 20
      - views
    * - Static IR drop, VDD
-     - 1.49% (10.50 mV) of at most 3%, pass, 1.51% left for the chip's grid
+     - 1.50% (10.50 mV) of at most 3%, pass, 1.50% left for the chip's grid
      - sign-off
    * - Static IR drop, VSS
-     - 1.52% (10.60 mV) of at most 3%, pass, 1.48% left for the chip's grid
+     - 1.52% (10.70 mV) of at most 3%, pass, 1.48% left for the chip's grid
      - sign-off
    * - ``clk`` mean arrival, SS, TT and FF (ps)
-     - 209.3, 156.0, 126.6
+     - 218.2, 162.9, 132.5
      - sign-off
    * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
-     - 105.5, 78.2, 63.1
+     - 113.0, 84.4, 68.4
      - sign-off
    * - ``clk`` port register skew, SS (ps)
-     - 9.1 over 1,764 registers, at most 55.6, pass
+     - 11.2 over 1,771 registers, at most 55.6, pass
      - sign-off
    * - ``axi_clk`` port register skew, SS (ps)
-     - 1.3 over 106 registers, at most 111.1, pass
+     - 1.2 over 106 registers, at most 111.1, pass
      - sign-off
    * - ``clk`` insertion delay, slow (ps)
-     - 209.2 (191.2 to 227.3)
+     - 218.2 (199.2 to 237.2)
      - views
    * - ``clk`` insertion delay, fast (ps)
-     - 126.6 (115.3 to 137.8)
+     - 132.5 (122.0 to 143.1)
      - views
    * - ``axi_clk`` insertion delay, slow (ps)
-     - 105.5 (96.2 to 114.8)
+     - 113.0 (103.4 to 122.7)
      - views
    * - ``axi_clk`` insertion delay, fast (ps)
-     - 63.1 (58.0 to 68.2)
+     - 68.4 (63.0 to 73.8)
      - views
    * - Worst setup slack, ``func``, slow (ps)
-     - +35.0
+     - +34.6
      - views
    * - Worst hold slack, ``func``, fast (ps)
-     - +10.8
+     - +12.2
      - views
    * - ``axi_clk`` late by at most (ps)
-     - 105.4, bounded by clk to axi_clk hold at FF (105.464)
+     - 102.5, bounded by clk to axi_clk hold at FF (102.537)
      - offset
    * - ``axi_clk`` early by at most (ps)
-     - 50.0, bounded by axi_clk to clk hold at FF (50.058)
+     - 44.2, bounded by axi_clk to clk hold at FF (44.231)
      - offset
 
 .. list-table::
@@ -919,11 +919,11 @@ The tables below were written by that target on the build of the repair's record
    * - Run
      - Made by
    * - views
-     - ``make o21-handoff`` on ``build/outline2to1/pnr/6_final.odb`` of 2026-12-27 11:22, views of 2026-12-27 12:15 at commit ``0389e43``
+     - ``make o21-handoff`` on ``build/outline2to1/pnr/6_final.odb`` of 2026-12-27 15:43, views of 2026-12-27 16:24 at commit ``9e6f109``
    * - sign-off
-     - ``signoff`` 1.6d on ``build/outline2to1/pnr/6_final.def``, ``build/signoff/malabor_gs_900_2to1/report.json`` of 2026-12-27 12:04, verdict PASS
+     - ``signoff`` 1.6d on ``build/outline2to1/pnr/6_final.def``, ``build/signoff/malabor_gs_900_2to1/report.json`` of 2026-12-27 16:15, verdict PASS
    * - offset
-     - ``make o21-clock-offset`` on the views above, ``build/clock_offset/o21`` of 2026-12-27 12:17, cross-check passed
+     - ``make o21-clock-offset`` on the views above, ``build/clock_offset/o21`` of 2026-12-27 16:30, cross-check passed
 
 .. list-table::
    :header-rows: 1
@@ -996,20 +996,20 @@ The tables below were written by that target on the build of the repair's record
      - ``axi_clk`` early by at most
    * - ``malabor_gs_900_2to1``
      - SS
-     - +404.6
-     - +200.4
-     - +220.7
-     - +121.7
-     - 200.3
-     - 121.7
+     - +326.1
+     - +195.7
+     - +178.1
+     - +121.3
+     - 178.1
+     - 121.3
    * - ``malabor_gs_900_2to1``
      - FF
-     - +715.0
-     - +105.5
-     - +674.8
-     - +50.1
-     - 105.4
-     - 50.0
+     - +697.7
+     - +102.5
+     - +651.8
+     - +44.2
+     - 102.5
+     - 44.2
 
 .. o21 offset end
 

@@ -1,9 +1,9 @@
 Malabor-GS open points
 ======================
 
-The present sources hold the ``UNSCHEDULED`` counter and the repairs of four scheduling faults, and the three databases that chip integration can take are built anew from them: ``malabor_gs_kit2_eco1``, ``malabor_gs_900`` and ``malabor_gs_900_2to1`` (record *Repair of four scheduling faults*).
-One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``0389e43`` gave ``SIGNOFF PASS`` on all three, with every own check passing, and nothing is listed as pending.
-Release 1.3 is the last release, and the release bars of release 1.4 never ran, so the 2:1 derivative of that record run was not released either.
+The present sources hold the ``UNSCHEDULED`` counter, the repairs of four scheduling faults and the listed mark, and the three databases that chip integration can take are built anew from them: ``malabor_gs_kit2_eco1``, ``malabor_gs_900`` and ``malabor_gs_900_2to1`` (records *Repair of four scheduling faults* and *List engine rate under evictions*).
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``9e6f109`` gave ``SIGNOFF PASS`` on all three, with every own check passing, and nothing is listed as pending.
+Release 1.3 is the last release, and the release bars have not run since, so none of these databases is released.
 The points below are what the databases still leave open, and what was noticed on the way and left alone, each with the record or document section that gives its figures.
 Records are in ``runs/``.
 
@@ -19,9 +19,9 @@ Databases that chip integration takes
 
 * The repairs change no port or register, so ``ID`` stays 0x4D475302 and a host driver cannot tell the repaired databases from those of release 1.2 and 1.3 by ``ID``.
 * The SRAM power, the IR drop and the slack at the SRAMs rest on the SRAMs' typical-only views and the specification's power estimates, so they are estimates (*Malabor-GS integration notes*, sections Power and Timing views).
-* On ``malabor_gs_kit2_eco1`` the worst path at SS, +38.5 ps, runs from ``u_flow.e5_grant`` to the sender's over-limit flag. Its cells take 6,459.9 of 6,520 um2 and 14.14 of 14.2 mW, so power binds first for a later change.
-* On the grade the worst path at SS, +29.4 ps against +42.1 ps at release 1.3, is the sender's cap test from ``u_flow.e4_accepted[0]``. Its SRAM clocks stay on the leaves, with 2,200 hold buffers, since one level up left hold at FF at +9.0 ps in the flow against its goal of +8.0 ps. Its worst clock-path pin reads 76.0 ps against 80 ps.
-* On the derivative the worst path at SS, +35.0 ps, runs from ``u_flow.e4_near1`` into the bytes granted after a grant, and its cells and taps take 51.81% of the core against its cap of 52.0%.
+* On ``malabor_gs_kit2_eco1`` the worst path at SS, +45.5 ps, runs from ``u_flow.e3_near2`` into the bytes granted after a grant. Its cells take 6,455.1 of 6,520 um2 and 13.97 of 14.2 mW.
+* On the grade the worst path at SS, +14.6 ps against +42.1 ps at release 1.3, is the sender's cap test from ``u_flow.e4_start_delta[0]`` to ``u_sender.s4_hold_low``, which the listed mark does not touch. Its hold at FF, +8.7 ps at the header input ``hdr_data[71]``, is 0.7 ps above its goal of +8.0 ps. Its SRAM clocks stay on the leaves, with 2,291 hold buffers, since one level up left hold at FF at +9.0 ps in the flow at the repair of four scheduling faults.
+* On the derivative the worst path at SS, +34.6 ps, runs from ``u_flow.e3_near2`` to the refill's class check, and its cells and taps take 51.88% of the core against its cap of 52.0%. Its worst clock-path pin reads 73.9 ps against 80 ps.
 
 Verification
 ------------

@@ -123,6 +123,14 @@ The repairs do not fit an ECO on the databases of releases 1.2 and 1.3, so the t
 The older levels' make files, configurations, ECO scripts, patches and release checksums stay in the tree, outside the build, and run at commit ``19f0a19``.
 One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``0389e43`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all three levels with every own check passing: +38.5, +29.4 and +35.0 ps of setup at SS, +15.2, +11.8 and +10.8 ps of hold at FF, 6,459.9, 6,605.2 and 6,447.0 um2, and 14.14, 15.26 and 14.95 mW. ``make release`` did not run, so no release is cut from these databases.
 
+Listed mark
+-----------
+
+Streams in which messages displace each other in turn at rank 7 held ``hdr_ready`` low at 0.25 to 0.44 events a cycle, because every eviction queued an unlink and an insert for the list engine.
+Commit ``414e6f4`` keeps a message that enters the set from its class list in that list while its class holds, so that such evictions queue nothing (record *List engine rate under evictions*).
+The three databases were built anew from it with the same stages and settings.
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``9e6f109`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all three levels with every own check passing: +45.5, +14.6 and +34.6 ps of setup at SS, +13.9, +8.7 and +12.2 ps of hold at FF, 6,455.1, 6,648.3 and 6,480.7 um2, and 13.97, 15.25 and 14.88 mW. ``make release`` did not run, so no release is cut from these databases.
+
 Figures of the released levels
 ------------------------------
 
