@@ -339,6 +339,12 @@ Figures
    * - ``rank7_turns_not_ready_cycles``, ``rank7_turns_stall_cycles``, ``rank7_turns_internal_events``, ``rank7_turns_evictions``, and the same for ``rank7_turns_4`` and ``rank7_turns_tail``
      - ``test=rank7_turns``
      - offered cycles with ``hdr_ready`` low, the rise of ``STALL_CYCLES`` and ``INTERNAL_EVENTS``, and the packets that evicted the entry at rank 7 in the model, for each case
+   * - ``listed_last_grant_refill_cycles``
+     - ``test=listed_last_grant``
+     - ``clk`` cycles from M's last grant until R is seen granted after its refill
+   * - ``rank7_small_keys_1500_events_per_cycle``, ``rank7_small_keys_450_events_per_cycle``, ``rank7_small_keys_supply_events_per_cycle``, their ``_mpps``, ``_not_ready_cycles``, ``_stall_cycles``, ``_internal_events`` and ``_evictions``
+     - ``test=rank7_small_keys``, outside the sign-off runs
+     - as for ``test=rank7_turns``, for each case
    * - ``clear_cycles``
      - every run
      - cycles from the end of ``rst_n`` until ``hdr_ready`` rose
