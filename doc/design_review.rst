@@ -11,6 +11,7 @@ Release 1.3 adds the 900 MHz speed grade ``malabor_gs_900``, whose plan was revi
 Release 1.4 lays the grade out anew in a 2:1 outline as the level ``malabor_gs_900_2to1``, and that plan had a review of its own (DR-27 to DR-30).
 The repair of four scheduling faults after that changes rules of the specification and the list engine's plan, and had a review of its own (DR-31 to DR-33).
 The listed mark, which mends the list engine's rate under evictions, changes the rules of the active set and the class lists, and had a review of its own before its RTL (DR-34 to DR-38).
+The class rule that mends the rate where keys change class, and the deeper list queue, had two rounds of review before their RTL (DR-39 to DR-46).
 The last column names the bench runs (``test=...``, entries of the bench's plusargs) and the other checks and run records that cover each finding.
 
 Plan review
@@ -469,8 +470,8 @@ By the reviewer's working, three, four and five messages in turn, three messages
    * - DR-35
      - At small keys a message changes class at most events: with 64 classes a class below 512 bytes is at most 256 bytes wide, so every 128-byte packet moves its message on. Three messages in turn at rank 7 with keys of about 450 bytes then queue an unlink and an insert at every event, and run at 0.17 to 0.5 events a cycle by the reviewer's working. The keys below which this happens are 1,024, 2,048 and 4,096 bytes at 32, 64 and 128 classes, so the rate there depends on the class count.
      - high
-     - Not fixed. Both fixes that the reviewer gave change what the classes mean: one class for every key below a floor (which leaves the head and tail registers of the classes below it without use), or a listed message left in a class above its key, with a refill confirmed against a larger class and a background move. *Malabor-GS open points* keeps the finding with its measured rates.
-     - bench run test=rank7_small_keys, a known miss outside the sign-off runs (*Malabor-GS verification*, section Known misses)
+     - Fixed by the class rule of the class width review below (DR-39 to DR-46): no class is narrower than 1,024 bytes, so a message of 128-byte packets keeps its class for at least eight of its events at every class count.
+     - bench runs test=rank7_small_keys and test=rank7_small_turns, with the other rank-7 runs
    * - DR-36
      - Without the take-back, two messages that displace each other while changing class at every event (keys below 512 bytes at 64 classes) queue an unlink and an insert per event and fall from 1.0 to 0.33 to 0.5 events a cycle.
      - medium
@@ -485,4 +486,64 @@ By the reviewer's working, three, four and five messages in turn, three messages
      - The specification and the interface still said that an entering pending message gets an unlink and a displaced member an insert, gave the old rates and the longest walk of 2,047 steps, and did not say that a returning message keeps its place in its class.
      - low
      - The specification's sections Active set and re-rank, Size-class lists, List engine and Refill search, and the interface's rows on the refill and on the abort against an eviction, state the rule.
+     - none
+
+Class width review
+------------------
+
+DR-35 left the list engine short of the rate wherever messages that take turns at rank 7 change class, because each class change costs an unlink and an insert.
+The first plan of the repair put every key below 2^(10 + *M*) bytes into one class and grew the list queue from 16 to 32 entries.
+One reviewer who had no part in it read the requirements, the specification, the interface and the plan, worked cases by hand and with a cycle model of the plan, and reported DR-39 to DR-41.
+The plan was changed to 1,024-byte classes below a split, and a second reviewer, with the same papers and the first review's two main findings, reported DR-42 to DR-46.
+The bias of DR-42 was then taken into the plan as that reviewer gave it, and was not put to a further review.
+The reviewers found no fault in the class numbering, the listed mark's class compare, the refill confirmation, the search order, the take-back or the queue's free count, and by their models three messages in turn from 1,472 bytes down and four messages in turn near 1 MB at 128 classes lose no cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-39
+     - 14 senders with messages of 20,104 down to 20,000 bytes send one 128-byte segment each in turn. Their keys cross a class boundary in 14 consecutive events, each crossing queues an unlink and, at its next displacement, an insert, and the queue holds 21 operations when the engine has finished 7, so E1 holds for 4 cycles. 20 senders lose 49 to 81 cycles and 32 senders 155 to 283, more at larger class counts.
+     - high
+     - A deeper queue absorbs only a bounded burst, so the boundaries are spread per message instead (DR-42).
+     - bench run test=rank7_incast
+   * - DR-40
+     - One class below 2,048 bytes at 64 classes leaves 27 classes in use at the 64 setting and 15 at 32, below the 32 to 128 that the requirements accept, and a message with 128 bytes left waits behind one with 1,920 bytes left that became pending first.
+     - high
+     - Keys below the split 2^(13 + *M*) bytes fall into linear classes of 1,024 bytes, so 19, 36 and 68 classes are used at the 32, 64 and 128 settings, and only keys below 1,024 bytes share one class.
+     - bench run test=list_queue (every class, with the unlinks at both ends)
+   * - DR-41
+     - The interface tables still gave ``lop_free`` as 5 bits for 16 entries, and the specification the 24 of every 32 class numbers.
+     - low
+     - The specification's Size-class lists, List engine and unit interface tables state the new rule and widths.
+     - none
+   * - DR-42
+     - With 1,024-byte classes, 13 senders with near-equal messages of about 20,000 bytes queue 24 operations in 21 cycles at the boundary at 15,360 bytes. The queue peaks at 21 of its 32 entries, so E1 holds and 11 cycles are lost at 64 classes (15 at 128). 16 senders lose 171 to 229 cycles, and 53% of random turn orders of 24 senders lose cycles. 12 senders peak at 19 and lose nothing.
+     - high
+     - Every class is formed from the key plus 128 bytes times the low three bits of the slot, in the listed mark's compare, the list operations and the refill confirmation, so near-equal messages cross a boundary in eight different rounds. The sort error stays within one class. By the reviewer's model 13 to 24 senders on random slots then lose nothing and the queue peaks at 11. Messages whose slots share their low three bits still cross together, and the queue absorbs the crossings of 12 of them in one round, which the specification states as the condition of the rate (*Malabor-GS open points*).
+     - bench runs test=rank7_incast and test=rank7_incast_wide
+   * - DR-43
+     - The 32 setting uses 19 classes, below the 32 that the requirements accept, and the 64 setting uses 36 rather than 64.
+     - medium
+     - Not changed. The settings used 24, 48 and 96 of their class numbers before, so the used count was already below the setting, and 36 lies within the accepted range. Filling all 64 numbers would add about 28 class entries of 64 flops to the design that is laid out, more than the cell area goals leave. The block is built at the 64 setting.
+     - trial layouts of the three levels (*Malabor-GS releases*, section Class widths)
+   * - DR-44
+     - The area argument came from a trial of the first plan with 27 classes.
+     - low
+     - The three levels were laid out with the second plan, and their cell areas stand in the run record.
+     - runs/ record of the class width repair
+   * - DR-45
+     - The interface did not define the classes, although the order of refills between two pending messages can be seen at the ports, so a testbench written from the interface alone cannot predict it.
+     - low
+     - The interface's refill row states the class rule.
+     - none
+   * - DR-46
+     - Near-equal messages that take their last grants together queue one unlink each, and 40 of them lose 7 cycles even with two-cycle unlinks.
+     - medium
+     - Not fixed. The unlinks of leaving messages are needed whatever the class rule, and a stream of messages that each end within a few events of forty others is left to *Malabor-GS open points*.
      - none
