@@ -2,6 +2,7 @@
 
 module class_group #(
     parameter FIRST_CLASS = 0,
+    parameter MEMBERS = 8,
     parameter CLASS_BITS = 6
 ) (
     input  wire                  clk,
@@ -21,7 +22,7 @@ module class_group #(
     input  wire [9:0]            new_tail_sender,
     input  wire [10:0]           new_tail_prev,
 
-    // Eight classes, lowest first
+    // Up to eight classes, lowest first
     output wire [87:0]           head,
     output wire [79:0]           head_sender,
     output wire [87:0]           head_next,
@@ -41,7 +42,7 @@ module class_group #(
     genvar member;
 
     generate
-        for (member = 0; member < 8; member = member + 1) begin : class_entry
+        for (member = 0; member < MEMBERS; member = member + 1) begin : class_entry
             localparam [2:0] MEMBER = member;
 
             wire       selected;
@@ -113,6 +114,16 @@ module class_group #(
             assign tail[member * 11 +: 11] = tail_q;
             assign tail_sender[member * 10 +: 10] = tail_sender_q;
             assign tail_prev[member * 11 +: 11] = tail_prev_q;
+        end
+
+        // Tie off the places past the last used class
+        for (member = MEMBERS; member < 8; member = member + 1) begin : unused_entry
+            assign head[member * 11 +: 11] = 11'd0;
+            assign head_sender[member * 10 +: 10] = 10'd0;
+            assign head_next[member * 11 +: 11] = 11'd0;
+            assign tail[member * 11 +: 11] = 11'd0;
+            assign tail_sender[member * 10 +: 10] = 10'd0;
+            assign tail_prev[member * 11 +: 11] = 11'd0;
         end
     endgenerate
 

@@ -4,45 +4,71 @@ module class_of_key #(
     parameter MANTISSA_BITS = 1
 ) (
     input  wire [23:0]                key,
+    input  wire [2:0]                 phase,
     output wire [4+MANTISSA_BITS:0]   class_number
 );
 
-    reg [4:0] exponent;
+    // Add 128 bytes for each step of the phase, the low three bits of the
+    // message's slot, so that messages of near-equal keys cross a class
+    // boundary in different rounds and not all in one burst. The sum stops
+    // at the largest key.
+    wire [24:0] biased_sum;
+    wire [23:0] biased;
+
+    assign biased_sum = {1'b0, key} + {15'd0, phase, 7'd0};
+    assign biased = biased_sum[24] ? 24'hFFFFFF : biased_sum[23:0];
+
+    // Keys below 2^(13 + MANTISSA_BITS) fall into classes of 1,024 bytes, and
+    // larger keys into 2^MANTISSA_BITS classes per power of two. No class is
+    // then narrower than 1,024 bytes, so a message of 128-byte packets stays
+    // in its class for at least eight of its events.
+    localparam LINEAR_BITS = 3 + MANTISSA_BITS;
+    localparam SPLIT_BIT = 10 + LINEAR_BITS;
+    localparam CLASS_BITS = 5 + MANTISSA_BITS;
+
+    reg [3:0] exponent;
+    reg       above_split;
     integer   bit_index;
 
-    // Find the leading one
+    // Find the leading one above the split
     always @(*) begin
-        exponent = 5'd0;
-        for (bit_index = 0; bit_index < 24; bit_index = bit_index + 1) begin
-            if (key[bit_index]) begin
-                exponent = bit_index[4:0];
+        exponent = 4'd0;
+        above_split = 1'b0;
+        for (bit_index = SPLIT_BIT; bit_index < 24; bit_index = bit_index + 1) begin
+            if (biased[bit_index]) begin
+                exponent = bit_index[3:0] - SPLIT_BIT[3:0];
+                above_split = 1'b1;
             end
         end
     end
 
     // Take the mantissa below the leading one
+    wire [CLASS_BITS-1:0] span;
+
     generate
         if (MANTISSA_BITS == 0) begin : exponent_only
-            assign class_number = exponent;
+            assign span = {{(CLASS_BITS - 4){1'b0}}, exponent};
         end else begin : with_mantissa
-            wire [25:0]             padded;
             reg [MANTISSA_BITS-1:0] mantissa;
             integer                 mantissa_index;
 
-            // Pad the key so that bits below bit 0 read as zero
-            assign padded = {key, 2'b00};
-
             always @(*) begin
                 mantissa = {MANTISSA_BITS{1'b0}};
-                for (mantissa_index = 0; mantissa_index < 24; mantissa_index = mantissa_index + 1) begin
-                    if (key[mantissa_index]) begin
-                        mantissa = padded[mantissa_index + 2 - MANTISSA_BITS +: MANTISSA_BITS];
+                for (mantissa_index = SPLIT_BIT; mantissa_index < 24; mantissa_index = mantissa_index + 1) begin
+                    if (biased[mantissa_index]) begin
+                        mantissa = biased[mantissa_index - 1 -: MANTISSA_BITS];
                     end
                 end
             end
 
-            assign class_number = {exponent, mantissa};
+            assign span = {{(CLASS_BITS - 4 - MANTISSA_BITS){1'b0}}, exponent, mantissa};
         end
     endgenerate
+
+    // Number the linear classes first
+    localparam [CLASS_BITS-1:0] LINEAR_CLASSES = 1 << LINEAR_BITS;
+
+    assign class_number = above_split ? LINEAR_CLASSES + span
+                                      : {{(CLASS_BITS - LINEAR_BITS){1'b0}}, biased[SPLIT_BIT-1:10]};
 
 endmodule

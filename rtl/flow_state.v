@@ -552,6 +552,7 @@ module flow_state #(
         .MANTISSA_BITS (MANTISSA_BITS)
     ) u_class_low (
         .key          (key_low),
+        .phase        (e3_slot[2:0]),
         .class_number (class_low)
     );
 

@@ -75,26 +75,43 @@ module grant_unit #(
     assign rank_key = e4_can_grant ? e4_key_granted : e4_key_now;
     assign key_zero = rank_key == 24'd0;
 
-    // Compare the classes of the key before the event and the ranking key.
-    // They share a class when they agree on every bit from MANTISSA_BITS
-    // below the leading one of the key before upward. A ranking key of zero
-    // never matches, because the key before is above zero.
+    // Compare the classes of the key before the event and the ranking key,
+    // both biased by the slot's phase as the class lists are. They share a
+    // class when they agree on every bit from bit 10 upward below the split,
+    // and from MANTISSA_BITS below the leading one of the key before upward
+    // above it. The ranking key is never above the key before, and a ranking
+    // key of zero never keeps the class.
+    localparam SPLIT_BIT = 13 + MANTISSA_BITS;
+
+    wire [24:0] now_sum;
+    wire [24:0] rank_sum;
+    wire [23:0] biased_now;
+    wire [23:0] biased_rank;
     wire [23:0] above_mantissa;
+    wire [23:0] compared;
+    wire        below_split;
     wire        class_kept;
+
+    assign now_sum = {1'b0, e4_key_now} + {15'd0, e4_slot[2:0], 7'd0};
+    assign rank_sum = {1'b0, rank_key} + {15'd0, e4_slot[2:0], 7'd0};
+    assign biased_now = now_sum[24] ? 24'hFFFFFF : now_sum[23:0];
+    assign biased_rank = rank_sum[24] ? 24'hFFFFFF : rank_sum[23:0];
 
     genvar i;
 
     generate
         for (i = 0; i < 24; i = i + 1) begin : class_span
             if (i + MANTISSA_BITS + 1 <= 23) begin : below
-                assign above_mantissa[i] = ~|e4_key_now[23:i + MANTISSA_BITS + 1];
+                assign above_mantissa[i] = ~|biased_now[23:i + MANTISSA_BITS + 1];
             end else begin : top
                 assign above_mantissa[i] = 1'b1;
             end
         end
     endgenerate
 
-    assign class_kept = ~|((e4_key_now ^ rank_key) & above_mantissa);
+    assign below_split = ~|biased_now[23:SPLIT_BIT];
+    assign compared = below_split ? 24'hFFFC00 : above_mantissa;
+    assign class_kept = ~key_zero & ~|((biased_now ^ biased_rank) & compared);
 
     // Compare with every entry
     wire [7:0] slot_hit;

@@ -15,7 +15,7 @@ module hdr_ingress (
     input  wire         core_ready,
     input  wire [3:0]   gnt_free,
     input  wire [4:0]   cpl_free,
-    input  wire [4:0]   lop_free,
+    input  wire [5:0]   lop_free,
 
     // Internal events
     input  wire         refill_valid,
@@ -115,7 +115,7 @@ module hdr_ingress (
     wire conflict;
     wire abort_wait;
 
-    assign room = (gnt_free >= 4'd6) & (cpl_free >= 5'd6) & (lop_free >= 5'd12);
+    assign room = (gnt_free >= 4'd6) & (cpl_free >= 5'd6) & (lop_free >= 6'd12);
     assign conflict = flow_conflict | sender_conflict;
 
     // An abort waits until no event of its slot is in E2 to E4, so that it

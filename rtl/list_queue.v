@@ -13,7 +13,7 @@ module list_queue #(
     input  wire [21:0]           lop_slot,
     input  wire [19:0]           lop_sender,
     input  wire [47:0]           lop_key,
-    output wire [4:0]            lop_free,
+    output wire [5:0]            lop_free,
 
     // Oldest operation
     input  wire                  pop,
@@ -58,6 +58,7 @@ module list_queue #(
         .MANTISSA_BITS (MANTISSA_BITS)
     ) u_class_first (
         .key          (stage_key[23:0]),
+        .phase        (stage_slot[2:0]),
         .class_number (class_first)
     );
 
@@ -65,6 +66,7 @@ module list_queue #(
         .MANTISSA_BITS (MANTISSA_BITS)
     ) u_class_second (
         .key          (stage_key[47:24]),
+        .phase        (stage_slot[13:11]),
         .class_number (class_second)
     );
 
@@ -76,18 +78,18 @@ module list_queue #(
     assign entry_one = {stage_unlink[1], stage_slot[21:11], stage_sender[19:10], class_second};
 
     // Move the pointers
-    reg  [3:0] write_pointer;
-    reg  [3:0] read_pointer;
-    reg  [4:0] count;
-    wire [3:0] first_pointer;
-    wire [3:0] second_pointer;
+    reg  [4:0] write_pointer;
+    reg  [4:0] read_pointer;
+    reg  [5:0] count;
+    wire [4:0] first_pointer;
+    wire [4:0] second_pointer;
     wire       pop_entry;
     wire [ENTRY_BITS-1:0] push_first;
     wire                  push_any;
     wire                  push_both;
-    wire [4:0]            push_count;
+    wire [5:0]            push_count;
     wire                  take_back;
-    wire [4:0]            count_next;
+    wire [5:0]            count_next;
 
     // Keep the slot of the newest entry while it is an insert
     reg        newest_insert;
@@ -98,24 +100,24 @@ module list_queue #(
     // Two messages that displace each other at rank 7 then cost the engine
     // one operation an event instead of two.
     assign take_back = stage_valid[0] & stage_unlink[0] & newest_insert & (newest_slot == stage_slot[10:0])
-                     & (count != {4'b0000, pop_entry});
+                     & (count != {5'b00000, pop_entry});
 
-    assign first_pointer = take_back ? write_pointer - 4'd1 : write_pointer;
-    assign second_pointer = write_pointer + 4'd1;
+    assign first_pointer = take_back ? write_pointer - 5'd1 : write_pointer;
+    assign second_pointer = write_pointer + 5'd1;
     assign pop_entry = pop & head_valid;
     assign push_first = (stage_valid[0] & ~take_back) ? entry_zero : entry_one;
     assign push_any = take_back ? stage_valid[1] : |stage_valid;
     assign push_both = &stage_valid & ~take_back;
-    assign push_count = {4'b0000, push_any} + {4'b0000, push_both};
+    assign push_count = {5'b00000, push_any} + {5'b00000, push_both};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_pointer <= 4'd0;
-            read_pointer <= 4'd0;
-            count <= 5'd0;
+            write_pointer <= 5'd0;
+            read_pointer <= 5'd0;
+            count <= 6'd0;
         end else begin
-            write_pointer <= first_pointer + push_count[3:0];
-            read_pointer <= read_pointer + {3'b000, pop_entry};
+            write_pointer <= first_pointer + push_count[4:0];
+            read_pointer <= read_pointer + {4'b0000, pop_entry};
             count <= count_next;
         end
     end
@@ -139,14 +141,14 @@ module list_queue #(
     end
 
     // Store the entries
-    wire [16*ENTRY_BITS-1:0] entries;
-    wire [15:0]              read_hot;
+    wire [32*ENTRY_BITS-1:0] entries;
+    wire [31:0]              read_hot;
 
     genvar index;
 
     generate
-        for (index = 0; index < 16; index = index + 1) begin : slot_entry
-            localparam [3:0] POSITION = index;
+        for (index = 0; index < 32; index = index + 1) begin : slot_entry
+            localparam [4:0] POSITION = index;
 
             reg [ENTRY_BITS-1:0] entry_q;
 
@@ -168,29 +170,29 @@ module list_queue #(
 
     onehot_mux #(
         .WIDTH  (ENTRY_BITS),
-        .COUNT  (16)
+        .COUNT  (32)
     ) u_head (
         .select (read_hot),
         .inputs (entries),
         .value  (head_entry)
     );
 
-    assign head_valid = count != 5'd0;
+    assign head_valid = count != 6'd0;
     assign head_unlink = head_entry[ENTRY_BITS-1];
     assign head_slot = head_entry[ENTRY_BITS-2 -: 11];
     assign head_sender = head_entry[CLASS_BITS+9 -: 10];
     assign head_class = head_entry[CLASS_BITS-1:0];
 
     // Count the operations still staged as taken
-    reg  [4:0] free_q;
+    reg  [5:0] free_q;
 
-    assign count_next = count + push_count - {4'b0000, take_back} - {4'b0000, pop_entry};
+    assign count_next = count + push_count - {5'b00000, take_back} - {5'b00000, pop_entry};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            free_q <= 5'd16;
+            free_q <= 6'd32;
         end else begin
-            free_q <= 5'd16 - count_next - {4'b0000, lop_valid[0]} - {4'b0000, lop_valid[1]};
+            free_q <= 6'd32 - count_next - {5'b00000, lop_valid[0]} - {5'b00000, lop_valid[1]};
         end
     end
 

@@ -111,7 +111,7 @@ module malabor_gs #(
     wire [21:0]  lop_slot;
     wire [19:0]  lop_sender;
     wire [47:0]  lop_key;
-    wire [4:0]   lop_free;
+    wire [5:0]   lop_free;
     wire         refill_valid;
     wire [10:0]  refill_slot;
     wire [9:0]   refill_sender;

@@ -2,7 +2,7 @@
 
 module refill_search #(
     parameter CLASS_BITS = 6,
-    parameter USED_CLASSES = 48
+    parameter USED_CLASSES = 36
 ) (
     input  wire                       clk,
     input  wire                       rst_n,
@@ -109,7 +109,13 @@ module refill_search #(
     assign first_found = |candidates;
 
     // Pick the lowest candidate in two levels of eight
-    localparam GROUPS = USED_CLASSES / 8;
+    localparam GROUPS = (USED_CLASSES + 7) / 8;
+
+    wire [GROUPS*8-1:0] candidates_padded;
+    wire [GROUPS*8-1:0] first_hot_padded;
+
+    assign candidates_padded = {{(GROUPS * 8 - USED_CLASSES){1'b0}}, candidates};
+    assign first_hot = first_hot_padded[USED_CLASSES-1:0];
 
     wire [GROUPS-1:0] group_any;
     reg  [GROUPS-1:0] group_first;
@@ -125,7 +131,7 @@ module refill_search #(
             reg        member_seen;
             integer    member;
 
-            assign members = candidates[group_index * 8 +: 8];
+            assign members = candidates_padded[group_index * 8 +: 8];
             assign group_any[group_index] = |members;
 
             always @(*) begin
@@ -136,7 +142,7 @@ module refill_search #(
                 end
             end
 
-            assign first_hot[group_index * 8 +: 8] = member_first & {8{group_first[group_index]}};
+            assign first_hot_padded[group_index * 8 +: 8] = member_first & {8{group_first[group_index]}};
         end
     endgenerate
 

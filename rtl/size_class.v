@@ -13,7 +13,7 @@ module size_class #(
     input  wire [21:0]  lop_slot,
     input  wire [19:0]  lop_sender,
     input  wire [47:0]  lop_key,
-    output wire [4:0]   lop_free,
+    output wire [5:0]   lop_free,
 
     // Refill
     input  wire         refill_need,
@@ -30,11 +30,12 @@ module size_class #(
     input  wire         set_changed
 );
 
-    // Keys stop at bit 23, so only 24 of every 32 class numbers occur
+    // Keys stop at bit 23, so 19, 36 or 68 class numbers are used
     localparam MANTISSA_BITS = (NUM_CLASSES >= 128) ? 2 : ((NUM_CLASSES >= 64) ? 1 : 0);
     localparam CLASS_BITS = 5 + MANTISSA_BITS;
-    localparam USED_CLASSES = 24 << MANTISSA_BITS;
-    localparam GROUPS = USED_CLASSES / 8;
+    localparam USED_CLASSES = (1 << (3 + MANTISSA_BITS)) + ((11 - MANTISSA_BITS) << MANTISSA_BITS);
+    localparam GROUPS = (USED_CLASSES + 7) / 8;
+    localparam LAST_MEMBERS = USED_CLASSES - 8 * (GROUPS - 1);
 
     localparam [2:0] STATE_IDLE = 3'd0;
     localparam [2:0] STATE_NEW_HEAD = 3'd1;
@@ -102,12 +103,12 @@ module size_class #(
     end
 
     // Class registers
-    wire [USED_CLASSES*11-1:0] head_all;
-    wire [USED_CLASSES*10-1:0] head_sender_all;
-    wire [USED_CLASSES*11-1:0] head_next_all;
-    wire [USED_CLASSES*11-1:0] tail_all;
-    wire [USED_CLASSES*10-1:0] tail_sender_all;
-    wire [USED_CLASSES*11-1:0] tail_prev_all;
+    wire [GROUPS*88-1:0]       head_all;
+    wire [GROUPS*80-1:0]       head_sender_all;
+    wire [GROUPS*88-1:0]       head_next_all;
+    wire [GROUPS*88-1:0]       tail_all;
+    wire [GROUPS*80-1:0]       tail_sender_all;
+    wire [GROUPS*88-1:0]       tail_prev_all;
     reg  [USED_CLASSES-1:0]    occupied;
 
     reg        update_head;
@@ -129,6 +130,7 @@ module size_class #(
         for (group = 0; group < GROUPS; group = group + 1) begin : class_groups
             class_group #(
                 .FIRST_CLASS (group * 8),
+                .MEMBERS     ((group == GROUPS - 1) ? LAST_MEMBERS : 8),
                 .CLASS_BITS  (CLASS_BITS)
             ) u_group (
                 .clk              (clk),
@@ -211,7 +213,7 @@ module size_class #(
         .COUNT  (USED_CLASSES)
     ) u_fetch_head (
         .select (fetch_select),
-        .inputs (head_all),
+        .inputs (head_all[USED_CLASSES*11-1:0]),
         .value  (fetch_head)
     );
 
@@ -220,7 +222,7 @@ module size_class #(
         .COUNT  (USED_CLASSES)
     ) u_fetch_head_sender (
         .select (fetch_select),
-        .inputs (head_sender_all),
+        .inputs (head_sender_all[USED_CLASSES*10-1:0]),
         .value  (fetch_head_sender)
     );
 
@@ -229,7 +231,7 @@ module size_class #(
         .COUNT  (USED_CLASSES)
     ) u_fetch_head_next (
         .select (fetch_select),
-        .inputs (head_next_all),
+        .inputs (head_next_all[USED_CLASSES*11-1:0]),
         .value  (fetch_head_next)
     );
 
@@ -238,7 +240,7 @@ module size_class #(
         .COUNT  (USED_CLASSES)
     ) u_fetch_tail (
         .select (fetch_select),
-        .inputs (tail_all),
+        .inputs (tail_all[USED_CLASSES*11-1:0]),
         .value  (fetch_tail)
     );
 
@@ -247,7 +249,7 @@ module size_class #(
         .COUNT  (USED_CLASSES)
     ) u_fetch_tail_sender (
         .select (fetch_select),
-        .inputs (tail_sender_all),
+        .inputs (tail_sender_all[USED_CLASSES*10-1:0]),
         .value  (fetch_tail_sender)
     );
 
@@ -256,7 +258,7 @@ module size_class #(
         .COUNT  (USED_CLASSES)
     ) u_fetch_tail_prev (
         .select (fetch_select),
-        .inputs (tail_prev_all),
+        .inputs (tail_prev_all[USED_CLASSES*11-1:0]),
         .value  (fetch_tail_prev)
     );
 
