@@ -6,6 +6,7 @@ module list_queue #(
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
+    input  wire                  scan_en,
 
     // Operations from E5
     input  wire [1:0]            lop_valid,
@@ -150,14 +151,25 @@ module list_queue #(
         for (index = 0; index < 32; index = index + 1) begin : slot_entry
             localparam [4:0] POSITION = index;
 
+            wire                 first_here;
+            wire                 second_here;
+            wire                 entry_clk;
             reg [ENTRY_BITS-1:0] entry_q;
 
-            always @(posedge clk) begin
-                if (push_any & (first_pointer == POSITION)) begin
-                    entry_q <= push_first;
-                end else if (push_both & (second_pointer == POSITION)) begin
-                    entry_q <= entry_one;
-                end
+            assign first_here = push_any & (first_pointer == POSITION);
+            assign second_here = push_both & (second_pointer == POSITION);
+
+            // Gate each entry's clock, since an entry is written far less
+            // often than once a cycle
+            clock_gate u_entry_gate (
+                .clk       (clk),
+                .enable    (first_here | second_here),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_q <= first_here ? push_first : entry_one;
             end
 
             assign entries[index * ENTRY_BITS +: ENTRY_BITS] = entry_q;

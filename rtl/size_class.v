@@ -59,6 +59,7 @@ module size_class #(
     ) u_queue (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .lop_valid   (lop_valid),
         .lop_unlink  (lop_unlink),
         .lop_slot    (lop_slot),
