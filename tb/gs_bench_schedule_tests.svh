@@ -1109,18 +1109,32 @@
       quiesce();
     endtask
 
-    // Print the figures of a run and check its rate and its evictions
-    function void judge_small_keys(string name, real rate, longint evictions_wanted);
+    // Print the counts of a stream, with the evictions counted in it
+    function void print_stream_figures(string name, longint evictions);
+      $display("FIGURE %s_offered_cycles %0d", name, stream_headers + stream_low);
       $display("FIGURE %s_not_ready_cycles %0d", name, stream_low);
       $display("FIGURE %s_stall_cycles %0d", name, stream_stalls);
       $display("FIGURE %s_internal_events %0d", name, stream_internal);
-      $display("FIGURE %s_evictions %0d", name, turn_evictions);
+      $display("FIGURE %s_evictions %0d", name, evictions);
+    endfunction
+
+    // Require that no packet of the stream passed its grant offset
+    function void check_window_drops(string name, longint drops);
+      if (model.window_drops != drops) begin
+        fail($sformatf("%s: %0d packets beyond the grant offset", name, model.window_drops - drops));
+      end
+    endfunction
+
+    // Print the figures of a run and check its rate, its evictions and its grant offsets
+    function void judge_small_keys(string name, real rate, longint evictions_wanted, longint drops);
+      print_stream_figures(name, turn_evictions);
       progress($sformatf("%0d of %0d packets entered at rank 7 and evicted the entry there, %0d wanted",
                          turn_evictions, stream_headers, evictions_wanted));
       if (turn_evictions != evictions_wanted) begin
         fail($sformatf("%s: %0d of %0d packets evicted the entry at rank 7, %0d wanted, first other %s", name,
                        turn_evictions, stream_headers, evictions_wanted, turn_first_miss));
       end
+      check_window_drops(name, drops);
       check_stream_rate($sformatf("with three messages in turn at rank 7 in %s", name), rate);
     endfunction
 
@@ -1132,6 +1146,7 @@
       header_t stream[$];
       real rate;
       longint key_sum;
+      longint drops;
 
       foreach (lengths[i]) begin
         lengths[i] = top_key + 4224 + 32 * i;
@@ -1159,9 +1174,10 @@
           stream.push_back(packet(24 + i, 200 + i, segment * SEGMENT, SEGMENT, lengths[i]));
         end
       end
+      drops = model.window_drops;
       offer_stream(stream, 1);
       rate = stream_rate(name);
-      judge_small_keys(name, rate, stream_headers);
+      judge_small_keys(name, rate, stream_headers, drops);
       check_counters();
       core_reset(CORE_RESET_CYCLES);
       after_core_reset(1);
@@ -1182,6 +1198,7 @@
       longint first_low;
       longint first_cycle;
       longint evictions;
+      longint drops;
       int slot;
       int sender;
       real rate;
@@ -1209,6 +1226,7 @@
       turn_evictions = 0;
       turn_misses = 0;
       evictions = 0;
+      drops = model.window_drops;
       for (int group = 0; group < groups; group++) begin
 
         // Offer the group's rounds at one header a cycle, longest first
@@ -1250,7 +1268,7 @@
         fail($sformatf("%0d of the %0d headers of the supply taken", stream_headers, groups * ROUNDS * 3));
       end
       rate = stream_rate("rank7_small_keys_supply");
-      judge_small_keys("rank7_small_keys_supply", rate, evictions);
+      judge_small_keys("rank7_small_keys_supply", rate, evictions, drops);
       check_counters();
       core_reset(CORE_RESET_CYCLES);
       after_core_reset(1);
