@@ -73,9 +73,15 @@ package gs_bench_pkg;
     longint starved_cycles;
     longint backpressure_cycles;
 
-    // Packets whose message enters at rank 7 and evicts the entry there
+    // Set where a run takes the order of equal keys from the specification:
+    // a candidate that moves is placed behind every entry of its key
+    bit equal_keys_ordered;
+
+    // Packets whose message enters at rank 7 and evicts the entry there,
+    // and packets whose message evicts the entry at rank 7 from any rank
     bit turn_watch;
     longint turn_evictions;
+    longint turn_displacements;
     longint turn_misses;
     string turn_first_miss;
 
@@ -236,6 +242,9 @@ package gs_bench_pkg;
           end
           turn_misses++;
         end
+        if (!was_active && member >= 0 && model.find_entry(result.slot) >= 0 && model.find_entry(member) < 0) begin
+          turn_displacements++;
+        end
       end
       headers_accepted++;
       if (bus.hdr_data[85]) begin
@@ -251,8 +260,10 @@ package gs_bench_pkg;
       end
 
       // Let the refill search finish its walk before the packet source goes on
-      if (model.strict && generating && (model.internal_possible() || (model.structure_changed && model.any_pending())))
-      begin
+      // Senders in turn pause only where an internal event may come, so
+      // that their evictions meet back to back as in a directed stream.
+      if (model.strict && generating &&
+          (model.internal_possible() || (!traffic.in_turn && model.structure_changed && model.any_pending()))) begin
         generation_paused = generating;
       end
       model.structure_changed = 0;
@@ -304,6 +315,7 @@ package gs_bench_pkg;
       bit grant_transfer;
       bit completion_transfer;
       header_t next;
+      string note;
       forever begin
         @(posedge bus.clk);
         header_transfer = bus.hdr_valid && bus.hdr_ready;
@@ -434,7 +446,10 @@ package gs_bench_pkg;
 
         // Report cases outside the specified behaviour
         while (model.ambiguity.size() > 0) begin
-          fail({"directed case left the specified behaviour: ", model.ambiguity.pop_front()});
+          note = model.ambiguity.pop_front();
+          if (!(equal_keys_ordered && note.substr(0, 9) == "equal keys")) begin
+            fail({"directed case left the specified behaviour: ", note});
+          end
         end
       end
     endtask
@@ -976,6 +991,7 @@ package gs_bench_pkg;
       generating = 0;
       generation_paused = 0;
       race_ok = 0;
+      equal_keys_ordered = 0;
       headers_accepted = 0;
       flagged_accepted = 0;
       accept_log.delete();
@@ -1051,6 +1067,7 @@ package gs_bench_pkg;
       generating = 0;
       generation_paused = 0;
       race_ok = 0;
+      equal_keys_ordered = 0;
       turn_watch = 0;
       latency_max = 0;
       latency_count = 0;
@@ -1085,6 +1102,8 @@ package gs_bench_pkg;
         "regrant_cap": test_regrant_cap();
         "listed_last_grant": test_listed_last_grant();
         "rank7_small_keys": test_rank7_small_keys();
+        "rank7_small_turns": test_rank7_small_turns();
+        "rank7_incast": test_rank7_incast();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask

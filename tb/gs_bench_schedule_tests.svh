@@ -1281,3 +1281,167 @@
       rank7_small_keys_supply(28);
       check_idle_state();
     endtask
+
+    // Groups of three opened within the stream
+
+    // As rank7_small_keys_supply, but each group opens with segment 0 of
+    // its three messages in the cycle after the last header of the group
+    // before, so that no pause lets the list queue drain. Message 0 enters
+    // the entry that the last group's message 0 left with its last grant,
+    // and 1 and 2 stay pending. Each packet of rounds 1 to 11 evicts the
+    // entry at rank 7, and round 12 takes the last grants.
+    task test_rank7_small_turns();
+      int GROUPS = 28;
+      int ROUNDS = 12;
+      int lengths[3] = '{5696, 5728, 5760};
+      header_t stream[$];
+      longint drops;
+      real rate;
+      int slot;
+      int sender;
+
+      model.strict = 1;
+      progress($sformatf("rank7_small_turns: %0d groups of three messages opened in the stream, keys from 1,472 bytes down to their last grants",
+                         GROUPS));
+
+      // Raise DELAY_LIMIT so that the unsent tails of the messages never hold a grant back
+      write_register(REG_DELAY_LIMIT, 65535);
+      quiesce();
+      open_small_members();
+      check_register(REG_STATUS);
+
+      // Build every group's opening and rounds, longest first
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int i = 0; i < 3; i++) begin
+          stream.push_back(packet(24 + 3 * group + i, 200 + 3 * group + i, 0, SEGMENT, lengths[i]));
+        end
+        for (int segment = 1; segment <= ROUNDS; segment++) begin
+          for (int i = 2; i >= 0; i--) begin
+            slot = 24 + 3 * group + i;
+            sender = 200 + 3 * group + i;
+            stream.push_back(packet(slot, sender, segment * SEGMENT, SEGMENT, lengths[i]));
+          end
+        end
+      end
+
+      // Offer the stream at one header a cycle
+      drops = model.window_drops;
+      offer_stream(stream, 1);
+      rate = stream_rate("rank7_small_turns");
+      judge_small_keys("rank7_small_turns", rate, GROUPS * 3 * (ROUNDS - 1), drops);
+      check_counters();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+      check_idle_state();
+    endtask
+
+    // Incast of near-equal messages
+
+    // Twelve senders send two messages each, one after the other, one
+    // segment each in turn. A sender whose next segment lies beyond the
+    // grant offset that it has seen is passed over, and no header is
+    // offered in a cycle in which every sender is passed over. The keys stay
+    // within 96 bytes of each other, so members and pending messages evict
+    // each other at rank 7 and cross class boundaries together.
+    task test_rank7_incast();
+      int SENDERS_IN = 12;
+      int LIMIT = 200000;
+      int first_lengths[12] = '{20000, 20096, 20000, 20064, 20032, 20096, 20032, 20096, 20032, 20064, 20064, 20000};
+      int second_lengths[12] = '{20096, 20032, 20064, 20096, 20032, 20032, 20096, 20000, 20000, 20096, 20096, 20000};
+      longint first_header;
+      longint first_low;
+      longint first_cycle;
+      longint drops;
+      longint headers_wanted;
+      longint next_report;
+      int pauses;
+      real rate;
+
+      model.strict = 1;
+      progress("rank7_incast: twelve senders send two near-equal messages each, a segment each in turn");
+
+      // Messages of one length meet at equal keys. Take their order from the
+      // specification, which the model's placement follows, instead of
+      // leaving it open as the other runs do.
+      equal_keys_ordered = 1;
+
+      // Raise DELAY_LIMIT as for rank7_small_turns
+      write_register(REG_DELAY_LIMIT, 65535);
+      quiesce();
+
+      // Queue each sender's two messages
+      headers_wanted = 0;
+      for (int i = 0; i < SENDERS_IN; i++) begin
+        traffic.add_in_turn(200 + i, 24 + i, first_lengths[i]);
+        headers_wanted += (first_lengths[i] + SEGMENT - 1) / SEGMENT;
+      end
+      for (int i = 0; i < SENDERS_IN; i++) begin
+        traffic.add_in_turn(200 + i, 36 + i, second_lengths[i]);
+        headers_wanted += (second_lengths[i] + SEGMENT - 1) / SEGMENT;
+      end
+
+      // Let the senders run. Where an entry frees while messages are
+      // pending, a refill may come, and the model cannot place it among
+      // headers, so the senders pause until it is granted. The pauses
+      // offer no header and stay out of the rate.
+      write_register(REG_STALL_CYCLES, 0);
+      write_register(REG_INTERNAL_EVENTS, 0);
+      first_header = headers_accepted;
+      first_low = backpressure_cycles;
+      first_cycle = bus.cycle;
+      drops = model.window_drops;
+      turn_evictions = 0;
+      turn_displacements = 0;
+      turn_misses = 0;
+      turn_watch = 1;
+      pauses = 0;
+      next_report = 1000;
+      generating = 1;
+      while (traffic.in_turn_left() > 0) begin
+        @(posedge bus.clk);
+        if (generation_paused) begin
+          quiesce();
+          pauses++;
+          generation_paused = 0;
+        end
+        if (bus.cycle - first_cycle > LIMIT) begin
+          fail($sformatf("%0d messages of the incast unsent after %0d cycles", traffic.in_turn_left(), LIMIT));
+          break;
+        end
+        if (headers_accepted - first_header >= next_report) begin
+          progress($sformatf("%0d headers taken, %0d pauses for refills", headers_accepted - first_header, pauses));
+          next_report += 1000;
+        end
+      end
+      generating = 0;
+      wait_offers();
+      turn_watch = 0;
+      stream_headers = headers_accepted - first_header;
+      stream_low = backpressure_cycles - first_low;
+      stream_cycles = bus.cycle - first_cycle;
+      read_register(REG_STALL_CYCLES, stream_stalls);
+      read_register(REG_INTERNAL_EVENTS, stream_internal);
+      quiesce();
+      progress($sformatf("hdr_ready low in %0d of %0d cycles with a header offered, STALL_CYCLES %0d, INTERNAL_EVENTS %0d, %0d pauses for refills",
+                         stream_low, stream_headers + stream_low, stream_stalls, stream_internal, pauses));
+
+      // Judge the rate over the cycles in which a header was offered
+      if (stream_headers != headers_wanted) begin
+        fail($sformatf("%0d of the %0d headers of the incast taken", stream_headers, headers_wanted));
+      end
+      rate = stream_rate("rank7_incast");
+      print_stream_figures("rank7_incast", turn_displacements);
+      $display("FIGURE rank7_incast_refill_pauses %0d", pauses);
+      progress($sformatf("%0d of %0d packets evicted the entry at rank 7, %0d of them entering there",
+                         turn_displacements, stream_headers, turn_evictions));
+      check_window_drops("rank7_incast", drops);
+      check_stream_rate("in the incast of near-equal messages", rate);
+      if (model.open_count() != 0) begin
+        fail($sformatf("%0d messages of the incast still open", model.open_count()));
+      end
+      equal_keys_ordered = 0;
+      check_counters();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+      check_idle_state();
+    endtask

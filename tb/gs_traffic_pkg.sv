@@ -88,6 +88,13 @@ package gs_traffic_pkg;
     bit kept_out[int];
     bit senders_kept_out[int];
 
+    // Senders in turn, each with its messages in the order that it sends them
+    bit in_turn;
+    int turn_senders[$];
+    int turn_slots[int][$];
+    int turn_lengths[int][$];
+    int turn_next;
+
     function new(gs_random random_source);
       random = random_source;
       live_target = 64;
@@ -119,6 +126,11 @@ package gs_traffic_pkg;
       duplicates_sent = 0;
       kept_out.delete();
       senders_kept_out.delete();
+      in_turn = 0;
+      turn_senders.delete();
+      turn_slots.delete();
+      turn_lengths.delete();
+      turn_next = 0;
     endfunction
 
     // Keep the source off the slot and sender of a message that a directed packet left open
@@ -308,11 +320,66 @@ package gs_traffic_pkg;
       return h;
     endfunction
 
+    // Queue a message of a sender in turn, behind that sender's earlier ones
+    function void add_in_turn(int sender, int slot, int length);
+      if (!turn_slots.exists(sender)) begin
+        turn_senders.push_back(sender);
+      end
+      turn_slots[sender].push_back(slot);
+      turn_lengths[sender].push_back(length);
+      in_turn = 1;
+    endfunction
+
+    // Messages of the senders in turn that still have packets to send
+    function int in_turn_left();
+      int left;
+      left = 0;
+      foreach (turn_senders[i]) begin
+        left += turn_slots[turn_senders[i]].size();
+      end
+      return left;
+    endfunction
+
+    // Next packet of the senders in turn, from the sender after the last
+    // one that sent. A sender whose next segment lies beyond the grant
+    // offset that it has seen is passed over.
+    function bit next_in_turn(output header_t h);
+      int sender;
+      int slot;
+      int position;
+      for (int step = 0; step < turn_senders.size(); step++) begin
+        position = (turn_next + step) % turn_senders.size();
+        sender = turn_senders[position];
+        if (turn_slots[sender].size() > 0) begin
+          slot = turn_slots[sender][0];
+          if (!flows.exists(slot)) begin
+            start_given(slot, sender, turn_lengths[sender][0]);
+          end
+          if (sendable(slot)) begin
+            turn_next = (position + 1) % turn_senders.size();
+            h = packet_of(slot);
+
+            // Move on to the sender's next message once this one is sent
+            if (!flows.exists(slot)) begin
+              void'(turn_slots[sender].pop_front());
+              void'(turn_lengths[sender].pop_front());
+            end
+            return 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
     // Next header to offer, or 0 when nothing can be sent
     function bit next_header(output header_t h);
       int slot;
       int start;
       int bank;
+
+      if (in_turn) begin
+        return next_in_turn(h);
+      end
 
       // Keep enough messages live
       if (opening && live.size() < live_target) begin
