@@ -15,7 +15,7 @@ package gs_bench_pkg;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int ERROR_LIMIT = 20;
 
-  // Class count of the block as built, the RTL's default
+  // Class count of the block as built, the RTL's default unless +classes gives another
   localparam int BLOCK_CLASSES = 64;
 
   localparam bit [1:0] RESP_OKAY = 2'b00;
@@ -38,6 +38,7 @@ package gs_bench_pkg;
     // Run settings
     string test_name;
     int seed;
+    int classes;
     real period_ns;
     longint watchdog_cycles;
     longint watchdog_start;
@@ -144,6 +145,8 @@ package gs_bench_pkg;
       end
       test_names.push_back(text);
       void'($value$plusargs("seed=%d", seed));
+      classes = BLOCK_CLASSES;
+      void'($value$plusargs("classes=%d", classes));
       if ($value$plusargs("period_ns=%s", text)) begin
         period_ns = text.atoreal();
       end
@@ -1033,9 +1036,12 @@ package gs_bench_pkg;
       read_plusargs();
       random = new(longint'(seed));
       model = new();
-      model.classes = BLOCK_CLASSES;
+      if (classes != 32 && classes != 64 && classes != 128) begin
+        fail($sformatf("+classes=%0d is not 32, 64 or 128", classes));
+      end
+      model.classes = classes;
       traffic = new(random);
-      progress($sformatf("seed %0d, clk period %0.4f ns", seed, period_ns));
+      progress($sformatf("seed %0d, clk period %0.4f ns, %0d classes", seed, period_ns, classes));
       fork
         core_side();
         axi_side();
