@@ -103,6 +103,46 @@ BANNED_NETLIST ?= $(SYNTH_NETLIST)
 banned: $(BANNED_NETLIST)
 	python3 scripts/count_banned.py $(BANNED_NETLIST)
 
+# Rank-7 runs at 32 and 128 classes, outside the sign-off runs and CI
+# The testbench top takes the block's default class count, so each count
+# builds the bench in its own folder from a copy of the top level whose
+# default is that count, and the model gets the count as +classes.
+BENCH_CLASS_COUNTS := 32 128
+BENCH_CLASS_TESTS := rank7_churn rank7_rotation rank7_turns rank7_pairs rank7_small_keys rank7_small_turns rank7_incast
+
+.PHONY: bench-classes
+
+build/bench%/malabor_gs.v: rtl/malabor_gs.v
+	mkdir -p $(@D)
+	sed 's/^\( *parameter NUM_CLASSES = \)64$$/\1$*/' $< > $@
+	grep -q '^ *parameter NUM_CLASSES = $*$$' $@ || { echo "bench-classes: no default of 64 classes in $<"; rm -f $@; exit 1; }
+
+bench-classes: $(foreach count,$(BENCH_CLASS_COUNTS),build/bench$(count)/malabor_gs.v)
+	@for count in $(BENCH_CLASS_COUNTS); do \
+	    echo "bench-classes: building the bench at $$count classes in build/bench$$count"; \
+	    $(MAKE) --no-print-directory bench-build BENCH_DIR=build/bench$$count \
+	        RTL_FILES="build/bench$$count/malabor_gs.v $(filter-out rtl/malabor_gs.v,$(RTL_FILES))" || exit 1; \
+	done
+	@failed=0; \
+	for count in $(BENCH_CLASS_COUNTS); do \
+	    for test in $(BENCH_CLASS_TESTS); do \
+	        log="build/bench$$count/run.$$test.log"; \
+	        echo "bench-classes: $$test at $$count classes"; \
+	        timeout 120 build/bench$$count/obj/bench +test=$$test +classes=$$count +period_ns=$(BENCH_PERIOD_NS) \
+	            > "$$log" 2>&1 || true; \
+	        grep '^FIGURE' "$$log" | sed 's/^/    /' || true; \
+	        if [ "$$(grep -v '^- ' "$$log" | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$$log"; then \
+	            echo "    passed"; \
+	        else \
+	            echo "    FAILED, see $$log"; \
+	            grep -m 3 -E 'ERROR|BENCH FAIL|%Error' "$$log" | sed 's/^/    /' || true; \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	done; \
+	echo "bench-classes: $$failed runs failed"; \
+	test $$failed -eq 0
+
 # Continuous integration, through global placement of each level
 # Each step runs even when an earlier one failed, so that one run shows every miss.
 CI_STEPS := check bench-pairs kit2-place kit2-check-floorplan kit2-eco1-equivalence kit2-eco1-early \
