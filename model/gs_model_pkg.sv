@@ -172,9 +172,12 @@ package gs_model_pkg;
   endfunction
 
   // Size class of a key
+  // Every key below the floor of 2^(10 + M) bytes is in class 0, and each
+  // class above it takes the M bits below the leading one.
   function automatic int class_of(int key, int classes);
     int exponent;
     int mantissa_bits;
+    int floor_bit;
     int mantissa;
     exponent = 0;
     for (int i = 0; i < 24; i++) begin
@@ -183,12 +186,12 @@ package gs_model_pkg;
       end
     end
     mantissa_bits = (classes == 128) ? 2 : (classes == 64) ? 1 : 0;
-    if (exponent >= mantissa_bits) begin
-      mantissa = (key >> (exponent - mantissa_bits)) & ((1 << mantissa_bits) - 1);
-    end else begin
-      mantissa = (key << (mantissa_bits - exponent)) & ((1 << mantissa_bits) - 1);
+    floor_bit = 10 + mantissa_bits;
+    if (exponent < floor_bit) begin
+      return 0;
     end
-    return (exponent << mantissa_bits) | mantissa;
+    mantissa = (key >> (exponent - mantissa_bits)) & ((1 << mantissa_bits) - 1);
+    return (((exponent - floor_bit) << mantissa_bits) | mantissa) + 1;
   endfunction
 
   function automatic int min_int(int a, int b);
