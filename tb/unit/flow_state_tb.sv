@@ -7,6 +7,7 @@ module flow_state_tb;
     localparam int HALF_PERIOD = 602;
     localparam int NUM_CLASSES = 64;
     localparam int MANTISSA_BITS = 1;
+    localparam int USED_CLASSES = (14 << MANTISSA_BITS) + 1;
 
     // Run settings from the command line
     string test_name;
@@ -320,10 +321,10 @@ module flow_state_tb;
         return (longint'(generation) << 32) | (longint'(slot) << 20) | longint'(segment);
     endfunction
 
+    // Keys below the floor of 2^(10 + MANTISSA_BITS) bytes are in class 0
     function automatic int class_of(int key);
         int exponent;
         int mantissa;
-        longint padded;
 
         exponent = 0;
         for (int bit_index = 0; bit_index < 24; bit_index++) begin
@@ -331,9 +332,11 @@ module flow_state_tb;
                 exponent = bit_index;
             end
         end
-        padded = longint'(key) << 2;
-        mantissa = int'((padded >> (exponent + 2 - MANTISSA_BITS)) & ((1 << MANTISSA_BITS) - 1));
-        return (exponent << MANTISSA_BITS) | mantissa;
+        if (exponent < 10 + MANTISSA_BITS) begin
+            return 0;
+        end
+        mantissa = (key >> (exponent - MANTISSA_BITS)) & ((1 << MANTISSA_BITS) - 1);
+        return (((exponent - 10 - MANTISSA_BITS) << MANTISSA_BITS) | mantissa) + 1;
     endfunction
 
     function automatic int min_int(int a, int b);
@@ -847,7 +850,7 @@ module flow_state_tb;
             refill_valid <= 1'b1;
             refill_slot <= 11'(slot);
             refill_sender <= ($urandom % 4 == 0) ? 10'(pool_senders[$urandom % 6]) : 10'(message[slot].sender);
-            refill_class <= ($urandom % 4 == 0) ? 7'($urandom % 48) : 7'(class_of(message[slot].length - message[slot].grant));
+            refill_class <= ($urandom % 4 == 0) ? 7'($urandom % USED_CLASSES) : 7'(class_of(message[slot].length - message[slot].grant));
         end
 
         if (regrant_valid && regrant_take) begin

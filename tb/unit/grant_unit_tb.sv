@@ -132,6 +132,7 @@ module grant_unit_tb;
     int          msg_list [SLOTS];
 
     // Size class of a key, written from the rule and not from the RTL
+    // Keys below the floor of 2^(10 + MANTISSA_BITS) bytes are in class 0.
     function automatic int class_of(input int unsigned key);
         int exponent;
         int mantissa;
@@ -142,12 +143,11 @@ module grant_unit_tb;
                 exponent = bit_index;
             end
         end
-        if (exponent >= MANTISSA_BITS) begin
-            mantissa = (key >> (exponent - MANTISSA_BITS)) & ((1 << MANTISSA_BITS) - 1);
-        end else begin
-            mantissa = (key << (MANTISSA_BITS - exponent)) & ((1 << MANTISSA_BITS) - 1);
+        if (exponent < 10 + MANTISSA_BITS) begin
+            return 0;
         end
-        return (exponent << MANTISSA_BITS) | mantissa;
+        mantissa = (key >> (exponent - MANTISSA_BITS)) & ((1 << MANTISSA_BITS) - 1);
+        return (((exponent - 10 - MANTISSA_BITS) << MANTISSA_BITS) | mantissa) + 1;
     endfunction
 
     // Set model

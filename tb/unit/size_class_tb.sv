@@ -8,7 +8,8 @@ module size_class_tb;
 
     localparam int HALF_PERIOD = 602;
     localparam int MANTISSA = (NUM_CLASSES >= 128) ? 2 : ((NUM_CLASSES >= 64) ? 1 : 0);
-    localparam int USED = 24 << MANTISSA;
+    localparam int FLOOR_BIT = 10 + MANTISSA;
+    localparam int USED = (14 << MANTISSA) + 1;
     localparam int SLOTS = 2048;
 
     logic        clk = 1'b0;
@@ -112,6 +113,7 @@ module size_class_tb;
     int restarts = 0;
 
     // Reference class of a key, written from the rule and not from the RTL
+    // Keys below the floor of 2^FLOOR_BIT bytes are in class 0.
     function automatic int class_of(int key);
         int exponent;
         int mantissa;
@@ -122,12 +124,16 @@ module size_class_tb;
                 exponent = bit_index;
             end
         end
-        if (exponent >= MANTISSA) begin
-            mantissa = (key >> (exponent - MANTISSA)) & ((1 << MANTISSA) - 1);
-        end else begin
-            mantissa = (key << (MANTISSA - exponent)) & ((1 << MANTISSA) - 1);
+        if (exponent < FLOOR_BIT) begin
+            return 0;
         end
-        return (exponent << MANTISSA) | mantissa;
+        mantissa = (key >> (exponent - MANTISSA)) & ((1 << MANTISSA) - 1);
+        return (((exponent - FLOOR_BIT) << MANTISSA) | mantissa) + 1;
+    endfunction
+
+    // Leading-one position of the keys of a class above class 0
+    function automatic int exponent_of_class(int number);
+        return ((number - 1) >> MANTISSA) + FLOOR_BIT;
     endfunction
 
     // List of a class in insertion order
@@ -604,8 +610,8 @@ module size_class_tb;
 
         slot = -1;
         for (int attempt = 0; attempt < 100 && slot < 0; attempt++) begin
-            key = (1 << $urandom_range(limit_class >> MANTISSA)) | ($urandom() & 24'hffffff);
-            key = key & ((2 << (limit_class >> MANTISSA)) - 1);
+            key = (1 << $urandom_range(exponent_of_class(limit_class))) | ($urandom() & 24'hffffff);
+            key = key & ((2 << exponent_of_class(limit_class)) - 1);
             sender = $urandom_range(1023);
             if (key != 0 && class_of(key) < limit_class && !sender_active(sender)) begin
                 for (int candidate = 0; candidate < SLOTS; candidate++) begin
@@ -725,10 +731,12 @@ module size_class_tb;
         check_search("empty");
 
         // Short lists on few slots, so that neighbours meet often
+        // Keys below the floor share class 0, so the small-key phases draw
+        // around the floor to spread over several classes.
         slot_limit = 64;
         bank_mask = 8'hff;
-        exponent_low = 3;
-        exponent_high = 5;
+        exponent_low = FLOOR_BIT - 1;
+        exponent_high = FLOOR_BIT + 1;
         target_linked = 40;
         op_rate = 80;
         $display("size_class_tb: short lists");
@@ -751,8 +759,8 @@ module size_class_tb;
         run_phase("long lists", 20000);
 
         // Sparse operations on few senders, so that the search walks beside them
-        exponent_low = 2;
-        exponent_high = 6;
+        exponent_low = FLOOR_BIT - 2;
+        exponent_high = FLOOR_BIT + 2;
         target_linked = 300;
         op_rate = 15;
         sender_limit = 12;
@@ -775,8 +783,8 @@ module size_class_tb;
         // One bank, so that both neighbours share it
         slot_limit = SLOTS;
         bank_mask = 8'h20;
-        exponent_low = 9;
-        exponent_high = 10;
+        exponent_low = FLOOR_BIT - 1;
+        exponent_high = FLOOR_BIT;
         target_linked = 150;
         op_rate = 100;
         $display("size_class_tb: one bank");
