@@ -471,7 +471,7 @@ By the reviewer's working, three, four and five messages in turn, three messages
      - At small keys a message changes class at most events: with 64 classes a class below 512 bytes is at most 256 bytes wide, so every 128-byte packet moves its message on. Three messages in turn at rank 7 with keys of about 450 bytes then queue an unlink and an insert at every event, and run at 0.17 to 0.5 events a cycle by the reviewer's working. The keys below which this happens are 1,024, 2,048 and 4,096 bytes at 32, 64 and 128 classes, so the rate there depends on the class count.
      - high
      - Fixed by the class rule of the class width review below (DR-39 to DR-46): no class is narrower than 1,024 bytes, so a message of 128-byte packets keeps its class for at least eight of its events at every class count.
-     - bench runs test=rank7_small_keys and test=rank7_small_turns, with the other rank-7 runs
+     - bench runs test=rank7_small_keys, test=rank7_small_turns and test=rank7_incast, with the other rank-7 runs
    * - DR-36
      - Without the take-back, two messages that displace each other while changing class at every event (keys below 512 bytes at 64 classes) queue an unlink and an insert per event and fall from 1.0 to 0.33 to 0.5 events a cycle.
      - medium

@@ -11,7 +11,7 @@ List engine rate
 ----------------
 
 * The requirements ask for one event in and one grant out per cycle, at least 676 Mpps (0.815 events a cycle). A message that enters the set from its class list stays listed while its key keeps that class, so evictions between such messages queue no list operation, and the rank-7 runs keep one event a cycle at 64 classes. A message that changes class still costs an unlink and an insert, up to six engine cycles, and the list engine runs one operation at a time.
-* Below 2,048 bytes at 64 classes (1,024 at 32, 4,096 at 128) a message changes class every one to four packets, and a stream in which such messages displace each other at rank 7 falls below the rate: 0.750 events a cycle for 28 groups of three fresh messages from 1,472 bytes down, and one low cycle in 24 events from 1,936 bytes down (``test=rank7_small_keys``, a known miss outside the sign-off runs). At 128 classes the same runs give 0.960, 1.000 and 0.531, and the rank-7 runs at 1,000,000 bytes lose one or two cycles where their messages change class together (*Malabor-GS design review*, DR-35, and *Malabor-GS verification*, section Known misses).
+* Below 2,048 bytes at 64 classes (1,024 at 32, 4,096 at 128) a message changes class every one to four packets, and a stream in which such messages displace each other at rank 7 falls below the rate: 0.750 events a cycle for 28 groups of three fresh messages from 1,472 bytes down, and one low cycle in 24 events from 1,936 bytes down (``test=rank7_small_keys``, which fails in the sign-off runs, as do ``test=rank7_small_turns`` at 0.724 and ``test=rank7_incast`` with 85 low cycles). At 128 classes the same runs give 0.960, 1.000 and 0.531, and the rank-7 runs at 1,000,000 bytes lose one or two cycles where their messages change class together (*Malabor-GS design review*, DR-35, and *Malabor-GS verification*, section Known misses).
 * Both fixes in view change what the classes mean: one class for every key below the floor above, which leaves the head and tail registers of the classes below it without use unless they are removed, or a listed message left in a class above its key, with refills confirmed against a larger class and a background move. Either is an architecture change of its own.
 
 Databases that chip integration takes

@@ -6,6 +6,8 @@ It never looks inside the design, and it overrides no parameter.
 You run it with ``make bench``, which builds it in Verilator under ``build/bench/`` and runs every entry of the bench's plusargs in ``design.json``, one log each.
 ``make bench-four-state`` runs the latency run in four states, so that an unknown value on a control output after reset is seen.
 Sign-off runs the same entries on the RTL and on the netlists.
+``make bench-classes`` builds the bench at 32 and 128 classes from a copy of the top level whose default is that count, under ``build/bench32/`` and ``build/bench128/``, and runs the rank-7 runs there with ``+classes`` set.
+It is not one of the sign-off runs.
 
 Testbench
 ---------
@@ -42,6 +44,10 @@ Exact prediction
   In the directed runs the model also keeps the active set, the class lists, held entries, the refill search, refills and regrants, and predicts every grant (slot, sender, offset, priority level, message length) in order.
   The bench arranges each directed case so that the outcome does not depend on the cycle of an internal event or on ``NUM_CLASSES``, and the model reports a case that leaves the specified behaviour as an error of the bench.
   Refills and regrants are predicted when the block is quiet, and the model takes every walk of the refill search to finish before the next event.
+  The model takes the class count from ``+classes`` (64 without it).
+  It puts every key below 2\ :sup:`10+M` bytes in class 0, where *M* is ``log2(NUM_CLASSES) - 5``, and a larger key whose leading one is at bit *e* in class ((*e* - 10 - *M*) << *M* | *m*) + 1, with *m* the *M* bits below the leading one.
+  The RTL has no such floor, so the two disagree on the class of every key below 2\ :sup:`10+M` bytes.
+  On the RTL, ``make bench`` and ``make bench-classes`` give the same results with either rule, but the unit benches of ``tb/unit/``, which use the floor, fail.
 
 Bounds
   In the random runs every grant must name an open message with its sender and length, advance its grant offset, stay within the message length, and equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had since its last grant.
@@ -168,6 +174,15 @@ DR numbers name the design review findings that a case covers.
    * - ``test=rank7_pairs``
      - Six members stay fixed, A and B of two senders displace each other at rank 7, and C and D of one sender, at rank 6, replace each other, with 1,200 segments each in the order A, C, B, D at one header a cycle (DR-31).
      - As in ``test=rank7_churn``.
+   * - ``test=rank7_small_keys``
+     - Seven members with keys of 8 to 56 bytes stay fixed, and three messages of their own senders displace each other in turn at rank 7, one header a cycle, with keys from 1,936 down to 976 bytes and from 616 down to 296 bytes. Then 28 groups of three fresh messages wait pending, and the shortest of each group is refilled when the group before it leaves, with keys from 1,472 bytes down to their last grants (DR-35).
+     - As in ``test=rank7_turns`` for each case, with the evictions of each case counted exactly.
+   * - ``test=rank7_small_turns``
+     - With ``DELAY_LIMIT`` at 65,535, the seven members of ``test=rank7_small_keys``, then 28 groups in one stream at one header a cycle. Group *g* opens with segment 0 of messages of 5,696, 5,728 and 5,760 bytes on slots 24 + 3\ *g* to 26 + 3\ *g* (senders 200 + 3\ *g* on) in the cycle after the last header of the group before, and then sends segments 1 to 12 of each message in turn, longest first.
+     - As in ``test=rank7_turns``, with every packet of segments 1 to 11 evicting the entry at rank 7 (924 evictions).
+   * - ``test=rank7_incast``
+     - With ``DELAY_LIMIT`` at 65,535, twelve senders (200 to 211) send two messages each, one after the other, on slots 24 to 35 and then 36 to 47, of 20,000 to 20,096 bytes. They send one segment each in turn, and a sender whose next segment lies beyond the grant offset that it has seen is passed over. Where an entry frees while messages are pending, the senders pause until the refill is granted, so that the model can place it. Messages of one length meet at equal keys, and the run takes their order from the specification: a candidate that moves is placed behind every entry of its key.
+     - As in ``test=rank7_turns``, with the packets that evicted the entry at rank 7 counted, and every message completed.
    * - ``test=listed_last_grant``
      - With grants disabled, P and Q of one sender (slots 1 and 2, 4,097 bytes) open, P enters held with key 1 and Q stays pending with key 1, behind seven members and R (slot 40, 100,000 bytes), whose sender holds the member M. Grants are enabled under a stream of single-packet messages, Q takes its last grant at rank 0, and then P and M take theirs. Slot 2 then opens again with a message that stays pending (DR-34).
      - Q's grant at rank 0 before P's and M's; R refilled and granted within 18 cycles of M's grant; the new message of slot 2 refilled and granted to 4,224; exact grants.
@@ -177,9 +192,11 @@ No grant may pass the receive offset plus ``GRANT_WINDOW`` in any run: the exact
 Known misses
 ------------
 
-``test=rank7_small_keys`` fails and stays out of the sign-off runs; you run it with ``+test=rank7_small_keys``.
-Seven members with keys of 8 to 56 bytes stay fixed, and three messages of their own senders displace each other in turn at rank 7, one header a cycle, with keys small enough to change class at most events (DR-35).
-It requires what ``test=rank7_turns`` does for each of three cases, and the block meets the rate only where the list queue absorbs the class changes.
+``test=rank7_small_keys``, ``test=rank7_small_turns`` and ``test=rank7_incast`` fail on the RTL, and run last in the entry of the rank-7 runs in ``design.json``.
+The long last entry, which runs the tests in other orders, does not hold them, because the bench names each log after its entry and that name would exceed 255 bytes.
+In the first two, seven members with keys of 8 to 56 bytes stay fixed and three messages of their own senders displace each other in turn at rank 7, one header a cycle, with keys small enough to change class at most events (DR-35).
+In the incast, messages of near-equal keys cross class boundaries together.
+Each requires what ``test=rank7_turns`` does, and the block meets the rate only where the list queue absorbs the class changes.
 The Verilator runs were built with ``make bench-build`` and run one by one with ``+period_ns=1.2048``.
 
 .. list-table::
@@ -197,11 +214,19 @@ The Verilator runs were built with ``make bench-build`` and run one by one with 
    * - 28 groups of three fresh messages, keys from 1,472 bytes down to their last grants, 1,008 headers
      - 0.750 (622.5 Mpps)
      - 336 cycles, 12 in each group of 36 headers
+   * - ``test=rank7_small_turns``, 1,092 headers in 1,509 offered cycles, 924 evictions
+     - 0.724 (600.6 Mpps)
+     - 417 cycles
+   * - ``test=rank7_incast``, 3,768 headers in 3,853 offered cycles, 1,482 evictions, 7 pauses for refills
+     - 0.978 (811.7 Mpps)
+     - 85 cycles
 
 The 128-class figures below come from a copy of the RTL whose top level defaults to 128 classes, built with the same bench.
 There a class spans a quarter of a power of two, so messages near 1,000,000 bytes change class once in 1,024 segments.
 ``test=rank7_rotation`` then runs at 1.000 events a cycle for three, four and five messages, and ``test=rank7_turns`` at 1.000, 0.999 and 0.999, but each fails on the cycle or two in which ``hdr_ready`` is low while the list queue holds the unlinks and inserts of the messages that change class together.
 ``test=rank7_pairs`` and ``test=listed_last_grant`` pass, and ``test=rank7_small_keys`` gives 0.960, 1.000 and 0.531.
+``make bench-classes`` gives the same rank-7 figures at 128 classes, and 0.582 events a cycle (784 low cycles) for ``test=rank7_small_turns`` and 0.959 (161) for ``test=rank7_incast``.
+At 32 classes ``test=rank7_churn``, ``test=rank7_rotation``, ``test=rank7_turns`` and ``test=rank7_pairs`` pass, and ``test=rank7_small_keys`` gives 1.000, 1.000 and 0.925, ``test=rank7_small_turns`` 0.834 (218 low cycles) and ``test=rank7_incast`` 0.990 (37), each failing on the low cycles.
 
 ``test=failed_senders`` was listed here until the abort was added, because none of the four messages was granted while the eight entries stayed held at the cap.
 It now aborts the failed senders' messages, passes, and joins the sign-off runs.
@@ -342,9 +367,15 @@ Figures
    * - ``listed_last_grant_refill_cycles``
      - ``test=listed_last_grant``
      - ``clk`` cycles from M's last grant until R is seen granted after its refill
-   * - ``rank7_small_keys_1500_events_per_cycle``, ``rank7_small_keys_450_events_per_cycle``, ``rank7_small_keys_supply_events_per_cycle``, their ``_mpps``, ``_not_ready_cycles``, ``_stall_cycles``, ``_internal_events`` and ``_evictions``
-     - ``test=rank7_small_keys``, outside the sign-off runs
-     - as for ``test=rank7_turns``, for each case
+   * - ``rank7_small_keys_1500_events_per_cycle``, ``rank7_small_keys_450_events_per_cycle``, ``rank7_small_keys_supply_events_per_cycle``, their ``_mpps``, ``_offered_cycles``, ``_not_ready_cycles``, ``_stall_cycles``, ``_internal_events`` and ``_evictions``
+     - ``test=rank7_small_keys``
+     - as for ``test=rank7_turns``, for each case, with the cycles in which a header was offered
+   * - ``rank7_small_turns_events_per_cycle`` and the same figures
+     - ``test=rank7_small_turns``
+     - as for ``test=rank7_small_keys``
+   * - ``rank7_incast_events_per_cycle`` and the same figures, and ``rank7_incast_refill_pauses``
+     - ``test=rank7_incast``
+     - as for ``test=rank7_small_keys``, with every packet that evicted the entry at rank 7 from any rank, and the pauses for refills
    * - ``clear_cycles``
      - every run
      - cycles from the end of ``rst_n`` until ``hdr_ready`` rose
@@ -366,13 +397,13 @@ What is not checked
 -------------------
 
 * The regrant order when ``CONTROL`` disables and enables grants again within a round of regrants. The grant unit's unit bench checks the served marks in every cycle.
-* The unit benches of ``tb/unit/``, which no make target runs. With the listed mark, the grant unit bench passes on seeds 1 to 3 with ``MANTISSA_BITS`` 0, 1 and 2, comparing the listed marks in every cycle, and the size-class bench on seeds 1 to 3 with 32, 64 and 128 classes, built with Verilator from ``tb/unit/NAME_tb.sv``, ``rtl/``, ``tb/macros/`` and ``tb/cells/``.
+* The unit benches of ``tb/unit/``, which no make target runs. They class keys with the floor of the reference model, and on the RTL, which has none, the grant unit bench fails on seeds 1 to 3 with ``MANTISSA_BITS`` 0, 1 and 2 on its unlinks and listed marks, the size-class bench on seeds 1 to 3 with 32, 64 and 128 classes on its occupied classes and refills, and the event-pipeline bench on seeds 1 to 3 on ``e4_refill_ok``. They were built with the simulator from ``tb/unit/NAME_tb.sv``, ``rtl/``, ``tb/macros/`` and ``tb/cells/``.
 * The exact values of ``STALL_CYCLES`` and ``INTERNAL_EVENTS``, except that they stay 0 where no stall or internal event may happen and that internal events stay within one in 17 header cycles.
-* The order among equal keys, a refill and a regrant due at once, and a ``SENDER_CAP`` change while a held entry waits with grants enabled.
+* The order among equal keys, except in ``test=rank7_incast``, a refill and a regrant due at once, and a ``SENDER_CAP`` change while a held entry waits with grants enabled.
 * Which message a refill takes in the random runs, where it depends on how far the search has walked when the set or the lists change.
 * An opening packet that ends beyond the unscheduled allowance.
 * Counter saturation, which needs 2\ :sup:`32` events, and ``DELAY_ESTIMATE`` above 65,535 ns.
-* Scan, and any ``NUM_CLASSES`` other than the RTL's own, since the bench overrides no parameter. The model predicts the refill choice at the RTL's 64 classes.
+* Scan, and any ``NUM_CLASSES`` other than the RTL's own in the sign-off runs, since the bench overrides no parameter. Only the rank-7 runs of ``make bench-classes`` run at 32 and 128 classes.
 * Orders of three or more tests, except in the last entry, and the ordered pairs at any seed but 1.
 * Bits 31:21 of ``ABORT``, which the bench always writes as 0.
 * An abort amid random traffic. Every abort is written on a quiet pipeline or in one of the directed races.
