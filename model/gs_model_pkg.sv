@@ -171,27 +171,34 @@ package gs_model_pkg;
     return $sformatf("slot %0d sender %0d length %0d status %0d", c.slot, c.sender, c.message_length, c.status);
   endfunction
 
-  // Size class of a key
-  // Every key below the floor of 2^(10 + M) bytes is in class 0, and each
-  // class above it takes the M bits below the leading one.
-  function automatic int class_of(int key, int classes);
-    int exponent;
+  // Size class of a key on a slot
+  // The key is biased by 128 bytes for each step of the slot's low three
+  // bits and stops at the largest key. Below 2^(13 + M) bytes the classes
+  // are 1,024 bytes wide, and above it each power of two is split by the M
+  // bits below the leading one.
+  function automatic int class_of(int key, int slot, int classes);
+    int biased;
     int mantissa_bits;
-    int floor_bit;
+    int split_bit;
+    int exponent;
     int mantissa;
+    biased = key + 128 * (slot % 8);
+    if (biased > 'hFFFFFF) begin
+      biased = 'hFFFFFF;
+    end
+    mantissa_bits = (classes == 128) ? 2 : (classes == 64) ? 1 : 0;
+    split_bit = 13 + mantissa_bits;
+    if (biased < (1 << split_bit)) begin
+      return biased >> 10;
+    end
     exponent = 0;
     for (int i = 0; i < 24; i++) begin
-      if (key[i]) begin
+      if (biased[i]) begin
         exponent = i;
       end
     end
-    mantissa_bits = (classes == 128) ? 2 : (classes == 64) ? 1 : 0;
-    floor_bit = 10 + mantissa_bits;
-    if (exponent < floor_bit) begin
-      return 0;
-    end
-    mantissa = (key >> (exponent - mantissa_bits)) & ((1 << mantissa_bits) - 1);
-    return (((exponent - floor_bit) << mantissa_bits) | mantissa) + 1;
+    mantissa = (biased >> (exponent - mantissa_bits)) & ((1 << mantissa_bits) - 1);
+    return (1 << (3 + mantissa_bits)) + (((exponent - split_bit) << mantissa_bits) | mantissa);
   endfunction
 
   function automatic int min_int(int a, int b);
@@ -977,18 +984,23 @@ package gs_model_pkg;
       end
     endfunction
 
-    // Same size class of two keys, noting where the class count would matter
-    function bit class_same(int key, int other);
+    // Same size class of two keys of one slot, noting where the class count
+    // would matter. A key of zero is in no class.
+    function bit class_same(int key, int other, int slot);
       bit same[3];
       int counts[3] = '{32, 64, 128};
+      if (key == 0 || other == 0) begin
+        return 0;
+      end
       if (classes > 0) begin
-        return class_of(key, classes) == class_of(other, classes);
+        return class_of(key, slot, classes) == class_of(other, slot, classes);
       end
       foreach (counts[i]) begin
-        same[i] = class_of(key, counts[i]) == class_of(other, counts[i]);
+        same[i] = class_of(key, slot, counts[i]) == class_of(other, slot, counts[i]);
       end
       if (same[0] != same[1] || same[0] != same[2]) begin
-        note_ambiguity($sformatf("listed mark of keys %0d and %0d depends on the class count", key, other));
+        note_ambiguity($sformatf("listed mark of keys %0d and %0d on slot %0d depends on the class count", key,
+                                 other, slot));
       end
       return same[2];
     endfunction
@@ -1067,7 +1079,7 @@ package gs_model_pkg;
         was_held = entry_held[index];
         was_served = entry_served[index] | (kind == KIND_REGRANT);
         was_listed = entry_listed[index];
-        listed = was_listed && ranking_key > 0 && class_same(ranking_key, key_now);
+        listed = was_listed && ranking_key > 0 && class_same(ranking_key, key_now, slot);
         remove_entry(index);
         if (can_grant) begin
           place = (ranking_key == 0) ? 0 : place_of(ranking_key, 1);
@@ -1133,7 +1145,7 @@ package gs_model_pkg;
         remove_entry(evict);
         make_pending(evicted_slot, evicted_listed);
       end
-      listed = pending[slot] && class_same(ranking_key, key_now);
+      listed = pending[slot] && class_same(ranking_key, key_now, slot);
       unlinked_slot = pending[slot] ? slot : -1;
       pending[slot] = 0;
       place = place_of(ranking_key, 0);
@@ -1173,8 +1185,8 @@ package gs_model_pkg;
       int class_slot;
       int class_other;
       for (int i = 0; i < 3; i++) begin
-        class_slot = class_of(length_of[slot] - grant_of[slot], (classes > 0) ? classes : counts[i]);
-        class_other = class_of(length_of[other] - grant_of[other], (classes > 0) ? classes : counts[i]);
+        class_slot = class_of(length_of[slot] - grant_of[slot], slot, (classes > 0) ? classes : counts[i]);
+        class_other = class_of(length_of[other] - grant_of[other], other, (classes > 0) ? classes : counts[i]);
         ahead[i] = class_slot < class_other ||
                     (class_slot == class_other && pending_order[slot] < pending_order[other]);
       end
@@ -1223,7 +1235,7 @@ package gs_model_pkg;
       best_order = 0;
       foreach (open_slots[slot]) begin
         if (pending[slot] && !sender_active(sender_of[slot])) begin
-          class_number = class_of(length_of[slot] - grant_of[slot], classes);
+          class_number = class_of(length_of[slot] - grant_of[slot], slot, classes);
           if (best < 0 || class_number < best_class ||
               (class_number == best_class && pending_order[slot] < best_order)) begin
             best = slot;

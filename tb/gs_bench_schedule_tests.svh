@@ -636,8 +636,8 @@
           send(packet(40 + i, 300 + i, 0, SEGMENT, 1007000 + 100 * i));
         end
         quiesce();
-        if (class_of(1007000 - 4096, model.classes) != class_of(lengths[0] - 4096 - SEGMENT, model.classes) ||
-            class_of(1007200 - 4096, model.classes) != class_of(lengths[0] - 4096 - SEGMENT, model.classes)) begin
+        if (class_of(1007000 - 4096, 40, model.classes) != class_of(lengths[0] - 4096 - SEGMENT, 24, model.classes) ||
+            class_of(1007200 - 4096, 42, model.classes) != class_of(lengths[0] - 4096 - SEGMENT, 24, model.classes)) begin
           fail("the three listed ahead are not in the class of the messages in turn");
         end
       end
@@ -958,11 +958,12 @@
       if (!model.pending[Q_SLOT] || model.length_of[Q_SLOT] - model.grant_of[Q_SLOT] != 1) begin
         fail("Q is not pending with a key of 1");
       end
-      if (!model.pending[R_SLOT] || class_of(R_LENGTH - 4096, model.classes) <= class_of(1, model.classes)) begin
+      if (!model.pending[R_SLOT] ||
+          class_of(R_LENGTH - 4096, R_SLOT, model.classes) <= class_of(1, Q_SLOT, model.classes)) begin
         fail("R is not pending in a larger class than Q");
       end
       progress($sformatf("P at rank 0, key 1, held, unlisted; M held at rank 1; Q pending in class %0d; R pending in class %0d",
-                         class_of(1, model.classes), class_of(R_LENGTH - 4096, model.classes)));
+                         class_of(1, Q_SLOT, model.classes), class_of(R_LENGTH - 4096, R_SLOT, model.classes)));
 
       // Enable grants under a stream of single-packet messages, Q's next
       // packet a few cycles behind the write. The stream keeps the regrants
