@@ -1115,6 +1115,23 @@
       check_register(REG_DELAY_ESTIMATE);
     endtask
 
+    // Cycles for two walks of the refill search over every listed slot
+    // A walk that stepped past the target while its sender was still active
+    // (the search sees the set a cycle late) goes on to the last tail when
+    // the refill need rises, because a set change then no longer restarts
+    // it, and only the next walk finds the target.
+    function int two_walks();
+      int listed;
+      listed = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        listed += model.pending[slot];
+      end
+      for (int i = 0; i < model.entry_count; i++) begin
+        listed += model.entry_listed[i];
+      end
+      return 2 * listed + 40;
+    endfunction
+
     // Free one sender at a time; the search must find its waiting message
     task class_walk();
       bit used[int];
@@ -1157,7 +1174,7 @@
       foreach (tiny_keys[i]) begin
         progress($sformatf("refill search past every class to key %0d", tiny_keys[i]));
         send(packet(slot_holder[i], 'h2E0 + i, 0, SEGMENT, 4096 + holder_keys[i]));
-        quiesce();
+        quiesce(40, two_walks());
         check_register(REG_STATUS);
         send(packet(slot_small[i], 'h2E0 + i, 0, SEGMENT, 4096 + tiny_keys[i]));
         quiesce();
