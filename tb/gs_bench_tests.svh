@@ -1085,28 +1085,87 @@
       drain();
     endtask
 
-    // Two senders, each held in the set by a tiny message, own pending
-    // messages in every class, so the refill search must walk past all of
-    // them to reach a message that it may take.
-    task open_walkers(ref bit used[int]);
+    // Classes of the block under test: the linear classes below the split,
+    // the count in use and the smallest biased key of each class
+    function int class_mantissa_bits();
+      return (model.classes == 128) ? 2 : (model.classes == 32) ? 0 : 1;
+    endfunction
+
+    function int linear_classes();
+      return 1 << (3 + class_mantissa_bits());
+    endfunction
+
+    function int used_classes();
+      return linear_classes() + ((11 - class_mantissa_bits()) << class_mantissa_bits());
+    endfunction
+
+    function int class_low(int number);
+      int exponent;
+      int mantissa;
+      if (number < linear_classes()) begin
+        return number << 10;
+      end
+      exponent = ((number - linear_classes()) >> class_mantissa_bits()) + 13 + class_mantissa_bits();
+      mantissa = (number - linear_classes()) & ((1 << class_mantissa_bits()) - 1);
+      return (1 << exponent) | (mantissa << (exponent - class_mantissa_bits()));
+    endfunction
+
+    // Key that puts a message on a slot into a class, quarter quarters of
+    // the class in, kept within least and most and then raised by offset
+    // The slot's bias of 128 bytes per step of its low three bits is taken
+    // off, so one place in a class needs a different key in each link bank,
+    // and a key of class 0 on a slot of bank 7 is below 128 bytes.
+    function int key_in_class(int number, int slot, int quarter, int offset, int least = 16, int most = 'hF00000);
+      int width;
       int key;
+      width = ((number + 1 < used_classes()) ? class_low(number + 1) : (1 << 24)) - class_low(number);
+      key = class_low(number) + quarter * (width / 4) - 128 * (slot % 8);
+      key = (key < least) ? least : (key > most) ? most : key;
+      key += offset;
+      if (class_of(key, slot, model.classes) != number) begin
+        fail($sformatf("key %0d on slot %0d is in class %0d, not in class %0d", key, slot,
+                       class_of(key, slot, model.classes), number));
+      end
+      return key;
+    endfunction
+
+    // Send a member's packets from offset 0, one window at a time, until
+    // its grants cover its key, so that it takes its last grant and leaves
+    task grant_in_full(int slot, int sender, int key);
+      int length;
+      for (int offset = 0; offset < key; offset += 4096) begin
+        length = (key - offset > 4096) ? 4096 : ((key - offset + SEGMENT - 1) / SEGMENT) * SEGMENT;
+        send(packet(slot, sender, offset, length, 4096 + key));
+
+        // Wait for the window's grant before the next packet
+        if (offset + 4096 < key) begin
+          quiesce(40, 40);
+        end
+      end
+    endtask
+
+    // Two senders, each held in the set by a message of one or two bytes,
+    // own pending messages in every class, so the refill search must walk
+    // past all of them to reach a message that it may take.
+    task open_walkers(ref bit used[int]);
+      int slot;
       write_register(REG_DELAY_LIMIT, 65535);
       for (int i = 0; i < 2; i++) begin
         send(packet(pick_slot(random.below(8), used), WALKERS[i], SEGMENT, SEGMENT, 4096 + 1 + i));
       end
-      for (int exponent = 2; exponent < 24; exponent++) begin
-        for (int mantissa = 0; mantissa < 4; mantissa++) begin
+
+      // List both walkers at the start and in the middle of every class
+      for (int number = 0; number < used_classes(); number++) begin
+        for (int quarter = 0; quarter < 4; quarter += 2) begin
           for (int member = 0; member < 2; member++) begin
-            key = (1 << exponent) + (mantissa << (exponent - 2)) + member;
-            if (exponent > 2 || member == 0) begin
-              send(packet(pick_slot(random.below(8), used), WALKERS[member], SEGMENT, SEGMENT, 4096 + key));
-            end
+            slot = pick_slot(random.below(8), used);
+            send(packet(slot, WALKERS[member], SEGMENT, SEGMENT, 4096 + key_in_class(number, slot, quarter, member)));
           end
         end
       end
       quiesce();
 
-      // Update the two smallest classes after the others are built
+      // Update the smallest class after the others are built
       send(packet(pick_slot(random.below(8), used), WALKERS[0], SEGMENT, SEGMENT, 4096 + 2));
       send(packet(pick_slot(random.below(8), used), WALKERS[0], SEGMENT, SEGMENT, 4096 + 3));
       quiesce();
@@ -1132,65 +1191,72 @@
       return 2 * listed + 40;
     endfunction
 
-    // Free one sender at a time; the search must find its waiting message
+    // Free one sender at a time; the search must walk the walkers' messages
+    // of every class below its waiting message to reach it. Six probes are
+    // spread over the linear classes and six over the classes above them.
     task class_walk();
       bit used[int];
-      int tiny_keys[6] = '{5, 9, 13, 40, 130, 200};
       int holder_keys[6] = '{3, 4, 6, 7, 8, 10};
-      int probe_exponents[6] = '{9, 12, 15, 18, 21, 23};
       int slot_holder[6];
       int slot_small[6];
+      int small_class[6];
+      int small_key[6];
       int slot_tiny;
       int slot_probe;
+      int slot;
+      int probe_class;
       int probe_key;
-      int key;
       int sender;
 
       open_walkers(used);
 
-      // Queue probes in small classes behind held senders
-      foreach (tiny_keys[i]) begin
+      // Queue probes in the linear classes behind held senders
+      foreach (slot_holder[i]) begin
         slot_holder[i] = pick_slot(random.below(8), used);
         send(packet(slot_holder[i], 'h2E0 + i, SEGMENT, SEGMENT, 4096 + holder_keys[i]));
       end
       quiesce();
-      foreach (tiny_keys[i]) begin
+      foreach (slot_small[i]) begin
         slot_small[i] = pick_slot(random.below(8), used);
-        send(packet(slot_small[i], 'h2E0 + i, SEGMENT, SEGMENT, 4096 + tiny_keys[i]));
+        small_class[i] = i * (linear_classes() - 1) / 5;
+        small_key[i] = key_in_class(small_class[i], slot_small[i], 2, 0);
+        send(packet(slot_small[i], 'h2E0 + i, SEGMENT, SEGMENT, 4096 + small_key[i]));
       end
       quiesce();
 
-      // Update every class once more after the probes have joined
-      for (int exponent = 3; exponent < 24; exponent++) begin
-        for (int mantissa = 0; mantissa < 4; mantissa++) begin
-          key = (1 << exponent) + (mantissa << (exponent - 2)) + 2;
-          send(packet(pick_slot(random.below(8), used), WALKERS[mantissa % 2], SEGMENT, SEGMENT, 4096 + key));
+      // List more messages in every class behind the probes
+      for (int number = 0; number < used_classes(); number++) begin
+        for (int quarter = 1; quarter < 4; quarter += 2) begin
+          slot = pick_slot(random.below(8), used);
+          send(packet(slot, WALKERS[quarter / 2], SEGMENT, SEGMENT, 4096 + key_in_class(number, slot, quarter, 2)));
         end
       end
       quiesce();
       check_register(REG_STATUS);
 
       // Free each held sender; its probe must be refilled, then is granted in full and leaves
-      foreach (tiny_keys[i]) begin
-        progress($sformatf("refill search past every class to key %0d", tiny_keys[i]));
+      foreach (slot_holder[i]) begin
+        progress($sformatf("refill search to the probe of class %0d, key %0d", small_class[i], small_key[i]));
         send(packet(slot_holder[i], 'h2E0 + i, 0, SEGMENT, 4096 + holder_keys[i]));
         quiesce(40, two_walks());
         check_register(REG_STATUS);
-        send(packet(slot_small[i], 'h2E0 + i, 0, SEGMENT, 4096 + tiny_keys[i]));
+        grant_in_full(slot_small[i], 'h2E0 + i, small_key[i]);
         quiesce();
       end
 
-      // Probes in larger classes, each in the middle of its class
-      foreach (probe_exponents[i]) begin
-        progress($sformatf("refill search past every class to exponent %0d", probe_exponents[i]));
+      // Probes in the classes above the split, each in the middle of its class
+      for (int i = 0; i < 6; i++) begin
+        probe_class = linear_classes() + i * (used_classes() - 1 - linear_classes()) / 5;
         sender = PROBE_SENDERS[i];
         slot_tiny = pick_slot(random.below(8), used);
         send(packet(slot_tiny, sender, SEGMENT, SEGMENT, 4096 + 3 + i));
         quiesce();
-        probe_key = (1 << probe_exponents[i]) + (1 << (probe_exponents[i] - 2)) + 2;
         slot_probe = pick_slot(random.below(8), used);
+        probe_key = key_in_class(probe_class, slot_probe, 2, 0);
+        progress($sformatf("refill search to the probe of class %0d, key %0d", probe_class, probe_key));
         send(packet(slot_probe, sender, SEGMENT, SEGMENT, 4096 + probe_key));
-        send(packet(pick_slot(random.below(8), used), WALKERS[0], SEGMENT, SEGMENT, 4096 + probe_key + 1));
+        slot = pick_slot(random.below(8), used);
+        send(packet(slot, WALKERS[0], SEGMENT, SEGMENT, 4096 + key_in_class(probe_class, slot, 2, 1)));
         send(packet(slot_probe, sender, 0, SEGMENT, 4096 + probe_key));
         quiesce();
         send(packet(slot_tiny, sender, 0, SEGMENT, 4096 + 3 + i));
@@ -1404,52 +1470,43 @@
       end
     endfunction
 
-    // Heads and tails unlinked in the classes of keys below 256: every key
-    // below 4, then one key in the first and one in the third quarter of
-    // each exponent. In each class a newcomer, a blocker's message and a
-    // second newcomer are listed, all with the same key. The
-    // blocker's sender keeps an entry, so its message stays listed. A
-    // departing holder lets a refill take the head. The head then takes its
-    // last grant and leaves, which refills the tail. A third newcomer joins
-    // behind the blocker's message and must be found by the refill when the
-    // tail leaves. Every key in the set is at most the newcomers' key, so no
-    // newcomer enters at its opening.
+    // Heads and tails unlinked in the linear classes, with keys in the
+    // middle of each class. In each class a newcomer, a blocker's message
+    // and a second newcomer are listed. The blocker's sender keeps an entry,
+    // so its message stays listed. A departing holder lets a refill take the
+    // head. The head then takes its last grant and leaves, which refills the
+    // tail. A third newcomer joins behind the blocker's message and must be
+    // found by the refill when the tail leaves. Every key in the set is at
+    // most the newcomers' keys, so no newcomer enters at its opening.
     task small_class_unlinks(bit invert);
       bit used[int];
-      int keys[$];
-      int key;
+      int key[4];
       int sender[4];
       int next_sender;
+      int index;
 
-      for (key = 1; key < 4; key++) begin
-        keys.push_back(key);
-      end
-      for (int exponent = 2; exponent < 8; exponent++) begin
-        for (int quarter = 0; quarter < 4; quarter += 2) begin
-          keys.push_back((1 << exponent) + (quarter << (exponent - 2)));
-        end
-      end
-      progress($sformatf("heads and tails unlinked in the %0d classes of keys below 256", keys.size()));
+      progress($sformatf("heads and tails unlinked in the %0d linear classes", linear_classes()));
       if (invert) begin
         progress("the same lists with every bit of their slots inverted");
       end
-      take_unlink_slots(used, 4 * keys.size(), invert);
+      take_unlink_slots(used, 4 * linear_classes(), invert);
       write_register(REG_DELAY_LIMIT, 65535);
       next_sender = 100;
       open_holders(used, 1000, 1, 1, 1, next_sender);
       quiesce(40, 40);
 
-      foreach (keys[i]) begin
-        key = keys[i];
+      for (int number = 0; number < linear_classes(); number++) begin
+        index = 4 * number;
         for (int role = 0; role < 4; role++) begin
           sender[role] = next_sender;
           next_sender++;
+          key[role] = key_in_class(number, unlink_slots[index + role], 2, 0);
         end
         sender[1] = 1000;
 
         // List a newcomer, the blocker's message and a second newcomer
         for (int role = 0; role < 3; role++) begin
-          send(packet(unlink_slots[4 * i + role], sender[role], SEGMENT, SEGMENT, 4096 + key));
+          send(packet(unlink_slots[index + role], sender[role], SEGMENT, SEGMENT, 4096 + key[role]));
         end
         quiesce(40, 40);
 
@@ -1457,19 +1514,19 @@
         void'(release_holder());
         quiesce(40, 40);
         check_register(REG_STATUS);
-        send(packet(unlink_slots[4 * i], sender[0], 0, SEGMENT, 4096 + key));
+        grant_in_full(unlink_slots[index], sender[0], key[0]);
         quiesce(40, 40);
         check_register(REG_STATUS);
 
         // Refill a third newcomer, found behind the blocker's message
-        send(packet(unlink_slots[4 * i + 3], sender[3], SEGMENT, SEGMENT, 4096 + key));
+        send(packet(unlink_slots[index + 3], sender[3], SEGMENT, SEGMENT, 4096 + key[3]));
         quiesce(40, 40);
-        send(packet(unlink_slots[4 * i + 2], sender[2], 0, SEGMENT, 4096 + key));
+        grant_in_full(unlink_slots[index + 2], sender[2], key[2]);
         quiesce(40, 40);
         check_register(REG_STATUS);
 
         // Let the third newcomer leave and fill its entry with a new holder
-        send(packet(unlink_slots[4 * i + 3], sender[3], 0, SEGMENT, 4096 + key));
+        grant_in_full(unlink_slots[index + 3], sender[3], key[3]);
         add_holder(used, next_sender++, 1);
         quiesce(40, 40);
       end
@@ -1480,8 +1537,8 @@
       after_core_reset(1);
     endtask
 
-    // Heads and tails unlinked in every class, from the largest exponent
-    // down, with keys in one quarter of each exponent. The blocker's sender
+    // Heads and tails unlinked in every used class, from the largest down,
+    // with keys quarter quarters into each class. The blocker's sender
     // holds an entry for the whole run, so its messages stay listed and are
     // never refilled. In each class a newcomer, a blocker's message and a
     // second newcomer are listed in that order. A departure refills the
@@ -1495,32 +1552,34 @@
     task tail_unlinks(int quarter, bit invert);
       bit used[int];
       int next_sender;
-      int base;
       int index;
       int head_sender;
       int tail_sender;
       int freed[2];
 
-      progress($sformatf("heads and tails unlinked in every class, quarter %0d of each exponent", quarter));
+      progress($sformatf("heads and tails unlinked in the %0d classes, keys %0d/4 of the way into each", used_classes(),
+                         quarter));
       if (invert) begin
         progress("the same lists with every bit of their slots inverted");
       end
-      take_unlink_slots(used, 4 * 20, invert);
+      take_unlink_slots(used, 4 * used_classes(), invert);
       write_register(REG_DELAY_LIMIT, 65535);
       next_sender = 100;
       open_holders(used, 1000, 1, 2, 8, next_sender);
       quiesce(40, 40);
 
-      for (int exponent = 23; exponent >= 4; exponent--) begin
-        base = (1 << exponent) + (quarter << (exponent - 2));
-        index = 4 * (exponent - 4);
+      for (int number = used_classes() - 1; number >= 0; number--) begin
+        index = 4 * number;
 
         // List a newcomer, the blocker's message and a second newcomer
         head_sender = next_sender++;
         tail_sender = next_sender++;
-        send(packet(unlink_slots[index], head_sender, SEGMENT, SEGMENT, 4096 + base + 1));
-        send(packet(unlink_slots[index + 1], 1000, SEGMENT, SEGMENT, 4096 + base));
-        send(packet(unlink_slots[index + 2], tail_sender, SEGMENT, SEGMENT, 4096 + base + 2));
+        send(packet(unlink_slots[index], head_sender, SEGMENT, SEGMENT,
+                    4096 + key_in_class(number, unlink_slots[index], quarter, 1)));
+        send(packet(unlink_slots[index + 1], 1000, SEGMENT, SEGMENT,
+                    4096 + key_in_class(number, unlink_slots[index + 1], quarter, 0)));
+        send(packet(unlink_slots[index + 2], tail_sender, SEGMENT, SEGMENT,
+                    4096 + key_in_class(number, unlink_slots[index + 2], quarter, 2)));
         quiesce(40, 40);
 
         // Refill the head and abort it, which refills the tail
@@ -1539,7 +1598,8 @@
         quiesce(40, 40);
 
         // Refill a third newcomer, found behind the blocker's message
-        send(packet(unlink_slots[index + 3], next_sender++, SEGMENT, SEGMENT, 4096 + base + 3));
+        send(packet(unlink_slots[index + 3], next_sender++, SEGMENT, SEGMENT,
+                    4096 + key_in_class(number, unlink_slots[index + 3], quarter, 3)));
         quiesce(40, 40);
         freed[1] = release_holder();
         quiesce(40, 40);
