@@ -1338,17 +1338,16 @@
 
     // Incast of near-equal messages
 
-    // Twelve senders send two messages each, one after the other, one
-    // segment each in turn. A sender whose next segment lies beyond the
-    // grant offset that it has seen is passed over, and no header is
-    // offered in a cycle in which every sender is passed over. The keys stay
-    // within 96 bytes of each other, so members and pending messages evict
-    // each other at rank 7 and cross class boundaries together.
-    task test_rank7_incast();
-      int SENDERS_IN = 12;
-      int LIMIT = 200000;
-      int first_lengths[12] = '{20000, 20096, 20000, 20064, 20032, 20096, 20032, 20096, 20032, 20064, 20064, 20000};
-      int second_lengths[12] = '{20096, 20032, 20064, 20096, 20032, 20032, 20096, 20000, 20000, 20096, 20096, 20000};
+    // Each sender sends two messages, one after the other, one segment each
+    // in turn. A sender whose next segment lies beyond the grant offset
+    // that it has seen is passed over, and no header is offered in a cycle
+    // in which every sender is passed over. The keys stay within 96 bytes
+    // of each other, so members and pending messages evict each other at
+    // rank 7 and cross class boundaries close together. Sender i sends on
+    // slot 24 + i and then on slot 24 + count + i.
+    task rank7_incast(string name, int first_lengths[], int second_lengths[]);
+      int limit;
+      int count;
       longint first_header;
       longint first_low;
       longint first_cycle;
@@ -1359,7 +1358,9 @@
       real rate;
 
       model.strict = 1;
-      progress("rank7_incast: twelve senders send two near-equal messages each, a segment each in turn");
+      count = first_lengths.size();
+      limit = 200000 * count / 12;
+      progress($sformatf("%s: %0d senders send two near-equal messages each, a segment each in turn", name, count));
 
       // Messages of one length meet at equal keys. Take their order from the
       // specification, which the model's placement follows, instead of
@@ -1372,12 +1373,12 @@
 
       // Queue each sender's two messages
       headers_wanted = 0;
-      for (int i = 0; i < SENDERS_IN; i++) begin
+      for (int i = 0; i < count; i++) begin
         traffic.add_in_turn(200 + i, 24 + i, first_lengths[i]);
         headers_wanted += (first_lengths[i] + SEGMENT - 1) / SEGMENT;
       end
-      for (int i = 0; i < SENDERS_IN; i++) begin
-        traffic.add_in_turn(200 + i, 36 + i, second_lengths[i]);
+      for (int i = 0; i < count; i++) begin
+        traffic.add_in_turn(200 + i, 24 + count + i, second_lengths[i]);
         headers_wanted += (second_lengths[i] + SEGMENT - 1) / SEGMENT;
       end
 
@@ -1405,8 +1406,8 @@
           pauses++;
           generation_paused = 0;
         end
-        if (bus.cycle - first_cycle > LIMIT) begin
-          fail($sformatf("%0d messages of the incast unsent after %0d cycles", traffic.in_turn_left(), LIMIT));
+        if (bus.cycle - first_cycle > limit) begin
+          fail($sformatf("%0d messages of %s unsent after %0d cycles", traffic.in_turn_left(), name, limit));
           break;
         end
         if (headers_accepted - first_header >= next_report) begin
@@ -1428,21 +1429,38 @@
 
       // Judge the rate over the cycles in which a header was offered
       if (stream_headers != headers_wanted) begin
-        fail($sformatf("%0d of the %0d headers of the incast taken", stream_headers, headers_wanted));
+        fail($sformatf("%0d of the %0d headers of %s taken", stream_headers, headers_wanted, name));
       end
-      rate = stream_rate("rank7_incast");
-      print_stream_figures("rank7_incast", turn_displacements);
-      $display("FIGURE rank7_incast_refill_pauses %0d", pauses);
+      rate = stream_rate(name);
+      print_stream_figures(name, turn_displacements);
+      $display("FIGURE %s_refill_pauses %0d", name, pauses);
       progress($sformatf("%0d of %0d packets evicted the entry at rank 7, %0d of them entering there",
                          turn_displacements, stream_headers, turn_evictions));
-      check_window_drops("rank7_incast", drops);
-      check_stream_rate("in the incast of near-equal messages", rate);
+      check_window_drops(name, drops);
+      check_stream_rate($sformatf("in %s, an incast of near-equal messages", name), rate);
       if (model.open_count() != 0) begin
-        fail($sformatf("%0d messages of the incast still open", model.open_count()));
+        fail($sformatf("%0d messages of %s still open", model.open_count(), name));
       end
       equal_keys_ordered = 0;
       check_counters();
       core_reset(CORE_RESET_CYCLES);
       after_core_reset(1);
       check_idle_state();
+    endtask
+
+    // Twelve senders on slots 24 to 47
+    task test_rank7_incast();
+      int first_lengths[] = '{20000, 20096, 20000, 20064, 20032, 20096, 20032, 20096, 20032, 20064, 20064, 20000};
+      int second_lengths[] = '{20096, 20032, 20064, 20096, 20032, 20032, 20096, 20000, 20000, 20096, 20096, 20000};
+      rank7_incast("rank7_incast", first_lengths, second_lengths);
+    endtask
+
+    // Twenty-four senders on slots 24 to 71, three in each link bank, so
+    // that the slot bias spreads their class crossings over eight rounds
+    task test_rank7_incast_wide();
+      int first_lengths[] = '{20032, 20096, 20000, 20064, 20064, 20000, 20096, 20032, 20000, 20064, 20032, 20096,
+                              20096, 20032, 20064, 20000, 20032, 20064, 20000, 20096, 20064, 20096, 20000, 20032};
+      int second_lengths[] = '{20064, 20000, 20096, 20032, 20000, 20096, 20032, 20064, 20096, 20032, 20064, 20000,
+                               20000, 20064, 20032, 20096, 20096, 20000, 20064, 20032, 20032, 20000, 20096, 20064};
+      rank7_incast("rank7_incast_wide", first_lengths, second_lengths);
     endtask
