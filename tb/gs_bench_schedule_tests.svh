@@ -1098,8 +1098,9 @@
 
     // Messages in turn at rank 7 with small keys
 
-    // Below 2,048 bytes a message of 128-byte packets changes class at one
-    // event in four or more, and below 512 bytes at every event.
+    // The keys are those at which a message changed class at most events
+    // while classes were narrower than 1,024 bytes. With the class rule a
+    // message of 128-byte packets changes class at most once in eight.
 
     // Seven members with keys of 8 to 56 bytes stay ahead of the messages
     // in turn
