@@ -5,9 +5,10 @@
 module flow_state_tb;
 
     localparam int HALF_PERIOD = 602;
-    localparam int NUM_CLASSES = 64;
-    localparam int MANTISSA_BITS = 1;
-    localparam int USED_CLASSES = (14 << MANTISSA_BITS) + 1;
+    parameter int NUM_CLASSES = 64;
+
+    localparam int MANTISSA_BITS = (NUM_CLASSES >= 128) ? 2 : ((NUM_CLASSES >= 64) ? 1 : 0);
+    localparam int USED_CLASSES = (1 << (3 + MANTISSA_BITS)) + ((11 - MANTISSA_BITS) << MANTISSA_BITS);
 
     // Run settings from the command line
     string test_name;
@@ -27,7 +28,7 @@ module flow_state_tb;
     // Room downstream
     logic [3:0]   gnt_free = 4'd8;
     logic [4:0]   cpl_free = 5'd16;
-    logic [4:0]   lop_free = 5'd16;
+    logic [5:0]   lop_free = 6'd32;
 
     // Internal event requests
     logic         refill_valid = 1'b0;
@@ -321,22 +322,29 @@ module flow_state_tb;
         return (longint'(generation) << 32) | (longint'(slot) << 20) | longint'(segment);
     endfunction
 
-    // Keys below the floor of 2^(10 + MANTISSA_BITS) bytes are in class 0
-    function automatic int class_of(int key);
+    // Size class of a key on a slot
+    // The key is biased by 128 bytes for each step of the slot's low three
+    // bits. Below 2^(13 + MANTISSA_BITS) bytes the classes are 1,024 bytes wide.
+    function automatic int class_of(int key, int slot);
+        int biased;
         int exponent;
         int mantissa;
 
+        biased = key + 128 * (slot % 8);
+        if (biased > 'hFFFFFF) begin
+            biased = 'hFFFFFF;
+        end
+        if (biased < (1 << (13 + MANTISSA_BITS))) begin
+            return biased >> 10;
+        end
         exponent = 0;
         for (int bit_index = 0; bit_index < 24; bit_index++) begin
-            if (key[bit_index]) begin
+            if (biased[bit_index]) begin
                 exponent = bit_index;
             end
         end
-        if (exponent < 10 + MANTISSA_BITS) begin
-            return 0;
-        end
-        mantissa = (key >> (exponent - MANTISSA_BITS)) & ((1 << MANTISSA_BITS) - 1);
-        return (((exponent - 10 - MANTISSA_BITS) << MANTISSA_BITS) | mantissa) + 1;
+        mantissa = (biased >> (exponent - MANTISSA_BITS)) & ((1 << MANTISSA_BITS) - 1);
+        return (1 << (3 + MANTISSA_BITS)) + (((exponent - 13 - MANTISSA_BITS) << MANTISSA_BITS) | mantissa);
     endfunction
 
     function automatic int min_int(int a, int b);
@@ -466,7 +474,7 @@ module flow_state_tb;
         eligible = open_after && !error && (ev.kind == 0 || sender_match);
         key_granted = eligible ? state.length - target : key_now;
         can_grant = eligible && target > state.grant && hold_clear && !hold;
-        refill_ok = ev.kind == 1 && eligible && key_now != 0 && class_of(key_now) == ev.class_number
+        refill_ok = ev.kind == 1 && eligible && key_now != 0 && class_of(key_now, ev.slot) == ev.class_number
                     && !(last_granted && last_slot == ev.slot && last_cycle == cycle - 1);
 
         if (e4_open !== open_after || e4_opened !== opening || e4_key_now !== 24'(key_now)
@@ -667,7 +675,7 @@ module flow_state_tb;
             end
 
             // Check the acceptance rule and the age limit of internal events
-            if (e1_issue && (gnt_free < 4'd6 || cpl_free < 5'd6 || lop_free < 5'd12)) begin
+            if (e1_issue && (gnt_free < 4'd6 || cpl_free < 5'd6 || lop_free < 6'd12)) begin
                 fail($sformatf("event issued with room %0d %0d %0d", gnt_free, cpl_free, lop_free));
             end
             if ((refill_valid || regrant_valid) && e1_issue && e1_kind == 2'd0) begin
@@ -850,7 +858,7 @@ module flow_state_tb;
             refill_valid <= 1'b1;
             refill_slot <= 11'(slot);
             refill_sender <= ($urandom % 4 == 0) ? 10'(pool_senders[$urandom % 6]) : 10'(message[slot].sender);
-            refill_class <= ($urandom % 4 == 0) ? 7'($urandom % USED_CLASSES) : 7'(class_of(message[slot].length - message[slot].grant));
+            refill_class <= ($urandom % 4 == 0) ? 7'($urandom % USED_CLASSES) : 7'(class_of(message[slot].length - message[slot].grant, slot));
         end
 
         if (regrant_valid && regrant_take) begin
@@ -871,7 +879,7 @@ module flow_state_tb;
         if (room_varies && ($urandom % 16 == 0)) begin
             gnt_free <= ($urandom % 4 == 0) ? 4'(3 + $urandom % 3) : 4'd8;
             cpl_free <= ($urandom % 6 == 0) ? 5'd5 : 5'd16;
-            lop_free <= ($urandom % 6 == 0) ? 5'd11 : 5'd16;
+            lop_free <= ($urandom % 6 == 0) ? 6'd11 : 6'd32;
         end
     end
 
@@ -881,7 +889,7 @@ module flow_state_tb;
         room_varies = 0;
         gnt_free = 4'd8;
         cpl_free = 5'd16;
-        lop_free = 5'd16;
+        lop_free = 6'd32;
         repeat (40) @(negedge clk);
     endtask
 
@@ -1033,7 +1041,7 @@ module flow_state_tb;
         end
         pool_senders = '{3, 7, 11, 4, 260, 515};
 
-        $display("flow_state_tb test %s seed %0d", test_name, seed);
+        $display("flow_state_tb test %s seed %0d, %0d classes", test_name, seed, NUM_CLASSES);
         start();
 
         case (test_name)

@@ -131,23 +131,29 @@ module grant_unit_tb;
     int unsigned msg_key [SLOTS];
     int          msg_list [SLOTS];
 
-    // Size class of a key, written from the rule and not from the RTL
-    // Keys below the floor of 2^(10 + MANTISSA_BITS) bytes are in class 0.
-    function automatic int class_of(input int unsigned key);
+    // Size class of a key on a slot, written from the rule and not from the RTL
+    // The key is biased by 128 bytes for each step of the slot's low three
+    // bits. Below 2^(13 + MANTISSA_BITS) bytes the classes are 1,024 bytes wide.
+    function automatic int class_of(input int unsigned key, input int slot);
+        int biased;
         int exponent;
         int mantissa;
 
+        biased = int'(key) + 128 * (slot % 8);
+        if (biased > 'hFFFFFF) begin
+            biased = 'hFFFFFF;
+        end
+        if (biased < (1 << (13 + MANTISSA_BITS))) begin
+            return biased >> 10;
+        end
         exponent = 0;
         for (int bit_index = 0; bit_index < 24; bit_index++) begin
-            if (key[bit_index]) begin
+            if (biased[bit_index]) begin
                 exponent = bit_index;
             end
         end
-        if (exponent < 10 + MANTISSA_BITS) begin
-            return 0;
-        end
-        mantissa = (key >> (exponent - MANTISSA_BITS)) & ((1 << MANTISSA_BITS) - 1);
-        return (((exponent - 10 - MANTISSA_BITS) << MANTISSA_BITS) | mantissa) + 1;
+        mantissa = (biased >> (exponent - MANTISSA_BITS)) & ((1 << MANTISSA_BITS) - 1);
+        return (1 << (3 + MANTISSA_BITS)) + (((exponent - 13 - MANTISSA_BITS) << MANTISSA_BITS) | mantissa);
     endfunction
 
     // Set model
@@ -337,7 +343,7 @@ module grant_unit_tb;
         candidate = e4_valid && (e4_kind != 2'd1 || e4_refill_ok);
         held = !e4_can_grant && e4_key_granted < e4_key_now;
         member = model_find_slot(32'(e4_slot));
-        same_class = class_of(key) == class_of(32'(e4_key_now));
+        same_class = class_of(key, int'(e4_slot)) == class_of(32'(e4_key_now), int'(e4_slot));
 
         // A refill of a message already in the set changes nothing
         if (candidate && e4_kind == 2'd1 && member >= 0) begin
@@ -516,7 +522,7 @@ module grant_unit_tb;
             if (msg_open[s] && msg_key[s] > 0) begin
                 if (active && linked != m_listed[at]) fail($sformatf("slot %0d in a class list %0b, listed %0b", s, linked, m_listed[at]));
                 if (!active && !linked) fail($sformatf("slot %0d neither active nor in a class list", s));
-                if (linked && msg_list[s] != class_of(msg_key[s])) fail($sformatf("slot %0d of class %0d in the list of class %0d", s, class_of(msg_key[s]), msg_list[s]));
+                if (linked && msg_list[s] != class_of(msg_key[s], s)) fail($sformatf("slot %0d of class %0d in the list of class %0d", s, class_of(msg_key[s], s), msg_list[s]));
             end else begin
                 if (active || linked) fail($sformatf("slot %0d held without bytes to grant", s));
             end
@@ -547,8 +553,10 @@ module grant_unit_tb;
 
         if (pick < 70) begin
             return $urandom_range(40, 1);
-        end else if (pick < 90) begin
+        end else if (pick < 85) begin
             return $urandom_range(4096, 1);
+        end else if (pick < 93) begin
+            return $urandom_range(2 << (13 + MANTISSA_BITS), 1);
         end
         return $urandom_range(32'hff_ffff, 1);
     endfunction
@@ -661,20 +669,20 @@ module grant_unit_tb;
         // Unlink from the class of the key before this event
         if (e4_op_unlink) begin
             if (msg_list[slot] < 0) fail($sformatf("unlink of slot %0d, which is in no class list", slot));
-            else if (msg_list[slot] != class_of(32'(e4_key_now))) fail($sformatf("unlink of slot %0d from class %0d, listed in class %0d", slot, class_of(32'(e4_key_now)), msg_list[slot]));
+            else if (msg_list[slot] != class_of(32'(e4_key_now), slot)) fail($sformatf("unlink of slot %0d from class %0d, listed in class %0d", slot, class_of(32'(e4_key_now), slot), msg_list[slot]));
             msg_list[slot] = -1;
         end
 
         if (e4_op_insert) begin
             if (msg_list[slot] >= 0) fail($sformatf("insert of slot %0d, which is in a class list", slot));
-            msg_list[slot] = class_of(32'(e4_key_now));
+            msg_list[slot] = class_of(32'(e4_key_now), slot);
         end
 
         if (e4_evict_valid) begin
             int unsigned evicted = 32'(e4_evict_slot);
 
             if (msg_list[evicted] >= 0) fail($sformatf("insert of displaced slot %0d, which is in a class list", evicted));
-            msg_list[evicted] = class_of(32'(e4_evict_key));
+            msg_list[evicted] = class_of(32'(e4_evict_key), evicted);
         end
     endtask
 

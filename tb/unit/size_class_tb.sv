@@ -8,8 +8,9 @@ module size_class_tb;
 
     localparam int HALF_PERIOD = 602;
     localparam int MANTISSA = (NUM_CLASSES >= 128) ? 2 : ((NUM_CLASSES >= 64) ? 1 : 0);
-    localparam int FLOOR_BIT = 10 + MANTISSA;
-    localparam int USED = (14 << MANTISSA) + 1;
+    localparam int SPLIT_BIT = 13 + MANTISSA;
+    localparam int LINEAR = 1 << (3 + MANTISSA);
+    localparam int USED = LINEAR + ((11 - MANTISSA) << MANTISSA);
     localparam int SLOTS = 2048;
 
     logic        clk = 1'b0;
@@ -20,7 +21,7 @@ module size_class_tb;
     logic [21:0] lop_slot = '0;
     logic [19:0] lop_sender = '0;
     logic [47:0] lop_key = '0;
-    logic [4:0]  lop_free;
+    logic [5:0]  lop_free;
     logic        refill_need = 1'b0;
     logic        refill_valid;
     logic [10:0] refill_slot;
@@ -112,28 +113,42 @@ module size_class_tb;
     int takes = 0;
     int restarts = 0;
 
-    // Reference class of a key, written from the rule and not from the RTL
-    // Keys below the floor of 2^FLOOR_BIT bytes are in class 0.
-    function automatic int class_of(int key);
+    // Reference class of a key on a slot, written from the rule and not from the RTL
+    // The key is biased by 128 bytes for each step of the slot's low three
+    // bits. Below 2^SPLIT_BIT bytes the classes are 1,024 bytes wide.
+    function automatic int class_of(int key, int slot);
+        int biased;
         int exponent;
         int mantissa;
 
+        biased = key + 128 * (slot % 8);
+        if (biased > 'hFFFFFF) begin
+            biased = 'hFFFFFF;
+        end
+        if (biased < (1 << SPLIT_BIT)) begin
+            return biased >> 10;
+        end
         exponent = 0;
         for (int bit_index = 0; bit_index < 24; bit_index++) begin
-            if (key[bit_index]) begin
+            if (biased[bit_index]) begin
                 exponent = bit_index;
             end
         end
-        if (exponent < FLOOR_BIT) begin
-            return 0;
-        end
-        mantissa = (key >> (exponent - MANTISSA)) & ((1 << MANTISSA) - 1);
-        return (((exponent - FLOOR_BIT) << MANTISSA) | mantissa) + 1;
+        mantissa = (biased >> (exponent - MANTISSA)) & ((1 << MANTISSA) - 1);
+        return LINEAR + (((exponent - SPLIT_BIT) << MANTISSA) | mantissa);
     endfunction
 
-    // Leading-one position of the keys of a class above class 0
-    function automatic int exponent_of_class(int number);
-        return ((number - 1) >> MANTISSA) + FLOOR_BIT;
+    // Smallest biased key of a class
+    function automatic int class_low(int number);
+        int exponent;
+        int mantissa;
+
+        if (number < LINEAR) begin
+            return number << 10;
+        end
+        exponent = ((number - LINEAR) >> MANTISSA) + SPLIT_BIT;
+        mantissa = (number - LINEAR) & ((1 << MANTISSA) - 1);
+        return (1 << exponent) | (mantissa << (exponent - MANTISSA));
     endfunction
 
     // List of a class in insertion order
@@ -220,7 +235,7 @@ module size_class_tb;
     task automatic reference_insert(int slot, int key, int sender);
         int number;
 
-        number = class_of(key);
+        number = class_of(key, slot);
         slot_class[slot] = number;
         slot_order[slot] = next_order;
         next_order++;
@@ -248,7 +263,7 @@ module size_class_tb;
         driven_now++;
         issued_unlink.push_back(unlink);
         issued_slot.push_back(slot);
-        issued_class.push_back(class_of(key));
+        issued_class.push_back(class_of(key, slot));
         issued_sender.push_back(sender);
         lop_valid[lane] = 1'b1;
         lop_unlink[lane] = unlink;
@@ -311,7 +326,7 @@ module size_class_tb;
 
         // Finish a refill in flight as the pipeline would
         if (refill_in_flight) begin
-            if (refill_wait > 1 || lop_free >= 5'd2) begin
+            if (refill_wait > 1 || lop_free >= 6'd2) begin
                 refill_wait--;
             end
             if (refill_wait == 0) begin
@@ -345,7 +360,7 @@ module size_class_tb;
         end
 
         // Issue list operations while the queue has room for two
-        if (issue && lop_free >= 5'd2 && $urandom_range(99) < op_rate) begin
+        if (issue && lop_free >= 6'd2 && $urandom_range(99) < op_rate) begin
             lanes = $urandom_range(2, 1);
             while (lane < lanes) begin
                 random_op(lane);
@@ -391,7 +406,7 @@ module size_class_tb;
                 end
             end
             search_reads += int'(dut.search_read_valid);
-            full_cycles += int'(lop_free < 5'd2);
+            full_cycles += int'(lop_free < 6'd2);
         end
     end
 
@@ -468,7 +483,7 @@ module size_class_tb;
         refill_take = 1'b0;
         refill_restart = 1'b0;
         set_changed = 1'b0;
-        while (lop_free != 5'd16 || dut.op_valid || dut.state != 3'd0) begin
+        while (lop_free != 6'd32 || dut.op_valid || dut.state != 3'd0) begin
             cycle();
             waited++;
             if (waited > 1000) begin
@@ -603,26 +618,40 @@ module size_class_tb;
     endtask
 
     // Insert a slot of an inactive sender into a smaller class
+    // The slot is taken first, since its bias decides the keys that fall
+    // below the class.
     task automatic insert_below(int limit_class);
         int key;
         int slot;
         int sender;
+        int highest;
+        int exponent;
 
         slot = -1;
-        for (int attempt = 0; attempt < 100 && slot < 0; attempt++) begin
-            key = (1 << $urandom_range(exponent_of_class(limit_class))) | ($urandom() & 24'hffffff);
-            key = key & ((2 << exponent_of_class(limit_class)) - 1);
-            sender = $urandom_range(1023);
-            if (key != 0 && class_of(key) < limit_class && !sender_active(sender)) begin
-                for (int candidate = 0; candidate < SLOTS; candidate++) begin
-                    if (slot_class[candidate] < 0) begin
-                        slot = candidate;
-                        break;
-                    end
-                end
+        for (int candidate = 0; candidate < SLOTS; candidate++) begin
+            if (slot_class[candidate] < 0) begin
+                slot = candidate;
+                break;
             end
         end
         if (slot < 0) begin
+            $display("FAIL no free slot to insert below class %0d", limit_class);
+            errors++;
+            return;
+        end
+        highest = class_low(limit_class) - 128 * (slot % 8) - 1;
+        key = 0;
+        for (int attempt = 0; attempt < 100 && key == 0; attempt++) begin
+            exponent = $urandom_range($clog2(highest + 1) - 1);
+            key = (1 << exponent) | ($urandom() & ((1 << exponent) - 1));
+            sender = $urandom_range(1023);
+            if (key > highest || class_of(key, slot) >= limit_class || sender_active(sender)) begin
+                key = 0;
+            end
+        end
+        if (key == 0) begin
+            $display("FAIL no key found below class %0d on slot %0d", limit_class, slot);
+            errors++;
             return;
         end
         drive_op(0, 1'b0, slot, key, sender);
@@ -722,7 +751,7 @@ module size_class_tb;
         // Reset
         $display("size_class_tb: reset, %0d classes", NUM_CLASSES);
         cycle(8);
-        if (lop_free !== 5'd16 || refill_valid !== 1'b0) begin
+        if (lop_free !== 6'd32 || refill_valid !== 1'b0) begin
             $display("FAIL after reset: lop_free %0d refill_valid %b", lop_free, refill_valid);
             errors++;
         end
@@ -731,12 +760,12 @@ module size_class_tb;
         check_search("empty");
 
         // Short lists on few slots, so that neighbours meet often
-        // Keys below the floor share class 0, so the small-key phases draw
-        // around the floor to spread over several classes.
+        // Keys below 1,024 bytes share class 0, so the small-key phases draw
+        // from the linear classes to spread over several lists.
         slot_limit = 64;
         bank_mask = 8'hff;
-        exponent_low = FLOOR_BIT - 1;
-        exponent_high = FLOOR_BIT + 1;
+        exponent_low = 10;
+        exponent_high = 12;
         target_linked = 40;
         op_rate = 80;
         $display("size_class_tb: short lists");
@@ -752,15 +781,15 @@ module size_class_tb;
         run_phase("all classes", 30000);
 
         // Few classes and long lists
-        exponent_low = 12;
-        exponent_high = 13;
+        exponent_low = SPLIT_BIT + 1;
+        exponent_high = SPLIT_BIT + 2;
         target_linked = 600;
         $display("size_class_tb: long lists");
         run_phase("long lists", 20000);
 
         // Sparse operations on few senders, so that the search walks beside them
-        exponent_low = FLOOR_BIT - 2;
-        exponent_high = FLOOR_BIT + 2;
+        exponent_low = 9;
+        exponent_high = 13;
         target_linked = 300;
         op_rate = 15;
         sender_limit = 12;
@@ -783,8 +812,8 @@ module size_class_tb;
         // One bank, so that both neighbours share it
         slot_limit = SLOTS;
         bank_mask = 8'h20;
-        exponent_low = FLOOR_BIT - 1;
-        exponent_high = FLOOR_BIT;
+        exponent_low = 10;
+        exponent_high = 11;
         target_linked = 150;
         op_rate = 100;
         $display("size_class_tb: one bank");
