@@ -44,10 +44,11 @@ Exact prediction
   In the directed runs the model also keeps the active set, the class lists, held entries, the refill search, refills and regrants, and predicts every grant (slot, sender, offset, priority level, message length) in order.
   The bench arranges each directed case so that the outcome does not depend on the cycle of an internal event or on ``NUM_CLASSES``, and the model reports a case that leaves the specified behaviour as an error of the bench.
   Refills and regrants are predicted when the block is quiet, and the model takes every walk of the refill search to finish before the next event.
-  The model takes the class count from ``+classes`` (64 without it).
-  It puts every key below 2\ :sup:`10+M` bytes in class 0, where *M* is ``log2(NUM_CLASSES) - 5``, and a larger key whose leading one is at bit *e* in class ((*e* - 10 - *M*) << *M* | *m*) + 1, with *m* the *M* bits below the leading one.
-  The RTL has no such floor, so the two disagree on the class of every key below 2\ :sup:`10+M` bytes.
-  On the RTL, ``make bench`` and ``make bench-classes`` give the same results with either rule, but the unit benches of ``tb/unit/``, which use the floor, fail.
+  The model takes the class count from ``+classes`` (64 without it), and takes the class rule of *Malabor-GS design review*, section Class width review.
+  A key *k* above zero on slot *s* is biased to *b* = *k* + 128 (*s* mod 8), at most 16,777,215.
+  With *M* = ``log2(NUM_CLASSES) - 5``, the class is *b* >> 10 below 2\ :sup:`13+M` bytes, and 2\ :sup:`3+M` + ((*e* - 13 - *M*) << *M* | *m*) above, where *e* is the position of the leading one of *b* and *m* the *M* bits below it.
+  So 19, 36 and 68 classes are used at 32, 64 and 128, and the listed mark's compare and the refill order take the class on the message's own slot.
+  The specification's section Size-class lists still gives the rule without the bias and the linear classes.
 
 Bounds
   In the random runs every grant must name an open message with its sender and length, advance its grant offset, stay within the message length, and equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had since its last grant.
@@ -69,7 +70,8 @@ Runs
 Each run is one plusargs entry of ``design.json``.
 An entry may name several tests separated by commas (``+test=failed_senders,aborts``), which run in turn with a core reset between them.
 Before each test after the first, the bench sets the state that it has at the start of a run (exact prediction off, the packet source's default settings, empty latency statistics, the watchdog counting from the test's start), so only what the block keeps through its core reset can differ.
-The last entry runs every directed test behind a core reset, each behind another test than in the other entries, and ``make bench-pairs`` runs every ordered pair of the 14 tests that the locked bench make file names, which leaves out ``unscheduled`` and the scheduling runs.
+The last entry runs the directed tests behind a core reset, each behind another test than in the other entries. It leaves out ``test=rank7_rotation``, ``test=rank7_turns``, the small-key runs and the incasts, because the bench names each log after its entry and that name would exceed 255 bytes.
+``make bench-pairs`` runs every ordered pair of the 14 tests that the locked bench make file names, which leaves out ``unscheduled`` and the scheduling runs.
 DR numbers name the design review findings that a case covers.
 
 .. list-table::
@@ -104,16 +106,17 @@ DR numbers name the design review findings that a case covers.
    * - ``test=list_queue``
      - Groups of 2 to 8 messages in one link bank whose packets each beat the last entry, so that every event queues an unlink and an insert (DR-4).
        An eviction that must restart a refill search which had stopped further up.
-       Two senders held in the set by tiny messages own waiting messages in every class, and other senders are freed one at a time, so that each refill walks all classes to reach a probe, from the smallest classes to the largest.
-       The probes of the small classes join their lists before every class is updated once more.
+       Two senders held in the set by messages of one and two bytes list two messages at the start and two in the middle of every used class, and other senders are freed one at a time, so that each refill walks every class below a probe to reach it.
+       Six probes sit in linear classes (0, 3, 6, 9, 12 and 15 at 64 classes) and join their lists before two more messages are listed in every class, and six sit in the middle of classes above the split (16 to 35).
+       Each key is set for its slot's bias, and a probe leaves by packets from offset 0, one window at a time.
        A newcomer joins a lower class while the search holds the offer of a larger message in a full set, with no change of the set, and the next departure must refill the newcomer.
        A newcomer then joins a small class while the search walks.
        Heads and tails are unlinked in every class: a newcomer, a message of a sender that keeps an entry and a second newcomer are listed, refills take the head and then the tail, and a third newcomer must be found behind the remaining message.
-       Refilled messages stay listed, so the head is unlinked by its last grant or by an abort, and from key 16 up the tail is aborted before the third newcomer joins, so that its unlink must read the slot ahead of the tail from the class registers.
-       This runs for the keys 1 to 3 and for keys in the first and the third quarter of every exponent from 2 to 23, which reaches every class of the RTL's 64, and again with every bit of the listed slots inverted.
+       Refilled messages stay listed. In each linear class the head and the tail are unlinked by their last grants, and in every used class, from the largest down, by aborts, the tail's before the third newcomer joins, so that its unlink must read the slot ahead of the tail from the class registers.
+       The aborts run once with keys at the start and once in the middle of each class, and every pass runs again with every bit of the listed slots inverted.
        Then a refill needed while single-packet messages arrive in every cycle (DR-7).
        Last, one sender holds an entry and lists 400 messages in one class, and another sender's message is listed behind them. When that sender's own entry leaves, the search must walk past the 400 to it while single-packet messages arrive in every cycle (SR-2).
-     - Exact grants and ``STATUS``; ``hdr_ready`` falls for the group of 8; without a gap or a stall, the refill under the stream waits at least 16 cycles and takes exactly one header cycle; internal events that took header cycles stay within one in 17.
+     - Exact grants and ``STATUS``, which the class walk reads after a departure only once the search has had time for two walks over every listed slot, since a walk that passed the probe while its sender was still in the set goes on to the last tail (*Malabor-GS specification*, section Refill search); ``hdr_ready`` falls for the group of 8; without a gap or a stall, the refill under the stream waits at least 16 cycles and takes exactly one header cycle; internal events that took header cycles stay within one in 17.
        The message behind the 400 is granted within 426 cycles of the departure (401 steps of the walk, 17 cycles for an internal event to take a header cycle, and the 8-cycle latency), with ``hdr_ready`` low for at most one cycle.
    * - ``test=backpressure``
      - Up to 8 live messages of distinct senders with reordering and duplicates, ``gnt_ready`` and ``cpl_ready`` low for random stretches of 10 to 200 cycles (DR-6), with exact prediction.
@@ -183,6 +186,9 @@ DR numbers name the design review findings that a case covers.
    * - ``test=rank7_incast``
      - With ``DELAY_LIMIT`` at 65,535, twelve senders (200 to 211) send two messages each, one after the other, on slots 24 to 35 and then 36 to 47, of 20,000 to 20,096 bytes. They send one segment each in turn, and a sender whose next segment lies beyond the grant offset that it has seen is passed over. Where an entry frees while messages are pending, the senders pause until the refill is granted, so that the model can place it. Messages of one length meet at equal keys, and the run takes their order from the specification: a candidate that moves is placed behind every entry of its key.
      - As in ``test=rank7_turns``, with the packets that evicted the entry at rank 7 counted, and every message completed.
+   * - ``test=rank7_incast_wide``
+     - As ``test=rank7_incast`` with 24 senders (200 to 223) on slots 24 to 47 and then 48 to 71, three in each link bank, so that the slot bias spreads their class crossings over eight rounds (DR-42).
+     - As in ``test=rank7_incast``.
    * - ``test=listed_last_grant``
      - With grants disabled, P and Q of one sender (slots 1 and 2, 4,097 bytes) open, P enters held with key 1 and Q stays pending with key 1, behind seven members and R (slot 40, 100,000 bytes), whose sender holds the member M. Grants are enabled under a stream of single-packet messages, Q takes its last grant at rank 0, and then P and M take theirs. Slot 2 then opens again with a message that stays pending (DR-34).
      - Q's grant at rank 0 before P's and M's; R refilled and granted within 18 cycles of M's grant; the new message of slot 2 refilled and granted to 4,224; exact grants.
@@ -192,41 +198,8 @@ No grant may pass the receive offset plus ``GRANT_WINDOW`` in any run: the exact
 Known misses
 ------------
 
-``test=rank7_small_keys``, ``test=rank7_small_turns`` and ``test=rank7_incast`` fail on the RTL, and run last in the entry of the rank-7 runs in ``design.json``.
-The long last entry, which runs the tests in other orders, does not hold them, because the bench names each log after its entry and that name would exceed 255 bytes.
-In the first two, seven members with keys of 8 to 56 bytes stay fixed and three messages of their own senders displace each other in turn at rank 7, one header a cycle, with keys small enough to change class at most events (DR-35).
-In the incast, messages of near-equal keys cross class boundaries together.
-Each requires what ``test=rank7_turns`` does, and the block meets the rate only where the list queue absorbs the class changes.
-The Verilator runs were built with ``make bench-build`` and run one by one with ``+period_ns=1.2048``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Events per offered cycle
-     - ``hdr_ready`` low outside stall and internal-event cycles
-   * - keys from 1,936 down to 976 bytes, 24 events
-     - 0.960
-     - 1 cycle
-   * - keys from 616 down to 296 bytes, 9 events
-     - 1.000
-     - none
-   * - 28 groups of three fresh messages, keys from 1,472 bytes down to their last grants, 1,008 headers
-     - 0.750 (622.5 Mpps)
-     - 336 cycles, 12 in each group of 36 headers
-   * - ``test=rank7_small_turns``, 1,092 headers in 1,509 offered cycles, 924 evictions
-     - 0.724 (600.6 Mpps)
-     - 417 cycles
-   * - ``test=rank7_incast``, 3,768 headers in 3,853 offered cycles, 1,482 evictions, 7 pauses for refills
-     - 0.978 (811.7 Mpps)
-     - 85 cycles
-
-The 128-class figures below come from a copy of the RTL whose top level defaults to 128 classes, built with the same bench.
-There a class spans a quarter of a power of two, so messages near 1,000,000 bytes change class once in 1,024 segments.
-``test=rank7_rotation`` then runs at 1.000 events a cycle for three, four and five messages, and ``test=rank7_turns`` at 1.000, 0.999 and 0.999, but each fails on the cycle or two in which ``hdr_ready`` is low while the list queue holds the unlinks and inserts of the messages that change class together.
-``test=rank7_pairs`` and ``test=listed_last_grant`` pass, and ``test=rank7_small_keys`` gives 0.960, 1.000 and 0.531.
-``make bench-classes`` gives the same rank-7 figures at 128 classes, and 0.582 events a cycle (784 low cycles) for ``test=rank7_small_turns`` and 0.959 (161) for ``test=rank7_incast``.
-At 32 classes ``test=rank7_churn``, ``test=rank7_rotation``, ``test=rank7_turns`` and ``test=rank7_pairs`` pass, and ``test=rank7_small_keys`` gives 1.000, 1.000 and 0.925, ``test=rank7_small_turns`` 0.834 (218 low cycles) and ``test=rank7_incast`` 0.990 (37), each failing on the low cycles.
+``test=rank7_small_keys``, ``test=rank7_small_turns`` and ``test=rank7_incast`` were listed here until the class rule, because messages that changed class together filled the list queue (DR-35 and DR-39).
+On the RTL with the class rule they pass at 32, 64 and 128 classes (Results).
 
 ``test=failed_senders`` was listed here until the abort was added, because none of the four messages was granted while the eight entries stayed held at the cap.
 It now aborts the failed senders' messages, passes, and joins the sign-off runs.
@@ -243,7 +216,8 @@ The bench now starts each test from a run's start state, the model takes the cap
 Results
 -------
 
-The first two rows are from the bench with the listed mark, and the next ones from the bench at the repair of the scheduling faults, on the RTL with the counter and the repairs.
+The first rows are from the bench with the class rule, on the RTL with the class rule and the 32-entry list queue (commit ``d539503``).
+The two rows after them are from the bench with the listed mark, and the next ones from the bench at the repair of the scheduling faults, on the RTL with the counter and the repairs.
 The rows below them are from the bench on the RTL with the abort, before the counter and the repairs.
 The Verilator runs were built with ``make bench-build`` and run one by one with ``+period_ns=1.2048``.
 Those sign-off rows are from the release 1.0.1 run of commit ``2809bfc`` (*Release 1.0.1 run* in ``runs/``), whose bench has the run of every directed test.
@@ -253,6 +227,16 @@ Those sign-off rows are from the release 1.0.1 run of commit ``2809bfc`` (*Relea
 
    * - Check
      - Result
+   * - ``make bench``, the 12 entries of ``design.json`` at ``8bfb779``
+     - All pass. ``mpps`` is 799.9, ``idle_latency_cycles`` 6, ``refill_walk_cycles`` 260 (823.6 Mpps) and ``listed_last_grant_refill_cycles`` 6. ``test=list_queue`` takes 131,585 cycles.
+   * - The rank-7 runs (``test=rank7_churn``, ``rank7_rotation``, ``rank7_turns``, ``rank7_pairs``, ``rank7_small_keys``, ``rank7_small_turns``, ``rank7_incast`` and ``rank7_incast_wide``) at 64 classes, one run each from the build of ``8bfb779``, and at 32 and 128 classes by ``make bench-classes`` at ``80b6656``
+     - All pass at each count. Every case runs at 1.000 events per offered cycle (830.0 Mpps) with ``hdr_ready`` never low and ``STALL_CYCLES`` and ``INTERNAL_EVENTS`` unchanged. The small-key cases offer 24, 9 and 1,008 cycles, ``rank7_small_turns`` 1,092, ``rank7_incast`` 3,768 with 8 pauses for refills and ``rank7_incast_wide`` 7,536 with 36. The eviction counts are the same at every count: 2,700, 3,600 and 2,700 in ``rank7_turns``, 924 in the supply and in ``rank7_small_turns``, 1,482 and 1,483 in the two incasts.
+   * - ``test=rank7_incast_wide`` on the RTL of ``0e67561`` (16-entry list queue, classes without the bias and the linear classes), at 64 classes
+     - Fails. With this bench, 20 grants differ from the model from cycle 3,508 on, because the refills follow that RTL's classes. With the model's class rule set to that RTL's in a scratch copy, it runs at 0.969 events per offered cycle (804.4 Mpps) with ``hdr_ready`` low in 240 of 7,776 offered cycles, none of them stall or internal-event cycles, and ``test=rank7_incast`` at 0.978 with 85.
+   * - ``make bench-pairs`` at ``8bfb779``
+     - 182 of 182 ordered pairs pass.
+   * - The unit benches of ``tb/unit/`` at ``ea3798a``, built with the simulator from ``tb/unit/NAME_tb.sv``, ``rtl/``, ``tb/macros/`` and ``tb/cells/``, seeds 1 to 3
+     - The size-class bench passes at 32, 64 and 128 classes, the grant unit bench with ``MANTISSA_BITS`` 0, 1 and 2, and the event-pipeline bench at 32, 64 and 128 classes in every test, ``+test=threshold`` with ``+events=1000``. With the slot bias left out of its own class rule, each bench fails on seed 1.
    * - ``make bench``, the 12 entries of ``design.json`` at ``d3d9f55``
      - All pass. ``mpps`` is 799.9. ``rank7_rotation``, ``rank7_turns`` (three, four and three at a class's tail), ``rank7_pairs`` and ``rank7_churn`` run at 1.000 events a cycle with ``hdr_ready`` never low, every packet of the rotation and turn streams evicting the entry at rank 7, and ``listed_last_grant_refill_cycles`` is 6 against 18.
    * - The rank-7 runs on the RTL before the listed mark (commit ``b4bf136``)
@@ -376,6 +360,9 @@ Figures
    * - ``rank7_incast_events_per_cycle`` and the same figures, and ``rank7_incast_refill_pauses``
      - ``test=rank7_incast``
      - as for ``test=rank7_small_keys``, with every packet that evicted the entry at rank 7 from any rank, and the pauses for refills
+   * - ``rank7_incast_wide_events_per_cycle`` and the same figures
+     - ``test=rank7_incast_wide``
+     - as for ``test=rank7_incast``
    * - ``clear_cycles``
      - every run
      - cycles from the end of ``rst_n`` until ``hdr_ready`` rose
@@ -397,9 +384,10 @@ What is not checked
 -------------------
 
 * The regrant order when ``CONTROL`` disables and enables grants again within a round of regrants. The grant unit's unit bench checks the served marks in every cycle.
-* The unit benches of ``tb/unit/``, which no make target runs. They class keys with the floor of the reference model, and on the RTL, which has none, the grant unit bench fails on seeds 1 to 3 with ``MANTISSA_BITS`` 0, 1 and 2 on its unlinks and listed marks, the size-class bench on seeds 1 to 3 with 32, 64 and 128 classes on its occupied classes and refills, and the event-pipeline bench on seeds 1 to 3 on ``e4_refill_ok``. They were built with the simulator from ``tb/unit/NAME_tb.sv``, ``rtl/``, ``tb/macros/`` and ``tb/cells/``.
+* The unit benches of ``tb/unit/``, which no make target runs. Their results are under Results. The event-pipeline bench's ``+test=threshold`` opens two slots a step and passes the 2,048 slots at its default of 20,000 steps, where it fails, so it was run with ``+events=1000``.
+* The slot bias in ``test=list_queue``, beyond the model's own check of each key's class. The run passed on a copy of the RTL whose class function and grant-unit class compare left out the bias, and ``test=rank7_incast_wide`` failed there on its grants.
 * The exact values of ``STALL_CYCLES`` and ``INTERNAL_EVENTS``, except that they stay 0 where no stall or internal event may happen and that internal events stay within one in 17 header cycles.
-* The order among equal keys, except in ``test=rank7_incast``, a refill and a regrant due at once, and a ``SENDER_CAP`` change while a held entry waits with grants enabled.
+* The order among equal keys, except in the two incasts, a refill and a regrant due at once, and a ``SENDER_CAP`` change while a held entry waits with grants enabled.
 * Which message a refill takes in the random runs, where it depends on how far the search has walked when the set or the lists change.
 * An opening packet that ends beyond the unscheduled allowance.
 * Counter saturation, which needs 2\ :sup:`32` events, and ``DELAY_ESTIMATE`` above 65,535 ns.
