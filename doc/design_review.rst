@@ -531,12 +531,12 @@ The reviewers found no fault in the class numbering, the listed mark's class com
      - The 32 setting uses 19 classes, below the 32 that the requirements accept, and the 64 setting uses 36 rather than 64.
      - medium
      - Not changed. The settings used 24, 48 and 96 of their class numbers before, so the used count was already below the setting, and 36 lies within the accepted range. Filling all 64 numbers would add about 28 class entries of 64 flops to the design that is laid out, more than the cell area goals leave. The block is built at the 64 setting.
-     - trial layouts of the three levels (*Malabor-GS releases*, section Class widths)
+     - the layouts of the three levels (record *Classes of at least 1,024 bytes*)
    * - DR-44
      - The area argument came from a trial of the first plan with 27 classes.
      - low
      - The three levels were laid out with the second plan, and their cell areas stand in the run record.
-     - runs/ record of the class width repair
+     - record *Classes of at least 1,024 bytes*
    * - DR-45
      - The interface did not define the classes, although the order of refills between two pending messages can be seen at the ports, so a testbench written from the interface alone cannot predict it.
      - low

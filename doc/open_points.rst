@@ -10,9 +10,10 @@ Records are in ``runs/``.
 List engine rate
 ----------------
 
-* The requirements ask for one event in and one grant out per cycle, at least 676 Mpps (0.815 events a cycle). A message that enters the set from its class list stays listed while its key keeps that class, so evictions between such messages queue no list operation, and the rank-7 runs keep one event a cycle at 64 classes. A message that changes class still costs an unlink and an insert, up to six engine cycles, and the list engine runs one operation at a time.
-* Below 2,048 bytes at 64 classes (1,024 at 32, 4,096 at 128) a message changes class every one to four packets, and a stream in which such messages displace each other at rank 7 falls below the rate: 0.750 events a cycle for 28 groups of three fresh messages from 1,472 bytes down, and one low cycle in 24 events from 1,936 bytes down (``test=rank7_small_keys``, which fails in the sign-off runs, as do ``test=rank7_small_turns`` at 0.724 and ``test=rank7_incast`` with 85 low cycles). At 128 classes the same runs give 0.960, 1.000 and 0.531, and the rank-7 runs at 1,000,000 bytes lose one or two cycles where their messages change class together (*Malabor-GS design review*, DR-35, and *Malabor-GS verification*, section Known misses).
-* Both fixes in view change what the classes mean: one class for every key below the floor above, which leaves the head and tail registers of the classes below it without use unless they are removed, or a listed message left in a class above its key, with refills confirmed against a larger class and a background move. Either is an architecture change of its own.
+* The requirements ask for one event in and one grant out per cycle, at least 676 Mpps (0.815 events a cycle), with cycles lost only to bank conflicts. Every rank-7 run of the bench now holds one event a cycle with ``hdr_ready`` low only in stall and internal-event cycles, at 32, 64 and 128 classes (*Malabor-GS verification*, section Results).
+* A class change still costs the list engine an unlink and an insert, one operation at a time. The classes of at least 1,024 bytes keep that to one change in eight events of a message, and the bias by ``slot[2:0]`` spreads the crossings of near-equal messages over eight rounds. More than 12 messages whose slots share their low three bits, crossing one boundary in the same round, still fill the 20 free entries of the queue and lose cycles. Before the bias, when every near-equal message crossed together, the design review's cycle model lost 11 cycles in 1,560 with 13 senders at 64 classes and 171 to 179 in 1,920 with 16, which is what such a group of one low slot value would lose now (*Malabor-GS design review*, DR-42). No bench run drives that case.
+* Messages that take their last grants within a few events of each other each queue an unlink whatever the class rule. By the first review's model, 40 near-equal messages that end together lose 7 cycles (DR-46). No bench run drives that case either.
+* The 32 setting uses 19 classes, fewer than the 32 that the requirements name, as it used 24 before, and the 64 setting uses 36 of its 64 class numbers (DR-43). Keys below 1,024 bytes less the bias share one class, and the bias may let a message be refilled ahead of a message on another slot with up to 896 bytes less to grant.
 
 Databases that chip integration takes
 -------------------------------------

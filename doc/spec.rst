@@ -561,9 +561,37 @@ Each counterexample is a directed case in ``tests/cases``: "Skipped read behind 
 Size-class lists
 ----------------
 
-``NUM_CLASSES`` classes (32, 64 or 128) hold the pending messages.
-The class of a key *k* above zero is ``(e << M) | m``, where *e* is the position of the leading one of *k* (0 to 23), *M* is ``log2(NUM_CLASSES) - 5``, and *m* is the *M* bits below the leading one.
-So 24 of every 32 class numbers are used.
+The pending messages are held in size classes of at least 1,024 bytes.
+``NUM_CLASSES`` (32, 64 or 128) sets their resolution through *M* = ``log2(NUM_CLASSES) - 5``.
+A message on slot *s* with a key *k* above zero is classed by its biased key *b* = *k* + 128 × (*s* mod 8), which is held at 16,777,215 when the sum is larger:
+
+* below the split 2^(13 + *M*) bytes, the class is ``b >> 10``, so these classes are 1,024 bytes wide;
+* from the split up, the class is ``2^(3 + M) + (((e - 13 - M) << M) | m)``, where *e* is the position of the leading one of *b* and *m* is the *M* bits below it, so 2^*M* classes cover each power of two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_CLASSES``
+     - Split (bytes)
+     - Classes used
+     - Class number (bits)
+   * - 32
+     - 8,192
+     - 19
+     - 5
+   * - 64
+     - 16,384
+     - 36
+     - 6
+   * - 128
+     - 32,768
+     - 68
+     - 7
+
+No class is narrower than 1,024 bytes, so a message of 128-byte packets keeps its class for at least eight of its events, which the list engine's rate needs.
+The bias moves the class boundaries of each message by up to 896 bytes, so that messages of near-equal keys on different slots cross a boundary in different rounds.
+The classes therefore sort the pending messages to within one class, and a message may be refilled ahead of a slightly smaller one on another slot.
+The block is built with ``NUM_CLASSES`` 64.
 
 Each class is a doubly linked list of slots, in insertion order.
 A listed member that is displaced keeps the place of its insert, so it can stand ahead of messages that became pending while it was in the set.
@@ -588,12 +616,12 @@ List engine
 ~~~~~~~~~~~
 
 The engine takes operations from its queue in order and runs one at a time.
-The queue has 16 entries behind a register that takes up to two operations a cycle from E5, and ``lop_free`` counts the operations in that register as taken.
+The queue has 32 entries behind a register that takes up to two operations a cycle from E5, and ``lop_free`` counts the operations in that register as taken.
 Either operation of a cycle may come alone.
 An unlink that reaches the queue while the newest entry is an insert of the same slot takes that insert back, unless the engine takes the insert in that cycle, and neither operation reaches the engine.
 The queue keeps the newest entry's slot and kind in a register for this compare, and after a take-back with nothing pushed behind it the entry below is not taken back.
-The class is formed from the key in that register, so the queue holds only the class number.
-Only the 24 of every 32 class numbers that keys reach have head and tail registers.
+The class is formed from the key and slot in that register, so the queue holds only the class number.
+Only the used classes have head and tail registers, in groups of eight with a shorter last group.
 
 .. list-table::
    :header-rows: 1
@@ -627,11 +655,18 @@ The next operation starts in the cycle after one ends, so the engine keeps up wi
 An event queues at most one unlink, for its own message, and one insert, for a displaced member that is not listed or for its own message at its opening event.
 A message that passes through the active set costs the engine at most one unlink and one insert, however often it is displaced and enters again without a change of class.
 An eviction between messages that keep their classes queues nothing, so a stream of such evictions runs at one event a cycle.
-A message changes class only when its key crosses a class boundary.
-With ``NUM_CLASSES`` 64 a class whose keys have their leading one at bit *e* spans 2^(*e* - 1) bytes, so a message of 128-byte packets changes class at most once in 2^(*e* - 8) of its events, and each change costs an unlink at that event and an insert when the message is displaced, up to six engine cycles.
-For keys of 2,048 bytes and more (4,096 with 128 classes and 1,024 with 32) that is at most 0.75 engine cycles an event, within the 1.23 cycles an event that 0.815 events a cycle leave.
-Below those keys a message can change class at every event, and a stream of such evictions falls below 0.815 events a cycle (*Malabor-GS open points*).
-Two messages that displace each other there still cost one operation an event, because each unlink takes back the insert of its own message, which the event before queued last.
+A message changes class only when its biased key crosses a class boundary.
+Each change costs an unlink at that event and an insert when the message is displaced, up to six engine cycles.
+Because no class is narrower than 1,024 bytes, a message of 128-byte packets changes class at most once in eight of its events, at every class count, which is at most 0.75 engine cycles an event, within the 1.23 cycles an event that 0.815 events a cycle leave.
+Longer packets change class more often per event, but the line rate bounds the bytes granted, about 120 bytes a cycle at 800 Gb/s.
+
+Messages of near-equal keys that take turns at rank 7 would otherwise cross a boundary within a few events of each other and queue their operations faster than the engine runs them.
+The bias spreads those crossings over eight rounds, one for each value of ``slot[2:0]``.
+E1 holds only once fewer than 12 queue entries are free, so the queue absorbs a backlog of 20 operations, which is the crossings of 12 messages in one round.
+The rate therefore holds while no more than 12 messages whose slots share their low three bits cross one boundary in one round.
+Messages that take their last grants within a few events of each other each queue an unlink too, and enough of them at once still hold E1 (*Malabor-GS open points*).
+
+Two messages that displace each other while they change class cost one operation an event, because each unlink takes back the insert of its own message, which the event before queued last.
 In the unit testbench, random traffic of equal numbers of inserts and unlinks took about 2.1 accesses and 1.9 cycles per operation.
 The workload run reports the mean accesses per operation and the cycles that ``hdr_ready`` was low for a full list queue.
 
@@ -867,9 +902,9 @@ Pipeline to size class
      - to list
      - each operation's message and key (the class follows from the key)
    * - ``lop_free``
-     - 5
+     - 6
      - from list
-     - free entries of the operation queue (16 entries)
+     - free entries of the operation queue (32 entries)
    * - ``refill_valid``, ``refill_slot``, ``refill_sender``, ``refill_class``
      - 1, 11, 10, 7
      - from list

@@ -216,7 +216,7 @@ The bench now starts each test from a run's start state, the model takes the cap
 Results
 -------
 
-The first rows are from the bench with the class rule, on the RTL with the class rule and the 32-entry list queue (commit ``d539503``).
+The first rows are from the bench with the class rule, on the RTL with the class rule and the 32-entry list queue (commit ``d539503``), before its queue entries were gated (``c72ac78``).
 The two rows after them are from the bench with the listed mark, and the next ones from the bench at the repair of the scheduling faults, on the RTL with the counter and the repairs.
 The rows below them are from the bench on the RTL with the abort, before the counter and the repairs.
 The Verilator runs were built with ``make bench-build`` and run one by one with ``+period_ns=1.2048``.
@@ -227,15 +227,15 @@ Those sign-off rows are from the release 1.0.1 run of commit ``2809bfc`` (*Relea
 
    * - Check
      - Result
-   * - ``make bench``, the 12 entries of ``design.json`` at ``8bfb779``
+   * - ``make bench``, the 12 entries of ``design.json`` at ``4a3446d``
      - All pass. ``mpps`` is 799.9, ``idle_latency_cycles`` 6, ``refill_walk_cycles`` 260 (823.6 Mpps) and ``listed_last_grant_refill_cycles`` 6. ``test=list_queue`` takes 131,585 cycles.
-   * - The rank-7 runs (``test=rank7_churn``, ``rank7_rotation``, ``rank7_turns``, ``rank7_pairs``, ``rank7_small_keys``, ``rank7_small_turns``, ``rank7_incast`` and ``rank7_incast_wide``) at 64 classes, one run each from the build of ``8bfb779``, and at 32 and 128 classes by ``make bench-classes`` at ``80b6656``
+   * - The rank-7 runs (``test=rank7_churn``, ``rank7_rotation``, ``rank7_turns``, ``rank7_pairs``, ``rank7_small_keys``, ``rank7_small_turns``, ``rank7_incast`` and ``rank7_incast_wide``) at 64 classes, one run each from the build of ``4a3446d``, and at 32 and 128 classes by ``make bench-classes`` at ``8695524``
      - All pass at each count. Every case runs at 1.000 events per offered cycle (830.0 Mpps) with ``hdr_ready`` never low and ``STALL_CYCLES`` and ``INTERNAL_EVENTS`` unchanged. The small-key cases offer 24, 9 and 1,008 cycles, ``rank7_small_turns`` 1,092, ``rank7_incast`` 3,768 with 8 pauses for refills and ``rank7_incast_wide`` 7,536 with 36. The eviction counts are the same at every count: 2,700, 3,600 and 2,700 in ``rank7_turns``, 924 in the supply and in ``rank7_small_turns``, 1,482 and 1,483 in the two incasts.
    * - ``test=rank7_incast_wide`` on the RTL of ``0e67561`` (16-entry list queue, classes without the bias and the linear classes), at 64 classes
      - Fails. With this bench, 20 grants differ from the model from cycle 3,508 on, because the refills follow that RTL's classes. With the model's class rule set to that RTL's in a scratch copy, it runs at 0.969 events per offered cycle (804.4 Mpps) with ``hdr_ready`` low in 240 of 7,776 offered cycles, none of them stall or internal-event cycles, and ``test=rank7_incast`` at 0.978 with 85.
-   * - ``make bench-pairs`` at ``8bfb779``
+   * - ``make bench-pairs`` at ``4a3446d``
      - 182 of 182 ordered pairs pass.
-   * - The unit benches of ``tb/unit/`` at ``ea3798a``, built with the simulator from ``tb/unit/NAME_tb.sv``, ``rtl/``, ``tb/macros/`` and ``tb/cells/``, seeds 1 to 3
+   * - The unit benches of ``tb/unit/`` at ``af48125``, built with the simulator from ``tb/unit/NAME_tb.sv``, ``rtl/``, ``tb/macros/`` and ``tb/cells/``, seeds 1 to 3
      - The size-class bench passes at 32, 64 and 128 classes, the grant unit bench with ``MANTISSA_BITS`` 0, 1 and 2, and the event-pipeline bench at 32, 64 and 128 classes in every test, ``+test=threshold`` with ``+events=1000``. With the slot bias left out of its own class rule, each bench fails on seed 1.
    * - ``make bench``, the 12 entries of ``design.json`` at ``d3d9f55``
      - All pass. ``mpps`` is 799.9. ``rank7_rotation``, ``rank7_turns`` (three, four and three at a class's tail), ``rank7_pairs`` and ``rank7_churn`` run at 1.000 events a cycle with ``hdr_ready`` never low, every packet of the rotation and turn streams evicting the entry at rank 7, and ``listed_last_grant_refill_cycles`` is 6 against 18.
@@ -386,6 +386,11 @@ What is not checked
 * The regrant order when ``CONTROL`` disables and enables grants again within a round of regrants. The grant unit's unit bench checks the served marks in every cycle.
 * The unit benches of ``tb/unit/``, which no make target runs. Their results are under Results. The event-pipeline bench's ``+test=threshold`` opens two slots a step and passes the 2,048 slots at its default of 20,000 steps, where it fails, so it was run with ``+events=1000``.
 * The slot bias in ``test=list_queue``, beyond the model's own check of each key's class. The run passed on a copy of the RTL whose class function and grant-unit class compare left out the bias, and ``test=rank7_incast_wide`` failed there on its grants.
+* Streams in which more than 12 near-equal messages whose slots share their low three bits cross one class boundary in the same round, or in which a few dozen messages take their last grants within a few events of each other. By the design review's models they lose cycles (DR-42 and DR-46), and no run drives them.
+* ``test=refill_walk_inserts`` bounds its walk loosely, at 2,092 cycles against the 1,170 measured, and its one-class setup straddles a class boundary at 128 classes, where it is not run. ``test=refill_member`` checks the order of its refills by bounds, not by exact prediction.
+* ``test=rank7_churn`` and ``test=rank7_pairs`` take ``STALL_CYCLES`` as the count of bank conflicts and print only their rates.
+* The 200 cycles that the bench waits after a refill, and the 120 cycles of ``walk_restart``, are shorter than a full walk of the refill search in general. Only ``class_walk`` waits for two full walks.
+* Link banks 5 to 7, and their slot bias, in the event-pipeline unit bench, whose slots lie in banks 0 to 4.
 * The exact values of ``STALL_CYCLES`` and ``INTERNAL_EVENTS``, except that they stay 0 where no stall or internal event may happen and that internal events stay within one in 17 header cycles.
 * The order among equal keys, except in the two incasts, a refill and a regrant due at once, and a ``SENDER_CAP`` change while a held entry waits with grants enabled.
 * Which message a refill takes in the random runs, where it depends on how far the search has walked when the set or the lists change.
