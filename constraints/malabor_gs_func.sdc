@@ -11,6 +11,21 @@ create_clock -name axi_clk -period 2409.6 [get_ports axi_clk]
 set_clock_uncertainty -setup 36 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Uncertainty between the clocks
+# Chip integration may deliver axi_clk up to 82 ps later and 24 ps earlier
+# at its pin than clk, the clock pin offset budget of the integration notes.
+# Each crossing adds the offset that hurts it to the 36 ps setup and 8 ps
+# hold uncertainty, so that synthesis, repair and sign-off hold the budget
+# directly instead of leaving it to the margin that a layout happens to have.
+# axi_clk 82 ps late makes its data late into clk registers.
+set_clock_uncertainty -setup 118 -from [get_clocks axi_clk] -to [get_clocks clk]
+# axi_clk 24 ps early makes its capture edge early for clk data.
+set_clock_uncertainty -setup 60 -from [get_clocks clk] -to [get_clocks axi_clk]
+# axi_clk 24 ps early makes its data change early into clk registers.
+set_clock_uncertainty -hold 32 -from [get_clocks axi_clk] -to [get_clocks clk]
+# axi_clk 82 ps late makes its hold edge late for clk data.
+set_clock_uncertainty -hold 90 -from [get_clocks clk] -to [get_clocks axi_clk]
+
 # Clock transition
 # Every pin of the tree is held to 80 ps, which is sign-off's 60 ps at the
 # clock pins at the typical corner, scaled to the slow corner.
