@@ -352,7 +352,7 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The order is free. Whichever reaches E4 first acts, and the other changes nothing: a refill of a message that is no longer pending in its class, or that is in the active set, is dropped, and a regrant of a message that has left the active set does nothing. Either way the message gets one grant for each new window. A regrant that reaches E4 second grants again only if ``GRANT_WINDOW`` has grown since.
    * - a refill against changes of the active set and the class lists
      - A refill taken in the cycle in which an entry frees can take the message that the search offered before the set changed. Once the search has seen the change, and while the lists and the set stay as they are, a refill takes the first message of an inactive sender in the smallest class, in insertion order.
-The class of a message on slot *s* with *k* bytes still to grant comes from *b* = min(*k* + 128 × (*s* mod 8), 16,777,215): it is ``b >> 10`` below 2^(13 + *M*) bytes and ``2^(3 + M) + (((e - 13 - M) << M) | m)`` above, where *M* is ``log2(NUM_CLASSES) - 5`` (1 in the built block), *e* is the position of the leading one of *b* and *m* the *M* bits below it (*Malabor-GS specification*, Size-class lists). A message that was displaced from the active set without changing the class that it entered from keeps the place of its insert in that class. While a refill is needed, a set change or an insert into a smaller class does not move the search back, so the refill can take a message of a larger class. The search then starts again from the smallest class at the end of its walk. A second refill of a message that an earlier refill has just put in the set changes nothing, and the search starts again.
+       The class of a message on slot *s* with *k* bytes still to grant comes from *b* = min(*k* + 128 (*s* mod 8), 16,777,215): it is ``b >> 10`` below 2^(13 + *M*) bytes and ``2^(3 + M) + (((e - 13 - M) << M) | m)`` above, where *M* is ``log2(NUM_CLASSES) - 5`` (1 in the built block), *e* is the position of the leading one of *b* and *m* the *M* bits below it (*Malabor-GS specification*, Size-class lists). A message that was displaced from the active set without changing the class that it entered from keeps the place of its insert in that class. While a refill is needed, a set change or an insert into a smaller class does not move the search back, so the refill can take a message of a larger class. The search then starts again from the smallest class at the end of its walk. A second refill of a message that an earlier refill has just put in the set changes nothing, and the search starts again.
    * - a list operation against a later packet of the same message
      - List operations take effect in the order of their events. A packet that follows an eviction or an admission sees the message inside or outside the active set as that event left it, so a message is never granted from two places.
    * - an abort against a header of the same slot

@@ -563,7 +563,7 @@ Size-class lists
 
 The pending messages are held in size classes of at least 1,024 bytes.
 ``NUM_CLASSES`` (32, 64 or 128) sets their resolution through *M* = ``log2(NUM_CLASSES) - 5``.
-A message on slot *s* with a key *k* above zero is classed by its biased key *b* = *k* + 128 × (*s* mod 8), which is held at 16,777,215 when the sum is larger:
+A message on slot *s* with a key *k* above zero is classed by its biased key *b* = *k* + 128 (*s* mod 8), which is held at 16,777,215 when the sum is larger:
 
 * below the split 2^(13 + *M*) bytes, the class is ``b >> 10``, so these classes are 1,024 bytes wide;
 * from the split up, the class is ``2^(3 + M) + (((e - 13 - M) << M) | m)``, where *e* is the position of the leading one of *b* and *m* is the *M* bits below it, so 2^*M* classes cover each power of two.

@@ -391,6 +391,7 @@ What is not checked
 * ``test=rank7_churn`` and ``test=rank7_pairs`` take ``STALL_CYCLES`` as the count of bank conflicts and print only their rates.
 * The 200 cycles that the bench waits after a refill, and the 120 cycles of ``walk_restart``, are shorter than a full walk of the refill search in general. Only ``class_walk`` waits for two full walks.
 * Link banks 5 to 7, and their slot bias, in the event-pipeline unit bench, whose slots lie in banks 0 to 4.
+* The biased key held at 16,777,215, which needs a key within 896 bytes of that, so a message of nearly 16 MB with ``UNSCHED_BYTES`` set low. The three branches that hold it stay uncovered in the sign-off coverage.
 * The exact values of ``STALL_CYCLES`` and ``INTERNAL_EVENTS``, except that they stay 0 where no stall or internal event may happen and that internal events stay within one in 17 header cycles.
 * The order among equal keys, except in the two incasts, a refill and a regrant due at once, and a ``SENDER_CAP`` change while a held entry waits with grants enabled.
 * Which message a refill takes in the random runs, where it depends on how far the search has walked when the set or the lists change.
