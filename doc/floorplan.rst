@@ -648,6 +648,7 @@ The grade's functional constraints add it to the uncertainty between the two clo
 On run 3's views it gives 145.4 ps late, bound by hold from ``clk`` to ``axi_clk`` at FF, and 41.2 ps early, bound by hold from ``axi_clk`` to ``clk`` at FF, against 82.0 and 24.0 ps.
 The trees reach the registers at a mean of 265.5 ps (``clk``) and 152.8 ps (``axi_clk``) at SS, and 163.3 and 91.0 ps at FF, so ``axi_clk`` arrives about 110 ps before ``clk`` at SS.
 The same margin on the counter level's database at 900 MHz reads only 19.4 ps late, so the grade's constraints were needed to keep the budget.
+The functional constraints of ``malabor_gs_kit2_eco1`` carry the same four lines since its layout with the 1,024-byte classes read 64.4 ps late without them (record *Classes of at least 1,024 bytes*).
 
 Area and power goals
 ~~~~~~~~~~~~~~~~~~~~
@@ -728,7 +729,7 @@ The derivative takes 306.72 x 151.20 um, whose core has 5,640 sites and 552 rows
 The south band is the tighter one, since its macros and the south centre column fill the core's width, so the wider of the two that fit is taken.
 On the final layout the taps and row-end caps are 7,395 cells in 215.6 um2, against 4,154 cells in 121.1 um2 in the strip, because the channels of both bands cut the rows into more pieces and each piece has a cap at either end.
 With the grade's 6,553.5 um2 of cells these would fill 52.04% of the core, so the cap of 52.0% leaves 6,534 um2 of cells, less than the area goal's 6,600 um2, and binds first.
-The derivative's own cells take 6,418.8 um2, and the floorplan check measures 51.75% of the core with taps and caps.
+The derivative's own cells took 6,418.8 um2 at release 1.4, and take 6,331.1 um2 on the layout with the 1,024-byte classes, where sign-off measures 51.55% of the core with taps and caps (record *Classes of at least 1,024 bytes*).
 
 Bands and channels
 ~~~~~~~~~~~~~~~~~~

@@ -522,14 +522,15 @@ Level with the unscheduled-flag counter
 
 The register ``UNSCHEDULED`` at byte address 0x060 counts the header events with flags bit 0 set, and ``ID`` reads 0x4D475302 (*Malabor-GS interface*, *Registers*).
 Release 1.2 added them as a functional ECO on a copy of the routed database of ``malabor_gs_kit2``.
-The present sources hold the counter, the repairs of four scheduling faults and the listed mark (*Malabor-GS specification*, sections Active set and re-rank, List engine and Refill search), which do not fit an ECO on that database, so the level is implemented anew from synthesis on by the stages of ``malabor_gs_kit2``, and chip integration takes its database (``build/kit2/pnr/6_final``).
+The present sources hold the counter, the repairs of four scheduling faults, the listed mark and the size classes of at least 1,024 bytes (*Malabor-GS specification*, sections Active set and re-rank, Size-class lists, List engine and Refill search), which do not fit an ECO on that database, so the level is implemented anew from synthesis on by the stages of ``malabor_gs_kit2``, and chip integration takes its database (``build/kit2/pnr/6_final``).
 Its ports, pins, outline, abstract and power grid are those of release 1.0, so the database drops into the same place in the chip.
-The repairs and the listed mark change no port or register, and ``ID`` stays 0x4D475302, so a host driver cannot tell the repaired databases from release 1.2's by ``ID``.
+The repairs, the listed mark and the class rule change no port or register, and ``ID`` stays 0x4D475302, so a host driver cannot tell the repaired databases from release 1.2's by ``ID``.
+The level's functional constraints, and so its constraint views, add the clock pin offset budget to the uncertainty between the clocks, as the grade's do (section `Offset between the clock pins of the grade`_).
 
 What the new layout changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every cell is placed and routed anew, so no cell keeps its place from release 1.2, and the scan chains are stitched anew: seven ``clk`` chains of 1,376 to 1,378 flops and one ``axi_clk`` chain of 152.
+Every cell is placed and routed anew, so no cell keeps its place from release 1.2, and the scan chains are stitched anew: seven ``clk`` chains of 1,324 to 1,325 flops and one ``axi_clk`` chain of 152.
 The SRAMs are clocked one level of the register tree above their wrappers' registers, as those of the 2:1 derivative are, which took 824 hold buffers and 74.3 um2 off (record *Repair of four scheduling faults*).
 The counter's ECO scripts and patches stay in the tree and run at commit ``19f0a19``.
 
@@ -538,8 +539,8 @@ Views and figures of the level
 
 ``make kit2-eco1-handoff`` writes the level's views into ``build/handoff/kit2_eco1/``, with the same files, rules and self-checks as those of ``malabor_gs_kit2``, and ``make kit2-eco1-lef-check`` compares its abstract with release 1.0's.
 ``make kit2-eco1-handoff-figures`` writes the tables below from the views, the level's sign-off report and its clock offset budget (``make kit2-eco1-clock-offset``), which must be at least 24.0 ps early and 82.0 ps late.
-The tables below were written by that target on the build of the listed mark's record run, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``9e6f109`` with an empty ``build/`` (record *List engine rate under evictions*).
-The budget of 29.4 ps early and 114.6 ps late meets the level's 24.0 and 82.0 ps, against 25.4 and 113.1 ps on the database of release 1.2.
+The tables below were written by that target on the build of the record run of the class rule, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``b062dda`` with an empty ``build/`` (record *Classes of at least 1,024 bytes*).
+The budget of 49.2 ps early and 133.2 ps late meets the level's 24.0 and 82.0 ps, against 25.4 and 113.1 ps on the database of release 1.2.
 
 .. kit2_eco1 figures begin
 
@@ -559,49 +560,49 @@ The budget of 29.4 ps early and 114.6 ps late meets the level's 24.0 and 82.0 ps
      - VDD 44 on M8 M9, VSS 45 on M8 M9
      - views
    * - Cells and SRAMs in the netlist
-     - 42,930 and 20
+     - 43,147 and 20
      - views
    * - Static IR drop, VDD
-     - 1.35% (9.44 mV) of at most 3%, pass, 1.65% left for the chip's grid
+     - 1.34% (9.41 mV) of at most 3%, pass, 1.66% left for the chip's grid
      - sign-off
    * - Static IR drop, VSS
-     - 1.26% (8.80 mV) of at most 3%, pass, 1.74% left for the chip's grid
+     - 1.26% (8.81 mV) of at most 3%, pass, 1.74% left for the chip's grid
      - sign-off
    * - ``clk`` mean arrival, SS, TT and FF (ps)
-     - 271.7, 196.8, 154.6
+     - 287.5, 214.1, 172.1
      - sign-off
    * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
-     - 119.4, 85.1, 65.9
+     - 149.6, 108.2, 84.8
      - sign-off
    * - ``clk`` port register skew, SS (ps)
-     - 13.7 over 1,770 registers, at most 60.2, pass
+     - 11.4 over 1,750 registers, at most 60.2, pass
      - sign-off
    * - ``axi_clk`` port register skew, SS (ps)
-     - 0.9 over 105 registers, at most 120.5, pass
+     - 6.2 over 105 registers, at most 120.5, pass
      - sign-off
    * - ``clk`` insertion delay, slow (ps)
-     - 271.6 (248.0 to 295.1)
+     - 287.5 (262.4 to 312.6)
      - views
    * - ``clk`` insertion delay, fast (ps)
-     - 154.5 (143.8 to 165.3)
+     - 172.1 (159.5 to 184.8)
      - views
    * - ``axi_clk`` insertion delay, slow (ps)
-     - 119.4 (110.2 to 128.7)
+     - 149.6 (137.5 to 161.7)
      - views
    * - ``axi_clk`` insertion delay, fast (ps)
-     - 65.9 (61.1 to 70.7)
+     - 84.8 (78.6 to 90.9)
      - views
    * - Worst setup slack, ``func``, slow (ps)
-     - +45.5
+     - +47.8
      - views
    * - Worst hold slack, ``func``, fast (ps)
-     - +13.9
+     - +10.0
      - views
    * - ``axi_clk`` late by at most (ps)
-     - 114.6, bounded by clk to axi_clk hold at FF (114.613)
+     - 133.2, bounded by clk to axi_clk hold at FF (133.215)
      - offset
    * - ``axi_clk`` early by at most (ps)
-     - 29.4, bounded by axi_clk to clk hold at FF (29.404)
+     - 49.2, bounded by axi_clk to clk hold at FF (49.267)
      - offset
 
 .. list-table::
@@ -610,11 +611,11 @@ The budget of 29.4 ps early and 114.6 ps late meets the level's 24.0 and 82.0 ps
    * - Run
      - Made by
    * - views
-     - ``make kit2-eco1-handoff`` on ``build/kit2/pnr/6_final.odb`` of 2026-12-27 14:16, views of 2026-12-27 14:58 at commit ``9e6f109``
+     - ``make kit2-eco1-handoff`` on ``build/kit2/pnr/6_final.odb`` of 2026-12-27 19:40, views of 2026-12-27 20:17 at commit ``b062dda``
    * - sign-off
-     - ``signoff`` 1.6d on ``build/kit2/pnr/6_final.def``, ``build/signoff/malabor_gs_kit2_eco1/report.json`` of 2026-12-27 14:50, verdict PASS
+     - ``signoff`` 1.6d on ``build/kit2/pnr/6_final.def``, ``build/signoff/malabor_gs_kit2_eco1/report.json`` of 2026-12-27 20:10, verdict PASS
    * - offset
-     - ``make kit2-eco1-clock-offset`` on the views above, ``build/clock_offset/kit2_eco1`` of 2026-12-27 15:45, cross-check passed
+     - ``make kit2-eco1-clock-offset`` on the views above, ``build/clock_offset/kit2_eco1`` of 2026-12-27 20:24, cross-check passed
 
 .. kit2_eco1 figures end
 
@@ -633,20 +634,20 @@ The budget of 29.4 ps early and 114.6 ps late meets the level's 24.0 and 82.0 ps
      - ``axi_clk`` early by at most
    * - ``malabor_gs_kit2_eco1``
      - SS
-     - +323.2
-     - +214.9
-     - +223.3
-     - +105.3
-     - 214.8
-     - 105.3
+     - +411.1
+     - +245.8
+     - +219.7
+     - +157.1
+     - 219.7
+     - 157.0
    * - ``malabor_gs_kit2_eco1``
      - FF
-     - +737.5
-     - +114.6
-     - +712.8
-     - +29.4
-     - 114.6
-     - 29.4
+     - +774.8
+     - +133.2
+     - +729.2
+     - +49.3
+     - 133.2
+     - 49.2
 
 .. kit2_eco1 offset end
 
@@ -690,7 +691,7 @@ Views and figures of the grade
 ``make g900-handoff`` writes the grade's views into ``build/handoff/g900/`` from ``build/grade900/pnr/6_final`` (``HANDOFF_G900``), with the same files, rules and self-checks as those of the counter level, and ``make handoff`` builds them with the others.
 The constraint views are written from the grade's own ``func`` and ``shift`` constraints in ``grade900/``, which read the released common constraints.
 ``make g900-handoff-figures`` writes the tables below from the views, the grade's sign-off report (``G900_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900/report.json``) and its clock offset budget.
-The tables below were written by that target on the build of the listed mark's record run from a clean clone of commit ``9e6f109``, whose ``make signoff`` signed off the grade built anew from the sources with the listed mark (record *List engine rate under evictions*).
+The tables below were written by that target on the build of the record run of the class rule from a clean clone of commit ``b062dda``, whose ``make signoff`` signed off the grade built anew from the sources with the class rule (record *Classes of at least 1,024 bytes*).
 
 .. g900 figures begin
 
@@ -710,49 +711,49 @@ The tables below were written by that target on the build of the listed mark's r
      - VDD 44 on M8 M9, VSS 45 on M8 M9
      - views
    * - Cells and SRAMs in the netlist
-     - 45,265 and 20
+     - 44,340 and 20
      - views
    * - Static IR drop, VDD
-     - 1.45% (10.20 mV) of at most 3%, pass, 1.55% left for the chip's grid
+     - 1.46% (10.20 mV) of at most 3%, pass, 1.54% left for the chip's grid
      - sign-off
    * - Static IR drop, VSS
-     - 1.37% (9.60 mV) of at most 3%, pass, 1.63% left for the chip's grid
+     - 1.36% (9.54 mV) of at most 3%, pass, 1.64% left for the chip's grid
      - sign-off
    * - ``clk`` mean arrival, SS, TT and FF (ps)
-     - 259.7, 195.2, 159.4
+     - 285.9, 216.3, 177.2
      - sign-off
    * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
-     - 93.8, 66.0, 50.5
+     - 97.1, 69.9, 55.1
      - sign-off
    * - ``clk`` port register skew, SS (ps)
-     - 15.8 over 1,771 registers, at most 55.6, pass
+     - 12.5 over 1,751 registers, at most 55.6, pass
      - sign-off
    * - ``axi_clk`` port register skew, SS (ps)
-     - 1.4 over 106 registers, at most 111.1, pass
+     - 1.2 over 106 registers, at most 111.1, pass
      - sign-off
    * - ``clk`` insertion delay, slow (ps)
-     - 259.7 (238.3 to 281.1)
+     - 285.9 (262.8 to 309.0)
      - views
    * - ``clk`` insertion delay, fast (ps)
-     - 159.4 (147.4 to 171.4)
+     - 177.2 (162.9 to 191.5)
      - views
    * - ``axi_clk`` insertion delay, slow (ps)
-     - 93.8 (85.8 to 101.7)
+     - 97.1 (88.7 to 105.5)
      - views
    * - ``axi_clk`` insertion delay, fast (ps)
-     - 50.5 (46.5 to 54.4)
+     - 55.1 (50.6 to 59.5)
      - views
    * - Worst setup slack, ``func``, slow (ps)
-     - +14.6
+     - +33.0
      - views
    * - Worst hold slack, ``func``, fast (ps)
-     - +10.3
+     - +14.9
      - views
    * - ``axi_clk`` late by at most (ps)
-     - 114.3, bounded by axi_clk to clk setup at SS (114.385)
+     - 118.9, bounded by axi_clk to clk setup at SS (118.970)
      - offset
    * - ``axi_clk`` early by at most (ps)
-     - 68.3, bounded by axi_clk to clk hold at FF (68.330)
+     - 46.0, bounded by axi_clk to clk hold at FF (46.034)
      - offset
 
 .. list-table::
@@ -761,11 +762,11 @@ The tables below were written by that target on the build of the listed mark's r
    * - Run
      - Made by
    * - views
-     - ``make g900-handoff`` on ``build/grade900/pnr/6_final.odb`` of 2026-12-27 15:01, views of 2026-12-27 15:41 at commit ``9e6f109``
+     - ``make g900-handoff`` on ``build/grade900/pnr/6_final.odb`` of 2026-12-27 20:20, views of 2026-12-27 20:57 at commit ``b062dda``
    * - sign-off
-     - ``signoff`` 1.6d on ``build/grade900/pnr/6_final.def``, ``build/signoff/malabor_gs_900/report.json`` of 2026-12-27 15:32, verdict PASS
+     - ``signoff`` 1.6d on ``build/grade900/pnr/6_final.def``, ``build/signoff/malabor_gs_900/report.json`` of 2026-12-27 20:50, verdict PASS
    * - offset
-     - ``make g900-clock-offset`` on the views above, ``build/clock_offset/g900`` of 2026-12-27 15:54, cross-check passed
+     - ``make g900-clock-offset`` on the views above, ``build/clock_offset/g900`` of 2026-12-27 21:05, cross-check passed
 
 .. g900 figures end
 
@@ -784,20 +785,20 @@ The tables below were written by that target on the build of the listed mark's r
      - ``axi_clk`` early by at most
    * - ``malabor_gs_900``
      - SS
-     - +322.5
-     - +267.7
-     - +114.4
-     - +205.2
-     - 114.3
-     - 205.2
+     - +298.0
+     - +263.0
+     - +119.0
+     - +153.0
+     - 118.9
+     - 153.0
    * - ``malabor_gs_900``
      - FF
-     - +662.1
-     - +160.0
-     - +647.5
-     - +68.3
-     - 159.9
-     - 68.3
+     - +646.5
+     - +147.9
+     - +644.1
+     - +46.0
+     - 147.8
+     - 46.0
 
 .. g900 offset end
 
@@ -848,7 +849,7 @@ Views and figures of the derivative
 ``make o21-handoff`` writes the derivative's views into ``build/handoff/o21/`` from ``build/outline2to1/pnr/6_final`` (``HANDOFF_O21``), with the same files, rules and self-checks as the grade's, and ``make handoff`` builds them with the others.
 The constraint views are written from the grade's ``func`` and ``shift`` constraints.
 ``make o21-handoff-figures`` writes the tables below from the views, the derivative's sign-off report (``O21_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900_2to1/report.json``) and its clock offset budget.
-The tables below were written by that target on the build of the listed mark's record run from a clean clone of commit ``9e6f109`` (record *List engine rate under evictions*).
+The tables below were written by that target on the build of the record run of the class rule from a clean clone of commit ``b062dda`` (record *Classes of at least 1,024 bytes*).
 
 .. o21 figures begin
 
@@ -868,49 +869,49 @@ The tables below were written by that target on the build of the listed mark's r
      - VDD 35 on M8 M9, VSS 35 on M8 M9
      - views
    * - Cells and SRAMs in the netlist
-     - 43,103 and 20
+     - 42,748 and 20
      - views
    * - Static IR drop, VDD
      - 1.50% (10.50 mV) of at most 3%, pass, 1.50% left for the chip's grid
      - sign-off
    * - Static IR drop, VSS
-     - 1.52% (10.70 mV) of at most 3%, pass, 1.48% left for the chip's grid
+     - 1.52% (10.60 mV) of at most 3%, pass, 1.48% left for the chip's grid
      - sign-off
    * - ``clk`` mean arrival, SS, TT and FF (ps)
-     - 218.2, 162.9, 132.5
+     - 212.5, 158.8, 129.1
      - sign-off
    * - ``axi_clk`` mean arrival, SS, TT and FF (ps)
-     - 113.0, 84.4, 68.4
+     - 97.2, 69.9, 55.1
      - sign-off
    * - ``clk`` port register skew, SS (ps)
-     - 11.2 over 1,771 registers, at most 55.6, pass
+     - 18.5 over 1,752 registers, at most 55.6, pass
      - sign-off
    * - ``axi_clk`` port register skew, SS (ps)
-     - 1.2 over 106 registers, at most 111.1, pass
+     - 2.3 over 105 registers, at most 111.1, pass
      - sign-off
    * - ``clk`` insertion delay, slow (ps)
-     - 218.2 (199.2 to 237.2)
+     - 212.5 (193.1 to 231.9)
      - views
    * - ``clk`` insertion delay, fast (ps)
-     - 132.5 (122.0 to 143.1)
+     - 129.0 (116.9 to 141.2)
      - views
    * - ``axi_clk`` insertion delay, slow (ps)
-     - 113.0 (103.4 to 122.7)
+     - 97.2 (89.0 to 105.4)
      - views
    * - ``axi_clk`` insertion delay, fast (ps)
-     - 68.4 (63.0 to 73.8)
+     - 55.1 (50.8 to 59.5)
      - views
    * - Worst setup slack, ``func``, slow (ps)
-     - +34.6
+     - +32.1
      - views
    * - Worst hold slack, ``func``, fast (ps)
-     - +12.2
+     - +8.8
      - views
    * - ``axi_clk`` late by at most (ps)
-     - 102.5, bounded by clk to axi_clk hold at FF (102.537)
+     - 116.6, bounded by clk to axi_clk hold at FF (116.649)
      - offset
    * - ``axi_clk`` early by at most (ps)
-     - 44.2, bounded by axi_clk to clk hold at FF (44.231)
+     - 48.0, bounded by axi_clk to clk hold at FF (48.027)
      - offset
 
 .. list-table::
@@ -919,11 +920,11 @@ The tables below were written by that target on the build of the listed mark's r
    * - Run
      - Made by
    * - views
-     - ``make o21-handoff`` on ``build/outline2to1/pnr/6_final.odb`` of 2026-12-27 15:43, views of 2026-12-27 16:24 at commit ``9e6f109``
+     - ``make o21-handoff`` on ``build/outline2to1/pnr/6_final.odb`` of 2026-12-27 20:59, views of 2026-12-27 21:38 at commit ``b062dda``
    * - sign-off
-     - ``signoff`` 1.6d on ``build/outline2to1/pnr/6_final.def``, ``build/signoff/malabor_gs_900_2to1/report.json`` of 2026-12-27 16:15, verdict PASS
+     - ``signoff`` 1.6d on ``build/outline2to1/pnr/6_final.def``, ``build/signoff/malabor_gs_900_2to1/report.json`` of 2026-12-27 21:31, verdict PASS
    * - offset
-     - ``make o21-clock-offset`` on the views above, ``build/clock_offset/o21`` of 2026-12-27 16:30, cross-check passed
+     - ``make o21-clock-offset`` on the views above, ``build/clock_offset/o21`` of 2026-12-27 21:41, cross-check passed
 
 .. list-table::
    :header-rows: 1
@@ -996,20 +997,20 @@ The tables below were written by that target on the build of the listed mark's r
      - ``axi_clk`` early by at most
    * - ``malabor_gs_900_2to1``
      - SS
-     - +326.1
-     - +195.7
-     - +178.1
-     - +121.3
-     - 178.1
-     - 121.3
+     - +373.8
+     - +211.6
+     - +183.5
+     - +143.1
+     - 183.4
+     - 143.1
    * - ``malabor_gs_900_2to1``
      - FF
-     - +697.7
-     - +102.5
-     - +651.8
-     - +44.2
-     - 102.5
-     - 44.2
+     - +705.9
+     - +116.6
+     - +663.4
+     - +48.0
+     - 116.6
+     - 48.0
 
 .. o21 offset end
 

@@ -1,8 +1,8 @@
 Malabor-GS open points
 ======================
 
-The present sources hold the ``UNSCHEDULED`` counter, the repairs of four scheduling faults and the listed mark, and the three databases that chip integration can take are built anew from them: ``malabor_gs_kit2_eco1``, ``malabor_gs_900`` and ``malabor_gs_900_2to1`` (records *Repair of four scheduling faults* and *List engine rate under evictions*).
-One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``9e6f109`` gave ``SIGNOFF PASS`` on all three, with every own check passing, and nothing is listed as pending.
+The present sources hold the ``UNSCHEDULED`` counter, the repairs of four scheduling faults, the listed mark and the size classes of at least 1,024 bytes, and the three databases that chip integration can take are built anew from them: ``malabor_gs_kit2_eco1``, ``malabor_gs_900`` and ``malabor_gs_900_2to1`` (records *Repair of four scheduling faults*, *List engine rate under evictions* and *Classes of at least 1,024 bytes*).
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``b062dda`` gave ``SIGNOFF PASS`` on all three, with every own check passing, and nothing is listed as pending.
 Release 1.3 is the last release, and the release bars have not run since, so none of these databases is released.
 The points below are what the databases still leave open, and what was noticed on the way and left alone, each with the record or document section that gives its figures.
 Records are in ``runs/``.
@@ -20,9 +20,9 @@ Databases that chip integration takes
 
 * The repairs change no port or register, so ``ID`` stays 0x4D475302 and a host driver cannot tell the repaired databases from those of release 1.2 and 1.3 by ``ID``.
 * The SRAM power, the IR drop and the slack at the SRAMs rest on the SRAMs' typical-only views and the specification's power estimates, so they are estimates (*Malabor-GS integration notes*, sections Power and Timing views).
-* On ``malabor_gs_kit2_eco1`` the worst path at SS, +45.5 ps, runs from ``u_flow.e3_near2`` into the bytes granted after a grant. Its cells take 6,455.1 of 6,520 um2 and 13.97 of 14.2 mW.
-* On the grade the worst path at SS, +14.6 ps against +42.1 ps at release 1.3, is the sender's cap test from ``u_flow.e4_start_delta[0]`` to ``u_sender.s4_hold_low``, which the listed mark does not touch. Its hold at FF, +8.7 ps at the header input ``hdr_data[71]``, is 0.7 ps above its goal of +8.0 ps. Its SRAM clocks stay on the leaves, with 2,291 hold buffers, since one level up left hold at FF at +9.0 ps in the flow at the repair of four scheduling faults.
-* On the derivative the worst path at SS, +34.6 ps, runs from ``u_flow.e3_near2`` to the refill's class check, and its cells and taps take 51.88% of the core against its cap of 52.0%. Its worst clock-path pin reads 73.9 ps against 80 ps.
+* On ``malabor_gs_kit2_eco1`` the worst path at SS, +48.3 ps, runs from the reset input ``rst_n`` to ``u_regs.abort_value[16]``, and hold at FF, +10.0 ps, is at the AXI input ``axi_wdata[4]``. Its cells take 6,359.5 of 6,520 um2 and 13.35 of 14.2 mW. Its functional constraints hold the clock pin offset budget as uncertainty between the clocks, like the grade's, and its budget reads 133.2 ps late and 49.2 ps early.
+* On the grade the worst path at SS, +33.0 ps, runs from ``u_flow.e3_near2`` through the slot bias into the refill's class check ``u_flow.e4_class_low``. Its hold at FF is +15.7 ps at the header input ``hdr_data[9]``, against its goal of +8.0 ps. Its SRAM clocks stay on the leaves, with 1,921 hold buffers.
+* On the derivative the worst path at SS, +32.1 ps, runs from ``u_flow.e4_near1`` to ``u_flow.e4_complete_new``, and hold at FF, +8.9 ps at the header input ``hdr_data[55]``, is 0.9 ps above its goal of +8.0 ps. Its cells and taps take 51.55% of the core against its cap of 52.0%, and its worst clock-path pin reads 73.7 ps against 80 ps.
 
 Verification
 ------------
@@ -53,6 +53,6 @@ Noticed and left alone
 * On ``malabor_gs_kit2`` 1,434 repair buffers stand at SRAM inputs and 2,869 on high-fanout and long nets, which synthesis leaves to the layout. A clock gate on the bank entries, not placed, would take out about 130 um2 by estimate (record *High-fanout nets of the level on the updated kit*).
 * The placement estimate reads up to 38.6 ps more hold slack than extraction at the SRAM inputs with the least slack, so the 20 ps of extra SRAM hold uncertainty stays (record *Write-bus estimate error on the level on the updated kit*).
 * The tap step removes row pieces of exactly 14.04 um when it is given a least width of 14 um, so the strip's 15.12 um flow-state and sender channels hold no rows in any released layout, and the released floorplan check, which measures a channel from the macros, does not see it. The released layouts keep it, since they must stay byte for byte (*Malabor-GS floorplan and clocking*, section Channels and keep-outs).
-* The derivative's taps and row-end caps take 215.6 um2, against 121.1 um2 in the strip, so its cap of 52.0% of the core leaves 6,534 um2 of cells, less than its area goal of 6,600 um2. Its cells take 6,418.8 um2, and a change that adds more than about 115 um2 fails the floorplan check before the goal (*Malabor-GS floorplan and clocking*, section 2:1 outline of the 900 MHz grade).
+* The derivative's taps and row-end caps take 215.6 um2, against 121.1 um2 in the strip, so its cap of 52.0% of the core leaves 6,534 um2 of cells, less than its area goal of 6,600 um2. Its cells take 6,331.1 um2, and a change that adds more than about 200 um2 fails the floorplan check before the goal (*Malabor-GS floorplan and clocking*, section 2:1 outline of the 900 MHz grade).
 * No SRAM input pin has a slew limit of its own in the SRAMs' Liberty, so neither the flow nor sign-off judges them. On the released grade one sender bank write data pin reads 245.0 ps, over the SRAM library's default of 227 ps, which applies only to outputs (record *Scan enable slew limit*).
 * The placement report's IR estimate read 3.08% on VDD for the derivative's first placement, with the released SRAM powers at 20% activity, where sign-off read 1.49% on its final layout, so that estimate only ranks layouts (record *900 MHz grade in a 2:1 outline*, run 1).

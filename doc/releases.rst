@@ -131,6 +131,15 @@ Commit ``414e6f4`` keeps a message that enters the set from its class list in th
 The three databases were built anew from it with the same stages and settings.
 One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``9e6f109`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all three levels with every own check passing: +45.5, +14.6 and +34.6 ps of setup at SS, +13.9, +8.7 and +12.2 ps of hold at FF, 6,455.1, 6,648.3 and 6,480.7 um2, and 13.97, 15.25 and 14.88 mW. ``make release`` did not run, so no release is cut from these databases.
 
+Class widths
+------------
+
+Messages at rank 7 that changed class still cost the list engine an unlink and an insert, and below 2,048 bytes at 64 classes, or where near-equal messages crossed a class boundary together, that held ``hdr_ready`` low down to 0.72 events a cycle (0.58 at 128 classes).
+Commit ``d539503`` makes every size class at least 1,024 bytes wide, with linear classes below a split, biases each class boundary by 128 bytes times ``slot[2:0]``, and deepens the list queue to 32 entries, and ``c72ac78`` gates the clock of each queue entry (record *Classes of at least 1,024 bytes*).
+The functional constraints of ``malabor_gs_kit2_eco1`` hold the clock pin offset budget as uncertainty between the clocks since ``847188d``, as the grade's do.
+The three databases were built anew with the same stages and settings.
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``b062dda`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all three levels with every own check passing: +48.3, +33.0 and +32.1 ps of setup at SS, +10.0, +15.7 and +8.9 ps of hold at FF, 6,359.5, 6,460.1 and 6,331.1 um2, and 13.35, 14.61 and 14.15 mW. ``make release`` did not run, so no release is cut from these databases.
+
 Figures of the released levels
 ------------------------------
 

@@ -617,6 +617,7 @@ List engine
 
 The engine takes operations from its queue in order and runs one at a time.
 The queue has 32 entries behind a register that takes up to two operations a cycle from E5, and ``lop_free`` counts the operations in that register as taken.
+Each entry sits behind its own clock gate, because an entry is written far less often than once a cycle.
 Either operation of a cycle may come alone.
 An unlink that reaches the queue while the newest entry is an insert of the same slot takes that insert back, unless the engine takes the insert in that cycle, and neither operation reaches the engine.
 The queue keeps the newest entry's slot and kind in a register for this compare, and after a take-back with nothing pushed behind it the entry below is not taken back.

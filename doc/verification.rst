@@ -244,6 +244,8 @@ Those sign-off rows are from the release 1.0.1 run of commit ``2809bfc`` (*Relea
    * - ``make bench``, the 18 entries of ``design.json`` at ``17761f6``
      - All pass. ``mpps`` is 799.7 and ``idle_latency_cycles`` is 6, as before the repairs. ``rank7_churn`` runs at 1.000 events a cycle alone and at the list's tail, ``refill_member_doubled_cases`` is 0, ``refill_walk_inserts_cycles`` is 1,170 against a bound of 2,092, ``regrant_cap_cycles`` is 36 against 42, and ``rank7_rotation`` gives 0.438, 0.334 and 0.334 events a cycle for three, four and five messages in turn.
        On the RTL before the repairs (commit ``8e03d40``) the four runs of the faults failed: a second grant of Y in 13 of the 77 timings, 0.438 and 0.334 events a cycle in ``rank7_churn``, B refilled 23,619 cycles after the abort against 2,324, and B's regrant 3,178 cycles after grants were enabled, once the stream had ended.
+   * - Sign-off bench, coverage, mutants and gate-level simulation of ``malabor_gs_kit2_eco1`` in the class rule's record run at ``b062dda``
+     - Pass: all 12 runs, 99.6% of lines and 98.6% of branches, 29 of 30 mutants over all modules and 19 of 20 in control logic, with one more control mutant proved equivalent, and all 24 gate-level runs. The survivors are the two below, and the grade and the derivative give the same counts. The eight uncovered branches include the three that hold the biased key at its largest value.
    * - Sign-off bench, coverage, mutants and gate-level simulation of ``malabor_gs_kit2_eco1`` in the listed mark's record run at ``9e6f109``
      - Pass: all 12 runs, 99.6% of lines and 99.1% of branches, 29 of 30 mutants over all modules and 19 of 20 in control logic, and all 24 gate-level runs. The survivors are the two below, and the grade and the derivative give the same counts.
    * - Sign-off bench, coverage, mutants and gate-level simulation of ``malabor_gs_kit2_eco1`` in the repair's record run at ``0389e43``

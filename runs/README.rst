@@ -579,3 +579,48 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,455.1, 6,648.3, 6,480.7
      - ``list_engine_rate.rst``
+   * - Class floor trial, ``malabor_gs_kit2`` alone, one class below 2,048 bytes and a 32-entry list queue, uncommitted sources in a working copy, flow's final stage
+     - GDS
+     - +44.1
+     - 0
+     - +10.7
+     - 
+     - 0
+     - 6,197.1
+     - ``class_widths.rst``
+   * - Class widths, the three levels, commit ``d539503``, flows' final stage
+     - GDS, then the sign-off command's power, over the goal of ``malabor_gs_kit2_eco1`` at 14.44 mW
+     - +22.2, +14.6, +39.2
+     - 0
+     - +10.6, +13.4, +9.5
+     - 
+     - 0
+     - 6,383.9, 6,533.3, 6,389.6
+     - ``class_widths.rst``
+   * - Class widths with gated queue entries, the three levels, commit ``c72ac78``, flows' final stage
+     - GDS, then the sign-off command's power: 13.35, 14.61 and 14.15 mW
+     - +42.0, +32.5, +31.9
+     - 0
+     - +13.2, +16.2, +13.6
+     - 
+     - 0
+     - 6,296.6, 6,460.1, 6,331.1
+     - ``class_widths.rst``
+   * - Class widths, first whole sign-off from a clean clone, commit ``20dc34a``
+     - sign-off of ``malabor_gs_kit2_eco1`` passed, its clock pin offset budget failed at 64.4 ps late, and the run was stopped during the grade
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``class_widths.rst``
+   * - Class widths record run, three levels from a clean clone, commit ``b062dda``, sign-off command's slack and area
+     - sign-off and own checks of all three levels
+     - +48.3, +33.0, +32.1
+     - 0
+     - +10.0, +15.7, +8.9
+     - 
+     - 0
+     - 6,359.5, 6,460.1, 6,331.1
+     - ``class_widths.rst``
