@@ -44,11 +44,7 @@ Exact prediction
   In the directed runs the model also keeps the active set, the class lists, held entries, the refill search, refills and regrants, and predicts every grant (slot, sender, offset, priority level, message length) in order.
   The bench arranges each directed case so that the outcome does not depend on the cycle of an internal event or on ``NUM_CLASSES``, and the model reports a case that leaves the specified behaviour as an error of the bench.
   Refills and regrants are predicted when the block is quiet, and the model takes every walk of the refill search to finish before the next event.
-  The model takes the class count from ``+classes`` (64 without it), and takes the class rule of *Malabor-GS design review*, section Class width review.
-  A key *k* above zero on slot *s* is biased to *b* = *k* + 128 (*s* mod 8), at most 16,777,215.
-  With *M* = ``log2(NUM_CLASSES) - 5``, the class is *b* >> 10 below 2\ :sup:`13+M` bytes, and 2\ :sup:`3+M` + ((*e* - 13 - *M*) << *M* | *m*) above, where *e* is the position of the leading one of *b* and *m* the *M* bits below it.
-  So 19, 36 and 68 classes are used at 32, 64 and 128, and the listed mark's compare and the refill order take the class on the message's own slot.
-  The specification's section Size-class lists still gives the rule without the bias and the linear classes.
+  The model takes the class count from ``+classes`` (64 without it) and the class rule of the specification's section Size-class lists, with the class of each message taken on its own slot.
 
 Bounds
   In the random runs every grant must name an open message with its sender and length, advance its grant offset, stay within the message length, and equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had since its last grant.
