@@ -73,6 +73,8 @@ package gs_bench_pkg;
     longint last_activity;
     longint starved_cycles;
     longint backpressure_cycles;
+    longint backpressure_run;
+    longint backpressure_longest;
 
     // Set where a run takes the order of equal keys from the specification:
     // a candidate that moves is placed behind every entry of its key
@@ -396,9 +398,15 @@ package gs_bench_pkg;
           end
           if (bus.hdr_valid && !bus.hdr_ready) begin
             backpressure_cycles++;
+            backpressure_run++;
+            if (backpressure_run > backpressure_longest) begin
+              backpressure_longest = backpressure_run;
+            end
             if (!bus.gnt_ready || !bus.cpl_ready) begin
               stalled_by_output++;
             end
+          end else begin
+            backpressure_run = 0;
           end
           if (!bus.gnt_ready) begin
             gnt_low_cycles++;
@@ -1001,6 +1009,8 @@ package gs_bench_pkg;
       last_activity = 0;
       starved_cycles = 0;
       backpressure_cycles = 0;
+      backpressure_run = 0;
+      backpressure_longest = 0;
       turn_watch = 0;
       gnt_pending = 0;
       gnt_first_cycle = 0;

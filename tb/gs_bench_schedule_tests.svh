@@ -395,15 +395,17 @@
       check_idle_state();
     endtask
 
-    // Offer a stream of headers at one per cycle and measure the rate over
-    // the cycles in which a header was offered
+    // Offer a stream of headers at one per cycle, or in per_thousand of
+    // every 1,000 cycles, and measure the rate over the cycles in which a
+    // header was offered
     longint stream_headers;
     longint stream_low;
+    longint stream_longest;
     longint stream_cycles;
     bit [31:0] stream_stalls;
     bit [31:0] stream_internal;
 
-    task offer_stream(header_t stream[$], bit turns = 0);
+    task offer_stream(header_t stream[$], bit turns = 0, int per_thousand = 1000);
       longint first_header;
       longint first_low;
       longint first_cycle;
@@ -416,13 +418,21 @@
       turn_evictions = 0;
       turn_misses = 0;
       turn_watch = turns;
+      backpressure_longest = 0;
+
+      // Spread a paced stream evenly, header n no earlier than n * 1000 / per_thousand cycles in
       foreach (stream[i]) begin
-        send(stream[i]);
+        if (per_thousand >= 1000) begin
+          send(stream[i]);
+        end else begin
+          send_at(stream[i], first_cycle + (longint'(i) * 1000 + per_thousand - 1) / per_thousand);
+        end
       end
       wait_offers(100000);
       turn_watch = 0;
       stream_headers = headers_accepted - first_header;
       stream_low = backpressure_cycles - first_low;
+      stream_longest = backpressure_longest;
       stream_cycles = bus.cycle - first_cycle;
       read_register(REG_STALL_CYCLES, stream_stalls);
       read_register(REG_INTERNAL_EVENTS, stream_internal);
