@@ -1121,6 +1121,7 @@ package gs_bench_pkg;
         "rank7_small_turns": test_rank7_small_turns();
         "rank7_incast": test_rank7_incast();
         "rank7_incast_wide": test_rank7_incast_wide();
+        "last_grants": test_last_grants();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask

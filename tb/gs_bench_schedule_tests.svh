@@ -1475,3 +1475,224 @@
                                20000, 20064, 20032, 20096, 20096, 20000, 20064, 20032, 20032, 20000, 20096, 20064};
       rank7_incast("rank7_incast_wide", first_lengths, second_lengths);
     endtask
+
+    // Last grants taken together
+
+    // One segment of a message at offset 128 * segment, flags clear
+    function header_t segment_packet(int slot, int sender, int segment, int message_length);
+      header_t h;
+      h = packet(slot, sender, segment * SEGMENT, min_int(SEGMENT, message_length - segment * SEGMENT), message_length);
+      h.flags = 0;
+      return h;
+    endfunction
+
+    // Eight members on slots 1,800 to 1,807 whose keys after their opening
+    // grants are 8 to 64 bytes
+    task open_last_grant_members();
+      write_register(REG_DELAY_LIMIT, 65535);
+      quiesce();
+      for (int i = 0; i < SET_SIZE; i++) begin
+        send(segment_packet(1800 + i, 100 + i, 0, 4232 + 8 * i));
+      end
+      quiesce();
+      check_register(REG_STATUS);
+    endtask
+
+    // Print the figures of a stream and judge it. Every offered cycle with
+    // hdr_ready low must be owed to a counted stall or internal event.
+    function void judge_last_grants(string name, string what, longint drops);
+      real rate;
+      rate = stream_rate(name);
+      $display("FIGURE %s_offered_cycles %0d", name, stream_headers + stream_low);
+      $display("FIGURE %s_low %0d", name, stream_low);
+      $display("FIGURE %s_longest_low %0d", name, stream_longest);
+      $display("FIGURE %s_stall_cycles %0d", name, stream_stalls);
+      $display("FIGURE %s_internal_events %0d", name, stream_internal);
+      progress($sformatf("%s: longest run of hdr_ready low %0d cycles", name, stream_longest));
+      check_window_drops(name, drops);
+      check_stream_rate(what, rate);
+    endfunction
+
+    // A hundred messages on slots 24 to 123 open in round 0 and send one
+    // segment each per round, a header offered in every cycle or in
+    // per_thousand of 1,000. Messages of at most 8,064 bytes take their
+    // last grants at rank 0 in round 30, each queuing an unlink of its
+    // class head, while the rounds before change no list.
+    task last_grants_rounds(string name, int lengths[], int per_thousand);
+      header_t stream[$];
+      longint drops;
+      int segments;
+
+      progress($sformatf("%s: %0d messages take their last grants in one round, %0d headers in 1,000 cycles", name,
+                         lengths.size(), per_thousand));
+      open_last_grant_members();
+
+      // Build segment r of every message that has it, message by message
+      segments = 0;
+      foreach (lengths[i]) begin
+        segments = max_int(segments, (lengths[i] + SEGMENT - 1) / SEGMENT);
+      end
+      for (int segment = 0; segment < segments; segment++) begin
+        foreach (lengths[i]) begin
+          if (segment * SEGMENT < lengths[i]) begin
+            stream.push_back(segment_packet(24 + i, 200 + i, segment, lengths[i]));
+          end
+        end
+      end
+
+      // A message above 8,064 bytes enters at round 30 and evicts a member.
+      // Let the refills of the members come anywhere after round 31, where
+      // they change no grant.
+      drops = model.window_drops;
+      foreach (lengths[i]) begin
+        if (lengths[i] > 8064) begin
+          race_ok = 1;
+        end
+      end
+      offer_stream(stream, 0, per_thousand);
+      race_ok = 0;
+      judge_last_grants(name, $sformatf("while %0d messages take their last grants in %s", lengths.size(), name),
+                        drops);
+      if (model.open_count() != SET_SIZE) begin
+        fail($sformatf("%s: %0d messages open after the stream, the eight members wanted", name, model.open_count()));
+      end
+      check_counters();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    // Middle unlinks whose neighbours share link bank 0. Class 0 lists
+    // P_0, X_0, P_1, ..., X_(m-1), P_m, with every P slot in link bank 0
+    // and X_i in link bank 1 + (i mod 6). The last grant of each X is an
+    // unlink from the middle whose two neighbours are read and written one
+    // after the other. In the judged stream of X headers, neighbouring
+    // events use flow-state banks 1 to 6 in turn and sender banks 0 to 2 in
+    // turn, so no read in E1 meets an E5 write to its bank four events
+    // back. The P messages use sender bank 3 and flow-state bank 0.
+    task last_grants_middle(int middles);
+      int LENGTH = 4320;
+      int p_slot[];
+      int p_sender[];
+      int x_slot[];
+      int x_sender[];
+      header_t stream[$];
+      longint drops;
+      int segments;
+
+      progress($sformatf("last_grants_middle: %0d last grants in the middle of class 0, neighbours in link bank 0",
+                         middles));
+      p_slot = new[middles + 1];
+      p_sender = new[middles + 1];
+      x_slot = new[middles];
+      x_sender = new[middles];
+      foreach (p_slot[i]) begin
+        p_slot[i] = 8 * (10 + i);
+        p_sender[i] = 400 + 4 * i + 3;
+      end
+      foreach (x_slot[i]) begin
+        x_slot[i] = 8 * (10 + i) + 1 + (i % 6);
+        x_sender[i] = 400 + 4 * i + (i % 3);
+      end
+
+      // Check the banks and the class of every message against the specification
+      // A key of 224 bytes with a bias of up to 768 stays below 1,024 at every class count.
+      foreach (p_slot[i]) begin
+        if (p_slot[i] % 8 != 0 || p_sender[i] % 4 != 3) begin
+          fail($sformatf("P_%0d on slot %0d and sender %0d is not in flow-state bank 0 and sender bank 3", i,
+                         p_slot[i], p_sender[i]));
+        end
+        if (class_of(LENGTH - 4096, p_slot[i], 32) != 0 || class_of(LENGTH - 4096, p_slot[i], 64) != 0 ||
+            class_of(LENGTH - 4096, p_slot[i], 128) != 0) begin
+          fail($sformatf("P_%0d on slot %0d is not in class 0", i, p_slot[i]));
+        end
+      end
+      foreach (x_slot[i]) begin
+        if (x_slot[i] % 8 != 1 + i % 6 || x_sender[i] % 4 != i % 3) begin
+          fail($sformatf("X_%0d on slot %0d and sender %0d is not in flow-state bank %0d and sender bank %0d", i,
+                         x_slot[i], x_sender[i], 1 + i % 6, i % 3));
+        end
+        if (class_of(LENGTH - 4096, x_slot[i], 32) != 0 || class_of(LENGTH - 4096, x_slot[i], 64) != 0 ||
+            class_of(LENGTH - 4096, x_slot[i], 128) != 0) begin
+          fail($sformatf("X_%0d on slot %0d is not in class 0", i, x_slot[i]));
+        end
+      end
+      open_last_grant_members();
+
+      // Open the messages in alternation, each pending and inserted at the tail of class 0
+      for (int i = 0; i < middles; i++) begin
+        send(segment_packet(p_slot[i], p_sender[i], 0, LENGTH));
+        send(segment_packet(x_slot[i], x_sender[i], 0, LENGTH));
+      end
+      send(segment_packet(p_slot[middles], p_sender[middles], 0, LENGTH));
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Offer the last grants of X_0 to X_(m-1) in consecutive cycles
+      for (int i = 0; i < middles; i++) begin
+        stream.push_back(segment_packet(x_slot[i], x_sender[i], 1, LENGTH));
+      end
+      drops = model.window_drops;
+      offer_stream(stream);
+      judge_last_grants("last_grants_middle", "while pending messages take their last grants in the middle of class 0",
+                        drops);
+
+      // Let the P messages take their last grants, four cycles apart because they share flow-state bank 0
+      progress("last grants of the P messages, then the rest of every message");
+      foreach (p_slot[i]) begin
+        send_at(segment_packet(p_slot[i], p_sender[i], 1, LENGTH), bus.cycle + 4 * i);
+      end
+      quiesce();
+
+      // Send the rest of every message, the members last so that no refill is needed while messages are pending
+      segments = (LENGTH + SEGMENT - 1) / SEGMENT;
+      for (int segment = 2; segment < segments; segment++) begin
+        for (int i = 0; i < middles; i++) begin
+          send(segment_packet(p_slot[i], p_sender[i], segment, LENGTH));
+          send(segment_packet(x_slot[i], x_sender[i], segment, LENGTH));
+        end
+        send(segment_packet(p_slot[middles], p_sender[middles], segment, LENGTH));
+      end
+      quiesce();
+      for (int segment = 1; segment * SEGMENT < 4288; segment++) begin
+        for (int i = 0; i < SET_SIZE; i++) begin
+          if (segment * SEGMENT < 4232 + 8 * i) begin
+            send(segment_packet(1800 + i, 100 + i, segment, 4232 + 8 * i));
+          end
+        end
+      end
+      quiesce();
+      if (model.open_count() != 0) begin
+        fail($sformatf("last_grants_middle: %0d messages still open", model.open_count()));
+      end
+      check_counters();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    task test_last_grants();
+      int equal_lengths[] = new[100];
+      int mixed_lengths[] = new[100];
+      int draw;
+      string text;
+
+      model.strict = 1;
+      foreach (equal_lengths[i]) begin
+        equal_lengths[i] = 8000;
+      end
+      last_grants_rounds("last_grants_round", equal_lengths, 1000);
+      last_grants_rounds("last_grants_round_paced", equal_lengths, 815);
+
+      // Draw lengths of 8,000 + 32 u bytes, u from 0 to 3
+      text = "";
+      foreach (mixed_lengths[i]) begin
+        draw = random.below(4);
+        mixed_lengths[i] = 8000 + 32 * draw;
+        text = {text, $sformatf("%0d", draw)};
+      end
+      progress($sformatf("seed %0d draws u for messages 0 to 99: %s", seed, text));
+      last_grants_rounds("last_grants_mixed", mixed_lengths, 1000);
+      last_grants_rounds("last_grants_mixed_paced", mixed_lengths, 815);
+
+      last_grants_middle(100);
+      check_idle_state();
+    endtask
