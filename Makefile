@@ -103,12 +103,12 @@ BANNED_NETLIST ?= $(SYNTH_NETLIST)
 banned: $(BANNED_NETLIST)
 	python3 scripts/count_banned.py $(BANNED_NETLIST)
 
-# Rank-7 runs at 32 and 128 classes, outside the sign-off runs and CI
+# Rank-7 and last-grant runs at 32 and 128 classes, outside the sign-off runs and CI
 # The testbench top takes the block's default class count, so each count
 # builds the bench in its own folder from a copy of the top level whose
 # default is that count, and the model gets the count as +classes.
 BENCH_CLASS_COUNTS := 32 128
-BENCH_CLASS_TESTS := rank7_churn rank7_rotation rank7_turns rank7_pairs rank7_small_keys rank7_small_turns rank7_incast rank7_incast_wide
+BENCH_CLASS_TESTS := rank7_churn rank7_rotation rank7_turns rank7_pairs rank7_small_keys rank7_small_turns rank7_incast rank7_incast_wide last_grants
 
 .PHONY: bench-classes
 
