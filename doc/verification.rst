@@ -6,7 +6,7 @@ It never looks inside the design, and it overrides no parameter.
 You run it with ``make bench``, which builds it in Verilator under ``build/bench/`` and runs every entry of the bench's plusargs in ``design.json``, one log each.
 ``make bench-four-state`` runs the latency run in four states, so that an unknown value on a control output after reset is seen.
 Sign-off runs the same entries on the RTL and on the netlists.
-``make bench-classes`` builds the bench at 32 and 128 classes from a copy of the top level whose default is that count, under ``build/bench32/`` and ``build/bench128/``, and runs the rank-7 runs there with ``+classes`` set.
+``make bench-classes`` builds the bench at 32 and 128 classes from a copy of the top level whose default is that count, under ``build/bench32/`` and ``build/bench128/``, and runs the rank-7 runs and ``test=last_grants`` there with ``+classes`` set.
 It is not one of the sign-off runs.
 
 Testbench
@@ -188,11 +188,65 @@ DR numbers name the design review findings that a case covers.
    * - ``test=listed_last_grant``
      - With grants disabled, P and Q of one sender (slots 1 and 2, 4,097 bytes) open, P enters held with key 1 and Q stays pending with key 1, behind seven members and R (slot 40, 100,000 bytes), whose sender holds the member M. Grants are enabled under a stream of single-packet messages, Q takes its last grant at rank 0, and then P and M take theirs. Slot 2 then opens again with a message that stays pending (DR-34).
      - Q's grant at rank 0 before P's and M's; R refilled and granted within 18 cycles of M's grant; the new message of slot 2 refilled and granted to 4,224; exact grants.
+   * - ``test=last_grants``
+     - With ``DELAY_LIMIT`` at 65,535, eight members (slots 1,800 to 1,807, senders 100 to 107) hold keys of 8 to 64 bytes. Every header carries one segment with its flags clear.
+       Then 100 messages of 8,000 bytes on slots 24 to 123 (senders 200 to 299) send one segment each per round, segment *r* of every message in round *r*. Round 0 opens them pending, rounds 1 to 29 change no list, and in round 30 each takes its last grant at rank 0 and gets an unlink of its class head (DR-46). The stream runs at one header a cycle and again at 815 headers in 1,000 cycles, evenly spread.
+       The same with lengths of 8,000 + 32 *u* bytes, *u* from 0 to 3 drawn from the seed and printed, so that messages of 8,096 bytes enter at round 30 and evict the members of keys 40 to 64, take their last grants at round 31, and the evicted members are refilled while the stream goes on.
+       Last, class 0 lists 201 messages of 4,320 bytes in the order P\ :sub:`0`, X\ :sub:`0`, P\ :sub:`1`, ..., X\ :sub:`99`, P\ :sub:`100`, every P in link bank 0 and X\ :sub:`i` in link bank 1 + (*i* mod 6). The last grants of X\ :sub:`0` to X\ :sub:`99` are offered in 100 consecutive cycles, each an unlink from the middle whose two neighbours share a link bank. The P messages then end with gaps between them, and every message completes.
+     - ``hdr_ready`` low in no more offered cycles than ``STALL_CYCLES`` and ``INTERNAL_EVENTS`` rise together, at least 0.815 events per offered cycle and internal events within one in 17 cycles, in each of the five streams; no packet beyond its grant offset; exact grants.
+       The slots and senders of the middle case are checked against the bank rules (flow-state bank ``slot[2:0]``, sender bank ``sender[1:0]``) and the class rule before the case runs.
 
 No grant may pass the receive offset plus ``GRANT_WINDOW`` in any run: the exact prediction gives every grant offset, and the bounds require it to equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had (SR-3).
 
 Known misses
 ------------
+
+``test=last_grants`` fails on the RTL of ``b3834bd``, which holds E1 once fewer than 12 of its 32 list queue entries are free.
+Each last grant of a pending message queues an unlink, which takes the engine two cycles at a class head and five in the middle of a class whose neighbours share a link bank, so a round of last grants fills the queue and ``hdr_ready`` falls with no stall or internal event to count.
+Every grant matches the model, and only the rate fails.
+The figures are the same at 32, 64 and 128 classes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Offered cycles
+     - ``hdr_ready`` low
+     - Longest run low
+     - ``STALL_CYCLES``
+     - ``INTERNAL_EVENTS``
+   * - 8,000 bytes, one header a cycle
+     - 6,363
+     - 63
+     - 9
+     - 0
+     - 0
+   * - 8,000 bytes, 815 in 1,000 cycles
+     - 6,352
+     - 52
+     - 9
+     - 0
+     - 0
+   * - 8,000 + 32 *u* bytes, one header a cycle
+     - 6,414
+     - 91
+     - 14
+     - 0
+     - 4
+   * - 8,000 + 32 *u* bytes, 815 in 1,000 cycles
+     - 6,399
+     - 76
+     - 18
+     - 0
+     - 4
+   * - middle unlinks, one header a cycle
+     - 388
+     - 288
+     - 24
+     - 0
+     - 0
+
+The lengths drawn with seed 1 include 23 messages of 8,096 bytes. The middle case runs at 0.258 events per offered cycle.
 
 ``test=rank7_small_keys``, ``test=rank7_small_turns`` and ``test=rank7_incast`` were listed here until the class rule, because messages that changed class together filled the list queue (DR-35 and DR-39).
 On the RTL with the class rule they pass at 32, 64 and 128 classes (Results).
@@ -212,7 +266,8 @@ The bench now starts each test from a run's start state, the model takes the cap
 Results
 -------
 
-The first rows are from the bench with the class rule, on the RTL with the class rule and the 32-entry list queue (commit ``d539503``), before its queue entries were gated (``c72ac78``).
+The first two rows are from the bench with ``test=last_grants``, on the RTL of ``b3834bd``.
+The rows after them are from the bench with the class rule, on the RTL with the class rule and the 32-entry list queue (commit ``d539503``), before its queue entries were gated (``c72ac78``).
 The two rows after them are from the bench with the listed mark, and the next ones from the bench at the repair of the scheduling faults, on the RTL with the counter and the repairs.
 The rows below them are from the bench on the RTL with the abort, before the counter and the repairs.
 The Verilator runs were built with ``make bench-build`` and run one by one with ``+period_ns=1.2048``.
@@ -223,6 +278,10 @@ Those sign-off rows are from the release 1.0.1 run of commit ``2809bfc`` (*Relea
 
    * - Check
      - Result
+   * - ``make bench``, the 12 entries of ``design.json`` at ``b3834bd``, and ``make bench-classes`` at the same commit
+     - ``test=last_grants`` fails at 32, 64 and 128 classes with the figures under Known misses. Every other entry passes, the joined ``+test=holds,errors,failed_senders,aborts`` among them, and so does every other run of ``make bench-classes``.
+   * - ``test=last_grants`` on a scratch copy of the RTL of ``b3834bd`` whose list queue has 256 entries, with E1 still held below 12 free, at 64 classes
+     - Passes. The four round streams offer 6,300, 6,300, 6,328 and 6,324 cycles, and ``hdr_ready`` is low only in the 4 cycles that 4 internal events took in the third. The middle case runs at 1.000 events per offered cycle with ``hdr_ready`` never low.
    * - ``make bench``, the 12 entries of ``design.json`` at ``4a3446d``
      - All pass. ``mpps`` is 799.9, ``idle_latency_cycles`` 6, ``refill_walk_cycles`` 260 (823.6 Mpps) and ``listed_last_grant_refill_cycles`` 6. ``test=list_queue`` takes 131,585 cycles.
    * - The rank-7 runs (``test=rank7_churn``, ``rank7_rotation``, ``rank7_turns``, ``rank7_pairs``, ``rank7_small_keys``, ``rank7_small_turns``, ``rank7_incast`` and ``rank7_incast_wide``) at 64 classes, one run each from the build of ``4a3446d``, and at 32 and 128 classes by ``make bench-classes`` at ``8695524``
@@ -361,6 +420,9 @@ Figures
    * - ``rank7_incast_wide_events_per_cycle`` and the same figures
      - ``test=rank7_incast_wide``
      - as for ``test=rank7_incast``
+   * - ``last_grants_round_offered_cycles``, ``_low``, ``_longest_low``, ``_stall_cycles``, ``_internal_events``, and the same for ``last_grants_round_paced``, ``last_grants_mixed``, ``last_grants_mixed_paced`` and ``last_grants_middle``
+     - ``test=last_grants``
+     - cycles with a header offered, those of them with ``hdr_ready`` low, the longest run of such cycles, and the rise of ``STALL_CYCLES`` and ``INTERNAL_EVENTS``, for each stream
    * - ``clear_cycles``
      - every run
      - cycles from the end of ``rst_n`` until ``hdr_ready`` rose
@@ -384,7 +446,7 @@ What is not checked
 * The regrant order when ``CONTROL`` disables and enables grants again within a round of regrants. The grant unit's unit bench checks the served marks in every cycle.
 * The unit benches of ``tb/unit/``, which no make target runs. Their results are under Results. The event-pipeline bench's ``+test=threshold`` opens two slots a step and passes the 2,048 slots at its default of 20,000 steps, where it fails, so it was run with ``+events=1000``.
 * The slot bias in ``test=list_queue``, beyond the model's own check of each key's class. The run passed on a copy of the RTL whose class function and grant-unit class compare left out the bias, and ``test=rank7_incast_wide`` failed there on its grants.
-* Streams in which more than 12 near-equal messages whose slots share their low three bits cross one class boundary in the same round, or in which a few dozen messages take their last grants within a few events of each other. By the design review's models they lose cycles (DR-42 and DR-46), and no run drives them.
+* Streams in which more than 12 near-equal messages whose slots share their low three bits cross one class boundary in the same round. By the design review's models they lose cycles (DR-42), and no run drives them. Last grants taken together (DR-46) are driven by ``test=last_grants``.
 * ``test=refill_walk_inserts`` bounds its walk loosely, at 2,092 cycles against the 1,170 measured, and its one-class setup straddles a class boundary at 128 classes, where it is not run. ``test=refill_member`` checks the order of its refills by bounds, not by exact prediction.
 * ``test=rank7_churn`` and ``test=rank7_pairs`` take ``STALL_CYCLES`` as the count of bank conflicts and print only their rates.
 * The 200 cycles that the bench waits after a refill, and the 120 cycles of ``walk_restart``, are shorter than a full walk of the refill search in general. Only ``class_walk`` waits for two full walks.
@@ -395,7 +457,7 @@ What is not checked
 * Which message a refill takes in the random runs, where it depends on how far the search has walked when the set or the lists change.
 * An opening packet that ends beyond the unscheduled allowance.
 * Counter saturation, which needs 2\ :sup:`32` events, and ``DELAY_ESTIMATE`` above 65,535 ns.
-* Scan, and any ``NUM_CLASSES`` other than the RTL's own in the sign-off runs, since the bench overrides no parameter. Only the rank-7 runs of ``make bench-classes`` run at 32 and 128 classes.
+* Scan, and any ``NUM_CLASSES`` other than the RTL's own in the sign-off runs, since the bench overrides no parameter. Only the rank-7 runs and ``test=last_grants`` of ``make bench-classes`` run at 32 and 128 classes.
 * Orders of three or more tests, except in the last entry, and the ordered pairs at any seed but 1.
 * Bits 31:21 of ``ABORT``, which the bench always writes as 0.
 * An abort amid random traffic. Every abort is written on a quiet pipeline or in one of the directed races.
