@@ -12,6 +12,7 @@ Release 1.4 lays the grade out anew in a 2:1 outline as the level ``malabor_gs_9
 The repair of four scheduling faults after that changes rules of the specification and the list engine's plan, and had a review of its own (DR-31 to DR-33).
 The listed mark, which mends the list engine's rate under evictions, changes the rules of the active set and the class lists, and had a review of its own before its RTL (DR-34 to DR-38).
 The class rule that mends the rate where keys change class, and the deeper list queue, had two rounds of review before their RTL (DR-39 to DR-46).
+The rate of the list engine where pending messages take their last grants together was reviewed before any change to the engine (DR-47 to DR-52), and no change was made.
 The last column names the bench runs (``test=...``, entries of the bench's plusargs) and the other checks and run records that cover each finding.
 
 Plan review
@@ -545,5 +546,56 @@ The reviewers found no fault in the class numbering, the listed mark's class com
    * - DR-46
      - Near-equal messages that take their last grants together queue one unlink each, and 40 of them lose 7 cycles even with two-cycle unlinks.
      - medium
-     - Not fixed. The unlinks of leaving messages are needed whatever the class rule, and a stream of messages that each end within a few events of forty others is left to *Malabor-GS open points*.
+     - Not fixed. The unlinks of leaving messages are needed whatever the class rule. The rate review below found no mend within the structure that the requirements give (DR-47 to DR-50).
+     - bench run test=last_grants, which fails
+
+Rate review of the list engine
+------------------------------
+
+The bench run ``test=last_grants`` drives DR-46 at the ports and fails (*Malabor-GS verification*, section Known misses).
+Before any change to the list engine, one reviewer who had no part in the plan read the requirements, the specification and the interface, and checked them against the RTL.
+The review was given three claims: that no list engine that unlinks at once holds the rate on these banks, that a sustained stream can queue more than one operation an event, and that a mend must either take list work off the event's path or change the structure.
+It was also given three candidate mends, and it worked cases by hand and with a cycle model of the list queue and the engine, without RTL simulation.
+It found the first and third claims to hold and the second not to hold for streams within the line rate (DR-52).
+Only a change of structure that the requirements do not allow held the rate in every modelled case, so the design was left as it is.
+The model's figures below are header cycles that E1 was held for the list queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-47
+     - Eight members with keys of 8 to 64 bytes fill the set. Then 2 *m* + 1 pending messages with keys of 128 bytes are opened in turn as P\ :sub:`0`, X\ :sub:`0`, P\ :sub:`1`, ..., P\ :sub:`m`, every P on a slot of link bank 0 and the X messages on banks 1 to 5, so that after the slot bias all are listed in class 0 in that order. The last grants of X\ :sub:`0` to X\ :sub:`m-1` come in *m* consecutive cycles with no flow-state or sender bank conflict. Each is an unlink from the middle whose neighbours both lie in bank 0, and a link word is written whole, so each neighbour's word must be read before it is written. With DELAY_LIMIT at its reset value *m* reaches 57, and the model of the present engine loses 123 cycles. Listing two bank-0 slots between the X messages needs two reads and two writes of bank 0 for every unlink, whatever is kept in flops, and that model loses 405 cycles at *m* = 127.
+     - high
+     - Not fixed. A bank serves one access a cycle, so no engine on these banks holds such a burst, which only the 256 slots of one bank bound. A list queue of 200 to 260 entries would hold every burst, at 5,600 to 7,300 flops against the 896 of the present queue, which the cell area goals do not leave.
+     - bench run test=last_grants (its last stream, 100 such unlinks)
+   * - DR-48
+     - A list engine that starts one operation every cycle and overlaps reads and writes on both access channels still loses 91 cycles in the case of DR-47 at *m* = 57, and 55 with a store of the last four words written. In a round in which 60 slots of bank 0 cross a class boundary and each displaces the one before, it loses 31. A read that misses a write in flight also links a freed slot back into its class, so the engine needs forwarding of link words, which the plan rules out.
+     - high
+     - Not taken, because it does not hold the rate.
+     - none
+   * - DR-49
+     - Lazy unlinks, in which an unlink only marks the slot and the engine removes the node when it is idle, lose nothing in the case of DR-47 up to *m* = 255. They do not mend the crossings of DR-42, because the insert of a displaced member whose node is still in its old class must remove that node first: 55 of the 111 cycles remain in the round of DR-48 listed in interleaved order. The mark has no place in the link word, is lost in the flow-state word when the slot is freed, and the refill search, which cannot read it, restarts at a marked head without end.
+     - high
+     - Not taken, because it leaves DR-42 open. The mark would have to be kept in the flow-state word across freeing and in each active-set entry, and a dropped refill of a marked slot would have to queue its removal.
+     - none
+   * - DR-50
+     - Only a structure in which every event writes a class word (listed, class, sender) of its own slot into its link bank at E5, with members kept in their classes and passed over by the sender compare, and a refill search that reads the eight banks at once for the smallest class of an inactive sender, lost no cycle in any modelled case, at 32, 64 and 128 classes. It needs one write an event and no list queue, and removes about 2,000, 3,100 and 5,200 flops at the three class counts. It must write a word only when it changes and yield the bank to the search every other cycle, or a stream on one bank starves that bank's search. It must keep the eight best candidates in registers, or a refill waits a whole pass of about 293 cycles. It must form the word from the flow-state word, not from the header, so that a protocol error cannot change a sender.
+     - high
+     - Not taken. The requirements describe the size-class unit as doubly linked lists in eight 256x32 banks with heads, tails and an occupancy bitmap in flops, and this structure has none of them and no insertion order within a class. It can be taken only once the requirements allow it. Until then the block misses the rate for the streams of DR-46, DR-47 and DR-42 (*Malabor-GS open points*).
+     - none
+   * - DR-51
+     - The interface does not state the stream for which the rate is promised. Three messages in turn at rank 7 with packets of 2 to 4 KB at one event a cycle change class at every event and queue two operations an event, at more than eight times the line rate. The specification's section List engine relies on about 120 bytes a cycle at 800 Gb/s without stating it at the ports.
+     - medium
+     - Not changed. The streams of DR-46 and DR-47 carry 128-byte packets within the line rate and miss the rate anyway, so a bound on the bytes would not change the verdict.
+     - none
+   * - DR-52
+     - The claim that a sustained stream of 128-byte packets queues more than one operation an event was not shown. The worst shape found queues four operations in four events, as an upper bound that no stream was found to sustain.
+     - low
+     - None needed. DR-47 shows the miss without it.
      - none
