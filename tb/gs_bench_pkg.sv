@@ -88,6 +88,13 @@ package gs_bench_pkg;
     longint turn_misses;
     string turn_first_miss;
 
+    // List operations that the watched packets queue by the model, and the
+    // header counts of the packets whose key changed class
+    longint turn_unlinks;
+    longint turn_inserts;
+    longint turn_crossings[$];
+    string turn_crossing_text;
+
     // Grant and completion sinks
     bit gnt_pending;
     longint gnt_first_cycle;
@@ -229,9 +236,20 @@ package gs_bench_pkg;
       header_t offered;
       int member;
       bit was_active;
+      bit was_listed;
+      bit was_pending;
+      longint inserts_before;
+      int key_before;
+      int key_after;
+      int index;
       offered = header_unpack(bus.hdr_data);
       member = (model.entry_count == SET_SIZE) ? model.entry_slot[SET_SIZE - 1] : -1;
-      was_active = model.find_entry(offered.slot) >= 0;
+      index = model.find_entry(offered.slot);
+      was_active = index >= 0;
+      was_listed = was_active && model.entry_listed[index];
+      was_pending = model.pending[offered.slot];
+      inserts_before = model.pending_counter;
+      key_before = model.open[offered.slot] ? model.length_of[offered.slot] - model.grant_of[offered.slot] : 0;
       result = model.header(bus.hdr_data, bus.cycle);
 
       // Count a turn at rank 7 as the model sees it
@@ -249,6 +267,27 @@ package gs_bench_pkg;
         end
         if (!was_active && member >= 0 && model.find_entry(result.slot) >= 0 && model.find_entry(member) < 0) begin
           turn_displacements++;
+        end
+
+        // Count an unlink where a listed or pending message ends up neither
+        // listed nor pending, and an insert for every message sent to a tail
+        index = model.find_entry(offered.slot);
+        if ((was_listed || was_pending) && !model.pending[offered.slot] && !(index >= 0 && model.entry_listed[index]))
+        begin
+          turn_unlinks++;
+        end
+        turn_inserts += model.pending_counter - inserts_before;
+
+        // Note a key that moved to another class
+        key_after = model.open[offered.slot] ? model.length_of[offered.slot] - model.grant_of[offered.slot] : 0;
+        if (key_before > 0 && key_after > 0 &&
+            class_of(key_before, offered.slot, model.classes) != class_of(key_after, offered.slot, model.classes)) begin
+          if (turn_crossings.size() == 0) begin
+            turn_crossing_text = $sformatf("slot %0d from class %0d to %0d", offered.slot,
+                                           class_of(key_before, offered.slot, model.classes),
+                                           class_of(key_after, offered.slot, model.classes));
+          end
+          turn_crossings.push_back(headers_accepted);
         end
       end
       headers_accepted++;

@@ -417,6 +417,9 @@
       first_cycle = bus.cycle;
       turn_evictions = 0;
       turn_misses = 0;
+      turn_unlinks = 0;
+      turn_inserts = 0;
+      turn_crossings.delete();
       turn_watch = turns;
       backpressure_longest = 0;
 
