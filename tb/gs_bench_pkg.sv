@@ -1161,6 +1161,7 @@ package gs_bench_pkg;
         "rank7_incast": test_rank7_incast();
         "rank7_incast_wide": test_rank7_incast_wide();
         "last_grants": test_last_grants();
+        "rank7_crossings": test_rank7_crossings();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -1699,3 +1699,178 @@
       last_grants_middle(100);
       check_idle_state();
     endtask
+
+    // Class crossings in one link bank
+
+    // Messages C_0 to C_(count-1) on slots 8 (3 + i) + 5 take turns at
+    // rank 7 as in rank7_turns. They share a slot bias of 640 bytes, and
+    // their keys, within 128 bytes of each other, cross the class boundary
+    // at a biased 6,144 bytes together in round 3. Each crossing queues an
+    // unlink from class 6 at its own packet and an insert into class 5 at
+    // the next. H ahead of them and T behind them stay pending in class 6
+    // on the same link bank, so both neighbours of every unlink but the
+    // last two are read and written in that bank. The lengths differ, so
+    // no two keys meet and the model places every entry exactly.
+    //
+    // The C messages share flow-state bank 5 and sender bank 0, so a
+    // filler goes behind each C packet: a message of one 128-byte segment,
+    // which its allowance covers at its opening and which queues no list
+    // work. Filler j is on flow-state bank 0, 1, 2, 3, 4, 6, 7 in turn and
+    // on sender bank 1, 2, 3 in turn. Neighbouring events therefore differ
+    // in both banks, and each bank is read and written only in every other
+    // cycle, so a pending write retires in the cycle between.
+    localparam int CROSSING_BANK = 5;
+    localparam int CROSSING_ROUND = 3;
+    localparam int CROSSING_ROUNDS = 4;
+    localparam int CROSSING_SHORTEST = 9984;
+
+    function int crossing_slot(int i);
+      return 8 * (3 + i) + CROSSING_BANK;
+    endfunction
+
+    function int filler_slot(int j);
+      int banks[7] = '{0, 1, 2, 3, 4, 6, 7};
+      return 8 * (64 + j / 7) + banks[j % 7];
+    endfunction
+
+    function int filler_sender(int j);
+      return 4 * (100 + j % 150) + 1 + j % 3;
+    endfunction
+
+    // Key of a C message after its grant at segment r, or at its allowance for r = -1
+    function int crossing_key(int length, int segment);
+      return length - 4096 - SEGMENT * (segment + 1);
+    endfunction
+
+    task rank7_crossings(string name, int count);
+      int counts[3] = '{32, 64, 128};
+      int step;
+      int lengths[];
+      int slots[];
+      int senders[];
+      int sentinel_length;
+      int h_slot;
+      int t_slot;
+      int class_before;
+      int class_after;
+      int wanted;
+      int first_index;
+      header_t stream[$];
+      longint drops;
+      longint position;
+
+      model.strict = 1;
+      step = (SEGMENT - 1) / (count - 1);
+      lengths = new[count];
+      slots = new[count];
+      senders = new[count];
+      foreach (lengths[i]) begin
+        lengths[i] = CROSSING_SHORTEST + step * i;
+        slots[i] = crossing_slot(i);
+        senders[i] = 200 + 4 * i;
+      end
+      sentinel_length = lengths[count - 1] + 64;
+      h_slot = crossing_slot(-1);
+      t_slot = crossing_slot(count + 8);
+      progress($sformatf("%s: %0d messages of %0d to %0d bytes on link bank %0d in turn at rank 7, crossing in round %0d",
+                         name, count, lengths[0], lengths[count - 1], CROSSING_BANK, CROSSING_ROUND));
+
+      // Check every class of the run at each class count
+      class_before = class_of(crossing_key(lengths[0], CROSSING_ROUND - 1), slots[0], 64);
+      class_after = class_before - 1;
+      foreach (counts[k]) begin
+        foreach (lengths[i]) begin
+          for (int segment = -1; segment <= CROSSING_ROUNDS; segment++) begin
+            wanted = (segment < CROSSING_ROUND) ? class_before : class_after;
+            if (class_of(crossing_key(lengths[i], segment), slots[i], counts[k]) != wanted) begin
+              fail($sformatf("%s: C_%0d at segment %0d is in class %0d at %0d classes, %0d wanted", name, i, segment,
+                             class_of(crossing_key(lengths[i], segment), slots[i], counts[k]), counts[k], wanted));
+            end
+          end
+        end
+        if (class_of(crossing_key(sentinel_length, -1), h_slot, counts[k]) != class_before ||
+            class_of(crossing_key(sentinel_length, -1), t_slot, counts[k]) != class_before) begin
+          fail($sformatf("%s: H or T is not in class %0d at %0d classes", name, class_before, counts[k]));
+        end
+      end
+
+      // Seven members, then C_0 enters at rank 7
+      for (int i = 0; i < 7; i++) begin
+        send(packet(10 + i, 100 + i, 0, SEGMENT, 4324 + 100 * i));
+      end
+      quiesce();
+      send(packet(slots[0], senders[0], 0, SEGMENT, lengths[0]));
+      quiesce();
+      if (model.find_entry(slots[0]) != SET_SIZE - 1) begin
+        fail($sformatf("%s: C_0 did not enter at rank 7:%s", name, model.set_text()));
+      end
+
+      // List H, C_1 to C_(count-1) and T in class 6 in that order
+      send(packet(h_slot, 196, 0, SEGMENT, sentinel_length));
+      quiesce();
+      for (int i = 1; i < count; i++) begin
+        send(packet(slots[i], senders[i], 0, SEGMENT, lengths[i]));
+        quiesce();
+      end
+      send(packet(t_slot, 200 + 4 * (count + 8), 0, SEGMENT, sentinel_length));
+      quiesce();
+      check_register(REG_STATUS);
+
+      // Build the rounds, longest first, a filler behind each C packet
+      for (int segment = 1; segment <= CROSSING_ROUNDS; segment++) begin
+        for (int i = count - 1; i >= 0; i--) begin
+          stream.push_back(packet(slots[i], senders[i], segment * SEGMENT, SEGMENT, lengths[i]));
+          stream.push_back(packet(filler_slot(stream.size() / 2), filler_sender(stream.size() / 2), 0, SEGMENT,
+                                  SEGMENT));
+        end
+      end
+
+      // Check the banks of neighbouring events
+      for (int k = 1; k < stream.size(); k++) begin
+        if (stream[k].slot % 8 == stream[k - 1].slot % 8 || stream[k].sender % 4 == stream[k - 1].sender % 4) begin
+          fail($sformatf("%s: headers %0d and %0d share a flow-state or sender bank", name, k - 1, k));
+        end
+      end
+
+      // Offer the stream at one header a cycle
+      drops = model.window_drops;
+      first_index = int'(headers_accepted);
+      offer_stream(stream, 1);
+      judge_last_grants(name, $sformatf("while %0d messages on link bank %0d cross a class boundary in one round", count,
+                                        CROSSING_BANK), drops);
+      $display("FIGURE %s_evictions %0d", name, turn_evictions);
+      $display("FIGURE %s_crossings %0d", name, turn_crossings.size());
+      $display("FIGURE %s_list_operations %0d", name, turn_unlinks + turn_inserts);
+      progress($sformatf("%s: %0d evictions at rank 7, %0d class crossings (first %s), %0d unlinks and %0d inserts queued",
+                         name, turn_evictions, turn_crossings.size(), turn_crossing_text, turn_unlinks, turn_inserts));
+
+      // Require every C packet to evict at rank 7 and to cross in round 3 only
+      if (turn_evictions != count * CROSSING_ROUNDS) begin
+        fail($sformatf("%s: %0d of %0d C packets evicted the entry at rank 7, first other %s", name, turn_evictions,
+                       count * CROSSING_ROUNDS, turn_first_miss));
+      end
+      if (turn_crossings.size() != count) begin
+        fail($sformatf("%s: %0d class crossings, %0d wanted", name, turn_crossings.size(), count));
+      end
+      foreach (turn_crossings[k]) begin
+        position = turn_crossings[k] - first_index;
+        if (position != 2 * (count * (CROSSING_ROUND - 1) + k)) begin
+          fail($sformatf("%s: crossing %0d at header %0d of the stream, %0d wanted", name, k, position,
+                         2 * (count * (CROSSING_ROUND - 1) + k)));
+        end
+      end
+      if (turn_unlinks != count || turn_inserts != count + 1) begin
+        fail($sformatf("%s: %0d unlinks and %0d inserts queued, %0d and %0d wanted", name, turn_unlinks, turn_inserts,
+                       count, count + 1));
+      end
+      check_counters();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset(1);
+    endtask
+
+    task test_rank7_crossings();
+      rank7_crossings("rank7_crossings_16", 16);
+      rank7_crossings("rank7_crossings_24", 24);
+      rank7_crossings("rank7_crossings_32", 32);
+      check_idle_state();
+    endtask
