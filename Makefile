@@ -108,7 +108,7 @@ banned: $(BANNED_NETLIST)
 # builds the bench in its own folder from a copy of the top level whose
 # default is that count, and the model gets the count as +classes.
 BENCH_CLASS_COUNTS := 32 128
-BENCH_CLASS_TESTS := rank7_churn rank7_rotation rank7_turns rank7_pairs rank7_small_keys rank7_small_turns rank7_incast rank7_incast_wide last_grants
+BENCH_CLASS_TESTS := rank7_churn rank7_rotation rank7_turns rank7_pairs rank7_small_keys rank7_small_turns rank7_incast rank7_incast_wide last_grants rank7_crossings
 
 .PHONY: bench-classes
 

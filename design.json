@@ -74,7 +74,7 @@
       "+test=backpressure +seed=2",
       "+test=holds,errors,failed_senders,aborts",
       "+test=refill_member,rank7_churn,rank7_rotation,rank7_turns,listed_last_grant,rank7_pairs,refill_walk_inserts,regrant_cap,rank7_small_keys,rank7_small_turns,rank7_incast,rank7_incast_wide",
-      "+test=last_grants",
+      "+test=last_grants,rank7_crossings",
       "+test=errors,holds,failed_senders,races,latency,abort_resets,aborts,resets,one_message,forwarding,list_queue,backpressure,one_sender,errors,unscheduled,regrant_cap,refill_member,rank7_churn,rank7_pairs,refill_walk_inserts,listed_last_grant"
     ]
   },
