@@ -527,7 +527,7 @@ The reviewers found no fault in the class numbering, the listed mark's class com
      - With 1,024-byte classes, 13 senders with near-equal messages of about 20,000 bytes queue 24 operations in 21 cycles at the boundary at 15,360 bytes. The queue peaks at 21 of its 32 entries, so E1 holds and 11 cycles are lost at 64 classes (15 at 128). 16 senders lose 171 to 229 cycles, and 53% of random turn orders of 24 senders lose cycles. 12 senders peak at 19 and lose nothing.
      - high
      - Every class is formed from the key plus 128 bytes times the low three bits of the slot, in the listed mark's compare, the list operations and the refill confirmation, so near-equal messages cross a boundary in eight different rounds. The sort error stays within one class. By the reviewer's model 13 to 24 senders on random slots then lose nothing and the queue peaks at 11. Messages whose slots share their low three bits still cross together, and the queue absorbs the crossings of 12 of them in one round, which the specification states as the condition of the rate (*Malabor-GS open points*).
-     - bench runs test=rank7_incast and test=rank7_incast_wide
+     - bench runs test=rank7_incast and test=rank7_incast_wide, and test=rank7_crossings for the messages of one low slot value, which fails
    * - DR-43
      - The 32 setting uses 19 classes, below the 32 that the requirements accept, and the 64 setting uses 36 rather than 64.
      - medium

@@ -10,8 +10,8 @@ Records are in ``runs/``.
 List engine rate
 ----------------
 
-* The requirements ask for one event in and one grant out per cycle, at least 676 Mpps (0.815 events a cycle), with cycles lost only to bank conflicts. Every rank-7 run of the bench now holds one event a cycle with ``hdr_ready`` low only in stall and internal-event cycles, at 32, 64 and 128 classes (*Malabor-GS verification*, section Results).
-* A class change still costs the list engine an unlink and an insert, one operation at a time. The classes of at least 1,024 bytes keep that to one change in eight events of a message, and the bias by ``slot[2:0]`` spreads the crossings of near-equal messages over eight rounds. More than 12 messages whose slots share their low three bits, crossing one boundary in the same round, still fill the 20 free entries of the queue and lose cycles. Before the bias, when every near-equal message crossed together, the design review's cycle model lost 11 cycles in 1,560 with 13 senders at 64 classes and 171 to 179 in 1,920 with 16, which is what such a group of one low slot value would lose now (*Malabor-GS design review*, DR-42). No bench run drives that case.
+* The requirements ask for one event in and one grant out per cycle, at least 676 Mpps (0.815 events a cycle), with cycles lost only to bank conflicts. Every rank-7 run of the bench but ``test=rank7_crossings`` holds one event a cycle with ``hdr_ready`` low only in stall and internal-event cycles, at 32, 64 and 128 classes (*Malabor-GS verification*, section Results).
+* A class change still costs the list engine an unlink and an insert, one operation at a time. The classes of at least 1,024 bytes keep that to one change in eight events of a message, and the bias by ``slot[2:0]`` spreads the crossings of near-equal messages over eight rounds. More than 12 messages whose slots share their low three bits, crossing one boundary in the same round, still fill the 20 free entries of the queue and lose cycles. Before the bias, when every near-equal message crossed together, the design review's cycle model lost 11 cycles in 1,560 with 13 senders at 64 classes and 171 to 179 in 1,920 with 16, which is what such a group of one low slot value would lose now (*Malabor-GS design review*, DR-42). The bench's ``test=rank7_crossings`` drives that case and fails, with ``hdr_ready`` low in 9 of 137 offered cycles for 16 messages of link bank 5 that cross in one round with a filler between every two, 41 of 233 for 24 and 73 of 329 for 32, and no stall or internal event to count (*Malabor-GS verification*, section Known misses).
 * Messages that take their last grants within a few events of each other each queue an unlink whatever the class rule. By the first review's model, 40 near-equal messages that end together lose 7 cycles (DR-46). The bench's ``test=last_grants`` drives that case and fails, with ``hdr_ready`` low in 63 of 6,363 offered cycles for 100 messages that end in one round and no stall or internal event to count (*Malabor-GS verification*, section Known misses).
 * The 32 setting uses 19 classes, fewer than the 32 that the requirements name, as it used 24 before, and the 64 setting uses 36 of its 64 class numbers (DR-43). Keys below 1,024 bytes less the bias share one class, and the bias may let a message be refilled ahead of a message on another slot with up to 896 bytes less to grant.
 

@@ -195,6 +195,11 @@ DR numbers name the design review findings that a case covers.
        Last, class 0 lists 201 messages of 4,320 bytes in the order P\ :sub:`0`, X\ :sub:`0`, P\ :sub:`1`, ..., X\ :sub:`99`, P\ :sub:`100`, every P in link bank 0 and X\ :sub:`i` in link bank 1 + (*i* mod 6). The last grants of X\ :sub:`0` to X\ :sub:`99` are offered in 100 consecutive cycles, each an unlink from the middle whose two neighbours share a link bank. The P messages then end with gaps between them, and every message completes.
      - ``hdr_ready`` low in no more offered cycles than ``STALL_CYCLES`` and ``INTERNAL_EVENTS`` rise together, at least 0.815 events per offered cycle and internal events within one in 17 cycles, in each of the five streams; no packet beyond its grant offset; exact grants.
        The slots and senders of the middle case are checked against the bank rules (flow-state bank ``slot[2:0]``, sender bank ``sender[1:0]``) and the class rule before the case runs.
+   * - ``test=rank7_crossings``
+     - Seven members as in ``test=rank7_turns``, then groups of 16, 24 and 32 messages C\ :sub:`i` on slots 8 (3 + *i*) + 5 and senders 200 + 4\ *i*, so that every one is in flow-state bank and link bank 5 and in sender bank 0. Their lengths are 9,984 bytes plus *i* times 8, 5 and 4 bytes in the three groups. C\ :sub:`0` enters at rank 7, and the others wait at their allowance in class 6 between H (slot 21) and T, two longer messages of link bank 5 that stay pending there.
+       Four rounds of one segment of each C message follow at one header a cycle, longest first, and every C packet is followed by a filler. A filler is a new message of one 128-byte segment, which its allowance covers, on flow-state banks 0 to 4, 6 and 7 in turn and sender banks 1 to 3 in turn, so that no two neighbouring headers share a bank. Every C packet evicts the entry at rank 7, and in round 3 every C message moves from class 6 to class 5 at 32, 64 and 128 classes (DR-42).
+     - As in ``test=last_grants``, with every C packet evicting the entry at rank 7. In the model, the crossings must come exactly at the C headers of round 3, and the group must queue one unlink for each crossing and one insert for each displaced message that is not listed.
+       The class of every key at each class count and the banks of neighbouring headers are checked before the stream.
 
 No grant may pass the receive offset plus ``GRANT_WINDOW`` in any run: the exact prediction gives every grant offset, and the bounds require it to equal ``min(message length, receive offset + GRANT_WINDOW)`` for a receive offset that the message has had (SR-3).
 
@@ -248,6 +253,50 @@ The figures are the same at 32, 64 and 128 classes.
 
 The lengths drawn with seed 1 include 23 messages of 8,096 bytes. The middle case runs at 0.258 events per offered cycle.
 
+``test=rank7_crossings`` fails on the same RTL, at commit ``bc15540``.
+Each C message that crosses in round 3 queues an unlink from class 6, whose neighbours share its link bank and are read and written one after the other, and an insert into class 5 when the next packet displaces it.
+Although a filler stands between every two crossings, a group of 16 already holds E1, and ``hdr_ready`` falls with no stall or internal event to count.
+Every grant matches the model, and each group crosses in round 3 as intended.
+The figures are the same at 32, 64 and 128 classes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Offered cycles
+     - ``hdr_ready`` low
+     - Longest run low
+     - ``STALL_CYCLES``
+     - ``INTERNAL_EVENTS``
+     - Events per offered cycle
+     - List operations
+   * - 16 messages
+     - 137
+     - 9
+     - 9
+     - 0
+     - 0
+     - 0.934
+     - 33
+   * - 24 messages
+     - 233
+     - 41
+     - 16
+     - 0
+     - 0
+     - 0.824
+     - 49
+   * - 32 messages
+     - 329
+     - 73
+     - 16
+     - 0
+     - 0
+     - 0.778
+     - 65
+
+The list operations are those that the model queues in the stream, one unlink for each of the group's crossings and one insert more than that, since C\ :sub:`0` is inserted once at the first eviction and once more at the first eviction after round 3.
+
 ``test=rank7_small_keys``, ``test=rank7_small_turns`` and ``test=rank7_incast`` were listed here until the class rule, because messages that changed class together filled the list queue (DR-35 and DR-39).
 On the RTL with the class rule they pass at 32, 64 and 128 classes (Results).
 
@@ -266,7 +315,8 @@ The bench now starts each test from a run's start state, the model takes the cap
 Results
 -------
 
-The first two rows are from the bench with ``test=last_grants``, on the RTL of ``b3834bd``.
+The first two rows are from the bench with ``test=rank7_crossings``, at commit ``bc15540``, whose RTL is that of ``b3834bd``.
+The next two rows are from the bench with ``test=last_grants``, on the RTL of ``b3834bd``.
 The rows after them are from the bench with the class rule, on the RTL with the class rule and the 32-entry list queue (commit ``d539503``), before its queue entries were gated (``c72ac78``).
 The two rows after them are from the bench with the listed mark, and the next ones from the bench at the repair of the scheduling faults, on the RTL with the counter and the repairs.
 The rows below them are from the bench on the RTL with the abort, before the counter and the repairs.
@@ -278,6 +328,10 @@ Those sign-off rows are from the release 1.0.1 run of commit ``2809bfc`` (*Relea
 
    * - Check
      - Result
+   * - ``make bench``, the 12 entries of ``design.json`` at ``bc15540``, and ``make bench-classes`` at the same commit
+     - The entry ``+test=last_grants,rank7_crossings`` fails at 64 classes, and ``test=last_grants`` and ``test=rank7_crossings`` fail at 32 and 128 classes, with the figures under Known misses. Every other entry passes, and so does every other run of ``make bench-classes``.
+   * - ``test=rank7_crossings`` on a scratch copy of the RTL of ``bc15540`` whose list queue has 256 entries and whose ``lop_free`` is held at 63, so that E1 is never held for the queue, at 32, 64 and 128 classes
+     - Passes. The three groups offer 128, 192 and 256 cycles at 1.000 events per offered cycle with ``hdr_ready`` never low, and queue the same 33, 49 and 65 list operations.
    * - ``make bench``, the 12 entries of ``design.json`` at ``b3834bd``, and ``make bench-classes`` at the same commit
      - ``test=last_grants`` fails at 32, 64 and 128 classes with the figures under Known misses. Every other entry passes, the joined ``+test=holds,errors,failed_senders,aborts`` among them, and so does every other run of ``make bench-classes``.
    * - ``test=last_grants`` on a scratch copy of the RTL of ``b3834bd`` whose list queue has 256 entries, with E1 still held below 12 free, at 64 classes
@@ -423,6 +477,9 @@ Figures
    * - ``last_grants_round_offered_cycles``, ``_low``, ``_longest_low``, ``_stall_cycles``, ``_internal_events``, and the same for ``last_grants_round_paced``, ``last_grants_mixed``, ``last_grants_mixed_paced`` and ``last_grants_middle``
      - ``test=last_grants``
      - cycles with a header offered, those of them with ``hdr_ready`` low, the longest run of such cycles, and the rise of ``STALL_CYCLES`` and ``INTERNAL_EVENTS``, for each stream
+   * - ``rank7_crossings_16_events_per_cycle``, ``_mpps``, ``_offered_cycles``, ``_low``, ``_longest_low``, ``_stall_cycles``, ``_internal_events``, ``_evictions``, ``_crossings`` and ``_list_operations``, and the same for ``rank7_crossings_24`` and ``rank7_crossings_32``
+     - ``test=rank7_crossings``
+     - as for ``test=last_grants``, with the packets that evicted the entry at rank 7, the keys that changed class and the list operations queued, all in the model, for each group
    * - ``clear_cycles``
      - every run
      - cycles from the end of ``rst_n`` until ``hdr_ready`` rose
@@ -446,7 +503,7 @@ What is not checked
 * The regrant order when ``CONTROL`` disables and enables grants again within a round of regrants. The grant unit's unit bench checks the served marks in every cycle.
 * The unit benches of ``tb/unit/``, which no make target runs. Their results are under Results. The event-pipeline bench's ``+test=threshold`` opens two slots a step and passes the 2,048 slots at its default of 20,000 steps, where it fails, so it was run with ``+events=1000``.
 * The slot bias in ``test=list_queue``, beyond the model's own check of each key's class. The run passed on a copy of the RTL whose class function and grant-unit class compare left out the bias, and ``test=rank7_incast_wide`` failed there on its grants.
-* Streams in which more than 12 near-equal messages whose slots share their low three bits cross one class boundary in the same round. By the design review's models they lose cycles (DR-42), and no run drives them. Last grants taken together (DR-46) are driven by ``test=last_grants``.
+* Crossings of one round by near-equal messages whose slots share their low three bits, other than the three groups of ``test=rank7_crossings`` on link bank 5, in one turn order, with a filler between every two crossings. Fewer than 16 such messages, and orders in which the unlinks fall at the ends of a class, are not driven.
 * ``test=refill_walk_inserts`` bounds its walk loosely, at 2,092 cycles against the 1,170 measured, and its one-class setup straddles a class boundary at 128 classes, where it is not run. ``test=refill_member`` checks the order of its refills by bounds, not by exact prediction.
 * ``test=rank7_churn`` and ``test=rank7_pairs`` take ``STALL_CYCLES`` as the count of bank conflicts and print only their rates.
 * The 200 cycles that the bench waits after a refill, and the 120 cycles of ``walk_restart``, are shorter than a full walk of the refill search in general. Only ``class_walk`` waits for two full walks.
