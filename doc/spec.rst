@@ -665,7 +665,9 @@ Messages of near-equal keys that take turns at rank 7 would otherwise cross a bo
 The bias spreads those crossings over eight rounds, one for each value of ``slot[2:0]``.
 E1 holds only once fewer than 12 queue entries are free, so the queue absorbs a backlog of 20 operations, which is the crossings of 12 messages in one round.
 The rate therefore holds while no more than 12 messages whose slots share their low three bits cross one boundary in one round.
-Messages that take their last grants within a few events of each other each queue an unlink too, and enough of them at once still hold E1 (*Malabor-GS open points*).
+The engine does not hold the requirements' rate for every stream.
+Pending messages that take their last grants within a few events of each other each queue an unlink, which takes two cycles at a class head and up to five in the middle of a class, so a round of such last grants fills the queue and holds E1.
+Where the neighbours of the unlinked slots lie in one link bank, every unlink must read and write that bank twice, so no engine on these banks holds the burst (*Malabor-GS design review*, DR-47 to DR-50, and *Malabor-GS open points*).
 
 Two messages that displace each other while they change class cost one operation an event, because each unlink takes back the insert of its own message, which the event before queued last.
 In the unit testbench, random traffic of equal numbers of inserts and unlinks took about 2.1 accesses and 1.9 cycles per operation.
