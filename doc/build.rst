@@ -61,7 +61,7 @@ Commands
    * - ``make bench-pairs``
      - every ordered pair of the 14 tests that the locked bench make file names, as one run behind a core reset, 182 runs
    * - ``make bench-classes``
-     - the rank-7 runs on copies of the top level whose default is 32 and 128 classes, under ``build/bench32/`` and ``build/bench128/``
+     - the rank-7 runs and ``test=last_grants`` on copies of the top level whose default is 32 and 128 classes, under ``build/bench32/`` and ``build/bench128/``
    * - ``make bench-four-state``
      - a short run of the testbench in the four-state simulator
    * - ``make kit-update``

@@ -539,7 +539,7 @@ Views and figures of the level
 
 ``make kit2-eco1-handoff`` writes the level's views into ``build/handoff/kit2_eco1/``, with the same files, rules and self-checks as those of ``malabor_gs_kit2``, and ``make kit2-eco1-lef-check`` compares its abstract with release 1.0's.
 ``make kit2-eco1-handoff-figures`` writes the tables below from the views, the level's sign-off report and its clock offset budget (``make kit2-eco1-clock-offset``), which must be at least 24.0 ps early and 82.0 ps late.
-The tables below were written by that target on the build of the record run of the class rule, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``b062dda`` with an empty ``build/`` (record *Classes of at least 1,024 bytes*).
+The tables below were written by that target on the build of the record run of the rate runs, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``3f5c746`` with an empty ``build/``, which rebuilt the layout of commit ``b062dda`` byte for byte and gave ``SIGNOFF OPEN`` (record *Last-grant and crossing rate runs*).
 The budget of 49.2 ps early and 133.2 ps late meets the level's 24.0 and 82.0 ps, against 25.4 and 113.1 ps on the database of release 1.2.
 
 .. kit2_eco1 figures begin
@@ -611,11 +611,11 @@ The budget of 49.2 ps early and 133.2 ps late meets the level's 24.0 and 82.0 ps
    * - Run
      - Made by
    * - views
-     - ``make kit2-eco1-handoff`` on ``build/kit2/pnr/6_final.odb`` of 2026-12-27 19:40, views of 2026-12-27 20:17 at commit ``b062dda``
+     - ``make kit2-eco1-handoff`` on ``build/kit2/pnr/6_final.odb`` of 2026-12-28 07:32, views of 2026-12-28 08:31 at commit ``3f5c746``
    * - sign-off
-     - ``signoff`` 1.6d on ``build/kit2/pnr/6_final.def``, ``build/signoff/malabor_gs_kit2_eco1/report.json`` of 2026-12-27 20:10, verdict PASS
+     - ``signoff`` 1.6d on ``build/kit2/pnr/6_final.def``, ``build/signoff/malabor_gs_kit2_eco1/report.json`` of 2026-12-28 08:19, verdict OPEN
    * - offset
-     - ``make kit2-eco1-clock-offset`` on the views above, ``build/clock_offset/kit2_eco1`` of 2026-12-27 20:24, cross-check passed
+     - ``make kit2-eco1-clock-offset`` on the views above, ``build/clock_offset/kit2_eco1`` of 2026-12-28 09:33, cross-check passed
 
 .. kit2_eco1 figures end
 
@@ -691,7 +691,7 @@ Views and figures of the grade
 ``make g900-handoff`` writes the grade's views into ``build/handoff/g900/`` from ``build/grade900/pnr/6_final`` (``HANDOFF_G900``), with the same files, rules and self-checks as those of the counter level, and ``make handoff`` builds them with the others.
 The constraint views are written from the grade's own ``func`` and ``shift`` constraints in ``grade900/``, which read the released common constraints.
 ``make g900-handoff-figures`` writes the tables below from the views, the grade's sign-off report (``G900_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900/report.json``) and its clock offset budget.
-The tables below were written by that target on the build of the record run of the class rule from a clean clone of commit ``b062dda``, whose ``make signoff`` signed off the grade built anew from the sources with the class rule (record *Classes of at least 1,024 bytes*).
+The tables below were written by that target on the build of the record run of the rate runs from a clean clone of commit ``3f5c746``, whose ``make signoff`` rebuilt the grade of commit ``b062dda`` byte for byte and gave ``SIGNOFF OPEN`` (record *Last-grant and crossing rate runs*).
 
 .. g900 figures begin
 
@@ -762,11 +762,11 @@ The tables below were written by that target on the build of the record run of t
    * - Run
      - Made by
    * - views
-     - ``make g900-handoff`` on ``build/grade900/pnr/6_final.odb`` of 2026-12-27 20:20, views of 2026-12-27 20:57 at commit ``b062dda``
+     - ``make g900-handoff`` on ``build/grade900/pnr/6_final.odb`` of 2026-12-28 08:36, views of 2026-12-28 09:41 at commit ``3f5c746``
    * - sign-off
-     - ``signoff`` 1.6d on ``build/grade900/pnr/6_final.def``, ``build/signoff/malabor_gs_900/report.json`` of 2026-12-27 20:50, verdict PASS
+     - ``signoff`` 1.6d on ``build/grade900/pnr/6_final.def``, ``build/signoff/malabor_gs_900/report.json`` of 2026-12-28 09:28, verdict OPEN
    * - offset
-     - ``make g900-clock-offset`` on the views above, ``build/clock_offset/g900`` of 2026-12-27 21:05, cross-check passed
+     - ``make g900-clock-offset`` on the views above, ``build/clock_offset/g900`` of 2026-12-28 10:56, cross-check passed
 
 .. g900 figures end
 
@@ -849,7 +849,7 @@ Views and figures of the derivative
 ``make o21-handoff`` writes the derivative's views into ``build/handoff/o21/`` from ``build/outline2to1/pnr/6_final`` (``HANDOFF_O21``), with the same files, rules and self-checks as the grade's, and ``make handoff`` builds them with the others.
 The constraint views are written from the grade's ``func`` and ``shift`` constraints.
 ``make o21-handoff-figures`` writes the tables below from the views, the derivative's sign-off report (``O21_SIGNOFF_REPORT``, by default ``build/signoff/malabor_gs_900_2to1/report.json``) and its clock offset budget.
-The tables below were written by that target on the build of the record run of the class rule from a clean clone of commit ``b062dda`` (record *Classes of at least 1,024 bytes*).
+The tables below were written by that target on the build of the record run of the rate runs from a clean clone of commit ``3f5c746``, which rebuilt the layout of commit ``b062dda`` byte for byte (record *Last-grant and crossing rate runs*).
 
 .. o21 figures begin
 
@@ -920,11 +920,11 @@ The tables below were written by that target on the build of the record run of t
    * - Run
      - Made by
    * - views
-     - ``make o21-handoff`` on ``build/outline2to1/pnr/6_final.odb`` of 2026-12-27 20:59, views of 2026-12-27 21:38 at commit ``b062dda``
+     - ``make o21-handoff`` on ``build/outline2to1/pnr/6_final.odb`` of 2026-12-28 09:44, views of 2026-12-28 10:35 at commit ``3f5c746``
    * - sign-off
-     - ``signoff`` 1.6d on ``build/outline2to1/pnr/6_final.def``, ``build/signoff/malabor_gs_900_2to1/report.json`` of 2026-12-27 21:31, verdict PASS
+     - ``signoff`` 1.6d on ``build/outline2to1/pnr/6_final.def``, ``build/signoff/malabor_gs_900_2to1/report.json`` of 2026-12-28 10:25, verdict OPEN
    * - offset
-     - ``make o21-clock-offset`` on the views above, ``build/clock_offset/o21`` of 2026-12-27 21:41, cross-check passed
+     - ``make o21-clock-offset`` on the views above, ``build/clock_offset/o21`` of 2026-12-28 10:56, cross-check passed
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,8 @@ Malabor-GS open points
 ======================
 
 The present sources hold the ``UNSCHEDULED`` counter, the repairs of four scheduling faults, the listed mark and the size classes of at least 1,024 bytes, and the three databases that chip integration can take are built anew from them: ``malabor_gs_kit2_eco1``, ``malabor_gs_900`` and ``malabor_gs_900_2to1`` (records *Repair of four scheduling faults*, *List engine rate under evictions* and *Classes of at least 1,024 bytes*).
-One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``b062dda`` gave ``SIGNOFF PASS`` on all three, with every own check passing, and nothing is listed as pending.
+No level is signed off, because the sign-off runs drive two cases in which the block misses the header rate.
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``3f5c746`` gave ``SIGNOFF OPEN`` on all three, with every own check passing, and ``tb/pending`` lists the rate run and the checks that it keeps from judging (record *Last-grant and crossing rate runs*).
 Release 1.3 is the last release, and the release bars have not run since, so none of these databases is released.
 The points below are what the databases still leave open, and what was noticed on the way and left alone, each with the record or document section that gives its figures.
 Records are in ``runs/``.
@@ -13,6 +14,8 @@ List engine rate
 * The requirements ask for one event in and one grant out per cycle, at least 676 Mpps (0.815 events a cycle), with cycles lost only to bank conflicts. Every rank-7 run of the bench but ``test=rank7_crossings`` holds one event a cycle with ``hdr_ready`` low only in stall and internal-event cycles, at 32, 64 and 128 classes (*Malabor-GS verification*, section Results).
 * A class change still costs the list engine an unlink and an insert, one operation at a time. The classes of at least 1,024 bytes keep that to one change in eight events of a message, and the bias by ``slot[2:0]`` spreads the crossings of near-equal messages over eight rounds. More than 12 messages whose slots share their low three bits, crossing one boundary in the same round, still fill the 20 free entries of the queue and lose cycles. Before the bias, when every near-equal message crossed together, the design review's cycle model lost 11 cycles in 1,560 with 13 senders at 64 classes and 171 to 179 in 1,920 with 16, which is what such a group of one low slot value would lose now (*Malabor-GS design review*, DR-42). The bench's ``test=rank7_crossings`` drives that case and fails, with ``hdr_ready`` low in 9 of 137 offered cycles for 16 messages of link bank 5 that cross in one round with a filler between every two, 41 of 233 for 24 and 73 of 329 for 32, and no stall or internal event to count (*Malabor-GS verification*, section Known misses).
 * Messages that take their last grants within a few events of each other each queue an unlink whatever the class rule. By the first review's model, 40 near-equal messages that end together lose 7 cycles (DR-46). The bench's ``test=last_grants`` drives that case and fails, with ``hdr_ready`` low in 63 of 6,363 offered cycles for 100 messages that end in one round and no stall or internal event to count (*Malabor-GS verification*, section Known misses).
+* The list engine runs one operation at a time on eight single-port link banks, so no engine of this structure holds a burst of unlinks whose neighbours share a bank, and a pipelined engine leaves both cases open and lazy unlinks the crossings. Only a class word of each slot, written by the slot's own events, with a refill search that reads the eight banks at once, held the rate in every case of the design review's model. That structure replaces the doubly linked lists, their head and tail registers and the occupancy bitmap that the requirements describe, and the insertion order within a class that the interface gives, so it is not built until the requirements allow it (*Malabor-GS design review*, DR-47 to DR-50).
+* The interface does not state the stream for which the rate is promised, and packets of 2 to 4 KB at one event a cycle, beyond the line rate, would cost two list operations an event (DR-51). Both failing cases carry 128-byte packets within the line rate.
 * The 32 setting uses 19 classes, fewer than the 32 that the requirements name, as it used 24 before, and the 64 setting uses 36 of its 64 class numbers (DR-43). Keys below 1,024 bytes less the bias share one class, and the bias may let a message be refilled ahead of a message on another slot with up to 896 bytes less to grant.
 
 Databases that chip integration takes
@@ -27,6 +30,7 @@ Databases that chip integration takes
 Verification
 ------------
 
+* While the bench entry ``+test=last_grants,rank7_crossings`` fails, the sign-off command judges neither coverage nor mutants, since both need every run to pass. The same command on a copy of ``design.json`` without ``test=last_grants``, at commit ``867720c`` before ``test=rank7_crossings`` was written, gave 99.6% of lines, 98.6% of branches, 29 of 30 mutants and 19 of 20 in control logic, as at the last signed-off run. ``test=rank7_crossings`` was not in that copy.
 * The control mutant that holds ``key_high_open`` at 1 survives the mutant check because nothing at the ports can see it, and ``make proof-key-high`` proves that by induction from a reset start at 64 classes, in two parts joined by a written argument (*Malabor-GS verification*, section Results).
 * The mutant that holds ``e4_refill_ok`` at 1 in the grant unit's ``e4_refill_stale`` survives, and an argument, not a proof, shows that it changes nothing at the ports (*Malabor-GS verification*, section Results).
 * The Murphi models of the specification's model-checked properties do not model the repaired rules or the listed mark, under which a listed member is both in the set and in a class list, and they did not run at the repair, since this machine has no ``rumur`` (DR-37).

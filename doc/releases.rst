@@ -140,6 +140,13 @@ The functional constraints of ``malabor_gs_kit2_eco1`` hold the clock pin offset
 The three databases were built anew with the same stages and settings.
 One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``b062dda`` with an empty ``build/`` gave ``SIGNOFF PASS`` on all three levels with every own check passing: +48.3, +33.0 and +32.1 ps of setup at SS, +10.0, +15.7 and +8.9 ps of hold at FF, 6,359.5, 6,460.1 and 6,331.1 um2, and 13.35, 14.61 and 14.15 mW. ``make release`` did not run, so no release is cut from these databases.
 
+Rate runs in the sign-off
+-------------------------
+
+The sign-off runs now drive the two cases in which the list engine misses the header rate: pending messages that take their last grants together (``test=last_grants``) and messages whose slots share their low three bits changing class together at rank 7 (``test=rank7_crossings``).
+Both fail, and the rate review found no mend within the structure that the requirements describe (*Malabor-GS design review*, DR-47 to DR-50), so the sources, constraints and flows stay those of commit ``b062dda`` (record *Last-grant and crossing rate runs*).
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``3f5c746`` with an empty ``build/`` gave ``SIGNOFF OPEN`` on all three levels, with the rate entry and the coverage and mutant checks that it stops listed in ``tb/pending``, and rebuilt the three DEF files of ``b062dda`` byte for byte. No level is signed off, and ``make release`` did not run.
+
 Figures of the released levels
 ------------------------------
 

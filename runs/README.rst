@@ -624,3 +624,12 @@ Every timing figure rests on the SRAM macros' typical-only views and is an estim
      - 0
      - 6,359.5, 6,460.1, 6,331.1
      - ``class_widths.rst``
+   * - Rate runs record run, three levels from a clean clone, commit ``3f5c746``, sign-off command's slack and area, ``SIGNOFF OPEN`` on the rate entry
+     - sign-off and own checks of all three levels
+     - +48.3, +33.0, +32.1
+     - 0
+     - +10.0, +15.7, +8.9
+     - 
+     - 0
+     - 6,359.5, 6,460.1, 6,331.1
+     - ``rate_runs.rst``
